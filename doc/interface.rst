@@ -1,0 +1,457 @@
+..
+   ===========================================================================
+   interface.rst      Ports, protocols and registers of Brezice-MCR
+   ===========================================================================
+
+=======================================
+Brezice-MCR interface specification
+=======================================
+
+Brezice-MCR copies each packet that arrives on one of its eight input links
+once for every output port that its destination groups map to, and switches
+the copies onto the chip's eight 128-bit column buses. This document gives
+what is seen at the ports and registers of the block top ``brezice_mcr`` and
+of its hardened tile ``mcr_tile``, fully enough to verify either level from
+it. Cycle numbers count rising edges of ``clk``. "Cycle n" is the clock period
+that follows edge n, and a registered output that is loaded at edge n is
+visible at the pins in cycle n.
+
+1 Conventions
+=============
+
+1.1 Flits and packets
+---------------------
+
+A flit is 128 bits. A packet is one, two or three flits. The first flit is the
+header and carries ``head``, the last carries ``tail``, and a one-flit packet
+carries both. VCs 0 and 1 are minimal channels, VCs 2 and 3 are escape
+channels.
+
+The header flit has the fields in the table below.
+
+============  =====================  ==========================================
+Bits          Field                  Use
+============  =====================  ==========================================
+63:0          ``bitmap``             Destination groups, bit g for group g
+65:64         ``length``             Flits in the packet, 1 to 3
+111:66        ``fields``             Forwarded unchanged
+127:112       ``crc``                CRC-16 over bits 111:0
+============  =====================  ==========================================
+
+The CRC uses the polynomial 0x1021 with the initial value 0xFFFF, no
+reflection and no final inversion. The message is bits 111:0, shifted in from
+bit 111 down to bit 0. For bits 111:0 equal to
+0x0123_4567_89AB_8000_0000_0000_0001 the CRC is 0x145A, and for bits 111:0
+all zero it is 0xA96A.
+
+The sender must set ``length`` to the number of flits that it frames with
+``head`` and ``tail``. A packet whose framing disagrees with its ``length``
+field has no defined outcome.
+
+1.2 Output ports and columns
+----------------------------
+
+Output port p of the router (0 to 63) is on column ``p[5:3]`` as port
+``p[2:0]`` of that column.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The two clocks are asynchronous to each other in every mode.
+
+=============  ==========  ============  ==========================
+Clock          Functional  Scan shift    Domain
+=============  ==========  ============  ==========================
+``clk``        1.0 ns      10 ns         Datapath, switch, registers
+``ring_clk``   10 ns       10 ns         Register ring
+=============  ==========  ============  ==========================
+
+2.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+active low. At the block pins they are asynchronous. The top synchronises each
+one in its own domain and delivers it to its own logic and to every tile
+through pipelines of equal depth, so all tiles and the top leave reset in the
+same cycle. At the tile pins both resets are synchronous to their own clock.
+
+The minimum reset lengths are given in the table below.
+
+=============  ==================================  ============================
+Reset          Minimum low time                    Reason
+=============  ==================================  ============================
+``rst_n``      64 cycles of ``clk`` and 4 cycles   Synchroniser, distribution
+               of ``ring_clk``                     pipeline, and the ring side
+                                                   of an open handshake
+``ring_rst_n`` 8 cycles of ``ring_clk``            Synchroniser, distribution
+                                                   pipeline, handshake release
+=============  ==================================  ============================
+
+A core reset alone clears every flit, pending bitmap, branch, request, grant,
+credit count and error counter, and returns every route table entry to its
+reset value. The ring domain keeps running. A ring command whose handshake is
+open when the core reset arrives is answered "not ready", and a write in it
+may or may not have taken effect.
+
+A ring reset alone returns every ring node and the ring agent to idle. A
+command in flight is lost without a response, and a write that the core domain
+had already taken completes. Core state is not changed by a ring reset.
+
+No port accepts a transfer while the logic behind it is in reset. While
+``rst_n`` is low at a tile, ``link_valid``, ``credit_grant_valid`` and
+the ring node's core requests are ignored, and every output is low. While
+``rst_n`` is low at the block, ``credit_valid`` and ``col_ready`` are ignored
+and ``col_valid`` and ``link_credit`` are low.
+
+2.3 Reset of neighbours
+-----------------------
+
+The block's credit state assumes empty neighbours. Every link sender and every
+column receiver must therefore be held in reset whenever ``rst_n`` is low at
+the block, and must leave reset no later than ``rst_n`` rises at the block
+pins. A link sender starts with zero credits on every VC. A column receiver
+starts with ``CREDIT_INIT`` (8) free places on every output port and VC.
+After ``rst_n`` rises, the block returns its first link credits between 4 and
+16 cycles later. A reset of the core domain of the block alone, without its
+neighbours, is outside this specification.
+
+2.4 Modes
+---------
+
+In the functional mode ``scan_en`` is 0. In the shift mode ``scan_en`` is 1,
+both clocks run at 100 MHz, and the scan chains shift from ``scan_in`` to
+``scan_out``. Every flop of the design is on a chain. A chain holds at most
+600 flops of one clock. The scan outputs are 0 in the RTL and are connected
+by the flow.
+
+3 Tile ports
+============
+
+Every input of the tile is registered next to its pin, and every output comes
+straight from a register next to its pin. The ports are listed by edge in the
+table below.
+
+=====  ===============================  ====  =====  ==============================
+Edge   Port                             Dir   Width  Function
+=====  ===============================  ====  =====  ==============================
+West   ``link_valid``                   in    1      Flit on the link
+West   ``link_head``                    in    1      Header flit
+West   ``link_tail``                    in    1      Last flit of the packet
+West   ``link_vc``                      in    2      VC of the flit
+West   ``link_flit``                    in    128    Flit
+West   ``link_credit``                  out   4      One credit returned, per VC
+East   ``branch_valid``                 out   1      Flit of a branch
+East   ``branch_head``                  out   1      Branch header
+East   ``branch_tail``                  out   1      Last flit of the branch
+East   ``branch_poison``                out   1      Uncorrectable stored error
+East   ``branch_data``                  out   128    Flit
+North  ``credit_request_valid``         out   4      New request, per VC
+North  ``credit_request_tag``           out   4      Toggles per request, per VC
+North  ``credit_request_port``          out   24     Output port, 6 bits per VC
+North  ``credit_request_length``        out   8      Packet length, 2 bits per VC
+North  ``credit_grant_valid``           in    1      Grant
+North  ``credit_grant_vc``              in    2      VC of the grant
+North  ``ring_in_valid``                in    1      Ring byte in
+North  ``ring_in_data``                 in    8      Ring byte in
+North  ``ring_out_valid``               out   1      Ring byte out
+North  ``ring_out_data``                out   8      Ring byte out
+North  ``clk``, ``ring_clk``            in    1      Clocks
+North  ``rst_n``, ``ring_rst_n``        in    1      Synchronous resets, active low
+North  ``scan_en``                      in    1      Shift mode
+North  ``scan_in``                      in    12     Scan chain inputs
+North  ``scan_out``                     out   12     Scan chain outputs
+=====  ===============================  ====  =====  ==============================
+
+Bus fields for VC v sit at ``credit_request_port[6v+5:6v]`` and
+``credit_request_length[2v+1:2v]``. Scan chains 0 to 10 are on ``clk`` and
+chain 11 is on ``ring_clk``.
+
+4 Tile behaviour
+================
+
+4.1 Link and credits
+--------------------
+
+A flit is transferred in every cycle in which ``link_valid`` is 1. The sender
+may send a flit on VC v only while it holds a credit for v, and it spends one
+credit per flit. Each VC has three buffer slots. A pulse on
+``link_credit[v]`` returns one credit for VC v. At most one credit per VC is
+returned in a cycle, and credits that are owed beyond that are kept in a count
+and returned in later cycles. After the tile's reset ends it returns three
+credits on every VC.
+
+A header is checked at the link register. It is dropped with the rest of its
+packet if its CRC is wrong, if its ``bitmap`` is zero or if its ``length`` is
+zero. A dropped flit is never stored and its credit is returned. A dropped
+packet ends at the flit with ``tail``. A stored flit's credit is returned when
+its slot is freed, which is after the last branch of its packet has read it.
+
+4.2 Splitting
+-------------
+
+The tile holds a route table of 64 entries. Entry g has a minimal port and an
+escape port of 6 bits each. Both reset to g. A packet on VC 0 or 1 uses the
+minimal ports and a packet on VC 2 or 3 the escape ports.
+
+A packet with bitmap B is split into branches by the following rule, one
+branch per cycle at most over all VCs. Let g be the lowest set bit of B and P
+the port in entry g. The branch goes to port P and carries the subset S of B
+whose entries hold P. S is cleared from B, and the next branch follows from
+what remains, until B is zero. Each destination group is therefore sent
+exactly once, to the port that its entry holds in the cycle of its split. A
+ring write to an entry takes effect for splits from the next cycle on. A
+packet whose splits are in progress when an entry changes may send each group
+by either value, and the order of such a write and a split is free.
+
+Packets of one VC are split in arrival order, and their branches are sent in
+split order. The order between VCs is free, and an escape VC never waits
+behind a minimal one.
+
+4.3 Branches
+------------
+
+A branch of packet K to port P consists of ``length`` flits. Its header is K's
+header with ``bitmap`` replaced by S and ``crc`` recomputed. Its payload flits
+are K's payload flits, corrected by the SEC-DED code. ``branch_head`` marks the
+header and ``branch_tail`` the last flit. ``branch_valid`` is 0 between the
+flits of one branch only when a payload flit has not arrived on the link yet.
+
+4.4 Requests and grants
+-----------------------
+
+For every branch the tile raises one request on the VC of its packet, in split
+order. A request is a one-cycle pulse on ``credit_request_valid[v]`` with the
+branch's port and its packet's length. ``credit_request_tag[v]`` is 1 on the
+first request of VC v after reset and toggles on every later one. A tile has
+at most four requests of one VC that are not yet granted.
+
+A grant, a one-cycle pulse on ``credit_grant_valid`` with ``credit_grant_vc``
+equal to v, grants the oldest ungranted request of VC v. At most one grant
+arrives in a cycle, and a grant never names a VC without an ungranted request.
+The tile sends every granted branch, in the order of the grants, header first,
+and never refuses one.
+
+The tile's timing is given in the table below, for an idle tile. A grant in
+cycle n puts a header on ``branch_data`` in cycle n + 2 at the earliest, and
+the header of a branch whose grant came in time follows the previous branch's
+tail in the next cycle.
+
+============================================  ======
+Event                                         Cycle
+============================================  ======
+Header on the link pins                       0
+Link register                                 1
+Pending bitmap loaded, first split            2
+Request on ``credit_request_*``               3
+Grant on ``credit_grant_*`` (block timing)    6
+Grant register                                7
+Branch header on ``branch_*``                 8
+============================================  ======
+
+4.5 Errors
+----------
+
+Every stored flit carries nine check bits of a (137,128) SEC-DED code. A read
+with a single-bit error is corrected and counted. A read with a double-bit
+error is counted, and the flit is sent with ``branch_poison`` set. A stored
+header with a double-bit error therefore poisons the header of every branch of
+its packet. The destinations never depend on the stored copy, because the
+bitmap is taken from the link register.
+
+Error injection flips one or two chosen bits, numbered 0 to 136, of the next
+codeword written into the buffer. A bit number above 136 flips nothing. The
+counters count reads, so a header with a corrected error that is read by k
+branches counts k times.
+
+5 Block ports
+=============
+
+Buses are packed with the tile or column index first, so the field of tile or
+column i of a bus of width w per index sits at bits ``[w*i+w-1 : w*i]``. The
+ports are listed in the table below.
+
+=======  ======================  ====  =====  ==========================================
+Edge     Port                    Dir   Width  Function
+=======  ======================  ====  =====  ==========================================
+South    ``link_valid``          in    8      Link of tile i
+South    ``link_head``           in    8
+South    ``link_tail``           in    8
+South    ``link_vc``             in    16
+South    ``link_flit``           in    1024
+South    ``link_credit``         out   32     4 VCs per tile
+North    ``col_valid``           out   8      Column bus c
+North    ``col_head``            out   8
+North    ``col_tail``            out   8
+North    ``col_poison``          out   8
+North    ``col_port``            out   24     Port within the column
+North    ``col_vc``              out   16
+North    ``col_data``            out   1024
+North    ``col_ready``           in    8      Receiver takes the flit
+North    ``credit_valid``        in    8      One credit return per column
+North    ``credit_port``         in    24     Port within the column
+North    ``credit_vc``           in    16
+North    ``clk``, ``rst_n``      in    1
+East     ``ring_clk``            in    1
+East     ``ring_rst_n``          in    1
+East     ``ring_in_valid``       in    1
+East     ``ring_in_data``        in    8
+East     ``ring_out_valid``      out   1
+East     ``ring_out_data``       out   8
+East     ``scan_en``             in    1
+N and S  ``scan_in``             in    120    Tile i: bits 12i+11:12i, top: 119:96
+N and S  ``scan_out``            out   120
+=======  ======================  ====  =====  ==========================================
+
+The block's links go straight to the tiles' link ports, through wiring and
+buffers only, and ``link_credit`` comes straight from the tiles.
+
+6 Block behaviour
+=================
+
+6.1 Credits for outputs
+-----------------------
+
+The block holds a credit count for every output port and VC, 256 counts of 4
+bits, each reset to ``CREDIT_INIT`` (8). A count is the number of flits that
+the column receiver can still take on that port and VC. A return on
+``credit_valid[c]`` adds one to the count of port ``8c + credit_port[3c+2:3c]``
+and VC ``credit_vc[2c+1:2c]``. A return that would take a count above 8 leaves
+it at 8 and sets the column's sticky overflow flag. A grant takes the packet's
+whole length from the count of its port and VC. A return and a grant on one
+count in one cycle are both applied. A return can be used by a grant from the
+second cycle after it is on the pins.
+
+6.2 Switch
+----------
+
+Each column takes one packet at a time into its output buffer, and every
+packet leaves its column contiguous, header to tail, with the port within the
+column on ``col_port`` and the VC on ``col_vc`` of every flit. Packets on a
+column leave in the order in which they were granted. Which tile is granted
+first when several want one column is free. A column grants a packet only if
+the credit count of its port and VC covers its length, and only if its buffer
+has room for every flit of it, so a granted packet never stops for credit or
+for space. ``col_ready`` may be held low at any time, and no flit is lost or
+repeated.
+
+On the column bus a flit is transferred in each cycle in which ``col_valid``
+and ``col_ready`` are both 1. While ``col_valid`` is 1 and ``col_ready`` is 0
+the flit and its sidebands stay unchanged.
+
+6.3 Latency and throughput
+--------------------------
+
+With the block idle, a header on the link pins in cycle 0 gives its first
+branch on the column bus in cycle 10, with ``col_ready`` high. A tile sends one
+flit per cycle, so a three-flit packet to k output ports leaves the tile in
+3k cycles when its grants come in time.
+
+7 Register ring
+===============
+
+7.1 Frames
+----------
+
+The ring carries frames of three bytes on consecutive cycles of ``ring_clk``
+with ``valid`` high, and frames are separated by at least one cycle with
+``valid`` low. The outside sends commands on ``ring_in_*`` and receives
+responses on ``ring_out_*``. Inside the block the frames pass from the agent
+through ``u_tile0`` to ``u_tile7`` and back to the agent. At the tile, the
+bench or the previous node drives ``ring_in_*`` and the next node reads
+``ring_out_*``.
+
+The fields of the two kinds of frame are given in the table below.
+
+==========  ==============================  ==============================
+Byte        Command                         Response
+==========  ==============================  ==============================
+0, bit 7    0                               1
+0, bit 6    Sequence bit                    Sequence bit of the command
+0, bit 5    1 for a write                   Status bit 1
+0, bit 4    Hop count bit 4                 Status bit 0
+0, 3:0      Hop count bits 3:0              Node, 0 agent, 1 to 8 tiles
+1           Register address                Register address
+2           Write data                      Register value after the access
+==========  ==============================  ==============================
+
+Hop count 0 addresses the agent and hop count h from 1 to 8 addresses tile
+h - 1. The status values are listed in the table below.
+
+======  ============  ==========================================================
+Status  Name          Meaning
+======  ============  ==========================================================
+0       Done          The access took place
+1       Not ready     The node's core domain is in reset, nothing was accessed
+2       Busy          A command is outstanding or a handshake is still open
+3       Error         No response came within 256 cycles, or no such node
+======  ============  ==========================================================
+
+7.2 Agent
+---------
+
+The agent allows one outstanding command. A command that arrives while one is
+outstanding is answered "busy" at once and is not forwarded. A command for a
+tile is forwarded into the tile chain, and the agent waits for a response with
+the same sequence bit. A response with another sequence bit, or one that
+comes when nothing is outstanding, is discarded. With no response after 256
+cycles the agent answers "error". A hop count above 8 is answered "error".
+
+7.3 Ring node
+-------------
+
+Each tile's ring node passes on every frame that is not addressed to it, two
+cycles of ``ring_clk`` after each byte arrives, with the hop count of a
+command lowered by one. It takes a command with hop count 0 off the ring. It hands the access to the
+register file in the core domain by a four-phase handshake with held data,
+and sends its response when the handshake ends. While its core domain is in
+reset it answers "not ready" at once, and while a handshake is still open it
+answers "busy" at once. With the core domain running, a response leaves the
+node within 24 cycles of ``ring_clk`` after the command's last byte arrived.
+A response frame is passed on unchanged.
+
+7.4 Tile registers
+------------------
+
+Each register is 8 bits. Unused bits read 0, and an unused address reads 0
+and ignores writes.
+
+===========  ===================================  ======  ==========
+Address      Register                             Access  Reset
+===========  ===================================  ======  ==========
+0x00-0x3F    Minimal port of group a, bits 5:0    RW      a
+0x40-0x7F    Escape port of group a - 0x40        RW      a - 0x40
+0x80         Header CRC errors                    RC      0
+0x81         Format errors (bitmap or length 0)   RC      0
+0x82         Corrected SEC-DED errors             RC      0
+0x83         Uncorrectable SEC-DED errors         RC      0
+0x84         Injection control                    RW      0
+0x85         Injection bit A                      RW      0
+0x86         Injection bit B                      RW      0
+===========  ===================================  ======  ==========
+
+Counters saturate at 255, and a write of any value clears them (RC). In the
+injection control register, bit 0 arms a single-bit injection at bit A and
+bit 1 a double-bit injection at bits A and B. The bit reads 1 until the
+injection has been applied to a written codeword, and then clears. Writing 1
+to both bits arms a double-bit injection.
+
+7.5 Agent registers
+-------------------
+
+The agent's own registers are given in the table below.
+
+=======  ==========================================  ======  =====
+Address  Register                                    Access  Reset
+=======  ==========================================  ======  =====
+0x00     Identifier, 0x4D                            RO      0x4D
+0x01     Credit overflow flag of column c, bit c     RO      0
+0x02     Request error flag of tile t, bit t         RO      0
+0x03     Time-outs                                   RC      0
+=======  ==========================================  ======  =====
+
+The flags in 0x01 and 0x02 are held in the core domain and are cleared by
+``rst_n``. A request error is a request whose tag did not toggle or that
+arrived with four requests of its VC already waiting.
