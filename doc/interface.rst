@@ -80,15 +80,14 @@ same cycle. At the tile pins both resets are synchronous to their own clock.
 
 The minimum reset lengths are given in the table below.
 
-=============  ==================================  ============================
-Reset          Minimum low time                    Reason
-=============  ==================================  ============================
-``rst_n``      64 cycles of ``clk`` and 4 cycles   Synchroniser, distribution
-               of ``ring_clk``                     pipeline, and the ring side
-                                                   of an open handshake
-``ring_rst_n`` 8 cycles of ``ring_clk``            Synchroniser, distribution
-                                                   pipeline, handshake release
-=============  ==================================  ============================
+================  ====================================  ===========================
+Reset             Minimum low time                      Covers
+================  ====================================  ===========================
+``rst_n``         64 cycles of ``clk`` and 4 cycles     Synchroniser, distribution,
+                  of ``ring_clk``                       ring side of a handshake
+``ring_rst_n``    8 cycles of ``ring_clk``              Synchroniser, distribution,
+                                                        handshake release
+================  ====================================  ===========================
 
 A core reset alone clears every flit, pending bitmap, branch, request, grant,
 credit count and error counter, and returns every route table entry to its
@@ -100,11 +99,17 @@ A ring reset alone returns every ring node and the ring agent to idle. A
 command in flight is lost without a response, and a write that the core domain
 had already taken completes. Core state is not changed by a ring reset.
 
-No port accepts a transfer while the logic behind it is in reset. While
-``rst_n`` is low at a tile, ``link_valid``, ``credit_grant_valid`` and
-the ring node's core requests are ignored, and every output is low. While
-``rst_n`` is low at the block, ``credit_valid`` and ``col_ready`` are ignored
-and ``col_valid`` and ``link_credit`` are low.
+No port accepts a transfer while the logic behind it is in reset. A tile
+registers its reset inputs at the pins and acts on them from the next cycle.
+The block's synchronisers and distribution pipelines make a change of
+``rst_n`` at the block pins take effect at the fifth or sixth rising edge of
+``clk`` after it, and a change of ``ring_rst_n`` at the fourth or fifth edge of
+``ring_clk``. While a core reset is in effect, ``link_valid``,
+``credit_grant_valid``, ``credit_valid`` and ``col_ready`` are ignored, the
+ring node's core requests are answered "not ready", and ``link_credit``,
+``branch_valid``, ``credit_request_valid`` and ``col_valid`` are low. While a
+ring reset is in effect, ``ring_in_valid`` is ignored and ``ring_out_valid``
+is low.
 
 2.3 Reset of neighbours
 -----------------------
@@ -404,13 +409,16 @@ cycles the agent answers "error". A hop count above 8 is answered "error".
 
 Each tile's ring node passes on every frame that is not addressed to it, two
 cycles of ``ring_clk`` after each byte arrives, with the hop count of a
-command lowered by one. It takes a command with hop count 0 off the ring. It hands the access to the
+command lowered by one. It takes a command with hop count 0 off the ring. It
+hands the access to the
 register file in the core domain by a four-phase handshake with held data,
 and sends its response when the handshake ends. While its core domain is in
 reset it answers "not ready" at once, and while a handshake is still open it
 answers "busy" at once. With the core domain running, a response leaves the
 node within 24 cycles of ``ring_clk`` after the command's last byte arrived.
-A response frame is passed on unchanged.
+A response frame is passed on unchanged. A tile's node sends 0 in bits 3:0
+of a response's byte 0, and the agent replaces them with the command's hop
+count, since identical tiles cannot know their own place in the chain.
 
 7.4 Tile registers
 ------------------

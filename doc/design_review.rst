@@ -1,0 +1,154 @@
+..
+   ===========================================================================
+   design_review.rst  Failing cases found in the plan and their fixes
+   ===========================================================================
+
+===========================
+Brezice-MCR design review
+===========================
+
+The plan of Brezice-MCR was reviewed before design work by working concrete
+cases through it and recomputing its budgets, and only faults shown by a
+failing case were kept. Rows 1 to 13 come from the first review of the plan
+and rows S1 to S6 from a second review of the revised plan. Every fix is in
+the design as the Brezice-MCR specification and the Brezice-MCR interface
+specification give it.
+
+The removal of ``branch_ready`` from the tile, with the column's buffer room
+reserved at grant, changed the architecture after the first review. Rows 6
+and S2 cover that change.
+
+In the last column, "tile" and "block" name runs of the tile and block
+testbenches, and "model" names a protocol model run by ``make model``. The
+failing cases, their severity, their fixes and their coverage are given in
+the table below.
+
+====  ============================  ========  ============================  ==========================
+Row   Failing case                  Severity  Fix                           Covered by
+====  ============================  ========  ============================  ==========================
+1     Each branch waited for a      Critical  No credit query. The column   Tile and block
+      credit query, a request and             slice checks and reserves     ``virus`` (at least 990
+      a registered grant, 7 to 9              credit at grant, the tile     flits per 1,000 cycles),
+      cycles, so a 64-port                    requests every VC at once,    tile ``broadcast``
+      broadcast of three-flit                 and the holder's next grant   (exactly 3k cycles),
+      packets sent only 333 to                is chained behind its tail.   model
+      520 flits per 1,000 cycles.                                           ``switch_pipeline``
+2     Counting the plan's           Critical  Pending bitmap loaded from    Tile and block
+      registers, a header's first             the link register, request    ``latency`` (at most 12
+      branch left the tile in                 raised from the split         cycles)
+      cycle 13 and the block in               result beside the rewrite,
+      cycles 15 to 19, over the               no top register on the
+      limit of 12.                            links. Planned 8 cycles at
+                                              the tile and 10 at the
+                                              block.
+3     A tile replaced an            Critical  Requests are never            Block ``contention``,
+      ungranted request (port 21,             withdrawn. Each carries a     model
+      VC 0) by an escape one                  tag per VC, each grant        ``credit_messages``
+      (port 45, VC 2). The late               names its VC, a tile gets
+      grant sent the escape                   at most one grant a cycle,
+      packet to the wrong column,             and it sends every branch
+      or left the column waiting              it is granted.
+      for a tail.
+4     Two tiles were granted the    Major     A slice grants only when the  Block ``starved``, model
+      same port and VC with 3                 count, with that cycle's      ``credit_messages``
+      credits left, and the 4-bit             return, covers the whole
+      count wrapped from 0 to 13.             length, and takes it at
+                                              once.
+5     A payload read and the next   Major     Each VC counts its owed       Tile ``short`` and
+      header read freed two slots             credits and returns one a     ``errors``, block
+      of VC 0 in one cycle, one               cycle.                        ``mixed``
+      credit was returned, and
+      VC 0 stopped after three
+      such cycles.
+6     With ``col_ready``            Critical  ``col_ready`` enables the     Block ``backpressure``
+      registered before use, a                column output register
+      flit shown while the                    without a register. The
+      receiver held ready low was             skid buffer first planned
+      lost, and one shown as                  is replaced by the reserved
+      ready returned went out                 column buffer (row S2).
+      twice.
+7     The scan flop's D pin keeps   Major     Functional ports keep their   ``signoff run --early``
+      its setup arc in shift, so              budgets in the shift mode,    at both levels in both
+      with budgets in one mode                and scan ports get a false    modes, in CI
+      only, about 1,100 link and              path with a written reason
+      credit endpoints in shift               in the functional mode.
+      and the scan inputs in func
+      were unconstrained.
+8     A gated group's enable was    Major     The clock gate wrapper ORs    Four-state reset
+      0 in reset, so its clock                the enable with its domain's  simulation, tile and
+      stayed off and the credit               reset.                        block ``reset_core``
+      counts and route table
+      never took their
+      synchronous reset values.
+9     A link sender in the same     Major     The sender starts from zero   Tile and block
+      reset spent its credits                 and the tile returns three    ``reset_core``,
+      while the tile was still in             credits per VC after its      ``reset_ring``,
+      reset, and the flits were               reset. A ring node answers    ``reset_both`` and
+      lost. A ring command to a               "not ready" in core reset     ``ring``
+      tile in core reset was                  and "busy" during a
+      answered late and taken for             handshake, and frames carry
+      the next command's answer.              a sequence bit.
+10    A double-bit error in a       Major     Destinations come from the    Tile ``errors``
+      stored header decoded to an             link register (now kept per
+      empty bitmap, so no branch              slot, row S1), where the
+      freed its slots and the VC              CRC and empty-bitmap checks
+      hung. Other bit pairs added             are made. A header with an
+      poisoned branches to groups             uncorrectable error still
+      never addressed.                        sends every branch, each
+                                              poisoned.
+11    About 1,450 horizontal top    Major     Credit queries removed, tile  Global route of the block
+      wires crossed the middle of             scan chains taken to the      with zero overflow, its
+      the block against about                 nearest die edge, nothing     congestion map in
+      1,270 M4 and M6 tracks in               else run along the channel.   ``runs/``
+      the central channel and the             The recount is still 107% of
+      two M6 bands.                           the tracks (Brezice-MCR
+                                              specification, section
+                                              11.4), so the route decides.
+12    The M6 band, a third of the   Major     Three full-width VDD and VSS  Tile sign-off ``ir``,
+      tile's height and fed                   strap pairs 9 um apart in     the per-placement IR
+      through M5 from one side,               the band, as tile pins, the   report
+      dropped about 33 mV, six                band 0.4 um deeper, and M8
+      times the tile's share.                 straps over the central
+                                              channel.
+13    With two or three branch      Major     ``BRANCH_DEPTH`` of 5 to 8,   Tile ``virus`` and
+      queue entries, one kept for             default 6, derived from the   ``broadcast``, block
+      escape, the grant loop left             grant loop with one entry     ``virus``
+      the output idle, near 333               for each escape VC (row S6).
+      flits per 1,000 cycles.
+S1    A second short packet on a    Critical  The bitmap is stored per      Tile ``short`` and
+      VC overwrote the first one's            slot, and each VC's pending   ``traffic``
+      pending destinations, so                bitmap loads from the next
+      the first packet's                      packet's stored bitmap when
+      remaining groups were never             it empties, or from the link
+      sent.                                   register when the VC is
+                                              idle.
+S2    A stalled column passed to    Critical  Each slice buffers 8 flits    Block ``backpressure``
+      another tile, and the old               (``COLUMN_DEPTH``) in two     and ``contention``,
+      holder's flits still in                 segments, a grant needs       model
+      flight with the new one's               credit and buffer room for    ``switch_pipeline``
+      first flits overflowed the              the whole packet, and
+      skid buffer.                            ``branch_ready`` is removed.
+S3    With one outstanding request  Major     A queue of 4 requests per VC  Tile ``broadcast`` and
+      per VC, the request to grant            in each grant stage, one      ``virus``, block
+      round trip was longer than              request pulse per branch      ``virus``, model
+      one three-flit branch, so a             with at most 4 ungranted per  ``switch_pipeline``
+      VC could not send a branch              VC, and pipelined follower
+      every three cycles.                     offers to one column.
+S4    The request must carry the    Major     Header bits 65:64 carry the   Tile ``errors`` and
+      packet's length, which the              length (1 to 3) under the     ``short``, block
+      tile learned only at the                CRC, and a length of 0 is a   ``mixed``
+      tail, after the request was             format error. A started
+      due.                                    branch waits for payload not
+                                              yet arrived.
+S5    The block was reset without   Major     Every link sender and column  Tile and block
+      its neighbours, which kept              receiver is reset with        ``reset_core`` and
+      their credits and flits in              ``rst_n``, and the benches    ``reset_both``, model
+      flight, so credits were                 reset theirs with every core  ``credit_messages``
+      lost or counted twice.                  reset.
+S6    The two escape VCs shared     Critical  One entry is reserved for     Tile ``escape``
+      one reserved branch queue               each escape VC, leaving
+      entry, so a branch of one               ``BRANCH_DEPTH`` - 2 for any
+      held it while the other                 VC.
+      waited, and each could
+      block the other for good.
+====  ============================  ========  ============================  ==========================

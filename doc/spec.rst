@@ -1,0 +1,852 @@
+..
+   ===========================================================================
+   spec.rst           Specification of Brezice-MCR
+   ===========================================================================
+
+===========================
+Brezice-MCR specification
+===========================
+
+Brezice-MCR is the multicast destination-set replicator for eight input ports
+of a 64-port dragonfly router. A packet that arrives on one of the block's
+eight links is copied once for every output port that its destination groups
+map to, and the copies leave on the chip's eight 128-bit column buses. The
+block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C),
+with hold also met at the fast corner (FF, 0.77 V, 0 C), and it has no macros.
+Ports, registers and their cycle timing are given in the Brezice-MCR interface
+specification, and the grant and column rules in the Brezice-MCR top
+microarchitecture. Every figure below that is not read from the kit is an
+estimate or a derivation, and none is a measured result.
+
+1 Levels
+========
+
+The block is eight identical hardened tiles and a top level. The levels are
+listed in the table below. The module name is also the sign-off name.
+
+======  ===============  ==========================  =========================
+Level   Module           Copies                      Instances (estimate)
+======  ===============  ==========================  =========================
+Tile    ``mcr_tile``     8, ``u_tile0`` to           24,000 each
+                         ``u_tile7``
+Top     ``brezice_mcr``  1                           16,000 of its own
+Block   ``brezice_mcr``  1, with its eight tiles     208,000
+======  ===============  ==========================  =========================
+
+The parameters are listed in the table below. The top never overrides the
+tile's parameters.
+
+================  =======  ========  ========================================
+Parameter         Value    Range     Sets
+================  =======  ========  ========================================
+``CREDIT_INIT``   8                  Reset value of every output credit count
+``COLUMN_DEPTH``  8                  Flits in each column output buffer
+``BRANCH_DEPTH``  6        5 to 8    Entries in the tile's branch queue
+================  =======  ========  ========================================
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+Two clocks enter the block, and they are asynchronous to each other in every
+mode. They are given in the table below.
+
+==============  ==========  ==========  ==============  ====================
+Clock           Functional  Scan shift  Setup, hold     Domain
+                                        uncertainty
+==============  ==========  ==========  ==============  ====================
+``clk``         1.0 ns      10 ns       30 ps, 10 ps    Datapath, switch,
+                                                        registers
+``ring_clk``    10 ns       10 ns       30 ps, 10 ps    Register ring
+==============  ==========  ==========  ==============  ====================
+
+Signals cross between the domains only through ``mcr_sync2`` (two flops per
+bit) and through the ring node's four-phase handshake, whose data is held
+while the request is up. Every crossing is bounded by ``set_max_delay`` of
+1.0 ns.
+
+2.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+active low and asynchronous at the block pins. The top synchronises each one
+in its own domain with an ``mcr_sync2`` whose own reset is tied high, and
+delivers it to its own registers and to all eight tiles through register
+pipelines of equal depth, so the whole block leaves reset in the same cycle. At
+the tile pins both resets are synchronous to their clocks. Every reset inside
+the block is synchronous, because no ASAP7 scan flop has an asynchronous one.
+
+The minimum reset lengths are those of the Brezice-MCR interface
+specification, section 2.2. What each one must clear is given in the table
+below.
+
+==============  ===============================  ==============================
+Reset           Minimum low time                 Must clear
+==============  ===============================  ==============================
+``rst_n``       64 cycles of ``clk`` and 4       Synchroniser, distribution
+                cycles of ``ring_clk``           pipeline, every gated group
+                                                 and the ring side of an open
+                                                 handshake
+``ring_rst_n``  8 cycles of ``ring_clk``         Synchroniser, distribution
+                                                 pipeline, handshake release
+==============  ===============================  ==============================
+
+A reset of one domain alone has the effect given in the table below.
+
+==============  ===============================  ==============================
+Reset alone     Clears                           Leaves running
+==============  ===============================  ==============================
+``rst_n``       Flits, bitmaps, branches,        Ring agent and ring nodes.
+                requests, grants, credit counts  A command whose handshake is
+                and error counters. Route        open is answered "not ready",
+                tables return to port = group.   and a write in it may or may
+                                                 not have taken effect.
+``ring_rst_n``  Ring agent and ring nodes, to    The core domain. A command in
+                idle.                            flight is lost without a
+                                                 response. A write that the
+                                                 core had taken completes.
+==============  ===============================  ==============================
+
+The block's credit state assumes empty neighbours, so every link sender and
+column receiver must be reset whenever ``rst_n`` is low at the block
+(Brezice-MCR interface specification, section 2.3). In the testbenches a core
+reset alone means ``rst_n`` without ``ring_rst_n``, with the bench's own link
+senders and column receivers reset alongside.
+
+2.3 Modes
+---------
+
+In the functional mode (``func``) ``scan_en`` is 0. In the shift mode
+(``shift``) ``scan_en`` is 1 and both clocks run at 100 MHz. Each level has
+one set of constraints per mode. Clock gating is used for every register
+group with an enable. The gate is the kit's ``ICGx1_ASAP7_75t_L``, instanced
+only inside ``mcr_clock_gate``, whose enable is ORed with its domain's reset
+so that a gated group takes its reset value, and whose test enable is
+``scan_en``.
+
+3 Flits and packets
+===================
+
+A flit is 128 bits and a packet is one to three flits, framed by ``head`` and
+``tail``. VCs 0 and 1 are minimal and use the minimal route, and VCs 2 and 3
+are escape channels and use the escape route. A header holds the destination
+bitmap in bits 63:0, the packet length (1 to 3) in bits 65:64, forwarded
+fields in bits 111:66 and a CRC-16 over bits 111:0 in bits 127:112. The
+CRC's polynomial, start value and check values are given in the Brezice-MCR
+interface specification, section 1.1.
+
+The length field exists so that a request can carry the packet's length
+before the payload has arrived. It is covered by the CRC, and a length of 0
+is a format error, dropped and counted like an empty bitmap.
+
+Inside the tile a flit is stored as a 137-bit SEC-DED codeword (128 data and
+9 check bits). The bitmap of each stored header is also kept, unprotected,
+in a 64-bit register of its slot, written from the link register, so that the
+destinations never depend on the protected copy.
+
+4 Tile
+======
+
+4.1 Units
+---------
+
+The tile serves one input link. Its units are listed in data-flow order in
+the table below, with their main state (estimates at ``BRANCH_DEPTH`` = 6).
+
+===============  ===============================================  ==========
+Unit             Function                                         Flops
+===============  ===============================================  ==========
+Link input       Registers the link, checks a header's CRC,       134
+                 bitmap and length, encodes SEC-DED
+Flit buffer      4 VCs by 3 slots of 137 bits, one write port     1,644
+                 and two read ports (header and payload)
+Slot bitmaps     4 VCs by 3 slots of 64 bits, written from the    768
+                 link register
+Route table      64 entries of a 6-bit minimal and a 6-bit        768
+                 escape port, reset to port = group
+Split engine     One pending bitmap per VC, one split a cycle     256
+                 over all VCs
+Header rewrite   Subset bitmap and new CRC-16 on the corrected    260
+                 stored header, two stages
+Branch queue     ``BRANCH_DEPTH`` entries of rewritten header,    840
+                 port, VC and length, one reserved for each
+                 escape VC
+Output stage     One request per branch, grant register, sends    170
+                 each granted branch header first
+Credit return    Owed-credit count per VC, one return a cycle     12
+Ring node        On ``ring_clk``, hop-count addressing,           60
+                 handshake to the register file
+Register file    Route table access, error counters, injection    60
+===============  ===============================================  ==========
+
+The total is about 5,000 flops.
+
+4.2 Split engine
+----------------
+
+The split loop closes in one cycle. For the VC chosen in a cycle it isolates
+the lowest set bit of the pending bitmap, reads that group's port (minimal or
+escape by the VC), compares all 64 entries with that port, writes the subset
+to the rewrite and branch queue, and clears it from the pending bitmap. The
+VC for the next cycle is chosen from registered state, so no arbitration sits
+in the loop.
+
+Each VC has one pending bitmap. When it empties it loads the stored bitmap of
+the VC's next packet, and a VC with nothing pending loads straight from the
+link register, which gives the first split in cycle 2. A second short packet
+on a VC therefore never overwrites the first one's destinations.
+
+4.3 Branch queue and output stage
+---------------------------------
+
+The branch queue keeps one entry for each escape VC, so ``BRANCH_DEPTH`` - 2
+entries are open to any VC. Within a VC branches leave in split order. The
+output stage raises one request per branch, a one-cycle pulse on
+``credit_request_valid[v]`` with its port and length, in the cycle after the
+split and in parallel with the header rewrite. At most four requests of one
+VC are ungranted at a time, so an escape VC with a fifth entry holds its
+request until a grant arrives. A granted branch is always sent and never
+waits for the column, because the column's room is reserved at grant. It
+waits only for payload that has not arrived on the link.
+
+The tile's latency from link pin to branch pin is 8 cycles, given cycle by
+cycle in the Brezice-MCR interface specification, section 4.4.
+
+5 Top
+=====
+
+5.1 Units
+---------
+
+The top's units are listed in the table below, with their flop counts
+(estimates).
+
+======================  ======  ====================================  ==========
+Unit                    Copies  Function                              Flops
+======================  ======  ====================================  ==========
+Reset synchronisers     2       One per clock, with equal-depth       60 in all
+                                pipelines to the tiles and the top
+Grant stage             8       Queue of 4 requests per VC, at most   150 each
+                                one offer a cycle, follower offers
+Route queue             8       8 entries of column, port, VC and     90 each
+                                length, steers its tile's flits
+Switch input register   8       Registers the tile's branch bus       132 each
+                                beside the tile
+Column slice            8       32 credit counts, 8 offer registers,  1,480 each
+                                arbiter with two segments, output
+                                buffer of ``COLUMN_DEPTH`` flits,
+                                column output register
+Ring agent              1       On ``ring_clk``, one outstanding      90
+                                command, time-out of 256 cycles,
+                                own registers
+======================  ======  ====================================  ==========
+
+The total is about 15,000 flops, of which the eight output buffers hold
+8,704 (8 slices by 8 flits by 136 bits with port and VC).
+
+5.2 Path
+--------
+
+A header's first branch reaches the column bus 10 cycles after it is on the
+block's link pins. The registers of that path are given in the Brezice-MCR
+top microarchitecture, section 1. The offer crosses the block in cycle 4 and
+the grant in cycle 6, each registered at both ends.
+
+6 Floorplan
+===========
+
+6.1 Tile outline
+----------------
+
+The tile is square. Its side is derived in the table below from a mean cell
+area that is an assumption, to be replaced by the first synthesis's figure
+at RTL freeze.
+
+==================================  =========================================
+Quantity                            Value
+==================================  =========================================
+Instances                           24,000 (estimate)
+Mean cell area (assumption)         0.14 um², from about 5,000 scan flops of
+                                    0.36 um² (``SDFHx1``) and 19,000 other
+                                    cells of about 0.08 um²
+Cell area                           3,360 um²
+Starting utilization                52%
+Core area                           6,460 um²
+Side                                80.4 um, set to 297 rows of 0.27 um
+Outline                             80.19 um by 80.19 um (1,485 sites by
+                                    297 rows)
+==================================  =========================================
+
+The tile's rows fill its outline, with no core margin, so that the block's
+figures below hold. The tile routes signals on M1 to M6. In the tile's own
+frame the origin is the south-west corner, and the north edge is at y =
+80.19 um.
+
+6.2 M6 band
+-----------
+
+A band along the tile's north edge is left to the top on M6. Its height is a
+third of the tile's height plus 0.4 um, 27.13 um, from y = 53.06 um to the
+north edge. The band holds no tile signal on M6 and is open in the tile's
+LEF, except for three full-width VDD and VSS strap pairs, which are tile pins
+and feed the cells under the band. The pairs are centred at y = 57.58 um,
+66.63 um and 75.67 um, 9.04 um apart. Each strap is planned 0.096 um wide,
+with the VDD and VSS straps of a pair on M6 tracks three pitches apart, so a
+pair takes 6 of the band's M6 tracks.
+
+6.3 Tile placement
+------------------
+
+Data flows from west to east. The place of each unit is given in the table
+below.
+
+============================================  ================================
+Unit                                          Place
+============================================  ================================
+Link input and SEC-DED encoder                West edge, at the link pins
+Flit buffer and slot bitmaps                  Western half
+Route table and split engine                  South of centre, below the
+                                              band, so that its straps get
+                                              full M5 and M6
+Header rewrite, branch queue, output stage    Towards the east edge
+Ring node, register file, request logic       Along the north edge, under the
+                                              band
+============================================  ================================
+
+The tile's pins are on the edges given in the table below.
+
+=====  ========================================================================
+Edge   Pins
+=====  ========================================================================
+West   ``link_valid``, ``link_head``, ``link_tail``, ``link_vc``,
+       ``link_flit``, ``link_credit``
+East   ``branch_valid``, ``branch_head``, ``branch_tail``, ``branch_poison``,
+       ``branch_data``
+North  ``credit_request_*``, ``credit_grant_*``, ``ring_in_*``,
+       ``ring_out_*``, ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+=====  ========================================================================
+
+The ``clk`` pin is at the middle of the north edge (x = 40.10 um).
+
+6.4 Block outline
+-----------------
+
+The block is two rows of four tiles with a central channel between the rows
+and a vertical channel at both ends and between every two tiles. Every
+channel is 11.88 um wide (220 sites, or 44 rows for the central channel),
+within the limit of 12 um. The tiles touch the north and south edges, so the
+die is 4 x 80.19 + 5 x 11.88 = 380.16 um wide and 2 x 80.19 + 11.88 =
+172.26 um high. The tile pitch is 92.07 um in x. The floorplan may narrow a
+channel by whole sites or rows to put the tile pins on their tracks, and the
+figures that follow from the origins below (sections 7.4 and 8) then move
+with them.
+
+The bottom row is placed R0 and the top row MX, so that every tile's north
+edge, with its M6 band and north pins, faces the central channel. The
+placements are given in the table below, with the origin of each as the
+south-west corner of its placed outline.
+
+============  ===================  ===========
+Instance      Origin (um)          Orientation
+============  ===================  ===========
+``u_tile0``   (11.88, 0.00)        R0
+``u_tile1``   (103.95, 0.00)       R0
+``u_tile2``   (196.02, 0.00)       R0
+``u_tile3``   (288.09, 0.00)       R0
+``u_tile4``   (11.88, 92.07)       MX
+``u_tile5``   (103.95, 92.07)      MX
+``u_tile6``   (196.02, 92.07)      MX
+``u_tile7``   (288.09, 92.07)      MX
+============  ===================  ===========
+
+The arrangement is sketched below.
+
+.. code-block:: text
+
+    north: column buses, credit returns, clk, rst_n, top-row scan
+   +----+--------+----+--------+----+--------+----+--------+----+
+   | ch | tile 4 | ch | tile 5 | ch | tile 6 | ch | tile 7 | ch |
+   |    |  (MX)  |    |  (MX)  |    |  (MX)  |    |  (MX)  |    |  east: ring,
+   |----+--------+----+--------+----+--------+----+--------+----|  ring_clk,
+   |  central channel: slices, grant stages, clock root, agent  |  scan_en
+   |----+--------+----+--------+----+--------+----+--------+----|
+   | ch | tile 0 | ch | tile 1 | ch | tile 2 | ch | tile 3 | ch |
+   +----+--------+----+--------+----+--------+----+--------+----+
+    south: links, link credits, bottom-row scan
+
+The block's pins are on the edges given in the table below.
+
+=======  ======================================================================
+Edge     Pins
+=======  ======================================================================
+South    ``link_*`` and ``link_credit``, with tiles k and k + 4 in the x span
+         of tile column k, and ``scan_*`` of tiles 0 to 3 and of the top's
+         chains 96 to 107
+North    ``col_*``, ``col_ready`` and ``credit_*``, with column c in x =
+         47.52c to 47.52(c + 1) um, ``clk`` and ``rst_n`` at x = 190.08 um,
+         and ``scan_*`` of tiles 4 to 7 and of the top's chains 108 to 119
+East     ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``,
+         ``scan_en``
+=======  ======================================================================
+
+6.5 Top placement
+-----------------
+
+The top's units are placed as given in the table below.
+
+=============================  ==============================================
+Unit                           Place
+=============================  ==============================================
+Column slice c                 Central channel, centred at x = 47.52(c + 0.5)
+                               um, below column c's north pins
+Grant stage, route queue and   Central channel beside tile t's north edge,
+switch input register of t     the bottom row's in the channel's south half
+                               and the top row's in its north half
+Reset synchronisers            Centre of the central channel
+Clock root                     Centre of the central channel, (190.08,
+                               86.13) um
+Ring agent                     East end of the central channel
+Link and branch buffers        Vertical channels
+=============================  ==============================================
+
+Links run from their pins to the tiles' link registers through buffers only,
+and column outputs leave from the slices' registers. Each vertical channel
+carries the links of the tiles east of it and the branch buses of the tiles
+west of it, about 590 vertical wires at most against 762 M3, M5 and M7 tracks
+in 11.88 um, with M7 over the tiles besides.
+
+The area of the top is checked in the table below (derivation).
+
+==========================================  ==================================
+Quantity                                    Value
+==========================================  ==================================
+Central channel                             380.16 um x 11.88 um = 4,516 um²
+Channel share of one slice                  47.52 um x 11.88 um = 565 um²
+Flops of one slice                          1,480 x 0.36 um² = 539 um²
+Flops of the whole top                      15,000 x 0.36 um² = 5,470 um²
+Vertical channels over the tile rows        5 x 11.88 um x 160.38 um =
+                                            9,526 um²
+==========================================  ==================================
+
+The slices' flops alone fill 95% of their share of the central channel, so
+the slices as placed above cannot be built at a workable utilization. The
+top as a whole fits in its channels, at about 59% for an estimated
+8,300 um² of cells (15,000 flops and about 35,000 other cells). The first
+synthesis gives the real figure, and the floorplan then either moves the
+slices next to the vertical channels, where their buffers can spread, or sets
+a smaller output buffer (section 13).
+
+6.6 Routing layers
+------------------
+
+The use of each layer is given in the table below.
+
+=====  ==========  ==============================================================
+Layer  Direction   Use
+=====  ==========  ==============================================================
+M1     vertical    Tile and top cells, rails
+M2     horizontal  Tile and top signals, rails
+M3     vertical    Tile and top signals
+M4     horizontal  Tile and top signals
+M5     vertical    Tile signals and straps, top signals in the channels
+M6     horizontal  Tile signals and straps outside the band, top signals in the
+                   band and the channels
+M7     vertical    Top signals and straps, over the tiles and in the channels
+M8     horizontal  Power only, straps on the bump rows and over the central
+                   channel
+M9     vertical    Power only, straps on the bump columns
+=====  ==========  ==============================================================
+
+7 Power grid and IR drop
+========================
+
+7.1 Budget
+----------
+
+The static drop on each rail must stay within 3% of 0.7 V at 1.25 times the
+power-virus power. Static drop is linear in current, so the limit at the
+virus power itself is 2.4%. It is shared between the levels, whose drops
+add, as given in the table below.
+
+=========================================  ==========  ======================
+Part                                       Share       At 0.7 V
+=========================================  ==========  ======================
+Limit at 1.25 times the virus power        3.0%        21.0 mV
+Limit at the virus power                   2.4%        16.8 mV
+Tile, from its M6 pins to its cells        0.8%        5.6 mV
+Top, from the bumps to the tile pins and   1.6%        11.2 mV
+the top's cells
+=========================================  ==========  ======================
+
+7.2 Bumps
+---------
+
+The bumps are the only feed points. They form a 48 um grid with the first
+bump centred at (24 um, 24 um) from the die origin, VDD and VSS in a
+checkerboard. Bump (i, j) at (24 + 48i, 24 + 48j) um is VDD when i + j is
+even and VSS when it is odd. The die holds 8 columns (x = 24 to 360 um) and 4
+rows (y = 24 to 168 um), 16 VDD and 16 VSS bumps. They are given to sign-off
+as points on the M9 straps under each bump.
+
+7.3 Grids
+---------
+
+The tile grid has M1 and M2 rails on every row and M5 and M6 straps, denser
+over the split engine, and the three strap pairs in the band. Every tile M6
+strap is a pin. The top grid has M7 straps, shared with signals, that reach
+down to the tiles' M6 pins, M8 and M9 straps on the bump rows and columns,
+and M8 straps over the central channel, whose switch is the top's densest
+logic. The slices' centres (x = 23.76 + 47.52c um) lie within 3.6 um of the
+bump columns (x = 24 + 48c um).
+
+7.4 Bumps seen by each placement
+--------------------------------
+
+The tile pitch of 92.07 um is not a multiple of the 48 um bump pitch, so each
+tile column sees the bump columns 3.93 um further east in its own frame than
+the column before it. The bumps over each placement are given in the table
+below, in the tile's own frame (x from its west edge, y from its south edge
+as drawn, so the MX tiles are read unmirrored). Each placement sees four
+bumps, and the two not listed as VDD are VSS.
+
+============  ==============  ==============  ================================
+Instance      Bump x (um)     Bump y (um)     VDD bumps (x, y) in um
+============  ==============  ==============  ================================
+``u_tile0``   12.12, 60.12    24.00, 72.00    (12.12, 24.00), (60.12, 72.00)
+``u_tile1``   16.05, 64.05    24.00, 72.00    (16.05, 24.00), (64.05, 72.00)
+``u_tile2``   19.98, 67.98    24.00, 72.00    (19.98, 24.00), (67.98, 72.00)
+``u_tile3``   23.91, 71.91    24.00, 72.00    (23.91, 24.00), (71.91, 72.00)
+``u_tile4``   12.12, 60.12    4.26, 52.26     (12.12, 52.26), (60.12, 4.26)
+``u_tile5``   16.05, 64.05    4.26, 52.26     (16.05, 52.26), (64.05, 4.26)
+``u_tile6``   19.98, 67.98    4.26, 52.26     (19.98, 52.26), (67.98, 4.26)
+``u_tile7``   23.91, 71.91    4.26, 52.26     (23.91, 52.26), (71.91, 4.26)
+============  ==============  ==============  ================================
+
+In the bottom row a bump row lies over the split engine (y = 24 um) and one
+in the band (y = 72 um). In the top row the bump rows are at y = 4.26 um and
+52.26 um, so the split engine, south of centre, is about 20 um from the
+nearest bump row, and the top-row tiles are expected to see the larger drop.
+No bump row lies over the central channel, whose centre is 14 um from the
+row at y = 72 um. The worst drop is reported for each placement and for the
+top, with an IR map of each.
+
+8 Clock trees
+=============
+
+The clock targets are given in the table below.
+
+================================  ===========================================
+Target                            Value
+================================  ===========================================
+Skew within a tile                80 ps limit, 60 ps target
+Skew over every register of the   100 ps, measured by flat timing
+block
+Trunk to the eight tile ``clk``   Within 20 ps of each other
+pins
+================================  ===========================================
+
+The tile's tree starts at its ``clk`` pin at the middle of the north edge.
+Clock buffers are spread over the tile and not bunched under the split
+engine, whose current already sets the tile's worst drop. The 20 ps between
+the tile's target and its limit is the room that the spreading may spend.
+
+The top's root is at the centre of the central channel, reached from the
+``clk`` pin down the middle vertical channel. The tile ``clk`` pins lie at
+x = 51.98, 144.05, 236.12 and 328.19 um, symmetric about the root at x =
+190.08 um, so the trunk is a balanced H-tree of 92.07 um and 46.03 um
+branches with a 5.94 um drop to each pin. The top's registers are placed in the window of the
+tiles' register arrivals. A tile target of 60 ps and a trunk of 20 ps leave
+20 ps of the block's 100 ps for the top's own registers. ``ring_clk`` has its
+own small tree from the east edge to the agent and the eight tile
+``ring_clk`` pins.
+
+9 Test
+======
+
+9.1 Scan chains
+---------------
+
+Every flop is on a scan chain. A chain holds at most 600 flops of one clock,
+and no chain ends on the first stage of a synchroniser. Flops are swapped to
+scan flops after the floorplan and stitched by location after the first
+global placement. The chains and their ports are given in the table below.
+The block's numbering is that of the Brezice-MCR interface specification,
+section 5.
+
+======  =========  ==============  ========================  ==============
+Level   Chain      Clock           Block port bits           Capacity
+======  =========  ==============  ========================  ==============
+Tile t  0 to 10    ``clk``         12t to 12t + 10           6,600 flops
+Tile t  11         ``ring_clk``    12t + 11                  600 flops
+Top     0 to 22    ``clk``         96 to 118                 13,800 flops
+Top     23         ``ring_clk``    119                       600 flops
+======  =========  ==============  ========================  ==============
+
+The tile's 5,000 estimated core flops fill its 11 core chains to about 455
+each. In the RTL ``scan_out`` is tied 0 and ``scan_in`` is unread, and the
+flow stitches the chains. Each tile's chains reach the block's ports on the
+die edge nearest that tile.
+
+9.2 Constraints by mode
+-----------------------
+
+Scan ports have their budgets in the shift mode only. In the functional mode
+they get a false path with its written reason. In the shift mode the
+functional ports keep their functional budgets against the shift clock,
+because the scan flop's D pin keeps its setup arc there, so no endpoint is
+left unconstrained in either mode. ``scan_en`` is timed at the tile as a core
+input and reaches the tiles through a buffer tree from the block's east
+edge.
+
+10 Timing budgets
+=================
+
+10.1 Tile ports
+---------------
+
+Every tile port is registered next to its pin. The tile's port budgets are
+the time outside the tile, given in the table below. Core ports count from
+the mean arrival of ``clk`` at the tile's registers, ``ring_rst_n`` from the
+mean arrival of ``ring_clk``, and the ring's data ports from the ``ring_clk``
+pin.
+
+=====================================  =========  ==========  ================
+Ports                                  Input      Output      Mode
+=====================================  =========  ==========  ================
+``link_valid``, ``link_head``,         0.05 to                Both
+``link_tail``, ``link_vc``,            0.70 ns
+``link_flit``
+``link_credit``                                   0 to        Both
+                                                  0.75 ns
+``credit_grant_valid``,                0.05 to                Both
+``credit_grant_vc``                    0.70 ns
+``credit_request_*``, ``branch_*``                0 to        Both
+                                                  0.55 ns
+``rst_n``, ``scan_en``                 0.05 to                Both
+                                       0.55 ns
+``ring_rst_n``                         0.05 to                Both, against
+                                       0.55 ns                ``ring_clk``
+``ring_in_*``                          0.05 to                Both, against
+                                       4.0 ns                 ``ring_clk``
+``ring_out_*``                                    0 to        Both, against
+                                                  4.0 ns      ``ring_clk``
+``scan_in``, ``scan_out``              0.05 to    0 to        Shift only
+                                       3.0 ns     3.0 ns
+=====================================  =========  ==========  ================
+
+10.2 Block ports
+----------------
+
+The block's budgets are the specification's limits, given in the table
+below. They hold in both modes except the scan ports, and count from the
+mean arrival of ``clk``, the ring ports from the ``ring_clk`` pin. Every
+port is driven by ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF. The block's
+``rst_n`` and ``ring_rst_n`` are asynchronous and go straight to their
+synchronisers, so they are bounded like the other crossings.
+
+=============================  ================  ================  ==========
+Ports                          Input delay       Output delay      Mode
+=============================  ================  ================  ==========
+``link_*`` in                  0.05 to 0.50 ns                     Both
+``link_credit``                                  0 to 0.55 ns      Both
+``credit_*``                   0.05 to 0.40 ns                     Both
+``col_ready``                  0.05 to 0.55 ns                     Both
+``col_*`` out                                    0 to 0.55 ns      Both
+``ring_in_*``                  0.05 to 4.0 ns                      Both
+``ring_out_*``                                   0 to 4.0 ns       Both
+``scan_in``, ``scan_out``      0.05 to 3.0 ns    0 to 3.0 ns       Shift
+=============================  ================  ================  ==========
+
+10.3 Time left to the top's wiring
+----------------------------------
+
+The time that each budget leaves to the top's wire and logic is derived in
+the table below. The derivation assumes a clock-to-output time of 0.08 ns and
+a setup time of 0.03 ns for an LVT scan flop at the slow corner, to be
+replaced by the library's figures. It also assumes an offset of at most
+0.05 ns between a top register's clock and the mean arrival that a budget
+counts from (half of the block's skew limit), and of at most 0.02 ns between
+a tile's mean arrival and the block's (the trunk's matching). The 30 ps setup
+uncertainty is counted once per path, in the tile's or the block's own check.
+
+=====================================  =============================  =======
+Path                                   Derivation                     Top's
+                                                                      share
+=====================================  =============================  =======
+Block ``link_*`` pin to tile pin       0.70 - 0.50 - 0.02 (trunk)     0.18 ns
+Tile ``link_credit`` pin to block pin  (1.00 - 0.03 - 0.55) -         0.18 ns
+                                       (1.00 - 0.03 - 0.75) - 0.02
+Slice grant register to tile           0.70 - 0.08 - 0.05             0.57 ns
+``credit_grant_*``
+Tile ``credit_request_*`` and          0.55 - 0.03 - 0.05             0.47 ns
+``branch_*`` to the top's register
+``credit_*`` pins to the slice         1.00 - 0.03 - 0.40 - 0.03 -    0.49 ns
+register                               0.05
+``col_ready`` pin to the column        1.00 - 0.03 - 0.55 - 0.03 -    0.34 ns
+output register's enable               0.05
+Column output register to ``col_*``    1.00 - 0.03 - 0.55 - 0.08 -    0.29 ns
+pins                                   0.05
+=====================================  =============================  =======
+
+The ring and scan budgets leave 6.0 ns and 7.0 ns inside each side, far more
+than a registered port uses, so the top's ring and scan wiring is bounded by
+flat timing alone. The longest grant wire runs from slice 7 to tile 0 or 4,
+about 300 um, in its 0.57 ns.
+
+11 Sizing
+=========
+
+11.1 Branch queue
+-----------------
+
+A branch queue entry is written at the split (edge 3 of the latency table in
+the Brezice-MCR interface specification, section 4.4) and freed when the
+branch's tail enters the branch output register (edge 10 for a three-flit
+branch), so it lives about 8 cycles. A VC sending three-flit branches back
+to back starts one branch every 3 cycles, so it holds 8 / 3, rounded up to 3
+entries, at once. One entry is reserved for each escape VC, so that the two
+escape VCs can never block each other, which makes 3 + 2 = 5 the smallest
+depth. ``BRANCH_DEPTH`` is 6, one entry more, so that a grant that comes a
+cycle late does not stall the split engine. The parameter accepts 5 to 8.
+
+11.2 Request queues
+-------------------
+
+Each grant stage holds 4 requests per VC. The result of an offer is known 3
+cycles after it is made, so a VC sending one-flit branches needs 3 offers in
+flight, queue entries 0 to 2. The ``more`` hint of the third offer looks at
+entry 3. Four entries therefore cover the offers in flight and the hint, and
+the tile holds back a fifth ungranted request of a VC.
+
+11.3 Column buffer
+------------------
+
+A grant reserves room for the whole packet in the column's output buffer, and
+its flits leave the reservation as they move into the column output register.
+From the pipeline of the Brezice-MCR top microarchitecture, section 1, a
+grant loaded at edge 6 gives its header in the column output register at edge
+10, so a flit holds its place for 4 cycles plus its position in the packet.
+The use of the buffer for back-to-back three-flit packets A, B and C on one
+column is given in the table below, with ``used`` after each edge. A grant
+decision sees ``used`` as registered at the start of its cycle and not a flit
+that leaves in the same cycle, because ``col_ready`` arrives late in the
+cycle.
+
+=====  ===============  ======================  ======  ====================
+Edge   Grant            Flits that leave        Used    Needed by the grant
+=====  ===============  ======================  ======  ====================
+6      A (3)                                    3
+9      B (3)                                    6       3 + 3 = 6
+10                      A header                5
+11                      A payload               4
+12     C (3)            A tail                  6       4 + 3 = 7
+13                      B header                5
+=====  ===============  ======================  ======  ====================
+
+Full-rate chaining therefore needs 7 places. ``COLUMN_DEPTH`` is 8 so that a
+one-cycle gap in a packet (a payload flit that the tile waits for) keeps the
+next grants on time, where the need rises to 8.
+
+11.4 Horizontal wiring of the top
+---------------------------------
+
+Every tile's flits must reach every slice, so every vertical cut through the
+middle of the block is crossed by all eight switch buses. Over the tiles the
+top has horizontal tracks only in the two M6 bands, so the busiest cut passes
+through a tile column, through the central channel and the bands of the two
+tiles above and below it. The wires that cross it are counted in the table
+below (estimate).
+
+========================================  =========  =========  ===========
+Group                                     Per unit   Units      Wires
+========================================  =========  =========  ===========
+Switch bus (data 128, valid, head, tail,  140        8 tiles    1,120
+poison, column 3, port 3, VC 2)
+Offer (valid, VC 2, port 6, length 2,     13         8 tiles    104
+``follows``, ``more``)
+Grant (valid, tile 3, VC 2)               6          8 slices   48
+Ring hop (valid, data 8)                  9          4 hops     36
+Request error and overflow flags to the   1          8          8
+agent
+Resets, ``scan_en``, clock trunk          about 12              12
+Top scan chains                           about 4               4
+Total                                                           1,332
+========================================  =========  =========  ===========
+
+The tracks at that cut are counted in the table below, from the kit's pitches
+of 0.048 um on M4 and 0.064 um on M6.
+
+=======================================  =================  ===============
+Region                                   Height             Tracks
+=======================================  =================  ===============
+Central channel, M4                      11.88 um           247
+Central channel, M6                      11.88 um           185
+Two M6 bands, less 18 strap tracks each  2 x 27.13 um       2 x 405 = 810
+Total                                                       1,242
+=======================================  =================  ===============
+
+The count is 107% of the M4 and M6 tracks, so the long wires also need M2 in
+the central channel (330 tracks, shared with the rails and the cells' own
+pins) and the router's capacity on M4 and M6 there must not be reduced. If
+the slice keeps the port and VC of each granted packet and the grant
+stage takes a grant's VC from its own offers, the count falls by 56 to 1,276
+(103%). Nothing else may run along the channel that can run elsewhere. The
+global route of the block, at zero overflow, decides.
+
+12 Threshold voltage mix
+========================
+
+SLVT cells are at most 35% of the instances at each level and over the whole
+block, and LVT is unrestricted. Flops, clock buffers and clock gates are LVT.
+SLVT is spent first on the split loop and on the grant and ``col_ready``
+paths.
+
+13 Known risks
+==============
+
+The known risks and the way the design meets each are given in the table
+below.
+
+==========================  ===============================================
+Risk                        How the design meets it
+==========================  ===============================================
+The split loop must close   The VC is chosen from registered state, the
+in one cycle                loop holds only the lowest-bit isolate, the
+                            table read, the 64 compares and the clear, and
+                            SLVT goes there first.
+The first branch must       Pending bitmap from the link register, request
+leave within 12 cycles      from the split result, no top register on the
+                            links, 8 cycles at the tile and 10 at the block.
+The split engine is the     It sits south of centre, outside the M6 band,
+densest, highest-toggling   so its straps get full M5 and M6, and its straps
+logic and wants the         are denser. Three strap pairs feed the cells
+tracks its straps need      under the band.
+Each placement sees bumps   The offsets are derived per placement (section
+at another offset           7.4), and the worst drop and an IR map are
+                            reported for each placement and the top.
+Clock buffers bunched       Buffers are spread, paid for by the 20 ps
+under the split engine      between the tile's skew target and its limit.
+deepen the drop
+The grant path can span     Offers and grants are registered at both ends,
+the block's width           and the tile gives the grant 0.70 ns outside.
+``col_ready`` is used       It has 0.34 ns from the pin to the enable, and
+unregistered                the column output register sits at the slice.
+Horizontal wires exceed     Counted at 1,332 against 1,242 M4 and M6 tracks
+the M4 and M6 tracks        (section 11.4). The reductions given there and
+                            M2 in the channel are the margin, and the
+                            block's global route decides.
+The column buffers exceed   The top's flops are estimated at 15,000, and
+the top's estimates         its own instances at two to three times the
+                            16,000 estimate. The slices do not fit their
+                            share of the central channel (section 6.5).
+                            The first synthesis sets the figure, and the
+                            floorplan or ``COLUMN_DEPTH`` follows.
+The top's scan chains       The 23 core chains of the top hold 13,800
+cannot hold its flops       flops against about 15,000 estimated. The
+                            first synthesis sets the figure, and the chain
+                            length limit or the top's chain count must
+                            then be revisited.
+==========================  ===============================================
