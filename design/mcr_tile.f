@@ -1,0 +1,17 @@
+rtl/common/mcr_clock_gate.v
+rtl/common/mcr_sync2.v
+rtl/common/mcr_crc16.v
+rtl/common/mcr_secded_encode.v
+rtl/common/mcr_secded_decode.v
+rtl/tile/mcr_link_input.v
+rtl/tile/mcr_buffer_control.v
+rtl/tile/mcr_flit_buffer.v
+rtl/tile/mcr_route_table.v
+rtl/tile/mcr_split_engine.v
+rtl/tile/mcr_request_register.v
+rtl/tile/mcr_header_rewrite.v
+rtl/tile/mcr_branch_queue.v
+rtl/tile/mcr_output_stage.v
+rtl/tile/mcr_register_file.v
+rtl/tile/mcr_ring_node.v
+rtl/tile/mcr_tile.v

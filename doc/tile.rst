@@ -1,0 +1,254 @@
+..
+   ===========================================================================
+   tile.rst           Microarchitecture of the Brezice-MCR tile
+   ===========================================================================
+
+==================================
+Brezice-MCR tile microarchitecture
+==================================
+
+The tile ``mcr_tile`` serves one input link. It stores each flit with a
+SEC-DED code, splits every header's destination bitmap into branches, one per
+output port, and sends each branch once the top has granted it. This document
+gives the tile's registers and their timing. What is seen at the ports is
+specified in the Brezice-MCR interface specification, which this document
+does not repeat.
+
+1 Units
+=======
+
+The units are listed in the table below in the order of the data flow, with
+the state that each one holds.
+
+=========================  =================================================  ==========
+Module                     Function                                           Flops
+=========================  =================================================  ==========
+``mcr_link_input``         Link register, CRC and format check, drop state,   137
+                           SEC-DED encoding, error injection
+``mcr_flit_buffer``        12 slots of 137 bits and 12 bitmap copies of 64    2,412
+                           bits, one write port, header and payload reads
+``mcr_buffer_control``     Slot pointers, valid and done marks, owed credits  52
+``mcr_route_table``        128 entries of 6 bits, reset to the group number   768
+``mcr_split_engine``       Pending bitmaps, VC choice, split loop, waiting    457
+                           headers, branch pipeline register
+``mcr_request_register``   Request valid, port, length and tag per VC         40
+``mcr_header_rewrite``     Header correction, new bitmap and new CRC          124
+``mcr_branch_queue``       ``BRANCH_DEPTH`` entries, grant register, split    959 at
+                           order and grant order                              depth 6
+``mcr_output_stage``       Branch output register, payload correction         140
+``mcr_register_file``      Core side of the ring handshake, error counters,   67
+                           injection registers
+``mcr_ring_node``          Ring side of the handshake, frame forwarding       131
+=========================  =================================================  ==========
+
+``BRANCH_DEPTH`` is the tile's only parameter, from 5 to 8 with 6 as the
+default. Each entry adds 136 flops to the branch queue.
+
+2 Pipeline
+==========
+
+The path of a header's first branch is given in the table below for an idle
+tile, with the grant on the pins three cycles after the request. Each row
+names the register that is loaded at the start of the cycle.
+
+=====  ======================================================================
+Cycle  Register and the logic in front of it
+=====  ======================================================================
+0      Header on the link pins
+1      Link register. CRC, format and VC checks, SEC-DED encoding and the
+       choice of the VC to split in cycle 2 follow in this cycle.
+2      Buffer slot and bitmap copy written. Pending bitmap and split bitmap
+       loaded from the link register. The first split runs in this cycle.
+3      Request register on ``credit_request_*``, branch pipeline register.
+       The stored header is read and corrected (rewrite stage A).
+4      Rewrite stage B register. The new CRC is computed.
+5      Branch queue entry written and ready
+6      Grant on ``credit_grant_*``
+7      Grant register. The granted entry is found and its header selected.
+8      Branch header on ``branch_*``
+=====  ======================================================================
+
+The request leaves from the split result, in parallel with the rewrite, so a
+grant can arrive before the entry is written. An entry that is not yet ready
+is not started, and the branch waits in the grant order.
+
+3 Split loop
+============
+
+The split loop is the tile's one-cycle critical loop. Its inputs are three
+registers that are loaded one cycle ahead: the one-hot VC select, the table
+half select (minimal for VCs 0 and 1, escape for VCs 2 and 3) and a copy of
+the chosen VC's pending bitmap. In the loop the port of the lowest set group
+is found by a tree of 63 priority multiplexers, in which the lower half wins
+when it has a set group. All 64 entries of the chosen half are compared with
+that port. The subset of matching set groups goes to the branch pipeline
+register, and the rest is written back as the VC's pending bitmap.
+
+The VC for the next cycle is chosen round robin from registered state only. A
+VC is eligible when it has a nonzero pending bitmap or a bitmap to load, when
+it will have fewer than four ungranted requests, and when the branch queue has
+room for it (section 5). The VC split in the current cycle is counted as if
+its split takes a request and an entry, whether or not its bitmap then turns
+out to be empty. The next split bitmap is the split result when the same VC
+goes on without a reload, and otherwise a bitmap that does not depend on the
+split, so the loop ends in one AND-OR level.
+
+A VC whose pending bitmap is zero loads the next bitmap in the following
+cycle: the bitmap copy of its oldest waiting header, or the link register's
+bitmap when no header waits. Up to two headers can wait behind the packet
+being split. The cycle after a packet's last split therefore carries no split
+on that VC. A split is the packet's last when the VC's pending bitmap is zero
+in the cycle after it, and the branch carries that mark.
+
+4 Buffer slots and credits
+==========================
+
+Each VC has three slots, written and freed in arrival order. A flit is written
+at the VC's write slot, so a packet with its header in slot s has its payload
+in slots s + 1 and s + 2, modulo 3. A slot is marked done when the last
+branch of its packet has read it: the header slot in rewrite stage A of the
+last split, and each payload slot as the last branch sends that flit. The
+oldest slot of each VC is freed in the cycle in which it is done or later, one
+slot a cycle, and only after every older slot of the VC.
+
+A freed slot and a dropped flit each add one to the VC's owed credits, and one
+credit a cycle is returned on ``link_credit``. A slot read for the last time
+in cycle n returns its credit in cycle n + 1. The owed count starts at three,
+which returns the three credits of every VC after reset. Because the count
+never exceeds the three credits of a VC, it is two bits wide.
+
+With a sender that sends in the cycle in which it sees a credit, back-to-back
+three-flit broadcasts on one VC leave with no idle cycle between packets. Each
+cycle that the sender takes to use a credit adds one idle cycle at each packet
+boundary, because the next packet's first payload flit needs the slot of the
+current packet's first payload flit.
+
+A payload flit has arrived when its slot is valid. The output stage sends a
+branch's payload flits as they arrive, so ``branch_valid`` is low between
+the flits of a branch only while a payload flit is still on its way.
+
+5 Branch queue
+==============
+
+An entry is allocated at the split, written at the end of rewrite stage B and
+freed when its header is sent. The output stage keeps the VC, slot, length
+and last mark of the branch it is sending. The accounting is done on counts
+per VC, so that each escape VC always has an entry of its own.
+
+The rule for allocation is given in the table below, with ``held[v]`` the
+entries held by VC v and S the shared count, ``held[0] + held[1]`` plus, for
+each escape VC with at least one entry, ``held[v] - 1``.
+
+==========  =================================================================
+VC          An entry may be allocated when
+==========  =================================================================
+0, 1        S < ``BRANCH_DEPTH`` - 2
+2, 3        ``held[v]`` = 0, or S < ``BRANCH_DEPTH`` - 2
+==========  =================================================================
+
+The entry taken is the lowest free one. Each VC keeps its ungranted entries in
+split order in a queue of four. A grant takes the head of the granted VC's
+queue and puts the entry into the grant order, a queue of ``BRANCH_DEPTH``
+entries. The output stage starts the branch at the head of the grant order,
+or the branch of the grant register when the grant order is empty, in the
+cycle after the previous branch's tail is loaded.
+
+6 Output stage
+==============
+
+The output registers load one flit a cycle. A header comes from the branch
+queue entry with ``branch_poison`` set when the stored header had an
+uncorrectable error. A payload flit comes from the buffer through the SEC-DED
+decoder, with ``branch_poison`` set for an uncorrectable error. Single-bit
+errors are corrected and counted for every read, so a header with a corrected
+error that is read by k branches counts k times. The error events are
+registered once before the counters, so a counter shows an event one cycle
+after the read.
+
+7 Ring node
+===========
+
+7.1 Frames
+----------
+
+The ring node registers every byte at its pin and sends every byte that it
+passes from its output register, two cycles of ``ring_clk`` after the byte
+arrived. A command byte 0 with a hop count other than 0 is passed with the
+hop count lowered by one. A command with hop count 0 is taken off the ring,
+and every other frame passes unchanged.
+
+Responses from the node go into a gap of the passed stream: the node starts
+one only when its output register and its input register are both idle.
+While the response is being sent, arriving bytes pass through a four-cycle
+delay line, and the node returns to the direct path once the delay line and
+the output register are idle. The node field of every response is 0, because
+a tile has no way of knowing its place in the chain.
+
+7.2 Handshake
+-------------
+
+The node hands a command to the register file by a four-phase handshake. The
+address, data and direction are held in ring-domain registers from the cycle
+in which ``request`` rises until the handshake ends. The register file
+synchronises ``request`` with ``mcr_sync2``, performs the access in the first
+cycle in which it sees it high, holds the value after the access in a
+register and raises ``ack``. The node synchronises ``ack``, takes the held
+value when it sees ``ack`` high, lowers ``request``, and sends its response
+when it sees ``ack`` low again.
+
+The answers of the node are given in the table below.
+
+============================================  ===============================
+Condition at the command's last byte          Answer
+============================================  ===============================
+Core domain in reset                          Not ready, at once
+Handshake open                                Busy, at once
+Otherwise                                     Done, when the handshake ends
+============================================  ===============================
+
+The core domain's reset register is synchronised into the ring domain. A
+handshake that sees the core domain enter reset lowers ``request`` and answers
+"not ready". With the core domain running, the handshake crosses each
+synchroniser twice, and the response leaves about ten cycles of ``ring_clk``
+after the command's last byte.
+
+8 Resets and clock gating
+=========================
+
+``rst_n`` and ``ring_rst_n`` are each registered once in their own domain, and
+the registered resets drive the synchronous reset of every register. Outputs
+of the core domain are therefore low from the second rising edge of ``clk``
+after ``rst_n`` falls at the pin, and the tile leaves reset on the first
+rising edge after ``rst_n`` is high at the pin. The first link credit of each
+VC leaves in the second cycle after ``rst_n`` is first high at the pin. A core
+reset alone leaves the ring node running, so ``ring_out_*`` keeps forwarding
+frames and answers "not ready".
+
+The reset lengths of the specification cover the tile as follows. A core reset
+of 4 cycles of ``ring_clk`` lets the node see the reset through its
+synchroniser and lower an open request before the register file leaves reset.
+A ring reset of 8 cycles lowers the request and lets the register file lower
+``ack`` before the node leaves reset.
+
+Every group of registers that is loaded with an enable is clocked through
+``mcr_clock_gate``, whose enable is forced on during reset so that the group
+takes its reset value. The groups and their enables are listed in the table
+below.
+
+==========================  =======  ========================================
+Group                       Gates    Enable
+==========================  =======  ========================================
+Buffer slot and bitmap      12       Flit written into the slot
+Route table entry           128      Ring write to the entry
+Pending bitmap              4        Load or split of the VC
+Branch pipeline register    1        Split
+Rewrite stage B register    1        Branch in stage A
+Request port and length     4        Request of the VC
+Branch queue entry          6        Entry written, at depth 6
+Branch output data          1        Flit sent
+==========================  =======  ========================================
+
+Two crossings lead from ``ring_clk`` to ``clk`` and back, each through
+``mcr_sync2``: the request and the acknowledge of the handshake, whose data is
+held while they are high, and the core domain's reset register into the ring
+domain.

@@ -1,0 +1,343 @@
+// ============================================================================
+// mcr_split_engine.v Pending bitmaps, VC choice and the one-cycle split
+// ============================================================================
+
+module mcr_split_engine #(
+    parameter BRANCH_DEPTH = 8
+) (
+    input            clk,
+    input            rst_n,
+    input            scan_en,
+
+    input            header_valid,
+    input  [1:0]     header_vc,
+    input  [63:0]    header_bitmap,
+    input  [1:0]     header_length,
+    input  [1:0]     header_slot,
+
+    output [7:0]     bitmap_slot,
+    input  [255:0]   stored_bitmap,
+
+    input  [383:0]   minimal_ports,
+    input  [383:0]   escape_ports,
+
+    input  [11:0]    occupancy,
+    input  [11:0]    ungranted,
+    input  [2:0]     alloc_entry,
+
+    output           split_fire,
+    output [1:0]     split_fire_vc,
+    output [5:0]     split_port,
+    output [1:0]     split_fire_length,
+
+    output reg       split_valid,
+    output reg [1:0] split_vc,
+    output reg [2:0] split_entry,
+    output reg [63:0] split_subset,
+    output reg [1:0] split_slot,
+    output reg [1:0] split_length,
+    output           split_last
+);
+
+    localparam integer SHARED_COUNT   = BRANCH_DEPTH - 2;
+    localparam [5:0]   SHARED_ENTRIES = SHARED_COUNT[5:0];
+
+    // ------------------------------------------------------------------------
+    // Split loop
+    // ------------------------------------------------------------------------
+
+    // The VC, its bitmap and the table half are registered one cycle ahead,
+    // so the loop starts straight from flops.
+    reg [3:0]  select_q;
+    reg        escape_q;
+    reg [63:0] split_bitmap_q;
+
+    wire [383:0] route = escape_q ? escape_ports : minimal_ports;
+
+    // Port of the lowest set group, by a tree of priority multiplexers in
+    // which the lower half wins when it has a set group
+    wire [126:0] tree_any;
+    wire [761:0] tree_port;
+
+    assign tree_any[63:0]   = split_bitmap_q;
+    assign tree_port[383:0] = route;
+
+    genvar node;
+    genvar group;
+    generate
+        for (node = 0; node < 63; node = node + 1) begin : g_tree
+            wire       low_any   = tree_any[2*node];
+            wire       high_any  = tree_any[2*node+1];
+            wire [5:0] low_port  = tree_port[12*node+5:12*node];
+            wire [5:0] high_port = tree_port[12*node+11:12*node+6];
+
+            assign tree_any[64+node]                  = low_any | high_any;
+            assign tree_port[384+6*node+5:384+6*node] = low_any ? low_port : high_port;
+        end
+    endgenerate
+
+    assign split_port = tree_port[384+6*62+5:384+6*62];
+
+    // Every group mapped to that port
+    wire [63:0] match;
+
+    generate
+        for (group = 0; group < 64; group = group + 1) begin : g_match
+            assign match[group] = (route[6*group+5:6*group] == split_port);
+        end
+    endgenerate
+
+    wire [63:0] subset    = split_bitmap_q & match;
+    wire [63:0] remaining = split_bitmap_q & ~match;
+
+    assign split_fire = tree_any[126];
+
+    wire [1:0] select_index = {select_q[3] | select_q[2], select_q[3] | select_q[1]};
+
+    assign split_fire_vc = select_index;
+
+    // ------------------------------------------------------------------------
+    // Per-VC packet state
+    // ------------------------------------------------------------------------
+
+    wire [63:0] pending [0:3];
+    reg  [1:0]  current_slot   [0:3];
+    reg  [1:0]  current_length [0:3];
+    reg  [1:0]  waiting_slot   [0:7];
+    reg  [1:0]  waiting_length [0:7];
+    reg  [1:0]  waiting_count  [0:3];
+
+    wire [3:0]  pending_nonzero;
+    wire [3:0]  waiting;
+    wire [3:0]  fifo_load;
+    wire [3:0]  link_load;
+    wire [3:0]  load;
+    wire [3:0]  push;
+    wire [63:0] pending_next [0:3];
+    wire [63:0] pending_other [0:3];
+
+    genvar v;
+    generate
+        for (v = 0; v < 4; v = v + 1) begin : g_vc
+            wire header_here = header_valid & (header_vc == v);
+
+            assign pending_nonzero[v] = |pending[v];
+            assign waiting[v]         = (waiting_count[v] != 2'd0);
+            assign fifo_load[v]       = ~pending_nonzero[v] & waiting[v];
+            assign link_load[v]       = ~pending_nonzero[v] & ~waiting[v] & header_here;
+            assign load[v]            = fifo_load[v] | link_load[v];
+            assign push[v]            = header_here & ~link_load[v];
+
+            wire [63:0] load_bitmap = fifo_load[v] ? stored_bitmap[64*v+63:64*v] : header_bitmap;
+
+            // Written when loaded or split, so the split result needs one
+            // multiplexer level only
+            assign pending_next[v] = load[v] ? load_bitmap : remaining;
+            assign pending_other[v] = load[v] ? load_bitmap : (select_q[v] ? 64'd0 : pending[v]);
+
+            // Pending bitmap
+            wire gated_clk;
+
+            mcr_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (load[v] | select_q[v]),
+                .rst_n     (rst_n),
+                .scan_en   (scan_en),
+                .gated_clk (gated_clk)
+            );
+
+            reg [63:0] pending_q;
+
+            always @(posedge gated_clk) begin
+                if (!rst_n) begin
+                    pending_q <= 64'd0;
+                end else begin
+                    pending_q <= pending_next[v];
+                end
+            end
+
+            assign pending[v] = pending_q;
+
+            assign bitmap_slot[2*v+1:2*v] = waiting_slot[2*v];
+        end
+    endgenerate
+
+    // Current packet and the headers waiting behind it
+    integer vc;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            for (vc = 0; vc < 4; vc = vc + 1) begin
+                current_slot[vc]       <= 2'd0;
+                current_length[vc]     <= 2'd0;
+                waiting_slot[2*vc]     <= 2'd0;
+                waiting_slot[2*vc+1]   <= 2'd0;
+                waiting_length[2*vc]   <= 2'd0;
+                waiting_length[2*vc+1] <= 2'd0;
+                waiting_count[vc]      <= 2'd0;
+            end
+        end else begin
+            for (vc = 0; vc < 4; vc = vc + 1) begin
+                if (fifo_load[vc]) begin
+                    current_slot[vc]   <= waiting_slot[2*vc];
+                    current_length[vc] <= waiting_length[2*vc];
+                end else if (link_load[vc]) begin
+                    current_slot[vc]   <= header_slot;
+                    current_length[vc] <= header_length;
+                end
+
+                if (fifo_load[vc]) begin
+                    waiting_slot[2*vc]   <= waiting_slot[2*vc+1];
+                    waiting_length[2*vc] <= waiting_length[2*vc+1];
+                end
+
+                if (push[vc]) begin
+                    if (waiting_count[vc] == (fifo_load[vc] ? 2'd1 : 2'd0)) begin
+                        waiting_slot[2*vc]   <= header_slot;
+                        waiting_length[2*vc] <= header_length;
+                    end else begin
+                        waiting_slot[2*vc+1]   <= header_slot;
+                        waiting_length[2*vc+1] <= header_length;
+                    end
+                end
+
+                waiting_count[vc] <= waiting_count[vc] + {1'b0, push[vc]} - {1'b0, fifo_load[vc]};
+            end
+        end
+    end
+
+    assign split_fire_length = current_length[select_index];
+
+    // ------------------------------------------------------------------------
+    // VC for the next cycle
+    // ------------------------------------------------------------------------
+
+    // The VC split in this cycle is counted as taking a request and a queue
+    // entry, whether or not its bitmap turns out to be empty.
+    wire [3:0] occupancy_next [0:3];
+    wire [3:0] ungranted_next [0:3];
+    wire [5:0] shared_share   [0:3];
+
+    generate
+        for (v = 0; v < 4; v = v + 1) begin : g_count
+            assign occupancy_next[v] = {1'b0, occupancy[3*v+2:3*v]} + {3'd0, select_q[v]};
+            assign ungranted_next[v] = {1'b0, ungranted[3*v+2:3*v]} + {3'd0, select_q[v]};
+
+            if (v < 2) begin : g_minimal
+                assign shared_share[v] = {2'b00, occupancy_next[v]};
+            end else begin : g_escape
+                assign shared_share[v] = (occupancy_next[v] == 4'd0) ? 6'd0 : {2'b00, occupancy_next[v] - 4'd1};
+            end
+        end
+    endgenerate
+
+    wire [5:0] shared_used = shared_share[0] + shared_share[1] + shared_share[2] + shared_share[3];
+    wire       shared_room = (shared_used < SHARED_ENTRIES);
+
+    wire [3:0] eligible;
+
+    generate
+        for (v = 0; v < 4; v = v + 1) begin : g_eligible
+            wire request_room = (ungranted_next[v] < 4'd4);
+            wire queue_room;
+
+            if (v < 2) begin : g_minimal
+                assign queue_room = shared_room;
+            end else begin : g_escape
+                assign queue_room = shared_room | (occupancy_next[v] == 4'd0);
+            end
+
+            assign eligible[v] = (pending_nonzero[v] | load[v]) & request_room & queue_room;
+        end
+    endgenerate
+
+    // Round robin from the VC after the last one chosen
+    reg [1:0] last_vc;
+    reg [3:0] select_next;
+    reg       found;
+    reg [1:0] candidate;
+    integer   step;
+
+    always @(*) begin
+        select_next = 4'd0;
+        found = 1'b0;
+        candidate = 2'd0;
+        for (step = 1; step <= 4; step = step + 1) begin
+            candidate = last_vc + step[1:0];
+            if (!found && eligible[candidate]) begin
+                select_next = 4'd1 << candidate;
+                found = 1'b1;
+            end
+        end
+    end
+
+    // The next bitmap is the split result when the same VC goes on without a
+    // reload, else another bitmap that does not depend on this split
+    wire keep_remaining = |(select_next & select_q & ~load);
+
+    wire [63:0] split_bitmap_other = ({64{select_next[0]}} & pending_other[0])
+                                   | ({64{select_next[1]}} & pending_other[1])
+                                   | ({64{select_next[2]}} & pending_other[2])
+                                   | ({64{select_next[3]}} & pending_other[3]);
+
+    wire [63:0] split_bitmap_next = ({64{keep_remaining}} & remaining) | split_bitmap_other;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            select_q       <= 4'd0;
+            escape_q       <= 1'b0;
+            split_bitmap_q <= 64'd0;
+            last_vc        <= 2'd3;
+        end else begin
+            select_q       <= select_next;
+            escape_q       <= select_next[2] | select_next[3];
+            split_bitmap_q <= split_bitmap_next;
+            if (found) begin
+                last_vc <= {select_next[3] | select_next[2], select_next[3] | select_next[1]};
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Branch pipeline register
+    // ------------------------------------------------------------------------
+
+    wire split_gated_clk;
+
+    mcr_clock_gate u_split_gate (
+        .clk       (clk),
+        .enable    (split_fire),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (split_gated_clk)
+    );
+
+    always @(posedge split_gated_clk) begin
+        if (!rst_n) begin
+            split_vc     <= 2'd0;
+            split_entry  <= 3'd0;
+            split_subset <= 64'd0;
+            split_slot   <= 2'd0;
+            split_length <= 2'd0;
+        end else begin
+            split_vc     <= select_index;
+            split_entry  <= alloc_entry;
+            split_subset <= subset;
+            split_slot   <= current_slot[select_index];
+            split_length <= current_length[select_index];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            split_valid <= 1'b0;
+        end else begin
+            split_valid <= split_fire;
+        end
+    end
+
+    // The pending bitmap of the VC is not reloaded in the cycle after a split,
+    // so an empty bitmap here means that the split was the packet's last.
+    assign split_last = ~pending_nonzero[split_vc];
+
+endmodule
