@@ -1,0 +1,63 @@
+# ===========================================================================
+# config.mk          Layout flow settings of the tile
+# ===========================================================================
+
+TILE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR   := $(abspath $(TILE_FLOW_DIR)/../..)
+
+include $(PROJECT_DIR)/tools/tools.mk
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+
+export DESIGN_NAME     = mcr_tile
+export DESIGN_NICKNAME = mcr_tile
+export PLATFORM        = asap7
+
+export VERILOG_FILES = $(TILE_NETLIST)
+export SDC_FILE      = $(PROJECT_DIR)/constraints/mcr_tile_func.sdc
+
+# The flow times the functional mode with scan_en free, so that the shift
+# paths between flops are repaired for hold as well.
+export MCR_SCAN_EN_FREE = 1
+
+# ---------------------------------------------------------------------------
+# Libraries and corners
+# ---------------------------------------------------------------------------
+
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+export CORE_UTILIZATION  = 52
+export CORE_ASPECT_RATIO = 1
+export CORE_MARGIN       = 1.08
+
+export FOOTPRINT_TCL      = $(TILE_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/floorplan.tcl
+export PDN_TCL            = $(TILE_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL       = $(TILE_FLOW_DIR)/band_blockage.tcl
+
+# ---------------------------------------------------------------------------
+# Routing layers
+# ---------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.66
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
