@@ -1,0 +1,1289 @@
+// ============================================================================
+// mcr_tile_tb.sv     Self-checking testbench of the tile
+// ============================================================================
+`timescale 1ns/1ps
+
+module mcr_tile_tb;
+  import mcr_model_pkg::*;
+
+  // ==========================================================================
+  // Bench settings
+  // ==========================================================================
+
+  localparam real RING_PERIOD_NS     = 10.0;
+  localparam int  RING_RESET_CYCLES  = 8;
+  localparam int  CORE_RESET_CYCLES  = 64;
+  localparam int  CORE_RESET_RING_CYCLES = 4;
+  localparam int  BLOCK_GRANT_DELAY  = 3;
+  localparam int  GRANT_TO_HEADER    = 2;
+
+  // A payload flit on the link pins in cycle a may hold a started branch
+  // (branch_valid low) up to cycle a + PAYLOAD_LAG - 1, which allows the
+  // link register, the buffer write and one read stage.
+  localparam int  PAYLOAD_LAG        = 4;
+
+  // Core outputs must be low from this many cycles after rst_n falls, which
+  // allows a register on rst_n and the output register.
+  localparam int  RESET_OUTPUT_LAG   = 3;
+
+  // Latency table for an idle tile
+  localparam int  LINK_TO_REQUEST    = 3;
+  localparam int  LINK_TO_BRANCH     = 8;
+
+  string  test_name;
+  int     seed;
+  real    period_ns;
+  int cycle = 0;
+  int     core_reset_cycles;
+
+  // ==========================================================================
+  // Clocks and the design
+  // ==========================================================================
+
+  logic         clk = 1'b0;
+  logic         ring_clk = 1'b0;
+  logic         rst_n;
+  logic         ring_rst_n;
+  logic         link_valid;
+  logic         link_head;
+  logic         link_tail;
+  logic [1:0]   link_vc;
+  logic [127:0] link_flit;
+  logic [3:0]   link_credit;
+  logic         branch_valid;
+  logic         branch_head;
+  logic         branch_tail;
+  logic         branch_poison;
+  logic [127:0] branch_data;
+  logic [3:0]   credit_request_valid;
+  logic [3:0]   credit_request_tag;
+  logic [23:0]  credit_request_port;
+  logic [7:0]   credit_request_length;
+  logic         credit_grant_valid;
+  logic [1:0]   credit_grant_vc;
+  logic         ring_in_valid;
+  logic [7:0]   ring_in_data;
+  logic         ring_out_valid;
+  logic [7:0]   ring_out_data;
+  logic         scan_en;
+  logic [11:0]  scan_in;
+  logic [11:0]  scan_out;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "traffic";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    core_reset_cycles = CORE_RESET_CYCLES;
+    if ($ceil(CORE_RESET_RING_CYCLES * RING_PERIOD_NS / period_ns) > core_reset_cycles)
+      core_reset_cycles = int'($ceil(CORE_RESET_RING_CYCLES * RING_PERIOD_NS / period_ns));
+  end
+
+  // Core clock from +period_ns. Both delays are set at run time.
+  /* verilator lint_off ZERODLY */
+  initial begin
+    #0.01;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // Ring clock, with a phase that moves with the seed
+  initial begin
+    #0.01;
+    #(1.37 + 0.61 * (seed % 13));
+    forever begin
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+  /* verilator lint_on ZERODLY */
+
+  assign scan_en = 1'b0;
+  assign scan_in = 12'h000;
+
+  mcr_tile dut (
+    .clk                   (clk),
+    .ring_clk              (ring_clk),
+    .rst_n                 (rst_n),
+    .ring_rst_n            (ring_rst_n),
+    .scan_en               (scan_en),
+    .scan_in               (scan_in),
+    .scan_out              (scan_out),
+    .link_valid            (link_valid),
+    .link_head             (link_head),
+    .link_tail             (link_tail),
+    .link_vc               (link_vc),
+    .link_flit             (link_flit),
+    .link_credit           (link_credit),
+    .branch_valid          (branch_valid),
+    .branch_head           (branch_head),
+    .branch_tail           (branch_tail),
+    .branch_poison         (branch_poison),
+    .branch_data           (branch_data),
+    .credit_request_valid  (credit_request_valid),
+    .credit_request_tag    (credit_request_tag),
+    .credit_request_port   (credit_request_port),
+    .credit_request_length (credit_request_length),
+    .credit_grant_valid    (credit_grant_valid),
+    .credit_grant_vc       (credit_grant_vc),
+    .ring_in_valid         (ring_in_valid),
+    .ring_in_data          (ring_in_data),
+    .ring_out_valid        (ring_out_valid),
+    .ring_out_data         (ring_out_data)
+  );
+
+  mcr_tile_ring_agent ring (
+    .ring_clk       (ring_clk),
+    .rst_n          (rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // ==========================================================================
+  // Records
+  // ==========================================================================
+
+  typedef enum int {
+    PACKET_GOOD,
+    PACKET_BAD_CRC,
+    PACKET_EMPTY_BITMAP,
+    PACKET_ZERO_LENGTH
+  } packet_kind_t;
+
+  class bench_packet;
+    int            id;
+    int            vc;
+    int            length;
+    flit_t         flit [3];
+    header_check_t check;
+    stored_error_t stored [3];
+    int        arrival [3];
+    int            sent;
+    int            hold_after;
+    branch_t       branches [$];
+    int            branches_done;
+    int        first_header;
+    int        last_tail;
+    int            stall_cycles;
+    bit            done;
+  endclass
+
+  class bench_branch;
+    bench_packet packet;
+    int          index;
+    port_t       port;
+    bitmap_t     subset;
+    int      request_cycle;
+    int      grant_ready;
+    int      grant_cycle;
+  endclass
+
+  mcr_tile_registers registers = new();
+
+  // ==========================================================================
+  // Core-domain state
+  // ==========================================================================
+
+  typedef enum int {
+    GRANT_BLOCK,
+    GRANT_RANDOM
+  } grant_mode_t;
+
+  // Settings of the test sequence
+  grant_mode_t grant_mode = GRANT_BLOCK;
+  int          grant_delay_max = 0;
+  int          grant_percent = 100;
+  bit          hold_minimal_grants = 0;
+  bit          send_interleave = 1;
+  int          send_idle_percent = 0;
+  bit          link_hold = 0;
+  bit          check_exact_timing = 0;
+  bit          check_latency_table = 0;
+  bit          check_back_to_back = 0;
+
+  // Sender
+  bench_packet send_queue [VCS][$];
+  bench_packet send_order [$];
+  int          credits [VCS];
+  int          send_pointer = 0;
+  int          packet_count = 0;
+
+  // Requests and grants
+  bench_branch expected_requests [VCS][$];
+  bench_branch ungranted [VCS][$];
+  bench_branch granted [$];
+  bit          expected_tag [VCS];
+
+  // Branch output
+  bench_branch current;
+  int          current_flit;
+  int      last_tail_cycle;
+  bench_packet open_packets [$];
+
+  // Core reset
+  int          core_reset_request = 0;
+  int          core_reset_left = 0;
+  bit          core_in_reset = 1;
+  int      core_reset_start = 0;
+
+  // Figures
+  int      branch_flits = 0;
+  int      first_branch_header = -1;
+  int      last_branch_tail = -1;
+  int          worst_first_branch = 0;
+  int          packets_finished = 0;
+  int          branches_checked = 0;
+  int          ring_commands = 0;
+  int          core_resets = 0;
+  int          stall_cycles = 0;
+  int      last_activity = 0;
+
+  function automatic void fail(input string reason);
+    $display("BENCH FAIL %s: %s (cycle %0d)", test_name, reason, cycle);
+    $fatal(1, "tile bench");
+  endfunction
+
+  function automatic flit_t random_flit();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic bitmap_t random_bitmap(input int bits);
+    bitmap_t bitmap;
+    bitmap = '0;
+    if (bits >= 64)
+      return {$urandom, $urandom};
+    while ($countones(bitmap) < bits)
+      bitmap[$urandom_range(63, 0)] = 1'b1;
+    return bitmap;
+  endfunction
+
+  // Sender and bench side of a core reset
+  function automatic void core_flush();
+    for (int v = 0; v < VCS; v++) begin
+      send_queue[v].delete();
+      expected_requests[v].delete();
+      ungranted[v].delete();
+      credits[v] = 0;
+      expected_tag[v] = 1'b1;
+    end
+    send_order.delete();
+    granted.delete();
+    open_packets.delete();
+    current = null;
+    last_tail_cycle = -1000;
+    registers.reset();
+  endfunction
+
+  // ==========================================================================
+  // Core-domain monitor, grant side and link sender
+  // ==========================================================================
+
+  // Header of a branch as it must leave
+  function automatic void check_branch_header(input bench_branch branch);
+    bench_packet packet;
+    flit_t       expected;
+    packet = branch.packet;
+    if (branch_tail !== (packet.length == 1))
+      fail("branch_tail wrong on a header");
+    if (packet.stored[0] == STORED_UNCORRECTABLE) begin
+      if (branch_poison !== 1'b1)
+        fail($sformatf("header of packet %0d not poisoned", packet.id));
+      if (branch_data[63:0] !== branch.subset)
+        fail($sformatf("poisoned header of packet %0d carries bitmap %h, expected %h", packet.id,
+                       branch_data[63:0], branch.subset));
+    end else begin
+      expected = header_rewrite(packet.flit[0], branch.subset);
+      if (branch_poison !== 1'b0)
+        fail($sformatf("header of packet %0d poisoned", packet.id));
+      if (branch_data !== expected)
+        fail($sformatf("packet %0d branch to port %0d: header %h, expected %h", packet.id, branch.port,
+                       branch_data, expected));
+    end
+  endfunction
+
+  function automatic void check_payload(input bench_branch branch, input int index);
+    bench_packet packet;
+    packet = branch.packet;
+    if (branch_head !== 1'b0)
+      fail("branch_head on a payload flit");
+    if (branch_tail !== (index == packet.length - 1))
+      fail("branch_tail wrong on a payload flit");
+    if (packet.arrival[index] < 0 || cycle <= packet.arrival[index])
+      fail($sformatf("packet %0d flit %0d sent before it arrived", packet.id, index));
+    if (packet.stored[index] == STORED_UNCORRECTABLE) begin
+      if (branch_poison !== 1'b1)
+        fail($sformatf("packet %0d flit %0d not poisoned", packet.id, index));
+    end else begin
+      if (branch_poison !== 1'b0)
+        fail($sformatf("packet %0d flit %0d poisoned", packet.id, index));
+      if (branch_data !== packet.flit[index])
+        fail($sformatf("packet %0d flit %0d: %h, expected %h", packet.id, index, branch_data,
+                       packet.flit[index]));
+    end
+  endfunction
+
+  // A branch has passed its tail
+  function automatic void finish_branch(input bench_branch branch);
+    bench_packet packet;
+    packet = branch.packet;
+    for (int i = 0; i < packet.length; i++)
+      registers.count_reads(packet.stored[i], 1);
+    packet.branches_done++;
+    branches_checked++;
+    packet.last_tail = cycle;
+    if (packet.branches_done == packet.branches.size()) begin
+      packet.done = 1;
+      packets_finished++;
+      if (check_back_to_back) begin
+        if (cycle - packet.first_header + 1 - packet.stall_cycles != packet.length * packet.branches.size())
+          fail($sformatf("packet %0d took %0d cycles with %0d stalls for %0d branches", packet.id,
+                         cycle - packet.first_header + 1, packet.stall_cycles, packet.branches.size()));
+      end
+      foreach (open_packets[i])
+        if (open_packets[i] == packet) begin
+          open_packets.delete(i);
+          break;
+        end
+    end
+  endfunction
+
+  function automatic void monitor_outputs();
+    bench_branch branch;
+    bit          expected_tag_now;
+    int          port;
+    int          length;
+
+    // Reset: every core output low
+    if (core_in_reset) begin
+      if (cycle - core_reset_start >= RESET_OUTPUT_LAG) begin
+        if (link_credit !== 4'h0 || branch_valid !== 1'b0 || branch_head !== 1'b0 || branch_tail !== 1'b0 ||
+            branch_poison !== 1'b0 || branch_data !== '0 || credit_request_valid !== 4'h0 ||
+            credit_request_tag !== 4'h0 || credit_request_port !== '0 || credit_request_length !== '0)
+          fail("core output not low in reset");
+      end
+      return;
+    end
+
+    // Link credits
+    for (int v = 0; v < VCS; v++) begin
+      if (link_credit[v] === 1'b1) begin
+        credits[v]++;
+        if (credits[v] > SLOTS_PER_VC)
+          fail($sformatf("VC %0d returned a fourth credit", v));
+      end else if (link_credit[v] !== 1'b0)
+        fail("link_credit unknown");
+    end
+
+    // Requests
+    for (int v = 0; v < VCS; v++) begin
+      if (credit_request_valid[v] === 1'b1) begin
+        last_activity = cycle;
+        if (expected_requests[v].size() == 0)
+          fail($sformatf("request on VC %0d without a branch", v));
+        branch = expected_requests[v].pop_front();
+        port = int'(credit_request_port[6 * v +: 6]);
+        length = int'(credit_request_length[2 * v +: 2]);
+        if (port != int'(branch.port) || length != branch.packet.length)
+          fail($sformatf("VC %0d request for port %0d length %0d, expected port %0d length %0d", v, port, length,
+                         branch.port, branch.packet.length));
+        if (credit_request_tag[v] !== expected_tag[v])
+          fail($sformatf("VC %0d request tag did not toggle", v));
+        expected_tag[v] = ~expected_tag[v];
+        if (check_latency_table && branch.index == 0 && cycle - branch.packet.arrival[0] != LINK_TO_REQUEST)
+          fail($sformatf("first request %0d cycles after the header, expected %0d",
+                         cycle - branch.packet.arrival[0], LINK_TO_REQUEST));
+        branch.request_cycle = cycle;
+        branch.grant_ready = cycle + 1 + $urandom_range(grant_delay_max, 0);
+        ungranted[v].push_back(branch);
+        if (ungranted[v].size() > MAX_UNGRANTED)
+          fail($sformatf("VC %0d has five ungranted requests", v));
+      end else if (credit_request_valid[v] !== 1'b0)
+        fail("credit_request_valid unknown");
+    end
+
+    // Branch output
+    if (branch_valid === 1'b1) begin
+      last_activity = cycle;
+      branch_flits++;
+      if (current == null) begin
+        if (branch_head !== 1'b1)
+          fail("branch flit without a header");
+        if (granted.size() == 0)
+          fail("branch sent without a grant");
+        current = granted.pop_front();
+        if (cycle < current.grant_cycle + GRANT_TO_HEADER)
+          fail("branch header less than two cycles after its grant");
+        if (check_exact_timing) begin
+          int due;
+          due = current.grant_cycle + GRANT_TO_HEADER;
+          if (last_tail_cycle + 1 > due)
+            due = last_tail_cycle + 1;
+          if (cycle != due)
+            fail($sformatf("branch header in cycle %0d, due in cycle %0d", cycle, due));
+        end
+        if (current.index == 0) begin
+          current.packet.first_header = cycle;
+          if (cycle - current.packet.arrival[0] > worst_first_branch)
+            worst_first_branch = cycle - current.packet.arrival[0];
+          if (check_latency_table && cycle - current.packet.arrival[0] != LINK_TO_BRANCH)
+            fail($sformatf("first branch %0d cycles after the header, expected %0d",
+                           cycle - current.packet.arrival[0], LINK_TO_BRANCH));
+        end
+        if (first_branch_header < 0)
+          first_branch_header = cycle;
+        check_branch_header(current);
+        current_flit = 1;
+      end else begin
+        if (branch_head !== 1'b0)
+          fail("branch header inside a branch");
+        check_payload(current, current_flit);
+        current_flit++;
+      end
+      if (current_flit == current.packet.length) begin
+        last_tail_cycle = cycle;
+        last_branch_tail = cycle;
+        finish_branch(current);
+        current = null;
+      end
+    end else if (branch_valid === 1'b0) begin
+      if (current != null) begin
+        // A started branch may only wait for a payload flit still on its way
+        if (current.packet.arrival[current_flit] >= 0 &&
+            cycle >= current.packet.arrival[current_flit] + PAYLOAD_LAG)
+          fail($sformatf("packet %0d branch stalled with flit %0d stored", current.packet.id, current_flit));
+        current.packet.stall_cycles++;
+        stall_cycles++;
+      end else if (check_back_to_back) begin
+        foreach (open_packets[i])
+          if (open_packets[i].branches_done != 0)
+            fail($sformatf("gap between branches of packet %0d", open_packets[i].id));
+      end
+    end else
+      fail("branch_valid unknown");
+  endfunction
+
+  // Grant side of the top: per-VC request queues, one grant a cycle
+  function automatic void drive_grant();
+    int candidates [$];
+    int choice;
+    int oldest;
+    credit_grant_valid <= 1'b0;
+    credit_grant_vc <= 2'd0;
+    for (int v = 0; v < VCS; v++) begin
+      if (ungranted[v].size() == 0)
+        continue;
+      if (hold_minimal_grants && !vc_is_escape(v))
+        continue;
+      if (grant_mode == GRANT_BLOCK) begin
+        if (cycle >= ungranted[v][0].request_cycle + BLOCK_GRANT_DELAY)
+          candidates.push_back(v);
+      end else if (cycle >= ungranted[v][0].grant_ready)
+        candidates.push_back(v);
+    end
+    if (candidates.size() == 0)
+      return;
+    if (grant_mode == GRANT_BLOCK) begin
+      choice = candidates[0];
+      oldest = ungranted[choice][0].request_cycle;
+      foreach (candidates[i])
+        if (ungranted[candidates[i]][0].request_cycle < oldest) begin
+          choice = candidates[i];
+          oldest = ungranted[choice][0].request_cycle;
+        end
+    end else begin
+      if ($urandom_range(99, 0) >= grant_percent)
+        return;
+      choice = candidates[$urandom_range(candidates.size() - 1, 0)];
+    end
+    credit_grant_valid <= 1'b1;
+    credit_grant_vc <= choice[1:0];
+    ungranted[choice][0].grant_cycle = cycle;
+    granted.push_back(ungranted[choice].pop_front());
+  endfunction
+
+  // A header reaches the link register
+  function automatic void accept_header(input bench_packet packet);
+    bench_branch branch;
+    packet.check = header_check(packet.flit[0]);
+    registers.count_header(packet.check);
+    if (packet.check != HEADER_GOOD) begin
+      packet.done = 1;
+      return;
+    end
+    split(header_bitmap(packet.flit[0]), registers, packet.vc, packet.branches);
+    for (int i = 0; i < packet.branches.size(); i++) begin
+      branch = new();
+      branch.packet = packet;
+      branch.index = i;
+      branch.port = packet.branches[i].port;
+      branch.subset = packet.branches[i].subset;
+      expected_requests[packet.vc].push_back(branch);
+    end
+    open_packets.push_back(packet);
+  endfunction
+
+  function automatic bit can_send(input bench_packet packet);
+    if (credits[packet.vc] == 0)
+      return 0;
+    if (packet.hold_after > 0 && packet.sent >= packet.hold_after)
+      return 0;
+    return 1;
+  endfunction
+
+  // Link sender: credit-respecting, with zero credits after reset
+  function automatic void drive_link();
+    bench_packet packet;
+    int          index;
+    int          candidates [$];
+    link_valid <= 1'b0;
+    link_head <= 1'b0;
+    link_tail <= 1'b0;
+    link_vc <= 2'd0;
+    link_flit <= '0;
+    if (link_hold)
+      return;
+    if (send_idle_percent > 0 && $urandom_range(99, 0) < send_idle_percent)
+      return;
+    packet = null;
+    if (send_interleave) begin
+      for (int i = 0; i < VCS; i++) begin
+        int v;
+        v = (send_pointer + i) % VCS;
+        if (send_queue[v].size() != 0 && can_send(send_queue[v][0]))
+          candidates.push_back(v);
+      end
+      if (candidates.size() == 0)
+        return;
+      if (send_idle_percent > 0)
+        packet = send_queue[candidates[$urandom_range(candidates.size() - 1, 0)]][0];
+      else
+        packet = send_queue[candidates[0]][0];
+      send_pointer = (packet.vc + 1) % VCS;
+    end else begin
+      if (send_order.size() == 0 || !can_send(send_order[0]))
+        return;
+      packet = send_order[0];
+    end
+
+    index = packet.sent;
+    link_valid <= 1'b1;
+    link_head <= (index == 0);
+    link_tail <= (index == packet.length - 1);
+    link_vc <= packet.vc[1:0];
+    link_flit <= packet.flit[index];
+    credits[packet.vc]--;
+    packet.arrival[index] = cycle;
+    last_activity = cycle;
+    if (index == 0)
+      accept_header(packet);
+    if (packet.check == HEADER_GOOD)
+      packet.stored[index] = (registers.inject_control != 0) ? registers.take_injection() : STORED_CLEAN;
+    packet.sent++;
+    if (packet.sent == packet.length) begin
+      void'(send_queue[packet.vc].pop_front());
+      foreach (send_order[i])
+        if (send_order[i] == packet) begin
+          send_order.delete(i);
+          break;
+        end
+    end
+  endfunction
+
+  // Garbage on the inputs that reset must ignore
+  function automatic void drive_reset_inputs();
+    link_valid <= 1'($urandom_range(1, 0));
+    link_head <= 1'($urandom_range(1, 0));
+    link_tail <= 1'($urandom_range(1, 0));
+    link_vc <= 2'($urandom_range(3, 0));
+    link_flit <= random_flit();
+    credit_grant_valid <= 1'($urandom_range(1, 0));
+    credit_grant_vc <= 2'($urandom_range(3, 0));
+  endfunction
+
+  initial begin
+    rst_n = 1'b0;
+    link_valid = 1'b0;
+    link_head = 1'b0;
+    link_tail = 1'b0;
+    link_vc = 2'd0;
+    link_flit = '0;
+    credit_grant_valid = 1'b0;
+    credit_grant_vc = 2'd0;
+    core_flush();
+  end
+
+  always @(negedge clk) begin
+    cycle++;
+    if (core_reset_request != 0) begin
+      core_reset_left = core_reset_request;
+      core_reset_request = 0;
+      core_reset_start = cycle;
+      core_in_reset = 1;
+      core_resets++;
+      core_flush();
+    end
+    monitor_outputs();
+    if (core_reset_left > 0) begin
+      core_reset_left--;
+      rst_n <= 1'b0;
+      drive_reset_inputs();
+    end else begin
+      if (core_in_reset)
+        last_activity = cycle;
+      core_in_reset = 0;
+      rst_n <= 1'b1;
+      drive_grant();
+      drive_link();
+    end
+  end
+
+  // ==========================================================================
+  // Test sequence helpers
+  // ==========================================================================
+
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk);
+    #0.01;
+  endtask
+
+  // Core reset of the tile, with the link sender reset alongside
+  task automatic core_reset(input int length);
+    core_reset_request = length;
+    cycles(1);
+    while (core_reset_request != 0 || core_reset_left > 0)
+      cycles(1);
+  endtask
+
+  function automatic bench_packet make_packet(input int vc, input bitmap_t bitmap, input int length,
+                                              input packet_kind_t kind);
+    bench_packet packet;
+    int          length_field;
+    packet = new();
+    packet.id = packet_count++;
+    packet.vc = vc;
+    packet.length = length;
+    length_field = (kind == PACKET_ZERO_LENGTH) ? 0 : length;
+    if (kind == PACKET_EMPTY_BITMAP)
+      bitmap = '0;
+    packet.flit[0] = make_header(bitmap, length_field, 46'({$urandom, $urandom}));
+    if (kind == PACKET_BAD_CRC)
+      packet.flit[0][127:112] = packet.flit[0][127:112] ^ 16'($urandom_range(16'hFFFF, 1));
+    packet.flit[1] = random_flit();
+    packet.flit[2] = random_flit();
+    for (int i = 0; i < 3; i++) begin
+      packet.stored[i] = STORED_CLEAN;
+      packet.arrival[i] = -1;
+    end
+    packet.check = HEADER_GOOD;
+    packet.sent = 0;
+    packet.hold_after = 0;
+    packet.branches_done = 0;
+    packet.first_header = -1;
+    packet.last_tail = -1;
+    packet.stall_cycles = 0;
+    packet.done = 0;
+    return packet;
+  endfunction
+
+  function automatic void queue_packet(input bench_packet packet);
+    send_queue[packet.vc].push_back(packet);
+    send_order.push_back(packet);
+  endfunction
+
+  function automatic bench_packet send(input int vc, input bitmap_t bitmap, input int length,
+                                       input packet_kind_t kind = PACKET_GOOD);
+    bench_packet packet;
+    packet = make_packet(vc, bitmap, length, kind);
+    queue_packet(packet);
+    return packet;
+  endfunction
+
+  function automatic bit core_idle();
+    for (int v = 0; v < VCS; v++)
+      if (send_queue[v].size() != 0 || expected_requests[v].size() != 0 || ungranted[v].size() != 0 ||
+          credits[v] != SLOTS_PER_VC)
+        return 0;
+    return granted.size() == 0 && current == null && open_packets.size() == 0;
+  endfunction
+
+  // Drain: every packet sent and every credit back
+  task automatic wait_idle(input int timeout);
+    int start;
+    start = cycle;
+    while (!core_idle()) begin
+      if (cycle - start > timeout) begin
+        for (int v = 0; v < VCS; v++)
+          $display("  VC %0d: %0d to send, %0d splits due, %0d ungranted, %0d credits", v, send_queue[v].size(),
+                   expected_requests[v].size(), ungranted[v].size(), credits[v]);
+        $display("  %0d granted, %0d packets open", granted.size(), open_packets.size());
+        fail("tile did not drain");
+      end
+      cycles(1);
+    end
+    cycles(8);
+    if (!core_idle())
+      fail("activity after drain");
+  endtask
+
+  task automatic wait_done(input bench_packet packets [$], input int timeout);
+    int start;
+    bit     all_done;
+    start = cycle;
+    do begin
+      all_done = 1;
+      foreach (packets[i])
+        if (!packets[i].done || packets[i].sent != packets[i].length)
+          all_done = 0;
+      if (!all_done && cycle - start > timeout)
+        fail("packets not finished in time");
+      if (!all_done)
+        cycles(1);
+    end while (!all_done);
+  endtask
+
+  // ==========================================================================
+  // Ring helpers
+  // ==========================================================================
+
+  bit ring_sequence_next = 0;
+
+  task automatic ring_command(input bit write, input logic [7:0] address, input logic [7:0] data,
+                              output int status, output logic [7:0] value);
+    logic [7:0] frame [3];
+    bit         sequence_bit;
+    int         first_cycle;
+    sequence_bit = ring_sequence_next;
+    ring_sequence_next = ~ring_sequence_next;
+    ring_commands++;
+    ring.send_frame(ring_command_byte0(sequence_bit, write, 0), address, data);
+    ring.wait_response(frame, first_cycle);
+    if (!ring_is_response(frame[0]))
+      fail("ring response without bit 7");
+    if (ring_sequence(frame[0]) != sequence_bit)
+      fail("ring response with the wrong sequence bit");
+    status = ring_status(frame[0]);
+    if (status == RING_DONE && frame[1] !== address)
+      fail($sformatf("ring response for address %h, expected %h", frame[1], address));
+    value = frame[2];
+  endtask
+
+  // Checked accesses: the model gives the value after the access
+  task automatic ring_write(input logic [7:0] address, input logic [7:0] data);
+    int         status;
+    logic [7:0] value;
+    logic [7:0] expected;
+    ring_command(1, address, data, status, value);
+    if (status != RING_DONE)
+      fail($sformatf("ring write to %h answered with status %0d", address, status));
+    expected = registers.write(address, data);
+    if (address == REG_INJECT_CONTROL && data[1:0] == 2'b11) begin
+      if (value[7:2] != 0 || value[1] != 1'b1)
+        fail($sformatf("injection control reads %h after arming both", value));
+    end else if (value !== expected)
+      fail($sformatf("ring write to %h reads back %h, expected %h", address, value, expected));
+  endtask
+
+  task automatic ring_read(input logic [7:0] address);
+    int         status;
+    logic [7:0] value;
+    logic [7:0] expected;
+    ring_command(0, address, 8'h00, status, value);
+    if (status != RING_DONE)
+      fail($sformatf("ring read of %h answered with status %0d", address, status));
+    expected = registers.read(address);
+    if (value !== expected)
+      fail($sformatf("ring read of %h gives %h, expected %h", address, value, expected));
+  endtask
+
+  task automatic check_counters();
+    ring_read(REG_CRC_ERRORS);
+    ring_read(REG_FORMAT_ERRORS);
+    ring_read(REG_CORRECTED);
+    ring_read(REG_UNCORRECTABLE);
+  endtask
+
+  // Arm an injection and see it armed
+  task automatic arm_injection(input int control, input int bit_a, input int bit_b);
+    ring_write(REG_INJECT_BIT_A, bit_a[7:0]);
+    ring_write(REG_INJECT_BIT_B, bit_b[7:0]);
+    ring_write(REG_INJECT_CONTROL, control[7:0]);
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // Power workload: back-to-back broadcasts on every VC
+  task automatic run_virus();
+    bench_packet packet;
+    flit_t       header;
+    grant_mode = GRANT_BLOCK;
+    check_exact_timing = 1;
+    send_interleave = 1;
+    for (int i = 0; i < 16; i++) begin
+      packet = make_packet(i % VCS, {64{1'b1}}, 3, PACKET_GOOD);
+      header = packet.flit[0];
+      packet.flit[1] = ~header;
+      packet.flit[2] = header;
+      queue_packet(packet);
+    end
+    wait_idle(6000);
+    $display("FIGURE flit_permille %0d", branch_flits * 1000 / (last_branch_tail - first_branch_header + 1));
+  endtask
+
+  // Idle tile, one header at a time on each VC
+  task automatic run_latency();
+    grant_mode = GRANT_BLOCK;
+    check_exact_timing = 1;
+    for (int i = 0; i < 16; i++) begin
+      void'(send(i % VCS, random_bitmap($urandom_range(4, 1)), (i % 3) + 1));
+      wait_idle(200);
+      cycles($urandom_range(5, 0));
+    end
+    $display("FIGURE first_branch_cycles %0d", worst_first_branch);
+    check_latency_table = 1;
+    for (int v = 0; v < VCS; v++) begin
+      void'(send(v, random_bitmap($urandom_range(3, 1)), 3));
+      wait_idle(200);
+    end
+  endtask
+
+  // Single-VC broadcasts leaving in exactly 3k cycles
+  task automatic run_broadcast();
+    grant_mode = GRANT_BLOCK;
+    check_exact_timing = 1;
+    check_back_to_back = 1;
+    send_interleave = 0;
+    for (int i = 0; i < 5; i++)
+      void'(send(0, {64{1'b1}}, 3));
+    wait_idle(3000);
+    for (int i = 0; i < 3; i++)
+      void'(send(2, {64{1'b1}}, 3));
+    wait_idle(3000);
+  endtask
+
+  // Random route table, written with the link quiet
+  task automatic load_random_routes(input int entries, input int spread);
+    for (int i = 0; i < entries; i++)
+      ring_write(8'($urandom_range(127, 0)), 8'($urandom_range(spread - 1, 0) | ($urandom_range(3, 0) << 6)));
+  endtask
+
+  function automatic bitmap_t traffic_bitmap();
+    case ($urandom_range(3, 0))
+      0: return random_bitmap(1);
+      1: return random_bitmap($urandom_range(6, 2));
+      2: return random_bitmap(64);
+      default: return {64{1'b1}};
+    endcase
+  endfunction
+
+  task automatic random_traffic(input int packets, input int drop_percent);
+    packet_kind_t kind;
+    int           pick;
+    for (int i = 0; i < packets; i++) begin
+      kind = PACKET_GOOD;
+      pick = $urandom_range(99, 0);
+      if (pick < drop_percent)
+        kind = packet_kind_t'($urandom_range(3, 1));
+      void'(send($urandom_range(3, 0), traffic_bitmap(), $urandom_range(3, 1), kind));
+    end
+  endtask
+
+  task automatic run_traffic();
+    int route_writes [4] = '{24, 40, 16, 128};
+    int route_spread [4] = '{64, 4, 64, 2};
+    int delay_max [4] = '{2, 8, 14, 3};
+    int percent [4] = '{100, 80, 60, 100};
+    int idle [4] = '{0, 10, 25, 0};
+    grant_mode = GRANT_RANDOM;
+    send_interleave = 1;
+    for (int phase = 0; phase < 4; phase++) begin
+      load_random_routes(route_writes[phase], route_spread[phase]);
+      grant_delay_max = delay_max[phase];
+      grant_percent = percent[phase];
+      send_idle_percent = idle[phase];
+      random_traffic(60, 0);
+      wait_idle(20000);
+    end
+    check_counters();
+  endtask
+
+  // Short packets that must keep the destinations of the one before
+  task automatic run_short();
+    grant_mode = GRANT_RANDOM;
+    grant_delay_max = 3;
+    send_interleave = 0;
+    for (int i = 0; i < 40; i++)
+      void'(send(1, random_bitmap($urandom_range(6, 2)), 1));
+    wait_idle(4000);
+    load_random_routes(16, 8);
+    for (int i = 0; i < 30; i++)
+      void'(send(3, random_bitmap($urandom_range(5, 2)), 1));
+    wait_idle(4000);
+    for (int i = 0; i < 40; i++)
+      void'(send(0, random_bitmap($urandom_range(4, 1)), ($urandom_range(1, 0) != 0) ? 3 : 1,
+                 ($urandom_range(3, 0) == 0) ? packet_kind_t'($urandom_range(3, 1)) : PACKET_GOOD));
+    wait_idle(6000);
+    send_interleave = 1;
+    grant_mode = GRANT_BLOCK;
+    random_traffic(40, 30);
+    wait_idle(6000);
+    check_counters();
+  endtask
+
+  // One injected codeword in a packet, the header or a payload flit
+  task automatic injection_case(input int flit_index, input int control, input int bit_a, input int bit_b,
+                                input bitmap_t bitmap);
+    bench_packet packet;
+    bench_packet done_list [$];
+    packet = make_packet($urandom_range(3, 0), bitmap, 3, PACKET_GOOD);
+    if (flit_index == 0)
+      arm_injection(control, bit_a, bit_b);
+    else
+      packet.hold_after = flit_index;
+    queue_packet(packet);
+    if (flit_index != 0) begin
+      while (packet.sent < flit_index)
+        cycles(1);
+      cycles(4);
+      arm_injection(control, bit_a, bit_b);
+      packet.hold_after = 0;
+    end
+    done_list.push_back(packet);
+    wait_done(done_list, 3000);
+    ring_read(REG_INJECT_CONTROL);
+  endtask
+
+  task automatic run_errors();
+    int bit_a;
+    int bit_b;
+    grant_mode = GRANT_RANDOM;
+    grant_delay_max = 4;
+    send_interleave = 1;
+
+    // Dropped headers, up to the counters' saturation
+    for (int i = 0; i < 260; i++)
+      void'(send($urandom_range(3, 0), random_bitmap($urandom_range(3, 1)), 1, PACKET_BAD_CRC));
+    for (int i = 0; i < 20; i++)
+      void'(send($urandom_range(3, 0), '0, $urandom_range(3, 1), PACKET_EMPTY_BITMAP));
+    for (int i = 0; i < 20; i++)
+      void'(send($urandom_range(3, 0), random_bitmap(2), $urandom_range(3, 1), PACKET_ZERO_LENGTH));
+    wait_idle(6000);
+    check_counters();
+    ring_write(REG_CRC_ERRORS, 8'h5A);
+    ring_write(REG_FORMAT_ERRORS, 8'h01);
+    check_counters();
+
+    // Mixed drops and good packets
+    random_traffic(30, 40);
+    wait_idle(6000);
+    check_counters();
+
+    // Injections into headers and payload flits
+    for (int i = 0; i < 6; i++) begin
+      bit_a = $urandom_range(136, 0);
+      do
+        bit_b = $urandom_range(136, 0);
+      while (bit_b == bit_a);
+      injection_case(i % 3, 1, bit_a, bit_b, random_bitmap($urandom_range(5, 1)));
+      injection_case((i + 1) % 3, 2, bit_a, bit_b, random_bitmap($urandom_range(5, 1)));
+    end
+    injection_case(0, 2, 0, 136, random_bitmap(3));
+    injection_case(1, 1, 200, 5, random_bitmap(2));
+    injection_case(2, 2, 7, 255, random_bitmap(2));
+    injection_case(0, 2, 137, 180, random_bitmap(2));
+    injection_case(1, 3, 12, 99, random_bitmap(2));
+    check_counters();
+
+    // An armed injection passes over a dropped header
+    arm_injection(2, 3, 64);
+    void'(send(1, random_bitmap(2), 1, PACKET_BAD_CRC));
+    wait_idle(500);
+    ring_read(REG_INJECT_CONTROL);
+    void'(send(1, random_bitmap(3), 2));
+    wait_idle(1000);
+    ring_read(REG_INJECT_CONTROL);
+
+    // Corrected-error count past saturation with broadcast headers
+    for (int i = 0; i < 5; i++) begin
+      arm_injection(1, $urandom_range(136, 0), 0);
+      void'(send(i % VCS, {64{1'b1}}, 1));
+      wait_idle(2000);
+    end
+    check_counters();
+    ring_write(REG_CORRECTED, 8'hFF);
+    ring_write(REG_UNCORRECTABLE, 8'h00);
+    check_counters();
+  endtask
+
+  // A second command while the first one's handshake is open
+  task automatic ring_busy_case(input logic [7:0] first_data, input logic [7:0] second_data);
+    logic [7:0] frame [3];
+    logic [7:0] first_frame [3];
+    logic [7:0] second_frame [3];
+    int         first_response = 0;
+    int         second_response = 0;
+    int         response_cycle;
+    int         second_last_byte;
+    bit         first_sequence;
+    first_sequence = ring_sequence_next;
+    ring_commands += 2;
+    ring.send_frame(ring_command_byte0(first_sequence, 1, 0), REG_INJECT_BIT_A, first_data);
+    ring.send_frame(ring_command_byte0(~first_sequence, 1, 0), REG_INJECT_BIT_A, second_data);
+    for (int i = 0; i < 2; i++) begin
+      ring.wait_response(frame, response_cycle);
+      if (ring_sequence(frame[0]) == first_sequence) begin
+        first_frame = frame;
+        first_response = response_cycle;
+      end else begin
+        second_frame = frame;
+        second_response = response_cycle;
+      end
+    end
+    second_last_byte = ring.last_command_cycle;
+    if (first_response == 0 || second_response == 0)
+      fail("two responses with one sequence bit");
+    if (ring_status(first_frame[0]) != RING_DONE || first_frame[2] !== first_data)
+      fail($sformatf("first of two commands answered %h %h %h", first_frame[0], first_frame[1], first_frame[2]));
+    void'(registers.write(REG_INJECT_BIT_A, first_data));
+    if (ring_status(second_frame[0]) == RING_DONE) begin
+      if (first_response > second_last_byte + 1)
+        fail("command taken while a handshake was open");
+      void'(registers.write(REG_INJECT_BIT_A, second_data));
+    end else if (ring_status(second_frame[0]) != RING_BUSY)
+      fail($sformatf("second of two commands answered with status %0d", ring_status(second_frame[0])));
+    ring_read(REG_INJECT_BIT_A);
+  endtask
+
+  // Register ring: every route entry, passing on, sequence bits, unused addresses
+  task automatic run_ring();
+    logic [7:0] byte0;
+    logic [7:0] value;
+    for (int a = 0; a < 128; a++)
+      ring_write(a[7:0], 8'($urandom_range(255, 0)));
+    for (int a = 0; a < 128; a++)
+      ring_read(a[7:0]);
+
+    // Frames for other nodes and responses pass through
+    for (int i = 0; i < 12; i++) begin
+      if (i % 3 == 2)
+        byte0 = ring_response_byte0(1'($urandom_range(1, 0)), $urandom_range(3, 0), $urandom_range(15, 0));
+      else
+        byte0 = ring_command_byte0(1'($urandom_range(1, 0)), 1'($urandom_range(1, 0)), $urandom_range(31, 1));
+      ring.send_frame(byte0, 8'($urandom_range(255, 0)), 8'($urandom_range(255, 0)));
+      ring.wait_quiet();
+    end
+    ring.send_frame(ring_command_byte0(0, 1, 1), 8'h00, 8'h3F);
+    ring.wait_quiet();
+    ring.send_frame(ring_command_byte0(1, 0, 31), 8'h80, 8'h00);
+    ring.wait_quiet();
+
+    // Other registers and unused addresses
+    ring_write(REG_INJECT_BIT_A, 8'hA5);
+    ring_write(REG_INJECT_BIT_B, 8'h5A);
+    ring_read(REG_INJECT_BIT_A);
+    ring_read(REG_INJECT_BIT_B);
+    ring_write(REG_INJECT_CONTROL, 8'hFD);
+    ring_read(REG_INJECT_CONTROL);
+    ring_write(REG_INJECT_CONTROL, 8'h00);
+    ring_read(REG_INJECT_CONTROL);
+    for (int i = 0; i < 12; i++) begin
+      value = (i < 2) ? ((i == 0) ? 8'h87 : 8'hFF) : 8'($urandom_range(255, 135));
+      ring_write(value, 8'($urandom_range(255, 0)));
+      ring_read(value);
+    end
+    check_counters();
+    ring_busy_case(8'h11, 8'h22);
+    ring_busy_case(8'h33, 8'h44);
+
+    // The table steers the splits
+    send_interleave = 1;
+    grant_mode = GRANT_RANDOM;
+    grant_delay_max = 2;
+    for (int v = 0; v < VCS; v++)
+      void'(send(v, {64{1'b1}}, 1));
+    wait_idle(2000);
+    load_random_routes(8, 3);
+    for (int v = 0; v < VCS; v++)
+      void'(send(v, {64{1'b1}}, 2));
+    wait_idle(2000);
+  endtask
+
+  // Escape VCs move while minimal grants are withheld
+  task automatic run_escape();
+    bench_packet escape_packets [$];
+    grant_mode = GRANT_RANDOM;
+    grant_delay_max = 2;
+    send_interleave = 1;
+    hold_minimal_grants = 1;
+    for (int i = 0; i < 6; i++)
+      void'(send(i % 2, {64{1'b1}}, 3));
+    cycles(200);
+    for (int i = 0; i < 24; i++)
+      escape_packets.push_back(send(2 + (i % 2), traffic_bitmap(), $urandom_range(3, 1)));
+    wait_done(escape_packets, 8000);
+    cycles(500);
+    for (int v = 0; v < 2; v++)
+      if (expected_requests[v].size() == 0 && ungranted[v].size() == 0)
+        fail("minimal VC drained while its grants were withheld");
+    hold_minimal_grants = 0;
+    wait_idle(6000);
+  endtask
+
+  // Core reset alone in mid-traffic
+  task automatic run_reset_core();
+    int         status;
+    logic [7:0] value;
+    grant_mode = GRANT_RANDOM;
+    grant_delay_max = 5;
+    send_interleave = 1;
+
+    // A command during the reset is answered not ready
+    random_traffic(30, 10);
+    cycles($urandom_range(600, 200));
+    fork
+      core_reset(core_reset_cycles);
+      begin
+        ring.ring_cycles(2);
+        ring_command(1, REG_INJECT_BIT_A, 8'h33, status, value);
+        if (status != RING_NOT_READY)
+          fail($sformatf("command during the core reset answered with status %0d", status));
+      end
+    join
+    random_traffic(20, 10);
+    wait_idle(20000);
+    ring_read(REG_INJECT_BIT_A);
+
+    // Traffic and a ring access in the first cycle after the reset
+    ring_write(REG_MINIMAL_BASE + 8'd5, 8'd9);
+    random_traffic(30, 10);
+    cycles($urandom_range(400, 100));
+    fork
+      begin
+        core_reset_request = core_reset_cycles;
+        cycles(2);
+        random_traffic(20, 10);
+        ring.hold_next_frame_for_core_reset();
+        ring_command(1, REG_INJECT_BIT_A, 8'hC6, status, value);
+        if (status == RING_DONE)
+          void'(registers.write(REG_INJECT_BIT_A, 8'hC6));
+        else if (status != RING_NOT_READY)
+          fail($sformatf("command after the core reset answered with status %0d", status));
+      end
+    join
+    wait_idle(20000);
+    ring_read(REG_INJECT_BIT_A);
+    ring_read(REG_MINIMAL_BASE + 8'd5);
+    check_counters();
+  endtask
+
+  // Read after a reset that cut a write: old or new value
+  task automatic check_reset_write(input logic [7:0] address, input logic [7:0] written);
+    int         status;
+    logic [7:0] value;
+    ring_command(0, address, 8'h00, status, value);
+    if (status != RING_DONE)
+      fail($sformatf("first command after a ring reset answered with status %0d", status));
+    if (value !== registers.read(address) && value !== written)
+      fail($sformatf("interrupted write left %h, expected %h or %h", value, registers.read(address), written));
+    void'(registers.write(address, value));
+  endtask
+
+  // Ring reset alone in each cycle of a command's handshake
+  task automatic run_reset_ring();
+    int         span;
+    logic [7:0] written;
+    grant_mode = GRANT_RANDOM;
+    grant_delay_max = 3;
+    send_interleave = 1;
+    send_idle_percent = 50;
+    ring_write(REG_INJECT_BIT_B, 8'h00);
+    span = int'(ring.response_latency_worst) + 5;
+    for (int offset = 1; offset <= span; offset++) begin
+      random_traffic(3, 10);
+      written = 8'($urandom_range(255, 1));
+      ring.reset_during_next_frame(offset, RING_RESET_CYCLES);
+      ring.send_frame(ring_command_byte0(ring_sequence_next, 1, 0), REG_INJECT_BIT_B, written);
+      ring_sequence_next = ~ring_sequence_next;
+      ring.wait_reset_begun();
+      check_reset_write(REG_INJECT_BIT_B, written);
+    end
+    wait_idle(20000);
+    check_counters();
+  endtask
+
+  // Both resets together from a random state
+  task automatic run_reset_both();
+    logic [7:0] written;
+    grant_mode = GRANT_RANDOM;
+    grant_delay_max = 4;
+    send_interleave = 1;
+    for (int round = 0; round < 3; round++) begin
+      load_random_routes(6, 16);
+      random_traffic(30, 10);
+      cycles($urandom_range(500, 50));
+
+      // A write in flight when both resets arrive
+      written = 8'($urandom_range(255, 1));
+      ring.send_frame(ring_command_byte0(ring_sequence_next, 1, 0), REG_INJECT_BIT_B, written);
+      ring_sequence_next = ~ring_sequence_next;
+      ring.ring_cycles($urandom_range(12, 0));
+      fork
+        core_reset(core_reset_cycles);
+        ring.ring_reset(RING_RESET_CYCLES);
+      join
+      check_reset_write(REG_INJECT_BIT_B, written);
+      random_traffic(20, 10);
+      wait_idle(20000);
+      check_counters();
+    end
+  endtask
+
+  // ==========================================================================
+  // Main sequence and watchdog
+  // ==========================================================================
+
+  initial begin
+    void'($urandom(seed));
+    core_reset_request = 0;
+    fork
+      core_reset(core_reset_cycles);
+      ring.ring_reset(RING_RESET_CYCLES);
+    join
+    ring.wait_reset_over();
+    wait_idle(200);
+    case (test_name)
+      "virus":      run_virus();
+      "latency":    run_latency();
+      "broadcast":  run_broadcast();
+      "traffic":    run_traffic();
+      "short":      run_short();
+      "errors":     run_errors();
+      "ring":       run_ring();
+      "escape":     run_escape();
+      "reset_core": run_reset_core();
+      "reset_ring": run_reset_ring();
+      "reset_both": run_reset_both();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_idle(2000);
+    ring.wait_quiet();
+    $display("%0d packets, %0d branches, %0d payload stalls, %0d ring commands, %0d core resets, %0d ring frames cut, %0d cycles",
+             packet_count, branches_checked, stall_cycles, ring_commands, core_resets, ring.frames_lost, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  initial begin
+    #250us;
+    fail("watchdog");
+  end
+
+endmodule
