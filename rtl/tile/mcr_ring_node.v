@@ -5,6 +5,7 @@
 module mcr_ring_node (
     input        ring_clk,
     input        ring_rst_n,
+    input        ring_pin_rst_n,
 
     input        ring_in_valid,
     input  [7:0] ring_in_data,
@@ -75,19 +76,27 @@ module mcr_ring_node (
     wire mine         = mine_first | (in_valid_q & (byte_count != 2'd0) & frame_mine);
     wire command_end  = in_valid_q & (byte_count == 2'd2) & frame_mine;
 
+    // The input register runs on the reset pin itself, one cycle ahead of the
+    // rest of the node, so a byte in the first cycle after the pin rises is
+    // still taken.
+    always @(posedge ring_clk) begin
+        if (!ring_pin_rst_n) begin
+            in_valid_q <= 1'b0;
+            in_data_q  <= 8'd0;
+        end else begin
+            in_valid_q <= ring_in_valid;
+            in_data_q  <= ring_in_data;
+        end
+    end
+
     always @(posedge ring_clk) begin
         if (!ring_rst_n) begin
-            in_valid_q     <= 1'b0;
-            in_data_q      <= 8'd0;
             byte_count     <= 2'd0;
             frame_mine     <= 1'b0;
             frame_sequence <= 1'b0;
             frame_write    <= 1'b0;
             frame_address  <= 8'd0;
         end else begin
-            in_valid_q <= ring_in_valid;
-            in_data_q  <= ring_in_data;
-
             if (!in_valid_q) begin
                 byte_count <= 2'd0;
             end else if (byte_count != 2'd3) begin

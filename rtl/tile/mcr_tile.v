@@ -407,6 +407,7 @@ module mcr_tile #(
     mcr_ring_node u_ring_node (
         .ring_clk        (ring_clk),
         .ring_rst_n      (ring_domain_rst_n),
+        .ring_pin_rst_n  (ring_rst_n),
         .ring_in_valid   (ring_in_valid),
         .ring_in_data    (ring_in_data),
         .ring_out_valid  (ring_out_valid),
