@@ -1,0 +1,43 @@
+# ============================================================================
+# Makefile           Builds, checks and signs off Brezice-MCR
+# ============================================================================
+
+.DEFAULT_GOAL := all
+SHELL         := /bin/bash
+ROOT          := $(abspath .)
+SIGNOFF       := signoff
+SIGNOFF_JOBS  ?= 8
+
+include flow/tile/tile.mk
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+.PHONY: all
+all: tile-place tile-def
+
+# ----------------------------------------------------------------------------
+# Sign-off, partial runs with their own output folders
+# ----------------------------------------------------------------------------
+.PHONY: lock bench-tile mutants-tile early-tile
+
+lock:
+	$(SIGNOFF) lock
+
+bench-tile:
+	$(SIGNOFF) run signoff/mcr_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/mcr_tile.bench
+
+mutants-tile:
+	$(SIGNOFF) run signoff/mcr_tile.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mcr_tile.mutants
+
+early-tile: $(TILE_BUILD)/placed.def
+	$(SIGNOFF) run signoff/mcr_tile.toml -j $(SIGNOFF_JOBS) --early $(TILE_BUILD)/placed.def --out build/signoff/mcr_tile.early
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+CI_STEPS := lock bench-tile tile-ci early-tile
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh $(CI_STEPS)
