@@ -5,7 +5,7 @@ include = "signoff/mcr_tile.limits.toml"
 design = "designs/mcr_tile.json"
 
 [files]
-synth = "build/mcr_tile/synth/mcr_tile.v"
+synth = "build/mcr_tile/netlist/mcr_tile.v"
 def   = "build/mcr_tile/final/mcr_tile.def"
 gds   = "build/mcr_tile/final/mcr_tile.gds"
 

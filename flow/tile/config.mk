@@ -61,3 +61,41 @@ export PLACE_DENSITY         = 0.66
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
+
+# ---------------------------------------------------------------------------
+# Wire estimates
+# ---------------------------------------------------------------------------
+
+export LAYER_PARASITICS_FILE = $(TILE_FLOW_DIR)/parasitics.tcl
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# The tree is built to the skew target in ps, against a limit of 80, from
+# LVT buffers.
+CLOCK_SKEW_TARGET  = 60
+CLOCK_TREE_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ARGS    = $(LAYOUT_CTS_ARGS)
+
+export PRE_CTS_TCL            = $(TILE_FLOW_DIR)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TILE_FLOW_DIR)/post_cts.tcl
+export MCR_TILE_SDC           = $(SDC_FILE)
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+
+# Margins in ps. Hold inside the tile reads a few ps worse in flat timing
+# of the block than alone, which the hold margin covers.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 8
+
+# ---------------------------------------------------------------------------
+# ECO on the routed tile
+# ---------------------------------------------------------------------------
+
+# Margins in ps on extracted wires, below which the ECO repairs.
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN  = 5

@@ -57,9 +57,9 @@ set units {
     link_input    {u_link_input.* u_buffer_control.*}
                   {0.00 0.04 0.07 0.96}
     split_engine  {u_split_engine.* u_route_table.*}
-                  {0.40 0.00 0.76 0.62}
+                  {0.40 0.00 0.75 0.62}
     output_stage  {u_header_rewrite.* u_branch_queue.* u_output_stage.*}
-                  {0.78 0.02 1.00 0.84}
+                  {0.76 0.00 1.00 0.84}
     north_edge    {u_ring_node.* u_register_file.* u_request_register.*}
                   {0.42 0.84 0.80 1.00}
 }

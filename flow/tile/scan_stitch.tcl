@@ -153,6 +153,21 @@ proc output_net {inst} {
     return $net
 }
 
+# A buffer at a scan port, placed at the pin.
+proc port_buffer {port_name} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set name   [string map {\[ _ \] {}} $port_name]
+    set buffer [odb::dbInst_create $block $master "scan_port_buffer_$name"]
+    set pin    [[$block findBTerm $port_name] getBBox]
+    set core   [$block getCoreArea]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 foreach clock {clk ring_clk} { set next_index($clock) 0 }
 for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
@@ -170,13 +185,22 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
         set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
     }
 
-    # Scan input, through its port buffer where there is one.
-    set head [port_net "scan_in\[$chain\]"]
+    # Scan input, through its port buffer. The scan inputs were unread when
+    # the ports were buffered, so each gets its buffer here.
+    set head_port [port_net "scan_in\[$chain\]"]
+    set head $head_port
     foreach iterm [$head getITerms] {
         set inst [$iterm getInst]
         if {[regexp {^BUF} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
             set head [[$inst findITerm Y] getNet]
         }
+    }
+    if {$head eq $head_port} {
+        set buffer [port_buffer "scan_in\[$chain\]"]
+        [$buffer findITerm A] connect $head_port
+        set head [odb::dbNet_create [ord::get_db_block] "scan_in_${chain}_buffered"]
+        [$buffer findITerm Y] connect $head
+        $buffer setDoNotTouch 1
     }
 
     set previous $head
@@ -191,14 +215,23 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
     set tail [$tail_port getNet]
     set driver [driver_of $tail]
     if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-        set buffer_input [[$driver getInst] findITerm A]
+        set buffer [$driver getInst]
+        set buffer_input [$buffer findITerm A]
         set tie_net [$buffer_input getNet]
         $buffer_input connect $previous
     } else {
         set tie_net $tail
         $tail_port disconnect
-        $tail_port connect $previous
+        set port_net [odb::dbNet_create [ord::get_db_block] "scan_out_${chain}_port"]
+        $tail_port connect $port_net
+        set buffer [port_buffer "scan_out\[$chain\]"]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $port_net
     }
+
+    # Timing repair would take the port buffers out again where the chain's
+    # last flop also feeds logic, so they are kept.
+    $buffer setDoNotTouch 1
     if {$tie_net ne "NULL"} {
         set tie [driver_of $tie_net]
         if {$tie ne "NULL" && [llength [$tie_net getITerms]] == 1 && ![llength [$tie_net getBTerms]]} {
@@ -209,3 +242,6 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
     puts "scan stitch: chain $chain on $clock, [llength $flops] flops"
 }
 close $report
+
+# The port buffers' supply pins
+global_connect

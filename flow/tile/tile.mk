@@ -34,11 +34,29 @@ TILE_SYNTH_INPUTS = $(TILE_FILE_LIST) $(TILE_SOURCES) \
     $(wildcard $(TILE_ROOT)/constraints/mcr_tile_*.sdc) \
     $(TOOLS_DIR)/synth_tile.tcl $(TOOLS_DIR)/tools.mk
 
+TILE_SDC_FILES = $(wildcard $(TILE_ROOT)/constraints/mcr_tile_*.sdc)
+
 TILE_FLOORPLAN_INPUTS = $(TILE_MK_DIR)/config.mk $(TILE_MK_DIR)/floorplan.tcl \
     $(TILE_MK_DIR)/pins.tcl $(TILE_MK_DIR)/pdn.tcl $(TILE_MK_DIR)/band_blockage.tcl \
-    $(TILE_MK_DIR)/scan_swap.tcl
+    $(TILE_MK_DIR)/scan_swap.tcl $(TILE_MK_DIR)/parasitics.tcl
 
-TILE_PLACE_INPUTS = $(TILE_MK_DIR)/config.mk $(TILE_MK_DIR)/scan_stitch.tcl
+TILE_PLACE_INPUTS = $(TILE_MK_DIR)/config.mk $(TILE_MK_DIR)/scan_stitch.tcl \
+    $(TILE_MK_DIR)/parasitics.tcl
+
+TILE_CTS_INPUTS = $(TILE_MK_DIR)/config.mk $(TILE_MK_DIR)/parasitics.tcl \
+    $(TILE_MK_DIR)/pre_cts.tcl $(TILE_MK_DIR)/post_cts.tcl $(TILE_MK_DIR)/scan_reorder.tcl \
+    $(TOOLS_DIR)/tools.mk \
+    $(TILE_SDC_FILES)
+
+TILE_GRT_INPUTS = $(TILE_MK_DIR)/config.mk $(TILE_MK_DIR)/parasitics.tcl
+
+TILE_ROUTE_INPUTS = $(TILE_MK_DIR)/config.mk $(TILE_MK_DIR)/parasitics.tcl
+
+TILE_ECO_INPUTS = $(TILE_MK_DIR)/config.mk $(TILE_MK_DIR)/eco.tcl $(TILE_SDC_FILES)
+
+TILE_FINISH_INPUTS = $(TILE_MK_DIR)/config.mk
+
+TILE_VIEW_INPUTS = $(TILE_MK_DIR)/write_views.tcl $(TILE_MK_DIR)/check_views.tcl $(TILE_SDC_FILES)
 
 TILE_CHECK_INPUTS = $(TILE_MK_DIR)/place_checks.tcl $(wildcard $(TILE_ROOT)/constraints/mcr_tile_*.sdc)
 
@@ -65,6 +83,24 @@ $(TILE_STAMPS)/place.sha: tile-stamps-force
 
 $(TILE_STAMPS)/checks.sha: tile-stamps-force
 	$(call tile_stamp,$(TILE_CHECK_INPUTS),$(LAYOUT_EXE))
+
+$(TILE_STAMPS)/cts.sha: tile-stamps-force
+	$(call tile_stamp,$(TILE_CTS_INPUTS),$(TILE_DONT_USE) $(LAYOUT_EXE))
+
+$(TILE_STAMPS)/grt.sha: tile-stamps-force
+	$(call tile_stamp,$(TILE_GRT_INPUTS),$(TILE_DONT_USE) $(LAYOUT_EXE))
+
+$(TILE_STAMPS)/route.sha: tile-stamps-force
+	$(call tile_stamp,$(TILE_ROUTE_INPUTS),$(LAYOUT_EXE))
+
+$(TILE_STAMPS)/eco.sha: tile-stamps-force
+	$(call tile_stamp,$(TILE_ECO_INPUTS),$(TILE_DONT_USE) $(LAYOUT_EXE))
+
+$(TILE_STAMPS)/finish.sha: tile-stamps-force
+	$(call tile_stamp,$(TILE_FINISH_INPUTS),$(LAYOUT_EXE))
+
+$(TILE_STAMPS)/views.sha: tile-stamps-force
+	$(call tile_stamp,$(TILE_VIEW_INPUTS),$(LAYOUT_EXE))
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -137,6 +173,140 @@ tile-check-floorplan: $(TILE_BUILD)/placed.def
 
 .PHONY: tile-ci
 tile-ci: tile-place tile-def tile-check-floorplan
+
+# ---------------------------------------------------------------------------
+# Clock tree, scan order by leaf, and repair at both corners
+# ---------------------------------------------------------------------------
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_STAMPS)/cts.sha
+	$(TILE_FLOW) do-cts
+
+.PHONY: tile-cts
+tile-cts: $(TILE_RESULTS)/4_cts.odb
+
+# ---------------------------------------------------------------------------
+# Global route, judged before detailed routing
+# ---------------------------------------------------------------------------
+
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_STAMPS)/grt.sha
+	$(TILE_FLOW) do-5_1_grt
+
+.PHONY: tile-grt
+tile-grt: $(TILE_RESULTS)/5_1_grt.odb
+
+# ---------------------------------------------------------------------------
+# Detailed route and filler cells
+# ---------------------------------------------------------------------------
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb $(TILE_STAMPS)/route.sha
+	$(TILE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+.PHONY: tile-route
+tile-route: $(TILE_RESULTS)/5_route.odb
+
+# ---------------------------------------------------------------------------
+# ECO on the routed tile
+# ---------------------------------------------------------------------------
+
+# The ECO takes the place of the flow's metal fill step, which the tile
+# does not use, so the final report reads its database as 6_1_fill.
+$(TILE_RESULTS)/6_1_fill.odb: $(TILE_RESULTS)/5_route.odb $(TILE_STAMPS)/eco.sha
+	$(TILE_FLOW) run RUN_SCRIPT=$(TILE_MK_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_1_eco
+
+.PHONY: tile-eco
+tile-eco: $(TILE_RESULTS)/6_1_fill.odb
+
+# ---------------------------------------------------------------------------
+# Final report, DEF, netlist, parasitics and GDS
+# ---------------------------------------------------------------------------
+
+TILE_FINAL := $(TILE_BUILD)/final
+
+$(TILE_RESULTS)/6_final.def: $(TILE_RESULTS)/6_1_fill.odb $(TILE_STAMPS)/finish.sha
+	$(TILE_FLOW) do-6_final.sdc do-6_report
+	$(TILE_FLOW) do-gds
+
+# The merged GDS carries pins as labelled shapes of their own datatype
+# only. Each pin shape is drawn on its metal too, so that a wire of the
+# top that ends on a pin meets drawn metal.
+$(TILE_FINAL)/mcr_tile.gds: $(TILE_RESULTS)/6_final.def $(TILE_MK_DIR)/gds_pins.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(TILE_MK_DIR)/gds_pins.py $(TILE_RESULTS)/6_final.gds $@.new
+	mv $@.new $@
+
+$(TILE_FINAL)/mcr_tile.def: $(TILE_RESULTS)/6_final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TILE_FINAL)/mcr_tile.v: $(TILE_RESULTS)/6_final.def
+	@mkdir -p $(@D)
+	cp $(TILE_RESULTS)/6_final.v $@
+
+$(TILE_FINAL)/mcr_tile.sdc: $(TILE_RESULTS)/6_final.def
+	@mkdir -p $(@D)
+	cp $(TILE_RESULTS)/6_final.sdc $@
+
+.PHONY: tile-final
+tile-final: $(TILE_FINAL)/mcr_tile.def $(TILE_FINAL)/mcr_tile.gds $(TILE_FINAL)/mcr_tile.v \
+    $(TILE_FINAL)/mcr_tile.sdc
+
+# ---------------------------------------------------------------------------
+# Abstract views for the block
+# ---------------------------------------------------------------------------
+
+TILE_VIEWS := $(TILE_BUILD)/views
+TILE_VIEW_CORNERS := slow fast typical
+
+# The views are timed in the shift mode's constraints with scan_en free,
+# which keep every functional and scan arc, and without the driving cells,
+# which the model would count into every arc from the clock port.
+$(TILE_VIEWS)/mcr_tile_views.sdc: $(TILE_SDC_FILES)
+	@mkdir -p $(@D)
+	sed -e '/^source \[file join/d' $(TILE_ROOT)/constraints/mcr_tile_shift.sdc > $@.new
+	grep -v '^set_driving_cell' $(TILE_ROOT)/constraints/mcr_tile_common.sdc >> $@.new
+	@! grep -q 'set_driving_cell\|^source \[file join' $@.new
+	mv $@.new $@
+
+# Each corner's timing view is written in a session with that corner
+# alone, because with several loaded every view takes the slow corner's
+# clock to output. The LEF is written with the slow one.
+$(TILE_VIEWS)/mcr_tile_%.lib: $(TILE_RESULTS)/6_final.def $(TILE_VIEWS)/mcr_tile_views.sdc $(TILE_STAMPS)/views.sha
+	MCR_VIEW_CORNER=$* MCR_VIEW_DIR=$(@D) MCR_VIEW_SDC=$(TILE_VIEWS)/mcr_tile_views.sdc $(TILE_FLOW) run \
+	    RUN_SCRIPT=$(TILE_MK_DIR)/write_views.tcl RUN_LOG_NAME_STEM=7_views_$*
+
+$(TILE_VIEWS)/mcr_tile.lef: $(TILE_VIEWS)/mcr_tile_slow.lib
+
+# The abstract must leave M6 open in the band but for the supply straps,
+# and the routed tile must have no signal there.
+TILE_CELL_LEFS = $(PLATFORM_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(PLATFORM_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+
+$(TILE_VIEWS)/check_views.rpt: $(TILE_VIEWS)/mcr_tile.lef $(TILE_FINAL)/mcr_tile.def $(TILE_MK_DIR)/check_views.tcl
+	MCR_LEF=$(TILE_VIEWS)/mcr_tile.lef MCR_DEF=$(TILE_FINAL)/mcr_tile.def MCR_REPORT=$@.new \
+	    MCR_CELL_LEFS='$(TILE_CELL_LEFS)' \
+	    openroad -no_splash -threads $(TOOL_THREADS) -exit $(TILE_MK_DIR)/check_views.tcl
+	mv $@.new $@
+	@cat $@
+
+.PHONY: tile-views
+tile-views: $(TILE_VIEWS)/check_views.rpt $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEWS)/mcr_tile_$(corner).lib)
+
+# ---------------------------------------------------------------------------
+# Layout picture
+# ---------------------------------------------------------------------------
+
+# At 0.25 um a pixel the picture stays well under 300 kB.
+$(TILE_BUILD)/pictures/mcr_tile.png: $(TILE_FINAL)/mcr_tile.def $(TILE_ROOT)/scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PNG_RESOLUTION=0.25 PNG_FILE=$(@D)/mcr_tile.new.png DEF_FILE=$< \
+	    LEF_FILES='$(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef $(TILE_CELL_LEFS)' \
+	    openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit $(TILE_ROOT)/scripts/layout_picture.tcl
+	@test $$(stat -c %s $(@D)/mcr_tile.new.png) -lt 300000 || { echo "picture: $@ would be 300 kB or more"; exit 1; }
+	mv $(@D)/mcr_tile.new.png $@
+
+.PHONY: tile-picture
+tile-picture: $(TILE_BUILD)/pictures/mcr_tile.png
 
 .PHONY: tile-clean
 tile-clean:

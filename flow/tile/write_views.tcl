@@ -1,0 +1,75 @@
+# ===========================================================================
+# write_views.tcl    Tile timing view of one corner, and its LEF
+# ===========================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+set corner   $::env(MCR_VIEW_CORNER)
+set view_dir $::env(MCR_VIEW_DIR)
+
+# ---------------------------------------------------------------------------
+# One corner alone
+# ---------------------------------------------------------------------------
+
+# With several corners loaded, every view would take the slow corner's
+# clock to output and hide hold misses at the top.
+switch $corner {
+    slow    { set libraries $::env(SLOW_LIB_FILES) }
+    fast    { set libraries $::env(FAST_LIB_FILES) }
+    typical { set libraries $::env(TC_NLDM_LIB_FILES) }
+    default { error "views: unknown corner $corner" }
+}
+foreach library $libraries {
+    read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+# The constraints without their driving cells: a driver on the clock port
+# would be counted into every arc of the model.
+set ::clock_tree_built 1
+read_sdc $::env(MCR_VIEW_SDC)
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+foreach group {max min} {
+    puts [format "views: %s %s slack %8.1f ps" $corner $group [worst_slack -$group]]
+}
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+
+write_timing_model -library_name mcr_tile_$corner -cell_name mcr_tile $view_dir/mcr_tile_$corner.lib.new
+file rename -force $view_dir/mcr_tile_$corner.lib.new $view_dir/mcr_tile_$corner.lib
+
+if {$corner ne "slow"} { exit }
+
+# ---------------------------------------------------------------------------
+# Abstract with the M6 band open
+# ---------------------------------------------------------------------------
+
+write_abstract_lef -bloat_occupied_layers $view_dir/mcr_tile.lef.new
+
+# The abstract blocks every used layer over the whole tile. The top routes
+# its column buses on M6 in the band, where the tile has only its supply
+# straps, so the M6 obstruction is cut back to the band's southern edge.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set band_bottom [expr {([$die yMax] - round([$die dy] / 3.0 + 0.4 * $dbu)) / double($dbu)}]
+
+set channel [open $view_dir/mcr_tile.lef.new]
+set text [read $channel]
+close $channel
+set width  [format %g [expr {[$die dx] / double($dbu)}]]
+set height [format %g [expr {[$die dy] / double($dbu)}]]
+set pattern "(LAYER M6 ;\\s+RECT\\s+0 0 $width) $height ;"
+set count [regsub -all $pattern $text "\\1 [format %.3f $band_bottom] ;" text]
+if {$count != 1} { error "views: found $count full M6 obstructions in the abstract, not one" }
+
+set channel [open $view_dir/mcr_tile.lef.new w]
+puts -nonewline $channel $text
+close $channel
+file rename -force $view_dir/mcr_tile.lef.new $view_dir/mcr_tile.lef
+puts "views: M6 obstruction ends at y = [format %.3f $band_bottom] um"
