@@ -29,6 +29,11 @@ TILE_NETLIST ?= $(abspath $(TOOLS_DIR)/../build/mcr_tile/netlist/mcr_tile.v)
 export TILE_NETLIST
 
 export OPENROAD_EXE        = $(LAYOUT_EXE)
+
+# The tree builder spends skew on setup unless -max_skew bounds it. A flow
+# sets CLOCK_SKEW_TARGET in ps and CLOCK_TREE_BUFFERS, and passes this as
+# CTS_ARGS.
+LAYOUT_CTS_ARGS = -max_skew $(CLOCK_SKEW_TARGET) -buf_list {$(CLOCK_TREE_BUFFERS)}
 export SYNTH_NETLIST_FILES = $(TILE_NETLIST)
 export NUM_CORES           = $(TOOL_THREADS)
 
