@@ -16,7 +16,8 @@ specification give it.
 
 The removal of ``branch_ready`` from the tile, with the column's buffer room
 reserved at grant, changed the architecture after the first review. Rows 6
-and S2 cover that change.
+and S2 cover that change. Row S7 covers the north channel that the column
+buffers then needed, found in the block's first trial floorplan.
 
 In the last column, "tile" and "block" name runs of the tile and block
 testbenches, and "model" names a protocol model run by ``make model``. The
@@ -151,4 +152,13 @@ S6    The two escape VCs shared     Critical  One entry is reserved for     Tile
       held it while the other                 VC.
       waited, and each could
       block the other for good.
+S7    At ``COLUMN_DEPTH`` 8 the     Major     A north channel of at most    Block global placement
+      top's cells needed about                12 um holds the column        and global route, with
+      9,600 um² before scan and               output buffers and            the channels'
+      the clock tree in 12,700 um²            registers under their pins,   utilization in runs/
+      of channel rows, 83% full               and the tile height is a
+      with scan flops. The tile               multiple of 2.16 um.
+      height of 78.1 um also put
+      the mirrored row off the
+      row grid.
 ====  ============================  ========  ============================  ==========================

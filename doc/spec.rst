@@ -334,39 +334,34 @@ The ``clk`` pin is at the middle of the north edge (x = 40.10 um).
 6.4 Block outline
 -----------------
 
-The block is two rows of four tiles with a central channel between the rows
-and a vertical channel at both ends and between every two tiles. Every
-channel is 11.88 um wide (220 sites, or 44 rows for the central channel),
-within the limit of 12 um. The tiles touch the north and south edges, so the
-die is 4 x 80.19 + 5 x 11.88 = 380.16 um wide and 2 x 80.19 + 11.88 =
-172.26 um high. The tile pitch is 92.07 um in x. The floorplan may narrow a
+The block is two rows of four tiles with a central channel between the rows,
+a vertical channel at both ends and between every two tiles, and a north
+channel along the north edge. Every channel is at most 12 um wide. The tiles
+of the bottom row touch the south edge. The north channel holds the eight
+column output buffers and column output registers, each under its column's
+pins, because the top's cells need about 10,000 um² with the clock tree and
+repair buffers, and the central and vertical channels alone give about
+12,700 um² of rows, which would leave the top nearly 80% full. The north
+channel adds about 4,400 um² and brings the top near 58%. The tile height is
+a whole multiple of 2.16 um (eight rows), so that the mirrored top row is on
+the row grid and on the M4 tracks at once. The floorplan may narrow a
 channel by whole sites or rows to put the tile pins on their tracks, and the
-figures that follow from the origins below (sections 7.4 and 8) then move
-with them.
+figures that follow from the origins (sections 7.4 and 8) then move with them.
 
 The bottom row is placed R0 and the top row MX, so that every tile's north
 edge, with its M6 band and north pins, faces the central channel. The
-placements are given in the table below, with the origin of each as the
-south-west corner of its placed outline.
-
-============  ===================  ===========
-Instance      Origin (um)          Orientation
-============  ===================  ===========
-``u_tile0``   (11.88, 0.00)        R0
-``u_tile1``   (103.95, 0.00)       R0
-``u_tile2``   (196.02, 0.00)       R0
-``u_tile3``   (288.09, 0.00)       R0
-``u_tile4``   (11.88, 92.07)       MX
-``u_tile5``   (103.95, 92.07)      MX
-``u_tile6``   (196.02, 92.07)      MX
-``u_tile7``   (288.09, 92.07)      MX
-============  ===================  ===========
+origin of each placement follows from the tile outline and the channel
+widths, and the floorplan step finds it by query on the tile's abstract, so
+that the tile is on the site grid with its pins on their tracks. The origins
+of the placed block are listed in its run record.
 
 The arrangement is sketched below.
 
 .. code-block:: text
 
     north: column buses, credit returns, clk, rst_n, top-row scan
+   +------------------------------------------------------------+
+   |  north channel: column output buffers and registers        |
    +----+--------+----+--------+----+--------+----+--------+----+
    | ch | tile 4 | ch | tile 5 | ch | tile 6 | ch | tile 7 | ch |
    |    |  (MX)  |    |  (MX)  |    |  (MX)  |    |  (MX)  |    |  east: ring,
@@ -402,6 +397,8 @@ Unit                           Place
 =============================  ==============================================
 Column slice c                 Central channel, centred at x = 47.52(c + 0.5)
                                um, below column c's north pins
+Column output buffer and       North channel, under column c's pins, where
+register of column c           ``col_ready`` enters
 Grant stage, route queue and   Central channel beside tile t's north edge,
 switch input register of t     the bottom row's in the channel's south half
                                and the top row's in its north half
