@@ -1,0 +1,146 @@
+# ============================================================================
+# block.mk           Block top synthesis and layout through global placement
+# ============================================================================
+# Included by the project Makefile, or run as make -f flow/block/block.mk.
+
+BLOCK_MK_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BLOCK_ROOT    := $(abspath $(BLOCK_MK_DIR)/../..)
+
+include $(BLOCK_ROOT)/tools/tools.mk
+
+BLOCK_THREADS   ?= 3
+BLOCK_BUILD     ?= $(BLOCK_ROOT)/build/brezice_mcr
+BLOCK_FILE_LIST ?= $(BLOCK_ROOT)/design/brezice_mcr.f
+BLOCK_SDC       ?= $(BLOCK_ROOT)/constraints/brezice_mcr_func.sdc
+BLOCK_NETLIST   := $(BLOCK_BUILD)/netlist/brezice_mcr.v
+BLOCK_SYNTH_CMD  = $(SYNTHESIS_EXE) $(TOOLS_DIR)/synth_block.tcl
+
+# Views of the placed tile
+TILE_VIEWS      ?= $(BLOCK_ROOT)/build/mcr_tile/views
+TILE_LEF        ?= $(TILE_VIEWS)/mcr_tile.lef
+TILE_SLOW_LIB   ?= $(TILE_VIEWS)/mcr_tile_slow.lib
+TILE_FAST_LIB   ?= $(TILE_VIEWS)/mcr_tile_fast.lib
+
+BLOCK_RESULTS := $(BLOCK_BUILD)/results/asap7/brezice_mcr/base
+BLOCK_REPORTS := $(BLOCK_BUILD)/reports/asap7/brezice_mcr/base
+BLOCK_STAMPS  := $(BLOCK_BUILD)/stamps
+
+# The platform sets its own list, so this one goes on the command line.
+BLOCK_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* HB*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF* ICG* *_ASAP7_75t_R *_ASAP7_75t_SRAM
+
+BLOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(BLOCK_MK_DIR)/config.mk WORK_HOME=$(BLOCK_BUILD) FLOW_VARIANT=base \
+    OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(BLOCK_THREADS) \
+    SYNTH_NETLIST_FILES=$(BLOCK_NETLIST) VERILOG_FILES=$(BLOCK_NETLIST) \
+    SDC_FILE=$(BLOCK_SDC) TILE_LEF=$(TILE_LEF) \
+    TILE_SLOW_LIB=$(TILE_SLOW_LIB) TILE_FAST_LIB=$(TILE_FAST_LIB) \
+    DONT_USE_CELLS='$(BLOCK_DONT_USE)'
+
+# ----------------------------------------------------------------------------
+# Inputs by stage
+# ----------------------------------------------------------------------------
+
+BLOCK_SOURCES = $(addprefix $(BLOCK_ROOT)/,$(shell sed -e 's://.*$$::' -e 's:#.*$$::' -e '/^\s*+/d' $(BLOCK_FILE_LIST) 2>/dev/null))
+
+BLOCK_SYNTH_INPUTS = $(BLOCK_FILE_LIST) $(BLOCK_SOURCES) $(BLOCK_SDC) \
+    $(wildcard $(BLOCK_ROOT)/constraints/brezice_mcr_*.sdc) \
+    $(TOOLS_DIR)/synth_block.tcl $(TILE_SLOW_LIB)
+
+BLOCK_FLOORPLAN_INPUTS = $(BLOCK_MK_DIR)/config.mk $(BLOCK_MK_DIR)/floorplan.tcl \
+    $(BLOCK_MK_DIR)/pdn.tcl $(BLOCK_MK_DIR)/layers.tcl \
+    $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
+
+BLOCK_PLACE_INPUTS = $(BLOCK_MK_DIR)/config.mk $(BLOCK_MK_DIR)/placement.tcl \
+    $(BLOCK_MK_DIR)/pins.tcl
+
+# A stamp holds the hash of its stage's inputs and changes only with them,
+# so a stage runs again only when the content of an input has changed.
+define block_stamp
+	@mkdir -p $(@D)
+	@for file in $(1); do test -f $$file || { echo "missing input: $$file"; exit 1; }; done
+	@{ for file in $(1); do echo "$$file"; cat "$$file"; done; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $(@F)"; fi
+endef
+
+.PHONY: block-stamps-force
+block-stamps-force:
+
+$(BLOCK_STAMPS)/synth.sha: block-stamps-force
+	$(call block_stamp,$(BLOCK_SYNTH_INPUTS),$(BLOCK_SYNTH_CMD))
+
+$(BLOCK_STAMPS)/floorplan.sha: block-stamps-force
+	$(call block_stamp,$(BLOCK_FLOORPLAN_INPUTS),$(BLOCK_DONT_USE) $(LAYOUT_EXE))
+
+$(BLOCK_STAMPS)/place.sha: block-stamps-force
+	$(call block_stamp,$(BLOCK_PLACE_INPUTS),$(BLOCK_DONT_USE) $(LAYOUT_EXE))
+
+# ----------------------------------------------------------------------------
+# Synthesis, tile as a black box
+# ----------------------------------------------------------------------------
+
+# The netlist is replaced only when its content changes. The tile views
+# are made by the tile's flow.
+$(BLOCK_NETLIST): $(BLOCK_STAMPS)/synth.sha $(TILE_SLOW_LIB)
+	@mkdir -p $(BLOCK_BUILD)/synth $(@D)
+	cd $(BLOCK_ROOT) && MCR_SCAN_EN_FREE=1 NUM_CORES=$(BLOCK_THREADS) $(BLOCK_SYNTH_CMD) \
+	    $(BLOCK_FILE_LIST) $(BLOCK_SDC) $(BLOCK_BUILD)/synth $(TILE_SLOW_LIB) \
+	    > $(BLOCK_BUILD)/synth/synth.log 2>&1 || { tail -n 30 $(BLOCK_BUILD)/synth/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(BLOCK_BUILD)/synth/synth.log
+	@if cmp -s $(BLOCK_BUILD)/synth/brezice_mcr.v $@; then touch -r $@ $(BLOCK_STAMPS)/synth.sha; \
+	 else cp $(BLOCK_BUILD)/synth/brezice_mcr.v $@; cp $(BLOCK_BUILD)/synth/brezice_mcr.sdc $(@D)/brezice_mcr.sdc; fi
+
+.PHONY: block-synth
+block-synth: $(BLOCK_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Floorplan, pins, taps and grid
+# ----------------------------------------------------------------------------
+
+$(BLOCK_RESULTS)/2_floorplan.odb: $(BLOCK_NETLIST) $(BLOCK_STAMPS)/floorplan.sha \
+    $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
+	@mkdir -p $(BLOCK_RESULTS)
+	cp $(BLOCK_NETLIST) $(BLOCK_RESULTS)/1_2_yosys.v
+	cp $(BLOCK_BUILD)/netlist/brezice_mcr.sdc $(BLOCK_RESULTS)/1_2_yosys.sdc
+	$(BLOCK_FLOW) do-1_synth do-floorplan
+
+.PHONY: block-floorplan
+block-floorplan: $(BLOCK_RESULTS)/2_floorplan.odb
+
+# ----------------------------------------------------------------------------
+# Global placement and its checks
+# ----------------------------------------------------------------------------
+
+$(BLOCK_RESULTS)/3_3_place_gp.odb: $(BLOCK_RESULTS)/2_floorplan.odb $(BLOCK_STAMPS)/place.sha
+	$(BLOCK_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# A constraint that matches nothing, an unconstrained endpoint, an illegal
+# or misplaced tile, a cell outside the channels or an unconnected supply
+# fails the check.
+$(BLOCK_BUILD)/checks/%.rpt: $(BLOCK_RESULTS)/3_3_place_gp.odb $(BLOCK_MK_DIR)/place_checks.tcl $(BLOCK_ROOT)/constraints/brezice_mcr_%.sdc
+	@mkdir -p $(@D)
+	MCR_CHECK_MODE=$* MCR_CHECK_REPORT=$@.new $(BLOCK_FLOW) run \
+	    RUN_SCRIPT=$(BLOCK_MK_DIR)/place_checks.tcl RUN_LOG_NAME_STEM=3_checks_$*
+	mv $@.new $@
+
+.PHONY: block-place
+block-place: $(BLOCK_BUILD)/checks/func.rpt $(BLOCK_BUILD)/checks/shift.rpt
+	@cat $^
+
+# ----------------------------------------------------------------------------
+# Placed DEF for the early sign-off
+# ----------------------------------------------------------------------------
+
+$(BLOCK_BUILD)/placed.def: $(BLOCK_RESULTS)/3_3_place_gp.odb
+	ODB_FILE=$< DEF_FILE=$@.new $(LAYOUT_EXE) -no_splash -threads $(BLOCK_THREADS) \
+	    -exit $(BLOCK_MK_DIR)/write_def.tcl
+	mv $@.new $@
+
+.PHONY: block-def
+block-def: $(BLOCK_BUILD)/placed.def
+
+.PHONY: block-ci
+block-ci: block-place block-def
+
+.PHONY: block-clean
+block-clean:
+	rm -rf $(BLOCK_BUILD)

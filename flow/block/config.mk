@@ -1,0 +1,97 @@
+# ============================================================================
+# config.mk          Block flow settings for OpenROAD-flow-scripts
+# ============================================================================
+
+BLOCK_FLOW_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT    ?= $(abspath $(BLOCK_FLOW_DIR)/../..)
+
+export DESIGN_NAME      = brezice_mcr
+export PLATFORM         = asap7
+export WORK_HOME       ?= $(PROJECT_ROOT)/build/brezice_mcr
+
+# ----------------------------------------------------------------------------
+# Netlist, constraints and tile views
+# ----------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES ?= $(WORK_HOME)/synth/brezice_mcr.v
+export VERILOG_FILES       ?= $(SYNTH_NETLIST_FILES)
+export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/brezice_mcr_func.sdc
+
+# The flow times the functional mode with scan_en free, so that the shift
+# paths between flops are repaired for hold as well.
+export MCR_SCAN_EN_FREE     = 1
+
+TILE_VIEWS      ?= $(PROJECT_ROOT)/build/mcr_tile/views
+TILE_LEF        ?= $(TILE_VIEWS)/mcr_tile.lef
+TILE_SLOW_LIB   ?= $(TILE_VIEWS)/mcr_tile_slow.lib
+TILE_FAST_LIB   ?= $(TILE_VIEWS)/mcr_tile_fast.lib
+
+export ADDITIONAL_LEFS += $(TILE_LEF)
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+# LVT first, so that flops and clock buffers are LVT
+export ASAP7_USE_VT     = LVT SLVT
+export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(TILE_SLOW_LIB)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB)
+export ADDITIONAL_LIBS += $(TILE_SLOW_LIB)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# floorplan.tcl sets DIE_AREA and CORE_AREA from the tile outline.
+export PRE_FLOORPLAN_TCL   = $(BLOCK_FLOW_DIR)/floorplan.tcl
+export PDN_TCL             = $(BLOCK_FLOW_DIR)/pdn.tcl
+
+# pins.tcl places every pin, after the grid, so the flow's pin placer that
+# follows finds nothing left to place.
+export PRE_IO_PLACEMENT_TCL = $(BLOCK_FLOW_DIR)/pins.tcl
+
+# Rows stop 0.432 um short of the tiles' east and west edges and one row
+# short of their north edges, so that no cell abuts a tile.
+export MACRO_ROWS_HALO_X   = 0.432
+export MACRO_ROWS_HALO_Y   = 0.27
+
+# The macro placer step finds the tiles fixed and only covers each with a
+# soft blockage as wide as this halo. The platform's 10 um would close
+# most of every channel to the global placer, so the halo is the row halo.
+export MACRO_PLACE_HALO    = 0.432 0.27
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_FLOW_DIR)/placement.tcl
+
+# placement.tcl fills each region's rows to 72% at the start.
+export PLACE_DENSITY       = 0.76
+
+# The links reach the tiles, and the credit returns and col_ready the
+# column slices, through wiring alone, and the column buses leave from the
+# slices' registers, so the ports get no buffers of their own.
+export DONT_BUFFER_PORTS   = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN   = 1
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+# Signals on M2 to M7, with M1 left to the cells' pins and rails. M8 and M9
+# carry the supply only.
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+export FASTROUTE_TCL         = $(BLOCK_FLOW_DIR)/layers.tcl
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
+
+export NUM_CORES            ?= 3
+export SKIP_REPORT_METRICS   = 1

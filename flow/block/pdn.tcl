@@ -1,0 +1,84 @@
+# ============================================================================
+# pdn.tcl            Block power grid from the bumps to the tiles
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Floorplan figures
+# ----------------------------------------------------------------------------
+
+set column_0     [ord::dbu_to_microns [[[$block findInst u_tile0] getBBox] xMin]]
+set column_3     [ord::dbu_to_microns [[[$block findInst u_tile3] getBBox] xMin]]
+set central_low  [ord::dbu_to_microns [[[$block findInst u_tile0] getBBox] yMax]]
+set central_high [ord::dbu_to_microns [[[$block findInst u_tile4] getBBox] yMin]]
+
+# Bumps on a 48 um grid, the first centred at (24, 24) um, VDD and VSS in a
+# checkerboard. Every bump row and column has bumps of both nets, so each
+# carries a VDD and VSS strap pair centred on it. A stripe offset is the
+# centre of the pair's first strap.
+set bump_pitch   48.0
+set bump_first   24.0
+
+set top_width    1.6
+set top_spacing  1.0
+set top_offset   [expr {$bump_first - $top_spacing / 2 - $top_width / 2}]
+
+# M7 pairs at an eighth of the tile column pitch, the first centred in the
+# west channel, so that every vertical channel holds one pair over its rails
+set m7_width     0.544
+set m7_spacing   0.32
+set column_pitch [expr {($column_3 - $column_0) / 3}]
+set m7_pitch     [expr {round($column_pitch / 8 * 1000) / 1000.0}]
+set m7_offset    [expr {$column_0 / 2 - $m7_spacing / 2 - $m7_width / 2}]
+
+# Two further M8 pairs over the central channel, where the switch is
+set channel_pitch  [expr {($central_high - $central_low) / 2}]
+set channel_offset [expr {$central_low + $channel_pitch / 2 - $top_spacing / 2 - $top_width / 2}]
+
+# ----------------------------------------------------------------------------
+# Grid
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name block -voltage_domains CORE -pins {M9}
+
+add_pdn_stripe -grid block -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid block -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+add_pdn_stripe -grid block -layer M7 -width $m7_width -spacing $m7_spacing \
+    -pitch $m7_pitch -offset $m7_offset -starts_with POWER
+
+add_pdn_stripe -grid block -layer M8 -width $top_width -spacing $top_spacing \
+    -pitch $bump_pitch -offset $top_offset -starts_with POWER
+add_pdn_stripe -grid block -layer M8 -width $top_width -spacing $top_spacing \
+    -pitch $channel_pitch -offset $channel_offset -number_of_straps 2 \
+    -starts_with POWER
+
+add_pdn_stripe -grid block -layer M9 -width $top_width -spacing $top_spacing \
+    -pitch $bump_pitch -offset $top_offset -starts_with POWER
+
+# Cut pitches above M6 keep to the via spacing rules of the kit.
+add_pdn_connect -grid block -layers {M1 M2}
+add_pdn_connect -grid block -layers {M2 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid block -layers {M7 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid block -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------------------
+# Tiles
+# ----------------------------------------------------------------------------
+
+# The tiles' supply pins are the M6 strap pairs in their north bands. The
+# block's M7 pairs cross them there.
+define_pdn_grid -name tiles -macro -cells mcr_tile -voltage_domains CORE \
+    -orient {R0 MX}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.08 0.08}
