@@ -103,4 +103,22 @@ report_results
 report_cell_usage > $out_dir/cell_usage.rpt
 report_checks -path_count 20 > $out_dir/timing.rpt
 write_netlist -flat -paths $out_dir/brezice_mcr.v
-file copy -force $sdc_file $out_dir/brezice_mcr.sdc
+
+# The copy of the constraints stands alone: files that it sources from its
+# own folder are written into it.
+proc inline_sdc {path} {
+    set channel [open $path]
+    set text {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^source \[file join \[file dirname \[info script\]\] (\S+)\]$} $line -> name]} {
+            append text [inline_sdc [file join [file dirname $path] $name]]
+        } else {
+            append text $line \n
+        }
+    }
+    close $channel
+    return $text
+}
+set channel [open $out_dir/brezice_mcr.sdc w]
+puts -nonewline $channel [inline_sdc $sdc_file]
+close $channel
