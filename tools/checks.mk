@@ -1,0 +1,183 @@
+# ===========================================================================
+# checks.mk          Reset, scan shift and Vt checks of the project
+# ===========================================================================
+
+ifndef CHECKS_MK_INCLUDED
+CHECKS_MK_INCLUDED := 1
+
+CHECKS_MK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CHECK_ROOT    := $(abspath $(CHECKS_MK_DIR)/..)
+
+include $(CHECKS_MK_DIR)/tools.mk
+
+ifndef TILE_RESULTS
+$(error checks.mk needs the tile flow's variables: include flow/tile/tile.mk first)
+endif
+
+CHECK_BUILD   ?= $(CHECK_ROOT)/build/checks
+CHECK_THREADS ?= $(TOOL_THREADS)
+PYTHON        ?= python3
+
+# ---------------------------------------------------------------------------
+# Cell libraries, slow corner, both flavours the tile uses
+# ---------------------------------------------------------------------------
+
+CHECK_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECK_LIBERTY = \
+    $(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+    $(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+    $(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+    $(CHECK_LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+    $(CHECK_LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+    $(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+    $(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+    $(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+    $(CHECK_LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+    $(CHECK_LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz
+
+# ---------------------------------------------------------------------------
+# Simulator
+# ---------------------------------------------------------------------------
+
+CHECK_SIM = $(SIMULATOR_EXE) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed 1
+
+# $(call sim_verdict,LOG,WORD): the run passes only with exit status 0, a
+# WORD PASS line and no WORD FAIL line.
+define sim_verdict
+	@grep -E '^$(2) ' $(1) | tail -n 20
+	@test "$$(cat $(1).status)" = 0 || { echo "$(2): simulator exit status $$(cat $(1).status)"; exit 1; }
+	@! grep -q '^$(2) FAIL' $(1) || exit 1
+	@grep -q '^$(2) PASS' $(1) || { echo "$(2): no PASS line in $(1)"; exit 1; }
+endef
+
+# $(call sim_fault_verdict,LOG,WORD): a run on a bad input must fail.
+define sim_fault_verdict
+	@grep -E '^$(2) ' $(1) | tail -n 20
+	@if test "$$(cat $(1).status)" != 0 && grep -q '^$(2) FAIL' $(1); then \
+	    echo "$(2): the bad input fails, as it must"; \
+	else \
+	    echo "$(2): the bad input was not caught"; exit 1; \
+	fi
+endef
+
+# ---------------------------------------------------------------------------
+# Four-state reset runs on the RTL
+# ---------------------------------------------------------------------------
+
+XCHECK_BUILD      = $(CHECK_BUILD)/xcheck
+XCHECK_ICG_MODEL  = $(CHECK_ROOT)/tb/common/icg_cell_model.v
+TILE_XCHECK_LIST  = $(CHECK_ROOT)/design/mcr_tile.f
+BLOCK_XCHECK_LIST = $(CHECK_ROOT)/design/brezice_mcr.f
+
+# $(call xcheck_run,FILE_LIST,BENCH,TOP,LOG)
+define xcheck_run
+	@mkdir -p $(dir $(4))
+	@test -f $(1) || { echo "XCHECK FAIL: no file list $(1)"; exit 1; }
+	cd $(CHECK_ROOT) && $(CHECK_SIM) -f $(1) $(XCHECK_ICG_MODEL) $(2) --top $(3) > $(4) 2>&1; \
+	    echo $$? > $(4).status
+endef
+
+.PHONY: tile-xcheck block-xcheck
+tile-xcheck:
+	$(call xcheck_run,$(TILE_XCHECK_LIST),tb/xcheck/mcr_tile_xcheck_tb.sv,mcr_tile_xcheck_tb,$(XCHECK_BUILD)/tile.log)
+	$(call sim_verdict,$(XCHECK_BUILD)/tile.log,XCHECK)
+
+block-xcheck:
+	$(call xcheck_run,$(BLOCK_XCHECK_LIST),tb/xcheck/brezice_mcr_xcheck_tb.sv,brezice_mcr_xcheck_tb,$(XCHECK_BUILD)/block.log)
+	$(call sim_verdict,$(XCHECK_BUILD)/block.log,XCHECK)
+
+# Bad input: a copy of the RTL in which the owed credit counters lose their
+# reset, so that link_credit stays unknown after reset.
+XCHECK_FAULT_DIR  = $(XCHECK_BUILD)/fault
+XCHECK_FAULT_FILE = rtl/tile/mcr_buffer_control.v
+XCHECK_FAULT_LINE = owed\[vc\] <= 2'd3;
+
+$(XCHECK_FAULT_DIR)/%.f: $(CHECK_ROOT)/design/%.f $(CHECK_ROOT)/$(XCHECK_FAULT_FILE)
+	@mkdir -p $(XCHECK_FAULT_DIR)/$(dir $(XCHECK_FAULT_FILE))
+	@test "$$(grep -c "$(XCHECK_FAULT_LINE)" $(CHECK_ROOT)/$(XCHECK_FAULT_FILE))" = 1 || \
+	    { echo "xcheck fault: the reset line is not in $(XCHECK_FAULT_FILE) exactly once"; exit 1; }
+	sed "/$(XCHECK_FAULT_LINE)/d" $(CHECK_ROOT)/$(XCHECK_FAULT_FILE) > $(XCHECK_FAULT_DIR)/$(XCHECK_FAULT_FILE)
+	@grep -q "^$(XCHECK_FAULT_FILE)$$" $< || { echo "xcheck fault: $(XCHECK_FAULT_FILE) is not in $<"; exit 1; }
+	sed "s:^$(XCHECK_FAULT_FILE)$$:$(XCHECK_FAULT_DIR)/$(XCHECK_FAULT_FILE):" $< > $@
+
+.PHONY: tile-xcheck-fault block-xcheck-fault
+tile-xcheck-fault: $(XCHECK_FAULT_DIR)/mcr_tile.f
+	$(call xcheck_run,$<,tb/xcheck/mcr_tile_xcheck_tb.sv,mcr_tile_xcheck_tb,$(XCHECK_FAULT_DIR)/tile.log)
+	$(call sim_fault_verdict,$(XCHECK_FAULT_DIR)/tile.log,XCHECK)
+
+block-xcheck-fault: $(XCHECK_FAULT_DIR)/brezice_mcr.f
+	$(call xcheck_run,$<,tb/xcheck/brezice_mcr_xcheck_tb.sv,brezice_mcr_xcheck_tb,$(XCHECK_FAULT_DIR)/block.log)
+	$(call sim_fault_verdict,$(XCHECK_FAULT_DIR)/block.log,XCHECK)
+
+# ---------------------------------------------------------------------------
+# Scan shift through the stitched tile netlist
+# ---------------------------------------------------------------------------
+
+SCAN_BUILD    = $(CHECK_BUILD)/scan
+SCAN_NETLIST ?= $(TILE_BUILD)/final/mcr_tile.v
+SCAN_REPORT  ?= $(TILE_BUILD)/reports/asap7/mcr_tile/base/scan_chains.rpt
+SCAN_BENCH    = $(CHECK_ROOT)/tb/scan/mcr_tile_scan_tb.sv
+SCAN_CELLS    = $(SCAN_BUILD)/asap7_cells.v
+
+# Cell models from the Liberty functions. The clock gates have none that
+# read_liberty takes, so the project's own model stands in for them.
+$(SCAN_CELLS): $(CHECK_LIBERTY)
+	@mkdir -p $(@D)/liberty
+	for lib in $(CHECK_LIBERTY); do \
+	    case $$lib in *.gz) zcat $$lib ;; *) cat $$lib ;; esac > $(@D)/liberty/$$(basename $$lib .gz); \
+	done
+	yosys -q -l $(@D)/cells.log -p "$(foreach lib,$(CHECK_LIBERTY),read_liberty -ignore_miss_func $(@D)/liberty/$(notdir $(lib:.gz=));) write_verilog -noattr $@.new"
+	@! grep -q '^module ICG' $@.new || { echo "scan cells: a clock gate model came from the Liberty"; exit 1; }
+	rm -rf $(@D)/liberty
+	mv $@.new $@
+
+# $(call scan_run,NETLIST,LOG)
+define scan_run
+	@test -f $(SCAN_REPORT) || { echo "SCAN FAIL: no chain report $(SCAN_REPORT)"; exit 1; }
+	$(PYTHON) $(CHECK_ROOT)/scripts/scan_shift.py chains --report $(SCAN_REPORT) --netlist $(1) \
+	    --output $(SCAN_BUILD)/chains.f
+	cd $(CHECK_ROOT) && $(CHECK_SIM) --timescale 1ns/1ps $(SCAN_CELLS) $(XCHECK_ICG_MODEL) $(1) $(SCAN_BENCH) \
+	    --top mcr_tile_scan_tb -f $(SCAN_BUILD)/chains.f +seed=1 > $(2) 2>&1; echo $$? > $(2).status
+endef
+
+.PHONY: tile-scan-shift tile-scan-shift-fault
+tile-scan-shift: $(SCAN_NETLIST) $(SCAN_CELLS)
+	$(call scan_run,$(SCAN_NETLIST),$(SCAN_BUILD)/scan.log)
+	$(call sim_verdict,$(SCAN_BUILD)/scan.log,SCAN)
+
+# Bad input: chain 4 cut in the middle in a copy of the netlist.
+$(SCAN_BUILD)/fault/mcr_tile_cut.v: $(SCAN_NETLIST)
+	@mkdir -p $(@D)
+	$(PYTHON) $(CHECK_ROOT)/scripts/scan_shift.py cut --report $(SCAN_REPORT) --netlist $< --chain 4 --output $@
+
+tile-scan-shift-fault: $(SCAN_BUILD)/fault/mcr_tile_cut.v $(SCAN_CELLS)
+	$(call scan_run,$<,$(SCAN_BUILD)/fault/scan.log)
+	$(call sim_fault_verdict,$(SCAN_BUILD)/fault/scan.log,SCAN)
+
+# ---------------------------------------------------------------------------
+# Vt mix
+# ---------------------------------------------------------------------------
+
+VT_BUILD     = $(CHECK_BUILD)/vt
+TILE_VT_DEF ?= $(TILE_BUILD)/final/mcr_tile.def
+
+.PHONY: tile-vt-mix tile-vt-mix-fault
+tile-vt-mix: $(TILE_VT_DEF)
+	$(PYTHON) $(CHECK_ROOT)/scripts/vt_mix.py --limit 35 $(TILE_VT_DEF)
+
+# Bad input: every second cell of a copy of the DEF becomes SLVT, flops
+# and clock buffers among them.
+$(VT_BUILD)/fault/mcr_tile.def: $(TILE_VT_DEF)
+	@mkdir -p $(@D)
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	    inside && $$1 == "-" && $$3 ~ /_ASAP7_75t_L$$/ && (count++ % 2) { sub(/_ASAP7_75t_L$$/, "_ASAP7_75t_SL", $$3) } \
+	    { print }' $< > $@
+
+tile-vt-mix-fault: $(VT_BUILD)/fault/mcr_tile.def
+	@if $(PYTHON) $(CHECK_ROOT)/scripts/vt_mix.py --limit 35 $<; then \
+	    echo "VT MIX: the bad input was not caught"; exit 1; \
+	else \
+	    echo "VT MIX: the bad input fails, as it must"; \
+	fi
+
+endif
