@@ -9,6 +9,8 @@ SIGNOFF       := signoff
 SIGNOFF_JOBS  ?= 8
 
 include flow/tile/tile.mk
+include tools/checks.mk
+include tools/equivalence.mk
 
 # ----------------------------------------------------------------------------
 # Results
@@ -34,9 +36,17 @@ early-tile: $(TILE_BUILD)/placed.def
 	$(SIGNOFF) run signoff/mcr_tile.toml -j $(SIGNOFF_JOBS) --early $(TILE_BUILD)/placed.def --out build/signoff/mcr_tile.early
 
 # ----------------------------------------------------------------------------
+# Project checks run with the sign-off
+# ----------------------------------------------------------------------------
+OWN_CHECKS := tile-scan-shift tile-vt-mix
+
+.PHONY: own-checks
+own-checks: $(OWN_CHECKS)
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS := lock bench-tile tile-ci early-tile
+CI_STEPS := lock bench-tile tile-ci early-tile tile-eqcheck tile-xcheck
 
 .PHONY: ci
 ci:
