@@ -94,5 +94,29 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 # Power workload
 # ----------------------------------------------------------------------------
 [power]
-workload = "test=virus"
+workload = "test=virus,seed=1"
 mode     = "func"
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and ring_clk, all in the ring node's handshake
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_file.ack_q", "u_ring_node.request_q"]
+reason = "four-phase request and acknowledge of the ring node's handshake, each through mcr_sync2"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+reason = "the core domain's registered reset, read by the ring side as a level through mcr_sync2 to answer not ready"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.write_data_q", "u_ring_node.address_q", "u_ring_node.write_q"]
+reason = "command held by the ring side while its request is high; the core takes it only after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_file.read_data_q"]
+to     = ["u_ring_node.result_q"]
+reason = "read value held by the core while its acknowledge is high; the ring side takes it only after the synchronised acknowledge"

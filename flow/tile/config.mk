@@ -36,10 +36,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # Floorplan
 # ---------------------------------------------------------------------------
 
+# outline.tcl derives a square outline from the synthesized cell area at
+# this starting utilization and margin, rounded to a whole multiple of
+# eight rows (2.16 um), and gives the floorplan its DIE_AREA and CORE_AREA.
 export CORE_UTILIZATION  = 52
 export CORE_ASPECT_RATIO = 1
 export CORE_MARGIN       = 1.08
 
+export PRE_FLOORPLAN_TCL  = $(TILE_FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL      = $(TILE_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/floorplan.tcl
 export PDN_TCL            = $(TILE_FLOW_DIR)/pdn.tcl

@@ -36,6 +36,14 @@ if {abs($die_width - $die_height) > 0.27 + 0.02 * $die_width} {
     error "floorplan: outline $die_width x $die_height um is not near-square"
 }
 
+# The block mirrors the top row of tiles, which needs a height of whole
+# groups of eight rows and a width of whole sites.
+set row [lindex [$block getRows] 0]
+set site [$row getSite]
+if {[$die dy] % (8 * [$site getHeight]) || [$die dx] % [$site getWidth]} {
+    error "floorplan: outline $die_width x $die_height um is off the grid of eight rows and whole sites"
+}
+
 # ---------------------------------------------------------------------------
 # Scan flops
 # ---------------------------------------------------------------------------

@@ -92,3 +92,34 @@ foreach bterm [$block getBTerms] {
         error "pins: port [$bterm getName] has no place on any edge"
     }
 }
+
+# ---------------------------------------------------------------------------
+# Tracks
+# ---------------------------------------------------------------------------
+
+# Each signal pin is centred on a track of its layer, across the track on
+# a horizontal layer and along it on a vertical one.
+set off_track {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            set grid [$block findTrackGrid $layer]
+            if {$grid eq "NULL"} { error "pins: no tracks on [$layer getName]" }
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+                set tracks [$grid getGridY]
+            } else {
+                set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+                set tracks [$grid getGridX]
+            }
+            if {[lsearch -exact -integer -sorted $tracks $centre] < 0} {
+                lappend off_track "[$bterm getName] ([$layer getName])"
+            }
+        }
+    }
+}
+if {[llength $off_track]} {
+    error "pins: [llength $off_track] pins off their tracks: [lrange $off_track 0 9]"
+}

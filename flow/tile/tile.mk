@@ -36,9 +36,9 @@ TILE_SYNTH_INPUTS = $(TILE_FILE_LIST) $(TILE_SOURCES) \
 
 TILE_SDC_FILES = $(wildcard $(TILE_ROOT)/constraints/mcr_tile_*.sdc)
 
-TILE_FLOORPLAN_INPUTS = $(TILE_MK_DIR)/config.mk $(TILE_MK_DIR)/floorplan.tcl \
-    $(TILE_MK_DIR)/pins.tcl $(TILE_MK_DIR)/pdn.tcl $(TILE_MK_DIR)/band_blockage.tcl \
-    $(TILE_MK_DIR)/scan_swap.tcl $(TILE_MK_DIR)/parasitics.tcl
+TILE_FLOORPLAN_INPUTS = $(TILE_MK_DIR)/config.mk $(TILE_MK_DIR)/outline.tcl \
+    $(TILE_MK_DIR)/floorplan.tcl $(TILE_MK_DIR)/pins.tcl $(TILE_MK_DIR)/pdn.tcl \
+    $(TILE_MK_DIR)/band_blockage.tcl $(TILE_MK_DIR)/scan_swap.tcl $(TILE_MK_DIR)/parasitics.tcl
 
 TILE_PLACE_INPUTS = $(TILE_MK_DIR)/config.mk $(TILE_MK_DIR)/scan_stitch.tcl \
     $(TILE_MK_DIR)/parasitics.tcl
