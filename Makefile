@@ -46,7 +46,7 @@ own-checks: $(OWN_CHECKS)
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS := lock bench-tile tile-ci early-tile tile-eqcheck tile-xcheck
+CI_STEPS := lock bench-tile mutants-tile tile-ci early-tile tile-eqcheck tile-xcheck
 
 .PHONY: ci
 ci:

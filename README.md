@@ -1,0 +1,75 @@
+<!-- ======================================================================
+     README.md          Brezice-MCR overview, status and entry points
+     ====================================================================== -->
+
+# Brezice-MCR
+
+Brezice-MCR is the multicast destination-set replicator for eight input ports
+of a 64-port dragonfly router. Each tile takes one input link, stores its flits
+under SEC-DED protection, splits every packet's 64-bit destination-group bitmap
+into one branch per output port through a 64-entry route table, and sends each
+branch with a rewritten header and a new CRC-16. The top switches the branches
+of its eight tiles onto the chip's eight 128-bit column buses, with credit
+counts for 64 outputs by four VCs, and loads the route tables over an 8-bit
+register ring. It is built in ASAP7 at 1.0 GHz at the slow corner as eight
+hardened tiles `mcr_tile` and a top `brezice_mcr`.
+
+![Routed tile mcr_tile, 77.76 um square](doc/images/mcr_tile.png)
+
+The picture shows the routed tile, drawn by `make tile-picture` from the final
+DEF; the three strap pairs of the M6 band along the north edge are visible.
+
+## Status
+
+The block is **not signed off**. The tile is routed to GDS and has passed
+every sign-off check except the figure record in a whole run; the top's switch
+RTL, the block bench and the block layout are still open. Open items are
+listed in `signoff/pending` and in the run table `runs/README.rst`.
+
+## Targets and results
+
+Each figure names the run that gave it. "Tile" runs are `signoff run
+signoff/mcr_tile.toml`, with `--only` where given.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Tile clock, setup at SS | 1.0 GHz, slack >= 0 | +62.2 ps | tile `--only slack,electrical,clocks`, commit 3402758 |
+| Tile hold at FF | slack >= 0 | +8.6 ps | same |
+| Tile clock skew | 80 ps (target 60) | 20.5 ps | same |
+| Tile clock slew at TT | 60 ps | 29.4 ps | same |
+| Tile port skew | 5% of period | 9.3 ps | same |
+| Tile static IR drop | 0.8% of 0.7 V | 0.46% (3.2 mV), 5.02 mW virus power | tile `--only crossings,power,ir`, commit 3402758 |
+| Tile flits per 1,000 cycles (virus) | at least 990 | 999 | tile bench, run `virus` |
+| Tile first branch latency | at most 12 cycles | 8 | tile bench, run `latency` |
+| Tile 64-way single-VC broadcast | 3k cycles | 192 cycles per packet | tile bench, run `broadcast` |
+| Tile SLVT share | at most 35% | 13.8% | `make tile-vt-mix` on the final DEF |
+| Tile instances | 24,000 (estimate) | 18,664 after routing | tile flow, final |
+| Tile starting utilization | 52% | 52.5% | tile flow, floorplan |
+| Block flits per 1,000 cycles | at least 990 | not yet measured | |
+| Block first branch latency | at most 12 cycles | not yet measured | |
+| Block skew, flat timing | 100 ps | not yet measured | |
+| Block static IR drop | 1.6% of 0.7 V (top share) | not yet measured | |
+
+## Building and testing
+
+The project needs the installed `signoff` command, which is its sign-off, and
+the synthesis, layout, simulation and equivalence tools named in
+`tools/README.rst`, which also gives their versions and which tool runs each
+step. OpenROAD-flow-scripts and the ASAP7 platform are taken from `$FLOW_HOME`.
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs the lock comparison, the tile bench and its mutants, the tile flow
+through placement with its checks, the equivalence check of the placed
+netlist, the four-state reset check and `signoff run --early` on the placed
+tile. `make` builds the tile through placement, `make tile-final` to GDS,
+`make tile-views` writes the abstract and Liberty views, and `make model` runs
+the protocol models outside CI.
+
+## Documents
+
+The specification, interface, microarchitecture, integration notes, design
+review and verification plan are in `doc/` (start at `doc/index.rst`). Run
+records are in `runs/`.
