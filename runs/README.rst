@@ -11,7 +11,9 @@ Every run that decided something is listed below, with the stage that it
 reached and its main figures. Setup figures are at the slow corner (SS,
 0.63 V, 100 C) and hold figures at the fast corner. A dash marks a figure
 that the stage does not give. Each run has a record of its own in this
-folder, named in the first column.
+folder, named in the first column. An overflow of "15 edges" means gcell
+edges one track over their adjusted capacity with free tracks left, which
+detailed routing cleared.
 
 ================================  ==========  ===========  =======  ========  ==========  ========  =====  =========
 Record                            Level       Stage        WNS ps   TNS ps    Hold ps     Overflow  DRC    Area um2
@@ -19,6 +21,11 @@ Record                            Level       Stage        WNS ps   TNS ps    Ho
 tile_depth_trial.rst              mcr_tile    synthesis    -4 to 1  -         -           -         -      2,851 to
                                                                                                            3,019
 tile_place_1.rst                  mcr_tile    placement    +28.4    0         -           -         -      3,421
+tile_clock_tree.rst (C3)          mcr_tile    clock tree   +36.0    0         +8.1        -         -      -
+tile_route_signoff.rst (F1)       mcr_tile    sign-off     +62.7    0         -1.8        15 edges  0      -
+tile_route_signoff.rst (F2)       mcr_tile    sign-off     +54.2    0         +10.8       15 edges  0      3,668
+tile_outline.rst (O1)             mcr_tile    sign-off     +62.2    0         +8.6        7 edges   0      3,677
+tile_signoff_1.rst (S2)           mcr_tile    signed off   +62.2    0         +8.6        -         0      3,677
 ================================  ==========  ===========  =======  ========  ==========  ========  =====  =========
 
 The sign-off tool keeps its own record of figures in ``signoff.csv`` here,
