@@ -21,10 +21,11 @@ DEF; the three strap pairs of the M6 band along the north edge are visible.
 
 ## Status
 
-The block is **not signed off**. The tile is routed to GDS and has passed
-every sign-off check except the figure record in a whole run; the top's switch
-RTL, the block bench and the block layout are still open. Open items are
-listed in `signoff/pending` and in the run table `runs/README.rst`.
+The block is **not signed off**. The tile `mcr_tile` has passed a whole
+sign-off run (`SIGNOFF PASS mcr_tile: 27 passed`, record
+`runs/tile_signoff_1.rst`). The top `brezice_mcr` has its RTL and bench, and
+its layout is in progress; it has not been run through sign-off. Open items
+are listed in `signoff/pending` and in the run table `runs/README.rst`.
 
 ## Targets and results
 
