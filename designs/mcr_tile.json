@@ -62,6 +62,7 @@
       "+test=short +seed=1",
       "+test=errors +seed=1",
       "+test=ring +seed=1",
+      "+test=ring_stream +seed=1",
       "+test=escape +seed=1",
       "+test=reset_core +seed=1",
       "+test=reset_ring +seed=1",

@@ -416,6 +416,11 @@ and sends its response when the handshake ends. While its core domain is in
 reset it answers "not ready" at once, and while a handshake is still open it
 answers "busy" at once. With the core domain running, a response leaves the
 node within 24 cycles of ``ring_clk`` after the command's last byte arrived.
+Frames passed on go ahead of the node's own responses, and each frame that
+enters the node after the command's last byte may delay the response by 8
+more cycles. The node holds two responses, and an answer to a command that
+finds both held is lost; the agent's rule of one outstanding command keeps
+this from happening in the block.
 A response frame is passed on unchanged. A tile's node sends 0 in bits 3:0
 of a response's byte 0, and the agent replaces them with the command's hop
 count, since identical tiles cannot know their own place in the chain.

@@ -140,11 +140,18 @@ module mcr_ring_node (
 
     wire response_taken;
 
+    reg       spare_valid;
+    reg [7:0] spare_first;
+    reg [7:0] spare_address;
+    reg [7:0] spare_value;
+
+    // Two response slots, so that an immediate answer to a command that
+    // arrives while a finished response still waits for a gap is kept.
+    wire slot_free   = ~spare_valid | response_taken;
     wire immediate   = command_end & (~core_running_sync | (handshake != HANDSHAKE_IDLE));
-    wire immediate_load = immediate & (~response_valid | response_taken);
     wire [1:0] immediate_status = core_running_sync ? STATUS_BUSY : STATUS_NOT_READY;
     wire begin_access = command_end & core_running_sync & (handshake == HANDSHAKE_IDLE);
-    wire finish_load  = (handshake == HANDSHAKE_RELEASE) & ~ack_sync & ~immediate & (~response_valid | response_taken);
+    wire finish_load  = (handshake == HANDSHAKE_RELEASE) & ~ack_sync & ~immediate & slot_free;
 
     always @(posedge ring_clk) begin
         if (!ring_rst_n) begin
@@ -201,8 +208,18 @@ module mcr_ring_node (
     assign ring_address    = address_q;
     assign ring_write_data = write_data_q;
 
-    // Response frame waiting to be sent
+    // Response frames waiting to be sent, the older one in the first slot
     wire abort_now = abort_q | ~core_running_sync;
+
+    wire       load_valid   = (immediate & slot_free) | finish_load;
+    wire [7:0] load_first   = immediate ? {1'b1, frame_sequence, immediate_status, NODE}
+                                        : {1'b1, sequence_q, abort_now ? STATUS_NOT_READY : STATUS_DONE, NODE};
+    wire [7:0] load_address = immediate ? frame_address : address_q;
+    wire [7:0] load_value   = (immediate | abort_now) ? 8'd0 : result_q;
+
+    wire first_from_spare = response_taken & spare_valid;
+    wire first_from_load  = load_valid & (~response_valid | (response_taken & ~spare_valid));
+    wire spare_from_load  = load_valid & ~first_from_load;
 
     always @(posedge ring_clk) begin
         if (!ring_rst_n) begin
@@ -210,18 +227,33 @@ module mcr_ring_node (
             response_first   <= 8'd0;
             response_address <= 8'd0;
             response_value   <= 8'd0;
-        end else if (immediate_load) begin
+        end else if (first_from_spare) begin
+            response_first   <= spare_first;
+            response_address <= spare_address;
+            response_value   <= spare_value;
+        end else if (first_from_load) begin
             response_valid   <= 1'b1;
-            response_first   <= {1'b1, frame_sequence, immediate_status, NODE};
-            response_address <= frame_address;
-            response_value   <= 8'd0;
-        end else if (finish_load) begin
-            response_valid   <= 1'b1;
-            response_first   <= {1'b1, sequence_q, abort_now ? STATUS_NOT_READY : STATUS_DONE, NODE};
-            response_address <= address_q;
-            response_value   <= abort_now ? 8'd0 : result_q;
+            response_first   <= load_first;
+            response_address <= load_address;
+            response_value   <= load_value;
         end else if (response_taken) begin
             response_valid   <= 1'b0;
+        end
+    end
+
+    always @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+            spare_valid   <= 1'b0;
+            spare_first   <= 8'd0;
+            spare_address <= 8'd0;
+            spare_value   <= 8'd0;
+        end else if (spare_from_load) begin
+            spare_valid   <= 1'b1;
+            spare_first   <= load_first;
+            spare_address <= load_address;
+            spare_value   <= load_value;
+        end else if (first_from_spare) begin
+            spare_valid   <= 1'b0;
         end
     end
 

@@ -16,6 +16,13 @@ module mcr_tile_ring_agent (
 
   localparam int FORWARD_CYCLES = 2;
   localparam int RESPONSE_LIMIT = 24;
+  localparam int PASSED_DELAY = 8;
+
+  // A frame that is passed while the node sends its own response may be held
+  // back by one frame and its gap. It must be passed on time again once the
+  // input has been idle for QUIET_CYCLES after the node's last response.
+  localparam int HELD_CYCLES    = 4;
+  localparam int QUIET_CYCLES   = 6;
 
   // Ring cycle count, one per falling edge
   int ring_cycle = 0;
@@ -25,23 +32,36 @@ module mcr_tile_ring_agent (
   bit         hold_for_core_reset = 0;
 
   // Bytes expected back, passed on by the node
-  int     forward_cycle [$];
+  int         forward_cycle [$];
   logic [7:0] forward_data  [$];
+  bit         forward_first [$];
+  bit         forward_exact [$];
+  int         passed_position = 0;
+  int         passed_delay = 0;
+  bit         may_hold = 0;
+  int         quiet_run = 0;
+  bit         out_valid_before = 0;
+  int         frames_held = 0;
 
   // Commands addressed to the node, and their responses
   bit         open_sequence [$];
+  logic [7:0] open_address [$];
   int         open_last_cycle [$];
+  int         open_passed [$];
+  int         response_match = -1;
   logic [7:0] response [3];
   int         response_bytes = 0;
   logic [23:0] responses [$];
   int         response_cycles [$];
   int         last_command_cycle = 0;
+  int         command_end_log [$];
   int         response_first_cycle = 0;
   int         response_latency_worst = 0;
 
   // Frame parsing on the transmit side
   int         transmit_position = 0;
   logic [7:0] frame_byte0 = 8'h00;
+  logic [7:0] frame_address = 8'h00;
   bit         transmit_own = 0;
   int     frame_start_cycle = 0;
 
@@ -69,8 +89,14 @@ module mcr_tile_ring_agent (
     transmit.delete();
     forward_cycle.delete();
     forward_data.delete();
+    forward_first.delete();
+    forward_exact.delete();
+    passed_position = 0;
+    out_valid_before = 0;
     open_sequence.delete();
+    open_address.delete();
     open_last_cycle.delete();
+    open_passed.delete();
     response_bytes = 0;
     responses.delete();
     response_cycles.delete();
@@ -117,44 +143,81 @@ module mcr_tile_ring_agent (
       in_reset = 0;
 
       // Output side: bytes passed on, then own responses
-      if (forward_cycle.size() != 0 && forward_cycle[0] < ring_cycle)
-        fail("forwarded byte missing");
-      if (forward_cycle.size() != 0 && forward_cycle[0] == ring_cycle) begin
-        if (!ring_out_valid || ring_out_data !== forward_data[0])
-          fail($sformatf("forwarded byte %h expected, got valid %b byte %h", forward_data[0], ring_out_valid,
-                         ring_out_data));
-        void'(forward_cycle.pop_front());
-        void'(forward_data.pop_front());
-      end else if (ring_out_valid === 1'b1) begin
-        if (response_bytes == 0) begin
-          int match;
-          match = -1;
-          foreach (open_sequence[i])
-            if (match < 0 && ring_is_response(ring_out_data) && open_sequence[i] == ring_sequence(ring_out_data))
-              match = i;
-          if (match < 0)
-            fail($sformatf("unexpected byte %h on ring_out", ring_out_data));
-          response_first_cycle = ring_cycle;
-          if (ring_cycle - open_last_cycle[match] > response_latency_worst)
-            response_latency_worst = ring_cycle - open_last_cycle[match];
-          open_sequence.delete(match);
-          open_last_cycle.delete(match);
-        end
-        response[response_bytes] = ring_out_data;
-        response_bytes++;
-        if (response_bytes == 3) begin
-          response_bytes = 0;
-          responses.push_back({response[0], response[1], response[2]});
-          response_cycles.push_back(response_first_cycle);
+      if (forward_cycle.size() != 0 &&
+          ring_cycle > forward_cycle[0] + FORWARD_CYCLES + (forward_exact[0] ? 0 : HELD_CYCLES))
+        fail($sformatf("passed byte %h not out %0d cycles after it arrived", forward_data[0],
+                       ring_cycle - forward_cycle[0]));
+      if (ring_out_valid === 1'b1) begin
+        if (passed_position == 0 && response_bytes == 0 && out_valid_before)
+          fail("frames on ring_out without an idle cycle between them");
+        if (passed_position != 0) begin
+          if (forward_cycle.size() == 0 || ring_out_data !== forward_data[0] ||
+              ring_cycle - forward_cycle[0] != passed_delay)
+            fail($sformatf("passed frame broken at byte %0d: got %h", passed_position, ring_out_data));
+          void'(forward_cycle.pop_front());
+          void'(forward_data.pop_front());
+          void'(forward_first.pop_front());
+          void'(forward_exact.pop_front());
+          passed_position = (passed_position + 1) % 3;
+        end else if (response_bytes == 0 && forward_cycle.size() != 0 && forward_first[0] &&
+                     ring_cycle - forward_cycle[0] >= FORWARD_CYCLES && ring_out_data === forward_data[0]) begin
+          passed_delay = ring_cycle - forward_cycle[0];
+          if (passed_delay != FORWARD_CYCLES)
+            frames_held++;
+          void'(forward_cycle.pop_front());
+          void'(forward_data.pop_front());
+          void'(forward_first.pop_front());
+          void'(forward_exact.pop_front());
+          passed_position = 1;
+        end else begin
+          if (response_bytes == 0) begin
+            bit found;
+            found = 0;
+            foreach (open_sequence[i])
+              if (ring_is_response(ring_out_data) && open_sequence[i] == ring_sequence(ring_out_data))
+                found = 1;
+            if (!found)
+              fail($sformatf("unexpected byte %h on ring_out", ring_out_data));
+            response_first_cycle = ring_cycle;
+          end else if (response_bytes == 1) begin
+            // The address tells apart two open commands with one sequence bit
+            response_match = -1;
+            foreach (open_sequence[i])
+              if (response_match < 0 && open_sequence[i] == ring_sequence(response[0]) &&
+                  open_address[i] === ring_out_data)
+                response_match = i;
+            if (response_match < 0)
+              fail($sformatf("response %h %h matches no open command", response[0], ring_out_data));
+            if (response_first_cycle - open_last_cycle[response_match] > response_latency_worst)
+              response_latency_worst = response_first_cycle - open_last_cycle[response_match];
+            open_sequence.delete(response_match);
+            open_address.delete(response_match);
+            open_last_cycle.delete(response_match);
+            open_passed.delete(response_match);
+          end
+          response[response_bytes] = ring_out_data;
+          response_bytes++;
+          may_hold = 1;
+          if (response_bytes == 3) begin
+            response_bytes = 0;
+            responses.push_back({response[0], response[1], response[2]});
+            response_cycles.push_back(response_first_cycle);
+          end
         end
       end else begin
         if (ring_out_valid !== 1'b0)
           fail("ring_out_valid unknown");
         if (response_bytes != 0)
           fail("response frame broken");
+        if (passed_position != 0)
+          fail("passed frame broken by an idle cycle");
       end
-      if (open_last_cycle.size() != 0 && ring_cycle - open_last_cycle[0] > RESPONSE_LIMIT)
-        fail("no response within 24 ring cycles");
+      out_valid_before = (ring_out_valid === 1'b1);
+      // Each frame passed on after the command may delay its response by 8
+      if (open_last_cycle.size() != 0 &&
+          ring_cycle - open_last_cycle[0] > RESPONSE_LIMIT + PASSED_DELAY * open_passed[0])
+        fail($sformatf("no response within %0d ring cycles to the command for address %h, ended in ring cycle %0d",
+                       RESPONSE_LIMIT + PASSED_DELAY * open_passed[0], open_address[0], open_last_cycle[0]));
 
       // Input side
       if (transmit.size() != 0 && !(hold_for_core_reset && !rst_n)) begin
@@ -164,6 +227,19 @@ module mcr_tile_ring_agent (
         entry = 9'h000;
       ring_in_valid <= entry[8];
       ring_in_data <= entry[7:0];
+
+      // Passed frames may be held back from the node's own response until
+      // the input has been quiet
+      if (open_sequence.size() != 0 || response_bytes != 0 || (transmit_position != 0 && transmit_own)) begin
+        may_hold = 1;
+        quiet_run = 0;
+      end else if (entry[8])
+        quiet_run = 0;
+      else if (quiet_run < QUIET_CYCLES)
+        quiet_run++;
+      if (quiet_run >= QUIET_CYCLES)
+        may_hold = 0;
+
       if (entry[8]) begin
         sent = entry[7:0];
         if (transmit_position == 0) begin
@@ -177,17 +253,27 @@ module mcr_tile_ring_agent (
           if (!transmit_own)
             sent = ring_forward_byte0(sent);
         end
+        if (!transmit_own && transmit_position == 0)
+          foreach (open_passed[i])
+            open_passed[i]++;
         if (!transmit_own) begin
-          forward_cycle.push_back(ring_cycle + FORWARD_CYCLES);
+          forward_cycle.push_back(ring_cycle);
           forward_data.push_back(sent);
+          forward_first.push_back(transmit_position == 0);
+          forward_exact.push_back(!may_hold);
         end
+        if (transmit_position == 1)
+          frame_address = entry[7:0];
         transmit_position++;
         if (transmit_position == 3) begin
           transmit_position = 0;
           if (transmit_own) begin
             open_sequence.push_back(ring_sequence(frame_byte0));
+            open_address.push_back(frame_address);
             open_last_cycle.push_back(ring_cycle);
+            open_passed.push_back(0);
             last_command_cycle = ring_cycle;
+            command_end_log.push_back(ring_cycle);
           end
         end
       end
@@ -204,6 +290,17 @@ module mcr_tile_ring_agent (
     transmit.push_back({1'b1, byte1});
     transmit.push_back({1'b1, byte2});
     transmit.push_back(9'h000);
+  endtask
+
+  // Queue one frame and a chosen number of idle cycles after it
+  task automatic send_frame_gap(input logic [7:0] byte0, input logic [7:0] byte1, input logic [7:0] byte2,
+                                input int gap);
+    if (gap < 1)
+      fail("frames need an idle cycle between them");
+    transmit.push_back({1'b1, byte0});
+    transmit.push_back({1'b1, byte1});
+    transmit.push_back({1'b1, byte2});
+    repeat (gap) transmit.push_back(9'h000);
   endtask
 
   // Wait for the next response from the node

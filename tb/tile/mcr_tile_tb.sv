@@ -167,6 +167,7 @@ module mcr_tile_tb;
     int        arrival [3];
     int            sent;
     int            hold_after;
+    int            not_before;
     branch_t       branches [$];
     int            branches_done;
     int        first_header;
@@ -241,6 +242,7 @@ module mcr_tile_tb;
   int          packets_finished = 0;
   int          branches_checked = 0;
   int          ring_commands = 0;
+  int          ring_busy_answers = 0;
   int          core_resets = 0;
   int          stall_cycles = 0;
   int      last_activity = 0;
@@ -534,6 +536,8 @@ module mcr_tile_tb;
       return 0;
     if (packet.hold_after > 0 && packet.sent >= packet.hold_after)
       return 0;
+    if (cycle < packet.not_before)
+      return 0;
     return 1;
   endfunction
 
@@ -684,6 +688,7 @@ module mcr_tile_tb;
     packet.check = HEADER_GOOD;
     packet.sent = 0;
     packet.hold_after = 0;
+    packet.not_before = 0;
     packet.branches_done = 0;
     packet.first_header = -1;
     packet.last_tail = -1;
@@ -915,14 +920,45 @@ module mcr_tile_tb;
     check_counters();
   endtask
 
+  // Header C reaches the link register near the cycle of A's last split,
+  // while B waits behind A on the same VC
+  task automatic split_timing_case(input int vc, input int ports, input int offset);
+    bench_packet first;
+    bench_packet third;
+    first = make_packet(vc, random_bitmap(ports), 1, PACKET_GOOD);
+    third = make_packet(vc, random_bitmap($urandom_range(8, 1)), 1, PACKET_GOOD);
+    queue_packet(first);
+    void'(send(vc, random_bitmap($urandom_range(8, 1)), 1));
+    while (first.arrival[0] < 0)
+      cycles(1);
+    third.not_before = first.arrival[0] + offset;
+    queue_packet(third);
+    wait_idle(2000);
+  endtask
+
   // Short packets that must keep the destinations of the one before
   task automatic run_short();
+    int delay_max [3] = '{0, 3, 10};
+    int percent [3] = '{100, 100, 70};
     grant_mode = GRANT_RANDOM;
     grant_delay_max = 3;
     send_interleave = 0;
     for (int i = 0; i < 40; i++)
       void'(send(1, random_bitmap($urandom_range(6, 2)), 1));
     wait_idle(4000);
+
+    // Every arrival cycle of C from one after B to well past A's last split
+    for (int round = 0; round < 3; round++) begin
+      grant_mode = (round == 0) ? GRANT_BLOCK : GRANT_RANDOM;
+      grant_delay_max = delay_max[round];
+      grant_percent = percent[round];
+      for (int ports = 2; ports <= 8; ports++)
+        for (int offset = 2; offset <= ports + 8; offset++)
+          split_timing_case((ports + offset + round) % VCS, ports, offset);
+    end
+    grant_mode = GRANT_RANDOM;
+    grant_delay_max = 3;
+    grant_percent = 100;
     load_random_routes(16, 8);
     for (int i = 0; i < 30; i++)
       void'(send(3, random_bitmap($urandom_range(5, 2)), 1));
@@ -1002,6 +1038,19 @@ module mcr_tile_tb;
     injection_case(1, 3, 12, 99, random_bitmap(2));
     check_counters();
 
+    // Every check bit alone and every pair of check bits, in payload flits
+    for (int a = FLIT_BITS; a < CODE_BITS; a++) begin
+      injection_case(1 + (a % 2), 1, a, 0, random_bitmap($urandom_range(3, 1)));
+      ring_read(REG_CORRECTED);
+      ring_read(REG_UNCORRECTABLE);
+    end
+    for (int a = FLIT_BITS; a < CODE_BITS; a++)
+      for (int b = a + 1; b < CODE_BITS; b++) begin
+        injection_case(1 + ((a + b) % 2), 2, a, b, random_bitmap($urandom_range(3, 1)));
+        ring_read(REG_CORRECTED);
+        ring_read(REG_UNCORRECTABLE);
+      end
+
     // An armed injection passes over a dropped header
     arm_injection(2, 3, 64);
     void'(send(1, random_bitmap(2), 1, PACKET_BAD_CRC));
@@ -1054,12 +1103,189 @@ module mcr_tile_tb;
       fail($sformatf("first of two commands answered %h %h %h", first_frame[0], first_frame[1], first_frame[2]));
     void'(registers.write(REG_INJECT_BIT_A, first_data));
     if (ring_status(second_frame[0]) == RING_DONE) begin
-      if (first_response > second_last_byte + 1)
+      if (first_response > second_last_byte + 2)
         fail("command taken while a handshake was open");
       void'(registers.write(REG_INJECT_BIT_A, second_data));
     end else if (ring_status(second_frame[0]) != RING_BUSY)
       fail($sformatf("second of two commands answered with status %0d", ring_status(second_frame[0])));
     ring_read(REG_INJECT_BIT_A);
+  endtask
+
+  // One frame of a ring burst: a command for the tile or a frame it passes on
+  typedef struct {
+    bit         own;
+    bit         write;
+    logic [7:0] byte0;
+    logic [7:0] address;
+    logic [7:0] data;
+    int         gap;
+  } ring_frame_t;
+
+  function automatic ring_frame_t own_frame(input bit write, input logic [7:0] address, input logic [7:0] data,
+                                            input int gap);
+    ring_frame_t frame;
+    frame.own = 1;
+    frame.write = write;
+    frame.byte0 = 8'h00;
+    frame.address = address;
+    frame.data = data;
+    frame.gap = gap;
+    return frame;
+  endfunction
+
+  // A command for a later node or a response on its way to the agent. A
+  // response never carries node 0, so it cannot pass for the tile's own.
+  function automatic ring_frame_t passed_frame(input int gap);
+    ring_frame_t frame;
+    frame.own = 0;
+    frame.write = 0;
+    if ($urandom_range(1, 0) != 0)
+      frame.byte0 = ring_command_byte0(1'($urandom_range(1, 0)), 1'($urandom_range(1, 0)), $urandom_range(31, 1));
+    else
+      frame.byte0 = ring_response_byte0(1'($urandom_range(1, 0)), $urandom_range(3, 0), $urandom_range(15, 1));
+    frame.address = 8'($urandom_range(255, 0));
+    frame.data = 8'($urandom_range(255, 0));
+    frame.gap = gap;
+    return frame;
+  endfunction
+
+  // Route entries for the commands of one burst, each used once
+  function automatic void burst_addresses(input int count, output logic [7:0] addresses [$]);
+    logic [7:0] address;
+    addresses = {};
+    while (addresses.size() < count) begin
+      address = 8'($urandom_range(127, 0));
+      if (!(address inside {addresses}))
+        addresses.push_back(address);
+    end
+  endfunction
+
+  // Frames sent with the given gaps. Every command for the tile must be
+  // answered. A command may be busy only while an earlier access can still
+  // be open, and done only once the earlier accesses are answered.
+  task automatic ring_burst(input ring_frame_t frames [$]);
+    ring_frame_t commands [$];
+    bit          sequences [$];
+    logic [23:0] answers [$];
+    int          answer_cycles [$];
+    int          answer_starts [$];
+    logic [7:0]  frame [3];
+    logic [7:0]  expected;
+    int          response_cycle;
+    int          latest_done;
+    int          latest_start;
+    int          command_end;
+    int          status;
+    int          match;
+    bit          strict;
+    bit          sequence_bit;
+
+    strict = 1;
+    ring.command_end_log.delete();
+    foreach (frames[i]) begin
+      if (frames[i].own) begin
+        sequence_bit = ring_sequence_next;
+        ring_sequence_next = ~ring_sequence_next;
+        ring_commands++;
+        commands.push_back(frames[i]);
+        sequences.push_back(sequence_bit);
+        ring.send_frame_gap(ring_command_byte0(sequence_bit, frames[i].write, 0), frames[i].address,
+                            frames[i].data, frames[i].gap);
+      end else begin
+        strict = 0;
+        ring.send_frame_gap(frames[i].byte0, frames[i].address, frames[i].data, frames[i].gap);
+      end
+    end
+    for (int i = 0; i < commands.size(); i++) begin
+      ring.wait_response(frame, response_cycle);
+      answers.push_back({frame[0], frame[1], frame[2]});
+      answer_cycles.push_back(response_cycle);
+    end
+    ring.wait_quiet();
+
+    // A response that follows another response of the node within two idle
+    // cycles may have waited for it, so it counts from the start of that one
+    foreach (answer_cycles[k]) begin
+      int start;
+      bit moved;
+      start = answer_cycles[k];
+      do begin
+        moved = 0;
+        foreach (answer_cycles[m])
+          if (m != k && answer_cycles[m] >= start - 6 && answer_cycles[m] <= start - 4) begin
+            start = answer_cycles[m];
+            moved = 1;
+          end
+      end while (moved);
+      answer_starts.push_back(start);
+    end
+
+    // Statuses in command order. A response held back behind passed frames
+    // says nothing of when its handshake ended, so only a burst without
+    // passed frames checks that a done command found no access open.
+    latest_done = -1000000;
+    latest_start = -1000000;
+    foreach (commands[j]) begin
+      match = -1;
+      foreach (answers[k])
+        if (match < 0 && ring_sequence(answers[k][23:16]) == sequences[j] &&
+            answers[k][15:8] === commands[j].address)
+          match = k;
+      if (match < 0)
+        fail($sformatf("no response for command %0d of a burst", j));
+      status = ring_status(answers[match][23:16]);
+      command_end = ring.command_end_log[j];
+      if (status == RING_DONE) begin
+        if (strict && latest_start > command_end + 2)
+          fail($sformatf("command %0d of a burst taken while a handshake was open", j));
+        expected = commands[j].write ? registers.write(commands[j].address, commands[j].data)
+                                     : registers.read(commands[j].address);
+        if (answers[match][7:0] !== expected)
+          fail($sformatf("command %0d of a burst to %h gives %h, expected %h", j, commands[j].address,
+                         answers[match][7:0], expected));
+        if (answer_starts[match] > latest_start)
+          latest_start = answer_starts[match];
+        if (answer_cycles[match] > latest_done)
+          latest_done = answer_cycles[match];
+      end else if (status == RING_BUSY) begin
+        if (latest_done < command_end - 2)
+          fail($sformatf("command %0d of a burst answered busy after every earlier one was answered", j));
+        ring_busy_answers++;
+      end else
+        fail($sformatf("command %0d of a burst answered with status %0d", j, status));
+      answers.delete(match);
+      answer_cycles.delete(match);
+      answer_starts.delete(match);
+    end
+  endtask
+
+  // Commands for the tile in every spacing, alone and between passed frames
+  task automatic ring_spacing_sweep();
+    ring_frame_t frames [$];
+    logic [7:0]  addresses [$];
+    for (int first_gap = 1; first_gap <= 14; first_gap++)
+      for (int second_gap = 1; second_gap <= 9; second_gap++) begin
+        burst_addresses(3, addresses);
+        frames = {};
+        frames.push_back(own_frame(1, addresses[0], 8'($urandom_range(255, 0)), first_gap));
+        frames.push_back(own_frame(second_gap % 2, addresses[1], 8'($urandom_range(255, 0)), second_gap));
+        frames.push_back(own_frame(1, addresses[2], 8'($urandom_range(255, 0)), 1));
+        ring_burst(frames);
+      end
+
+    // Frames passed while the response goes out
+    for (int gap = 1; gap <= 16; gap++)
+      for (int pattern = 0; pattern < 4; pattern++) begin
+        burst_addresses(1, addresses);
+        frames = {};
+        if (pattern >= 2)
+          frames.push_back(passed_frame(1));
+        frames.push_back(own_frame(pattern % 2, addresses[0], 8'($urandom_range(255, 0)), gap));
+        frames.push_back(passed_frame(1));
+        frames.push_back(passed_frame((pattern == 1) ? 2 : 1));
+        frames.push_back(passed_frame($urandom_range(3, 1)));
+        ring_burst(frames);
+      end
   endtask
 
   // Register ring: every route entry, passing on, sequence bits, unused addresses
@@ -1102,6 +1328,7 @@ module mcr_tile_tb;
     check_counters();
     ring_busy_case(8'h11, 8'h22);
     ring_busy_case(8'h33, 8'h44);
+    ring_spacing_sweep();
 
     // The table steers the splits
     send_interleave = 1;
@@ -1114,6 +1341,44 @@ module mcr_tile_tb;
     for (int v = 0; v < VCS; v++)
       void'(send(v, {64{1'b1}}, 2));
     wait_idle(2000);
+  endtask
+
+  // Commands for the tile mixed into a stream of passed frames
+  task automatic run_ring_stream();
+    ring_frame_t frames [$];
+    logic [7:0]  addresses [$];
+    int          count;
+
+    // An access, a busy answer, passed frames, and two more commands while
+    // the first response is still held back
+    for (int passed = 1; passed <= 4; passed++) begin
+      burst_addresses(4, addresses);
+      frames = {};
+      frames.push_back(own_frame(1, addresses[0], 8'($urandom_range(255, 0)), 1));
+      frames.push_back(own_frame(0, addresses[1], 8'h00, 1));
+      repeat (passed) frames.push_back(passed_frame(1));
+      frames.push_back(own_frame(1, addresses[2], 8'($urandom_range(255, 0)), 1));
+      frames.push_back(own_frame(0, addresses[3], 8'h00, 1));
+      ring_burst(frames);
+    end
+
+    // Random bursts, mostly with single idle cycles
+    for (int i = 0; i < 300; i++) begin
+      count = $urandom_range(6, 2);
+      burst_addresses(count, addresses);
+      frames = {};
+      for (int f = 0; f < count; f++) begin
+        int gap;
+        gap = ($urandom_range(3, 0) == 0) ? $urandom_range(8, 2) : 1;
+        if (f == 0 || $urandom_range(1, 0) != 0)
+          frames.push_back(own_frame(1'($urandom_range(1, 0)), addresses[f], 8'($urandom_range(255, 0)), gap));
+        else
+          frames.push_back(passed_frame(gap));
+      end
+      ring_burst(frames);
+    end
+    for (int a = 0; a < 128; a++)
+      ring_read(a[7:0]);
   endtask
 
   // Escape VCs move while minimal grants are withheld
@@ -1267,6 +1532,7 @@ module mcr_tile_tb;
       "short":      run_short();
       "errors":     run_errors();
       "ring":       run_ring();
+      "ring_stream": run_ring_stream();
       "escape":     run_escape();
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();
@@ -1275,8 +1541,9 @@ module mcr_tile_tb;
     endcase
     wait_idle(2000);
     ring.wait_quiet();
-    $display("%0d packets, %0d branches, %0d payload stalls, %0d ring commands, %0d core resets, %0d ring frames cut, %0d cycles",
-             packet_count, branches_checked, stall_cycles, ring_commands, core_resets, ring.frames_lost, cycle);
+    $display("%0d packets, %0d branches, %0d payload stalls, %0d ring commands, %0d busy, %0d frames held, %0d core resets, %0d ring frames cut, %0d cycles",
+             packet_count, branches_checked, stall_cycles, ring_commands, ring_busy_answers, ring.frames_held,
+             core_resets, ring.frames_lost, cycle);
     $display("BENCH PASS");
     $finish;
   end

@@ -1,0 +1,587 @@
+..
+   ===========================================================================
+   verification.rst   Testbenches and reference model of Brezice-MCR
+   ===========================================================================
+
+==============================
+Brezice-MCR verification
+==============================
+
+1 Tile testbench
+================
+
+The testbench ``mcr_tile_tb`` in tb/tile/ checks one ``mcr_tile`` against
+the interface specification. It takes the place of every neighbour of the
+tile: the link sender, the grant stage of the top, the previous and next ring
+nodes and both reset sources. Its expectations come from the reference model
+``mcr_model_pkg`` in model/, a SystemVerilog package that the block
+testbench imports as well. The model holds the CRC-16, the header check and
+rewrite, the split rule, the route table with the other tile registers and
+their counters, the effect of an error injection, and the ring frame fields.
+
+1.1 Stimulus
+------------
+
+``clk`` runs at the period given by ``+period_ns`` (1.0 ns when it is
+absent) and ``ring_clk`` at 10 ns, with a phase that changes with ``+seed``.
+Inputs are driven at the falling edge of their clock and outputs are sampled
+at the same edge, so the design's gated clocks cannot race the testbench.
+``scan_en`` and ``scan_in`` are held at 0. Every run begins with both resets
+at their minimum lengths, 64 cycles of ``clk`` and 8 cycles of ``ring_clk``.
+
+The link sender starts every core reset with zero credits, adds one for each
+pulse on ``link_credit`` and spends one for each flit. It either sends the
+packets in order or interleaves the flits of all VCs that hold a credit,
+with a chosen share of idle cycles. While ``rst_n`` is low it is held in
+reset, and random values are driven on ``link_*`` and ``credit_grant_*``,
+which the tile must ignore.
+
+The grant side keeps a queue of requests for each VC and grants the oldest
+request of a VC, at most one grant a cycle. It works in one of the two modes
+given in the table below.
+
+===============  ==========================================================
+Mode             Grants
+===============  ==========================================================
+Block timing     3 cycles after the request is on the pins, oldest first
+Random           1 to 15 cycles after the request, on a random VC among
+                 those due, with a chance of no grant in a cycle
+===============  ==========================================================
+
+1.2 Checks
+----------
+
+The checks made in every run are listed in the table below.
+
+================  =========================================================
+Item              Rule
+================  =========================================================
+Requests          One per branch, on the packet's VC, in split order, with
+                  the model's port and the packet's length. The tag is 1 on
+                  the first request after reset and toggles after that. At
+                  most four requests of a VC are ungranted.
+Branches          Sent in grant order, never before two cycles after the
+                  grant. The header is the packet's header with the subset
+                  bitmap and a new CRC, the payload equals the link payload,
+                  and ``branch_head`` and ``branch_tail`` frame it.
+Payload stalls    ``branch_valid`` may be low inside a branch in cycle c
+                  only while the next payload flit was on the link pins in
+                  cycle c - 3 or later, or has not been sent.
+Errors            ``branch_poison`` is set exactly on flits whose stored
+                  codeword has a double error. A poisoned header still
+                  carries the subset bitmap. A single error leaves the flit
+                  as it was sent.
+Drops             A header with a bad CRC, an empty bitmap or a length of
+                  zero gives no request, and its packet's credits return.
+Credits           The sender never holds more than three credits of a VC,
+                  and holds exactly three of every VC whenever the tile has
+                  drained.
+Core reset        From the third cycle of ``rst_n`` low until it rises,
+                  every core output is low.
+Ring              A byte not addressed to the tile leaves two cycles after
+                  it arrived, with a command's hop count lowered by one, or
+                  four cycles later while the node sends a response of its
+                  own. Passed frames leave whole and in order, and every
+                  frame on ``ring_out`` is followed by an idle cycle. A
+                  command with hop count 0 is answered within 24 cycles of
+                  ``ring_clk``, counted to the response's first byte, with
+                  its sequence bit, its address and the model's value after
+                  the access. No other byte leaves the node.
+Counters          Read over the ring when the tile has drained and compared
+                  with the model, which saturates at 255.
+================  =========================================================
+
+In the runs with block timing the header of every branch must leave in
+cycle max(n + 2, t + 1) exactly, where n is its grant cycle and t the cycle
+of the previous branch's tail.
+
+1.3 Runs
+--------
+
+Each run is chosen by ``+test=NAME`` and seeded by ``+seed=N``. The runs are
+listed in the table below.
+
+================  ============================================================
+Run               Stimulus and run-specific checks
+================  ============================================================
+``virus``         Sixteen three-flit broadcasts to all 64 groups with the
+                  reset route table, spread over the four VCs, with each
+                  payload flit the inverse of the flit before it. Block
+                  timing. Prints ``FIGURE flit_permille``, the branch flits
+                  per 1,000 cycles from the first branch header to the last
+                  tail.
+``latency``       One packet at a time into an idle tile, on every VC. Block
+                  timing. Prints ``FIGURE first_branch_cycles``, the worst
+                  count from a header on the link pins to its first branch
+                  header, and then checks the request in cycle 3 and the
+                  first branch header in cycle 8.
+``broadcast``     Three-flit broadcasts to 64 ports on VC 0 and then VC 2,
+                  sent in order. Block timing. Every packet must leave in
+                  exactly 192 cycles apart from payload stalls, with no idle
+                  cycle between its branches.
+``traffic``       Four phases of 60 packets of one to three flits on all VCs,
+                  interleaved, with random bitmaps. Before each phase random
+                  route entries are written over the ring, ending with a
+                  table of two ports. Random grants with rising delays.
+``short``         One-flit packets back to back on one VC with two to six
+                  destinations, then mixed one- and three-flit packets with
+                  a quarter of them dropped, on one VC and then on all VCs.
+                  Three one-flit packets A, B and C on one VC are then sent
+                  with C's header from one cycle after B's to eight cycles
+                  past A's last split, for A with 2 to 8 ports, under block
+                  timing and two random grant settings.
+``errors``        260 bad-CRC headers and 40 format errors, past the
+                  counters' saturation, then clearing and mixed drops.
+                  Single and double injections into headers and payload
+                  flits, bit numbers above 136, an injection armed across a
+                  dropped header, and the corrected count saturated by
+                  broadcast headers.
+                  Every check bit (128 to 136) alone and every pair of check
+                  bits are injected into payload flits, and both SEC-DED
+                  counters are read after each.
+``ring``          Writes and reads back every minimal and escape entry, passes
+                  on commands with hop counts 1 to 31 and responses, alternates
+                  the sequence bit, accesses the injection registers and
+                  unused addresses, and sends a second command while the
+                  first one's handshake is open, which must be answered
+                  busy. Broadcasts then check that the table steers the
+                  splits.
+                  Bursts of three commands follow with 1 to 14 and 1 to 9
+                  idle cycles between them, and single commands with passed
+                  frames before and after them at gaps of 1 to 16 cycles.
+``ring_stream``   Commands for the tile mixed with passed frames, mostly one
+                  idle cycle apart. Four fixed bursts send a write, a read
+                  that is answered busy, one to four passed frames, and a
+                  second write and read. Then come 300 random bursts of two
+                  to six frames, and a read of every route entry. Every
+                  command must be answered. This run fails on the current
+                  RTL (see 1.6).
+``escape``        Minimal grants are withheld while six broadcasts wait on
+                  VCs 0 and 1. Twenty-four escape packets must all leave
+                  before the minimal grants are released.
+``reset_core``    ``rst_n`` alone for 64 cycles in mid-traffic, twice. A
+                  command during the first reset must be answered not ready.
+                  In the second, packets are queued and a ring write is sent
+                  in the first ``ring_clk`` cycle after ``rst_n`` rises. The
+                  route table and counters must be back at their reset values.
+``reset_ring``    ``ring_rst_n`` alone for 8 cycles, starting in each cycle
+                  from the second byte of a command frame to one cycle past
+                  the end of its response in turn, with traffic running. A
+                  read is sent in the first cycle after each ring reset and
+                  must be done, and the interrupted write must have taken
+                  effect or not.
+``reset_both``    Both resets together at their minimum lengths, three times,
+                  at random points in traffic and during a ring write to the
+                  tile, each followed by a read in the first ``ring_clk``
+                  cycle after the ring reset.
+================  ============================================================
+
+Every run ends by draining the tile, checking that all credits are back,
+and printing one line of totals and then ``BENCH PASS``. A failed check
+prints ``BENCH FAIL`` with the reason and the cycle and stops the run. A
+drain that takes too long fails, and a watchdog stops any run at 250 us.
+The plusarg ``+trace_ring`` prints the ring pins in every cycle of
+``ring_clk``.
+
+1.4 Readings of the specification
+---------------------------------
+
+Where the interface specification leaves a detail open, the testbench takes
+the reading given in the table below and checks no more than that.
+
+========================  ==================================================
+Detail                    Reading
+========================  ==================================================
+Payload not yet arrived   A flit on the link pins in cycle a is taken to
+                          have arrived from cycle a + 4, which allows the
+                          link register, the buffer write and one read
+                          stage.
+Outputs low in reset      Only the core outputs, from the third cycle of
+                          ``rst_n`` low. The ring node keeps answering.
+Exact header timing       Only checked with block timing, since the
+                          specification gives n + 2 as the earliest cycle.
+Length 0                  Sent framed as one to three flits and dropped to
+                          the tail.
+Response node field       Not checked, because the tile has no index.
+Access after core reset   A command in the first ``ring_clk`` cycle after
+                          ``rst_n`` rises may be done or not ready, and its
+                          write must match the answer.
+Both injection bits       After writing 3 to the control register, bit 1
+                          must read 1 and bit 0 is not checked.
+Busy                      In a burst without passed frames, a command may
+                          be done only if every earlier done response
+                          began no later than two cycles after its last
+                          byte. A response that follows another of the
+                          node's responses within two idle cycles counts
+                          from the start of that one. A command may be
+                          busy only if an earlier done response began
+                          after its first byte.
+Held passed frames        A passed frame may leave four cycles late while
+                          a response of the node is due or going out, and
+                          until the input has been idle for six cycles
+                          after it. The specification gives two cycles and
+                          does not say what happens when a passed frame
+                          meets a response.
+========================  ==================================================
+
+1.5 Not covered
+---------------
+
+Route entries are written only while the link is idle, so the rule that a
+packet split during a write may send each group by either value is not
+exercised. A double injection at one bit number, a header with both a bad
+CRC and an empty bitmap, and scan shift are not exercised. The tile's port
+budgets and the block's credit limits are outside this testbench. Ring
+bursts hold at most six frames, so a longer unbroken stream of passed
+frames is not sent, and no burst meets a core reset.
+
+1.6 Known failure
+-----------------
+
+The run ``ring_stream`` (seed 1) fails on the current RTL in its first
+fixed burst, at 532 ns:
+
+.. code-block:: text
+
+   BENCH FAIL ring: no response within 24 ring cycles to the command for
+   address 68, ended in ring cycle 28 (ring cycle 53)
+
+The burst is a write, a read answered busy, one passed response, then a
+write and a read, all one idle cycle apart. The first write's done response
+is held behind the passed frame and begins on ``ring_out`` one cycle after
+the last byte of the read. That read arrives while the second write's
+handshake is open, so it must be answered busy, and no answer comes. The
+node loads an immediate answer only in the cycle of the command's last byte,
+and only when no other response is waiting, so the answer is lost. Seeds 1
+to 4 fail in the same burst. The run stays in the list of runs until the RTL
+is corrected.
+
+A copy of the node that queues its immediate answers was also simulated,
+outside the repository. It passed the first burst and then failed in the
+third, where a done response began 25 cycles after its command, held while
+passed frames kept the node's delay line filled. With that limit lifted as
+well, the run passed with seeds 1 to 5, so the remaining checks of the run
+hold on such a node.
+
+1.7 Mutants
+-----------
+
+The sign-off mutant check was run with the default draw. With
+``ring_stream`` in the list, no mutant is judged, because that run fails
+with no mutant on. Without it, 30 of 30 mutants over all modules and 18 of
+20 in control logic were caught. The earlier survivors and what answers
+them are listed in the table below.
+
+======================  ========================  ==========  ==================
+Place                   Mutant                    Caught by   Symptom
+======================  ========================  ==========  ==================
+mcr_ring_node.v:279     Output mode after a sent  ``ring``    Passed byte seven
+                        response                              cycles late
+mcr_split_engine.v:127  Link load while a header  ``short``   Tile did not drain
+                        waits
+mcr_secded_decode.v:56  Syndrome bit 2 stuck in   ``errors``  Payload flit not
+                        a check-bit flip                      poisoned
+mcr_ring_node.v:144     Immediate-answer load,    Not caught  The design's own
+                        two mutants                           failure
+======================  ========================  ==========  ==================
+
+The decoder mutant sits in the comparator of check bit 1, so a single error
+at any check bit is still corrected. It shows only on a double error at
+check bits 129 and 130, whose syndrome it takes for a single error. The
+immediate-answer mutants change the design only when an immediate answer
+meets a waiting response. That is the input of 1.6, on which the design
+loses the answer and each mutant overwrites the waiting response instead,
+so no passing run can tell them apart from the design.
+
+2 Block testbench
+=================
+
+The testbench ``brezice_mcr_tb`` in tb/block/ checks the block top
+``brezice_mcr`` with its eight tiles against the interface specification. It
+takes the place of the eight link senders, the eight column receivers and the
+outside of the register ring, and imports ``mcr_model_pkg`` for the CRC-16,
+the header check and rewrite, the split rule and the tile registers.
+
+2.1 Stimulus
+------------
+
+``clk`` runs at the period given by ``+period_ns`` (1.0 ns when it is absent)
+and ``ring_clk`` at 10 ns, with a phase that changes with ``+seed``. Inputs
+are driven and outputs sampled at the falling edge of their clock, and
+``scan_en`` and ``scan_in`` are held at 0. Every run begins with both resets
+at their minimum lengths. A reset pin changes at a random point of the clock
+cycle, because both pins are asynchronous at the block.
+
+Each link sender holds zero credits after a core reset, adds one for each
+pulse on ``link_credit`` and spends one for each flit. It sends packets in
+order or interleaves the flits of all VCs that hold a credit, with a chosen
+share of idle cycles. Header bits 68:66 carry the source tile, bits 70:69 the
+VC and bits 90:71 a packet number, so that every flit on a column bus can be
+traced to its packet. The other bits of 111:66 are random.
+
+Each column receiver takes a flit in every cycle in which ``col_valid`` and
+``col_ready`` are both 1, with ``col_ready`` drawn at random at a rate set
+per run and per column. It keeps ``CREDIT_INIT`` (8) places for every port
+and VC, and frees each flit after a random delay by a return on
+``credit_valid``, ``credit_port`` and ``credit_vc``, one per column and
+cycle. The senders and receivers are held in reset whenever ``rst_n`` is low
+and leave it as ``rst_n`` rises. In the middle of each reset they drive
+random values on ``link_*``, ``credit_*`` and ``col_ready``, which the block
+must ignore.
+
+The ring outside sends command frames of three bytes followed by an idle
+cycle and assembles the response frames. Three runs speed up ``ring_clk``
+for their register accesses, to keep the runs within their time budget, as
+listed in the table below. The measured window of ``virus`` and every reset
+of ``reset_core`` and ``reset_both`` run at the specified 10 ns.
+
+==============  ========================================================
+Run             ``ring_clk`` period
+==============  ========================================================
+``virus``       1.3 ns while the route tables are loaded, 10 ns after
+``ring``        2.3 ns for the accesses to every tile, 10 ns for the
+                agent registers, the busy answer and the time-out
+``mixed``       2.3 ns for the counter reads and injections
+``reset_ring``  2.3 ns for the whole sweep
+==============  ========================================================
+
+2.2 Checks
+----------
+
+The checks made in every run are listed in the table below.
+
+=================  ========================================================
+Item               Rule
+=================  ========================================================
+Branches           Every branch that the model splits from a good packet
+                   arrives exactly once, on column P[5:3] with ``col_port``
+                   P[2:0] and ``col_vc`` equal to the packet's VC on every
+                   flit. The header is the packet's header with the subset
+                   bitmap and a new CRC, the payload equals the link
+                   payload, and ``col_head`` and ``col_tail`` frame it.
+Order              Packets are contiguous on a column. The branches of one
+                   source tile and VC arrive on each column in split order.
+Column bus         A flit shown while ``col_ready`` is low stays on the bus
+                   unchanged, with ``col_valid`` high, until it is taken.
+Poison             ``col_poison`` is set exactly on the branch headers of a
+                   packet whose stored header holds an armed double error.
+Downstream room    No port and VC of a receiver ever holds more than 8
+                   flits.
+Link credits       A sender never holds more than three credits of a VC, and
+                   holds exactly three of every VC when the block has
+                   drained. The first credits after ``rst_n`` rises come
+                   4 to 16 cycles later.
+Core reset         From the 16th cycle of ``rst_n`` low until it rises,
+                   ``col_valid`` and ``link_credit`` are low. Random inputs
+                   in reset give no branch and no overflow flag.
+Ring               Every response has three bytes on consecutive cycles,
+                   bit 7 set, the command's sequence bit and address, a
+                   status that the case allows and the model's value after
+                   the access. A tile's answer carries the command's hop
+                   count as its node, an answer made by the agent carries
+                   node 0. No response comes that was not asked for.
+Progress           A run fails when no flit or credit moves for 4,000
+                   cycles while branches are outstanding, and a watchdog
+                   stops any run at 400 us.
+=================  ========================================================
+
+2.3 Runs
+--------
+
+Each run is chosen by ``+test=NAME`` and seeded by ``+seed=N``. The runs are
+listed in the table below.
+
+================  ==========================================================
+Run               Stimulus and run-specific checks
+================  ==========================================================
+``virus``         The route tables are loaded over the ring so that tile t
+                  sends group g to port (g + 8t) mod 64. Every tile then
+                  sends three-flit broadcasts to all 64 groups back to back
+                  on VCs 0 and 1, each flit the inverse of the one before.
+                  Prints ``FIGURE flit_permille``, the flits of the slowest
+                  tile on the column buses per 1,000 cycles over a window of
+                  3,000 cycles, and ``FIGURE virus_start_ns`` and
+                  ``FIGURE virus_end_ns`` around that window.
+``latency``       One packet at a time into the idle block, from every tile
+                  and on random VCs. Each first branch must reach its column
+                  bus 10 cycles after its header was on the link pins.
+                  Prints ``FIGURE first_branch_cycles``, the worst count.
+``contention``    Every tile sends to the same pairs of columns at once, on
+                  all VCs, with credit returns delayed by 0 to 40 cycles.
+``backpressure``  Random traffic with ``col_ready`` at a random rate of 15%
+                  to 85% on each column.
+``starved``       Credit returns of VCs 0 and 1 on columns 2 and 5 are
+                  withheld while minimal and escape packets go to those
+                  columns. At least 40 escape branches must arrive there,
+                  and every escape packet must have left its sender, before
+                  the returns are released.
+``mixed``         One-, two- and three-flit packets, a quarter of them with
+                  a bad CRC, an empty bitmap or a length of 0, with the VCs
+                  interleaved on the links. The error counters of every tile
+                  are read back and cleared. A single and a double injection
+                  are armed and checked on the next packet, with the
+                  corrected and uncorrectable counts.
+``ring``          Agent registers, a hop count above 8, writes and reads of
+                  route entries, injection registers and unused addresses on
+                  every tile, then traffic through the loaded tables. A
+                  second command while one is outstanding must be answered
+                  busy. An extra credit return must set the column's
+                  overflow flag and leave the count at 8. With ``clk``
+                  stopped a read must time out, a second read of that tile
+                  must be answered busy by its node, and the node's late
+                  response must be discarded while a command with the other
+                  sequence bit is outstanding.
+``reset_core``    ``rst_n`` alone in mid-traffic, three times, with a ring
+                  write in its handshake as the reset arrives. The third
+                  reset is held for 120 cycles of ``ring_clk`` and a command
+                  sent in it must be answered not ready. Traffic is queued
+                  and a command is sent in the first cycle after each
+                  reset. Route entries and registers must be back at their
+                  reset values.
+``reset_ring``    ``ring_rst_n`` alone for 8 cycles, starting in each cycle
+                  of a write to a tile in turn, from its first byte to its
+                  response, with traffic running. An agent read is sent in
+                  the first cycle after each reset, the write must have
+                  taken effect or not, and the route entries must survive.
+``reset_both``    Both resets together at their minimum lengths, three
+                  times, in traffic and during a ring read, each followed by
+                  traffic and a read in the first cycle after the resets.
+================  ==========================================================
+
+Every run ends by draining the block, checking that all credits are back,
+and printing one line of totals and then ``BENCH PASS``. A failed check
+prints ``BENCH FAIL`` with the reason and the cycle and stops the run.
+
+2.4 Readings of the specification
+---------------------------------
+
+Where the interface specification leaves a detail open, the testbench takes
+the reading given in the table below and checks no more than that.
+
+========================  ==================================================
+Detail                    Reading
+========================  ==================================================
+Outputs low in reset      From the 16th cycle of ``rst_n`` low, since the
+                          reset passes a synchroniser and a pipeline first.
+Access after ring reset   A frame sent in the first cycle after
+                          ``ring_rst_n`` rises may be lost. If no answer
+                          comes within 32 cycles it is sent again and must
+                          be answered.
+Link credit use           A credit may be spent in the cycle in which its
+                          pulse is on ``link_credit``.
+VC interleaving           The flits of packets on different VCs may
+                          interleave on a link.
+Length 0                  Sent framed as one to three flits and dropped to
+                          the tail.
+Poisoned header           Its data is not compared, because the codeword's
+                          bit order is not specified. Double injections use
+                          bit numbers below 64.
+Busy from the agent       Provoked only with a tile command, for which the
+                          specification says it is not forwarded.
+Time-out                  Provoked by stopping ``clk``, so that a node's
+                          handshake stays open.
+Latency                   Exactly 10 cycles in an idle block.
+========================  ==================================================
+
+2.5 Not covered
+---------------
+
+The order between tiles on one column is not checked, because the grant
+order is internal. Route entries are written only while the tile's link is
+idle. The 24-cycle bound on a node's response is not checked at the block,
+where the agent's own delays are added. Scan shift is not exercised.
+
+3 Project checks
+================
+
+Five short checks cover what the sign-off command does not measure. Each
+has a make target, and a second target whose name ends in ``-fault`` that
+builds a bad input at run time under build/checks/ and passes only when the
+check fails on it. The equivalence proof and the tile reset check run in
+CI. The scan shift and Vt checks are listed in ``OWN_CHECKS`` and run with
+the sign-off. The commands of the simulator and the equivalence checker
+are kept in tools/ (see its README).
+
+3.1 Equivalence
+---------------
+
+``tile-eqcheck`` proves the last netlist of the CI flow, the placed tile
+after scan stitching, equal to the RTL in the functional mode. The netlist
+is written from the placed database without its taps and without the scan
+outputs, which are also taken off the reference. ``scan_en`` is held at 0
+and both clocks are listed. Pulses on clocks and resets are not judged,
+because the two clocks are asynchronous. An x that the RTL leaves in a
+case default may take any value in the netlist. Only a proof passes, so a
+difference or an undecided run within the 900 s budget fails.
+
+3.2 Four-state reset
+--------------------
+
+``tile-xcheck`` and ``block-xcheck`` simulate the benches in tb/xcheck/ on
+the RTL in four states. Both resets are held for 100 cycles of ``clk``,
+every input is idle, and for 200 cycles after reset no control output
+(``link_credit``, the valid, head, tail and poison flags of branches and
+columns, ``credit_request_valid``, ``ring_out_valid``) may be unknown. A run
+fails on ``XCHECK FAIL``, on a missing ``XCHECK PASS`` or on a non-zero exit.
+
+3.3 Scan shift
+--------------
+
+``tile-scan-shift`` simulates the stitched tile netlist, by default the
+final one, with cell models written from the slow Liberty files at run
+time and the clock gate model in tb/common/. The bench in tb/scan/ holds
+``scan_en`` at 1, runs both clocks at 100 MHz with the edges apart, and
+shifts a random pattern into every ``scan_in`` for twice the chain's length.
+From the edge that equals the length on, every bit at ``scan_out`` must be
+the bit shifted in that many edges before, inverted when the length is odd
+(every SDFH flop drives its successor from QN). A wrong, unknown or early
+bit fails the chain. The lengths come from the stitcher's chain report,
+after a script has checked that every scan flop of the netlist is on
+exactly one chain, that chains 0 to 10 are on ``clk`` and chain 11 on
+``ring_clk``, and that none holds more than 600 flops.
+
+3.4 Vt mix
+----------
+
+``tile-vt-mix`` counts the standard cells of the tile's final DEF by
+flavour. SLVT cells must be at most 35% of them, and every flop and every
+cell of the clock trees must be LVT. Taps, fillers and decaps are not
+counted. The clock tree cells are found by tracing from the clock ports
+through buffers, inverters and clock gates, and a flop whose clock pin the
+trace does not reach fails the check. Given the block's DEF as well, the
+script also checks the block as a whole, counting each tile instance with
+the tile's cells.
+
+3.5 Results
+-----------
+
+The results on the current design and on each bad input are given in the
+table below. Times are wall clock on three threads.
+
+=================  ==============================  ==========================================  ======
+Check              Current design                  Bad input and result                        Time
+=================  ==============================  ==========================================  ======
+Equivalence        Equivalent                      First XOR2x2 made an XNOR2x2: not           12 s,
+                                                   equivalent, first at ``link_credit[0]``     36 s
+Tile reset         No unknown control output       Reset of the owed credit counters removed:  0.1 s
+                                                   ``link_credit`` unknown in all 200 cycles
+Block reset        Not run                         Not run
+Scan shift         12 chains, 5,570 flops, all     Chain 4 cut at flop 248 of 495: 252 wrong   2 s
+                   bits right                      bits on chain 4, the others right
+Vt mix             7.7% SLVT (1,444 of 18,766),    Every second cell SLVT: 53.8%, with 2,786   1.4 s
+                   flops and 582 clock cells LVT   flops and 228 clock cells not LVT
+=================  ==============================  ==========================================  ======
+
+The chains hold 494 or 495 flops on ``clk`` and 131 on ``ring_clk``. The
+scan shift run also passed on the placed netlist. The block reset check
+was not run, because the block's file list is not yet in the repository,
+and its target fails until it is.
+
+3.6 Not covered
+---------------
+
+The proof covers the functional mode only, and says nothing of glitches or
+crossings. The reset check sees only idle inputs, so an unreset register
+that only traffic would expose passes. The scan shift run has no delays
+and checks shift alone, not capture. Its chain lengths rest on the
+stitcher's report, against which the netlist's own connections are tested.
