@@ -12,7 +12,8 @@ grant stage beside it, and each column has a slice in the central channel
 that holds the credit counts of its eight ports, an output buffer and the
 column output register. This document gives the cycle-by-cycle rules of the
 request, grant and column path, which the protocol models check and the RTL
-implements.
+implements, and then the resets, the ring agent and the column output
+buffer.
 
 1 Pipeline
 ==========
@@ -70,9 +71,18 @@ with ``follows`` at 0 only when f is 0. It may be offered with ``follows`` at
 Among the VCs with a candidate the grant stage chooses round robin.
 
 When a result arrives for VC v, f falls by one, and a grant also removes the
-head entry of the queue. A refused offer makes the slice refuse every
-follower of the same VC and tile that is still in flight, so the queue is
-offered again from its head.
+head entry of the queue. An offer whose result arrives in a cycle no longer
+counts in f for the choice made in that cycle. A refused offer makes the
+slice refuse every follower of the same VC and tile that is still in flight,
+so the queue is offered again from its head. The VC makes no offer from the
+cycle in which the refusal arrives until f has fallen to 0.
+
+A follower is offered no earlier than L cycles after the offer before it,
+where L is that offer's length. A column drains one flit a cycle, so a
+follower offered sooner would find the buffer full behind its own tile's
+packets, and its refusal would cost a whole retry. With this spacing a tile
+that sends a run of three-flit branches to one column is granted one every
+three cycles.
 
 3 Column slice
 ==============
@@ -123,10 +133,15 @@ sets the refusal flag of its tile and VC, and a granted one clears it.
 ------------
 
 Each tile has a route queue in the top of eight entries, one per grant that
-has not yet passed its tail, with the column, port within the column, VC and
-length. Flits from a tile's switch input register go to the column at the
-head of its queue and are stored with that port and VC, and the entry leaves
-the queue with the branch's tail.
+has not yet passed its tail, with the column. Flits from a tile's switch
+input register go to the column at the head of its queue with that column's
+number, and the entry leaves the queue with the branch's tail.
+The port within the column and the VC do not travel with the flits. Each
+slice keeps them for every packet that it has granted and that has not fully
+arrived, in grant order per segment, and stores them with each flit. This
+keeps the switch bus of each tile to the flit, its three sidebands, a valid
+bit and the column number, because the horizontal wiring across the central
+channel is the block's scarcest resource.
 
 3.5 Column output
 -----------------
@@ -135,3 +150,133 @@ The column output register loads when it is empty or when ``col_ready`` is 1,
 from the head of the buffer. When the buffer is empty and the arriving flit is
 the next in order, it passes straight into the register. ``col_ready`` drives
 this enable without a register.
+
+3.6 Grant wiring
+----------------
+
+A slice drives one grant bit for each tile from its grant register, and the
+grant bits of the eight slices for one tile are ORed on their way to it. The
+VC of a grant is not sent back. The grant stage knows it from the record of
+its own offer two cycles earlier and drives ``credit_grant_vc`` from that
+record, beside the tile.
+
+4 Resets
+========
+
+Each reset pin is synchronised once, by a two-flop synchroniser in its own
+domain, and then fanned out through one register chain per destination. A
+tile registers its reset pins once more inside, so the chains to the top's own
+units are one stage longer than those to the tiles, and every tile and every
+unit of the top leaves reset at the same clock edge. The chains carry the
+reset itself and have no reset input. They are placed along the route from
+the synchroniser to their destination, so no reset wire crosses the block in
+one cycle.
+
+The reset paths are given in the table below. The depth counts the chain's
+registers after the synchroniser, including the tile's own register.
+
+==============  ============================================  =====
+Reset pin       Destinations                                  Depth
+==============  ============================================  =====
+``rst_n``       ``u_tile0`` to ``u_tile7``                    3
+``rst_n``       Grant stages with their route queues, column  3
+                slices
+``ring_rst_n``  ``u_tile0`` to ``u_tile7``, ring agent        2
+==============  ============================================  =====
+
+Counting the first rising edge of the clock after a reset pin changes as edge
+1, the change reaches the registers of every destination at edge 5 for
+``rst_n`` and at edge 4 for ``ring_rst_n``, or one edge later when the
+synchroniser's first flop resolves late. The core registers therefore take
+their first functional value at edge 6 or 7 of ``clk`` after ``rst_n`` rises,
+and the ring agent samples its first byte on ``ring_in_*`` at edge 5 or 6 of
+``ring_clk`` after ``ring_rst_n`` rises. A frame that starts earlier can be
+lost. In the same way the core registers take their reset value at edge 6 or
+7 after ``rst_n`` falls, so ``col_valid`` and ``link_credit`` can still be
+asserted in the cycles before, and ``credit_valid`` and ``col_ready`` are
+still used.
+
+Registers that hold only flit data (the output buffer slots, the data bits
+of the column output register and the switch input registers) have no reset,
+because every one of them is qualified by a valid bit that has. Every other
+register has a synchronous reset, including the sidebands of the column
+output register, so that no framing bit on ``col_*`` is unknown after reset.
+
+5 Ring agent
+============
+
+The agent sits at the east end of the central channel, on ``ring_clk``. It
+registers ``ring_in_*`` at the pins, assembles each frame of three bytes, and
+acts on a command when its last byte arrives. A frame cut short by a cycle with
+``valid`` low is discarded, and so is a response frame that arrives on
+``ring_in_*``.
+
+The agent's action on a command is given in the table below, in order of
+precedence.
+
+==========================================  ===================================
+Command                                     Action
+==========================================  ===================================
+Any, while a command is outstanding         Answered "busy", node 0
+Hop count 0                                 Register access, answered "done",
+                                            node 0
+Hop count 9 to 31                           Answered "error", node 0
+Hop count 1 to 8                            Forwarded to ``u_tile0`` with the
+                                            hop count lowered by one, and
+                                            outstanding
+==========================================  ===================================
+
+A forwarded command stays outstanding until a response with its sequence bit
+arrives from ``u_tile7``, or until 256 cycles have passed since its last byte
+was taken, whichever is first. The agent passes the tile's response on with
+bits 3:0 of byte 0 set to the command's hop count, because an identical tile
+cannot know its own node number. A time-out is answered "error" with node 0,
+the command's address and data 0, and adds one to the time-out count.
+Responses and commands that arrive from ``u_tile7`` otherwise are discarded.
+A response made by the agent carries data 0 unless it is a register access.
+
+Responses leave on ``ring_out_*`` as three bytes on consecutive cycles
+followed by at least one cycle with ``valid`` low. The response of the
+outstanding command, or its time-out, goes ahead of answers that are still
+waiting, so a "busy" answer to a later command can follow it. The waiting
+answers are kept in a queue of two, which is enough for commands that keep
+the specified spacing of frames.
+
+The flags in agent registers 0x01 and 0x02 are sticky registers of the column
+slices and grant stages. Each bit is brought into the ring domain by its own
+two-flop synchroniser, so a flag reads set from the third ``ring_clk`` edge
+after it is set in the core domain and reads clear at the same distance after
+``rst_n`` clears it.
+
+6 Column output buffer
+======================
+
+Each column slice stores its buffered flits in ``COLUMN_DEPTH`` slots of 131
+bits in flops, each holding a flit with its ``head``, ``tail`` and ``poison``
+bits. Beside the slots, a tag of 5 bits for each place holds the port within
+the column and the VC. The tags of the places that a grant reserves are
+written in the next cycle, and a place is not reserved again before its flit
+has left, so the tag stays valid until then. Each slot has a filled bit, and
+the buffer has a read index that points to the oldest place in column order.
+
+The buffer has one write port for each of the two segments. Grants reserve
+places in order, and a segment writes its flits at consecutive reserved
+places, so the two ports never write one slot. When the column output
+register loads and the slot at the read index is filled, it takes that slot.
+When the slot is not filled and a segment writes it in that cycle, the flit
+passes straight into the register and is not stored. The register takes the
+tag of the place with the flit, and the read index advances with every flit
+that the register takes. The data selects of the slots and of the register
+come from registered state, and only the enables depend on the flits
+arriving and on ``col_ready``.
+
+The sizes of the buffer are given in the table below, for one slice.
+
+==========================  =====  ====================================
+Item                        Bits   Written
+==========================  =====  ====================================
+Slots                       1,048  By the two segments, from the switch
+Tags                        40     At grant
+Filled bits, read index     11     On write and on leave
+Column output register      136    When it loads
+==========================  =====  ====================================

@@ -1,0 +1,254 @@
+// ============================================================================
+// mcr_grant_stage.v    Request queues and offers of one tile
+// ============================================================================
+
+module mcr_grant_stage (
+    input         clk,
+    input         rst_n,
+    input         scan_en,
+
+    // requests from the tile pins
+    input  [3:0]  request_valid,
+    input  [3:0]  request_tag,
+    input  [23:0] request_port,
+    input  [7:0]  request_length,
+
+    // offer to the column slices
+    output [7:0]  offer_valid,
+    output [1:0]  offer_vc,
+    output [2:0]  offer_port,
+    output [1:0]  offer_length,
+    output        offer_follows,
+    output        offer_more,
+
+    // grant from the column slices, ORed over the columns
+    input         grant_in,
+    output [1:0]  grant_vc,
+
+    // route queue push
+    output        route_push,
+    output [2:0]  route_column,
+
+    output        request_error
+);
+
+    // -----------------------------------------------------------------------
+    // Result of the offer made three cycles earlier
+    // -----------------------------------------------------------------------
+
+    reg       result_valid;
+    reg       result_granted;
+    reg [1:0] result_vc;
+    reg [2:0] result_column;
+
+    wire [3:0] result_select = {4{result_valid}} & (4'b0001 << result_vc);
+    wire [3:0] pop           = result_select & {4{result_granted}};
+    wire [3:0] refused_now   = result_select & {4{~result_granted}};
+
+    // -----------------------------------------------------------------------
+    // Request queues, head at entry 0
+    // -----------------------------------------------------------------------
+
+    wire [7:0] candidate_entry [0:3];
+    wire [3:0] tag_error;
+    wire [3:0] overflow;
+    wire [3:0] candidate;
+    wire [3:0] more;
+    wire [3:0] follows;
+    wire [3:0] offer_select;
+
+    genvar v;
+
+    generate
+        for (v = 0; v < 4; v = v + 1) begin : g_vc
+            reg [2:0]  count_q;
+            reg [1:0]  flight_q;
+            reg        retrying;
+            reg        last_tag;
+            reg [1:0]  pace;
+            reg [31:0] queue;
+
+            wire [7:0] request = {request_port[6*v+5:6*v], request_length[2*v+1:2*v]};
+
+            wire queue_full = (count_q == 3'd4) & ~pop[v];
+            wire push       = request_valid[v] & ~queue_full;
+
+            assign tag_error[v] = request_valid[v] & (request_tag[v] == last_tag);
+            assign overflow[v]  = request_valid[v] & queue_full;
+
+            // push place after this cycle's pop
+            wire [2:0]  place = count_q - {2'd0, pop[v]};
+            wire [31:0] shifted = pop[v] ? {8'd0, queue[31:8]} : queue;
+            wire [31:0] written;
+
+            genvar i;
+
+            for (i = 0; i < 4; i = i + 1) begin : g_entry
+                assign written[8*i+7:8*i] = (push & (place == i)) ? request : shifted[8*i+7:8*i];
+            end
+
+            wire queue_clk;
+
+            mcr_clock_gate u_queue_gate (
+                .clk       (clk),
+                .enable    (push | pop[v]),
+                .rst_n     (rst_n),
+                .scan_en   (scan_en),
+                .gated_clk (queue_clk)
+            );
+
+            always @(posedge queue_clk) begin
+                if (!rst_n) begin
+                    queue <= 32'd0;
+                end else begin
+                    queue <= written;
+                end
+            end
+
+            // Candidate is entry f for f offers in flight, and an offer
+            // whose grant arrives in this cycle is no longer in flight. The
+            // queue pops at the end of the cycle, so the candidate's place
+            // before the pop stays the count of offers in flight.
+            wire [1:0] f = flight_q - {1'b0, pop[v]};
+
+            wire [7:0] entry_0 = queue[7:0];
+            wire [7:0] entry_1 = queue[15:8];
+            wire [7:0] entry_2 = queue[23:16];
+            wire [7:0] entry_3 = queue[31:24];
+
+            wire [7:0] entry_f     = (flight_q == 2'd0) ? entry_0 : (flight_q == 2'd1) ? entry_1 : (flight_q == 2'd2) ? entry_2 : entry_3;
+            wire [2:0] column_back = (flight_q == 2'd3) ? entry_2[7:5] : (flight_q == 2'd2) ? entry_1[7:5] : entry_0[7:5];
+            wire [2:0] column_next = (flight_q == 2'd0) ? entry_1[7:5] : (flight_q == 2'd1) ? entry_2[7:5] : entry_3[7:5];
+
+            wire same_back = (entry_f[7:5] == column_back);
+            wire same_next = (column_next == entry_f[7:5]) & (flight_q != 2'd3);
+
+            assign candidate_entry[v] = entry_f;
+            assign follows[v]         = (f != 2'd0);
+
+            // A refusal that arrives in this cycle stops the VC at once, as
+            // if it had been applied before the choice. A follower waits
+            // until the column has had time to drain the packet offered
+            // before it, because an earlier follower would find no room and
+            // its refusal would cost a whole retry.
+            assign candidate[v] = ~retrying & ~refused_now[v] & ({1'b0, flight_q} < count_q) & (f != 2'd3) & ((f == 2'd0) | (same_back & (pace == 2'd0)));
+            assign more[v]      = ({1'b0, flight_q} + 3'd1 < count_q) & same_next;
+
+            wire [1:0] flight_next = flight_q + {1'b0, offer_select[v]} - {1'b0, result_select[v]};
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    count_q  <= 3'd0;
+                    flight_q <= 2'd0;
+                    retrying <= 1'b0;
+                    last_tag <= 1'b0;
+                    pace     <= 2'd0;
+                end else begin
+                    count_q  <= count_q + {2'd0, push} - {2'd0, pop[v]};
+                    flight_q <= flight_next;
+                    retrying <= (retrying | refused_now[v]) & (flight_next != 2'd0);
+                    if (request_valid[v]) begin
+                        last_tag <= request_tag[v];
+                    end
+                    if (offer_select[v]) begin
+                        pace <= entry_f[1:0] - 2'd1;
+                    end else if (pace != 2'd0) begin
+                        pace <= pace - 2'd1;
+                    end
+                end
+            end
+        end
+    endgenerate
+
+    // -----------------------------------------------------------------------
+    // Offer, round robin over the VCs
+    // -----------------------------------------------------------------------
+
+    reg [1:0] last_vc;
+
+    wire [1:0] start   = last_vc + 2'd1;
+    wire [3:0] rotated = (start == 2'd0) ? candidate : (start == 2'd1) ? {candidate[0], candidate[3:1]} : (start == 2'd2) ? {candidate[1:0], candidate[3:2]} : {candidate[2:0], candidate[3]};
+    wire [1:0] pick    = rotated[0] ? 2'd0 : rotated[1] ? 2'd1 : rotated[2] ? 2'd2 : 2'd3;
+    wire       any     = |rotated;
+    wire [1:0] chosen  = start + pick;
+
+    assign offer_select = {4{any}} & (4'b0001 << chosen);
+
+    wire [7:0] chosen_entry = candidate_entry[chosen];
+
+    assign offer_valid   = {8{any}} & (8'b0000_0001 << chosen_entry[7:5]);
+    assign offer_vc      = chosen;
+    assign offer_port    = chosen_entry[4:2];
+    assign offer_length  = chosen_entry[1:0];
+    assign offer_follows = follows[chosen];
+    assign offer_more    = more[chosen];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            last_vc <= 2'd3;
+        end else if (any) begin
+            last_vc <= chosen;
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Offers in flight
+    // -----------------------------------------------------------------------
+
+    reg       flight_valid_1;
+    reg [1:0] flight_vc_1;
+    reg [2:0] flight_column_1;
+    reg       flight_valid_2;
+    reg [1:0] flight_vc_2;
+    reg [2:0] flight_column_2;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            flight_valid_1  <= 1'b0;
+            flight_vc_1     <= 2'd0;
+            flight_column_1 <= 3'd0;
+            flight_valid_2  <= 1'b0;
+            flight_vc_2     <= 2'd0;
+            flight_column_2 <= 3'd0;
+            result_valid    <= 1'b0;
+            result_granted  <= 1'b0;
+            result_vc       <= 2'd0;
+            result_column   <= 3'd0;
+        end else begin
+            flight_valid_1  <= any;
+            flight_vc_1     <= chosen;
+            flight_column_1 <= chosen_entry[7:5];
+            flight_valid_2  <= flight_valid_1;
+            flight_vc_2     <= flight_vc_1;
+            flight_column_2 <= flight_column_1;
+            result_valid    <= flight_valid_2;
+            result_granted  <= flight_valid_2 & grant_in;
+            result_vc       <= flight_vc_2;
+            result_column   <= flight_column_2;
+        end
+    end
+
+    // The slice drives the grant of this offer now, so the VC comes from
+    // the record beside the tile and is not sent back.
+    assign grant_vc = flight_vc_2;
+
+    assign route_push   = result_valid & result_granted;
+    assign route_column = result_column;
+
+    // -----------------------------------------------------------------------
+    // Request error flag
+    // -----------------------------------------------------------------------
+
+    reg error_flag;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            error_flag <= 1'b0;
+        end else if (|(tag_error | overflow)) begin
+            error_flag <= 1'b1;
+        end
+    end
+
+    assign request_error = error_flag;
+
+endmodule
