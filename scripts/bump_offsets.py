@@ -2,12 +2,7 @@
 # ============================================================================
 # bump_offsets.py    Bump grid offset at each tile placement
 # ============================================================================
-"""Usage: bump_offsets.py BLOCK.def TILE.lef
-
-Prints, for every tile of the block, the offset of the bump grid from the
-tile's origin, in the block's frame and in the tile's own frame, and the
-supply of the bump at that offset.
-"""
+"""Usage: bump_offsets.py BLOCK.def TILE.lef"""
 
 import math
 import re
@@ -88,6 +83,7 @@ def main():
     header = ("Tile", "Orient", "Origin x", "Origin y", "Grid dx", "Grid dy",
               "Tile dx", "Tile dy", "Supply", "VDD over", "VSS over")
     print("  ".join(f"{h:>8}" for h in header))
+    listing = {}
     for name in TILES:
         _, x0, y0, orient = placements[name]
         if orient not in ("N", "FS"):
@@ -103,15 +99,25 @@ def main():
         tile_dy = grid_dy if orient == "N" else (height - grid_dy) % BUMP_PITCH
 
         over = {"VDD": 0, "VSS": 0}
+        bumps = []
         for ci in columns:
             for rj in rows:
                 bx = BUMP_FIRST + ci * BUMP_PITCH
                 by = BUMP_FIRST + rj * BUMP_PITCH
                 if x0 <= bx <= x0 + width and y0 <= by <= y0 + height:
                     over[bump_net(ci, rj)] += 1
+                    own_y = by - y0 if orient == "N" else y0 + height - by
+                    bumps.append((bx - x0, own_y, bump_net(ci, rj)))
         values = (name, ORIENTS[orient], f"{x0:.3f}", f"{y0:.3f}", f"{grid_dx:.3f}", f"{grid_dy:.3f}",
                   f"{tile_dx:.3f}", f"{tile_dy:.3f}", bump_net(i, j), str(over["VDD"]), str(over["VSS"]))
         print("  ".join(f"{v:>8}" for v in values))
+        listing[name] = sorted(bumps)
+
+    # Each bump over a tile, in the tile's own frame (MX read unmirrored)
+    print()
+    print("Bumps over each tile, in the tile's own frame (x, y in um)")
+    for name in TILES:
+        print(f"{name:>8}  " + "  ".join(f"{net} ({x:.2f}, {y:.2f})" for x, y, net in listing[name]))
 
 
 if __name__ == "__main__":

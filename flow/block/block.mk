@@ -8,7 +8,7 @@ BLOCK_ROOT    := $(abspath $(BLOCK_MK_DIR)/../..)
 
 include $(BLOCK_ROOT)/tools/tools.mk
 
-BLOCK_THREADS   ?= 3
+BLOCK_THREADS   ?= 4
 BLOCK_BUILD     ?= $(BLOCK_ROOT)/build/brezice_mcr
 BLOCK_FILE_LIST ?= $(BLOCK_ROOT)/design/brezice_mcr.f
 BLOCK_SDC       ?= $(BLOCK_ROOT)/constraints/brezice_mcr_func.sdc
@@ -47,11 +47,11 @@ BLOCK_SYNTH_INPUTS = $(BLOCK_FILE_LIST) $(BLOCK_SOURCES) $(BLOCK_SDC) \
     $(TOOLS_DIR)/synth_block.tcl $(TILE_SLOW_LIB)
 
 BLOCK_FLOORPLAN_INPUTS = $(BLOCK_MK_DIR)/config.mk $(BLOCK_MK_DIR)/floorplan.tcl \
-    $(BLOCK_MK_DIR)/pdn.tcl $(BLOCK_MK_DIR)/layers.tcl \
+    $(BLOCK_MK_DIR)/pdn.tcl $(BLOCK_MK_DIR)/layers.tcl $(BLOCK_MK_DIR)/scan_swap.tcl \
     $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
 
 BLOCK_PLACE_INPUTS = $(BLOCK_MK_DIR)/config.mk $(BLOCK_MK_DIR)/placement.tcl \
-    $(BLOCK_MK_DIR)/pins.tcl
+    $(BLOCK_MK_DIR)/pins.tcl $(BLOCK_MK_DIR)/scan_stitch.tcl
 
 # A stamp holds the hash of its stage's inputs and changes only with them,
 # so a stage runs again only when the content of an input has changed.
@@ -72,7 +72,7 @@ $(BLOCK_STAMPS)/floorplan.sha: block-stamps-force
 	$(call block_stamp,$(BLOCK_FLOORPLAN_INPUTS),$(BLOCK_DONT_USE) $(LAYOUT_EXE))
 
 $(BLOCK_STAMPS)/place.sha: block-stamps-force
-	$(call block_stamp,$(BLOCK_PLACE_INPUTS),$(BLOCK_DONT_USE) $(LAYOUT_EXE))
+	$(call block_stamp,$(BLOCK_PLACE_INPUTS),$(BLOCK_DONT_USE) $(LAYOUT_EXE) $(SCAN_CHAIN_LENGTH))
 
 # ----------------------------------------------------------------------------
 # Synthesis, tile as a black box
@@ -125,6 +125,39 @@ $(BLOCK_BUILD)/checks/%.rpt: $(BLOCK_RESULTS)/3_3_place_gp.odb $(BLOCK_MK_DIR)/p
 .PHONY: block-place
 block-place: $(BLOCK_BUILD)/checks/func.rpt $(BLOCK_BUILD)/checks/shift.rpt
 	@cat $^
+
+# ----------------------------------------------------------------------------
+# Global route of the placed top, for congestion
+# ----------------------------------------------------------------------------
+
+BLOCK_PICTURES := $(BLOCK_BUILD)/pictures
+BLOCK_LEFS      = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TILE_LEF)
+
+$(BLOCK_RESULTS)/congestion_gp.def: $(BLOCK_RESULTS)/3_3_place_gp.odb $(BLOCK_MK_DIR)/congestion.tcl \
+    $(BLOCK_MK_DIR)/layers.tcl $(BLOCK_MK_DIR)/release_regions.tcl
+	$(BLOCK_FLOW) run RUN_SCRIPT=$(BLOCK_MK_DIR)/congestion.tcl RUN_LOG_NAME_STEM=3_congestion
+	@grep -E "GRT-90(11|12|38)|GRT-0018" $(BLOCK_BUILD)/logs/asap7/brezice_mcr/base/3_congestion.log | tail -n 4
+	@head -n 4 $(BLOCK_REPORTS)/congestion_gp_timing.rpt
+
+# The placement picture is drawn by the open tools from the DEF. The
+# congestion map is drawn from the router's report of its congested gcell
+# edges, since the open router takes far longer on this placement.
+$(BLOCK_PICTURES)/placement.png: $(BLOCK_RESULTS)/congestion_gp.def $(BLOCK_MK_DIR)/pictures.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	LEF_FILES="$(BLOCK_LEFS)" DEF_FILE=$< PNG_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    timeout 900 openroad -no_splash -threads $(BLOCK_THREADS) -exit $(BLOCK_MK_DIR)/pictures.tcl \
+	    > $(@D)/placement.log 2>&1 || { tail -n 20 $(@D)/placement.log; exit 1; }
+	@test -s $@ || { echo "no picture written: $@"; exit 1; }
+
+$(BLOCK_PICTURES)/congestion.png: $(BLOCK_RESULTS)/congestion_gp.def $(BLOCK_MK_DIR)/congestion_map.py
+	@mkdir -p $(@D)
+	python3 $(BLOCK_MK_DIR)/congestion_map.py $(BLOCK_REPORTS)/congestion_gp.rpt $< $(TILE_LEF) $@
+
+.PHONY: block-congestion
+block-congestion: $(BLOCK_PICTURES)/placement.png $(BLOCK_PICTURES)/congestion.png
 
 # ----------------------------------------------------------------------------
 # Placed DEF for the early sign-off

@@ -48,6 +48,10 @@ export ADDITIONAL_LIBS += $(TILE_SLOW_LIB)
 export PRE_FLOORPLAN_TCL   = $(BLOCK_FLOW_DIR)/floorplan.tcl
 export PDN_TCL             = $(BLOCK_FLOW_DIR)/pdn.tcl
 
+# Every flop of the top is swapped for its scan twin once the floorplan is
+# made, so that placement sees the scan flops.
+export POST_FLOORPLAN_TCL  = $(BLOCK_FLOW_DIR)/scan_swap.tcl
+
 # pins.tcl places every pin, after the grid, so the flow's pin placer that
 # follows finds nothing left to place.
 export PRE_IO_PLACEMENT_TCL = $(BLOCK_FLOW_DIR)/pins.tcl
@@ -68,13 +72,22 @@ export MACRO_PLACE_HALO    = 0.432 0.27
 
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_FLOW_DIR)/placement.tcl
 
+# The top's chains are stitched by location after the first global
+# placement, at most SCAN_CHAIN_LENGTH flops a chain.
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAIN_LENGTH    ?= 600
+
+# The unit regions are released before detailed placement.
+export PRE_DETAIL_PLACE_TCL = $(BLOCK_FLOW_DIR)/release_regions.tcl
+
 # placement.tcl fills each region's rows to 72% at the start.
 export PLACE_DENSITY       = 0.76
 
-# The links reach the tiles, and the credit returns and col_ready the
-# column slices, through wiring alone, and the column buses leave from the
-# slices' registers, so the ports get no buffers of their own.
-export DONT_BUFFER_PORTS   = 1
+# Every port gets a buffer at its pin, as sign-off asks of a block. The
+# links then reach the tiles, and the credit returns and col_ready the
+# column slices, through that buffer alone.
+export DONT_BUFFER_PORTS   = 0
+export BUFFER_PORTS_ARGS   = -buffer_cell BUFx2_ASAP7_75t_L
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN   = 1
 
@@ -93,5 +106,5 @@ export FASTROUTE_TCL         = $(BLOCK_FLOW_DIR)/layers.tcl
 # Run
 # ----------------------------------------------------------------------------
 
-export NUM_CORES            ?= 3
+export NUM_CORES            ?= 4
 export SKIP_REPORT_METRICS   = 1

@@ -107,7 +107,7 @@ proc tile_pins_on_track {master orient x y {axes {x y}}} {
 
 # Trial die with the widest channels, for its tracks
 set die_w [expr {(4 * $tile_w + 5 * $channel_limit) / $site_w * $site_w}]
-set die_h [expr {(2 * $tile_h + $channel_limit) / $row_h * $row_h}]
+set die_h [expr {(2 * $tile_h + 2 * $channel_limit) / $row_h * $row_h}]
 set trial_die [list 0 0 [ord::dbu_to_microns $die_w] [ord::dbu_to_microns $die_h]]
 initialize_floorplan -die_area $trial_die -core_area $trial_die -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
@@ -147,10 +147,14 @@ while {1} {
     if {$top_y <= $tile_h} {
         utl::error FLW 105 "no place on the row grid puts the pins of the mirrored\
             tiles on track: the tile height [ord::dbu_to_microns $tile_h] um must be\
-            a whole number of rows"
+            a whole number of rows and of M4 pitches"
     }
 }
-set die_h [expr {$top_y + $tile_h}]
+
+# North channel: whole rows within the limit, above the upper tiles, for the
+# column output buffers under the column pins
+set north_h [expr {$channel_limit / $row_h * $row_h}]
+set die_h [expr {$top_y + $tile_h + $north_h}]
 
 # Final die, core equal to the die
 set die [list 0 0 [ord::dbu_to_microns $die_w] [ord::dbu_to_microns $die_h]]
@@ -159,6 +163,9 @@ source $::env(MAKE_TRACKS)
 
 # Tiles: the lower row R0, the upper row MX so that every tile's north edge
 # faces the central channel
+utl::info FLW 111 "tile origins, lower row y = 0 um and upper row (MX) y =\
+    [format %.3f [ord::dbu_to_microns $top_y]] um, x =\
+    [lmap x $column_x {format %.3f [ord::dbu_to_microns $x]}] um"
 for {set c 0} {$c < 4} {incr c} {
     set x [ord::dbu_to_microns [lindex $column_x $c]]
     place_macro -macro_name u_tile$c -location [list $x 0] -orientation R0 -exact
@@ -185,7 +192,8 @@ foreach {west east} $edges {
 }
 utl::info FLW 107 "die $die um, tile [ord::dbu_to_microns $tile_w] x [ord::dbu_to_microns $tile_h] um"
 utl::info FLW 108 "vertical channels $widths um, central channel\
-    [format %.3f [ord::dbu_to_microns [expr {$top_y - $tile_h}]]] um"
+    [format %.3f [ord::dbu_to_microns [expr {$top_y - $tile_h}]]] um, north channel\
+    [format %.3f [ord::dbu_to_microns $north_h]] um"
 
 # The stock step initializes the floorplan again from these boxes. The same
 # boxes give the same rows and tracks, and the placed tiles stay.

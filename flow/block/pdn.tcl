@@ -22,6 +22,8 @@ set column_0     [ord::dbu_to_microns [[[$block findInst u_tile0] getBBox] xMin]
 set column_3     [ord::dbu_to_microns [[[$block findInst u_tile3] getBBox] xMin]]
 set central_low  [ord::dbu_to_microns [[[$block findInst u_tile0] getBBox] yMax]]
 set central_high [ord::dbu_to_microns [[[$block findInst u_tile4] getBBox] yMin]]
+set north_low    [ord::dbu_to_microns [[[$block findInst u_tile4] getBBox] yMax]]
+set die_high     [ord::dbu_to_microns [[$block getDieArea] yMax]]
 
 # Bumps on a 48 um grid, the first centred at (24, 24) um, VDD and VSS in a
 # checkerboard. Every bump row and column has bumps of both nets, so each
@@ -46,6 +48,17 @@ set m7_offset    [expr {$column_0 / 2 - $m7_spacing / 2 - $m7_width / 2}]
 set channel_pitch  [expr {($central_high - $central_low) / 2}]
 set channel_offset [expr {$central_low + $channel_pitch / 2 - $top_spacing / 2 - $top_width / 2}]
 
+# The north channel, with the column output buffers, gets a pair of its own
+# unless a bump row's pair already lies within it.
+set north_pairs 1
+for {set y $bump_first} {$y < $die_high} {set y [expr {$y + $bump_pitch}]} {
+    if {$y - $top_spacing / 2 - $top_width >= $north_low
+        && $y + $top_spacing / 2 + $top_width <= $die_high} {
+        set north_pairs 0
+    }
+}
+set north_offset [expr {($north_low + $die_high) / 2 - $top_spacing / 2 - $top_width / 2}]
+
 # ----------------------------------------------------------------------------
 # Grid
 # ----------------------------------------------------------------------------
@@ -63,6 +76,12 @@ add_pdn_stripe -grid block -layer M8 -width $top_width -spacing $top_spacing \
 add_pdn_stripe -grid block -layer M8 -width $top_width -spacing $top_spacing \
     -pitch $channel_pitch -offset $channel_offset -number_of_straps 2 \
     -starts_with POWER
+
+if {$north_pairs} {
+    add_pdn_stripe -grid block -layer M8 -width $top_width -spacing $top_spacing \
+        -pitch [expr {$die_high - $north_low}] -offset $north_offset -number_of_straps 1 \
+        -starts_with POWER
+}
 
 add_pdn_stripe -grid block -layer M9 -width $top_width -spacing $top_spacing \
     -pitch $bump_pitch -offset $top_offset -starts_with POWER

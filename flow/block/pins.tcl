@@ -2,9 +2,13 @@
 # pins.tcl           Block pin sides, slots and order
 # ============================================================================
 
-# The tiles touch the north and south die edges, so pins there sit over a
-# tile on M7, or in a channel on M3, M5 or M7. The pins are placed here,
-# after the grid, because they must keep clear of its M7 straps.
+# The lower tiles touch the south die edge, so pins there sit in the
+# vertical channels, on M3, M5 or M7. A pin over a tile could leave only
+# upward on M7, since the tile closes every horizontal layer below its band,
+# and would reach its port buffer in the channel through the tile. The north
+# edge lies over the north channel, open on all three layers. The pins are
+# placed here, after the grid, because they must keep clear of its M7
+# straps.
 
 set block  [ord::get_db_block]
 set die    [$block getDieArea]
@@ -63,10 +67,10 @@ proc in_spans {x spans} {
     return 0
 }
 
-# Every second track of a layer along an edge, as {position layer} pairs.
-# Over a tile only M7 is open, and M7 keeps clear of the straps.
-proc edge_slots {layer_name} {
-    upvar block block tile_spans tile_spans strap_spans strap_spans
+# Every second track of a layer along an edge, as {position layer} pairs,
+# outside the given tile spans and, on M7, clear of the straps
+proc edge_slots {layer_name tile_spans} {
+    upvar block block strap_spans strap_spans
     set layer [[ord::get_db_tech] findLayer $layer_name]
     set grid  [$block findTrackGrid $layer]
     if {[$layer getDirection] eq "VERTICAL"} {
@@ -82,7 +86,7 @@ proc edge_slots {layer_name} {
             continue
         }
         if {[$layer getDirection] eq "VERTICAL"} {
-            if {$layer_name ne "M7" && [in_spans $position $tile_spans]} {
+            if {[in_spans $position $tile_spans]} {
                 continue
             }
             if {$layer_name eq "M7" && [in_spans $position $strap_spans]} {
@@ -95,9 +99,10 @@ proc edge_slots {layer_name} {
 }
 
 set free(bottom) [lsort -integer -index 0 [concat \
-    [edge_slots M3] [edge_slots M5] [edge_slots M7]]]
-set free(top)    $free(bottom)
-set free(left)   [edge_slots M4]
+    [edge_slots M3 $tile_spans] [edge_slots M5 $tile_spans] [edge_slots M7 $tile_spans]]]
+set free(top)    [lsort -integer -index 0 [concat \
+    [edge_slots M3 {}] [edge_slots M5 {}] [edge_slots M7 {}]]]
+set free(left)   [edge_slots M4 {}]
 set free(right)  $free(left)
 
 # Places the named pins, in order, on free slots of an edge between low and
@@ -174,8 +179,9 @@ place_group {clk rst_n} top [expr {$middle - 2000}] [expr {$middle + 2000}]
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# Each tile's chains on the die edge that the tile touches, in the channel
-# east of the tile, which leads to the tile's scan pins on its north edge
+# Each tile's chains on the die edge nearest the tile, above or below the
+# channel east of the tile, which leads to the tile's scan pins on its
+# north edge
 for {set t 0} {$t < 8} {incr t} {
     set c [expr {$t % 4}]
     set names [concat \
@@ -185,10 +191,22 @@ for {set t 0} {$t < 8} {incr t} {
         [expr {$tile_x($c) + $tile_w}] $die_w
 }
 
-# The top's own chains on the west and east edges beside the central
-# channel, where most of the top's flops are
-place_group [concat [port_bits scan_in 96 107] [port_bits scan_out 96 107]] \
-    left [expr {$central_low - 12000}] $die_h
+# The top's own chains: 96 to 107 along the south edge and 108 to 118 along
+# the north edge, spread over the width, since the top's flops lie in every
+# channel. The stitch gives the port pairs of an edge, west to east, its
+# chains in the same order. Chain 119 shifts on ring_clk and has its pins at
+# the north-east corner, nearest the ring agent.
+set names {}
+for {set bit 96} {$bit <= 107} {incr bit} {
+    lappend names {*}[port_bits scan_in $bit $bit] {*}[port_bits scan_out $bit $bit]
+}
+place_group $names bottom 0 $die_w spread
+set names {}
+for {set bit 108} {$bit <= 118} {incr bit} {
+    lappend names {*}[port_bits scan_in $bit $bit] {*}[port_bits scan_out $bit $bit]
+}
+place_group $names top 0 $die_w spread
+place_group [list {scan_in[119]} {scan_out[119]}] top [expr {$die_w - 12000}] $die_w
 
 # ----------------------------------------------------------------------------
 # East: ring, ring clock and reset, scan enable
@@ -198,8 +216,6 @@ place_group [concat [port_bits scan_in 96 107] [port_bits scan_out 96 107]] \
 set names [concat ring_clk ring_rst_n ring_in_valid ring_out_valid scan_en \
     [port_bits ring_in_data 0 7] [port_bits ring_out_data 0 7]]
 place_group $names right $central_low $die_h
-place_group [concat [port_bits scan_in 108 119] [port_bits scan_out 108 119]] \
-    right [expr {$central_low - 12000}] $die_h
 
 # ----------------------------------------------------------------------------
 # South: links and link credits

@@ -6,6 +6,9 @@ set mode     $::env(MCR_CHECK_MODE)
 set report   $::env(MCR_CHECK_REPORT)
 set sdc      [file normalize [file join [file dirname [info script]] \
                   ../../constraints/brezice_mcr_$mode.sdc]]
+if {[info exists ::env(MCR_CHECK_SDC)]} {
+    set sdc $::env(MCR_CHECK_SDC)
+}
 set failures {}
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -42,6 +45,13 @@ foreach query $::unmatched {
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
+# Setup slack on placement wires, for the run record
+set slack {}
+foreach command {{report_worst_slack -max -digits 1} {report_tns -digits 1}} {
+    sta::with_output_to_variable text { {*}$command }
+    lappend slack [string trim $text]
+}
+
 # In the functional mode the written false path from scan_in leaves the
 # chain heads unconstrained: the tiles' scan inputs and the first flops of
 # the top's own chains. They are counted, and any other unconstrained
@@ -59,7 +69,7 @@ proc from_scan_port {pin_name} {
         return 0
     }
     set net [$iterm getNet]
-    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[string match {scan_in\[*\]} [$bterm getName]]} {
                 return 1
@@ -71,7 +81,7 @@ proc from_scan_port {pin_name} {
                 set driver $candidate
             }
         }
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
             return 0
         }
         set net [[[$driver getInst] findITerm A] getNet]
@@ -129,9 +139,11 @@ for {set t 0} {$t < 8} {incr t} {
     if {[$box xMin] % $site_w != 0 || [$box yMin] % $row_h != 0} {
         lappend failures "tile: u_tile$t is off the placement grid"
     }
-    set edge [expr {$t < 4 ? [$box yMin] - [$die yMin] : [$die yMax] - [$box yMax]}]
-    if {$edge != 0} {
-        lappend failures "tile: u_tile$t does not touch its die edge"
+    if {$t < 4 && [$box yMin] != [$die yMin]} {
+        lappend failures "tile: u_tile$t does not touch the south die edge"
+    }
+    if {$t >= 4 && [$die yMax] - [$box yMax] > [ord::microns_to_dbu 12.0]} {
+        lappend failures "tile: the north channel above u_tile$t is wider than 12 um"
     }
 
     # Signal pins centred on a track of their layer
@@ -176,6 +188,27 @@ for {set a 0} {$a < 8} {incr a} {
     }
 }
 
+# Channels at most 12 um wide, by the specification's floorplan
+set channel_limit [ord::microns_to_dbu 12.0]
+for {set c 0} {$c < 4} {incr c} {
+    foreach t [list $c [expr {$c + 4}]] {
+        if {![info exists tile_box($t)]} {
+            continue
+        }
+        set west [expr {$c == 0 ? [$die xMin] : [$tile_box([expr {$t - 1}]) xMax]}]
+        if {[$tile_box($t) xMin] - $west > $channel_limit} {
+            lappend failures "tile: the channel west of u_tile$t is wider than 12 um"
+        }
+        if {$c == 3 && [$die xMax] - [$tile_box($t) xMax] > $channel_limit} {
+            lappend failures "tile: the channel east of u_tile$t is wider than 12 um"
+        }
+    }
+    if {[info exists tile_box($c)] && [info exists tile_box([expr {$c + 4}])]
+        && [$tile_box([expr {$c + 4}]) yMin] - [$tile_box($c) yMax] > $channel_limit} {
+        lappend failures "tile: the central channel at u_tile$c is wider than 12 um"
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Cells
 # ----------------------------------------------------------------------------
@@ -190,6 +223,67 @@ foreach inst [$block getInsts] {
 }
 if {$unplaced} {
     lappend failures "placement: $unplaced cells unplaced"
+}
+
+# Utilization of each channel, by cell centres, and of each unit's region,
+# for the run record
+proc box_rows {x0 y0 x1 y1} {
+    set area 0
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set dx [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+        set dy [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+        if {$dx > 0 && $dy > 0} {
+            set area [expr {$area + wide($dx) * $dy}]
+        }
+    }
+    return $area
+}
+set utilization {}
+set dbu2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+if {[info exists tile_box(0)] && [info exists tile_box(4)]} {
+    set central_low  [$tile_box(0) yMax]
+    set central_high [$tile_box(4) yMin]
+    set north_low    [$tile_box(4) yMax]
+    set channels [list \
+        north   [list [$die xMin] $north_low [$die xMax] [$die yMax]] \
+        central [list [$die xMin] $central_low [$die xMax] $central_high]]
+    foreach part {north central vertical} {
+        set cell_area($part) 0
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst isBlock] || ![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set part [expr {$y >= $north_low ? "north" : ($y >= $central_low && $y < $central_high ? "central" : "vertical")}]
+        set cell_area($part) [expr {$cell_area($part) + wide([$box dx]) * [$box dy]}]
+    }
+    set all_rows [box_rows [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    set rows(north)    [box_rows {*}[dict get $channels north]]
+    set rows(central)  [box_rows {*}[dict get $channels central]]
+    set rows(vertical) [expr {$all_rows - $rows(north) - $rows(central)}]
+    foreach part {north central vertical} {
+        lappend utilization [format "channel %-16s %9.1f um2 of cells in %9.1f um2 of rows (%4.1f%%)" \
+            $part [expr {$cell_area($part) / $dbu2}] [expr {$rows($part) / $dbu2}] \
+            [expr {100.0 * $cell_area($part) / max($rows($part), 1)}]]
+    }
+}
+foreach region [$block getRegions] {
+    set region_rows 0
+    foreach box [$region getBoundaries] {
+        set region_rows [expr {$region_rows + [box_rows [$box xMin] [$box yMin] [$box xMax] [$box yMax]]}]
+    }
+    set area 0
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+            set box [$inst getBBox]
+            set area [expr {$area + wide([$box dx]) * [$box dy]}]
+        }
+    }
+    lappend utilization [format "region  %-16s %9.1f um2 of cells in %9.1f um2 of rows (%4.1f%%)" \
+        [$region getName] [expr {$area / $dbu2}] [expr {$region_rows / $dbu2}] [expr {100.0 * $area / max($region_rows, 1)}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -229,6 +323,9 @@ set channel [open $report w]
 puts $channel "brezice_mcr global placement checks, mode $mode"
 if {$chain_heads} {
     puts $channel "  $chain_heads scan chain heads behind the scan_in false path"
+}
+foreach line [concat $slack $utilization] {
+    puts $channel "  $line"
 }
 if {[llength $failures] == 0} {
     puts $channel "PASS"

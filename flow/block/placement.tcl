@@ -2,16 +2,25 @@
 # placement.tcl      Unit regions and clock root of the block top
 # ============================================================================
 
-# Each unit of the top is held in a region of its own. The placer keeps the
-# region's cells inside it and all other cells out, so the regions divide
-# the channels between the units and leave the rest, mainly the channel
-# ends at the die edges, to the port buffers and the remaining logic.
+# Each unit of the top is held in a region of its own for global placement.
+# The placer keeps the region's cells inside it and all other cells out, so
+# the regions divide the channels between the units, and the rows that they
+# leave take the port buffers, the repair buffers and the remaining logic.
+# The regions are released again before legalisation.
 
 set block [ord::get_db_block]
 
-# Share of a region's rows that its cells take at the start, leaving room
-# for scan flops, the clock tree and repair
+# Share of a region's rows that its cells, scan flops already swapped in,
+# take at the start, leaving room for the clock tree and repair. The
+# column output buffers are mostly flops in rows of slots, which pack
+# tighter, and they cannot take more rows than the north channel and the
+# north ends of the vertical channels hold.
 set region_fill 0.72
+set buffer_fill 0.82
+
+# Rows along the north edge that no region takes, for the buffers of the
+# column bus ports
+set port_rows 2
 
 # Rows along the middle of the central channel that no region takes. The
 # placer keeps the buffers that it adds out of every region, and the flit
@@ -29,6 +38,7 @@ set tile_w       [[[$block findInst u_tile0] getMaster] getWidth]
 set tile_h       [[[$block findInst u_tile0] getMaster] getHeight]
 set central_low  [[[$block findInst u_tile0] getBBox] yMax]
 set central_high [[[$block findInst u_tile4] getBBox] yMin]
+set north_low    [[[$block findInst u_tile4] getBBox] yMax]
 set row_h        [[[lindex [$block getRows] 0] getSite] getHeight]
 set middle       [expr {$die_w / 2}]
 
@@ -64,11 +74,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-proc unit_cells {pattern} {
+proc unit_cells {pattern {exclude {}}} {
     upvar names names
     set cells {}
     foreach {name inst} $names {
-        if {[regexp $pattern $name]} {
+        if {[regexp $pattern $name] && ($exclude eq "" || ![regexp $exclude $name])} {
             lappend cells $inst
         }
     }
@@ -99,14 +109,29 @@ proc strip_height {area width} {
 # Units
 # ----------------------------------------------------------------------------
 
+# Module paths of the units in the flat netlist, by tile t or column c
+set unit_paths {
+    grant_stage   {^u_switch\.g_tile\[%d\]\.u_grant_stage\.}
+    route_queue   {^u_switch\.g_tile\[%d\]\.u_route_queue\.}
+    column_slice  {^u_switch\.g_column\[%d\]\.u_slice\.}
+    column_buffer {^u_switch\.g_column\[%d\]\.u_slice\.u_buffer\.}
+    ring_agent    {^(u_ring_agent|u_ring_reset\.u_sync)\.}
+    core_reset    {^u_core_reset\.u_sync\.}
+}
+
+# The grant stage of a tile shares its region with the tile's route queue,
+# which holds the switch input register.
 for {set t 0} {$t < 8} {incr t} {
-    set cells(grant_stage_$t)  [unit_cells [format {^u_switch\.g_tile\[%d\]\.u_grant_stage\.} $t]]
-    set cells(switch_input_$t) [unit_cells [format {^u_switch\.g_tile\[%d\]\.u_route_queue\.} $t]]
+    set cells(grant_stage_$t) [concat \
+        [unit_cells [format [dict get $unit_paths grant_stage] $t]] \
+        [unit_cells [format [dict get $unit_paths route_queue] $t]]]
 }
 for {set c 0} {$c < 8} {incr c} {
-    set cells(column_slice_$c) [unit_cells [format {^u_switch\.g_column\[%d\]\.} $c]]
+    set buffer [format [dict get $unit_paths column_buffer] $c]
+    set cells(column_buffer_$c) [unit_cells $buffer]
+    set cells(column_slice_$c) [unit_cells [format [dict get $unit_paths column_slice] $c] $buffer]
 }
-set cells(ring_agent) [unit_cells {^(u_ring_agent|u_ring_reset)\.}]
+set cells(ring_agent) [unit_cells [dict get $unit_paths ring_agent]]
 
 # The core clock enters at the middle of the north edge and is buffered once
 # at the centre of the central channel, from where the tree is built. The
@@ -118,15 +143,15 @@ set root [insert_buffer -net clk -buffer_cell BUFx16f_ASAP7_75t_L \
     -buffer_name clk_root -net_name clk_root]
 set_dont_touch $root
 set root [$block findInst [get_full_name $root]]
-set cells(clock_root) [concat [list $root] [unit_cells {^u_core_reset\.}]]
+set cells(clock_root) [concat [list $root] [unit_cells [dict get $unit_paths core_reset]]]
 
 # ----------------------------------------------------------------------------
 # Central channel
 # ----------------------------------------------------------------------------
 
-# A strip along each tile's north edge holds its grant stage, and the
-# column slices take the channel between the two strips, less the
-# repeater rows along its middle.
+# A strip along each tile's north edge holds its grant stage and route
+# queue, and the column slices take the channel between the two strips,
+# less the repeater rows along its middle.
 set grant_area 0.0
 for {set t 0} {$t < 8} {incr t} {
     set grant_area [expr {max($grant_area, [cell_area $cells(grant_stage_$t)])}]
@@ -180,53 +205,74 @@ for {set c 0} {$c < 8} {incr c} {
 }
 
 # ----------------------------------------------------------------------------
-# Vertical channels
+# North channel and vertical channels
 # ----------------------------------------------------------------------------
 
-# From the central channel outward, a channel half holds the switch input
-# register of the tile whose branch pins face it, then the part of a column
-# slice that its eighth of the central channel cannot hold. A slice takes
-# the half nearest its eighth first, then the other half of that channel,
-# then the halves of the next channel.
+# The part of a column slice that its eighth of the central channel cannot
+# hold goes to the south halves of the vertical channels nearest that
+# eighth, from the central channel down, since the north halves are left to
+# the column output buffers.
 set slice_halves {
-    {{0 south} {0 north} {1 south}}
-    {{1 south} {1 north} {0 north}}
-    {{1 north} {1 south} {2 north}}
-    {{2 south} {2 north} {1 south}}
-    {{2 north} {2 south} {3 north}}
-    {{3 south} {3 north} {4 south}}
-    {{3 north} {3 south} {4 south}}
-    {{4 north} {4 south} {3 north}}
+    {{0 south} {1 south} {0 north} {1 north}}
+    {{1 south} {0 south} {1 north} {0 north}}
+    {{1 south} {2 south} {1 north} {2 north}}
+    {{2 south} {1 south} {2 north} {1 north}}
+    {{2 south} {3 south} {2 north} {3 north}}
+    {{3 south} {2 south} {3 north} {2 north}}
+    {{3 south} {4 south} {3 north} {4 north}}
+    {{4 south} {3 south} {4 north} {3 north}}
 }
+
+# The column output buffer of column c takes the c-th eighth of the north
+# channel, under the column's pins. The eighth holds about half of it, so
+# the buffers, west to east, fill the north ends of the vertical channels
+# in turn from the west, and each buffer's rest lies in the channel nearest
+# its eighth or in the next one.
+set buffer_ends {{0 top} {1 top} {2 top} {3 top} {4 top}}
+
 for {set k 0} {$k < 5} {incr k} {
-    foreach side {south north} {
+    foreach side {south north top} {
         set used($k,$side) 0
     }
 }
 
-# Claims rows for the given cell area from the halves in turn, outward from
-# the central channel, and returns the area left unplaced.
+# Claims rows for the given cell area from the channel parts in turn and
+# returns the area left unplaced. A south half grows down from the central
+# channel, a north half up from it, and a top part down from the north
+# channel, and the north half and top part of a channel share its rows.
 proc claim_halves {unit halves area} {
     upvar used used channel_west west channel_east east central_low low \
-        central_high high tile_h tile_h boxes boxes region_fill fill row_h row_h
+        central_high high north_low north_low tile_h tile_h boxes boxes \
+        region_fill fill row_h row_h
     foreach half $halves {
         if {$area <= 0} {
             break
         }
         lassign $half k side
         set row_width [expr {[row_area $west($k) 0 $east($k) $low] / [ord::dbu_to_microns $low]}]
-        set reach [ord::microns_to_dbu [expr {$area / $fill / $row_width}]]
+        set reach [expr {$area / $fill / $row_width * [ord::microns_to_dbu 1.0]}]
         set reach [expr {int(ceil($reach / double($row_h))) * $row_h}]
-        set reach [expr {min($reach, $tile_h - $used($k,$side))}]
+        if {$side eq "south"} {
+            set reach [expr {min($reach, $tile_h - $used($k,south))}]
+        } else {
+            set reach [expr {min($reach, $tile_h - $used($k,north) - $used($k,top))}]
+        }
         if {$reach <= 0} {
             continue
         }
-        if {$side eq "south"} {
-            set y1 [expr {$low - $used($k,$side)}]
-            set y0 [expr {$y1 - $reach}]
-        } else {
-            set y0 [expr {$high + $used($k,$side)}]
-            set y1 [expr {$y0 + $reach}]
+        switch $side {
+            south {
+                set y1 [expr {$low - $used($k,$side)}]
+                set y0 [expr {$y1 - $reach}]
+            }
+            north {
+                set y0 [expr {$high + $used($k,$side)}]
+                set y1 [expr {$y0 + $reach}]
+            }
+            top {
+                set y1 [expr {$north_low - $used($k,$side)}]
+                set y0 [expr {$y1 - $reach}]
+            }
         }
         lappend boxes($unit) [list $west($k) $y0 $east($k) $y1]
         set used($k,$side) [expr {$used($k,$side) + $reach}]
@@ -235,13 +281,20 @@ proc claim_halves {unit halves area} {
     return $area
 }
 
-for {set t 0} {$t < 8} {incr t} {
-    set boxes(switch_input_$t) {}
-    set half [list [expr {$t % 4 + 1}] [expr {$t < 4 ? "south" : "north"}]]
-    if {[claim_halves switch_input_$t [list $half] [cell_area $cells(switch_input_$t)]] > 0} {
-        utl::error FLW 303 "switch_input_$t does not fit its channel half"
+set fill $region_fill
+set region_fill $buffer_fill
+for {set c 0} {$c < 8} {incr c} {
+    set box [list [expr {$c * $die_w / 8}] $north_low [expr {($c + 1) * $die_w / 8}] \
+                 [expr {$die_h - $port_rows * $row_h}]]
+    set boxes(column_buffer_$c) [list $box]
+    set short [expr {[cell_area $cells(column_buffer_$c)] - $buffer_fill * [row_area {*}$box]}]
+    set short [claim_halves column_buffer_$c $buffer_ends $short]
+    if {$short > 0} {
+        utl::error FLW 306 [format "column_buffer_$c needs %.0f um2 of cells more than\
+            its channels hold at a fill of %.2f" $short $buffer_fill]
     }
 }
+set region_fill $fill
 for {set c 0} {$c < 8} {incr c} {
     set central 0.0
     foreach box $boxes(column_slice_$c) {

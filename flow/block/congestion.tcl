@@ -1,0 +1,36 @@
+# ============================================================================
+# congestion.tcl     Global route of the placed top, judged for congestion
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_3_place_gp.odb 2_floorplan.sdc
+
+# The global placer leaves some cells over the tiles, where no row lies,
+# and their wires would cross the tiles below the bands. They are
+# legalised into the channels first, as the flow's detailed placement
+# will, so that the route is judged on a legal placement.
+source [file join [file dirname [info script]] release_regions.tcl]
+detailed_placement
+check_placement
+
+# The route of the placed top, before the clock tree, so that the
+# channels' wiring is judged at the stage the floorplan is changed at.
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_gp.rpt
+
+estimate_parasitics -global_routing
+set channel [open $::env(REPORTS_DIR)/congestion_gp_timing.rpt w]
+foreach command {
+    {report_worst_slack -max -digits 3}
+    {report_tns -digits 3}
+    {report_checks -path_delay max -group_path_count 10 -format end}
+} {
+    sta::with_output_to_variable text { {*}$command }
+    puts $channel $text
+}
+close $channel
+
+# The routed guides stay in the database; the DEF is for the picture.
+write_guides $::env(RESULTS_DIR)/congestion_gp.guide
+write_def $::env(RESULTS_DIR)/congestion_gp.def
