@@ -9,6 +9,7 @@ SIGNOFF       := signoff
 SIGNOFF_JOBS  ?= 8
 
 include flow/tile/tile.mk
+include flow/block/block.mk
 include tools/checks.mk
 include tools/equivalence.mk
 
@@ -21,7 +22,7 @@ all: tile-place tile-def
 # ----------------------------------------------------------------------------
 # Sign-off, partial runs with their own output folders
 # ----------------------------------------------------------------------------
-.PHONY: lock bench-tile mutants-tile early-tile
+.PHONY: lock bench-tile mutants-tile early-tile bench-block early-block
 
 lock:
 	$(SIGNOFF) lock
@@ -42,6 +43,14 @@ OWN_CHECKS := tile-scan-shift tile-vt-mix
 
 .PHONY: own-checks
 own-checks: $(OWN_CHECKS)
+
+bench-block:
+	$(SIGNOFF) run signoff/brezice_mcr.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/brezice_mcr.bench
+
+# The block's early run reads its synthesized netlist, since CI places only
+# the tile.
+early-block: $(BLOCK_NETLIST)
+	$(SIGNOFF) run signoff/brezice_mcr.toml -j $(SIGNOFF_JOBS) --early $(BLOCK_NETLIST) --out build/signoff/brezice_mcr.early
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -148,16 +148,10 @@ if {$mcr_mode eq "func"} {
 # Clock crossings
 # ---------------------------------------------------------------------------
 
-# clk and ring_clk are asynchronous. Ring commands reach the core through the
-# ring nodes' and the agent's synchronisers and held data, so the path delay
-# is bounded at one core period and hold is not checked.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-
-# No hold relation exists between asynchronous clocks.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-
-# Responses, acknowledges and the core flags reach the ring side in the same
-# way, bounded at one core period.
+# clk and ring_clk are asynchronous. The top's only crossing is the core
+# flags that the ring agent reads through its synchronisers, so the path
+# delay is bounded at one core period and hold is not checked. The ring
+# handshakes cross inside the tiles and are bounded there.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # No hold relation exists between asynchronous clocks.
