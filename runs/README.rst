@@ -26,6 +26,8 @@ tile_route_signoff.rst (F1)       mcr_tile    sign-off     +62.7    0         -1
 tile_route_signoff.rst (F2)       mcr_tile    sign-off     +54.2    0         +10.8       15 edges  0      3,668
 tile_outline.rst (O1)             mcr_tile    sign-off     +62.2    0         +8.6        7 edges   0      3,677
 tile_signoff_1.rst (S2)           mcr_tile    signed off   +62.2    0         +8.6        -         0      3,677
+tile_signoff_1.rst (S3)           mcr_tile    signed off   +44.6    0         +9.4        -         0      3,772
+block_place_1.rst (R4)            brezice_mcr global route -1168    -4,862 ns -           130%      -      14,289
 ================================  ==========  ===========  =======  ========  ==========  ========  =====  =========
 
 The sign-off tool keeps its own record of figures in ``signoff.csv`` here,

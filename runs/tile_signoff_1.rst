@@ -3,9 +3,9 @@
    tile_signoff_1.rst   Whole sign-off runs of the tile
    ===========================================================================
 
-==========================
-Tile sign-off, runs S1, S2
-==========================
+============================
+Tile sign-off, runs S1 to S3
+============================
 
 The first whole run, ``signoff run signoff/mcr_tile.toml`` on the layout of
 run F2, passed 24 checks and failed four::
@@ -44,3 +44,28 @@ The five surviving mutants are in the ring node's response buffer (three),
 the split engine's load of an idle VC from the link register, and the
 check-bit correction of the SEC-DED decoder. They get better tests, and the
 design is not changed for them.
+
+Run S3 repeated the whole run after the ring node gained its second
+response slot (commit 1e83d8d), on a layout rebuilt from that RTL, and
+passed again::
+
+    SIGNOFF PASS mcr_tile: 27 passed; not applicable: frozen, macros, antenna,
+    rebuilt, levels, faults, record
+
+The bench's new cases caught every mutant of S2's survivors, and S3 left no
+survivor. Its figures, now in ``signoff.csv``, are given in the table below.
+
+==========================  ====================
+Figure                      Value
+==========================  ====================
+Setup slack, func SS        +44.6 ps
+Hold slack, func FF         +9.4 ps
+Clock skew                  27.5 ps
+Clock slew at TT            31.7 ps
+Port skew                   14.7 ps
+Power at the virus run      5.58 mW
+Static IR drop              0.51% (3.6 mV)
+Synthesized cells           16,831
+Placed cells with taps      20,521
+SLVT share                  23.3% (``make tile-vt-mix``)
+==========================  ====================

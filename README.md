@@ -34,22 +34,25 @@ signoff/mcr_tile.toml`, with `--only` where given.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile clock, setup at SS | 1.0 GHz, slack >= 0 | +62.2 ps | tile `--only slack,electrical,clocks`, commit 3402758 |
-| Tile hold at FF | slack >= 0 | +8.6 ps | same |
-| Tile clock skew | 80 ps (target 60) | 20.5 ps | same |
-| Tile clock slew at TT | 60 ps | 29.4 ps | same |
-| Tile port skew | 5% of period | 9.3 ps | same |
-| Tile static IR drop | 0.8% of 0.7 V | 0.46% (3.2 mV), 5.02 mW virus power | tile `--only crossings,power,ir`, commit 3402758 |
-| Tile flits per 1,000 cycles (virus) | at least 990 | 999 | tile bench, run `virus` |
-| Tile first branch latency | at most 12 cycles | 8 | tile bench, run `latency` |
-| Tile 64-way single-VC broadcast | 3k cycles | 192 cycles per packet | tile bench, run `broadcast` |
-| Tile SLVT share | at most 35% | 13.8% | `make tile-vt-mix` on the final DEF |
-| Tile instances | 24,000 (estimate) | 18,664 after routing | tile flow, final |
-| Tile starting utilization | 52% | 52.5% | tile flow, floorplan |
-| Block flits per 1,000 cycles | at least 990 | not yet measured | |
-| Block first branch latency | at most 12 cycles | not yet measured | |
-| Block skew, flat timing | 100 ps | not yet measured | |
-| Block static IR drop | 1.6% of 0.7 V (top share) | not yet measured | |
+| Tile clock, setup at SS | 1.0 GHz, slack >= 0 | +44.6 ps | tile whole run S3, `runs/tile_signoff_1.rst` |
+| Tile hold at FF | slack >= 0 | +9.4 ps | same |
+| Tile clock skew | 80 ps (target 60) | 27.5 ps | same |
+| Tile clock slew at TT | 60 ps | 31.7 ps | same |
+| Tile port skew | 5% of period | 14.7 ps | same |
+| Tile static IR drop | 0.8% of 0.7 V | 0.51% (3.6 mV) at 5.58 mW virus power | same |
+| Tile flits per 1,000 cycles (virus) | at least 990 | 999 | same, bench run `virus` |
+| Tile first branch latency | at most 12 cycles | 8 | same, bench run `latency` |
+| Tile 64-way single-VC broadcast | 3k cycles | 192 cycles per packet | same, bench run `broadcast` |
+| Tile SLVT share | at most 35% | 23.3%, flops and clock cells LVT | `make tile-vt-mix` on the final DEF of S3 |
+| Tile instances | 24,000 (estimate) | 16,831 synthesized, 20,521 placed with taps | same |
+| Tile starting utilization | 52% | 52.5% | tile flow, floorplan (`runs/tile_outline.rst`) |
+| Top instances | 16,000 (estimate), 48,000 logic cells at most | about 74,000 | trial synthesis, `runs/block_place_1.rst` |
+| Block placement timing | slack >= 0 | -813 ps after global placement | `runs/block_place_1.rst` |
+| Block global route | no overflow | 130% of capacity | same |
+| Block flits per 1,000 cycles | at least 990 | not yet measured by the block bench | |
+| Block first branch latency | at most 12 cycles | not yet measured by the block bench | |
+| Block skew, flat timing | 100 ps | not measured | |
+| Block static IR drop | 1.6% of 0.7 V (top share) | not measured | |
 
 ## Building and testing
 
