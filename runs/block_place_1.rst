@@ -72,3 +72,9 @@ and the committed flow stops at the stitch on this RTL.
 The next step is a smaller top: the column buffers and their two write ports
 must shrink before the block can close. Clock tree, routing and sign-off of
 the block were not run.
+
+The congestion map of R4, drawn by ``make block-congestion`` from the
+router's report of its worst 20,000 gcell edges, is
+``images/block_congestion_r4.png``. It shows the die-edge channels and the
+south corners of tiles 0 and 3 over capacity, and the central channel's east
+half.
