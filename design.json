@@ -66,15 +66,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=virus +seed=1",
-      "+test=latency +seed=1",
-      "+test=contention +seed=1",
-      "+test=backpressure +seed=1",
-      "+test=starved +seed=1",
-      "+test=mixed +seed=1",
-      "+test=ring +seed=1",
-      "+test=reset_core +seed=1",
-      "+test=reset_ring +seed=1",
-      "+test=reset_both +seed=1"
+      "+test=latency +seed=2",
+      "+test=contention +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=starved +seed=5",
+      "+test=mixed +seed=6",
+      "+test=ring +seed=7",
+      "+test=reset_core +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=reset_ring +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=reset_both +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -330,20 +330,18 @@ random values on ``link_*``, ``credit_*`` and ``col_ready``, which the block
 must ignore.
 
 The ring outside sends command frames of three bytes followed by an idle
-cycle and assembles the response frames. Three runs speed up ``ring_clk``
-for their register accesses, to keep the runs within their time budget, as
-listed in the table below. The measured window of ``virus`` and every reset
-of ``reset_core`` and ``reset_both`` run at the specified 10 ns.
+cycle and assembles the response frames. Two runs speed up ``ring_clk`` for
+part of their register accesses, to keep the runs within their time budget,
+as listed in the table below. Every other ring access, the measured window
+of ``virus`` and every reset run at the specified 10 ns.
 
-==============  ========================================================
-Run             ``ring_clk`` period
-==============  ========================================================
-``virus``       1.3 ns while the route tables are loaded, 10 ns after
-``ring``        2.3 ns for the accesses to every tile, 10 ns for the
-                agent registers, the busy answer and the time-out
-``mixed``       2.3 ns for the counter reads and injections
-``reset_ring``  2.3 ns for the whole sweep
-==============  ========================================================
+=========  =============================================================
+Run        ``ring_clk`` period
+=========  =============================================================
+``virus``  1.3 ns while the 448 route entries are loaded, 10 ns after
+``ring``   2.3 ns for the accesses to every tile, 10 ns for the agent
+           registers, the busy answer and the time-out
+=========  =============================================================
 
 2.2 Checks
 ----------
@@ -398,6 +396,8 @@ Run               Stimulus and run-specific checks
                   sends group g to port (g + 8t) mod 64. Every tile then
                   sends three-flit broadcasts to all 64 groups back to back
                   on VCs 0 and 1, each flit the inverse of the one before.
+                  ``+virus_vcs=1`` keeps to VC 0, and ``+virus_vcs=4`` uses
+                  all four VCs with the escape tables loaded as well.
                   Prints ``FIGURE flit_permille``, the flits of the slowest
                   tile on the column buses per 1,000 cycles over a window of
                   3,000 cycles, and ``FIGURE virus_start_ns`` and

@@ -50,6 +50,10 @@ reason = "asynchronous reset pins, each synchronised once in its own domain"
 # ----------------------------------------------------------------------------
 # Power workload
 # ----------------------------------------------------------------------------
+# The bench loads the route tables with ring_clk faster than its period, so
+# the power window is the traffic phase, with both clocks at their periods.
 [power]
 workload = "test=virus,seed=1"
 mode     = "func"
+from_ns  = "virus_start_ns"
+to_ns    = "virus_end_ns"

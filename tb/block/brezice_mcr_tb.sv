@@ -1,0 +1,1710 @@
+// ============================================================================
+// brezice_mcr_tb.sv   Self-checking testbench of the Brezice-MCR block
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module brezice_mcr_tb;
+
+  // Start-up reset lengths
+  real start_core_ns;
+  real start_ring_ns;
+
+  import mcr_model_pkg::*;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic          clk;
+  logic          rst_n;
+  logic [7:0]    link_valid;
+  logic [7:0]    link_head;
+  logic [7:0]    link_tail;
+  logic [15:0]   link_vc;
+  logic [1023:0] link_flit;
+  logic [31:0]   link_credit;
+  logic [7:0]    col_valid;
+  logic [7:0]    col_head;
+  logic [7:0]    col_tail;
+  logic [7:0]    col_poison;
+  logic [23:0]   col_port;
+  logic [15:0]   col_vc;
+  logic [1023:0] col_data;
+  logic [7:0]    col_ready;
+  logic [7:0]    credit_valid;
+  logic [23:0]   credit_port;
+  logic [15:0]   credit_vc;
+  logic          ring_clk;
+  logic          ring_rst_n;
+  logic          ring_in_valid;
+  logic [7:0]    ring_in_data;
+  logic          ring_out_valid;
+  logic [7:0]    ring_out_data;
+  logic          scan_en;
+  logic [119:0]  scan_in;
+  logic [119:0]  scan_out;
+
+  brezice_mcr dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .link_valid     (link_valid),
+    .link_head      (link_head),
+    .link_tail      (link_tail),
+    .link_vc        (link_vc),
+    .link_flit      (link_flit),
+    .link_credit    (link_credit),
+    .col_valid      (col_valid),
+    .col_head       (col_head),
+    .col_tail       (col_tail),
+    .col_poison     (col_poison),
+    .col_port       (col_port),
+    .col_vc         (col_vc),
+    .col_data       (col_data),
+    .col_ready      (col_ready),
+    .credit_valid   (credit_valid),
+    .credit_port    (credit_port),
+    .credit_vc      (credit_vc),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Types and sizes
+  // ==========================================================================
+
+  localparam int LINK_CREDITS      = SLOTS_PER_VC;
+  localparam int LATENCY_IDLE      = 10;
+  localparam int CORE_RESET_CYCLES = 64;
+  localparam int CORE_RESET_RING   = 4;
+  localparam int RING_RESET_CYCLES = 8;
+  localparam int AGENT_TIMEOUT     = 256;
+
+  localparam int KIND_GOOD        = 0;
+  localparam int KIND_BAD_CRC     = 1;
+  localparam int KIND_ZERO_BITMAP = 2;
+  localparam int KIND_ZERO_LENGTH = 3;
+
+  localparam int ALLOW_DONE      = 1 << RING_DONE;
+  localparam int ALLOW_NOT_READY = 1 << RING_NOT_READY;
+  localparam int ALLOW_BUSY      = 1 << RING_BUSY;
+  localparam int ALLOW_ERROR     = 1 << RING_ERROR;
+
+  // Packet as the link sender holds it
+  typedef struct packed {
+    logic [127:0] flit2;
+    logic [127:0] flit1;
+    logic [127:0] flit0;
+    logic [1:0]   frame_length;
+    logic [31:0]  key;
+  } link_packet_t;
+
+  // Branch that a column must deliver
+  typedef struct packed {
+    logic [127:0] header;
+    logic [31:0]  key;
+    logic [5:0]   port;
+    logic [1:0]   length;
+  } branch_expect_t;
+
+  // Credit that a column receiver owes the block
+  typedef struct packed {
+    logic [63:0] release_cycle;
+    logic [2:0]  port;
+    logic [1:0]  vc;
+  } credit_return_t;
+
+  // Response frame seen on ring_out
+  typedef struct packed {
+    logic [23:0] frame;
+    logic [63:0] ring_cycle;
+  } ring_response_t;
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  string  test_name;
+  int     seed;
+  real    clk_period_ns;
+  real    ring_period_ns;
+  real    ring_phase_ns;
+  real    watchdog_ns;
+
+  int     link_gap_permille;
+  bit     link_interleave;
+  int     ready_permille [COLUMNS];
+  int     return_delay_min;
+  int     return_delay_max;
+  bit     starve_column [COLUMNS];
+  bit     starve_active;
+  bit     check_latency;
+  bit     measure_active;
+  longint measure_start;
+  longint measure_end;
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+
+  longint unsigned random_state;
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[47:16];
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic bit random_permille(input int permille);
+    return int'(random_word() % 1000) < permille;
+  endfunction
+
+  function automatic logic [127:0] random_flit();
+    return {random_word(), random_word(), random_word(), random_word()};
+  endfunction
+
+  function automatic logic [63:0] random_bitmap();
+    return {random_word(), random_word()};
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  bit     clocks_go;
+  bit     clk_stop;
+  longint cycle = 0;
+  longint ring_cycle = 0;
+
+  initial begin
+    clk = 1'b0;
+    wait (clocks_go);
+    forever begin
+      #(clk_period_ns / 2.0);
+      if (clk)
+        clk = 1'b0;
+      else if (!clk_stop)
+        clk = 1'b1;
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    wait (clocks_go);
+    #(ring_phase_ns);
+    forever begin
+      #(ring_period_ns / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(posedge ring_clk)
+    ring_cycle <= ring_cycle + 1;
+
+  // ==========================================================================
+  // Failure
+  // ==========================================================================
+
+  bit failed;
+
+  function automatic void fail(input string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s (cycle %0d, %0.1f ns)", reason, cycle, $realtime);
+      $finish;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+
+  mcr_tile_registers tile_model [TILES];
+
+  link_packet_t   send_queue [TILES*VCS][$];
+  int             sent_in_packet [TILES*VCS];
+  int             sender_vc [TILES];
+  int             link_credits [TILES*VCS];
+  int             packet_number [TILES];
+  longint         link_flits [TILES];
+  longint         dropped_packets;
+
+  branch_expect_t expect_queue [TILES*VCS*COLUMNS][$];
+  link_packet_t   packet_store [int unsigned];
+  longint         header_cycle [int unsigned];
+  int             branches_left [int unsigned];
+  longint         outstanding_branches;
+  longint         delivered_branches;
+
+  bit             column_in_packet [COLUMNS];
+  branch_expect_t column_branch [COLUMNS];
+  int             column_flit [COLUMNS];
+  logic [1:0]     column_vc_current [COLUMNS];
+  bit             column_stalled [COLUMNS];
+  logic [135:0]   column_stalled_value [COLUMNS];
+  int             downstream_held [COLUMNS*8*VCS];
+  credit_return_t return_queue [COLUMNS][$];
+  longint         column_flits_by_tile [TILES];
+  longint         escape_branches_on_starved;
+  longint         last_progress_cycle;
+
+  bit             trace_columns;
+  bit             trace_links;
+  int             poison_tile;
+  int unsigned    poison_key;
+  int             latency_worst;
+  int             latency_samples;
+
+  function automatic int sender_index(input int tile, input int vc);
+    return tile * VCS + vc;
+  endfunction
+
+  function automatic int expect_index(input int tile, input int vc, input int column);
+    return (tile * VCS + vc) * COLUMNS + column;
+  endfunction
+
+  function automatic int held_index(input int column, input int port, input int vc);
+    return (column * 8 + port) * VCS + vc;
+  endfunction
+
+  // Header fields 111:66 carry the source tile, the VC and a packet number
+  function automatic int unsigned packet_key(input int tile, input int number);
+    return (tile << 20) | (number & 32'hFFFFF);
+  endfunction
+
+  function automatic int unsigned header_key(input logic [127:0] header);
+    return packet_key(int'(header[68:66]), int'(header[90:71]));
+  endfunction
+
+  function automatic link_packet_t build_packet(input int tile, input int vc, input logic [63:0] bitmap,
+                                                input int length, input int kind, input bit inverting);
+    link_packet_t packet;
+    logic [45:0]  fields;
+    logic [127:0] header;
+    int           number;
+    number = packet_number[tile];
+    packet_number[tile] = (packet_number[tile] + 1) & 32'hFFFFF;
+    fields = {random_word(), 14'h0};
+    fields[2:0]   = tile[2:0];
+    fields[4:3]   = vc[1:0];
+    fields[24:5]  = number[19:0];
+    if (kind == KIND_ZERO_BITMAP)
+      bitmap = '0;
+    header = make_header(bitmap, (kind == KIND_ZERO_LENGTH) ? 0 : length, fields);
+    if (kind == KIND_BAD_CRC)
+      header[127:112] = header[127:112] ^ (16'h0001 << random_range(0, 15));
+    packet.flit0 = header;
+    if (inverting) begin
+      packet.flit1 = ~header;
+      packet.flit2 = header;
+    end else begin
+      packet.flit1 = random_flit();
+      packet.flit2 = random_flit();
+    end
+    packet.frame_length = length[1:0];
+    packet.key = packet_key(tile, number);
+    return packet;
+  endfunction
+
+  function automatic void queue_packet(input int tile, input int vc, input logic [63:0] bitmap,
+                                       input int length, input int kind, input bit inverting);
+    send_queue[sender_index(tile, vc)].push_back(build_packet(tile, vc, bitmap, length, kind, inverting));
+  endfunction
+
+  // Expected branches of a header as it leaves the link sender
+  function automatic void register_packet(input int tile, input int vc, input link_packet_t packet);
+    header_check_t  check;
+    branch_t        branches [$];
+    branch_expect_t branch;
+    check = header_check(packet.flit0);
+    if (check != HEADER_GOOD) begin
+      tile_model[tile].count_header(check);
+      dropped_packets++;
+      return;
+    end
+    split(packet.flit0[63:0], tile_model[tile], vc, branches);
+    packet_store[packet.key] = packet;
+    header_cycle[packet.key] = cycle;
+    branches_left[packet.key] = branches.size();
+    foreach (branches[i]) begin
+      branch.header = header_rewrite(packet.flit0, branches[i].subset);
+      branch.key    = packet.key;
+      branch.port   = branches[i].port;
+      branch.length = packet.frame_length;
+      expect_queue[expect_index(tile, vc, port_column(int'(branches[i].port)))].push_back(branch);
+      outstanding_branches++;
+    end
+  endfunction
+
+  function automatic void scoreboard_clear();
+    foreach (expect_queue[i])
+      expect_queue[i] = {};
+    packet_store.delete();
+    header_cycle.delete();
+    branches_left.delete();
+    outstanding_branches = 0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      column_in_packet[c] = 1'b0;
+      column_stalled[c] = 1'b0;
+      return_queue[c] = {};
+    end
+    foreach (downstream_held[i])
+      downstream_held[i] = 0;
+    for (int t = 0; t < TILES; t++) begin
+      sender_vc[t] = -1;
+      for (int v = 0; v < VCS; v++) begin
+        if (sent_in_packet[sender_index(t, v)] != 0)
+          void'(send_queue[sender_index(t, v)].pop_front());
+        sent_in_packet[sender_index(t, v)] = 0;
+        link_credits[sender_index(t, v)] = 0;
+      end
+      tile_model[t].reset();
+    end
+  endfunction
+
+  // ==========================================================================
+  // Core side: link senders, column receivers, credit returns
+  // ==========================================================================
+
+  bit     bench_running;
+  bit     core_reset_active;
+  longint core_reset_fall;
+  longint core_reset_rise;
+  real    core_reset_fall_ns;
+  bit     junk_enable;
+  bit     await_first_credit;
+
+  function automatic void drive_junk();
+    for (int t = 0; t < TILES; t++) begin
+      link_valid[t] = random_permille(500);
+      link_head[t] = random_word() % 2;
+      link_tail[t] = random_word() % 2;
+      link_vc[2*t +: 2] = random_word() % 4;
+      link_flit[128*t +: 128] = random_flit();
+    end
+    for (int c = 0; c < COLUMNS; c++) begin
+      credit_valid[c] = random_permille(500);
+      credit_port[3*c +: 3] = random_word() % 8;
+      credit_vc[2*c +: 2] = random_word() % 4;
+    end
+  endfunction
+
+  function automatic void column_take(input int c, input logic [135:0] value);
+    logic         head;
+    logic         tail;
+    logic [2:0]   port;
+    logic [1:0]   vc;
+    logic [127:0] data;
+    logic         poison;
+    int           tile;
+    int           queue;
+    int           held;
+    logic [127:0] expected;
+    link_packet_t packet;
+    credit_return_t credit;
+    {head, tail, port, vc, data} = {value[135:134], value[132:0]};
+
+    poison = value[133];
+    if (poison !== 1'b0 && (column_in_packet[c] || head !== 1'b1 || poison_tile < 0))
+      fail($sformatf("column %0d: col_poison set on a flit without an uncorrectable error", c));
+
+    held = held_index(c, int'(port), int'(vc));
+    downstream_held[held]++;
+    if (downstream_held[held] > CREDIT_INIT)
+      fail($sformatf("column %0d port %0d VC %0d holds %0d flits downstream", c, port, vc, downstream_held[held]));
+    credit.release_cycle = cycle + random_range(return_delay_min, return_delay_max);
+    credit.port = port;
+    credit.vc = vc;
+    return_queue[c].push_back(credit);
+    last_progress_cycle = cycle;
+
+    if (!column_in_packet[c]) begin
+      if (head !== 1'b1)
+        fail($sformatf("column %0d: flit without a header", c));
+      // A poisoned header's stored fields are not trusted, so its source
+      // comes from the one tile that has an uncorrectable error armed
+      tile = poison ? poison_tile : int'(data[68:66]);
+      if (!poison && data[70:69] !== vc)
+        fail($sformatf("column %0d: col_vc %0d for a packet of VC %0d", c, vc, data[70:69]));
+      queue = expect_index(tile, int'(vc), c);
+      if (expect_queue[queue].size() == 0)
+        fail($sformatf("column %0d: unexpected branch from tile %0d VC %0d (header %h)", c, tile, vc, data));
+      column_branch[c] = expect_queue[queue].pop_front();
+      if (poison != (column_branch[c].key == poison_key))
+        fail($sformatf("column %0d: col_poison %0d on a branch of packet %h", c, poison, column_branch[c].key));
+      if (!poison && data !== column_branch[c].header)
+        fail($sformatf("column %0d: branch header from tile %0d VC %0d is %h, expected %h",
+                       c, tile, vc, data, column_branch[c].header));
+      if (port !== column_branch[c].port[2:0])
+        fail($sformatf("column %0d: col_port %0d, expected %0d", c, port, column_branch[c].port[2:0]));
+      if (header_cycle.exists(column_branch[c].key)) begin
+        if (check_latency) begin
+          int latency;
+          latency = int'(cycle - header_cycle[column_branch[c].key]);
+          if (latency != LATENCY_IDLE)
+            fail($sformatf("first branch of tile %0d left after %0d cycles, the idle block takes %0d",
+                           tile, latency, LATENCY_IDLE));
+          if (latency > latency_worst)
+            latency_worst = latency;
+          latency_samples++;
+        end
+        header_cycle.delete(column_branch[c].key);
+      end
+      column_vc_current[c] = vc;
+      column_flit[c] = 1;
+      column_in_packet[c] = 1'b1;
+    end else begin
+      if (head !== 1'b0)
+        fail($sformatf("column %0d: header inside a packet", c));
+      if (port !== column_branch[c].port[2:0] || vc !== column_vc_current[c])
+        fail($sformatf("column %0d: col_port or col_vc changed inside a packet", c));
+      packet = packet_store[column_branch[c].key];
+      expected = (column_flit[c] == 1) ? packet.flit1 : packet.flit2;
+      if (data !== expected)
+        fail($sformatf("column %0d: payload flit %0d of packet %h is %h, expected %h",
+                       c, column_flit[c], column_branch[c].key, data, expected));
+      column_flit[c]++;
+    end
+
+    tile = int'(column_branch[c].key >> 20);
+    if (trace_columns)
+      $display("%0d column %0d tile %0d VC %0d port %0d flit %0d%s", cycle, c, tile, vc, port, column_flit[c] - 1,
+               head ? " head" : "");
+    if (measure_active)
+      column_flits_by_tile[tile]++;
+
+    if (column_flit[c] == int'(column_branch[c].length)) begin
+      if (tail !== 1'b1)
+        fail($sformatf("column %0d: no tail on flit %0d of a %0d-flit branch", c, column_flit[c], column_branch[c].length));
+      column_in_packet[c] = 1'b0;
+      outstanding_branches--;
+      delivered_branches++;
+      if (starve_active && starve_column[c] && column_vc_current[c] >= 2)
+        escape_branches_on_starved++;
+      branches_left[column_branch[c].key]--;
+      if (branches_left[column_branch[c].key] == 0) begin
+        branches_left.delete(column_branch[c].key);
+        packet_store.delete(column_branch[c].key);
+      end
+    end else if (tail !== 1'b0) begin
+      fail($sformatf("column %0d: tail on flit %0d of a %0d-flit branch", c, column_flit[c], column_branch[c].length));
+    end
+  endfunction
+
+  function automatic void column_step(input int c);
+    logic [135:0] value;
+    bit           ready;
+    value = {col_head[c], col_tail[c], col_poison[c], col_port[3*c +: 3], col_vc[2*c +: 2], col_data[128*c +: 128]};
+    if ($isunknown(col_valid[c]))
+      fail($sformatf("column %0d: col_valid unknown", c));
+    if (column_stalled[c]) begin
+      if (col_valid[c] !== 1'b1)
+        fail($sformatf("column %0d: col_valid fell while col_ready was low", c));
+      if (value !== column_stalled_value[c])
+        fail($sformatf("column %0d: flit changed while col_ready was low", c));
+    end
+    ready = random_permille(ready_permille[c]);
+    col_ready[c] = ready;
+    column_stalled[c] = col_valid[c] && !ready;
+    column_stalled_value[c] = value;
+    if (col_valid[c] && ready)
+      column_take(c, value);
+  endfunction
+
+  int inject_return_column;
+  int inject_return_port;
+  int inject_return_vc;
+
+  function automatic void return_step(input int c);
+    credit_return_t credit;
+    credit_valid[c] = 1'b0;
+    if (c == inject_return_column) begin
+      credit_valid[c] = 1'b1;
+      credit_port[3*c +: 3] = 3'(inject_return_port);
+      credit_vc[2*c +: 2] = 2'(inject_return_vc);
+      inject_return_column = -1;
+      return;
+    end
+    for (int i = 0; i < return_queue[c].size(); i++) begin
+      credit = return_queue[c][i];
+      if (credit.release_cycle <= cycle && !(starve_active && starve_column[c] && credit.vc < 2)) begin
+        credit_valid[c] = 1'b1;
+        credit_port[3*c +: 3] = credit.port;
+        credit_vc[2*c +: 2] = credit.vc;
+        downstream_held[held_index(c, int'(credit.port), int'(credit.vc))]--;
+        return_queue[c].delete(i);
+        break;
+      end
+    end
+  endfunction
+
+  function automatic void sender_step(input int t);
+    int           candidates [$];
+    int           vc;
+    int           index;
+    int           position;
+    link_packet_t packet;
+    logic [127:0] flit;
+
+    link_valid[t] = 1'b0;
+    link_head[t] = 1'b0;
+    link_tail[t] = 1'b0;
+    for (int v = 0; v < VCS; v++) begin
+      if (link_credit[4*t + v] === 1'b1) begin
+        link_credits[sender_index(t, v)]++;
+        last_progress_cycle = cycle;
+        if (link_credits[sender_index(t, v)] > LINK_CREDITS)
+          fail($sformatf("tile %0d VC %0d returned more than %0d link credits", t, v, LINK_CREDITS));
+      end else if (link_credit[4*t + v] !== 1'b0) begin
+        fail($sformatf("tile %0d: link_credit unknown", t));
+      end
+    end
+
+    for (int v = 0; v < VCS; v++) begin
+      index = sender_index(t, v);
+      if (send_queue[index].size() != 0 && link_credits[index] > 0)
+        if (link_interleave || sender_vc[t] < 0 || sender_vc[t] == v)
+          candidates.push_back(v);
+    end
+    if (candidates.size() == 0 || random_permille(link_gap_permille))
+      return;
+
+    vc = candidates[random_range(0, candidates.size() - 1)];
+    index = sender_index(t, vc);
+    packet = send_queue[index][0];
+    position = sent_in_packet[index];
+    flit = (position == 0) ? packet.flit0 : (position == 1) ? packet.flit1 : packet.flit2;
+    link_valid[t] = 1'b1;
+    link_head[t] = (position == 0);
+    link_tail[t] = (position == int'(packet.frame_length) - 1);
+    link_vc[2*t +: 2] = vc[1:0];
+    link_flit[128*t +: 128] = flit;
+    if (trace_links)
+      $display("%0d link %0d VC %0d flit %0d credits %0d", cycle, t, vc, position, link_credits[index]);
+    link_credits[index]--;
+    link_flits[t]++;
+    last_progress_cycle = cycle;
+    if (position == 0)
+      register_packet(t, vc, packet);
+    if (position == int'(packet.frame_length) - 1) begin
+      void'(send_queue[index].pop_front());
+      sent_in_packet[index] = 0;
+      sender_vc[t] = -1;
+    end else begin
+      sent_in_packet[index] = position + 1;
+      sender_vc[t] = vc;
+    end
+  endfunction
+
+  function automatic void core_step();
+    longint low_cycles;
+    if (failed)
+      return;
+    if (core_reset_active) begin
+      // Neighbours are held in reset with the block
+      low_cycles = cycle - core_reset_fall;
+      for (int t = 0; t < TILES; t++)
+        link_valid[t] = 1'b0;
+      credit_valid = '0;
+      col_ready = 8'(random_word());
+      if (junk_enable && low_cycles >= 8 && low_cycles < CORE_RESET_CYCLES - 8)
+        drive_junk();
+      if (low_cycles >= 16) begin
+        if (col_valid !== '0)
+          fail("col_valid high while rst_n is low");
+        if (link_credit !== '0)
+          fail("link_credit high while rst_n is low");
+      end
+      return;
+    end
+
+    if (await_first_credit && link_credit !== '0) begin
+      await_first_credit = 1'b0;
+      if (cycle - core_reset_rise < 4 || cycle - core_reset_rise > 16)
+        fail($sformatf("first link credits came %0d cycles after rst_n rose", cycle - core_reset_rise));
+    end
+    if (await_first_credit && cycle - core_reset_rise > 16)
+      fail("no link credits within 16 cycles of rst_n rising");
+
+    for (int t = 0; t < TILES; t++)
+      sender_step(t);
+    for (int c = 0; c < COLUMNS; c++)
+      column_step(c);
+    for (int c = 0; c < COLUMNS; c++)
+      return_step(c);
+
+    if (outstanding_branches != 0 && !starve_active && cycle - last_progress_cycle > 4000)
+      fail($sformatf("no progress for 4000 cycles with %0d branches outstanding", outstanding_branches));
+  endfunction
+
+  always @(negedge clk)
+    if (bench_running)
+      core_step();
+
+  // ==========================================================================
+  // Ring outside: command driver and response monitor
+  // ==========================================================================
+
+  logic [8:0]     ring_tx_queue [$];
+  ring_response_t ring_rx_queue [$];
+  logic [7:0]     ring_rx_bytes [3];
+  int             ring_rx_count;
+  bit             ring_seq;
+  bit             ring_checks_on;
+  longint         ring_first_byte_cycle;
+
+  function automatic void ring_step();
+    ring_response_t response;
+    if (failed)
+      return;
+    if (ring_checks_on) begin
+      if (ring_out_valid === 1'b1) begin
+        if (ring_rx_count == 3)
+          fail("ring_out frame longer than three bytes");
+        else begin
+          if (ring_rx_count == 0 && ring_out_data[7] !== 1'b1)
+            fail($sformatf("ring_out carries a command byte %h", ring_out_data));
+          ring_rx_bytes[ring_rx_count] = ring_out_data;
+          ring_rx_count++;
+        end
+      end else begin
+        if (ring_out_valid !== 1'b0)
+          fail("ring_out_valid unknown");
+        if (ring_rx_count == 3) begin
+          response.frame = {ring_rx_bytes[0], ring_rx_bytes[1], ring_rx_bytes[2]};
+          response.ring_cycle = ring_cycle;
+          ring_rx_queue.push_back(response);
+        end else if (ring_rx_count != 0 && ring_rst_n) begin
+          fail($sformatf("ring_out frame of %0d bytes", ring_rx_count));
+        end
+        ring_rx_count = 0;
+      end
+    end
+    if (ring_tx_queue.size() != 0) begin
+      {ring_in_valid, ring_in_data} = ring_tx_queue.pop_front();
+    end else begin
+      ring_in_valid = 1'b0;
+      ring_in_data = 8'h00;
+    end
+  endfunction
+
+  always @(negedge ring_clk)
+    if (bench_running)
+      ring_step();
+
+  task automatic ring_wait_cycles(input int count);
+    repeat (count)
+      @(negedge ring_clk);
+  endtask
+
+  task automatic clk_wait_cycles(input int count);
+    repeat (count)
+      @(negedge clk);
+  endtask
+
+  // Command frame, sent from the next ring cycle on
+  task automatic ring_send(input int hop, input bit write, input logic [7:0] address, input logic [7:0] data,
+                           output bit seq);
+    seq = ring_seq;
+    ring_seq = !ring_seq;
+    ring_first_byte_cycle = ring_cycle + 1;
+    ring_tx_queue.push_back({1'b1, ring_command_byte0(seq, write, hop)});
+    ring_tx_queue.push_back({1'b1, address});
+    ring_tx_queue.push_back({1'b1, data});
+    ring_tx_queue.push_back(9'h000);
+  endtask
+
+  task automatic ring_wait_response(input int limit, output bit got, output ring_response_t response);
+    int waited;
+    waited = 0;
+    got = 1'b0;
+    while (ring_rx_queue.size() == 0 && waited < limit) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    if (ring_rx_queue.size() != 0) begin
+      response = ring_rx_queue.pop_front();
+      got = 1'b1;
+    end
+  endtask
+
+  logic [7:0] agent_overflow_expected;
+  int         agent_timeouts_expected;
+
+  // Field checks on a response to a command of hop count hop
+  function automatic int ring_check(input ring_response_t response, input int hop, input bit write,
+                                    input logic [7:0] address, input logic [7:0] data, input bit seq,
+                                    input int allowed);
+    logic [7:0] byte0;
+    logic [7:0] value;
+    logic [7:0] expected;
+    int         status;
+    int         node;
+    byte0 = response.frame[23:16];
+    value = response.frame[7:0];
+    status = ring_status(byte0);
+    node = ring_node(byte0);
+    if (ring_sequence(byte0) !== seq)
+      fail($sformatf("ring response %h carries sequence bit %0d, the command had %0d", response.frame, !seq, seq));
+    if (response.frame[15:8] !== address)
+      fail($sformatf("ring response %h for address %h", response.frame, address));
+    if (((allowed >> status) & 1) == 0)
+      fail($sformatf("ring response %h to hop %0d address %h has status %0d", response.frame, hop, address, status));
+    if ((status == RING_DONE || status == RING_NOT_READY) && node != hop)
+      fail($sformatf("ring response %h from node %0d, the command went to node %0d", response.frame, node, hop));
+    if (status == RING_BUSY && node != hop && node != 0)
+      fail($sformatf("busy response %h from node %0d", response.frame, node));
+    if (status == RING_ERROR && node != 0)
+      fail($sformatf("error response %h from node %0d", response.frame, node));
+    if (status != RING_DONE)
+      return status;
+
+    if (hop >= 1 && hop <= TILES) begin
+      expected = write ? tile_model[hop - 1].write(address, data) : tile_model[hop - 1].read(address);
+      if (value !== expected)
+        fail($sformatf("tile %0d register %h reads %h, expected %h", hop - 1, address, value, expected));
+    end else if (hop == 0) begin
+      case (address)
+        AGENT_IDENTIFIER:    expected = AGENT_ID_VALUE;
+        AGENT_OVERFLOW:      expected = agent_overflow_expected;
+        AGENT_REQUEST_ERROR: expected = 8'h00;
+        AGENT_TIMEOUTS: begin
+          expected = write ? 8'h00 : 8'(agent_timeouts_expected);
+          if (write)
+            agent_timeouts_expected = 0;
+        end
+        default:             expected = value;
+      endcase
+      if (value !== expected)
+        fail($sformatf("agent register %h reads %h, expected %h", address, value, expected));
+    end
+    return status;
+  endfunction
+
+  // One command and its response
+  task automatic ring_access(input int hop, input bit write, input logic [7:0] address, input logic [7:0] data,
+                             input int allowed, output int status, output logic [7:0] value);
+    bit             seq;
+    bit             got;
+    ring_response_t response;
+    ring_send(hop, write, address, data, seq);
+    ring_wait_response(AGENT_TIMEOUT + 200, got, response);
+    if (!got)
+      fail($sformatf("no ring response to hop %0d address %h", hop, address));
+    status = ring_check(response, hop, write, address, data, seq, allowed);
+    value = response.frame[7:0];
+  endtask
+
+  task automatic ring_expect_done(input int hop, input bit write, input logic [7:0] address, input logic [7:0] data);
+    int         status;
+    logic [7:0] value;
+    ring_access(hop, write, address, data, ALLOW_DONE, status, value);
+  endtask
+
+  task automatic ring_expect_quiet(input int count);
+    ring_wait_cycles(count);
+    if (ring_rx_queue.size() != 0)
+      fail($sformatf("unexpected ring response %h", ring_rx_queue[0].frame));
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic core_reset_assert();
+    @(negedge clk);
+    #(clk_period_ns * (0.05 + 0.4 * real'(random_range(0, 100)) / 100.0));
+    rst_n = 1'b0;
+    core_reset_active = 1'b1;
+    core_reset_fall = cycle;
+    core_reset_fall_ns = $realtime;
+    core_reset_hold_ns = core_reset_ns();
+    await_first_credit = 1'b0;
+    scoreboard_clear();
+  endtask
+
+  task automatic core_reset_release();
+    rst_n = 1'b1;
+    core_reset_rise = cycle;
+    core_reset_active = 1'b0;
+    await_first_credit = 1'b1;
+    link_valid = '0;
+    credit_valid = '0;
+    agent_overflow_expected = 8'h00;
+  endtask
+
+  function automatic real core_reset_ns();
+    real low;
+    low = CORE_RESET_CYCLES * clk_period_ns;
+    if (CORE_RESET_RING * ring_period_ns > low)
+      low = CORE_RESET_RING * ring_period_ns;
+    return low;
+  endfunction
+
+  // rst_n alone at its minimum length, with the neighbours reset alongside
+  task automatic core_reset();
+    core_reset_assert();
+    #(core_reset_ns());
+    core_reset_release();
+  endtask
+
+  task automatic ring_reset_assert();
+    @(negedge ring_clk);
+    #(ring_period_ns * (0.05 + 0.4 * real'(random_range(0, 100)) / 100.0));
+    ring_rst_n = 1'b0;
+  endtask
+
+  task automatic ring_reset();
+    ring_reset_assert();
+    #(RING_RESET_CYCLES * ring_period_ns);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Both resets at their minimum lengths, starting together
+  task automatic both_reset();
+    real core_low;
+    real ring_low;
+    core_reset_assert();
+    ring_rst_n = 1'b0;
+    core_low = core_reset_ns();
+    ring_low = RING_RESET_CYCLES * ring_period_ns;
+    if (core_low < ring_low) begin
+      #(core_low);
+      core_reset_release();
+      #(ring_low - core_low);
+      ring_rst_n = 1'b1;
+    end else begin
+      #(ring_low);
+      ring_rst_n = 1'b1;
+      #(core_low - ring_low);
+      core_reset_release();
+    end
+    ring_tx_queue = {};
+  endtask
+
+  // ==========================================================================
+  // Traffic helpers
+  // ==========================================================================
+
+  function automatic bit senders_idle();
+    for (int i = 0; i < TILES * VCS; i++)
+      if (send_queue[i].size() != 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit returns_idle();
+    for (int c = 0; c < COLUMNS; c++)
+      if (return_queue[c].size() != 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit link_credits_full();
+    for (int i = 0; i < TILES * VCS; i++)
+      if (link_credits[i] != LINK_CREDITS)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Wait until every packet is delivered and every credit is home
+  task automatic drain(input int limit);
+    int waited;
+    waited = 0;
+    while (!(senders_idle() && outstanding_branches == 0 && returns_idle() && link_credits_full()) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!senders_idle())
+      fail("link senders still hold packets at the end of the run");
+    if (outstanding_branches != 0)
+      fail($sformatf("%0d branches never arrived", outstanding_branches));
+    if (!returns_idle())
+      fail("column receivers still owe credits");
+    for (int i = 0; i < TILES * VCS; i++)
+      if (link_credits[i] != LINK_CREDITS)
+        fail($sformatf("tile %0d VC %0d holds %0d link credits when idle, expected %0d",
+                       i / VCS, i % VCS, link_credits[i], LINK_CREDITS));
+    clk_wait_cycles(20);
+    if (col_valid !== '0)
+      fail("col_valid high with the block idle");
+    for (int i = 0; i < TILES * VCS; i++)
+      if (link_credits[i] != LINK_CREDITS)
+        fail("link credits returned beyond the idle count");
+  endtask
+
+  function automatic logic [63:0] column_groups(input int column);
+    return 64'hFF << (8 * column);
+  endfunction
+
+  // Random traffic mix, queued up front
+  function automatic void queue_random_traffic(input int packets_per_tile, input int columns_per_packet,
+                                               input int drop_permille, input int min_length, input int max_length,
+                                               input int vc_mask);
+    logic [63:0] bitmap;
+    logic [63:0] mask;
+    int          vc;
+    int          kind;
+    int          length;
+    for (int t = 0; t < TILES; t++)
+      for (int n = 0; n < packets_per_tile; n++) begin
+        do
+          vc = random_range(0, VCS - 1);
+        while (((vc_mask >> vc) & 1) == 0);
+        mask = '0;
+        for (int k = 0; k < columns_per_packet; k++)
+          mask |= column_groups(random_range(0, COLUMNS - 1));
+        do
+          bitmap = random_bitmap() & random_bitmap() & mask;
+        while (bitmap == '0);
+        length = random_range(min_length, max_length);
+        kind = KIND_GOOD;
+        if (random_permille(drop_permille))
+          kind = random_range(KIND_BAD_CRC, KIND_ZERO_LENGTH);
+        queue_packet(t, vc, bitmap, length, kind, 1'b0);
+      end
+  endfunction
+
+  task automatic set_columns_ready(input int permille);
+    for (int c = 0; c < COLUMNS; c++)
+      ready_permille[c] = permille;
+  endtask
+
+  // Route table entry, written over the ring and kept in the model
+  task automatic route_write(input int tile, input bit escape, input int group, input int port);
+    ring_expect_done(tile + 1, 1'b1, escape ? (REG_ESCAPE_BASE + 8'(group)) : 8'(group), 8'(port));
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // Power workload: every tile broadcasts three-flit packets back to back
+  task automatic test_virus();
+    real    load_ring_period_ns;
+    longint window;
+    longint slowest;
+    int     permille;
+    real    start_ns;
+    int     virus_vcs;
+
+    load_ring_period_ns = 1.3;
+    if (!$value$plusargs("load_ring_ns=%f", load_ring_period_ns))
+      load_ring_period_ns = 1.3;
+    if (!$value$plusargs("virus_vcs=%d", virus_vcs))
+      virus_vcs = 2;
+    ring_period_ns = load_ring_period_ns;
+    ring_wait_cycles(4);
+    for (int t = 1; t < TILES; t++)
+      for (int g = 0; g < GROUPS; g++) begin
+        route_write(t, 1'b0, g, (g + 8 * t) % PORTS);
+        if (virus_vcs > 2)
+          route_write(t, 1'b1, g, (g + 8 * t) % PORTS);
+      end
+    for (int t = 0; t < TILES; t++)
+      ring_expect_done(t + 1, 1'b0, 8'(random_range(0, 63)), 8'h00);
+    ring_period_ns = 10.0;
+    ring_wait_cycles(3);
+
+    return_delay_min = 1;
+    return_delay_max = 1;
+    set_columns_ready(1000);
+    link_gap_permille = 0;
+    link_interleave = 1'b0;
+    for (int t = 0; t < TILES; t++)
+      for (int n = 0; n < 24; n++)
+        queue_packet(t, n % virus_vcs, '1, 3, KIND_GOOD, 1'b1);
+
+    clk_wait_cycles(400);
+    start_ns = $realtime;
+    $display("FIGURE virus_start_ns %0d", longint'(start_ns));
+    measure_start = cycle;
+    measure_active = 1'b1;
+    clk_wait_cycles(3000);
+    measure_active = 1'b0;
+    measure_end = cycle;
+    $display("FIGURE virus_end_ns %0d", longint'($realtime));
+    for (int t = 0; t < TILES; t++)
+      for (int v = 0; v < VCS; v++)
+        while (send_queue[sender_index(t, v)].size() > 1)
+          void'(send_queue[sender_index(t, v)].pop_back());
+
+    window = measure_end - measure_start;
+    slowest = column_flits_by_tile[0];
+    for (int t = 1; t < TILES; t++)
+      if (column_flits_by_tile[t] < slowest)
+        slowest = column_flits_by_tile[t];
+    permille = int'((slowest * 1000) / window);
+    $display("FIGURE flit_permille %0d", permille);
+    for (int t = 0; t < TILES; t++)
+      $display("tile %0d: %0d flits in %0d cycles", t, column_flits_by_tile[t], window);
+    drain(3000);
+  endtask
+
+  // First-branch latency of single packets on an idle block
+  task automatic test_latency();
+    return_delay_min = 1;
+    return_delay_max = 4;
+    set_columns_ready(1000);
+    link_gap_permille = 0;
+    check_latency = 1'b1;
+    for (int n = 0; n < 24; n++) begin
+      int tile;
+      int vc;
+      tile = n % TILES;
+      vc = random_range(0, VCS - 1);
+      queue_packet(tile, vc, random_bitmap() | (64'h1 << random_range(0, 63)), random_range(1, 3), KIND_GOOD, 1'b0);
+      clk_wait_cycles(random_range(0, 3));
+      drain(2000);
+    end
+    check_latency = 1'b0;
+    if (latency_samples == 0)
+      fail("no latency sample taken");
+    $display("FIGURE first_branch_cycles %0d", latency_worst);
+  endtask
+
+  // Several tiles on every column, random credit returns
+  task automatic test_contention();
+    return_delay_min = 0;
+    return_delay_max = 40;
+    set_columns_ready(950);
+    link_gap_permille = 100;
+    link_interleave = 1'b0;
+    for (int round = 0; round < 6; round++) begin
+      for (int t = 0; t < TILES; t++)
+        for (int n = 0; n < 6; n++) begin
+          logic [63:0] bitmap;
+          bitmap = column_groups((n + round) % COLUMNS) | column_groups((n + round + 3) % COLUMNS);
+          bitmap &= random_bitmap() | random_bitmap();
+          if (bitmap == '0)
+            bitmap = 64'h1 << (8 * ((n + round) % COLUMNS));
+          queue_packet(t, random_range(0, VCS - 1), bitmap, random_range(1, 3), KIND_GOOD, 1'b0);
+        end
+      drain(20000);
+    end
+  endtask
+
+  // Random col_ready on every column
+  task automatic test_backpressure();
+    return_delay_min = 0;
+    return_delay_max = 6;
+    link_gap_permille = 50;
+    link_interleave = 1'b0;
+    for (int round = 0; round < 6; round++) begin
+      for (int c = 0; c < COLUMNS; c++)
+        ready_permille[c] = random_range(150, 850);
+      queue_random_traffic(8, 2, 0, 1, 3, 4'hF);
+      drain(20000);
+    end
+  endtask
+
+  // Minimal VCs starve on some columns while escape VCs keep moving
+  task automatic test_starved();
+    return_delay_min = 5;
+    return_delay_max = 60;
+    set_columns_ready(1000);
+    link_gap_permille = 50;
+    link_interleave = 1'b1;
+    for (int c = 0; c < COLUMNS; c++)
+      starve_column[c] = (c == 2) || (c == 5);
+    starve_active = 1'b1;
+    escape_branches_on_starved = 0;
+
+    for (int t = 0; t < TILES; t++)
+      for (int n = 0; n < 10; n++) begin
+        queue_packet(t, random_range(0, 1), column_groups(2) | column_groups(5) | column_groups(random_range(0, 7)),
+                     random_range(1, 3), KIND_GOOD, 1'b0);
+        queue_packet(t, random_range(2, 3), (random_bitmap() & (column_groups(2) | column_groups(5))) | 64'h1 << 16,
+                     random_range(1, 3), KIND_GOOD, 1'b0);
+      end
+    clk_wait_cycles(2500);
+    if (escape_branches_on_starved < 40)
+      fail($sformatf("only %0d escape branches reached the starved columns", escape_branches_on_starved));
+    for (int t = 0; t < TILES; t++)
+      for (int v = 2; v < VCS; v++)
+        if (send_queue[sender_index(t, v)].size() != 0)
+          fail($sformatf("escape packets of tile %0d VC %0d are stuck behind starved minimal traffic", t, v));
+    starve_active = 1'b0;
+    drain(20000);
+  endtask
+
+  // One armed injection, taken by the header of the next packet
+  task automatic injection_check(input int tile, input int control, input int bit_a, input int bit_b);
+    stored_error_t effect;
+    branch_t       branches [$];
+    link_packet_t  packet;
+    logic [63:0]   bitmap;
+    int            vc;
+    ring_expect_done(tile + 1, 1'b1, REG_INJECT_BIT_A, 8'(bit_a));
+    ring_expect_done(tile + 1, 1'b1, REG_INJECT_BIT_B, 8'(bit_b));
+    ring_expect_done(tile + 1, 1'b1, REG_INJECT_CONTROL, 8'(control));
+    ring_expect_done(tile + 1, 1'b0, REG_INJECT_CONTROL, 8'h00);
+
+    vc = random_range(0, VCS - 1);
+    bitmap = random_bitmap() & random_bitmap() | 64'h1;
+    effect = tile_model[tile].take_injection();
+    split(bitmap, tile_model[tile], vc, branches);
+    tile_model[tile].count_reads(effect, branches.size());
+    packet = build_packet(tile, vc, bitmap, 3, KIND_GOOD, 1'b0);
+    if (effect == STORED_UNCORRECTABLE) begin
+      poison_tile = tile;
+      poison_key = packet.key;
+    end
+    send_queue[sender_index(tile, vc)].push_back(packet);
+    drain(5000);
+    poison_tile = -1;
+    poison_key = 32'hFFFF_FFFF;
+
+    ring_expect_done(tile + 1, 1'b0, REG_INJECT_CONTROL, 8'h00);
+    ring_expect_done(tile + 1, 1'b0, REG_CORRECTED, 8'h00);
+    ring_expect_done(tile + 1, 1'b0, REG_UNCORRECTABLE, 8'h00);
+  endtask
+
+  // One- and three-flit packets, dropped packets, error counters
+  task automatic test_mixed();
+    return_delay_min = 0;
+    return_delay_max = 10;
+    set_columns_ready(900);
+    link_gap_permille = 200;
+    link_interleave = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      for (int t = 0; t < TILES; t++)
+        for (int n = 0; n < 16; n++) begin
+          int kind;
+          kind = KIND_GOOD;
+          if (random_permille(250))
+            kind = random_range(KIND_BAD_CRC, KIND_ZERO_LENGTH);
+          queue_packet(t, (n < 8) ? 0 : random_range(0, VCS - 1),
+                       random_bitmap() & random_bitmap() & random_bitmap(),
+                       random_permille(500) ? 1 : (random_permille(800) ? 3 : 2), kind, 1'b0);
+        end
+      drain(20000);
+    end
+    if (dropped_packets == 0)
+      fail("no packet was dropped");
+    for (int t = 0; t < TILES; t++) begin
+      ring_expect_done(t + 1, 1'b0, REG_CRC_ERRORS, 8'h00);
+      ring_expect_done(t + 1, 1'b0, REG_FORMAT_ERRORS, 8'h00);
+    end
+    ring_expect_done(3, 1'b1, REG_CRC_ERRORS, 8'h00);
+    ring_expect_done(3, 1'b0, REG_CRC_ERRORS, 8'h00);
+
+    // Poison and correction through the block
+    injection_check(random_range(0, TILES - 1), 1, random_range(0, 136), 0);
+    injection_check(random_range(0, TILES - 1), 2, random_range(0, 31), random_range(32, 63));
+  endtask
+
+  // Agent and tile registers, busy and error answers, sequence bits
+  task automatic test_ring();
+    int         status;
+    logic [7:0] value;
+    bit         seq_a;
+    bit         seq_b;
+    bit         got;
+    ring_response_t response;
+    real        ring_fast_ns;
+    logic [7:0] busy_address;
+
+    if (!$value$plusargs("ring_fast_ns=%f", ring_fast_ns))
+      ring_fast_ns = 2.3;
+
+    // Agent registers
+    ring_expect_done(0, 1'b0, AGENT_IDENTIFIER, 8'h00);
+    ring_expect_done(0, 1'b1, AGENT_IDENTIFIER, 8'hA5);
+    ring_expect_done(0, 1'b0, AGENT_OVERFLOW, 8'h00);
+    ring_expect_done(0, 1'b0, AGENT_REQUEST_ERROR, 8'h00);
+    ring_expect_done(0, 1'b0, AGENT_TIMEOUTS, 8'h00);
+
+    // No such node
+    ring_access(9 + random_range(0, 22), 1'b0, 8'h00, 8'h00, ALLOW_ERROR, status, value);
+
+    // Every tile, with ring_clk faster than specified to save run time
+    ring_period_ns = ring_fast_ns;
+    ring_wait_cycles(4);
+    for (int t = 0; t < TILES; t++) begin
+      int group;
+      group = random_range(0, 63);
+      route_write(t, 1'b0, group, random_range(0, 63));
+      route_write(t, 1'b1, group, random_range(0, 63));
+      ring_expect_done(t + 1, 1'b1, 8'(random_range(0, 63)), 8'hFF);
+      ring_expect_done(t + 1, 1'b0, 8'(group), 8'h00);
+      ring_expect_done(t + 1, 1'b0, REG_ESCAPE_BASE + 8'(group), 8'h00);
+      ring_expect_done(t + 1, 1'b1, REG_INJECT_BIT_A, 8'(random_word()));
+      ring_expect_done(t + 1, 1'b0, REG_INJECT_BIT_A, 8'h00);
+      ring_expect_done(t + 1, 1'b0, REG_CRC_ERRORS + 8'(random_range(0, 3)), 8'h00);
+      ring_expect_done(t + 1, 1'b1, 8'h87 + 8'(random_range(0, 120)), 8'h5A);
+      ring_expect_done(t + 1, 1'b0, 8'h87 + 8'(random_range(0, 120)), 8'h00);
+    end
+    ring_period_ns = 10.0;
+    ring_wait_cycles(4);
+
+    // Traffic through the loaded tables
+    return_delay_min = 0;
+    return_delay_max = 4;
+    set_columns_ready(1000);
+    queue_random_traffic(4, 8, 0, 1, 3, 4'hF);
+    drain(10000);
+
+    // Busy answer from the agent while a command is outstanding
+    busy_address = 8'(random_range(0, 63));
+    ring_send(8, 1'b0, busy_address, 8'h00, seq_a);
+    ring_wait_cycles(5);
+    ring_send(1, 1'b0, REG_INJECT_BIT_A, 8'h00, seq_b);
+    ring_wait_response(40, got, response);
+    if (!got)
+      fail("no busy answer to a second outstanding command");
+    void'(ring_check(response, 1, 1'b0, REG_INJECT_BIT_A, 8'h00, seq_b, ALLOW_BUSY));
+    ring_wait_response(AGENT_TIMEOUT, got, response);
+    if (!got)
+      fail("no response to the first of two commands");
+    void'(ring_check(response, 8, 1'b0, busy_address, 8'h00, seq_a, ALLOW_DONE));
+
+    // Overflow flag of one column
+    begin
+      int column;
+      int group;
+      int tile;
+      column = random_range(0, COLUMNS - 1);
+      inject_return_port = random_range(0, 7);
+      inject_return_vc = random_range(0, 3);
+      inject_return_column = column;
+      clk_wait_cycles(2);
+      agent_overflow_expected[column] = 1'b1;
+      clk_wait_cycles(8);
+      ring_expect_done(0, 1'b0, AGENT_OVERFLOW, 8'h00);
+
+      // The saturated count must not let a ninth flit go before a return
+      tile = random_range(0, TILES - 1);
+      group = -1;
+      for (int g = 0; g < GROUPS; g++)
+        if (group < 0 && int'(tile_model[tile].route(g, inject_return_vc)) == 8 * column + inject_return_port)
+          group = g;
+      if (group >= 0) begin
+        return_delay_min = 300;
+        return_delay_max = 300;
+        for (int n = 0; n < 4; n++)
+          queue_packet(tile, inject_return_vc, 64'h1 << group, 3, KIND_GOOD, 1'b0);
+        drain(3000);
+        return_delay_min = 0;
+        return_delay_max = 4;
+      end
+    end
+
+    // Time-out with the core clock stopped, then a busy node and late responses
+    begin
+      int         tile;
+      int         other;
+      logic [7:0] address;
+      logic [7:0] other_address;
+      // The timed-out node sits near the end of the chain, so its late
+      // response reaches the agent well before the response from tile 0
+      tile = random_range(5, 7);
+      other = 0;
+      address = 8'(random_range(0, 63));
+      other_address = REG_ESCAPE_BASE + 8'(random_range(0, 63));
+      @(negedge clk);
+      clk_stop = 1'b1;
+      ring_send(tile + 1, 1'b0, address, 8'h00, seq_a);
+      ring_wait_response(AGENT_TIMEOUT + 200, got, response);
+      if (!got)
+        fail("no time-out answer with the core clock stopped");
+      if (ring_cycle - ring_first_byte_cycle < AGENT_TIMEOUT)
+        fail($sformatf("time-out answered after %0d ring cycles", ring_cycle - ring_first_byte_cycle));
+      void'(ring_check(response, tile + 1, 1'b0, address, 8'h00, seq_a, ALLOW_ERROR));
+      agent_timeouts_expected++;
+
+      // The node still holds its handshake open
+      ring_access(tile + 1, 1'b0, address, 8'h00, ALLOW_BUSY, status, value);
+
+      // The late response of the timed-out read carries seq_a, so the next
+      // command must carry the other sequence bit to be told apart
+      if (ring_seq == seq_a)
+        ring_seq = !ring_seq;
+      ring_send(other + 1, 1'b0, other_address, 8'h00, seq_b);
+      ring_wait_cycles(8);
+      clk_stop = 1'b0;
+      ring_wait_response(AGENT_TIMEOUT + 200, got, response);
+      if (!got)
+        fail("no response after the core clock restarted");
+      void'(ring_check(response, other + 1, 1'b0, other_address, 8'h00, seq_b, ALLOW_DONE));
+      ring_expect_quiet(60);
+      ring_expect_done(0, 1'b0, AGENT_TIMEOUTS, 8'h00);
+      ring_expect_done(0, 1'b1, AGENT_TIMEOUTS, 8'h00);
+      ring_expect_done(0, 1'b0, AGENT_TIMEOUTS, 8'h00);
+      ring_expect_done(tile + 1, 1'b0, address, 8'h00);
+    end
+    ring_expect_done(0, 1'b0, AGENT_OVERFLOW, 8'h00);
+  endtask
+
+  // Core traffic that keeps the block busy through a reset
+  function automatic void queue_background(input int packets_per_tile);
+    queue_random_traffic(packets_per_tile, 2, 100, 1, 3, 4'hF);
+  endfunction
+
+  // rst_n alone in mid-traffic
+  task automatic test_reset_core();
+    int             status;
+    logic [7:0]     value;
+    bit             seq;
+    bit             got;
+    ring_response_t response;
+    return_delay_min = 0;
+    return_delay_max = 12;
+    set_columns_ready(800);
+    link_gap_permille = 100;
+    link_interleave = 1'b1;
+    junk_enable = 1'b1;
+
+    for (int round = 0; round < 3; round++) begin
+      int tile;
+      tile = random_range(0, TILES - 1);
+
+      // Tables away from their reset values, then traffic through them
+      route_write(tile, 1'b0, 5, 60);
+      route_write(tile, 1'b1, 5, 33);
+      ring_expect_done(tile + 1, 1'b1, REG_INJECT_BIT_B, 8'h77);
+      queue_background(12);
+      clk_wait_cycles(random_range(150, 400));
+
+      // A write in its handshake as the reset arrives
+      ring_send(tile + 1, 1'b1, REG_INJECT_BIT_A, 8'h3C, seq);
+      ring_wait_cycles(2 * (tile + 1) + random_range(2, 8));
+      core_reset_assert();
+      if (round == 2) begin
+        // Held longer, so that a command meets the core in reset
+        core_reset_hold_ns = 120 * ring_period_ns;
+        ring_wait_response(AGENT_TIMEOUT + 200, got, response);
+        if (!got)
+          fail("no response to a command that met the core reset");
+        status = ring_check(response, tile + 1, 1'b1, REG_INJECT_BIT_A, 8'h3C, seq, ALLOW_DONE | ALLOW_NOT_READY);
+        ring_access(random_range(1, TILES), 1'b0, 8'h00, 8'h00, ALLOW_NOT_READY, status, value);
+        wait_core_reset_end();
+      end else begin
+        fork
+          wait_core_reset_end();
+          begin
+            ring_wait_response(AGENT_TIMEOUT + 200, got, response);
+            if (!got)
+              fail("no response to a command that met the core reset");
+            status = ring_check(response, tile + 1, 1'b1, REG_INJECT_BIT_A, 8'h3C, seq,
+                                ALLOW_DONE | ALLOW_NOT_READY);
+          end
+        join
+      end
+
+      // Traffic is already queued for the first cycle after the reset, and a
+      // command follows at once
+      queue_background(8);
+      ring_send(tile + 1, 1'b0, REG_INJECT_BIT_A, 8'h00, seq);
+      ring_wait_response(AGENT_TIMEOUT + 200, got, response);
+      if (!got)
+        fail("no response to the first command after the core reset");
+      status = ring_status(response.frame[23:16]);
+      value = response.frame[7:0];
+      if (status == RING_DONE && value != 8'h00 && value != 8'h3C)
+        fail($sformatf("injection bit A reads %h after the core reset", value));
+      tile_model[tile].inject_bit_a = 8'h00;
+      if (status == RING_DONE)
+        tile_model[tile].inject_bit_a = value;
+      void'(ring_check(response, tile + 1, 1'b0, REG_INJECT_BIT_A, 8'h00, seq, ALLOW_DONE | ALLOW_NOT_READY));
+      ring_expect_done(tile + 1, 1'b0, 8'd5, 8'h00);
+      ring_expect_done(tile + 1, 1'b0, REG_ESCAPE_BASE + 8'd5, 8'h00);
+      ring_expect_done(tile + 1, 1'b0, REG_INJECT_BIT_B, 8'h00);
+      ring_expect_done(0, 1'b0, AGENT_OVERFLOW, 8'h00);
+      drain(20000);
+      ring_expect_done(tile + 1, 1'b1, REG_INJECT_BIT_A, 8'h00);
+    end
+  endtask
+
+  // Releases rst_n once the reset has lasted its length
+  real core_reset_hold_ns;
+
+  task automatic wait_core_reset_end();
+    real remaining;
+    remaining = core_reset_hold_ns - ($realtime - core_reset_fall_ns);
+    if (remaining > 0.0)
+      #(remaining);
+    core_reset_release();
+  endtask
+
+  // ring_rst_n alone, in each cycle of a ring transfer in turn
+  task automatic test_reset_ring();
+    logic [7:0]     value;
+    logic [7:0]     written;
+    bit             seq;
+    bit             got;
+    ring_response_t response;
+    longint         start;
+    int             transfer;
+    int             tile;
+    return_delay_min = 0;
+    return_delay_max = 8;
+    set_columns_ready(900);
+    link_gap_permille = 300;
+    link_interleave = 1'b1;
+    tile = random_range(3, TILES - 1);
+
+    // Tables changed before the resets must survive them
+    route_write(tile, 1'b0, 9, 50);
+    route_write(tile, 1'b1, 9, 17);
+
+    // Length of one transfer
+    ring_wait_cycles(1);
+    ring_send(tile + 1, 1'b1, REG_INJECT_BIT_A, 8'h11, seq);
+    start = ring_cycle;
+    ring_wait_response(AGENT_TIMEOUT + 200, got, response);
+    if (!got)
+      fail("no response to the first ring transfer");
+    void'(ring_check(response, tile + 1, 1'b1, REG_INJECT_BIT_A, 8'h11, seq, ALLOW_DONE));
+    transfer = int'(ring_cycle - start);
+
+    for (int k = 0; k <= transfer; k++) begin
+      bit answered;
+      if (k % 8 == 0)
+        queue_background(2);
+      written = 8'(random_word());
+      ring_send(tile + 1, 1'b1, REG_INJECT_BIT_A, written, seq);
+      ring_wait_cycles(k);
+      ring_reset_assert();
+      #(RING_RESET_CYCLES * ring_period_ns);
+      ring_rst_n = 1'b1;
+      ring_tx_queue = {};
+
+      // A response can only have left before the reset took hold
+      answered = 1'b0;
+      if (ring_rx_queue.size() != 0) begin
+        response = ring_rx_queue.pop_front();
+        void'(ring_check(response, tile + 1, 1'b1, REG_INJECT_BIT_A, written, seq, ALLOW_DONE));
+        answered = 1'b1;
+      end
+
+      // Access in the first ring cycle after the reset
+      ring_send(0, 1'b0, AGENT_IDENTIFIER, 8'h00, seq);
+      ring_wait_response(32, got, response);
+      if (got)
+        void'(ring_check(response, 0, 1'b0, AGENT_IDENTIFIER, 8'h00, seq, ALLOW_DONE));
+      else
+        ring_expect_done(0, 1'b0, AGENT_IDENTIFIER, 8'h00);
+
+      // An unanswered write either completed or never happened
+      ring_send(tile + 1, 1'b0, REG_INJECT_BIT_A, 8'h00, seq);
+      ring_wait_response(AGENT_TIMEOUT + 200, got, response);
+      if (!got)
+        fail("no response to a read after the ring reset");
+      value = response.frame[7:0];
+      if (!answered && ring_status(response.frame[23:16]) == RING_DONE && value == written)
+        tile_model[tile].inject_bit_a = written;
+      void'(ring_check(response, tile + 1, 1'b0, REG_INJECT_BIT_A, 8'h00, seq, ALLOW_DONE));
+      ring_expect_quiet(4);
+    end
+
+    ring_expect_done(tile + 1, 1'b0, 8'd9, 8'h00);
+    ring_expect_done(tile + 1, 1'b0, REG_ESCAPE_BASE + 8'd9, 8'h00);
+    drain(20000);
+  endtask
+
+  // Both resets together in mid-traffic
+  task automatic test_reset_both();
+    int         status;
+    logic [7:0] value;
+    return_delay_min = 0;
+    return_delay_max = 12;
+    set_columns_ready(850);
+    link_gap_permille = 100;
+    link_interleave = 1'b1;
+    junk_enable = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      int tile;
+      bit seq;
+      tile = random_range(0, TILES - 1);
+      route_write(tile, 1'b0, 20, 3);
+      queue_background(10);
+      clk_wait_cycles(random_range(100, 400));
+      ring_send(tile + 1, 1'b0, 8'd20, 8'h00, seq);
+      ring_wait_cycles(random_range(0, 12));
+      both_reset();
+      ring_rx_queue = {};
+      ring_rx_count = 0;
+
+      // First cycle after both resets
+      queue_background(8);
+      ring_send(0, 1'b0, AGENT_IDENTIFIER, 8'h00, seq);
+      begin
+        bit got;
+        ring_response_t response;
+        ring_wait_response(32, got, response);
+        if (got)
+          void'(ring_check(response, 0, 1'b0, AGENT_IDENTIFIER, 8'h00, seq, ALLOW_DONE));
+      end
+      ring_access(tile + 1, 1'b0, 8'd20, 8'h00, ALLOW_DONE | ALLOW_NOT_READY, status, value);
+      ring_expect_done(tile + 1, 1'b0, 8'd20, 8'h00);
+      ring_expect_done(0, 1'b0, AGENT_TIMEOUTS, 8'h00);
+      drain(20000);
+    end
+  endtask
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  initial begin
+    failed = 1'b0;
+    bench_running = 1'b0;
+    clk_stop = 1'b0;
+    clocks_go = 1'b0;
+    inject_return_column = -1;
+    poison_tile = -1;
+    poison_key = 32'hFFFF_FFFF;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_reset_active = 1'b1;
+    core_reset_fall = 0;
+    core_reset_rise = 0;
+    junk_enable = 1'b0;
+    await_first_credit = 1'b0;
+    link_valid = '0;
+    link_head = '0;
+    link_tail = '0;
+    link_vc = '0;
+    link_flit = '0;
+    col_ready = '0;
+    credit_valid = '0;
+    credit_port = '0;
+    credit_vc = '0;
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'h00;
+    scan_en = 1'b0;
+    scan_in = '0;
+    ring_seq = 1'b0;
+    ring_checks_on = 1'b0;
+    ring_rx_count = 0;
+    ring_tx_queue = {};
+    ring_rx_queue = {};
+    agent_overflow_expected = 8'h00;
+    agent_timeouts_expected = 0;
+    link_gap_permille = 0;
+    link_interleave = 1'b0;
+    return_delay_min = 0;
+    return_delay_max = 0;
+    starve_active = 1'b0;
+    check_latency = 1'b0;
+    measure_active = 1'b0;
+    measure_start = 0;
+    measure_end = 0;
+    latency_worst = 0;
+    latency_samples = 0;
+    dropped_packets = 0;
+    delivered_branches = 0;
+    outstanding_branches = 0;
+    escape_branches_on_starved = 0;
+    last_progress_cycle = 0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      ready_permille[c] = 1000;
+      starve_column[c] = 1'b0;
+      column_in_packet[c] = 1'b0;
+      column_stalled[c] = 1'b0;
+      column_flit[c] = 0;
+    end
+    for (int t = 0; t < TILES; t++) begin
+      tile_model[t] = new();
+      packet_number[t] = 0;
+      link_flits[t] = 0;
+      column_flits_by_tile[t] = 0;
+      sender_vc[t] = -1;
+    end
+    for (int i = 0; i < TILES * VCS; i++) begin
+      sent_in_packet[i] = 0;
+      link_credits[i] = 0;
+    end
+
+    trace_columns = $test$plusargs("trace_columns");
+    trace_links = $test$plusargs("trace_links");
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "virus";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 1.0;
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h0000_0100_0000_01B3);
+    if (random_state == 0)
+      random_state = 1;
+    ring_period_ns = 10.0;
+    ring_phase_ns = 0.13 + real'(random_range(0, 40)) * clk_period_ns / 50.0;
+    watchdog_ns = 4.0e5;
+    clocks_go = 1'b1;
+
+    // Reference model self-check against the specification's CRC examples
+    if (crc16(112'h0123_4567_89AB_8000_0000_0000_0001) != 16'h145A || crc16(112'h0) != 16'hA96A)
+      fail("CRC-16 model disagrees with the specification's examples");
+
+    // Both resets at their minimum lengths from the start state
+    #(clk_period_ns * 0.3);
+    bench_running = 1'b1;
+    core_reset_fall = 0;
+    // Written out in time order, since a fork here trips the simulator's
+    // code generator when the sign-off build splits its functions
+    start_core_ns = core_reset_ns();
+    start_ring_ns = RING_RESET_CYCLES * ring_period_ns;
+    if (start_core_ns <= start_ring_ns) begin
+      #(start_core_ns);
+      core_reset_release();
+      #(start_ring_ns - start_core_ns);
+      ring_rst_n = 1'b1;
+    end else begin
+      #(start_ring_ns);
+      ring_rst_n = 1'b1;
+      #(start_core_ns - start_ring_ns);
+      core_reset_release();
+    end
+    ring_checks_on = 1'b1;
+
+    // The agent's own reset pipeline may still be running
+    ring_wait_cycles(16);
+
+    case (test_name)
+      "virus":       test_virus();
+      "latency":     test_latency();
+      "contention":  test_contention();
+      "backpressure": test_backpressure();
+      "starved":     test_starved();
+      "mixed":       test_mixed();
+      "ring":        test_ring();
+      "reset_core":  test_reset_core();
+      "reset_ring":  test_reset_ring();
+      "reset_both":  test_reset_both();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    drain(20000);
+    ring_expect_quiet(4);
+    if (!failed) begin
+      $display("link flits %0d, branches delivered %0d, packets dropped %0d, cycles %0d",
+               link_flits.sum(), delivered_branches, dropped_packets, cycle);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+  initial begin
+    #(1.0);
+    wait (watchdog_ns > 0.0);
+    #(watchdog_ns);
+    fail("watchdog");
+  end
+
+endmodule
