@@ -55,7 +55,7 @@ early-block: $(BLOCK_NETLIST)
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS := lock bench-tile mutants-tile tile-ci early-tile tile-eqcheck tile-xcheck
+CI_STEPS := lock bench-tile mutants-tile bench-block tile-ci early-tile early-block tile-eqcheck tile-xcheck block-xcheck
 
 .PHONY: ci
 ci:
