@@ -22,7 +22,7 @@ all: tile-place tile-def
 # ----------------------------------------------------------------------------
 # Sign-off, partial runs with their own output folders
 # ----------------------------------------------------------------------------
-.PHONY: lock bench-tile mutants-tile early-tile bench-block early-block
+.PHONY: lock bench-tile mutants-tile early-tile bench-block mutants-block early-block
 
 lock:
 	$(SIGNOFF) lock
@@ -47,6 +47,9 @@ own-checks: $(OWN_CHECKS)
 bench-block:
 	$(SIGNOFF) run signoff/brezice_mcr.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/brezice_mcr.bench
 
+mutants-block:
+	$(SIGNOFF) run signoff/brezice_mcr.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/brezice_mcr.mutants
+
 # The block's early run reads its synthesized netlist, since CI places only
 # the tile.
 early-block: $(BLOCK_NETLIST)
@@ -55,7 +58,7 @@ early-block: $(BLOCK_NETLIST)
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS := lock bench-tile mutants-tile bench-block tile-ci early-tile early-block tile-eqcheck tile-xcheck block-xcheck
+CI_STEPS := lock bench-tile mutants-tile bench-block mutants-block tile-ci early-tile early-block tile-eqcheck tile-xcheck block-xcheck
 
 .PHONY: ci
 ci:
