@@ -49,8 +49,8 @@ signoff/mcr_tile.toml`, with `--only` where given.
 | Top instances | 16,000 (estimate), 48,000 logic cells at most | about 74,000 | trial synthesis, `runs/block_place_1.rst` |
 | Block placement timing | slack >= 0 | -813 ps after global placement | `runs/block_place_1.rst` |
 | Block global route | no overflow | 130% of capacity | same |
-| Block flits per 1,000 cycles | at least 990 | not yet measured by the block bench | |
-| Block first branch latency | at most 12 cycles | not yet measured by the block bench | |
+| Block flits per 1,000 cycles | at least 990 | 901 (open) | block bench, run `virus` (`make bench-block`) |
+| Block first branch latency | at most 12 cycles | 10 | block bench, run `latency` |
 | Block skew, flat timing | 100 ps | not measured | |
 | Block static IR drop | 1.6% of 0.7 V (top share) | not measured | |
 
@@ -65,10 +65,12 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the lock comparison, the tile bench and its mutants, the tile flow
-through placement with its checks, the equivalence check of the placed
-netlist, the four-state reset check and `signoff run --early` on the placed
-tile. `make` builds the tile through placement, `make tile-final` to GDS,
+It runs the lock comparison, the tile and block benches and their mutants,
+the tile flow through placement with its checks, `signoff run --early` on the
+placed tile and on the block's synthesized netlist, the equivalence check of
+the placed tile netlist and the four-state reset check at both levels. Open
+items leave a sign-off run open rather than failed only while they are listed
+in `signoff/pending`. `make` builds the tile through placement, `make tile-final` to GDS,
 `make tile-views` writes the abstract and Liberty views, and `make model` runs
 the protocol models outside CI.
 
