@@ -53,6 +53,12 @@ whose tag does not toggle, or that finds its queue full, sets the tile's
 request error flag, and a full queue drops it. The entry at the head of a
 queue is the oldest ungranted request of that VC.
 
+The head of a granted offer made in cycle n leaves the queue at the end of
+cycle n + 3. The tile registers that grant at the end of cycle n + 2, so a
+request that it raises after seeing the grant is on its pins in cycle n + 4
+at the earliest and is pushed at the end of that cycle. A tile that keeps to
+four ungranted requests per VC therefore never finds its queue full.
+
 2.2 Offers
 ----------
 
@@ -98,11 +104,15 @@ to that count in the same cycle, covers the offer's length.
 3.2 Output buffer and segments
 ------------------------------
 
-The output buffer holds ``COLUMN_DEPTH`` (8) flits in arrival order. Its room
-is shared out at grant time. ``used`` counts the flits that are in the buffer
-and the flits that are granted and not yet arrived, and a grant needs
-``used`` plus its length to be at most ``COLUMN_DEPTH``. A flit leaves
-``used`` when it moves into the column output register.
+The output buffer holds ``COLUMN_DEPTH`` (8) flits in column order, which is
+the order of the places that the grants reserved, not the order in which the
+flits arrive. Two segments can be written in the same cycles, so a buffer
+read in arrival order would interleave their packets. Its room is shared out
+at grant time. ``used`` counts the flits that are in the buffer and the flits
+that are granted and not yet arrived, and a grant needs ``used`` plus its
+length to be at most ``COLUMN_DEPTH``. A flit leaves ``used`` when it moves
+into the column output register, and its place can be granted from the next
+cycle.
 
 The buffer is written by at most two tiles at a time, each into a segment of
 its own. The older segment's tile may still be sending when the newer one
@@ -113,9 +123,11 @@ granted more room in it. A segment ends when it is closed and every flit
 granted into it has arrived. A new segment can be opened when no segment is
 closed and not yet ended, and when the open segment, if there is one, is not
 held. The open segment is held while its tile's last grant had ``more`` at 1
-and fewer than four cycles have passed since that grant, so a tile that is
-sending a run of branches to one column keeps it, while a tile that stops
-asking releases it within four cycles.
+and fewer than four cycles have passed since that grant, which is the three
+cycles after it, so a tile that is sending a run of branches to one column
+keeps it, while a tile that stops asking releases it within four cycles. A
+segment whose last flit arrives in a cycle counts as ended from the next
+cycle.
 
 3.3 Arbitration
 ---------------
@@ -125,9 +137,11 @@ registers. An offer is eligible when it has credit and room, when it can
 write into the open segment or open a new one, and, for a follower, when the
 last offer of its tile and VC at this slice was granted. The tile of the open
 segment wins when its offer is eligible. Otherwise the slice grants round
-robin over the tiles from the one after the last new segment. A grant takes
-the length from the credit count and adds it to ``used``. A refused offer
-sets the refusal flag of its tile and VC, and a granted one clears it.
+robin over the tiles from the one after the last new segment. Every term of
+eligibility is taken from the state at the start of the cycle, and the credit
+return of that cycle is its only bypass. A grant takes the length from the
+credit count and adds it to ``used``. A refused offer sets the refusal flag
+of its tile and VC, and a granted one clears it.
 
 3.4 Steering
 ------------
@@ -147,9 +161,10 @@ channel is the block's scarcest resource.
 -----------------
 
 The column output register loads when it is empty or when ``col_ready`` is 1,
-from the head of the buffer. When the buffer is empty and the arriving flit is
-the next in order, it passes straight into the register. ``col_ready`` drives
-this enable without a register.
+from the head of the buffer. When the head place holds no flit and its flit
+arrives in that cycle, the flit passes straight into the register, whether or
+not later places hold flits. ``col_ready`` drives this enable without a
+register.
 
 3.6 Grant wiring
 ----------------

@@ -1,0 +1,66 @@
+# ===========================================================================
+# model.mk           Protocol model checks with rumur
+# ===========================================================================
+
+MODEL_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+MODEL_BUILD   ?= build/model
+MODEL_THREADS ?= 2
+RUMUR         ?= rumur
+MODEL_CC      ?= cc
+MODEL_CFLAGS  ?= -O2 -mcx16
+
+MODEL_RUMUR_FLAGS = --threads $(MODEL_THREADS) --pack-state off
+
+# Verify one model: name, source, deadlock mode. The verifier exits
+# non-zero on any error, and the recipe passes that on after the verdict.
+define model_check
+	@mkdir -p $(MODEL_BUILD)
+	$(RUMUR) $(MODEL_RUMUR_FLAGS) --deadlock-detection $(3) \
+	  --output $(MODEL_BUILD)/$(1).c $(2)
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
+	@$(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1; status=$$?; \
+	  echo "$(1):"; \
+	  grep -A2 'error trace for the error' $(MODEL_BUILD)/$(1).log | tail -1; \
+	  sed -n '/^Status:/,$$p' $(MODEL_BUILD)/$(1).log | grep -v '^[[:space:]]*$$'; \
+	  if [ $$status -ne 0 ]; then echo "$(1): FAIL (log $(MODEL_BUILD)/$(1).log)"; fi; \
+	  exit $$status
+endef
+
+# Verify a model with one rule broken: name, source, sed edit, expected
+# error, deadlock mode. It passes only when the edit applied and the verifier reports
+# exactly that error.
+define model_fault
+	@mkdir -p $(MODEL_BUILD)
+	sed $(3) $(2) > $(MODEL_BUILD)/$(1).m
+	@if cmp -s $(2) $(MODEL_BUILD)/$(1).m; then \
+	  echo "$(1): the fault edit did not apply"; exit 1; fi
+	$(RUMUR) $(MODEL_RUMUR_FLAGS) --deadlock-detection $(5) \
+	  --output $(MODEL_BUILD)/$(1).c $(MODEL_BUILD)/$(1).m
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
+	@$(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1; status=$$?; \
+	  echo "$(1):"; \
+	  grep -A2 'error trace for the error' $(MODEL_BUILD)/$(1).log | tail -1; \
+	  if [ $$status -ne 0 ] && grep -q $(4) $(MODEL_BUILD)/$(1).log; then \
+	    echo "$(1): fault found as expected"; \
+	  else \
+	    echo "$(1): FAIL, the broken rule was not caught"; exit 1; \
+	  fi
+endef
+
+.PHONY: model model-fault
+
+model:
+	$(call model_check,credit_messages,$(MODEL_DIR)/credit_messages.m,stuck)
+	$(call model_check,switch_pipeline,$(MODEL_DIR)/switch_pipeline.m,off)
+
+# The message model with a grant that does not check room, and the cycle
+# model with the follower rule that lacks the retry from the head of the
+# queue (scenario 0 only, where the livelock is reached in seconds).
+model-fault:
+	$(call model_fault,credit_messages_fault,$(MODEL_DIR)/credit_messages.m,\
+	  -e 's/^  CHECK_ROOM:    true;/  CHECK_ROOM:    false;/',\
+	  'column buffer overflow',stuck)
+	$(call model_fault,switch_pipeline_fault,$(MODEL_DIR)/switch_pipeline.m,\
+	  -e 's/^  RETRY_FROM_HEAD: true;/  RETRY_FROM_HEAD: false;/' \
+	  -e 's/^ruleset s: scenario_t; starve/ruleset s: 0..0; starve/',\
+	  'no progress with every neighbour ready',off)
