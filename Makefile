@@ -10,6 +10,7 @@ SIGNOFF_JOBS  ?= 8
 
 include flow/tile/tile.mk
 include flow/block/block.mk
+include model/protocol/model.mk
 include tools/checks.mk
 include tools/equivalence.mk
 
@@ -52,7 +53,9 @@ mutants-block:
 
 # The block's early run reads its synthesized netlist, since CI places only
 # the tile.
-early-block: $(BLOCK_NETLIST)
+early-block:
+	$(MAKE) --no-print-directory tile-views
+	$(MAKE) --no-print-directory $(BLOCK_NETLIST)
 	$(SIGNOFF) run signoff/brezice_mcr.toml -j $(SIGNOFF_JOBS) --early $(BLOCK_NETLIST) --out build/signoff/brezice_mcr.early
 
 # ----------------------------------------------------------------------------

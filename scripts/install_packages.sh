@@ -4,7 +4,7 @@
 # ============================================================================
 set -euo pipefail
 
-packages="make python3 tcl"
+packages="make python3 tcl rumur"
 missing=""
 for package in $packages; do
     if ! dpkg -s "$package" >/dev/null 2>&1; then
