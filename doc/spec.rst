@@ -279,8 +279,12 @@ Outline                             80.19 um by 80.19 um (1,485 sites by
                                     297 rows)
 ==================================  =========================================
 
-The tile's rows fill its outline, with no core margin, so that the block's
-figures below hold. The tile routes signals on M1 to M6. In the tile's own
+The first synthesis gave 2,998.6 um² of cells (16,352 cells), so the flow
+sets the side from that figure: 78.10 um at 52% with a core margin of
+1.08 um, rounded to the multiple of 2.16 um nearest to it, 77.76 um, which
+gives a starting utilization of 52.5% (runs/tile_outline.rst). The M6 band
+of the built tile starts at y = 51.44 um and its strap pairs are 8.77 um
+apart. The figures below that follow from the assumed outline are estimates. The tile routes signals on M1 to M6. In the tile's own
 frame the origin is the south-west corner, and the north edge is at y =
 80.19 um.
 
@@ -502,33 +506,32 @@ bump columns (x = 24 + 48c um).
 7.4 Bumps seen by each placement
 --------------------------------
 
-The tile pitch of 92.07 um is not a multiple of the 48 um bump pitch, so each
-tile column sees the bump columns 3.93 um further east in its own frame than
-the column before it. The bumps over each placement are given in the table
-below, in the tile's own frame (x from its west edge, y from its south edge
-as drawn, so the MX tiles are read unmirrored). Each placement sees four
-bumps, and the two not listed as VDD are VSS.
+The tile pitch of 89.424 um is not a multiple of the 48 um bump pitch, so
+each tile column sees the bump columns 6.576 um further east in its own frame
+than the column before it. The bumps over each placement of the first placed
+block (runs/block_place_1.rst, R4) are given in the table below, as printed
+by ``scripts/bump_offsets.py`` from the placed DEF and the tile's LEF, in the
+tile's own frame (the MX tiles read unmirrored). The die of 179.28 um holds
+four bump rows, and the fourth lies in the north channel.
 
-============  ==============  ==============  ================================
-Instance      Bump x (um)     Bump y (um)     VDD bumps (x, y) in um
-============  ==============  ==============  ================================
-``u_tile0``   12.12, 60.12    24.00, 72.00    (12.12, 24.00), (60.12, 72.00)
-``u_tile1``   16.05, 64.05    24.00, 72.00    (16.05, 24.00), (64.05, 72.00)
-``u_tile2``   19.98, 67.98    24.00, 72.00    (19.98, 24.00), (67.98, 72.00)
-``u_tile3``   23.91, 71.91    24.00, 72.00    (23.91, 24.00), (71.91, 72.00)
-``u_tile4``   12.12, 60.12    4.26, 52.26     (12.12, 52.26), (60.12, 4.26)
-``u_tile5``   16.05, 64.05    4.26, 52.26     (16.05, 52.26), (64.05, 4.26)
-``u_tile6``   19.98, 67.98    4.26, 52.26     (19.98, 52.26), (67.98, 4.26)
-``u_tile7``   23.91, 71.91    4.26, 52.26     (23.91, 52.26), (71.91, 4.26)
-============  ==============  ==============  ================================
+============  ==================================================================
+Instance      Bumps over the tile, (x, y) in um
+============  ==================================================================
+``u_tile0``   VDD (12.34, 24.00), VSS (12.34, 72.00), VSS (60.34, 24.00), VDD (60.34, 72.00)
+``u_tile1``   VDD (18.91, 24.00), VSS (18.91, 72.00), VSS (66.91, 24.00), VDD (66.91, 72.00)
+``u_tile2``   VDD (25.49, 24.00), VSS (25.49, 72.00), VSS (73.49, 24.00), VDD (73.49, 72.00)
+``u_tile3``   VDD (32.06, 24.00), VSS (32.06, 72.00)
+``u_tile4``   VDD (12.34, 47.40), VSS (60.34, 47.40)
+``u_tile5``   VDD (18.91, 47.40), VSS (66.91, 47.40)
+``u_tile6``   VDD (25.49, 47.40), VSS (73.49, 47.40)
+``u_tile7``   VDD (32.06, 47.40)
+============  ==================================================================
 
-In the bottom row a bump row lies over the split engine (y = 24 um) and one
-in the band (y = 72 um). In the top row the bump rows are at y = 4.26 um and
-52.26 um, so the split engine, south of centre, is about 20 um from the
-nearest bump row, and the top-row tiles are expected to see the larger drop.
-No bump row lies over the central channel, whose centre is 14 um from the
-row at y = 72 um. The worst drop is reported for each placement and for the
-top, with an IR map of each.
+The top row sees half the bumps of the bottom row, and ``u_tile7`` has no VSS
+bump over it, so its VSS current must come through the top's M8 and M9 grid
+from its neighbours. The top-row tiles are expected to see the larger drop.
+The worst drop is to be reported for each placement and for the top, with an
+IR map of each, once the block is routed.
 
 8 Clock trees
 =============
