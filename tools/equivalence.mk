@@ -62,8 +62,8 @@ endef
 # Proof
 # ---------------------------------------------------------------------------
 
-.PHONY: tile-eqcheck
-tile-eqcheck: $(EQ_BUILD)/in/mcr_tile_placed.v $(EQ_BUILD)/in/mcr_tile_ref.v $(EQ_JOB)
+.PHONY: tile-equivalence
+tile-equivalence: $(EQ_BUILD)/in/mcr_tile_placed.v $(EQ_BUILD)/in/mcr_tile_ref.v $(EQ_JOB)
 	$(call eq_job,mcr_tile_placed.v,$(EQ_BUILD)/job.yaml)
 	$(call eq_run,$(EQ_BUILD))
 	@test "$$(cat $(EQ_BUILD)/eqcheck.status)" = 0 || \
@@ -80,8 +80,8 @@ $(EQ_FAULT_BUILD)/in/mcr_tile_fault.v: $(EQ_BUILD)/in/mcr_tile_placed.v
 	    print "changed:" $$0 > "/dev/stderr" } { print } END { exit !done }' $< > $@.new
 	mv $@.new $@
 
-.PHONY: tile-eqcheck-fault
-tile-eqcheck-fault: $(EQ_FAULT_BUILD)/in/mcr_tile_fault.v $(EQ_BUILD)/in/mcr_tile_ref.v $(EQ_JOB)
+.PHONY: tile-equivalence-fault
+tile-equivalence-fault: $(EQ_FAULT_BUILD)/in/mcr_tile_fault.v $(EQ_BUILD)/in/mcr_tile_ref.v $(EQ_JOB)
 	cp $(EQ_BUILD)/in/mcr_tile_ref.v $(EQ_BUILD)/in/mcr_tile_ref.v.boxes $(EQ_FAULT_BUILD)/in/
 	$(call eq_job,mcr_tile_fault.v,$(EQ_FAULT_BUILD)/job.yaml)
 	$(call eq_run,$(EQ_FAULT_BUILD))
