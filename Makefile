@@ -61,7 +61,7 @@ early-block:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS := lock bench-tile mutants-tile bench-block mutants-block tile-ci early-tile early-block tile-eqcheck tile-xcheck block-xcheck
+CI_STEPS := lock bench-tile mutants-tile bench-block mutants-block tile-ci early-tile early-block tile-equivalence tile-xcheck block-xcheck
 
 .PHONY: ci
 ci:

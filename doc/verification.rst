@@ -505,7 +505,7 @@ are kept in tools/ (see its README).
 3.1 Equivalence
 ---------------
 
-``tile-eqcheck`` proves the last netlist of the CI flow, the placed tile
+``tile-equivalence`` proves the last netlist of the CI flow, the placed tile
 after scan stitching, equal to the RTL in the functional mode. The netlist
 is written from the placed database without its taps and without the scan
 outputs, which are also taken off the reference. ``scan_en`` is held at 0
