@@ -17,7 +17,9 @@ specification give it.
 The removal of ``branch_ready`` from the tile, with the column's buffer room
 reserved at grant, changed the architecture after the first review. Rows 6
 and S2 cover that change. Row S7 covers the north channel that the column
-buffers then needed, found in the block's first trial floorplan.
+buffers then needed, found in the block's first trial floorplan. Row S8
+covers the scheduled column writes that replaced the two-segment column
+buffer after the top's first trial synthesis.
 
 In the last column, "tile" and "block" name runs of the tile and block
 testbenches, and "model" names a protocol model run by ``make model``. The
@@ -41,7 +43,9 @@ Row   Failing case                  Severity  Fix                           Cove
       cycles 15 to 19, over the               no top register on the
       limit of 12.                            links. Planned 8 cycles at
                                               the tile and 10 at the
-                                              block.
+                                              block, later L + 7 and
+                                              L + 9 for L flits (row
+                                              S8).
 3     A tile replaced an            Critical  Requests are never            Block ``contention``,
       ungranted request (port 21,             withdrawn. Each carries a     model
       VC 0) by an escape one                  tag per VC, each grant        ``credit_messages``
@@ -66,7 +70,8 @@ Row   Failing case                  Severity  Fix                           Cove
       flit shown while the                    without a register. The
       receiver held ready low was             skid buffer first planned
       lost, and one shown as                  is replaced by the reserved
-      ready returned went out                 column buffer (row S2).
+      ready returned went out                 column buffer (rows S2 and
+                                              S8).
       twice.
 7     The scan flop's D pin keeps   Major     Functional ports keep their   ``signoff run --early``
       its setup arc in shift, so              budgets in the shift mode,    at both levels in both
@@ -124,11 +129,13 @@ S1    A second short packet on a    Critical  The bitmap is stored per      Tile
       sent.                                   register when the VC is
                                               idle.
 S2    A stalled column passed to    Critical  Each slice buffers 8 flits    Block ``backpressure``
-      another tile, and the old               (``COLUMN_DEPTH``) in two     and ``contention``,
-      holder's flits still in                 segments, a grant needs       model
-      flight with the new one's               credit and buffer room for    ``switch_pipeline``
-      first flits overflowed the              the whole packet, and
-      skid buffer.                            ``branch_ready`` is removed.
+      another tile, and the old               (``COLUMN_DEPTH``), a grant   and ``contention``,
+      holder's flits still in                 needs credit and buffer room  model
+      flight with the new one's               for the whole packet, and     ``switch_pipeline``
+      first flits overflowed the              ``branch_ready`` is removed.
+      skid buffer.                            The buffer's first two
+                                              segments were later
+                                              replaced (row S8).
 S3    With one outstanding request  Major     A queue of 4 requests per VC  Tile ``broadcast`` and
       per VC, the request to grant            in each grant stage, one      ``virus``, block
       round trip was longer than              request pulse per branch      ``virus``, model
@@ -138,9 +145,9 @@ S3    With one outstanding request  Major     A queue of 4 requests per VC  Tile
 S4    The request must carry the    Major     Header bits 65:64 carry the   Tile ``errors`` and
       packet's length, which the              length (1 to 3) under the     ``short``, block
       tile learned only at the                CRC, and a length of 0 is a   ``mixed``
-      tail, after the request was             format error. A started
-      due.                                    branch waits for payload not
-                                              yet arrived.
+      tail, after the request was             format error. The payload
+      due.                                    wait of a started branch
+                                              was later removed (row S8).
 S5    The block was reset without   Major     Every link sender and column  Tile and block
       its neighbours, which kept              receiver is reset with        ``reset_core`` and
       their credits and flits in              ``rst_n``, and the benches    ``reset_both``, model
@@ -161,4 +168,16 @@ S7    At ``COLUMN_DEPTH`` 8 the     Major     A north channel of at most    Bloc
       height of 78.1 um also put
       the mirrored row off the
       row grid.
+S8    Trial synthesis of the top    Major     A packet is split only after  Block ``virus``,
+      gave about 73,000 cells                 its tail has arrived, so a    ``latency``,
+      against the bound of                    granted branch never stalls.  ``backpressure`` and
+      48,000. Each column buffer              Offers are spaced by their    ``contention``, model
+      had two 131-bit write ports,            length and a slice grants     ``switch_pipeline``,
+      a write multiplexer on every            nothing for L - 1 cycles      trial synthesis of the
+      slot bit and segment                    after a grant, so every       top
+      bookkeeping, needed only                arrival is known at grant
+      because a granted packet's              and each column buffer is a
+      arrival at the column was               FIFO with one writer a
+      not known.                              cycle. Latency L + 9 at the
+                                              block.
 ====  ============================  ========  ============================  ==========================

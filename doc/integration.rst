@@ -52,9 +52,9 @@ along each edge are given in the Brezice-MCR specification, section 6.4.
 Edge     Pins
 =======  =====================================================================
 South    Links and link credits of all eight tiles, scan ports of tiles 0 to
-         3 and of the top's chains 96 to 107
+         3 and of the top's chains 96 to 111
 North    Column buses, ``col_ready``, credit returns, ``clk``, ``rst_n``, scan
-         ports of tiles 4 to 7 and of the top's chains 108 to 119
+         ports of tiles 4 to 7 and of the top's chains 112 to 127
 East     ``ring_clk``, ``ring_rst_n``, ring input and output, ``scan_en``
 West     None
 =======  =====================================================================
@@ -104,7 +104,7 @@ package and bump drop are outside it.
 ======
 
 Every flop is on a scan chain of at most 600 flops and one clock. The block
-has 120 chains, each from ``scan_in[i]`` to ``scan_out[i]``, numbered as
+has 128 chains, each from ``scan_in[i]`` to ``scan_out[i]``, numbered as
 given in the table below.
 
 ================  ===========  ================  ==============================
@@ -113,9 +113,9 @@ Bits              Level        Clock             Edge
 12t to 12t + 10   Tile t       ``clk``           South for t = 0 to 3, north
                                                  for t = 4 to 7
 12t + 11          Tile t       ``ring_clk``      As for bits 12t to 12t + 10
-96 to 118         Top          ``clk``           South for 96 to 107, north
-                                                 for 108 to 118
-119               Top          ``ring_clk``      North
+96 to 126         Top          ``clk``           South for 96 to 111, north
+                                                 for 112 to 126
+127               Top          ``ring_clk``      North
 ================  ===========  ================  ==============================
 
 ``scan_en`` high selects the shift mode, in which both clocks must run at

@@ -211,9 +211,12 @@ ring write to an entry takes effect for splits from the next cycle on. A
 packet whose splits are in progress when an entry changes may send each group
 by either value, and the order of such a write and a split is free.
 
-Packets of one VC are split in arrival order, and their branches are sent in
-split order. The order between VCs is free, and an escape VC never waits
-behind a minimal one.
+A packet is split only once all its flits have arrived, and its first split
+follows its tail. Packets of one VC are split in arrival order, and their
+branches are sent in split order. A packet that is still arriving holds back
+only the later packets of its own VC, and a dropped packet holds back none.
+The order between VCs is free, and an escape VC never waits behind a minimal
+one.
 
 4.3 Branches
 ------------
@@ -221,8 +224,8 @@ behind a minimal one.
 A branch of packet K to port P consists of ``length`` flits. Its header is K's
 header with ``bitmap`` replaced by S and ``crc`` recomputed. Its payload flits
 are K's payload flits, corrected by the SEC-DED code. ``branch_head`` marks the
-header and ``branch_tail`` the last flit. ``branch_valid`` is 0 between the
-flits of one branch only when a payload flit has not arrived on the link yet.
+header and ``branch_tail`` the last flit. The flits of a branch are on
+consecutive cycles, with ``branch_valid`` at 1 from the header to the tail.
 
 4.4 Requests and grants
 -----------------------
@@ -239,21 +242,34 @@ arrives in a cycle, and a grant never names a VC without an ungranted request.
 The tile sends every granted branch, in the order of the grants, header first,
 and never refuses one.
 
-The tile's timing is given in the table below, for an idle tile. A grant in
-cycle n puts a header on ``branch_data`` in cycle n + 2 at the earliest, and
-the header of a branch whose grant came in time follows the previous branch's
-tail in the next cycle.
+A grant on ``credit_grant_*`` in cycle g puts the branch's header on
+``branch_*`` in cycle g + 2 when the previous branch's tail was on
+``branch_*`` in cycle g + 1 or earlier and the branch's request was on
+``credit_request_*`` in cycle g - 1 or earlier. The branch's other flits
+follow on consecutive cycles. A grant that arrives while the previous branch
+is still being sent waits, and its header follows that branch's tail in the
+next cycle.
+
+The tile's timing is given in the table below for a packet of L flits that
+are on the link pins in cycles 0 to L - 1, in an idle tile and with the
+grant three cycles after the request, as the block gives it. The header of
+the first branch is on ``branch_*`` 8, 9 or 10 cycles after it was on the
+link pins, for L = 1, 2 or 3. When the flits arrive with gaps, every event
+from the first split on moves later by the same number of cycles as the
+tail.
 
 ============================================  ======
 Event                                         Cycle
 ============================================  ======
 Header on the link pins                       0
-Link register                                 1
-Pending bitmap loaded, first split            2
-Request on ``credit_request_*``               3
-Grant on ``credit_grant_*`` (block timing)    6
-Grant register                                7
-Branch header on ``branch_*``                 8
+Header in the link register                   1
+Tail in the link register                     L
+Pending bitmap loaded, first split            L + 1
+Request on ``credit_request_*``               L + 2
+Grant on ``credit_grant_*`` (block timing)    L + 5
+Grant register                                L + 6
+Branch header on ``branch_*``                 L + 7
+Branch tail on ``branch_*``                   2L + 6
 ============================================  ======
 
 4.5 Errors
@@ -306,12 +322,14 @@ East     ``ring_in_data``        in    8
 East     ``ring_out_valid``      out   1
 East     ``ring_out_data``       out   8
 East     ``scan_en``             in    1
-N and S  ``scan_in``             in    120    Tile i: bits 12i+11:12i, top: 119:96
-N and S  ``scan_out``            out   120
+N and S  ``scan_in``             in    128    Tile i: bits 12i+11:12i, top: 127:96
+N and S  ``scan_out``            out   128
 =======  ======================  ====  =====  ==========================================
 
 The block's links go straight to the tiles' link ports, through wiring and
-buffers only, and ``link_credit`` comes straight from the tiles.
+buffers only, and ``link_credit`` comes straight from the tiles. Scan bits 96
+to 126 are the top's own chains on ``clk`` and bit 127 its chain on
+``ring_clk``. Within tile i's bits the chains are numbered as at the tile.
 
 6 Block behaviour
 =================
@@ -332,15 +350,16 @@ second cycle after it is on the pins.
 6.2 Switch
 ----------
 
-Each column takes one packet at a time into its output buffer, and every
-packet leaves its column contiguous, header to tail, with the port within the
-column on ``col_port`` and the VC on ``col_vc`` of every flit. Packets on a
-column leave in the order in which they were granted. Which tile is granted
-first when several want one column is free. A column grants a packet only if
-the credit count of its port and VC covers its length, and only if its buffer
-has room for every flit of it, so a granted packet never stops for credit or
-for space. ``col_ready`` may be held low at any time, and no flit is lost or
-repeated.
+Each column receives its granted packets one at a time, each on consecutive
+cycles, into an output buffer of ``COLUMN_DEPTH`` (8) flits, and reads them
+out in the order of arrival. Every packet leaves its column contiguous,
+header to tail, with the port within the column on ``col_port`` and the VC on
+``col_vc`` of every flit. Packets on a column leave in the order in which they
+were granted. Which tile is granted first when several want one column is
+free. A column grants a packet only if the credit count of its port and VC
+covers its length, and only if its buffer has room for every flit of it, so
+a granted packet never stops for credit or for space. ``col_ready`` may be
+held low at any time, and no flit is lost or repeated.
 
 On the column bus a flit is transferred in each cycle in which ``col_valid``
 and ``col_ready`` are both 1. While ``col_valid`` is 1 and ``col_ready`` is 0
@@ -349,10 +368,12 @@ the flit and its sidebands stay unchanged.
 6.3 Latency and throughput
 --------------------------
 
-With the block idle, a header on the link pins in cycle 0 gives its first
-branch on the column bus in cycle 10, with ``col_ready`` high. A tile sends one
-flit per cycle, so a three-flit packet to k output ports leaves the tile in
-3k cycles when its grants come in time.
+With the block idle and ``col_ready`` high, a packet of L flits whose flits
+are on the link pins in cycles 0 to L - 1 has its first branch's header on the
+column bus in cycle L + 9, which is 10, 11 or 12 for L = 1, 2 or 3, and the
+branch's flits on consecutive cycles. A tile sends one flit per cycle, so a
+three-flit packet to k output ports leaves the tile in 3k cycles when its
+grants come in time.
 
 7 Register ring
 ===============

@@ -8,13 +8,15 @@ Brezice-MCR protocol models
 ===============================
 
 The credit flow control of Brezice-MCR is checked by two Murphi models in
-model/protocol/, verified by rumur. It covers the link credits, the requests
-with their tags and queues, the offers with their followers, the grants that
-reserve output credit and column buffer room, the credit returns, and the two
-writer segments of each column buffer. The message model checks the protocol
-under every order of its messages. The cycle model checks the grant stage and
-column slice rules of the top microarchitecture cycle by cycle. ``make model``
-runs both outside CI and fails when either reports an error.
+model/protocol/, verified by rumur. It covers the link credits, the splitting
+of complete packets, the requests with their tags and queues, the offers with
+their followers and their pacing, the grants that reserve output credit and
+column buffer room, the busy spacing of each column, the scheduled arrival of
+granted flits in a first-in first-out column buffer, and the credit returns.
+The message model checks the protocol under every order of its messages. The
+cycle model checks the grant stage and column slice rules of the top
+microarchitecture cycle by cycle. ``make model`` runs both outside CI and
+fails when either reports an error.
 
 1 Models
 ========
@@ -24,34 +26,38 @@ runs both outside CI and fails when either reports an error.
 
 ``credit_messages.m`` holds two tiles, two columns of one port each, and one
 minimal and one escape VC. Each tile has a link sender, the buffer slots of
-each VC, the split of a packet into one branch per column, a branch queue
-with one entry kept for the escape VC, and the branches granted to it in
-grant order. Each grant stage has a request queue per VC, the count of
-offers in flight, and the results of its offers in a channel of their own.
-Each slice has its credit counts, ``used``, the places of its buffer with
-their state (free, reserved, written), the open segment and the refusal
-flags. Each column receiver checks every flit it takes and returns its
-credits.
+each VC, the split of a complete packet into one branch per column, a branch
+queue with one entry kept for the escape VC, and the branches granted to it in
+grant order. Each grant stage has a request queue per VC, the count of offers
+in flight, and the results of its offers in a channel of their own. Each slice
+has its credit counts, ``used``, the places of its buffer in arrival order
+with their tags and state (free, granted, written), and the refusal flags.
+Each column receiver checks every flit it takes and returns its credits.
 
 Every rule is one message taken by its receiver, and the rules fire in any
-order. A message whose only effect is a delay at its receiver is taken in
-the step that sends it: a link flit arrives as it is sent, a link credit
-reaches the sender as its slot is freed, a request is pushed as it is
-raised, and a credit return reaches the count as the receiver sends it. A
-message that its receiver does not expect stops the run with an error, for
-example a grant for a VC with no ungranted request or a flit for a place
-that its tile has not reserved.
+order. A message whose only effect is a delay at its receiver is taken in the
+step that sends it: a link flit arrives as it is sent, a link credit reaches
+the sender as its slot is freed, a request is pushed as it is raised, and a
+credit return reaches the count as the receiver sends it. A message that its
+receiver does not expect stops the run with an error, for example a grant for
+a VC with no ungranted request, a branch flit whose link flit has not arrived,
+or a flit whose place holds the tag of another VC.
 
-The packets of each run are fixed by a scenario, and every order of the
-events in it is explored. The scenarios are given in the table below, with
-lengths in flits and columns in parentheses.
+The block writes a column only in the window of the oldest packet granted to
+it, and the message model has no cycles to place windows in. It therefore
+lets a tile's flit reach a column only when the place at the column's write
+index is granted to that tile. The cycle model checks that the windows hold
+in time.
+
+The packets of each run are fixed by a scenario, and every order of the events
+in it is explored. The scenarios are given in the table below, with lengths in
+flits and columns in parentheses.
 
 ========  =========================  =========================  ===============
 Scenario  Tile 0                     Tile 1                     Purpose
 ========  =========================  =========================  ===============
 0         Minimal 2 (0), 2 (0).      Minimal 2 (0). Escape 2    Contention for
-          Escape 2 (0), 1 (0)        (0)                        credit, room
-                                                                and segments
+          Escape 2 (0), 1 (0)        (0)                        credit and room
 1         Minimal 2 (0, 1). Escape   Minimal 2 (0, 1). Escape   Broadcasts past
           1 (0, 1)                   1 (0)                      a column's
                                                                 credit
@@ -63,40 +69,51 @@ Scenario  Tile 0                     Tile 1                     Purpose
 1.2 Cycle model
 ---------------
 
-``switch_pipeline.m`` is one rule per cycle of ``clk``. It holds the
-registers of the top's request, grant and column path for two tiles and two
-columns of one port each: the request queues, the offers in flight with
-``follows`` and ``more``, the follower spacing, the retry after a refusal,
-the refusal flags, the credit counts with the registered return and its
-same-cycle bypass, ``used``, the two segments with the hold, the round robin
-over tiles and over VCs, the route queues and the steering, the buffer
-places, and the column output register with its bypass. The tiles and the
-column receivers are the rule's environment. Each cycle they choose which
-VC a tile requests on (at most one a cycle, from a script of up to three
-requests per VC), whether a tile's next payload flit is late, ``col_ready``
-of each column, and which VC a receiver returns a credit for. Registers are
-read at their value from the start of the cycle except where the
-microarchitecture states a bypass.
+``switch_pipeline.m`` is one rule per cycle of ``clk``. It holds the registers
+of the top's request, grant and column path for two tiles and two columns of
+one port each: the request queues, the offers in flight with ``follows``, the
+offer pacing of each grant stage, the retry after a refusal, the refusal
+flags, the credit counts with the registered return and its same-cycle
+bypass, ``used``, the busy count of each column, the round robin over tiles
+and over VCs, the route queues and the steering, the buffer places with their
+tags, and the column output register with its bypass.
 
-The scripts of the cycle model are given in the table below.
+Each tile is modelled by its grant register and its branch output. A grant
+in the tile's grant register puts the branch header on ``branch_*`` in the
+next cycle, and the payload follows on consecutive cycles. The tiles and the
+column receivers are otherwise the rule's environment. Each cycle they choose
+which VC a tile requests on (at most one a cycle, from a script of up to three
+requests per VC), ``col_ready`` of each column, and which VC a receiver
+returns a credit for. Registers are read at their value from the start of the
+cycle except where the microarchitecture states a bypass.
+
+A grant decided in cycle d writes the tags of its places, and each place
+carries the cycle in which its flit is due in the switch input register,
+d + 4 for the header and one cycle later for each payload flit. A flit that
+arrives in any other cycle, or a due flit that does not arrive, is an error.
+
+The scripts of the cycle model are given in the table below. L is the longest
+packet, 2 in the first configuration and 3 in the second.
 
 ========  ===============================  ===============================
 Scenario  Tile 0                           Tile 1
 ========  ===============================  ===============================
-0         Minimal 2 (0), 2 (0), 1 (1).     Minimal 2 (0)
+0         Minimal L (0), L (0), 1 (1).     Minimal L (0)
           Escape 1 (1)
-1         Minimal 2 (0). Escape 2 (0),     Escape 2 (0), 1 (1)
+1         Minimal L (0). Escape L (0),     Escape L (0), 1 (1)
           1 (0)
-2         Minimal 2 (1), 2 (1).            Escape 1 (1)
-          Escape 2 (1)
+2         Minimal L (1), L (1).            Escape 1 (1)
+          Escape L (1)
+3         Minimal 1 (0), L (1).            Minimal L (1), L (0)
+          Escape L (0)
 ========  ===============================  ===============================
 
 1.3 Sizes
 ---------
 
 The models run at the smallest sizes at which requests collide on credit,
-room and segments. Their sizes against the block's are given in the table
-below.
+room and the busy column. Their sizes against the block's are given in the
+table below.
 
 =======================  =====  =============  ===========
 Item                     Block  Message model  Cycle model
@@ -104,24 +121,26 @@ Item                     Block  Message model  Cycle model
 Tiles                    8      2              2
 Columns, ports each      8, 8   2, 1           2, 1
 VCs (minimal, escape)    2, 2   1, 1           1, 1
-Packet length            1-3    1-2            1-2
+Packet length            1-3    1-2            1-2, 1-3
 Link slots per VC        3      2              none
 ``CREDIT_INIT``          8      3              3
-``COLUMN_DEPTH``         8      4              4
+``COLUMN_DEPTH``         8      4              4, 5
 ``BRANCH_DEPTH``         6      2              4
 Requests per VC          4      2              3
 Offers in flight per VC  3      3              3
 Route queue entries      8      2              6
 =======================  =====  =============  ===========
 
-Each scenario runs twice: once with every receiver returning its credits,
-and once with the minimal downstream starved, returning none after reset.
+Each scenario runs twice: once with every receiver returning its credits, and
+once with the minimal downstream starved, returning none after reset. The
+message model's packets fill every link slot of their VC, as a three-flit
+packet does in the block.
 
 2 Properties
 ============
 
-Every property is checked in every reachable state. A violation stops the
-run with an error trace. The properties are given in the table below.
+Every property is checked in every reachable state. A violation stops the run
+with an error trace. The properties are given in the table below.
 
 ============================  ==========================================  ========
 Property                      Check                                       Models
@@ -129,15 +148,27 @@ Property                      Check                                       Models
 Link credits conserved        Sender credits plus occupied slots equal    Message
                               the slots of the VC, and no flit arrives
                               without a free slot
+Complete packets only         No branch flit is sent before its link      Message
+                              flit has arrived
 Output credits conserved      Count plus granted flits in the block plus  Both
                               the return in flight plus flits held by
-                              the receiver equal ``CREDIT_INIT``
+                              the receiver equal ``CREDIT_INIT``, and no
+                              count goes below 0 or above
+                              ``CREDIT_INIT``
 No receiver overflow          A receiver never holds more than            Both
                               ``CREDIT_INIT`` flits of a port and VC
 No buffer overflow            A grant never reserves past                 Both
                               ``COLUMN_DEPTH``, ``used`` counts every
-                              reserved and written place, and every
-                              flit lands in a place its tile reserved
+                              granted and written place, written places
+                              come ahead of granted ones, and every flit
+                              lands in a granted place
+Grant order at the column     The place at the write index holds the      Both
+                              tag of the arriving flit's tile and VC
+Scheduled arrival             Every flit is in its switch input register  Cycle
+                              in exactly the cycle that its grant gives,
+                              no two tiles write one column in a cycle,
+                              and no grant reaches a tile whose previous
+                              branch has flits still to send
 No flit lost or repeated      Every flit of a packet follows the one      Both
                               before it, every branch arrives once, and
                               in the cycle model every request has been
@@ -164,33 +195,49 @@ No deadlock                   Message model: every state with no rule     Both
 ============================  ==========================================  ========
 
 The message model is built so that every cycle of its state graph is a
-self-loop: a refused offer that does not follow changes nothing, so it is
-not a rule. A state with no rule is then a deadlock, and rumur's check for
-stuck states finds it. Because every maximal path of the message model ends
-in such a state, escape traffic leaves in every order of events, not only
-in some. In the cycle model a livelock can repeat for ever, so it is caught
-by the 12-cycle watchdog, which counts only cycles in which no tile holds
-back a flit, every ``col_ready`` is 1 and every held credit that may return
-is being returned. With the minimal downstream starved, waiting minimal
-requests do not count as work.
+self-loop: a refused offer that does not follow changes nothing, so it is not
+a rule. A state with no rule is then a deadlock, and rumur's check for stuck
+states finds it. Because every maximal path of the message model ends in such
+a state, escape traffic leaves in every order of events, not only in some. In
+the cycle model a livelock can repeat for ever, so it is caught by the
+12-cycle watchdog, which counts only cycles in which every ``col_ready`` is 1
+and every held credit that may return is being returned. With the minimal
+downstream starved, waiting minimal requests do not count as work.
 
 3 Runs
 ======
 
-Both models were run with rumur 2025.02.02, its C compiled with
-``cc -O2 -mcx16``, on two threads. The results are given in the table below.
+Both models were run with rumur 2025.02.02, the Debian package, its C
+compiled with ``cc -O2 -mcx16``, on two threads. The results are given in the
+table below.
 
-===============  =========  ==========  ===========  ======  ==============
-Model            States     State bits  Rules fired  Time    Result
-===============  =========  ==========  ===========  ======  ==============
-credit_messages  2,348,111  620         11,552,832   74 s    No error found
-switch_pipeline  854,156    748         3,649,524    112 s   No error found
-===============  =========  ==========  ===========  ======  ==============
+====================  =========  ==========  ===========  ======  ==============
+Model                 States     State bits  Rules fired  Time    Result
+====================  =========  ==========  ===========  ======  ==============
+credit_messages       1,329,207  592         6,178,121    37 s    No error found
+switch_pipeline       609,042    681         2,894,684    51 s    No error found
+switch_pipeline_long  1,038,174  723         6,882,502    120 s   No error found
+====================  =========  ==========  ===========  ======  ==============
 
-Of the message model's states, scenario 0 takes 547,313, scenario 1
-1,092,188 and scenario 2 708,610. ``make model`` took 3 min 19 s with both
-compilations. A second run gave the same state counts in 73 s and 121 s.
-rumur is the Debian package of that name.
+``switch_pipeline_long`` is the cycle model with three-flit packets and a
+buffer of five places, written by ``make model`` from the same source.
+``make model`` took 3 min 47 s with the compilations.
+
+The states of each scenario, from runs of one scenario at a time, are given in
+the table below.
+
+========  ===============  ===============
+Scenario  credit_messages  switch_pipeline
+========  ===============  ===============
+0         193,225          71,719
+1         744,774          237,362
+2         391,208          32,949
+3         none             267,012
+========  ===============  ===============
+
+Before the buffer took its flits in arrival order, the message model had
+2,348,111 states and the cycle model 854,156. The segments and the payload
+wait that went away account for the difference.
 
 4 What the models leave out
 ===========================
@@ -198,78 +245,103 @@ rumur is the Debian package of that name.
 The following are not in either model and are left to the testbenches:
 
 * more than two tiles, two columns, one port per column and one VC of each
-  kind, and three-flit packets.
+  kind, and three-flit packets in the message model.
 * the tile's split engine, header rewrite, SEC-DED, error drops and the ring.
-* resets. Both models start from the state after a reset of the block and
-  its neighbours.
+  The cycle model takes the tile's requests from a script, so the tile's
+  latency from link to request is not checked. The message model checks only
+  that splitting a packet after its tail cannot deadlock the link.
+* resets. Both models start from the state after a reset of the block and its
+  neighbours.
 * the cycle timing of the tile and of the link in the message model, and the
-  link and the tile's buffer slots in the cycle model, where the tile is a
-  script of requests that sends every granted branch.
-* throughput. The models show only that traffic drains.
+  link and the tile's buffer slots in the cycle model.
+* throughput. The models show only that traffic drains. That seven places
+  keep a column busy under back-to-back three-flit packets is argued in the
+  top microarchitecture, not checked.
+* the buffer's pointers and clock gates. Both models keep the buffer shifted
+  so that place 0 is the oldest, which stands for a write pointer that
+  advances with every arriving flit and a read pointer that advances with
+  every flit that the output register takes. A tag stands for the port and VC
+  of the RTL, and also holds the tile, which only the checks read.
 * the route queue bound. Scripts of three requests per VC never fill the
   cycle model's six entries, so the eight entries of the block are argued
   from ``BRANCH_DEPTH`` plus the two registers between the tile and the
   column, not checked.
+* fairness. A tile whose offers reach a column only while another tile's
+  back-to-back run keeps it busy is refused until that run ends. Every script
+  is finite, so the models see such a run end and do not report it.
 
-The message model takes the offer and the slice's decision in one step, and
-it lets an eligible offer lose arbitration only when another tile has an
-eligible offer for the same column waiting. It abstracts the hold of the
-open segment as expiring at any time, and it has no column output register,
-so a place is freed when its flit is taken. The cycle model holds the
-register, the hold and the arbitration as specified.
+The message model takes the offer and the slice's decision in one step. It
+lets an eligible offer be refused when another tile has an eligible offer for
+the same column waiting, or when a packet granted to the column has not yet
+arrived, which covers every cycle in which the column is busy. It has no
+column output register, so a place is freed when its flit is taken. The cycle
+model holds the register, the busy count and the arbitration as specified.
 
 5 Modelling decisions
 =====================
 
 Where the microarchitecture left a choice open, the models take the
-following, and the microarchitecture now states each one:
+following:
 
-* The output buffer is read in column order, the order of the places that
-  the grants reserved. Read in arrival order, two segments written in the
-  same cycles would interleave their packets. This was not run as a variant.
-* Every term of eligibility comes from the state at the start of the cycle.
-  The credit return of that cycle is the only bypass. A place freed by a flit
-  that moves into the output register, and a segment whose last flit arrives,
-  count from the next cycle.
-* The hold of the open segment lasts the three cycles after a grant with
-  ``more`` at 1.
-* The flit for the head place passes straight into the output register in
-  the cycle it arrives, even when later places already hold flits.
+* A grant decided in cycle d is in ``used`` and in the credit count for the
+  decision of cycle d + 1. A one-flit grant leaves the next cycle free, so a
+  ``used`` that took the grant one cycle later overflows the buffer (row 8 of
+  the counterexample table).
+* The pacing of a grant stage counts from every offer, granted or refused. The
+  busy count of a slice counts only from a grant.
+* Every term of eligibility comes from the state at the start of the cycle,
+  the busy count included. The credit return of that cycle is the only bypass.
+  A place freed by a flit that moves into the output register counts from the
+  next cycle.
+* The round robin of a slice starts, after reset, as though the last tile had
+  been granted last.
+* When no flit is stored, the flit that arrives passes straight into the
+  output register in the cycle it arrives.
+* A tile that receives a grant while its previous branch still has flits to
+  send is an error in the cycle model. The tile would queue the grant, but a
+  top that paces its offers never makes it do so, and the error shows that.
+* The branch on ``branch_*`` holds its branch queue entry until its tail has
+  left. This only limits when the tile may raise a request.
 * The request queue is never full for a tile that keeps to four ungranted
-  requests per VC, because its head leaves in cycle n + 3 of the offer and
-  the first request raised after the grant is pushed in cycle n + 4.
-* The result of an offer is applied before the offer of its cycle is
-  chosen, and a refusal stops its VC in that cycle.
+  requests per VC, because its head leaves in cycle n + 3 of the offer and the
+  first request raised after the grant is pushed in cycle n + 4.
+* The result of an offer is applied before the offer of its cycle is chosen,
+  and a refusal stops its VC in that cycle.
 
 The message model also orders a grant stage's pop before its tile takes the
 grant, which the block gets from the timing above.
 
+No rule of the scheduled column writes failed. Every rule of the grant stage,
+the column slice and the tile was run as the top microarchitecture and the
+interface specification state it, and both models passed without a change to
+a rule.
+
 6 Counterexamples
 =================
 
-One rule of the microarchitecture, as it stood when the models were
-written, failed. The other counterexamples come from rules broken on
-purpose to show that the models catch a fault. Each row of the table below
-gives the failing case and its fix, and names the block bench test that
-covers it.
+One rule of the microarchitecture, as it stood when the models were first
+written, failed. The other counterexamples come from rules broken on purpose,
+or read in a way that the microarchitecture must rule out, to show that the
+models catch a fault. Each row of the table below gives the failing case and
+its fix, and names the block bench test that covers it.
 
 ===  ================  ============================================  ============================  ===============================
 Row  Model, source     Failing case                                  Fix                           Bench test
 ===  ================  ============================================  ============================  ===============================
-1    Cycle, rule of    1. Tile 1 is granted 2 flits of column 0, VC  The grant stage makes no      ``follower_retry``
-     the grant stage   0, leaving 1 credit. 2. Tile 0 queues two     offer for a VC from the
-                       2-flit requests for column 0 on VC 0. The     cycle a refusal arrives
-                       head is refused for credit and its follower   until its offers in flight
-                       by the flag. 3. The refusal brings f to 1,    have all returned, then
-                       so entry 1 is offered again as a follower     offers again from the head.
-                       and refused, every two cycles, after the
-                       credit is back at 3. Caught after 23 cycles
-                       by the watchdog.
-2    Message, broken   1. Tile 0 is granted its escape packets of 2  A grant needs ``used`` plus   ``column_room``
-     on purpose:       and 1 flits on column 0, ``used`` 3. 2. Tile  its length to be at most
-     grant without     1 is granted a 2-flit minimal packet on       ``COLUMN_DEPTH``.
-     room              column 0, and its second place is past the
-                       buffer.
+1    Cycle, rule of    1. Minimal downstream starved. Tile 1 is      The grant stage makes no      ``follower_retry``
+     the grant stage   granted 2 flits of column 0 on the escape     offer for a VC from the
+                       VC, leaving 1 credit. 2. Tile 0 queues        cycle a refusal arrives
+                       escape requests of 2 and 1 flits for column   until its offers in flight
+                       0. The head is refused for credit and its     have all returned, then
+                       follower by the flag. 3. The refusal brings   offers again from the head.
+                       f to 1, so the follower is offered again and
+                       refused, every two cycles, after the credit
+                       is back at 3. Caught by the watchdog.
+2    Message, broken   1. Tile 0 is granted a 2-flit escape packet   A grant needs ``used`` plus   ``column_room``
+     on purpose:       and tile 1 a 2-flit minimal packet on column  its length to be at most
+     grant without     0, ``used`` 4. 2. Tile 0's first flit         ``COLUMN_DEPTH``.
+     room              arrives. 3. Tile 0's 1-flit escape packet is
+                       granted, and its place is past the buffer.
 3    Message, broken   1. Minimal downstream starved. Both tiles     The branch queue keeps one    ``escape_past_starved_minimal``
      on purpose: no    send 2-flit minimal broadcasts to both        entry for each escape VC.
      escape entry      columns. 2. Tile 1 is granted both of its
@@ -277,12 +349,37 @@ Row  Model, source     Failing case                                  Fix        
                        3. Tile 0's two minimal branches fill its
                        branch queue and are never granted, so its
                        escape packet is never split. Deadlock.
-4    Cycle, broken on  1. Tile 0 queues escape requests of 2 and 1   A follower is eligible only   ``follower_retry``
-     purpose:          flits for column 0 while tile 1 holds the     when the last offer of its
-     follower          column. 2. The head is refused and the        tile and VC at the slice was
-     eligible after a  follower is granted. Tile 0 sends the head's  granted.
-     refused head      branch under a grant made for the follower's
-                       length, so the route does not match.
+4    Cycle, broken on  1. Minimal downstream starved. Tile 1 is      A follower is eligible only   ``follower_retry``
+     purpose:          granted 2 escape flits on column 0. 2. Tile   when the last offer of its
+     follower          0 queues escape requests of 2 and 1 flits     tile and VC at the slice was
+     eligible after a  for column 0. The head is refused for         granted.
+     refused head      credit, and the follower is granted.
+                       3. The tile takes the grant for its
+                       2-flit head, while the grant stage paced one
+                       flit and offers its minimal packet, which is
+                       granted in the next cycle. The two windows
+                       of tile 0 overlap.
+5    Cycle, broken on  1. Tile 1 is granted 2 escape flits on        After a grant of length L in  ``column_busy``
+     purpose: slice    column 0 in cycle d. 2. Tile 0 is granted 2   cycle d, the slice grants
+     grants while the  minimal flits on column 0 in cycle d + 1.     nothing in cycles d + 1 to
+     column is busy    3. In cycle d + 5 both switch input           d + L - 1.
+                       registers hold a flit for column 0.
+6    Cycle, broken on  1. Tile 0 offers 2 minimal flits for column   After an offer of length L    ``offer_pacing``
+     purpose: grant    0 in cycle n and 1 escape flit for column 1   in cycle n, the grant stage
+     stage without     in cycle n + 1. 2. Both are granted. 3. The   makes no offer in cycles
+     pacing            second grant's header is due on ``branch_*``  n + 1 to n + L - 1.
+                       in the cycle of the first branch's payload.
+7    Message, broken   1. Tile 0's 2-flit minimal header arrives     The tile splits a packet      ``payload_gaps``
+     on purpose:       and the packet is split. 2. Its branch to     only once its tail has been
+     split from the    column 0 is granted and the header is sent.   in the link register.
+     header            3. The payload flit is sent before it has
+                       arrived on the link.
+8    Cycle, rule read  1. Tile 0 is granted 2 escape flits on        A grant decided in cycle d    ``column_room``
+     the other way:    column 0 in cycle d, then its 1-flit          counts in ``used`` for the
+     ``used`` takes a  follower in cycle d + 2, ``used`` 3 of 4.     decision of cycle d + 1.
+     grant one cycle   2. Its 2-flit minimal packet is granted in
+     late              cycle d + 3 against a ``used`` of 2, and
+                       its second place is past the buffer.
 ===  ================  ============================================  ============================  ===============================
 
 6.1 Bench tests
@@ -290,63 +387,122 @@ Row  Model, source     Failing case                                  Fix        
 
 ``follower_retry``
   Route tables at reset values, so group g goes to port g. Credit returns of
-  port 0, VC 0 are withheld while tile 1 sends two three-flit packets and
-  one two-flit packet to group 0 on VC 0, which leaves the count at 0. Tile 0
-  then sends one-flit packets on VC 0 with groups 0, 1 and 2 set, so it
-  raises requests for column 0 in consecutive cycles, and the grant stage
-  offers the second and third as followers of the first, which is refused
-  for credit. One-flit branches are needed here, because the follower
-  spacing keeps a longer packet's follower from being in flight when the
-  refusal arrives. The withheld returns are then given back, one a cycle,
-  with ``col_ready`` held high. Every branch of tile 0 must leave column 0
-  within 100 cycles of the last return, in split order, each with the
-  ``col_port`` and length of its own header. The run is repeated with the
-  count of port 0 left at 8 and tile 2 sending one-flit packets to port 3 on
-  VC 0 in the same cycles, so that tile 0's head offers are also refused by
-  arbitration, with the same checks.
+  port 0, VC 0 are withheld while tile 1 sends two three-flit packets and one
+  two-flit packet to group 0 on VC 0, which leaves the count at 0. Tile 0 then
+  sends one-flit packets on VC 0 with groups 0, 1 and 2 set, so it raises
+  requests for column 0 in consecutive cycles, and the grant stage offers the
+  second and third in the next two cycles as followers of the first, which is
+  refused for credit. One-flit branches are used because a one-flit offer
+  paces nothing, so both followers are in flight when the refusal arrives.
+  The withheld returns are then given back, one a cycle, with ``col_ready``
+  held high. Every branch of tile 0 must leave column 0 within 100 cycles of
+  the last return, in split order, each with the ``col_port`` and length of
+  its own header. The run is repeated with the count of port 0 left at 8 and
+  tile 2 sending one-flit packets to port 3 on VC 0 in the same cycles, so
+  that tile 0's head offers are also refused by arbitration, with the same
+  checks.
 
 ``column_room``
-  ``col_ready`` of column 0 is held low while all eight tiles send
-  three-flit packets on distinct ports and VCs of column 0, so that credit
-  never limits the grants. After 60 cycles ``col_ready`` is raised. Every
-  flit must leave exactly once and every packet contiguous, and an assertion
-  bound to the slice checks that ``used`` never exceeds ``COLUMN_DEPTH`` and
-  that no write lands on a filled slot. While the column is held, exactly
-  three packets may be granted to it: two fill six places, the first flit
-  moves into the output register and frees its place, and the third fills
-  the buffer to eight.
+  ``col_ready`` of column 0 is held low while all eight tiles send three-flit
+  packets on distinct ports and VCs of column 0, so that credit never limits
+  the grants. After 60 cycles ``col_ready`` is raised. Every flit must leave
+  exactly once and every packet contiguous, and an assertion bound to the
+  slice checks that ``used`` never exceeds ``COLUMN_DEPTH`` and that no flit
+  is written to a slot that still holds one. While the column is held,
+  exactly three packets may be granted to it: two fill six places, the first
+  flit moves into the output register and frees its place, and the third
+  fills the buffer to eight. The run is repeated with tiles 0 to 3 sending
+  one-flit packets and tiles 4 to 7 two-flit packets, so that a grant often
+  follows a one-flit grant in the next cycle while the buffer fills, with the
+  same checks.
 
 ``escape_past_starved_minimal``
-  Credit returns of VCs 0 and 1 are withheld on every port for the whole
-  run. Tiles 0 and 1 each send minimal three-flit packets to all 64 groups
-  on VCs 0 and 1 until their links stop taking flits, which fills every
-  ungranted branch entry that minimal traffic may use. Each tile then sends
-  20 escape packets of one to three flits on VCs 2 and 3 to random groups.
-  Every escape packet must leave its columns within 2,000 cycles, in split
-  order per tile and VC, while the minimal VCs stay blocked.
+  Credit returns of VCs 0 and 1 are withheld on every port for the whole run.
+  Tiles 0 and 1 each send minimal three-flit packets to all 64 groups on VCs 0
+  and 1 until their links stop taking flits, which fills every ungranted
+  branch entry that minimal traffic may use. Each tile then sends 20 escape
+  packets of one to three flits on VCs 2 and 3 to random groups. Every escape
+  packet must leave its columns within 2,000 cycles, in split order per tile
+  and VC, while the minimal VCs stay blocked.
+
+``column_busy``
+  Route tables at reset values. Tile 1 sends 20 three-flit packets on VC 2 to
+  group 0 and tile 0 sends 20 two-flit packets on VC 0 to group 1, both at
+  link rate, with ``col_ready`` high and every credit returned in the cycle
+  after its flit leaves. The two tiles then offer to column 0 in overlapping
+  cycles, so offers arrive while the column is busy after a grant. Every
+  packet must leave column 0 once and contiguous, with the ``col_port`` and
+  ``col_vc`` of its own header, in split order per tile and VC. An assertion
+  bound to column slice 0 checks that at most one switch input register
+  targets column 0 in any cycle, and that no grant follows a grant of length
+  L within L - 1 cycles. The run is repeated with tile 0 sending one-flit
+  packets, so that grants to column 0 come in consecutive cycles.
+
+``offer_pacing``
+  Route tables at reset values and no other traffic. Tile 0 sends, at link
+  rate, packets that alternate between two flits on VC 0 to group 0 and one
+  flit on VC 2 to group 8, followed by three-flit packets on VC 1 with groups
+  0 and 8 set. Its grant stage then has offers for two idle columns ready in
+  consecutive cycles, and both columns grant them. An assertion bound to
+  tile 0's branch pins checks that every branch header is on ``branch_*``
+  exactly two cycles after its grant on ``credit_grant_*``, and that the
+  branch's flits follow on consecutive cycles with ``branch_valid`` high.
+  Every branch must reach its column contiguous and in split order per VC.
+
+``payload_gaps``
+  Tile 0 sends two- and three-flit packets on VCs 0 and 2 to groups 0 and 8,
+  with ``link_valid`` low for one to three cycles, chosen at random, between
+  the flits of each packet. Tile 1 sends one-flit packets to group 1 at link
+  rate in the same cycles. No request of tile 0 may be on
+  ``credit_request_*`` before its packet's tail has been in the link
+  register, every branch of tile 0 must be on ``branch_*`` on consecutive
+  cycles, and every packet must reach its column contiguous. In a second run
+  with tile 1 idle, the first branch of each packet of tile 0 must be on the
+  column bus exactly 10 cycles after its tail was on the link pins.
 
 7 Fault runs
 ============
 
 ``make model-fault`` builds both models with one rule broken and passes only
-when rumur reports the expected error. The broken rules and their results
-are given in the table below.
+when rumur reports the expected error. The broken rules and their results are
+given in the table below.
 
-===============  =================================  =====================  =======  ====
-Model            Broken rule                        Error reported         States   Time
-===============  =================================  =====================  =======  ====
-credit_messages  Grant without the room check       column buffer          32,960   1 s
-                 (``CHECK_ROOM`` false)             overflow
-switch_pipeline  No retry wait after a refusal      no progress with       113,193  13 s
-                 (``RETRY_FROM_HEAD`` false),       every neighbour ready
-                 scenario 0 only
-===============  =================================  =====================  =======  ====
+===============  =================================  =======================  ======  ====
+Model            Broken rule                        Error reported           States  Time
+===============  =================================  =======================  ======  ====
+credit_messages  Grant without the room check       column buffer overflow   16,834  1 s
+                 (``CHECK_ROOM`` false)
+switch_pipeline  Grant while the column is busy     two tiles write one      33,352  1 s
+                 (``CHECK_BUSY`` false)             column in one cycle
+===============  =================================  =======================  ======  ====
 
-Rows 3 and 4 of the counterexample table came from two more variants, made
-with sed on a copy of each model. Removing the escape entry replaces
-``(v = MINIMAL & escape_entries(t) = 0 ? 1 : 0)`` by 0 in
-``credit_messages.m``, and rumur reports a deadlock after 797,659 states in
-22 s. Removing the follower check deletes ``& (!o.follows |
-!refused[c][t][o.vc])`` from ``eligible`` in ``switch_pipeline.m``, and
-rumur reports "route does not match the branch" after 227,104 states in
-18 s. Both are run with the flags that ``make model`` uses.
+``make model-fault`` took 15 s with the compilations. The other rows of the
+counterexample table came from variants made with sed on a copy of each
+model, run with the flags that ``make model`` uses. They are given in the
+table below.
+
+===  ===============  =====================================  ================================  =======  ====
+Row  Model            Edit                                   Error reported                    States   Time
+===  ===============  =====================================  ================================  =======  ====
+1    switch_pipeline  ``RETRY_FROM_HEAD`` false              no progress with every neighbour  324,655  22 s
+                                                             ready
+3    credit_messages  ``(v = MINIMAL & escape_entries(t) =   deadlock                          343,575  8 s
+                      0 ? 1 : 0)`` replaced by 0
+4    switch_pipeline  ``& (!o.follows | !refused[c][t]       granted windows of one tile       116,502  5 s
+                      [o.vc])`` deleted from ``eligible``    overlap
+6    switch_pipeline  ``PACE_OFFERS`` false                  granted windows of one tile       12,204   <1 s
+                                                             overlap
+7    credit_messages  Split condition ``= packets[t][v]      branch flit sent before it        1,623    <1 s
+                      [split_packet[t][v]].length``          arrived
+                      replaced by ``>= 1``
+===  ===============  =====================================  ================================  =======  ====
+
+Row 8 came from a copy of the cycle model whose room term also
+subtracts the length granted in the cycle before. It reported "column buffer
+overflow" after 11,232 states in under 1 s.
+
+Three more edits of the cycle model were run to see that the room, the credit
+and the window checks are reached. Without the room term of ``eligible`` it
+reports "column buffer overflow", without the credit term "credit count below
+zero", and with ``ARRIVAL_DELAY`` at 4 "flit outside its granted window", each
+within 15,000 states.

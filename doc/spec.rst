@@ -16,7 +16,7 @@ with hold also met at the fast corner (FF, 0.77 V, 0 C), and it has no macros.
 Ports, registers and their cycle timing are given in the Brezice-MCR interface
 specification, and the grant and column rules in the Brezice-MCR top
 microarchitecture. Every figure below that is not read from the kit is an
-estimate or a derivation, and none is a measured result.
+estimate or a derivation, unless the run that measured it is named.
 
 1 Levels
 ========
@@ -137,9 +137,10 @@ fields in bits 111:66 and a CRC-16 over bits 111:0 in bits 127:112. The
 CRC's polynomial, start value and check values are given in the Brezice-MCR
 interface specification, section 1.1.
 
-The length field exists so that a request can carry the packet's length
-before the payload has arrived. It is covered by the CRC, and a length of 0
-is a format error, dropped and counted like an empty bitmap.
+The length field is carried by every request of the packet to the grant
+stage and the column slice, which space their grants by it. It is covered by
+the CRC, and a length of 0 is a format error, dropped and counted like an
+empty bitmap.
 
 Inside the tile a flit is stored as a 137-bit SEC-DED codeword (128 data and
 9 check bits). The bitmap of each stored header is also kept, unprotected,
@@ -195,8 +196,10 @@ in the loop.
 
 Each VC has one pending bitmap. When it empties it loads the stored bitmap of
 the VC's next packet, and a VC with nothing pending loads straight from the
-link register, which gives the first split in cycle 2. A second short packet
-on a VC therefore never overwrites the first one's destinations.
+link register. A second short packet on a VC therefore never overwrites the
+first one's destinations. A packet is split only once its tail has arrived,
+so the first split of a packet of L flits on consecutive cycles is in cycle
+L + 1. A packet that is still arriving holds back only its own VC.
 
 4.3 Branch queue and output stage
 ---------------------------------
@@ -207,12 +210,15 @@ output stage raises one request per branch, a one-cycle pulse on
 ``credit_request_valid[v]`` with its port and length, in the cycle after the
 split and in parallel with the header rewrite. At most four requests of one
 VC are ungranted at a time, so an escape VC with a fifth entry holds its
-request until a grant arrives. A granted branch is always sent and never
-waits for the column, because the column's room is reserved at grant. It
-waits only for payload that has not arrived on the link.
+request until a grant arrives. A granted branch is always sent, header first
+and then its payload on consecutive cycles. It never waits for the column,
+because the column's room is reserved at grant, and never for payload,
+because its packet was complete before the split.
 
-The tile's latency from link pin to branch pin is 8 cycles, given cycle by
-cycle in the Brezice-MCR interface specification, section 4.4.
+The tile's latency from a header on the link pins to its first branch header
+on the branch pins is L + 7 cycles for a packet of L flits on consecutive
+cycles, 8, 9 or 10 cycles, given cycle by cycle in the Brezice-MCR interface
+specification, section 4.4.
 
 5 Top
 =====
@@ -229,30 +235,42 @@ Unit                    Copies  Function                              Flops
 Reset synchronisers     2       One per clock, with equal-depth       60 in all
                                 pipelines to the tiles and the top
 Grant stage             8       Queue of 4 requests per VC, at most   150 each
-                                one offer a cycle, follower offers
+                                one offer a cycle, follower offers,
+                                offers spaced by their length
 Route queue             8       8 entries of column, port, VC and     90 each
                                 length, steers its tile's flits
 Switch input register   8       Registers the tile's branch bus       132 each
                                 beside the tile
-Column slice            8       32 credit counts, 8 offer registers,  1,480 each
-                                arbiter with two segments, output
-                                buffer of ``COLUMN_DEPTH`` flits,
-                                column output register
+Column slice            8       32 credit counts, 8 offer registers,  To be
+                                round-robin arbiter, scheduled        measured
+                                writes into a FIFO of
+                                ``COLUMN_DEPTH`` flits, column
+                                output register
 Ring agent              1       On ``ring_clk``, one outstanding      90
                                 command, time-out of 256 cycles,
                                 own registers
 ======================  ======  ====================================  ==========
 
-The total is about 15,000 flops, of which the eight output buffers hold
-8,704 (8 slices by 8 flits by 136 bits with port and VC).
+The eight output buffers hold 8,704 flops (8 slices by 8 places by 131 bits of
+flit and 5 of port and VC). The flops and cells of the top as a whole are to
+be measured by its trial synthesis.
 
 5.2 Path
 --------
 
-A header's first branch reaches the column bus 10 cycles after it is on the
-block's link pins. The registers of that path are given in the Brezice-MCR
-top microarchitecture, section 1. The offer crosses the block in cycle 4 and
-the grant in cycle 6, each registered at both ends.
+A header's first branch reaches the column bus L + 9 cycles after it is on
+the block's link pins, for a packet of L flits on consecutive cycles: 10, 11
+or 12 cycles for L = 1, 2 or 3, against the limit of 12. The registers of that
+path are given in the Brezice-MCR top microarchitecture, section 1. The offer
+crosses the block in cycle L + 3 and the grant in cycle L + 5, each registered
+at both ends.
+
+Every arrival at a column is known at grant. A grant stage spaces its offers
+by their length, and a slice grants nothing for L - 1 cycles after a grant of
+L flits. A packet granted by a decision in cycle d is in its tile's switch
+input register in cycles d + 4 to d + 3 + L, and at most one tile writes a
+column in any cycle. Each column buffer is therefore a FIFO with a single
+write port.
 
 6 Floorplan
 ===========
@@ -383,10 +401,10 @@ Edge     Pins
 =======  ======================================================================
 South    ``link_*`` and ``link_credit``, with tiles k and k + 4 in the x span
          of tile column k, and ``scan_*`` of tiles 0 to 3 and of the top's
-         chains 96 to 107
+         chains 96 to 111
 North    ``col_*``, ``col_ready`` and ``credit_*``, with column c in x =
          47.52c to 47.52(c + 1) um, ``clk`` and ``rst_n`` at x = 190.08 um,
-         and ``scan_*`` of tiles 4 to 7 and of the top's chains 108 to 119
+         and ``scan_*`` of tiles 4 to 7 and of the top's chains 112 to 127
 East     ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``,
          ``scan_en``
 =======  ======================================================================
@@ -581,8 +599,8 @@ Level   Chain      Clock           Block port bits           Capacity
 ======  =========  ==============  ========================  ==============
 Tile t  0 to 10    ``clk``         12t to 12t + 10           6,600 flops
 Tile t  11         ``ring_clk``    12t + 11                  600 flops
-Top     0 to 22    ``clk``         96 to 118                 13,800 flops
-Top     23         ``ring_clk``    119                       600 flops
+Top     0 to 30    ``clk``         96 to 126                 18,600 flops
+Top     31         ``ring_clk``    127                       600 flops
 ======  =========  ==============  ========================  ==============
 
 The tile's 5,000 estimated core flops fill its 11 core chains to about 455
@@ -702,10 +720,10 @@ about 300 um, in its 0.57 ns.
 11.1 Branch queue
 -----------------
 
-A branch queue entry is written at the split (edge 3 of the latency table in
-the Brezice-MCR interface specification, section 4.4) and freed when the
-branch's tail enters the branch output register (edge 10 for a three-flit
-branch), so it lives about 8 cycles. A VC sending three-flit branches back
+A branch queue entry is taken at the split (cycle 4 for a three-flit packet
+in the latency table of the Brezice-MCR interface specification, section
+4.4) and freed when the branch's tail enters the branch output register
+(cycle 12), so it lives about 8 cycles. A VC sending three-flit branches back
 to back starts one branch every 3 cycles, so it holds 8 / 3, rounded up to 3
 entries, at once. One entry is reserved for each escape VC, so that the two
 escape VCs can never block each other, which makes 3 + 2 = 5 the smallest
@@ -720,39 +738,53 @@ what the function needs, and nothing is added to reach a size.
 -------------------
 
 Each grant stage holds 4 requests per VC. The result of an offer is known 3
-cycles after it is made, so a VC sending one-flit branches needs 3 offers in
-flight, queue entries 0 to 2. The ``more`` hint of the third offer looks at
-entry 3. Four entries therefore cover the offers in flight and the hint, and
-the tile holds back a fifth ungranted request of a VC.
+cycles after it is made, so a VC sending one-flit branches, one offer a
+cycle, has 3 offers in flight, queue entries 0 to 2. In the cycle in which the
+first result arrives the next offer is for entry 3, while the granted head
+leaves the queue only at the end of that cycle. Four entries therefore keep
+one offer a cycle, and the tile holds back a fifth ungranted request of a VC.
+Longer branches are offered at most one every L cycles and need fewer
+entries.
 
 11.3 Column buffer
 ------------------
 
-A grant reserves room for the whole packet in the column's output buffer, and
-its flits leave the reservation as they move into the column output register.
-From the pipeline of the Brezice-MCR top microarchitecture, section 1, a
-grant loaded at edge 6 gives its header in the column output register at edge
-10, so a flit holds its place for 4 cycles plus its position in the packet.
-The use of the buffer for back-to-back three-flit packets A, B and C on one
-column is given in the table below, with ``used`` after each edge. A grant
-decision sees ``used`` as registered at the start of its cycle and not a flit
-that leaves in the same cycle, because ``col_ready`` arrives late in the
-cycle.
+A grant reserves room for the whole packet in the column's output buffer,
+and its flits leave the reservation as they move into the column output
+register. A decision in cycle d adds the packet's length to ``used`` from
+cycle d + 1, and the packet's flits move into the column output register at
+the ends of cycles d + 4 to d + 3 + L, so a flit holds its place for 4 cycles
+plus its position in the packet. A decision sees ``used`` as registered at
+the start of its cycle and not a flit that leaves in the same cycle, because
+``col_ready`` arrives late in the cycle.
 
-=====  ===============  ======================  ======  ====================
-Edge   Grant            Flits that leave        Used    Needed by the grant
-=====  ===============  ======================  ======  ====================
-6      A (3)                                    3
-9      B (3)                                    6       3 + 3 = 6
-10                      A header                5
-11                      A payload               4
-12     C (3)            A tail                  6       4 + 3 = 7
-13                      B header                5
-=====  ===============  ======================  ======  ====================
+The use of the buffer for back-to-back three-flit packets A to D on one
+column is given in the table below, with ``used`` as each cycle sees it. The
+column is busy for two cycles after each decision, so the decisions are
+three cycles apart, and the column output register takes a flit in every
+cycle from cycle 4 on.
 
-Full-rate chaining therefore needs 7 places. ``COLUMN_DEPTH`` is 8 so that a
-one-cycle gap in a packet (a payload flit that the tile waits for) keeps the
-next grants on time, where the need rises to 8.
+=====  ==========  ========================  ======  ====================
+Cycle  Decision    Flit that moves into the  Used    Needed by the
+                   output register                   decision
+=====  ==========  ========================  ======  ====================
+0      A (3)                                 0       0 + 3 = 3
+3      B (3)                                 3       3 + 3 = 6
+4                  A header                  6
+5                  A payload                 5
+6      C (3)       A tail                    4       4 + 3 = 7
+7                  B header                  6
+8                  B payload                 5
+9      D (3)       B tail                    4       4 + 3 = 7
+=====  ==========  ========================  ======  ====================
+
+At full rate one flit moves into the output register in every cycle, and a
+decision in cycle d is for the packet whose header moves at the end of cycle
+d + 4. The decision therefore sees the four flits that move at the ends of
+cycles d to d + 3, here the last flit of the packet two before and the three
+of the packet before, and needs L more places. Full-rate chaining needs
+4 + 3 = 7 places for any mix of lengths, and ``COLUMN_DEPTH`` is 8, the next
+power of two, so that the FIFO's pointers wrap as plain binary counters.
 
 11.4 Horizontal wiring of the top
 ---------------------------------
@@ -769,15 +801,15 @@ Group                                     Per unit   Units      Wires
 ========================================  =========  =========  ===========
 Switch bus (data 128, valid, head, tail,  140        8 tiles    1,120
 poison, column 3, port 3, VC 2)
-Offer (valid, VC 2, port 6, length 2,     13         8 tiles    104
-``follows``, ``more``)
+Offer (valid, VC 2, port 6, length 2,     12         8 tiles    96
+``follows``)
 Grant (valid, tile 3, VC 2)               6          8 slices   48
 Ring hop (valid, data 8)                  9          4 hops     36
 Request error and overflow flags to the   1          8          8
 agent
 Resets, ``scan_en``, clock trunk          about 12              12
 Top scan chains                           about 4               4
-Total                                                           1,332
+Total                                                           1,324
 ========================================  =========  =========  ===========
 
 The tracks at that cut are counted in the table below, from the kit's pitches
@@ -796,8 +828,8 @@ The count is 107% of the M4 and M6 tracks, so the long wires also need M2 in
 the central channel (330 tracks, shared with the rails and the cells' own
 pins) and the router's capacity on M4 and M6 there must not be reduced. If
 the slice keeps the port and VC of each granted packet and the grant
-stage takes a grant's VC from its own offers, the count falls by 56 to 1,276
-(103%). Nothing else may run along the channel that can run elsewhere. The
+stage takes a grant's VC from its own offers, the count falls by 56 to 1,268
+(102%). Nothing else may run along the channel that can run elsewhere. The
 global route of the block, at zero overflow, decides.
 
 12 Threshold voltage mix
@@ -823,7 +855,9 @@ in one cycle                loop holds only the lowest-bit isolate, the
                             SLVT goes there first.
 The first branch must       Pending bitmap from the link register, request
 leave within 12 cycles      from the split result, no top register on the
-                            links, 8 cycles at the tile and 10 at the block.
+                            links. L + 7 cycles at the tile and L + 9 at the
+                            block, so a three-flit packet meets the limit
+                            with no cycle to spare.
 The split engine is the     It sits south of centre, outside the M6 band,
 densest, highest-toggling   so its straps get full M5 and M6, and its straps
 logic and wants the         are denser. Three strap pairs feed the cells
@@ -838,19 +872,21 @@ The grant path can span     Offers and grants are registered at both ends,
 the block's width           and the tile gives the grant 0.70 ns outside.
 ``col_ready`` is used       It has 0.34 ns from the pin to the enable, and
 unregistered                the column output register sits at the slice.
-Horizontal wires exceed     Counted at 1,332 against 1,242 M4 and M6 tracks
+Horizontal wires exceed     Counted at 1,324 against 1,242 M4 and M6 tracks
 the M4 and M6 tracks        (section 11.4). The reductions given there and
                             M2 in the channel are the margin, and the
                             block's global route decides.
-The column buffers exceed   The top's flops are estimated at 15,000, and
-the top's estimates         its own instances at two to three times the
-                            16,000 estimate. The slices do not fit their
-                            share of the central channel (section 6.5).
-                            The first synthesis sets the figure, and the
-                            floorplan or ``COLUMN_DEPTH`` follows.
-The top's scan chains       The 23 core chains of the top hold 13,800
-cannot hold its flops       flops against about 15,000 estimated. The
-                            first synthesis sets the figure, and the chain
-                            length limit or the top's chain count must
-                            then be revisited.
+The column buffers exceed   Every arrival at a column is scheduled at
+the top's estimates         grant, so each buffer is a FIFO with one writer
+                            a cycle and no multiplexer before its slots
+                            (section 5.2). The top's cells are to be
+                            measured by its trial synthesis against the
+                            specification's bound of 48,000 logic cells,
+                            and the floorplan follows.
+The top's scan chains       The 31 core chains of the top hold 18,600
+cannot hold its flops       flops. The top of the first block placement
+                            needed 667 a chain in 23 chains, about 15,300
+                            flops (Block placement, runs R1 to R4). The
+                            count of the present top is to be measured at
+                            its first stitch.
 ==========================  ===============================================

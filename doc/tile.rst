@@ -29,8 +29,8 @@ Module                     Function                                           Fl
                            bits, one write port, header and payload reads
 ``mcr_buffer_control``     Slot pointers, valid and done marks, owed credits  52
 ``mcr_route_table``        128 entries of 6 bits, reset to the group number   768
-``mcr_split_engine``       Pending bitmaps, VC choice, split loop, waiting    457
-                           headers, branch pipeline register
+``mcr_split_engine``       Pending bitmaps, VC choice, open marks, split      457
+                           loop, waiting headers, branch pipeline register
 ``mcr_request_register``   Request valid, port, length and tag per VC         40
 ``mcr_header_rewrite``     Header correction, new bitmap and new CRC          124
 ``mcr_branch_queue``       ``BRANCH_DEPTH`` entries, grant register, split    959 at
@@ -48,24 +48,29 @@ default. Each entry adds 136 flops to the branch queue.
 ==========
 
 The path of a header's first branch is given in the table below for an idle
-tile, with the grant on the pins three cycles after the request. Each row
-names the register that is loaded at the start of the cycle.
+tile and a packet of L flits on consecutive cycles, with the grant on the
+pins three cycles after the request. Each row names the register that is
+loaded at the start of the cycle. For a one-flit packet the rows of cycles 1
+and L are the same cycle.
 
 =====  ======================================================================
 Cycle  Register and the logic in front of it
 =====  ======================================================================
 0      Header on the link pins
-1      Link register. CRC, format and VC checks, SEC-DED encoding and the
-       choice of the VC to split in cycle 2 follow in this cycle.
-2      Buffer slot and bitmap copy written. Pending bitmap and split bitmap
-       loaded from the link register. The first split runs in this cycle.
-3      Request register on ``credit_request_*``, branch pipeline register.
+1      Link register, with the header. CRC, format and VC checks and
+       SEC-DED encoding follow in this cycle.
+2      Buffer slot and bitmap copy of the header written
+L      Link register, with the tail. The choice of the VC to split in the
+       next cycle follows in this cycle.
+L + 1  Pending bitmap and split bitmap loaded. The first split runs in this
+       cycle.
+L + 2  Request register on ``credit_request_*``, branch pipeline register.
        The stored header is read and corrected (rewrite stage A).
-4      Rewrite stage B register. The new CRC is computed.
-5      Branch queue entry written and ready
-6      Grant on ``credit_grant_*``
-7      Grant register. The granted entry is found and its header selected.
-8      Branch header on ``branch_*``
+L + 3  Rewrite stage B register. The new CRC is computed.
+L + 4  Branch queue entry written and ready
+L + 5  Grant on ``credit_grant_*``
+L + 6  Grant register. The granted entry is found and its header selected.
+L + 7  Branch header on ``branch_*``
 =====  ======================================================================
 
 The request leaves from the split result, in parallel with the rewrite, so a
@@ -86,10 +91,10 @@ register, and the rest is written back as the VC's pending bitmap.
 
 The VC for the next cycle is chosen round robin from registered state only. A
 VC is eligible when it has a nonzero pending bitmap or a bitmap to load, when
-it will have fewer than four ungranted requests, and when the branch queue has
-room for it (section 5). The VC split in the current cycle is counted as if
-its split takes a request and an entry, whether or not its bitmap then turns
-out to be empty. The next split bitmap is the split result when the same VC
+the packet that it would split is complete, when it will have fewer than four
+ungranted requests, and when the branch queue has room for it (section 5).
+The VC split in the current cycle is counted as if its split takes a request
+and an entry, whether or not its bitmap then turns out to be empty. The next split bitmap is the split result when the same VC
 goes on without a reload, and otherwise a bitmap that does not depend on the
 split, so the loop ends in one AND-OR level.
 
@@ -99,6 +104,17 @@ bitmap when no header waits. Up to two headers can wait behind the packet
 being split. The cycle after a packet's last split therefore carries no split
 on that VC. A split is the packet's last when the VC's pending bitmap is zero
 in the cycle after it, and the branch carries that mark.
+
+Each VC has an open mark, set by an accepted header of two or three flits in
+the link register and cleared by the tail of its packet there. Only the
+newest packet of a VC can be open, because the flits of a VC arrive in order,
+and a dropped packet never sets the mark. The packet that a VC would split
+next (the packet being split, its next waiting header or the header in the
+link register that it would load) is complete unless it is the VC's open
+packet. A tail in the link register in the cycle of the choice counts as
+arrived, so a packet can be split from the cycle after its tail is in the
+link register. The term is taken from registers and the link register only
+and stays out of the split loop.
 
 4 Buffer slots and credits
 ==========================
@@ -117,15 +133,18 @@ in cycle n returns its credit in cycle n + 1. The owed count starts at three,
 which returns the three credits of every VC after reset. Because the count
 never exceeds the three credits of a VC, it is two bits wide.
 
-With a sender that sends in the cycle in which it sees a credit, back-to-back
-three-flit broadcasts on one VC leave with no idle cycle between packets. Each
-cycle that the sender takes to use a credit adds one idle cycle at each packet
-boundary, because the next packet's first payload flit needs the slot of the
-current packet's first payload flit.
+On one VC the next packet's tail needs the slot of the current packet's tail,
+which is freed only when the last branch sends that flit, and the next packet
+is split only after its tail has arrived. With a sender that sends in the
+cycle in which it sees a credit and with block timing, back-to-back
+three-flit broadcasts on one VC therefore leave seven idle cycles on
+``branch_*`` at each packet boundary, 192 flits in 199 cycles. Each cycle that
+the sender takes to use a credit adds one more. Branches of packets on other
+VCs fill these cycles when they are waiting.
 
-A payload flit has arrived when its slot is valid. The output stage sends a
-branch's payload flits as they arrive, so ``branch_valid`` is low between
-the flits of a branch only while a payload flit is still on its way.
+Because a packet is split only after its tail has arrived, every payload
+flit of a granted branch is already in its slot. The output stage sends the
+header and then the payload flits on consecutive cycles.
 
 5 Branch queue
 ==============
@@ -151,7 +170,10 @@ split order in a queue of four. A grant takes the head of the granted VC's
 queue and puts the entry into the grant order, a queue of ``BRANCH_DEPTH``
 entries. The output stage starts the branch at the head of the grant order,
 or the branch of the grant register when the grant order is empty, in the
-cycle after the previous branch's tail is loaded.
+cycle after the previous branch's tail is loaded. With the block's spacing of
+grants the output is free in the cycle in which a grant is in the grant
+register, so the grant order holds entries only under a top that grants
+earlier.
 
 6 Output stage
 ==============

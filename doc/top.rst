@@ -19,27 +19,34 @@ buffer.
 ==========
 
 The path of a header's first branch through the block is given in the table
-below, for an idle block with ``col_ready`` high.
+below for a packet of L flits (1 to 3) that arrive on consecutive cycles, in
+an idle block with ``col_ready`` high. The tile splits a packet only once its
+tail is in the link register, so every register from the pending bitmap on is
+loaded L - 1 cycles later than for a one-flit packet.
 
 =====  ======================================================================
 Cycle  Register loaded at the end of the cycle before, and its location
 =====  ======================================================================
 0      Header on the block's link pins, wired to the tile's link pins
-1      Tile link register
-2      Tile pending bitmap
-3      Tile request register, on ``credit_request_*``
-4      Grant stage request queue, beside the tile
-5      Column offer register, in the column slice
-6      Column grant register, on ``credit_grant_*``
-7      Tile grant register
-8      Tile branch output register, on ``branch_*``
-9      Switch input register, beside the tile
-10     Column output register, on ``col_*``
+1      Tile link register, with the header
+L      Tile link register, with the tail (the header of a one-flit packet)
+L + 1  Tile pending bitmap
+L + 2  Tile request register, on ``credit_request_*``
+L + 3  Grant stage request queue, beside the tile
+L + 4  Column offer register, in the column slice
+L + 5  Column grant register, on ``credit_grant_*``
+L + 6  Tile grant register
+L + 7  Tile branch output register, on ``branch_*``
+L + 8  Switch input register, beside the tile
+L + 9  Column output register, on ``col_*``
 =====  ======================================================================
 
-The offer from a grant stage crosses the block once in cycle 4, and the grant
-crosses back once in cycle 6. Both are registered at each end, so no cycle
-carries two crossings of the block.
+The first branch's header is therefore on ``col_*`` in cycle 10, 11 or 12 for
+a packet of one, two or three flits, and the branch's later flits follow on
+consecutive cycles through the same registers. The offer from a grant stage
+crosses the block once in cycle L + 3, and the grant crosses back once in
+cycle L + 5. Both are registered at each end, so no cycle carries two
+crossings of the block.
 
 2 Grant stage
 =============
@@ -64,17 +71,23 @@ four ungranted requests per VC therefore never finds its queue full.
 
 In each cycle the grant stage makes at most one offer, so its tile never gets
 more than one grant in a cycle. An offer carries the VC, the port, the length
-and two hints, ``follows`` and ``more``, and goes to the slice of the port's
-column.
+and the hint ``follows``, and goes to the slice of the port's column.
 
 The result of an offer made in cycle n is known to the grant stage in cycle
 n + 3, from the grant that the slice drives in cycle n + 2. An offer is in
 flight until then. Results come back in the order of the offers. For VC v
 with f offers in flight, the candidate is queue entry f. It may be offered
 with ``follows`` at 0 only when f is 0. It may be offered with ``follows`` at
-1 when f is 1 or 2 and entry f has the same column as entry f - 1. The hint
-``more`` is 1 when entry f + 1 exists and has the same column as entry f.
-Among the VCs with a candidate the grant stage chooses round robin.
+1 when f is 1 or 2 and entry f has the same column as entry f - 1. Among the
+VCs with a candidate the grant stage chooses round robin.
+
+After an offer of length L in cycle n, the grant stage makes no offer in
+cycles n + 1 to n + L - 1, for any VC, whether the offer is granted or not.
+An offer made in cycle n that is granted has its header on the tile's
+``branch_*`` in cycle n + 4 and its flits in cycles n + 4 to n + 3 + L. The
+branches of one tile's grants therefore never overlap, and no granted branch
+waits behind the one before it. A tile that sends a run of three-flit
+branches is offered one every three cycles.
 
 When a result arrives for VC v, f falls by one, and a grant also removes the
 head entry of the queue. An offer whose result arrives in a cycle no longer
@@ -82,13 +95,6 @@ counts in f for the choice made in that cycle. A refused offer makes the
 slice refuse every follower of the same VC and tile that is still in flight,
 so the queue is offered again from its head. The VC makes no offer from the
 cycle in which the refusal arrives until f has fallen to 0.
-
-A follower is offered no earlier than L cycles after the offer before it,
-where L is that offer's length. A column drains one flit a cycle, so a
-follower offered sooner would find the buffer full behind its own tile's
-packets, and its refusal would cost a whole retry. With this spacing a tile
-that sends a run of three-flit branches to one column is granted one every
-three cycles.
 
 3 Column slice
 ==============
@@ -101,70 +107,61 @@ credit return is registered at the pins and applied in the next cycle. An
 offer is eligible for credit when the count of its port and VC, plus a return
 to that count in the same cycle, covers the offer's length.
 
-3.2 Output buffer and segments
-------------------------------
+3.2 Output buffer room
+----------------------
 
-The output buffer holds ``COLUMN_DEPTH`` (8) flits in column order, which is
-the order of the places that the grants reserved, not the order in which the
-flits arrive. Two segments can be written in the same cycles, so a buffer
-read in arrival order would interleave their packets. Its room is shared out
-at grant time. ``used`` counts the flits that are in the buffer and the flits
-that are granted and not yet arrived, and a grant needs ``used`` plus its
-length to be at most ``COLUMN_DEPTH``. A flit leaves ``used`` when it moves
-into the column output register, and its place can be granted from the next
-cycle.
-
-The buffer is written by at most two tiles at a time, each into a segment of
-its own. The older segment's tile may still be sending when the newer one
-starts, and the newer segment begins after the last place that the older one
-has reserved. A segment is open when it is the newest, and it is closed as
-soon as a newer one is opened. Only the tile of the open segment can be
-granted more room in it. A segment ends when it is closed and every flit
-granted into it has arrived. A new segment can be opened when no segment is
-closed and not yet ended, and when the open segment, if there is one, is not
-held. The open segment is held while its tile's last grant had ``more`` at 1
-and fewer than four cycles have passed since that grant, which is the three
-cycles after it, so a tile that is sending a run of branches to one column
-keeps it, while a tile that stops asking releases it within four cycles. A
-segment whose last flit arrives in a cycle counts as ended from the next
-cycle.
+The output buffer is a FIFO of ``COLUMN_DEPTH`` (8) places, filled and read in
+arrival order. Its room is shared out at grant time. ``used`` counts the
+flits that are in the buffer and the flits that are granted and not yet
+arrived, and a grant needs ``used`` plus its length to be at most
+``COLUMN_DEPTH``. A grant adds its length to ``used`` in the cycle after the
+decision. A flit leaves ``used`` when it moves into the column output
+register, and its place can be granted from the next cycle.
 
 3.3 Arbitration
 ---------------
 
 In each cycle a slice grants at most one of the eight offers in its offer
-registers. An offer is eligible when it has credit and room, when it can
-write into the open segment or open a new one, and, for a follower, when the
-last offer of its tile and VC at this slice was granted. The tile of the open
-segment wins when its offer is eligible. Otherwise the slice grants round
-robin over the tiles from the one after the last new segment. Every term of
+registers. An offer is eligible when it has credit and room, when the column
+is free, and, for a follower, when the last offer of its tile and VC at this
+slice was granted. After a decision that grants a packet of length L in cycle
+d, the column is busy and the slice grants nothing in cycles d + 1 to
+d + L - 1. Among the eligible offers the slice grants round robin over the
+eight tiles, starting from the tile after the one granted last. Every term of
 eligibility is taken from the state at the start of the cycle, and the credit
 return of that cycle is its only bypass. A grant takes the length from the
-credit count and adds it to ``used``. A refused offer sets the refusal flag
-of its tile and VC, and a granted one clears it.
+credit count and adds it to ``used``. Every offer that is not granted is
+refused, including every offer in a busy cycle. A refused offer sets the
+refusal flag of its tile and VC, and a granted one clears it.
 
 3.4 Steering
 ------------
 
+A packet granted by a decision in cycle d is in its tile's switch input
+register in cycles d + 4 to d + 3 + L, on consecutive cycles. The busy cycles
+of section 3.3 keep the packets granted at one column from overlapping, so in
+any cycle at most one tile sends a flit to a column. The column input is the
+OR over the eight tiles of each switch input register's flit, gated by that
+tile's one-hot select of the column, and the buffer has a single write port.
+
 Each tile has a route queue in the top of eight entries, one per grant that
-has not yet passed its tail, with the column. Flits from a tile's switch
-input register go to the column at the head of its queue with that column's
-number, and the entry leaves the queue with the branch's tail.
-The port within the column and the VC do not travel with the flits. Each
-slice keeps them for every packet that it has granted and that has not fully
-arrived, in grant order per segment, and stores them with each flit. This
-keeps the switch bus of each tile to the flit, its three sidebands, a valid
-bit and the column number, because the horizontal wiring across the central
-channel is the block's scarcest resource.
+has not yet passed its tail, with the column. The flits in a tile's switch
+input register are sent to the column at the head of its queue, and the
+entry leaves the queue with the branch's tail. The port within the column
+and the VC do not travel with the flits. Each slice keeps them for every
+packet that it has granted, in grant order, which is also the order of
+arrival, and stores them with each flit. This keeps the switch bus of each
+tile to the flit, its three sidebands, a valid bit and the column number,
+because the horizontal wiring across the central channel is the block's
+scarcest resource.
 
 3.5 Column output
 -----------------
 
-The column output register loads when it is empty or when ``col_ready`` is 1,
-from the head of the buffer. When the head place holds no flit and its flit
-arrives in that cycle, the flit passes straight into the register, whether or
-not later places hold flits. ``col_ready`` drives this enable without a
-register.
+The column output register loads when it is empty or when ``col_ready`` is 1.
+It takes the oldest stored flit, or, when no flit is stored, the flit that
+arrives in that cycle, which then passes straight into the register.
+``col_ready`` drives this enable without a register.
 
 3.6 Grant wiring
 ----------------
@@ -174,6 +171,14 @@ grant bits of the eight slices for one tile are ORed on their way to it. The
 VC of a grant is not sent back. The grant stage knows it from the record of
 its own offer two cycles earlier and drives ``credit_grant_vc`` from that
 record, beside the tile.
+
+3.7 Fairness
+------------
+
+The round robin chooses only among the offers present in a free cycle. A
+tile whose offers reach a column only in the cycles in which the column is
+busy with another tile's back-to-back run is therefore refused until that run
+ends. A run lasts only as long as its tile has requests to that column.
 
 4 Resets
 ========
@@ -268,30 +273,32 @@ after it is set in the core domain and reads clear at the same distance after
 
 Each column slice stores its buffered flits in ``COLUMN_DEPTH`` slots of 131
 bits in flops, each holding a flit with its ``head``, ``tail`` and ``poison``
-bits. Beside the slots, a tag of 5 bits for each place holds the port within
-the column and the VC. The tags of the places that a grant reserves are
-written in the next cycle, and a place is not reserved again before its flit
-has left, so the tag stays valid until then. Each slot has a filled bit, and
-the buffer has a read index that points to the oldest place in column order.
+bits. The slots form a FIFO. Each slot is a clock-gated register loaded
+straight from the column input, so no multiplexer sits in front of its data
+inputs. An arriving flit is written at the write pointer, which then
+advances, and the read pointer advances with every flit that the column
+output register takes. Both pointers carry a wrap bit, so that a full buffer
+and an empty one differ. A flit that passes straight into the register
+because the buffer is empty advances both pointers and is not stored.
 
-The buffer has one write port for each of the two segments. Grants reserve
-places in order, and a segment writes its flits at consecutive reserved
-places, so the two ports never write one slot. When the column output
-register loads and the slot at the read index is filled, it takes that slot.
-When the slot is not filled and a segment writes it in that cycle, the flit
-passes straight into the register and is not stored. The register takes the
-tag of the place with the flit, and the read index advances with every flit
-that the register takes. The data selects of the slots and of the register
-come from registered state, and only the enables depend on the flits
-arriving and on ``col_ready``.
+Beside the slots, a tag of 5 bits for each place holds the port within the
+column and the VC. A grant writes the tags of the L places that it reserves,
+from the slice's reserve pointer, in the cycle after the decision. Grants are
+in arrival order, so the tags line up with the flits that arrive later, and a
+place is not reserved again before its flit has left, so the tag stays valid
+until then. The register takes the tag of the place with the flit. Its data
+select comes from the pointers alone, and only its enable depends on the
+arriving flit and on ``col_ready``.
 
 The sizes of the buffer are given in the table below, for one slice.
 
-==========================  =====  ====================================
+==========================  =====  ========================================
 Item                        Bits   Written
-==========================  =====  ====================================
-Slots                       1,048  By the two segments, from the switch
+==========================  =====  ========================================
+Slots                       1,048  From the column input, when a flit is
+                                   stored
 Tags                        40     At grant
-Filled bits, read index     11     On write and on leave
-Column output register      136    When it loads
-==========================  =====  ====================================
+Write and read pointers     8      When a flit arrives and when it leaves
+Reserve pointer             3      At grant
+Column output register      137    When it loads (flit, tag and valid bit)
+==========================  =====  ========================================

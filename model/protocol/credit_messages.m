@@ -99,6 +99,7 @@ type
 
   place_state: enum { FREE, RESERVED, WRITTEN };
 
+  -- The tag (VC) is written at grant. The tile is kept only for the checks.
   place: record
     state: place_state;
     tile:  tile_t;
@@ -143,9 +144,6 @@ var
   credit:          array [column_t] of array [vc_t] of credit_t;
   used:            array [column_t] of used_t;
   places:          array [column_t] of array [place_t] of place;
-  open_tile:       array [column_t] of tile_t;
-  write_place:     array [column_t] of array [tile_t] of place_t;
-  reserved:        array [column_t] of array [tile_t] of used_t;
   refused:         array [column_t] of array [tile_t] of array [vc_t] of boolean;
 
   -- column receiver
@@ -252,17 +250,44 @@ begin
   return true;
 end;
 
-function is_open(c: column_t; t: tile_t): boolean;
+-- The buffer is kept shifted so that place 0 is the oldest. Written places
+-- come first, then the places granted and not yet arrived.
+function write_index(c: column_t): used_t;
+var n: used_t;
 begin
-  return !isundefined(open_tile[c]) & open_tile[c] = t;
+  n := 0;
+  for i: place_t do
+    if places[c][i].state = WRITTEN then
+      n := n + 1;
+    end;
+  end;
+  return n;
 end;
 
--- a segment that is closed and still waits for flits
-function closed_waiting(c: column_t): boolean;
+-- A packet granted at the column that has not arrived yet. The slice is
+-- busy only in the cycles after a grant, before its flits arrive.
+function column_waiting(c: column_t): boolean;
 begin
-  return exists t: tile_t do
-    !is_open(c, t) & reserved[c][t] > 0
+  return exists i: place_t do places[c][i].state = RESERVED end;
+end;
+
+-- The block writes a column only in the window of its oldest granted
+-- packet. The message model takes a tile's flit at the column only when
+-- the place at the write index is reserved for that tile, and the cycle
+-- model checks the windows.
+function in_window(t: tile_t): boolean;
+var c: column_t;
+    i: used_t;
+begin
+  if route_count[t] = 0 then
+    return true;
   end;
+  c := route_queue[t][0].column;
+  i := write_index(c);
+  if i = COLUMN_DEPTH then
+    return true;
+  end;
+  return places[c][i].state = RESERVED & places[c][i].tile = t;
 end;
 
 function candidate(t: tile_t; v: vc_t): boolean;
@@ -293,12 +318,12 @@ begin
   c := o.column;
   return credit[c][o.vc] >= o.length
          & (used[c] + o.length <= COLUMN_DEPTH | !CHECK_ROOM)
-         & (is_open(c, t) | !closed_waiting(c))
          & (!o.follows | !refused[c][t][o.vc]);
 end;
 
 -- An eligible offer is refused only when it loses arbitration to an
--- eligible offer of another tile for the same column.
+-- eligible offer of another tile for the same column, or when the column
+-- may be busy with a packet granted before it.
 function competing(t: tile_t; c: column_t): boolean;
 begin
   return exists u: tile_t do
@@ -386,14 +411,11 @@ begin
     for i: place_t do
       clear_place(c, i);
     end;
-    undefine open_tile[c];
-    undefine write_place[c];
     for t: tile_t do
       for v: vc_t do
         refused[c][t][v] := false;
         delivered_upto[c][t][v] := 0;
       end;
-      reserved[c][t] := 0;
     end;
     undefine receiving[c];
   end;
@@ -448,7 +470,8 @@ end;
 ruleset t: tile_t; v: vc_t do
 rule "request"
   split_packet[t][v] < packet_limit(t, v)
-  & arrived[t][v][split_packet[t][v]] > 0
+  & arrived[t][v][split_packet[t][v]]
+    = packets[t][v][split_packet[t][v]].length
   & ungranted_count[t][v] < REQUEST_DEPTH
   & BRANCH_DEPTH - branch_entries(t) >
       (v = MINIMAL & escape_entries(t) = 0 ? 1 : 0)
@@ -581,7 +604,8 @@ rule "offer"
   & (grant ? eligible(t, make_offer(t, v))
            : in_flight[t][v] > 0
              & (!eligible(t, make_offer(t, v))
-                | competing(t, queue[t][v][in_flight[t][v]].column)))
+                | competing(t, queue[t][v][in_flight[t][v]].column)
+                | column_waiting(queue[t][v][in_flight[t][v]].column)))
 ==>
 var o: offer;
     c: column_t;
@@ -602,15 +626,11 @@ begin
     return;
   end;
 
+  if credit[c][o.vc] < o.length then
+    error "credit count below zero";
+  end;
   credit[c][o.vc] := credit[c][o.vc] - o.length;
   refused[c][t][o.vc] := false;
-  if !is_open(c, t) then
-    open_tile[c] := t;
-  end;
-  -- places are kept in column order from place 0
-  if isundefined(write_place[c][t]) then
-    write_place[c][t] := used[c];
-  end;
   for k: 0..MAX_LENGTH-1 do
     if k < o.length then
       if used[c] + k >= COLUMN_DEPTH then
@@ -623,7 +643,6 @@ begin
     end;
   end;
   used[c] := used[c] + o.length;
-  reserved[c][t] := reserved[c][t] + o.length;
 
   n := route_count[t];
   route_queue[t][n].column := c;
@@ -639,8 +658,7 @@ end;
 
 ruleset t: tile_t do
 rule "branch flit"
-  granted_count[t] > 0
-  & arrived[t][granted[t][0].vc][granted[t][0].packet] > granted[t][0].sent
+  granted_count[t] > 0 & in_window(t)
 ==>
 var b: granted_branch;
     f: flit;
@@ -654,6 +672,9 @@ begin
   f.packet := b.packet;
   f.index := b.sent;
   f.column := b.column;
+  if arrived[t][b.vc][b.packet] <= b.sent then
+    error "branch flit sent before it arrived";
+  end;
 
   if last_branch(t, b.vc, b.packet) then
     freed[t][b.vc][b.packet] := freed[t][b.vc][b.packet] + 1;
@@ -684,24 +705,18 @@ begin
     error "route does not match the branch";
   end;
   c := r.column;
-  if isundefined(write_place[c][t]) then
-    error "flit for a column with no segment";
+  if write_index(c) = COLUMN_DEPTH then
+    error "column buffer overflow";
   end;
-  i := write_place[c][t];
-  if places[c][i].state != RESERVED | places[c][i].tile != t then
-    error "write outside the segment";
+  i := write_index(c);
+  if places[c][i].state != RESERVED then
+    error "flit with no granted place";
+  end;
+  if places[c][i].vc != f.vc then
+    error "flit out of grant order at the column";
   end;
   places[c][i].state := WRITTEN;
   places[c][i].data := f;
-  reserved[c][t] := reserved[c][t] - 1;
-  if reserved[c][t] = 0 then
-    undefine write_place[c][t];
-  else
-    write_place[c][t] := i + 1;
-  end;
-  if forall u: tile_t do reserved[c][u] = 0 end then
-    undefine open_tile[c];
-  end;
 
   if f.index + 1 = r.length then
     for j: branch_index do
@@ -735,11 +750,6 @@ begin
   end;
   used[c] := used[c] - 1;
   clear_place(c, used[c]);
-  for u: tile_t do
-    if !isundefined(write_place[c][u]) then
-      write_place[c][u] := write_place[c][u] - 1;
-    end;
-  end;
 
   if v != f.vc | f.column != c then
     error "flit on the wrong column or VC";
@@ -818,31 +828,19 @@ begin
   return true;
 end;
 
-function buffer_counts_consistent(): boolean;
-var busy: used_t;
-    waiting: array [tile_t] of used_t;
+-- used counts the places from 0, the written ones ahead of the granted ones
+function buffer_in_order(): boolean;
+var seen_reserved: boolean;
 begin
   for c: column_t do
-    busy := 0;
-    for t: tile_t do
-      waiting[t] := 0;
-    end;
+    seen_reserved := false;
     for i: place_t do
-      if places[c][i].state != FREE then
-        if i >= used[c] then
-          return false;
-        end;
-        busy := busy + 1;
-        if places[c][i].state = RESERVED then
-          waiting[places[c][i].tile] := waiting[places[c][i].tile] + 1;
-        end;
+      if (places[c][i].state = FREE) != (i >= used[c]) then
+        return false;
       end;
-    end;
-    if busy != used[c] then
-      return false;
-    end;
-    for t: tile_t do
-      if waiting[t] != reserved[c][t] then
+      if places[c][i].state = RESERVED then
+        seen_reserved := true;
+      elsif places[c][i].state = WRITTEN & seen_reserved then
         return false;
       end;
     end;
@@ -858,8 +856,8 @@ invariant "link credits conserved"
 invariant "output credits conserved"
   output_credits_conserved();
 
-invariant "used counts every place in the buffer"
-  buffer_counts_consistent();
+invariant "used counts the buffer in arrival order"
+  buffer_in_order();
 
 -- The verifier reports a state with no rule as a deadlock. Every flit has
 -- been delivered here, or only the minimal VC waits for credit that its

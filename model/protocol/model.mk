@@ -47,20 +47,33 @@ define model_fault
 	  fi
 endef
 
+# Write a copy of a model with other sizes: name, source, sed edit. It fails
+# when the edit did not apply.
+define model_configure
+	@mkdir -p $(MODEL_BUILD)
+	sed $(3) $(2) > $(MODEL_BUILD)/$(1).m
+	@if cmp -s $(2) $(MODEL_BUILD)/$(1).m; then \
+	  echo "$(1): the size edit did not apply"; exit 1; fi
+endef
+
 .PHONY: model model-fault
 
+# The cycle model runs twice, with two-flit packets and a buffer of four,
+# and with three-flit packets and a buffer of five.
 model:
 	$(call model_check,credit_messages,$(MODEL_DIR)/credit_messages.m,stuck)
 	$(call model_check,switch_pipeline,$(MODEL_DIR)/switch_pipeline.m,off)
+	$(call model_configure,switch_pipeline_long,$(MODEL_DIR)/switch_pipeline.m,\
+	  -e 's/^  MAX_LENGTH:     2;/  MAX_LENGTH:     3;/' \
+	  -e 's/^  COLUMN_DEPTH:   4;/  COLUMN_DEPTH:   5;/')
+	$(call model_check,switch_pipeline_long,$(MODEL_BUILD)/switch_pipeline_long.m,off)
 
 # The message model with a grant that does not check room, and the cycle
-# model with the follower rule that lacks the retry from the head of the
-# queue (scenario 0 only, where the livelock is reached in seconds).
+# model with a slice that grants while its column is busy.
 model-fault:
 	$(call model_fault,credit_messages_fault,$(MODEL_DIR)/credit_messages.m,\
 	  -e 's/^  CHECK_ROOM:    true;/  CHECK_ROOM:    false;/',\
 	  'column buffer overflow',stuck)
 	$(call model_fault,switch_pipeline_fault,$(MODEL_DIR)/switch_pipeline.m,\
-	  -e 's/^  RETRY_FROM_HEAD: true;/  RETRY_FROM_HEAD: false;/' \
-	  -e 's/^ruleset s: scenario_t; starve/ruleset s: 0..0; starve/',\
-	  'no progress with every neighbour ready',off)
+	  -e 's/^  CHECK_BUSY:     true;/  CHECK_BUSY:     false;/',\
+	  'two tiles write one column in one cycle',off)

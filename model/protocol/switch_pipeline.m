@@ -14,17 +14,20 @@ const
   MINIMAL:        0;
   ESCAPE:         1;
   MAX_LENGTH:     2;
+  LONG:           MAX_LENGTH;
   CREDIT_INIT:    3;
   COLUMN_DEPTH:   4;
   QUEUE_DEPTH:    3;     -- requests per VC
   MAX_OFFERS:     3;     -- offers in flight per VC
   BRANCH_DEPTH:   4;     -- tile branch queue, one entry kept for the escape VC
   ROUTE_DEPTH:    6;
-  HOLD_CYCLES:    4;
+  ARRIVAL_DELAY:  3;     -- cycle after a decision to its header at the column
   SCRIPT_LENGTH:  3;     -- requests per tile and VC
-  SCENARIOS:      3;
+  SCENARIOS:      4;
   STALL_LIMIT:    12;
-  RETRY_FROM_HEAD: true;  -- false in the fault run
+  RETRY_FROM_HEAD: true;  -- false in a fault run
+  PACE_OFFERS:    true;   -- false in a fault run
+  CHECK_BUSY:     true;   -- false in the fault run
 
 type
   tile_t:         0..TILES-1;
@@ -38,16 +41,15 @@ type
   queue_index:    0..QUEUE_DEPTH-1;
   queue_count:    0..QUEUE_DEPTH;
   offer_count:    0..MAX_OFFERS;
-  branch_index:   0..BRANCH_DEPTH-1;
-  branch_count:   0..BRANCH_DEPTH;
   route_index:    0..ROUTE_DEPTH-1;
   route_count:    0..ROUTE_DEPTH;
   script_index:   0..SCRIPT_LENGTH-1;
   script_count:   0..SCRIPT_LENGTH;
   scenario_t:     0..SCENARIOS-1;
-  hold_t:         0..HOLD_CYCLES-1;
+  pace_t:         0..MAX_LENGTH-1;
+  due_t:          0..ARRIVAL_DELAY+MAX_LENGTH-1;
   stall_t:        0..STALL_LIMIT;
-  request_code:   0..4;  -- 0 none, else 1 + 2 * column + length - 1
+  request_code:   0..COLUMNS*MAX_LENGTH;  -- 0 none, else code(column, length)
 
   request: record
     column: column_t;
@@ -61,7 +63,6 @@ type
     column:  column_t;
     length:  length_t;
     follows: boolean;
-    more:    boolean;
   end;
 
   decision: record
@@ -95,18 +96,15 @@ type
     data:  flit;
   end;
 
-  granted_branch: record
-    vc:   vc_t;
-    id:   script_index;
-    sent: index_t;
-  end;
-
   place_state: enum { FREE, RESERVED, WRITTEN };
 
+  -- The tag (VC) is written at grant. The tile and the cycles left until
+  -- the flit is due are kept only for the checks.
   place: record
     state: place_state;
     tile:  tile_t;
     vc:    vc_t;
+    due:   due_t;
     data:  flit;
   end;
 
@@ -131,8 +129,6 @@ var
   request_pins:    array [tile_t] of array [vc_t] of boolean;
   request_tag:     array [tile_t] of array [vc_t] of boolean;
   tile_grant:      array [tile_t] of grant_pins;
-  branches:        array [tile_t] of array [branch_index] of granted_branch;
-  branch_total:    array [tile_t] of branch_count;
   branch_out:      array [tile_t] of branch_flit;
 
   -- grant stages
@@ -141,7 +137,7 @@ var
   expect_tag:      array [tile_t] of array [vc_t] of boolean;
   in_flight:       array [tile_t] of array [vc_t] of offer_count;
   retrying:        array [tile_t] of array [vc_t] of boolean;
-  pace:            array [tile_t] of array [vc_t] of 0..MAX_LENGTH-1;
+  pace:            array [tile_t] of pace_t;
   last_vc:         array [tile_t] of vc_t;
   offers:          array [tile_t] of offer;
   decisions:       array [tile_t] of decision;
@@ -155,11 +151,8 @@ var
   credit_return:   array [column_t] of credit_pins;
   used:            array [column_t] of used_t;
   places:          array [column_t] of array [place_t] of place;
-  write_place:     array [column_t] of array [tile_t] of place_t;
-  reserved:        array [column_t] of array [tile_t] of used_t;
-  open_tile:       array [column_t] of tile_t;
-  hold:            array [column_t] of hold_t;
-  last_new:        array [column_t] of tile_t;
+  busy:            array [column_t] of pace_t;
+  last_grant:      array [column_t] of tile_t;
   refused:         array [column_t] of array [tile_t] of array [vc_t] of boolean;
   output:          array [column_t] of column_flit;
 
@@ -175,40 +168,60 @@ var
 -- Scenarios
 -- ===========================================================================
 
--- Requests of each tile and VC in the order the tile raises them.
+function code(c: column_t; l: length_t): request_code;
+begin
+  return 1 + MAX_LENGTH * c + l - 1;
+end;
+
+-- Requests of each tile and VC in the order the tile raises them. LONG is
+-- the longest packet.
 function script(s: scenario_t; t: tile_t; v: vc_t; i: script_index): request_code;
 begin
   -- a run to one column that runs out of credit
   if s = 0 then
-    if t = 0 & v = MINIMAL then return (i = 2 ? 3 : 2); end;
-    if t = 1 & v = MINIMAL then return (i = 0 ? 2 : 0); end;
-    if t = 0 & v = ESCAPE then return (i = 0 ? 3 : 0); end;
+    if t = 0 & v = MINIMAL then return (i = 2 ? code(1, 1) : code(0, LONG)); end;
+    if t = 1 & v = MINIMAL then return (i = 0 ? code(0, LONG) : 0); end;
+    if t = 0 & v = ESCAPE then return (i = 0 ? code(1, 1) : 0); end;
     return 0;
   end;
 
-  -- two tiles writing one column in two segments
+  -- two tiles with back-to-back runs to one column
   if s = 1 then
-    if t = 0 & v = MINIMAL then return (i = 0 ? 2 : 0); end;
-    if t = 0 & v = ESCAPE then return (i = 0 ? 2 : (i = 1 ? 1 : 0)); end;
+    if t = 0 & v = MINIMAL then return (i = 0 ? code(0, LONG) : 0); end;
+    if t = 0 & v = ESCAPE then
+      return (i = 0 ? code(0, LONG) : (i = 1 ? code(0, 1) : 0));
+    end;
     if t = 1 & v = MINIMAL then return 0; end;
-    return (i = 0 ? 2 : (i = 1 ? 3 : 0));
+    return (i = 0 ? code(0, LONG) : (i = 1 ? code(1, 1) : 0));
   end;
 
   -- an escape run beside a minimal run on one column
-  if t = 0 & v = MINIMAL then return (i < 2 ? 4 : 0); end;
-  if t = 0 & v = ESCAPE then return (i = 0 ? 4 : 0); end;
-  if t = 1 & v = MINIMAL then return 0; end;
-  return (i = 0 ? 3 : 0);
+  if s = 2 then
+    if t = 0 & v = MINIMAL then return (i < 2 ? code(1, LONG) : 0); end;
+    if t = 0 & v = ESCAPE then return (i = 0 ? code(1, LONG) : 0); end;
+    if t = 1 & v = MINIMAL then return 0; end;
+    return (i = 0 ? code(1, 1) : 0);
+  end;
+
+  -- both tiles alternating columns
+  if t = 0 & v = MINIMAL then
+    return (i = 0 ? code(0, 1) : (i = 1 ? code(1, LONG) : 0));
+  end;
+  if t = 1 & v = MINIMAL then
+    return (i = 0 ? code(1, LONG) : (i = 1 ? code(0, LONG) : 0));
+  end;
+  if t = 0 & v = ESCAPE then return (i = 0 ? code(0, LONG) : 0); end;
+  return 0;
 end;
 
 function script_column(t: tile_t; v: vc_t; i: script_index): column_t;
 begin
-  return (script(scenario, t, v, i) - 1) / 2;
+  return (script(scenario, t, v, i) - 1) / MAX_LENGTH;
 end;
 
 function script_length(t: tile_t; v: vc_t; i: script_index): length_t;
 begin
-  return (script(scenario, t, v, i) - 1) % 2 + 1;
+  return (script(scenario, t, v, i) - 1) % MAX_LENGTH + 1;
 end;
 
 function script_done(t: tile_t; v: vc_t): boolean;
@@ -228,15 +241,15 @@ begin
   return issued[t][v] - granted_ids[t][v];
 end;
 
-function escape_entries(t: tile_t): 0..SCRIPT_LENGTH+BRANCH_DEPTH;
-var n: 0..SCRIPT_LENGTH+BRANCH_DEPTH;
+-- The branch on branch_* holds its entry of the branch queue until its
+-- tail has left.
+function escape_entries(t: tile_t): 0..SCRIPT_LENGTH+1;
+var n: 0..SCRIPT_LENGTH+1;
 begin
   n := ungranted(t, ESCAPE);
-  for i: branch_index do
-    if i < branch_total[t] then
-      if branches[t][i].vc = ESCAPE then
-        n := n + 1;
-      end;
+  if branch_out[t].valid then
+    if branch_out[t].data.vc = ESCAPE then
+      n := n + 1;
     end;
   end;
   return n;
@@ -246,9 +259,8 @@ end;
 -- branch queue and fewer than QUEUE_DEPTH ungranted requests of v. A grant
 -- in its grant register counts as taken.
 function may_request(t: tile_t; v: vc_t): boolean;
-var entries: 0..2*SCRIPT_LENGTH+BRANCH_DEPTH;
+var entries: 0..2*SCRIPT_LENGTH+1;
     waiting: script_count;
-    escape: 0..SCRIPT_LENGTH+BRANCH_DEPTH;
 begin
   if script_done(t, v) then
     return false;
@@ -260,32 +272,9 @@ begin
   if waiting >= QUEUE_DEPTH then
     return false;
   end;
-  entries := ungranted(t, MINIMAL) + ungranted(t, ESCAPE) + branch_total[t];
-  escape := escape_entries(t);
-  return BRANCH_DEPTH - entries > (v = MINIMAL & escape = 0 ? 1 : 0);
-end;
-
-function next_is_payload(t: tile_t): boolean;
-begin
-  if branch_total[t] > 0 then
-    return branches[t][0].sent > 0;
-  end;
-  return false;
-end;
-
-function is_open(c: column_t; t: tile_t): boolean;
-begin
-  return !isundefined(open_tile[c]) & open_tile[c] = t;
-end;
-
-function closed_waiting(c: column_t): boolean;
-begin
-  return exists t: tile_t do !is_open(c, t) & reserved[c][t] > 0 end;
-end;
-
-function held_open(c: column_t): boolean;
-begin
-  return !isundefined(open_tile[c]) & hold[c] > 0;
+  entries := ungranted(t, MINIMAL) + ungranted(t, ESCAPE)
+             + (branch_out[t].valid ? 1 : 0);
+  return BRANCH_DEPTH - entries > (v = MINIMAL & escape_entries(t) = 0 ? 1 : 0);
 end;
 
 function eligible(c: column_t; t: tile_t): boolean;
@@ -302,7 +291,7 @@ begin
   end;
   return count >= o.length
          & used[c] + o.length <= COLUMN_DEPTH
-         & (is_open(c, t) | (!closed_waiting(c) & !held_open(c)))
+         & (busy[c] = 0 | !CHECK_BUSY)
          & (!o.follows | !refused[c][t][o.vc]);
 end;
 
@@ -316,11 +305,26 @@ begin
   return (v = 0 ? 1 : 0);
 end;
 
+-- The FIFO is kept shifted so that place 0 is the oldest. Written places
+-- come first, then the places granted and not yet arrived.
+function write_index(c: column_t): used_t;
+var n: used_t;
+begin
+  n := 0;
+  for j: place_t do
+    if places[c][j].state = WRITTEN then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
 procedure clear_place(c: column_t; i: place_t);
 begin
   places[c][i].state := FREE;
   undefine places[c][i].tile;
   undefine places[c][i].vc;
+  undefine places[c][i].due;
   undefine places[c][i].data;
 end;
 
@@ -350,24 +354,21 @@ begin
       expect_tag[t][v] := true;
       in_flight[t][v] := 0;
       retrying[t][v] := false;
-      pace[t][v] := 0;
       for i: script_index do
         delivered[t][v][i] := false;
       end;
     end;
     tile_grant[t].valid := false;
     undefine tile_grant[t].vc;
-    undefine branches[t];
-    branch_total[t] := 0;
     branch_out[t].valid := false;
     undefine branch_out[t].data;
+    pace[t] := 0;
     last_vc[t] := ESCAPE;
     offers[t].valid := false;
     undefine offers[t].vc;
     undefine offers[t].column;
     undefine offers[t].length;
     undefine offers[t].follows;
-    undefine offers[t].more;
     decisions[t].valid := false;
     undefine decisions[t].vc;
     undefine decisions[t].granted;
@@ -390,12 +391,9 @@ begin
     for i: place_t do
       clear_place(c, i);
     end;
-    undefine write_place[c];
-    undefine open_tile[c];
-    hold[c] := 0;
-    last_new[c] := TILES - 1;
+    busy[c] := 0;
+    last_grant[c] := TILES - 1;
     for t: tile_t do
-      reserved[c][t] := 0;
       for v: vc_t do
         refused[c][t][v] := false;
       end;
@@ -416,11 +414,9 @@ end;
 
 -- push: the VC on which a tile raises a request for the next cycle, 0 for
 -- none, else VC + 1. A tile splits one branch a cycle, so it raises at most
--- one request a cycle. bubble: tiles whose next payload flit has not arrived yet. ready:
--- col_ready per column. give: credit return per column, 0 for none, else
--- VC + 1.
-ruleset push0: 0..2; push1: 0..2; bubble: 0..3; ready: 0..3;
-        give0: 0..2; give1: 0..2 do
+-- one request a cycle. ready: col_ready per column. give: credit return per
+-- column, 0 for none, else VC + 1.
+ruleset push0: 0..2; push1: 0..2; ready: 0..3; give0: 0..2; give1: 0..2 do
 rule "cycle"
   -- col_ready is not looked at without a flit, so it is left high
   (ready % 2 = 1 | output[0].valid)
@@ -428,9 +424,6 @@ rule "cycle"
   -- returns only for flits the receiver holds
   & (give0 = 0 | (held[0][give0 - 1] > 0 & !vc_starved(give0 - 1)))
   & (give1 = 0 | (held[1][give1 - 1] > 0 & !vc_starved(give1 - 1)))
-  -- a bubble only before a payload flit
-  & (bubble % 2 = 0 | next_is_payload(0))
-  & (bubble / 2 = 0 | next_is_payload(1))
   -- push only where the tile may raise a request
   & (push0 = 0 | may_request(0, push0 - 1))
   & (push1 = 0 | may_request(1, push1 - 1))
@@ -447,6 +440,7 @@ var
   col_ready:     array [column_t] of boolean;
   give:          array [column_t] of 0..2;
   winner:        array [column_t] of 0..TILES;
+  writer:        array [column_t] of 0..TILES;
   new_decisions: array [tile_t] of decision;
   progress:      boolean;
   cooperative:   boolean;
@@ -456,7 +450,7 @@ var
   r:             route;
   v:             vc_t;
   c:             column_t;
-  i:             place_t;
+  i:             used_t;
   t:             tile_t;
   fv:            offer_count;
   cand:          array [vc_t] of boolean;
@@ -538,18 +532,11 @@ begin
   end;
   for k: column_t do
     winner[k] := TILES;
-    if !isundefined(open_tile[k]) then
-      if eligible(k, open_tile[k]) then
-        winner[k] := open_tile[k];
-      end;
-    end;
-    if winner[k] = TILES then
-      t := other_tile(last_new[k]);
-      if eligible(k, t) then
-        winner[k] := t;
-      elsif eligible(k, other_tile(t)) then
-        winner[k] := other_tile(t);
-      end;
+    t := other_tile(last_grant[k]);
+    if eligible(k, t) then
+      winner[k] := t;
+    elsif eligible(k, other_tile(t)) then
+      winner[k] := other_tile(t);
     end;
     for u: tile_t do
       if old_offers[u].valid & old_offers[u].column = k then
@@ -562,34 +549,47 @@ begin
   end;
 
   -- ---------------------------------------------------------------------
-  -- Steering from the switch input registers into the column buffers
+  -- Column input from the switch input registers
   -- ---------------------------------------------------------------------
+  for k: column_t do
+    writer[k] := TILES;
+  end;
   for u: tile_t do
     if old_switch[u].valid then
-      f := old_switch[u].data;
       if route_used[u] = 0 then
         error "flit with no route";
       end;
+      c := route_queue[u][0].column;
+      if writer[c] != TILES then
+        error "two tiles write one column in one cycle";
+      end;
+      writer[c] := u;
+    end;
+  end;
+  for u: tile_t do
+    if old_switch[u].valid then
+      f := old_switch[u].data;
       r := route_queue[u][0];
       if r.column != f.column | r.vc != f.vc | r.length != f.length then
         error "route does not match the branch";
       end;
       c := r.column;
-      if isundefined(write_place[c][u]) then
-        error "flit for a column with no segment";
+      i := write_index(c);
+      if i = COLUMN_DEPTH then
+        error "column buffer overflow";
       end;
-      i := write_place[c][u];
-      if places[c][i].state != RESERVED | places[c][i].tile != u then
-        error "write outside the segment";
+      if places[c][i].state != RESERVED then
+        error "flit with no granted place";
+      end;
+      if places[c][i].tile != u | places[c][i].vc != f.vc then
+        error "flit out of grant order at the column";
+      end;
+      if places[c][i].due != 0 then
+        error "flit outside its granted window";
       end;
       places[c][i].state := WRITTEN;
+      undefine places[c][i].due;
       places[c][i].data := f;
-      reserved[c][u] := reserved[c][u] - 1;
-      if reserved[c][u] = 0 then
-        undefine write_place[c][u];
-      else
-        write_place[c][u] := i + 1;
-      end;
       if f.index + 1 = r.length then
         for j: route_index do
           if j + 1 < route_used[u] then
@@ -602,9 +602,21 @@ begin
     end;
   end;
 
+  -- A granted place whose flit is due in this cycle must have been written
+  for k: column_t do
+    for j: place_t do
+      if places[k][j].state = RESERVED then
+        if places[k][j].due = 0 then
+          error "flit missing from its granted window";
+        end;
+        places[k][j].due := places[k][j].due - 1;
+      end;
+    end;
+  end;
+
   -- ---------------------------------------------------------------------
-  -- Column output register: head of the buffer, or the flit for the head
-  -- place when   -- its flit arrives in this cycle
+  -- Column output register: oldest stored flit, or the flit arriving in
+  -- this cycle when none is stored
   -- ---------------------------------------------------------------------
   for k: column_t do
     if !old_output[k].valid | col_ready[k] then
@@ -619,11 +631,6 @@ begin
         end;
         used[k] := used[k] - 1;
         clear_place(k, used[k]);
-        for u: tile_t do
-          if !isundefined(write_place[k][u]) then
-            write_place[k][u] := write_place[k][u] - 1;
-          end;
-        end;
       end;
     end;
   end;
@@ -649,24 +656,19 @@ begin
   end;
 
   -- ---------------------------------------------------------------------
-  -- Grants: credit, room, segment and route
+  -- Grants: credit, tags of the granted places, busy spacing and route
   -- ---------------------------------------------------------------------
   for k: column_t do
     if winner[k] != TILES then
       t := winner[k];
       o := old_offers[t];
       progress := true;
-      if is_open(k, t) then
-        -- more room in the open segment
-      else
-        open_tile[k] := t;
-        last_new[k] := t;
+      last_grant[k] := t;
+      busy[k] := o.length - 1;
+      if credit[k][o.vc] < o.length then
+        error "credit count below zero";
       end;
-      hold[k] := (o.more ? HOLD_CYCLES - 1 : 0);
       credit[k][o.vc] := credit[k][o.vc] - o.length;
-      if isundefined(write_place[k][t]) then
-        write_place[k][t] := used[k];
-      end;
       for j: 0..MAX_LENGTH-1 do
         if j < o.length then
           if used[k] = COLUMN_DEPTH then
@@ -675,10 +677,10 @@ begin
           places[k][used[k]].state := RESERVED;
           places[k][used[k]].tile := t;
           places[k][used[k]].vc := o.vc;
+          places[k][used[k]].due := ARRIVAL_DELAY + j;
           used[k] := used[k] + 1;
         end;
       end;
-      reserved[k][t] := reserved[k][t] + o.length;
       if route_used[t] = ROUTE_DEPTH then
         error "route queue overflow";
       end;
@@ -687,8 +689,8 @@ begin
       route_queue[t][n].vc := o.vc;
       route_queue[t][n].length := o.length;
       route_used[t] := n + 1;
-    elsif hold[k] > 0 then
-      hold[k] := hold[k] - 1;
+    elsif busy[k] > 0 then
+      busy[k] := busy[k] - 1;
     end;
   end;
 
@@ -726,23 +728,21 @@ begin
       end;
     end;
 
-    -- A refusal that arrives in this cycle stops its VC at once. A
-    -- follower waits the length of the offer before it.
+    -- A refusal that arrives in this cycle stops its VC at once. No VC
+    -- offers while the pace of the last offer runs.
     for w: vc_t do
       fv := in_flight[u][w];
-      cand[w] := !retrying[u][w] & fv < queue_used[u][w] & fv < MAX_OFFERS;
+      cand[w] := !retrying[u][w] & fv < queue_used[u][w] & fv < MAX_OFFERS
+                 & (pace[u] = 0 | !PACE_OFFERS);
       if old_results[u].valid & old_results[u].vc = w & !old_results[u].granted then
         cand[w] := false;
       end;
       if cand[w] & fv > 0 then
-        cand[w] := queue[u][w][fv].column = queue[u][w][fv - 1].column
-                   & pace[u][w] = 0;
+        cand[w] := queue[u][w][fv].column = queue[u][w][fv - 1].column;
       end;
     end;
-    for w: vc_t do
-      if pace[u][w] > 0 then
-        pace[u][w] := pace[u][w] - 1;
-      end;
+    if pace[u] > 0 then
+      pace[u] := pace[u] - 1;
     end;
     chosen := VCS;
     if cand[other_vc(last_vc[u])] then
@@ -756,7 +756,6 @@ begin
       undefine offers[u].column;
       undefine offers[u].length;
       undefine offers[u].follows;
-      undefine offers[u].more;
     else
       fv := in_flight[u][chosen];
       offers[u].valid := true;
@@ -764,12 +763,8 @@ begin
       offers[u].column := queue[u][chosen][fv].column;
       offers[u].length := queue[u][chosen][fv].length;
       offers[u].follows := fv > 0;
-      offers[u].more := false;
-      if fv + 1 < queue_used[u][chosen] then
-        offers[u].more := queue[u][chosen][fv + 1].column = queue[u][chosen][fv].column;
-      end;
       in_flight[u][chosen] := fv + 1;
-      pace[u][chosen] := offers[u].length - 1;
+      pace[u] := offers[u].length - 1;
       last_vc[u] := chosen;
     end;
 
@@ -807,47 +802,36 @@ begin
   end;
 
   -- ---------------------------------------------------------------------
-  -- Tiles: grant register, branch output, new requests
+  -- Tiles: the grant register starts a branch on branch_* in the next
+  -- cycle, and its flits follow on consecutive cycles
   -- ---------------------------------------------------------------------
   for u: tile_t do
+    branch_out[u].valid := false;
+    undefine branch_out[u].data;
     if old_grant[u].valid then
       v := old_grant[u].vc;
       if ungranted(u, v) = 0 then
         error "grant for a VC with no ungranted request";
       end;
-      if branch_total[u] = BRANCH_DEPTH then
-        error "tile branch queue overflow";
+      if old_branch[u].valid then
+        if old_branch[u].data.index + 1 < old_branch[u].data.length then
+          error "granted windows of one tile overlap";
+        end;
       end;
-      branches[u][branch_total[u]].vc := v;
-      branches[u][branch_total[u]].id := granted_ids[u][v];
-      branches[u][branch_total[u]].sent := 0;
-      branch_total[u] := branch_total[u] + 1;
-      granted_ids[u][v] := granted_ids[u][v] + 1;
-    end;
-
-    branch_out[u].valid := false;
-    undefine branch_out[u].data;
-    if branch_total[u] > 0
-       & !(branches[u][0].sent > 0 & (u = 0 ? bubble % 2 : bubble / 2) = 1) then
-      v := branches[u][0].vc;
       branch_out[u].valid := true;
       branch_out[u].data.tile := u;
       branch_out[u].data.vc := v;
-      branch_out[u].data.id := branches[u][0].id;
-      branch_out[u].data.index := branches[u][0].sent;
-      branch_out[u].data.column := script_column(u, v, branches[u][0].id);
-      branch_out[u].data.length := script_length(u, v, branches[u][0].id);
+      branch_out[u].data.id := granted_ids[u][v];
+      branch_out[u].data.index := 0;
+      branch_out[u].data.column := script_column(u, v, granted_ids[u][v]);
+      branch_out[u].data.length := script_length(u, v, granted_ids[u][v]);
+      granted_ids[u][v] := granted_ids[u][v] + 1;
       progress := true;
-      if branches[u][0].sent + 1 = script_length(u, v, branches[u][0].id) then
-        for j: branch_index do
-          if j + 1 < branch_total[u] then
-            branches[u][j] := branches[u][j + 1];
-          end;
-        end;
-        branch_total[u] := branch_total[u] - 1;
-        undefine branches[u][branch_total[u]];
-      else
-        branches[u][0].sent := branches[u][0].sent + 1;
+    elsif old_branch[u].valid then
+      if old_branch[u].data.index + 1 < old_branch[u].data.length then
+        branch_out[u] := old_branch[u];
+        branch_out[u].data.index := old_branch[u].data.index + 1;
+        progress := true;
       end;
     end;
 
@@ -864,7 +848,7 @@ begin
   -- ---------------------------------------------------------------------
   -- Progress watchdog over cycles in which the neighbours never hold back
   -- ---------------------------------------------------------------------
-  cooperative := bubble = 0 & ready = 3;
+  cooperative := ready = 3;
   for k: column_t do
     if give[k] = 0 & exists w: vc_t do held[k][w] > 0 & !vc_starved(w) end then
       cooperative := false;
@@ -877,7 +861,7 @@ begin
         pending := true;
       end;
     end;
-    if branch_total[u] > 0 | switch_in[u].valid | route_used[u] > 0 then
+    if branch_out[u].valid | switch_in[u].valid | route_used[u] > 0 then
       pending := true;
     end;
   end;
@@ -928,31 +912,19 @@ begin
   return true;
 end;
 
-function buffer_counts_consistent(): boolean;
-var busy: used_t;
-    waiting: array [tile_t] of used_t;
+-- used counts the places from 0, the written ones ahead of the granted ones
+function buffer_in_order(): boolean;
+var seen_reserved: boolean;
 begin
   for k: column_t do
-    busy := 0;
-    for u: tile_t do
-      waiting[u] := 0;
-    end;
+    seen_reserved := false;
     for j: place_t do
-      if places[k][j].state != FREE then
-        if j >= used[k] then
-          return false;
-        end;
-        busy := busy + 1;
-        if places[k][j].state = RESERVED then
-          waiting[places[k][j].tile] := waiting[places[k][j].tile] + 1;
-        end;
+      if (places[k][j].state = FREE) != (j >= used[k]) then
+        return false;
       end;
-    end;
-    if busy != used[k] then
-      return false;
-    end;
-    for u: tile_t do
-      if waiting[u] != reserved[k][u] then
+      if places[k][j].state = RESERVED then
+        seen_reserved := true;
+      elsif places[k][j].state = WRITTEN & seen_reserved then
         return false;
       end;
     end;
@@ -969,7 +941,7 @@ begin
         return true;
       end;
     end;
-    if branch_total[u] > 0 | branch_out[u].valid | switch_in[u].valid
+    if branch_out[u].valid | switch_in[u].valid
        | decisions[u].valid | results[u].valid | tile_grant[u].valid then
       return true;
     end;
@@ -987,8 +959,8 @@ end;
 invariant "output credits conserved"
   output_credits_conserved();
 
-invariant "used counts every place in the buffer"
-  buffer_counts_consistent();
+invariant "used counts the buffer in arrival order"
+  buffer_in_order();
 
 invariant "every request delivered once drained"
   drained_and_delivered();
