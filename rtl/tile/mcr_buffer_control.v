@@ -19,7 +19,6 @@ module mcr_buffer_control (
 
     output [11:0] write_enable,
     output [1:0]  store_slot,
-    output [11:0] slot_valid,
 
     output [3:0]  link_credit
 );
@@ -27,7 +26,6 @@ module mcr_buffer_control (
     // Slots of VC v are 3v to 3v+2, written and retired in arrival order
     reg [1:0]  write_slot  [0:3];
     reg [1:0]  retire_slot [0:3];
-    reg [11:0] valid;
     reg [11:0] done;
     reg [1:0]  owed [0:3];
     reg [3:0]  credit_q;
@@ -58,7 +56,6 @@ module mcr_buffer_control (
     endgenerate
 
     assign write_enable = write_mark;
-    assign slot_valid   = valid;
 
     // Pointers and slot state
     integer vc;
@@ -69,8 +66,7 @@ module mcr_buffer_control (
                 write_slot[vc]  <= 2'd0;
                 retire_slot[vc] <= 2'd0;
             end
-            valid <= 12'd0;
-            done  <= 12'd0;
+            done <= 12'd0;
         end else begin
             for (vc = 0; vc < 4; vc = vc + 1) begin
                 if (store_select[vc]) begin
@@ -80,8 +76,7 @@ module mcr_buffer_control (
                     retire_slot[vc] <= (retire_slot[vc] == 2'd2) ? 2'd0 : retire_slot[vc] + 2'd1;
                 end
             end
-            valid <= (valid | write_mark) & ~retire_mark;
-            done  <= done_now & ~retire_mark;
+            done <= done_now & ~retire_mark;
         end
     end
 

@@ -16,7 +16,6 @@ module mcr_output_stage (
     input  [1:0]   start_length,
     input          start_last,
 
-    input  [11:0]  slot_valid,
     output [1:0]   payload_read_vc,
     output [1:0]   payload_read_slot,
     input  [136:0] payload_codeword,
@@ -43,16 +42,12 @@ module mcr_output_stage (
 
     assign output_ready = ~active;
 
-    // Next payload flit, sent once it is in the buffer
+    // A packet is split only once all of its flits are stored, so the
+    // payload of an active branch is read in every cycle without a check.
     assign payload_read_vc   = vc_q;
     assign payload_read_slot = slot_q;
 
-    wire [2:0] vc_slots = (vc_q == 2'd0) ? slot_valid[2:0]
-                        : (vc_q == 2'd1) ? slot_valid[5:3]
-                        : (vc_q == 2'd2) ? slot_valid[8:6]
-                        : slot_valid[11:9];
-    wire       arrived  = |(vc_slots & (3'd1 << slot_q));
-    wire       send       = active & arrived;
+    wire send = active;
 
     wire [127:0] payload_data;
     wire         payload_corrected;

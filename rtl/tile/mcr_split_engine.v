@@ -10,7 +10,8 @@ module mcr_split_engine #(
     input            scan_en,
 
     input            header_valid,
-    input  [1:0]     header_vc,
+    input            tail_valid,
+    input  [1:0]     flit_vc,
     input  [63:0]    header_bitmap,
     input  [1:0]     header_length,
     input  [1:0]     header_slot,
@@ -107,6 +108,8 @@ module mcr_split_engine #(
     reg  [1:0]  waiting_length [0:7];
     reg  [1:0]  waiting_count  [0:3];
 
+    wire [3:0]  header_here;
+    wire [3:0]  tail_here;
     wire [3:0]  pending_nonzero;
     wire [3:0]  waiting;
     wire [3:0]  fifo_load;
@@ -119,14 +122,14 @@ module mcr_split_engine #(
     genvar v;
     generate
         for (v = 0; v < 4; v = v + 1) begin : g_vc
-            wire header_here = header_valid & (header_vc == v);
-
+            assign header_here[v]     = header_valid & (flit_vc == v);
+            assign tail_here[v]       = tail_valid & (flit_vc == v);
             assign pending_nonzero[v] = |pending[v];
             assign waiting[v]         = (waiting_count[v] != 2'd0);
             assign fifo_load[v]       = ~pending_nonzero[v] & waiting[v];
-            assign link_load[v]       = ~pending_nonzero[v] & ~waiting[v] & header_here;
+            assign link_load[v]       = ~pending_nonzero[v] & ~waiting[v] & header_here[v];
             assign load[v]            = fifo_load[v] | link_load[v];
-            assign push[v]            = header_here & ~link_load[v];
+            assign push[v]            = header_here[v] & ~link_load[v];
 
             wire [63:0] load_bitmap = fifo_load[v] ? stored_bitmap[64*v+63:64*v] : header_bitmap;
 
@@ -209,6 +212,44 @@ module mcr_split_engine #(
     assign split_fire_length = current_length[select_index];
 
     // ------------------------------------------------------------------------
+    // Packets still waiting for their tail
+    // ------------------------------------------------------------------------
+
+    // Only the newest packet of a VC can be incomplete, because the flits of
+    // a VC arrive in order. Dropped flits never reach these inputs.
+    reg [3:0] incomplete;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            incomplete <= 4'd0;
+        end else begin
+            for (vc = 0; vc < 4; vc = vc + 1) begin
+                if (header_here[vc]) begin
+                    incomplete[vc] <= ~tail_here[vc];
+                end else if (tail_here[vc]) begin
+                    incomplete[vc] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // A VC is held while the packet that it would split or load next is the
+    // incomplete one, and a tail in the link register counts as arrived. An
+    // older packet ahead of it must go on, because the tail can only be sent
+    // into a slot that the older packet frees.
+    wire [3:0] complete;
+
+    generate
+        for (v = 0; v < 4; v = v + 1) begin : g_complete
+            wire tail_missing = incomplete[v] & ~tail_here[v];
+            wire next_newest  = pending_nonzero[v] ? (waiting_count[v] == 2'd0) : (waiting_count[v] == 2'd1);
+            wire link_open    = link_load[v] & ~tail_here[v];
+
+            assign complete[v] = ~(tail_missing & next_newest) & ~link_open;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
     // VC for the next cycle
     // ------------------------------------------------------------------------
 
@@ -247,7 +288,7 @@ module mcr_split_engine #(
                 assign queue_room = shared_room | (occupancy_next[v] == 4'd0);
             end
 
-            assign eligible[v] = (pending_nonzero[v] | load[v]) & request_room & queue_room;
+            assign eligible[v] = (pending_nonzero[v] | load[v]) & complete[v] & request_room & queue_room;
         end
     endgenerate
 

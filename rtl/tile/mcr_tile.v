@@ -68,6 +68,7 @@ module mcr_tile #(
     wire         inject_applied;
     wire         store_valid;
     wire         store_head;
+    wire         store_tail;
     wire [1:0]   store_vc;
     wire [136:0] store_codeword;
     wire [63:0]  store_bitmap;
@@ -91,6 +92,7 @@ module mcr_tile #(
         .inject_applied (inject_applied),
         .store_valid    (store_valid),
         .store_head     (store_head),
+        .store_tail     (store_tail),
         .store_vc       (store_vc),
         .store_codeword (store_codeword),
         .store_bitmap   (store_bitmap),
@@ -112,7 +114,6 @@ module mcr_tile #(
     wire [1:0]   payload_done_slot;
     wire [11:0]  write_enable;
     wire [1:0]   store_slot;
-    wire [11:0]  slot_valid;
 
     mcr_buffer_control u_buffer_control (
         .clk               (clk),
@@ -128,7 +129,6 @@ module mcr_tile #(
         .payload_done_slot (payload_done_slot),
         .write_enable      (write_enable),
         .store_slot        (store_slot),
-        .slot_valid        (slot_valid),
         .link_credit       (link_credit)
     );
 
@@ -209,7 +209,8 @@ module mcr_tile #(
         .rst_n             (core_rst_n),
         .scan_en           (scan_en),
         .header_valid      (store_valid & store_head),
-        .header_vc         (store_vc),
+        .tail_valid        (store_valid & store_tail),
+        .flit_vc           (store_vc),
         .header_bitmap     (store_bitmap),
         .header_length     (store_length),
         .header_slot       (store_slot),
@@ -350,7 +351,6 @@ module mcr_tile #(
         .start_slot          (start_slot),
         .start_length        (start_length),
         .start_last          (start_last),
-        .slot_valid          (slot_valid),
         .payload_read_vc     (payload_read_vc),
         .payload_read_slot   (payload_read_slot),
         .payload_codeword    (payload_codeword),

@@ -39,8 +39,8 @@ module brezice_mcr (
     output [7:0]     ring_out_data,
 
     // scan
-    input  [119:0]   scan_in,
-    output [119:0]   scan_out
+    input  [127:0]   scan_in,
+    output [127:0]   scan_out
 );
 
     // -----------------------------------------------------------------------
@@ -348,7 +348,7 @@ module brezice_mcr (
     );
 
     // The flow stitches the top's own chains.
-    assign scan_out[119:96] = 24'd0;
+    assign scan_out[127:96] = 32'd0;
 
     // -----------------------------------------------------------------------
     // Row switch

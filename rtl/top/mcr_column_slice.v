@@ -16,7 +16,6 @@ module mcr_column_slice #(
     input  [23:0]    offer_port,
     input  [15:0]    offer_length,
     input  [7:0]     offer_follows,
-    input  [7:0]     offer_more,
     output [7:0]     grant,
 
     // switch input registers of the eight tiles
@@ -53,7 +52,6 @@ module mcr_column_slice #(
     reg [23:0] o_port;
     reg [15:0] o_length;
     reg [7:0]  o_follows;
-    reg [7:0]  o_more;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -62,14 +60,12 @@ module mcr_column_slice #(
             o_port    <= 24'd0;
             o_length  <= 16'd0;
             o_follows <= 8'd0;
-            o_more    <= 8'd0;
         end else begin
             o_valid   <= offer_valid;
             o_vc      <= offer_vc;
             o_port    <= offer_port;
             o_length  <= offer_length;
             o_follows <= offer_follows;
-            o_more    <= offer_more;
         end
     end
 
@@ -94,31 +90,24 @@ module mcr_column_slice #(
     reg [3:0]  used;
     reg [2:0]  reserve;
     reg [31:0] refused;
-    reg [1:0]  hold;
 
-    // Two segments. The open one is the newest, and only its tile can be
-    // granted more places in it. Its tile is kept one-hot, with the mask
-    // of the tiles from it upwards for the round robin.
-    reg        open_segment;
-    reg [7:0]  open_bit;
+    // After a grant of length L the column is busy for L - 1 cycles, so the
+    // packets granted here reach the column one after the other.
+    reg [1:0]  busy;
+    wire       column_free = (busy == 2'd0);
+
+    // Round robin from the tile after the last one granted, kept as the
+    // mask of the tiles above it.
     reg [7:0]  priority_mask;
-    reg [2:0]  segment_tile    [0:1];
-    reg [3:0]  segment_pending [0:1];
-    reg [2:0]  segment_index   [0:1];
-
-    wire closed_waiting = (segment_pending[~open_segment] != 4'd0);
-    wire held           = (hold != 2'd0);
-    wire new_allowed    = ~closed_waiting & ~held;
 
     // -----------------------------------------------------------------------
     // Eligibility
     // -----------------------------------------------------------------------
 
-    // The count register takes a grant one cycle late. Coverage for the
-    // three lengths is formed for every count as if no grant were pending,
-    // with a return in this cycle added, and once more for the count that
-    // the pending grant takes from. Each offer selects one of them, so the
-    // whole term comes from registers.
+    // The count register takes a grant one cycle late, so the count that
+    // an offer sees is formed here from the register, the pending grant and
+    // this cycle's return. Each offer then selects only the two-bit level
+    // of its count, saturated at 3, since no packet is longer.
     reg       taken_valid;
     reg [4:0] taken_index;
     reg [1:0] taken_length;
@@ -133,15 +122,15 @@ module mcr_column_slice #(
 
     wire [31:0] returned;
     wire [31:0] full;
-    wire [31:0] covers_1;
-    wire [31:0] covers_2;
-    wire [31:0] covers_3;
     wire [3:0]  effective [0:31];
+    wire [1:0]  level     [0:31];
+
+    wire refilled = (taken_length == 2'd1) & taken_return;
 
     genvar j;
 
     generate
-        for (j = 0; j < 32; j = j + 1) begin : g_cover
+        for (j = 0; j < 32; j = j + 1) begin : g_count_now
             wire       taking  = taken_valid & (taken_index == j);
             wire [1:0] pending = taking ? taken_length : 2'd0;
             wire [3:0] count   = credit[j];
@@ -149,23 +138,27 @@ module mcr_column_slice #(
             // A return to a count that is already at CREDIT_INIT is
             // dropped, unless a grant takes from the same count in this
             // cycle. Then both apply, and the return is added in the next
-            // cycle together with the grant.
+            // cycle together with the grant. A one-flit grant that carries
+            // such a return leaves its count at CREDIT_INIT, so the count
+            // is still full for a return in that next cycle.
             wire [3:0] adjusted = count - {2'd0, pending} + {3'd0, taking & taken_return};
 
             assign returned[j]  = return_valid & (return_index == j);
-            assign full[j]      = (count == COUNT_INIT) & ~taking;
+            assign full[j]      = (count == COUNT_INIT) & (~taking | refilled);
             assign effective[j] = adjusted + {3'd0, returned[j] & ~full[j]};
 
-            assign covers_1[j] = (count != 4'd0) | returned[j];
-            assign covers_2[j] = (count >= 4'd2) | (returned[j] & (count != 4'd0));
-            assign covers_3[j] = (count >= 4'd3) | (returned[j] & (count >= 4'd2));
+            // A full count that drops its return is still at 3 or above.
+            assign level[j] = {effective[j][3] | effective[j][2] | effective[j][1], effective[j][3] | effective[j][2] | effective[j][0]};
         end
     endgenerate
 
-    wire [3:0] taken_count = effective[taken_index];
-    wire       taken_1     = (taken_count != 4'd0);
-    wire       taken_2     = (taken_count >= 4'd2);
-    wire       taken_3     = (taken_count >= 4'd3);
+    // Room for each length, formed once for the eight offers
+    wire [3:0] room;
+
+    assign room[0] = 1'b1;
+    assign room[1] = (used_now <= COLUMN_DEPTH - 1);
+    assign room[2] = (used_now <= COLUMN_DEPTH - 2);
+    assign room[3] = (used_now <= COLUMN_DEPTH - 3);
 
     wire [7:0]  eligible;
 
@@ -176,15 +169,13 @@ module mcr_column_slice #(
             wire [1:0] vc     = o_vc[2*t+1:2*t];
             wire [1:0] length = o_length[2*t+1:2*t];
             wire [4:0] index  = {o_port[3*t+2:3*t], vc};
+            wire [3:0] denied = refused[4*t+3:4*t];
 
-            wire pending_here = taken_valid & (taken_index == index);
-            wire plain_ok     = (length == 2'd1) ? covers_1[index] : (length == 2'd2) ? covers_2[index] : covers_3[index];
-            wire pending_ok   = (length == 2'd1) ? taken_1 : (length == 2'd2) ? taken_2 : taken_3;
-            wire credit_ok    = pending_here ? pending_ok : plain_ok;
-            wire room_ok   = ({1'b0, used_now} + {3'd0, length} <= COLUMN_DEPTH);
-            wire follow_ok = ~o_follows[t] | ~refused[4*t+vc];
+            wire credit_ok = (level[index] >= length);
+            wire room_ok   = room[length];
+            wire follow_ok = ~o_follows[t] | ~denied[vc];
 
-            assign eligible[t] = o_valid[t] & credit_ok & room_ok & (open_bit[t] | new_allowed) & follow_ok;
+            assign eligible[t] = o_valid[t] & credit_ok & room_ok & column_free & follow_ok;
         end
     endgenerate
 
@@ -192,33 +183,15 @@ module mcr_column_slice #(
     // Arbitration
     // -----------------------------------------------------------------------
 
-    // Priority runs from the open segment's tile, which is also the tile of
-    // the last new segment, upwards and round to tile 0.
     wire [7:0] upper      = eligible & priority_mask;
     wire [7:0] pick_from  = (upper != 8'd0) ? upper : eligible;
     wire [7:0] winner_bit = pick_from & ~(pick_from - 8'd1);
     wire       granting   = (eligible != 8'd0);
 
-    reg [2:0] winner;
-
-    always @(*) begin
-        case (winner_bit)
-            8'b0000_0010: winner = 3'd1;
-            8'b0000_0100: winner = 3'd2;
-            8'b0000_1000: winner = 3'd3;
-            8'b0001_0000: winner = 3'd4;
-            8'b0010_0000: winner = 3'd5;
-            8'b0100_0000: winner = 3'd6;
-            8'b1000_0000: winner = 3'd7;
-            default:      winner = 3'd0;
-        endcase
-    end
-
     // Fields of the winner, taken through its one-hot select
     reg [1:0] win_vc;
     reg [2:0] win_port;
     reg [1:0] win_length;
-    reg       win_more;
 
     integer w;
 
@@ -226,32 +199,14 @@ module mcr_column_slice #(
         win_vc     = 2'd0;
         win_port   = 3'd0;
         win_length = 2'd0;
-        win_more   = 1'b0;
         for (w = 0; w < 8; w = w + 1) begin
             win_vc     = win_vc | ({2{winner_bit[w]}} & o_vc[2*w+:2]);
             win_port   = win_port | ({3{winner_bit[w]}} & o_port[3*w+:3]);
             win_length = win_length | ({2{winner_bit[w]}} & o_length[2*w+:2]);
-            win_more   = win_more | (winner_bit[w] & o_more[w]);
         end
     end
 
     wire [4:0] win_index = {win_port, win_vc};
-
-    // The open tile has the first place in the round robin, so it wins
-    // exactly when it is eligible. Its length is selected from registers.
-    wire open_wins   = ((eligible & open_bit) != 8'd0);
-    wire new_segment = granting & ~open_wins;
-
-    reg [1:0] open_length;
-
-    integer o;
-
-    always @(*) begin
-        open_length = 2'd0;
-        for (o = 0; o < 8; o = o + 1) begin
-            open_length = open_length | ({2{open_bit[o]}} & o_length[2*o+:2]);
-        end
-    end
 
     reg [7:0] grant_q;
 
@@ -358,25 +313,14 @@ module mcr_column_slice #(
     assign credit_overflow = overflow_flag;
 
     // -----------------------------------------------------------------------
-    // Room and segments
+    // Room, busy spacing and round robin
     // -----------------------------------------------------------------------
 
-    wire       leave;
-    wire [1:0] write_valid;
+    wire leave;
 
-    // The open segment grows by the open tile's length when it wins. A new
-    // segment starts with the winner's length, and its earlier segment has
-    // ended, so no flit arrives for it in the same cycle.
-    wire [1:0] add_0  = (open_wins & ~open_segment) ? open_length : 2'd0;
-    wire [1:0] add_1  = (open_wins & open_segment) ? open_length : 2'd0;
-    wire       grow_0 = new_segment & open_segment;
-    wire       grow_1 = new_segment & ~open_segment;
-
-    // Sums are formed for every length from registers, and the late
-    // arrivals and col_ready only select one.
+    // Sums are formed for every length from registers, and col_ready only
+    // selects one.
     reg [3:0] used_next;
-    reg [3:0] pending_next_0;
-    reg [3:0] pending_next_1;
 
     always @(*) begin
         case ({taken_flits, leave})
@@ -391,109 +335,52 @@ module mcr_column_slice #(
         endcase
     end
 
-    always @(*) begin
-        case ({add_0, write_valid[0]})
-            3'b00_1: pending_next_0 = segment_pending[0] - 4'd1;
-            3'b01_0: pending_next_0 = segment_pending[0] + 4'd1;
-            3'b01_1: pending_next_0 = segment_pending[0];
-            3'b10_0: pending_next_0 = segment_pending[0] + 4'd2;
-            3'b10_1: pending_next_0 = segment_pending[0] + 4'd1;
-            3'b11_0: pending_next_0 = segment_pending[0] + 4'd3;
-            3'b11_1: pending_next_0 = segment_pending[0] + 4'd2;
-            default: pending_next_0 = segment_pending[0];
-        endcase
-    end
-
-    always @(*) begin
-        case ({add_1, write_valid[1]})
-            3'b00_1: pending_next_1 = segment_pending[1] - 4'd1;
-            3'b01_0: pending_next_1 = segment_pending[1] + 4'd1;
-            3'b01_1: pending_next_1 = segment_pending[1];
-            3'b10_0: pending_next_1 = segment_pending[1] + 4'd2;
-            3'b10_1: pending_next_1 = segment_pending[1] + 4'd1;
-            3'b11_0: pending_next_1 = segment_pending[1] + 4'd3;
-            3'b11_1: pending_next_1 = segment_pending[1] + 4'd2;
-            default: pending_next_1 = segment_pending[1];
-        endcase
-    end
-
     always @(posedge clk) begin
         if (!rst_n) begin
             used    <= 4'd0;
             reserve <= 3'd0;
-            hold    <= 2'd0;
         end else begin
             used    <= used_next;
             reserve <= reserve_now;
-            if (granting) begin
-                hold <= win_more ? 2'd3 : 2'd0;
-            end else if (held) begin
-                hold <= hold - 2'd1;
-            end
         end
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            open_segment  <= 1'b0;
-            open_bit      <= 8'd0;
+            busy <= 2'd0;
+        end else if (granting) begin
+            busy <= win_length - 2'd1;
+        end else if (!column_free) begin
+            busy <= busy - 2'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
             priority_mask <= 8'hFF;
-        end else if (new_segment) begin
-            open_segment  <= ~open_segment;
-            open_bit      <= winner_bit;
-            priority_mask <= ~(winner_bit - 8'd1);
-        end
-    end
-
-    // A new segment starts at the next place to reserve, after every place
-    // of the segment that it closes.
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            segment_tile[0]    <= 3'd0;
-            segment_pending[0] <= 4'd0;
-            segment_index[0]   <= 3'd0;
-        end else begin
-            if (grow_0) begin
-                segment_tile[0]    <= winner;
-                segment_pending[0] <= {2'd0, win_length};
-                segment_index[0]   <= reserve_now;
-            end else begin
-                segment_pending[0] <= pending_next_0;
-                segment_index[0]   <= segment_index[0] + {2'd0, write_valid[0]};
-            end
-        end
-    end
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            segment_tile[1]    <= 3'd0;
-            segment_pending[1] <= 4'd0;
-            segment_index[1]   <= 3'd0;
-        end else begin
-            if (grow_1) begin
-                segment_tile[1]    <= winner;
-                segment_pending[1] <= {2'd0, win_length};
-                segment_index[1]   <= reserve_now;
-            end else begin
-                segment_pending[1] <= pending_next_1;
-                segment_index[1]   <= segment_index[1] + {2'd0, write_valid[1]};
-            end
+        end else if (granting) begin
+            priority_mask <= ~({winner_bit[6:0], 1'b0} - 8'd1);
         end
     end
 
     // -----------------------------------------------------------------------
-    // Steering into the buffer
+    // Column input and buffer
     // -----------------------------------------------------------------------
 
-    wire [1:0] write_pending;
+    // At most one tile sends to this column in a cycle, so the column input
+    // is the OR of the tiles' flits, each gated by its target bit.
+    reg [FLIT_WIDTH-1:0] column_flit;
 
-    assign write_pending[0] = (segment_pending[0] != 4'd0);
-    assign write_pending[1] = (segment_pending[1] != 4'd0);
-    assign write_valid[0]   = write_pending[0] & switch_valid[segment_tile[0]];
-    assign write_valid[1]   = write_pending[1] & switch_valid[segment_tile[1]];
+    integer s;
 
-    wire [FLIT_WIDTH-1:0] flit_0 = switch_flit[FLIT_WIDTH*segment_tile[0] +: FLIT_WIDTH];
-    wire [FLIT_WIDTH-1:0] flit_1 = switch_flit[FLIT_WIDTH*segment_tile[1] +: FLIT_WIDTH];
+    always @(*) begin
+        column_flit = {FLIT_WIDTH{1'b0}};
+        for (s = 0; s < 8; s = s + 1) begin
+            column_flit = column_flit | ({FLIT_WIDTH{switch_valid[s]}} & switch_flit[FLIT_WIDTH*s+:FLIT_WIDTH]);
+        end
+    end
+
+    wire column_valid = (switch_valid != 8'd0);
 
     // The tags of a grant's places are written in the next cycle, from the
     // registered grant. A tag is read only when its flit leaves, at least
@@ -523,10 +410,8 @@ module mcr_column_slice #(
         .scan_en       (scan_en),
         .tag_write     (tag_write),
         .tag_value     (taken_index),
-        .write_pending (write_pending),
-        .write_valid   (write_valid),
-        .write_index   ({segment_index[1], segment_index[0]}),
-        .write_flit    ({flit_1, flit_0}),
+        .write_valid   (column_valid),
+        .write_flit    (column_flit),
         .col_ready     (col_ready),
         .leave         (leave),
         .out_valid     (col_valid),

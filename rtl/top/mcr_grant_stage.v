@@ -19,7 +19,6 @@ module mcr_grant_stage (
     output [2:0]  offer_port,
     output [1:0]  offer_length,
     output        offer_follows,
-    output        offer_more,
 
     // grant from the column slices, ORed over the columns
     input         grant_in,
@@ -46,16 +45,20 @@ module mcr_grant_stage (
     wire [3:0] refused_now   = result_select & {4{~result_granted}};
 
     // -----------------------------------------------------------------------
-    // Request queues, head at entry 0
+    // Request queues
     // -----------------------------------------------------------------------
 
     wire [7:0] candidate_entry [0:3];
     wire [3:0] tag_error;
     wire [3:0] overflow;
     wire [3:0] candidate;
-    wire [3:0] more;
     wire [3:0] follows;
     wire [3:0] offer_select;
+
+    // Offers are spaced by their length over all VCs, so a tile's granted
+    // branches follow each other without a gap and never overlap.
+    reg  [1:0] pace;
+    wire       paced = (pace == 2'd0);
 
     genvar v;
 
@@ -63,10 +66,11 @@ module mcr_grant_stage (
         for (v = 0; v < 4; v = v + 1) begin : g_vc
             reg [2:0]  count_q;
             reg [1:0]  flight_q;
+            reg [1:0]  tail;
+            reg [1:0]  candidate_place;
             reg        retrying;
             reg        last_tag;
-            reg [1:0]  pace;
-            reg [31:0] queue;
+            wire [7:0] entry [0:3];
 
             wire [7:0] request = {request_port[6*v+5:6*v], request_length[2*v+1:2*v]};
 
@@ -76,84 +80,73 @@ module mcr_grant_stage (
             assign tag_error[v] = request_valid[v] & (request_tag[v] == last_tag);
             assign overflow[v]  = request_valid[v] & queue_full;
 
-            // push place after this cycle's pop
-            wire [2:0]  place = count_q - {2'd0, pop[v]};
-            wire [31:0] shifted = pop[v] ? {8'd0, queue[31:8]} : queue;
-            wire [31:0] written;
+            // The queue is a ring of four entries. A push goes behind the
+            // last entry, which is also the place of the head when a full
+            // queue pops in the same cycle.
+            wire [7:0] request_reset = request & {8{rst_n}};
 
             genvar i;
 
             for (i = 0; i < 4; i = i + 1) begin : g_entry
-                assign written[8*i+7:8*i] = (push & (place == i)) ? request : shifted[8*i+7:8*i];
-            end
+                wire      entry_clk;
+                reg [7:0] value;
 
-            wire queue_clk;
+                mcr_clock_gate u_entry_gate (
+                    .clk       (clk),
+                    .enable    (push & (tail == i)),
+                    .rst_n     (rst_n),
+                    .scan_en   (scan_en),
+                    .gated_clk (entry_clk)
+                );
 
-            mcr_clock_gate u_queue_gate (
-                .clk       (clk),
-                .enable    (push | pop[v]),
-                .rst_n     (rst_n),
-                .scan_en   (scan_en),
-                .gated_clk (queue_clk)
-            );
-
-            always @(posedge queue_clk) begin
-                if (!rst_n) begin
-                    queue <= 32'd0;
-                end else begin
-                    queue <= written;
+                always @(posedge entry_clk) begin
+                    value <= request_reset;
                 end
+
+                assign entry[i] = value;
             end
 
             // Candidate is entry f for f offers in flight, and an offer
             // whose grant arrives in this cycle is no longer in flight. The
-            // queue pops at the end of the cycle, so the candidate's place
-            // before the pop stays the count of offers in flight.
+            // queue pops at the end of the cycle, so before the pop the
+            // candidate still sits flight_q places behind the head.
             wire [1:0] f = flight_q - {1'b0, pop[v]};
 
-            wire [7:0] entry_0 = queue[7:0];
-            wire [7:0] entry_1 = queue[15:8];
-            wire [7:0] entry_2 = queue[23:16];
-            wire [7:0] entry_3 = queue[31:24];
+            // The candidate's place is kept in a register, since the offer
+            // crosses the block from it. It moves on with an offer and back
+            // with a refusal, and a grant pops the head under it.
+            wire [1:0] place_back = candidate_place - 2'd1;
 
-            wire [7:0] entry_f     = (flight_q == 2'd0) ? entry_0 : (flight_q == 2'd1) ? entry_1 : (flight_q == 2'd2) ? entry_2 : entry_3;
-            wire [2:0] column_back = (flight_q == 2'd3) ? entry_2[7:5] : (flight_q == 2'd2) ? entry_1[7:5] : entry_0[7:5];
-            wire [2:0] column_next = (flight_q == 2'd0) ? entry_1[7:5] : (flight_q == 2'd1) ? entry_2[7:5] : entry_3[7:5];
+            wire [7:0] entry_f     = entry[candidate_place];
+            wire [2:0] column_back = entry[place_back][7:5];
 
             wire same_back = (entry_f[7:5] == column_back);
-            wire same_next = (column_next == entry_f[7:5]) & (flight_q != 2'd3);
 
             assign candidate_entry[v] = entry_f;
             assign follows[v]         = (f != 2'd0);
 
             // A refusal that arrives in this cycle stops the VC at once, as
-            // if it had been applied before the choice. A follower waits
-            // until the column has had time to drain the packet offered
-            // before it, because an earlier follower would find no room and
-            // its refusal would cost a whole retry.
-            assign candidate[v] = ~retrying & ~refused_now[v] & ({1'b0, flight_q} < count_q) & (f != 2'd3) & ((f == 2'd0) | (same_back & (pace == 2'd0)));
-            assign more[v]      = ({1'b0, flight_q} + 3'd1 < count_q) & same_next;
+            // if it had been applied before the choice.
+            assign candidate[v] = paced & ~retrying & ~refused_now[v] & ({1'b0, flight_q} < count_q) & (f != 2'd3) & ((f == 2'd0) | same_back);
 
             wire [1:0] flight_next = flight_q + {1'b0, offer_select[v]} - {1'b0, result_select[v]};
 
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    count_q  <= 3'd0;
-                    flight_q <= 2'd0;
-                    retrying <= 1'b0;
-                    last_tag <= 1'b0;
-                    pace     <= 2'd0;
+                    count_q         <= 3'd0;
+                    flight_q        <= 2'd0;
+                    tail            <= 2'd0;
+                    candidate_place <= 2'd0;
+                    retrying        <= 1'b0;
+                    last_tag        <= 1'b0;
                 end else begin
-                    count_q  <= count_q + {2'd0, push} - {2'd0, pop[v]};
-                    flight_q <= flight_next;
-                    retrying <= (retrying | refused_now[v]) & (flight_next != 2'd0);
+                    count_q         <= count_q + {2'd0, push} - {2'd0, pop[v]};
+                    flight_q        <= flight_next;
+                    tail            <= tail + {1'b0, push};
+                    candidate_place <= candidate_place + {1'b0, offer_select[v]} - {1'b0, refused_now[v]};
+                    retrying        <= (retrying | refused_now[v]) & (flight_next != 2'd0);
                     if (request_valid[v]) begin
                         last_tag <= request_tag[v];
-                    end
-                    if (offer_select[v]) begin
-                        pace <= entry_f[1:0] - 2'd1;
-                    end else if (pace != 2'd0) begin
-                        pace <= pace - 2'd1;
                     end
                 end
             end
@@ -181,13 +174,22 @@ module mcr_grant_stage (
     assign offer_port    = chosen_entry[4:2];
     assign offer_length  = chosen_entry[1:0];
     assign offer_follows = follows[chosen];
-    assign offer_more    = more[chosen];
 
     always @(posedge clk) begin
         if (!rst_n) begin
             last_vc <= 2'd3;
         end else if (any) begin
             last_vc <= chosen;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            pace <= 2'd0;
+        end else if (any) begin
+            pace <= chosen_entry[1:0] - 2'd1;
+        end else if (!paced) begin
+            pace <= pace - 2'd1;
         end
     end
 

@@ -44,7 +44,6 @@ module mcr_switch (
     wire [23:0]   offer_port;
     wire [15:0]   offer_length;
     wire [7:0]    offer_follows;
-    wire [7:0]    offer_more;
 
     // grants of the slices, by column and then tile
     wire [63:0]   grant;
@@ -88,7 +87,6 @@ module mcr_switch (
                 .offer_port     (offer_port[3*t+2:3*t]),
                 .offer_length   (offer_length[2*t+1:2*t]),
                 .offer_follows  (offer_follows[t]),
-                .offer_more     (offer_more[t]),
                 .grant_in       (grant_valid[t]),
                 .grant_vc       (grant_vc[2*t+1:2*t]),
                 .route_push     (route_push),
@@ -139,7 +137,6 @@ module mcr_switch (
                 .offer_port      (offer_port),
                 .offer_length    (offer_length),
                 .offer_follows   (offer_follows),
-                .offer_more      (offer_more),
                 .grant           (grant[8*c+7:8*c]),
                 .switch_valid    (column_switch),
                 .switch_flit     (switch_flit),
