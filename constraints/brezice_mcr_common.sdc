@@ -101,14 +101,14 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # Scan ports
 # ---------------------------------------------------------------------------
 
-# Chain 11 of each tile (bits 11, 23 .. 95) and the top's chain on bit 119
+# Chain 11 of each tile (bits 11, 23 .. 95) and the top's chain on bit 127
 # shift on ring_clk, all others on clk.
-set ring_scan_bits {11 23 35 47 59 71 83 95 119}
+set ring_scan_bits {11 23 35 47 59 71 83 95 127}
 set core_scan_in {}
 set core_scan_out {}
 set ring_scan_in {}
 set ring_scan_out {}
-for {set bit 0} {$bit < 120} {incr bit} {
+for {set bit 0} {$bit < 128} {incr bit} {
     if {$bit in $ring_scan_bits} {
         lappend ring_scan_in "scan_in\[$bit\]"
         lappend ring_scan_out "scan_out\[$bit\]"

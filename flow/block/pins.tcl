@@ -191,22 +191,22 @@ for {set t 0} {$t < 8} {incr t} {
         [expr {$tile_x($c) + $tile_w}] $die_w
 }
 
-# The top's own chains: 96 to 107 along the south edge and 108 to 118 along
+# The top's own chains: 96 to 111 along the south edge and 112 to 126 along
 # the north edge, spread over the width, since the top's flops lie in every
 # channel. The stitch gives the port pairs of an edge, west to east, its
-# chains in the same order. Chain 119 shifts on ring_clk and has its pins at
+# chains in the same order. Chain 127 shifts on ring_clk and has its pins at
 # the north-east corner, nearest the ring agent.
 set names {}
-for {set bit 96} {$bit <= 107} {incr bit} {
+for {set bit 96} {$bit <= 111} {incr bit} {
     lappend names {*}[port_bits scan_in $bit $bit] {*}[port_bits scan_out $bit $bit]
 }
 place_group $names bottom 0 $die_w spread
 set names {}
-for {set bit 108} {$bit <= 118} {incr bit} {
+for {set bit 112} {$bit <= 126} {incr bit} {
     lappend names {*}[port_bits scan_in $bit $bit] {*}[port_bits scan_out $bit $bit]
 }
 place_group $names top 0 $die_w spread
-place_group [list {scan_in[119]} {scan_out[119]}] top [expr {$die_w - 12000}] $die_w
+place_group [list {scan_in[127]} {scan_out[127]}] top [expr {$die_w - 12000}] $die_w
 
 # ----------------------------------------------------------------------------
 # East: ring, ring clock and reset, scan enable

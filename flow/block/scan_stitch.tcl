@@ -4,15 +4,15 @@
 
 set block [ord::get_db_block]
 
-# The top's chains 96 to 118 shift on clk and 119 on ring_clk. The tiles'
+# The top's chains 96 to 126 shift on clk and 127 on ring_clk. The tiles'
 # chains pass through the block's bits 12t to 12t + 11 to the tile pins, as
 # the netlist already wires them.
 set max_chain_length $::env(SCAN_CHAIN_LENGTH)
 set chain_bits(clk)      {}
-for {set bit 96} {$bit <= 118} {incr bit} {
+for {set bit 96} {$bit <= 126} {incr bit} {
     lappend chain_bits(clk) $bit
 }
-set chain_bits(ring_clk) {119}
+set chain_bits(ring_clk) {127}
 
 # ----------------------------------------------------------------------------
 # Tracing
@@ -224,8 +224,8 @@ foreach {edge insts bits} $groups {
         lappend chains $bit clk [snake_order $column [expr {$edge eq "south"}]]
     }
 }
-set ring_pin [[$block findBTerm {scan_in[119]}] getBBox]
-lappend chains 119 ring_clk [snake_order $flops(ring_clk) [expr {[$ring_pin yMin] < $die_h / 2}]]
+set ring_pin [[$block findBTerm {scan_in[127]}] getBBox]
+lappend chains 127 ring_clk [snake_order $flops(ring_clk) [expr {[$ring_pin yMin] < $die_h / 2}]]
 
 # ----------------------------------------------------------------------------
 # Stitching
