@@ -59,6 +59,46 @@ early-block:
 	$(SIGNOFF) run signoff/brezice_mcr.toml -j $(SIGNOFF_JOBS) --early $(BLOCK_NETLIST) --out build/signoff/brezice_mcr.early
 
 # ----------------------------------------------------------------------------
+# Whole sign-off of both levels, outside CI
+# ----------------------------------------------------------------------------
+
+# Every level is rebuilt to GDS from the committed files, signed off, and
+# held to the project's own checks. A level that cannot be built, or a check
+# that cannot run, fails the target.
+SIGNOFF_OWN_CHECKS := tile-scan-shift tile-vt-mix block-vt-mix block-flat-timing block-ir-placements
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory tile-final tile-views
+	$(SIGNOFF) run signoff/mcr_tile.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory block-final
+	$(SIGNOFF) run signoff/brezice_mcr.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS)
+
+# ----------------------------------------------------------------------------
+# Hand-off views of both levels, built, not committed
+# ----------------------------------------------------------------------------
+
+HANDOFF := build/handoff
+
+.PHONY: handoff handoff-tile handoff-block
+handoff: handoff-tile handoff-block
+
+handoff-tile: tile-final tile-views
+	@mkdir -p $(HANDOFF)/mcr_tile
+	cp $(TILE_BUILD)/final/mcr_tile.gds $(TILE_BUILD)/final/mcr_tile.v $(TILE_BUILD)/final/mcr_tile.sdc \
+	    $(TILE_BUILD)/views/mcr_tile.lef $(TILE_BUILD)/views/mcr_tile_slow.lib \
+	    $(TILE_BUILD)/views/mcr_tile_typical.lib $(TILE_BUILD)/views/mcr_tile_fast.lib $(HANDOFF)/mcr_tile/
+	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/mcr_tile/mcr_tile.spef
+
+handoff-block: block-final block-views
+	@mkdir -p $(HANDOFF)/brezice_mcr
+	cp $(BLOCK_BUILD)/final/brezice_mcr.gds $(BLOCK_BUILD)/final/brezice_mcr.v $(BLOCK_BUILD)/final/brezice_mcr.sdc \
+	    $(BLOCK_BUILD)/views/brezice_mcr.lef $(BLOCK_BUILD)/views/brezice_mcr_slow.lib \
+	    $(BLOCK_BUILD)/views/brezice_mcr_fast.lib $(HANDOFF)/brezice_mcr/
+	cp $(BLOCK_RESULTS)/6_final.spef $(HANDOFF)/brezice_mcr/brezice_mcr.spef
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 CI_STEPS := lock bench-tile mutants-tile bench-block mutants-block tile-ci early-tile early-block tile-equivalence tile-xcheck block-xcheck

@@ -26,7 +26,8 @@ BLOCK_REPORTS := $(BLOCK_BUILD)/reports/asap7/brezice_mcr/base
 BLOCK_STAMPS  := $(BLOCK_BUILD)/stamps
 
 # The platform sets its own list, so this one goes on the command line.
-BLOCK_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* HB*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF* ICG* *_ASAP7_75t_R *_ASAP7_75t_SRAM
+# Flops stay LVT, so the floorplan's repair may not swap them to SLVT.
+BLOCK_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* HB*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF* ICG* DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL *_ASAP7_75t_R *_ASAP7_75t_SRAM
 
 BLOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(BLOCK_MK_DIR)/config.mk WORK_HOME=$(BLOCK_BUILD) FLOW_VARIANT=base \
@@ -158,6 +159,112 @@ $(BLOCK_PICTURES)/congestion.png: $(BLOCK_RESULTS)/congestion_gp.def $(BLOCK_MK_
 
 .PHONY: block-congestion
 block-congestion: $(BLOCK_PICTURES)/placement.png $(BLOCK_PICTURES)/congestion.png
+
+# ----------------------------------------------------------------------------
+# Legalisation, clock tree and repair at both corners
+# ----------------------------------------------------------------------------
+
+BLOCK_CTS_INPUTS = $(BLOCK_MK_DIR)/config.mk $(BLOCK_MK_DIR)/pre_cts.tcl \
+    $(BLOCK_MK_DIR)/post_cts.tcl $(BLOCK_MK_DIR)/parasitics.tcl \
+    $(BLOCK_MK_DIR)/release_regions.tcl $(TOOLS_DIR)/tools.mk \
+    $(wildcard $(BLOCK_ROOT)/constraints/brezice_mcr_*.sdc)
+
+$(BLOCK_STAMPS)/cts.sha: block-stamps-force
+	$(call block_stamp,$(BLOCK_CTS_INPUTS),$(BLOCK_DONT_USE) $(LAYOUT_EXE))
+
+$(BLOCK_RESULTS)/4_cts.odb: $(BLOCK_RESULTS)/3_3_place_gp.odb $(BLOCK_STAMPS)/cts.sha
+	$(BLOCK_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
+
+.PHONY: block-cts
+block-cts: $(BLOCK_RESULTS)/4_cts.odb
+
+# ----------------------------------------------------------------------------
+# Global route, judged before detailed routing
+# ----------------------------------------------------------------------------
+
+BLOCK_GRT_INPUTS = $(BLOCK_MK_DIR)/config.mk $(BLOCK_MK_DIR)/layers.tcl $(BLOCK_MK_DIR)/parasitics.tcl
+
+$(BLOCK_STAMPS)/grt.sha: block-stamps-force
+	$(call block_stamp,$(BLOCK_GRT_INPUTS),$(BLOCK_DONT_USE) $(LAYOUT_EXE))
+
+$(BLOCK_RESULTS)/5_1_grt.odb: $(BLOCK_RESULTS)/4_cts.odb $(BLOCK_STAMPS)/grt.sha
+	$(BLOCK_FLOW) do-5_1_grt
+
+.PHONY: block-grt
+block-grt: $(BLOCK_RESULTS)/5_1_grt.odb
+
+# ----------------------------------------------------------------------------
+# Detailed route and filler cells
+# ----------------------------------------------------------------------------
+
+$(BLOCK_STAMPS)/route.sha: block-stamps-force
+	$(call block_stamp,$(BLOCK_MK_DIR)/config.mk,$(LAYOUT_EXE))
+
+$(BLOCK_RESULTS)/5_route.odb: $(BLOCK_RESULTS)/5_1_grt.odb $(BLOCK_STAMPS)/route.sha
+	$(BLOCK_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+.PHONY: block-route
+block-route: $(BLOCK_RESULTS)/5_route.odb
+
+# ----------------------------------------------------------------------------
+# Final report, DEF, netlist, parasitics and the GDS with the tiles merged
+# ----------------------------------------------------------------------------
+
+BLOCK_FINAL := $(BLOCK_BUILD)/final
+BLOCK_TILE_GDS ?= $(BLOCK_ROOT)/build/mcr_tile/final/mcr_tile.gds
+
+$(BLOCK_STAMPS)/finish.sha: block-stamps-force
+	$(call block_stamp,$(BLOCK_MK_DIR)/config.mk $(BLOCK_MK_DIR)/final_layers.tcl,$(LAYOUT_EXE))
+
+$(BLOCK_RESULTS)/6_final.def: $(BLOCK_RESULTS)/5_route.odb $(BLOCK_STAMPS)/finish.sha $(BLOCK_TILE_GDS)
+	$(BLOCK_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(BLOCK_FLOW) do-gds
+
+$(BLOCK_FINAL)/brezice_mcr.def: $(BLOCK_RESULTS)/6_final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(BLOCK_FINAL)/brezice_mcr.gds: $(BLOCK_RESULTS)/6_final.def
+	@mkdir -p $(@D)
+	cp $(BLOCK_RESULTS)/6_final.gds $@
+
+$(BLOCK_FINAL)/brezice_mcr.v: $(BLOCK_RESULTS)/6_final.def
+	@mkdir -p $(@D)
+	cp $(BLOCK_RESULTS)/6_final.v $@
+
+$(BLOCK_FINAL)/brezice_mcr.sdc: $(BLOCK_RESULTS)/6_final.def
+	@mkdir -p $(@D)
+	cp $(BLOCK_RESULTS)/6_final.sdc $@
+
+.PHONY: block-final
+block-final: $(BLOCK_FINAL)/brezice_mcr.def $(BLOCK_FINAL)/brezice_mcr.gds $(BLOCK_FINAL)/brezice_mcr.v \
+    $(BLOCK_FINAL)/brezice_mcr.sdc
+
+# ----------------------------------------------------------------------------
+# Views of the routed block for hand-off
+# ----------------------------------------------------------------------------
+
+BLOCK_VIEWS := $(BLOCK_BUILD)/views
+
+# The views are timed in the shift mode's constraints, which keep every
+# functional and scan arc, and without the driving cells, which the model
+# would count into every arc from the clock port.
+$(BLOCK_VIEWS)/brezice_mcr_views.sdc: $(wildcard $(BLOCK_ROOT)/constraints/brezice_mcr_*.sdc)
+	@mkdir -p $(@D)
+	sed -e '/^source \[file join/d' $(BLOCK_ROOT)/constraints/brezice_mcr_shift.sdc > $@.new
+	grep -v '^set_driving_cell' $(BLOCK_ROOT)/constraints/brezice_mcr_common.sdc >> $@.new
+	@! grep -q 'set_driving_cell\|^source \[file join' $@.new
+	mv $@.new $@
+
+# Each corner's view is written in a session with that corner alone.
+$(BLOCK_VIEWS)/brezice_mcr_%.lib: $(BLOCK_RESULTS)/6_final.def $(BLOCK_VIEWS)/brezice_mcr_views.sdc $(BLOCK_MK_DIR)/write_views.tcl
+	MCR_VIEW_CORNER=$* MCR_VIEW_DIR=$(@D) MCR_VIEW_SDC=$(BLOCK_VIEWS)/brezice_mcr_views.sdc $(BLOCK_FLOW) run \
+	    RUN_SCRIPT=$(BLOCK_MK_DIR)/write_views.tcl RUN_LOG_NAME_STEM=7_views_$*
+
+$(BLOCK_VIEWS)/brezice_mcr.lef: $(BLOCK_VIEWS)/brezice_mcr_slow.lib
+
+.PHONY: block-views
+block-views: $(BLOCK_VIEWS)/brezice_mcr.lef $(BLOCK_VIEWS)/brezice_mcr_slow.lib $(BLOCK_VIEWS)/brezice_mcr_fast.lib
 
 # ----------------------------------------------------------------------------
 # Placed DEF for the early sign-off

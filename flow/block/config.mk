@@ -5,6 +5,8 @@
 BLOCK_FLOW_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT    ?= $(abspath $(BLOCK_FLOW_DIR)/../..)
 
+include $(PROJECT_ROOT)/tools/tools.mk
+
 export DESIGN_NAME      = brezice_mcr
 export PLATFORM         = asap7
 export WORK_HOME       ?= $(PROJECT_ROOT)/build/brezice_mcr
@@ -101,6 +103,51 @@ export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 export FASTROUTE_TCL         = $(BLOCK_FLOW_DIR)/layers.tcl
+
+# ----------------------------------------------------------------------------
+# Wire estimates
+# ----------------------------------------------------------------------------
+
+export LAYER_PARASITICS_FILE = $(BLOCK_FLOW_DIR)/parasitics.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree is built from the root buffer at the centre of the central
+# channel to the top's registers and the eight tile clock pins, whose
+# insertion delay the tile views give, to a skew target in ps against the
+# block's limit of 100. Buffers are LVT.
+CLOCK_SKEW_TARGET  = 50
+CLOCK_TREE_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ARGS    = $(LAYOUT_CTS_ARGS)
+
+export PRE_CTS_TCL            = $(BLOCK_FLOW_DIR)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(BLOCK_FLOW_DIR)/post_cts.tcl
+export MCR_BLOCK_SDC          = $(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Margins in ps. Paths into a tile end on its registers, which flat timing
+# of the block times a few ps worse than the tile view does.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 10
+
+# ----------------------------------------------------------------------------
+# Routing, fill and GDS
+# ----------------------------------------------------------------------------
+
+
+# The tiles' GDS is merged into the block's.
+TILE_GDS              ?= $(PROJECT_ROOT)/build/mcr_tile/final/mcr_tile.gds
+export ADDITIONAL_GDS  = $(TILE_GDS)
+
+# The platform gives M8 and M9 no resistance, which stops the flow's own
+# drop analysis in the final report.
+export PRE_FINAL_REPORT_TCL = $(BLOCK_FLOW_DIR)/final_layers.tcl
 
 # ----------------------------------------------------------------------------
 # Run

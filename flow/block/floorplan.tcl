@@ -199,3 +199,8 @@ utl::info FLW 108 "vertical channels $widths um, central channel\
 # boxes give the same rows and tracks, and the placed tiles stay.
 set ::env(DIE_AREA)  $die
 set ::env(CORE_AREA) $die
+
+# The stock step repairs setup on the netlist before it reads the list of
+# cells not to use, and its Vt swap would then give flops an SLVT flavour,
+# which has no scan twin.
+set_dont_use $::env(DONT_USE_CELLS)

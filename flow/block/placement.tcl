@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 # tighter, and they cannot take more rows than the north channel and the
 # north ends of the vertical channels hold.
 set region_fill 0.72
-set buffer_fill 0.82
+set buffer_fill 0.65
 
 # Rows along the north edge that no region takes, for the buffers of the
 # column bus ports
