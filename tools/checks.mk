@@ -180,4 +180,88 @@ tile-vt-mix-fault: $(VT_BUILD)/fault/mcr_tile.def
 	    echo "VT MIX: the bad input fails, as it must"; \
 	fi
 
+# ---------------------------------------------------------------------------
+# Block checks on the signed-off layouts of both levels
+# ---------------------------------------------------------------------------
+
+# Each level's sign-off run leaves its final netlist and extracted
+# parasitics, which the block checks read.
+SIGNOFF_TILE  ?= $(CHECK_ROOT)/build/signoff/mcr_tile
+SIGNOFF_BLOCK ?= $(CHECK_ROOT)/build/signoff/brezice_mcr
+
+FLAT_BUILD    = $(CHECK_BUILD)/flat
+FLAT_LIBS     = $(foreach group,SEQ_LVT INVBUF_LVT SIMPLE_LVT AO_LVT OA_LVT SEQ_SLVT INVBUF_SLVT SIMPLE_SLVT AO_SLVT OA_SLVT,$(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_$(group)_$(1)_nldm_*.lib*))
+FLAT_CORNERS  = slow fast
+FLAT_MODES    = func shift
+FLAT_SKEW     = MCR_SKEW_BLOCK_PS=100 MCR_SKEW_TILE_PS=80
+
+# $(call flat_run,MODE,CORNER,LIB_CORNER,SPEF_CORNER,REPORT,LIMITS)
+define flat_run
+	@mkdir -p $(FLAT_BUILD)
+	MCR_MODE=$(1) MCR_CORNER=$(2) MCR_LIBERTY="$(call FLAT_LIBS,$(3))" \
+	    MCR_TILE_NETLIST=$(SIGNOFF_TILE)/layout/final.v MCR_BLOCK_NETLIST=$(SIGNOFF_BLOCK)/layout/final.v \
+	    MCR_TILE_SPEF=$(SIGNOFF_TILE)/parasitics/$(4).spef MCR_BLOCK_SPEF=$(SIGNOFF_BLOCK)/parasitics/$(4).spef \
+	    MCR_SDC=$(CHECK_ROOT)/constraints/brezice_mcr_$(1).sdc MCR_REPORT=$(5) $(6) \
+	    $(LAYOUT_EXE) -no_splash -threads $(CHECK_THREADS) -exit $(CHECK_ROOT)/scripts/flat_timing.tcl \
+	    > $(5:.rpt=.log) 2>&1; echo $$? > $(5:.rpt=.log).status
+	@grep -E '^(FLAT|  )' $(5:.rpt=.log) | tail -n 24
+endef
+
+.PHONY: block-flat-timing block-flat-timing-fault
+block-flat-timing:
+	$(call flat_run,func,slow,SS,SS,$(FLAT_BUILD)/func_slow.rpt,$(FLAT_SKEW))
+	$(call flat_run,func,fast,FF,FF,$(FLAT_BUILD)/func_fast.rpt,$(FLAT_SKEW))
+	$(call flat_run,shift,slow,SS,SS,$(FLAT_BUILD)/shift_slow.rpt,$(FLAT_SKEW))
+	$(call flat_run,shift,fast,FF,FF,$(FLAT_BUILD)/shift_fast.rpt,$(FLAT_SKEW))
+	@for run in func_slow func_fast shift_slow shift_fast; do \
+	    log=$(FLAT_BUILD)/$$run.log; \
+	    test "$$(cat $$log.status)" = 0 && grep -q '^FLAT PASS' $$log || { echo "flat timing: $$run fails"; failed=1; }; \
+	done; test -z "$$failed"
+
+# Bad input: a skew limit of 5 ps, which no clock tree of the block meets.
+block-flat-timing-fault:
+	$(call flat_run,func,slow,SS,SS,$(FLAT_BUILD)/fault/func_slow.rpt,MCR_SKEW_BLOCK_PS=5 MCR_SKEW_TILE_PS=5)
+	@if test "$$(cat $(FLAT_BUILD)/fault/func_slow.log.status)" != 0 && grep -q '^FLAT FAIL' $(FLAT_BUILD)/fault/func_slow.log; then \
+	    echo "FLAT: the bad input fails, as it must"; \
+	else \
+	    echo "FLAT: the bad input was not caught"; exit 1; \
+	fi
+
+# Drop at each tile placement: the block's run at the bumps plus the tile's
+# own run at its pins, per rail, against 2.4% (3% at 1.25 times the virus
+# power).
+IR_BUILD = $(CHECK_BUILD)/ir
+
+.PHONY: block-ir-placements block-ir-placements-fault
+block-ir-placements:
+	$(PYTHON) $(CHECK_ROOT)/scripts/ir_placements.py --block-ir $(SIGNOFF_BLOCK)/ir --tile-ir $(SIGNOFF_TILE)/ir \
+	    --def $(SIGNOFF_BLOCK)/layout/final.def --tile-lef $(TILE_BUILD)/views/mcr_tile.lef --out $(IR_BUILD)
+
+# Bad input: a limit of 0.1%, below any drop.
+block-ir-placements-fault:
+	@if $(PYTHON) $(CHECK_ROOT)/scripts/ir_placements.py --block-ir $(SIGNOFF_BLOCK)/ir --tile-ir $(SIGNOFF_TILE)/ir \
+	    --def $(SIGNOFF_BLOCK)/layout/final.def --tile-lef $(TILE_BUILD)/views/mcr_tile.lef --out $(IR_BUILD)/fault \
+	    --limit-pct 0.1; then echo "IR: the bad input was not caught"; exit 1; \
+	else echo "IR: the bad input fails, as it must"; fi
+
+# Vt mix over the block: the top's cells and eight copies of the tile's
+BLOCK_VT_DEF ?= $(CHECK_ROOT)/build/brezice_mcr/final/brezice_mcr.def
+
+.PHONY: block-vt-mix block-vt-mix-fault
+block-vt-mix: $(BLOCK_VT_DEF) $(TILE_VT_DEF)
+	$(PYTHON) $(CHECK_ROOT)/scripts/vt_mix.py --limit 35 $(BLOCK_VT_DEF) $(TILE_VT_DEF)
+
+$(VT_BUILD)/fault/brezice_mcr.def: $(BLOCK_VT_DEF)
+	@mkdir -p $(@D)
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	    inside && $$1 == "-" && $$3 ~ /_ASAP7_75t_L$$/ && (count++ % 2) { sub(/_ASAP7_75t_L$$/, "_ASAP7_75t_SL", $$3) } \
+	    { print }' $< > $@
+
+block-vt-mix-fault: $(VT_BUILD)/fault/brezice_mcr.def $(VT_BUILD)/fault/mcr_tile.def
+	@if $(PYTHON) $(CHECK_ROOT)/scripts/vt_mix.py --limit 35 $^; then \
+	    echo "VT MIX: the bad input was not caught"; exit 1; \
+	else \
+	    echo "VT MIX: the bad input fails, as it must"; \
+	fi
+
 endif
