@@ -19,7 +19,8 @@ reserved at grant, changed the architecture after the first review. Rows 6
 and S2 cover that change. Row S7 covers the north channel that the column
 buffers then needed, found in the block's first trial floorplan. Row S8
 covers the scheduled column writes that replaced the two-segment column
-buffer after the top's first trial synthesis.
+buffer after the top's first trial synthesis, and rows S9 to S13 come from
+a review of that change.
 
 In the last column, "tile" and "block" name runs of the tile and block
 testbenches, and "model" names a protocol model run by ``make model``. The
@@ -180,4 +181,40 @@ S8    Trial synthesis of the top    Major     A packet is split only after  Bloc
       arrival at the column was               FIFO with one writer a
       not known.                              cycle. Latency L + 9 at the
                                               block.
+S9    With S8's plain round robin   Major     The tile granted last keeps   Model ``switch_pipeline``
+      a running holder had the                the column while eligible,    with a bounded-wait check,
+      lowest priority, and a                  for at most 8 grants in a     block ``virus`` and its
+      refused tile retried in the             row, and a refused VC offers  staggered-start case
+      same phase as the holder's              again only in phase 0 of a
+      grants. In a cycle model of             modulo-3 count kept by every
+      the block's virus one tile              grant stage. The same model
+      starting 1 cycle late gave              then gave 1,000 in every
+      889 flits per 1,000 cycles,             case.
+      random start offsets 533 to
+      800.
+S10   A refused offer reserves the  Major     A VC whose last offer was     Model ``switch_pipeline``,
+      tile's output for L cycles,             refused is chosen only when   block ``starved``
+      so one VC starved of credit             no other VC has a candidate,
+      held the other VCs to 3                 unless 12 cycles have passed
+      flits in 6 cycles.                      since the refusal.
+S11   With the link interleaving    Major     None in the design, because   Tile ``latency`` with the
+      two VCs flit by flit, a                 a branch is scheduled only    tail held back
+      packet's tail came 4 cycles             once its packet is complete.
+      after its header, and its               The latency of L + 9 is
+      first branch reached the                specified for a packet whose
+      column 14 to 16 cycles after            flits arrive on consecutive
+      the header.                             cycles.
+S12   Three slots a VC and a split  Minor     None. The idle cycles are     Tile ``broadcast`` and
+      after the tail leave one VC             stated in the specification,  ``virus``, block ``virus``
+      idle for about 7 cycles                 and traffic on several VCs
+      between three-flit packets,             covers them.
+      2,183 cycles for 20
+      broadcasts against 2,048
+      before S8.
+S13   Trial synthesis after S8      Major     Ring request queues, a 2-bit  Trial synthesis of the
+      gave 56,875 cells, still                credit level per offer,       top, ``size`` in the
+      over the bound of 48,000.               column and route-queue        block's sign-off
+                                              registers held inverted so
+                                              that no inverter row follows
+                                              them.
 ====  ============================  ========  ============================  ==========================
