@@ -74,7 +74,8 @@
       "+test=ring +seed=7",
       "+test=reset_core +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=reset_ring +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=reset_both +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
+      "+test=reset_both +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=protocol +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

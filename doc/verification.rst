@@ -60,13 +60,17 @@ Requests          One per branch, on the packet's VC, in split order, with
                   the model's port and the packet's length. The tag is 1 on
                   the first request after reset and toggles after that. At
                   most four requests of a VC are ungranted.
-Branches          Sent in grant order, never before two cycles after the
-                  grant. The header is the packet's header with the subset
-                  bitmap and a new CRC, the payload equals the link payload,
-                  and ``branch_head`` and ``branch_tail`` frame it.
-Payload stalls    ``branch_valid`` may be low inside a branch in cycle c
-                  only while the next payload flit was on the link pins in
-                  cycle c - 3 or later, or has not been sent.
+Split after tail  No request comes before its packet's tail has been sent,
+                  nor earlier than three cycles after the tail was on the
+                  link pins.
+Branches          Sent in grant order. The header is on ``branch_*`` in
+                  cycle max(g + 2, t + 1), for a grant in cycle g and the
+                  previous branch's tail in cycle t. The header is the
+                  packet's header with the subset bitmap and a new CRC, the
+                  payload equals the link payload, and ``branch_head`` and
+                  ``branch_tail`` frame it.
+Branch flits      On consecutive cycles, with ``branch_valid`` at 1 from
+                  the header to the tail.
 Errors            ``branch_poison`` is set exactly on flits whose stored
                   codeword has a double error. A poisoned header still
                   carries the subset bitmap. A single error leaves the flit
@@ -91,9 +95,8 @@ Counters          Read over the ring when the tile has drained and compared
                   with the model, which saturates at 255.
 ================  =========================================================
 
-In the runs with block timing the header of every branch must leave in
-cycle max(n + 2, t + 1) exactly, where n is its grant cycle and t the cycle
-of the previous branch's tail.
+The grant side never grants a request in the cycle in which it is on the
+pins, so the header timing rule above always applies.
 
 1.3 Runs
 --------
@@ -110,15 +113,21 @@ Run               Stimulus and run-specific checks
                   timing. Prints ``FIGURE flit_permille``, the branch flits
                   per 1,000 cycles from the first branch header to the last
                   tail.
-``latency``       One packet at a time into an idle tile, on every VC. Block
-                  timing. Prints ``FIGURE first_branch_cycles``, the worst
-                  count from a header on the link pins to its first branch
-                  header, and then checks the request in cycle 3 and the
-                  first branch header in cycle 8.
+``latency``       One packet at a time into an idle tile, two of each length
+                  from one to three flits on every VC, with the flits on
+                  consecutive cycles. Block timing. The first request must
+                  be on the pins L + 2 cycles and the first branch header
+                  L + 7 cycles after the header was on the link pins, for a
+                  packet of L flits. Prints ``FIGURE first_branch_cycles``,
+                  the worst count from a header on the link pins to its
+                  first branch header. Twelve two- and three-flit packets
+                  follow with the tail held back on the link for one to six
+                  cycles, and both events must come later by the length of
+                  the hold.
 ``broadcast``     Three-flit broadcasts to 64 ports on VC 0 and then VC 2,
                   sent in order. Block timing. Every packet must leave in
-                  exactly 192 cycles apart from payload stalls, with no idle
-                  cycle between its branches.
+                  exactly 192 cycles, with no idle cycle between its
+                  branches.
 ``traffic``       Four phases of 60 packets of one to three flits on all VCs,
                   interleaved, with random bitmaps. Before each phase random
                   route entries are written over the ring, ending with a
@@ -154,8 +163,7 @@ Run               Stimulus and run-specific checks
                   that is answered busy, one to four passed frames, and a
                   second write and read. Then come 300 random bursts of two
                   to six frames, and a read of every route entry. Every
-                  command must be answered. This run fails on the current
-                  RTL (see 1.6).
+                  command must be answered.
 ``escape``        Minimal grants are withheld while six broadcasts wait on
                   VCs 0 and 1. Twenty-four escape packets must all leave
                   before the minimal grants are released.
@@ -192,14 +200,8 @@ the reading given in the table below and checks no more than that.
 ========================  ==================================================
 Detail                    Reading
 ========================  ==================================================
-Payload not yet arrived   A flit on the link pins in cycle a is taken to
-                          have arrived from cycle a + 4, which allows the
-                          link register, the buffer write and one read
-                          stage.
 Outputs low in reset      Only the core outputs, from the third cycle of
                           ``rst_n`` low. The ring node keeps answering.
-Exact header timing       Only checked with block timing, since the
-                          specification gives n + 2 as the earliest cycle.
 Length 0                  Sent framed as one to three flits and dropped to
                           the tail.
 Response node field       Not checked, because the tile has no index.
@@ -235,63 +237,66 @@ budgets and the block's credit limits are outside this testbench. Ring
 bursts hold at most six frames, so a longer unbroken stream of passed
 frames is not sent, and no burst meets a core reset.
 
-1.6 Known failure
------------------
+1.6 Results
+-----------
 
-The run ``ring_stream`` (seed 1) fails on the current RTL in its first
-fixed burst, at 532 ns:
+All twelve runs pass on the current RTL under the sign-off bench check, with
+2.7 s of simulation in all. The figures are ``flit_permille`` 1000 and
+``first_branch_cycles`` 10, for a three-flit packet. The runs are listed in
+the table below, with the simulated time of each.
 
-.. code-block:: text
+===============  ======  =========  =====================================
+Run              Result  Simulated  Traffic
+===============  ======  =========  =====================================
+``virus``        Pass    3 us       16 packets, 1,024 branches
+``latency``      Pass    1 us       36 packets, 79 branches
+``broadcast``    Pass    2 us       8 packets, 512 branches
+``traffic``      Pass    39 us      240 packets, 4,115 branches
+``short``        Pass    17 us      906 packets, 4,386 branches
+``errors``       Pass    57 us      399 packets, 386 ring commands
+``ring``         Pass    105 us     748 ring commands, 60 busy
+``ring_stream``  Pass    105 us     891 ring commands, 191 busy
+``escape``       Pass    4 us       30 packets, 1,072 branches
+``reset_core``   Pass    4 us       100 packets, 3 core resets
+``reset_ring``   Pass    5 us       42 packets, 12 ring frames cut
+``reset_both``   Pass    8 us       150 packets, 4 core resets
+===============  ======  =========  =====================================
 
-   BENCH FAIL ring: no response within 24 ring cycles to the command for
-   address 68, ended in ring cycle 28 (ring cycle 53)
+``ring_stream`` failed on an earlier ring node, which lost the busy answer
+to a command that arrived while one of its responses was held behind a
+passed frame. It passes with seeds 1 to 5 on the current node.
 
-The burst is a write, a read answered busy, one passed response, then a
-write and a read, all one idle cycle apart. The first write's done response
-is held behind the passed frame and begins on ``ring_out`` one cycle after
-the last byte of the read. That read arrives while the second write's
-handshake is open, so it must be answered busy, and no answer comes. The
-node loads an immediate answer only in the cycle of the command's last byte,
-and only when no other response is waiting, so the answer is lost. Seeds 1
-to 4 fail in the same burst. The run stays in the list of runs until the RTL
-is corrected.
-
-A copy of the node that queues its immediate answers was also simulated,
-outside the repository. It passed the first burst and then failed in the
-third, where a done response began 25 cycles after its command, held while
-passed frames kept the node's delay line filled. With that limit lifted as
-well, the run passed with seeds 1 to 5, so the remaining checks of the run
-hold on such a node.
+The checks of the split after the tail, the header timing and the branch
+flits were also run on the RTL before its split waited for the tail. Every
+run failed, at the first request that came before or less than three cycles
+after its tail. With that check taken out of a copy of the testbench,
+``latency`` failed on its table (a two-flit packet's request three cycles
+after the header, against four), and ``virus``, ``traffic``, ``short``,
+``errors`` and ``reset_core`` on a branch that stopped inside its flits.
 
 1.7 Mutants
 -----------
 
-The sign-off mutant check was run with the default draw. With
-``ring_stream`` in the list, no mutant is judged, because that run fails
-with no mutant on. Without it, 30 of 30 mutants over all modules and 18 of
-20 in control logic were caught. The earlier survivors and what answers
+The sign-off mutant check was run with the default draw on the current RTL.
+It caught 30 of 30 mutants over all modules and 20 of 20 in control logic.
+Two more drawn mutants were proved to change no output, and one was set
+aside by the check's rule. The survivors of earlier draws and what answers
 them are listed in the table below.
 
-======================  ========================  ==========  ==================
-Place                   Mutant                    Caught by   Symptom
-======================  ========================  ==========  ==================
-mcr_ring_node.v:279     Output mode after a sent  ``ring``    Passed byte seven
-                        response                              cycles late
-mcr_split_engine.v:127  Link load while a header  ``short``   Tile did not drain
+======================  ========================  ==============  ==================
+Place                   Mutant                    Caught by       Symptom
+======================  ========================  ==============  ==================
+mcr_ring_node.v:279     Output mode after a sent  ``ring``        Passed byte seven
+                        response                                  cycles late
+mcr_split_engine.v:127  Link load while a header  ``short``       Tile did not drain
                         waits
-mcr_secded_decode.v:56  Syndrome bit 2 stuck in   ``errors``  Payload flit not
-                        a check-bit flip                      poisoned
-mcr_ring_node.v:144     Immediate-answer load,    Not caught  The design's own
-                        two mutants                           failure
-======================  ========================  ==========  ==================
+mcr_secded_decode.v:56  Syndrome bit 2 stuck in   ``errors``      Payload flit not
+                        a check-bit flip                          poisoned
+======================  ========================  ==============  ==================
 
 The decoder mutant sits in the comparator of check bit 1, so a single error
 at any check bit is still corrected. It shows only on a double error at
-check bits 129 and 130, whose syndrome it takes for a single error. The
-immediate-answer mutants change the design only when an immediate answer
-meets a waiting response. That is the input of 1.6, on which the design
-loses the answer and each mutant overwrites the waiting response instead,
-so no passing run can tell them apart from the design.
+check bits 129 and 130, whose syndrome it takes for a single error.
 
 2 Block testbench
 =================
@@ -315,33 +320,40 @@ cycle, because both pins are asynchronous at the block.
 Each link sender holds zero credits after a core reset, adds one for each
 pulse on ``link_credit`` and spends one for each flit. It sends packets in
 order or interleaves the flits of all VCs that hold a credit, with a chosen
-share of idle cycles. Header bits 68:66 carry the source tile, bits 70:69 the
-VC and bits 90:71 a packet number, so that every flit on a column bus can be
-traced to its packet. The other bits of 111:66 are random.
+share of idle cycles. The ``protocol`` run can also make a sender keep its
+packets in queue order across VCs, or leave ``link_valid`` low for one to
+three cycles between the flits of each packet. Header bits 68:66 carry the
+source tile, bits 70:69 the VC and bits 90:71 a packet number, so that every
+flit on a column bus can be traced to its packet. The other bits of 111:66
+are random.
 
 Each column receiver takes a flit in every cycle in which ``col_valid`` and
 ``col_ready`` are both 1, with ``col_ready`` drawn at random at a rate set
 per run and per column. It keeps ``CREDIT_INIT`` (8) places for every port
 and VC, and frees each flit after a random delay by a return on
 ``credit_valid``, ``credit_port`` and ``credit_vc``, one per column and
-cycle. The senders and receivers are held in reset whenever ``rst_n`` is low
+cycle. A run can withhold the returns of chosen ports and VCs and give them
+back later. The senders and receivers are held in reset whenever ``rst_n`` is low
 and leave it as ``rst_n`` rises. In the middle of each reset they drive
 random values on ``link_*``, ``credit_*`` and ``col_ready``, which the block
 must ignore.
 
 The ring outside sends command frames of three bytes followed by an idle
-cycle and assembles the response frames. Two runs speed up ``ring_clk`` for
-part of their register accesses, to keep the runs within their time budget,
-as listed in the table below. Every other ring access, the measured window
-of ``virus`` and every reset run at the specified 10 ns.
+cycle and assembles the response frames. Some register accesses run with
+``ring_clk`` faster than specified, to keep the runs within their time
+budget, as listed in the table below. Every other ring access, the measured
+window of ``virus`` and every reset run at the specified 10 ns.
 
-=========  =============================================================
-Run        ``ring_clk`` period
-=========  =============================================================
-``virus``  1.3 ns while the 448 route entries are loaded, 10 ns after
-``ring``   2.3 ns for the accesses to every tile, 10 ns for the agent
-           registers, the busy answer and the time-out
-=========  =============================================================
+==============  ==========================================================
+Run             ``ring_clk`` period
+==============  ==========================================================
+``virus``       1.3 ns while the 448 route entries are loaded, 10 ns after
+``ring``        2.3 ns for the accesses to every tile, 1.3 ns for the late
+                response sweep, 10 ns for the agent registers, the busy
+                answer and the first time-out
+``mixed``       1.3 ns for the header injection sweep
+Every run       1.3 ns for the counter reads at its end
+==============  ==========================================================
 
 2.2 Checks
 ----------
@@ -359,8 +371,13 @@ Branches           Every branch that the model splits from a good packet
                    payload, and ``col_head`` and ``col_tail`` frame it.
 Order              Packets are contiguous on a column. The branches of one
                    source tile and VC arrive on each column in split order.
+Split after tail   No branch is on a column bus before its packet's tail has
+                   been sent, nor earlier than 10 cycles after the tail was
+                   on the link pins.
 Column bus         A flit shown while ``col_ready`` is low stays on the bus
                    unchanged, with ``col_valid`` high, until it is taken.
+                   Once a packet's header has been taken, ``col_valid``
+                   stays 1 until its tail is taken.
 Poison             ``col_poison`` is set exactly on the branch headers of a
                    packet whose stored header holds an armed double error.
 Downstream room    No port and VC of a receiver ever holds more than 8
@@ -378,6 +395,10 @@ Ring               Every response has three bytes on consecutive cycles,
                    the access. A tile's answer carries the command's hop
                    count as its node, an answer made by the agent carries
                    node 0. No response comes that was not asked for.
+Registers          At the end of every run the four error counters of every
+                   tile must equal the model's, the overflow flags must be
+                   those that the run provoked, and the request error flags
+                   must be 0.
 Progress           A run fails when no flit or credit moves for 4,000
                    cycles while branches are outstanding, and a watchdog
                    stops any run at 400 us.
@@ -402,12 +423,23 @@ Run               Stimulus and run-specific checks
                   tile on the column buses per 1,000 cycles over a window of
                   3,000 cycles, and ``FIGURE virus_start_ns`` and
                   ``FIGURE virus_end_ns`` around that window.
-``latency``       One packet at a time into the idle block, from every tile
-                  and on random VCs. Each first branch must reach its column
-                  bus 10 cycles after its header was on the link pins.
+``latency``       One packet at a time into the idle block, one of each
+                  length from one to three flits from every tile, on random
+                  VCs, with the flits on consecutive cycles. The first
+                  branch of a packet of L flits must reach its column bus
+                  L + 9 cycles after its header was on the link pins.
                   Prints ``FIGURE first_branch_cycles``, the worst count.
 ``contention``    Every tile sends to the same pairs of columns at once, on
                   all VCs, with credit returns delayed by 0 to 40 cycles.
+                  Then each tile alternates two columns on one VC: eight
+                  flits use up the credit of the port of its head branch,
+                  with the returns withheld, one packet goes to the other
+                  column, and six one-flit packets follow that go to the
+                  head port and the other column, two of them also to a
+                  second port of the head's column. Exactly five branches
+                  of each tile must arrive, and none more in the next 200
+                  cycles, before the returns are given back. Run twice with
+                  other VCs and columns.
 ``backpressure``  Random traffic with ``col_ready`` at a random rate of 15%
                   to 85% on each column.
 ``starved``       Credit returns of VCs 0 and 1 on columns 2 and 5 are
@@ -420,7 +452,13 @@ Run               Stimulus and run-specific checks
                   interleaved on the links. The error counters of every tile
                   are read back and cleared. A single and a double injection
                   are armed and checked on the next packet, with the
-                  corrected and uncorrectable counts.
+                  corrected and uncorrectable counts. Then every tile takes
+                  13 injections into the header of its next packet: each of
+                  the nine check bits alone, three pairs of check bits, a
+                  bit below 64 with a check bit, and one data bit alone.
+                  Last, the CRC and format error counters of every tile are
+                  cleared and then take five CRC errors and six format
+                  errors.
 ``ring``          Agent registers, a hop count above 8, writes and reads of
                   route entries, injection registers and unused addresses on
                   every tile, then traffic through the loaded tables. A
@@ -430,14 +468,25 @@ Run               Stimulus and run-specific checks
                   stopped a read must time out, a second read of that tile
                   must be answered busy by its node, and the node's late
                   response must be discarded while a command with the other
-                  sequence bit is outstanding.
+                  sequence bit is outstanding. In the late response sweep,
+                  for each tile t from 0 to 6, a read of tile t times out
+                  with ``clk`` stopped, and ``clk`` restarts 2t - 15 to
+                  2t - 5 ring cycles after a read of tile t + 1 is sent, so
+                  that this read passes tile t around the time of its late
+                  response. Every read of tile t + 1 must be done, and the
+                  time-out count must match at the end.
 ``reset_core``    ``rst_n`` alone in mid-traffic, three times, with a ring
                   write in its handshake as the reset arrives. The third
                   reset is held for 120 cycles of ``ring_clk`` and a command
                   sent in it must be answered not ready. Traffic is queued
                   and a command is sent in the first cycle after each
                   reset. Route entries and registers must be back at their
-                  reset values.
+                  reset values. Three more resets follow with every tile
+                  sending three-flit packets to its own column on all VCs,
+                  so that every tile is in the middle of a branch, each
+                  reset four cycles later than the one before. Traffic to every column
+                  follows each reset. The agent's flags are read before
+                  each reset and after the traffic that follows it.
 ``reset_ring``    ``ring_rst_n`` alone for 8 cycles, starting in each cycle
                   of a write to a tile in turn, from its first byte to its
                   response, with traffic running. An agent read is sent in
@@ -446,6 +495,8 @@ Run               Stimulus and run-specific checks
 ``reset_both``    Both resets together at their minimum lengths, three
                   times, in traffic and during a ring read, each followed by
                   traffic and a read in the first cycle after the resets.
+``protocol``      The cases named after the counterexamples of the protocol
+                  models, in the order of section 2.6.
 ================  ==========================================================
 
 Every run ends by draining the block, checking that all credits are back,
@@ -475,21 +526,170 @@ Length 0                  Sent framed as one to three flits and dropped to
                           the tail.
 Poisoned header           Its data is not compared, because the codeword's
                           bit order is not specified. Double injections use
-                          bit numbers below 64.
+                          bit numbers below 64 or from 128 to 136, which the
+                          tile testbench also takes as the check bits.
 Busy from the agent       Provoked only with a tile command, for which the
                           specification says it is not forwarded.
 Time-out                  Provoked by stopping ``clk``, so that a node's
                           handshake stays open.
-Latency                   Exactly 10 cycles in an idle block.
+Packet on the column      ``col_valid`` stays 1 from a packet's header to
+                          its tail, because the packet reaches the column's
+                          buffer on consecutive cycles and the buffer is
+                          read in arrival order.
 ========================  ==================================================
 
 2.5 Not covered
 ---------------
 
 The order between tiles on one column is not checked, because the grant
-order is internal. Route entries are written only while the tile's link is
-idle. The 24-cycle bound on a node's response is not checked at the block,
-where the agent's own delays are added. Scan shift is not exercised.
+order is internal. The offer and decision cycles are internal too. A grant
+stage that paces its offers wrongly, or a slice that grants while its column
+is busy, therefore shows only where a flit leaves a tile outside its window
+and meets another tile's flit at the column, or where the latency of an idle
+block is checked. Route entries are written only while the tile's link is idle. The
+24-cycle bound on a node's response is not checked at the block, where the
+agent's own delays are added. Scan shift is not exercised.
+
+2.6 Cases from the protocol models
+----------------------------------
+
+Each counterexample in Brezice-MCR protocol models, section 6, has a case
+of the same name in the ``protocol`` run. The bench does not reach inside
+the block, so where the bench tests of that document's section 6.1 ask for
+an assertion on a column slice or on a tile's branch pins, the case checks
+instead what the block pins show, with every check of section 2.2 in force.
+The cases are listed in the table below.
+
+=================================  =============================================
+Case                               Stimulus and checks
+=================================  =============================================
+``follower_retry``                 Returns of port 0, VC 0 are withheld while
+                                   tile 1 uses up its 8 credits. Tile 0 then
+                                   sends four one-flit packets to groups 0, 1
+                                   and 2 on VC 0, and no branch of it may
+                                   arrive in 100 cycles. The returns are given
+                                   back one a cycle, and every branch of tile 0
+                                   must arrive within 100 cycles of the last.
+                                   A second pass with full credit has tile 2
+                                   send one-flit packets to port 3 in the same
+                                   cycles, and tile 0 must be done within 400
+                                   cycles.
+``column_room``                    ``col_ready`` of column 0 is held low for
+                                   60 cycles while every tile sends two
+                                   three-flit packets on a port and VC of its
+                                   own in column 0. Exactly three tiles must
+                                   return three or more link credits in that
+                                   time, which only a tile whose first packet
+                                   was granted and sent can do. A second pass
+                                   sends one-flit packets from tiles 0 to 3
+                                   and two-flit packets from tiles 4 to 7,
+                                   with the checks of section 2.2 only.
+``escape_past_starved_minimal``    Returns of VCs 0 and 1 are withheld on
+                                   every port. Tiles 0 and 1 send three-flit
+                                   broadcasts on VCs 0 and 1 until their
+                                   links are idle for 100 cycles, and then 20
+                                   escape packets each, of one to three flits
+                                   to one to four groups. Every escape packet
+                                   must be delivered within 2,000 cycles while
+                                   both minimal VCs of both tiles still hold
+                                   packets, and then the returns are released.
+``column_busy``                    Tile 1 sends 20 three-flit packets on VC 2
+                                   to group 0 and tile 0 sends 20 two-flit
+                                   packets on VC 0 to group 1 at link rate,
+                                   with each credit returned one cycle after
+                                   its flit leaves. A second pass sends
+                                   one-flit packets from tile 0.
+``offer_pacing``                   Tile 0 sends, in queue order, eight pairs
+                                   of a two-flit packet on VC 0 to group 0 and
+                                   a one-flit packet on VC 2 to group 8, then
+                                   four three-flit packets on VC 1 to groups 0
+                                   and 8, with no other traffic. A second pass
+                                   adds one-flit packets from every other tile
+                                   to groups 0 to 15.
+``payload_gaps``                   Tile 0 sends two- and three-flit packets on
+                                   VCs 0 and 2 to groups 0 and 8, with
+                                   ``link_valid`` low for one to three cycles
+                                   between flits, while tile 1 sends one-flit
+                                   packets to group 1 at link rate. Then eight
+                                   such packets go one at a time into the idle
+                                   block, and the first branch of each must be
+                                   on its column bus exactly 10 cycles after
+                                   the tail was on the link pins.
+=================================  =============================================
+
+2.7 Results
+-----------
+
+All eleven runs pass on the current RTL under the sign-off bench check. The
+figures are ``flit_permille`` 990 and ``first_branch_cycles`` 12, for a
+three-flit packet. The sign-off check ran the eleven runs three at a time
+and gave 21 s of simulation in all, and 28 s in another run while the
+machine was busier. The same runs one at a time took 11 s. The runs are listed in the table below, with the simulated time of
+each.
+
+=================  ======  =========  ==========================================
+Run                Result  Simulated  Traffic
+=================  ======  =========  ==========================================
+``virus``          Pass    30 us      480 link flits, 10,240 branches
+``latency``        Pass    5 us       24 packets, 793 branches
+``contention``     Pass    6 us       828 link flits, 3,773 branches
+``backpressure``   Pass    4 us       773 link flits, 1,471 branches
+``starved``        Pass    6 us       339 link flits, 2,387 branches
+``mixed``          Pass    32 us      2,580 branches, 149 packets dropped
+``ring``           Pass    49 us      324 branches, 78 time-outs
+``reset_core``     Pass    18 us      7,991 branches, 6 core resets
+``reset_ring``     Pass    46 us      279 branches
+``reset_both``     Pass    8 us       1,450 branches, 40 packets dropped
+``protocol``       Pass    5 us       655 link flits, 1,243 branches
+=================  ======  =========  ==========================================
+
+Seeds 21 to 23 of every run also pass. On the RTL before the scheduled
+column writes, ``virus``, ``latency``, ``contention``, ``backpressure``,
+``mixed`` and ``protocol`` were run, and each failed on a branch that
+reached its column less than 10 cycles after its tail. With that check taken out of a
+copy of the testbench, ``latency`` failed on a two-flit packet that left
+after 10 cycles against 11, ``contention`` and ``mixed`` on ``col_valid``
+low inside a packet, and ``column_room`` found two packets granted while
+the column was held, against three.
+
+2.8 Mutants
+-----------
+
+The sign-off mutant check was run with the default draw on the current RTL.
+It caught 27 of 30 mutants over all modules, against 26 needed, and 17 of 20
+in control logic, against 14 needed. Two more control mutants were proved
+to change no output. The earlier draw had six survivors over all modules.
+The end-of-run register reads now catch three of them: a request tag stuck
+at 1 (tile 7), a wrong column of the SEC-DED encoder (tile 7), whose flits
+then count as corrected, and a check-bit flag of the header decoder
+inverted (tile 0). The grant stage's column select is no longer in the
+draw. The counts of five CRC errors and six format errors in ``mixed``
+catch a stuck bit 2 of tile 2's CRC error count, which survived before. The
+survivors are listed in the table below.
+
+=========================  ===========================================  ====================================
+Place                      Mutant                                       Why no run fails
+=========================  ===========================================  ====================================
+mcr_ring_node.v:279        ``response_taken`` of tile 6 inverted        Shows only on a frame that follows
+                                                                        the node's own response. In the
+                                                                        block that is a late response after
+                                                                        a time-out, which the agent
+                                                                        discards, and the late response
+                                                                        sweep does not reach the mutant
+mcr_branch_queue.v:207     Entry state of tile 5 kept through reset     Not seen after three resets with
+                                                                        every tile in the middle of a
+                                                                        branch
+mcr_grant_stage.v:81       Full-queue request error of tile 5 lost      A tile that keeps to four
+                                                                        ungranted requests never fills the
+                                                                        queue
+mcr_ring_node.v:180        Response value of tile 5's node while its    The data byte of a not-ready
+                           core is not running (control)                answer is not specified, so no
+                                                                        check reads it
+mcr_route_table.v:34       Clock gate of escape entry 25 of tile 4      Not reached by the route writes of
+                           (control)                                    any run
+mcr_split_engine.v:180     Waiting count of tile 2 cleared out of       Not seen in any run
+                           reset (control)
+=========================  ===========================================  ====================================
 
 3 Project checks
 ================

@@ -15,6 +15,7 @@ package mcr_model_pkg;
   localparam int VCS          = 4;
   localparam int SLOTS_PER_VC = 3;
   localparam int CREDIT_INIT  = 8;
+  localparam int COLUMN_DEPTH = 8;
   localparam int CODE_BITS    = 137;
   localparam int MAX_UNGRANTED = 4;
 

@@ -42,8 +42,8 @@ module brezice_mcr_tb;
   logic          ring_out_valid;
   logic [7:0]    ring_out_data;
   logic          scan_en;
-  logic [119:0]  scan_in;
-  logic [119:0]  scan_out;
+  logic [127:0]  scan_in;
+  logic [127:0]  scan_out;
 
   brezice_mcr dut (
     .clk            (clk),
@@ -81,11 +81,23 @@ module brezice_mcr_tb;
   // ==========================================================================
 
   localparam int LINK_CREDITS      = SLOTS_PER_VC;
-  localparam int LATENCY_IDLE      = 10;
+
+  // An idle block puts the first branch of a packet of length L, sent on
+  // consecutive cycles, on its column bus L + LATENCY_AFTER_LENGTH cycles
+  // after the header was on the link pins. No branch can leave earlier than
+  // TAIL_TO_COLUMN cycles after its tail, because the tile splits a packet
+  // only once the tail is in its link register.
+  localparam int LATENCY_AFTER_LENGTH = 9;
+  localparam int TAIL_TO_COLUMN       = 10;
   localparam int CORE_RESET_CYCLES = 64;
   localparam int CORE_RESET_RING   = 4;
   localparam int RING_RESET_CYCLES = 8;
   localparam int AGENT_TIMEOUT     = 256;
+
+  // Offsets in ring cycles of the clk restart from a command for tile t + 1,
+  // added to 2t, from before to after the late response of tile t
+  localparam int LATE_OFFSET_FIRST = -15;
+  localparam int LATE_OFFSET_LAST  = -4;
 
   localparam int KIND_GOOD        = 0;
   localparam int KIND_BAD_CRC     = 1;
@@ -139,13 +151,19 @@ module brezice_mcr_tb;
   real    watchdog_ns;
 
   int     link_gap_permille;
+  int     flit_gap_max [TILES];
+  bit     link_in_order;
   bit     link_interleave;
   int     ready_permille [COLUMNS];
   int     return_delay_min;
   int     return_delay_max;
   bit     starve_column [COLUMNS];
   bit     starve_active;
+  bit     withhold [COLUMNS*8*VCS];
+  real    ring_fast_ns;
+  real    ring_load_ns;
   bit     check_latency;
+  bit     check_tail_latency;
   bit     measure_active;
   longint measure_start;
   longint measure_end;
@@ -177,6 +195,14 @@ module brezice_mcr_tb;
 
   function automatic logic [63:0] random_bitmap();
     return {random_word(), random_word()};
+  endfunction
+
+  function automatic logic [63:0] random_groups(input int count);
+    logic [63:0] bitmap;
+    bitmap = '0;
+    for (int i = 0; i < count; i++)
+      bitmap[random_range(0, 63)] = 1'b1;
+    return bitmap;
   endfunction
 
   // ==========================================================================
@@ -237,25 +263,31 @@ module brezice_mcr_tb;
   mcr_tile_registers tile_model [TILES];
 
   link_packet_t   send_queue [TILES*VCS][$];
+  int             send_order [TILES][$];
   int             sent_in_packet [TILES*VCS];
   int             sender_vc [TILES];
   int             link_credits [TILES*VCS];
   int             packet_number [TILES];
   longint         link_flits [TILES];
+  longint         link_credit_returns [TILES];
+  longint         hold_until [TILES];
   longint         dropped_packets;
 
   branch_expect_t expect_queue [TILES*VCS*COLUMNS][$];
   link_packet_t   packet_store [int unsigned];
   longint         header_cycle [int unsigned];
+  longint         tail_cycle [int unsigned];
   int             branches_left [int unsigned];
   longint         outstanding_branches;
   longint         delivered_branches;
+  longint         delivered_by_sender [TILES*VCS];
 
   bit             column_in_packet [COLUMNS];
   branch_expect_t column_branch [COLUMNS];
   int             column_flit [COLUMNS];
   logic [1:0]     column_vc_current [COLUMNS];
   bit             column_stalled [COLUMNS];
+  longint         column_shown [COLUMNS];
   logic [135:0]   column_stalled_value [COLUMNS];
   int             downstream_held [COLUMNS*8*VCS];
   credit_return_t return_queue [COLUMNS][$];
@@ -321,9 +353,25 @@ module brezice_mcr_tb;
     return packet;
   endfunction
 
+  // A sender's queues, with the order of its packets across VCs
+  function automatic void push_packet(input int tile, input int vc, input link_packet_t packet);
+    send_queue[sender_index(tile, vc)].push_back(packet);
+    send_order[tile].push_back(vc);
+  endfunction
+
+  function automatic void forget_order(input int tile, input int vc, input bit newest);
+    int found;
+    found = -1;
+    foreach (send_order[tile][i])
+      if (send_order[tile][i] == vc && (newest || found < 0))
+        found = i;
+    if (found >= 0)
+      send_order[tile].delete(found);
+  endfunction
+
   function automatic void queue_packet(input int tile, input int vc, input logic [63:0] bitmap,
                                        input int length, input int kind, input bit inverting);
-    send_queue[sender_index(tile, vc)].push_back(build_packet(tile, vc, bitmap, length, kind, inverting));
+    push_packet(tile, vc, build_packet(tile, vc, bitmap, length, kind, inverting));
   endfunction
 
   // Expected branches of a header as it leaves the link sender
@@ -356,6 +404,7 @@ module brezice_mcr_tb;
       expect_queue[i] = {};
     packet_store.delete();
     header_cycle.delete();
+    tail_cycle.delete();
     branches_left.delete();
     outstanding_branches = 0;
     for (int c = 0; c < COLUMNS; c++) begin
@@ -367,9 +416,12 @@ module brezice_mcr_tb;
       downstream_held[i] = 0;
     for (int t = 0; t < TILES; t++) begin
       sender_vc[t] = -1;
+      hold_until[t] = 0;
       for (int v = 0; v < VCS; v++) begin
-        if (sent_in_packet[sender_index(t, v)] != 0)
+        if (sent_in_packet[sender_index(t, v)] != 0) begin
           void'(send_queue[sender_index(t, v)].pop_front());
+          forget_order(t, v, 1'b0);
+        end
         sent_in_packet[sender_index(t, v)] = 0;
         link_credits[sender_index(t, v)] = 0;
       end
@@ -452,17 +504,29 @@ module brezice_mcr_tb;
                        c, tile, vc, data, column_branch[c].header));
       if (port !== column_branch[c].port[2:0])
         fail($sformatf("column %0d: col_port %0d, expected %0d", c, port, column_branch[c].port[2:0]));
+      if (!tail_cycle.exists(column_branch[c].key))
+        fail($sformatf("column %0d: branch of packet %h before its tail was sent", c, column_branch[c].key));
+      else if (column_shown[c] < tail_cycle[column_branch[c].key] + TAIL_TO_COLUMN)
+        fail($sformatf("column %0d: branch of packet %h on the bus %0d cycles after its tail, expected %0d at least",
+                       c, column_branch[c].key, column_shown[c] - tail_cycle[column_branch[c].key], TAIL_TO_COLUMN));
       if (header_cycle.exists(column_branch[c].key)) begin
         if (check_latency) begin
           int latency;
-          latency = int'(cycle - header_cycle[column_branch[c].key]);
-          if (latency != LATENCY_IDLE)
-            fail($sformatf("first branch of tile %0d left after %0d cycles, the idle block takes %0d",
-                           tile, latency, LATENCY_IDLE));
+          int length;
+          length = int'(column_branch[c].length);
+          if (tail_cycle[column_branch[c].key] != header_cycle[column_branch[c].key] + length - 1)
+            fail($sformatf("latency packet %h was not sent on consecutive cycles", column_branch[c].key));
+          latency = int'(column_shown[c] - header_cycle[column_branch[c].key]);
+          if (latency != length + LATENCY_AFTER_LENGTH)
+            fail($sformatf("first branch of a %0d-flit packet of tile %0d left after %0d cycles, the idle block takes %0d",
+                           length, tile, latency, length + LATENCY_AFTER_LENGTH));
           if (latency > latency_worst)
             latency_worst = latency;
           latency_samples++;
         end
+        if (check_tail_latency && column_shown[c] - tail_cycle[column_branch[c].key] != TAIL_TO_COLUMN)
+          fail($sformatf("column %0d: first branch of packet %h left %0d cycles after its tail, the idle block takes %0d",
+                         c, column_branch[c].key, column_shown[c] - tail_cycle[column_branch[c].key], TAIL_TO_COLUMN));
         header_cycle.delete(column_branch[c].key);
       end
       column_vc_current[c] = vc;
@@ -494,12 +558,14 @@ module brezice_mcr_tb;
       column_in_packet[c] = 1'b0;
       outstanding_branches--;
       delivered_branches++;
+      delivered_by_sender[sender_index(int'(column_branch[c].key >> 20), int'(column_vc_current[c]))]++;
       if (starve_active && starve_column[c] && column_vc_current[c] >= 2)
         escape_branches_on_starved++;
       branches_left[column_branch[c].key]--;
       if (branches_left[column_branch[c].key] == 0) begin
         branches_left.delete(column_branch[c].key);
         packet_store.delete(column_branch[c].key);
+        tail_cycle.delete(column_branch[c].key);
       end
     end else if (tail !== 1'b0) begin
       fail($sformatf("column %0d: tail on flit %0d of a %0d-flit branch", c, column_flit[c], column_branch[c].length));
@@ -517,7 +583,15 @@ module brezice_mcr_tb;
         fail($sformatf("column %0d: col_valid fell while col_ready was low", c));
       if (value !== column_stalled_value[c])
         fail($sformatf("column %0d: flit changed while col_ready was low", c));
+    end else if (col_valid[c] === 1'b1) begin
+      column_shown[c] = cycle;
     end
+
+    // The rest of a packet arrives on consecutive cycles behind its header,
+    // so the column never runs dry inside a packet
+    if (column_in_packet[c] && col_valid[c] !== 1'b1)
+      fail($sformatf("column %0d: col_valid low inside a packet of tile %0d, flit %0d of %0d", c,
+                     column_branch[c].key >> 20, column_flit[c], column_branch[c].length));
     ready = random_permille(ready_permille[c]);
     col_ready[c] = ready;
     column_stalled[c] = col_valid[c] && !ready;
@@ -542,7 +616,8 @@ module brezice_mcr_tb;
     end
     for (int i = 0; i < return_queue[c].size(); i++) begin
       credit = return_queue[c][i];
-      if (credit.release_cycle <= cycle && !(starve_active && starve_column[c] && credit.vc < 2)) begin
+      if (credit.release_cycle <= cycle && !(starve_active && starve_column[c] && credit.vc < 2) &&
+          !withhold[held_index(c, int'(credit.port), int'(credit.vc))]) begin
         credit_valid[c] = 1'b1;
         credit_port[3*c +: 3] = credit.port;
         credit_vc[2*c +: 2] = credit.vc;
@@ -567,6 +642,7 @@ module brezice_mcr_tb;
     for (int v = 0; v < VCS; v++) begin
       if (link_credit[4*t + v] === 1'b1) begin
         link_credits[sender_index(t, v)]++;
+        link_credit_returns[t]++;
         last_progress_cycle = cycle;
         if (link_credits[sender_index(t, v)] > LINK_CREDITS)
           fail($sformatf("tile %0d VC %0d returned more than %0d link credits", t, v, LINK_CREDITS));
@@ -575,11 +651,14 @@ module brezice_mcr_tb;
       end
     end
 
+    if (cycle < hold_until[t])
+      return;
     for (int v = 0; v < VCS; v++) begin
       index = sender_index(t, v);
       if (send_queue[index].size() != 0 && link_credits[index] > 0)
         if (link_interleave || sender_vc[t] < 0 || sender_vc[t] == v)
-          candidates.push_back(v);
+          if (!link_in_order || sender_vc[t] >= 0 || v == send_order[t][0])
+            candidates.push_back(v);
     end
     if (candidates.size() == 0 || random_permille(link_gap_permille))
       return;
@@ -601,13 +680,18 @@ module brezice_mcr_tb;
     last_progress_cycle = cycle;
     if (position == 0)
       register_packet(t, vc, packet);
+    if (position == int'(packet.frame_length) - 1 && branches_left.exists(packet.key))
+      tail_cycle[packet.key] = cycle;
     if (position == int'(packet.frame_length) - 1) begin
       void'(send_queue[index].pop_front());
+      forget_order(t, vc, 1'b0);
       sent_in_packet[index] = 0;
       sender_vc[t] = -1;
     end else begin
       sent_in_packet[index] = position + 1;
       sender_vc[t] = vc;
+      if (flit_gap_max[t] > 0)
+        hold_until[t] = cycle + 1 + random_range(1, flit_gap_max[t]);
     end
   endfunction
 
@@ -990,25 +1074,40 @@ module brezice_mcr_tb;
     ring_expect_done(tile + 1, 1'b1, escape ? (REG_ESCAPE_BASE + 8'(group)) : 8'(group), 8'(port));
   endtask
 
+  // Request error and overflow flags of the agent
+  task automatic check_agent_flags();
+    ring_expect_done(0, 1'b0, AGENT_OVERFLOW, 8'h00);
+    ring_expect_done(0, 1'b0, AGENT_REQUEST_ERROR, 8'h00);
+  endtask
+
+  // Error counters of every tile against the model, read with ring_clk sped
+  // up to save run time
+  task automatic check_registers();
+    ring_period_ns = ring_load_ns;
+    ring_wait_cycles(4);
+    for (int t = 0; t < TILES; t++)
+      for (int a = 0; a < 4; a++)
+        ring_expect_done(t + 1, 1'b0, REG_CRC_ERRORS + 8'(a), 8'h00);
+    ring_period_ns = 10.0;
+    ring_wait_cycles(4);
+    check_agent_flags();
+  endtask
+
   // ==========================================================================
   // Tests
   // ==========================================================================
 
   // Power workload: every tile broadcasts three-flit packets back to back
   task automatic test_virus();
-    real    load_ring_period_ns;
     longint window;
     longint slowest;
     int     permille;
     real    start_ns;
     int     virus_vcs;
 
-    load_ring_period_ns = 1.3;
-    if (!$value$plusargs("load_ring_ns=%f", load_ring_period_ns))
-      load_ring_period_ns = 1.3;
     if (!$value$plusargs("virus_vcs=%d", virus_vcs))
       virus_vcs = 2;
-    ring_period_ns = load_ring_period_ns;
+    ring_period_ns = ring_load_ns;
     ring_wait_cycles(4);
     for (int t = 1; t < TILES; t++)
       for (int g = 0; g < GROUPS; g++) begin
@@ -1041,8 +1140,10 @@ module brezice_mcr_tb;
     $display("FIGURE virus_end_ns %0d", longint'($realtime));
     for (int t = 0; t < TILES; t++)
       for (int v = 0; v < VCS; v++)
-        while (send_queue[sender_index(t, v)].size() > 1)
+        while (send_queue[sender_index(t, v)].size() > 1) begin
           void'(send_queue[sender_index(t, v)].pop_back());
+          forget_order(t, v, 1'b1);
+        end
 
     window = measure_end - measure_start;
     slowest = column_flits_by_tile[0];
@@ -1068,7 +1169,8 @@ module brezice_mcr_tb;
       int vc;
       tile = n % TILES;
       vc = random_range(0, VCS - 1);
-      queue_packet(tile, vc, random_bitmap() | (64'h1 << random_range(0, 63)), random_range(1, 3), KIND_GOOD, 1'b0);
+      queue_packet(tile, vc, random_bitmap() | (64'h1 << random_range(0, 63)), (n / TILES) % 3 + 1, KIND_GOOD,
+                   1'b0);
       clk_wait_cycles(random_range(0, 3));
       drain(2000);
     end
@@ -1095,6 +1197,75 @@ module brezice_mcr_tb;
             bitmap = 64'h1 << (8 * ((n + round) % COLUMNS));
           queue_packet(t, random_range(0, VCS - 1), bitmap, random_range(1, 3), KIND_GOOD, 1'b0);
         end
+      drain(20000);
+    end
+    alternating_columns();
+  endtask
+
+  // Each tile alternates two columns on one VC while the port of every head
+  // branch has no credit. Nothing behind the head may move until its credit
+  // returns, so a grant stage that takes a branch for a follower of the wrong
+  // column misroutes it.
+  task automatic alternating_columns();
+    int     head_column [TILES];
+    int     head_port [TILES];
+    int     other_column;
+    longint start [TILES];
+    longint blocked [TILES];
+    return_delay_min = 0;
+    return_delay_max = 4;
+    set_columns_ready(1000);
+    link_gap_permille = 0;
+    link_interleave = 1'b0;
+    for (int round = 0; round < 2; round++) begin
+      for (int t = 0; t < TILES; t++) begin
+        head_column[t] = (t + round) % (COLUMNS - 1);
+        head_port[t] = 8 * head_column[t] + (t % 7);
+        start[t] = delivered_by_sender[sender_index(t, (t + round) % VCS)];
+        withhold[held_index(head_column[t], head_port[t] % 8, (t + round) % VCS)] = 1'b1;
+      end
+      for (int t = 0; t < TILES; t++) begin
+        int          vc;
+        int          head;
+        int          other;
+        logic [63:0] pair;
+        vc = (t + round) % VCS;
+        head = head_port[t];
+        do begin
+          other_column = head_column[t] + 1 + random_range(0, COLUMNS - 2 - head_column[t]);
+          other = 8 * other_column + random_range(0, 7);
+        end while (withhold[held_index(other_column, other % 8, vc)]);
+
+        // Eight flits use up the head port's credit, and the other column
+        // grants this tile and VC once
+        for (int n = 0; n < 4; n++)
+          queue_packet(t, vc, 64'h1 << head, 2, KIND_GOOD, 1'b0);
+        queue_packet(t, vc, 64'h1 << other, 1, KIND_GOOD, 1'b0);
+
+        // Head and other column, then head, a second port of its column and
+        // the other column
+        pair = (64'h1 << head) | (64'h1 << other);
+        for (int n = 0; n < 4; n++)
+          queue_packet(t, vc, pair, 1, KIND_GOOD, 1'b0);
+        for (int n = 0; n < 2; n++)
+          queue_packet(t, vc, pair | (64'h1 << (head + 1)), 1, KIND_GOOD, 1'b0);
+      end
+
+      // Five branches of each tile go, then nothing more of that VC
+      clk_wait_cycles(300);
+      for (int t = 0; t < TILES; t++) begin
+        blocked[t] = delivered_by_sender[sender_index(t, (t + round) % VCS)];
+        if (blocked[t] - start[t] != 5)
+          fail($sformatf("tile %0d delivered %0d branches before its head port ran out of credit, expected 5",
+                         t, blocked[t] - start[t]));
+      end
+      clk_wait_cycles(200);
+      for (int t = 0; t < TILES; t++)
+        if (delivered_by_sender[sender_index(t, (t + round) % VCS)] != blocked[t])
+          fail($sformatf("tile %0d VC %0d delivered a branch behind a head for port %0d without credit",
+                         t, (t + round) % VCS, head_port[t]));
+      foreach (withhold[i])
+        withhold[i] = 1'b0;
       drain(20000);
     end
   endtask
@@ -1165,7 +1336,7 @@ module brezice_mcr_tb;
       poison_tile = tile;
       poison_key = packet.key;
     end
-    send_queue[sender_index(tile, vc)].push_back(packet);
+    push_packet(tile, vc, packet);
     drain(5000);
     poison_tile = -1;
     poison_key = 32'hFFFF_FFFF;
@@ -1173,6 +1344,69 @@ module brezice_mcr_tb;
     ring_expect_done(tile + 1, 1'b0, REG_INJECT_CONTROL, 8'h00);
     ring_expect_done(tile + 1, 1'b0, REG_CORRECTED, 8'h00);
     ring_expect_done(tile + 1, 1'b0, REG_UNCORRECTABLE, 8'h00);
+  endtask
+
+  // One armed injection, taken by the header of the tile's next packet. The
+  // counters are left to the reads at the end of the run. Only a poisoned
+  // packet is drained before the next injection, because the bench tracks
+  // one at a time. Any other packet needs only to have left its sender, so
+  // that the next injection cannot land in it.
+  task automatic inject_header(input int tile, input int control, input int bit_a, input int bit_b);
+    stored_error_t effect;
+    branch_t       branches [$];
+    link_packet_t  packet;
+    logic [63:0]   bitmap;
+    int            vc;
+    ring_expect_done(tile + 1, 1'b1, REG_INJECT_BIT_A, 8'(bit_a));
+    if (control == 2)
+      ring_expect_done(tile + 1, 1'b1, REG_INJECT_BIT_B, 8'(bit_b));
+    ring_expect_done(tile + 1, 1'b1, REG_INJECT_CONTROL, 8'(control));
+
+    vc = random_range(0, VCS - 1);
+    bitmap = (random_bitmap() & random_bitmap() & random_bitmap()) | (64'h1 << random_range(0, 63));
+    effect = tile_model[tile].take_injection();
+    split(bitmap, tile_model[tile], vc, branches);
+    tile_model[tile].count_reads(effect, branches.size());
+    packet = build_packet(tile, vc, bitmap, random_range(1, 3), KIND_GOOD, 1'b0);
+    if (effect == STORED_UNCORRECTABLE) begin
+      poison_tile = tile;
+      poison_key = packet.key;
+    end
+    push_packet(tile, vc, packet);
+    if (effect == STORED_UNCORRECTABLE) begin
+      drain(2000);
+      poison_tile = -1;
+      poison_key = 32'hFFFF_FFFF;
+    end else begin
+      while (send_queue[sender_index(tile, vc)].size() != 0)
+        clk_wait_cycles(1);
+      clk_wait_cycles(4);
+    end
+  endtask
+
+  // Every check bit alone, pairs of check bits and a data bit with a check
+  // bit, in headers of every tile
+  task automatic header_injection_sweep();
+    int first;
+    int second;
+    ring_period_ns = ring_load_ns;
+    ring_wait_cycles(4);
+    for (int t = 0; t < TILES; t++) begin
+      for (int b = FLIT_BITS; b < CODE_BITS; b++)
+        inject_header(t, 1, b, 0);
+      for (int k = 0; k < 3; k++) begin
+        first = FLIT_BITS + (t + 3 * k) % (CODE_BITS - FLIT_BITS);
+        do
+          second = FLIT_BITS + random_range(0, CODE_BITS - FLIT_BITS - 1);
+        while (second == first);
+        inject_header(t, 2, first, second);
+      end
+      inject_header(t, 2, random_range(0, 63), FLIT_BITS + random_range(0, CODE_BITS - FLIT_BITS - 1));
+      inject_header(t, 1, random_range(0, FLIT_BITS - 1), 0);
+    end
+    drain(2000);
+    ring_period_ns = 10.0;
+    ring_wait_cycles(4);
   endtask
 
   // One- and three-flit packets, dropped packets, error counters
@@ -1207,6 +1441,22 @@ module brezice_mcr_tb;
     // Poison and correction through the block
     injection_check(random_range(0, TILES - 1), 1, random_range(0, 136), 0);
     injection_check(random_range(0, TILES - 1), 2, random_range(0, 31), random_range(32, 63));
+    header_injection_sweep();
+
+    // Counts of 5 and 6 from cleared counters, read at the end of the run
+    ring_period_ns = ring_load_ns;
+    ring_wait_cycles(4);
+    for (int t = 0; t < TILES; t++) begin
+      ring_expect_done(t + 1, 1'b1, REG_CRC_ERRORS, 8'h00);
+      ring_expect_done(t + 1, 1'b1, REG_FORMAT_ERRORS, 8'h00);
+      for (int n = 0; n < 5; n++)
+        queue_packet(t, random_range(0, VCS - 1), random_groups(2), random_range(1, 3), KIND_BAD_CRC, 1'b0);
+      for (int n = 0; n < 6; n++)
+        queue_packet(t, random_range(0, VCS - 1), random_groups(2), random_range(1, 3),
+                     (n % 2 == 0) ? KIND_ZERO_BITMAP : KIND_ZERO_LENGTH, 1'b0);
+    end
+    ring_period_ns = 10.0;
+    ring_wait_cycles(4);
   endtask
 
   // Agent and tile registers, busy and error answers, sequence bits
@@ -1217,11 +1467,7 @@ module brezice_mcr_tb;
     bit         seq_b;
     bit         got;
     ring_response_t response;
-    real        ring_fast_ns;
     logic [7:0] busy_address;
-
-    if (!$value$plusargs("ring_fast_ns=%f", ring_fast_ns))
-      ring_fast_ns = 2.3;
 
     // Agent registers
     ring_expect_done(0, 1'b0, AGENT_IDENTIFIER, 8'h00);
@@ -1349,6 +1595,292 @@ module brezice_mcr_tb;
       ring_expect_done(tile + 1, 1'b0, address, 8'h00);
     end
     ring_expect_done(0, 1'b0, AGENT_OVERFLOW, 8'h00);
+    late_response_sweep();
+  endtask
+
+  // A read of tile t times out with clk stopped. clk then restarts at an
+  // offset from a command for tile t + 1, so that the command passes tile t
+  // in each cycle around the late response that tile t sends. Only a time-out
+  // lets a frame share the chain with a response, because the agent keeps
+  // one command outstanding.
+  task automatic late_response_sweep();
+    bit             seq_late;
+    bit             seq_next;
+    bit             got;
+    ring_response_t response;
+    logic [7:0]     late_address;
+    logic [7:0]     next_address;
+    ring_period_ns = ring_load_ns;
+    ring_wait_cycles(4);
+    for (int t = 0; t < TILES - 1; t++)
+      for (int offset = 2 * t + LATE_OFFSET_FIRST; offset < 2 * t + LATE_OFFSET_LAST; offset++) begin
+        late_address = 8'(random_range(0, 63));
+        next_address = REG_ESCAPE_BASE + 8'(random_range(0, 63));
+        @(negedge clk);
+        clk_stop = 1'b1;
+        ring_send(t + 1, 1'b0, late_address, 8'h00, seq_late);
+        ring_wait_response(AGENT_TIMEOUT + 200, got, response);
+        if (!got)
+          fail($sformatf("no time-out answer from tile %0d with the core clock stopped", t));
+        void'(ring_check(response, t + 1, 1'b0, late_address, 8'h00, seq_late, ALLOW_ERROR));
+        agent_timeouts_expected++;
+
+        if (ring_seq == seq_late)
+          ring_seq = !ring_seq;
+        if (offset < 0) begin
+          clk_stop = 1'b0;
+          ring_wait_cycles(-offset);
+          ring_send(t + 2, 1'b0, next_address, 8'h00, seq_next);
+        end else begin
+          ring_send(t + 2, 1'b0, next_address, 8'h00, seq_next);
+          ring_wait_cycles(offset);
+          clk_stop = 1'b0;
+        end
+        ring_wait_response(AGENT_TIMEOUT + 200, got, response);
+        if (!got)
+          fail($sformatf("no response from tile %0d after a late response of tile %0d", t + 1, t));
+        void'(ring_check(response, t + 2, 1'b0, next_address, 8'h00, seq_next, ALLOW_DONE));
+        ring_expect_quiet(24);
+      end
+    ring_expect_done(0, 1'b0, AGENT_TIMEOUTS, 8'h00);
+    ring_expect_done(0, 1'b1, AGENT_TIMEOUTS, 8'h00);
+    ring_period_ns = 10.0;
+    ring_wait_cycles(4);
+  endtask
+
+  // ==========================================================================
+  // Cases from the counterexamples of the protocol models
+  // ==========================================================================
+
+  function automatic int branches_expected(input int tile, input int vc);
+    int count;
+    count = 0;
+    for (int c = 0; c < COLUMNS; c++)
+      count += expect_queue[expect_index(tile, vc, c)].size();
+    return count;
+  endfunction
+
+  function automatic bit returns_waiting(input int column, input int port, input int vc);
+    foreach (return_queue[column][i])
+      if (int'(return_queue[column][i].port) == port && int'(return_queue[column][i].vc) == vc)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Every packet of one tile and VC sent and every branch of it delivered
+  task automatic wait_delivered(input string name, input int tile, input int vc, input int limit);
+    int waited;
+    waited = 0;
+    while (send_queue[sender_index(tile, vc)].size() != 0 || branches_expected(tile, vc) != 0) begin
+      if (waited >= limit)
+        fail($sformatf("%s: tile %0d VC %0d not delivered within %0d cycles", name, tile, vc, limit));
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic protocol_setting(input int return_delay);
+    return_delay_min = return_delay;
+    return_delay_max = return_delay;
+    set_columns_ready(1000);
+    link_gap_permille = 0;
+    link_interleave = 1'b0;
+  endtask
+
+  // A head refused for credit, and by arbitration, with followers in flight
+  task automatic follower_retry();
+    longint delivered;
+    int     waited;
+    protocol_setting(1);
+    withhold[held_index(0, 0, 0)] = 1'b1;
+    queue_packet(1, 0, 64'h1, 3, KIND_GOOD, 1'b0);
+    queue_packet(1, 0, 64'h1, 3, KIND_GOOD, 1'b0);
+    queue_packet(1, 0, 64'h1, 2, KIND_GOOD, 1'b0);
+    wait_delivered("follower_retry", 1, 0, 500);
+
+    // Groups 0 to 2 give three requests for column 0 in consecutive cycles
+    delivered = delivered_by_sender[sender_index(0, 0)];
+    for (int n = 0; n < 4; n++)
+      queue_packet(0, 0, 64'h7, 1, KIND_GOOD, 1'b0);
+    clk_wait_cycles(100);
+    if (delivered_by_sender[sender_index(0, 0)] != delivered)
+      fail("follower_retry: a branch of tile 0 left behind a head without credit");
+    withhold[held_index(0, 0, 0)] = 1'b0;
+    waited = 0;
+    while (returns_waiting(0, 0, 0)) begin
+      if (waited++ > 100)
+        fail("follower_retry: withheld returns not given back");
+      @(negedge clk);
+    end
+    wait_delivered("follower_retry", 0, 0, 100);
+    drain(2000);
+
+    // Tile 2 on port 3 takes column 0 in the same cycles
+    for (int n = 0; n < 8; n++) begin
+      queue_packet(0, 0, 64'h7, 1, KIND_GOOD, 1'b0);
+      queue_packet(2, 0, 64'h8, 1, KIND_GOOD, 1'b0);
+    end
+    wait_delivered("follower_retry", 0, 0, 400);
+    drain(2000);
+  endtask
+
+  // Column 0 held while all tiles offer to it. In the first pass every tile
+  // has two three-flit packets for one port and VC. A tile whose first packet
+  // is granted and sent frees the payload slots and takes in its second
+  // packet, so it returns at least three link credits while the column is
+  // held, and a tile that is not granted returns at most one, for a header.
+  // Two packets fill six places, the first flit moves into the output
+  // register, and a third fills the buffer, so three tiles are granted.
+  task automatic column_room();
+    longint returns [TILES];
+    int     granted;
+    protocol_setting(1);
+    for (int pass = 0; pass < 2; pass++) begin
+      ready_permille[0] = 0;
+      clk_wait_cycles(2);
+      for (int t = 0; t < TILES; t++) begin
+        returns[t] = link_credit_returns[t];
+        if (pass == 0) begin
+          for (int n = 0; n < 2; n++)
+            queue_packet(t, t % VCS, 64'h1 << t, 3, KIND_GOOD, 1'b0);
+        end else if (t < 4) begin
+          for (int n = 0; n < 4; n++)
+            queue_packet(t, t % VCS, 64'h1 << t, 1, KIND_GOOD, 1'b0);
+        end else begin
+          for (int n = 0; n < 3; n++)
+            queue_packet(t, t % VCS, 64'h1 << t, 2, KIND_GOOD, 1'b0);
+        end
+      end
+      clk_wait_cycles(60);
+      granted = 0;
+      for (int t = 0; t < TILES; t++)
+        if (link_credit_returns[t] - returns[t] >= 3)
+          granted++;
+      if (pass == 0 && granted != 3)
+        fail($sformatf("column_room: %0d three-flit packets granted to column 0 while it was held, expected 3",
+                       granted));
+      ready_permille[0] = 1000;
+      drain(3000);
+    end
+  endtask
+
+  // Escape packets pass minimal broadcasts that have no credit anywhere
+  task automatic escape_past_starved_minimal();
+    longint flits;
+    int     quiet;
+    int     waited;
+    protocol_setting(2);
+    link_interleave = 1'b1;
+    for (int c = 0; c < COLUMNS; c++)
+      for (int p = 0; p < 8; p++)
+        for (int v = 0; v < 2; v++)
+          withhold[held_index(c, p, v)] = 1'b1;
+    for (int t = 0; t < 2; t++)
+      for (int n = 0; n < 6; n++)
+        queue_packet(t, n % 2, '1, 3, KIND_GOOD, 1'b0);
+
+    // Links stop taking flits
+    quiet = 0;
+    waited = 0;
+    flits = link_flits[0] + link_flits[1];
+    while (quiet < 100) begin
+      if (waited++ > 5000)
+        fail("escape_past_starved_minimal: links of tiles 0 and 1 never stopped");
+      clk_wait_cycles(1);
+      if (link_flits[0] + link_flits[1] == flits)
+        quiet++;
+      else
+        quiet = 0;
+      flits = link_flits[0] + link_flits[1];
+    end
+
+    for (int t = 0; t < 2; t++)
+      for (int n = 0; n < 20; n++)
+        queue_packet(t, random_range(2, 3), random_groups(random_range(1, 4)), random_range(1, 3), KIND_GOOD, 1'b0);
+    waited = 0;
+    while (send_queue[sender_index(0, 2)].size() + send_queue[sender_index(0, 3)].size() +
+           send_queue[sender_index(1, 2)].size() + send_queue[sender_index(1, 3)].size() +
+           branches_expected(0, 2) + branches_expected(0, 3) + branches_expected(1, 2) + branches_expected(1, 3) != 0) begin
+      if (waited++ >= 2000)
+        fail("escape_past_starved_minimal: escape packets not delivered within 2000 cycles");
+      @(negedge clk);
+    end
+    for (int t = 0; t < 2; t++)
+      for (int v = 0; v < 2; v++)
+        if (send_queue[sender_index(t, v)].size() == 0 && branches_expected(t, v) == 0)
+          fail($sformatf("escape_past_starved_minimal: tile %0d VC %0d drained without credit", t, v));
+    foreach (withhold[i])
+      withhold[i] = 1'b0;
+    drain(20000);
+  endtask
+
+  // Offers from two tiles reach column 0 while it is busy after a grant
+  task automatic column_busy();
+    protocol_setting(1);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int n = 0; n < 20; n++) begin
+        queue_packet(1, 2, 64'h1, 3, KIND_GOOD, 1'b0);
+        queue_packet(0, 0, 64'h2, (pass == 0) ? 2 : 1, KIND_GOOD, 1'b0);
+      end
+      drain(5000);
+    end
+  endtask
+
+  // Offers for two idle columns in consecutive cycles from one tile. In the
+  // second pass the other tiles send one-flit packets to both columns, so a
+  // branch that left its tile late would meet another tile's flit there.
+  task automatic offer_pacing();
+    protocol_setting(1);
+    link_in_order = 1'b1;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int n = 0; n < 8; n++) begin
+        queue_packet(0, 0, 64'h1, 2, KIND_GOOD, 1'b0);
+        queue_packet(0, 2, 64'h1 << 8, 1, KIND_GOOD, 1'b0);
+      end
+      for (int n = 0; n < 4; n++)
+        queue_packet(0, 1, 64'h1 | (64'h1 << 8), 3, KIND_GOOD, 1'b0);
+      if (pass == 1)
+        for (int t = 1; t < TILES; t++)
+          for (int n = 0; n < 12; n++)
+            queue_packet(t, random_range(0, VCS - 1), 64'h1 << random_range(0, 15), 1, KIND_GOOD, 1'b0);
+      drain(5000);
+    end
+    link_in_order = 1'b0;
+  endtask
+
+  // Gaps of one to three cycles between the flits of tile 0's packets, with
+  // tile 1 at link rate on column 0, then one packet at a time into the idle
+  // block
+  task automatic payload_gaps();
+    protocol_setting(1);
+    flit_gap_max[0] = 3;
+    for (int n = 0; n < 12; n++)
+      queue_packet(0, (n % 2) * 2, 64'h1 | (64'h1 << 8), random_range(2, 3), KIND_GOOD, 1'b0);
+    for (int n = 0; n < 40; n++)
+      queue_packet(1, 0, 64'h2, 1, KIND_GOOD, 1'b0);
+    drain(5000);
+    check_tail_latency = 1'b1;
+    for (int n = 0; n < 8; n++) begin
+      queue_packet(0, (n % 2) * 2, 64'h1 | (64'h1 << 8), 2 + (n / 2) % 2, KIND_GOOD, 1'b0);
+      drain(1000);
+    end
+    check_tail_latency = 1'b0;
+    flit_gap_max[0] = 0;
+  endtask
+
+  task automatic test_protocol();
+    $display("case follower_retry");
+    follower_retry();
+    $display("case column_room");
+    column_room();
+    $display("case escape_past_starved_minimal");
+    escape_past_starved_minimal();
+    $display("case column_busy");
+    column_busy();
+    $display("case offer_pacing");
+    offer_pacing();
+    $display("case payload_gaps");
+    payload_gaps();
   endtask
 
   // Core traffic that keeps the block busy through a reset
@@ -1428,6 +1960,30 @@ module brezice_mcr_tb;
       ring_expect_done(0, 1'b0, AGENT_OVERFLOW, 8'h00);
       drain(20000);
       ring_expect_done(tile + 1, 1'b1, REG_INJECT_BIT_A, 8'h00);
+      check_agent_flags();
+    end
+
+    // Every tile in the middle of a branch when the reset takes hold. Each
+    // tile sends three-flit packets to its own column, so no tile waits for
+    // another and every branch queue stays full.
+    set_columns_ready(1000);
+    return_delay_min = 1;
+    return_delay_max = 2;
+    link_gap_permille = 0;
+    for (int round = 0; round < 3; round++) begin
+      for (int t = 0; t < TILES; t++)
+        for (int n = 0; n < 30; n++)
+          queue_packet(t, (n + round) % VCS, column_groups(t), 3, KIND_GOOD, 1'b0);
+      clk_wait_cycles(100);
+      check_agent_flags();
+      clk_wait_cycles(1 + 4 * round + random_range(0, 2));
+      core_reset();
+      for (int t = 0; t < TILES; t++)
+        for (int n = 0; n < 4; n++)
+          queue_packet(t, n % VCS, column_groups(t) | column_groups(random_range(0, COLUMNS - 1)),
+                       random_range(1, 3), KIND_GOOD, 1'b0);
+      drain(20000);
+      check_agent_flags();
     end
   endtask
 
@@ -1562,6 +2118,105 @@ module brezice_mcr_tb;
   // Run control
   // ==========================================================================
 
+  localparam string TEST_NAMES [11] = '{"virus", "latency", "contention", "backpressure", "starved", "mixed",
+                                        "ring", "reset_core", "reset_ring", "reset_both", "protocol"};
+
+  int test_number = -1;
+  bit test_go = 1'b0;
+  bit test_finished = 1'b0;
+
+  // One process per run. The simulator expands every task in line, and a
+  // single process holding all runs gives a function that its C++ compiler
+  // takes far too long over.
+  initial begin
+    wait (test_go);
+    if (test_number == 0) begin
+      test_virus();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_number == 1) begin
+      test_latency();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_number == 2) begin
+      test_contention();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_number == 3) begin
+      test_backpressure();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_number == 4) begin
+      test_starved();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_number == 5) begin
+      test_mixed();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_number == 6) begin
+      test_ring();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_number == 7) begin
+      test_reset_core();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_number == 8) begin
+      test_reset_ring();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_number == 9) begin
+      test_reset_both();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_number == 10) begin
+      test_protocol();
+      test_finished = 1'b1;
+    end
+  end
+
+
   initial begin
     failed = 1'b0;
     bench_running = 1'b0;
@@ -1599,10 +2254,12 @@ module brezice_mcr_tb;
     agent_timeouts_expected = 0;
     link_gap_permille = 0;
     link_interleave = 1'b0;
+    link_in_order = 1'b0;
     return_delay_min = 0;
     return_delay_max = 0;
     starve_active = 1'b0;
     check_latency = 1'b0;
+    check_tail_latency = 1'b0;
     measure_active = 1'b0;
     measure_start = 0;
     measure_end = 0;
@@ -1626,11 +2283,17 @@ module brezice_mcr_tb;
       link_flits[t] = 0;
       column_flits_by_tile[t] = 0;
       sender_vc[t] = -1;
+      flit_gap_max[t] = 0;
+      hold_until[t] = 0;
+      link_credit_returns[t] = 0;
     end
     for (int i = 0; i < TILES * VCS; i++) begin
       sent_in_packet[i] = 0;
       link_credits[i] = 0;
+      delivered_by_sender[i] = 0;
     end
+    foreach (withhold[i])
+      withhold[i] = 1'b0;
 
     trace_columns = $test$plusargs("trace_columns");
     trace_links = $test$plusargs("trace_links");
@@ -1644,6 +2307,10 @@ module brezice_mcr_tb;
     if (random_state == 0)
       random_state = 1;
     ring_period_ns = 10.0;
+    if (!$value$plusargs("ring_fast_ns=%f", ring_fast_ns))
+      ring_fast_ns = 2.3;
+    if (!$value$plusargs("load_ring_ns=%f", ring_load_ns))
+      ring_load_ns = 1.3;
     ring_phase_ns = 0.13 + real'(random_range(0, 40)) * clk_period_ns / 50.0;
     watchdog_ns = 4.0e5;
     clocks_go = 1'b1;
@@ -1676,21 +2343,17 @@ module brezice_mcr_tb;
     // The agent's own reset pipeline may still be running
     ring_wait_cycles(16);
 
-    case (test_name)
-      "virus":       test_virus();
-      "latency":     test_latency();
-      "contention":  test_contention();
-      "backpressure": test_backpressure();
-      "starved":     test_starved();
-      "mixed":       test_mixed();
-      "ring":        test_ring();
-      "reset_core":  test_reset_core();
-      "reset_ring":  test_reset_ring();
-      "reset_both":  test_reset_both();
-      default:       fail($sformatf("unknown test %s", test_name));
-    endcase
+    test_number = -1;
+    foreach (TEST_NAMES[i])
+      if (test_name == TEST_NAMES[i])
+        test_number = i;
+    if (test_number < 0)
+      fail($sformatf("unknown test %s", test_name));
+    test_go = 1'b1;
+    wait (test_finished);
 
     drain(20000);
+    check_registers();
     ring_expect_quiet(4);
     if (!failed) begin
       $display("link flits %0d, branches delivered %0d, packets dropped %0d, cycles %0d",

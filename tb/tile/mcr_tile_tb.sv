@@ -17,23 +17,25 @@ module mcr_tile_tb;
   localparam int  BLOCK_GRANT_DELAY  = 3;
   localparam int  GRANT_TO_HEADER    = 2;
 
-  // A payload flit on the link pins in cycle a may hold a started branch
-  // (branch_valid low) up to cycle a + PAYLOAD_LAG - 1, which allows the
-  // link register, the buffer write and one read stage.
-  localparam int  PAYLOAD_LAG        = 4;
-
   // Core outputs must be low from this many cycles after rst_n falls, which
   // allows a register on rst_n and the output register.
   localparam int  RESET_OUTPUT_LAG   = 3;
 
-  // Latency table for an idle tile
-  localparam int  LINK_TO_REQUEST    = 3;
-  localparam int  LINK_TO_BRANCH     = 8;
+  // A packet is split only after its tail has been in the link register, so
+  // its first request is on the pins no earlier than this many cycles after
+  // the tail was on the link pins.
+  localparam int  TAIL_TO_REQUEST    = 3;
+
+  // Latency table for an idle tile: a packet of length L on consecutive
+  // cycles has its first request L + 2 and its first branch header L + 7
+  // cycles after its header. A gap before the tail delays both by its length.
+  localparam int  REQUEST_AFTER_LENGTH = 2;
+  localparam int  BRANCH_AFTER_LENGTH  = 7;
 
   string  test_name;
   int     seed;
   real    period_ns;
-  int cycle = 0;
+  int     cycle = 0;
   int     core_reset_cycles;
 
   // ==========================================================================
@@ -164,15 +166,14 @@ module mcr_tile_tb;
     flit_t         flit [3];
     header_check_t check;
     stored_error_t stored [3];
-    int        arrival [3];
+    int            arrival [3];
     int            sent;
     int            hold_after;
     int            not_before;
     branch_t       branches [$];
     int            branches_done;
-    int        first_header;
-    int        last_tail;
-    int            stall_cycles;
+    int            first_header;
+    int            last_tail;
     bit            done;
   endclass
 
@@ -181,9 +182,9 @@ module mcr_tile_tb;
     int          index;
     port_t       port;
     bitmap_t     subset;
-    int      request_cycle;
-    int      grant_ready;
-    int      grant_cycle;
+    int          request_cycle;
+    int          grant_ready;
+    int          grant_cycle;
   endclass
 
   mcr_tile_registers registers = new();
@@ -205,7 +206,6 @@ module mcr_tile_tb;
   bit          send_interleave = 1;
   int          send_idle_percent = 0;
   bit          link_hold = 0;
-  bit          check_exact_timing = 0;
   bit          check_latency_table = 0;
   bit          check_back_to_back = 0;
 
@@ -225,27 +225,26 @@ module mcr_tile_tb;
   // Branch output
   bench_branch current;
   int          current_flit;
-  int      last_tail_cycle;
+  int          last_tail_cycle;
   bench_packet open_packets [$];
 
   // Core reset
   int          core_reset_request = 0;
   int          core_reset_left = 0;
   bit          core_in_reset = 1;
-  int      core_reset_start = 0;
+  int          core_reset_start = 0;
 
   // Figures
-  int      branch_flits = 0;
-  int      first_branch_header = -1;
-  int      last_branch_tail = -1;
+  int          branch_flits = 0;
+  int          first_branch_header = -1;
+  int          last_branch_tail = -1;
   int          worst_first_branch = 0;
   int          packets_finished = 0;
   int          branches_checked = 0;
   int          ring_commands = 0;
   int          ring_busy_answers = 0;
   int          core_resets = 0;
-  int          stall_cycles = 0;
-  int      last_activity = 0;
+  int          last_activity = 0;
 
   function automatic void fail(input string reason);
     $display("BENCH FAIL %s: %s (cycle %0d)", test_name, reason, cycle);
@@ -344,9 +343,9 @@ module mcr_tile_tb;
       packet.done = 1;
       packets_finished++;
       if (check_back_to_back) begin
-        if (cycle - packet.first_header + 1 - packet.stall_cycles != packet.length * packet.branches.size())
-          fail($sformatf("packet %0d took %0d cycles with %0d stalls for %0d branches", packet.id,
-                         cycle - packet.first_header + 1, packet.stall_cycles, packet.branches.size()));
+        if (cycle - packet.first_header + 1 != packet.length * packet.branches.size())
+          fail($sformatf("packet %0d took %0d cycles for %0d branches", packet.id, cycle - packet.first_header + 1,
+                         packet.branches.size()));
       end
       foreach (open_packets[i])
         if (open_packets[i] == packet) begin
@@ -354,6 +353,11 @@ module mcr_tile_tb;
           break;
         end
     end
+  endfunction
+
+  // Cycles from the header to the tail on the link pins, both counted
+  function automatic int arrival_span(input bench_packet packet);
+    return packet.arrival[packet.length - 1] - packet.arrival[0] + 1;
   endfunction
 
   function automatic void monitor_outputs();
@@ -398,9 +402,18 @@ module mcr_tile_tb;
         if (credit_request_tag[v] !== expected_tag[v])
           fail($sformatf("VC %0d request tag did not toggle", v));
         expected_tag[v] = ~expected_tag[v];
-        if (check_latency_table && branch.index == 0 && cycle - branch.packet.arrival[0] != LINK_TO_REQUEST)
-          fail($sformatf("first request %0d cycles after the header, expected %0d",
-                         cycle - branch.packet.arrival[0], LINK_TO_REQUEST));
+
+        // The split waits for the tail
+        if (branch.packet.sent != branch.packet.length)
+          fail($sformatf("VC %0d request for packet %0d before its tail was sent", v, branch.packet.id));
+        if (cycle < branch.packet.arrival[branch.packet.length - 1] + TAIL_TO_REQUEST)
+          fail($sformatf("VC %0d request for packet %0d %0d cycles after its tail, expected %0d at least", v,
+                         branch.packet.id, cycle - branch.packet.arrival[branch.packet.length - 1], TAIL_TO_REQUEST));
+        if (check_latency_table && branch.index == 0 &&
+            cycle - branch.packet.arrival[0] != arrival_span(branch.packet) + REQUEST_AFTER_LENGTH)
+          fail($sformatf("first request of a %0d-flit packet %0d cycles after the header, expected %0d",
+                         branch.packet.length, cycle - branch.packet.arrival[0],
+                         arrival_span(branch.packet) + REQUEST_AFTER_LENGTH));
         branch.request_cycle = cycle;
         branch.grant_ready = cycle + 1 + $urandom_range(grant_delay_max, 0);
         ungranted[v].push_back(branch);
@@ -420,23 +433,26 @@ module mcr_tile_tb;
         if (granted.size() == 0)
           fail("branch sent without a grant");
         current = granted.pop_front();
-        if (cycle < current.grant_cycle + GRANT_TO_HEADER)
-          fail("branch header less than two cycles after its grant");
-        if (check_exact_timing) begin
+
+        // Two cycles after the grant, or right behind the branch before
+        begin
           int due;
           due = current.grant_cycle + GRANT_TO_HEADER;
           if (last_tail_cycle + 1 > due)
             due = last_tail_cycle + 1;
           if (cycle != due)
-            fail($sformatf("branch header in cycle %0d, due in cycle %0d", cycle, due));
+            fail($sformatf("branch header in cycle %0d, due in cycle %0d (grant in cycle %0d, last tail in cycle %0d)",
+                           cycle, due, current.grant_cycle, last_tail_cycle));
         end
         if (current.index == 0) begin
           current.packet.first_header = cycle;
           if (cycle - current.packet.arrival[0] > worst_first_branch)
             worst_first_branch = cycle - current.packet.arrival[0];
-          if (check_latency_table && cycle - current.packet.arrival[0] != LINK_TO_BRANCH)
-            fail($sformatf("first branch %0d cycles after the header, expected %0d",
-                           cycle - current.packet.arrival[0], LINK_TO_BRANCH));
+          if (check_latency_table &&
+              cycle - current.packet.arrival[0] != arrival_span(current.packet) + BRANCH_AFTER_LENGTH)
+            fail($sformatf("first branch of a %0d-flit packet %0d cycles after the header, expected %0d",
+                           current.packet.length, cycle - current.packet.arrival[0],
+                           arrival_span(current.packet) + BRANCH_AFTER_LENGTH));
         end
         if (first_branch_header < 0)
           first_branch_header = cycle;
@@ -456,12 +472,8 @@ module mcr_tile_tb;
       end
     end else if (branch_valid === 1'b0) begin
       if (current != null) begin
-        // A started branch may only wait for a payload flit still on its way
-        if (current.packet.arrival[current_flit] >= 0 &&
-            cycle >= current.packet.arrival[current_flit] + PAYLOAD_LAG)
-          fail($sformatf("packet %0d branch stalled with flit %0d stored", current.packet.id, current_flit));
-        current.packet.stall_cycles++;
-        stall_cycles++;
+        fail($sformatf("packet %0d branch to port %0d stopped after %0d of %0d flits", current.packet.id,
+                       current.port, current_flit, current.packet.length));
       end else if (check_back_to_back) begin
         foreach (open_packets[i])
           if (open_packets[i].branches_done != 0)
@@ -692,7 +704,6 @@ module mcr_tile_tb;
     packet.branches_done = 0;
     packet.first_header = -1;
     packet.last_tail = -1;
-    packet.stall_cycles = 0;
     packet.done = 0;
     return packet;
   endfunction
@@ -830,7 +841,6 @@ module mcr_tile_tb;
     bench_packet packet;
     flit_t       header;
     grant_mode = GRANT_BLOCK;
-    check_exact_timing = 1;
     send_interleave = 1;
     for (int i = 0; i < 16; i++) begin
       packet = make_packet(i % VCS, {64{1'b1}}, 3, PACKET_GOOD);
@@ -843,27 +853,38 @@ module mcr_tile_tb;
     $display("FIGURE flit_permille %0d", branch_flits * 1000 / (last_branch_tail - first_branch_header + 1));
   endtask
 
-  // Idle tile, one header at a time on each VC
+  // Idle tile, one packet at a time, of every length on every VC
   task automatic run_latency();
+    bench_packet packet;
     grant_mode = GRANT_BLOCK;
-    check_exact_timing = 1;
-    for (int i = 0; i < 16; i++) begin
-      void'(send(i % VCS, random_bitmap($urandom_range(4, 1)), (i % 3) + 1));
+    check_latency_table = 1;
+    for (int i = 0; i < 24; i++) begin
+      packet = send(i % VCS, random_bitmap($urandom_range(4, 1)), (i / VCS) % 3 + 1);
       wait_idle(200);
+      for (int k = 1; k < packet.length; k++)
+        if (packet.arrival[k] != packet.arrival[0] + k)
+          fail($sformatf("latency packet %0d sent with a gap before flit %0d", packet.id, k));
       cycles($urandom_range(5, 0));
     end
     $display("FIGURE first_branch_cycles %0d", worst_first_branch);
-    check_latency_table = 1;
-    for (int v = 0; v < VCS; v++) begin
-      void'(send(v, random_bitmap($urandom_range(3, 1)), 3));
+
+    // Tail held back on the link, so the split must wait for it
+    for (int i = 0; i < 12; i++) begin
+      packet = make_packet(i % VCS, random_bitmap($urandom_range(3, 1)), 2 + (i % 2), PACKET_GOOD);
+      packet.hold_after = packet.length - 1;
+      queue_packet(packet);
+      while (packet.sent < packet.hold_after)
+        cycles(1);
+      cycles(1 + (i % 6));
+      packet.hold_after = 0;
       wait_idle(200);
     end
+    check_latency_table = 0;
   endtask
 
   // Single-VC broadcasts leaving in exactly 3k cycles
   task automatic run_broadcast();
     grant_mode = GRANT_BLOCK;
-    check_exact_timing = 1;
     check_back_to_back = 1;
     send_interleave = 0;
     for (int i = 0; i < 5; i++)
@@ -1541,8 +1562,8 @@ module mcr_tile_tb;
     endcase
     wait_idle(2000);
     ring.wait_quiet();
-    $display("%0d packets, %0d branches, %0d payload stalls, %0d ring commands, %0d busy, %0d frames held, %0d core resets, %0d ring frames cut, %0d cycles",
-             packet_count, branches_checked, stall_cycles, ring_commands, ring_busy_answers, ring.frames_held,
+    $display("%0d packets, %0d branches, %0d ring commands, %0d busy, %0d frames held, %0d core resets, %0d ring frames cut, %0d cycles",
+             packet_count, branches_checked, ring_commands, ring_busy_answers, ring.frames_held,
              core_resets, ring.frames_lost, cycle);
     $display("BENCH PASS");
     $finish;

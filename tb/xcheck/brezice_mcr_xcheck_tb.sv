@@ -27,7 +27,7 @@ module brezice_mcr_xcheck_tb;
     reg          ring_in_valid = 1'b0;
     reg [7:0]    ring_in_data = 8'd0;
     reg          scan_en = 1'b0;
-    reg [119:0]  scan_in = 120'd0;
+    reg [127:0]  scan_in = 128'd0;
 
     wire [31:0]   link_credit;
     wire [7:0]    col_valid;
@@ -39,7 +39,7 @@ module brezice_mcr_xcheck_tb;
     wire [1023:0] col_data;
     wire          ring_out_valid;
     wire [7:0]    ring_out_data;
-    wire [119:0]  scan_out;
+    wire [127:0]  scan_out;
 
     brezice_mcr dut (
         .clk            (clk),
