@@ -241,8 +241,8 @@ Route queue             8       8 entries of column, port, VC and     90 each
                                 length, steers its tile's flits
 Switch input register   8       Registers the tile's branch bus       132 each
                                 beside the tile
-Column slice            8       32 credit counts, 8 offer registers,  To be
-                                round-robin arbiter, scheduled        measured
+Column slice            8       32 credit counts, 8 offer registers,  1,509 each
+                                round-robin arbiter, scheduled
                                 writes into a FIFO of
                                 ``COLUMN_DEPTH`` flits, column
                                 output register
@@ -252,8 +252,8 @@ Ring agent              1       On ``ring_clk``, one outstanding      90
 ======================  ======  ====================================  ==========
 
 The eight output buffers hold 8,704 flops (8 slices by 8 places by 131 bits of
-flit and 5 of port and VC). The flops and cells of the top as a whole are to
-be measured by its trial synthesis.
+flit and 5 of port and VC). The top's synthesis gave 47,413 cells and 15,336
+flops in all (Block layout with scheduled column writes, run P2).
 
 5.2 Path
 --------
@@ -879,14 +879,16 @@ the M4 and M6 tracks        (section 11.4). The reductions given there and
 The column buffers exceed   Every arrival at a column is scheduled at
 the top's estimates         grant, so each buffer is a FIFO with one writer
                             a cycle and no multiplexer before its slots
-                            (section 5.2). The top's cells are to be
-                            measured by its trial synthesis against the
-                            specification's bound of 48,000 logic cells,
-                            and the floorplan follows.
+                            (section 5.2). The top's synthesis then gave
+                            47,413 cells and 15,336 flops against the
+                            specification's bound of 48,000 logic cells
+                            (Block layout with scheduled column writes,
+                            run P2).
 The top's scan chains       The 31 core chains of the top hold 18,600
 cannot hold its flops       flops. The top of the first block placement
                             needed 667 a chain in 23 chains, about 15,300
                             flops (Block placement, runs R1 to R4). The
-                            count of the present top is to be measured at
-                            its first stitch.
+                            present top's stitch gives 487 flops a chain
+                            (Block layout with scheduled column writes,
+                            run P2).
 ==========================  ===============================================

@@ -29,9 +29,10 @@ tile_signoff_1.rst (S2)           mcr_tile    signed off   +62.2    0         +8
 tile_signoff_1.rst (S3)           mcr_tile    signed off   +44.6    0         +9.4        -         0      3,772
 block_place_1.rst (R4)            brezice_mcr global route -1168    -4,862 ns -           130%      -      14,289
 tile_signoff_2.rst (S4)           mcr_tile    sign-off     +61.1    0         +8.8        -         0      3,691
+tile_signoff_2.rst (S5)           mcr_tile    signed off   +61.1    0         +8.8        -         0      3,691
 block_place_2.rst (P1)            brezice_mcr global route -230     -210 ns   +3.0        470,996   -      -
 block_place_2.rst (P3)            brezice_mcr global route -204     -104 ns   +2.7        479,099   -      -
-block_place_2.rst (D1)            brezice_mcr detail route -        -         -           -         3.29 M -
+block_place_2.rst (D1)            brezice_mcr detail route -        -         -           -         3.3e6  -
 ================================  ==========  ===========  =======  ========  ==========  ========  =====  =========
 
 The sign-off tool keeps its own record of figures in ``signoff.csv`` here,

@@ -4,7 +4,7 @@
    ===========================================================================
 
 =================================
-Tile sign-off, run S4
+Tile sign-off, runs S4 and S5
 =================================
 
 The tile's split engine now chooses a VC only once the packet that it
@@ -27,8 +27,12 @@ packet now leaves 10 cycles after its header instead of 8, and the output
 stage lost its payload check and the buffer control its valid bits. The
 record was renewed with ``signoff run signoff/mcr_tile.toml --only
 bench,placement,routing,power --record``, which wrote the seven figures of
-those checks into ``signoff.csv``. The whole run is repeated on the final
-benches before the release.
+those checks into ``signoff.csv``. Run S5 repeated the whole run on the same
+layout once both benches were committed (commit a38a706), in 13 min 48 s,
+and ended with::
+
+    SIGNOFF PASS mcr_tile: 28 passed; not applicable: frozen, macros, antenna,
+    rebuilt, levels, faults
 
 The figures of S4 against S3 are given in the table below.
 
@@ -51,6 +55,8 @@ flit_permille (virus)       999           1000
 first_branch_cycles         8             10
 ==========================  ============  ============
 
-The tile bench run was the one in the working tree at the time of the run,
-which its writer was still extending for the block's new cases. Not
-checked in S4: flat timing of the block, since the block is not routed.
+S4 ran the tile bench as it stood in the working tree, which its writer was
+still extending; S5 ran the committed bench, with the same figures. The SLVT
+share of the final DEF is 7.3% (``make tile-vt-mix``), with flops and clock
+cells LVT. Not checked in S4 or S5: flat timing of the block, since the
+block is not routed.

@@ -22,10 +22,14 @@ DEF; the three strap pairs of the M6 band along the north edge are visible.
 ## Status
 
 The block is **not signed off**. The tile `mcr_tile` has passed a whole
-sign-off run (`SIGNOFF PASS mcr_tile: 27 passed`, record
-`runs/tile_signoff_1.rst`). The top `brezice_mcr` has its RTL and bench, and
-its layout is in progress; it has not been run through sign-off. Open items
-are listed in `signoff/pending` and in the run table `runs/README.rst`.
+sign-off run on its current RTL (run S5, `runs/tile_signoff_2.rst`). The
+top `brezice_mcr` fits its cell bound and passes its bench and mutants, and
+it has been placed, given its clock tree and globally routed, but its
+routing overflows and detailed routing stopped with 3.29 million violations
+(`runs/block_place_2.rst`). So the block has no GDS and no whole sign-off
+run yet, and flat timing, block skew and the per-placement IR drop are not
+measured. RTL freeze is not declared. Open items are listed in
+`signoff/pending` and in the run table `runs/README.rst`.
 
 ## Targets and results
 
@@ -34,23 +38,27 @@ signoff/mcr_tile.toml`, with `--only` where given.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile clock, setup at SS | 1.0 GHz, slack >= 0 | +44.6 ps | tile whole run S3, `runs/tile_signoff_1.rst` |
-| Tile hold at FF | slack >= 0 | +9.4 ps | same |
-| Tile clock skew | 80 ps (target 60) | 27.5 ps | same |
-| Tile clock slew at TT | 60 ps | 31.7 ps | same |
-| Tile port skew | 5% of period | 14.7 ps | same |
-| Tile static IR drop | 0.8% of 0.7 V | 0.51% (3.6 mV) at 5.58 mW virus power | same |
-| Tile flits per 1,000 cycles (virus) | at least 990 | 999 | same, bench run `virus` |
-| Tile first branch latency | at most 12 cycles | 8 | same, bench run `latency` |
-| Tile 64-way single-VC broadcast | 3k cycles | 192 cycles per packet | same, bench run `broadcast` |
-| Tile SLVT share | at most 35% | 23.3%, flops and clock cells LVT | `make tile-vt-mix` on the final DEF of S3 |
-| Tile instances | 24,000 (estimate) | 16,831 synthesized, 20,521 placed with taps | same |
+| Tile clock, setup at SS | 1.0 GHz, slack >= 0 | +61.1 ps | tile whole runs S4 and S5, `runs/tile_signoff_2.rst` |
+| Tile hold at FF | slack >= 0 | +8.8 ps | same |
+| Tile clock skew | 80 ps (target 60) | 17.4 ps | same |
+| Tile clock slew at TT | 60 ps | 29.6 ps | same |
+| Tile port skew | 5% of period | 9.5 ps | same |
+| Tile static IR drop | 0.8% of 0.7 V | 0.40% (2.8 mV) at 4.83 mW virus power | same |
+| Tile flits per 1,000 cycles (virus) | at least 990 | 1000 | same, bench run `virus` |
+| Tile first branch latency | at most 12 cycles | 10 (three-flit packet, L + 7) | same, bench run `latency` |
+| Tile 64-way single-VC broadcast | 3k cycles a packet | 192 cycles a packet, about 7 idle cycles between packets on one VC | same, bench run `broadcast` |
+| Tile SLVT share | at most 35% | 7.3%, flops and clock cells LVT | `make tile-vt-mix` on the final DEF of S4 |
+| Tile instances | 24,000 (estimate) | 16,983 synthesized, 19,438 placed with taps | tile whole run S5 |
 | Tile starting utilization | 52% | 52.5% | tile flow, floorplan (`runs/tile_outline.rst`) |
-| Top instances | 16,000 (estimate), 48,000 logic cells at most | about 74,000 | trial synthesis, `runs/block_place_1.rst` |
-| Block placement timing | slack >= 0 | -813 ps after global placement | `runs/block_place_1.rst` |
-| Block global route | no overflow | 130% of capacity | same |
-| Block flits per 1,000 cycles | at least 990 | 901 (open) | block bench, run `virus` (`make bench-block`) |
-| Block first branch latency | at most 12 cycles | 10 | block bench, run `latency` |
+| Top cells | 48,000 logic cells at most (16,000 estimate) | 47,413 | block flow synthesis, run P2 (`runs/block_place_2.rst`) |
+| Top scan chains | at most 600 flops | 487 in each of 31 clk chains | same, scan stitch |
+| Block flits per 1,000 cycles | at least 990 | 990 | block bench, run `virus` (`make bench-block`) |
+| Block first branch latency | at most 12 cycles | 12 (three-flit packet, L + 9) | block bench, run `latency` |
+| Block mutants | 26 of 30 | 27 of 30 | `make mutants-block` |
+| Tile clock pins from the block's root | within 20 ps | 6.8 ps after the clock tree | block run P3 |
+| Block setup after the clock tree | slack >= 0 | -204 ps (open) | block run P3 |
+| Block global route | no overflow | 479,099 overflow edges, M6 at 111% (open) | block run P3 |
+| Block detailed route | no violation | stopped with 3.29 million (open) | block run D1 |
 | Block skew, flat timing | 100 ps | not measured | |
 | Block static IR drop | 1.6% of 0.7 V (top share) | not measured | |
 
@@ -71,8 +79,13 @@ placed tile and on the block's synthesized netlist, the equivalence check of
 the placed tile netlist and the four-state reset check at both levels. Open
 items leave a sign-off run open rather than failed only while they are listed
 in `signoff/pending`. `make` builds the tile through placement, `make tile-final` to GDS,
-`make tile-views` writes the abstract and Liberty views, and `make model` runs
-the protocol models outside CI.
+`make tile-views` writes the abstract and Liberty views, `make block-route`
+takes the block as far as detailed routing, and `make model` runs the
+protocol models outside CI. `make signoff` rebuilds both levels, signs them
+off and runs the project's own checks (scan shift, Vt mix, flat timing with
+skew, IR drop at each placement); `make handoff` collects each level's GDS,
+LEF, Liberty, netlist, SPEF and SDC into `build/handoff`. Both run outside
+CI, and both stop at the block's routing today.
 
 ## Documents
 
