@@ -15,25 +15,25 @@ folder, named in the first column. An overflow of "15 edges" means gcell
 edges one track over their adjusted capacity with free tracks left, which
 detailed routing cleared.
 
-================================  ==========  ===========  =======  ========  ==========  ========  =====  =========
-Record                            Level       Stage        WNS ps   TNS ps    Hold ps     Overflow  DRC    Area um2
-================================  ==========  ===========  =======  ========  ==========  ========  =====  =========
-tile_depth_trial.rst              mcr_tile    synthesis    -4 to 1  -         -           -         -      2,851 to
-                                                                                                           3,019
-tile_place_1.rst                  mcr_tile    placement    +28.4    0         -           -         -      3,421
-tile_clock_tree.rst (C3)          mcr_tile    clock tree   +36.0    0         +8.1        -         -      -
-tile_route_signoff.rst (F1)       mcr_tile    sign-off     +62.7    0         -1.8        15 edges  0      -
-tile_route_signoff.rst (F2)       mcr_tile    sign-off     +54.2    0         +10.8       15 edges  0      3,668
-tile_outline.rst (O1)             mcr_tile    sign-off     +62.2    0         +8.6        7 edges   0      3,677
-tile_signoff_1.rst (S2)           mcr_tile    signed off   +62.2    0         +8.6        -         0      3,677
-tile_signoff_1.rst (S3)           mcr_tile    signed off   +44.6    0         +9.4        -         0      3,772
-block_place_1.rst (R4)            brezice_mcr global route -1168    -4,862 ns -           130%      -      14,289
-tile_signoff_2.rst (S4)           mcr_tile    sign-off     +61.1    0         +8.8        -         0      3,691
-tile_signoff_2.rst (S5)           mcr_tile    signed off   +61.1    0         +8.8        -         0      3,691
-block_place_2.rst (P1)            brezice_mcr global route -230     -210 ns   +3.0        470,996   -      -
-block_place_2.rst (P3)            brezice_mcr global route -204     -104 ns   +2.7        479,099   -      -
-block_place_2.rst (D1)            brezice_mcr detail route -        -         -           -         3.3e6  -
-================================  ==========  ===========  =======  ========  ==========  ========  =====  =========
+================================  ===========  ============  =======  =========  ==========  ========  =====  =========
+Record                            Level        Stage         WNS ps   TNS ps     Hold ps     Overflow  DRC    Area um2
+================================  ===========  ============  =======  =========  ==========  ========  =====  =========
+tile_depth_trial.rst              mcr_tile     synthesis     -4 to 1  -          -           -         -      2,851 to
+                                                                                                              3,019
+tile_place_1.rst                  mcr_tile     placement     +28.4    0          -           -         -      3,421
+tile_clock_tree.rst (C3)          mcr_tile     clock tree    +36.0    0          +8.1        -         -      -
+tile_route_signoff.rst (F1)       mcr_tile     sign-off      +62.7    0          -1.8        15 edges  0      -
+tile_route_signoff.rst (F2)       mcr_tile     sign-off      +54.2    0          +10.8       15 edges  0      3,668
+tile_outline.rst (O1)             mcr_tile     sign-off      +62.2    0          +8.6        7 edges   0      3,677
+tile_signoff_1.rst (S2)           mcr_tile     signed off    +62.2    0          +8.6        -         0      3,677
+tile_signoff_1.rst (S3)           mcr_tile     signed off    +44.6    0          +9.4        -         0      3,772
+block_place_1.rst (R4)            brezice_mcr  global route  -1168    -4,862 ns  -           130%      -      14,289
+tile_signoff_2.rst (S4)           mcr_tile     sign-off      +61.1    0          +8.8        -         0      3,691
+tile_signoff_2.rst (S5)           mcr_tile     signed off    +61.1    0          +8.8        -         0      3,691
+block_place_2.rst (P1)            brezice_mcr  global route  -230     -210 ns    +3.0        470,996   -      -
+block_place_2.rst (P3)            brezice_mcr  global route  -204     -104 ns    +2.7        479,099   -      -
+block_place_2.rst (D1)            brezice_mcr  detail route  -        -          -           -         3.3e6  -
+================================  ===========  ============  =======  =========  ==========  ========  =====  =========
 
 The sign-off tool keeps its own record of figures in ``signoff.csv`` here,
 written by ``signoff run --record``.
