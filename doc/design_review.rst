@@ -181,22 +181,26 @@ S8    Trial synthesis of the top    Major     A packet is split only after  Bloc
       arrival at the column was               FIFO with one writer a
       not known.                              cycle. Latency L + 9 at the
                                               block.
-S9    With S8's plain round robin   Major     The tile granted last keeps   Model ``switch_pipeline``
-      a running holder had the                the column while eligible,    with a bounded-wait check,
-      lowest priority, and a                  for at most 8 grants in a     block ``virus`` and its
-      refused tile retried in the             row, and a refused VC offers  staggered-start case
-      same phase as the holder's              again only in phase 0 of a
-      grants. In a cycle model of             modulo-3 count kept by every
-      the block's virus one tile              grant stage. The same model
-      starting 1 cycle late gave              then gave 1,000 in every
-      889 flits per 1,000 cycles,             case.
-      random start offsets 533 to
-      800.
-S10   A refused offer reserves the  Major     A VC whose last offer was     Model ``switch_pipeline``,
-      tile's output for L cycles,             refused is chosen only when   block ``starved``
-      so one VC starved of credit             no other VC has a candidate,
-      held the other VCs to 3                 unless 12 cycles have passed
-      flits in 6 cycles.                      since the refusal.
+S9    With S8's plain round robin   Major     Open. Holder priority for at  Block ``virus`` (990,
+      a running holder had the                most 8 grants in a row with   tiles in lockstep)
+      lowest priority, and a                  retries aligned to a
+      refused tile retried in the             modulo-3 phase gave 1,000 in
+      same phase as the holder's              every case of that model,
+      grants. In a cycle model of             but the Murphi cycle model
+      the block's virus one tile              then found a waiting tile
+      starting 1 cycle late gave              starved, which a turn of the
+      889 flits per 1,000 cycles,             slice in one phase after 8
+      random start offsets 533 to             grants cures. Not yet in the
+      800.                                    RTL, which keeps the plain
+                                              round robin.
+S10   A refused offer reserves the  Major     Open. Letting a refused VC    Block ``starved``
+      tile's output for L cycles,             yield to the others for up
+      so one VC starved of credit             to 12 cycles starved it
+      held the other VCs to 3                 behind its own tile's pacing
+      flits in 6 cycles.                      in the Murphi cycle model
+                                              unless that pacing also
+                                              holds back. Not yet in the
+                                              RTL.
 S11   With the link interleaving    Major     None in the design, because   Tile ``latency`` with the
       two VCs flit by flit, a                 a branch is scheduled only    tail held back
       packet's tail came 4 cycles             once its packet is complete.
