@@ -46,7 +46,7 @@ signoff/mcr_tile.toml`, with `--only` where given.
 | Tile static IR drop | 0.8% of 0.7 V | 0.40% (2.8 mV) at 4.83 mW virus power | same |
 | Tile flits per 1,000 cycles (virus) | at least 990 | 1000 | same, bench run `virus` |
 | Tile first branch latency | at most 12 cycles | 10 (three-flit packet, L + 7) | same, bench run `latency` |
-| Tile 64-way single-VC broadcast | 3k cycles a packet | 192 cycles a packet, about 7 idle cycles between packets on one VC | same, bench run `broadcast` |
+| Tile 64-way single-VC broadcast | 3k cycles a packet | 192 cycles a packet | same, bench run `broadcast`; one VC then idles 7 cycles between packets, derived in the tile microarchitecture, section 4 |
 | Tile SLVT share | at most 35% | 7.3%, flops and clock cells LVT | `make tile-vt-mix` on the final DEF of S4 |
 | Tile instances | 24,000 (estimate) | 16,983 synthesized, 19,438 placed with taps | tile whole run S5 |
 | Tile starting utilization | 52% | 52.5% | tile flow, floorplan (`runs/tile_outline.rst`) |
