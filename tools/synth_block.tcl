@@ -89,6 +89,10 @@ set_design_rules -same_polarity
 # path. The floorplan finds the top's units by these names.
 set_keep_hierarchy -all -across
 
+# The column merges keep their borders, so that the placement can hold them
+# in the central channel apart from the rest of their slices.
+set_keep_hierarchy mcr_column_merge
+
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # The instantiated clock gates stay, also where their enable is constant.
