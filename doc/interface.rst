@@ -136,8 +136,9 @@ by the flow.
 ============
 
 Every input of the tile is registered next to its pin, and every output comes
-straight from a register next to its pin. The ports are listed by edge in the
-table below.
+straight from a register next to its pin, except for the ports of the column
+store (section 4.6), which the top drives and reads within the cycle. The
+ports are listed by edge in the table below.
 
 =====  ===============================  ====  =====  ==============================
 Edge   Port                             Dir   Width  Function
@@ -168,6 +169,11 @@ North  ``rst_n``, ``ring_rst_n``        in    1      Synchronous resets, active 
 North  ``scan_en``                      in    1      Shift mode
 North  ``scan_in``                      in    12     Scan chain inputs
 North  ``scan_out``                     out   12     Scan chain outputs
+North  ``fifo_write``                   in    8      Load a store slot, one-hot
+North  ``fifo_in``                      in    131    Flit to store or pass
+North  ``fifo_read``                    in    3      Store slot to read
+North  ``fifo_empty``                   in    1      Pass ``fifo_in`` to ``fifo_out``
+North  ``fifo_out``                     out   131    Flit read or passed
 =====  ===============================  ====  =====  ==============================
 
 Bus fields for VC v sit at ``credit_request_port[6v+5:6v]`` and
@@ -286,6 +292,25 @@ Error injection flips one or two chosen bits, numbered 0 to 136, of the next
 codeword written into the buffer. A bit number above 136 flips nothing. The
 counters count reads, so a header with a corrected error that is read by k
 branches counts k times.
+
+4.6 Column store
+----------------
+
+Each tile holds the eight slots of one column output buffer of the top. The
+store shares only the core clock, the core reset and ``scan_en`` with the
+rest of the tile, and the tile's own traffic never depends on it. A flit on
+``fifo_in`` is 131 bits wide: the data in bits 127:0, ``head`` in bit 128,
+``tail`` in bit 129 and ``poison`` in bit 130.
+
+At a rising edge of ``clk`` at which ``fifo_write[i]`` is 1, slot i takes the
+value of ``fifo_in``. At most one bit of ``fifo_write`` is 1 in a cycle, and a
+slot that is not written keeps its value. The output is combinational:
+``fifo_out`` equals ``fifo_in`` in a cycle in which ``fifo_empty`` is 1, and
+equals slot ``fifo_read`` otherwise. A slot written at an edge is read with
+its new value from the next cycle. The slots have no reset value. While the
+core domain is in reset (section 2.2), every slot takes ``fifo_in`` at each
+edge, whatever ``fifo_write`` is, so after reset a slot holds the value that
+``fifo_in`` had at the last edge of the reset.
 
 5 Block ports
 =============

@@ -271,15 +271,26 @@ after it is set in the core domain and reads clear at the same distance after
 6 Column output buffer
 ======================
 
-Each column slice stores its buffered flits in ``COLUMN_DEPTH`` slots of 131
+The buffered flits of column c are stored in ``COLUMN_DEPTH`` slots of 131
 bits in flops, each holding a flit with its ``head``, ``tail`` and ``poison``
-bits. The slots form a FIFO. Each slot is a clock-gated register loaded
-straight from the column input, so no multiplexer sits in front of its data
-inputs. An arriving flit is written at the write pointer, which then
-advances, and the read pointer advances with every flit that the column
-output register takes. Both pointers carry a wrap bit, so that a full buffer
-and an empty one differ. A flit that passes straight into the register
-because the buffer is empty advances both pointers and is not stored.
+bits. The slots lie in a tile, in its column store (Brezice-MCR interface
+specification, section 4.6): tile k of the bottom row holds those of column
+2k and tile k + 4 those of column 2k + 1, because the top's channels have no
+room for them. The slice keeps the pointers and drives the store's ports
+from its own registers and its column input. The slots form a FIFO. Each
+slot is a clock-gated register loaded straight from the column input, so no
+multiplexer sits in front of its data inputs. Every arriving flit is written
+at the write pointer, which then advances, and the read pointer advances
+with every flit that the column output register takes. Both pointers carry a
+wrap bit, so that a full buffer and an empty one differ. A flit that passes
+straight into the register because the buffer is empty is written as well
+and advances both pointers, so its copy is never read, and the write
+enables do not depend on ``col_ready``.
+
+The column input is the merge of the eight switch input registers, a module
+of its own in the slice that the layout places in the central channel over
+the tile with the column's slots. The rest of the slice lies in the north
+channel under the column's pins.
 
 Beside the slots, a tag of 5 bits for each place holds the port within the
 column and the VC. A grant writes the tags of the L places that it reserves,
@@ -295,8 +306,8 @@ The sizes of the buffer are given in the table below, for one slice.
 ==========================  =====  ========================================
 Item                        Bits   Written
 ==========================  =====  ========================================
-Slots                       1,048  From the column input, when a flit is
-                                   stored
+Slots (in a tile)           1,048  From the column input, when a flit
+                                   arrives
 Tags                        40     At grant
 Write and read pointers     8      When a flit arrives and when it leaves
 Reserve pointer             3      At grant

@@ -36,7 +36,14 @@ module mcr_tile #(
     input          ring_in_valid,
     input  [7:0]   ring_in_data,
     output         ring_out_valid,
-    output [7:0]   ring_out_data
+    output [7:0]   ring_out_data,
+
+    // slots of one column output buffer of the top
+    input  [7:0]   fifo_write,
+    input  [130:0] fifo_in,
+    input  [2:0]   fifo_read,
+    input          fifo_empty,
+    output [130:0] fifo_out
 );
 
     // Chains are stitched by the layout flow
@@ -419,6 +426,27 @@ module mcr_tile #(
         .core_ack        (core_ack),
         .core_read_data  (core_read_data),
         .core_running    (core_rst_n)
+    );
+
+    // ------------------------------------------------------------------------
+    // Column store
+    // ------------------------------------------------------------------------
+
+    // The slots of one column output buffer of the top lie here, because
+    // the top's channels have no room for them. They share nothing with the
+    // tile's own logic but the clock, the core reset and scan_en.
+    mcr_column_store #(
+        .COLUMN_DEPTH (8),
+        .FLIT_WIDTH   (131)
+    ) u_column_store (
+        .clk        (clk),
+        .rst_n      (core_rst_n),
+        .scan_en    (scan_en),
+        .fifo_write (fifo_write),
+        .fifo_in    (fifo_in),
+        .fifo_read  (fifo_read),
+        .fifo_empty (fifo_empty),
+        .fifo_out   (fifo_out)
     );
 
 endmodule

@@ -91,6 +91,13 @@ module brezice_mcr (
     wire [7:0]    grant_valid;
     wire [15:0]   grant_vc;
 
+    // slots of the column output buffers, packed by column
+    wire [63:0]   fifo_write;
+    wire [1047:0] fifo_in;
+    wire [23:0]   fifo_read;
+    wire [7:0]    fifo_empty;
+    wire [1047:0] fifo_out;
+
     // ring chain: agent, tile 0 to tile 7, agent
     wire [8:0]    chain_valid;
     wire [71:0]   chain_data;
@@ -98,6 +105,10 @@ module brezice_mcr (
     // -----------------------------------------------------------------------
     // Tiles, bottom row 0-3 and top row 4-7, west to east
     // -----------------------------------------------------------------------
+
+    // Each tile holds the slots of one column's output buffer: tile k of the
+    // bottom row those of column 2k, and tile k + 4 above it those of column
+    // 2k + 1, because slices 2k and 2k + 1 lie over that pair of tiles.
 
     mcr_tile u_tile0 (
         .clk                   (clk),
@@ -127,7 +138,12 @@ module brezice_mcr (
         .ring_in_valid         (chain_valid[0]),
         .ring_in_data          (chain_data[7:0]),
         .ring_out_valid        (chain_valid[1]),
-        .ring_out_data         (chain_data[15:8])
+        .ring_out_data         (chain_data[15:8]),
+        .fifo_write            (fifo_write[7:0]),
+        .fifo_in               (fifo_in[130:0]),
+        .fifo_read             (fifo_read[2:0]),
+        .fifo_empty            (fifo_empty[0]),
+        .fifo_out              (fifo_out[130:0])
     );
 
     mcr_tile u_tile1 (
@@ -158,7 +174,12 @@ module brezice_mcr (
         .ring_in_valid         (chain_valid[1]),
         .ring_in_data          (chain_data[15:8]),
         .ring_out_valid        (chain_valid[2]),
-        .ring_out_data         (chain_data[23:16])
+        .ring_out_data         (chain_data[23:16]),
+        .fifo_write            (fifo_write[23:16]),
+        .fifo_in               (fifo_in[392:262]),
+        .fifo_read             (fifo_read[8:6]),
+        .fifo_empty            (fifo_empty[2]),
+        .fifo_out              (fifo_out[392:262])
     );
 
     mcr_tile u_tile2 (
@@ -189,7 +210,12 @@ module brezice_mcr (
         .ring_in_valid         (chain_valid[2]),
         .ring_in_data          (chain_data[23:16]),
         .ring_out_valid        (chain_valid[3]),
-        .ring_out_data         (chain_data[31:24])
+        .ring_out_data         (chain_data[31:24]),
+        .fifo_write            (fifo_write[39:32]),
+        .fifo_in               (fifo_in[654:524]),
+        .fifo_read             (fifo_read[14:12]),
+        .fifo_empty            (fifo_empty[4]),
+        .fifo_out              (fifo_out[654:524])
     );
 
     mcr_tile u_tile3 (
@@ -220,7 +246,12 @@ module brezice_mcr (
         .ring_in_valid         (chain_valid[3]),
         .ring_in_data          (chain_data[31:24]),
         .ring_out_valid        (chain_valid[4]),
-        .ring_out_data         (chain_data[39:32])
+        .ring_out_data         (chain_data[39:32]),
+        .fifo_write            (fifo_write[55:48]),
+        .fifo_in               (fifo_in[916:786]),
+        .fifo_read             (fifo_read[20:18]),
+        .fifo_empty            (fifo_empty[6]),
+        .fifo_out              (fifo_out[916:786])
     );
 
     mcr_tile u_tile4 (
@@ -251,7 +282,12 @@ module brezice_mcr (
         .ring_in_valid         (chain_valid[4]),
         .ring_in_data          (chain_data[39:32]),
         .ring_out_valid        (chain_valid[5]),
-        .ring_out_data         (chain_data[47:40])
+        .ring_out_data         (chain_data[47:40]),
+        .fifo_write            (fifo_write[15:8]),
+        .fifo_in               (fifo_in[261:131]),
+        .fifo_read             (fifo_read[5:3]),
+        .fifo_empty            (fifo_empty[1]),
+        .fifo_out              (fifo_out[261:131])
     );
 
     mcr_tile u_tile5 (
@@ -282,7 +318,12 @@ module brezice_mcr (
         .ring_in_valid         (chain_valid[5]),
         .ring_in_data          (chain_data[47:40]),
         .ring_out_valid        (chain_valid[6]),
-        .ring_out_data         (chain_data[55:48])
+        .ring_out_data         (chain_data[55:48]),
+        .fifo_write            (fifo_write[31:24]),
+        .fifo_in               (fifo_in[523:393]),
+        .fifo_read             (fifo_read[11:9]),
+        .fifo_empty            (fifo_empty[3]),
+        .fifo_out              (fifo_out[523:393])
     );
 
     mcr_tile u_tile6 (
@@ -313,7 +354,12 @@ module brezice_mcr (
         .ring_in_valid         (chain_valid[6]),
         .ring_in_data          (chain_data[55:48]),
         .ring_out_valid        (chain_valid[7]),
-        .ring_out_data         (chain_data[63:56])
+        .ring_out_data         (chain_data[63:56]),
+        .fifo_write            (fifo_write[47:40]),
+        .fifo_in               (fifo_in[785:655]),
+        .fifo_read             (fifo_read[17:15]),
+        .fifo_empty            (fifo_empty[5]),
+        .fifo_out              (fifo_out[785:655])
     );
 
     mcr_tile u_tile7 (
@@ -344,7 +390,12 @@ module brezice_mcr (
         .ring_in_valid         (chain_valid[7]),
         .ring_in_data          (chain_data[63:56]),
         .ring_out_valid        (chain_valid[8]),
-        .ring_out_data         (chain_data[71:64])
+        .ring_out_data         (chain_data[71:64]),
+        .fifo_write            (fifo_write[63:56]),
+        .fifo_in               (fifo_in[1047:917]),
+        .fifo_read             (fifo_read[23:21]),
+        .fifo_empty            (fifo_empty[7]),
+        .fifo_out              (fifo_out[1047:917])
     );
 
     // The flow stitches the top's own chains.
@@ -384,6 +435,11 @@ module brezice_mcr (
         .credit_valid    (credit_valid),
         .credit_port     (credit_port),
         .credit_vc       (credit_vc),
+        .fifo_write      (fifo_write),
+        .fifo_in         (fifo_in),
+        .fifo_read       (fifo_read),
+        .fifo_empty      (fifo_empty),
+        .fifo_out        (fifo_out),
         .credit_overflow (credit_overflow),
         .request_error   (request_error)
     );

@@ -1,5 +1,5 @@
 // ============================================================================
-// mcr_column_buffer.v    Column output FIFO and output register
+// mcr_column_buffer.v    Column output FIFO control and output register
 // ============================================================================
 
 module mcr_column_buffer #(
@@ -20,6 +20,13 @@ module mcr_column_buffer #(
     input                     write_valid,
     input  [FLIT_WIDTH-1:0]   write_flit,
 
+    // slots of the buffer, held in a tile
+    output [COLUMN_DEPTH-1:0] fifo_write,
+    output [FLIT_WIDTH-1:0]   fifo_in,
+    output [$clog2(COLUMN_DEPTH)-1:0] fifo_read,
+    output                    fifo_empty,
+    input  [FLIT_WIDTH-1:0]   fifo_out,
+
     // column output register
     input                     col_ready,
     output                    leave,
@@ -36,7 +43,6 @@ module mcr_column_buffer #(
     reg  [INDEX_WIDTH:0]    write_pointer;
     reg  [INDEX_WIDTH:0]    read_pointer;
     reg                     valid;
-    wire [FLIT_WIDTH-1:0]   slot [0:COLUMN_DEPTH-1];
     wire [TAG_WIDTH-1:0]    tag  [0:COLUMN_DEPTH-1];
 
     wire [INDEX_WIDTH-1:0]  write_index = write_pointer[INDEX_WIDTH-1:0];
@@ -47,37 +53,27 @@ module mcr_column_buffer #(
     // The output register loads when it is empty or taken, and col_ready
     // is used unregistered so that no flit is lost or repeated.
     wire load   = ~valid | col_ready;
-    wire bypass = empty & load;
     wire take   = load & (~empty | write_valid);
 
     // -----------------------------------------------------------------------
-    // Slots
+    // Slots, held in a tile
     // -----------------------------------------------------------------------
 
+    // Every arriving flit is written at the write pointer, including one
+    // that passes straight into the output register. Both pointers then
+    // pass that place, so the copy is never read, and the write enables do
+    // not wait for col_ready.
     genvar i;
 
     generate
         for (i = 0; i < COLUMN_DEPTH; i = i + 1) begin : g_slot
-            wire store = write_valid & (write_index == i) & ~bypass;
-
-            wire                  slot_clk;
-            reg  [FLIT_WIDTH-1:0] flit;
-
-            mcr_clock_gate u_gate (
-                .clk       (clk),
-                .enable    (store),
-                .rst_n     (rst_n),
-                .scan_en   (scan_en),
-                .gated_clk (slot_clk)
-            );
-
-            always @(posedge slot_clk) begin
-                flit <= write_flit;
-            end
-
-            assign slot[i] = flit;
+            assign fifo_write[i] = write_valid & (write_index == i);
         end
     endgenerate
+
+    assign fifo_in    = write_flit;
+    assign fifo_read  = read_index;
+    assign fifo_empty = empty;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -140,9 +136,10 @@ module mcr_column_buffer #(
         .gated_clk (out_clk)
     );
 
-    // The select comes from the pointers alone, so only the enable waits
-    // for the arriving flit and col_ready.
-    assign flit_next = empty ? write_flit : slot[read_index];
+    // The tile selects the oldest stored flit, or the arriving one when the
+    // buffer is empty. The select comes from the pointers alone, so only
+    // the enable waits for the arriving flit and col_ready.
+    assign flit_next = fifo_out;
 
     // The flit bits are held inverted, because every flop that synthesis
     // may use has an inverting output. The pins then come straight from

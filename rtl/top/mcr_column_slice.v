@@ -37,6 +37,13 @@ module mcr_column_slice #(
     output [127:0]   col_data,
     input            col_ready,
 
+    // slots of the output buffer, held in a tile
+    output [7:0]     fifo_write,
+    output [130:0]   fifo_in,
+    output [2:0]     fifo_read,
+    output           fifo_empty,
+    input  [130:0]   fifo_out,
+
     output           credit_overflow
 );
 
@@ -367,20 +374,19 @@ module mcr_column_slice #(
     // Column input and buffer
     // -----------------------------------------------------------------------
 
-    // At most one tile sends to this column in a cycle, so the column input
-    // is the OR of the tiles' flits, each gated by its target bit.
-    reg [FLIT_WIDTH-1:0] column_flit;
+    // The merge lies in the central channel, over the tile that holds the
+    // column's slots, and the rest of the slice under the column's pins.
+    wire                  column_valid;
+    wire [FLIT_WIDTH-1:0] column_flit;
 
-    integer s;
-
-    always @(*) begin
-        column_flit = {FLIT_WIDTH{1'b0}};
-        for (s = 0; s < 8; s = s + 1) begin
-            column_flit = column_flit | ({FLIT_WIDTH{switch_valid[s]}} & switch_flit[FLIT_WIDTH*s+:FLIT_WIDTH]);
-        end
-    end
-
-    wire column_valid = (switch_valid != 8'd0);
+    mcr_column_merge #(
+        .FLIT_WIDTH (FLIT_WIDTH)
+    ) u_merge (
+        .switch_valid (switch_valid),
+        .switch_flit  (switch_flit),
+        .column_valid (column_valid),
+        .column_flit  (column_flit)
+    );
 
     // The tags of a grant's places are written in the next cycle, from the
     // registered grant. A tag is read only when its flit leaves, at least
@@ -412,6 +418,11 @@ module mcr_column_slice #(
         .tag_value     (taken_index),
         .write_valid   (column_valid),
         .write_flit    (column_flit),
+        .fifo_write    (fifo_write),
+        .fifo_in       (fifo_in),
+        .fifo_read     (fifo_read),
+        .fifo_empty    (fifo_empty),
+        .fifo_out      (fifo_out),
         .col_ready     (col_ready),
         .leave         (leave),
         .out_valid     (col_valid),

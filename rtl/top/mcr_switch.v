@@ -34,6 +34,13 @@ module mcr_switch (
     input  [23:0]    credit_port,
     input  [15:0]    credit_vc,
 
+    // slots of the column output buffers, packed by column
+    output [63:0]    fifo_write,
+    output [1047:0]  fifo_in,
+    output [23:0]    fifo_read,
+    output [7:0]     fifo_empty,
+    input  [1047:0]  fifo_out,
+
     output [7:0]     credit_overflow,
     output [7:0]     request_error
 );
@@ -151,6 +158,11 @@ module mcr_switch (
                 .col_vc          (col_vc[2*c+1:2*c]),
                 .col_data        (col_data[128*c+127:128*c]),
                 .col_ready       (col_ready[c]),
+                .fifo_write      (fifo_write[8*c+7:8*c]),
+                .fifo_in         (fifo_in[131*c+130:131*c]),
+                .fifo_read       (fifo_read[3*c+2:3*c]),
+                .fifo_empty      (fifo_empty[c]),
+                .fifo_out        (fifo_out[131*c+130:131*c]),
                 .credit_overflow (credit_overflow[c])
             );
         end
