@@ -12,12 +12,14 @@ Brezice-MCR verification
 
 The testbench ``mcr_tile_tb`` in tb/tile/ checks one ``mcr_tile`` against
 the interface specification. It takes the place of every neighbour of the
-tile: the link sender, the grant stage of the top, the previous and next ring
-nodes and both reset sources. Its expectations come from the reference model
-``mcr_model_pkg`` in model/, a SystemVerilog package that the block
-testbench imports as well. The model holds the CRC-16, the header check and
-rewrite, the split rule, the route table with the other tile registers and
-their counters, the effect of an error injection, and the ring frame fields.
+tile: the link sender, the grant stage of the top, the column slice that
+uses the tile's column store, the previous and next ring nodes and both reset
+sources. Its expectations come from the reference model ``mcr_model_pkg`` in
+model/, a SystemVerilog package that the block testbench imports as well.
+The model holds the CRC-16, the header check and rewrite, the split rule,
+the route table with the other tile registers and their counters, the effect
+of an error injection, the ring frame fields, and the eight slots of the
+column store with its read multiplexer.
 
 1.1 Stimulus
 ------------
@@ -28,6 +30,8 @@ Inputs are driven at the falling edge of their clock and outputs are sampled
 at the same edge, so the design's gated clocks cannot race the testbench.
 ``scan_en`` and ``scan_in`` are held at 0. Every run begins with both resets
 at their minimum lengths, 64 cycles of ``clk`` and 8 cycles of ``ring_clk``.
+The column store is driven in every run, beside the link and ring traffic,
+as section 1.4 describes.
 
 The link sender starts every core reset with zero credits, adds one for each
 pulse on ``link_credit`` and spends one for each flit. It either sends the
@@ -82,6 +86,8 @@ Credits           The sender never holds more than three credits of a VC,
                   drained.
 Core reset        From the third cycle of ``rst_n`` low until it rises,
                   every core output is low.
+Column store      ``fifo_out`` equals the store model's value in every
+                  cycle in which the model knows it (section 1.4).
 Ring              A byte not addressed to the tile leaves two cycles after
                   it arrived, with a command's hop count lowered by one, or
                   four cycles later while the node sends a response of its
@@ -112,7 +118,8 @@ Run               Stimulus and run-specific checks
                   payload flit the inverse of the flit before it. Block
                   timing. Prints ``FIGURE flit_permille``, the branch flits
                   per 1,000 cycles from the first branch header to the last
-                  tail.
+                  tail. The column store takes one flit every cycle, as
+                  in the block's power workload (section 1.4).
 ``latency``       One packet at a time into an idle tile, two of each length
                   from one to three flits on every VC, with the flits on
                   consecutive cycles. Block timing. The first request must
@@ -185,13 +192,73 @@ Run               Stimulus and run-specific checks
 ================  ============================================================
 
 Every run ends by draining the tile, checking that all credits are back,
-and printing one line of totals and then ``BENCH PASS``. A failed check
+and sweeping the column store. It prints one line of totals, one line of
+store totals and then ``BENCH PASS``. A failed check
 prints ``BENCH FAIL`` with the reason and the cycle and stops the run. A
 drain that takes too long fails, and a watchdog stops any run at 250 us.
 The plusarg ``+trace_ring`` prints the ring pins in every cycle of
 ``ring_clk``.
 
-1.4 Readings of the specification
+1.4 Column store
+----------------
+
+The store has its own traffic source and scoreboard, which share nothing with
+the link and ring traffic. The source draws from a random generator of its
+own, seeded by ``+seed``, so the link and ring stimulus of every run is the
+same as without the store. Its inputs change at the falling edge of ``clk``.
+
+The scoreboard models the eight slots and the read multiplexer of the
+interface specification, section 4.6. At each rising edge a slot takes
+``fifo_in`` when its bit of ``fifo_write`` is 1, and every slot takes it while
+the core domain is in reset. A slot is unknown until it is first loaded.
+``fifo_out`` is compared with the model twice in each cycle in which the
+model knows its value: a quarter period after the inputs change, before the
+next rising edge, and again at the next falling edge, after that edge has
+loaded the slots and before the inputs change. The first comparison sees the
+slots as the top reads them in the cycle, so a read of a slot that is
+written at the same edge must give the old value. The second sees the new
+value.
+
+While ``rst_n`` is low the source drives random values on every store input,
+with any number of ``fifo_write`` bits set in half of the cycles, because
+the specification lets the slots ignore ``fifo_write`` in reset. After reset
+it writes one slot in the first cycle and then reads every slot, which must
+hold the ``fifo_in`` of the last reset edge, except the one just written. The
+virus run then writes as a column of the block does under the power
+workload, and the other runs go through random phases of the kinds listed in
+the table below, with exactly zero or one bit of ``fifo_write`` set.
+
+================  ============  ==============================================
+Phase             Cycles        Stimulus
+================  ============  ==============================================
+Virus             whole run     A flit every cycle at a write pointer that
+                                counts 0 to 7, with ``fifo_read`` equal to it
+                                and ``fifo_empty`` 1. The payload is inverted
+                                on every flit, ``head`` and ``tail`` frame
+                                three-flit packets, ``poison`` is 0
+Writes            8 to 64       A write to a random slot in 75% of the cycles,
+                                random reads, ``fifo_empty`` 1 in 20%
+Column            32 to 200     A write pointer and a read pointer that
+                                behave as the top's column, with
+                                ``fifo_empty`` 1 whenever the column is empty
+Same slot         8 to 32       A read of one random slot, written in the
+                                same cycle in 80% of the cycles
+Hold              64 to 400     No writes, random reads, a new random
+                                ``fifo_in`` every cycle
+Bypass            8 to 48       ``fifo_empty`` 1 with random ``fifo_in``, and
+                                a write in half of the cycles
+Readback          8 to 24       No writes, every slot read in turn
+================  ============  ==============================================
+
+A write carries random data in about half of the writes. The others carry
+the inverse of what the slot holds, all ones, all zeros, a single one or a
+single zero, so that every bit of every slot changes in both directions. A
+final sweep ends every run. It writes every slot with random data, reads
+every slot, writes the inverse and reads them again, and passes two inverse
+flits through the bypass. The run then fails unless every bit of every slot,
+and every bit of the bypass, has been read as 0 and as 1.
+
+1.5 Readings of the specification
 ---------------------------------
 
 Where the interface specification leaves a detail open, the testbench takes
@@ -224,9 +291,18 @@ Held passed frames        A passed frame may leave four cycles late while
                           after it. The specification gives two cycles and
                           does not say what happens when a passed frame
                           meets a response.
+Store reset edges         The slots take ``fifo_in`` at every rising edge
+                          after one at which the tile's reset register
+                          took ``rst_n`` low, which is 65 edges for a reset
+                          of 64 cycles. The first edge of a run, before that
+                          register has taken any value, is not modelled.
+Store in reset            ``fifo_write`` may hold any pattern while ``rst_n``
+                          is low. Outside reset at most one bit is set.
+``fifo_out`` in reset     Checked like any other cycle, because the
+                          specification does not hold it low.
 ========================  ==================================================
 
-1.5 Not covered
+1.6 Not covered
 ---------------
 
 Route entries are written only while the link is idle, so the rule that a
@@ -237,30 +313,59 @@ budgets and the block's credit limits are outside this testbench. Ring
 bursts hold at most six frames, so a longer unbroken stream of passed
 frames is not sent, and no burst meets a core reset.
 
-1.6 Results
+The column store's paths from ``fifo_in``, ``fifo_read`` and ``fifo_empty``
+to ``fifo_out`` are simulated without delays, so their function is checked
+and their port budgets are not. Two
+bits of ``fifo_write`` set outside reset are never driven, because the
+specification forbids them. In the ``virus`` run ``fifo_empty`` is 1 until the
+final sweep, so there the slots are read only by that sweep.
+
+1.7 Results
 -----------
 
-All twelve runs pass on the current RTL under the sign-off bench check, with
-2.7 s of simulation in all. The figures are ``flit_permille`` 1000 and
-``first_branch_cycles`` 10, for a three-flit packet. The runs are listed in
-the table below, with the simulated time of each.
+All twelve runs pass on the current RTL, with the column store, under the
+sign-off bench check (``--only lock,design,bench``), with 2.9 s of
+simulation in all. The figures are ``flit_permille`` 1000 and
+``first_branch_cycles`` 10, for a three-flit packet, as before the store
+was added, and so are the packet, branch and ring counts of every run. The
+runs are listed in the table below, with the simulated time of each and
+the store's writes and checked reads.
 
-===============  ======  =========  =====================================
-Run              Result  Simulated  Traffic
-===============  ======  =========  =====================================
-``virus``        Pass    3 us       16 packets, 1,024 branches
-``latency``      Pass    1 us       36 packets, 79 branches
-``broadcast``    Pass    2 us       8 packets, 512 branches
-``traffic``      Pass    39 us      240 packets, 4,115 branches
-``short``        Pass    17 us      906 packets, 4,386 branches
-``errors``       Pass    57 us      399 packets, 386 ring commands
-``ring``         Pass    105 us     748 ring commands, 60 busy
-``ring_stream``  Pass    105 us     891 ring commands, 191 busy
-``escape``       Pass    4 us       30 packets, 1,072 branches
-``reset_core``   Pass    4 us       100 packets, 3 core resets
-``reset_ring``   Pass    5 us       42 packets, 12 ring frames cut
-``reset_both``   Pass    8 us       150 packets, 4 core resets
-===============  ======  =========  =====================================
+===============  ======  =========  ================================  =======  ======  ======
+Run              Result  Simulated  Traffic                           Store    Slot    Bypass
+                                                                      writes   reads   reads
+===============  ======  =========  ================================  =======  ======  ======
+``virus``        Pass    3 us       16 packets, 1,024 branches        3,155    77      3,171
+``latency``      Pass    1 us       36 packets, 79 branches           257      896     132
+``broadcast``    Pass    2 us       8 packets, 512 branches           578      1,520   238
+``traffic``      Pass    39 us      240 packets, 4,115 branches       12,279   32,588  5,990
+``short``        Pass    17 us      906 packets, 4,386 branches       5,490    14,081  2,567
+``errors``       Pass    57 us      399 packets, 386 ring commands    18,102   48,180  8,748
+``ring``         Pass    105 us     748 ring commands, 60 busy        35,159   88,187  16,511
+``ring_stream``  Pass    105 us     891 ring commands, 191 busy       35,159   88,047  16,501
+``escape``       Pass    4 us       30 packets, 1,072 branches        1,506    3,623   735
+``reset_core``   Pass    4 us       100 packets, 3 core resets        1,159    3,085   703
+``reset_ring``   Pass    5 us       42 packets, 12 ring frames cut    1,522    4,178   790
+``reset_both``   Pass    8 us       150 packets, 4 core resets        2,893    6,744   1,374
+===============  ======  =========  ================================  =======  ======  ======
+
+Every slot was read at least 98 times in each run other than ``virus``,
+where the final sweep read each slot 7 to 13 times. Seeds 2 and 3 of every
+run also pass in Verilator outside the sign-off command. To see the store checks fail, a copy of the testbench was
+built with one fault at a time in its scoreboard, and ``latency`` and
+``reset_core`` were run on the RTL. Each of the six faults failed both runs,
+as shown in the table below.
+
+======================================  =============================================
+Fault in the scoreboard                 First failure
+======================================  =============================================
+Reset rule left out                     Slot 4 after the edge, cycle 4
+``fifo_write`` bits rotated by one      Slot 6 before the edge, cycle 73
+Bit 77 of every write flipped           Slot 4 after the edge, cycle 1
+Read select bit 1 inverted              Slot 4 before the edge, cycle 71
+Bypass never taken                      Bypass before the edge, cycle 2
+Same-slot read takes the new value      Slot 1 before the edge, cycle 17
+======================================  =============================================
 
 ``ring_stream`` failed on an earlier ring node, which lost the busy answer
 to a command that arrived while one of its responses was held behind a
@@ -274,14 +379,39 @@ after its tail. With that check taken out of a copy of the testbench,
 after the header, against four), and ``virus``, ``traffic``, ``short``,
 ``errors`` and ``reset_core`` on a branch that stopped inside its flits.
 
-1.7 Mutants
+1.8 Mutants
 -----------
 
-The sign-off mutant check was run with the default draw on the current RTL.
-It caught 30 of 30 mutants over all modules and 20 of 20 in control logic.
-Two more drawn mutants were proved to change no output, and one was set
-aside by the check's rule. The survivors of earlier draws and what answers
-them are listed in the table below.
+The sign-off mutant check was run with the default draw on the RTL with
+the column store. It caught 30 of 30 mutants over all modules and 20 of 20
+in control logic. Two more drawn mutants were proved to change no output,
+one was set aside by the check's rule, and eight were redrawn by that rule.
+One mutant of the draw is in the store, slot 3's bit 34 inverted, and
+``latency`` caught it.
+
+Two more draws (``--seed 2`` and ``--seed 3``) were run to reach more of the
+store. They caught 27 and 26 of 30 over all modules, and 20 and 18 of 20 in
+control logic, which meets both bars. Their three store mutants were all
+caught by ``latency``, as the table below shows. Their survivors are outside
+the store, and are listed after it.
+
+=====  ==============================================  ==============
+Seed   Store mutant                                    Caught by
+=====  ==============================================  ==============
+2      Bit 125 of slot 5 inverted                      ``latency``
+2      Reset input of slot 3's clock gate inverted     ``latency``
+3      Bit 101 of slot 3 stuck at 1                    ``latency``
+=====  ==============================================  ==============
+
+The survivors of these two draws are a lost reset of the branch queue's
+order and send state, the split engine's ``last_vc`` stuck or kept through
+reset, two faults in the SEC-DED decoder's data flip, a constant of the
+split engine's waiting slot, the branch queue's allocation stuck at 0 for
+``order_head``, and the ring node's ``frame_write`` inverted in ring reset.
+No test was added for them.
+
+The survivors of earlier draws and what answers them are listed in the
+table below.
 
 ======================  ========================  ==============  ==================
 Place                   Mutant                    Caught by       Symptom

@@ -287,6 +287,53 @@ package mcr_model_pkg;
   endclass
 
   // ==========================================================================
+  // Column store
+  // ==========================================================================
+
+  localparam int STORE_SLOTS = 8;
+  localparam int STORE_BITS  = 131;
+
+  typedef logic [130:0] store_flit_t;
+
+  // Eight slots without a reset value and the read multiplexer. A slot is
+  // unknown until it is written or a core reset edge loads it.
+  class mcr_column_store_model;
+    store_flit_t slot  [STORE_SLOTS];
+    bit          known [STORE_SLOTS];
+
+    function new();
+      forget();
+    endfunction
+
+    function void forget();
+      for (int i = 0; i < STORE_SLOTS; i++) begin
+        slot[i]  = '0;
+        known[i] = 0;
+      end
+    endfunction
+
+    // One rising edge of clk. While the core domain is in reset every slot
+    // takes fifo_in, whatever fifo_write is.
+    function void clock_edge(input bit in_reset, input logic [7:0] fifo_write, input store_flit_t fifo_in);
+      for (int i = 0; i < STORE_SLOTS; i++)
+        if (in_reset || fifo_write[i]) begin
+          slot[i]  = fifo_in;
+          known[i] = 1;
+        end
+    endfunction
+
+    // fifo_out within a cycle
+    function bit output_known(input logic [2:0] fifo_read, input logic fifo_empty);
+      return fifo_empty || known[fifo_read];
+    endfunction
+
+    function store_flit_t output_value(input logic [2:0] fifo_read, input logic fifo_empty,
+                                       input store_flit_t fifo_in);
+      return fifo_empty ? fifo_in : slot[fifo_read];
+    endfunction
+  endclass
+
+  // ==========================================================================
   // Split rule
   // ==========================================================================
 

@@ -35,6 +35,10 @@ module mcr_tile_scan_tb;
     reg [1:0]   credit_grant_vc = 2'd0;
     reg         ring_in_valid = 1'b0;
     reg [7:0]   ring_in_data = 8'd0;
+    reg [7:0]   fifo_write = 8'd0;
+    reg [130:0] fifo_in = 131'd0;
+    reg [2:0]   fifo_read = 3'd0;
+    reg         fifo_empty = 1'b1;
 
     wire [11:0]  scan_out;
     wire [3:0]   link_credit;
@@ -78,7 +82,12 @@ module mcr_tile_scan_tb;
         .ring_in_valid         (ring_in_valid),
         .ring_in_data          (ring_in_data),
         .ring_out_valid        (ring_out_valid),
-        .ring_out_data         (ring_out_data)
+        .ring_out_data         (ring_out_data),
+        .fifo_write            (fifo_write),
+        .fifo_in               (fifo_in),
+        .fifo_read             (fifo_read),
+        .fifo_empty            (fifo_empty),
+        .fifo_out              ()
     );
 
     // Chain lengths from the plusargs, patterns from the seed

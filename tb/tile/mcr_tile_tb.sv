@@ -70,6 +70,11 @@ module mcr_tile_tb;
   logic         scan_en;
   logic [11:0]  scan_in;
   logic [11:0]  scan_out;
+  logic [7:0]   fifo_write;
+  logic [130:0] fifo_in;
+  logic [2:0]   fifo_read;
+  logic         fifo_empty;
+  logic [130:0] fifo_out;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -135,7 +140,12 @@ module mcr_tile_tb;
     .ring_in_valid         (ring_in_valid),
     .ring_in_data          (ring_in_data),
     .ring_out_valid        (ring_out_valid),
-    .ring_out_data         (ring_out_data)
+    .ring_out_data         (ring_out_data),
+    .fifo_write            (fifo_write),
+    .fifo_in               (fifo_in),
+    .fifo_read             (fifo_read),
+    .fifo_empty            (fifo_empty),
+    .fifo_out              (fifo_out)
   );
 
   mcr_tile_ring_agent ring (
@@ -632,6 +642,10 @@ module mcr_tile_tb;
     link_flit = '0;
     credit_grant_valid = 1'b0;
     credit_grant_vc = 2'd0;
+    fifo_write = 8'h00;
+    fifo_in = '0;
+    fifo_read = 3'd0;
+    fifo_empty = 1'b1;
     core_flush();
   end
 
@@ -659,6 +673,379 @@ module mcr_tile_tb;
       drive_link();
     end
   end
+
+  // ==========================================================================
+  // Column store: traffic source and scoreboard
+  // ==========================================================================
+
+  typedef enum int {
+    STORE_IN_RESET,
+    STORE_AFTER_RESET,
+    STORE_VIRUS,
+    STORE_WRITES,
+    STORE_COLUMN,
+    STORE_SAME_SLOT,
+    STORE_HOLD,
+    STORE_BYPASS,
+    STORE_READBACK,
+    STORE_FINAL,
+    STORE_QUIET
+  } store_phase_t;
+
+  localparam int STORE_FINAL_STEPS = 34;
+
+  mcr_column_store_model store = new();
+
+  store_phase_t    store_phase = STORE_IN_RESET;
+  int              store_left = 0;
+  int              store_step = 0;
+  bit              store_started = 0;
+  bit              store_reset_known = 0;
+  bit              store_in_reset = 0;
+  bit              store_checking = 0;
+  bit              store_final_request = 0;
+  bit              store_final_done = 0;
+  logic [31:0]     store_random_state;
+
+  // Pointers of a column that drains as the top's does
+  int              store_write_pointer = 0;
+  int              store_read_pointer = 0;
+  int              store_count = 0;
+
+  int              store_virus_flit = 0;
+  logic [127:0]    store_virus_data;
+  store_flit_t     store_final_data [STORE_SLOTS];
+
+  // Figures and what the reads have shown
+  int              store_writes = 0;
+  int              store_slot_reads = 0;
+  int              store_bypass_reads = 0;
+  int              store_same_slot = 0;
+  int              store_reset_edges = 0;
+  int              store_reads_of [STORE_SLOTS];
+  int              store_fewest;
+  int              store_most;
+  store_flit_t     store_seen_one [STORE_SLOTS];
+  store_flit_t     store_seen_zero [STORE_SLOTS];
+  store_flit_t     store_bypass_one;
+  store_flit_t     store_bypass_zero;
+
+  // The store draws from a generator of its own (xorshift32), so the link
+  // and ring stimulus of every run stays as it was without the store.
+  function automatic logic [31:0] store_random();
+    store_random_state = store_random_state ^ (store_random_state << 13);
+    store_random_state = store_random_state ^ (store_random_state >> 17);
+    store_random_state = store_random_state ^ (store_random_state << 5);
+    return store_random_state;
+  endfunction
+
+  function automatic int store_range(input int high, input int low);
+    return low + int'(store_random() % 32'(high - low + 1));
+  endfunction
+
+  function automatic store_flit_t store_random_flit();
+    logic [31:0] top;
+    top = store_random();
+    return {top[2:0], store_random(), store_random(), store_random(), store_random()};
+  endfunction
+
+  // Data for a write into a slot, often the inverse of what it holds
+  function automatic store_flit_t store_data(input int slot);
+    store_flit_t data;
+    int          pick;
+    pick = store_range(99, 0);
+    if (pick < 25 && store.known[slot])
+      return ~store.slot[slot];
+    if (pick < 32)
+      return '1;
+    if (pick < 39)
+      return '0;
+    if (pick < 46) begin
+      data = '0;
+      data[store_range(STORE_BITS - 1, 0)] = 1'b1;
+      return data;
+    end
+    if (pick < 53) begin
+      data = '1;
+      data[store_range(STORE_BITS - 1, 0)] = 1'b0;
+      return data;
+    end
+    return store_random_flit();
+  endfunction
+
+  function automatic void store_next_phase();
+    int pick;
+    store_step = 0;
+    if (store_final_request) begin
+      store_phase = STORE_FINAL;
+      store_left = STORE_FINAL_STEPS;
+      for (int i = 0; i < STORE_SLOTS; i++)
+        store_final_data[i] = store_random_flit();
+      return;
+    end
+    if (test_name == "virus") begin
+      store_phase = STORE_VIRUS;
+      store_left = 1;
+      return;
+    end
+    pick = store_range(99, 0);
+    if (pick < 20) begin
+      store_phase = STORE_WRITES;
+      store_left = store_range(64, 8);
+    end else if (pick < 45) begin
+      store_phase = STORE_COLUMN;
+      store_left = store_range(200, 32);
+      store_write_pointer = store_range(STORE_SLOTS - 1, 0);
+      store_read_pointer = store_write_pointer;
+      store_count = 0;
+    end else if (pick < 55) begin
+      store_phase = STORE_SAME_SLOT;
+      store_left = store_range(32, 8);
+    end else if (pick < 70) begin
+      store_phase = STORE_HOLD;
+      store_left = store_range(400, 64);
+    end else if (pick < 85) begin
+      store_phase = STORE_BYPASS;
+      store_left = store_range(48, 8);
+    end else begin
+      store_phase = STORE_READBACK;
+      store_left = store_range(24, 8);
+    end
+  endfunction
+
+  // Inputs for the next cycle. Writes set at most one bit of fifo_write,
+  // except in reset, where any pattern is driven and must not matter.
+  function automatic void store_drive(input bit reset_over);
+    logic [7:0]  write;
+    store_flit_t data;
+    logic [2:0]  read;
+    logic        empty;
+    int          slot;
+    int          pick;
+
+    write = 8'h00;
+    data = store_random_flit();
+    read = 3'(store_random());
+    empty = 1'b0;
+
+    if (!reset_over) begin
+      store_phase = STORE_IN_RESET;
+      if (store_range(1, 0) != 0)
+        write = 8'(store_random());
+      empty = 1'(store_random());
+    end else begin
+      if (store_phase == STORE_IN_RESET) begin
+        store_phase = STORE_AFTER_RESET;
+        store_left = 1 + STORE_SLOTS;
+        store_step = 0;
+      end else if (store_phase == STORE_FINAL && store_step == STORE_FINAL_STEPS) begin
+        store_phase = STORE_QUIET;
+        store_final_done = 1;
+      end else if (store_phase != STORE_QUIET &&
+                   (store_left == 0 || (store_final_request && store_phase != STORE_FINAL)))
+        store_next_phase();
+
+      case (store_phase)
+        // A write in the first cycle after reset, then every slot read
+        STORE_AFTER_RESET: begin
+          if (store_step == 0) begin
+            slot = store_range(STORE_SLOTS - 1, 0);
+            write[slot] = 1'b1;
+            data = store_data(slot);
+            read = 3'(slot + store_range(STORE_SLOTS - 1, 1));
+          end else
+            read = 3'(store_step - 1);
+        end
+
+        // One flit a cycle at a pointer that the read follows, every
+        // payload bit inverted from flit to flit, framed as three-flit packets
+        STORE_VIRUS: begin
+          if (store_virus_flit == 0)
+            store_virus_data = {store_random(), store_random(), store_random(), store_random()};
+          slot = store_virus_flit % STORE_SLOTS;
+          write[slot] = 1'b1;
+          data = {1'b0, (store_virus_flit % 3) == 2, (store_virus_flit % 3) == 0,
+                  (store_virus_flit % 2 != 0) ? ~store_virus_data : store_virus_data};
+          read = 3'(slot);
+          empty = 1'b1;
+          store_virus_flit++;
+          store_left = 1;
+        end
+
+        STORE_WRITES: begin
+          if (store_range(99, 0) < 75) begin
+            slot = store_range(STORE_SLOTS - 1, 0);
+            write[slot] = 1'b1;
+            data = store_data(slot);
+          end
+          empty = (store_range(99, 0) < 20);
+        end
+
+        // The column's own use: the write pointer takes each arriving flit,
+        // the read pointer drains, and an empty column passes fifo_in
+        STORE_COLUMN: begin
+          bit take;
+          bit drain;
+          take = store_count < STORE_SLOTS && store_range(99, 0) < 65;
+          drain = (store_count > 0 || take) && store_range(99, 0) < 60;
+          if (take) begin
+            write[store_write_pointer] = 1'b1;
+            data = store_data(store_write_pointer);
+          end
+          read = 3'(store_read_pointer);
+          empty = (store_count == 0);
+          if (take)
+            store_write_pointer = (store_write_pointer + 1) % STORE_SLOTS;
+          if (drain)
+            store_read_pointer = (store_read_pointer + 1) % STORE_SLOTS;
+          store_count = store_count + int'(take) - int'(drain);
+        end
+
+        // Write and read of one slot in a cycle: the read sees the old value
+        STORE_SAME_SLOT: begin
+          slot = store_range(STORE_SLOTS - 1, 0);
+          if (store_range(99, 0) < 80) begin
+            write[slot] = 1'b1;
+            data = store_data(slot);
+            if (store.known[slot])
+              store_same_slot++;
+          end
+          read = 3'(slot);
+        end
+
+        STORE_HOLD:
+          empty = (store_range(99, 0) < 10);
+
+        STORE_BYPASS: begin
+          empty = 1'b1;
+          if (store_range(1, 0) != 0) begin
+            slot = store_range(STORE_SLOTS - 1, 0);
+            write[slot] = 1'b1;
+          end
+        end
+
+        STORE_READBACK:
+          read = 3'(store_step % STORE_SLOTS);
+
+        // Every slot written, read, written with the inverse and read again,
+        // then the bypass with both polarities
+        STORE_FINAL: begin
+          pick = store_step % 16;
+          slot = pick % STORE_SLOTS;
+          if (store_step >= 32) begin
+            empty = 1'b1;
+            data = (store_step == 32) ? store_final_data[0] : ~store_final_data[0];
+          end else if (pick < STORE_SLOTS) begin
+            write[slot] = 1'b1;
+            data = (store_step < 16) ? store_final_data[slot] : ~store_final_data[slot];
+            read = 3'(slot + ((store_step < 16) ? 3 : 5));
+          end else
+            read = 3'(slot);
+        end
+
+        default: ;
+      endcase
+
+      store_step++;
+      if (store_left > 0)
+        store_left--;
+    end
+
+    fifo_write <= write;
+    fifo_in <= data;
+    fifo_read <= read;
+    fifo_empty <= empty;
+  endfunction
+
+  // fifo_out against the model wherever the model knows it
+  function automatic void store_check(input bit after_edge);
+    store_flit_t expected;
+    int          slot;
+    string       source;
+    string       when;
+    if (!store_checking || !store.output_known(fifo_read, fifo_empty))
+      return;
+    expected = store.output_value(fifo_read, fifo_empty, fifo_in);
+    slot = int'(fifo_read);
+    if (fifo_out !== expected) begin
+      if (fifo_empty)
+        source = "in the bypass";
+      else
+        source = $sformatf("from slot %0d", slot);
+      if (after_edge)
+        when = "after the edge";
+      else
+        when = "before the edge";
+      fail($sformatf("fifo_out %s %s: %h, expected %h, bits %h differ", source, when, fifo_out, expected,
+                     fifo_out ^ expected));
+    end
+    if (after_edge)
+      return;
+    if (fifo_empty) begin
+      store_bypass_reads++;
+      store_bypass_one = store_bypass_one | fifo_out;
+      store_bypass_zero = store_bypass_zero | ~fifo_out;
+    end else begin
+      store_slot_reads++;
+      store_reads_of[slot]++;
+      store_seen_one[slot] = store_seen_one[slot] | fifo_out;
+      store_seen_zero[slot] = store_seen_zero[slot] | ~fifo_out;
+    end
+  endfunction
+
+  // Inputs change at the falling edge. fifo_out is checked just after the
+  // edge that loaded the slots, with the inputs of the cycle before, and a
+  // quarter period later with the new inputs, before the next rising edge.
+  always @(negedge clk) begin
+    if (!store_started) begin
+      store_started = 1;
+      store_random_state = 32'h2545F491 ^ (32'(seed) * 32'h9E3779B9);
+      if (store_random_state == 0)
+        store_random_state = 32'h1;
+      for (int i = 0; i < STORE_SLOTS; i++) begin
+        store_reads_of[i] = 0;
+        store_seen_one[i] = '0;
+        store_seen_zero[i] = '0;
+      end
+      store_bypass_one = '0;
+      store_bypass_zero = '0;
+    end
+
+    // Rising edge just passed, with the reset the tile registered at the
+    // edge before. The first edge's reset register is not known.
+    if (store_reset_known) begin
+      store.clock_edge(store_in_reset, fifo_write, fifo_in);
+      if (store_in_reset) begin
+        store_reset_edges++;
+        store_checking = 1;
+      end else
+        store_writes += $countones(fifo_write);
+    end
+    store_check(1);
+    store_in_reset = (rst_n !== 1'b1);
+    store_reset_known = 1;
+    store_drive(rst_n === 1'b1);
+
+    /* verilator lint_off ZERODLY */
+    #(period_ns / 4.0);
+    /* verilator lint_on ZERODLY */
+    store_check(0);
+  end
+
+  // Final sweep of every slot, then every bit of every slot and of the
+  // bypass must have been read as 0 and as 1
+  task automatic store_finish();
+    store_final_request = 1;
+    while (!store_final_done)
+      cycles(1);
+    cycles(2);
+    for (int i = 0; i < STORE_SLOTS; i++)
+      if (store_seen_one[i] !== '1 || store_seen_zero[i] !== '1)
+        fail($sformatf("store slot %0d: bits %h never read as 1, bits %h never read as 0", i, ~store_seen_one[i],
+                       ~store_seen_zero[i]));
+    if (store_bypass_one !== '1 || store_bypass_zero !== '1)
+      fail("store bypass: a bit of fifo_in never passed as 0 and as 1");
+  endtask
 
   // ==========================================================================
   // Test sequence helpers
@@ -1562,9 +1949,21 @@ module mcr_tile_tb;
     endcase
     wait_idle(2000);
     ring.wait_quiet();
+    store_finish();
+    store_fewest = store_reads_of[0];
+    store_most = store_reads_of[0];
+    foreach (store_reads_of[i]) begin
+      if (store_reads_of[i] < store_fewest)
+        store_fewest = store_reads_of[i];
+      if (store_reads_of[i] > store_most)
+        store_most = store_reads_of[i];
+    end
     $display("%0d packets, %0d branches, %0d ring commands, %0d busy, %0d frames held, %0d core resets, %0d ring frames cut, %0d cycles",
              packet_count, branches_checked, ring_commands, ring_busy_answers, ring.frames_held,
              core_resets, ring.frames_lost, cycle);
+    $display("store: %0d writes, %0d slot reads (%0d to %0d a slot), %0d bypass reads, %0d same-slot writes, %0d reset edges",
+             store_writes, store_slot_reads, store_fewest, store_most, store_bypass_reads,
+             store_same_slot, store_reset_edges);
     $display("BENCH PASS");
     $finish;
   end

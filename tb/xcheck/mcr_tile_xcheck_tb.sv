@@ -26,6 +26,10 @@ module mcr_tile_xcheck_tb;
     reg [7:0]   ring_in_data = 8'd0;
     reg         scan_en = 1'b0;
     reg [11:0]  scan_in = 12'd0;
+    reg [7:0]   fifo_write = 8'd0;
+    reg [130:0] fifo_in = 131'd0;
+    reg [2:0]   fifo_read = 3'd0;
+    reg         fifo_empty = 1'b1;
 
     wire [3:0]   link_credit;
     wire         branch_valid;
@@ -40,6 +44,7 @@ module mcr_tile_xcheck_tb;
     wire         ring_out_valid;
     wire [7:0]   ring_out_data;
     wire [11:0]  scan_out;
+    wire [130:0] fifo_out;
 
     mcr_tile dut (
         .clk                   (clk),
@@ -69,10 +74,15 @@ module mcr_tile_xcheck_tb;
         .ring_in_valid         (ring_in_valid),
         .ring_in_data          (ring_in_data),
         .ring_out_valid        (ring_out_valid),
-        .ring_out_data         (ring_out_data)
+        .ring_out_data         (ring_out_data),
+        .fifo_write            (fifo_write),
+        .fifo_in               (fifo_in),
+        .fifo_read             (fifo_read),
+        .fifo_empty            (fifo_empty),
+        .fifo_out              (fifo_out)
     );
 
-    // Control outputs
+    // Control outputs. fifo_out is data and is not judged.
     wire [14:0] control = {link_credit, branch_valid, branch_head, branch_tail,
                            branch_poison, credit_request_valid, ring_out_valid};
 
