@@ -69,6 +69,28 @@ set core_outputs [get_ports {branch_valid branch_head branch_tail branch_poison
 set_output_delay {*}$core_clock -max 550 $core_outputs
 set_output_delay {*}$core_clock -min 0   $core_outputs
 
+# The column store's pins face the central channel. Its write data and
+# enables come from the switch input registers through the column's merge
+# in the channel, its read select from the slice's pointer registers, and
+# its output goes over the tile row to the column output register in the
+# north channel. An empty store passes fifo_in to fifo_out, which leaves
+# that path 1000 - 30 - 550 - 250 = 170 ps inside the tile, and the read
+# select, which fans out to all 131 bits, 1000 - 30 - 300 - 250 = 420 ps.
+set fifo_data_inputs [get_ports {fifo_in[*] fifo_write[*]}]
+set_input_delay {*}$core_clock -max 550 $fifo_data_inputs
+set_input_delay {*}$core_clock -min 50  $fifo_data_inputs
+
+set fifo_select_inputs [get_ports {fifo_read[*] fifo_empty}]
+set_input_delay {*}$core_clock -max 300 $fifo_select_inputs
+set_input_delay {*}$core_clock -min 50  $fifo_select_inputs
+
+# fifo_out drives about 100 um of M7 to the north channel from a lower
+# tile, which every placement must allow for.
+set fifo_outputs [get_ports {fifo_out[*]}]
+set_output_delay {*}$core_clock -max 250 $fifo_outputs
+set_output_delay {*}$core_clock -min 0   $fifo_outputs
+set_load 20 $fifo_outputs
+
 # ---------------------------------------------------------------------------
 # Ring ports
 # ---------------------------------------------------------------------------

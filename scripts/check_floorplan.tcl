@@ -88,7 +88,7 @@ if {$utilization < 52.0 || $utilization > 72.0} {
 # M6 band
 # ---------------------------------------------------------------------------
 
-set band_bottom [expr {$die_top - $height / 3.0 - 0.4}]
+set band_bottom [expr {$die_top - $height / 2.0 - 0.4}]
 set m6 [$tech findLayer M6]
 # OpenROAD's DEF reader drops EXCEPTPGNET, so the blockage is read from the
 # text of the DEF.

@@ -31,11 +31,11 @@ set site_w [$site getWidth]
 set row_h  [$site getHeight]
 
 # The top routes over each tile on M7 and, along the tile's north edge, in
-# a band of M6 a third of the tile's height plus 0.4 um deep. The abstract
+# a band of M6 half of the tile's height plus 0.4 um deep. The abstract
 # must leave that band open on M6 but for the tile's supply straps, which
 # are pins there. Its lower edge may differ by one M6 pitch from rounding.
 set m6 [[ord::get_db_tech] findLayer M6]
-set band_low [expr {$tile_h - $tile_h / 3 - [ord::microns_to_dbu 0.4]}]
+set band_low [expr {$tile_h - $tile_h / 2 - [ord::microns_to_dbu 0.4]}]
 foreach box [$master getObstructions] {
     if {[$box getTechLayer] eq $m6 && [$box yMax] > $band_low + [$m6 getPitch]} {
         utl::error FLW 109 "the tile abstract obstructs M6 in the band above\

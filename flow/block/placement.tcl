@@ -11,12 +11,10 @@
 set block [ord::get_db_block]
 
 # Share of a region's rows that its cells, scan flops already swapped in,
-# take at the start, leaving room for the clock tree and repair. The
-# column output buffers are mostly flops in rows of slots, which pack
-# tighter, and they cannot take more rows than the north channel and the
-# north ends of the vertical channels hold.
+# take at the start, leaving room for the clock tree and repair. The column
+# merges hold no flops, so they need no room for the tree.
 set region_fill 0.72
-set buffer_fill 0.65
+set merge_fill  0.85
 
 # Rows along the north edge that no region takes, for the buffers of the
 # column bus ports
@@ -114,7 +112,7 @@ set unit_paths {
     grant_stage   {^u_switch\.g_tile\[%d\]\.u_grant_stage\.}
     route_queue   {^u_switch\.g_tile\[%d\]\.u_route_queue\.}
     column_slice  {^u_switch\.g_column\[%d\]\.u_slice\.}
-    column_buffer {^u_switch\.g_column\[%d\]\.u_slice\.u_buffer\.}
+    column_merge  {^u_switch\.g_column\[%d\]\.u_slice\.u_merge\.}
     ring_agent    {^(u_ring_agent|u_ring_reset\.u_sync)\.}
     core_reset    {^u_core_reset\.u_sync\.}
 }
@@ -126,10 +124,12 @@ for {set t 0} {$t < 8} {incr t} {
         [unit_cells [format [dict get $unit_paths grant_stage] $t]] \
         [unit_cells [format [dict get $unit_paths route_queue] $t]]]
 }
+# A column slice's merge of the eight flit buses is held apart from the
+# rest of the slice, its credit counts, arbiter, pointers and output register.
 for {set c 0} {$c < 8} {incr c} {
-    set buffer [format [dict get $unit_paths column_buffer] $c]
-    set cells(column_buffer_$c) [unit_cells $buffer]
-    set cells(column_slice_$c) [unit_cells [format [dict get $unit_paths column_slice] $c] $buffer]
+    set merge [format [dict get $unit_paths column_merge] $c]
+    set cells(column_merge_$c) [unit_cells $merge]
+    set cells(column_slice_$c) [unit_cells [format [dict get $unit_paths column_slice] $c] $merge]
 }
 set cells(ring_agent) [unit_cells [dict get $unit_paths ring_agent]]
 
@@ -149,30 +149,13 @@ set cells(clock_root) [concat [list $root] [unit_cells [dict get $unit_paths cor
 # Central channel
 # ----------------------------------------------------------------------------
 
-# A strip along each tile's north edge holds its grant stage and route
-# queue, and the column slices take the channel between the two strips,
-# less the repeater rows along its middle.
-set grant_area 0.0
-for {set t 0} {$t < 8} {incr t} {
-    set grant_area [expr {max($grant_area, [cell_area $cells(grant_stage_$t)])}]
-}
-set grant_h [strip_height $grant_area $tile_w]
-set slice_low  [expr {$central_low + $row_h + $grant_h}]
-set slice_high [expr {$central_high - $row_h - $grant_h}]
+# The column merges take the channel less a row along each tile and the
+# repeater rows along its middle.
+set slice_low  [expr {$central_low + $row_h}]
+set slice_high [expr {$central_high - $row_h}]
 set slice_h    [expr {$slice_high - $slice_low}]
 set repeater_low  [expr {$slice_low + ($slice_h / $row_h - $repeater_rows) / 2 * $row_h}]
 set repeater_high [expr {$repeater_low + $repeater_rows * $row_h}]
-
-for {set t 0} {$t < 8} {incr t} {
-    set c [expr {$t % 4}]
-    if {$t < 4} {
-        set boxes(grant_stage_$t) [list [list $channel_east($c) $central_low \
-                                              $channel_west([expr {$c + 1}]) $slice_low]]
-    } else {
-        set boxes(grant_stage_$t) [list [list $channel_east($c) $slice_high \
-                                              $channel_west([expr {$c + 1}]) $central_high]]
-    }
-}
 
 # Clock root and reset synchronisers at the middle, the ring agent at the
 # east end of the slice strip, both below the repeater rows. The widths
@@ -185,50 +168,48 @@ set boxes(clock_root) [list [list [expr {$middle - $root_w}] $slice_low \
 set ring_w [strip_height [cell_area $cells(ring_agent)] $lower_h]
 set boxes(ring_agent) [list [list [expr {$die_w - $ring_w}] $slice_low $die_w $repeater_low]]
 
-# Slice c has the c-th eighth of the strip above and below the repeater
-# rows, less the root and ring boxes.
+# Tile k of the bottom row holds the slots of column 2k, and tile k + 4 above
+# it those of column 2k + 1. The merge of column 2k takes the strip below the
+# repeater rows over tile column k, next to the bottom tile's store pins, and
+# that of column 2k + 1 the strip above them, next to the top tile's. Each
+# reaches to the middles of the vertical channels either side, less the
+# root and ring boxes.
 for {set c 0} {$c < 8} {incr c} {
-    set x0 [expr {$c * $die_w / 8}]
-    set x1 [expr {($c + 1) * $die_w / 8}]
-    set lower_x0 $x0
-    set lower_x1 $x1
-    if {$c == 3} {
-        set lower_x1 [expr {$middle - $root_w}]
-    } elseif {$c == 4} {
-        set lower_x0 [expr {$middle + $root_w}]
-    } elseif {$c == 7} {
-        set lower_x1 [expr {$die_w - $ring_w}]
+    set k [expr {$c / 2}]
+    set x0 [expr {($channel_west($k) + $channel_east($k)) / 2}]
+    set x1 [expr {($channel_west([expr {$k + 1}]) + $channel_east([expr {$k + 1}])) / 2}]
+    if {$c % 2} {
+        set boxes(column_merge_$c) [list [list $x0 $repeater_high $x1 $slice_high]]
+        continue
     }
-    set boxes(column_slice_$c) [list \
-        [list $lower_x0 $slice_low $lower_x1 $repeater_low] \
-        [list $x0 $repeater_high $x1 $slice_high]]
+    if {$k == 1} {
+        set x1 [expr {$middle - $root_w}]
+    } elseif {$k == 2} {
+        set x0 [expr {$middle + $root_w}]
+    } elseif {$k == 3} {
+        set x1 [expr {$die_w - $ring_w}]
+    }
+    set boxes(column_merge_$c) [list [list $x0 $slice_low $x1 $repeater_low]]
 }
 
 # ----------------------------------------------------------------------------
 # North channel and vertical channels
 # ----------------------------------------------------------------------------
 
-# The part of a column slice that its eighth of the central channel cannot
-# hold goes to the south halves of the vertical channels nearest that
-# eighth, from the central channel down, since the north halves are left to
-# the column output buffers.
-set slice_halves {
-    {{0 south} {1 south} {0 north} {1 north}}
-    {{1 south} {0 south} {1 north} {0 north}}
-    {{1 south} {2 south} {1 north} {2 north}}
-    {{2 south} {1 south} {2 north} {1 north}}
-    {{2 south} {3 south} {2 north} {3 north}}
-    {{3 south} {2 south} {3 north} {2 north}}
-    {{3 south} {4 south} {3 north} {4 north}}
-    {{4 south} {3 south} {4 north} {3 north}}
+# The rest of column slice c takes the c-th eighth of the north channel,
+# under the column's pins, where the credit returns and col_ready enter. The
+# part that the eighth cannot hold goes to the north ends of the two
+# vertical channels nearest it, from the north channel down.
+set slice_ends {
+    {{0 top} {1 top}}
+    {{1 top} {0 top}}
+    {{1 top} {2 top}}
+    {{2 top} {1 top}}
+    {{2 top} {3 top}}
+    {{3 top} {2 top}}
+    {{3 top} {4 top}}
+    {{4 top} {3 top}}
 }
-
-# The column output buffer of column c takes the c-th eighth of the north
-# channel, under the column's pins. The eighth holds about half of it, so
-# the buffers, west to east, fill the north ends of the vertical channels
-# in turn from the west, and each buffer's rest lies in the channel nearest
-# its eighth or in the next one.
-set buffer_ends {{0 top} {1 top} {2 top} {3 top} {4 top}}
 
 for {set k 0} {$k < 5} {incr k} {
     foreach side {south north top} {
@@ -281,30 +262,41 @@ proc claim_halves {unit halves area} {
     return $area
 }
 
-set fill $region_fill
-set region_fill $buffer_fill
+# The grant stage and route queue of a tile take the end of the vertical
+# channel east of it next to the central channel, where the tile's branch
+# bus comes out.
+for {set t 0} {$t < 8} {incr t} {
+    set k [expr {$t % 4 + 1}]
+    set half [expr {$t < 4 ? "south" : "north"}]
+    set boxes(grant_stage_$t) {}
+    set short [claim_halves grant_stage_$t [list [list $k $half]] [cell_area $cells(grant_stage_$t)]]
+    if {$short > 0} {
+        utl::error FLW 307 [format "grant_stage_$t needs %.0f um2 of cells more than\
+            its vertical channel holds at a fill of %.2f" $short $region_fill]
+    }
+}
+
 for {set c 0} {$c < 8} {incr c} {
     set box [list [expr {$c * $die_w / 8}] $north_low [expr {($c + 1) * $die_w / 8}] \
                  [expr {$die_h - $port_rows * $row_h}]]
-    set boxes(column_buffer_$c) [list $box]
-    set short [expr {[cell_area $cells(column_buffer_$c)] - $buffer_fill * [row_area {*}$box]}]
-    set short [claim_halves column_buffer_$c $buffer_ends $short]
-    if {$short > 0} {
-        utl::error FLW 306 [format "column_buffer_$c needs %.0f um2 of cells more than\
-            its channels hold at a fill of %.2f" $short $buffer_fill]
-    }
-}
-set region_fill $fill
-for {set c 0} {$c < 8} {incr c} {
-    set central 0.0
-    foreach box $boxes(column_slice_$c) {
-        set central [expr {$central + [row_area {*}$box]}]
-    }
-    set short [expr {[cell_area $cells(column_slice_$c)] - $region_fill * $central}]
-    set short [claim_halves column_slice_$c [lindex $slice_halves $c] $short]
+    set boxes(column_slice_$c) [list $box]
+    set short [expr {[cell_area $cells(column_slice_$c)] - $region_fill * [row_area {*}$box]}]
+    set short [claim_halves column_slice_$c [lindex $slice_ends $c] $short]
     if {$short > 0} {
         utl::error FLW 304 [format "column_slice_$c needs %.0f um2 of cells more than\
             its channels hold at a fill of %.2f" $short $region_fill]
+    }
+}
+
+for {set c 0} {$c < 8} {incr c} {
+    set rows 0.0
+    foreach box $boxes(column_merge_$c) {
+        set rows [expr {$rows + [row_area {*}$box]}]
+    }
+    set short [expr {[cell_area $cells(column_merge_$c)] - $merge_fill * $rows}]
+    if {$short > 0} {
+        utl::error FLW 306 [format "column_merge_$c needs %.0f um2 of cells more than\
+            its strip of the central channel holds at a fill of %.2f" $short $merge_fill]
     }
 }
 

@@ -7,10 +7,10 @@ set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 
-# The band is the north third of the tile plus 0.4 um. The top routes its
+# The band is the north half of the tile plus 0.4 um. The top routes its
 # column buses there, so no tile signal may use M6 in it; the blockage
 # leaves the supply straps, which are built before it, alone.
-set band_height [expr {round(([$die dy] / 3.0) + 0.4 * $dbu)}]
+set band_height [expr {round(([$die dy] / 2.0) + 0.4 * $dbu)}]
 set band_bottom [expr {[$die yMax] - $band_height}]
 
 set m6 [$tech findLayer M6]

@@ -26,7 +26,7 @@ set master [$db findMaster mcr_tile]
 if {$master eq "NULL"} { error "check views: $::env(MCR_LEF) has no macro mcr_tile" }
 set width  [$master getWidth]
 set height [$master getHeight]
-set band_bottom [expr {$height - round($height / 3.0 + 0.4 * $dbu)}]
+set band_bottom [expr {$height - round($height / 2.0 + 0.4 * $dbu)}]
 
 # M6 is open to the top in the band.
 set m6_blocked 0

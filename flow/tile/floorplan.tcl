@@ -54,8 +54,8 @@ source [file join [file dirname [info script]] scan_swap.tcl]
 # Unit regions
 # ---------------------------------------------------------------------------
 
-# The M6 band of the top covers the north third of the tile plus 0.4 um.
-set band_bottom [expr {[um [$die yMax]] - $die_height / 3.0 - 0.4}]
+# The M6 band of the top covers the north half of the tile plus 0.4 um.
+set band_bottom [expr {[um [$die yMax]] - $die_height / 2.0 - 0.4}]
 
 # Unit, instance pattern, and box as fractions of the core {x0 y0 x1 y1}.
 # Units that are left out are placed freely between these.
@@ -65,7 +65,7 @@ set units {
     link_input    {u_link_input.* u_buffer_control.*}
                   {0.00 0.04 0.07 0.96}
     split_engine  {u_split_engine.* u_route_table.*}
-                  {0.40 0.00 0.75 0.62}
+                  {0.36 0.00 0.78 0.48}
     output_stage  {u_header_rewrite.* u_branch_queue.* u_output_stage.*}
                   {0.76 0.00 1.00 0.84}
     north_edge    {u_ring_node.* u_register_file.* u_request_register.*}

@@ -14,8 +14,8 @@ set core_bottom [um [$core yMin]]
 set die_height  [um [$die dy]]
 set die_top     [um [$die yMax]]
 
-# The top's M6 band: the north third of the tile plus 0.4 um.
-set band_height [expr {$die_height / 3.0 + 0.4}]
+# The top's M6 band: the north half of the tile plus 0.4 um.
+set band_height [expr {$die_height / 2.0 + 0.4}]
 set band_bottom [expr {$die_top - $band_height}]
 
 set split_region [$block findRegion split_engine]

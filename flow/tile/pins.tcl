@@ -63,19 +63,40 @@ set branch_pins [concat \
 place_row $branch_pins east M4 [expr {$die_bottom + $corner_keepout}] [expr {$die_top - $corner_keepout}]
 
 # ---------------------------------------------------------------------------
-# North: credit, scan and core reset west of clk, ring east of it
+# North: the column store's pins either side of clk, credit, scan and core
+# reset west of them, ring east of them
 # ---------------------------------------------------------------------------
 
 set middle [expr {($die_left + $die_right) / 2}]
 place_pin -pin_name clk -layer M5 -location [list $middle $die_top] -force_to_die_boundary
 
-# Half a micron either side of clk stays free.
+# The store's pins lie in the middle of the edge, where the pin ranges of
+# the two columns above a tile column meet, so that the column merges of
+# both sit over them. Data bits alternate fifo_in and fifo_out, bits 0 to
+# 65 west of clk and the rest east of it. Half a micron either side of clk
+# stays free.
+set fifo_half 18.0
+set fifo_west {}
+set fifo_east {}
+for {set bit 0} {$bit < 131} {incr bit} {
+    set pair [list "fifo_in\\\[$bit\\\]" "fifo_out\\\[$bit\\\]"]
+    if {$bit < 66} { lappend fifo_west {*}$pair } else { lappend fifo_east {*}$pair }
+}
+proc ports_named {patterns} {
+    set names {}
+    foreach pattern $patterns { lappend names {*}[ports_matching "^${pattern}\$"] }
+    return $names
+}
+place_row [concat [ports_matching {^fifo_(write|read|empty)}] [ports_named $fifo_west]] \
+    north M5 [expr {$middle - $fifo_half}] [expr {$middle - 0.5}]
+place_row [ports_named $fifo_east] north M5 [expr {$middle + 0.5}] [expr {$middle + $fifo_half}]
+
 set west_pins [concat \
     [ports_matching {^scan_in\[}] \
     [ports_matching {^rst_n$}] \
     [ports_matching {^credit_grant_}] \
     [ports_matching {^credit_request_}]]
-place_row $west_pins north M5 [expr {$die_left + $corner_keepout}] [expr {$middle - 0.5}]
+place_row $west_pins north M5 [expr {$die_left + $corner_keepout}] [expr {$middle - $fifo_half}]
 
 set east_pins [concat \
     [ports_matching {^ring_clk$}] \
@@ -84,7 +105,7 @@ set east_pins [concat \
     [ports_matching {^ring_out_}] \
     [ports_matching {^scan_en$}] \
     [ports_matching {^scan_out\[}]]
-place_row $east_pins north M5 [expr {$middle + 0.5}] [expr {$die_right - $corner_keepout}]
+place_row $east_pins north M5 [expr {$middle + $fifo_half}] [expr {$die_right - $corner_keepout}]
 
 # Every port must have been placed by the rows above.
 foreach bterm [$block getBTerms] {

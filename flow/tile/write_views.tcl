@@ -57,7 +57,7 @@ write_abstract_lef -bloat_occupied_layers $view_dir/mcr_tile.lef.new
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
-set band_bottom [expr {([$die yMax] - round([$die dy] / 3.0 + 0.4 * $dbu)) / double($dbu)}]
+set band_bottom [expr {([$die yMax] - round([$die dy] / 2.0 + 0.4 * $dbu)) / double($dbu)}]
 
 set channel [open $view_dir/mcr_tile.lef.new]
 set text [read $channel]
