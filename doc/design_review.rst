@@ -20,7 +20,9 @@ and S2 cover that change. Row S7 covers the north channel that the column
 buffers then needed, found in the block's first trial floorplan. Row S8
 covers the scheduled column writes that replaced the two-segment column
 buffer after the top's first trial synthesis, and rows S9 to S13 come from
-a review of that change.
+a review of that change. Row S14 covers the move of the column buffers'
+slots into the tiles after the block's first layouts did not route, and
+rows S15 to S19 come from a review of that change.
 
 In the last column, "tile" and "block" name runs of the tile and block
 testbenches, and "model" names a protocol model run by ``make model``. The
@@ -221,4 +223,32 @@ S13   Trial synthesis after S8      Major     Ring request queues, a 2-bit  Tria
                                               registers held inverted so
                                               that no inverter row follows
                                               them.
+S14   The block's layouts P1 to D1  Major     The slots of column 2k lie    Block layout runs P4 to
+      did not route: the column               in tile k and those of        P7 (placement-stage
+      FIFOs needed 5,050 um² of               column 2k + 1 in tile k + 4   global route), block
+      cells against 4,307 um² of              (column store). The column    ``virus``, tile bench
+      north channel rows, and the             merges sit in the central     store checks
+      channels' wiring 85% of its             channel over their tiles,
+      resource.                               the slices' control in the
+                                              north channel, the grant
+                                              stages in the vertical
+                                              channels, and the tile's M6
+                                              band is half its height.
+S15   The read select fans out to   Major     fifo_read and fifo_empty      Tile layout, timing at
+      131 bits in the tile and                get 300 ps outside and        the slow corner
+      missed 220 ps by 10 ps in               fifo_out 250 ps, leaving
+      the first tile layout.                  420 ps inside the tile.
+S16   The column merge to the       Major     fifo_in and fifo_write get    Not yet run: top layout
+      tile's store pins took about            550 ps outside the tile,      timing, flat timing
+      470 ps from the switch input            which leaves 170 ps for the
+      register against 400 ps.                bypass inside the tile.
+S17   fifo_out drives about 20 fF   Minor     A load of 20 fF on fifo_out   Tile layout
+      of M7 from a lower tile.                in the tile's constraints.
+S18   The tile's virus must toggle  Major     The tile bench drives the     Tile ``virus``, tile
+      the store as the block does,            store in ``virus`` with one   power in its sign-off
+      or the tile's IR drop is                write a cycle and inverted    (not yet run on this
+      optimistic.                             data.                         layout)
+S19   Tile scan chains hold 589     Minor     None. The count is recorded,  Scan chain report of
+      flops of the 600 allowed                and more flops need a change  the tile layout
+      with the store's 1,048.                 of the block's scan ports.
 ====  ============================  ========  ============================  ==========================

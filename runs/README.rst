@@ -33,6 +33,9 @@ tile_signoff_2.rst (S5)           mcr_tile     signed off    +61.1    0         
 block_place_2.rst (P1)            brezice_mcr  global route  -230     -210 ns    +3.0        470,996   -      -
 block_place_2.rst (P3)            brezice_mcr  global route  -204     -104 ns    +2.7        479,099   -      -
 block_place_2.rst (D1)            brezice_mcr  detail route  -        -          -           -         3.3e6  -
+block_place_3.rst (T4)            mcr_tile     final report  +21.2    0          -           -         0      4,277
+block_place_3.rst (P4)            brezice_mcr  global route  -        -          -           2.28e6    -      5,988
+block_place_3.rst (P7)            brezice_mcr  placement     -        -          -           83,733    -      5,786
 ================================  ===========  ============  =======  =========  ==========  ========  =====  =========
 
 The sign-off tool keeps its own record of figures in ``signoff.csv`` here,
