@@ -124,8 +124,8 @@ foreach net_name {VDD VSS} {
         }
     }
     set straps [lsort -real $straps]
-    if {[llength $straps] != 3} {
-        fail "band: [llength $straps] $net_name M6 straps in the band, not 3"
+    if {[llength $straps] != 5} {
+        fail "band: [llength $straps] $net_name M6 straps in the band, not 5"
     } else {
         foreach lower [lrange $straps 0 end-1] upper [lrange $straps 1 end] {
             if {abs($upper - $lower - 9.0) > 1.5} { fail "band: $net_name straps [expr {$upper - $lower}] um apart, not about 9" }

@@ -52,7 +52,7 @@ foreach supply {VDD VSS} {
             }
         }
     }
-    if {$straps != 3} { fail "abstract: $supply has $straps full-width M6 straps in the band, not 3" }
+    if {$straps != 5} { fail "abstract: $supply has $straps full-width M6 straps in the band, not 5" }
 }
 
 # Every signal port of the layout is a pin of the abstract.
@@ -129,7 +129,7 @@ if {[llength $failures]} {
 }
 set channel [open $::env(MCR_REPORT) w]
 puts $channel "Tile abstract [um $width] x [um $height] um, band from y = [um $band_bottom] um"
-puts $channel "  M6 open in the band, VDD and VSS with 3 band straps each as pins"
+puts $channel "  M6 open in the band, VDD and VSS with 5 band straps each as pins"
 puts $channel "  $signal_pins signal pins, as in the layout"
 puts $channel "  $routed_m6 signal routes on M6, none in the band"
 close $channel

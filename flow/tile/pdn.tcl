@@ -91,11 +91,11 @@ add_pdn_stripe -grid tile -layer M6 -width $m6_width -spacing $m6_spacing \
 # M6 band
 # ---------------------------------------------------------------------------
 
-# Three full-width pairs about 9 um apart feed the logic under the band.
-set band_pitch [expr {$band_height / 3.0}]
+# Five full-width pairs about 9 um apart feed the logic under the band.
+set band_pitch [expr {$band_height / 5.0}]
 set band_offset [snap [expr {$band_bottom - $core_bottom + $band_pitch / 2 - $m6_pair / 2}]]
 add_pdn_stripe -grid tile -layer M6 -width $m6_width -spacing $m6_spacing \
-    -pitch [snap $band_pitch] -offset $band_offset -number_of_straps 3 -extend_to_boundary
+    -pitch [snap $band_pitch] -offset $band_offset -number_of_straps 5 -extend_to_boundary
 
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
