@@ -21,20 +21,22 @@ DEF; the three strap pairs of the M6 band along the north edge are visible.
 
 ## Status
 
-The block is **not signed off**. The tile `mcr_tile` has passed a whole
-sign-off run on its current RTL (run S5, `runs/tile_signoff_2.rst`). The
-top `brezice_mcr` fits its cell bound and passes its bench and mutants, and
-it has been placed, given its clock tree and globally routed, but its
-routing overflows and detailed routing stopped with 3.29 million violations
-(`runs/block_place_2.rst`). So the block has no GDS and no whole sign-off
-run yet, and flat timing, block skew and the per-placement IR drop are not
-measured. RTL freeze is not declared. Open items are listed in
+The block is **not signed off**. Each tile now holds the buffer slots of one
+column (the column store, `runs/block_place_3.rst`), because the top did not
+route with them (`runs/block_place_2.rst`). The tile was last signed off
+whole before that change (run S5, `runs/tile_signoff_2.rst`), and its layout
+with the store (run T4) routes clean at +21.2 ps but has had no sign-off
+run. The top fits its cell bound and passes its bench, and its placement's
+global route fell from 544,868 to 83,733 (run P7), which is still over
+capacity. So the block has no GDS and no whole sign-off run yet, and flat
+timing, block skew and the per-placement IR drop are not measured. RTL freeze is not declared. Open items are listed in
 `signoff/pending` and in the run table `runs/README.rst`.
 
 ## Targets and results
 
 Each figure names the run that gave it. "Tile" runs are `signoff run
-signoff/mcr_tile.toml`, with `--only` where given.
+signoff/mcr_tile.toml`, with `--only` where given. The tile figures from
+runs S4 and S5 are of the tile before the column store was added.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -50,14 +52,14 @@ signoff/mcr_tile.toml`, with `--only` where given.
 | Tile SLVT share | at most 35% | 7.3%, flops and clock cells LVT | `make tile-vt-mix` on the final DEF of S4 |
 | Tile instances | 24,000 (estimate) | 16,983 synthesized, 19,438 placed with taps | tile whole run S5 |
 | Tile starting utilization | 52% | 52.5% | tile flow, floorplan (`runs/tile_outline.rst`) |
-| Top cells | 48,000 logic cells at most (16,000 estimate) | 47,413 | block flow synthesis, run P2 (`runs/block_place_2.rst`) |
-| Top scan chains | at most 600 flops | 487 in each of 31 clk chains | same, scan stitch |
+| Top cells | 48,000 logic cells at most (16,000 estimate) | 42,758 | block flow synthesis, run P4 (`runs/block_place_3.rst`) |
+| Top scan chains | at most 600 flops | 487 in each of 31 clk chains before the column store | block run P2, scan stitch |
 | Block flits per 1,000 cycles | at least 990 | 990 | block bench, run `virus` (`make bench-block`) |
 | Block first branch latency | at most 12 cycles | 12 (three-flit packet, L + 9) | block bench, run `latency` |
 | Block mutants | 26 of 30 | 27 of 30 | `make mutants-block` |
 | Tile clock pins from the block's root | within 20 ps | 6.8 ps after the clock tree | block run P3 |
 | Block setup after the clock tree | slack >= 0 | -204 ps (open) | block run P3 |
-| Block global route | no overflow | 479,099 overflow edges, M6 at 111% (open) | block run P3 |
+| Block global route | no overflow | 479,099 overflow edges, M6 at 111% (open); 83,733 at placement with the column store | block runs P3 and P7 |
 | Block detailed route | no violation | stopped with 3.29 million (open) | block run D1 |
 | Block skew, flat timing | 100 ps | not measured | |
 | Block static IR drop | 1.6% of 0.7 V (top share) | not measured | |
