@@ -50,6 +50,32 @@ modes     = ["func", "shift"]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
+name     = "fifo_in*"
+modes    = ["func", "shift"]
+input_ns = [0.05, 0.55]
+
+[[timing.port]]
+name     = "fifo_write*"
+modes    = ["func", "shift"]
+input_ns = [0.05, 0.55]
+
+[[timing.port]]
+name     = "fifo_read*"
+modes    = ["func", "shift"]
+input_ns = [0.05, 0.30]
+
+[[timing.port]]
+name     = "fifo_empty"
+modes    = ["func", "shift"]
+input_ns = [0.05, 0.30]
+
+[[timing.port]]
+name      = "fifo_out*"
+modes     = ["func", "shift"]
+output_ns = [0.0, 0.25]
+load_ff   = 20
+
+[[timing.port]]
 name     = "rst_n"
 modes    = ["func", "shift"]
 input_ns = [0.05, 0.55]
