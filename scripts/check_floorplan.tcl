@@ -85,9 +85,12 @@ if {$utilization < 52.0 || $utilization > 72.0} {
 }
 
 # ---------------------------------------------------------------------------
-# M6 band
+# M6, open to the top over the whole tile
 # ---------------------------------------------------------------------------
 
+# The tile's signals keep off M6 everywhere. Its north half, where the
+# split engine's denser straps do not reach, has five strap pairs.
+set die_bottom [um [$die yMin]]
 set band_bottom [expr {$die_top - $height / 2.0 - 0.4}]
 set m6 [$tech findLayer M6]
 # OpenROAD's DEF reader drops EXCEPTPGNET, so the blockage is read from the
@@ -100,11 +103,11 @@ if {![regexp {UNITS DISTANCE MICRONS (\d+)} $def_text -> def_units]} { error "ch
 set scale [expr {double($def_units)}]
 foreach {-> x0 y0 x1 y1} [regexp -all -inline {\- LAYER M6 \+ EXCEPTPGNET RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $def_text] {
     if {$x0 / $scale <= $die_left && $x1 / $scale >= $die_right
-        && $y0 / $scale <= $band_bottom + 0.001 && $y1 / $scale >= $die_top} {
+        && $y0 / $scale <= $die_bottom + 0.001 && $y1 / $scale >= $die_top} {
         set band_blocked 1
     }
 }
-if {!$band_blocked} { fail "band: no M6 signal blockage covers the band from y = $band_bottom um" }
+if {!$band_blocked} { fail "band: no M6 signal blockage covers the whole tile" }
 
 set core_left [um [$core xMin]]
 set core_right [um [$core xMax]]
@@ -125,7 +128,7 @@ foreach net_name {VDD VSS} {
     }
     set straps [lsort -real $straps]
     if {[llength $straps] != 5} {
-        fail "band: [llength $straps] $net_name M6 straps in the band, not 5"
+        fail "band: [llength $straps] $net_name M6 straps in the north half, not 5"
     } else {
         foreach lower [lrange $straps 0 end-1] upper [lrange $straps 1 end] {
             if {abs($upper - $lower - 9.0) > 1.5} { fail "band: $net_name straps [expr {$upper - $lower}] um apart, not about 9" }
@@ -142,13 +145,14 @@ foreach net_name {VDD VSS} {
     if {!$pin_on_m6} { fail "band: $net_name has no pin on M6" }
 }
 
-# The split engine and the route table stay out from under the band.
+# The split engine and the route table stay in the south half, under the
+# denser straps.
 set under_band 0
 foreach inst [$block getInsts] {
     if {![string match {u_split_engine.*} [$inst getName]] && ![string match {u_route_table.*} [$inst getName]]} continue
     if {[um [[$inst getBBox] yMax]] > $band_bottom} { incr under_band }
 }
-if {$under_band} { fail "keep-out: $under_band split engine or route table cells lie under the band" }
+if {$under_band} { fail "keep-out: $under_band split engine or route table cells lie in the north half" }
 
 # ---------------------------------------------------------------------------
 # Pins and routing layers

@@ -6,7 +6,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_3_place_gp.odb 2_floorplan.sdc
 
 # The global placer leaves some cells over the tiles, where no row lies,
-# and their wires would cross the tiles below the bands. They are
+# and their wires would start over the tiles. They are
 # legalised into the channels first, as the flow's detailed placement
 # will, so that the route is judged on a legal placement.
 source [file join [file dirname [info script]] release_regions.tcl]

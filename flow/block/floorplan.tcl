@@ -30,16 +30,15 @@ if {$site == ""} {
 set site_w [$site getWidth]
 set row_h  [$site getHeight]
 
-# The top routes over each tile on M7 and, along the tile's north edge, in
-# a band of M6 half of the tile's height plus 0.4 um deep. The abstract
-# must leave that band open on M6 but for the tile's supply straps, which
-# are pins there. Its lower edge may differ by one M6 pitch from rounding.
+# The top routes over each tile on M7 and on M6, between the tile's supply
+# straps, which are pins. The abstract must leave M6 open, and its north
+# half must hold full-width strap pins of both supplies.
 set m6 [[ord::get_db_tech] findLayer M6]
-set band_low [expr {$tile_h - $tile_h / 2 - [ord::microns_to_dbu 0.4]}]
+set north_half [expr {$tile_h / 2}]
 foreach box [$master getObstructions] {
-    if {[$box getTechLayer] eq $m6 && [$box yMax] > $band_low + [$m6 getPitch]} {
-        utl::error FLW 109 "the tile abstract obstructs M6 in the band above\
-            [ord::dbu_to_microns $band_low] um"
+    if {[$box getTechLayer] eq $m6} {
+        utl::error FLW 109 "the tile abstract obstructs M6 from\
+            [ord::dbu_to_microns [$box yMin]] to [ord::dbu_to_microns [$box yMax]] um"
     }
 }
 foreach supply {VDD VSS} {
@@ -48,7 +47,7 @@ foreach supply {VDD VSS} {
     if {$mterm != "NULL"} {
         foreach mpin [$mterm getMPins] {
             foreach box [$mpin getGeometry] {
-                if {[$box getTechLayer] eq $m6 && [$box yMin] >= $band_low
+                if {[$box getTechLayer] eq $m6 && [$box yMin] >= $north_half
                     && [$box xMin] <= 0 && [$box xMax] >= $tile_w} {
                     incr straps
                 }
@@ -56,7 +55,7 @@ foreach supply {VDD VSS} {
         }
     }
     if {$straps == 0} {
-        utl::error FLW 110 "the tile has no full-width $supply strap pin on M6 in its band"
+        utl::error FLW 110 "the tile has no full-width $supply strap pin on M6 in its north half"
     }
 }
 

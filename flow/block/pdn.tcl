@@ -96,8 +96,8 @@ add_pdn_connect -grid block -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Tiles
 # ----------------------------------------------------------------------------
 
-# The tiles' supply pins are the M6 strap pairs in their north bands. The
-# block's M7 pairs cross them there.
+# The tiles' supply pins are their M6 strap pairs, over the whole tile. The
+# block's M7 pairs cross them.
 define_pdn_grid -name tiles -macro -cells mcr_tile -voltage_domains CORE \
     -orient {R0 MX}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.08 0.08}

@@ -1,5 +1,5 @@
 # ===========================================================================
-# check_views.tcl    Holds the abstract and routed tile to the M6 band
+# check_views.tcl    Holds the abstract and routed tile to the open M6
 # ===========================================================================
 # openroad -exit check_views.tcl, with MCR_LEF, MCR_DEF, MCR_CELL_LEFS and
 # MCR_REPORT in the environment.
@@ -26,33 +26,32 @@ set master [$db findMaster mcr_tile]
 if {$master eq "NULL"} { error "check views: $::env(MCR_LEF) has no macro mcr_tile" }
 set width  [$master getWidth]
 set height [$master getHeight]
-set band_bottom [expr {$height - round($height / 2.0 + 0.4 * $dbu)}]
+# The top routes on M6 over the whole tile, so the tile's signals keep off
+# it everywhere, and the north half's five full-width strap pairs stand.
+set band_bottom 0
+set north_half [expr {$height / 2}]
 
-# M6 is open to the top in the band.
-set m6_blocked 0
+# M6 is open to the top over the whole tile.
 foreach box [$master getObstructions] {
-    if {[$box getTechLayer] ne $m6} continue
-    incr m6_blocked
-    if {[$box yMax] > $band_bottom} {
-        fail "abstract: M6 obstruction up to y = [um [$box yMax]] um reaches into the band from y = [um $band_bottom] um"
+    if {[$box getTechLayer] eq $m6} {
+        fail "abstract: M6 obstruction from y = [um [$box yMin]] to [um [$box yMax]] um"
     }
 }
-if {!$m6_blocked} { fail "abstract: no M6 obstruction south of the band" }
 
-# Three full-width straps of each supply in the band are pins.
+# Five full-width straps of each supply in the north half are pins.
 foreach supply {VDD VSS} {
     set mterm [$master findMTerm $supply]
     if {$mterm eq "NULL"} { fail "abstract: no $supply pin"; continue }
     set straps 0
     foreach mpin [$mterm getMPins] {
         foreach box [$mpin getGeometry] {
-            if {[$box getTechLayer] eq $m6 && [$box yMin] >= $band_bottom
+            if {[$box getTechLayer] eq $m6 && [$box yMin] >= $north_half
                 && [$box xMin] == 0 && [$box xMax] == $width} {
                 incr straps
             }
         }
     }
-    if {$straps != 5} { fail "abstract: $supply has $straps full-width M6 straps in the band, not 5" }
+    if {$straps != 5} { fail "abstract: $supply has $straps full-width M6 straps in the north half, not 5" }
 }
 
 # Every signal port of the layout is a pin of the abstract.
@@ -79,7 +78,7 @@ if {$signal_ports != $signal_pins} {
     fail "abstract: $signal_pins signal pins, where the layout has $signal_ports ports"
 }
 
-# No signal wire or via of the tile lands on M6 in the band. The routes
+# No signal wire or via of the tile lands on M6. The routes
 # are read from the DEF text, since the database holds them encoded.
 proc top_layer_of_via {name} {
     set via [[ord::get_db_block] findVia $name]
@@ -112,12 +111,12 @@ while {[gets $channel line] >= 0} {
     incr routed_m6
     if {$highest ne "" && $highest > $band_bottom_def} {
         incr in_band
-        if {$in_band <= 10} { fail "layout: M6 metal of a signal net in the band: $line" }
+        if {$in_band <= 10} { fail "layout: M6 metal of a signal net: $line" }
     }
 }
 close $channel
 if {!$in_nets} { fail "layout: $::env(MCR_DEF) has no NETS section" }
-if {$in_band > 10} { fail "layout: [expr {$in_band - 10}] more M6 signal routes in the band" }
+if {$in_band > 10} { fail "layout: [expr {$in_band - 10}] more M6 signal routes" }
 
 # ---------------------------------------------------------------------------
 # Result
@@ -128,8 +127,8 @@ if {[llength $failures]} {
     exit 1
 }
 set channel [open $::env(MCR_REPORT) w]
-puts $channel "Tile abstract [um $width] x [um $height] um, band from y = [um $band_bottom] um"
-puts $channel "  M6 open in the band, VDD and VSS with 5 band straps each as pins"
+puts $channel "Tile abstract [um $width] x [um $height] um, M6 open over the whole tile"
+puts $channel "  VDD and VSS with 5 full-width M6 straps each in the north half as pins"
 puts $channel "  $signal_pins signal pins, as in the layout"
-puts $channel "  $routed_m6 signal routes on M6, none in the band"
+puts $channel "  $routed_m6 signal routes on M6"
 close $channel

@@ -53,6 +53,9 @@ export POST_PDN_TCL       = $(TILE_FLOW_DIR)/band_blockage.tcl
 # Routing layers
 # ---------------------------------------------------------------------------
 
+# M6 carries the tile's supply straps and, between them, the top's column
+# buses over the whole tile: a signal blockage there (band_blockage.tcl)
+# keeps the tile's signals on M2 to M5.
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M6

@@ -54,9 +54,6 @@ source [file join [file dirname [info script]] scan_swap.tcl]
 # Unit regions
 # ---------------------------------------------------------------------------
 
-# The M6 band of the top covers the north half of the tile plus 0.4 um.
-set band_bottom [expr {[um [$die yMax]] - $die_height / 2.0 - 0.4}]
-
 # Unit, instance pattern, and box as fractions of the core {x0 y0 x1 y1}.
 # Units that are left out are placed freely between these.
 # The flit buffer and the logic between units fill the western half and
@@ -81,9 +78,6 @@ foreach {unit patterns box} $units {
     set bottom [expr {$core_bottom + $y0 * $core_height}]
     set right  [expr {$core_left + $x1 * $core_width}]
     set top    [expr {$core_bottom + $y1 * $core_height}]
-    if {$unit eq "split_engine" && $top > $band_bottom} {
-        error "floorplan: the split engine region reaches under the M6 band"
-    }
 
     set members {}
     set area 0.0

@@ -276,8 +276,8 @@ $(TILE_VIEWS)/mcr_tile_%.lib: $(TILE_RESULTS)/6_final.def $(TILE_VIEWS)/mcr_tile
 
 $(TILE_VIEWS)/mcr_tile.lef: $(TILE_VIEWS)/mcr_tile_slow.lib
 
-# The abstract must leave M6 open in the band but for the supply straps,
-# and the routed tile must have no signal there.
+# The abstract must leave M6 open over the whole tile but for the supply
+# straps, and the routed tile must have no signal on it.
 TILE_CELL_LEFS = $(PLATFORM_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
     $(PLATFORM_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef

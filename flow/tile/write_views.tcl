@@ -46,30 +46,32 @@ file rename -force $view_dir/mcr_tile_$corner.lib.new $view_dir/mcr_tile_$corner
 if {$corner ne "slow"} { exit }
 
 # ---------------------------------------------------------------------------
-# Abstract with the M6 band open
+# Abstract with M6 open
 # ---------------------------------------------------------------------------
 
 write_abstract_lef -bloat_occupied_layers $view_dir/mcr_tile.lef.new
 
-# The abstract blocks every used layer over the whole tile. The top routes
-# its column buses on M6 in the band, where the tile has only its supply
-# straps, so the M6 obstruction is cut back to the band's southern edge.
+# The abstract blocks every used layer over the whole tile. M6 holds only
+# the tile's supply straps, which are pins, and the top routes its column
+# buses between them, so the M6 obstruction is removed.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
-set band_bottom [expr {([$die yMax] - round([$die dy] / 2.0 + 0.4 * $dbu)) / double($dbu)}]
 
 set channel [open $view_dir/mcr_tile.lef.new]
 set text [read $channel]
 close $channel
 set width  [format %g [expr {[$die dx] / double($dbu)}]]
 set height [format %g [expr {[$die dy] / double($dbu)}]]
-set pattern "(LAYER M6 ;\\s+RECT\\s+0 0 $width) $height ;"
-set count [regsub -all $pattern $text "\\1 [format %.3f $band_bottom] ;" text]
+set pattern "\\s+LAYER M6 ;\\s+RECT\\s+0 0 $width $height ;"
+set count [regsub -all $pattern $text "" text]
 if {$count != 1} { error "views: found $count full M6 obstructions in the abstract, not one" }
+if {[regexp {LAYER M6 ;\s+RECT} [lindex [regexp -inline {OBS.*?END} $text] 0]]} {
+    error "views: an M6 obstruction is left in the abstract"
+}
 
 set channel [open $view_dir/mcr_tile.lef.new w]
 puts -nonewline $channel $text
 close $channel
 file rename -force $view_dir/mcr_tile.lef.new $view_dir/mcr_tile.lef
-puts "views: M6 obstruction ends at y = [format %.3f $band_bottom] um"
+puts "views: M6 open over the whole tile"
