@@ -233,7 +233,9 @@ S14   The block's layouts P1 to D1  Major     The slots of column 2k lie    Bloc
                                               north channel, the grant
                                               stages in the vertical
                                               channels, and the tile's M6
-                                              band is half its height.
+                                              band is half its height
+                                              (later the whole tile, row
+                                              S20).
 S15   The read select fans out to   Major     fifo_read and fifo_empty      Tile layout, timing at
       131 bits in the tile and                get 300 ps outside and        the slow corner
       missed 220 ps by 10 ps in               fifo_out 250 ps, leaving
@@ -251,4 +253,11 @@ S18   The tile's virus must toggle  Major     The tile bench drives the     Tile
 S19   Tile scan chains hold 589     Minor     None. The count is recorded,  Scan chain report of
       flops of the 600 allowed                and more flops need a change  the tile layout
       with the store's 1,048.                 of the block's scan ports.
+S20   The top's horizontal wiring   Major     The tile routes its signals   Tile layout T5, block
+      needed about 1,600 tracks               on M2 to M5 and leaves M6 to  runs P9 and later
+      at the busiest cut against              the top over the whole tile,
+      about 1,600 in the central              between its straps, which
+      channel and the half-height             are pins. This departs from
+      bands (run P7, overflow                 the requirement that the top
+      83,733).                                takes a third of M6.
 ====  ============================  ========  ============================  ==========================

@@ -8,7 +8,7 @@ Brezice-MCR integration notes
 ===================================
 
 Brezice-MCR is handed to chip integration as one hard block, ``brezice_mcr``,
-of 380.16 um by 172.26 um in ASAP7, containing eight placed copies of the
+of 395.604 um by 192.24 um in ASAP7, containing eight placed copies of the
 hardened tile ``mcr_tile``. It takes eight credit-based input links on its
 south edge and drives the chip's eight 128-bit column buses on its north
 edge. Its ports and protocols are given in the Brezice-MCR interface
@@ -26,8 +26,8 @@ View            Levels               Content
 ==============  ===================  =========================================
 GDS             Block                The block with the tiles merged in
 LEF             Block, tile          Outline, pins and obstructions. The tile
-                                     abstract leaves its M6 band open except
-                                     for the band's strap pins.
+                                     abstract has no M6 obstruction, and its
+                                     M6 supply straps are pins.
 Liberty         Block, tile          One per corner, slow (SS, 0.63 V, 100 C)
                                      and fast (FF, 0.77 V, 0 C)
 Netlist         Block, tile          Final Verilog netlist with the scan
@@ -86,10 +86,10 @@ column receiver starts with 8 free places on every port and VC.
 =========================
 
 The block uses every metal layer over its whole area, so the chip routes no
-wire of its own over it. Inside the block the tiles route on M1 to M6, with a
-band of M6 along each tile's north edge, 27.13 um deep, given to the top's
-wiring. The top routes signals on M1 to M7, over the tiles on M7 and in the
-M6 bands. M8 and M9 carry power only.
+wire of its own over it. Inside the block the tiles route their signals on
+M2 to M5 and leave M6 over their whole area to the top's wiring, between
+their supply straps. The top routes signals on M2 to M7, over the tiles on
+M6 and M7. M8 and M9 carry power only.
 
 The block is fed only from bumps on a 48 um grid, with VDD and VSS in a
 checkerboard and the first bump centred at (24 um, 24 um) from the block's

@@ -180,9 +180,13 @@ Credit return    Owed-credit count per VC, one return a cycle     12
 Ring node        On ``ring_clk``, hop-count addressing,           60
                  handshake to the register file
 Register file    Route table access, error counters, injection    60
+Column store     Eight 131-bit slots of one column output buffer  1,048
+                 of the top and their read multiplexer (section
+                 5.3)
 ===============  ===============================================  ==========
 
-The total is about 5,000 flops.
+The total is about 6,000 flops. The scan chains of the tile layout of run T5
+hold 6,635.
 
 4.2 Split engine
 ----------------
@@ -237,23 +241,28 @@ Reset synchronisers     2       One per clock, with equal-depth       60 in all
 Grant stage             8       Queue of 4 requests per VC, at most   150 each
                                 one offer a cycle, follower offers,
                                 offers spaced by their length
-Route queue             8       8 entries of column, port, VC and     90 each
-                                length, steers its tile's flits
-Switch input register   8       Registers the tile's branch bus       132 each
-                                beside the tile
-Column slice            8       32 credit counts, 8 offer registers,  1,509 each
-                                round-robin arbiter, scheduled
-                                writes into a FIFO of
-                                ``COLUMN_DEPTH`` flits, column
-                                output register
+Route queue             8       8 entries of the granted branches'    34 each
+                                columns, steers its tile's flits
+Switch input register   8       Registers the tile's flit and its     139 each
+                                one-hot column target, in the route
+                                queue
+Column slice            8       32 credit counts, 8 offer registers,  460 each
+                                round-robin arbiter, column merge,
+                                pointers and tags of a FIFO of
+                                ``COLUMN_DEPTH`` flits whose slots
+                                lie in a tile, column output
+                                register
 Ring agent              1       On ``ring_clk``, one outstanding      90
                                 command, time-out of 256 cycles,
                                 own registers
 ======================  ======  ====================================  ==========
 
-The eight output buffers hold 8,704 flops (8 slices by 8 places by 131 bits of
-flit and 5 of port and VC). The top's synthesis gave 47,413 cells and 15,336
-flops in all (Block layout with scheduled column writes, run P2).
+The slots of the eight column output buffers, 8,384 flops (8 columns by 8
+slots of 131 bits), lie in the tiles' column stores (section 5.3). The top
+keeps the 5-bit tag of every place with the pointers and the column output
+register. The top's synthesis gave 42,758 cells and 6,952 flops (Column
+store in the tiles and layout), against 47,413 cells and 15,336 flops with
+the slots in the top (Block layout with scheduled column writes, run P2).
 
 5.2 Path
 --------
@@ -271,6 +280,41 @@ L flits. A packet granted by a decision in cycle d is in its tile's switch
 input register in cycles d + 4 to d + 3 + L, and at most one tile writes a
 column in any cycle. Each column buffer is therefore a FIFO with a single
 write port.
+
+5.3 Column store
+----------------
+
+The slots of the column output buffers lie in the tiles, because the top's
+channels could not hold them and route the switch buses as well (design
+review row S14). Tile k of the bottom row holds the eight 131-bit slots of
+column 2k, and tile k + 4 those of column 2k + 1, so both columns over a tile
+column are stored in that column's two tiles. The top keeps each column's
+pointers, tags, column output register and ``col_ready``. What the store
+does at its ports is given in the Brezice-MCR interface specification,
+section 4.6, and its port budgets in section 10.1.
+
+The signals between a slice and its store are given in the table below. The
+slice drives the store and reads it within the cycle, so these are the only
+tile ports that are not registered next to their pins.
+
+==========================  ==============================  ===================
+Signals                     From                            To
+==========================  ==============================  ===================
+``fifo_in``,                Column merge in the central     Slot registers and
+``fifo_write``              channel, from the eight switch  the bypass to
+                            input registers                 ``fifo_out``
+``fifo_read``,              Pointer registers of the slice  Read multiplexer
+``fifo_empty``              in the north channel, through   of the store
+                            a compare for ``fifo_empty``
+``fifo_out``                Read multiplexer of the store   Column output
+                                                            register in the
+                                                            north channel
+==========================  ==============================  ===================
+
+The wires between a slice in the north channel and its store at the central
+channel cross the upper tile row on M7, the only vertical layer over the
+tiles. They are about 85 um long for a store in the upper row and about
+100 um for one in the lower row.
 
 6 Floorplan
 ===========
@@ -297,26 +341,56 @@ Outline                             80.19 um by 80.19 um (1,485 sites by
                                     297 rows)
 ==================================  =========================================
 
-The first synthesis gave 2,998.6 um² of cells (16,352 cells), so the flow
-sets the side from that figure: 78.10 um at 52% with a core margin of
-1.08 um, rounded to the multiple of 2.16 um nearest to it, 77.76 um, which
-gives a starting utilization of 52.5% (runs/tile_outline.rst). The M6 band
-of the built tile starts at y = 51.44 um and its strap pairs are 8.77 um
-apart. The figures below that follow from the assumed outline are estimates. The tile routes signals on M1 to M6. In the tile's own
-frame the origin is the south-west corner, and the north edge is at y =
-80.19 um.
+The flow sets the side from the synthesized cell area at 52% with a core
+margin of 1.08 um, rounded to the nearest multiple of 2.16 um. The first
+synthesis gave 2,998.6 um² of cells (16,352 cells) and a side of 77.76 um
+(Tile outline on eight rows, run O1). With the column store the cells of run
+T5 took 3,417.6 um², which gives 83.23 um, set to 84.24 um (39 groups of
+eight rows) with a core of 82.08 um and a starting utilization of 50.7%.
+Figures below that follow from the assumed outline are estimates, and those
+of the built tile are given where a run measured them. The tile routes
+signals on M2 to M5. In the tile's own frame the origin is the south-west
+corner, and the north edge of the built tile is at y = 84.24 um.
 
-6.2 M6 band
------------
+6.2 M6
+------
 
-A band along the tile's north edge is left to the top on M6. Its height is a
-third of the tile's height plus 0.4 um, 27.13 um, from y = 53.06 um to the
-north edge. The band holds no tile signal on M6 and is open in the tile's
-LEF, except for three full-width VDD and VSS strap pairs, which are tile pins
-and feed the cells under the band. The pairs are centred at y = 57.58 um,
-66.63 um and 75.67 um, 9.04 um apart. Each strap is planned 0.096 um wide,
-with the VDD and VSS straps of a pair on M6 tracks three pitches apart, so a
-pair takes 6 of the band's M6 tracks.
+The tile leaves M6 to the top over its whole area. A signal blockage on M6
+covers the whole tile and spares only the supply straps, and every M6 strap
+is a tile pin. The tile's abstract has no M6 obstruction, so the top routes
+its horizontal wires on M6 anywhere over the tiles, between the straps. The
+straps of the built tile are given in the table below, with y in the tile's
+own frame (run T5). Every strap is 0.288 um wide, and the VDD and VSS straps
+of a pair are 0.096 um apart.
+
+============================  ==============================  =======  =====
+Straps                        Place                           Pitch    Pairs
+============================  ==============================  =======  =====
+South of the middle           y = 1.45 to 39.92 um, over the  5.4 um   8
+                              core width
+Second set, midway between    Over the rows of the split      5.4 um   6
+the first                     engine, y = 4.15 to 31.82 um
+North half                    y = 45.49 to 80.18 um, full     8.50 um  5
+                              tile width
+============================  ==============================  =======  =====
+
+A vertical cut through a tile crosses 1,316 M6 tracks (84.24 um at the
+kit's pitch of 0.064 um). A strap takes the tracks within the kit's spacing
+of 0.072 um to a wide wire, so each pair takes 13 or 14 tracks, the 19 pairs
+take 252, and 1,064 tracks are left to the top over every tile.
+
+The specification's floorplan targets give the top a third of M6 over the
+tiles, so this is a deviation from them. It was taken because the top's
+horizontal wiring did not fit in a band. In the placement-stage global route
+of run P7, with a band of half the tile's height, about 1,600 horizontal top
+wires crossed the cut through tile column 1 against about 1,600 tracks in
+the central channel and the two half bands, and the route overflowed by
+83,733 (Column store in the tiles and layout). With M6 open over the whole
+tile (run P9) the router's M6 resource rose from 946,545 to 1,354,577 and the
+overflow fell to 22,922. The tile itself met timing with its signals on M2
+to M5. The final report of its layout, run T5, gave +22.2 ps of setup slack
+at the slow corner, 4,402 um² of cells, 0 routing violations and 0 antenna
+faults. These are the flow's figures, not the sign-off command's.
 
 6.3 Tile placement
 ------------------
@@ -329,12 +403,14 @@ Unit                                          Place
 ============================================  ================================
 Link input and SEC-DED encoder                West edge, at the link pins
 Flit buffer and slot bitmaps                  Western half
-Route table and split engine                  South of centre, below the
-                                              band, so that its straps get
-                                              full M5 and M6
+Route table and split engine                  South half, under the denser
+                                              M5 and M6 straps, up to 48% of
+                                              the core height
 Header rewrite, branch queue, output stage    Towards the east edge
-Ring node, register file, request logic       Along the north edge, under the
-                                              band
+Ring node, register file, request logic       Along the north edge
+Column store                                  No region of its own. Its pins
+                                              are in the middle of the north
+                                              edge.
 ============================================  ================================
 
 The tile's pins are on the edges given in the table below.
@@ -348,10 +424,18 @@ East   ``branch_valid``, ``branch_head``, ``branch_tail``, ``branch_poison``,
        ``branch_data``
 North  ``credit_request_*``, ``credit_grant_*``, ``ring_in_*``,
        ``ring_out_*``, ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``,
-       ``scan_en``, ``scan_in``, ``scan_out``
+       ``scan_en``, ``scan_in``, ``scan_out``, ``fifo_write``, ``fifo_in``,
+       ``fifo_read``, ``fifo_empty``, ``fifo_out``
 =====  ========================================================================
 
-The ``clk`` pin is at the middle of the north edge (x = 40.10 um).
+The ``clk`` pin is at the middle of the north edge, on the M5 track nearest
+it (x = 42.11 um in the built tile). The column store's pins lie within 18 um either side of it, where the
+pin ranges of the two columns over a tile column meet, so that the merges of
+both can sit over them. ``fifo_write``, ``fifo_read``, ``fifo_empty`` and bits
+0 to 65 of ``fifo_in`` and ``fifo_out``, alternating, are west of ``clk``, and
+bits 66 to 130 east of it, with 0.5 um either side of ``clk`` left free. The
+credit, core reset and scan input pins lie west of the store's pins, and the
+ring, ``scan_en`` and scan output pins east of them.
 
 6.4 Block outline
 -----------------
@@ -359,23 +443,26 @@ The ``clk`` pin is at the middle of the north edge (x = 40.10 um).
 The block is two rows of four tiles with a central channel between the rows,
 a vertical channel at both ends and between every two tiles, and a north
 channel along the north edge. Every channel is at most 12 um wide. The tiles
-of the bottom row touch the south edge. The north channel holds the eight
-column output buffers and column output registers, each under its column's
-pins, because the top's cells need about 10,000 um² with the clock tree and
-repair buffers, and the central and vertical channels alone give about
-12,700 um² of rows, which would leave the top nearly 80% full. The north
-channel adds about 4,400 um² and brings the top near 58%. The tile height is
-a whole multiple of 2.16 um (eight rows), so that the mirrored top row is on
+of the bottom row touch the south edge. The north channel holds the column
+slices, less their merges, each in its column's eighth of the width under
+its pins. The slices were moved there, and the slots of the column buffers
+into the tiles, because the switch buses need the central channel's wiring
+(Column store in the tiles and layout, runs P4 to P7). The tile height is a
+whole multiple of 2.16 um (eight rows), so that the mirrored top row is on
 the row grid and on the M4 tracks at once. The floorplan may narrow a
 channel by whole sites or rows to put the tile pins on their tracks, and the
-figures that follow from the origins (sections 7.4 and 8) then move with them.
+figures that follow from the origins (sections 7.4 and 8) then move with
+them.
 
 The bottom row is placed R0 and the top row MX, so that every tile's north
-edge, with its M6 band and north pins, faces the central channel. The
-origin of each placement follows from the tile outline and the channel
-widths, and the floorplan step finds it by query on the tile's abstract, so
-that the tile is on the site grid with its pins on their tracks. The origins
-of the placed block are listed in its run record.
+edge, with its north pins, faces the central channel. The origin of each
+placement follows from the tile outline and the channel widths, and the
+floorplan step finds it by query on the tile's abstract, so that the tile
+is on the site grid with its pins on their tracks. With the 84.24 um tile
+(run P9) the die is 395.604 um by 192.24 um. The tile columns start at
+x = 11.664, 107.568, 203.472 and 299.376 um and the top row at
+y = 96.12 um. The vertical channels are 11.664 um wide (11.988 um at the
+east end), and the central and north channels 11.88 um.
 
 The arrangement is sketched below.
 
@@ -383,12 +470,12 @@ The arrangement is sketched below.
 
     north: column buses, credit returns, clk, rst_n, top-row scan
    +------------------------------------------------------------+
-   |  north channel: column output buffers and registers        |
+   |  north channel: column slices without their merges         |
    +----+--------+----+--------+----+--------+----+--------+----+
    | ch | tile 4 | ch | tile 5 | ch | tile 6 | ch | tile 7 | ch |
    |    |  (MX)  |    |  (MX)  |    |  (MX)  |    |  (MX)  |    |  east: ring,
    |----+--------+----+--------+----+--------+----+--------+----|  ring_clk,
-   |  central channel: slices, grant stages, clock root, agent  |  scan_en
+   |  central channel: column merges, clock root, agent         |  scan_en
    |----+--------+----+--------+----+--------+----+--------+----|
    | ch | tile 0 | ch | tile 1 | ch | tile 2 | ch | tile 3 | ch |
    +----+--------+----+--------+----+--------+----+--------+----+
@@ -402,9 +489,10 @@ Edge     Pins
 South    ``link_*`` and ``link_credit``, with tiles k and k + 4 in the x span
          of tile column k, and ``scan_*`` of tiles 0 to 3 and of the top's
          chains 96 to 111
-North    ``col_*``, ``col_ready`` and ``credit_*``, with column c in x =
-         47.52c to 47.52(c + 1) um, ``clk`` and ``rst_n`` at x = 190.08 um,
-         and ``scan_*`` of tiles 4 to 7 and of the top's chains 112 to 127
+North    ``col_*``, ``col_ready`` and ``credit_*``, with column c in the c-th
+         eighth of the edge (x = 49.45c to 49.45(c + 1) um in run P9),
+         ``clk`` and ``rst_n`` at the middle, and ``scan_*`` of tiles 4 to 7
+         and of the top's chains 112 to 127
 East     ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``,
          ``scan_en``
 =======  ======================================================================
@@ -412,21 +500,36 @@ East     ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``,
 6.5 Top placement
 -----------------
 
-The top's units are placed as given in the table below.
+The top's units are placed as given in the table below. Each unit is held in
+a region of its own during global placement.
 
 =============================  ==============================================
 Unit                           Place
 =============================  ==============================================
-Column slice c                 Central channel, centred at x = 47.52(c + 0.5)
-                               um, below column c's north pins
-Column output buffer and       North channel, under column c's pins, where
-register of column c           ``col_ready`` enters
-Grant stage, route queue and   Central channel beside tile t's north edge,
-switch input register of t     the bottom row's in the channel's south half
-                               and the top row's in its north half
+Column merge of column 2k      Central channel over tile column k, below the
+                               repeater rows, next to tile k's store pins,
+                               from the middle of the vertical channel west
+                               of the tile column to that of the channel east
+                               of it, less the clock root and ring agent
+Column merge of column 2k + 1  Central channel over tile column k, above the
+                               repeater rows, next to tile k + 4's store
+                               pins, between the same vertical channel
+                               middles
+Rest of column slice c         North channel, in its c-th eighth under column
+                               c's pins, where the credit returns and
+                               ``col_ready`` enter, and the north ends of the
+                               two nearest vertical channels for what the
+                               eighth cannot hold
+Grant stage, route queue and   End of the vertical channel east of tile t
+switch input register of t     next to the central channel, where the tile's
+                               branch bus comes out, the bottom row's in the
+                               channel's south part and the top row's in its
+                               north part
+Repeaters of the switch buses  Four rows along the middle of the central
+                               channel, left out of every region
 Reset synchronisers            Centre of the central channel
-Clock root                     Centre of the central channel, (190.08,
-                               86.13) um
+Clock root                     Centre of the central channel, (197.80,
+                               90.18) um in run P9
 Ring agent                     East end of the central channel
 Link and branch buffers        Vertical channels
 =============================  ==============================================
@@ -434,34 +537,28 @@ Link and branch buffers        Vertical channels
 Links run from their pins to the tiles' link registers through buffers only,
 and column outputs leave from the slices' registers. Each vertical channel
 carries the links of the tiles east of it and the branch buses of the tiles
-west of it, about 590 vertical wires at most against 762 M3, M5 and M7 tracks
-in 11.88 um, with M7 over the tiles besides.
+west of it, about 590 vertical wires at most against 749 M3, M5 and M7 tracks
+in 11.664 um, with M7 over the tiles besides.
 
-The area of the top is checked in the table below (derivation).
+The top's area in the placements with the column store is given in the table
+below (Column store in the tiles and layout).
 
 ==========================================  ==================================
 Quantity                                    Value
 ==========================================  ==================================
-Central channel                             380.16 um x 11.88 um = 4,516 um²
-Channel share of one slice                  47.52 um x 11.88 um = 565 um²
-Flops of one slice                          1,480 x 0.36 um² = 539 um²
-Flops of the whole top                      15,000 x 0.36 um² = 5,470 um²
-Vertical channels over the tile rows        5 x 11.88 um x 160.38 um =
-                                            9,526 um²
+Rows of the channels                        18,422 um²
+Cells of the top, run P4                    5,988 um² (33%)
+Cells of the top, run P7                    5,786 um² (31%)
+Cells of the top with the slots             12,556 um²
 ==========================================  ==================================
 
-The slices' flops alone fill 95% of their share of the central channel, so
-the slices as placed above cannot be built at a workable utilization. The
-top as a whole fits in its channels, at about 59% for an estimated
-8,300 um² of cells (15,000 flops and about 35,000 other cells). The first
-synthesis gives the real figure, and the floorplan then either moves the
-slices next to the vertical channels, where their buffers can spread, or sets
-a smaller output buffer (section 13).
+Area no longer limits the top. Its horizontal wiring does (section 11.4).
 
 6.6 Routing layers
 ------------------
 
-The use of each layer is given in the table below.
+The use of each layer is given in the table below. The tile's signals route
+on M2 to M5 and the top's on M2 to M7.
 
 =====  ==========  ==============================================================
 Layer  Direction   Use
@@ -471,8 +568,8 @@ M2     horizontal  Tile and top signals, rails
 M3     vertical    Tile and top signals
 M4     horizontal  Tile and top signals
 M5     vertical    Tile signals and straps, top signals in the channels
-M6     horizontal  Tile signals and straps outside the band, top signals in the
-                   band and the channels
+M6     horizontal  Tile straps only, which are pins. Top signals over the whole
+                   of every tile, between the straps, and in the channels.
 M7     vertical    Top signals and straps, over the tiles and in the channels
 M8     horizontal  Power only, straps on the bump rows and over the central
                    channel
@@ -513,43 +610,54 @@ as points on the M9 straps under each bump.
 7.3 Grids
 ---------
 
-The tile grid has M1 and M2 rails on every row and M5 and M6 straps, denser
-over the split engine, and the three strap pairs in the band. Every tile M6
-strap is a pin. The top grid has M7 straps, shared with signals, that reach
-down to the tiles' M6 pins, M8 and M9 straps on the bump rows and columns,
-and M8 straps over the central channel, whose switch is the top's densest
-logic. The slices' centres (x = 23.76 + 47.52c um) lie within 3.6 um of the
-bump columns (x = 24 + 48c um).
+The tile grid has M1 and M2 rails on every row, vertical M5 straps and
+horizontal M6 straps. The M5 straps are VDD and VSS pairs at a 5.4 um pitch
+(0.12 um straps, 0.072 um apart), with a second set midway between them over
+the split engine. The M6 straps are those of section 6.2: pairs at a 5.4 um
+pitch south of the middle with a second set midway over the split engine,
+and five full-width pairs 8.50 um apart in the north half, where no denser
+straps are needed. Every tile M6 strap is a pin, and the top's M6 wires run
+between them.
+
+The top grid has M7 straps, shared with signals, that reach down to the
+tiles' M6 pins, M8 and M9 straps on the bump rows and columns, M8 straps
+over the central channel, where the column merges and the switch buses'
+repeaters lie, and an M8 pair over the north channel, where no bump row
+falls. The column slices' eighths of the north channel are centred at
+x = 24.73 + 49.45c um in run P9, 0.7 to 10.9 um east of the bump columns
+(x = 24 + 48c um).
 
 7.4 Bumps seen by each placement
 --------------------------------
 
-The tile pitch of 89.424 um is not a multiple of the 48 um bump pitch, so
-each tile column sees the bump columns 6.576 um further east in its own frame
-than the column before it. The bumps over each placement of the first placed
-block (runs/block_place_1.rst, R4) are given in the table below, as printed
-by ``scripts/bump_offsets.py`` from the placed DEF and the tile's LEF, in the
-tile's own frame (the MX tiles read unmirrored). The die of 179.28 um holds
-four bump rows, and the fourth lies in the north channel.
+The tile pitch of 95.904 um is 0.096 um short of two bump pitches, so each
+tile column sees the bump columns 0.096 um further east in its own frame
+than the column before it. The die of 192.24 um puts two bump rows over each
+tile row. The bumps over each placement of run P9 are given in the table
+below, as printed by ``scripts/bump_offsets.py`` from the placed DEF and the
+tile's LEF, in the tile's own frame (the MX tiles read unmirrored).
 
 ============  ==================================================================
 Instance      Bumps over the tile, (x, y) in um
 ============  ==================================================================
 ``u_tile0``   VDD (12.34, 24.00), VSS (12.34, 72.00), VSS (60.34, 24.00), VDD (60.34, 72.00)
-``u_tile1``   VDD (18.91, 24.00), VSS (18.91, 72.00), VSS (66.91, 24.00), VDD (66.91, 72.00)
-``u_tile2``   VDD (25.49, 24.00), VSS (25.49, 72.00), VSS (73.49, 24.00), VDD (73.49, 72.00)
-``u_tile3``   VDD (32.06, 24.00), VSS (32.06, 72.00)
-``u_tile4``   VDD (12.34, 47.40), VSS (60.34, 47.40)
-``u_tile5``   VDD (18.91, 47.40), VSS (66.91, 47.40)
-``u_tile6``   VDD (25.49, 47.40), VSS (73.49, 47.40)
-``u_tile7``   VDD (32.06, 47.40)
+``u_tile1``   VDD (12.43, 24.00), VSS (12.43, 72.00), VSS (60.43, 24.00), VDD (60.43, 72.00)
+``u_tile2``   VDD (12.53, 24.00), VSS (12.53, 72.00), VSS (60.53, 24.00), VDD (60.53, 72.00)
+``u_tile3``   VDD (12.62, 24.00), VSS (12.62, 72.00), VSS (60.62, 24.00), VDD (60.62, 72.00)
+``u_tile4``   VSS (12.34, 12.36), VDD (12.34, 60.36), VDD (60.34, 12.36), VSS (60.34, 60.36)
+``u_tile5``   VSS (12.43, 12.36), VDD (12.43, 60.36), VDD (60.43, 12.36), VSS (60.43, 60.36)
+``u_tile6``   VSS (12.53, 12.36), VDD (12.53, 60.36), VDD (60.53, 12.36), VSS (60.53, 60.36)
+``u_tile7``   VSS (12.62, 12.36), VDD (12.62, 60.36), VDD (60.62, 12.36), VSS (60.62, 60.36)
 ============  ==================================================================
 
-The top row sees half the bumps of the bottom row, and ``u_tile7`` has no VSS
-bump over it, so its VSS current must come through the top's M8 and M9 grid
-from its neighbours. The top-row tiles are expected to see the larger drop.
-The worst drop is to be reported for each placement and for the top, with an
-IR map of each, once the block is routed.
+Every tile sees two VDD and two VSS bumps, and the four tile columns see
+them within 0.29 um of each other. The bottom row sees its bumps at y = 24
+and 72 um and the top row at y = 12.36 and 60.36 um, so the two rows still
+differ. In the first placed block, with a tile of 77.76 um (Block placement,
+runs R1 to R4), the top row saw half the bumps of the bottom row and
+``u_tile7`` had no VSS bump over it. The worst drop is to be reported for
+each placement and for the top, with an IR map of each, once the block is
+routed.
 
 8 Clock trees
 =============
@@ -572,14 +680,15 @@ engine, whose current already sets the tile's worst drop. The 20 ps between
 the tile's target and its limit is the room that the spreading may spend.
 
 The top's root is at the centre of the central channel, reached from the
-``clk`` pin down the middle vertical channel. The tile ``clk`` pins lie at
-x = 51.98, 144.05, 236.12 and 328.19 um, symmetric about the root at x =
-190.08 um, so the trunk is a balanced H-tree of 92.07 um and 46.03 um
-branches with a 5.94 um drop to each pin. The top's registers are placed in the window of the
-tiles' register arrivals. A tile target of 60 ps and a trunk of 20 ps leave
-20 ps of the block's 100 ps for the top's own registers. ``ring_clk`` has its
-own small tree from the east edge to the agent and the eight tile
-``ring_clk`` pins.
+``clk`` pin down the middle vertical channel. In run P9 the tile ``clk`` pins
+lie at x = 53.77, 149.68, 245.58 and 341.48 um and the root at x =
+197.80 um, 0.17 um east of the pins' centre, mostly because the east channel
+is 0.324 um wider than the others. The trunk is therefore a near-balanced
+H-tree of about 96 um and 48 um branches with a 5.94 um drop to each pin.
+The top's registers are placed in the window of the tiles' register
+arrivals. A tile target of 60 ps and a trunk of 20 ps leave 20 ps of the
+block's 100 ps for the top's own registers. ``ring_clk`` has its own small
+tree from the east edge to the agent and the eight tile ``ring_clk`` pins.
 
 9 Test
 ======
@@ -603,9 +712,10 @@ Top     0 to 30    ``clk``         96 to 126                 18,600 flops
 Top     31         ``ring_clk``    127                       600 flops
 ======  =========  ==============  ========================  ==============
 
-The tile's 5,000 estimated core flops fill its 11 core chains to about 455
-each. In the RTL ``scan_out`` is tied 0 and ``scan_in`` is unread, and the
-flow stitches the chains. Each tile's chains reach the block's ports on the
+With the column store's 1,048 flops the tile's 11 core chains hold 589 flops
+each in the layouts of runs T4 and T5, 11 short of the limit, and its ring
+chain 156 (design review row S19). In the RTL ``scan_out`` is tied 0 and
+``scan_in`` is unread, and the flow stitches the chains. Each tile's chains reach the block's ports on the
 die edge nearest that tile.
 
 9.2 Constraints by mode
@@ -625,11 +735,12 @@ edge.
 10.1 Tile ports
 ---------------
 
-Every tile port is registered next to its pin. The tile's port budgets are
-the time outside the tile, given in the table below. Core ports count from
-the mean arrival of ``clk`` at the tile's registers, ``ring_rst_n`` from the
-mean arrival of ``ring_clk``, and the ring's data ports from the ``ring_clk``
-pin.
+Every tile port is registered next to its pin, except those of the column
+store, which the top drives and reads within the cycle (section 5.3). The
+tile's port budgets are the time outside the tile, given in the table below.
+Core ports count from the mean arrival of ``clk`` at the tile's registers,
+``ring_rst_n`` from the mean arrival of ``ring_clk``, and the ring's data
+ports from the ``ring_clk`` pin.
 
 =====================================  =========  ==========  ================
 Ports                                  Input      Output      Mode
@@ -651,9 +762,22 @@ Ports                                  Input      Output      Mode
                                        4.0 ns                 ``ring_clk``
 ``ring_out_*``                                    0 to        Both, against
                                                   4.0 ns      ``ring_clk``
+``fifo_in``, ``fifo_write``            0.05 to                Both
+                                       0.55 ns
+``fifo_read``, ``fifo_empty``          0.05 to                Both
+                                       0.30 ns
+``fifo_out``                                      0 to        Both
+                                                  0.25 ns
 ``scan_in``, ``scan_out``              0.05 to    0 to        Shift only
                                        3.0 ns     3.0 ns
 =====================================  =========  ==========  ================
+
+Every input is driven by ``BUFx4_ASAP7_75t_L``. Every output is loaded with
+5 fF, except ``fifo_out``, which is loaded with 20 fF for the M7 wire from a
+lower-row tile to the north channel. An empty store passes ``fifo_in`` to
+``fifo_out``, which leaves that path 1.00 - 0.03 - 0.55 - 0.25 = 0.17 ns
+inside the tile. The read select, which fans out to all 131 bits, has
+1.00 - 0.03 - 0.30 - 0.25 = 0.42 ns.
 
 10.2 Block ports
 ----------------
@@ -707,12 +831,25 @@ register                               0.05
 output register's enable               0.05
 Column output register to ``col_*``    1.00 - 0.03 - 0.55 - 0.08 -    0.29 ns
 pins                                   0.05
+Switch input register through the      0.55 - 0.08 - 0.05             0.42 ns
+column merge to ``fifo_in`` and
+``fifo_write``
+Slice pointer registers to             0.30 - 0.08 - 0.05             0.17 ns
+``fifo_read``, and through their
+compare to ``fifo_empty``
+``fifo_out`` to the column output      0.25 - 0.03 - 0.05             0.17 ns
+register
 =====================================  =============================  =======
 
 The ring and scan budgets leave 6.0 ns and 7.0 ns inside each side, far more
 than a registered port uses, so the top's ring and scan wiring is bounded by
 flat timing alone. The longest grant wire runs from slice 7 to tile 0 or 4,
-about 300 um, in its 0.57 ns.
+about 300 um, in its 0.57 ns. The store's select and output have the least,
+0.17 ns each for wires of 85 to 100 um across the upper tile row, and
+``fifo_empty`` must also fit the pointers' compare in it. The block has not
+been taken through its clock tree and routing with the column store, and no
+flat timing has been run on it, so these shares are unchecked (design review
+row S16).
 
 11 Sizing
 =========
@@ -786,51 +923,67 @@ of the packet before, and needs L more places. Full-rate chaining needs
 4 + 3 = 7 places for any mix of lengths, and ``COLUMN_DEPTH`` is 8, the next
 power of two, so that the FIFO's pointers wrap as plain binary counters.
 
+The eight slots of each buffer lie in a tile's column store (section 5.3),
+1,048 flops in each tile and 8,384 in all, and the slice keeps only the
+pointers, the 40 bits of tags and the column output register. A slot in the
+tile is written at the same edge and read in the same cycle as a slot in the
+slice would be, so the reservation rule and the table above are unchanged.
+The tile's store is built with eight slots whatever the slice's
+``COLUMN_DEPTH`` is, so a change of depth also changes the tile and its
+ports.
+
 11.4 Horizontal wiring of the top
 ---------------------------------
 
-Every tile's flits must reach every slice, so every vertical cut through the
-middle of the block is crossed by all eight switch buses. Over the tiles the
-top has horizontal tracks only in the two M6 bands, so the busiest cut passes
-through a tile column, through the central channel and the bands of the two
-tiles above and below it. The wires that cross it are counted in the table
-below (estimate).
+Every tile's flits must reach every column merge, so every vertical cut
+through the middle of the block is crossed by all eight switch buses. Over
+the tiles the top has horizontal tracks only on M6, so the busiest cut
+passes through a tile column, through the central channel and the two tiles
+above and below it. The wires that cross it are counted in the table below
+from the RTL's bus widths (estimate).
 
 ========================================  =========  =========  ===========
 Group                                     Per unit   Units      Wires
 ========================================  =========  =========  ===========
-Switch bus (data 128, valid, head, tail,  140        8 tiles    1,120
-poison, column 3, port 3, VC 2)
-Offer (valid, VC 2, port 6, length 2,     12         8 tiles    96
-``follows``)
-Grant (valid, tile 3, VC 2)               6          8 slices   48
+Switch bus (flit 131, one-hot column 8)   139        8 tiles    1,112
+Offer (one-hot column 8, VC 2, port 3,    16         8 tiles    128
+length 2, ``follows``)
+Grant, one bit for each tile              8          8 slices   64
 Ring hop (valid, data 8)                  9          4 hops     36
-Request error and overflow flags to the   1          8          8
-agent
+Request error and credit overflow flags   1          16         16
+to the agent
 Resets, ``scan_en``, clock trunk          about 12              12
 Top scan chains                           about 4               4
-Total                                                           1,324
+Total                                                           1,372
 ========================================  =========  =========  ===========
 
-The tracks at that cut are counted in the table below, from the kit's pitches
-of 0.048 um on M4 and 0.064 um on M6.
+The count takes each wire across the cut once. The placement-stage global
+route of run P7 put about 1,600 horizontal top wires across the cut through
+tile column 1, and the router's figure is taken as the demand.
 
-=======================================  =================  ===============
-Region                                   Height             Tracks
-=======================================  =================  ===============
-Central channel, M4                      11.88 um           247
-Central channel, M6                      11.88 um           185
-Two M6 bands, less 18 strap tracks each  2 x 27.13 um       2 x 405 = 810
-Total                                                       1,242
-=======================================  =================  ===============
+The tracks at that cut are counted in the table below, from the kit's
+pitches of 0.048 um on M4 and 0.064 um on M6, a tile height of 84.24 um and
+the tile's M6 straps (section 6.2). The half-height band of run P7 is given
+beside the present tile for comparison.
 
-The count is 107% of the M4 and M6 tracks, so the long wires also need M2 in
-the central channel (330 tracks, shared with the rails and the cells' own
-pins) and the router's capacity on M4 and M6 there must not be reduced. If
-the slice keeps the port and VC of each granted packet and the grant
-stage takes a grant's VC from its own offers, the count falls by 56 to 1,268
-(102%). Nothing else may run along the channel that can run elsewhere. The
-global route of the block, at zero overflow, decides.
+=========================================  =================  ================
+Region                                     Band of half the   M6 over the
+                                           height (P7)        whole tile
+=========================================  =================  ================
+Central channel, M4, 11.88 um              247                247
+Central channel, M6, 11.88 um              185                185
+M6 over the two tiles, less the strap      2 x 597 = 1,194    2 x 1,064 =
+tracks                                                        2,128
+Total                                      1,626              2,560
+=========================================  =================  ================
+
+With M6 over the whole tile the demand of about 1,600 wires takes about 63%
+of the tracks at the cut, where the half-height band left none to spare. M2
+in the central channel (308 tracks in the kit's track plan, shared with the
+rails and the cells' pins) and the north channel are not counted. The global
+route of run P9 still overflowed by 22,922, with its tightest area over the
+north-east corner of tile 0 (181% of what detailed routing can fill, 23% of
+the die above 100%), so the block's global route at zero overflow decides.
 
 12 Threshold voltage mix
 ========================
@@ -858,13 +1011,18 @@ leave within 12 cycles      from the split result, no top register on the
                             links. L + 7 cycles at the tile and L + 9 at the
                             block, so a three-flit packet meets the limit
                             with no cycle to spare.
-The split engine is the     It sits south of centre, outside the M6 band,
-densest, highest-toggling   so its straps get full M5 and M6, and its straps
-logic and wants the         are denser. Three strap pairs feed the cells
-tracks its straps need      under the band.
-Each placement sees bumps   The offsets are derived per placement (section
-at another offset           7.4), and the worst drop and an IR map are
-                            reported for each placement and the top.
+The split engine is the     It sits in the south half, where a second set
+densest, highest-toggling   of M5 and M6 straps falls midway between the
+logic and wants the         first. The tile's signals keep off M6, so its
+tracks its straps need      straps there take no signal track of the tile's,
+                            and the tile still met timing on M2 to M5 with
+                            +22.2 ps (run T5). Five pairs feed the north
+                            half.
+Each placement sees bumps   With the 84.24 um tile the four tile columns see
+at another offset           the bumps within 0.29 um of each other, and the
+                            two rows at different heights (section 7.4).
+                            The worst drop and an IR map are reported for
+                            each placement and the top.
 Clock buffers bunched       Buffers are spread, paid for by the 20 ps
 under the split engine      between the tile's skew target and its limit.
 deepen the drop
@@ -872,23 +1030,35 @@ The grant path can span     Offers and grants are registered at both ends,
 the block's width           and the tile gives the grant 0.70 ns outside.
 ``col_ready`` is used       It has 0.34 ns from the pin to the enable, and
 unregistered                the column output register sits at the slice.
-Horizontal wires exceed     Counted at 1,324 against 1,242 M4 and M6 tracks
-the M4 and M6 tracks        (section 11.4). The reductions given there and
-                            M2 in the channel are the margin, and the
-                            block's global route decides.
+Horizontal wires of the     About 1,600 wires crossed the busiest cut in
+top exceed their tracks     run P7 against 1,626 tracks. M6 is left to the
+                            top over the whole tile, which gives 2,560
+                            (section 11.4) and is a deviation from the
+                            specification's third of M6 (section 6.2). The
+                            overflow of the placement-stage route fell from
+                            83,733 to 22,922 (run P9), and the block's
+                            global route decides.
 The column buffers exceed   Every arrival at a column is scheduled at
-the top's estimates         grant, so each buffer is a FIFO with one writer
+the top's room              grant, so each buffer is a FIFO with one writer
                             a cycle and no multiplexer before its slots
-                            (section 5.2). The top's synthesis then gave
-                            47,413 cells and 15,336 flops against the
-                            specification's bound of 48,000 logic cells
-                            (Block layout with scheduled column writes,
-                            run P2).
+                            (section 5.2). Its slots lie in the tiles
+                            (section 5.3), and the top's synthesis then
+                            gave 42,758 cells against the specification's
+                            bound of 48,000 logic cells, and 6,952 flops.
+                            The top's cells took 33% of the channels' rows
+                            (run P4).
+The column store's ports    The bypass has 0.17 ns inside the tile and the
+are not registered          read select 0.42 ns, which the tile met (run
+                            T5). The top's shares of 0.17 ns for the select
+                            and the output (section 10.3) are unchecked
+                            until the block is routed and timed flat.
 The top's scan chains       The 31 core chains of the top hold 18,600
 cannot hold its flops       flops. The top of the first block placement
                             needed 667 a chain in 23 chains, about 15,300
-                            flops (Block placement, runs R1 to R4). The
-                            present top's stitch gives 487 flops a chain
-                            (Block layout with scheduled column writes,
-                            run P2).
+                            flops (Block placement, runs R1 to R4). With
+                            the slots in the tiles the top has 6,952 flops
+                            to swap, about 225 a chain.
+The tile's scan chains are  The 11 core chains hold 589 flops each of the
+nearly full                 600 allowed (runs T4 and T5). More flops in the
+                            tile need a change of the block's scan ports.
 ==========================  ===============================================

@@ -9,7 +9,8 @@ Brezice-MCR tile microarchitecture
 
 The tile ``mcr_tile`` serves one input link. It stores each flit with a
 SEC-DED code, splits every header's destination bitmap into branches, one per
-output port, and sends each branch once the top has granted it. This document
+output port, and sends each branch once the top has granted it. It also holds
+the slots of one of the top's column output buffers. This document
 gives the tile's registers and their timing. What is seen at the ports is
 specified in the Brezice-MCR interface specification, which this document
 does not repeat.
@@ -39,9 +40,11 @@ Module                     Function                                           Fl
 ``mcr_register_file``      Core side of the ring handshake, error counters,   67
                            injection registers
 ``mcr_ring_node``          Ring side of the handshake, frame forwarding       131
+``mcr_column_store``       Eight slots of 131 bits of one column output       1,048
+                           buffer of the top, and their read multiplexer
 =========================  =================================================  ==========
 
-``BRANCH_DEPTH`` is the tile's only parameter, from 5 to 8 with 6 as the
+``BRANCH_DEPTH`` is the tile's only parameter, from 5 to 8 with 8 as the
 default. Each entry adds 136 flops to the branch queue.
 
 2 Pipeline
@@ -268,9 +271,77 @@ Rewrite stage B register    1        Branch in stage A
 Request port and length     4        Request of the VC
 Branch queue entry          6        Entry written, at depth 6
 Branch output data          1        Flit sent
+Column store slot           8        ``fifo_write`` bit of the slot
 ==========================  =======  ========================================
+
+The column store's slots have no reset value. Their gates are forced on
+during a core reset like the others, so every slot loads ``fifo_in`` at each
+edge of the reset.
 
 Two crossings lead from ``ring_clk`` to ``clk`` and back, each through
 ``mcr_sync2``: the request and the acknowledge of the handshake, whose data is
 held while they are high, and the core domain's reset register into the ring
 domain.
+
+9 Column store
+==============
+
+``mcr_column_store`` holds the eight 131-bit slots of one of the top's column
+output buffers. Tile k of the bottom row holds those of column 2k and tile
+k + 4 those of column 2k + 1. The store shares only ``clk``, the core reset
+and ``scan_en`` with the rest of the tile, and the tile's own traffic never
+depends on it. The top keeps the buffer's pointers, tags and column output
+register (Brezice-MCR top microarchitecture, section 6).
+
+Each slot is a register clocked through its own ``mcr_clock_gate``, enabled
+by its bit of ``fifo_write`` and loaded straight from ``fifo_in``, so no
+multiplexer sits in front of it. The output is a single multiplexer:
+``fifo_out`` is ``fifo_in`` while ``fifo_empty`` is 1, and slot ``fifo_read``
+otherwise. The store's ports are therefore the only tile ports that are not
+registered next to their pins. Their budgets, and the time that these leave
+to the bypass and the read select inside the tile, are given in the
+Brezice-MCR specification, section 10.1.
+
+10 Floorplan and layers
+=======================
+
+The tile's outline, pins and power grid are given in the Brezice-MCR
+specification, sections 6 and 7.3. For placement the units are held in the
+regions of the core given in the table below, as fractions of the core's
+width and height from its south-west corner. Each region must hold its unit
+at a density of 72% or less.
+
+============  ======================================  ============  ============
+Region        Modules                                 x             y
+============  ======================================  ============  ============
+Link input    ``mcr_link_input``,                     0 to 0.07     0.04 to 0.96
+              ``mcr_buffer_control``
+Split engine  ``mcr_split_engine``,                   0.36 to 0.78  0 to 0.48
+              ``mcr_route_table``
+Output stage  ``mcr_header_rewrite``,                 0.76 to 1     0 to 0.84
+              ``mcr_branch_queue``,
+              ``mcr_output_stage``
+North edge    ``mcr_ring_node``,                      0.42 to 0.80  0.84 to 1
+              ``mcr_register_file``,
+              ``mcr_request_register``
+============  ======================================  ============  ============
+
+The flit buffer, the column store and the logic between the units are placed
+freely between the regions. The split engine's region ends below the middle
+of the tile, under the denser M5 and M6 straps. The column store's pins are
+in the middle of the north edge, within 18 um either side of ``clk``.
+
+The tile's signals route on M2 to M5, and its clock on M4 and M5. M6 holds
+only the supply straps, all of which are pins. A signal blockage covers M6
+over the whole tile, so the top routes its horizontal wires on M6 anywhere
+over the tile, between the straps, and the abstract has no M6 obstruction.
+This leaves the top more than the third of M6 that the specification's
+floorplan targets give it, as the Brezice-MCR specification, section 6.2,
+explains.
+
+The floorplan check of the placed tile fails when the M6 blockage does not
+cover the whole tile, when either supply lacks five full-width M6 straps
+about 9 um apart in the north half, or when a cell of the split engine or
+the route table reaches above y = 41.72 um, 0.4 um south of the middle. The
+check of the views fails when the abstract obstructs M6 or the routed tile
+has a signal wire on M6.
