@@ -184,11 +184,20 @@ block-cts: $(BLOCK_RESULTS)/4_cts.odb
 
 BLOCK_GRT_INPUTS = $(BLOCK_MK_DIR)/config.mk $(BLOCK_MK_DIR)/layers.tcl $(BLOCK_MK_DIR)/parasitics.tcl
 
+# The flow's repair after global route is left out. On the routed top it
+# read the detours around the central channel as long wires, added 128,125
+# buffers and left an overflow of 7.2 million (run P9). Timing is repaired
+# after the tree and, where still short, by ECO on the routed layout. The
+# route is taken on to detailed routing with its overflow, which the run
+# records list.
+BLOCK_GRT_SETTINGS = SKIP_INCREMENTAL_REPAIR=1 \
+    GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion'
+
 $(BLOCK_STAMPS)/grt.sha: block-stamps-force
-	$(call block_stamp,$(BLOCK_GRT_INPUTS),$(BLOCK_DONT_USE) $(LAYOUT_EXE))
+	$(call block_stamp,$(BLOCK_GRT_INPUTS),$(BLOCK_DONT_USE) $(LAYOUT_EXE) $(BLOCK_GRT_SETTINGS))
 
 $(BLOCK_RESULTS)/5_1_grt.odb: $(BLOCK_RESULTS)/4_cts.odb $(BLOCK_STAMPS)/grt.sha
-	$(BLOCK_FLOW) do-5_1_grt
+	$(BLOCK_FLOW) $(BLOCK_GRT_SETTINGS) do-5_1_grt
 
 .PHONY: block-grt
 block-grt: $(BLOCK_RESULTS)/5_1_grt.odb
