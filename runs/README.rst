@@ -36,6 +36,8 @@ block_place_2.rst (D1)            brezice_mcr  detail route  -        -         
 block_place_3.rst (T4)            mcr_tile     final report  +21.2    0          -           -         0      4,277
 block_place_3.rst (P4)            brezice_mcr  global route  -        -          -           2.28e6    -      5,988
 block_place_3.rst (P7)            brezice_mcr  placement     -        -          -           83,733    -      5,786
+tile_signoff_3.rst (T5)           mcr_tile     final report  +22.2    0          -           3,993     0      4,402
+tile_signoff_3.rst (S7)           mcr_tile     signed off    +37.7    0          +10.0       -         0      4,371
 ================================  ===========  ============  =======  =========  ==========  ========  =====  =========
 
 The sign-off tool keeps its own record of figures in ``signoff.csv`` here,
