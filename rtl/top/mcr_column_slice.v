@@ -18,9 +18,9 @@ module mcr_column_slice #(
     input  [7:0]     offer_follows,
     output [7:0]     grant,
 
-    // switch input registers of the eight tiles
-    input  [7:0]     switch_valid,
-    input  [1047:0]  switch_flit,
+    // column input, merged from the eight switch input registers
+    input            column_valid,
+    input  [130:0]   column_flit,
 
     // credit return pins
     input            credit_valid,
@@ -371,22 +371,8 @@ module mcr_column_slice #(
     end
 
     // -----------------------------------------------------------------------
-    // Column input and buffer
+    // Column buffer
     // -----------------------------------------------------------------------
-
-    // The merge lies in the central channel, over the tile that holds the
-    // column's slots, and the rest of the slice under the column's pins.
-    wire                  column_valid;
-    wire [FLIT_WIDTH-1:0] column_flit;
-
-    mcr_column_merge #(
-        .FLIT_WIDTH (FLIT_WIDTH)
-    ) u_merge (
-        .switch_valid (switch_valid),
-        .switch_flit  (switch_flit),
-        .column_valid (column_valid),
-        .column_flit  (column_flit)
-    );
 
     // The tags of a grant's places are written in the next cycle, from the
     // registered grant. A tag is read only when its flit leaves, at least

@@ -61,6 +61,7 @@ module mcr_switch (
 
     genvar t;
     genvar c;
+    genvar k;
 
     // -----------------------------------------------------------------------
     // Grant stages and route queues, one beside each tile
@@ -132,6 +133,50 @@ module mcr_switch (
                 assign column_switch[t] = switch_target[8*t+c];
             end
 
+            // The column input is merged along the central channel, one
+            // part over each tile column (tiles k and k + 4), towards the
+            // tile column that holds the column's slots. Each part takes
+            // the parts from beyond it, so a flit bus runs only to the parts
+            // over its own tile column.
+            wire [3:0]   part_valid;
+            wire [523:0] part_flit;
+
+            for (k = 0; k < 4; k = k + 1) begin : g_stage
+                wire           west_valid;
+                wire [130:0]   west_flit;
+                wire           east_valid;
+                wire [130:0]   east_flit;
+
+                if (k > 0 && k <= c / 2) begin : g_west
+                    assign west_valid = part_valid[k-1];
+                    assign west_flit  = part_flit[131*(k-1)+:131];
+                end else begin : g_west_none
+                    assign west_valid = 1'b0;
+                    assign west_flit  = 131'd0;
+                end
+
+                if (k < 3 && k >= c / 2) begin : g_east
+                    assign east_valid = part_valid[k+1];
+                    assign east_flit  = part_flit[131*(k+1)+:131];
+                end else begin : g_east_none
+                    assign east_valid = 1'b0;
+                    assign east_flit  = 131'd0;
+                end
+
+                mcr_merge_stage #(
+                    .FLIT_WIDTH (131)
+                ) u_stage (
+                    .switch_valid ({column_switch[k+4], column_switch[k]}),
+                    .switch_flit  ({switch_flit[131*(k+4)+:131], switch_flit[131*k+:131]}),
+                    .west_valid   (west_valid),
+                    .west_flit    (west_flit),
+                    .east_valid   (east_valid),
+                    .east_flit    (east_flit),
+                    .merged_valid (part_valid[k]),
+                    .merged_flit  (part_flit[131*k+:131])
+                );
+            end
+
             mcr_column_slice #(
                 .CREDIT_INIT  (8),
                 .COLUMN_DEPTH (8)
@@ -145,8 +190,8 @@ module mcr_switch (
                 .offer_length    (offer_length),
                 .offer_follows   (offer_follows),
                 .grant           (grant[8*c+7:8*c]),
-                .switch_valid    (column_switch),
-                .switch_flit     (switch_flit),
+                .column_valid    (part_valid[c/2]),
+                .column_flit     (part_flit[131*(c/2)+:131]),
                 .credit_valid    (credit_valid[c]),
                 .credit_port     (credit_port[3*c+2:3*c]),
                 .credit_vc       (credit_vc[2*c+1:2*c]),
