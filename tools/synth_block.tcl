@@ -89,9 +89,9 @@ set_design_rules -same_polarity
 # path. The floorplan finds the top's units by these names.
 set_keep_hierarchy -all -across
 
-# The column merges keep their borders, so that the placement can hold them
-# in the central channel apart from the rest of their slices.
-set_keep_hierarchy mcr_column_merge
+# The merge stages keep their borders, so that the placement can hold each
+# over its tile column in the central channel.
+set_keep_hierarchy mcr_merge_stage
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
