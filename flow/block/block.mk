@@ -52,7 +52,7 @@ BLOCK_FLOORPLAN_INPUTS = $(BLOCK_MK_DIR)/config.mk $(BLOCK_MK_DIR)/floorplan.tcl
     $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
 
 BLOCK_PLACE_INPUTS = $(BLOCK_MK_DIR)/config.mk $(BLOCK_MK_DIR)/placement.tcl \
-    $(BLOCK_MK_DIR)/pins.tcl $(BLOCK_MK_DIR)/scan_stitch.tcl
+    $(BLOCK_MK_DIR)/pins.tcl $(BLOCK_MK_DIR)/scan_stitch.tcl $(BLOCK_MK_DIR)/parasitics.tcl
 
 # A stamp holds the hash of its stage's inputs and changes only with them,
 # so a stage runs again only when the content of an input has changed.

@@ -11,8 +11,8 @@
 set block [ord::get_db_block]
 
 # Share of a region's rows that its cells, scan flops already swapped in,
-# take at the start, leaving room for the clock tree and repair. The column
-# merges hold no flops, so they need no room for the tree.
+# take at the start, leaving room for the clock tree and repair. The merge
+# stages hold no flops, so they need no room for the tree.
 set region_fill 0.72
 set merge_fill  0.85
 
@@ -21,8 +21,8 @@ set merge_fill  0.85
 set port_rows 2
 
 # Rows along the middle of the central channel that no region takes. The
-# placer keeps the buffers that it adds out of every region, and the flit
-# buses of the switch run along this channel, so their repeaters go here.
+# placer keeps the buffers that it adds out of every region, so the
+# repeaters of the wires along the channel go here.
 set repeater_rows 4
 
 # ----------------------------------------------------------------------------
@@ -38,6 +38,7 @@ set central_low  [[[$block findInst u_tile0] getBBox] yMax]
 set central_high [[[$block findInst u_tile4] getBBox] yMin]
 set north_low    [[[$block findInst u_tile4] getBBox] yMax]
 set row_h        [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_w       [[[lindex [$block getRows] 0] getSite] getWidth]
 set middle       [expr {$die_w / 2}]
 
 # Vertical channel k runs west of tile column k, channel 4 east of column 3.
@@ -112,7 +113,7 @@ set unit_paths {
     grant_stage   {^u_switch\.g_tile\[%d\]\.u_grant_stage\.}
     route_queue   {^u_switch\.g_tile\[%d\]\.u_route_queue\.}
     column_slice  {^u_switch\.g_column\[%d\]\.u_slice\.}
-    column_merge  {^u_switch\.g_column\[%d\]\.u_slice\.u_merge\.}
+    merge_stage   {^u_switch\.g_column\[%d\]\.g_stage\[%d\]\.u_stage\.}
     ring_agent    {^(u_ring_agent|u_ring_reset\.u_sync)\.}
     core_reset    {^u_core_reset\.u_sync\.}
 }
@@ -124,12 +125,11 @@ for {set t 0} {$t < 8} {incr t} {
         [unit_cells [format [dict get $unit_paths grant_stage] $t]] \
         [unit_cells [format [dict get $unit_paths route_queue] $t]]]
 }
-# A column slice's merge of the eight flit buses is held apart from the
-# rest of the slice, its credit counts, arbiter, pointers and output register.
 for {set c 0} {$c < 8} {incr c} {
-    set merge [format [dict get $unit_paths column_merge] $c]
-    set cells(column_merge_$c) [unit_cells $merge]
-    set cells(column_slice_$c) [unit_cells [format [dict get $unit_paths column_slice] $c] $merge]
+    set cells(column_slice_$c) [unit_cells [format [dict get $unit_paths column_slice] $c]]
+    for {set k 0} {$k < 4} {incr k} {
+        set cells(merge_stage_${c}_$k) [unit_cells [format [dict get $unit_paths merge_stage] $c $k]]
+    }
 }
 set cells(ring_agent) [unit_cells [dict get $unit_paths ring_agent]]
 
@@ -149,8 +149,8 @@ set cells(clock_root) [concat [list $root] [unit_cells [dict get $unit_paths cor
 # Central channel
 # ----------------------------------------------------------------------------
 
-# The column merges take the channel less a row along each tile and the
-# repeater rows along its middle.
+# The central channel's units keep a row free along each tile, and the
+# repeater rows run along its middle.
 set slice_low  [expr {$central_low + $row_h}]
 set slice_high [expr {$central_high - $row_h}]
 set slice_h    [expr {$slice_high - $slice_low}]
@@ -168,35 +168,11 @@ set boxes(clock_root) [list [list [expr {$middle - $root_w}] $slice_low \
 set ring_w [strip_height [cell_area $cells(ring_agent)] $lower_h]
 set boxes(ring_agent) [list [list [expr {$die_w - $ring_w}] $slice_low $die_w $repeater_low]]
 
-# Tile k of the bottom row holds the slots of column 2k, and tile k + 4 above
-# it those of column 2k + 1. The merge of column 2k takes the strip below the
-# repeater rows over tile column k, next to the bottom tile's store pins, and
-# that of column 2k + 1 the strip above them, next to the top tile's. Each
-# reaches to the middles of the vertical channels either side, less the
-# root and ring boxes.
-for {set c 0} {$c < 8} {incr c} {
-    set k [expr {$c / 2}]
-    set x0 [expr {($channel_west($k) + $channel_east($k)) / 2}]
-    set x1 [expr {($channel_west([expr {$k + 1}]) + $channel_east([expr {$k + 1}])) / 2}]
-    if {$c % 2} {
-        set boxes(column_merge_$c) [list [list $x0 $repeater_high $x1 $slice_high]]
-        continue
-    }
-    if {$k == 1} {
-        set x1 [expr {$middle - $root_w}]
-    } elseif {$k == 2} {
-        set x0 [expr {$middle + $root_w}]
-    } elseif {$k == 3} {
-        set x1 [expr {$die_w - $ring_w}]
-    }
-    set boxes(column_merge_$c) [list [list $x0 $slice_low $x1 $repeater_low]]
-}
-
 # ----------------------------------------------------------------------------
 # North channel and vertical channels
 # ----------------------------------------------------------------------------
 
-# The rest of column slice c takes the c-th eighth of the north channel,
+# Column slice c takes the c-th eighth of the north channel,
 # under the column's pins, where the credit returns and col_ready enter. The
 # part that the eighth cannot hold goes to the north ends of the two
 # vertical channels nearest it, from the north channel down.
@@ -276,6 +252,36 @@ for {set t 0} {$t < 8} {incr t} {
     }
 }
 
+# The merge stage of column c over tile column k lies in the vertical
+# channel east of the tile column, beside the route queues of tiles k and
+# k + 4, in a band of its own: the even columns, whose slots are in the
+# bottom row, in four bands below the grant stages, the odd columns in four
+# above them, column 0 or 1 nearest the central channel. A column's parts
+# then pass from channel to channel at the band's height, so that the
+# eight columns spread over the tiles' M6 instead of crowding along the
+# central channel. The bands take the channel's east half, leaving the
+# west half to the buffers of the links that run up it.
+for {set k 1} {$k < 5} {incr k} {
+    set x0 [expr {(($channel_west($k) + $channel_east($k)) / 2) / $site_w * $site_w}]
+    set x1 $channel_east($k)
+    set south_top    [expr {$central_low - $used($k,south)}]
+    set north_bottom [expr {$central_high + $used($k,north)}]
+    set north_top    [expr {$north_low - $used($k,top)}]
+    set south_band [expr {$south_top / 4 / $row_h * $row_h}]
+    set north_band [expr {($north_top - $north_bottom) / 4 / $row_h * $row_h}]
+    for {set c 0} {$c < 8} {incr c} {
+        set band [expr {$c / 2}]
+        if {$c % 2} {
+            set y0 [expr {$north_bottom + $band * $north_band}]
+            set y1 [expr {$y0 + $north_band}]
+        } else {
+            set y1 [expr {$south_top - $band * $south_band}]
+            set y0 [expr {$y1 - $south_band}]
+        }
+        set boxes(merge_stage_${c}_[expr {$k - 1}]) [list [list $x0 $y0 $x1 $y1]]
+    }
+}
+
 for {set c 0} {$c < 8} {incr c} {
     set box [list [expr {$c * $die_w / 8}] $north_low [expr {($c + 1) * $die_w / 8}] \
                  [expr {$die_h - $port_rows * $row_h}]]
@@ -288,15 +294,15 @@ for {set c 0} {$c < 8} {incr c} {
     }
 }
 
-for {set c 0} {$c < 8} {incr c} {
+foreach unit [array names boxes merge_stage_*] {
     set rows 0.0
-    foreach box $boxes(column_merge_$c) {
+    foreach box $boxes($unit) {
         set rows [expr {$rows + [row_area {*}$box]}]
     }
-    set short [expr {[cell_area $cells(column_merge_$c)] - $merge_fill * $rows}]
+    set short [expr {[cell_area $cells($unit)] - $merge_fill * $rows}]
     if {$short > 0} {
-        utl::error FLW 306 [format "column_merge_$c needs %.0f um2 of cells more than\
-            its strip of the central channel holds at a fill of %.2f" $short $merge_fill]
+        utl::error FLW 306 [format "$unit needs %.0f um2 of cells more than\
+            its band of the vertical channel holds at a fill of %.2f" $short $merge_fill]
     }
 }
 
