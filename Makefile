@@ -65,7 +65,7 @@ early-block:
 # Every level is rebuilt to GDS from the committed files, signed off, and
 # held to the project's own checks. A level that cannot be built, or a check
 # that cannot run, fails the target.
-SIGNOFF_OWN_CHECKS := tile-scan-shift tile-vt-mix block-vt-mix block-flat-timing block-ir-placements
+SIGNOFF_OWN_CHECKS := tile-scan-shift block-scan-shift tile-vt-mix block-vt-mix block-flat-timing block-ir-placements
 
 .PHONY: signoff
 signoff:
