@@ -155,6 +155,68 @@ tile-scan-shift-fault: $(SCAN_BUILD)/fault/mcr_tile_cut.v $(SCAN_CELLS)
 	$(call sim_fault_verdict,$(SCAN_BUILD)/fault/scan.log,SCAN)
 
 # ---------------------------------------------------------------------------
+# Scan shift through the block's ports, top and tile netlists together
+# ---------------------------------------------------------------------------
+
+BLOCK_SCAN_BUILD    = $(CHECK_BUILD)/scan_block
+BLOCK_SCAN_NETLIST ?= $(CHECK_ROOT)/build/brezice_mcr/final/brezice_mcr.v
+BLOCK_SCAN_REPORT  ?= $(CHECK_ROOT)/build/brezice_mcr/reports/asap7/brezice_mcr/base/scan_chains.rpt
+BLOCK_SCAN_BENCH    = $(CHECK_ROOT)/tb/scan/brezice_mcr_scan_tb.sv
+BLOCK_SCAN_INPUTS   = $(BLOCK_SCAN_NETLIST) $(BLOCK_SCAN_REPORT) $(SCAN_NETLIST) $(SCAN_REPORT)
+
+# The layout files are checked here rather than named as prerequisites, so
+# that a missing one fails the check instead of starting a layout run.
+define block_scan_inputs
+	@for file in $(BLOCK_SCAN_INPUTS); do \
+	    test -f $$file || { echo "SCAN FAIL: no $$file, build the tile and block layouts first"; exit 1; }; \
+	done
+endef
+
+# $(call block_scan_run,BLOCK_NETLIST,TILE_NETLIST,DIR): the trace of both
+# netlists writes the chain table, and the simulation runs whenever it does.
+define block_scan_run
+	@mkdir -p $(3)
+	@rm -f $(3)/chains.f $(3)/chains.rpt $(3)/trace.log* $(3)/scan.log*
+	$(PYTHON) $(CHECK_ROOT)/scripts/scan_shift.py block --block-report $(BLOCK_SCAN_REPORT) --block-netlist $(1) \
+	    --tile-report $(SCAN_REPORT) --tile-netlist $(2) --cells $(SCAN_CELLS) $(XCHECK_ICG_MODEL) \
+	    --table $(3)/chains.rpt --output $(3)/chains.f > $(3)/trace.log 2>&1; echo $$? > $(3)/trace.log.status
+	@cat $(3)/trace.log
+	@test -f $(3)/chains.f || { echo "SCAN FAIL: the trace of the netlists wrote no chain table"; exit 1; }
+	cd $(CHECK_ROOT) && $(CHECK_SIM) --timescale 1ns/1ps $(SCAN_CELLS) $(XCHECK_ICG_MODEL) $(2) $(1) $(BLOCK_SCAN_BENCH) \
+	    --top brezice_mcr_scan_tb -f $(3)/chains.f +seed=1 > $(3)/scan.log 2>&1; echo $$? > $(3)/scan.log.status
+endef
+
+.PHONY: block-scan-shift block-scan-shift-fault
+block-scan-shift: $(SCAN_CELLS)
+	$(block_scan_inputs)
+	$(call block_scan_run,$(BLOCK_SCAN_NETLIST),$(SCAN_NETLIST),$(BLOCK_SCAN_BUILD))
+	$(call sim_verdict,$(BLOCK_SCAN_BUILD)/scan.log,SCAN)
+	@test "$$(cat $(BLOCK_SCAN_BUILD)/trace.log.status)" = 0 || { echo "SCAN FAIL: the trace of the netlists failed"; exit 1; }
+
+# Bad input: top chain 100 cut in a copy of the block netlist and tile chain
+# 4 in a copy of the tile netlist. Exactly bit 100 and bit 12t + 4 of each
+# tile must fail, in the trace and in the simulation.
+BLOCK_SCAN_FAULT_DIR    = $(BLOCK_SCAN_BUILD)/fault
+BLOCK_SCAN_FAULT_CHAINS = 4 16 28 40 52 64 76 88 100
+
+block-scan-shift-fault: $(SCAN_CELLS)
+	$(block_scan_inputs)
+	@mkdir -p $(BLOCK_SCAN_FAULT_DIR)
+	$(PYTHON) $(CHECK_ROOT)/scripts/scan_shift.py cut --report $(BLOCK_SCAN_REPORT) --netlist $(BLOCK_SCAN_NETLIST) \
+	    --chain 100 --output $(BLOCK_SCAN_FAULT_DIR)/brezice_mcr_cut.v
+	$(PYTHON) $(CHECK_ROOT)/scripts/scan_shift.py cut --report $(SCAN_REPORT) --netlist $(SCAN_NETLIST) \
+	    --chain 4 --output $(BLOCK_SCAN_FAULT_DIR)/mcr_tile_cut.v
+	$(call block_scan_run,$(BLOCK_SCAN_FAULT_DIR)/brezice_mcr_cut.v,$(BLOCK_SCAN_FAULT_DIR)/mcr_tile_cut.v,$(BLOCK_SCAN_FAULT_DIR))
+	$(call sim_fault_verdict,$(BLOCK_SCAN_FAULT_DIR)/scan.log,SCAN)
+	@test "$$(cat $(BLOCK_SCAN_FAULT_DIR)/trace.log.status)" != 0 || { echo "SCAN: the trace did not find the cuts"; exit 1; }
+	@failing="$$(sed -n 's/^SCAN FAIL chain \([0-9]*\):.*/\1/p' $(BLOCK_SCAN_FAULT_DIR)/scan.log | xargs)"; \
+	if test "$$failing" = "$(BLOCK_SCAN_FAULT_CHAINS)"; then \
+	    echo "SCAN: exactly the cut chains $$failing fail"; \
+	else \
+	    echo "SCAN: chains '$$failing' fail, expected $(BLOCK_SCAN_FAULT_CHAINS)"; exit 1; \
+	fi
+
+# ---------------------------------------------------------------------------
 # Vt mix
 # ---------------------------------------------------------------------------
 
