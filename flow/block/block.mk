@@ -222,11 +222,25 @@ block-route: $(BLOCK_RESULTS)/5_route.odb
 BLOCK_FINAL := $(BLOCK_BUILD)/final
 BLOCK_TILE_GDS ?= $(BLOCK_ROOT)/build/mcr_tile/final/mcr_tile.gds
 
+# The ECO takes the place of the flow's metal fill step, which the block
+# does not use, so the final report reads its database as 6_1_fill. It
+# repairs the functional mode at the margins below, in ps.
+BLOCK_ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=0
+
+$(BLOCK_STAMPS)/eco.sha: block-stamps-force
+	$(call block_stamp,$(BLOCK_MK_DIR)/config.mk $(BLOCK_MK_DIR)/eco.tcl $(BLOCK_SDC),$(LAYOUT_EXE) $(BLOCK_ECO_SETTINGS))
+
+$(BLOCK_RESULTS)/6_1_fill.odb: $(BLOCK_RESULTS)/5_route.odb $(BLOCK_STAMPS)/eco.sha
+	$(BLOCK_FLOW) $(BLOCK_ECO_SETTINGS) run RUN_SCRIPT=$(BLOCK_MK_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_1_eco
+
+.PHONY: block-eco
+block-eco: $(BLOCK_RESULTS)/6_1_fill.odb
+
 $(BLOCK_STAMPS)/finish.sha: block-stamps-force
 	$(call block_stamp,$(BLOCK_MK_DIR)/config.mk $(BLOCK_MK_DIR)/final_layers.tcl,$(LAYOUT_EXE))
 
-$(BLOCK_RESULTS)/6_final.def: $(BLOCK_RESULTS)/5_route.odb $(BLOCK_STAMPS)/finish.sha $(BLOCK_TILE_GDS)
-	$(BLOCK_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$(BLOCK_RESULTS)/6_final.def: $(BLOCK_RESULTS)/6_1_fill.odb $(BLOCK_STAMPS)/finish.sha $(BLOCK_TILE_GDS)
+	$(BLOCK_FLOW) do-6_final.sdc do-6_report
 	$(BLOCK_FLOW) do-gds
 
 $(BLOCK_FINAL)/brezice_mcr.def: $(BLOCK_RESULTS)/6_final.def
@@ -274,6 +288,22 @@ $(BLOCK_VIEWS)/brezice_mcr.lef: $(BLOCK_VIEWS)/brezice_mcr_slow.lib
 
 .PHONY: block-views
 block-views: $(BLOCK_VIEWS)/brezice_mcr.lef $(BLOCK_VIEWS)/brezice_mcr_slow.lib $(BLOCK_VIEWS)/brezice_mcr_fast.lib
+
+# ----------------------------------------------------------------------------
+# Layout picture of the routed block
+# ----------------------------------------------------------------------------
+
+# At 0.7 um a pixel the picture stays under 300 kB.
+$(BLOCK_PICTURES)/brezice_mcr.png: $(BLOCK_FINAL)/brezice_mcr.def $(BLOCK_ROOT)/scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PNG_RESOLUTION=0.7 PNG_FILE=$(@D)/brezice_mcr.new.png DEF_FILE=$< \
+	    LEF_FILES='$(BLOCK_LEFS)' \
+	    openroad -no_init -no_splash -threads $(BLOCK_THREADS) -exit $(BLOCK_ROOT)/scripts/layout_picture.tcl
+	@test $$(stat -c %s $(@D)/brezice_mcr.new.png) -lt 300000 || { echo "picture: $@ would be 300 kB or more"; exit 1; }
+	mv $(@D)/brezice_mcr.new.png $@
+
+.PHONY: block-picture
+block-picture: $(BLOCK_PICTURES)/brezice_mcr.png
 
 # ----------------------------------------------------------------------------
 # Placed DEF for the early sign-off
