@@ -8,7 +8,9 @@ BLOCK_ROOT    := $(abspath $(BLOCK_MK_DIR)/../..)
 
 include $(BLOCK_ROOT)/tools/tools.mk
 
-BLOCK_THREADS   ?= 4
+# The layout repeats exactly only at a fixed thread count; the recorded
+# block runs used 10.
+BLOCK_THREADS   ?= 10
 BLOCK_BUILD     ?= $(BLOCK_ROOT)/build/brezice_mcr
 BLOCK_FILE_LIST ?= $(BLOCK_ROOT)/design/brezice_mcr.f
 BLOCK_SDC       ?= $(BLOCK_ROOT)/constraints/brezice_mcr_func.sdc
@@ -224,8 +226,11 @@ BLOCK_TILE_GDS ?= $(BLOCK_ROOT)/build/mcr_tile/final/mcr_tile.gds
 
 # The ECO takes the place of the flow's metal fill step, which the block
 # does not use, so the final report reads its database as 6_1_fill. It
-# repairs the functional mode at the margins below, in ps.
-BLOCK_ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=0
+# repairs setup in the functional mode and hold in both modes at the margins
+# below, in ps. At a setup margin of 10 ps the block's sign-off run B2 still
+# missed by 9.8 ps, 17 ps below the flow's own figure, so the margin holds
+# that gap and more.
+BLOCK_ECO_SETTINGS = ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=10
 
 $(BLOCK_STAMPS)/eco.sha: block-stamps-force
 	$(call block_stamp,$(BLOCK_MK_DIR)/config.mk $(BLOCK_MK_DIR)/eco.tcl $(BLOCK_SDC),$(LAYOUT_EXE) $(BLOCK_ECO_SETTINGS))

@@ -22,11 +22,21 @@ proc extract_routed {} {
     read_spef $::env(RESULTS_DIR)/6_1_eco.spef
 }
 
-# Setup is judged at the slow corner and hold at the fast one, each against
-# the margin that the ECO keeps in hand.
+# Setup is judged at the slow corner in the functional mode, and hold at
+# both corners with scan_en free, so that the shift paths count too: the
+# block's run B2 missed hold by 3.7 ps at the slow corner in the shift mode
+# (scan_in to SI), which a check at the fast corner alone did not see. Each
+# is judged against the margin that the ECO keeps in hand.
+proc hold_slack {} {
+    unset_case_analysis [get_ports scan_en]
+    set hold [worst_slack -min]
+    set_case_analysis 0 [get_ports scan_en]
+    return $hold
+}
+
 proc eco_misses {setup_margin hold_margin} {
     set setup [worst_slack -max -corner slow]
-    set hold  [worst_slack -min -corner fast]
+    set hold  [hold_slack]
     set slew  [sta::max_slew_violation_count]
     set cap   [sta::max_capacitance_violation_count]
     puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps, slew %d, capacitance %d" $setup $hold $slew $cap]
@@ -60,8 +70,10 @@ if {[eco_misses $setup_margin $hold_margin]} {
         repair_design
     }
     repair_timing -setup -setup_margin $setup_margin -sequence {size vt_swap swap}
-    if {[worst_slack -min -corner fast] < $hold_margin} {
+    if {[hold_slack] < $hold_margin} {
+        unset_case_analysis [get_ports scan_en]
         repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+        set_case_analysis 0 [get_ports scan_en]
     }
 
     foreach inst [$block getInsts] {
