@@ -11,7 +11,9 @@ TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # Commands
 # ---------------------------------------------------------------------------
 
-TOOL_THREADS ?= 6
+# The layout repeats exactly only at a fixed thread count; the recorded
+# tile runs used 10.
+TOOL_THREADS ?= 10
 
 SYNTHESIS_EXE   = gatesyn
 LAYOUT_EXE      = /usr/local/bin/laypnr
