@@ -263,7 +263,7 @@ define flat_run
 	MCR_MODE=$(1) MCR_CORNER=$(2) MCR_LIBERTY="$(call FLAT_LIBS,$(3))" \
 	    MCR_TILE_NETLIST=$(SIGNOFF_TILE)/layout/final.v MCR_BLOCK_NETLIST=$(SIGNOFF_BLOCK)/layout/final.v \
 	    MCR_TILE_SPEF=$(SIGNOFF_TILE)/parasitics/$(4).spef MCR_BLOCK_SPEF=$(SIGNOFF_BLOCK)/parasitics/$(4).spef \
-	    MCR_SDC=$(CHECK_ROOT)/constraints/brezice_mcr_$(1).sdc MCR_REPORT=$(5) $(6) \
+	    MCR_SDC="$(CHECK_ROOT)/constraints/brezice_mcr_$(1).sdc $(CHECK_ROOT)/constraints/brezice_mcr_flat.sdc" MCR_REPORT=$(5) $(6) \
 	    $(LAYOUT_EXE) -no_splash -threads $(CHECK_THREADS) -exit $(CHECK_ROOT)/scripts/flat_timing.tcl \
 	    > $(5:.rpt=.log) 2>&1; echo $$? > $(5:.rpt=.log).status
 	@grep -E '^(FLAT|  )' $(5:.rpt=.log) | tail -n 24
