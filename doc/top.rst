@@ -8,9 +8,10 @@ Brezice-MCR top microarchitecture
 =================================
 
 The top connects the eight tiles to the eight column buses. Each tile has a
-grant stage beside it, and each column has a slice in the central channel
-that holds the credit counts of its eight ports, an output buffer and the
-column output register. This document gives the cycle-by-cycle rules of the
+grant stage beside it, and each column has a slice in the north channel,
+under the column's pins, that holds the credit counts of its eight ports,
+the output buffer's pointers and tags and the column output register, and a
+column input merged in four stages, one over each tile column. This document gives the cycle-by-cycle rules of the
 request, grant and column path, which the protocol models check and the RTL
 implements, and then the resets, the ring agent and the column output
 buffer.
@@ -287,10 +288,18 @@ straight into the register because the buffer is empty is written as well
 and advances both pointers, so its copy is never read, and the write
 enables do not depend on ``col_ready``.
 
-The column input is the merge of the eight switch input registers, a module
-of its own in the slice that the layout places in the central channel over
-the tile with the column's slots. The rest of the slice lies in the north
-channel under the column's pins.
+The column input is the OR of the eight switch input registers, each gated
+by its tile's select of the column, built as a chain of four merge stages
+(``mcr_merge_stage``), one for each tile column. The stage over tile column
+k takes the flits of tiles k and k + 4 and the parts merged in the tile
+columns west and east of it, and passes the result on towards tile column
+c / 2, whose tiles hold the slots of column c; the stage there gives the
+column input. The stages hold no register, so the pipeline of section 1 is
+unchanged. Each stage is a module kept through synthesis, and the layout
+places it in a band of the vertical channel east of its tile column, so that
+the eight columns' parts cross the block at eight heights over the tiles'
+M6 instead of along the central channel. The rest of the slice lies in the
+north channel under the column's pins.
 
 Beside the slots, a tag of 5 bits for each place holds the port within the
 column and the VC. A grant writes the tags of the L places that it reserves,
