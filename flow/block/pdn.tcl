@@ -44,20 +44,15 @@ set column_pitch [expr {($column_3 - $column_0) / 3}]
 set m7_pitch     [expr {round($column_pitch / 8 * 1000) / 1000.0}]
 set m7_offset    [expr {$column_0 / 2 - $m7_spacing / 2 - $m7_width / 2}]
 
-# Two further M8 pairs over the central channel, where the switch is
-set channel_pitch  [expr {($central_high - $central_low) / 2}]
-set channel_offset [expr {$central_low + $channel_pitch / 2 - $top_spacing / 2 - $top_width / 2}]
-
-# The north channel, with the column output buffers, gets a pair of its own
-# unless a bump row's pair already lies within it.
-set north_pairs 1
-for {set y $bump_first} {$y < $die_high} {set y [expr {$y + $bump_pitch}]} {
-    if {$y - $top_spacing / 2 - $top_width >= $north_low
-        && $y + $top_spacing / 2 + $top_width <= $die_high} {
-        set north_pairs 0
-    }
-}
-set north_offset [expr {($north_low + $die_high) / 2 - $top_spacing / 2 - $top_width / 2}]
+# M8 and M9 carry power only, so they take a pair every quarter of the bump
+# pitch, one on each bump row and column and three between. With pairs on
+# the bump rows and columns alone (run P13) the top's own drop at the
+# virus power was 4.9% on VDD and 5.2% on VSS against 1.6%, at least 12 mV
+# of it already on the M8 and M9 mesh, whose pairs were fed by a bump of
+# their rail only every 96 um. The denser mesh also covers the central and
+# north channels, which had pairs of their own before.
+set mesh_pitch  [expr {$bump_pitch / 4}]
+set mesh_offset [expr {fmod($top_offset, $mesh_pitch)}]
 
 # ----------------------------------------------------------------------------
 # Grid
@@ -72,19 +67,10 @@ add_pdn_stripe -grid block -layer M7 -width $m7_width -spacing $m7_spacing \
     -pitch $m7_pitch -offset $m7_offset -starts_with POWER
 
 add_pdn_stripe -grid block -layer M8 -width $top_width -spacing $top_spacing \
-    -pitch $bump_pitch -offset $top_offset -starts_with POWER
-add_pdn_stripe -grid block -layer M8 -width $top_width -spacing $top_spacing \
-    -pitch $channel_pitch -offset $channel_offset -number_of_straps 2 \
-    -starts_with POWER
-
-if {$north_pairs} {
-    add_pdn_stripe -grid block -layer M8 -width $top_width -spacing $top_spacing \
-        -pitch [expr {$die_high - $north_low}] -offset $north_offset -number_of_straps 1 \
-        -starts_with POWER
-}
+    -pitch $mesh_pitch -offset $mesh_offset -starts_with POWER
 
 add_pdn_stripe -grid block -layer M9 -width $top_width -spacing $top_spacing \
-    -pitch $bump_pitch -offset $top_offset -starts_with POWER
+    -pitch $mesh_pitch -offset $mesh_offset -starts_with POWER
 
 # Cut pitches above M6 keep to the via spacing rules of the kit.
 add_pdn_connect -grid block -layers {M1 M2}
