@@ -27,10 +27,34 @@ proc extract_routed {} {
 # block's run B2 missed hold by 3.7 ps at the slow corner in the shift mode
 # (scan_in to SI), which a check at the fast corner alone did not see. Each
 # is judged against the margin that the ECO keeps in hand.
-proc hold_slack {} {
+#
+# The flow's constraints make the scan ports false paths in the functional
+# mode, so their hold, which is the shift mode's, is judged with those
+# exceptions taken off. Repaired in the tree's stage instead, the scan inputs'
+# hold buffers crowded the south edge beside the scan ports, and detailed
+# routing of run P15 stopped converging there.
+# Their setup stays a false path, since the shift mode's period is ten times
+# the core's.
+proc shift_paths_on {} {
     unset_case_analysis [get_ports scan_en]
-    set hold [worst_slack -min]
+    unset_path_exceptions -from [get_ports {scan_in[*]}]
+    unset_path_exceptions -to [get_ports {scan_out[*]}]
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+    set_false_path -setup -to [get_ports {scan_out[*]}]
+}
+
+proc shift_paths_off {} {
+    unset_path_exceptions -setup -from [get_ports {scan_in[*]}]
+    unset_path_exceptions -setup -to [get_ports {scan_out[*]}]
+    set_false_path -from [get_ports {scan_in[*]}]
+    set_false_path -to [get_ports {scan_out[*]}]
     set_case_analysis 0 [get_ports scan_en]
+}
+
+proc hold_slack {} {
+    shift_paths_on
+    set hold [worst_slack -min]
+    shift_paths_off
     return $hold
 }
 
@@ -71,9 +95,9 @@ if {[eco_misses $setup_margin $hold_margin]} {
     }
     repair_timing -setup -setup_margin $setup_margin -sequence {size vt_swap swap}
     if {[hold_slack] < $hold_margin} {
-        unset_case_analysis [get_ports scan_en]
+        shift_paths_on
         repair_timing -hold -hold_margin $hold_margin -hold_missed_only
-        set_case_analysis 0 [get_ports scan_en]
+        shift_paths_off
     }
 
     foreach inst [$block getInsts] {
