@@ -259,7 +259,7 @@ FLAT_SKEW     = MCR_SKEW_BLOCK_PS=100 MCR_SKEW_TILE_PS=80
 
 # $(call flat_run,MODE,CORNER,LIB_CORNER,SPEF_CORNER,REPORT,LIMITS)
 define flat_run
-	@mkdir -p $(FLAT_BUILD)
+	@mkdir -p $(dir $(5))
 	MCR_MODE=$(1) MCR_CORNER=$(2) MCR_LIBERTY="$(call FLAT_LIBS,$(3))" \
 	    MCR_TILE_NETLIST=$(SIGNOFF_TILE)/layout/final.v MCR_BLOCK_NETLIST=$(SIGNOFF_BLOCK)/layout/final.v \
 	    MCR_TILE_SPEF=$(SIGNOFF_TILE)/parasitics/$(4).spef MCR_BLOCK_SPEF=$(SIGNOFF_BLOCK)/parasitics/$(4).spef \
