@@ -22,7 +22,9 @@ covers the scheduled column writes that replaced the two-segment column
 buffer after the top's first trial synthesis, and rows S9 to S13 come from
 a review of that change. Row S14 covers the move of the column buffers'
 slots into the tiles after the block's first layouts did not route, and
-rows S15 to S19 come from a review of that change.
+rows S15 to S19 come from a review of that change. Rows S20 to S22 come
+from the block's layouts and sign-off runs (run records of the block
+layout to GDS and sign-off).
 
 In the last column, "tile" and "block" name runs of the tile and block
 testbenches, and "model" names a protocol model run by ``make model``. The
@@ -240,10 +242,12 @@ S15   The read select fans out to   Major     fifo_read and fifo_empty      Tile
       131 bits in the tile and                get 300 ps outside and        the slow corner
       missed 220 ps by 10 ps in               fifo_out 250 ps, leaving
       the first tile layout.                  420 ps inside the tile.
-S16   The column merge to the       Major     fifo_in and fifo_write get    Not yet run: top layout
-      tile's store pins took about            550 ps outside the tile,      timing, flat timing
-      470 ps from the switch input            which leaves 170 ps for the
-      register against 400 ps.                bypass inside the tile.
+S16   The column merge to the       Major     fifo_in and fifo_write get    Block sign-off slack and
+      tile's store pins took about            550 ps outside the tile,      flat timing: the flit
+      470 ps from the switch input            which leaves 170 ps for the   paths through the merge
+      register against 400 ps.                bypass inside the tile.       stages miss by 9.8 ps
+                                                                            (run B2) and 3.1 ps (run
+                                                                            B4), open
 S17   fifo_out drives about 20 fF   Minor     A load of 20 fF on fifo_out   Tile layout
       of M7 from a lower tile.                in the tile's constraints.
 S18   The tile's virus must toggle  Major     The tile bench drives the     Tile ``virus``, tile
@@ -260,4 +264,20 @@ S20   The top's horizontal wiring   Major     The tile routes its signals   Tile
       channel and the half-height             are pins. This departs from
       bands (run P7, overflow                 the requirement that the top
       83,733).                                takes a third of M6.
+S21   Each column's input was one   Major     A merge stage over each tile  Block layouts P12 and
+      OR of all eight tiles'                  column ORs its two tiles'     P13, block bench (15
+      switch input registers, so              flits into the parts from     items) and four-state
+      every 131-bit flit bus ran              beyond it, towards the        check after the change
+      the block's width to eight              column's home tile column,
+      sinks, and detailed routing             placed in bands of the
+      left 49,659 to 92,697                   vertical channels
+      violations (runs P10 to                 (microarchitecture of the
+      P12).                                   top, section 6).
+S22   The top's own static drop at  Major     Open. M8 and M9 carry pairs   Block sign-off ir, runs
+      the virus was 4.9% against              every quarter of the bump     B3 and B4 (not met)
+      1.6% with M8 and M9 pairs               pitch (run P14), which gave
+      only on the bump rows and               2.6%; denser pairs did not
+      columns (run B2), since a               route (runs P15, P17).
+      pair met a bump of its own
+      rail only every 96 um.
 ====  ============================  ========  ============================  ==========================

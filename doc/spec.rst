@@ -571,9 +571,9 @@ M5     vertical    Tile signals and straps, top signals in the channels
 M6     horizontal  Tile straps only, which are pins. Top signals over the whole
                    of every tile, between the straps, and in the channels.
 M7     vertical    Top signals and straps, over the tiles and in the channels
-M8     horizontal  Power only, straps on the bump rows and over the central
-                   channel
-M9     vertical    Power only, straps on the bump columns
+M8     horizontal  Power only, strap pairs every 12 um, one on each bump row
+M9     vertical    Power only, strap pairs every 12 um, one on each bump
+                   column
 =====  ==========  ==============================================================
 
 7 Power grid and IR drop
@@ -620,10 +620,15 @@ straps are needed. Every tile M6 strap is a pin, and the top's M6 wires run
 between them.
 
 The top grid has M7 straps, shared with signals, that reach down to the
-tiles' M6 pins, M8 and M9 straps on the bump rows and columns, M8 straps
-over the central channel, where the column merges and the switch buses'
-repeaters lie, and an M8 pair over the north channel, where no bump row
-falls. The column slices' eighths of the north channel are centred at
+tiles' M6 pins and to the rails of the channels, and M8 and M9 pairs of 1.6
+um straps 1.0 um apart every 12 um, a quarter of the bump pitch, one pair on
+each bump row and column. With pairs on the bump rows and columns alone,
+and M8 pairs over the central and north channels, the top's own drop at
+the virus power was 4.9% (block sign-off run B2), because a pair met a
+bump of its own rail only every 96 um; with pairs every 12 um it was 2.6%
+(run B3), still over the top's share of 1.6%. Pairs of 2.0 um every 8 um
+(runs P15 and P17) left detailed routing unconverged at the south edge of
+vertical channel 3 and are not used. The column slices' eighths of the north channel are centred at
 x = 24.73 + 49.45c um in run P9, 0.7 to 10.9 um east of the bump columns
 (x = 24 + 48c um).
 
@@ -983,7 +988,9 @@ in the central channel (308 tracks in the kit's track plan, shared with the
 rails and the cells' pins) and the north channel are not counted. The global
 route of run P9 still overflowed by 22,922, with its tightest area over the
 north-east corner of tile 0 (181% of what detailed routing can fill, 23% of
-the die above 100%), so the block's global route at zero overflow decides.
+the die above 100%). The block routed once each column's input was merged
+in four stages placed in bands of the vertical channels (run P13: global
+route 5 edges short after the tree, no detailed routing violation).
 
 12 Threshold voltage mix
 ========================
@@ -1036,8 +1043,8 @@ top exceed their tracks     run P7 against 1,626 tracks. M6 is left to the
                             (section 11.4) and is a deviation from the
                             specification's third of M6 (section 6.2). The
                             overflow of the placement-stage route fell from
-                            83,733 to 22,922 (run P9), and the block's
-                            global route decides.
+                            83,733 to 22,922 (run P9), and the block
+                            routed with the merge stages of run P13.
 The column buffers exceed   Every arrival at a column is scheduled at
 the top's room              grant, so each buffer is a FIFO with one writer
                             a cycle and no multiplexer before its slots
