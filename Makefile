@@ -48,6 +48,14 @@ own-checks: $(OWN_CHECKS)
 bench-block:
 	$(SIGNOFF) run signoff/brezice_mcr.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/brezice_mcr.bench
 
+# Line and branch coverage of each level's bench, run in CI from RTL freeze
+.PHONY: coverage-tile coverage-block
+coverage-tile:
+	$(SIGNOFF) run signoff/mcr_tile.toml -j $(SIGNOFF_JOBS) --only coverage --out build/signoff/mcr_tile.coverage
+
+coverage-block:
+	$(SIGNOFF) run signoff/brezice_mcr.toml -j $(SIGNOFF_JOBS) --only coverage --out build/signoff/brezice_mcr.coverage
+
 mutants-block:
 	$(SIGNOFF) run signoff/brezice_mcr.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/brezice_mcr.mutants
 
@@ -101,7 +109,8 @@ handoff-block: block-final block-views
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS := lock bench-tile mutants-tile bench-block mutants-block tile-ci early-tile early-block tile-equivalence tile-xcheck block-xcheck
+# Coverage joined at RTL freeze.
+CI_STEPS := lock bench-tile coverage-tile mutants-tile bench-block coverage-block mutants-block tile-ci early-tile early-block tile-equivalence tile-xcheck block-xcheck
 
 .PHONY: ci
 ci:
