@@ -38,6 +38,21 @@ block_place_3.rst (P4)            brezice_mcr  global route  -        -         
 block_place_3.rst (P7)            brezice_mcr  placement     -        -          -           83,733    -      5,786
 tile_signoff_3.rst (T5)           mcr_tile     final report  +22.2    0          -           3,993     0      4,402
 tile_signoff_3.rst (S7)           mcr_tile     signed off    +37.7    0          +10.0       -         0      4,371
+block_place_4.rst (P9)            brezice_mcr  global route  -        -          -           6,006     -      -
+block_place_4.rst (P10)           brezice_mcr  detail route  -        -          -           -         52,653 -
+block_place_4.rst (P11)           brezice_mcr  detail route  -        -          -           8,570     49,659 -
+block_place_4.rst (P12)           brezice_mcr  detail route  -        -          -           13,643    92,697 -
+block_place_4.rst (P13)           brezice_mcr  GDS           -49.1    -          +2.4        5 edges   0      -
+block_place_4.rst (E1)            brezice_mcr  ECO           +7.6     -          +2.4        -         0      -
+block_place_4.rst (B1)            brezice_mcr  sign-off      -54.4    -          -3.7        -         -      -
+block_place_4.rst (S8)            mcr_tile     signed off    +37.7    0          +10.0       -         0      4,371
+block_place_4.rst (B2)            brezice_mcr  sign-off      -9.8     -0.033 ns  -3.7        -         0      -
+block_place_4.rst (P14, E3)       brezice_mcr  ECO           +0.5     -          +10.1       -         0      -
+block_place_4.rst (B3)            brezice_mcr  sign-off      -3.0     -0.014 ns  -19.8       -         -      -
+block_place_4.rst (P15)           brezice_mcr  detail route  -        -          -           -         28-59  -
+block_place_4.rst (P17)           brezice_mcr  detail route  -        -          -           -         6-23   -
+block_place_4.rst (P14, E4)       brezice_mcr  ECO           +0.5     -          +10.1       -         0      -
+block_place_4.rst (B4)            brezice_mcr  sign-off      -3.1     -0.014 ns  +9.0        -         0      8,292
 ================================  ===========  ============  =======  =========  ==========  ========  =====  =========
 
 The sign-off tool keeps its own record of figures in ``signoff.csv`` here,

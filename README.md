@@ -14,55 +14,88 @@ counts for 64 outputs by four VCs, and loads the route tables over an 8-bit
 register ring. It is built in ASAP7 at 1.0 GHz at the slow corner as eight
 hardened tiles `mcr_tile` and a top `brezice_mcr`.
 
-![Routed tile mcr_tile, 77.76 um square](doc/images/mcr_tile.png)
+![Routed block brezice_mcr, 395.6 um by 192.2 um](doc/images/brezice_mcr.png)
 
-The picture shows the routed tile, drawn by `make tile-picture` from the final
-DEF; the three strap pairs of the M6 band along the north edge are visible.
+The picture shows the routed block of run P14 with its ECO (E4), drawn by
+`make block-picture` from the final DEF: the eight tiles in two rows, the
+top's cells in the 12 um channels between them, and the M7, M8 and M9
+straps of the power grid over everything.
+
+![Routed tile mcr_tile, 84.24 um square](doc/images/mcr_tile.png)
+
+The tile (run T5), drawn by `make tile-picture`: its M6 strap pins, with M6
+between them left to the top over the whole tile.
 
 ## Status
 
-The block is **not signed off**. Each tile now holds the buffer slots of one
-column (the column store, `runs/block_place_3.rst`), because the top did not
-route with them (`runs/block_place_2.rst`). The tile was last signed off
-whole before that change (run S5, `runs/tile_signoff_2.rst`), and its layout
-with the store (run T4) routes clean at +21.2 ps but has had no sign-off
-run. The top fits its cell bound and passes its bench, and its placement's
-global route fell from 544,868 to 83,733 (run P7), which is still over
-capacity. So the block has no GDS and no whole sign-off run yet, and flat
-timing, block skew and the per-placement IR drop are not measured. RTL freeze is not declared. Open items are listed in
-`signoff/pending` and in the run table `runs/README.rst`.
+The tile `mcr_tile` is **signed off**: `signoff run signoff/mcr_tile.toml`
+gave SIGNOFF PASS on the layout of run T5, twice (runs S7 and S8,
+`runs/tile_signoff_3.rst` and `runs/block_place_4.rst`).
+
+The block `brezice_mcr` is **not signed off**. It is routed to GDS from the
+committed scripts, merged with the tile GDS, and its whole sign-off run B4
+(`runs/block_place_4.rst`) gave SIGNOFF FAIL with 26 checks passed and three
+failed: setup (-3.1 ps), the top's static IR drop (2.6% against 1.6%) and
+levels (the tile's GDS had been written again after its run, section 5 of
+that record). Every miss is listed in
+`signoff/pending` with its figure, and in the run table `runs/README.rst`.
+
+RTL freeze is declared at commit 0ad40b2 ("Merge each column's input in four
+stages, one per tile column"), the last RTL change, made because the block
+did not route (runs P10 to P12). From the freeze on, an RTL change needs a
+reason from a report, a review or a failing test, recorded in `runs/`, and
+CI runs coverage at both levels.
+
+Still open:
+
+- Block setup at the slow corner, -3.1 ps on 8 flit paths from tile 4's
+  route queue through the merge stages of column 6 (run B4), and -2.8 ps in
+  flat timing. Hold passes everywhere.
+- The top's own static drop, 2.58% and 2.63% against 1.6% with M8 and M9
+  pairs every 12 um; denser pairs did not route (runs P15, P17). The
+  block's IR run gave the tiles no current of their own, so the drop at
+  the top and at each tile placement is low; the per-placement check
+  passes at 0.85% to 1.34% only on that basis.
+- Levels: the tile's run on the GDS that the block merges (tile run S9) and
+  the block's levels check after it; see the run table.
+- The tile's GDS is written again, with a new date in its header, whenever
+  its make rule runs, so a tile sign-off run must follow the last write.
+- Block mutant survivors (three of all 30, three of the control set) have
+  no better test yet; the check passes at 27 of 30.
+- The protocol models' counterexamples have no block bench run yet.
 
 ## Targets and results
 
-Each figure names the run that gave it. "Tile" runs are `signoff run
-signoff/mcr_tile.toml`, with `--only` where given. The tile figures from
-runs S4 and S5 are of the tile before the column store was added.
+Each figure names the run that gave it. Tile runs are `signoff run
+signoff/mcr_tile.toml` and block runs `signoff run signoff/brezice_mcr.toml`,
+with `--only` where given; the project's own checks are make targets.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile clock, setup at SS | 1.0 GHz, slack >= 0 | +61.1 ps | tile whole runs S4 and S5, `runs/tile_signoff_2.rst` |
-| Tile hold at FF | slack >= 0 | +8.8 ps | same |
-| Tile clock skew | 80 ps (target 60) | 17.4 ps | same |
-| Tile clock slew at TT | 60 ps | 29.6 ps | same |
-| Tile port skew | 5% of period | 9.5 ps | same |
-| Tile static IR drop | 0.8% of 0.7 V | 0.40% (2.8 mV) at 4.83 mW virus power | same |
-| Tile flits per 1,000 cycles (virus) | at least 990 | 1000 | same, bench run `virus` |
-| Tile first branch latency | at most 12 cycles | 10 (three-flit packet, L + 7) | same, bench run `latency` |
-| Tile 64-way single-VC broadcast | 3k cycles a packet | 192 cycles a packet | same, bench run `broadcast`; one VC then idles 7 cycles between packets, derived in the tile microarchitecture, section 4 |
-| Tile SLVT share | at most 35% | 7.3%, flops and clock cells LVT | `make tile-vt-mix` on the final DEF of S4 |
-| Tile instances | 24,000 (estimate) | 16,983 synthesized, 19,438 placed with taps | tile whole run S5 |
-| Tile starting utilization | 52% | 52.5% | tile flow, floorplan (`runs/tile_outline.rst`) |
-| Top cells | 48,000 logic cells at most (16,000 estimate) | 42,758 | block flow synthesis, run P4 (`runs/block_place_3.rst`) |
-| Top scan chains | at most 600 flops | 487 in each of 31 clk chains before the column store | block run P2, scan stitch |
-| Block flits per 1,000 cycles | at least 990 | 990 | block bench, run `virus` (`make bench-block`) |
-| Block first branch latency | at most 12 cycles | 12 (three-flit packet, L + 9) | block bench, run `latency` |
-| Block mutants | 26 of 30 | 27 of 30 | `make mutants-block` |
-| Tile clock pins from the block's root | within 20 ps | 6.8 ps after the clock tree | block run P3 |
-| Block setup after the clock tree | slack >= 0 | -204 ps (open) | block run P3 |
-| Block global route | no overflow | 479,099 overflow edges, M6 at 111% (open); 83,733 at placement with the column store | block runs P3 and P7 |
-| Block detailed route | no violation | stopped with 3.29 million (open) | block run D1 |
-| Block skew, flat timing | 100 ps | not measured | |
-| Block static IR drop | 1.6% of 0.7 V (top share) | not measured | |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | tile whole runs S7 and S8 on layout T5 (`runs/tile_signoff_3.rst`, `runs/block_place_4.rst`) |
+| Tile setup at SS / hold | slack >= 0 | +37.7 ps / +10.0 ps | same |
+| Tile static IR drop, own grid | 0.8% of 0.7 V | 0.64% VDD, 0.62% VSS at 7.73 mW virus power | same |
+| Tile line and branch coverage | 90% | 98.3% and 97.7% | tile run S7 |
+| Tile mutants | all caught | 30 of 30 | tile run S7 |
+| Block sign-off | SIGNOFF PASS | not signed off: slack and ir fail, 27 checks pass | block whole run B4 on layout P14 with ECO E4 (`runs/block_place_4.rst`) |
+| Block setup at SS (tiles by their views) | slack >= 0 | -3.1 ps, 8 of 16,375 endpoints (open) | block run B4 |
+| Block hold, every corner and mode | slack >= 0 | met | block run B4 |
+| Block static IR drop, top's own | 1.6% of 0.7 V | 2.58% VDD, 2.63% VSS at 55.4 mW top power (open) | block run B4 |
+| Block routing, DRC, LVS | no violation | none; LVS traces metal to pins (the kit has no LVS deck) | block run B4 |
+| Block line and branch coverage | 90% | 98.8% and 97.3% | block run B4; also `make coverage-block` in CI |
+| Block mutants | 26 of 30 | 27 of 30 (90%), control mutants 85%; survivors in `runs/block_place_4.rst` | block run B4 |
+| Flat timing, setup at SS, func | slack >= 0 | -2.8 ps, 12.3 ps in all (open) | `make block-flat-timing` on B4 and S8 |
+| Flat timing, hold at FF, func and shift | slack >= 0 | +6.5 ps in both | same |
+| Flat timing, setup at SS, shift | slack >= 0 | +177.9 ps | same |
+| Clock skew across the block (clk) | 100 ps | 56.1 ps at SS, 41.6 ps at FF | same |
+| Clock skew within each tile (clk) | 80 ps | 27.9 ps at SS, 19.6 ps at FF | same |
+| Drop at each tile placement, top plus tile | 2.4% at the virus power | 0.85% to 1.34%, maps in `runs/images` (tiles draw no current in the block's run, so these are low) | `make block-ir-placements` on B4 and S8 |
+| Drop at the top | 2.4% | 2.58% and 2.63% (open) | same |
+| SLVT share | at most 35% | tile 23.6%, top 16.8%, whole block 22.0% | `make tile-vt-mix block-vt-mix` on T5 and P14 |
+| Scan shift through every chain | no mismatch | tile 12 chains (6,635 flops), block 128 chains (60,032 flops) pass | `make tile-scan-shift block-scan-shift` on T5 and P14 |
+| Block flits per 1,000 cycles | at least 990 | 990 | block bench, run `virus` (block run B4) |
+| Block first branch latency | at most 12 cycles | 12 (three-flit packet, L + 9) | block bench, run `latency` (block run B4) |
+| Tile clock pins from the block's root | within 20 ps | 16.0 ps after the tree (flow report) | layout P14 |
 
 ## Building and testing
 
@@ -70,24 +103,40 @@ The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, which also gives their versions and which tool runs each
 step. OpenROAD-flow-scripts and the ASAP7 platform are taken from `$FLOW_HOME`.
+Only SIGNOFF PASS from `signoff` is signed off; the project's own checks
+stand beside it and do not replace any of its checks.
 
 The test command, which CI runs, is:
 
     make ci
 
-It runs the lock comparison, the tile and block benches and their mutants,
-the tile flow through placement with its checks, `signoff run --early` on the
-placed tile and on the block's synthesized netlist, the equivalence check of
-the placed tile netlist and the four-state reset check at both levels. Open
-items leave a sign-off run open rather than failed only while they are listed
-in `signoff/pending`. `make` builds the tile through placement, `make tile-final` to GDS,
-`make tile-views` writes the abstract and Liberty views, `make block-route`
-takes the block as far as detailed routing, and `make model` runs the
-protocol models outside CI. `make signoff` rebuilds both levels, signs them
-off and runs the project's own checks (scan shift, Vt mix, flat timing with
-skew, IR drop at each placement); `make handoff` collects each level's GDS,
-LEF, Liberty, netlist, SPEF and SDC into `build/handoff`. Both run outside
-CI, and both stop at the block's routing today.
+It runs the lock comparison, the tile and block benches, their line and
+branch coverage and their mutants, the tile flow through placement with its
+checks, `signoff run --early` on the placed tile and on the block's
+synthesized netlist, the equivalence check of the placed tile netlist and
+the four-state reset check at both levels. Open items leave a sign-off run
+open rather than failed only while they are listed in `signoff/pending`.
+
+Outside CI:
+
+- `make` builds the tile through placement, `make tile-final` to GDS and
+  `make tile-views` its abstract and per-corner Liberty views.
+- `make block-final` builds the block from synthesis to its merged GDS,
+  with the timing ECO on the routed database as a stage of its own
+  (`make block-eco`); `make block-views` and `make block-picture` follow.
+  The layouts repeat exactly at a fixed thread count; the recorded runs
+  used 10 (`TOOL_THREADS`, `BLOCK_THREADS`).
+- `make signoff` rebuilds both levels to GDS, runs the whole sign-off of
+  each, and then the project's own checks: scan shift through every chain
+  at both levels (`tile-scan-shift`, `block-scan-shift`), the SLVT share
+  (`tile-vt-mix`, `block-vt-mix`), flat timing of the whole block with the
+  skew within each tile and across the block (`block-flat-timing`), and the
+  drop at each tile placement and at the top with an IR map of each
+  (`block-ir-placements`). Each fails the target where it misses, and each
+  has a `-fault` target that feeds it a bad input and must fail.
+- `make handoff` collects each level's GDS, LEF, Liberty, netlist, SPEF and
+  SDC into `build/handoff`.
+- `make model` runs the protocol models.
 
 ## Documents
 
