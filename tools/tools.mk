@@ -11,8 +11,8 @@ TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # Commands
 # ---------------------------------------------------------------------------
 
-# The layout repeats exactly only at a fixed thread count; the recorded
-# tile runs used 10.
+# The layout repeats exactly only at a fixed thread count. The tile's run S8
+# used 10 and gave the figures of S7, which used 6.
 TOOL_THREADS ?= 10
 
 SYNTHESIS_EXE   = gatesyn
