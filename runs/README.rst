@@ -53,6 +53,8 @@ block_place_4.rst (P15)           brezice_mcr  detail route  -        -         
 block_place_4.rst (P17)           brezice_mcr  detail route  -        -          -           -         6-23   -
 block_place_4.rst (P14, E4)       brezice_mcr  ECO           +0.5     -          +10.1       -         0      -
 block_place_4.rst (B4)            brezice_mcr  sign-off      -3.1     -0.014 ns  +9.0        -         0      8,292
+block_place_4.rst (B5)            brezice_mcr  power, ir     -        -          -           -         -      -
+block_place_4.rst (S9)            mcr_tile     signed off    +37.7    0          +10.0       -         0      4,371
 ================================  ===========  ============  =======  =========  ==========  ========  =====  =========
 
 The sign-off tool keeps its own record of figures in ``signoff.csv`` here,

@@ -160,6 +160,7 @@ B1     P13, no ECO     Whole run. Setup -54.4 ps (124 of 16,375 endpoints), shif
 B2     P13 with E1     Whole run: 26 passed; failed slack, ir, levels, record.
 B3     P14 with E3     ``--only power,ir,slack``: slack and ir failed.
 B4     P14 with E4     Whole run, ``--record``: 26 passed; failed slack, ir, levels.
+B5     P14 with E4     ``--only power,ir``, each tile at 7.729 mW: ir open (listed).
 =====  ==============  =================================================================
 
 B1 reported ``scan_in`` and the sticky error flags as unlisted crossings,
@@ -271,7 +272,7 @@ die's 800 windows, as the tool draws them.
 The levels miss is the tile's GDS, not its layout: the tile's GDS was
 written again from the same database after run S8, with a new date in its
 header, so S8 no longer judged the file that the block merges. The tile's
-run S9 on that file follows in section 7. The block's IR run gave each tile
+run S9 on that file follows in section 8. The block's IR run gave each tile
 no power of its own (``u_tile0`` to ``u_tile7`` at 0 W in its power list),
 so the drop at the top and at the tile placements counts only the top's
 55.4 mW. The tool's help gives a hardened block's own run as the default
@@ -309,3 +310,39 @@ The flat setup miss is the same flit path as B4's. Flat hold (+6.5 ps) is
 below the tile's own +10.0 ps, by about the 4 to 6 ps that the sign-off
 tool's closing notes give for hold inside a block timed flat. The per-placement drops are low for
 the reason given in section 5.
+
+7 Drop with the tiles' own power (run B5)
+=========================================
+
+The block's configuration now gives each tile its own virus power from the
+tile's runs S7 and S8, 7.729 mW (``macro_mw.mcr_tile``), and run B5
+(``--only power,ir``) repeated the power and drop on the layout of B4. The
+block drew 117.2 mW (55.4 mW before)::
+
+    fail drop/VDD: 3.2113 % (at most 1.6), 22.5 mV at rebuffer6086 (395.118, 62.37)
+    fail drop/VSS: 3.1971 % (at most 1.6), 22.4 mV at rebuffer14991 (192.564, 112.32)
+
+``make block-ir-placements`` on B5 and the tile's run S8, against 2.4% at
+the virus power for the sum of the two levels' drops::
+
+    top      VDD  top  3.21%  tile  0.00%  total  3.21%  over
+    top      VSS  top  3.20%  tile  0.00%  total  3.20%  over
+    u_tile0  VDD  top  1.10%  tile  0.64%  total  1.74%  ok
+    u_tile3  VDD  top  1.54%  tile  0.64%  total  2.18%  ok
+    u_tile7  VSS  top  1.61%  tile  0.62%  total  2.23%  ok
+    (the other placements lie between) IR FAIL 2 placements or rails over the limit
+
+Every tile placement is within 2.4%, and the top's channels are not. The
+maps are ``runs/images/block_ir_*_b5.png``. The worst places are the east
+edge, 35 um beyond the last bump column, and the vertical channels, where
+the merge stages and their repeaters lie.
+
+8 Tile run S9 and the block's levels check
+==========================================
+
+``signoff run signoff/mcr_tile.toml -j 7`` on the tile GDS that the block
+merges gave SIGNOFF PASS mcr_tile, 28 checks passed, with the figures of S7
+and S8 (setup +37.7 ps, hold +10.0 ps, 7.729 mW). ``signoff run
+signoff/brezice_mcr.toml --only levels`` then passed (1 of 1 item). The
+block's other checks were not run again after S9; its last whole run is
+B4.

@@ -29,16 +29,19 @@ between them left to the top over the whole tile.
 ## Status
 
 The tile `mcr_tile` is **signed off**: `signoff run signoff/mcr_tile.toml`
-gave SIGNOFF PASS on the layout of run T5, twice (runs S7 and S8,
-`runs/tile_signoff_3.rst` and `runs/block_place_4.rst`).
+gave SIGNOFF PASS on the layout of run T5 three times (runs S7, S8 and S9,
+`runs/tile_signoff_3.rst` and `runs/block_place_4.rst`), last on the GDS
+that the block merges.
 
 The block `brezice_mcr` is **not signed off**. It is routed to GDS from the
 committed scripts, merged with the tile GDS, and its whole sign-off run B4
 (`runs/block_place_4.rst`) gave SIGNOFF FAIL with 26 checks passed and three
-failed: setup (-3.1 ps), the top's static IR drop (2.6% against 1.6%) and
-levels (the tile's GDS had been written again after its run, section 5 of
-that record). Every miss is listed in
-`signoff/pending` with its figure, and in the run table `runs/README.rst`.
+failed: setup (-3.1 ps), the top's static IR drop (2.6% against 1.6%, 3.2%
+once the tiles' own power is counted, run B5) and levels, because the
+tile's GDS had been written again after its run; the tile's run S9 on that
+GDS passed and the block's levels check then passed (`--only levels`).
+Every open miss is listed in `signoff/pending` with its figure, and in the
+run table `runs/README.rst`.
 
 RTL freeze is declared at commit 0ad40b2 ("Merge each column's input in four
 stages, one per tile column"), the last RTL change, made because the block
@@ -51,13 +54,10 @@ Still open:
 - Block setup at the slow corner, -3.1 ps on 8 flit paths from tile 4's
   route queue through the merge stages of column 6 (run B4), and -2.8 ps in
   flat timing. Hold passes everywhere.
-- The top's own static drop, 2.58% and 2.63% against 1.6% with M8 and M9
-  pairs every 12 um; denser pairs did not route (runs P15, P17). The
-  block's IR run gave the tiles no current of their own, so the drop at
-  the top and at each tile placement is low; the per-placement check
-  passes at 0.85% to 1.34% only on that basis.
-- Levels: the tile's run on the GDS that the block merges (tile run S9) and
-  the block's levels check after it; see the run table.
+- The static drop in the top's grid, 3.2% on both rails against 1.6% with
+  each tile drawing its own power (run B5), with M8 and M9 pairs every 12
+  um; denser pairs did not route (runs P15, P17). Every tile placement is
+  within its 2.4% (1.74% to 2.23%).
 - The tile's GDS is written again, with a new date in its header, whenever
   its make rule runs, so a tile sign-off run must follow the last write.
 - Block mutant survivors (three of all 30, three of the control set) have
@@ -72,7 +72,7 @@ with `--only` where given; the project's own checks are make targets.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | tile whole runs S7 and S8 on layout T5 (`runs/tile_signoff_3.rst`, `runs/block_place_4.rst`) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | tile whole runs S7, S8 and S9 on layout T5 (`runs/tile_signoff_3.rst`, `runs/block_place_4.rst`) |
 | Tile setup at SS / hold | slack >= 0 | +37.7 ps / +10.0 ps | same |
 | Tile static IR drop, own grid | 0.8% of 0.7 V | 0.64% VDD, 0.62% VSS at 7.73 mW virus power | same |
 | Tile line and branch coverage | 90% | 98.3% and 97.7% | tile run S7 |
@@ -80,7 +80,7 @@ with `--only` where given; the project's own checks are make targets.
 | Block sign-off | SIGNOFF PASS | not signed off: slack and ir fail, 27 checks pass | block whole run B4 on layout P14 with ECO E4 (`runs/block_place_4.rst`) |
 | Block setup at SS (tiles by their views) | slack >= 0 | -3.1 ps, 8 of 16,375 endpoints (open) | block run B4 |
 | Block hold, every corner and mode | slack >= 0 | met | block run B4 |
-| Block static IR drop, top's own | 1.6% of 0.7 V | 2.58% VDD, 2.63% VSS at 55.4 mW top power (open) | block run B4 |
+| Block static IR drop, top's grid | 1.6% of 0.7 V | 3.21% VDD, 3.20% VSS at 117.2 mW with each tile's 7.73 mW (open); 2.58% and 2.63% with the top's 55.4 mW alone | block runs B5 and B4 |
 | Block routing, DRC, LVS | no violation | none; LVS traces metal to pins (the kit has no LVS deck) | block run B4 |
 | Block line and branch coverage | 90% | 98.8% and 97.3% | block run B4; also `make coverage-block` in CI |
 | Block mutants | 26 of 30 | 27 of 30 (90%), control mutants 85%; survivors in `runs/block_place_4.rst` | block run B4 |
@@ -89,8 +89,8 @@ with `--only` where given; the project's own checks are make targets.
 | Flat timing, setup at SS, shift | slack >= 0 | +177.9 ps | same |
 | Clock skew across the block (clk) | 100 ps | 56.1 ps at SS, 41.6 ps at FF | same |
 | Clock skew within each tile (clk) | 80 ps | 27.9 ps at SS, 19.6 ps at FF | same |
-| Drop at each tile placement, top plus tile | 2.4% at the virus power | 0.85% to 1.34%, maps in `runs/images` (tiles draw no current in the block's run, so these are low) | `make block-ir-placements` on B4 and S8 |
-| Drop at the top | 2.4% | 2.58% and 2.63% (open) | same |
+| Drop at each tile placement, top plus tile | 2.4% at the virus power | 1.74% to 2.23%, maps in `runs/images/block_ir_*_b5.png` | `make block-ir-placements` on B5 and S8 |
+| Drop at the top | 2.4% | 3.21% and 3.20% (open) | same |
 | SLVT share | at most 35% | tile 23.6%, top 16.8%, whole block 22.0% | `make tile-vt-mix block-vt-mix` on T5 and P14 |
 | Scan shift through every chain | no mismatch | tile 12 chains (6,635 flops), block 128 chains (60,032 flops) pass | `make tile-scan-shift block-scan-shift` on T5 and P14 |
 | Block flits per 1,000 cycles | at least 990 | 990 | block bench, run `virus` (block run B4) |
