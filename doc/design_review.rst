@@ -251,9 +251,9 @@ S16   The column merge to the       Major     fifo_in and fifo_write get    Bloc
 S17   fifo_out drives about 20 fF   Minor     A load of 20 fF on fifo_out   Tile layout
       of M7 from a lower tile.                in the tile's constraints.
 S18   The tile's virus must toggle  Major     The tile bench drives the     Tile ``virus``, tile
-      the store as the block does,            store in ``virus`` with one   power in its sign-off
-      or the tile's IR drop is                write a cycle and inverted    (not yet run on this
-      optimistic.                             data.                         layout)
+      the store as the block does,            store in ``virus`` with one   power and ir in its
+      or the tile's IR drop is                write a cycle and inverted    sign-off runs S7 to S9
+      optimistic.                             data.                         (7.729 mW, 0.64%)
 S19   Tile scan chains hold 589     Minor     None. The count is recorded,  Scan chain report of
       flops of the 600 allowed                and more flops need a change  the tile layout
       with the store's 1,048.                 of the block's scan ports.
