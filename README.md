@@ -93,6 +93,8 @@ with `--only` where given; the project's own checks are make targets.
 | Drop at the top | 2.4% | 3.21% and 3.20% (open) | same |
 | SLVT share | at most 35% | tile 23.6%, top 16.8%, whole block 22.0% | `make tile-vt-mix block-vt-mix` on T5 and P14 |
 | Scan shift through every chain | no mismatch | tile 12 chains (6,635 flops), block 128 chains (60,032 flops) pass | `make tile-scan-shift block-scan-shift` on T5 and P14 |
+| Four-state reset check | no control output unknown after reset | XCHECK PASS at both levels | `make tile-xcheck block-xcheck`, in CI |
+| CI on a clean clone, empty HOME | all steps pass | 13 passed, 0 failed, about 38 minutes (the block mutants 13 of them) | `.ci/run` at the commit that added the B4 records |
 | Block flits per 1,000 cycles | at least 990 | 990 | block bench, run `virus` (block run B4) |
 | Block first branch latency | at most 12 cycles | 12 (three-flit packet, L + 9) | block bench, run `latency` (block run B4) |
 | Tile clock pins from the block's root | within 20 ps | 16.0 ps after the tree (flow report) | layout P14 |
