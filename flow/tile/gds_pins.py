@@ -36,8 +36,11 @@ def main(source, target):
     # A tile always has pins, so none found means the merge wrote them elsewhere.
     if copied == 0:
         sys.exit(f"gds_pins: no shapes on datatype {PIN_DATATYPE} in {top.name}")
+    # No dates in the header, so that the same layout always gives the same
+    # file and the block's check of the tile's own sign-off run still holds.
     options = db.SaveLayoutOptions()
     options.format = "GDS2"
+    options.gds2_write_timestamps = False
     layout.write(target, options)
 
 
