@@ -5,16 +5,18 @@
 """Usage: bump_sources.py DIE_WIDTH DIE_HEIGHT
 
 Prints the [power] sources of the block's sign-off configuration: points on
-the M9 strap of each bump's net, under the bump's pad."""
+every M9 strap of each bump's net that lies wholly under the bump's pad."""
 
 import sys
 
 # Bumps on a 48 um grid, the first centred at (24, 24) um from the die
-# origin, VDD and VSS in a checkerboard with VDD at the first bump. Each
-# bump column carries an M9 pair centred on it, VDD west and VSS east.
+# origin, VDD and VSS in a checkerboard with VDD at the first bump. The M9
+# pairs repeat every MESH_PITCH, with one pair centred on each bump
+# column, VDD west and VSS east.
 BUMP_PITCH = 48.0
 BUMP_FIRST = 24.0
-STRAP_WIDTH = 1.6
+MESH_PITCH = 6.0
+STRAP_WIDTH = 1.8
 STRAP_SPACING = 1.0
 PAD_SIZE = 16.0
 POINTS = 5
@@ -33,10 +35,15 @@ def main():
         y = BUMP_FIRST
         while y + PAD_SIZE / 2 <= height + 1e-6:
             net = "VDD" if (i + j) % 2 == 0 else "VSS"
-            strap_x = x - offset if net == "VDD" else x + offset
-            for k in range(POINTS):
-                point_y = y - PAD_SIZE / 2 + PAD_SIZE * (k + 0.5) / POINTS
-                sources[net].append((strap_x, point_y))
+            centre = x - offset if net == "VDD" else x + offset
+            reach = int(PAD_SIZE / MESH_PITCH) + 1
+            for step in range(-reach, reach + 1):
+                strap_x = centre + step * MESH_PITCH
+                if abs(strap_x - x) + STRAP_WIDTH / 2 > PAD_SIZE / 2:
+                    continue
+                for k in range(POINTS):
+                    point_y = y - PAD_SIZE / 2 + PAD_SIZE * (k + 0.5) / POINTS
+                    sources[net].append((strap_x, point_y))
             j += 1
             y += BUMP_PITCH
         i += 1
