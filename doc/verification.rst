@@ -472,16 +472,19 @@ The ring outside sends command frames of three bytes followed by an idle
 cycle and assembles the response frames. Some register accesses run with
 ``ring_clk`` faster than specified, to keep the runs within their time
 budget, as listed in the table below. Every other ring access, the measured
-window of ``virus`` and every reset run at the specified 10 ns.
+window of ``virus`` and every reset outside the reset answer sweep run at
+the specified 10 ns.
 
 ==============  ==========================================================
 Run             ``ring_clk`` period
 ==============  ==========================================================
 ``virus``       1.3 ns while the 448 route entries are loaded, 10 ns after
 ``ring``        2.3 ns for the accesses to every tile, 1.3 ns for the late
-                response sweep, 10 ns for the agent registers, the busy
+                response sweep, 1.0 ns (the ``clk`` period) for the reset
+                answer sweep, 10 ns for the agent registers, the busy
                 answer and the first time-out
 ``mixed``       1.3 ns for the header injection sweep
+``reset_ring``  0.5 ns for the route table read-back
 Every run       1.3 ns for the counter reads at its end
 ==============  ==========================================================
 
@@ -604,7 +607,15 @@ Run               Stimulus and run-specific checks
                   2t - 5 ring cycles after a read of tile t + 1 is sent, so
                   that this read passes tile t around the time of its late
                   response. Every read of tile t + 1 must be done, and the
-                  time-out count must match at the end.
+                  time-out count must match at the end. In the reset answer
+                  sweep a read of tile t times out with ``clk`` stopped,
+                  ``rst_n`` falls, and ``clk`` restarts at an offset from a
+                  second read of tile t, so that the node answers it next to
+                  the not-ready late response of the first. The offset at
+                  which tile 0's answer turns from not ready to busy is
+                  searched first, and every tile then takes the offset 4
+                  ring cycles below it, moved by two ring cycles per node.
+                  Every second read must be answered busy or not ready.
 ``reset_core``    ``rst_n`` alone in mid-traffic, three times, with a ring
                   write in its handshake as the reset arrives. The third
                   reset is held for 120 cycles of ``ring_clk`` and a command
@@ -616,12 +627,23 @@ Run               Stimulus and run-specific checks
                   so that every tile is in the middle of a branch, each
                   reset four cycles later than the one before. Traffic to every column
                   follows each reset. The agent's flags are read before
-                  each reset and after the traffic that follows it.
+                  each reset and after the traffic that follows it. Last, a
+                  read of a route entry at its reset value is sent to tile 0
+                  with ``rst_n`` falling after a delay, and the delay at
+                  which the answer turns from not ready to done is searched.
+                  Every tile then takes a reset 4 cycles of ``clk`` after
+                  that delay, moved by two ring cycles per node, where
+                  the core has ended its part of the handshake and the node
+                  has not yet seen it. A done answer must carry the entry's
+                  value.
 ``reset_ring``    ``ring_rst_n`` alone for 8 cycles, starting in each cycle
                   of a write to a tile in turn, from its first byte to its
                   response, with traffic running. An agent read is sent in
                   the first cycle after each reset, the write must have
                   taken effect or not, and the route entries must survive.
+                  Last, every minimal and escape entry of every tile is read
+                  with a data byte whose bits 5:0 are the inverse of the
+                  entry, and must read its value.
 ``reset_both``    Both resets together at their minimum lengths, three
                   times, in traffic and during a ring read, each followed by
                   traffic and a read in the first cycle after the resets.
@@ -662,6 +684,15 @@ Busy from the agent       Provoked only with a tile command, for which the
                           specification says it is not forwarded.
 Time-out                  Provoked by stopping ``clk``, so that a node's
                           handshake stays open.
+Data byte of a read       Ignored by the tile. Reads carry 0, a random byte
+                          or the inverse of the entry.
+Reset after a handshake   A read whose handshake the core has finished when
+                          ``rst_n`` takes hold may be answered done or not
+                          ready. A done answer carries the value read.
+Answers in reset          A command that finds its node's handshake open, or
+                          its core in reset, is answered at once even while
+                          the node sends a late response, since the node has
+                          room for two responses.
 Packet on the column      ``col_valid`` stays 1 from a packet's header to
                           its tail, because the packet reaches the column's
                           buffer on consecutive cycles and the buffer is
@@ -679,6 +710,14 @@ and meets another tile's flit at the column, or where the latency of an idle
 block is checked. Route entries are written only while the tile's link is idle. The
 24-cycle bound on a node's response is not checked at the block, where the
 agent's own delays are added. Scan shift is not exercised.
+
+The two reset sweeps aim at points found by a search on tile 0 and moved to
+the other tiles by the two ring cycles per node of the specification. A tile
+whose handshake took longer than tile 0's would be tested away from its
+window. Two slots of one VC that are done in the same cycle, so that the
+buffer control must hold a done mark, are reached only by the random traffic
+of ``backpressure``, and a change of its random stimulus lost the mutant at
+mcr_buffer_control.v:79 that depends on them (section 2.8).
 
 2.6 Cases from the protocol models
 ----------------------------------
@@ -752,10 +791,11 @@ Case                               Stimulus and checks
 
 All eleven runs pass on the current RTL under the sign-off bench check. The
 figures are ``flit_permille`` 990 and ``first_branch_cycles`` 12, for a
-three-flit packet. The sign-off check ran the eleven runs three at a time
-and gave 21 s of simulation in all, and 28 s in another run while the
-machine was busier. The same runs one at a time took 11 s. The runs are listed in the table below, with the simulated time of
-each.
+three-flit packet. The runs took 38 s of simulation in all in that check,
+with other jobs on the machine, against 41 s in the last check before the
+reset sweeps and the route read-back were added. The new checks come at the
+end of their runs, so every run sends the same traffic as before them. The
+runs are listed in the table below, with the simulated time of each.
 
 =================  ======  =========  ==========================================
 Run                Result  Simulated  Traffic
@@ -766,14 +806,17 @@ Run                Result  Simulated  Traffic
 ``backpressure``   Pass    4 us       773 link flits, 1,471 branches
 ``starved``        Pass    6 us       339 link flits, 2,387 branches
 ``mixed``          Pass    32 us      2,580 branches, 149 packets dropped
-``ring``           Pass    49 us      324 branches, 78 time-outs
-``reset_core``     Pass    18 us      7,991 branches, 6 core resets
-``reset_ring``     Pass    46 us      279 branches
+``ring``           Pass    55 us      324 branches, 92 time-outs, 14 core
+                                      resets
+``reset_core``     Pass    25 us      7,991 branches, 6 core resets in
+                                      traffic and the read sweep's resets
+``reset_ring``     Pass    69 us      279 branches, 1,024 route reads
 ``reset_both``     Pass    8 us       1,450 branches, 40 packets dropped
 ``protocol``       Pass    5 us       655 link flits, 1,243 branches
 =================  ======  =========  ==========================================
 
-Seeds 21 to 23 of every run also pass. On the RTL before the scheduled
+Seeds 21 to 23 of every run also pass, those of ``ring``, ``reset_core``
+and ``reset_ring`` with the new checks. On the RTL before the scheduled
 column writes, ``virus``, ``latency``, ``contention``, ``backpressure``,
 ``mixed`` and ``protocol`` were run, and each failed on a branch that
 reached its column less than 10 cycles after its tail. With that check taken out of a
@@ -786,40 +829,90 @@ the column was held, against three.
 -----------
 
 The sign-off mutant check was run with the default draw on the current RTL.
-It caught 27 of 30 mutants over all modules, against 26 needed, and 17 of 20
-in control logic, against 14 needed. Two more control mutants were proved
-to change no output. The earlier draw had six survivors over all modules.
-The end-of-run register reads now catch three of them: a request tag stuck
-at 1 (tile 7), a wrong column of the SEC-DED encoder (tile 7), whose flits
-then count as corrected, and a check-bit flag of the header decoder
-inverted (tile 0). The grant stage's column select is no longer in the
-draw. The counts of five CRC errors and six format errors in ``mixed``
-catch a stuck bit 2 of tile 2's CRC error count, which survived before. The
-survivors are listed in the table below.
+It caught 28 of 30 mutants over all modules, against 26 needed, and
+19 of 20 in control logic, against 14 needed. Two more control
+mutants were proved to change no output. Before the reset sweeps and the
+route read-back, the same draw left six survivors, three over all modules
+and three in control logic. Three of them are now caught, and the other
+three stay listed below.
 
-=========================  ===========================================  ====================================
-Place                      Mutant                                       Why no run fails
-=========================  ===========================================  ====================================
-mcr_ring_node.v:279        ``response_taken`` of tile 6 inverted        Shows only on a frame that follows
-                                                                        the node's own response. In the
-                                                                        block that is a late response after
-                                                                        a time-out, which the agent
-                                                                        discards, and the late response
-                                                                        sweep does not reach the mutant
-mcr_branch_queue.v:207     Entry state of tile 5 kept through reset     Not seen after three resets with
-                                                                        every tile in the middle of a
-                                                                        branch
-mcr_grant_stage.v:81       Full-queue request error of tile 5 lost      A tile that keeps to four
-                                                                        ungranted requests never fills the
-                                                                        queue
-mcr_ring_node.v:180        Response value of tile 5's node while its    The data byte of a not-ready
-                           core is not running (control)                answer is not specified, so no
-                                                                        check reads it
-mcr_route_table.v:34       Clock gate of escape entry 25 of tile 4      Not reached by the route writes of
-                           (control)                                    any run
-mcr_split_engine.v:180     Waiting count of tile 2 cleared out of       Not seen in any run
-                           reset (control)
-=========================  ===========================================  ====================================
+Each new check was seen to fail on a scratch copy of the RTL in which one
+surviving mutant had been applied by hand, and to pass without it. The run
+and the message of each failure are given in the table below.
+
+======================  =========================  ==============  ==========================================
+Mutant                  Check                      Run             Failure on the mutant
+======================  =========================  ==============  ==========================================
+mcr_ring_node.v:279,    Reset answer sweep         ``ring``        "tile 6 answered f00700 to a read that
+tile 6 frees its                                                   met its not-ready late response, clk
+response slots on the                                              restarted at offset 10". The node lost
+wrong cycles                                                       its answer, and the agent timed out.
+mcr_ring_node.v:180,    Reset read sweep           ``reset_core``  "tile 5 register 3b reads 00, expected
+tile 5 loads its                                                   3b", at the first reset after the turn
+result outside the
+request state
+mcr_route_table.v:34,   Route table read-back      ``reset_ring``  "tile 4 register 59 reads 26, expected
+escape entry 25 of                                                 19". The entry took the data byte of the
+tile 4 clocked with no                                             read.
+write
+======================  =========================  ==============  ==========================================
+
+In the sign-off check the three were caught by ``ring``, ``reset_core``
+and ``reset_ring`` in that order. The sweeps were also seen to fail on
+their mutants with seeds 21 to 23.
+
+The survivors are listed in the table below, and the reasons follow it.
+With each of them applied by hand to a scratch copy of the RTL, all eleven
+runs pass.
+
+======================  ==========================================  ===============================
+Place                   Mutant                                      Verdict
+======================  ==========================================  ===============================
+mcr_branch_queue.v:207  Entry 0 of tile 5's grant order kept        Equivalent
+                        through the core reset
+mcr_grant_stage.v:81    Queue-full request error of tile 5, VC 3,   Equivalent at the block pins
+                        lost
+mcr_split_engine.v:180  Waiting header count of tile 2, VC 3, kept  Shows only from some power-up
+                        through the core reset (control)            states
+======================  ==========================================  ===============================
+
+The grant order of a branch queue is a ring of eight entries with a count
+and two pointers, which the reset clears. An entry is read only while the
+count is above zero and only at the read pointer, and every entry between
+the pointers has been written since the reset. An entry that keeps its old
+value through a reset is therefore never read, whatever the inputs. In the
+runs with the mutant applied, entry 0 still held an old value of 2, 3 or 7
+at the end of every reset.
+
+A grant stage takes its requests from its own tile alone. Its count of a
+VC's waiting requests falls at the same edge as the tile's own count of
+ungranted requests, one cycle after the grant is on the tile's pins, and a
+request that the freed place allows reaches the pins two cycles after that
+edge. A tile that keeps to four
+ungranted requests of a VC, as the interface specification requires in
+section 4.4, therefore never meets a full queue, and the error can only be
+raised by a tile that breaks that rule. No stimulus at the block pins can
+provoke it.
+
+A VC's three buffer slots also hold the packet that is being split, so in
+operation at most two headers of a VC wait behind it. A count of two or less
+that is kept through a reset is taken off by empty loads in the first two
+cycles after the reset ends. The first link credit comes in the second
+cycle, and a header sent with it reaches the split engine in the third, when
+the count is already 0. Only a power-up state that leaves the count at 3
+when the start-up reset ends delays the first header of that VC, by one
+cycle, and only when it is sent with the first credit. A copy of the
+testbench that sends one packet per tile with the first credit after the
+start-up reset and checks its latency failed on the mutant from 3 of 40
+random start states, exactly those that left the count at 3, with "first
+branch of a 1-flit packet of tile 2 left after 11 cycles, the idle block
+takes 10". From all ones, where most runs of the mutant check start, the
+cycles before the reset takes hold empty the count. That check was not
+kept, because its
+packets move the random stimulus of every run, and with them in place no
+run caught the mutant at mcr_buffer_control.v:79 (a done mark of tile 1's
+slot 0 that is never held), which ``backpressure`` catches as the runs
+stand.
 
 3 Project checks
 ================

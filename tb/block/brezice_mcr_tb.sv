@@ -99,6 +99,17 @@ module brezice_mcr_tb;
   localparam int LATE_OFFSET_FIRST = -15;
   localparam int LATE_OFFSET_LAST  = -4;
 
+  // Offsets in ring cycles of the clk restart from a read: the range in
+  // which tile 0's answer turns from not ready to busy, and the distance
+  // below the turn that every tile takes
+  localparam int ANSWER_OFFSET_LOW  = -30;
+  localparam int ANSWER_OFFSET_HIGH = 30;
+  localparam int ANSWER_BELOW_TURN  = 4;
+
+  // Delay in clk cycles of rst_n from the read of each tile, after the
+  // first delay that gives tile 0 a done answer
+  localparam int READ_AFTER_TURN = 4;
+
   localparam int KIND_GOOD        = 0;
   localparam int KIND_BAD_CRC     = 1;
   localparam int KIND_ZERO_BITMAP = 2;
@@ -162,6 +173,7 @@ module brezice_mcr_tb;
   bit     withhold [COLUMNS*8*VCS];
   real    ring_fast_ns;
   real    ring_load_ns;
+  real    ring_table_ns;
   bit     check_latency;
   bit     check_tail_latency;
   bit     measure_active;
@@ -1596,6 +1608,7 @@ module brezice_mcr_tb;
     end
     ring_expect_done(0, 1'b0, AGENT_OVERFLOW, 8'h00);
     late_response_sweep();
+    reset_answer_sweep();
   endtask
 
   // A read of tile t times out with clk stopped. clk then restarts at an
@@ -1642,6 +1655,99 @@ module brezice_mcr_tb;
         void'(ring_check(response, t + 2, 1'b0, next_address, 8'h00, seq_next, ALLOW_DONE));
         ring_expect_quiet(24);
       end
+    ring_expect_done(0, 1'b0, AGENT_TIMEOUTS, 8'h00);
+    ring_expect_done(0, 1'b1, AGENT_TIMEOUTS, 8'h00);
+    ring_period_ns = 10.0;
+    ring_wait_cycles(4);
+  endtask
+
+  // A read of the tile times out with clk stopped, and rst_n falls. clk then
+  // restarts offset ring cycles after a second read of the tile is sent, so
+  // that the node answers the second read around the time that it sends the
+  // not-ready answer to the first. The second read finds the handshake open
+  // or the core in reset, and must be answered busy or not ready.
+  task automatic reset_answer_trial(input int tile, input int offset, output int status);
+    bit             seq_late;
+    bit             seq_next;
+    bit             got;
+    ring_response_t response;
+    logic [7:0]     address;
+    longint         restart;
+
+    address = 8'(random_range(0, 63));
+    @(negedge clk);
+    clk_stop = 1'b1;
+    ring_send(tile + 1, 1'b0, address, 8'h00, seq_late);
+    ring_wait_response(AGENT_TIMEOUT + 200, got, response);
+    if (!got)
+      fail($sformatf("no time-out answer from tile %0d with the core clock stopped", tile));
+    void'(ring_check(response, tile + 1, 1'b0, address, 8'h00, seq_late, ALLOW_ERROR));
+    agent_timeouts_expected++;
+
+    // The reset takes hold only once clk runs again
+    rst_n = 1'b0;
+    core_reset_active = 1'b1;
+    core_reset_fall = cycle;
+    core_reset_fall_ns = $realtime;
+    await_first_credit = 1'b0;
+    scoreboard_clear();
+
+    if (ring_seq == seq_late)
+      ring_seq = !ring_seq;
+    if (offset < 0) begin
+      clk_stop = 1'b0;
+      ring_wait_cycles(-offset);
+      ring_send(tile + 1, 1'b0, address, 8'h00, seq_next);
+    end else begin
+      ring_send(tile + 1, 1'b0, address, 8'h00, seq_next);
+      ring_wait_cycles(offset);
+      clk_stop = 1'b0;
+    end
+    restart = cycle;
+
+    ring_wait_response(AGENT_TIMEOUT + 200, got, response);
+    if (!got)
+      fail($sformatf("no answer from tile %0d after its late response, clk restarted at offset %0d", tile, offset));
+    status = ring_status(response.frame[23:16]);
+    if (status != RING_BUSY && status != RING_NOT_READY)
+      fail($sformatf("tile %0d answered %h to a read that met its not-ready late response, clk restarted at offset %0d",
+                     tile, response.frame, offset));
+    void'(ring_check(response, tile + 1, 1'b0, address, 8'h00, seq_next, ALLOW_BUSY | ALLOW_NOT_READY));
+
+    // Minimum reset length counted from the restart
+    while (cycle - restart < CORE_RESET_CYCLES)
+      @(negedge clk);
+    core_reset_release();
+    clk_wait_cycles(32);
+    ring_expect_quiet(8);
+  endtask
+
+  // The restart offset at which tile 0's answer turns from not ready to busy
+  // is searched first. Every tile then takes an offset just below it, moved
+  // by two ring cycles per node, at which the answer leaves beside the late
+  // response.
+  task automatic reset_answer_sweep();
+    int status;
+    int low;
+    int high;
+    int middle;
+
+    // ring_clk runs at the clk period, so that the phase between the two
+    // clocks, and with it the turn, is the same in every trial
+    ring_period_ns = clk_period_ns;
+    ring_wait_cycles(4);
+    low = ANSWER_OFFSET_LOW;
+    high = ANSWER_OFFSET_HIGH;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      reset_answer_trial(0, middle, status);
+      if (status == RING_BUSY)
+        high = middle;
+      else
+        low = middle;
+    end
+    for (int t = 0; t < TILES; t++)
+      reset_answer_trial(t, high + 2 * t - ANSWER_BELOW_TURN, status);
     ring_expect_done(0, 1'b0, AGENT_TIMEOUTS, 8'h00);
     ring_expect_done(0, 1'b1, AGENT_TIMEOUTS, 8'h00);
     ring_period_ns = 10.0;
@@ -1985,6 +2091,71 @@ module brezice_mcr_tb;
       drain(20000);
       check_agent_flags();
     end
+    reset_read_sweep();
+  endtask
+
+  // A read of a route entry at its reset value, with rst_n falling delay
+  // cycles of clk after the command is sent. A done answer carries the
+  // entry's value.
+  task automatic reset_read_trial(input int tile, input int delay, output int status);
+    bit             seq;
+    bit             got;
+    ring_response_t response;
+    logic [7:0]     address;
+    logic [7:0]     data;
+    address = 8'(random_range(1, GROUPS - 1));
+    data = 8'(random_word());
+    @(posedge ring_clk);
+    ring_send(tile + 1, 1'b0, address, data, seq);
+    clk_wait_cycles(delay);
+    core_reset_assert();
+    fork
+      wait_core_reset_end();
+      begin
+        ring_wait_response(AGENT_TIMEOUT + 200, got, response);
+        if (!got)
+          fail($sformatf("no answer to a read of tile %0d with rst_n falling %0d cycles after it", tile, delay));
+        status = ring_check(response, tile + 1, 1'b0, address, data, seq, ALLOW_DONE | ALLOW_NOT_READY);
+      end
+    join
+    clk_wait_cycles(32);
+  endtask
+
+  // The delay at which tile 0's answer turns from not ready to done is
+  // searched first, between a reset as the read is sent and one after its
+  // answer. Every tile then takes a reset just after that point, moved by two
+  // ring cycles per node, where the core has ended its part of the handshake
+  // and the node has not yet seen it.
+  task automatic reset_read_sweep();
+    int             status;
+    int             low;
+    int             high;
+    int             middle;
+    int             hop;
+    bit             seq;
+    bit             got;
+    ring_response_t response;
+    longint         start;
+    @(posedge ring_clk);
+    ring_send(1, 1'b0, 8'd1, 8'h00, seq);
+    start = cycle;
+    ring_wait_response(AGENT_TIMEOUT + 200, got, response);
+    if (!got)
+      fail("no answer to a read of tile 0");
+    void'(ring_check(response, 1, 1'b0, 8'd1, 8'h00, seq, ALLOW_DONE));
+    low = 0;
+    high = int'(cycle - start);
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      reset_read_trial(0, middle, status);
+      if (status == RING_DONE)
+        high = middle;
+      else
+        low = middle;
+    end
+    hop = int'(2.0 * ring_period_ns / clk_period_ns);
+    for (int t = 0; t < TILES; t++)
+      reset_read_trial(t, high + hop * t + READ_AFTER_TURN, status);
   endtask
 
   // Releases rst_n once the reset has lasted its length
@@ -2072,6 +2243,24 @@ module brezice_mcr_tb;
     ring_expect_done(tile + 1, 1'b0, 8'd9, 8'h00);
     ring_expect_done(tile + 1, 1'b0, REG_ESCAPE_BASE + 8'd9, 8'h00);
     drain(20000);
+    route_readback();
+  endtask
+
+  // Every route entry of every tile, read with a data byte whose bits 5:0
+  // are the inverse of the entry, which the read must ignore
+  task automatic route_readback();
+    logic [7:0] address;
+    logic [7:0] entry;
+    ring_period_ns = ring_table_ns;
+    ring_wait_cycles(4);
+    for (int t = 0; t < TILES; t++)
+      for (int a = 0; a < 2 * GROUPS; a++) begin
+        address = 8'(a);
+        entry = tile_model[t].read(address);
+        ring_expect_done(t + 1, 1'b0, address, {2'(random_word()), ~entry[5:0]});
+      end
+    ring_period_ns = 10.0;
+    ring_wait_cycles(4);
   endtask
 
   // Both resets together in mid-traffic
@@ -2311,6 +2500,8 @@ module brezice_mcr_tb;
       ring_fast_ns = 2.3;
     if (!$value$plusargs("load_ring_ns=%f", ring_load_ns))
       ring_load_ns = 1.3;
+    if (!$value$plusargs("table_ring_ns=%f", ring_table_ns))
+      ring_table_ns = 0.5;
     ring_phase_ns = 0.13 + real'(random_range(0, 40)) * clk_period_ns / 50.0;
     watchdog_ns = 4.0e5;
     clocks_go = 1'b1;
