@@ -230,10 +230,10 @@ BLOCK_TILE_GDS ?= $(BLOCK_ROOT)/build/mcr_tile/final/mcr_tile.gds
 # below, in ps. At a setup margin of 10 ps the block's sign-off run B2 still
 # missed by 9.8 ps, 17 ps below the flow's own figure, so the margin holds
 # that gap and more.
-BLOCK_ECO_SETTINGS = ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=10
+BLOCK_ECO_SETTINGS = ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=10 ECO_NEAR_MARGIN=8
 
 $(BLOCK_STAMPS)/eco.sha: block-stamps-force
-	$(call block_stamp,$(BLOCK_MK_DIR)/config.mk $(BLOCK_MK_DIR)/eco.tcl $(BLOCK_SDC),$(LAYOUT_EXE) $(BLOCK_ECO_SETTINGS))
+	$(call block_stamp,$(BLOCK_MK_DIR)/config.mk $(BLOCK_MK_DIR)/eco.tcl $(BLOCK_MK_DIR)/extract.tcl $(BLOCK_SDC),$(LAYOUT_EXE) $(BLOCK_ECO_SETTINGS))
 
 $(BLOCK_RESULTS)/6_1_fill.odb: $(BLOCK_RESULTS)/5_route.odb $(BLOCK_STAMPS)/eco.sha
 	$(BLOCK_FLOW) $(BLOCK_ECO_SETTINGS) run RUN_SCRIPT=$(BLOCK_MK_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_1_eco

@@ -140,6 +140,8 @@ export HOLD_SLACK_MARGIN  = 10
 # Routing, fill and GDS
 # ----------------------------------------------------------------------------
 
+# The routed timing ECO times with OpenROAD's extraction, as sign-off does.
+export MCR_EXTRACT_TCL     = $(BLOCK_FLOW_DIR)/extract.tcl
 
 # The tiles' GDS is merged into the block's.
 TILE_GDS              ?= $(PROJECT_ROOT)/build/mcr_tile/final/mcr_tile.gds

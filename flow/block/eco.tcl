@@ -14,12 +14,20 @@ set_case_analysis 0 [get_ports scan_en]
 
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
+set near_margin  $::env(ECO_NEAR_MARGIN)
 
+# Routed parasitics come from OpenROAD's extraction of a DEF of the
+# database, with the platform's via resistances, as in sign-off. This
+# flow's own extraction of the same layout timed a flit path of run P19
+# at +4.3 ps where sign-off found -2.6 ps, and left it unrepaired.
 proc extract_routed {} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/6_1_eco.spef
-    read_spef $::env(RESULTS_DIR)/6_1_eco.spef
+    set def  $::env(RESULTS_DIR)/6_1_eco.def
+    set spef $::env(RESULTS_DIR)/6_1_eco.spef
+    write_def $def
+    exec env MCR_EXTRACT_DEF=$def MCR_EXTRACT_SPEF=$spef \
+        openroad -no_splash -threads $::env(NUM_CORES) -exit $::env(MCR_EXTRACT_TCL) \
+        >& $::env(LOG_DIR)/6_1_eco_extract.log
+    read_spef $spef
 }
 
 # Setup is judged at the slow corner in the functional mode, and hold at
@@ -58,6 +66,55 @@ proc hold_slack {} {
     return $hold
 }
 
+# Capture clock nudges. The worst near miss gets the leaf buffer of its
+# capture clock resized, which moves the capture edge by a few ps, where
+# that gains setup overall and hold at both corners keeps its margin (or
+# what it had). In run P19 the repair left a flit path into tile 3's store
+# at -4.2 ps that no sizing or buffering of the data path improved, and a
+# smaller leaf buffer on the tile's clock pin took it to +3.8 ps.
+proc nudge_capture_clocks {setup_margin hold_margin rounds} {
+    set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    set tried {}
+    for {set round 0} {$round < $rounds} {incr round} {
+        set path [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack -group_path_count 1] 0]
+        set setup [get_property $path slack]
+        if {$setup >= $setup_margin} { break }
+        set endpoint [get_property $path endpoint]
+        set inst [get_cells -of_objects $endpoint]
+        set clock [get_full_name [get_property $path endpoint_clock]]
+        set buffer ""
+        foreach pin [get_pins -of_objects $inst] {
+            set names {}
+            foreach pin_clock [get_property $pin clocks] { lappend names [get_full_name $pin_clock] }
+            if {[get_property $pin direction] eq "input" && $clock in $names} {
+                set net [get_nets -of_objects $pin]
+                set loads [llength [get_pins -of_objects $net -filter "direction==input"]]
+                set driver [get_pins -of_objects $net -filter "direction==output"]
+                if {$loads <= 40 && [llength $driver] == 1} { set buffer [get_cells -of_objects $driver] }
+            }
+        }
+        if {$buffer eq "" || [get_full_name $buffer] in $tried} { break }
+        lappend tried [get_full_name $buffer]
+        set original [get_property $buffer ref_name]
+        if {$original ni $sizes} { break }
+        set best $original
+        set best_setup $setup
+        set hold_floor [expr {min($hold_margin, [hold_slack])}]
+        foreach size $sizes {
+            replace_cell $buffer $size
+            set trial [worst_slack -max -corner slow]
+            if {$trial > $best_setup + 0.5 && [hold_slack] >= $hold_floor} {
+                set best $size
+                set best_setup $trial
+            }
+        }
+        replace_cell $buffer $best
+        puts [format "eco: capture clock %s %s to %s, setup %.1f to %.1f ps" \
+            [get_full_name $buffer] $original $best $setup $best_setup]
+        if {$best eq $original} { break }
+    }
+}
+
 proc eco_misses {setup_margin hold_margin} {
     set setup [worst_slack -max -corner slow]
     set hold  [hold_slack]
@@ -71,21 +128,45 @@ proc eco_misses {setup_margin hold_margin} {
 # Routed timing
 # ---------------------------------------------------------------------------
 
+# Cells are added and resized in place; unchanged cells stay where they
+# are, so only the nets of new and moved cells are routed again.
+proc start_changes {} {
+    remove_fillers
+    set ::eco_masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set ::eco_masters [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+}
+
+proc route_changes {round} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::eco_masters $name]
+            && [dict get $::eco_masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_drc_$round.rpt -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    extract_routed
+}
+
 extract_routed
 set repaired 0
 
 if {[eco_misses $setup_margin $hold_margin]} {
     set repaired 1
-
-    # Cells are added and resized in place; unchanged cells stay where they
-    # are, so only the nets of new and moved cells are routed again.
-    remove_fillers
-    set block [ord::get_db_block]
-    set masters {}
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    global_route -start_incremental
+    start_changes
 
     # Sizing and threshold swaps only. A first ECO that also buffered
     # added 4,239 cells into the routed channels, and detailed routing then
@@ -100,26 +181,34 @@ if {[eco_misses $setup_margin $hold_margin]} {
         shift_paths_off
     }
 
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
+    # Near misses, with buffers and small clock tree changes allowed. The
+    # flit paths into a column's output register pass the hold buffers at
+    # the tile store's input, which sizing alone could not recover (run
+    # E4 ended at +0.5 ps, and sign-off run B4 at -3.1 ps). The small margin
+    # keeps this pass to a few endpoints.
+    if {[worst_slack -max -corner slow] < $near_margin} {
+        repair_timing -setup -setup_margin $near_margin -few_cells
+        if {[hold_slack] < 0} {
+            shift_paths_on
+            repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+            shift_paths_off
         }
-    }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+        nudge_capture_clocks $near_margin $hold_margin 4
     }
 
-    global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt -verbose 1
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement -verbose
-
-    extract_routed
+    route_changes 1
     eco_misses $setup_margin $hold_margin
+
+    # Routing the changes moves slack by a few ps either way (run P19: +0.2
+    # ps before it, -4.2 ps after). A setup miss left on the routed result
+    # gets the clock nudges alone, which touch only leaf buffers and their
+    # nets, and one more incremental route.
+    if {[worst_slack -max -corner slow] < 0} {
+        start_changes
+        nudge_capture_clocks $near_margin $hold_margin 4
+        route_changes 2
+        eco_misses $setup_margin $hold_margin
+    }
 }
 
 # ---------------------------------------------------------------------------
