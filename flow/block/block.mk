@@ -230,7 +230,10 @@ BLOCK_TILE_GDS ?= $(BLOCK_ROOT)/build/mcr_tile/final/mcr_tile.gds
 # below, in ps. At a setup margin of 10 ps the block's sign-off run B2 still
 # missed by 9.8 ps, 17 ps below the flow's own figure, so the margin holds
 # that gap and more.
-BLOCK_ECO_SETTINGS = ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=10 ECO_NEAR_MARGIN=8
+include $(BLOCK_ROOT)/tools/eco.mk
+BLOCK_ECO_SETTINGS = ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=10 ECO_NEAR_MARGIN=8 \
+    ECO_SETUP_OPTIONS='$(ECO_SETUP_OPTIONS)' ECO_HOLD_OPTIONS='$(ECO_HOLD_OPTIONS)' \
+    ECO_NEAR_OPTIONS='$(ECO_NEAR_OPTIONS)'
 
 $(BLOCK_STAMPS)/eco.sha: block-stamps-force
 	$(call block_stamp,$(BLOCK_MK_DIR)/config.mk $(BLOCK_MK_DIR)/eco.tcl $(BLOCK_MK_DIR)/extract.tcl $(BLOCK_SDC),$(LAYOUT_EXE) $(BLOCK_ECO_SETTINGS))

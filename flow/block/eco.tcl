@@ -174,10 +174,10 @@ if {[eco_misses $setup_margin $hold_margin]} {
     if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
         repair_design
     }
-    repair_timing -setup -setup_margin $setup_margin -sequence {size vt_swap swap}
+    repair_timing -setup -setup_margin $setup_margin {*}$::env(ECO_SETUP_OPTIONS)
     if {[hold_slack] < $hold_margin} {
         shift_paths_on
-        repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+        repair_timing -hold -hold_margin $hold_margin {*}$::env(ECO_HOLD_OPTIONS)
         shift_paths_off
     }
 
@@ -187,10 +187,10 @@ if {[eco_misses $setup_margin $hold_margin]} {
     # E4 ended at +0.5 ps, and sign-off run B4 at -3.1 ps). The small margin
     # keeps this pass to a few endpoints.
     if {[worst_slack -max -corner slow] < $near_margin} {
-        repair_timing -setup -setup_margin $near_margin -few_cells
+        repair_timing -setup -setup_margin $near_margin {*}$::env(ECO_NEAR_OPTIONS)
         if {[hold_slack] < 0} {
             shift_paths_on
-            repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+            repair_timing -hold -hold_margin $hold_margin {*}$::env(ECO_HOLD_OPTIONS)
             shift_paths_off
         }
         nudge_capture_clocks $near_margin $hold_margin 4
