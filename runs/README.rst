@@ -15,47 +15,51 @@ folder, named in the first column. An overflow of "15 edges" means gcell
 edges one track over their adjusted capacity with free tracks left, which
 detailed routing cleared.
 
-================================  ===========  ============  =======  =========  ==========  ========  =====  =========
-Record                            Level        Stage         WNS ps   TNS ps     Hold ps     Overflow  DRC    Area um2
-================================  ===========  ============  =======  =========  ==========  ========  =====  =========
-tile_depth_trial.rst              mcr_tile     synthesis     -4 to 1  -          -           -         -      2,851 to
-                                                                                                              3,019
-tile_place_1.rst                  mcr_tile     placement     +28.4    0          -           -         -      3,421
-tile_clock_tree.rst (C3)          mcr_tile     clock tree    +36.0    0          +8.1        -         -      -
-tile_route_signoff.rst (F1)       mcr_tile     sign-off      +62.7    0          -1.8        15 edges  0      -
-tile_route_signoff.rst (F2)       mcr_tile     sign-off      +54.2    0          +10.8       15 edges  0      3,668
-tile_outline.rst (O1)             mcr_tile     sign-off      +62.2    0          +8.6        7 edges   0      3,677
-tile_signoff_1.rst (S2)           mcr_tile     signed off    +62.2    0          +8.6        -         0      3,677
-tile_signoff_1.rst (S3)           mcr_tile     signed off    +44.6    0          +9.4        -         0      3,772
-block_place_1.rst (R4)            brezice_mcr  global route  -1168    -4,862 ns  -           130%      -      14,289
-tile_signoff_2.rst (S4)           mcr_tile     sign-off      +61.1    0          +8.8        -         0      3,691
-tile_signoff_2.rst (S5)           mcr_tile     signed off    +61.1    0          +8.8        -         0      3,691
-block_place_2.rst (P1)            brezice_mcr  global route  -230     -210 ns    +3.0        470,996   -      -
-block_place_2.rst (P3)            brezice_mcr  global route  -204     -104 ns    +2.7        479,099   -      -
-block_place_2.rst (D1)            brezice_mcr  detail route  -        -          -           -         3.3e6  -
-block_place_3.rst (T4)            mcr_tile     final report  +21.2    0          -           -         0      4,277
-block_place_3.rst (P4)            brezice_mcr  global route  -        -          -           2.28e6    -      5,988
-block_place_3.rst (P7)            brezice_mcr  placement     -        -          -           83,733    -      5,786
-tile_signoff_3.rst (T5)           mcr_tile     final report  +22.2    0          -           3,993     0      4,402
-tile_signoff_3.rst (S7)           mcr_tile     signed off    +37.7    0          +10.0       -         0      4,371
-block_place_4.rst (P9)            brezice_mcr  global route  -        -          -           6,006     -      -
-block_place_4.rst (P10)           brezice_mcr  detail route  -        -          -           -         52,653 -
-block_place_4.rst (P11)           brezice_mcr  detail route  -        -          -           8,570     49,659 -
-block_place_4.rst (P12)           brezice_mcr  detail route  -        -          -           13,643    92,697 -
-block_place_4.rst (P13)           brezice_mcr  GDS           -49.1    -          +2.4        5 edges   0      -
-block_place_4.rst (E1)            brezice_mcr  ECO           +7.6     -          +2.4        -         0      -
-block_place_4.rst (B1)            brezice_mcr  sign-off      -54.4    -          -3.7        -         -      -
-block_place_4.rst (S8)            mcr_tile     signed off    +37.7    0          +10.0       -         0      4,371
-block_place_4.rst (B2)            brezice_mcr  sign-off      -9.8     -0.033 ns  -3.7        -         0      -
-block_place_4.rst (P14, E3)       brezice_mcr  ECO           +0.5     -          +10.1       -         0      -
-block_place_4.rst (B3)            brezice_mcr  sign-off      -3.0     -0.014 ns  -19.8       -         -      -
-block_place_4.rst (P15)           brezice_mcr  detail route  -        -          -           -         28-59  -
-block_place_4.rst (P17)           brezice_mcr  detail route  -        -          -           -         6-23   -
-block_place_4.rst (P14, E4)       brezice_mcr  ECO           +0.5     -          +10.1       -         0      -
-block_place_4.rst (B4)            brezice_mcr  sign-off      -3.1     -0.014 ns  +9.0        -         0      8,292
-block_place_4.rst (B5)            brezice_mcr  power, ir     -        -          -           -         -      -
-block_place_4.rst (S9)            mcr_tile     signed off    +37.7    0          +10.0       -         0      4,371
-================================  ===========  ============  =======  =========  ==========  ========  =====  =========
+================================  ===========  ============  =======  =========  ==========  ========  ======  =========
+Record                            Level        Stage         WNS ps   TNS ps     Hold ps     Overflow  DRC     Area um2
+================================  ===========  ============  =======  =========  ==========  ========  ======  =========
+tile_depth_trial.rst              mcr_tile     synthesis     -4 to 1  -          -           -         -       2,851 to
+                                                                                                               3,019
+tile_place_1.rst                  mcr_tile     placement     +28.4    0          -           -         -       3,421
+tile_clock_tree.rst (C3)          mcr_tile     clock tree    +36.0    0          +8.1        -         -       -
+tile_route_signoff.rst (F1)       mcr_tile     sign-off      +62.7    0          -1.8        15 edges  0       -
+tile_route_signoff.rst (F2)       mcr_tile     sign-off      +54.2    0          +10.8       15 edges  0       3,668
+tile_outline.rst (O1)             mcr_tile     sign-off      +62.2    0          +8.6        7 edges   0       3,677
+tile_signoff_1.rst (S2)           mcr_tile     signed off    +62.2    0          +8.6        -         0       3,677
+tile_signoff_1.rst (S3)           mcr_tile     signed off    +44.6    0          +9.4        -         0       3,772
+block_place_1.rst (R4)            brezice_mcr  global route  -1168    -4,862 ns  -           130%      -       14,289
+tile_signoff_2.rst (S4)           mcr_tile     sign-off      +61.1    0          +8.8        -         0       3,691
+tile_signoff_2.rst (S5)           mcr_tile     signed off    +61.1    0          +8.8        -         0       3,691
+block_place_2.rst (P1)            brezice_mcr  global route  -230     -210 ns    +3.0        470,996   -       -
+block_place_2.rst (P3)            brezice_mcr  global route  -204     -104 ns    +2.7        479,099   -       -
+block_place_2.rst (D1)            brezice_mcr  detail route  -        -          -           -         3.3e6   -
+block_place_3.rst (T4)            mcr_tile     final report  +21.2    0          -           -         0       4,277
+block_place_3.rst (P4)            brezice_mcr  global route  -        -          -           2.28e6    -       5,988
+block_place_3.rst (P7)            brezice_mcr  placement     -        -          -           83,733    -       5,786
+tile_signoff_3.rst (T5)           mcr_tile     final report  +22.2    0          -           3,993     0       4,402
+tile_signoff_3.rst (S7)           mcr_tile     signed off    +37.7    0          +10.0       -         0       4,371
+block_place_4.rst (P9)            brezice_mcr  global route  -        -          -           6,006     -       -
+block_place_4.rst (P10)           brezice_mcr  detail route  -        -          -           -         52,653  -
+block_place_4.rst (P11)           brezice_mcr  detail route  -        -          -           8,570     49,659  -
+block_place_4.rst (P12)           brezice_mcr  detail route  -        -          -           13,643    92,697  -
+block_place_4.rst (P13)           brezice_mcr  GDS           -49.1    -          +2.4        5 edges   0       -
+block_place_4.rst (E1)            brezice_mcr  ECO           +7.6     -          +2.4        -         0       -
+block_place_4.rst (B1)            brezice_mcr  sign-off      -54.4    -          -3.7        -         -       -
+block_place_4.rst (S8)            mcr_tile     signed off    +37.7    0          +10.0       -         0       4,371
+block_place_4.rst (B2)            brezice_mcr  sign-off      -9.8     -0.033 ns  -3.7        -         0       -
+block_place_4.rst (P14, E3)       brezice_mcr  ECO           +0.5     -          +10.1       -         0       -
+block_place_4.rst (B3)            brezice_mcr  sign-off      -3.0     -0.014 ns  -19.8       -         -       -
+block_place_4.rst (P15)           brezice_mcr  detail route  -        -          -           -         28-59   -
+block_place_4.rst (P17)           brezice_mcr  detail route  -        -          -           -         6-23    -
+block_place_4.rst (P14, E4)       brezice_mcr  ECO           +0.5     -          +10.1       -         0       -
+block_place_4.rst (B4)            brezice_mcr  sign-off      -3.1     -0.014 ns  +9.0        -         0       8,292
+block_place_4.rst (B5)            brezice_mcr  power, ir     -        -          -           -         -       -
+block_place_4.rst (S9)            mcr_tile     signed off    +37.7    0          +10.0       -         0       4,371
+block_place_5.rst (P18)           brezice_mcr  detail route  -        -          -           67,101    345     -
+block_place_5.rst (P19, E5)       brezice_mcr  ECO           +3.8     -          +9.5        -         0       -
+block_place_5.rst (S10)           mcr_tile     signed off    +37.7    0          +10.0       -         0       4,371
+block_place_5.rst (B6)            brezice_mcr  signed off    +4.2     0          +9.0        -         0       8,226
+================================  ===========  ============  =======  =========  ==========  ========  ======  =========
 
 The sign-off tool keeps its own record of figures in ``signoff.csv`` here,
 written by ``signoff run --record``.
