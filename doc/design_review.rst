@@ -245,9 +245,11 @@ S15   The read select fans out to   Major     fifo_read and fifo_empty      Tile
 S16   The column merge to the       Major     fifo_in and fifo_write get    Block sign-off slack and
       tile's store pins took about            550 ps outside the tile,      flat timing: the flit
       470 ps from the switch input            which leaves 170 ps for the   paths through the merge
-      register against 400 ps.                bypass inside the tile.       stages miss by 9.8 ps
+      register against 400 ps.                bypass inside the tile.       stages missed by 9.8 ps
                                                                             (run B2) and 3.1 ps (run
-                                                                            B4), open
+                                                                            B4), and met in run B6
+                                                                            (ECO E5) and its flat
+                                                                            timing (+3.4 ps)
 S17   fifo_out drives about 20 fF   Minor     A load of 20 fF on fifo_out   Tile layout
       of M7 from a lower tile.                in the tile's constraints.
 S18   The tile's virus must toggle  Major     The tile bench drives the     Tile ``virus``, tile
@@ -273,11 +275,14 @@ S21   Each column's input was one   Major     A merge stage over each tile  Bloc
       left 49,659 to 92,697                   vertical channels
       violations (runs P10 to                 (microarchitecture of the
       P12).                                   top, section 6).
-S22   The top's own static drop at  Major     Open. M8 and M9 carry pairs   Block sign-off ir, runs
-      the virus was 4.9% against              every quarter of the bump     B3 and B4 (not met)
-      1.6% with M8 and M9 pairs               pitch (run P14), which gave
-      only on the bump rows and               2.6%; denser pairs did not
-      columns (run B2), since a               route (runs P15, P17).
-      pair met a bump of its own
-      rail only every 96 um.
+S22   The top's own static drop at  Major     M8 and M9 pairs of 1.8 um     Block sign-off ir, run
+      the virus was 4.9% against              every 6 um, and M7 pairs      B6 (1.13% and 1.38%),
+      1.6% with M8 and M9 pairs               every 6 um with two narrow    and the drop at each
+      only on the bump rows and               pairs in each vertical        placement (1.04% to
+      columns (run B2), since a               channel (specification,       1.26% with the tile's
+      pair met a bump of its own              section 7.3). Pairs every     own)
+      rail only every 96 um.                  quarter of the bump pitch
+                                              (run P14) gave 2.6%, and
+                                              3.2% with the tiles' own
+                                              power (run B5).
 ====  ============================  ========  ============================  ==========================

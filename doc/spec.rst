@@ -571,8 +571,8 @@ M5     vertical    Tile signals and straps, top signals in the channels
 M6     horizontal  Tile straps only, which are pins. Top signals over the whole
                    of every tile, between the straps, and in the channels.
 M7     vertical    Top signals and straps, over the tiles and in the channels
-M8     horizontal  Power only, strap pairs every 12 um, one on each bump row
-M9     vertical    Power only, strap pairs every 12 um, one on each bump
+M8     horizontal  Power only, strap pairs every 6 um, one on each bump row
+M9     vertical    Power only, strap pairs every 6 um, one on each bump
                    column
 =====  ==========  ==============================================================
 
@@ -620,15 +620,36 @@ straps are needed. Every tile M6 strap is a pin, and the top's M6 wires run
 between them.
 
 The top grid has M7 straps, shared with signals, that reach down to the
-tiles' M6 pins and to the rails of the channels, and M8 and M9 pairs of 1.6
-um straps 1.0 um apart every 12 um, a quarter of the bump pitch, one pair on
-each bump row and column. With pairs on the bump rows and columns alone,
-and M8 pairs over the central and north channels, the top's own drop at
-the virus power was 4.9% (block sign-off run B2), because a pair met a
-bump of its own rail only every 96 um; with pairs every 12 um it was 2.6%
-(run B3), still over the top's share of 1.6%. Pairs of 2.0 um every 8 um
-(runs P15 and P17) left detailed routing unconverged at the south edge of
-vertical channel 3 and are not used. The column slices' eighths of the north channel are centred at
+tiles' M6 pins and to the rails of the channels, and M8 and M9 pairs of 1.8
+um straps 1.0 um apart every 6 um, an eighth of the bump pitch, one pair on
+each bump row and column. The M7 pairs repeat every 5.994 um, a sixteenth
+of the tile column pitch. Each vertical channel holds two of them, a quarter
+of the channel in from either edge, with straps 0.288 um wide, and the
+fourteen over each tile column have straps 0.544 um wide. The straps of
+each pair are 0.32 um apart. The rails of the top's cells then run at most
+3 um to a via stack, and each tile M6 strap meets a pair every 6 um.
+
+The grid was reached in the steps given in the table below. Each drop is
+the top's static drop at the virus power, with every tile drawing its own
+7.729 mW through the top's grid, from block sign-off runs with the bumps as
+the only sources.
+
+===================================================  =============  =========
+Grid                                                 Drop VDD, VSS  Run
+===================================================  =============  =========
+M7 pairs every 12 um, one in each channel; M8 and     3.21%, 3.20%   B5
+M9 pairs of 1.6 um every 12 um
+As above, with wide M7 pairs every 6 um and two in    not routed     P18
+each channel, and M8 and M9 pairs of 1.8 um every
+6 um
+Narrow M7 pairs in the channels (this grid, layout   1.13%, 1.38%   B6
+P19 with ECO E5)
+===================================================  =============  =========
+
+With wide pairs in the vertical channels (run P18), detailed routing
+stopped converging in vertical channels 2 and 3, mostly on M6, where the
+stacks of four wide straps left the channel's horizontal wires too little
+room. The column slices' eighths of the north channel are centred at
 x = 24.73 + 49.45c um in run P9, 0.7 to 10.9 um east of the bump columns
 (x = 24 + 48c um).
 
@@ -660,9 +681,27 @@ them within 0.29 um of each other. The bottom row sees its bumps at y = 24
 and 72 um and the top row at y = 12.36 and 60.36 um, so the two rows still
 differ. In the first placed block, with a tile of 77.76 um (Block placement,
 runs R1 to R4), the top row saw half the bumps of the bottom row and
-``u_tile7`` had no VSS bump over it. The worst drop is to be reported for
-each placement and for the top, with an IR map of each, once the block is
-routed.
+``u_tile7`` had no VSS bump over it.
+
+The worst drop at each placement and at the top is given in the table
+below, from ``make block-ir-placements`` on block sign-off run B6 and tile
+run S10, at the virus power. A placement's drop is the top's worst drop
+over the tile's outline plus the tile's own, and both must stay within the
+2.4% of section 7.1. The maps are in ``runs/images/block_ir_*_b6.png``.
+
+============  ================  ================
+Placement     VDD               VSS
+============  ================  ================
+``u_tile0``   1.09%             1.04%
+``u_tile1``   1.14%             1.08%
+``u_tile2``   1.16%             1.09%
+``u_tile3``   1.22%             1.15%
+``u_tile4``   1.11%             1.11%
+``u_tile5``   1.14%             1.16%
+``u_tile6``   1.15%             1.18%
+``u_tile7``   1.18%             1.26%
+Top           1.13%             1.38%
+============  ================  ================
 
 8 Clock trees
 =============

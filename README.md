@@ -16,10 +16,10 @@ hardened tiles `mcr_tile` and a top `brezice_mcr`.
 
 ![Routed block brezice_mcr, 395.6 um by 192.2 um](doc/images/brezice_mcr.png)
 
-The picture shows the routed block of run P14 with its ECO (E4), drawn by
+The picture shows the routed block of run P19 with its ECO (E5), drawn by
 `make block-picture` from the final DEF: the eight tiles in two rows, the
 top's cells in the 12 um channels between them, and the M7, M8 and M9
-straps of the power grid over everything.
+straps of the power grid, which cover most of the die.
 
 ![Routed tile mcr_tile, 84.24 um square](doc/images/mcr_tile.png)
 
@@ -29,40 +29,45 @@ between them left to the top over the whole tile.
 ## Status
 
 The tile `mcr_tile` is **signed off**: `signoff run signoff/mcr_tile.toml`
-gave SIGNOFF PASS on the layout of run T5 three times (runs S7, S8 and S9,
-`runs/tile_signoff_3.rst` and `runs/block_place_4.rst`), last on the GDS
-that the block merges.
+gave SIGNOFF PASS on the layout of run T5 four times (runs S7 to S10,
+`runs/tile_signoff_3.rst`, `runs/block_place_4.rst` and
+`runs/block_place_5.rst`), last (S10) on the GDS that the block merges. The
+tile's GDS is written without header dates, so the same layout always gives
+the same file.
 
-The block `brezice_mcr` is **not signed off**. It is routed to GDS from the
-committed scripts, merged with the tile GDS, and its whole sign-off run B4
-(`runs/block_place_4.rst`) gave SIGNOFF FAIL with 26 checks passed and three
-failed: setup (-3.1 ps), the top's static IR drop (2.6% against 1.6%, 3.2%
-once the tiles' own power is counted, run B5) and levels, because the
-tile's GDS had been written again after its run; the tile's run S9 on that
-GDS passed and the block's levels check then passed (`--only levels`).
-Every open miss is listed in `signoff/pending` with its figure, and in the
-run table `runs/README.rst`.
+The block `brezice_mcr` is **signed off**: `signoff run
+signoff/brezice_mcr.toml` gave SIGNOFF PASS with 29 checks passed on the
+layout of run P19 with the timing ECO E5 (run B6, `runs/block_place_5.rst`),
+rebuilt by `make block-final` from the committed scripts. Its grid has M7
+pairs every 6 um, two narrow ones in each vertical channel, and M8 and M9
+pairs of 1.8 um every 6 um, which took the top's drop from 3.2% (run B5) to
+1.13% and 1.38%. The ECO times the routed block with OpenROAD's extraction,
+as sign-off does, and resizes a capture clock's leaf buffer where sizing of
+the data path could not close a near miss. The project's own checks pass on
+B6 and S10. `signoff/pending` is empty.
 
 RTL freeze is declared at commit 0ad40b2 ("Merge each column's input in four
 stages, one per tile column"), the last RTL change, made because the block
 did not route (runs P10 to P12). From the freeze on, an RTL change needs a
 reason from a report, a review or a failing test, recorded in `runs/`, and
-CI runs coverage at both levels.
+CI runs coverage at both levels. No RTL has changed since.
 
-Still open:
+Known limits and items not checked:
 
-- Block setup at the slow corner, -3.1 ps on 8 flit paths from tile 4's
-  route queue through the merge stages of column 6 (run B4), and -2.8 ps in
-  flat timing. Hold passes everywhere.
-- The static drop in the top's grid, 3.2% on both rails against 1.6% with
-  each tile drawing its own power (run B5), with M8 and M9 pairs every 12
-  um; denser pairs did not route (runs P15, P17). Every tile placement is
-  within its 2.4% (1.74% to 2.23%).
-- The tile's GDS is written again, with a new date in its header, whenever
-  its make rule runs, so a tile sign-off run must follow the last write.
-- Block mutant survivors (three of all 30, three of the control set) have
-  no better test yet; the check passes at 27 of 30.
-- The protocol models' counterexamples have no block bench run yet.
+- Block setup holds by +4.2 ps at the slow corner (run B6) and +3.4 ps in
+  flat timing, on flit paths through the merge stages; the margin is small.
+- Three block mutants survive (3, 9 and 109 of the default draw). The
+  verification plan, section 2.8, gives the reasons: two change no output
+  at the block's pins, and one shows only from a power-up state that the
+  check does not start in. Block mutant 6 is caught only by the random
+  timing of the `backpressure` run.
+- Sign-off's DRC ran on 160 of the die's 800 windows, as the tool draws
+  them, and the kit has no LVS deck (the GDS's metal and vias were traced
+  to the cells' pins).
+- The drop is static, at the virus power with each tile's own 7.729 mW; the
+  tile's power is what its own run states.
+- `make signoff` was not run end to end at this state; the stages it runs
+  were run one by one as given in `runs/block_place_5.rst`.
 
 ## Targets and results
 
@@ -72,32 +77,32 @@ with `--only` where given; the project's own checks are make targets.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | tile whole runs S7, S8 and S9 on layout T5 (`runs/tile_signoff_3.rst`, `runs/block_place_4.rst`) |
-| Tile setup at SS / hold | slack >= 0 | +37.7 ps / +10.0 ps | same |
-| Tile static IR drop, own grid | 0.8% of 0.7 V | 0.64% VDD, 0.62% VSS at 7.73 mW virus power | same |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | tile whole run S10 on layout T5 (`runs/block_place_5.rst`); also S7 to S9 |
+| Tile setup at SS / hold | slack >= 0 | +37.7 ps / +10.0 ps | tile run S10 |
+| Tile static IR drop, own grid | 0.8% of 0.7 V | 0.64% VDD, 0.62% VSS at 7.73 mW virus power | tile run S10 |
 | Tile line and branch coverage | 90% | 98.3% and 97.7% | tile run S7 |
 | Tile mutants | all caught | 30 of 30 | tile run S7 |
-| Block sign-off | SIGNOFF PASS | not signed off: slack and ir fail, 27 checks pass | block whole run B4 on layout P14 with ECO E4 (`runs/block_place_4.rst`) |
-| Block setup at SS (tiles by their views) | slack >= 0 | -3.1 ps, 8 of 16,375 endpoints (open) | block run B4 |
-| Block hold, every corner and mode | slack >= 0 | met | block run B4 |
-| Block static IR drop, top's grid | 1.6% of 0.7 V | 3.21% VDD, 3.20% VSS at 117.2 mW with each tile's 7.73 mW (open); 2.58% and 2.63% with the top's 55.4 mW alone | block runs B5 and B4 |
-| Block routing, DRC, LVS | no violation | none; LVS traces metal to pins (the kit has no LVS deck) | block run B4 |
-| Block line and branch coverage | 90% | 98.8% and 97.3% | block run B4; also `make coverage-block` in CI |
-| Block mutants | 26 of 30 | 27 of 30 (90%), control mutants 85%; survivors in `runs/block_place_4.rst` | block run B4 |
-| Flat timing, setup at SS, func | slack >= 0 | -2.8 ps, 12.3 ps in all (open) | `make block-flat-timing` on B4 and S8 |
-| Flat timing, hold at FF, func and shift | slack >= 0 | +6.5 ps in both | same |
+| Block sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | block whole run B6 on layout P19 with ECO E5 (`runs/block_place_5.rst`) |
+| Block setup at SS (tiles by their views) | slack >= 0 | +4.2 ps | block run B6 |
+| Block hold, every corner and mode | slack >= 0 | +9.0 ps (shift, SS) | block run B6 |
+| Block static IR drop, top's grid | 1.6% of 0.7 V | 1.13% VDD, 1.38% VSS at 118 mW with each tile's 7.73 mW | block run B6 |
+| Block routing, DRC, LVS | no violation | none; DRC on 160 of 800 windows, LVS traces metal to pins (the kit has no LVS deck) | block run B6 |
+| Block line and branch coverage | 90% | 99.5% and 97.8% | block run B6; also `make coverage-block` in CI |
+| Block mutants | 26 of 30 | 28 of 30 (93%), control mutants 19 of 20; survivors in `doc/verification.rst`, section 2.8 | block run B6 |
+| Flat timing, setup at SS, func | slack >= 0 | +3.4 ps | `make block-flat-timing` on B6 and S10 |
+| Flat timing, hold at FF, func and shift | slack >= 0 | +7.0 ps in both | same |
 | Flat timing, setup at SS, shift | slack >= 0 | +177.9 ps | same |
-| Clock skew across the block (clk) | 100 ps | 56.1 ps at SS, 41.6 ps at FF | same |
+| Clock skew across the block (clk) | 100 ps | 48.6 ps at SS, 31.5 ps at FF | same |
 | Clock skew within each tile (clk) | 80 ps | 27.9 ps at SS, 19.6 ps at FF | same |
-| Drop at each tile placement, top plus tile | 2.4% at the virus power | 1.74% to 2.23%, maps in `runs/images/block_ir_*_b5.png` | `make block-ir-placements` on B5 and S8 |
-| Drop at the top | 2.4% | 3.21% and 3.20% (open) | same |
-| SLVT share | at most 35% | tile 23.6%, top 16.8%, whole block 22.0% | `make tile-vt-mix block-vt-mix` on T5 and P14 |
-| Scan shift through every chain | no mismatch | tile 12 chains (6,635 flops), block 128 chains (60,032 flops) pass | `make tile-scan-shift block-scan-shift` on T5 and P14 |
+| Drop at each tile placement, top plus tile | 2.4% at the virus power | 1.04% to 1.26%, maps in `runs/images/block_ir_*_b6.png` | `make block-ir-placements` on B6 and S10 |
+| Drop at the top | 2.4% | 1.13% and 1.38% | same |
+| SLVT share | at most 35% | tile 23.6%, top 21.6%, whole block 23.1% | `scripts/vt_mix.py` as `make tile-vt-mix block-vt-mix` runs it, on T5 and P19 |
+| Scan shift through every chain | no mismatch | tile 12 chains (6,635 flops) on T5, block 128 chains (60,032 flops) on P19 pass | `make tile-scan-shift block-scan-shift` |
 | Four-state reset check | no control output unknown after reset | XCHECK PASS at both levels | `make tile-xcheck block-xcheck`, in CI |
-| CI on a clean clone, empty HOME | all steps pass | 13 passed, 0 failed, about 38 minutes (the block mutants 13 of them) | `.ci/run` at the commit that added the B4 records |
-| Block flits per 1,000 cycles | at least 990 | 990 | block bench, run `virus` (block run B4) |
-| Block first branch latency | at most 12 cycles | 12 (three-flit packet, L + 9) | block bench, run `latency` (block run B4) |
-| Tile clock pins from the block's root | within 20 ps | 16.0 ps after the tree (flow report) | layout P14 |
+| CI on a clean clone, empty HOME | all steps pass | 13 passed, 0 failed, about 38 minutes, at the commit that added the B4 records; a run on the B6 state follows | `.ci/run` |
+| Block flits per 1,000 cycles | at least 990 | 990 | block bench, run `virus` (block run B6) |
+| Block first branch latency | at most 12 cycles | 12 (three-flit packet, L + 9) | block bench, run `latency` (block run B6) |
+| Tile clock pins from the block's root | within 20 ps | 9.3 ps after the tree (flow report) | layout P19 |
 
 ## Building and testing
 
