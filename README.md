@@ -99,7 +99,7 @@ with `--only` where given; the project's own checks are make targets.
 | SLVT share | at most 35% | tile 23.6%, top 21.6%, whole block 23.1% | `scripts/vt_mix.py` as `make tile-vt-mix block-vt-mix` runs it, on T5 and P19 |
 | Scan shift through every chain | no mismatch | tile 12 chains (6,635 flops) on T5, block 128 chains (60,032 flops) on P19 pass | `make tile-scan-shift block-scan-shift` |
 | Four-state reset check | no control output unknown after reset | XCHECK PASS at both levels | `make tile-xcheck block-xcheck`, in CI |
-| CI on a clean clone, empty HOME | all steps pass | 13 passed, 0 failed, about 38 minutes, at the commit that added the B4 records; a run on the B6 state follows | `.ci/run` |
+| CI on a clean clone, empty HOME | all steps pass | 13 passed, 0 failed, about 38 minutes (the block mutants 12 of them) | `.ci/run` at commit 95cb35e, the B6 state |
 | Block flits per 1,000 cycles | at least 990 | 990 | block bench, run `virus` (block run B6) |
 | Block first branch latency | at most 12 cycles | 12 (three-flit packet, L + 9) | block bench, run `latency` (block run B6) |
 | Tile clock pins from the block's root | within 20 ps | 9.3 ps after the tree (flow report) | layout P19 |
