@@ -82,3 +82,7 @@ min = 990
 [[goal]]
 figure = "bench_first_branch_cycles"     # block link to column bus, worst case
 max = 12
+
+[[goal]]
+figure = "die_area_um2"                  # two rows of four tiles, channels at most 12 um wide
+max = 76410

@@ -38,3 +38,7 @@ min = 990
 [[goal]]
 figure = "bench_first_branch_cycles"     # header arrival to first branch, worst case
 max = 12
+
+[[goal]]
+figure = "die_area_um2"                  # outline at 52% starting utilization, on the row grid (84.24 um square)
+max = 7100

@@ -35,8 +35,17 @@ gave SIGNOFF PASS on the layout of run T5 four times (runs S7 to S10,
 tile's GDS is written without header dates, so the same layout always gives
 the same file.
 
-The block `brezice_mcr` is **signed off**: `signoff run
-signoff/brezice_mcr.toml` gave SIGNOFF PASS with 29 checks passed on the
+The block `brezice_mcr` is **not signed off**. The specification counts a
+level as signed off only when SIGNOFF PASS comes with a pass of the
+project's own checks, which must cover every target that the command does
+not measure. One such target is open: the top's share of M6 over the tiles.
+The floorplan targets give the top a third of M6 as a band along each
+tile's north edge, while the built tile leaves all of M6 but its straps to
+the top (specification, section 6.2, review row S20), and no project check
+measures that share yet. The block stays not signed off until that target
+is met, or is listed as missed with its attempts.
+
+`signoff run signoff/brezice_mcr.toml` gave SIGNOFF PASS with 29 checks passed on the
 layout of run P19 with the timing ECO E5 (run B6, `runs/block_place_5.rst`),
 rebuilt by `make block-final` from the committed scripts. Its grid has M7
 pairs every 6 um, two narrow ones in each vertical channel, and M8 and M9
