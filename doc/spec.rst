@@ -377,11 +377,19 @@ North half                    y = 45.49 to 80.18 um, full     8.50 um  5
 A vertical cut through a tile crosses 1,316 M6 tracks (84.24 um at the
 kit's pitch of 0.064 um). A strap takes the tracks within the kit's spacing
 of 0.072 um to a wide wire, so each pair takes 13 or 14 tracks, the 19 pairs
-take 252, and 1,064 tracks are left to the top over every tile.
+take about 252. ``scripts/m6_share.py``, which takes the kit's spacing of
+0.072 um to wide wires and 0.032 um to narrow ones, counts 235 tracks under
+the strap pins of layout T5 and 1,081 left to the top over every tile.
 
 The specification's floorplan targets give the top a third of M6 over the
-tiles, so this is a deviation from them. It was taken because the top's
-horizontal wiring did not fit in a band. In the placement-stage global route
+tiles, so this is a deviation from them, and the target is listed as open.
+It was taken because the top's horizontal wiring did not fit in a band.
+Three attempts at a smaller share failed at the placement stage's global
+route: a band of half the tile's height (run P7, below), a band of a third
+(run P21) and nine tracks of every 24 over the whole tile (run P22), the
+last two on the frozen top (section 11.4). ``make tile-m6-share`` measures
+the share that the tile's abstract leaves to the top, 82.1% of the 1,316
+tracks on layout T5, against the plan's 30% to 34%. In the placement-stage global route
 of run P7, with a band of half the tile's height, about 1,600 horizontal top
 wires crossed the cut through tile column 1 against about 1,600 tracks in
 the central channel and the two half bands, and the route overflowed by
@@ -583,19 +591,27 @@ M9     vertical    Power only, strap pairs every 6 um, one on each bump
 ----------
 
 The static drop on each rail must stay within 3% of 0.7 V at 1.25 times the
-power-virus power. Static drop is linear in current, so the limit at the
-virus power itself is 2.4%. It is shared between the levels, whose drops
-add, as given in the table below.
+power-virus power, at every tile placement and at the top. The tile's and
+the block's sign-off runs solve the drop at the virus power only. Static
+drop is linear in the load current, so the drop at 1.25 times the virus
+power is the solved drop times 1.25, and no run solves at that power. The
+limit at the virus power is therefore 2.4%. It is shared between the
+levels, whose drops add, as given in the table below.
 
-=========================================  ==========  ======================
-Part                                       Share       At 0.7 V
-=========================================  ==========  ======================
-Limit at 1.25 times the virus power        3.0%        21.0 mV
-Limit at the virus power                   2.4%        16.8 mV
-Tile, from its M6 pins to its cells        0.8%        5.6 mV
-Top, from the bumps to the tile pins and   1.6%        11.2 mV
+=========================================  ==================  ==================
+Part                                       At the virus power  At 1.25 times the
+                                                               virus power
+=========================================  ==================  ==================
+Whole drop, at each placement and at the   2.4% (16.8 mV)      3.0% (21.0 mV)
+top
+Tile, from its M6 pins to its cells        0.8% (5.6 mV)       1.0% (7.0 mV)
+Top, from the bumps to the tile pins and   1.6% (11.2 mV)      2.0% (14.0 mV)
 the top's cells
-=========================================  ==========  ======================
+=========================================  ==================  ==================
+
+Sign-off holds each level to its share at the virus power.
+``make block-ir-placements`` holds the sum of the two levels at every
+placement, and the top's own drop, to 3% at 1.25 times the virus power.
 
 7.2 Bumps
 ---------
@@ -659,9 +675,10 @@ x = 24.73 + 49.45c um in run P9, 0.7 to 10.9 um east of the bump columns
 The tile pitch of 95.904 um is 0.096 um short of two bump pitches, so each
 tile column sees the bump columns 0.096 um further east in its own frame
 than the column before it. The die of 192.24 um puts two bump rows over each
-tile row. The bumps over each placement of run P9 are given in the table
-below, as printed by ``scripts/bump_offsets.py`` from the placed DEF and the
-tile's LEF, in the tile's own frame (the MX tiles read unmirrored).
+tile row. The bumps over each placement of layout P19 (sign-off run B6),
+the same as in run P9, are given in the table below, as printed by
+``scripts/bump_offsets.py`` from the placed DEF and the tile's LEF, in the
+tile's own frame (the MX tiles read unmirrored).
 
 ============  ==================================================================
 Instance      Bumps over the tile, (x, y) in um
@@ -683,25 +700,92 @@ differ. In the first placed block, with a tile of 77.76 um (Block placement,
 runs R1 to R4), the top row saw half the bumps of the bottom row and
 ``u_tile7`` had no VSS bump over it.
 
-The worst drop at each placement and at the top is given in the table
-below, from ``make block-ir-placements`` on block sign-off run B6 and tile
-run S10, at the virus power. A placement's drop is the top's worst drop
-over the tile's outline plus the tile's own, and both must stay within the
-2.4% of section 7.1. The maps are in ``runs/images/block_ir_*_b6.png``.
+A placement's drop at a tile cell is the tile's own drop there, from the
+tile's run fed at its pins, plus the top's drop at the tile's supply
+terminal, from the block's run fed at the bumps. The block's run reports
+one such terminal for each tile and rail, at the tile's centre, so the
+top's part is one figure for the whole tile, and the bump offset moves that
+figure but not the place of the worst point. The bump offset is the grid
+point nearest the tile's origin in the tile's own frame, with the net of
+its bump. The worst drop at each placement and at the top is given in the
+table below, at 1.25 times the virus power against the 3% of section 7.1,
+from ``make block-ir-placements`` on block sign-off run B6 and tile
+sign-off run S10. The figures are the solved drops at the virus power
+times 1.25 (section 7.1).
 
-============  ================  ================
-Placement     VDD               VSS
-============  ================  ================
-``u_tile0``   1.09%             1.04%
-``u_tile1``   1.14%             1.08%
-``u_tile2``   1.16%             1.09%
-``u_tile3``   1.22%             1.15%
-``u_tile4``   1.11%             1.11%
-``u_tile5``   1.14%             1.16%
-``u_tile6``   1.15%             1.18%
-``u_tile7``   1.18%             1.26%
-Top           1.13%             1.38%
-============  ================  ================
+============  ====================  ==================  ================  ================  ================================
+Placement     Origin, orientation   Bump offset, um     VDD               VSS               Worst point in the die
+                                                                                            (VDD, VSS), um
+============  ====================  ==================  ================  ================  ================================
+``u_tile0``   (11.664, 0), R0       (12.34, 24.00) VDD  1.36% (9.54 mV)   1.30% (9.12 mV)   (38.50, 82.89), (38.23, 82.62)
+``u_tile1``   (107.568, 0), R0      (12.43, 24.00) VDD  1.43% (10.00 mV)  1.35% (9.43 mV)   (134.41, 82.89), (134.14, 82.62)
+``u_tile2``   (203.472, 0), R0      (12.53, 24.00) VDD  1.45% (10.14 mV)  1.37% (9.57 mV)   (230.31, 82.89), (230.04, 82.62)
+``u_tile3``   (299.376, 0), R0      (12.62, 24.00) VDD  1.53% (10.68 mV)  1.44% (10.05 mV)  (326.21, 82.89), (325.94, 82.62)
+``u_tile4``   (11.664, 96.12), MX   (12.34, 12.36) VSS  1.38% (9.68 mV)   1.39% (9.70 mV)   (38.50, 97.47), (38.23, 97.74)
+``u_tile5``   (107.568, 96.12), MX  (12.43, 12.36) VSS  1.42% (9.93 mV)   1.45% (10.16 mV)  (134.41, 97.47), (134.14, 97.74)
+``u_tile6``   (203.472, 96.12), MX  (12.53, 12.36) VSS  1.44% (10.06 mV)  1.47% (10.30 mV)  (230.31, 97.47), (230.04, 97.74)
+``u_tile7``   (299.376, 96.12), MX  (12.62, 12.36) VSS  1.48% (10.33 mV)  1.57% (11.01 mV)  (326.21, 97.47), (325.94, 97.74)
+Top           (0, 0)                (24.00, 24.00) VDD  1.41% (9.90 mV)   1.73% (12.10 mV)  (395.17, 60.75), (389.75, 92.88)
+============  ====================  ==================  ================  ================  ================================
+
+At the virus power the placements lie between 1.04% and 1.26% and the top
+at 1.13% on VDD and 1.38% on VSS, against 2.4%. The largest, ``u_tile7`` on
+VSS, leaves 1.43% of the 3% at 1.25 times the virus power. In the tile's
+frame every placement has its worst point at (26.84, 82.89) um on VDD and
+(26.57, 82.62) um on VSS, in the top row of cells among the port buffers of
+the north edge (``output584``, ``input125``), 2.7 um north of the last of
+the five full-width M6 pairs (y = 80.18 um). The MX tiles turn that edge to
+the central channel. The tile's own part is 0.64% on VDD and 0.62% on VSS
+at the virus power. The top's part is 0.43% to 0.64% and grows from west to
+east, most in the east column (``u_tile3`` and ``u_tile7``), beside the 35
+um of die east of the last bump column. The top row of tiles, with its bump
+grid at y = 12.36 um in its own frame and a VSS bump there, takes 0.07% to
+0.11% more on VSS than the bottom row at the virus power. The top's own
+worst points lie at the east edge of the die on VDD and in the east
+channel, where it meets the central channel, on VSS.
+
+The changes that cleared the drop are given in the table below, with the
+runs before and after each, at the virus power. The top figures are the
+top's own drop on VDD and VSS.
+
+=====================================  ================  ================  ==================
+Change                                 Before            After             Runs
+=====================================  ================  ================  ==================
+Top: M8 and M9 pairs every 12 um,      4.89%, 5.20%      2.58%, 2.63%      B2 (P13), B3 (P14)
+where there was one on each bump row
+and column, tiles drawing no power
+Top: M8 and M9 pairs of 1.8 um every   3.21%, 3.20%      1.13%, 1.38%      B5 (P14), B6 (P19)
+6 um, M7 pairs every 6 um with two
+narrow pairs in each vertical channel
+(section 7.3), each tile drawing
+7.729 mW
+The same change, at each placement,    1.74% to 2.23%    1.04% to 1.26%    B5 with S8, B6 with
+top plus tile                                                              S10
+=====================================  ================  ================  ==================
+
+The second sets of M5 and M6 straps over the split engine (section 7.3)
+were in the tile's grid before its first routed layout (Routed tile and
+timing, runs F1 and F2). The full-width M6 pairs of the north half answer
+row 12 of the Brezice-MCR design review, in which the M6 band, then a third
+of the tile's height and fed through M5 from one side, dropped about 33 mV.
+No tile run was made without either, so the records give no drop before
+them. The tile's drop then followed its power: 0.46% at 5.02 mW (S2), 0.51%
+at 5.58 mW (S3), 0.40% at 4.83 mW (S4) and 0.64% on VDD and 0.62% on VSS at
+7.729 mW with the column store (S7 to S10). The clock buffers were spread
+over the tile by releasing the unit regions before the tree (Tile clock
+tree, runs C1 to C3). That took the most clock drive in one 4 um bin from
+314 to 96 units of buffer strength, and the skew from 60.5 to 13.1 ps. No
+drop was solved on C1 or C2, so the records give no drop figure for the
+spreading, and every tile drop above is on a spread tree.
+
+The maps are ``runs/images/block_ir_<placement>_<rail>_b6.png`` for the
+eight placements (``u_tile0`` to ``u_tile7``, rail ``vdd`` or ``vss``) and
+``runs/images/block_ir_top_<rail>_b6.png`` for the top, drawn by the same
+check from runs B6 and S10. Each shows the drop at 1.25 times the virus
+power on one scale from 0 to 3% (21.0 mV), the tile's outline, the rail's
+bumps and the worst point. A placement's map is drawn as placed, so the MX
+tiles are mirrored, and the top's map fills each tile with the top's drop
+at its terminal.
 
 8 Clock trees
 =============
@@ -1001,35 +1085,56 @@ Top scan chains                           about 4               4
 Total                                                           1,372
 ========================================  =========  =========  ===========
 
-The count takes each wire across the cut once. The placement-stage global
-route of run P7 put about 1,600 horizontal top wires across the cut through
-tile column 1, and the router's figure is taken as the demand.
+The count takes each wire across the cut once. The routed top carries
+more, since a merge stage's inputs and outputs and the grant stages' wires
+also run over the tiles, and a wire may cross a cut more than once on its
+way. The routed wires of the frozen top (layout P19 with ECO E5) across
+cuts through the tile columns were counted by ``scripts/horizontal_cut.py``
+and are given in the table below, by layer. The middle of tile column 1
+is typical of the middle of every tile column. The busiest cut lies 0.7 um
+inside the east edge of tile column 1, beside the middle vertical channel,
+where the wires into that channel's merge and grant stages are added.
 
-The tracks at that cut are counted in the table below, from the kit's
-pitches of 0.048 um on M4 and 0.064 um on M6, a tile height of 84.24 um and
-the tile's M6 straps (section 6.2). The half-height band of run P7 is given
-beside the present tile for comparison.
+=====================  =====================  ============================
+Strip                  Middle of tile column  Busiest cut, x = 191.07 um
+                       1, x = 149.70 um       (M2, M4, M6)
+                       (M2, M4, M6)
+=====================  =====================  ============================
+South tile row         0, 0, 576              0, 0, 962
+Central channel        106, 102, 104          125, 147, 79
+North tile row         0, 0, 520              0, 0, 940
+North channel          88, 120, 128           92, 122, 112
+Total                  1,744                  2,579
+=====================  =====================  ============================
 
-=========================================  =================  ================
-Region                                     Band of half the   M6 over the
-                                           height (P7)        whole tile
-=========================================  =================  ================
-Central channel, M4, 11.88 um              247                247
-Central channel, M6, 11.88 um              185                185
-M6 over the two tiles, less the strap      2 x 597 = 1,194    2 x 1,064 =
-tracks                                                        2,128
-Total                                      1,626              2,560
-=========================================  =================  ================
+The tracks at a cut through a tile column are given in the table below by
+layer, for a third of M6 as planned (a band of 28.48 um at each tile's
+north edge, less three strap pairs) and for the built tile, which leaves
+all of M6 but its straps to the top (section 6.2). The channel figures are
+the kit's track plan in 11.88 um, and M2 there also carries the rails and
+the top's cell pins.
 
-With M6 over the whole tile the demand of about 1,600 wires takes about 63%
-of the tracks at the cut, where the half-height band left none to spare. M2
-in the central channel (308 tracks in the kit's track plan, shared with the
-rails and the cells' pins) and the north channel are not counted. The global
-route of run P9 still overflowed by 22,922, with its tightest area over the
-north-east corner of tile 0 (181% of what detailed routing can fill, 23% of
-the die above 100%). The block routed once each column's input was merged
-in four stages placed in bands of the vertical channels (run P13: global
-route 5 edges short after the tree, no detailed routing violation).
+=========================  ======================  =======================
+Strip                      A third of M6 (M2, M4,  Built tile (M2, M4, M6)
+                           M6)
+=========================  ======================  =======================
+South tile row             0, 0, 402               0, 0, 1,081
+Central channel            308, 248, 186           308, 248, 186
+North tile row             0, 0, 402               0, 0, 1,081
+North channel              308, 247, 186           308, 247, 186
+Total                      2,289                   3,647
+=========================  ======================  =======================
+
+With a third of M6 the top's 1,096 to 1,902 wires over the tile rows meet
+804 tracks, and all its wires at the busiest cut meet 2,289 tracks
+(113%). With the built tile the busiest cut takes 71% of the tracks. The
+placement-stage global routes of runs P21 (the band) and P22 (nine tracks
+of every 24 over the whole tile) overflowed eleven to fourteen times more
+than run P20 with the built tile (Top's share of M6 over the tiles, runs
+P20 to P22), so the block keeps M6 open over the tiles (section 6.2). The
+block routed once each column's input was merged in four stages placed in
+bands of the vertical channels (run P13: global route 5 edges short after
+the tree, no detailed routing violation).
 
 12 Threshold voltage mix
 ========================

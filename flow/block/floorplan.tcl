@@ -32,11 +32,14 @@ set row_h  [$site getHeight]
 
 # The top routes over each tile on M7 and on M6, between the tile's supply
 # straps, which are pins. The abstract must leave M6 open, and its north
-# half must hold full-width strap pins of both supplies.
+# half must hold full-width strap pins of both supplies. A trial of a
+# smaller M6 share (MCR_M6_SHARE_TRIAL) reads an abstract that obstructs
+# the rest of M6.
 set m6 [[ord::get_db_tech] findLayer M6]
 set north_half [expr {$tile_h / 2}]
+set m6_trial [expr {[info exists ::env(MCR_M6_SHARE_TRIAL)] && $::env(MCR_M6_SHARE_TRIAL)}]
 foreach box [$master getObstructions] {
-    if {[$box getTechLayer] eq $m6} {
+    if {[$box getTechLayer] eq $m6 && !$m6_trial} {
         utl::error FLW 109 "the tile abstract obstructs M6 from\
             [ord::dbu_to_microns [$box yMin]] to [ord::dbu_to_microns [$box yMax]] um"
     }
