@@ -289,22 +289,32 @@ block-flat-timing-fault:
 	    echo "FLAT: the bad input was not caught"; exit 1; \
 	fi
 
-# Drop at each tile placement: the block's run at the bumps plus the tile's
-# own run at its pins, per rail, against 2.4% (3% at 1.25 times the virus
-# power).
-IR_BUILD = $(CHECK_BUILD)/ir
+# Drop at each tile placement and at the top, per rail: the block's run at
+# the bumps plus the tile's own run at its pins, against 3% at 1.25 times the
+# virus power (2.4% at the virus power, at which both runs solve).
+IR_BUILD     = $(CHECK_BUILD)/ir
+IR_BLOCK_RUN = B6
+IR_TILE_RUN  = S10
+IR_INPUTS    = --block-ir $(SIGNOFF_BLOCK)/ir --tile-ir $(SIGNOFF_TILE)/ir \
+               --def $(SIGNOFF_BLOCK)/layout/final.def --tile-lef $(TILE_BUILD)/views/mcr_tile.lef \
+               --sources $(CHECK_ROOT)/signoff/brezice_mcr.toml --block-run $(IR_BLOCK_RUN) --tile-run $(IR_TILE_RUN)
 
 .PHONY: block-ir-placements block-ir-placements-fault
 block-ir-placements:
-	$(PYTHON) $(CHECK_ROOT)/scripts/ir_placements.py --block-ir $(SIGNOFF_BLOCK)/ir --tile-ir $(SIGNOFF_TILE)/ir \
-	    --def $(SIGNOFF_BLOCK)/layout/final.def --tile-lef $(TILE_BUILD)/views/mcr_tile.lef --out $(IR_BUILD)
+	$(PYTHON) $(CHECK_ROOT)/scripts/ir_placements.py $(IR_INPUTS) --out $(IR_BUILD)
 
-# Bad input: a limit of 0.1%, below any drop.
+# Bad input: a limit of 0.1% at 1.25 times the virus power, below any drop.
+# The check must end on its over-limit verdict, not on a fault of its inputs.
 block-ir-placements-fault:
-	@if $(PYTHON) $(CHECK_ROOT)/scripts/ir_placements.py --block-ir $(SIGNOFF_BLOCK)/ir --tile-ir $(SIGNOFF_TILE)/ir \
-	    --def $(SIGNOFF_BLOCK)/layout/final.def --tile-lef $(TILE_BUILD)/views/mcr_tile.lef --out $(IR_BUILD)/fault \
-	    --limit-pct 0.1; then echo "IR: the bad input was not caught"; exit 1; \
-	else echo "IR: the bad input fails, as it must"; fi
+	@mkdir -p $(IR_BUILD)/fault
+	@$(PYTHON) $(CHECK_ROOT)/scripts/ir_placements.py $(IR_INPUTS) --out $(IR_BUILD)/fault --limit-pct 0.1 \
+	    > $(IR_BUILD)/fault/ir.log 2>&1; echo $$? > $(IR_BUILD)/fault/ir.log.status
+	@tail -n 1 $(IR_BUILD)/fault/ir.log
+	@if test "$$(cat $(IR_BUILD)/fault/ir.log.status)" != 0 && grep -q '^IR FAIL [0-9]* of [0-9]* placements and rails over' $(IR_BUILD)/fault/ir.log; then \
+	    echo "IR: the bad input fails, as it must"; \
+	else \
+	    echo "IR: the bad input was not caught"; exit 1; \
+	fi
 
 # Vt mix over the block: the top's cells and eight copies of the tile's
 BLOCK_VT_DEF ?= $(CHECK_ROOT)/build/brezice_mcr/final/brezice_mcr.def
@@ -324,6 +334,104 @@ block-vt-mix-fault: $(VT_BUILD)/fault/brezice_mcr.def $(VT_BUILD)/fault/mcr_tile
 	    echo "VT MIX: the bad input was not caught"; exit 1; \
 	else \
 	    echo "VT MIX: the bad input fails, as it must"; \
+	fi
+
+# ---------------------------------------------------------------------------
+# Clock gating and full scan of the final netlists
+# ---------------------------------------------------------------------------
+
+GATING_BUILD          = $(CHECK_BUILD)/clock_gating
+GATING_SCRIPT         = $(PYTHON) $(CHECK_ROOT)/scripts/clock_gating.py
+TILE_GATING_NETLIST  ?= $(TILE_BUILD)/final/mcr_tile.v
+BLOCK_GATING_NETLIST ?= $(CHECK_ROOT)/build/brezice_mcr/final/brezice_mcr.v
+TILE_GATING_DOCS      = $(CHECK_ROOT)/doc/spec.rst $(CHECK_ROOT)/doc/tile.rst
+BLOCK_GATING_DOCS     = $(CHECK_ROOT)/doc/spec.rst $(CHECK_ROOT)/doc/top.rst
+
+# $(call gating_run,NETLIST,DOCS,PARTITION_NETLISTS,LOG): the netlists are
+# tested here rather than named as prerequisites, so that a missing one fails
+# the check instead of starting a layout run.
+define gating_run
+	@mkdir -p $(dir $(4))
+	@for file in $(1) $(3); do \
+	    test -f $$file || { echo "CLOCK GATING FAIL: no $$file, build the layouts first"; exit 1; }; \
+	done
+	$(GATING_SCRIPT) check --netlist $(1) $(addprefix --doc ,$(2)) $(addprefix --macro ,$(3)) \
+	    > $(4) 2>&1; echo $$? > $(4).status
+endef
+
+# $(call gating_verdict,LOG)
+define gating_verdict
+	@cat $(1)
+	@test "$$(cat $(1).status)" = 0 && grep -q '^CLOCK GATING PASS' $(1) || exit 1
+endef
+
+# $(call gating_fault_verdict,LOG,FAULT): the check must fail on the bad
+# input, and with the fault that was put in.
+define gating_fault_verdict
+	@grep -E '^(  |CLOCK GATING)' $(1)
+	@if test "$$(cat $(1).status)" != 0 && grep -q '^CLOCK GATING FAIL' $(1) && grep -Eq "$(2)" $(1); then \
+	    echo "CLOCK GATING: the bad input fails, as it must"; \
+	else \
+	    echo "CLOCK GATING: the bad input was not caught"; exit 1; \
+	fi
+endef
+
+.PHONY: tile-clock-gating tile-clock-gating-fault block-clock-gating block-clock-gating-fault
+tile-clock-gating: $(TILE_GATING_DOCS)
+	$(call gating_run,$(TILE_GATING_NETLIST),$(TILE_GATING_DOCS),,$(GATING_BUILD)/tile.log)
+	$(call gating_verdict,$(GATING_BUILD)/tile.log)
+
+block-clock-gating: $(BLOCK_GATING_DOCS)
+	$(call gating_run,$(BLOCK_GATING_NETLIST),$(BLOCK_GATING_DOCS),$(TILE_GATING_NETLIST),$(GATING_BUILD)/block.log)
+	$(call gating_verdict,$(GATING_BUILD)/block.log)
+
+# Bad input: the gate of the last branch queue entry bypassed by a buffer in
+# a copy of the tile netlist.
+GATING_FAULT_GATE = u_branch_queue.g_entry[7].u_gate
+
+tile-clock-gating-fault: $(TILE_GATING_DOCS)
+	@test -f $(TILE_GATING_NETLIST) || { echo "CLOCK GATING FAIL: no $(TILE_GATING_NETLIST)"; exit 1; }
+	@mkdir -p $(GATING_BUILD)/fault
+	$(GATING_SCRIPT) bypass --netlist $(TILE_GATING_NETLIST) --gate '$(GATING_FAULT_GATE)' \
+	    --output $(GATING_BUILD)/fault/mcr_tile_bypass.v
+	$(call gating_run,$(GATING_BUILD)/fault/mcr_tile_bypass.v,$(TILE_GATING_DOCS),,$(GATING_BUILD)/fault/tile.log)
+	$(call gating_fault_verdict,$(GATING_BUILD)/fault/tile.log,group 'Branch queue entry': [0-9]+ of its [0-9]+ flops are not behind)
+
+# Bad input: a copy of the top's document whose table of gated groups gains
+# the slice's offer registers, which load in every cycle without a gate.
+GATING_FAULT_DOC = $(GATING_BUILD)/fault/top.rst
+
+block-clock-gating-fault: $(BLOCK_GATING_DOCS)
+	@mkdir -p $(GATING_BUILD)/fault
+	$(GATING_SCRIPT) extra-group --doc $(CHECK_ROOT)/doc/top.rst --group 'Slice offer register' \
+	    --registers '``u_switch.g_column[*].u_slice.o_*``' --gates 8 --enable 'Offer valid' --output $(GATING_FAULT_DOC)
+	$(call gating_run,$(BLOCK_GATING_NETLIST),$(CHECK_ROOT)/doc/spec.rst $(GATING_FAULT_DOC),$(TILE_GATING_NETLIST),$(GATING_BUILD)/fault/block.log)
+	$(call gating_fault_verdict,$(GATING_BUILD)/fault/block.log,group 'Slice offer register': [0-9]+ of its [0-9]+ flops are not behind)
+
+# ---------------------------------------------------------------------------
+# Share of the tile's M6 left to the top
+# ---------------------------------------------------------------------------
+
+M6_SHARE_LEF ?= $(TILE_BUILD)/views/mcr_tile.lef
+M6_SHARE_DEF ?= $(TILE_BUILD)/final/mcr_tile.def
+M6_BUILD      = $(CHECK_BUILD)/m6
+
+.PHONY: tile-m6-share tile-m6-share-fault
+tile-m6-share:
+	$(PYTHON) $(CHECK_ROOT)/scripts/m6_share.py --lef $(M6_SHARE_LEF) --def $(M6_SHARE_DEF)
+
+# Bad input: a copy of the abstract that obstructs M6 over the whole tile,
+# which leaves the top no track.
+tile-m6-share-fault:
+	@mkdir -p $(M6_BUILD)/fault
+	$(PYTHON) $(CHECK_ROOT)/scripts/m6_abstract.py $(M6_SHARE_LEF) $(M6_BUILD)/fault/mcr_tile.lef --band 0
+	@if $(PYTHON) $(CHECK_ROOT)/scripts/m6_share.py --lef $(M6_BUILD)/fault/mcr_tile.lef --def $(M6_SHARE_DEF) \
+	    | tee $(M6_BUILD)/fault/m6.log | grep -q '^M6 SHARE PASS'; then \
+	    echo "M6 SHARE: the bad input was not caught"; exit 1; \
+	elif grep -q '^M6 SHARE FAIL .* left to the top, against' $(M6_BUILD)/fault/m6.log; then \
+	    echo "M6 SHARE: the bad input fails, as it must"; \
+	else \
+	    cat $(M6_BUILD)/fault/m6.log; echo "M6 SHARE: the bad input failed for another reason"; exit 1; \
 	fi
 
 endif
