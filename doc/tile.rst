@@ -19,7 +19,8 @@ does not repeat.
 =======
 
 The units are listed in the table below in the order of the data flow, with
-the state that each one holds.
+the state that each one holds. The flop counts are those of the tile layout
+of run T5, at ``BRANCH_DEPTH`` = 8.
 
 =========================  =================================================  ==========
 Module                     Function                                           Flops
@@ -28,24 +29,26 @@ Module                     Function                                           Fl
                            SEC-DED encoding, error injection
 ``mcr_flit_buffer``        12 slots of 137 bits and 12 bitmap copies of 64    2,412
                            bits, one write port, header and payload reads
-``mcr_buffer_control``     Slot pointers, valid and done marks, owed credits  52
+``mcr_buffer_control``     Slot pointers, done marks, owed credits            40
 ``mcr_route_table``        128 entries of 6 bits, reset to the group number   768
-``mcr_split_engine``       Pending bitmaps, VC choice, open marks, split      457
+``mcr_split_engine``       Pending bitmaps, VC choice, open marks, split      461
                            loop, waiting headers, branch pipeline register
 ``mcr_request_register``   Request valid, port, length and tag per VC         40
 ``mcr_header_rewrite``     Header correction, new bitmap and new CRC          124
-``mcr_branch_queue``       ``BRANCH_DEPTH`` entries, grant register, split    959 at
-                           order and grant order                              depth 6
+``mcr_branch_queue``       ``BRANCH_DEPTH`` entries, grant register, split    1,241
+                           order and grant order
 ``mcr_output_stage``       Branch output register, payload correction         140
 ``mcr_register_file``      Core side of the ring handshake, error counters,   67
                            injection registers
-``mcr_ring_node``          Ring side of the handshake, frame forwarding       131
+``mcr_ring_node``          Ring side of the handshake, frame forwarding       155
 ``mcr_column_store``       Eight slots of 131 bits of one column output       1,048
                            buffer of the top, and their read multiplexer
 =========================  =================================================  ==========
 
 ``BRANCH_DEPTH`` is the tile's only parameter, from 5 to 8 with 8 as the
-default. Each entry adds 136 flops to the branch queue.
+default. Each entry adds 141 flops to the branch queue, which are its 136
+data bits, its allocation and ready marks and a place of 3 bits in the grant
+order. With its two registered resets the tile holds 6,635 flops.
 
 2 Pipeline
 ==========
@@ -255,24 +258,92 @@ synchroniser and lower an open request before the register file leaves reset.
 A ring reset of 8 cycles lowers the request and lets the register file lower
 ``ack`` before the node leaves reset.
 
-Every group of registers that is loaded with an enable is clocked through
+The data registers that are loaded with an enable are clocked through
 ``mcr_clock_gate``, whose enable is forced on during reset so that the group
-takes its reset value. The groups and their enables are listed in the table
-below.
+takes its reset value. The gated groups, their enables and their registers are
+listed in the table below. A register is named by its path in the tile's
+netlist, in which a star stands for any part of one level of the path and bit
+indices may follow the name. The gate counts hold at ``BRANCH_DEPTH`` = 8.
 
-==========================  =======  ========================================
-Group                       Gates    Enable
-==========================  =======  ========================================
-Buffer slot and bitmap      12       Flit written into the slot
-Route table entry           128      Ring write to the entry
-Pending bitmap              4        Load or split of the VC
-Branch pipeline register    1        Split
-Rewrite stage B register    1        Branch in stage A
-Request port and length     4        Request of the VC
-Branch queue entry          6        Entry written, at depth 6
-Branch output data          1        Flit sent
-Column store slot           8        ``fifo_write`` bit of the slot
-==========================  =======  ========================================
+========================  =====  ==============================  ====================================
+Group                     Gates  Enable                          Registers
+========================  =====  ==============================  ====================================
+Buffer slot and bitmap    12     Flit written into the slot      ``u_flit_buffer.g_slot[*].*``
+Route table entry         128    Ring write to the entry         ``u_route_table.g_entry[*].port``
+Pending bitmap            4      Load or split of the VC         ``u_split_engine.g_vc[*].pending_q``
+Branch pipeline register  1      Split                           ``u_split_engine.split_vc``,
+                                                                 ``u_split_engine.split_entry``,
+                                                                 ``u_split_engine.split_subset``,
+                                                                 ``u_split_engine.split_slot``,
+                                                                 ``u_split_engine.split_length``
+Rewrite stage B register  1      Branch in stage A               ``u_header_rewrite.vc_q``,
+                                                                 ``u_header_rewrite.entry_q``,
+                                                                 ``u_header_rewrite.subset_q``,
+                                                                 ``u_header_rewrite.fields_q``,
+                                                                 ``u_header_rewrite.poison_q``,
+                                                                 ``u_header_rewrite.slot_q``,
+                                                                 ``u_header_rewrite.length_q``,
+                                                                 ``u_header_rewrite.last_q``
+Request port and length   4      Request of the VC               ``u_request_register.g_vc[*].*``
+Branch queue entry        8      Entry written                   ``u_branch_queue.g_entry[*].data_q``
+Branch output data        1      Flit sent                       ``u_output_stage.data_q``
+Column store slot         8      ``fifo_write`` bit of the slot  ``u_column_store.g_slot[*].flit``
+========================  =====  ==============================  ====================================
+
+The other registers are clocked by ``clk`` or ``ring_clk`` without a gate.
+They are listed in the table below with the reason. A group's pattern may also
+match registers of a gated group, which then belong to that group.
+
+=====================  ======================================  ============================================
+Ungated group          Registers                               Reason
+=====================  ======================================  ============================================
+Registered resets      ``core_rst_n``, ``ring_domain_rst_n``   They load the reset pins in every cycle. The
+                                                               gates take their reset term from the core
+                                                               one.
+Synchronisers          ``u_*.u_*_sync.*``                      Two-flop synchronisers of the handshake and
+                                                               of the core domain's reset, which must
+                                                               sample every edge.
+Link input             ``u_link_input.*``                      The link register loads the link pins in
+                                                               every cycle. The drop state has an enable
+                                                               for each bit.
+Buffer control         ``u_buffer_control.*``                  The done marks, owed credits and credit
+                                                               register load in every cycle. Each slot
+                                                               pointer is 2 bits with its own enable.
+Split engine           ``u_split_engine.*``                    The VC select, table half, split bitmap,
+                                                               split valid bit and waiting counts load in
+                                                               every cycle, so that the split loop starts
+                                                               from flops. The round-robin pointer and
+                                                               the packet state are 1 to 4 bits for each
+                                                               VC or waiting header, each with its own
+                                                               enable.
+Stage valid bits       ``u_header_rewrite.valid_q``,           Valid bits of gated stages, which load in
+                       ``u_request_register.valid_q``          every cycle.
+Branch queue           ``u_branch_queue.*``                    The grant register, the counts and the
+                                                               order heads load in every cycle. The
+                                                               allocation and ready marks, the split order
+                                                               and the grant order are 1 to 3 bits for
+                                                               each entry or VC, each with its own enable.
+Output stage           ``u_output_stage.*``                    The valid, head, tail and poison bits load
+                                                               in every cycle. The branch state is 8 bits,
+                                                               loaded at each start and, for 5 of them, in
+                                                               every cycle of an active branch.
+Register file          ``u_register_file.*``                   The acknowledge, the event register and the
+                                                               error counters load in every cycle. The
+                                                               injection registers and the read data, 26
+                                                               flops, load only at a ring access or, for
+                                                               the armed bits, at an injection. They are
+                                                               left ungated for their small number.
+Ring node              ``u_ring_node.*``                       On ``ring_clk``, at a tenth of the core
+                                                               clock's rate. The input and output
+                                                               registers, the byte count and the delay
+                                                               line load in every cycle or nearly so. The
+                                                               frame, handshake and response registers and
+                                                               the send count load a few times a frame.
+=====================  ======================================  ============================================
+
+Every flop of the tile is a scan flop (Brezice-MCR specification, section
+9.1). The project's clock gating check holds the tile's final netlist to both
+tables and to full scan (Brezice-MCR verification, section 3.5).
 
 The column store's slots have no reset value. Their gates are forced on
 during a core reset like the others, so every slot loads ``fifo_in`` at each

@@ -181,8 +181,8 @@ tile whose offers reach a column only in the cycles in which the column is
 busy with another tile's back-to-back run is therefore refused until that run
 ends. A run lasts only as long as its tile has requests to that column.
 
-4 Resets
-========
+4 Resets and clock gating
+=========================
 
 Each reset pin is synchronised once, by a two-flop synchroniser in its own
 domain, and then fanned out through one register chain per destination. A
@@ -222,6 +222,87 @@ of the column output register and the switch input registers) have no reset,
 because every one of them is qualified by a valid bit that has. Every other
 register has a synchronous reset, including the sidebands of the column
 output register, so that no framing bit on ``col_*`` is unknown after reset.
+
+The data registers that are loaded with an enable are clocked through
+``mcr_clock_gate``, as in the tile. The gated groups, their enables and their
+registers are listed in the table below. A register is named by its path in
+the top's netlist, in which a star stands for any part of one level of the
+path and bit indices may follow the name.
+
+======================  =====  =========================  =========================================================
+Group                   Gates  Enable                     Registers
+======================  =====  =========================  =========================================================
+Request queue entry     128    Push into the entry        ``u_switch.g_tile[*].u_grant_stage.g_vc[*].g_entry[*].value``
+Switch input register   8      ``branch_valid``           ``u_switch.g_tile[*].u_route_queue.flit``
+Credit counts           8      Return or grant in the     ``u_switch.g_column[*].u_slice.credit``
+                               cycle before
+Column buffer tag       64     Grant reserving the place  ``u_switch.g_column[*].u_slice.u_buffer.g_tag[*].value``
+Column output register  8      Flit taken into the        ``u_switch.g_column[*].u_slice.u_buffer.data_out``,
+                               register                   ``u_switch.g_column[*].u_slice.u_buffer.side_out``,
+                                                          ``u_switch.g_column[*].u_slice.u_buffer.tag_out``
+Ring frame head         2      First two bytes of a       ``u_ring_agent.u_*_receiver.head``
+                               frame
+Ring frame rest         2      Frame loaded for sending   ``u_ring_agent.u_*_sender.rest``
+Ring response slot      3      Answer or response pushed  ``u_ring_agent.u_*_slot*.frame``
+======================  =====  =========================  =========================================================
+
+The other registers are clocked by ``clk`` or ``ring_clk`` without a gate.
+They are listed in the table below with the reason. A group's pattern may also
+match registers of a gated group, which then belong to that group.
+
+====================  =====================================================  ==========================================
+Ungated group         Registers                                              Reason
+====================  =====================================================  ==========================================
+Reset chains          ``u_core_reset.*``, ``u_ring_reset.*``                 They carry the reset and load in every
+                                                                             cycle.
+Synchronisers         ``u_*_reset.u_sync.*``,                                Two-flop synchronisers of the reset pins
+                      ``u_ring_agent.u_flag_sync.*``                         and of the sticky flags, which must
+                                                                             sample every edge.
+Ring agent            ``u_ring_agent.*``, ``u_ring_agent.u_*.count``,        On ``ring_clk``, at a tenth of the core
+                      ``u_ring_agent.u_*_sender.*``                          clock's rate. The pin register, the local
+                                                                             queue's state, the receivers' counts and
+                                                                             the senders' byte registers load in
+                                                                             every cycle, and the timer in every cycle
+                                                                             of an outstanding command. The senders'
+                                                                             counts and valid bits load in each cycle
+                                                                             of a frame that they send, and the
+                                                                             outstanding command, the time-out count
+                                                                             and the flags once a command.
+Slice pipeline        ``u_switch.g_column[*].u_slice.o_*``,                  They load in every cycle. The offers and
+                      ``u_switch.g_column[*].u_slice.return_*``,             the returns are qualified by their valid
+                      ``u_switch.g_column[*].u_slice.taken_*``,              bits.
+                      ``u_switch.g_column[*].u_slice.grant_q``,
+                      ``u_switch.g_column[*].u_slice.refused``,
+                      ``u_switch.g_column[*].u_slice.used``,
+                      ``u_switch.g_column[*].u_slice.reserve``
+Slice arbitration     ``u_switch.g_column[*].u_slice.busy``,                 The busy count is 2 bits and the overflow
+                      ``u_switch.g_column[*].u_slice.priority_mask``,        flag 1, each with its own enable. The
+                      ``u_switch.g_column[*].u_slice.overflow_flag``         round-robin mask is 8 bits, loaded at
+                                                                             each grant, an enable that the
+                                                                             arbitration gives at the end of the
+                                                                             cycle.
+Column buffer         ``u_switch.g_column[*].u_slice.u_buffer.*``            The pointers load in every cycle. The
+                                                                             valid bit is 1 bit, loaded whenever the
+                                                                             output register may load.
+Request queue state   ``u_switch.g_tile[*].u_grant_stage.g_vc[*].*``         The count, flight count, tail, candidate
+                                                                             place and retry flag load in every
+                                                                             cycle. The last tag is 1 bit for each
+                                                                             VC with its own enable.
+Offers in flight      ``u_switch.g_tile[*].u_grant_stage.flight_*``,         They load in every cycle, as the record
+                      ``u_switch.g_tile[*].u_grant_stage.result_*``          of the offers of the last three cycles.
+Grant stage control   ``u_switch.g_tile[*].u_grant_stage.last_vc``,          The round-robin pointer and the pace
+                      ``u_switch.g_tile[*].u_grant_stage.pace``,             count are 2 bits and the error flag 1,
+                      ``u_switch.g_tile[*].u_grant_stage.error_flag``        each with its own enable.
+Route queue           ``u_switch.g_tile[*].u_route_queue.*``                 The pointers, the count and the switch
+                                                                             target register load in every cycle.
+                                                                             Each column entry is 3 bits with its own
+                                                                             enable.
+====================  =====================================================  ==========================================
+
+Every flop of the top is a scan flop (Brezice-MCR specification, section
+9.1). The project's clock gating check holds the top's final netlist to both
+tables and to full scan, and counts the eight tiles with it (Brezice-MCR
+verification, section 3.5).
 
 5 Ring agent
 ============

@@ -917,7 +917,7 @@ stand.
 3 Project checks
 ================
 
-Five short checks cover what the sign-off command does not measure. Each
+Six short checks cover what the sign-off command does not measure. Each
 has a make target, and a second target whose name ends in ``-fault`` that
 builds a bad input at run time under build/checks/ and passes only when the
 check fails on it. The equivalence proof and the tile reset check run in
@@ -975,7 +975,65 @@ trace does not reach fails the check. Given the block's DEF as well, the
 script also checks the block as a whole, counting each tile instance with
 the tile's cells.
 
-3.5 Results
+3.5 Clock gating
+----------------
+
+``tile-clock-gating`` and ``block-clock-gating`` read the final netlist of
+their level and trace the clock pin of every flop back through buffers and
+inverters to the nearest clock gate or to a clock port. The netlists are
+flat, and every flop and gate keeps the path of its RTL instance in its name
+(``u_branch_queue.g_entry[3].data_q[17]$_SDFF_PP0_``), so the units are read
+from the names. A gate must be the cell inside ``mcr_clock_gate``, take its
+test enable from ``scan_en`` and drive at least one flop. The flops are then
+held to the tables of gated and ungated groups in the tile
+microarchitecture, section 8, and the top microarchitecture, section 4.
+
+The check fails when a flop of a gated group is not behind a gate, when a
+group has another number of gates than its table gives, when a gate is in
+no gated group, when an ungated flop is in no ungated group, and when a
+group matches no flop. Every flop must be a scan flop unless a table of
+non-scan groups names it, and no document has one. A netlist statement that
+is not parsed, a flop whose clock reaches neither a gate nor a port, and a
+document without the two tables also fail it. The block check traces the
+clock pins of the eight tile instances as well and counts each instance
+with the tile's flops. Both checks run with the sign-off
+(``SIGNOFF_OWN_CHECKS``).
+
+The shares of the tile layout of run T5 and of the block layout of run P19
+with ECO E5 are given in the table below. Every flop at both levels is a
+scan flop.
+
+===============================  ======  =====  ======  ======
+Unit                             Flops   Gates  Gated   Share
+===============================  ======  =====  ======  ======
+``u_link_input``                 137     0      0       0%
+``u_flit_buffer``                2,412   12     2,412   100%
+``u_buffer_control``             40      0      0       0%
+``u_route_table``                768     128    768     100%
+``u_split_engine``               461     5      329     71.4%
+``u_request_register``           40      4      36      90.0%
+``u_header_rewrite``             124     1      123     99.2%
+``u_branch_queue``               1,241   8      1,088   87.7%
+``u_output_stage``               140     1      128     91.4%
+``u_register_file``              67      0      0       0%
+``u_ring_node``                  155     0      0       0%
+``u_column_store``               1,048   8      1,048   100%
+Registered resets                2       0      0       0%
+Tile in all                      6,635   167    5,932   89.4%
+Reset distribution               78      0      0       0%
+``u_ring_agent``                 234     7      132     56.4%
+Column slices (8)                3,688   80     2,432   65.9%
+Grant stages (8)                 1,568   128    1,024   65.3%
+Route queues (8)                 1,384   8      1,048   75.7%
+Top in all                       6,952   223    4,636   66.7%
+Block, top and 8 tiles           60,032  1,559  52,092  86.8%
+===============================  ======  =====  ======  ======
+
+The tile's units include their synchronisers. The reset distribution is
+``u_core_reset`` and ``u_ring_reset``. The tiles' clock pins are driven from
+the clock ports without a gate.
+
+3.6 Results
 -----------
 
 The results on the current design and on each bad input are given in the
@@ -993,14 +1051,19 @@ Scan shift         12 chains, 5,570 flops, all     Chain 4 cut at flop 248 of 49
                    bits right                      bits on chain 4, the others right
 Vt mix             7.7% SLVT (1,444 of 18,766),    Every second cell SLVT: 53.8%, with 2,786   1.4 s
                    flops and 582 clock cells LVT   flops and 228 clock cells not LVT
+Clock gating       Tile 89.4% of 6,635 flops       Gate of branch queue entry 7 bypassed by a  0.9 s,
+                   gated, top 66.7% of 6,952,      buffer: 136 of the group's 1,088 flops      2.2 s
+                   block 86.8% of 60,032, all      ungated, 7 gates of 8. Slice offer
+                   scan flops                      registers added as a gated group to the
+                                                   top's table: 576 of 576 ungated
 =================  ==============================  ==========================================  ======
 
 The chains hold 494 or 495 flops on ``clk`` and 131 on ``ring_clk``. The
-scan shift run also passed on the placed netlist. The block reset check
-was not run, because the block's file list is not yet in the repository,
-and its target fails until it is.
+scan shift run also passed on the placed netlist. The clock gating checks
+run on one thread. The block reset check was not run, because the block's
+file list is not yet in the repository, and its target fails until it is.
 
-3.6 Not covered
+3.7 Not covered
 ---------------
 
 The proof covers the functional mode only, and says nothing of glitches or
@@ -1008,3 +1071,7 @@ crossings. The reset check sees only idle inputs, so an unreset register
 that only traffic would expose passes. The scan shift run has no delays
 and checks shift alone, not capture. Its chain lengths rest on the
 stitcher's report, against which the netlist's own connections are tested.
+The clock gating check reads the netlist's structure and names only. It
+does not judge whether a gate's enable is right or whether a table's reason
+holds, and a flop that the layout tools renamed or cloned would show as an
+ungated group of its own.
