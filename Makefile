@@ -70,18 +70,34 @@ early-block:
 # Whole sign-off of both levels, outside CI
 # ----------------------------------------------------------------------------
 
-# Every level is rebuilt to GDS from the committed files, signed off, and
-# held to the project's own checks. A level that cannot be built, or a check
-# that cannot run, fails the target.
-SIGNOFF_OWN_CHECKS := tile-scan-shift block-scan-shift tile-vt-mix block-vt-mix block-flat-timing block-ir-placements
+# Every level is rebuilt to GDS from the committed files, signed off with
+# the release bars, and held to the project's own checks. The tile's
+# sign-off runs beside the block's layout. Every step runs even when an
+# earlier one fails, and any failure, or a check that cannot run, fails the
+# target. The thread counts are those of the recorded runs.
+SIGNOFF_TILE_JOBS  ?= 4
+SIGNOFF_BLOCK_JOBS ?= 12
+SIGNOFF_FLAGS      ?= --release --record
+SIGNOFF_CHECK_LOGS := build/checks/logs
 
-.PHONY: signoff
+SIGNOFF_OWN_CHECKS := tile-scan-shift block-scan-shift tile-xcheck block-xcheck tile-vt-mix block-vt-mix \
+    tile-clock-gating block-clock-gating block-flat-timing block-ir-placements tile-m6-share
+
+.PHONY: signoff signoff-tile signoff-block
 signoff:
-	$(MAKE) --no-print-directory tile-final tile-views
-	$(SIGNOFF) run signoff/mcr_tile.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory block-final
-	$(SIGNOFF) run signoff/brezice_mcr.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS)
+	@status=0; \
+	$(MAKE) --no-print-directory tile-final tile-views || exit 1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-tile block-final || status=1; \
+	$(MAKE) --no-print-directory signoff-block || status=1; \
+	LOG_DIR=$(SIGNOFF_CHECK_LOGS) bash scripts/ci.sh "block-flat-timing" "block-scan-shift tile-scan-shift" \
+	    "$(filter-out block-flat-timing block-scan-shift tile-scan-shift,$(SIGNOFF_OWN_CHECKS))" || status=1; \
+	exit $$status
+
+signoff-tile:
+	$(SIGNOFF) run signoff/mcr_tile.toml -j $(SIGNOFF_TILE_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-block:
+	$(SIGNOFF) run signoff/brezice_mcr.toml -j $(SIGNOFF_BLOCK_JOBS) $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
 # Hand-off views of both levels, built, not committed
@@ -109,9 +125,14 @@ handoff-block: block-final block-views
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Coverage joined at RTL freeze.
-CI_STEPS := lock bench-tile coverage-tile mutants-tile bench-block coverage-block mutants-block tile-ci early-tile early-block tile-equivalence tile-xcheck block-xcheck
+# Coverage joined at RTL freeze. The steps run in three lanes side by side,
+# with thread counts that together fill the machine's 15 cores: the block
+# mutants, the steps that build the tile, and the rest. Steps that read the
+# tile's layout share one lane.
+CI_MUTANT_LANE := SIGNOFF_JOBS=6 mutants-block
+CI_FLOW_LANE   := SIGNOFF_JOBS=4 TOOL_THREADS=4 BLOCK_THREADS=4 tile-ci early-tile tile-equivalence early-block
+CI_CHECK_LANE  := SIGNOFF_JOBS=5 lock bench-tile bench-block coverage-tile coverage-block mutants-tile tile-xcheck block-xcheck
 
 .PHONY: ci
 ci:
-	bash scripts/ci.sh $(CI_STEPS)
+	bash scripts/ci.sh "$(CI_MUTANT_LANE)" "$(CI_FLOW_LANE)" "$(CI_CHECK_LANE)"
