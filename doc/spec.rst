@@ -24,14 +24,26 @@ estimate or a derivation, unless the run that measured it is named.
 The block is eight identical hardened tiles and a top level. The levels are
 listed in the table below. The module name is also the sign-off name.
 
-======  ===============  ==========================  =========================
-Level   Module           Copies                      Instances (estimate)
-======  ===============  ==========================  =========================
-Tile    ``mcr_tile``     8, ``u_tile0`` to           24,000 each
+======  ===============  ======================  ==========  ===========  ===========
+Level   Module           Copies                  Planned     Synthesized  Placed
+======  ===============  ======================  ==========  ===========  ===========
+Tile    ``mcr_tile``     8, ``u_tile0`` to       24,000      18,535       23,735
                          ``u_tile7``
-Top     ``brezice_mcr``  1                           16,000 of its own
-Block   ``brezice_mcr``  1, with its eight tiles     208,000
-======  ===============  ==========================  =========================
+Top     ``brezice_mcr``  1                       16,000      36,517       58,604
+Block   ``brezice_mcr``  1, with its eight tiles 208,000     184,797      248,484
+======  ===============  ======================  ==========  ===========  ===========
+
+The planned counts were estimates. The synthesized counts are the cells of
+the synthesis netlists, and the placed counts the instances of the final
+layouts T5 and P19 with ECO E5, without fill, tap and decap cells (with
+them the tile has 48,548 and the top 132,532). The tile's synthesis gave
+fewer cells than planned because most of its flops are wide scan flops
+(6,635 of 18,535 cells), and the layout added 5,200 clock, repair and hold
+buffers. The top's own logic grew with the column store's slots in the
+switch, the four-entry request queues and the merge stages over each tile
+column (microarchitecture of the top), and in layout 22,944 of its
+instances are buffers, most of them on the switch buses that cross the
+block (section 11.4).
 
 The parameters are listed in the table below. The top never overrides the
 tile's parameters.
@@ -120,8 +132,11 @@ senders and column receivers reset alongside.
 
 In the functional mode (``func``) ``scan_en`` is 0. In the shift mode
 (``shift``) ``scan_en`` is 1 and both clocks run at 100 MHz. Each level has
-one set of constraints per mode. Clock gating is used for every register
-group with an enable. The gate is the kit's ``ICGx1_ASAP7_75t_L``, instanced
+one set of constraints per mode. Clock gating is used for the register
+groups that the tile and top microarchitecture documents list as gated
+(section 8 of the tile's, section 4 of the top's). The groups left ungated
+are listed there with their reasons, mostly control registers that load in
+most cycles or hold a few bits. The gate is the kit's ``ICGx1_ASAP7_75t_L``, instanced
 only inside ``mcr_clock_gate``, whose enable is ORed with its domain's reset
 so that a gated group takes its reset value, and whose test enable is
 ``scan_en``.
@@ -185,8 +200,10 @@ Column store     Eight 131-bit slots of one column output buffer  1,048
                  5.3)
 ===============  ===============================================  ==========
 
-The total is about 6,000 flops. The scan chains of the tile layout of run T5
-hold 6,635.
+The total is about 6,000 flops. The built tile has ``BRANCH_DEPTH`` = 8,
+and the scan chains of its layout T5 hold 6,635. Its counts by unit are
+given in the tile microarchitecture, section 1, and differ most for the
+split engine (461), the branch queue (1,241) and the ring node (155).
 
 4.2 Split engine
 ----------------
@@ -996,8 +1013,9 @@ depth. The parameter accepts 5 to 8, and the value that brings the tile
 nearest its instance estimate is chosen after the first synthesis. Trial
 synthesis of the full tile gave 16,348 cells at depth 5, 16,535 at 6, 16,889
 at 7 and 17,119 at 8, all well short of 24,000, so ``BRANCH_DEPTH`` is 8.
-The tile stays about 7,000 instances under its estimate because its logic is
-what the function needs, and nothing is added to reach a size.
+With the column store the frozen RTL synthesizes to 18,535 cells, and the
+layout T5 holds 23,735 instances without fill, tap and decap cells
+(section 1). Nothing is added to reach a size.
 
 11.2 Request queues
 -------------------

@@ -106,7 +106,7 @@ def main():
     open(arguments.out, "w").write(text)
     share = 1.0 - sum(high - low for low, high in blocked) / height
     print(f"m6 abstract: {len(blocked)} M6 obstructions, {100 * share:.1f}% of the tile's height "
-          f"left to the top (straps included)")
+          f"of the tile's height free of the new obstructions")
 
 
 if __name__ == "__main__":
