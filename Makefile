@@ -72,7 +72,7 @@ early-block:
 
 # Every level is rebuilt to GDS from the committed files, signed off with
 # the release bars, and held to the project's own checks. The tile's
-# sign-off runs beside the block's layout. Every step runs even when an
+# sign-off runs beside the block's layout and views. Every step runs even when an
 # earlier one fails, and any failure, or a check that cannot run, fails the
 # target. The thread counts are those of the recorded runs.
 SIGNOFF_TILE_JOBS  ?= 4
@@ -87,7 +87,7 @@ SIGNOFF_OWN_CHECKS := tile-scan-shift block-scan-shift tile-xcheck block-xcheck 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory tile-final tile-views || exit 1; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-tile block-final || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-tile block-final block-views || status=1; \
 	$(MAKE) --no-print-directory signoff-block || status=1; \
 	LOG_DIR=$(SIGNOFF_CHECK_LOGS) bash scripts/ci.sh "block-flat-timing" "block-scan-shift tile-scan-shift" \
 	    "$(filter-out block-flat-timing block-scan-shift tile-scan-shift,$(SIGNOFF_OWN_CHECKS))" || status=1; \
@@ -103,24 +103,7 @@ signoff-block:
 # Hand-off views of both levels, built, not committed
 # ----------------------------------------------------------------------------
 
-HANDOFF := build/handoff
-
-.PHONY: handoff handoff-tile handoff-block
-handoff: handoff-tile handoff-block
-
-handoff-tile: tile-final tile-views
-	@mkdir -p $(HANDOFF)/mcr_tile
-	cp $(TILE_BUILD)/final/mcr_tile.gds $(TILE_BUILD)/final/mcr_tile.v $(TILE_BUILD)/final/mcr_tile.sdc \
-	    $(TILE_BUILD)/views/mcr_tile.lef $(TILE_BUILD)/views/mcr_tile_slow.lib \
-	    $(TILE_BUILD)/views/mcr_tile_typical.lib $(TILE_BUILD)/views/mcr_tile_fast.lib $(HANDOFF)/mcr_tile/
-	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/mcr_tile/mcr_tile.spef
-
-handoff-block: block-final block-views
-	@mkdir -p $(HANDOFF)/brezice_mcr
-	cp $(BLOCK_BUILD)/final/brezice_mcr.gds $(BLOCK_BUILD)/final/brezice_mcr.v $(BLOCK_BUILD)/final/brezice_mcr.sdc \
-	    $(BLOCK_BUILD)/views/brezice_mcr.lef $(BLOCK_BUILD)/views/brezice_mcr_slow.lib \
-	    $(BLOCK_BUILD)/views/brezice_mcr_fast.lib $(HANDOFF)/brezice_mcr/
-	cp $(BLOCK_RESULTS)/6_final.spef $(HANDOFF)/brezice_mcr/brezice_mcr.spef
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

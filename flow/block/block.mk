@@ -275,7 +275,10 @@ block-final: $(BLOCK_FINAL)/brezice_mcr.def $(BLOCK_FINAL)/brezice_mcr.gds $(BLO
 # Views of the routed block for hand-off
 # ----------------------------------------------------------------------------
 
-BLOCK_VIEWS := $(BLOCK_BUILD)/views
+BLOCK_VIEWS        := $(BLOCK_BUILD)/views
+BLOCK_VIEW_LOGS     = $(BLOCK_VIEWS)/logs
+BLOCK_VIEW_CORNERS := slow typical fast
+TILE_TYPICAL_LIB   ?= $(TILE_VIEWS)/mcr_tile_typical.lib
 
 # The views are timed in the shift mode's constraints, which keep every
 # functional and scan arc, and without the driving cells, which the model
@@ -287,15 +290,27 @@ $(BLOCK_VIEWS)/brezice_mcr_views.sdc: $(wildcard $(BLOCK_ROOT)/constraints/brezi
 	@! grep -q 'set_driving_cell\|^source \[file join' $@.new
 	mv $@.new $@
 
-# Each corner's view is written in a session with that corner alone.
+# Each corner's view is written in a session with that corner alone. The
+# session keeps its log beside the views, so that a view written elsewhere
+# (BLOCK_VIEWS on the command line) leaves the layout's folders untouched.
 $(BLOCK_VIEWS)/brezice_mcr_%.lib: $(BLOCK_RESULTS)/6_final.def $(BLOCK_VIEWS)/brezice_mcr_views.sdc $(BLOCK_MK_DIR)/write_views.tcl
-	MCR_VIEW_CORNER=$* MCR_VIEW_DIR=$(@D) MCR_VIEW_SDC=$(BLOCK_VIEWS)/brezice_mcr_views.sdc $(BLOCK_FLOW) run \
+	@mkdir -p $(BLOCK_VIEW_LOGS)
+	@rm -f $@
+	MCR_VIEW_CORNER=$* MCR_VIEW_DIR=$(@D) MCR_VIEW_SDC=$(BLOCK_VIEWS)/brezice_mcr_views.sdc \
+	    MCR_VIEW_TILE_TYPICAL_LIB=$(TILE_TYPICAL_LIB) $(BLOCK_FLOW) run \
+	    LOG_DIR=$(BLOCK_VIEW_LOGS) REPORTS_DIR=$(BLOCK_VIEW_LOGS) OBJECTS_DIR=$(BLOCK_VIEW_LOGS) \
 	    RUN_SCRIPT=$(BLOCK_MK_DIR)/write_views.tcl RUN_LOG_NAME_STEM=7_views_$*
+	@test -s $@ || { echo "views: $@ was not written"; exit 1; }
+	@grep '^views: ' $(BLOCK_VIEW_LOGS)/7_views_$*.log
+
+# The flow's corners are slow and fast, so the tile's typical view reaches
+# the typical session by a variable of its own.
+$(BLOCK_VIEWS)/brezice_mcr_typical.lib: $(TILE_TYPICAL_LIB)
 
 $(BLOCK_VIEWS)/brezice_mcr.lef: $(BLOCK_VIEWS)/brezice_mcr_slow.lib
 
 .PHONY: block-views
-block-views: $(BLOCK_VIEWS)/brezice_mcr.lef $(BLOCK_VIEWS)/brezice_mcr_slow.lib $(BLOCK_VIEWS)/brezice_mcr_fast.lib
+block-views: $(BLOCK_VIEWS)/brezice_mcr.lef $(foreach corner,$(BLOCK_VIEW_CORNERS),$(BLOCK_VIEWS)/brezice_mcr_$(corner).lib)
 
 # ----------------------------------------------------------------------------
 # Layout picture of the routed block
@@ -310,8 +325,14 @@ $(BLOCK_PICTURES)/brezice_mcr.png: $(BLOCK_FINAL)/brezice_mcr.def $(BLOCK_ROOT)/
 	@test $$(stat -c %s $(@D)/brezice_mcr.new.png) -lt 300000 || { echo "picture: $@ would be 300 kB or more"; exit 1; }
 	mv $(@D)/brezice_mcr.new.png $@
 
+# The floorplan picture shows the tiles, the top's cells by unit and the
+# pins by group, without straps or wires.
+$(BLOCK_PICTURES)/floorplan.png: $(BLOCK_FINAL)/brezice_mcr.def $(TILE_LEF) $(BLOCK_ROOT)/scripts/floorplan_picture.py
+	@mkdir -p $(@D)
+	python3 $(BLOCK_ROOT)/scripts/floorplan_picture.py $< $(TILE_LEF) $@
+
 .PHONY: block-picture
-block-picture: $(BLOCK_PICTURES)/brezice_mcr.png
+block-picture: $(BLOCK_PICTURES)/brezice_mcr.png $(BLOCK_PICTURES)/floorplan.png
 
 # ----------------------------------------------------------------------------
 # Placed DEF for the early sign-off

@@ -15,6 +15,7 @@ set view_dir $::env(MCR_VIEW_DIR)
 # to output and hide hold misses at the next level.
 switch $corner {
     slow    { set libraries $::env(SLOW_LIB_FILES) }
+    typical { set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(MCR_VIEW_TILE_TYPICAL_LIB)] }
     fast    { set libraries $::env(FAST_LIB_FILES) }
     default { error "views: unknown corner $corner" }
 }
