@@ -72,12 +72,15 @@ early-block:
 
 # Every level is rebuilt to GDS from the committed files, signed off with
 # the release bars, and held to the project's own checks. The tile's
-# sign-off runs beside the block's layout and views. Every step runs even when an
-# earlier one fails, and any failure, or a check that cannot run, fails the
-# target. The thread counts are those of the recorded runs.
+# sign-off runs in the background beside the block's layout and views,
+# since a parallel make would also run the flow's own steps side by side.
+# Every step runs even when an earlier one fails, and any failure, or a
+# check that cannot run, fails the target. The thread counts are those of
+# the recorded runs. A release compares its figures with runs/signoff.csv,
+# so the record is renewed by a run of its own (--record) before it.
 SIGNOFF_TILE_JOBS  ?= 4
 SIGNOFF_BLOCK_JOBS ?= 12
-SIGNOFF_FLAGS      ?= --release --record
+SIGNOFF_FLAGS      ?= --release
 SIGNOFF_CHECK_LOGS := build/checks/logs
 
 SIGNOFF_OWN_CHECKS := tile-scan-shift block-scan-shift tile-xcheck block-xcheck tile-vt-mix block-vt-mix \
@@ -85,9 +88,13 @@ SIGNOFF_OWN_CHECKS := tile-scan-shift block-scan-shift tile-xcheck block-xcheck 
 
 .PHONY: signoff signoff-tile signoff-block
 signoff:
-	@status=0; \
+	@mkdir -p $(SIGNOFF_CHECK_LOGS); status=0; \
 	$(MAKE) --no-print-directory tile-final tile-views || exit 1; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-tile block-final block-views || status=1; \
+	{ $(MAKE) --no-print-directory signoff-tile > $(SIGNOFF_CHECK_LOGS)/signoff-tile.log 2>&1; \
+	  echo $$? > $(SIGNOFF_CHECK_LOGS)/signoff-tile.status; } & \
+	$(MAKE) --no-print-directory block-final block-views || status=1; \
+	wait; cat $(SIGNOFF_CHECK_LOGS)/signoff-tile.log; \
+	test "$$(cat $(SIGNOFF_CHECK_LOGS)/signoff-tile.status)" = 0 || status=1; \
 	$(MAKE) --no-print-directory signoff-block || status=1; \
 	LOG_DIR=$(SIGNOFF_CHECK_LOGS) bash scripts/ci.sh "block-flat-timing" "block-scan-shift tile-scan-shift" \
 	    "$(filter-out block-flat-timing block-scan-shift tile-scan-shift,$(SIGNOFF_OWN_CHECKS))" || status=1; \
