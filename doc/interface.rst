@@ -101,6 +101,9 @@ had already taken completes. Core state is not changed by a ring reset.
 
 No port accepts a transfer while the logic behind it is in reset. A tile
 registers its reset inputs at the pins and acts on them from the next cycle.
+The one exception is the ring node's input register, which is reset by
+``ring_rst_n`` at the pin itself, so a byte on ``ring_in_*`` in the first
+cycle after ``ring_rst_n`` rises at the tile is taken.
 The block's synchronisers and distribution pipelines make a change of
 ``rst_n`` at the block pins take effect at the fifth or sixth rising edge of
 ``clk`` after it, and a change of ``ring_rst_n`` at the fourth or fifth edge of

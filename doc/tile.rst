@@ -244,7 +244,10 @@ after the command's last byte.
 =========================
 
 ``rst_n`` and ``ring_rst_n`` are each registered once in their own domain, and
-the registered resets drive the synchronous reset of every register. Outputs
+the registered resets drive the synchronous reset of every register, except
+the ring node's input register. That register is reset by the ``ring_rst_n``
+pin itself, one cycle ahead of the rest of the node, so that a byte on
+``ring_in_*`` in the first cycle after the pin rises is taken. Outputs
 of the core domain are therefore low from the second rising edge of ``clk``
 after ``rst_n`` falls at the pin, and the tile leaves reset on the first
 rising edge after ``rst_n`` is high at the pin. The first link credit of each

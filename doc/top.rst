@@ -11,7 +11,8 @@ The top connects the eight tiles to the eight column buses. Each tile has a
 grant stage beside it, and each column has a slice in the north channel,
 under the column's pins, that holds the credit counts of its eight ports,
 the output buffer's pointers and tags and the column output register, and a
-column input merged in four stages, one over each tile column. This document gives the cycle-by-cycle rules of the
+column input merged in four stages, one for each tile column, in the
+vertical channels. This document gives the cycle-by-cycle rules of the
 request, grant and column path, which the protocol models check and the RTL
 implements, and then the resets, the ring agent and the column output
 buffer.
@@ -152,9 +153,9 @@ entry leaves the queue with the branch's tail. The port within the column
 and the VC do not travel with the flits. Each slice keeps them for every
 packet that it has granted, in grant order, which is also the order of
 arrival, and stores them with each flit. This keeps the switch bus of each
-tile to the flit, its three sidebands, a valid bit and the column number,
-because the horizontal wiring across the central channel is the block's
-scarcest resource.
+tile to the flit, its three sidebands and the one-hot select of its column,
+which is all zero when no flit is sent, because the horizontal wiring across
+the central channel is the block's scarcest resource.
 
 3.5 Column output
 -----------------
