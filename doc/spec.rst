@@ -500,7 +500,7 @@ The arrangement is sketched below.
    | ch | tile 4 | ch | tile 5 | ch | tile 6 | ch | tile 7 | ch |
    |    |  (MX)  |    |  (MX)  |    |  (MX)  |    |  (MX)  |    |  east: ring,
    |----+--------+----+--------+----+--------+----+--------+----|  ring_clk,
-   |  central channel: column merges, clock root, agent         |  scan_en
+   |  central channel: repeaters, clock root, agent             |  scan_en
    |----+--------+----+--------+----+--------+----+--------+----|
    | ch | tile 0 | ch | tile 1 | ch | tile 2 | ch | tile 3 | ch |
    +----+--------+----+--------+----+--------+----+--------+----+
@@ -531,15 +531,11 @@ a region of its own during global placement.
 =============================  ==============================================
 Unit                           Place
 =============================  ==============================================
-Column merge of column 2k      Central channel over tile column k, below the
-                               repeater rows, next to tile k's store pins,
-                               from the middle of the vertical channel west
-                               of the tile column to that of the channel east
-                               of it, less the clock root and ring agent
-Column merge of column 2k + 1  Central channel over tile column k, above the
-                               repeater rows, next to tile k + 4's store
-                               pins, between the same vertical channel
-                               middles
+Merge stage of column c over   East half of the vertical channel east of
+tile column k                  tile column k, in a band of its own: the even
+                               columns in four bands below the grant stages,
+                               the odd columns in four above them, column 0
+                               or 1 nearest the central channel
 Rest of column slice c         North channel, in its c-th eighth under column
                                c's pins, where the credit returns and
                                ``col_ready`` enter, and the north ends of the
@@ -870,9 +866,12 @@ Scan ports have their budgets in the shift mode only. In the functional mode
 they get a false path with its written reason. In the shift mode the
 functional ports keep their functional budgets against the shift clock,
 because the scan flop's D pin keeps its setup arc there, so no endpoint is
-left unconstrained in either mode. ``scan_en`` is timed at the tile as a core
-input and reaches the tiles through a buffer tree from the block's east
-edge.
+left unconstrained in either mode. ``scan_en`` carries a core input budget,
+but each mode holds it constant by case analysis (0 in ``func``, 1 in
+``shift``), so no path from it is timed at sign-off. It reaches the tiles
+through a buffer tree from the block's east edge, and a change of it must
+settle for a whole ``ring_clk`` period before the next clock edge
+(integration notes).
 
 10 Timing budgets
 =================
@@ -1201,12 +1200,12 @@ the block's width           and the tile gives the grant 0.70 ns outside.
 unregistered                the column output register sits at the slice.
 Horizontal wires of the     About 1,600 wires crossed the busiest cut in
 top exceed their tracks     run P7 against 1,626 tracks. M6 is left to the
-                            top over the whole tile, which gives 2,560
-                            (section 11.4) and is a deviation from the
-                            specification's third of M6 (section 6.2). The
-                            overflow of the placement-stage route fell from
-                            83,733 to 22,922 (run P9), and the block
-                            routed with the merge stages of run P13.
+                            top over the whole tile, which gives 3,647 at
+                            the cut (section 11.4) and is a deviation from
+                            the specification's third of M6 (section 6.2),
+                            listed as open. The block routed with the
+                            merge stages of run P13. Bands of a third of
+                            M6 did not route (runs P21 and P22).
 The column buffers exceed   Every arrival at a column is scheduled at
 the top's room              grant, so each buffer is a FIFO with one writer
                             a cycle and no multiplexer before its slots
