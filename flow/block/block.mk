@@ -255,9 +255,11 @@ $(BLOCK_FINAL)/brezice_mcr.def: $(BLOCK_RESULTS)/6_final.def
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(BLOCK_FINAL)/brezice_mcr.gds: $(BLOCK_RESULTS)/6_final.def
+# Without header dates, so that the same layout always gives the same file.
+$(BLOCK_FINAL)/brezice_mcr.gds: $(BLOCK_RESULTS)/6_final.def $(BLOCK_MK_DIR)/gds_nodates.py
 	@mkdir -p $(@D)
-	cp $(BLOCK_RESULTS)/6_final.gds $@
+	$(PYTHON_EXE) $(BLOCK_MK_DIR)/gds_nodates.py $(BLOCK_RESULTS)/6_final.gds $@.new
+	mv $@.new $@
 
 $(BLOCK_FINAL)/brezice_mcr.v: $(BLOCK_RESULTS)/6_final.def
 	@mkdir -p $(@D)
