@@ -75,10 +75,12 @@ early-block:
 # sign-off runs in the background beside the block's layout and views,
 # since a parallel make would also run the flow's own steps side by side.
 # Every step runs even when an earlier one fails, and any failure, or a
-# check that cannot run, fails the target. The thread counts are those of
-# the recorded runs. A release compares its figures with runs/signoff.csv,
+# check that cannot run, fails the target. The layouts use the thread
+# counts of the recorded runs (TOOL_THREADS, BLOCK_THREADS); the sign-off's
+# own count changes its time only. A release compares its figures with
+# runs/signoff.csv,
 # so the record is renewed by a run of its own (--record) before it.
-SIGNOFF_TILE_JOBS  ?= 4
+SIGNOFF_TILE_JOBS  ?= 6
 SIGNOFF_BLOCK_JOBS ?= 12
 SIGNOFF_FLAGS      ?= --release
 SIGNOFF_CHECK_LOGS := build/checks/logs
