@@ -77,7 +77,8 @@
       "+test=reset_core +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=reset_ring +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=reset_both +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=protocol +seed=11"
+      "+test=protocol +seed=11",
+      "+test=start_state +seed=330 +verilator+rand+reset+2 +verilator+seed+330"
     ]
   },
   "spec": "doc/spec.rst",

@@ -186,23 +186,23 @@ S8    Trial synthesis of the top    Major     A packet is split only after  Bloc
       not known.                              cycle. Latency L + 9 at the
                                               block.
 S9    With S8's plain round robin   Major     Open. Holder priority for at  Block ``virus`` (990,
-      a running holder had the                most 8 grants in a row with   tiles in lockstep)
-      lowest priority, and a                  retries aligned to a
-      refused tile retried in the             modulo-3 phase gave 1,000 in
-      same phase as the holder's              every case of that model,
-      grants. In a cycle model of             but the Murphi cycle model
-      the block's virus one tile              then found a waiting tile
-      starting 1 cycle late gave              starved, which a turn of the
+      a running holder had the                most 8 grants in a row with   tiles in lockstep); block
+      lowest priority, and a                  retries aligned to a          bench run ``virus`` with
+      refused tile retried in the             modulo-3 phase gave 1,000 in  ``+start_offsets``, seeds
+      same phase as the holder's              every case of that model,     1 to 8: 377 to 475, mean
+      grants. In a cycle model of             but the Murphi cycle model    424 (slowest tile, random
+      the block's virus one tile              then found a waiting tile     offsets within a rotation
+      starting 1 cycle late gave              starved, which a turn of the  of 384 cycles)
       889 flits per 1,000 cycles,             slice in one phase after 8
       random start offsets 533 to             grants cures. Not yet in the
       800.                                    RTL, which keeps the plain
                                               round robin.
-S10   A refused offer reserves the  Major     Open. Letting a refused VC    Block ``starved``
-      tile's output for L cycles,             yield to the others for up
-      so one VC starved of credit             to 12 cycles starved it
-      held the other VCs to 3                 behind its own tile's pacing
-      flits in 6 cycles.                      in the Murphi cycle model
-                                              unless that pacing also
+S10   A refused offer reserves the  Major     Open. Letting a refused VC    Block ``starved``; block
+      tile's output for L cycles,             yield to the others for up    bench run ``vc_starved``,
+      so one VC starved of credit             to 12 cycles starved it       seed 1: VC 1 at 456
+      held the other VCs to 3                 behind its own tile's pacing  beside a starved VC 0
+      flits in 6 cycles.                      in the Murphi cycle model     (751 alone), VCs 1 to 3
+                                              unless that pacing also       at 749 (984 alone)
                                               holds back. Not yet in the
                                               RTL.
 S11   With the link interleaving    Major     None in the design, because   Tile ``latency`` with the

@@ -110,6 +110,15 @@ module brezice_mcr_tb;
   // first delay that gives tile 0 a done answer
   localparam int READ_AFTER_TURN = 4;
 
+  // Port counts of packet B in the held done mark case
+  localparam int HELD_PORTS_MAX   = 6;
+
+  // Starved VC case: cycles before and of the measured window, and packets
+  // queued on each measured VC of a tile, which outlast the window
+  localparam int STARVED_SETTLE   = 300;
+  localparam int STARVED_WINDOW   = 2000;
+  localparam int STARVED_PACKETS  = 120;
+
   localparam int KIND_GOOD        = 0;
   localparam int KIND_BAD_CRC     = 1;
   localparam int KIND_ZERO_BITMAP = 2;
@@ -184,36 +193,69 @@ module brezice_mcr_tb;
   // Random numbers
   // ==========================================================================
 
-  longint unsigned random_state;
+  // Each run draws from streams of its own, seeded from its name and +seed,
+  // and each stream serves one purpose. A packet added to one run therefore
+  // moves neither another run nor the link and column timing of its own.
+  localparam int STREAM_PACKETS  = 0;   // packet contents, bitmaps, VCs, lengths, kinds
+  localparam int STREAM_SEQUENCE = 1;   // test choices, waits, ring addresses and data
+  localparam int STREAM_LINKS    = 2;   // sender idle cycles, VC choice, flit gaps
+  localparam int STREAM_COLUMNS  = 3;   // col_ready, credit return delays
+  localparam int STREAM_RESETS   = 4;   // reset pin edges, inputs driven in reset
+  localparam int STREAM_OFFSETS  = 5;   // start offsets of the virus run
+  localparam int STREAMS         = 6;
 
-  function automatic int unsigned random_word();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 7;
-    random_state ^= random_state << 17;
-    return random_state[47:16];
+  longint unsigned random_state [STREAMS];
+
+  function automatic longint unsigned random_mix(input longint unsigned value);
+    value = (value ^ (value >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    value = (value ^ (value >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return value ^ (value >> 31);
   endfunction
 
-  function automatic int random_range(input int low, input int high);
-    return low + int'(random_word() % (high - low + 1));
+  function automatic void random_seed(input string name, input int number);
+    longint unsigned hash;
+    hash = 64'hCBF2_9CE4_8422_2325;
+    for (int i = 0; i < name.len(); i++)
+      hash = (hash ^ longint'(name[i])) * 64'h0000_0100_0000_01B3;
+    hash = random_mix(hash ^ random_mix(longint'(number)));
+    for (int s = 0; s < STREAMS; s++) begin
+      random_state[s] = random_mix(hash + longint'(s + 1) * 64'h9E37_79B9_7F4A_7C15);
+      if (random_state[s] == 0)
+        random_state[s] = 1;
+    end
   endfunction
 
-  function automatic bit random_permille(input int permille);
-    return int'(random_word() % 1000) < permille;
+  function automatic int unsigned random_word(input int stream);
+    longint unsigned state;
+    state = random_state[stream];
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    random_state[stream] = state;
+    return state[47:16];
   endfunction
 
-  function automatic logic [127:0] random_flit();
-    return {random_word(), random_word(), random_word(), random_word()};
+  function automatic int random_range(input int stream, input int low, input int high);
+    return low + int'(random_word(stream) % (high - low + 1));
   endfunction
 
-  function automatic logic [63:0] random_bitmap();
-    return {random_word(), random_word()};
+  function automatic bit random_permille(input int stream, input int permille);
+    return int'(random_word(stream) % 1000) < permille;
   endfunction
 
-  function automatic logic [63:0] random_groups(input int count);
+  function automatic logic [127:0] random_flit(input int stream);
+    return {random_word(stream), random_word(stream), random_word(stream), random_word(stream)};
+  endfunction
+
+  function automatic logic [63:0] random_bitmap(input int stream);
+    return {random_word(stream), random_word(stream)};
+  endfunction
+
+  function automatic logic [63:0] random_groups(input int stream, input int count);
     logic [63:0] bitmap;
     bitmap = '0;
     for (int i = 0; i < count; i++)
-      bitmap[random_range(0, 63)] = 1'b1;
+      bitmap[random_range(stream, 0, 63)] = 1'b1;
     return bitmap;
   endfunction
 
@@ -304,6 +346,7 @@ module brezice_mcr_tb;
   int             downstream_held [COLUMNS*8*VCS];
   credit_return_t return_queue [COLUMNS][$];
   longint         column_flits_by_tile [TILES];
+  longint         column_flits_by_sender [TILES*VCS];
   longint         escape_branches_on_starved;
   longint         last_progress_cycle;
 
@@ -343,7 +386,7 @@ module brezice_mcr_tb;
     int           number;
     number = packet_number[tile];
     packet_number[tile] = (packet_number[tile] + 1) & 32'hFFFFF;
-    fields = {random_word(), 14'h0};
+    fields = {random_word(STREAM_PACKETS), 14'h0};
     fields[2:0]   = tile[2:0];
     fields[4:3]   = vc[1:0];
     fields[24:5]  = number[19:0];
@@ -351,14 +394,14 @@ module brezice_mcr_tb;
       bitmap = '0;
     header = make_header(bitmap, (kind == KIND_ZERO_LENGTH) ? 0 : length, fields);
     if (kind == KIND_BAD_CRC)
-      header[127:112] = header[127:112] ^ (16'h0001 << random_range(0, 15));
+      header[127:112] = header[127:112] ^ (16'h0001 << random_range(STREAM_PACKETS, 0, 15));
     packet.flit0 = header;
     if (inverting) begin
       packet.flit1 = ~header;
       packet.flit2 = header;
     end else begin
-      packet.flit1 = random_flit();
-      packet.flit2 = random_flit();
+      packet.flit1 = random_flit(STREAM_PACKETS);
+      packet.flit2 = random_flit(STREAM_PACKETS);
     end
     packet.frame_length = length[1:0];
     packet.key = packet_key(tile, number);
@@ -455,20 +498,20 @@ module brezice_mcr_tb;
 
   function automatic void drive_junk();
     for (int t = 0; t < TILES; t++) begin
-      link_valid[t] = random_permille(500);
-      link_head[t] = random_word() % 2;
-      link_tail[t] = random_word() % 2;
-      link_vc[2*t +: 2] = random_word() % 4;
-      link_flit[128*t +: 128] = random_flit();
+      link_valid[t] = random_permille(STREAM_RESETS, 500);
+      link_head[t] = random_word(STREAM_RESETS) % 2;
+      link_tail[t] = random_word(STREAM_RESETS) % 2;
+      link_vc[2*t +: 2] = random_word(STREAM_RESETS) % 4;
+      link_flit[128*t +: 128] = random_flit(STREAM_RESETS);
     end
     for (int c = 0; c < COLUMNS; c++) begin
-      credit_valid[c] = random_permille(500);
-      credit_port[3*c +: 3] = random_word() % 8;
-      credit_vc[2*c +: 2] = random_word() % 4;
+      credit_valid[c] = random_permille(STREAM_RESETS, 500);
+      credit_port[3*c +: 3] = random_word(STREAM_RESETS) % 8;
+      credit_vc[2*c +: 2] = random_word(STREAM_RESETS) % 4;
     end
   endfunction
 
-  function automatic void column_take(input int c, input logic [135:0] value);
+  function automatic void column_take(input int c, input logic [135:0] value, input int unsigned delay);
     logic         head;
     logic         tail;
     logic [2:0]   port;
@@ -491,7 +534,7 @@ module brezice_mcr_tb;
     downstream_held[held]++;
     if (downstream_held[held] > CREDIT_INIT)
       fail($sformatf("column %0d port %0d VC %0d holds %0d flits downstream", c, port, vc, downstream_held[held]));
-    credit.release_cycle = cycle + random_range(return_delay_min, return_delay_max);
+    credit.release_cycle = cycle + return_delay_min + delay % (return_delay_max - return_delay_min + 1);
     credit.port = port;
     credit.vc = vc;
     return_queue[c].push_back(credit);
@@ -561,8 +604,10 @@ module brezice_mcr_tb;
     if (trace_columns)
       $display("%0d column %0d tile %0d VC %0d port %0d flit %0d%s", cycle, c, tile, vc, port, column_flit[c] - 1,
                head ? " head" : "");
-    if (measure_active)
+    if (measure_active) begin
       column_flits_by_tile[tile]++;
+      column_flits_by_sender[sender_index(tile, int'(vc))]++;
+    end
 
     if (column_flit[c] == int'(column_branch[c].length)) begin
       if (tail !== 1'b1)
@@ -587,6 +632,7 @@ module brezice_mcr_tb;
   function automatic void column_step(input int c);
     logic [135:0] value;
     bit           ready;
+    int unsigned  delay;
     value = {col_head[c], col_tail[c], col_poison[c], col_port[3*c +: 3], col_vc[2*c +: 2], col_data[128*c +: 128]};
     if ($isunknown(col_valid[c]))
       fail($sformatf("column %0d: col_valid unknown", c));
@@ -604,12 +650,13 @@ module brezice_mcr_tb;
     if (column_in_packet[c] && col_valid[c] !== 1'b1)
       fail($sformatf("column %0d: col_valid low inside a packet of tile %0d, flit %0d of %0d", c,
                      column_branch[c].key >> 20, column_flit[c], column_branch[c].length));
-    ready = random_permille(ready_permille[c]);
+    ready = random_permille(STREAM_COLUMNS, ready_permille[c]);
+    delay = random_word(STREAM_COLUMNS);
     col_ready[c] = ready;
     column_stalled[c] = col_valid[c] && !ready;
     column_stalled_value[c] = value;
     if (col_valid[c] && ready)
-      column_take(c, value);
+      column_take(c, value, delay);
   endfunction
 
   int inject_return_column;
@@ -647,6 +694,15 @@ module brezice_mcr_tb;
     int           position;
     link_packet_t packet;
     logic [127:0] flit;
+    bit           idle;
+    int unsigned  pick;
+    int unsigned  spacing;
+
+    // Drawn in every cycle, used or not, so that the link timing does not
+    // depend on the packets
+    idle = random_permille(STREAM_LINKS, link_gap_permille);
+    pick = random_word(STREAM_LINKS);
+    spacing = random_word(STREAM_LINKS);
 
     link_valid[t] = 1'b0;
     link_head[t] = 1'b0;
@@ -672,10 +728,10 @@ module brezice_mcr_tb;
           if (!link_in_order || sender_vc[t] >= 0 || v == send_order[t][0])
             candidates.push_back(v);
     end
-    if (candidates.size() == 0 || random_permille(link_gap_permille))
+    if (candidates.size() == 0 || idle)
       return;
 
-    vc = candidates[random_range(0, candidates.size() - 1)];
+    vc = candidates[pick % candidates.size()];
     index = sender_index(t, vc);
     packet = send_queue[index][0];
     position = sent_in_packet[index];
@@ -703,7 +759,7 @@ module brezice_mcr_tb;
       sent_in_packet[index] = position + 1;
       sender_vc[t] = vc;
       if (flit_gap_max[t] > 0)
-        hold_until[t] = cycle + 1 + random_range(1, flit_gap_max[t]);
+        hold_until[t] = cycle + 2 + int'(spacing % flit_gap_max[t]);
     end
   endfunction
 
@@ -717,7 +773,7 @@ module brezice_mcr_tb;
       for (int t = 0; t < TILES; t++)
         link_valid[t] = 1'b0;
       credit_valid = '0;
-      col_ready = 8'(random_word());
+      col_ready = 8'(random_word(STREAM_RESETS));
       if (junk_enable && low_cycles >= 8 && low_cycles < CORE_RESET_CYCLES - 8)
         drive_junk();
       if (low_cycles >= 16) begin
@@ -924,7 +980,7 @@ module brezice_mcr_tb;
 
   task automatic core_reset_assert();
     @(negedge clk);
-    #(clk_period_ns * (0.05 + 0.4 * real'(random_range(0, 100)) / 100.0));
+    #(clk_period_ns * (0.05 + 0.4 * real'(random_range(STREAM_RESETS, 0, 100)) / 100.0));
     rst_n = 1'b0;
     core_reset_active = 1'b1;
     core_reset_fall = cycle;
@@ -961,7 +1017,7 @@ module brezice_mcr_tb;
 
   task automatic ring_reset_assert();
     @(negedge ring_clk);
-    #(ring_period_ns * (0.05 + 0.4 * real'(random_range(0, 100)) / 100.0));
+    #(ring_period_ns * (0.05 + 0.4 * real'(random_range(STREAM_RESETS, 0, 100)) / 100.0));
     ring_rst_n = 1'b0;
   endtask
 
@@ -1060,18 +1116,18 @@ module brezice_mcr_tb;
     for (int t = 0; t < TILES; t++)
       for (int n = 0; n < packets_per_tile; n++) begin
         do
-          vc = random_range(0, VCS - 1);
+          vc = random_range(STREAM_PACKETS, 0, VCS - 1);
         while (((vc_mask >> vc) & 1) == 0);
         mask = '0;
         for (int k = 0; k < columns_per_packet; k++)
-          mask |= column_groups(random_range(0, COLUMNS - 1));
+          mask |= column_groups(random_range(STREAM_PACKETS, 0, COLUMNS - 1));
         do
-          bitmap = random_bitmap() & random_bitmap() & mask;
+          bitmap = random_bitmap(STREAM_PACKETS) & random_bitmap(STREAM_PACKETS) & mask;
         while (bitmap == '0);
-        length = random_range(min_length, max_length);
+        length = random_range(STREAM_PACKETS, min_length, max_length);
         kind = KIND_GOOD;
-        if (random_permille(drop_permille))
-          kind = random_range(KIND_BAD_CRC, KIND_ZERO_LENGTH);
+        if (random_permille(STREAM_PACKETS, drop_permille))
+          kind = random_range(STREAM_PACKETS, KIND_BAD_CRC, KIND_ZERO_LENGTH);
         queue_packet(t, vc, bitmap, length, kind, 1'b0);
       end
   endfunction
@@ -1116,6 +1172,9 @@ module brezice_mcr_tb;
     int     permille;
     real    start_ns;
     int     virus_vcs;
+    int     rotation;
+    int     offset;
+    int     latest;
 
     if (!$value$plusargs("virus_vcs=%d", virus_vcs))
       virus_vcs = 2;
@@ -1128,7 +1187,7 @@ module brezice_mcr_tb;
           route_write(t, 1'b1, g, (g + 8 * t) % PORTS);
       end
     for (int t = 0; t < TILES; t++)
-      ring_expect_done(t + 1, 1'b0, 8'(random_range(0, 63)), 8'h00);
+      ring_expect_done(t + 1, 1'b0, 8'(random_range(STREAM_SEQUENCE, 0, 63)), 8'h00);
     ring_period_ns = 10.0;
     ring_wait_cycles(3);
 
@@ -1141,7 +1200,22 @@ module brezice_mcr_tb;
       for (int n = 0; n < 24; n++)
         queue_packet(t, n % virus_vcs, '1, 3, KIND_GOOD, 1'b1);
 
-    clk_wait_cycles(400);
+    // With +start_offsets each tile's first packet waits up to one rotation
+    // of the columns. A tile visits every column in turn, with eight ports
+    // there and the branches of its VCs interleaved, three flits each.
+    latest = 0;
+    if ($test$plusargs("start_offsets")) begin
+      rotation = COLUMNS * 8 * virus_vcs * 3;
+      for (int t = 0; t < TILES; t++) begin
+        offset = random_range(STREAM_OFFSETS, 0, rotation - 1);
+        hold_until[t] = cycle + offset;
+        if (offset > latest)
+          latest = offset;
+        $display("tile %0d starts %0d cycles late, of a rotation of %0d", t, offset, rotation);
+      end
+    end
+
+    clk_wait_cycles(400 + latest);
     start_ns = $realtime;
     $display("FIGURE virus_start_ns %0d", longint'(start_ns));
     measure_start = cycle;
@@ -1180,10 +1254,10 @@ module brezice_mcr_tb;
       int tile;
       int vc;
       tile = n % TILES;
-      vc = random_range(0, VCS - 1);
-      queue_packet(tile, vc, random_bitmap() | (64'h1 << random_range(0, 63)), (n / TILES) % 3 + 1, KIND_GOOD,
-                   1'b0);
-      clk_wait_cycles(random_range(0, 3));
+      vc = random_range(STREAM_PACKETS, 0, VCS - 1);
+      queue_packet(tile, vc, random_bitmap(STREAM_PACKETS) | (64'h1 << random_range(STREAM_PACKETS, 0, 63)),
+                   (n / TILES) % 3 + 1, KIND_GOOD, 1'b0);
+      clk_wait_cycles(random_range(STREAM_SEQUENCE, 0, 3));
       drain(2000);
     end
     check_latency = 1'b0;
@@ -1204,10 +1278,11 @@ module brezice_mcr_tb;
         for (int n = 0; n < 6; n++) begin
           logic [63:0] bitmap;
           bitmap = column_groups((n + round) % COLUMNS) | column_groups((n + round + 3) % COLUMNS);
-          bitmap &= random_bitmap() | random_bitmap();
+          bitmap &= random_bitmap(STREAM_PACKETS) | random_bitmap(STREAM_PACKETS);
           if (bitmap == '0)
             bitmap = 64'h1 << (8 * ((n + round) % COLUMNS));
-          queue_packet(t, random_range(0, VCS - 1), bitmap, random_range(1, 3), KIND_GOOD, 1'b0);
+          queue_packet(t, random_range(STREAM_PACKETS, 0, VCS - 1), bitmap, random_range(STREAM_PACKETS, 1, 3),
+                       KIND_GOOD, 1'b0);
         end
       drain(20000);
     end
@@ -1244,8 +1319,8 @@ module brezice_mcr_tb;
         vc = (t + round) % VCS;
         head = head_port[t];
         do begin
-          other_column = head_column[t] + 1 + random_range(0, COLUMNS - 2 - head_column[t]);
-          other = 8 * other_column + random_range(0, 7);
+          other_column = head_column[t] + 1 + random_range(STREAM_PACKETS, 0, COLUMNS - 2 - head_column[t]);
+          other = 8 * other_column + random_range(STREAM_PACKETS, 0, 7);
         end while (withhold[held_index(other_column, other % 8, vc)]);
 
         // Eight flits use up the head port's credit, and the other column
@@ -1290,10 +1365,34 @@ module brezice_mcr_tb;
     link_interleave = 1'b0;
     for (int round = 0; round < 6; round++) begin
       for (int c = 0; c < COLUMNS; c++)
-        ready_permille[c] = random_range(150, 850);
+        ready_permille[c] = random_range(STREAM_SEQUENCE, 150, 850);
       queue_random_traffic(8, 2, 0, 1, 3, 4'hF);
       drain(20000);
     end
+    held_done_marks();
+  endtask
+
+  // On one VC a one-flit packet, a two-flit packet A and a one-flit packet B,
+  // from the idle block and each tile on its own column. B's header slot is
+  // done at the rewrite of B's last split, and A's payload slot only when A's
+  // last branch sends it, so B's done mark must be held until A's slot is
+  // freed. B's port count moves the rewrite of its last split from two
+  // cycles before A's payload to three cycles after it, and each triple moves
+  // B one slot on.
+  task automatic held_done_marks();
+    int ports;
+    $display("case held_done_marks");
+    protocol_setting(1);
+    for (int v = 0; v < VCS; v++)
+      for (int i = 0; i < 3 * HELD_PORTS_MAX; i++) begin
+        ports = 1 + i / 3;
+        for (int t = 0; t < TILES; t++) begin
+          queue_packet(t, v, 64'h1 << (8 * t), 1, KIND_GOOD, 1'b0);
+          queue_packet(t, v, 64'h2 << (8 * t), 2, KIND_GOOD, 1'b0);
+          queue_packet(t, v, ((64'h1 << ports) - 1) << (8 * t), 1, KIND_GOOD, 1'b0);
+        end
+        drain(1000);
+      end
   endtask
 
   // Minimal VCs starve on some columns while escape VCs keep moving
@@ -1310,10 +1409,12 @@ module brezice_mcr_tb;
 
     for (int t = 0; t < TILES; t++)
       for (int n = 0; n < 10; n++) begin
-        queue_packet(t, random_range(0, 1), column_groups(2) | column_groups(5) | column_groups(random_range(0, 7)),
-                     random_range(1, 3), KIND_GOOD, 1'b0);
-        queue_packet(t, random_range(2, 3), (random_bitmap() & (column_groups(2) | column_groups(5))) | 64'h1 << 16,
-                     random_range(1, 3), KIND_GOOD, 1'b0);
+        queue_packet(t, random_range(STREAM_PACKETS, 0, 1),
+                     column_groups(2) | column_groups(5) | column_groups(random_range(STREAM_PACKETS, 0, 7)),
+                     random_range(STREAM_PACKETS, 1, 3), KIND_GOOD, 1'b0);
+        queue_packet(t, random_range(STREAM_PACKETS, 2, 3),
+                     (random_bitmap(STREAM_PACKETS) & (column_groups(2) | column_groups(5))) | 64'h1 << 16,
+                     random_range(STREAM_PACKETS, 1, 3), KIND_GOOD, 1'b0);
       end
     clk_wait_cycles(2500);
     if (escape_branches_on_starved < 40)
@@ -1338,8 +1439,8 @@ module brezice_mcr_tb;
     ring_expect_done(tile + 1, 1'b1, REG_INJECT_CONTROL, 8'(control));
     ring_expect_done(tile + 1, 1'b0, REG_INJECT_CONTROL, 8'h00);
 
-    vc = random_range(0, VCS - 1);
-    bitmap = random_bitmap() & random_bitmap() | 64'h1;
+    vc = random_range(STREAM_PACKETS, 0, VCS - 1);
+    bitmap = random_bitmap(STREAM_PACKETS) & random_bitmap(STREAM_PACKETS) | 64'h1;
     effect = tile_model[tile].take_injection();
     split(bitmap, tile_model[tile], vc, branches);
     tile_model[tile].count_reads(effect, branches.size());
@@ -1374,12 +1475,13 @@ module brezice_mcr_tb;
       ring_expect_done(tile + 1, 1'b1, REG_INJECT_BIT_B, 8'(bit_b));
     ring_expect_done(tile + 1, 1'b1, REG_INJECT_CONTROL, 8'(control));
 
-    vc = random_range(0, VCS - 1);
-    bitmap = (random_bitmap() & random_bitmap() & random_bitmap()) | (64'h1 << random_range(0, 63));
+    vc = random_range(STREAM_PACKETS, 0, VCS - 1);
+    bitmap = (random_bitmap(STREAM_PACKETS) & random_bitmap(STREAM_PACKETS) & random_bitmap(STREAM_PACKETS)) |
+             (64'h1 << random_range(STREAM_PACKETS, 0, 63));
     effect = tile_model[tile].take_injection();
     split(bitmap, tile_model[tile], vc, branches);
     tile_model[tile].count_reads(effect, branches.size());
-    packet = build_packet(tile, vc, bitmap, random_range(1, 3), KIND_GOOD, 1'b0);
+    packet = build_packet(tile, vc, bitmap, random_range(STREAM_PACKETS, 1, 3), KIND_GOOD, 1'b0);
     if (effect == STORED_UNCORRECTABLE) begin
       poison_tile = tile;
       poison_key = packet.key;
@@ -1409,12 +1511,13 @@ module brezice_mcr_tb;
       for (int k = 0; k < 3; k++) begin
         first = FLIT_BITS + (t + 3 * k) % (CODE_BITS - FLIT_BITS);
         do
-          second = FLIT_BITS + random_range(0, CODE_BITS - FLIT_BITS - 1);
+          second = FLIT_BITS + random_range(STREAM_SEQUENCE, 0, CODE_BITS - FLIT_BITS - 1);
         while (second == first);
         inject_header(t, 2, first, second);
       end
-      inject_header(t, 2, random_range(0, 63), FLIT_BITS + random_range(0, CODE_BITS - FLIT_BITS - 1));
-      inject_header(t, 1, random_range(0, FLIT_BITS - 1), 0);
+      inject_header(t, 2, random_range(STREAM_SEQUENCE, 0, 63),
+                    FLIT_BITS + random_range(STREAM_SEQUENCE, 0, CODE_BITS - FLIT_BITS - 1));
+      inject_header(t, 1, random_range(STREAM_SEQUENCE, 0, FLIT_BITS - 1), 0);
     end
     drain(2000);
     ring_period_ns = 10.0;
@@ -1433,11 +1536,12 @@ module brezice_mcr_tb;
         for (int n = 0; n < 16; n++) begin
           int kind;
           kind = KIND_GOOD;
-          if (random_permille(250))
-            kind = random_range(KIND_BAD_CRC, KIND_ZERO_LENGTH);
-          queue_packet(t, (n < 8) ? 0 : random_range(0, VCS - 1),
-                       random_bitmap() & random_bitmap() & random_bitmap(),
-                       random_permille(500) ? 1 : (random_permille(800) ? 3 : 2), kind, 1'b0);
+          if (random_permille(STREAM_PACKETS, 250))
+            kind = random_range(STREAM_PACKETS, KIND_BAD_CRC, KIND_ZERO_LENGTH);
+          queue_packet(t, (n < 8) ? 0 : random_range(STREAM_PACKETS, 0, VCS - 1),
+                       random_bitmap(STREAM_PACKETS) & random_bitmap(STREAM_PACKETS) & random_bitmap(STREAM_PACKETS),
+                       random_permille(STREAM_PACKETS, 500) ? 1 : (random_permille(STREAM_PACKETS, 800) ? 3 : 2),
+                       kind, 1'b0);
         end
       drain(20000);
     end
@@ -1451,8 +1555,9 @@ module brezice_mcr_tb;
     ring_expect_done(3, 1'b0, REG_CRC_ERRORS, 8'h00);
 
     // Poison and correction through the block
-    injection_check(random_range(0, TILES - 1), 1, random_range(0, 136), 0);
-    injection_check(random_range(0, TILES - 1), 2, random_range(0, 31), random_range(32, 63));
+    injection_check(random_range(STREAM_SEQUENCE, 0, TILES - 1), 1, random_range(STREAM_SEQUENCE, 0, 136), 0);
+    injection_check(random_range(STREAM_SEQUENCE, 0, TILES - 1), 2, random_range(STREAM_SEQUENCE, 0, 31),
+                    random_range(STREAM_SEQUENCE, 32, 63));
     header_injection_sweep();
 
     // Counts of 5 and 6 from cleared counters, read at the end of the run
@@ -1462,9 +1567,11 @@ module brezice_mcr_tb;
       ring_expect_done(t + 1, 1'b1, REG_CRC_ERRORS, 8'h00);
       ring_expect_done(t + 1, 1'b1, REG_FORMAT_ERRORS, 8'h00);
       for (int n = 0; n < 5; n++)
-        queue_packet(t, random_range(0, VCS - 1), random_groups(2), random_range(1, 3), KIND_BAD_CRC, 1'b0);
+        queue_packet(t, random_range(STREAM_PACKETS, 0, VCS - 1), random_groups(STREAM_PACKETS, 2),
+                     random_range(STREAM_PACKETS, 1, 3), KIND_BAD_CRC, 1'b0);
       for (int n = 0; n < 6; n++)
-        queue_packet(t, random_range(0, VCS - 1), random_groups(2), random_range(1, 3),
+        queue_packet(t, random_range(STREAM_PACKETS, 0, VCS - 1), random_groups(STREAM_PACKETS, 2),
+                     random_range(STREAM_PACKETS, 1, 3),
                      (n % 2 == 0) ? KIND_ZERO_BITMAP : KIND_ZERO_LENGTH, 1'b0);
     end
     ring_period_ns = 10.0;
@@ -1489,24 +1596,24 @@ module brezice_mcr_tb;
     ring_expect_done(0, 1'b0, AGENT_TIMEOUTS, 8'h00);
 
     // No such node
-    ring_access(9 + random_range(0, 22), 1'b0, 8'h00, 8'h00, ALLOW_ERROR, status, value);
+    ring_access(9 + random_range(STREAM_SEQUENCE, 0, 22), 1'b0, 8'h00, 8'h00, ALLOW_ERROR, status, value);
 
     // Every tile, with ring_clk faster than specified to save run time
     ring_period_ns = ring_fast_ns;
     ring_wait_cycles(4);
     for (int t = 0; t < TILES; t++) begin
       int group;
-      group = random_range(0, 63);
-      route_write(t, 1'b0, group, random_range(0, 63));
-      route_write(t, 1'b1, group, random_range(0, 63));
-      ring_expect_done(t + 1, 1'b1, 8'(random_range(0, 63)), 8'hFF);
+      group = random_range(STREAM_SEQUENCE, 0, 63);
+      route_write(t, 1'b0, group, random_range(STREAM_SEQUENCE, 0, 63));
+      route_write(t, 1'b1, group, random_range(STREAM_SEQUENCE, 0, 63));
+      ring_expect_done(t + 1, 1'b1, 8'(random_range(STREAM_SEQUENCE, 0, 63)), 8'hFF);
       ring_expect_done(t + 1, 1'b0, 8'(group), 8'h00);
       ring_expect_done(t + 1, 1'b0, REG_ESCAPE_BASE + 8'(group), 8'h00);
-      ring_expect_done(t + 1, 1'b1, REG_INJECT_BIT_A, 8'(random_word()));
+      ring_expect_done(t + 1, 1'b1, REG_INJECT_BIT_A, 8'(random_word(STREAM_SEQUENCE)));
       ring_expect_done(t + 1, 1'b0, REG_INJECT_BIT_A, 8'h00);
-      ring_expect_done(t + 1, 1'b0, REG_CRC_ERRORS + 8'(random_range(0, 3)), 8'h00);
-      ring_expect_done(t + 1, 1'b1, 8'h87 + 8'(random_range(0, 120)), 8'h5A);
-      ring_expect_done(t + 1, 1'b0, 8'h87 + 8'(random_range(0, 120)), 8'h00);
+      ring_expect_done(t + 1, 1'b0, REG_CRC_ERRORS + 8'(random_range(STREAM_SEQUENCE, 0, 3)), 8'h00);
+      ring_expect_done(t + 1, 1'b1, 8'h87 + 8'(random_range(STREAM_SEQUENCE, 0, 120)), 8'h5A);
+      ring_expect_done(t + 1, 1'b0, 8'h87 + 8'(random_range(STREAM_SEQUENCE, 0, 120)), 8'h00);
     end
     ring_period_ns = 10.0;
     ring_wait_cycles(4);
@@ -1519,7 +1626,7 @@ module brezice_mcr_tb;
     drain(10000);
 
     // Busy answer from the agent while a command is outstanding
-    busy_address = 8'(random_range(0, 63));
+    busy_address = 8'(random_range(STREAM_SEQUENCE, 0, 63));
     ring_send(8, 1'b0, busy_address, 8'h00, seq_a);
     ring_wait_cycles(5);
     ring_send(1, 1'b0, REG_INJECT_BIT_A, 8'h00, seq_b);
@@ -1537,9 +1644,9 @@ module brezice_mcr_tb;
       int column;
       int group;
       int tile;
-      column = random_range(0, COLUMNS - 1);
-      inject_return_port = random_range(0, 7);
-      inject_return_vc = random_range(0, 3);
+      column = random_range(STREAM_SEQUENCE, 0, COLUMNS - 1);
+      inject_return_port = random_range(STREAM_SEQUENCE, 0, 7);
+      inject_return_vc = random_range(STREAM_SEQUENCE, 0, 3);
       inject_return_column = column;
       clk_wait_cycles(2);
       agent_overflow_expected[column] = 1'b1;
@@ -1547,7 +1654,7 @@ module brezice_mcr_tb;
       ring_expect_done(0, 1'b0, AGENT_OVERFLOW, 8'h00);
 
       // The saturated count must not let a ninth flit go before a return
-      tile = random_range(0, TILES - 1);
+      tile = random_range(STREAM_SEQUENCE, 0, TILES - 1);
       group = -1;
       for (int g = 0; g < GROUPS; g++)
         if (group < 0 && int'(tile_model[tile].route(g, inject_return_vc)) == 8 * column + inject_return_port)
@@ -1571,10 +1678,10 @@ module brezice_mcr_tb;
       logic [7:0] other_address;
       // The timed-out node sits near the end of the chain, so its late
       // response reaches the agent well before the response from tile 0
-      tile = random_range(5, 7);
+      tile = random_range(STREAM_SEQUENCE, 5, 7);
       other = 0;
-      address = 8'(random_range(0, 63));
-      other_address = REG_ESCAPE_BASE + 8'(random_range(0, 63));
+      address = 8'(random_range(STREAM_SEQUENCE, 0, 63));
+      other_address = REG_ESCAPE_BASE + 8'(random_range(STREAM_SEQUENCE, 0, 63));
       @(negedge clk);
       clk_stop = 1'b1;
       ring_send(tile + 1, 1'b0, address, 8'h00, seq_a);
@@ -1627,8 +1734,8 @@ module brezice_mcr_tb;
     ring_wait_cycles(4);
     for (int t = 0; t < TILES - 1; t++)
       for (int offset = 2 * t + LATE_OFFSET_FIRST; offset < 2 * t + LATE_OFFSET_LAST; offset++) begin
-        late_address = 8'(random_range(0, 63));
-        next_address = REG_ESCAPE_BASE + 8'(random_range(0, 63));
+        late_address = 8'(random_range(STREAM_SEQUENCE, 0, 63));
+        next_address = REG_ESCAPE_BASE + 8'(random_range(STREAM_SEQUENCE, 0, 63));
         @(negedge clk);
         clk_stop = 1'b1;
         ring_send(t + 1, 1'b0, late_address, 8'h00, seq_late);
@@ -1674,7 +1781,7 @@ module brezice_mcr_tb;
     logic [7:0]     address;
     longint         restart;
 
-    address = 8'(random_range(0, 63));
+    address = 8'(random_range(STREAM_SEQUENCE, 0, 63));
     @(negedge clk);
     clk_stop = 1'b1;
     ring_send(tile + 1, 1'b0, address, 8'h00, seq_late);
@@ -1902,7 +2009,9 @@ module brezice_mcr_tb;
 
     for (int t = 0; t < 2; t++)
       for (int n = 0; n < 20; n++)
-        queue_packet(t, random_range(2, 3), random_groups(random_range(1, 4)), random_range(1, 3), KIND_GOOD, 1'b0);
+        queue_packet(t, random_range(STREAM_PACKETS, 2, 3),
+                     random_groups(STREAM_PACKETS, random_range(STREAM_PACKETS, 1, 4)),
+                     random_range(STREAM_PACKETS, 1, 3), KIND_GOOD, 1'b0);
     waited = 0;
     while (send_queue[sender_index(0, 2)].size() + send_queue[sender_index(0, 3)].size() +
            send_queue[sender_index(1, 2)].size() + send_queue[sender_index(1, 3)].size() +
@@ -1948,7 +2057,8 @@ module brezice_mcr_tb;
       if (pass == 1)
         for (int t = 1; t < TILES; t++)
           for (int n = 0; n < 12; n++)
-            queue_packet(t, random_range(0, VCS - 1), 64'h1 << random_range(0, 15), 1, KIND_GOOD, 1'b0);
+            queue_packet(t, random_range(STREAM_PACKETS, 0, VCS - 1), 64'h1 << random_range(STREAM_PACKETS, 0, 15), 1,
+                         KIND_GOOD, 1'b0);
       drain(5000);
     end
     link_in_order = 1'b0;
@@ -1961,7 +2071,7 @@ module brezice_mcr_tb;
     protocol_setting(1);
     flit_gap_max[0] = 3;
     for (int n = 0; n < 12; n++)
-      queue_packet(0, (n % 2) * 2, 64'h1 | (64'h1 << 8), random_range(2, 3), KIND_GOOD, 1'b0);
+      queue_packet(0, (n % 2) * 2, 64'h1 | (64'h1 << 8), random_range(STREAM_PACKETS, 2, 3), KIND_GOOD, 1'b0);
     for (int n = 0; n < 40; n++)
       queue_packet(1, 0, 64'h2, 1, KIND_GOOD, 1'b0);
     drain(5000);
@@ -2010,18 +2120,18 @@ module brezice_mcr_tb;
 
     for (int round = 0; round < 3; round++) begin
       int tile;
-      tile = random_range(0, TILES - 1);
+      tile = random_range(STREAM_SEQUENCE, 0, TILES - 1);
 
       // Tables away from their reset values, then traffic through them
       route_write(tile, 1'b0, 5, 60);
       route_write(tile, 1'b1, 5, 33);
       ring_expect_done(tile + 1, 1'b1, REG_INJECT_BIT_B, 8'h77);
       queue_background(12);
-      clk_wait_cycles(random_range(150, 400));
+      clk_wait_cycles(random_range(STREAM_SEQUENCE, 150, 400));
 
       // A write in its handshake as the reset arrives
       ring_send(tile + 1, 1'b1, REG_INJECT_BIT_A, 8'h3C, seq);
-      ring_wait_cycles(2 * (tile + 1) + random_range(2, 8));
+      ring_wait_cycles(2 * (tile + 1) + random_range(STREAM_SEQUENCE, 2, 8));
       core_reset_assert();
       if (round == 2) begin
         // Held longer, so that a command meets the core in reset
@@ -2030,7 +2140,7 @@ module brezice_mcr_tb;
         if (!got)
           fail("no response to a command that met the core reset");
         status = ring_check(response, tile + 1, 1'b1, REG_INJECT_BIT_A, 8'h3C, seq, ALLOW_DONE | ALLOW_NOT_READY);
-        ring_access(random_range(1, TILES), 1'b0, 8'h00, 8'h00, ALLOW_NOT_READY, status, value);
+        ring_access(random_range(STREAM_SEQUENCE, 1, TILES), 1'b0, 8'h00, 8'h00, ALLOW_NOT_READY, status, value);
         wait_core_reset_end();
       end else begin
         fork
@@ -2082,12 +2192,12 @@ module brezice_mcr_tb;
           queue_packet(t, (n + round) % VCS, column_groups(t), 3, KIND_GOOD, 1'b0);
       clk_wait_cycles(100);
       check_agent_flags();
-      clk_wait_cycles(1 + 4 * round + random_range(0, 2));
+      clk_wait_cycles(1 + 4 * round + random_range(STREAM_SEQUENCE, 0, 2));
       core_reset();
       for (int t = 0; t < TILES; t++)
         for (int n = 0; n < 4; n++)
-          queue_packet(t, n % VCS, column_groups(t) | column_groups(random_range(0, COLUMNS - 1)),
-                       random_range(1, 3), KIND_GOOD, 1'b0);
+          queue_packet(t, n % VCS, column_groups(t) | column_groups(random_range(STREAM_PACKETS, 0, COLUMNS - 1)),
+                       random_range(STREAM_PACKETS, 1, 3), KIND_GOOD, 1'b0);
       drain(20000);
       check_agent_flags();
     end
@@ -2103,8 +2213,8 @@ module brezice_mcr_tb;
     ring_response_t response;
     logic [7:0]     address;
     logic [7:0]     data;
-    address = 8'(random_range(1, GROUPS - 1));
-    data = 8'(random_word());
+    address = 8'(random_range(STREAM_SEQUENCE, 1, GROUPS - 1));
+    data = 8'(random_word(STREAM_SEQUENCE));
     @(posedge ring_clk);
     ring_send(tile + 1, 1'b0, address, data, seq);
     clk_wait_cycles(delay);
@@ -2184,7 +2294,7 @@ module brezice_mcr_tb;
     set_columns_ready(900);
     link_gap_permille = 300;
     link_interleave = 1'b1;
-    tile = random_range(3, TILES - 1);
+    tile = random_range(STREAM_SEQUENCE, 3, TILES - 1);
 
     // Tables changed before the resets must survive them
     route_write(tile, 1'b0, 9, 50);
@@ -2204,7 +2314,7 @@ module brezice_mcr_tb;
       bit answered;
       if (k % 8 == 0)
         queue_background(2);
-      written = 8'(random_word());
+      written = 8'(random_word(STREAM_SEQUENCE));
       ring_send(tile + 1, 1'b1, REG_INJECT_BIT_A, written, seq);
       ring_wait_cycles(k);
       ring_reset_assert();
@@ -2257,7 +2367,7 @@ module brezice_mcr_tb;
       for (int a = 0; a < 2 * GROUPS; a++) begin
         address = 8'(a);
         entry = tile_model[t].read(address);
-        ring_expect_done(t + 1, 1'b0, address, {2'(random_word()), ~entry[5:0]});
+        ring_expect_done(t + 1, 1'b0, address, {2'(random_word(STREAM_SEQUENCE)), ~entry[5:0]});
       end
     ring_period_ns = 10.0;
     ring_wait_cycles(4);
@@ -2276,12 +2386,12 @@ module brezice_mcr_tb;
     for (int round = 0; round < 3; round++) begin
       int tile;
       bit seq;
-      tile = random_range(0, TILES - 1);
+      tile = random_range(STREAM_SEQUENCE, 0, TILES - 1);
       route_write(tile, 1'b0, 20, 3);
       queue_background(10);
-      clk_wait_cycles(random_range(100, 400));
+      clk_wait_cycles(random_range(STREAM_SEQUENCE, 100, 400));
       ring_send(tile + 1, 1'b0, 8'd20, 8'h00, seq);
-      ring_wait_cycles(random_range(0, 12));
+      ring_wait_cycles(random_range(STREAM_SEQUENCE, 0, 12));
       both_reset();
       ring_rx_queue = {};
       ring_rx_count = 0;
@@ -2303,12 +2413,107 @@ module brezice_mcr_tb;
     end
   endtask
 
+  // One packet from every tile, queued before the start-up reset ends, so
+  // that its header goes out with the first credit. Each tile sends to its
+  // own column, so every first branch sees the latency of the idle block,
+  // and every VC is taken by two tiles.
+  function automatic void queue_start_state();
+    logic [63:0] bitmap;
+    int          first_vc;
+    first_vc = random_range(STREAM_PACKETS, 0, VCS - 1);
+    for (int t = 0; t < TILES; t++) begin
+      bitmap = random_bitmap(STREAM_PACKETS) & column_groups(t);
+      if (bitmap == '0)
+        bitmap = 64'h1 << (8 * t + random_range(STREAM_PACKETS, 0, 7));
+      queue_packet(t, (t + first_vc) % VCS, bitmap, 1, KIND_GOOD, 1'b0);
+    end
+    check_latency = 1'b1;
+  endfunction
+
+  // First packets after the start-up reset from the power-up state
+  task automatic test_start_state();
+    drain(2000);
+    check_latency = 1'b0;
+    if (latency_samples != TILES)
+      fail($sformatf("%0d of %0d first packets gave a latency sample", latency_samples, TILES));
+  endtask
+
+  // Flits per 1,000 cycles of the measured VCs of the slowest tile, over a
+  // window in which every tile keeps packets queued on those VCs
+  task automatic measure_other_vcs(input string name, input int measured, input bit starved);
+    longint window;
+    longint flits;
+    longint slowest;
+    longint total;
+    clk_wait_cycles(STARVED_SETTLE);
+    foreach (column_flits_by_sender[i])
+      column_flits_by_sender[i] = 0;
+    measure_start = cycle;
+    measure_active = 1'b1;
+    clk_wait_cycles(STARVED_WINDOW);
+    measure_active = 1'b0;
+    window = cycle - measure_start;
+    slowest = window;
+    total = 0;
+    for (int t = 0; t < TILES; t++) begin
+      flits = 0;
+      for (int v = 0; v < VCS; v++)
+        if ((measured >> v) & 1)
+          flits += column_flits_by_sender[sender_index(t, v)];
+      if (starved && column_flits_by_sender[sender_index(t, 0)] != 0)
+        fail($sformatf("tile %0d VC 0 sent %0d flits without credit", t, column_flits_by_sender[sender_index(t, 0)]));
+      if (flits < slowest)
+        slowest = flits;
+      total += flits;
+    end
+    $display("%s: slowest tile %0d flits, mean %0d flits in %0d cycles", name, slowest, total / TILES, window);
+    $display("FIGURE %s %0d", name, (slowest * 1000) / window);
+    for (int t = 0; t < TILES; t++)
+      for (int v = 0; v < VCS; v++)
+        while (send_queue[sender_index(t, v)].size() > 1) begin
+          void'(send_queue[sender_index(t, v)].pop_back());
+          forget_order(t, v, 1'b1);
+        end
+  endtask
+
+  // Every tile sends three-flit packets to seven ports of its own column on
+  // the VCs of the mask, with VC 0 to the eighth port starved of credit when
+  // asked for. VC 0 keeps offering and is refused.
+  task automatic starved_phase(input string name, input int measured, input bit starved);
+    for (int t = 0; t < TILES; t++) begin
+      if (starved) begin
+        withhold[held_index(t, 0, 0)] = 1'b1;
+        for (int n = 0; n < 4; n++)
+          queue_packet(t, 0, 64'h1 << (8 * t), 3, KIND_GOOD, 1'b0);
+      end
+      for (int n = 0; n < STARVED_PACKETS; n++)
+        for (int v = 1; v < VCS; v++)
+          if ((measured >> v) & 1)
+            queue_packet(t, v, 64'hFE << (8 * t), 3, KIND_GOOD, 1'b0);
+    end
+    measure_other_vcs(name, measured, starved);
+    foreach (withhold[i])
+      withhold[i] = 1'b0;
+    drain(20000);
+  endtask
+
+  // One VC starved of credit beside the tile's other VCs
+  task automatic test_vc_starved();
+    protocol_setting(1);
+    link_interleave = 1'b1;
+    starved_phase("alone_one_vc_permille", 4'b0010, 1'b0);
+    starved_phase("starved_one_vc_permille", 4'b0010, 1'b1);
+    starved_phase("alone_three_vcs_permille", 4'b1110, 1'b0);
+    starved_phase("starved_three_vcs_permille", 4'b1110, 1'b1);
+  endtask
+
   // ==========================================================================
   // Run control
   // ==========================================================================
 
-  localparam string TEST_NAMES [11] = '{"virus", "latency", "contention", "backpressure", "starved", "mixed",
-                                        "ring", "reset_core", "reset_ring", "reset_both", "protocol"};
+  localparam string TEST_NAMES [13] = '{"virus", "latency", "contention", "backpressure", "starved", "mixed",
+                                        "ring", "reset_core", "reset_ring", "reset_both", "protocol",
+                                        "start_state", "vc_starved"};
 
   int test_number = -1;
   bit test_go = 1'b0;
@@ -2405,6 +2610,22 @@ module brezice_mcr_tb;
     end
   end
 
+  initial begin
+    wait (test_go);
+    if (test_number == 11) begin
+      test_start_state();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_number == 12) begin
+      test_vc_starved();
+      test_finished = 1'b1;
+    end
+  end
+
 
   initial begin
     failed = 1'b0;
@@ -2480,6 +2701,7 @@ module brezice_mcr_tb;
       sent_in_packet[i] = 0;
       link_credits[i] = 0;
       delivered_by_sender[i] = 0;
+      column_flits_by_sender[i] = 0;
     end
     foreach (withhold[i])
       withhold[i] = 1'b0;
@@ -2492,9 +2714,7 @@ module brezice_mcr_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period_ns))
       clk_period_ns = 1.0;
-    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h0000_0100_0000_01B3);
-    if (random_state == 0)
-      random_state = 1;
+    random_seed(test_name, seed);
     ring_period_ns = 10.0;
     if (!$value$plusargs("ring_fast_ns=%f", ring_fast_ns))
       ring_fast_ns = 2.3;
@@ -2502,8 +2722,14 @@ module brezice_mcr_tb;
       ring_load_ns = 1.3;
     if (!$value$plusargs("table_ring_ns=%f", ring_table_ns))
       ring_table_ns = 0.5;
-    ring_phase_ns = 0.13 + real'(random_range(0, 40)) * clk_period_ns / 50.0;
+    ring_phase_ns = 0.13 + real'(random_range(STREAM_SEQUENCE, 0, 40)) * clk_period_ns / 50.0;
     watchdog_ns = 4.0e5;
+    test_number = -1;
+    foreach (TEST_NAMES[i])
+      if (test_name == TEST_NAMES[i])
+        test_number = i;
+    if (test_name == "start_state")
+      queue_start_state();
     clocks_go = 1'b1;
 
     // Reference model self-check against the specification's CRC examples
@@ -2534,10 +2760,6 @@ module brezice_mcr_tb;
     // The agent's own reset pipeline may still be running
     ring_wait_cycles(16);
 
-    test_number = -1;
-    foreach (TEST_NAMES[i])
-      if (test_name == TEST_NAMES[i])
-        test_number = i;
     if (test_number < 0)
       fail($sformatf("unknown test %s", test_name));
     test_go = 1'b1;

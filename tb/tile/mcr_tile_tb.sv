@@ -32,6 +32,9 @@ module mcr_tile_tb;
   localparam int  REQUEST_AFTER_LENGTH = 2;
   localparam int  BRANCH_AFTER_LENGTH  = 7;
 
+  // Group counts of packet B in the held done mark case
+  localparam int  HELD_GROUPS_MAX      = 6;
+
   string  test_name;
   int     seed;
   real    period_ns;
@@ -81,6 +84,7 @@ module mcr_tile_tb;
       test_name = "traffic";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    random_seed(test_name, seed);
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
     core_reset_cycles = CORE_RESET_CYCLES;
@@ -261,20 +265,6 @@ module mcr_tile_tb;
     $fatal(1, "tile bench");
   endfunction
 
-  function automatic flit_t random_flit();
-    return {$urandom, $urandom, $urandom, $urandom};
-  endfunction
-
-  function automatic bitmap_t random_bitmap(input int bits);
-    bitmap_t bitmap;
-    bitmap = '0;
-    if (bits >= 64)
-      return {$urandom, $urandom};
-    while ($countones(bitmap) < bits)
-      bitmap[$urandom_range(63, 0)] = 1'b1;
-    return bitmap;
-  endfunction
-
   // Sender and bench side of a core reset
   function automatic void core_flush();
     for (int v = 0; v < VCS; v++) begin
@@ -290,6 +280,70 @@ module mcr_tile_tb;
     current = null;
     last_tail_cycle = -1000;
     registers.reset();
+  endfunction
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+
+  // Each run draws from streams of its own, seeded from its name and +seed,
+  // and each stream serves one purpose. A packet added to one run therefore
+  // moves neither another run nor the link and grant timing of its own.
+  localparam int STREAM_PACKETS  = 0;   // packet contents, bitmaps, VCs, lengths, kinds
+  localparam int STREAM_SEQUENCE = 1;   // waits, ring frames, route entries, injected bits
+  localparam int STREAM_LINKS    = 2;   // sender idle cycles and VC choice
+  localparam int STREAM_GRANTS   = 3;   // grant delays and choices
+  localparam int STREAM_RESETS   = 4;   // inputs driven in reset
+  localparam int STREAM_STORE    = 5;   // seed of the column store source
+  localparam int STREAMS         = 6;
+
+  longint unsigned random_state [STREAMS];
+
+  function automatic longint unsigned random_mix(input longint unsigned value);
+    value = (value ^ (value >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    value = (value ^ (value >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return value ^ (value >> 31);
+  endfunction
+
+  function automatic void random_seed(input string name, input int number);
+    longint unsigned hash;
+    hash = 64'hCBF2_9CE4_8422_2325;
+    for (int i = 0; i < name.len(); i++)
+      hash = (hash ^ longint'(name[i])) * 64'h0000_0100_0000_01B3;
+    hash = random_mix(hash ^ random_mix(longint'(number)));
+    for (int s = 0; s < STREAMS; s++) begin
+      random_state[s] = random_mix(hash + longint'(s + 1) * 64'h9E37_79B9_7F4A_7C15);
+      if (random_state[s] == 0)
+        random_state[s] = 1;
+    end
+  endfunction
+
+  function automatic logic [31:0] random_word(input int stream);
+    longint unsigned state;
+    state = random_state[stream];
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    random_state[stream] = state;
+    return state[47:16];
+  endfunction
+
+  function automatic int random_range(input int stream, input int low, input int high);
+    return low + int'(random_word(stream) % 32'(high - low + 1));
+  endfunction
+
+  function automatic flit_t random_flit(input int stream);
+    return {random_word(stream), random_word(stream), random_word(stream), random_word(stream)};
+  endfunction
+
+  function automatic bitmap_t random_bitmap(input int stream, input int bits);
+    bitmap_t bitmap;
+    bitmap = '0;
+    if (bits >= 64)
+      return {random_word(stream), random_word(stream)};
+    while ($countones(bitmap) < bits)
+      bitmap[random_range(stream, 0, 63)] = 1'b1;
+    return bitmap;
   endfunction
 
   // ==========================================================================
@@ -375,6 +429,7 @@ module mcr_tile_tb;
     bit          expected_tag_now;
     int          port;
     int          length;
+    logic [31:0] delay;
 
     // Reset: every core output low
     if (core_in_reset) begin
@@ -397,8 +452,9 @@ module mcr_tile_tb;
         fail("link_credit unknown");
     end
 
-    // Requests
+    // Requests, with a grant delay drawn for every VC in every cycle
     for (int v = 0; v < VCS; v++) begin
+      delay = random_word(STREAM_GRANTS);
       if (credit_request_valid[v] === 1'b1) begin
         last_activity = cycle;
         if (expected_requests[v].size() == 0)
@@ -425,7 +481,7 @@ module mcr_tile_tb;
                          branch.packet.length, cycle - branch.packet.arrival[0],
                          arrival_span(branch.packet) + REQUEST_AFTER_LENGTH));
         branch.request_cycle = cycle;
-        branch.grant_ready = cycle + 1 + $urandom_range(grant_delay_max, 0);
+        branch.grant_ready = cycle + 1 + int'(delay % 32'(grant_delay_max + 1));
         ungranted[v].push_back(branch);
         if (ungranted[v].size() > MAX_UNGRANTED)
           fail($sformatf("VC %0d has five ungranted requests", v));
@@ -495,9 +551,17 @@ module mcr_tile_tb;
 
   // Grant side of the top: per-VC request queues, one grant a cycle
   function automatic void drive_grant();
-    int candidates [$];
-    int choice;
-    int oldest;
+    int          candidates [$];
+    int          choice;
+    int          oldest;
+    int          chance;
+    logic [31:0] pick;
+
+    // Drawn in every cycle, used or not, so that the grant timing does not
+    // depend on the packets
+    chance = random_range(STREAM_GRANTS, 0, 99);
+    pick = random_word(STREAM_GRANTS);
+
     credit_grant_valid <= 1'b0;
     credit_grant_vc <= 2'd0;
     for (int v = 0; v < VCS; v++) begin
@@ -522,9 +586,9 @@ module mcr_tile_tb;
           oldest = ungranted[choice][0].request_cycle;
         end
     end else begin
-      if ($urandom_range(99, 0) >= grant_percent)
+      if (chance >= grant_percent)
         return;
-      choice = candidates[$urandom_range(candidates.size() - 1, 0)];
+      choice = candidates[pick % candidates.size()];
     end
     credit_grant_valid <= 1'b1;
     credit_grant_vc <= choice[1:0];
@@ -568,6 +632,13 @@ module mcr_tile_tb;
     bench_packet packet;
     int          index;
     int          candidates [$];
+    int          chance;
+    logic [31:0] pick;
+
+    // Drawn in every cycle, used or not, as for the grants
+    chance = random_range(STREAM_LINKS, 0, 99);
+    pick = random_word(STREAM_LINKS);
+
     link_valid <= 1'b0;
     link_head <= 1'b0;
     link_tail <= 1'b0;
@@ -575,7 +646,7 @@ module mcr_tile_tb;
     link_flit <= '0;
     if (link_hold)
       return;
-    if (send_idle_percent > 0 && $urandom_range(99, 0) < send_idle_percent)
+    if (chance < send_idle_percent)
       return;
     packet = null;
     if (send_interleave) begin
@@ -588,7 +659,7 @@ module mcr_tile_tb;
       if (candidates.size() == 0)
         return;
       if (send_idle_percent > 0)
-        packet = send_queue[candidates[$urandom_range(candidates.size() - 1, 0)]][0];
+        packet = send_queue[candidates[pick % candidates.size()]][0];
       else
         packet = send_queue[candidates[0]][0];
       send_pointer = (packet.vc + 1) % VCS;
@@ -624,13 +695,13 @@ module mcr_tile_tb;
 
   // Garbage on the inputs that reset must ignore
   function automatic void drive_reset_inputs();
-    link_valid <= 1'($urandom_range(1, 0));
-    link_head <= 1'($urandom_range(1, 0));
-    link_tail <= 1'($urandom_range(1, 0));
-    link_vc <= 2'($urandom_range(3, 0));
-    link_flit <= random_flit();
-    credit_grant_valid <= 1'($urandom_range(1, 0));
-    credit_grant_vc <= 2'($urandom_range(3, 0));
+    link_valid <= 1'(random_range(STREAM_RESETS, 0, 1));
+    link_head <= 1'(random_range(STREAM_RESETS, 0, 1));
+    link_tail <= 1'(random_range(STREAM_RESETS, 0, 1));
+    link_vc <= 2'(random_range(STREAM_RESETS, 0, 3));
+    link_flit <= random_flit(STREAM_RESETS);
+    credit_grant_valid <= 1'(random_range(STREAM_RESETS, 0, 1));
+    credit_grant_vc <= 2'(random_range(STREAM_RESETS, 0, 3));
   endfunction
 
   initial begin
@@ -999,7 +1070,7 @@ module mcr_tile_tb;
   always @(negedge clk) begin
     if (!store_started) begin
       store_started = 1;
-      store_random_state = 32'h2545F491 ^ (32'(seed) * 32'h9E3779B9);
+      store_random_state = random_word(STREAM_STORE);
       if (store_random_state == 0)
         store_random_state = 32'h1;
       for (int i = 0; i < STORE_SLOTS; i++) begin
@@ -1075,11 +1146,12 @@ module mcr_tile_tb;
     length_field = (kind == PACKET_ZERO_LENGTH) ? 0 : length;
     if (kind == PACKET_EMPTY_BITMAP)
       bitmap = '0;
-    packet.flit[0] = make_header(bitmap, length_field, 46'({$urandom, $urandom}));
+    packet.flit[0] = make_header(bitmap, length_field,
+                                 46'({random_word(STREAM_PACKETS), random_word(STREAM_PACKETS)}));
     if (kind == PACKET_BAD_CRC)
-      packet.flit[0][127:112] = packet.flit[0][127:112] ^ 16'($urandom_range(16'hFFFF, 1));
-    packet.flit[1] = random_flit();
-    packet.flit[2] = random_flit();
+      packet.flit[0][127:112] = packet.flit[0][127:112] ^ 16'(random_range(STREAM_PACKETS, 1, 16'hFFFF));
+    packet.flit[1] = random_flit(STREAM_PACKETS);
+    packet.flit[2] = random_flit(STREAM_PACKETS);
     for (int i = 0; i < 3; i++) begin
       packet.stored[i] = STORED_CLEAN;
       packet.arrival[i] = -1;
@@ -1246,18 +1318,19 @@ module mcr_tile_tb;
     grant_mode = GRANT_BLOCK;
     check_latency_table = 1;
     for (int i = 0; i < 24; i++) begin
-      packet = send(i % VCS, random_bitmap($urandom_range(4, 1)), (i / VCS) % 3 + 1);
+      packet = send(i % VCS, random_bitmap(STREAM_PACKETS, random_range(STREAM_PACKETS, 1, 4)), (i / VCS) % 3 + 1);
       wait_idle(200);
       for (int k = 1; k < packet.length; k++)
         if (packet.arrival[k] != packet.arrival[0] + k)
           fail($sformatf("latency packet %0d sent with a gap before flit %0d", packet.id, k));
-      cycles($urandom_range(5, 0));
+      cycles(random_range(STREAM_SEQUENCE, 0, 5));
     end
     $display("FIGURE first_branch_cycles %0d", worst_first_branch);
 
     // Tail held back on the link, so the split must wait for it
     for (int i = 0; i < 12; i++) begin
-      packet = make_packet(i % VCS, random_bitmap($urandom_range(3, 1)), 2 + (i % 2), PACKET_GOOD);
+      packet = make_packet(i % VCS, random_bitmap(STREAM_PACKETS, random_range(STREAM_PACKETS, 1, 3)), 2 + (i % 2),
+                           PACKET_GOOD);
       packet.hold_after = packet.length - 1;
       queue_packet(packet);
       while (packet.sent < packet.hold_after)
@@ -1285,14 +1358,15 @@ module mcr_tile_tb;
   // Random route table, written with the link quiet
   task automatic load_random_routes(input int entries, input int spread);
     for (int i = 0; i < entries; i++)
-      ring_write(8'($urandom_range(127, 0)), 8'($urandom_range(spread - 1, 0) | ($urandom_range(3, 0) << 6)));
+      ring_write(8'(random_range(STREAM_SEQUENCE, 0, 127)),
+                 8'(random_range(STREAM_SEQUENCE, 0, spread - 1) | (random_range(STREAM_SEQUENCE, 0, 3) << 6)));
   endtask
 
   function automatic bitmap_t traffic_bitmap();
-    case ($urandom_range(3, 0))
-      0: return random_bitmap(1);
-      1: return random_bitmap($urandom_range(6, 2));
-      2: return random_bitmap(64);
+    case (random_range(STREAM_PACKETS, 0, 3))
+      0: return random_bitmap(STREAM_PACKETS, 1);
+      1: return random_bitmap(STREAM_PACKETS, random_range(STREAM_PACKETS, 2, 6));
+      2: return random_bitmap(STREAM_PACKETS, 64);
       default: return {64{1'b1}};
     endcase
   endfunction
@@ -1302,10 +1376,10 @@ module mcr_tile_tb;
     int           pick;
     for (int i = 0; i < packets; i++) begin
       kind = PACKET_GOOD;
-      pick = $urandom_range(99, 0);
+      pick = random_range(STREAM_PACKETS, 0, 99);
       if (pick < drop_percent)
-        kind = packet_kind_t'($urandom_range(3, 1));
-      void'(send($urandom_range(3, 0), traffic_bitmap(), $urandom_range(3, 1), kind));
+        kind = packet_kind_t'(random_range(STREAM_PACKETS, 1, 3));
+      void'(send(random_range(STREAM_PACKETS, 0, 3), traffic_bitmap(), random_range(STREAM_PACKETS, 1, 3), kind));
     end
   endtask
 
@@ -1333,10 +1407,10 @@ module mcr_tile_tb;
   task automatic split_timing_case(input int vc, input int ports, input int offset);
     bench_packet first;
     bench_packet third;
-    first = make_packet(vc, random_bitmap(ports), 1, PACKET_GOOD);
-    third = make_packet(vc, random_bitmap($urandom_range(8, 1)), 1, PACKET_GOOD);
+    first = make_packet(vc, random_bitmap(STREAM_PACKETS, ports), 1, PACKET_GOOD);
+    third = make_packet(vc, random_bitmap(STREAM_PACKETS, random_range(STREAM_PACKETS, 1, 8)), 1, PACKET_GOOD);
     queue_packet(first);
-    void'(send(vc, random_bitmap($urandom_range(8, 1)), 1));
+    void'(send(vc, random_bitmap(STREAM_PACKETS, random_range(STREAM_PACKETS, 1, 8)), 1));
     while (first.arrival[0] < 0)
       cycles(1);
     third.not_before = first.arrival[0] + offset;
@@ -1352,7 +1426,7 @@ module mcr_tile_tb;
     grant_delay_max = 3;
     send_interleave = 0;
     for (int i = 0; i < 40; i++)
-      void'(send(1, random_bitmap($urandom_range(6, 2)), 1));
+      void'(send(1, random_bitmap(STREAM_PACKETS, random_range(STREAM_PACKETS, 2, 6)), 1));
     wait_idle(4000);
 
     // Every arrival cycle of C from one after B to well past A's last split
@@ -1369,17 +1443,38 @@ module mcr_tile_tb;
     grant_percent = 100;
     load_random_routes(16, 8);
     for (int i = 0; i < 30; i++)
-      void'(send(3, random_bitmap($urandom_range(5, 2)), 1));
+      void'(send(3, random_bitmap(STREAM_PACKETS, random_range(STREAM_PACKETS, 2, 5)), 1));
     wait_idle(4000);
     for (int i = 0; i < 40; i++)
-      void'(send(0, random_bitmap($urandom_range(4, 1)), ($urandom_range(1, 0) != 0) ? 3 : 1,
-                 ($urandom_range(3, 0) == 0) ? packet_kind_t'($urandom_range(3, 1)) : PACKET_GOOD));
+      void'(send(0, random_bitmap(STREAM_PACKETS, random_range(STREAM_PACKETS, 1, 4)),
+                 (random_range(STREAM_PACKETS, 0, 1) != 0) ? 3 : 1,
+                 (random_range(STREAM_PACKETS, 0, 3) == 0) ? packet_kind_t'(random_range(STREAM_PACKETS, 1, 3))
+                                                            : PACKET_GOOD));
     wait_idle(6000);
     send_interleave = 1;
     grant_mode = GRANT_BLOCK;
     random_traffic(40, 30);
     wait_idle(6000);
     check_counters();
+    held_done_marks();
+  endtask
+
+  // On one VC a one-flit packet, a two-flit packet A and a one-flit packet B
+  // into the idle tile. B's header slot is done at the rewrite of B's last
+  // split, and A's payload slot only when A's last branch sends it, so B's
+  // done mark must be held until A's slot is freed. B's group count moves
+  // the rewrite of its last split from two cycles before A's payload to
+  // three cycles after it, and each triple moves B one slot on.
+  task automatic held_done_marks();
+    grant_mode = GRANT_BLOCK;
+    send_interleave = 0;
+    for (int v = 0; v < VCS; v++)
+      for (int i = 0; i < 3 * HELD_GROUPS_MAX; i++) begin
+        void'(send(v, random_bitmap(STREAM_PACKETS, 1), 1));
+        void'(send(v, random_bitmap(STREAM_PACKETS, 1), 2));
+        void'(send(v, random_bitmap(STREAM_PACKETS, 1 + i / 3), 1));
+        wait_idle(500);
+      end
   endtask
 
   // One injected codeword in a packet, the header or a payload flit
@@ -1387,7 +1482,7 @@ module mcr_tile_tb;
                                 input bitmap_t bitmap);
     bench_packet packet;
     bench_packet done_list [$];
-    packet = make_packet($urandom_range(3, 0), bitmap, 3, PACKET_GOOD);
+    packet = make_packet(random_range(STREAM_PACKETS, 0, 3), bitmap, 3, PACKET_GOOD);
     if (flit_index == 0)
       arm_injection(control, bit_a, bit_b);
     else
@@ -1414,11 +1509,13 @@ module mcr_tile_tb;
 
     // Dropped headers, up to the counters' saturation
     for (int i = 0; i < 260; i++)
-      void'(send($urandom_range(3, 0), random_bitmap($urandom_range(3, 1)), 1, PACKET_BAD_CRC));
+      void'(send(random_range(STREAM_PACKETS, 0, 3),
+                 random_bitmap(STREAM_PACKETS, random_range(STREAM_PACKETS, 1, 3)), 1, PACKET_BAD_CRC));
     for (int i = 0; i < 20; i++)
-      void'(send($urandom_range(3, 0), '0, $urandom_range(3, 1), PACKET_EMPTY_BITMAP));
+      void'(send(random_range(STREAM_PACKETS, 0, 3), '0, random_range(STREAM_PACKETS, 1, 3), PACKET_EMPTY_BITMAP));
     for (int i = 0; i < 20; i++)
-      void'(send($urandom_range(3, 0), random_bitmap(2), $urandom_range(3, 1), PACKET_ZERO_LENGTH));
+      void'(send(random_range(STREAM_PACKETS, 0, 3), random_bitmap(STREAM_PACKETS, 2),
+                 random_range(STREAM_PACKETS, 1, 3), PACKET_ZERO_LENGTH));
     wait_idle(6000);
     check_counters();
     ring_write(REG_CRC_ERRORS, 8'h5A);
@@ -1432,45 +1529,45 @@ module mcr_tile_tb;
 
     // Injections into headers and payload flits
     for (int i = 0; i < 6; i++) begin
-      bit_a = $urandom_range(136, 0);
+      bit_a = random_range(STREAM_SEQUENCE, 0, 136);
       do
-        bit_b = $urandom_range(136, 0);
+        bit_b = random_range(STREAM_SEQUENCE, 0, 136);
       while (bit_b == bit_a);
-      injection_case(i % 3, 1, bit_a, bit_b, random_bitmap($urandom_range(5, 1)));
-      injection_case((i + 1) % 3, 2, bit_a, bit_b, random_bitmap($urandom_range(5, 1)));
+      injection_case(i % 3, 1, bit_a, bit_b, random_bitmap(STREAM_PACKETS, random_range(STREAM_PACKETS, 1, 5)));
+      injection_case((i + 1) % 3, 2, bit_a, bit_b, random_bitmap(STREAM_PACKETS, random_range(STREAM_PACKETS, 1, 5)));
     end
-    injection_case(0, 2, 0, 136, random_bitmap(3));
-    injection_case(1, 1, 200, 5, random_bitmap(2));
-    injection_case(2, 2, 7, 255, random_bitmap(2));
-    injection_case(0, 2, 137, 180, random_bitmap(2));
-    injection_case(1, 3, 12, 99, random_bitmap(2));
+    injection_case(0, 2, 0, 136, random_bitmap(STREAM_PACKETS, 3));
+    injection_case(1, 1, 200, 5, random_bitmap(STREAM_PACKETS, 2));
+    injection_case(2, 2, 7, 255, random_bitmap(STREAM_PACKETS, 2));
+    injection_case(0, 2, 137, 180, random_bitmap(STREAM_PACKETS, 2));
+    injection_case(1, 3, 12, 99, random_bitmap(STREAM_PACKETS, 2));
     check_counters();
 
     // Every check bit alone and every pair of check bits, in payload flits
     for (int a = FLIT_BITS; a < CODE_BITS; a++) begin
-      injection_case(1 + (a % 2), 1, a, 0, random_bitmap($urandom_range(3, 1)));
+      injection_case(1 + (a % 2), 1, a, 0, random_bitmap(STREAM_PACKETS, random_range(STREAM_PACKETS, 1, 3)));
       ring_read(REG_CORRECTED);
       ring_read(REG_UNCORRECTABLE);
     end
     for (int a = FLIT_BITS; a < CODE_BITS; a++)
       for (int b = a + 1; b < CODE_BITS; b++) begin
-        injection_case(1 + ((a + b) % 2), 2, a, b, random_bitmap($urandom_range(3, 1)));
+        injection_case(1 + ((a + b) % 2), 2, a, b, random_bitmap(STREAM_PACKETS, random_range(STREAM_PACKETS, 1, 3)));
         ring_read(REG_CORRECTED);
         ring_read(REG_UNCORRECTABLE);
       end
 
     // An armed injection passes over a dropped header
     arm_injection(2, 3, 64);
-    void'(send(1, random_bitmap(2), 1, PACKET_BAD_CRC));
+    void'(send(1, random_bitmap(STREAM_PACKETS, 2), 1, PACKET_BAD_CRC));
     wait_idle(500);
     ring_read(REG_INJECT_CONTROL);
-    void'(send(1, random_bitmap(3), 2));
+    void'(send(1, random_bitmap(STREAM_PACKETS, 3), 2));
     wait_idle(1000);
     ring_read(REG_INJECT_CONTROL);
 
     // Corrected-error count past saturation with broadcast headers
     for (int i = 0; i < 5; i++) begin
-      arm_injection(1, $urandom_range(136, 0), 0);
+      arm_injection(1, random_range(STREAM_SEQUENCE, 0, 136), 0);
       void'(send(i % VCS, {64{1'b1}}, 1));
       wait_idle(2000);
     end
@@ -1547,12 +1644,15 @@ module mcr_tile_tb;
     ring_frame_t frame;
     frame.own = 0;
     frame.write = 0;
-    if ($urandom_range(1, 0) != 0)
-      frame.byte0 = ring_command_byte0(1'($urandom_range(1, 0)), 1'($urandom_range(1, 0)), $urandom_range(31, 1));
+    if (random_range(STREAM_SEQUENCE, 0, 1) != 0)
+      frame.byte0 = ring_command_byte0(1'(random_range(STREAM_SEQUENCE, 0, 1)),
+                                       1'(random_range(STREAM_SEQUENCE, 0, 1)),
+                                       random_range(STREAM_SEQUENCE, 1, 31));
     else
-      frame.byte0 = ring_response_byte0(1'($urandom_range(1, 0)), $urandom_range(3, 0), $urandom_range(15, 1));
-    frame.address = 8'($urandom_range(255, 0));
-    frame.data = 8'($urandom_range(255, 0));
+      frame.byte0 = ring_response_byte0(1'(random_range(STREAM_SEQUENCE, 0, 1)), random_range(STREAM_SEQUENCE, 0, 3),
+                                        random_range(STREAM_SEQUENCE, 1, 15));
+    frame.address = 8'(random_range(STREAM_SEQUENCE, 0, 255));
+    frame.data = 8'(random_range(STREAM_SEQUENCE, 0, 255));
     frame.gap = gap;
     return frame;
   endfunction
@@ -1562,7 +1662,7 @@ module mcr_tile_tb;
     logic [7:0] address;
     addresses = {};
     while (addresses.size() < count) begin
-      address = 8'($urandom_range(127, 0));
+      address = 8'(random_range(STREAM_SEQUENCE, 0, 127));
       if (!(address inside {addresses}))
         addresses.push_back(address);
     end
@@ -1675,9 +1775,10 @@ module mcr_tile_tb;
       for (int second_gap = 1; second_gap <= 9; second_gap++) begin
         burst_addresses(3, addresses);
         frames = {};
-        frames.push_back(own_frame(1, addresses[0], 8'($urandom_range(255, 0)), first_gap));
-        frames.push_back(own_frame(second_gap % 2, addresses[1], 8'($urandom_range(255, 0)), second_gap));
-        frames.push_back(own_frame(1, addresses[2], 8'($urandom_range(255, 0)), 1));
+        frames.push_back(own_frame(1, addresses[0], 8'(random_range(STREAM_SEQUENCE, 0, 255)), first_gap));
+        frames.push_back(own_frame(second_gap % 2, addresses[1], 8'(random_range(STREAM_SEQUENCE, 0, 255)),
+                                   second_gap));
+        frames.push_back(own_frame(1, addresses[2], 8'(random_range(STREAM_SEQUENCE, 0, 255)), 1));
         ring_burst(frames);
       end
 
@@ -1688,10 +1789,10 @@ module mcr_tile_tb;
         frames = {};
         if (pattern >= 2)
           frames.push_back(passed_frame(1));
-        frames.push_back(own_frame(pattern % 2, addresses[0], 8'($urandom_range(255, 0)), gap));
+        frames.push_back(own_frame(pattern % 2, addresses[0], 8'(random_range(STREAM_SEQUENCE, 0, 255)), gap));
         frames.push_back(passed_frame(1));
         frames.push_back(passed_frame((pattern == 1) ? 2 : 1));
-        frames.push_back(passed_frame($urandom_range(3, 1)));
+        frames.push_back(passed_frame(random_range(STREAM_SEQUENCE, 1, 3)));
         ring_burst(frames);
       end
   endtask
@@ -1701,17 +1802,19 @@ module mcr_tile_tb;
     logic [7:0] byte0;
     logic [7:0] value;
     for (int a = 0; a < 128; a++)
-      ring_write(a[7:0], 8'($urandom_range(255, 0)));
+      ring_write(a[7:0], 8'(random_range(STREAM_SEQUENCE, 0, 255)));
     for (int a = 0; a < 128; a++)
       ring_read(a[7:0]);
 
     // Frames for other nodes and responses pass through
     for (int i = 0; i < 12; i++) begin
       if (i % 3 == 2)
-        byte0 = ring_response_byte0(1'($urandom_range(1, 0)), $urandom_range(3, 0), $urandom_range(15, 0));
+        byte0 = ring_response_byte0(1'(random_range(STREAM_SEQUENCE, 0, 1)), random_range(STREAM_SEQUENCE, 0, 3),
+                                    random_range(STREAM_SEQUENCE, 0, 15));
       else
-        byte0 = ring_command_byte0(1'($urandom_range(1, 0)), 1'($urandom_range(1, 0)), $urandom_range(31, 1));
-      ring.send_frame(byte0, 8'($urandom_range(255, 0)), 8'($urandom_range(255, 0)));
+        byte0 = ring_command_byte0(1'(random_range(STREAM_SEQUENCE, 0, 1)), 1'(random_range(STREAM_SEQUENCE, 0, 1)),
+                                   random_range(STREAM_SEQUENCE, 1, 31));
+      ring.send_frame(byte0, 8'(random_range(STREAM_SEQUENCE, 0, 255)), 8'(random_range(STREAM_SEQUENCE, 0, 255)));
       ring.wait_quiet();
     end
     ring.send_frame(ring_command_byte0(0, 1, 1), 8'h00, 8'h3F);
@@ -1729,8 +1832,8 @@ module mcr_tile_tb;
     ring_write(REG_INJECT_CONTROL, 8'h00);
     ring_read(REG_INJECT_CONTROL);
     for (int i = 0; i < 12; i++) begin
-      value = (i < 2) ? ((i == 0) ? 8'h87 : 8'hFF) : 8'($urandom_range(255, 135));
-      ring_write(value, 8'($urandom_range(255, 0)));
+      value = (i < 2) ? ((i == 0) ? 8'h87 : 8'hFF) : 8'(random_range(STREAM_SEQUENCE, 135, 255));
+      ring_write(value, 8'(random_range(STREAM_SEQUENCE, 0, 255)));
       ring_read(value);
     end
     check_counters();
@@ -1762,24 +1865,25 @@ module mcr_tile_tb;
     for (int passed = 1; passed <= 4; passed++) begin
       burst_addresses(4, addresses);
       frames = {};
-      frames.push_back(own_frame(1, addresses[0], 8'($urandom_range(255, 0)), 1));
+      frames.push_back(own_frame(1, addresses[0], 8'(random_range(STREAM_SEQUENCE, 0, 255)), 1));
       frames.push_back(own_frame(0, addresses[1], 8'h00, 1));
       repeat (passed) frames.push_back(passed_frame(1));
-      frames.push_back(own_frame(1, addresses[2], 8'($urandom_range(255, 0)), 1));
+      frames.push_back(own_frame(1, addresses[2], 8'(random_range(STREAM_SEQUENCE, 0, 255)), 1));
       frames.push_back(own_frame(0, addresses[3], 8'h00, 1));
       ring_burst(frames);
     end
 
     // Random bursts, mostly with single idle cycles
     for (int i = 0; i < 300; i++) begin
-      count = $urandom_range(6, 2);
+      count = random_range(STREAM_SEQUENCE, 2, 6);
       burst_addresses(count, addresses);
       frames = {};
       for (int f = 0; f < count; f++) begin
         int gap;
-        gap = ($urandom_range(3, 0) == 0) ? $urandom_range(8, 2) : 1;
-        if (f == 0 || $urandom_range(1, 0) != 0)
-          frames.push_back(own_frame(1'($urandom_range(1, 0)), addresses[f], 8'($urandom_range(255, 0)), gap));
+        gap = (random_range(STREAM_SEQUENCE, 0, 3) == 0) ? random_range(STREAM_SEQUENCE, 2, 8) : 1;
+        if (f == 0 || random_range(STREAM_SEQUENCE, 0, 1) != 0)
+          frames.push_back(own_frame(1'(random_range(STREAM_SEQUENCE, 0, 1)), addresses[f],
+                                     8'(random_range(STREAM_SEQUENCE, 0, 255)), gap));
         else
           frames.push_back(passed_frame(gap));
       end
@@ -1800,7 +1904,7 @@ module mcr_tile_tb;
       void'(send(i % 2, {64{1'b1}}, 3));
     cycles(200);
     for (int i = 0; i < 24; i++)
-      escape_packets.push_back(send(2 + (i % 2), traffic_bitmap(), $urandom_range(3, 1)));
+      escape_packets.push_back(send(2 + (i % 2), traffic_bitmap(), random_range(STREAM_PACKETS, 1, 3)));
     wait_done(escape_packets, 8000);
     cycles(500);
     for (int v = 0; v < 2; v++)
@@ -1820,7 +1924,7 @@ module mcr_tile_tb;
 
     // A command during the reset is answered not ready
     random_traffic(30, 10);
-    cycles($urandom_range(600, 200));
+    cycles(random_range(STREAM_SEQUENCE, 200, 600));
     fork
       core_reset(core_reset_cycles);
       begin
@@ -1837,7 +1941,7 @@ module mcr_tile_tb;
     // Traffic and a ring access in the first cycle after the reset
     ring_write(REG_MINIMAL_BASE + 8'd5, 8'd9);
     random_traffic(30, 10);
-    cycles($urandom_range(400, 100));
+    cycles(random_range(STREAM_SEQUENCE, 100, 400));
     fork
       begin
         core_reset_request = core_reset_cycles;
@@ -1881,7 +1985,7 @@ module mcr_tile_tb;
     span = int'(ring.response_latency_worst) + 5;
     for (int offset = 1; offset <= span; offset++) begin
       random_traffic(3, 10);
-      written = 8'($urandom_range(255, 1));
+      written = 8'(random_range(STREAM_SEQUENCE, 1, 255));
       ring.reset_during_next_frame(offset, RING_RESET_CYCLES);
       ring.send_frame(ring_command_byte0(ring_sequence_next, 1, 0), REG_INJECT_BIT_B, written);
       ring_sequence_next = ~ring_sequence_next;
@@ -1901,13 +2005,13 @@ module mcr_tile_tb;
     for (int round = 0; round < 3; round++) begin
       load_random_routes(6, 16);
       random_traffic(30, 10);
-      cycles($urandom_range(500, 50));
+      cycles(random_range(STREAM_SEQUENCE, 50, 500));
 
       // A write in flight when both resets arrive
-      written = 8'($urandom_range(255, 1));
+      written = 8'(random_range(STREAM_SEQUENCE, 1, 255));
       ring.send_frame(ring_command_byte0(ring_sequence_next, 1, 0), REG_INJECT_BIT_B, written);
       ring_sequence_next = ~ring_sequence_next;
-      ring.ring_cycles($urandom_range(12, 0));
+      ring.ring_cycles(random_range(STREAM_SEQUENCE, 0, 12));
       fork
         core_reset(core_reset_cycles);
         ring.ring_reset(RING_RESET_CYCLES);
@@ -1924,7 +2028,6 @@ module mcr_tile_tb;
   // ==========================================================================
 
   initial begin
-    void'($urandom(seed));
     core_reset_request = 0;
     fork
       core_reset(core_reset_cycles);
