@@ -286,3 +286,74 @@ S22   The top's own static drop at  Major     M8 and M9 pairs of 1.8 um     Bloc
                                               3.2% with the tiles' own
                                               power (run B5).
 ====  ============================  ========  ============================  ==========================
+
+The state of each row on the built design is given in the table below. A
+fixed row names the test or run that covers it on the release run R1
+(commit a5086aa, make signoff from a clean checkout), and an open row gives
+its figure and reason.
+
+====  ========  ===============================================================
+Row   State     Covering test or run, or figure and reason
+====  ========  ===============================================================
+1     Fixed     Block ``virus`` 990 flits per 1,000 cycles with the tiles in
+                step, tile ``broadcast`` in exactly 3k cycles (bench of R1)
+2     Fixed     Block ``latency`` 12 cycles and tile ``latency`` 10 (bench
+                of R1)
+3     Fixed     Block ``contention``, model ``credit_messages``
+4     Fixed     Block ``starved``
+5     Fixed     Tile ``short`` and ``errors``, block ``mixed``
+6     Fixed     Block ``backpressure``
+7     Fixed     ``signoff run --early`` at both levels in CI, and the
+                ``constrained`` and ``sdc`` checks of R1
+8     Fixed     Four-state reset check at both levels, tile and block
+                ``reset_core``
+9     Fixed     Tile and block ``reset_core``, ``reset_ring``, ``reset_both``
+                and ``ring``
+10    Fixed     Tile ``errors``
+11    Fixed     The block routes with no violation (layout P19 with ECO E5,
+                ``routing`` of R1), with M6 over the whole tile (row S20)
+12    Fixed     The band is not built (row S20). The tile's straps keep its
+                own drop at 0.64% and 0.62% (tile sign-off ``ir`` of R1)
+13    Fixed     ``BRANCH_DEPTH`` 8 from trial synthesis, tile ``virus`` and
+                ``broadcast``
+S1    Fixed     Tile ``short`` and ``traffic``
+S2    Fixed     Block ``backpressure`` and ``contention``
+S3    Fixed     Tile ``broadcast`` and ``virus``, block ``virus``
+S4    Fixed     Tile ``errors`` and ``short``, block ``mixed``
+S5    Fixed     Tile and block ``reset_core`` and ``reset_both``
+S6    Fixed     Tile ``escape``
+S7    Fixed     The north channel of 11.88 um holds the slices, and the block
+                routes (P19 with E5)
+S8    Fixed     Block ``virus``, ``latency``, ``backpressure`` and
+                ``contention``
+S9    Open      From random start offsets the slowest tile gives 377 to 475
+                flits per 1,000 cycles, mean 424 (block ``virus`` with
+                ``+start_offsets``, seeds 1 to 8). The arbitration stays the
+                plain round robin in this release.
+S10   Open      With VC 0 starved of credit, VCs 1 to 3 of a tile give 749
+                flits per 1,000 cycles against 984 (block ``vc_starved``,
+                seed 1). Not changed in this release.
+S11   Fixed     Tile ``latency`` with the tail held back
+S12   Accepted  A VC alone idles about 7 cycles between three-flit packets
+                (751 flits per 1,000 cycles with one VC, block
+                ``vc_starved``). The specification states it, and traffic on
+                several VCs fills the gaps.
+S13   Fixed     Top synthesis 36,517 cells (``size`` of R1)
+S14   Fixed     Replaced by rows S20 and S21 on the built layout
+S15   Fixed     Tile setup +37.7 ps at the slow corner (tile sign-off of R1)
+S16   Fixed     Block setup +4.2 ps (block sign-off of R1) and +3.4 ps in
+                flat timing. The margin is small.
+S17   Fixed     Tile layout, tile sign-off ``electrical`` of R1
+S18   Fixed     Tile ``virus``, tile power and ``ir`` of R1
+S19   Accepted  589 of the 600 flops allowed in the longest tile chain
+                (scan shift check of R1). More flops need a change of the
+                block's scan ports.
+S20   Open      The tile leaves 82.1% of its M6 tracks to the top against
+                the target of a third (``make tile-m6-share``). Three
+                attempts at a third did not route at the placement stage
+                (runs P7, P21 and P22), and the target is listed in
+                ``signoff/pending``.
+S21   Fixed     Block layouts P13 and P19, block bench, four-state check
+S22   Fixed     Block sign-off ``ir`` of R1 and the drop at each placement,
+                1.30% to 1.57% at 1.25 times the virus power against 3%
+====  ========  ===============================================================

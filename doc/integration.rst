@@ -15,13 +15,17 @@ buses on its north edge. Its ports and protocols are given in the
 Brezice-MCR interface specification, and its floorplan, power grid, clocks
 and budgets in the Brezice-MCR specification.
 
-The views describe the block layout of run P19 with its timing ECO E5,
-judged by block sign-off run B6, and the tile layout of run T5, judged by
-tile sign-off run S10. Both sign-off runs gave SIGNOFF PASS. The block is
-nevertheless not signed off, because the top's share of M6 over the tiles
-misses its floorplan target and is listed open (section 10). The release
-sign-off run has not been made, so every figure in these notes is one of B6
-or S10, or of the project's checks on those two layouts, and names its run.
+The views of release 1.0 come from the release run R1, ``make signoff``
+from a clean checkout of commit a5086aa, which gave SIGNOFF PASS at both
+levels with the release bars (run record of R1). Its layouts are the block
+layout of run P19 with its timing ECO E5 and the tile layout of run T5,
+file for file as block sign-off run B6 and tile sign-off run S10 judged
+them, the block's GDS written without header dates. The figures below name
+B6 or S10, and hold for R1 except the block's virus power, 118.0 mW in R1
+against 117.95 mW, and the top's VSS drop at 1.25 times the virus power,
+1.72% in R1 against 1.73%. The block is nevertheless not signed off,
+because the top's share of M6 over the tiles misses its floorplan target
+and is listed open (section 10).
 
 1 Hand-off
 ==========
@@ -35,7 +39,8 @@ every file in ``build/handoff/MANIFEST.csv``. The target builds nothing. It
 takes the layouts, views and sign-off outputs as they stand and fails when a
 file is missing, is older than the layout that it describes, or differs from
 the file that the sign-off run read. The hand-off therefore carries the
-layouts of B6 and S10 or is not written.
+layouts that the last sign-off runs judged, R1 for release 1.0, or is not
+written.
 
 The files of each level are given in the table below, with NAME standing for
 ``mcr_tile`` or ``brezice_mcr``. Section 2 describes how to read each one.

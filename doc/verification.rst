@@ -1072,13 +1072,19 @@ others reach 749, three quarters of the rate.
 3 Project checks
 ================
 
-Six short checks cover what the sign-off command does not measure. Each
-has a make target, and a second target whose name ends in ``-fault`` that
-builds a bad input at run time under build/checks/ and passes only when the
-check fails on it. The equivalence proof and the tile reset check run in
-CI. The scan shift and Vt checks are listed in ``OWN_CHECKS`` and run with
-the sign-off. The commands of the simulator and the equivalence checker
-are kept in tools/ (see its README).
+Short checks of the project cover what the sign-off command does not
+measure: equivalence of the placed tile, the four-state reset check, scan
+shift, the Vt mix, clock gating, flat timing with the skew within each tile
+and across the block, the drop at each tile placement, and the top's share
+of M6 over the tiles. Each has a make target, and a second target whose
+name ends in ``-fault`` that builds a bad input at run time under
+build/checks/ and passes only when the check fails on it. The equivalence
+proof and the reset checks run in CI, and every check but the equivalence
+proof runs with the sign-off (``SIGNOFF_OWN_CHECKS`` of ``make signoff``).
+The commands of the simulator and the equivalence checker are kept in
+tools/ (see its README). The skew that flat timing measures is specified in
+the specification, section 8, the drop at each placement in section 7.4 and
+the M6 share in section 6.2.
 
 3.1 Equivalence
 ---------------
@@ -1191,32 +1197,44 @@ the clock ports without a gate.
 3.6 Results
 -----------
 
-The results on the current design and on each bad input are given in the
-table below. Times are wall clock on three threads.
+The results of the release run R1 (``make signoff`` from a clean checkout
+of commit a5086aa, tile layout T5 and block layout P19 with ECO E5) and of
+each bad input are given in the table below. Times are wall clock.
 
 =================  ==============================  ==========================================  ======
-Check              Current design                  Bad input and result                        Time
+Check              Release run R1                  Bad input and result                        Time
 =================  ==============================  ==========================================  ======
-Equivalence        Equivalent                      First XOR2x2 made an XNOR2x2: not           12 s,
-                                                   equivalent, first at ``link_credit[0]``     36 s
-Tile reset         No unknown control output       Reset of the owed credit counters removed:  0.1 s
+Equivalence        Equivalent (CI)                 First XOR2x2 made an XNOR2x2: not           26 s
+                                                   equivalent, first at ``link_credit[0]``
+Tile reset         No unknown control output       Reset of the owed credit counters removed:  1 s
                                                    ``link_credit`` unknown in all 200 cycles
-Block reset        Not run                         Not run
-Scan shift         12 chains, 5,570 flops, all     Chain 4 cut at flop 248 of 495: 252 wrong   2 s
-                   bits right                      bits on chain 4, the others right
-Vt mix             7.7% SLVT (1,444 of 18,766),    Every second cell SLVT: 53.8%, with 2,786   1.4 s
-                   flops and 582 clock cells LVT   flops and 228 clock cells not LVT
-Clock gating       Tile 89.4% of 6,635 flops       Gate of branch queue entry 7 bypassed by a  0.9 s,
-                   gated, top 66.7% of 6,952,      buffer: 136 of the group's 1,088 flops      2.2 s
+Block reset        No unknown control output       The same fault in the block's copy          1 s
+Scan shift         Tile 12 chains, 6,635 flops;    Chain 4 of the tile cut: wrong bits on      2 s,
+                   block 128 chains, 60,032        chain 4, the others right                   11 s
+                   flops, all bits right
+Vt mix             SLVT tile 23.6%, top 21.6%,     Every second cell SLVT: over 35%, with      5 s,
+                   block 23.1%, flops and clock    flops and clock cells not LVT               14 s
+                   cells LVT
+Clock gating       Tile 89.4% of 6,635 flops       Gate of branch queue entry 7 bypassed by a  1 s,
+                   gated, top 66.7% of 6,952,      buffer: 136 of the group's 1,088 flops      2 s
                    block 86.8% of 60,032, all      ungated, 7 gates of 8. Slice offer
                    scan flops                      registers added as a gated group to the
                                                    top's table: 576 of 576 ungated
+Flat timing        Setup +3.4 ps, hold +7.0 ps,    Skew limits of 5 ps: fails                  37 s
+                   shift setup +177.9 ps; skew
+                   48.6 ps across the block and
+                   27.9 ps in each tile (SS)
+Drop at each       1.30% to 1.57% at the           Limit of 0.1%: all 18 placements and rails  6 s
+placement          placements and 1.41% and        over
+                   1.72% at the top, at 1.25
+                   times the virus power
+M6 share           Fails: 82.1% of the tile's      An abstract obstructing all of M6: 0%       2 s
+                   M6 tracks left to the top       left, fails
+                   against 30% to 34% (listed
+                   open)
 =================  ==============================  ==========================================  ======
 
-The chains hold 494 or 495 flops on ``clk`` and 131 on ``ring_clk``. The
-scan shift run also passed on the placed netlist. The clock gating checks
-run on one thread. The block reset check was not run, because the block's
-file list is not yet in the repository, and its target fails until it is.
+The tile's chains hold 589 flops on ``clk`` and 156 on ``ring_clk``.
 
 3.7 Not covered
 ---------------

@@ -59,6 +59,11 @@ block_place_5.rst (P18)           brezice_mcr  detail route  -        -         
 block_place_5.rst (P19, E5)       brezice_mcr  ECO           +3.8     -          +9.5        -         0       -
 block_place_5.rst (S10)           mcr_tile     signed off    +37.7    0          +10.0       -         0       4,371
 block_place_5.rst (B6)            brezice_mcr  signed off    +4.2     0          +9.0        -         0       8,226
+block_m6_share.rst (P20)          brezice_mcr  placement     -288.6   -141.6 ns  -           31,656    -       -
+block_m6_share.rst (P21)          brezice_mcr  placement     -434.9   -318.6 ns  -           428,119   -       -
+block_m6_share.rst (P22)          brezice_mcr  placement     -364.6   -188.0 ns  -           343,863   -       -
+release_1.rst (R1)                mcr_tile     SIGNOFF PASS  +37.7    0          +10.0       -         0       4,371
+release_1.rst (R1)                brezice_mcr  SIGNOFF PASS  +4.2     0          +9.0        -         0       8,225
 ================================  ===========  ============  =======  =========  ==========  ========  ======  =========
 
 The sign-off tool keeps its own record of figures in ``signoff.csv`` here,

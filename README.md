@@ -14,104 +14,125 @@ counts for 64 outputs by four VCs, and loads the route tables over an 8-bit
 register ring. It is built in ASAP7 at 1.0 GHz at the slow corner as eight
 hardened tiles `mcr_tile` and a top `brezice_mcr`.
 
-![Routed block brezice_mcr, 395.6 um by 192.2 um](doc/images/brezice_mcr.png)
+![Floorplan of brezice_mcr, 395.6 um by 192.2 um](doc/images/brezice_mcr_floorplan.png)
 
-The picture shows the routed block of run P19 with its ECO (E5), drawn by
+The picture shows the routed block of run P19 with its ECO E5, drawn by
 `make block-picture` from the final DEF: the eight tiles in two rows, the
-top's cells in the 12 um channels between them, and the M7, M8 and M9
-straps of the power grid, which cover most of the die.
-
-![Routed tile mcr_tile, 84.24 um square](doc/images/mcr_tile.png)
-
-The tile (run T5), drawn by `make tile-picture`: its M6 strap pins, with M6
-between them left to the top over the whole tile.
+top's cells in the channels by unit, and the pins by group on their edges
+(links south, column buses and credits north, ring east). The supply grid
+is drawn in `doc/images/brezice_mcr.png` (specification, section 7.3).
 
 ## Status
 
-The tile `mcr_tile` is **signed off**: `signoff run signoff/mcr_tile.toml`
-gave SIGNOFF PASS on the layout of run T5 four times (runs S7 to S10,
-`runs/tile_signoff_3.rst`, `runs/block_place_4.rst` and
-`runs/block_place_5.rst`), last (S10) on the GDS that the block merges. The
-tile's GDS is written without header dates, so the same layout always gives
-the same file.
+The tile `mcr_tile` is **signed off**. The block `brezice_mcr` is **not
+signed off**, because one target that the sign-off command does not measure
+is missed: the top's share of M6 over the tiles.
 
-The block `brezice_mcr` is **not signed off**. The specification counts a
-level as signed off only when SIGNOFF PASS comes with a pass of the
-project's own checks, which must cover every target that the command does
-not measure. One such target is open: the top's share of M6 over the tiles.
-The floorplan targets give the top a third of M6 as a band along each
-tile's north edge, while the built tile leaves all of M6 but its straps to
-the top (specification, section 6.2, review row S20), and no project check
-measures that share yet. The block stays not signed off until that target
-is met, or is listed as missed with its attempts.
+The release run R1 ran `make signoff` from a clean checkout of commit
+a5086aa with `build/` empty (`runs/release_1.rst`). It rebuilt both levels
+from the RTL to GDS, the block's ECO included, and gave SIGNOFF PASS at both
+levels with `--release`: 28 checks passed for `mcr_tile` and 30 for
+`brezice_mcr`. The rebuilt layouts are those of tile run S10 and block run
+B6, file for file. Ten of the eleven project checks pass. `tile-m6-share`
+fails: the tile leaves 82.1% of its M6 tracks to the top, where the floorplan
+targets give the top a third. Three attempts at a third did not route at
+the placement stage (runs P7, P21 and P22, `runs/block_m6_share.rst`), so
+the target is listed in `signoff/pending` and the tile keeps M6 open over
+its whole area (specification, section 6.2).
 
-`signoff run signoff/brezice_mcr.toml` gave SIGNOFF PASS with 29 checks passed on the
-layout of run P19 with the timing ECO E5 (run B6, `runs/block_place_5.rst`),
-rebuilt by `make block-final` from the committed scripts. Its grid has M7
-pairs every 6 um, two narrow ones in each vertical channel, and M8 and M9
-pairs of 1.8 um every 6 um, which took the top's drop from 3.2% (run B5) to
-1.13% and 1.38%. The ECO times the routed block with OpenROAD's extraction,
-as sign-off does, and resizes a capture clock's leaf buffer where sizing of
-the data path could not close a near miss. The project's own checks pass on
-B6 and S10. `signoff/pending` is empty.
+RTL freeze is declared at commit 0ad40b2, and no RTL has changed since.
 
-RTL freeze is declared at commit 0ad40b2 ("Merge each column's input in four
-stages, one per tile column"), the last RTL change, made because the block
-did not route (runs P10 to P12). From the freeze on, an RTL change needs a
-reason from a report, a review or a failing test, recorded in `runs/`, and
-CI runs coverage at both levels. No RTL has changed since.
+## Release 1.0
 
-Known limits and items not checked:
+Release 1.0 is commit a5086aa, supported by the release run R1. Nothing that
+the build reads has changed after it; later commits change documents and
+records only.
 
-- Block setup holds by +4.2 ps at the slow corner (run B6) and +3.4 ps in
-  flat timing, on flit paths through the merge stages; the margin is small.
-- Three block mutants survive (3, 9 and 109 of the default draw). The
-  verification plan, section 2.8, gives the reasons: two change no output
-  at the block's pins, and one shows only from a power-up state that the
-  check does not start in. Block mutant 6 is caught only by the random
-  timing of the `backpressure` run.
-- Sign-off's DRC ran on 160 of the die's 800 windows, as the tool draws
-  them, and the kit has no LVS deck (the GDS's metal and vias were traced
-  to the cells' pins).
-- The drop is static, at the virus power with each tile's own 7.729 mW; the
-  tile's power is what its own run states.
-- `make signoff` was not run end to end at this state; the stages it runs
-  were run one by one as given in `runs/block_place_5.rst`.
+Closed in this release: both levels rebuilt from a clean checkout and signed
+off by the command with the release bars; the drop at every placement and at
+the top at 1.25 times the virus power within 3%; every project check but the
+M6 share; the benches' random streams per run, with block mutants 6 and 109
+now caught by directed cases; the throughput from random start offsets and
+with a starved VC measured (review rows S9 and S10).
+
+Open, with their figures:
+
+- The top's share of M6 over the tiles: 82.1% left to the top against a
+  third (`signoff/pending`, row `tile_m6_share`). The block is not signed
+  off for this reason.
+- Throughput from random start offsets: 377 to 475 flits per 1,000 cycles
+  at the slowest tile, mean 424, over seeds 1 to 8 (block `virus` with
+  `+start_offsets`), against 990 with the tiles in step. With one VC of a
+  tile starved of credit its other VCs give 749 (block `vc_starved`). The
+  arbitration stays the plain round robin in this release (review rows S9
+  and S10).
+- Block setup holds by +4.2 ps at sign-off and +3.4 ps in flat timing, on
+  flit paths through the merge stages.
+- Block mutants 3 and 9 survive. Both are shown to change no output at the
+  block's pins (verification plan, section 2.8). Mutant 109 is caught by
+  the `start_state` run only from its chosen power-up state (seed 330), so
+  another draw or simulator version may lose it.
+
+Not run or not checked:
+
+- Sign-off's DRC checks a fifth of the die's windows, as the command draws
+  them, and the kit has no LVS deck (the GDS's metal and vias are traced to
+  the cells' pins).
+- The drop is a static solve at the virus power. The 1.25 times figures
+  follow from its linearity, and the top's part of each placement is one
+  value per tile, since the block's solve ties a tile's pins at one
+  terminal.
+- The views' own sessions time a path from `scan_en` that sign-off does not
+  time, because each mode holds `scan_en` constant (integration notes).
+
+The hand-off views come from the layouts that R1 judged: `make handoff`
+collects them into `build/handoff` with a manifest of their level, run,
+commit and checksum (integration notes, section 1). Its run on R1 is
+recorded in `runs/release_1.rst`.
 
 ## Targets and results
 
-Each figure names the run that gave it. Tile runs are `signoff run
-signoff/mcr_tile.toml` and block runs `signoff run signoff/brezice_mcr.toml`,
-with `--only` where given; the project's own checks are make targets.
+Each figure names the run that gave it. R1 is the release run; its tile and
+block sign-off runs are `signoff run signoff/mcr_tile.toml --release` and
+`signoff run signoff/brezice_mcr.toml --release`, and its project checks are
+the make targets named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | tile whole run S10 on layout T5 (`runs/block_place_5.rst`); also S7 to S9 |
-| Tile setup at SS / hold | slack >= 0 | +37.7 ps / +10.0 ps | tile run S10 |
-| Tile static IR drop, own grid | 0.8% of 0.7 V | 0.64% VDD, 0.62% VSS at 7.73 mW virus power | tile run S10 |
-| Tile line and branch coverage | 90% | 98.3% and 97.7% | tile run S7 |
-| Tile mutants | all caught | 30 of 30 | tile run S7 |
-| Block sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | block whole run B6 on layout P19 with ECO E5 (`runs/block_place_5.rst`) |
-| Block setup at SS (tiles by their views) | slack >= 0 | +4.2 ps | block run B6 |
-| Block hold, every corner and mode | slack >= 0 | +9.0 ps (shift, SS) | block run B6 |
-| Block static IR drop, top's grid | 1.6% of 0.7 V | 1.13% VDD, 1.38% VSS at 118 mW with each tile's 7.73 mW | block run B6 |
-| Block routing, DRC, LVS | no violation | none; DRC on 160 of 800 windows, LVS traces metal to pins (the kit has no LVS deck) | block run B6 |
-| Block line and branch coverage | 90% | 99.5% and 97.8% | block run B6; also `make coverage-block` in CI |
-| Block mutants | 26 of 30 | 28 of 30 (93%), control mutants 19 of 20; survivors in `doc/verification.rst`, section 2.8 | block run B6 |
-| Flat timing, setup at SS, func | slack >= 0 | +3.4 ps | `make block-flat-timing` on B6 and S10 |
-| Flat timing, hold at FF, func and shift | slack >= 0 | +7.0 ps in both | same |
-| Flat timing, setup at SS, shift | slack >= 0 | +177.9 ps | same |
-| Clock skew across the block (clk) | 100 ps | 48.6 ps at SS, 31.5 ps at FF | same |
-| Clock skew within each tile (clk) | 80 ps | 27.9 ps at SS, 19.6 ps at FF | same |
-| Drop at each tile placement, top plus tile | 2.4% at the virus power | 1.04% to 1.26%, maps in `runs/images/block_ir_*_b6.png` | `make block-ir-placements` on B6 and S10 |
-| Drop at the top | 2.4% | 1.13% and 1.38% | same |
-| SLVT share | at most 35% | tile 23.6%, top 21.6%, whole block 23.1% | `scripts/vt_mix.py` as `make tile-vt-mix block-vt-mix` runs it, on T5 and P19 |
-| Scan shift through every chain | no mismatch | tile 12 chains (6,635 flops) on T5, block 128 chains (60,032 flops) on P19 pass | `make tile-scan-shift block-scan-shift` |
-| Four-state reset check | no control output unknown after reset | XCHECK PASS at both levels | `make tile-xcheck block-xcheck`, in CI |
-| CI on a clean clone, empty HOME | all steps pass | 13 passed, 0 failed, about 38 minutes (the block mutants 12 of them) | `.ci/run` at commit 95cb35e, the B6 state |
-| Block flits per 1,000 cycles | at least 990 | 990 | block bench, run `virus` (block run B6) |
-| Block first branch latency | at most 12 cycles | 12 (three-flit packet, L + 9) | block bench, run `latency` (block run B6) |
-| Tile clock pins from the block's root | within 20 ps | 9.3 ps after the tree (flow report) | layout P19 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R1, tile |
+| Sign-off, block | SIGNOFF PASS | SIGNOFF PASS, 30 checks | R1, block |
+| Core clock, uncertainty | 1.0 GHz, 30 ps setup, 10 ps hold | tile setup +37.7 ps, hold +10.0 ps; block setup +4.2 ps, hold +9.0 ps | R1 |
+| Ring clock | 100 MHz, asynchronous | crossings check passes at both levels | R1 |
+| Modes | functional and 100 MHz scan shift | both timed at SS, TT and FF; block shift setup +433.8 ps | R1 |
+| Full scan | every flop a scan flop | 100% at both levels; shift through 12 tile chains (6,635 flops) and 128 block chains (60,032) | R1, `tile-scan-shift`, `block-scan-shift` |
+| Clock gating | the gated groups of the microarchitecture documents | tile 89.4% of flops gated (167 gates), top 66.7% (223), block 86.8%; every ungated group named with its reason | R1, `tile-clock-gating`, `block-clock-gating` |
+| Block port budgets | links 500 ps in, credits 400 ps in, columns 550 ps out, ring 4 ns | met in every mode and corner; port register skew 17.5 ps against 50 | R1, block `slack` and `clocks` |
+| Skew within a tile | 80 ps | 27.9 ps at SS | R1, `block-flat-timing` |
+| Skew across the block | 100 ps | 48.6 ps at SS | R1, `block-flat-timing` |
+| Flat timing | slack >= 0 | setup +3.4 ps, hold +7.0 ps, shift setup +177.9 ps | R1, `block-flat-timing` |
+| SLVT share | at most 35% | tile 23.6%, top 21.6%, block 23.1% | R1, `tile-vt-mix`, `block-vt-mix` |
+| Tile outline | near-square, 52% starting utilization, at most 7,100 um² | 84.24 um square, 7,096 um², 50.7% | R1, tile `goals` |
+| Top's share of M6 over the tiles | a third (30% to 34% of the tracks) | 82.1%, missed, listed | R1, `tile-m6-share`; attempts P7, P21, P22 |
+| Block outline | two rows of four tiles, channels at most 12 um, at most 76,410 um² | 395.604 by 192.24 um, 76,051 um²; channels 11.664 to 11.988 um | R1, block `goals` |
+| Drop at each placement, at 1.25 times the virus power | 3% per rail | 1.30% to 1.57% (worst u_tile7 VSS), maps in `runs/images/block_ir_*_r1.png` | R1, `block-ir-placements` |
+| Drop at the top, at 1.25 times the virus power | 3% per rail | 1.41% VDD, 1.72% VSS | R1, `block-ir-placements` |
+| Tile's own drop, at the virus power | 0.8% | 0.64% VDD, 0.62% VSS at 7.73 mW | R1, tile `ir` |
+| Top's own drop, at the virus power | 1.6% | 1.13% VDD, 1.38% VSS at 118.0 mW | R1, block `ir` |
+| Throughput, tiles in step | at least 990 flits per 1,000 cycles | 990 | R1, block bench `virus` |
+| Throughput, random start offsets | none set | 377 to 475 at the slowest tile, mean 424 | block `virus +start_offsets`, seeds 1 to 8 |
+| First branch latency | at most 12 cycles | 12 (three-flit packet) | R1, block bench `latency` |
+| Instances, tile | 24,000 (estimate) | 18,535 synthesized, 23,735 placed | layout T5 |
+| Instances, top | 16,000 (estimate) | 36,517 synthesized, 58,604 placed | layout P19 with E5 |
+| Instances, block | 208,000 (estimate) | 184,797 synthesized, 248,484 placed | same |
+| Coverage, tile | 90% of lines and branches | 98.3% and 97.7% | R1, tile `coverage` |
+| Coverage, block | 90% of lines and branches | 99.5% and 98.0% | R1, block `coverage` |
+| Mutants, tile | all | 30 of 30 | R1, tile `mutants` |
+| Mutants, block | 26 of 30, control 14 of 20 | 28 of 30, control 20 of 20 | R1, block `mutants` |
+| Four-state reset | no control output unknown after reset | XCHECK PASS at both levels | R1, `tile-xcheck`, `block-xcheck` |
+| CI time | about 20 minutes | see `runs/release_1.rst` | `.ci/run` on a clean clone |
+
+Placed counts leave out fill, tap and decap cells. The reasons for the
+differences from the estimates are in the specification, section 1.
 
 ## Building and testing
 
@@ -120,18 +141,17 @@ the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, which also gives their versions and which tool runs each
 step. OpenROAD-flow-scripts and the ASAP7 platform are taken from `$FLOW_HOME`.
 Only SIGNOFF PASS from `signoff` is signed off; the project's own checks
-stand beside it and do not replace any of its checks.
+stand beside it and replace none of its checks.
 
 The test command, which CI runs, is:
 
     make ci
 
-It runs the lock comparison, the tile and block benches, their line and
-branch coverage and their mutants, the tile flow through placement with its
-checks, `signoff run --early` on the placed tile and on the block's
-synthesized netlist, the equivalence check of the placed tile netlist and
-the four-state reset check at both levels. Open items leave a sign-off run
-open rather than failed only while they are listed in `signoff/pending`.
+It runs, in three lanes side by side, the lock comparison, the tile and
+block benches, their line and branch coverage and their mutants, the tile
+flow through placement with its checks, `signoff run --early` on the placed
+tile and on the block's synthesized netlist, the equivalence check of the
+placed tile netlist and the four-state reset check at both levels.
 
 Outside CI:
 
@@ -141,17 +161,20 @@ Outside CI:
   with the timing ECO on the routed database as a stage of its own
   (`make block-eco`); `make block-views` and `make block-picture` follow.
   The layouts repeat exactly at a fixed thread count; the recorded runs
-  used 10 (`TOOL_THREADS`, `BLOCK_THREADS`).
-- `make signoff` rebuilds both levels to GDS, runs the whole sign-off of
-  each, and then the project's own checks: scan shift through every chain
-  at both levels (`tile-scan-shift`, `block-scan-shift`), the SLVT share
-  (`tile-vt-mix`, `block-vt-mix`), flat timing of the whole block with the
-  skew within each tile and across the block (`block-flat-timing`), and the
-  drop at each tile placement and at the top with an IR map of each
-  (`block-ir-placements`). Each fails the target where it misses, and each
-  has a `-fault` target that feeds it a bad input and must fail.
-- `make handoff` collects each level's GDS, LEF, Liberty, netlist, SPEF and
-  SDC into `build/handoff`.
+  used 10 (`TOOL_THREADS`, `BLOCK_THREADS`), and both GDS files are written
+  without header dates.
+- `make signoff` rebuilds both levels to GDS and their views, signs off
+  each with `--release`, and runs the project's checks: scan shift through
+  every chain and the four-state reset check at both levels, the SLVT
+  share, clock gating at both levels, flat timing of the whole block with
+  the skew within each tile and across the block, the drop at each tile
+  placement and at the top with a map of each placement and rail, and the
+  top's share of M6 over the tiles. Each fails the target where it misses,
+  and each has a `-fault` target that feeds it a bad input and must fail.
+  A release compares its figures with `runs/signoff.csv`, which a run of
+  its own with `--record` renews.
+- `make handoff` collects the hand-off views of both levels from the last
+  layouts and sign-off runs into `build/handoff`, with `MANIFEST.csv`.
 - `make model` runs the protocol models.
 
 ## Documents
