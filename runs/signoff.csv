@@ -1,8 +1,8 @@
 name,figure,value
 brezice_mcr,bench_first_branch_cycles,12
 brezice_mcr,bench_flit_permille,990
-brezice_mcr,bench_virus_end_ns,27358
-brezice_mcr,bench_virus_start_ns,24358
+brezice_mcr,bench_virus_end_ns,27365
+brezice_mcr,bench_virus_start_ns,24365
 brezice_mcr,cell_area_um2,8225.45
 brezice_mcr,core_area_um2,76050.9
 brezice_mcr,die_area_um2,76050.9
@@ -11,7 +11,7 @@ brezice_mcr,exceptions,7
 brezice_mcr,hold_slack_ns,0.008997
 brezice_mcr,max_delays_ns,1
 brezice_mcr,period_ns,1
-brezice_mcr,power_mw,117.95
+brezice_mcr,power_mw,117.998
 brezice_mcr,setup_slack_ns,0.004203
 brezice_mcr,synth_cells,36517
 brezice_mcr,timed_endpoints,35280
@@ -26,7 +26,7 @@ mcr_tile,exceptions,7
 mcr_tile,hold_slack_ns,0.010044
 mcr_tile,max_delays_ns,1
 mcr_tile,period_ns,1
-mcr_tile,power_mw,7.72895
+mcr_tile,power_mw,7.7318
 mcr_tile,setup_slack_ns,0.037666
 mcr_tile,synth_cells,18535
 mcr_tile,timed_endpoints,27506
