@@ -44,9 +44,12 @@ RTL freeze is declared at commit 0ad40b2, and no RTL has changed since.
 
 ## Release 1.0
 
-Release 1.0 is commit a5086aa, supported by the release run R1. Nothing that
-the build reads has changed after it; later commits change documents and
-records only.
+Release 1.0 is commit a5086aa, supported by the release run R1. The later
+commits change documents and run records, and renew `runs/signoff.csv`
+from R1's layouts by runs with `--record`, since a release run cannot
+record: four figures moved, all within the 2% that R1's `record` check had
+allowed (`runs/release_1.rst`, section 5). No RTL, constraint, script or
+setting has changed after it.
 
 Closed in this release: both levels rebuilt from a clean checkout and signed
 off by the command with the release bars; the drop at every placement and at
