@@ -150,7 +150,21 @@ changed, all within the 2% that R1's ``record`` check had allowed::
 The other figures of the file are those of B6 and S10, and the renewal
 runs gave the same values.
 
-6 Not run
+6 CI
+====
+
+``.ci/run`` on a clean clone of commit 285df46 (R1's commit with the
+records of this section) with an empty HOME passed 13 of 13 steps in 17.4
+minutes, with its steps in three lanes side by side. The longest lane was
+the one of the benches, coverage, tile mutants and reset checks (1,045 s),
+and the block mutants took 724 s in theirs::
+
+    PASS  mutants-block                  724 s
+    PASS  early-block                    377 s
+    PASS  mutants-tile                   273 s
+    13 passed, 0 failed
+
+7 Not run
 =========
 
 DRC ran on a fifth of the windows, as the command draws them. The

@@ -132,7 +132,7 @@ the make targets named.
 | Mutants, tile | all | 30 of 30 | R1, tile `mutants` |
 | Mutants, block | 26 of 30, control 14 of 20 | 28 of 30, control 20 of 20 | R1, block `mutants` |
 | Four-state reset | no control output unknown after reset | XCHECK PASS at both levels | R1, `tile-xcheck`, `block-xcheck` |
-| CI time | about 20 minutes | see `runs/release_1.rst` | `.ci/run` on a clean clone |
+| CI time | about 20 minutes | 17.4 minutes, 13 of 13 steps passed, in three lanes (was about 38 minutes in one) | `.ci/run` on a clean clone of commit 285df46 with an empty HOME |
 
 Placed counts leave out fill, tap and decap cells. The reasons for the
 differences from the estimates are in the specification, section 1.
