@@ -153,8 +153,8 @@ runs gave the same values.
 6 CI
 ====
 
-``.ci/run`` on a clean clone of commit 285df46 (R1's commit with the
-records of this section) with an empty HOME passed 13 of 13 steps in 17.4
+``.ci/run`` on a clean clone of commit 285df46 (R1's commit with the later
+documents and records) with an empty HOME passed 13 of 13 steps in 17.4
 minutes, with its steps in three lanes side by side. The longest lane was
 the one of the benches, coverage, tile mutants and reset checks (1,045 s),
 and the block mutants took 724 s in theirs::
