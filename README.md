@@ -24,16 +24,20 @@ is drawn in `doc/images/brezice_mcr.png` (specification, section 7.3).
 
 ## Status
 
-The tile `mcr_tile` is **signed off**. The block `brezice_mcr` is **not
-signed off**, because one target that the sign-off command does not measure
-is missed: the top's share of M6 over the tiles.
+The tile `mcr_tile` is **signed off**: SIGNOFF PASS and a pass of its
+project checks. The block `brezice_mcr` is **not signed off**, because one
+target that the sign-off command does not measure is missed: the top's
+share of M6 over the tiles. The tile's abstract sets that share, but it is
+a target of the block's floorplan, so the miss is counted against the
+block.
 
 The release run R1 ran `make signoff` from a clean checkout of commit
 a5086aa with `build/` empty (`runs/release_1.rst`). It rebuilt both levels
 from the RTL to GDS, the block's ECO included, and gave SIGNOFF PASS at both
 levels with `--release`: 28 checks passed for `mcr_tile` and 30 for
 `brezice_mcr`. The rebuilt layouts are those of tile run S10 and block run
-B6, file for file. Ten of the eleven project checks pass. `tile-m6-share`
+B6, file for file, the block's GDS written without header dates. Ten of
+the eleven project checks pass. `tile-m6-share`
 fails: the tile leaves 82.1% of its M6 tracks to the top, where the floorplan
 targets give the top a third. Three attempts at a third did not route at
 the placement stage (runs P7, P21 and P22, `runs/block_m6_share.rst`), so
