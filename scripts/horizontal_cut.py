@@ -2,13 +2,17 @@
 # ============================================================================
 # horizontal_cut.py  Top horizontal wires and tracks at vertical cuts
 # ============================================================================
-"""Usage: horizontal_cut.py BLOCK.def [--step UM] [--band-um UM] [--cut UM ...]
+"""Usage: horizontal_cut.py BLOCK.def --tile-lef LEF [--guides FILE]
+                         [--step UM] [--band-um UM] [--cut UM ...]
 
 Counts the top's routed wires on M2, M4 and M6 that cross each vertical cut
 of the block, by layer and by horizontal strip of the die (the tile rows and
 the channels), and the tracks that each strip offers on those layers. The
 band is the M6 strip along each tile's north edge that the top may use. The
-busiest cut is reported, with any cut given by --cut."""
+busiest cut is reported, with any cut given by --cut. With --guides the
+wires are taken from the global route's guides instead of the DEF's routes,
+so that a placed database can be counted: a net crosses a cut where one of
+its guide boxes on the layer spans the cut and is wider than it is high."""
 
 import argparse
 import re
@@ -29,7 +33,7 @@ def fail(message):
 # DEF reader
 # ----------------------------------------------------------------------------
 
-def read_def(path):
+def read_def(path, need_routes=True):
     units = None
     die = None
     tracks = defaultdict(list)
@@ -92,9 +96,33 @@ def read_def(path):
         fail(f"{path}: no UNITS or DIEAREA")
     if not tiles:
         fail(f"{path}: no tile instance")
-    if not any(spans.values()):
+    if need_routes and not any(spans.values()):
         fail(f"{path}: no routed horizontal wire on {', '.join(LAYERS)}")
     return units, die, tracks, tiles, spans
+
+
+def read_guides(path):
+    spans = defaultdict(list)
+    net = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0] in ("(", ")"):
+                continue
+            if len(words) == 1:
+                net = words[0]
+                continue
+            if len(words) != 5 or net is None:
+                fail(f"{path}: unparsed line: {line.strip()}")
+            layer = words[4]
+            if layer not in LAYERS:
+                continue
+            x0, y0, x1, y1 = (int(word) for word in words[:4])
+            if x1 - x0 > y1 - y0:
+                spans[layer].append((x0, x1, (y0 + y1) // 2, net))
+    if not any(spans.values()):
+        fail(f"{path}: no horizontal guide on {', '.join(LAYERS)}")
+    return spans
 
 
 def track_count(tracks, layer, low, high):
@@ -158,6 +186,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--tile-lef", required=True)
+    parser.add_argument("--guides")
     parser.add_argument("--step", type=float, default=1.0)
     parser.add_argument("--band-um", type=float, default=None)
     parser.add_argument("--strap-pairs", type=int, default=3)
@@ -165,7 +194,10 @@ def main():
     parser.add_argument("--cut", type=float, action="append", default=[])
     arguments = parser.parse_args()
 
-    units, die, tracks, tiles, spans = read_def(arguments.def_file)
+    units, die, tracks, tiles, spans = read_def(arguments.def_file, need_routes=arguments.guides is None)
+    if arguments.guides:
+        spans = read_guides(arguments.guides)
+        print(f"wires from the guides {arguments.guides}")
     width, height = read_size(arguments.tile_lef)
     tile_height = round(height * units)
     strips = strip_list(die, tiles, tile_height)
