@@ -146,21 +146,28 @@ its own with only that corner's cell libraries loaded, because with several
 corners loaded every view would take the slow corner's clock-to-output and
 hide hold misses at the level above. The block's session of a corner also
 reads the tile's view of the same corner. Each session reads the final
-database, the flow's own extraction of it and ``NAME_views.sdc``, with
-propagated clocks and no source latency.
+database, the flow's own extraction of it and then ``NAME_views.sdc``, with
+propagated clocks and no source latency. The constraints are read after the
+parasitics, as sign-off reads them, because each port budget counts from
+the mean clock arrival that is measured when the constraints are read.
 
 ``NAME_views.sdc`` is the shift mode's constraints followed by the common
-constraints without their ``set_driving_cell`` lines, because the writer
-would count a driving cell on the clock port into every arc. The shift
-mode keeps both the functional and the scan arcs, and ``scan_en`` is left
-free, as in the layout flow. Each view holds the setup and hold arcs of
-the inputs, the clock-to-output arcs, the combinational arcs of the tile's
-column store (``fifo_in``, ``fifo_read`` and ``fifo_empty`` to
-``fifo_out``), the clock tree insertion from each clock pin, and the
-minimum period and pulse width of each clock. It holds no internal path and
-no power data (section 2.7 gives the power).
+constraints without their ``set_driving_cell`` and ``set_timing_derate``
+lines. The writer would count a driving cell on the clock port into every
+arc. The shift mode keeps both the functional and the scan arcs, and
+``scan_en`` is left free, as in the layout flow. Each view holds the setup
+and hold arcs of the inputs, the clock-to-output arcs, the combinational
+arcs of the tile's column store (``fifo_in``, ``fifo_read`` and
+``fifo_empty`` to ``fifo_out``), the clock tree insertion from each clock
+pin, and the minimum period and pulse width of each clock. It holds no
+internal path and no power data (section 2.7 gives the power).
 
-The views leave out two things that sign-off's timing of the level has:
+The views contain no derate. Sign-off times each level with the 5% early
+and late derate of section 3, but the chip applies its own on-chip
+variation to the block's instance, which would count a derate in the views
+a second time. In the same way, block sign-off applies the block's own
+derate to the tile instances, which it times by their views. The views also
+leave out two other things that sign-off's timing of the level has:
 
 - Exceptions written with ``-through`` or ``-to``, which the writer warns
   that it drops. These include the 1.0 ns bounds between ``clk`` and
@@ -170,13 +177,22 @@ The views leave out two things that sign-off's timing of the level has:
 - The via resistances, which the flow's own extraction lacks and
   sign-off's includes (section 2.5).
 
-The derate, on the other hand, is in the views. ``write_views.tcl`` sets no
-derate of its own at either level, but ``NAME_views.sdc`` keeps the four
-``set_timing_derate`` lines of the common constraints, so every view is
-written with the 5% early and late derate of section 3 in force on the
-paths inside the level. A chip flow that derates the block's instance again
-counts the derate twice on those paths. How much of each arc the derate
-covers was not measured.
+After writing its view, each session times both modes with ``scan_en`` held
+by case analysis, as sign-off does, and prints the worst setup and hold
+slack of each mode in its log. The shift mode is timed on
+``NAME_views.sdc`` with ``scan_en`` at 1. The functional mode is timed on
+the functional constraints, made in the same way without driving cells and
+derates, with ``scan_en`` at 0. No path from ``scan_en`` is reported,
+because neither mode times a change of it. These figures only check the
+session. They lack the derate and the via resistances, and sign-off's own
+figures are those of section 3.
+
+The views of release 1.0 were written with the derate in force, and their
+sessions timed the shift mode with ``scan_en`` free. At the slow corner the
+derate made their setup and hold checks about 11 ps larger at the tile and
+23 ps larger at the block, and the minimum period of each clock 46 to 50 ps
+longer. Their clock-to-output and combinational arcs are the same with and
+without the derate.
 
 2.4 Netlist
 -----------
@@ -303,8 +319,8 @@ The common constraints of each level set it (0.95 early and 1.05 late on
 cells and nets), sign-off requires it there, and sign-off applies it at
 every corner and mode. The tile instances have views at all three corners,
 so at the block they take the same 5%. The setup and hold uncertainties of
-30 ps and 10 ps come on top. The Liberty views are written with the same
-derate in force (section 2.3).
+30 ps and 10 ps come on top. The Liberty views are written without the
+derate, because the level above applies its own (section 2.3).
 
 The worst slacks of B6 and S10 at each corner are given in the table below,
 in ps.
@@ -614,9 +630,11 @@ LVS                         The kit has no LVS deck. Sign-off held each cell's
                             and vias to every pin, supplies included. No
                             device was extracted and no transistor netlist is
                             handed off.
-Liberty views               They carry the 5% derate, leave out exceptions
-                            with ``-through`` or ``-to`` and were timed
-                            without via resistances (section 2.3).
+Liberty views               They leave out exceptions with ``-through`` or
+                            ``-to`` and were timed without via resistances.
+                            Those of release 1.0 also carry the 5% derate in
+                            their setup, hold, period and pulse width checks
+                            (section 2.3).
 SDC helper                  The mode constraints need ``at_mean_arrival`` from
                             the sign-off command, which is not handed off
                             (section 2.6).

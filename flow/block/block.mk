@@ -282,23 +282,31 @@ BLOCK_VIEW_LOGS     = $(BLOCK_VIEWS)/logs
 BLOCK_VIEW_CORNERS := slow typical fast
 TILE_TYPICAL_LIB   ?= $(TILE_VIEWS)/mcr_tile_typical.lib
 
-# The views are timed in the shift mode's constraints, which keep every
-# functional and scan arc, and without the driving cells, which the model
-# would count into every arc from the clock port.
-$(BLOCK_VIEWS)/brezice_mcr_views.sdc: $(wildcard $(BLOCK_ROOT)/constraints/brezice_mcr_*.sdc)
+# The views are timed in the shift mode's constraints with scan_en free,
+# which keep every functional and scan arc. The driving cells are left out,
+# because the model would count them into every arc from the clock port,
+# and so are the derates, which the chip applies again. The functional
+# constraints are made the same way for the session's slack of that mode.
+BLOCK_VIEW_SDCS = $(BLOCK_VIEWS)/brezice_mcr_views.sdc $(BLOCK_VIEWS)/brezice_mcr_views_func.sdc
+
+$(BLOCK_VIEWS)/brezice_mcr_views.sdc:      BLOCK_VIEW_MODE = shift
+$(BLOCK_VIEWS)/brezice_mcr_views_func.sdc: BLOCK_VIEW_MODE = func
+
+$(BLOCK_VIEW_SDCS): $(wildcard $(BLOCK_ROOT)/constraints/brezice_mcr_*.sdc)
 	@mkdir -p $(@D)
-	sed -e '/^source \[file join/d' $(BLOCK_ROOT)/constraints/brezice_mcr_shift.sdc > $@.new
-	grep -v '^set_driving_cell' $(BLOCK_ROOT)/constraints/brezice_mcr_common.sdc >> $@.new
-	@! grep -q 'set_driving_cell\|^source \[file join' $@.new
+	sed -e '/^source \[file join/d' $(BLOCK_ROOT)/constraints/brezice_mcr_$(BLOCK_VIEW_MODE).sdc > $@.new
+	grep -v '^set_driving_cell\|^set_timing_derate' $(BLOCK_ROOT)/constraints/brezice_mcr_common.sdc >> $@.new
+	@! grep -n 'set_driving_cell\|set_timing_derate\|^source \[file join' $@.new
 	mv $@.new $@
 
 # Each corner's view is written in a session with that corner alone. The
 # session keeps its log beside the views, so that a view written elsewhere
 # (BLOCK_VIEWS on the command line) leaves the layout's folders untouched.
-$(BLOCK_VIEWS)/brezice_mcr_%.lib: $(BLOCK_RESULTS)/6_final.def $(BLOCK_VIEWS)/brezice_mcr_views.sdc $(BLOCK_MK_DIR)/write_views.tcl
+$(BLOCK_VIEWS)/brezice_mcr_%.lib: $(BLOCK_RESULTS)/6_final.def $(BLOCK_VIEW_SDCS) $(BLOCK_MK_DIR)/write_views.tcl
 	@mkdir -p $(BLOCK_VIEW_LOGS)
 	@rm -f $@
 	MCR_VIEW_CORNER=$* MCR_VIEW_DIR=$(@D) MCR_VIEW_SDC=$(BLOCK_VIEWS)/brezice_mcr_views.sdc \
+	    MCR_VIEW_FUNC_SDC=$(BLOCK_VIEWS)/brezice_mcr_views_func.sdc \
 	    MCR_VIEW_TILE_TYPICAL_LIB=$(TILE_TYPICAL_LIB) $(BLOCK_FLOW) run \
 	    LOG_DIR=$(BLOCK_VIEW_LOGS) REPORTS_DIR=$(BLOCK_VIEW_LOGS) OBJECTS_DIR=$(BLOCK_VIEW_LOGS) \
 	    RUN_SCRIPT=$(BLOCK_MK_DIR)/write_views.tcl RUN_LOG_NAME_STEM=7_views_$*

@@ -23,16 +23,16 @@ foreach library $libraries {
     read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
+# The constraints carry no driving cells and no derates, which the chip
+# sets for itself. The port budgets count from the mean clock arrival
+# measured as the constraints are read, so they are read after the
+# parasitics, as sign-off reads them.
 set ::clock_tree_built 1
 read_sdc $::env(MCR_VIEW_SDC)
-read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-
-foreach group {max min} {
-    puts [format "views: %s %s slack %8.1f ps" $corner $group [worst_slack -$group]]
-}
 
 # ----------------------------------------------------------------------------
 # Views
@@ -40,6 +40,29 @@ foreach group {max min} {
 
 write_timing_model -library_name brezice_mcr_$corner -cell_name brezice_mcr $view_dir/brezice_mcr_$corner.lib.new
 file rename -force $view_dir/brezice_mcr_$corner.lib.new $view_dir/brezice_mcr_$corner.lib
+
+# ----------------------------------------------------------------------------
+# Slack of each mode
+# ----------------------------------------------------------------------------
+
+# The model is written with scan_en free, so that it keeps the functional
+# and the scan arcs. Sign-off holds scan_en in each mode, and the slack is
+# reported the same way.
+set_case_analysis 1 [get_ports scan_en]
+foreach group {max min} {
+    puts [format "views: %s shift %s slack %8.1f ps" $corner $group [worst_slack -$group]]
+}
+
+# The first set_mode drops every constraint read so far, so the functional
+# ones start from nothing.
+set_mode func
+read_sdc $::env(MCR_VIEW_FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+set_case_analysis 0 [get_ports scan_en]
+foreach group {max min} {
+    puts [format "views: %s func %s slack %8.1f ps" $corner $group [worst_slack -$group]]
+}
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/brezice_mcr.lef.new

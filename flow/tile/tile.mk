@@ -258,20 +258,28 @@ TILE_VIEWS := $(TILE_BUILD)/views
 TILE_VIEW_CORNERS := slow fast typical
 
 # The views are timed in the shift mode's constraints with scan_en free,
-# which keep every functional and scan arc, and without the driving cells,
-# which the model would count into every arc from the clock port.
-$(TILE_VIEWS)/mcr_tile_views.sdc: $(TILE_SDC_FILES)
+# which keep every functional and scan arc. The driving cells are left out,
+# because the model would count them into every arc from the clock port,
+# and so are the derates, which the chip applies again. The functional
+# constraints are made the same way for the session's slack of that mode.
+TILE_VIEW_SDCS = $(TILE_VIEWS)/mcr_tile_views.sdc $(TILE_VIEWS)/mcr_tile_views_func.sdc
+
+$(TILE_VIEWS)/mcr_tile_views.sdc:      TILE_VIEW_MODE = shift
+$(TILE_VIEWS)/mcr_tile_views_func.sdc: TILE_VIEW_MODE = func
+
+$(TILE_VIEW_SDCS): $(TILE_SDC_FILES)
 	@mkdir -p $(@D)
-	sed -e '/^source \[file join/d' $(TILE_ROOT)/constraints/mcr_tile_shift.sdc > $@.new
-	grep -v '^set_driving_cell' $(TILE_ROOT)/constraints/mcr_tile_common.sdc >> $@.new
-	@! grep -q 'set_driving_cell\|^source \[file join' $@.new
+	sed -e '/^source \[file join/d' $(TILE_ROOT)/constraints/mcr_tile_$(TILE_VIEW_MODE).sdc > $@.new
+	grep -v '^set_driving_cell\|^set_timing_derate' $(TILE_ROOT)/constraints/mcr_tile_common.sdc >> $@.new
+	@! grep -n 'set_driving_cell\|set_timing_derate\|^source \[file join' $@.new
 	mv $@.new $@
 
 # Each corner's timing view is written in a session with that corner
 # alone, because with several loaded every view takes the slow corner's
 # clock to output. The LEF is written with the slow one.
-$(TILE_VIEWS)/mcr_tile_%.lib: $(TILE_RESULTS)/6_final.def $(TILE_VIEWS)/mcr_tile_views.sdc $(TILE_STAMPS)/views.sha
-	MCR_VIEW_CORNER=$* MCR_VIEW_DIR=$(@D) MCR_VIEW_SDC=$(TILE_VIEWS)/mcr_tile_views.sdc $(TILE_FLOW) run \
+$(TILE_VIEWS)/mcr_tile_%.lib: $(TILE_RESULTS)/6_final.def $(TILE_VIEW_SDCS) $(TILE_STAMPS)/views.sha
+	MCR_VIEW_CORNER=$* MCR_VIEW_DIR=$(@D) MCR_VIEW_SDC=$(TILE_VIEWS)/mcr_tile_views.sdc \
+	    MCR_VIEW_FUNC_SDC=$(TILE_VIEWS)/mcr_tile_views_func.sdc $(TILE_FLOW) run \
 	    RUN_SCRIPT=$(TILE_MK_DIR)/write_views.tcl RUN_LOG_NAME_STEM=7_views_$*
 
 $(TILE_VIEWS)/mcr_tile.lef: $(TILE_VIEWS)/mcr_tile_slow.lib

@@ -23,18 +23,17 @@ foreach library $libraries {
     read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
-# The constraints without their driving cells: a driver on the clock port
-# would be counted into every arc of the model.
+# The constraints without their driving cells and derates: a driver on the
+# clock port would be counted into every arc of the model, and the chip
+# applies its own derate to the tile. The port budgets count from the mean
+# clock arrival measured as the constraints are read, so they are read
+# after the parasitics, as sign-off reads them.
 set ::clock_tree_built 1
 read_sdc $::env(MCR_VIEW_SDC)
-read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-
-foreach group {max min} {
-    puts [format "views: %s %s slack %8.1f ps" $corner $group [worst_slack -$group]]
-}
 
 # ---------------------------------------------------------------------------
 # Views
@@ -42,6 +41,29 @@ foreach group {max min} {
 
 write_timing_model -library_name mcr_tile_$corner -cell_name mcr_tile $view_dir/mcr_tile_$corner.lib.new
 file rename -force $view_dir/mcr_tile_$corner.lib.new $view_dir/mcr_tile_$corner.lib
+
+# ---------------------------------------------------------------------------
+# Slack of each mode
+# ---------------------------------------------------------------------------
+
+# The model is written with scan_en free, so that it keeps the functional
+# and the scan arcs. Sign-off holds scan_en in each mode, and the slack is
+# reported the same way.
+set_case_analysis 1 [get_ports scan_en]
+foreach group {max min} {
+    puts [format "views: %s shift %s slack %8.1f ps" $corner $group [worst_slack -$group]]
+}
+
+# The first set_mode drops every constraint read so far, so the functional
+# ones start from nothing.
+set_mode func
+read_sdc $::env(MCR_VIEW_FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+set_case_analysis 0 [get_ports scan_en]
+foreach group {max min} {
+    puts [format "views: %s func %s slack %8.1f ps" $corner $group [worst_slack -$group]]
+}
 
 if {$corner ne "slow"} { exit }
 
