@@ -29,6 +29,23 @@ foreach command {
     sta::with_output_to_variable text { {*}$command }
     puts $channel $text
 }
+
+# Paths of the switch and the column store by group
+foreach {group from to} {
+    merge_to_fifo_in   {}                                  {u_tile*/fifo_in* u_tile*/fifo_write*}
+    fifo_read_empty    {}                                  {u_tile*/fifo_read* u_tile*/fifo_empty*}
+    fifo_out           {u_tile*/fifo_out*}                 {}
+    request            {u_tile*/credit_request_*}          {}
+    grant              {}                                  {u_tile*/credit_grant_*}
+} {
+    set arguments {}
+    if {$from ne ""} { lappend arguments -from [get_pins $from] }
+    if {$to ne ""} { lappend arguments -to [get_pins $to] }
+    sta::with_output_to_variable text {
+        report_checks -path_delay max -group_path_count 1 -format end {*}$arguments
+    }
+    puts $channel "$group\n$text"
+}
 close $channel
 
 # The routed guides stay in the database; the DEF is for the picture.

@@ -114,21 +114,22 @@ set unit_paths {
     route_queue   {^u_switch\.g_tile\[%d\]\.u_route_queue\.}
     column_slice  {^u_switch\.g_column\[%d\]\.u_slice\.}
     merge_stage   {^u_switch\.g_column\[%d\]\.g_stage\[%d\]\.u_stage\.}
+    merge_join    {^u_switch\.g_column\[%d\]\.g_join\.u_join\.}
     ring_agent    {^(u_ring_agent|u_ring_reset\.u_sync)\.}
     core_reset    {^u_core_reset\.u_sync\.}
 }
 
-# The grant stage of a tile shares its region with the tile's route queue,
-# which holds the switch input register.
 for {set t 0} {$t < 8} {incr t} {
-    set cells(grant_stage_$t) [concat \
-        [unit_cells [format [dict get $unit_paths grant_stage] $t]] \
-        [unit_cells [format [dict get $unit_paths route_queue] $t]]]
+    set cells(grant_stage_$t) [unit_cells [format [dict get $unit_paths grant_stage] $t]]
+    set cells(route_queue_$t) [unit_cells [format [dict get $unit_paths route_queue] $t]]
 }
 for {set c 0} {$c < 8} {incr c} {
     set cells(column_slice_$c) [unit_cells [format [dict get $unit_paths column_slice] $c]]
     for {set k 0} {$k < 4} {incr k} {
         set cells(merge_stage_${c}_$k) [unit_cells [format [dict get $unit_paths merge_stage] $c $k]]
+    }
+    if {$c / 2 > 0} {
+        set cells(merge_join_$c) [unit_cells [format [dict get $unit_paths merge_join] $c]]
     }
 }
 set cells(ring_agent) [unit_cells [dict get $unit_paths ring_agent]]
@@ -238,36 +239,68 @@ proc claim_halves {unit halves area} {
     return $area
 }
 
-# The grant stage and route queue of a tile take the end of the vertical
-# channel east of it next to the central channel, where the tile's branch
-# bus comes out.
+for {set c 0} {$c < 8} {incr c} {
+    set box [list [expr {$c * $die_w / 8}] $north_low [expr {($c + 1) * $die_w / 8}] \
+                 [expr {$die_h - $port_rows * $row_h}]]
+    set boxes(column_slice_$c) [list $box]
+    set short [expr {[cell_area $cells(column_slice_$c)] - $region_fill * [row_area {*}$box]}]
+    set short [claim_halves column_slice_$c [lindex $slice_ends $c] $short]
+    if {$short > 0} {
+        utl::error FLW 304 [format "column_slice_$c needs %.0f um2 of cells more than\
+            its channels hold at a fill of %.2f" $short $region_fill]
+    }
+}
+
+# The grant stage of a tile takes the north end of the vertical channel
+# east of its tile column, below any part of a slice, so that its offers
+# and the slices' grants run along the north channel. The tile's requests
+# and grant climb the channel to it.
 for {set t 0} {$t < 8} {incr t} {
     set k [expr {$t % 4 + 1}]
-    set half [expr {$t < 4 ? "south" : "north"}]
     set boxes(grant_stage_$t) {}
-    set short [claim_halves grant_stage_$t [list [list $k $half]] [cell_area $cells(grant_stage_$t)]]
+    set short [claim_halves grant_stage_$t [list [list $k top]] [cell_area $cells(grant_stage_$t)]]
     if {$short > 0} {
         utl::error FLW 307 [format "grant_stage_$t needs %.0f um2 of cells more than\
             its vertical channel holds at a fill of %.2f" $short $region_fill]
     }
 }
 
+# The route queue of a tile, with its switch input register, takes the end
+# of the vertical channel east of it next to the central channel, where the
+# tile's branch bus comes out.
+for {set t 0} {$t < 8} {incr t} {
+    set k [expr {$t % 4 + 1}]
+    set half [expr {$t < 4 ? "south" : "north"}]
+    set boxes(route_queue_$t) {}
+    set short [claim_halves route_queue_$t [list [list $k $half]] [cell_area $cells(route_queue_$t)]]
+    if {$short > 0} {
+        utl::error FLW 308 [format "route_queue_$t needs %.0f um2 of cells more than\
+            its vertical channel holds at a fill of %.2f" $short $region_fill]
+    }
+}
+
+# The top may route over a tile on M6 only in a band along the tile's north
+# edge, a third of its height plus 0.4 um, which faces the central channel
+# in both rows.
+set m6_band [expr {$tile_h / 3 + [ord::microns_to_dbu 0.4]}]
+
 # The merge stage of column c over tile column k lies in the vertical
-# channel east of the tile column, beside the route queues of tiles k and
-# k + 4, in a band of its own: the even columns, whose slots are in the
-# bottom row, in four bands below the grant stages, the odd columns in four
-# above them, column 0 or 1 nearest the central channel. A column's parts
-# then pass from channel to channel at the band's height, so that the
-# eight columns spread over the tiles' M6 instead of crowding along the
-# central channel. The bands take the channel's east half, leaving the
-# west half to the buffers of the links that run up it.
+# channel east of the tile column, next to the route queues of tiles k and
+# k + 4, in a band of its own within the height of the tiles' M6 band: the
+# even columns, whose slots are in the bottom row, in four bands below the
+# bottom tile's route queue, the odd columns in four above the top tile's,
+# column 0 or 1 nearest the central channel. A column's parts then pass
+# from channel to channel over the M6 bands and along the central channel.
+# The bands take the channel's east half, leaving the west half to the
+# buffers of the links that run up it.
 for {set k 1} {$k < 5} {incr k} {
     set x0 [expr {(($channel_west($k) + $channel_east($k)) / 2) / $site_w * $site_w}]
     set x1 $channel_east($k)
     set south_top    [expr {$central_low - $used($k,south)}]
+    set south_bottom [expr {($central_low - $m6_band) / $row_h * $row_h + $row_h}]
     set north_bottom [expr {$central_high + $used($k,north)}]
-    set north_top    [expr {$north_low - $used($k,top)}]
-    set south_band [expr {$south_top / 4 / $row_h * $row_h}]
+    set north_top    [expr {($central_high + $m6_band) / $row_h * $row_h}]
+    set south_band [expr {($south_top - $south_bottom) / 4 / $row_h * $row_h}]
     set north_band [expr {($north_top - $north_bottom) / 4 / $row_h * $row_h}]
     for {set c 0} {$c < 8} {incr c} {
         set band [expr {$c / 2}]
@@ -282,19 +315,25 @@ for {set k 1} {$k < 5} {incr k} {
     }
 }
 
-for {set c 0} {$c < 8} {incr c} {
-    set box [list [expr {$c * $die_w / 8}] $north_low [expr {($c + 1) * $die_w / 8}] \
-                 [expr {$die_h - $port_rows * $row_h}]]
-    set boxes(column_slice_$c) [list $box]
-    set short [expr {[cell_area $cells(column_slice_$c)] - $region_fill * [row_area {*}$box]}]
-    set short [claim_halves column_slice_$c [lindex $slice_ends $c] $short]
-    if {$short > 0} {
-        utl::error FLW 304 [format "column_slice_$c needs %.0f um2 of cells more than\
-            its channels hold at a fill of %.2f" $short $region_fill]
+# The join of column c lies along the central channel at its store's pins,
+# which are within 18 um of the middle of the tile's north edge: the even
+# columns' joins in the rows below the repeaters, next to the bottom tile,
+# the odd columns' above them.
+set store_reach [ord::microns_to_dbu 18.0]
+for {set c 2} {$c < 8} {incr c} {
+    set tile [expr {$c / 2 + ($c % 2) * 4}]
+    set box [[$block findInst u_tile$tile] getBBox]
+    set store_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set x0 [expr {($store_x - $store_reach) / $site_w * $site_w}]
+    set x1 [expr {($store_x + $store_reach) / $site_w * $site_w}]
+    if {$c % 2} {
+        set boxes(merge_join_$c) [list [list $x0 $repeater_high $x1 $slice_high]]
+    } else {
+        set boxes(merge_join_$c) [list [list $x0 $slice_low $x1 $repeater_low]]
     }
 }
 
-foreach unit [array names boxes merge_stage_*] {
+foreach unit [array names boxes merge_*] {
     set rows 0.0
     foreach box $boxes($unit) {
         set rows [expr {$rows + [row_area {*}$box]}]
