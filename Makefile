@@ -79,7 +79,9 @@ early-block:
 # counts of the recorded runs (TOOL_THREADS, BLOCK_THREADS); the sign-off's
 # own count changes its time only. A release compares its figures with
 # runs/signoff.csv,
-# so the record is renewed by a run of its own (--record) before it.
+# so the record is renewed by a run of its own (--record) before it. RUN
+# names the run in the drop report and maps (make signoff RUN=R2); it
+# defaults to the commit that was built.
 SIGNOFF_TILE_JOBS  ?= 6
 SIGNOFF_BLOCK_JOBS ?= 12
 SIGNOFF_FLAGS      ?= --release

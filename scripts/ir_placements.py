@@ -466,7 +466,7 @@ def main():
     bumps = read_bumps(arguments.sources, die)
     os.makedirs(arguments.out, exist_ok=True)
     limit_v = SUPPLY * arguments.limit_pct / 100
-    stem = arguments.block_run.lower()
+    stem = re.sub(r"\W+", "_", arguments.block_run.lower())
 
     block_rows = {net: read_voltages(arguments.block_ir, net) for net in NETS}
     tile_rows = {net: read_voltages(arguments.tile_ir, net) for net in NETS}
