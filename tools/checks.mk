@@ -293,11 +293,14 @@ block-flat-timing-fault:
 # the bumps plus the tile's own run at its pins, against 3% at 1.25 times the
 # virus power (2.4% at the virus power, at which both runs solve).
 IR_BUILD     = $(CHECK_BUILD)/ir
-IR_BLOCK_RUN = B6
-IR_TILE_RUN  = S10
+# The report and maps name the runs that made them: RUN for a release run
+# of both levels (make signoff RUN=R2), else the commit that was built.
+RUN          ?= $(or $(shell git -C $(CHECK_ROOT) rev-parse --short HEAD 2>/dev/null),unnamed)
+IR_BLOCK_RUN ?= $(RUN)
+IR_TILE_RUN  ?= $(RUN)
 IR_INPUTS    = --block-ir $(SIGNOFF_BLOCK)/ir --tile-ir $(SIGNOFF_TILE)/ir \
                --def $(SIGNOFF_BLOCK)/layout/final.def --tile-lef $(TILE_BUILD)/views/mcr_tile.lef \
-               --sources $(CHECK_ROOT)/signoff/brezice_mcr.toml --block-run $(IR_BLOCK_RUN) --tile-run $(IR_TILE_RUN)
+               --sources $(CHECK_ROOT)/signoff/brezice_mcr.toml --block-run '$(IR_BLOCK_RUN)' --tile-run '$(IR_TILE_RUN)'
 
 .PHONY: block-ir-placements block-ir-placements-fault
 block-ir-placements:
