@@ -158,16 +158,16 @@ set slice_h    [expr {$slice_high - $slice_low}]
 set repeater_low  [expr {$slice_low + ($slice_h / $row_h - $repeater_rows) / 2 * $row_h}]
 set repeater_high [expr {$repeater_low + $repeater_rows * $row_h}]
 
-# Clock root and reset synchronisers at the middle, the ring agent at the
-# east end of the slice strip, both below the repeater rows. The widths
+# Clock root and reset synchronisers at the middle of the repeater rows,
+# the ring agent across the east end of the central channel. The widths
 # follow from the strip height as a strip's height follows from its width.
-set lower_h [expr {$repeater_low - $slice_low}]
-set root_w [strip_height [cell_area $cells(clock_root)] $lower_h]
+set root_w [strip_height [cell_area $cells(clock_root)] [expr {$repeater_high - $repeater_low}]]
 set root_w [expr {max($root_w, 8 * $row_h) / 2}]
-set boxes(clock_root) [list [list [expr {$middle - $root_w}] $slice_low \
-                                  [expr {$middle + $root_w}] $repeater_low]]
-set ring_w [strip_height [cell_area $cells(ring_agent)] $lower_h]
-set boxes(ring_agent) [list [list [expr {$die_w - $ring_w}] $slice_low $die_w $repeater_low]]
+set boxes(clock_root) [list [list [expr {$middle - $root_w}] $repeater_low \
+                                  [expr {$middle + $root_w}] $repeater_high]]
+set ring_w [strip_height [cell_area $cells(ring_agent)] $slice_h]
+set ring_x0 [expr {($die_w - $ring_w) / $site_w * $site_w}]
+set boxes(ring_agent) [list [list $ring_x0 $slice_low $die_w $slice_high]]
 
 # ----------------------------------------------------------------------------
 # North channel and vertical channels
@@ -252,11 +252,12 @@ for {set c 0} {$c < 8} {incr c} {
 }
 
 # The grant stage of a tile takes the north end of the vertical channel
-# east of its tile column, below any part of a slice, so that its offers
+# west of its tile column, below any part of a slice, so that its offers
 # and the slices' grants run along the north channel. The tile's requests
-# and grant climb the channel to it.
+# and grant, whose pins lie in the west half of its north edge, climb the
+# channel to it.
 for {set t 0} {$t < 8} {incr t} {
-    set k [expr {$t % 4 + 1}]
+    set k [expr {$t % 4}]
     set boxes(grant_stage_$t) {}
     set short [claim_halves grant_stage_$t [list [list $k top]] [cell_area $cells(grant_stage_$t)]]
     if {$short > 0} {
@@ -279,38 +280,34 @@ for {set t 0} {$t < 8} {incr t} {
     }
 }
 
-# The top may route over a tile on M6 only in a band along the tile's north
-# edge, a third of its height plus 0.4 um, which faces the central channel
-# in both rows.
-set m6_band [expr {$tile_h / 3 + [ord::microns_to_dbu 0.4]}]
-
-# The merge stage of column c over tile column k lies in the vertical
-# channel east of the tile column, next to the route queues of tiles k and
-# k + 4, in a band of its own within the height of the tiles' M6 band: the
-# even columns, whose slots are in the bottom row, in four bands below the
-# bottom tile's route queue, the odd columns in four above the top tile's,
-# column 0 or 1 nearest the central channel. A column's parts then pass
-# from channel to channel over the M6 bands and along the central channel.
-# The bands take the channel's east half, leaving the west half to the
-# buffers of the links that run up it.
+# The merge stages over tile column k lie along the central channel around
+# its crossing with the vertical channel east of the tile column, next to
+# the route queues of tiles k and k + 4: the even columns, whose slots are
+# in the bottom row, in the rows below the repeaters, the odd columns in
+# the rows above them, each column in rows of its own, column 0 or 1
+# nearest its tile row. A column's parts then pass from crossing to
+# crossing along the central channel and the tiles' M6 bands next to it.
+# The crossing at the east end lies west of the ring agent.
+set merge_reach [ord::microns_to_dbu 9.0]
+set lower_rows [expr {($repeater_low - $slice_low) / $row_h}]
+set upper_rows [expr {($slice_high - $repeater_high) / $row_h}]
 for {set k 1} {$k < 5} {incr k} {
-    set x0 [expr {(($channel_west($k) + $channel_east($k)) / 2) / $site_w * $site_w}]
-    set x1 $channel_east($k)
-    set south_top    [expr {$central_low - $used($k,south)}]
-    set south_bottom [expr {($central_low - $m6_band) / $row_h * $row_h + $row_h}]
-    set north_bottom [expr {$central_high + $used($k,north)}]
-    set north_top    [expr {($central_high + $m6_band) / $row_h * $row_h}]
-    set south_band [expr {($south_top - $south_bottom) / 4 / $row_h * $row_h}]
-    set north_band [expr {($north_top - $north_bottom) / 4 / $row_h * $row_h}]
+    set x0 [expr {max(0, $channel_west($k) - $merge_reach) / $site_w * $site_w}]
+    set x1 [expr {min($ring_x0, $channel_east($k) + $merge_reach) / $site_w * $site_w}]
+    if {$k == 4} {
+        set x0 [expr {($ring_x0 - ($channel_east(4) - $channel_west(4)) - 2 * $merge_reach) / $site_w * $site_w}]
+    }
+    set merge_x($k) [list $x0 $x1]
     for {set c 0} {$c < 8} {incr c} {
         set band [expr {$c / 2}]
         if {$c % 2} {
-            set y0 [expr {$north_bottom + $band * $north_band}]
-            set y1 [expr {$y0 + $north_band}]
+            set rows [expr {$upper_rows / 4}]
+            set y0 [expr {$slice_high - ($band + 1) * $rows * $row_h}]
         } else {
-            set y1 [expr {$south_top - $band * $south_band}]
-            set y0 [expr {$y1 - $south_band}]
+            set rows [expr {$lower_rows / 4}]
+            set y0 [expr {$slice_low + $band * $rows * $row_h}]
         }
+        set y1 [expr {$y0 + $rows * $row_h}]
         set boxes(merge_stage_${c}_[expr {$k - 1}]) [list [list $x0 $y0 $x1 $y1]]
     }
 }
@@ -318,7 +315,7 @@ for {set k 1} {$k < 5} {incr k} {
 # The join of column c lies along the central channel at its store's pins,
 # which are within 18 um of the middle of the tile's north edge: the even
 # columns' joins in the rows below the repeaters, next to the bottom tile,
-# the odd columns' above them.
+# the odd columns' above them. A join stops short of a crossing's merges.
 set store_reach [ord::microns_to_dbu 18.0]
 for {set c 2} {$c < 8} {incr c} {
     set tile [expr {$c / 2 + ($c % 2) * 4}]
@@ -326,6 +323,15 @@ for {set c 2} {$c < 8} {incr c} {
     set store_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set x0 [expr {($store_x - $store_reach) / $site_w * $site_w}]
     set x1 [expr {($store_x + $store_reach) / $site_w * $site_w}]
+    foreach k {1 2 3 4} {
+        lassign $merge_x($k) merge_x0 merge_x1
+        if {$merge_x0 < $x1 && $merge_x0 > $store_x} {
+            set x1 $merge_x0
+        }
+        if {$merge_x1 > $x0 && $merge_x1 < $store_x} {
+            set x0 $merge_x1
+        }
+    }
     if {$c % 2} {
         set boxes(merge_join_$c) [list [list $x0 $repeater_high $x1 $slice_high]]
     } else {
@@ -341,7 +347,7 @@ foreach unit [array names boxes merge_*] {
     set short [expr {[cell_area $cells($unit)] - $merge_fill * $rows}]
     if {$short > 0} {
         utl::error FLW 306 [format "$unit needs %.0f um2 of cells more than\
-            its band of the vertical channel holds at a fill of %.2f" $short $merge_fill]
+            its rows of the central channel hold at a fill of %.2f" $short $merge_fill]
     }
 }
 
