@@ -25,6 +25,103 @@ set central_high [ord::dbu_to_microns [[[$block findInst u_tile4] getBBox] yMin]
 set north_low    [ord::dbu_to_microns [[[$block findInst u_tile4] getBBox] yMax]]
 set die_high     [ord::dbu_to_microns [[$block getDieArea] yMax]]
 
+# ----------------------------------------------------------------------------
+# Central channel for wires
+# ----------------------------------------------------------------------------
+
+# The central channel carries the columns' merged flits along the tiles'
+# M6 bands. Its rows are kept only where it crosses a vertical channel and
+# in short islands at each store's pins, so that elsewhere no rail, via
+# stack or cell pin takes its M2, M4 and M6 tracks.
+set low_dbu   [[[$block findInst u_tile0] getBBox] yMax]
+set high_dbu  [[[$block findInst u_tile4] getBBox] yMin]
+set crossing_reach [ord::microns_to_dbu 6.0]
+set keep_x {}
+set west 0
+for {set c 0} {$c < 4} {incr c} {
+    set box [[$block findInst u_tile$c] getBBox]
+    lappend keep_x [list [expr {$west - $crossing_reach}] [expr {[$box xMin] + $crossing_reach}]]
+    set west [$box xMax]
+}
+lappend keep_x [list [expr {$west - $crossing_reach}] [[$block getDieArea] xMax]]
+set island_reach [ord::microns_to_dbu 18.0]
+set island_rows  3
+set islands {}
+for {set c 1} {$c < 4} {incr c} {
+    set box [[$block findInst u_tile$c] getBBox]
+    set middle_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend islands [list [expr {$middle_x - $island_reach}] [expr {$middle_x + $island_reach}]]
+}
+
+# The islands take the three rows nearest each tile row among those that
+# run the channel's length.
+set channel_rows {}
+set long_rows {}
+set tile_w [[[$block findInst u_tile0] getBBox] dx]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $low_dbu && [$box yMax] <= $high_dbu} {
+        lappend channel_rows $row
+        if {[$box dx] > $tile_w} {
+            lappend long_rows [$box yMin]
+        }
+    }
+}
+set long_rows [lsort -integer -unique $long_rows]
+set island_y [concat [lrange $long_rows 0 [expr {$island_rows - 1}]] \
+                     [lrange $long_rows end-[expr {$island_rows - 1}] end]]
+foreach row $channel_rows {
+    set box    [$row getBBox]
+    set site   [$row getSite]
+    set site_w [$site getWidth]
+    set name   [$row getName]
+    set orient [$row getOrient]
+    set y      [$box yMin]
+    set spans $keep_x
+    if {$y in $island_y} {
+        set spans [concat $spans $islands]
+    }
+    set x_low  [$box xMin]
+    set x_high [$box xMax]
+    odb::dbRow_destroy $row
+    set part 0
+    foreach span $spans {
+        lassign $span x0 x1
+        set x0 [expr {max($x0, $x_low)}]
+        set x1 [expr {min($x1, $x_high)}]
+        set x0 [expr {$x_low + ($x0 - $x_low + $site_w - 1) / $site_w * $site_w}]
+        set sites [expr {($x1 - $x0) / $site_w}]
+        if {$sites > 0} {
+            odb::dbRow_create $block ${name}_$part $site $x0 $y $orient HORIZONTAL $sites $site_w
+            incr part
+        }
+    }
+}
+
+# Tap cells left off the rows
+proc on_a_row {inst} {
+    set box [$inst getBBox]
+    foreach row [[ord::get_db_block] getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin]
+            && [$row_box xMax] >= [$box xMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+set removed 0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [$box yMin] >= $low_dbu
+        && [$box yMax] <= $high_dbu && ![on_a_row $inst]} {
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+}
+utl::info FLW 401 "central channel: rows kept at [llength $keep_x] crossings and\
+    [llength $islands] islands, $removed tap cells removed"
+
 # Bumps on a 48 um grid, the first centred at (24, 24) um, VDD and VSS in a
 # checkerboard. Every bump row and column has bumps of both nets, so each
 # carries a VDD and VSS strap pair centred on it. A stripe offset is the

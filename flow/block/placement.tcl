@@ -158,16 +158,14 @@ set slice_h    [expr {$slice_high - $slice_low}]
 set repeater_low  [expr {$slice_low + ($slice_h / $row_h - $repeater_rows) / 2 * $row_h}]
 set repeater_high [expr {$repeater_low + $repeater_rows * $row_h}]
 
-# Clock root and reset synchronisers at the middle of the repeater rows,
-# the ring agent across the east end of the central channel. The widths
-# follow from the strip height as a strip's height follows from its width.
+# Clock root and reset synchronisers at the middle of the repeater rows, in
+# the central channel's crossing with the middle vertical channel. The
+# width follows from the strip height as a strip's height follows from its
+# width.
 set root_w [strip_height [cell_area $cells(clock_root)] [expr {$repeater_high - $repeater_low}]]
 set root_w [expr {max($root_w, 8 * $row_h) / 2}]
 set boxes(clock_root) [list [list [expr {$middle - $root_w}] $repeater_low \
                                   [expr {$middle + $root_w}] $repeater_high]]
-set ring_w [strip_height [cell_area $cells(ring_agent)] $slice_h]
-set ring_x0 [expr {($die_w - $ring_w) / $site_w * $site_w}]
-set boxes(ring_agent) [list [list $ring_x0 $slice_low $die_w $slice_high]]
 
 # ----------------------------------------------------------------------------
 # North channel and vertical channels
@@ -251,53 +249,45 @@ for {set c 0} {$c < 8} {incr c} {
     }
 }
 
-# The grant stage of a tile takes the north end of the vertical channel
-# west of its tile column, below any part of a slice, so that its offers
-# and the slices' grants run along the north channel. The tile's requests
-# and grant, whose pins lie in the west half of its north edge, climb the
-# channel to it.
-for {set t 0} {$t < 8} {incr t} {
-    set k [expr {$t % 4}]
-    set boxes(grant_stage_$t) {}
-    set short [claim_halves grant_stage_$t [list [list $k top]] [cell_area $cells(grant_stage_$t)]]
-    if {$short > 0} {
-        utl::error FLW 307 [format "grant_stage_$t needs %.0f um2 of cells more than\
-            its vertical channel holds at a fill of %.2f" $short $region_fill]
-    }
-}
-
 # The route queue of a tile, with its switch input register, takes the end
 # of the vertical channel east of it next to the central channel, where the
-# tile's branch bus comes out.
-for {set t 0} {$t < 8} {incr t} {
-    set k [expr {$t % 4 + 1}]
-    set half [expr {$t < 4 ? "south" : "north"}]
-    set boxes(route_queue_$t) {}
-    set short [claim_halves route_queue_$t [list [list $k $half]] [cell_area $cells(route_queue_$t)]]
-    if {$short > 0} {
-        utl::error FLW 308 [format "route_queue_$t needs %.0f um2 of cells more than\
-            its vertical channel holds at a fill of %.2f" $short $region_fill]
+# tile's branch bus comes out, and its grant stage the rows beyond.
+foreach unit {route_queue grant_stage} {
+    for {set t 0} {$t < 8} {incr t} {
+        set k [expr {$t % 4 + 1}]
+        set half [expr {$t < 4 ? "south" : "north"}]
+        set boxes(${unit}_$t) {}
+        set short [claim_halves ${unit}_$t [list [list $k $half]] [cell_area $cells(${unit}_$t)]]
+        if {$short > 0} {
+            utl::error FLW 308 [format "${unit}_$t needs %.0f um2 of cells more than\
+                its vertical channel holds at a fill of %.2f" $short $region_fill]
+        }
     }
 }
 
-# The merge stages over tile column k lie along the central channel around
+# The ring agent takes the north end of the vertical channel at the east
+# end, near the ring's pins.
+set boxes(ring_agent) {}
+set short [claim_halves ring_agent {{4 top}} [cell_area $cells(ring_agent)]]
+if {$short > 0} {
+    utl::error FLW 309 [format "ring_agent needs %.0f um2 of cells more than\
+        the east channel holds at a fill of %.2f" $short $region_fill]
+}
+
+# The merge stages over tile column k lie in the central channel's rows at
 # its crossing with the vertical channel east of the tile column, next to
 # the route queues of tiles k and k + 4: the even columns, whose slots are
-# in the bottom row, in the rows below the repeaters, the odd columns in
-# the rows above them, each column in rows of its own, column 0 or 1
-# nearest its tile row. A column's parts then pass from crossing to
-# crossing along the central channel and the tiles' M6 bands next to it.
-# The crossing at the east end lies west of the ring agent.
-set merge_reach [ord::microns_to_dbu 9.0]
+# in the bottom row, below the repeater rows, the odd columns above them,
+# each column in rows of its own, column 0 or 1 nearest its tile row. The
+# central channel has rows only at the crossings and at the stores' pins,
+# and a column's parts pass from crossing to crossing along the channel and
+# the tiles' M6 bands next to it.
+set merge_reach [ord::microns_to_dbu 6.0]
 set lower_rows [expr {($repeater_low - $slice_low) / $row_h}]
 set upper_rows [expr {($slice_high - $repeater_high) / $row_h}]
 for {set k 1} {$k < 5} {incr k} {
     set x0 [expr {max(0, $channel_west($k) - $merge_reach) / $site_w * $site_w}]
-    set x1 [expr {min($ring_x0, $channel_east($k) + $merge_reach) / $site_w * $site_w}]
-    if {$k == 4} {
-        set x0 [expr {($ring_x0 - ($channel_east(4) - $channel_west(4)) - 2 * $merge_reach) / $site_w * $site_w}]
-    }
-    set merge_x($k) [list $x0 $x1]
+    set x1 [expr {min($die_w, $channel_east($k) + $merge_reach) / $site_w * $site_w}]
     for {set c 0} {$c < 8} {incr c} {
         set band [expr {$c / 2}]
         if {$c % 2} {
@@ -312,10 +302,10 @@ for {set k 1} {$k < 5} {incr k} {
     }
 }
 
-# The join of column c lies along the central channel at its store's pins,
+# The join of column c lies in the island of rows at its store's pins,
 # which are within 18 um of the middle of the tile's north edge: the even
-# columns' joins in the rows below the repeaters, next to the bottom tile,
-# the odd columns' above them. A join stops short of a crossing's merges.
+# columns' joins next to the bottom tile, the odd columns' next to the top
+# tile.
 set store_reach [ord::microns_to_dbu 18.0]
 for {set c 2} {$c < 8} {incr c} {
     set tile [expr {$c / 2 + ($c % 2) * 4}]
@@ -323,19 +313,10 @@ for {set c 2} {$c < 8} {incr c} {
     set store_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set x0 [expr {($store_x - $store_reach) / $site_w * $site_w}]
     set x1 [expr {($store_x + $store_reach) / $site_w * $site_w}]
-    foreach k {1 2 3 4} {
-        lassign $merge_x($k) merge_x0 merge_x1
-        if {$merge_x0 < $x1 && $merge_x0 > $store_x} {
-            set x1 $merge_x0
-        }
-        if {$merge_x1 > $x0 && $merge_x1 < $store_x} {
-            set x0 $merge_x1
-        }
-    }
     if {$c % 2} {
-        set boxes(merge_join_$c) [list [list $x0 $repeater_high $x1 $slice_high]]
+        set boxes(merge_join_$c) [list [list $x0 $repeater_high $x1 $central_high]]
     } else {
-        set boxes(merge_join_$c) [list [list $x0 $slice_low $x1 $repeater_low]]
+        set boxes(merge_join_$c) [list [list $x0 $central_low $x1 $repeater_low]]
     }
 }
 
