@@ -30,18 +30,18 @@ if {$site == ""} {
 set site_w [$site getWidth]
 set row_h  [$site getHeight]
 
-# The top routes over each tile on M7, and on M6 in a band along the
-# tile's north edge, a third of the tile's height plus 0.4 um, between the
-# tile's supply straps, which are pins. The abstract must leave the band
-# open, and its north half must hold full-width strap pins of both supplies.
+# The top routes over each tile on M7 and on M6, between the tile's supply
+# straps, which are pins. The abstract must leave M6 open, and its north
+# half must hold full-width strap pins of both supplies. A trial of a
+# smaller M6 share (MCR_M6_SHARE_TRIAL) reads an abstract that obstructs
+# the rest of M6.
 set m6 [[ord::get_db_tech] findLayer M6]
 set north_half [expr {$tile_h / 2}]
-set band_bottom [expr {$tile_h - ($tile_h / 3 + [ord::microns_to_dbu 0.4])}]
+set m6_trial [expr {[info exists ::env(MCR_M6_SHARE_TRIAL)] && $::env(MCR_M6_SHARE_TRIAL)}]
 foreach box [$master getObstructions] {
-    if {[$box getTechLayer] eq $m6 && [$box yMax] > $band_bottom} {
+    if {[$box getTechLayer] eq $m6 && !$m6_trial} {
         utl::error FLW 109 "the tile abstract obstructs M6 from\
-            [ord::dbu_to_microns [$box yMin]] to [ord::dbu_to_microns [$box yMax]] um,\
-            inside the top's band above [ord::dbu_to_microns $band_bottom] um"
+            [ord::dbu_to_microns [$box yMin]] to [ord::dbu_to_microns [$box yMax]] um"
     }
 }
 foreach supply {VDD VSS} {

@@ -114,22 +114,21 @@ set unit_paths {
     route_queue   {^u_switch\.g_tile\[%d\]\.u_route_queue\.}
     column_slice  {^u_switch\.g_column\[%d\]\.u_slice\.}
     merge_stage   {^u_switch\.g_column\[%d\]\.g_stage\[%d\]\.u_stage\.}
-    merge_join    {^u_switch\.g_column\[%d\]\.g_join\.u_join\.}
     ring_agent    {^(u_ring_agent|u_ring_reset\.u_sync)\.}
     core_reset    {^u_core_reset\.u_sync\.}
 }
 
+# The grant stage of a tile shares its region with the tile's route queue,
+# which holds the switch input register.
 for {set t 0} {$t < 8} {incr t} {
-    set cells(grant_stage_$t) [unit_cells [format [dict get $unit_paths grant_stage] $t]]
-    set cells(route_queue_$t) [unit_cells [format [dict get $unit_paths route_queue] $t]]
+    set cells(grant_stage_$t) [concat \
+        [unit_cells [format [dict get $unit_paths grant_stage] $t]] \
+        [unit_cells [format [dict get $unit_paths route_queue] $t]]]
 }
 for {set c 0} {$c < 8} {incr c} {
     set cells(column_slice_$c) [unit_cells [format [dict get $unit_paths column_slice] $c]]
     for {set k 0} {$k < 4} {incr k} {
         set cells(merge_stage_${c}_$k) [unit_cells [format [dict get $unit_paths merge_stage] $c $k]]
-    }
-    if {$c / 2 > 0} {
-        set cells(merge_join_$c) [unit_cells [format [dict get $unit_paths merge_join] $c]]
     }
 }
 set cells(ring_agent) [unit_cells [dict get $unit_paths ring_agent]]
@@ -158,14 +157,16 @@ set slice_h    [expr {$slice_high - $slice_low}]
 set repeater_low  [expr {$slice_low + ($slice_h / $row_h - $repeater_rows) / 2 * $row_h}]
 set repeater_high [expr {$repeater_low + $repeater_rows * $row_h}]
 
-# Clock root and reset synchronisers at the middle of the repeater rows, in
-# the central channel's crossing with the middle vertical channel. The
-# width follows from the strip height as a strip's height follows from its
-# width.
-set root_w [strip_height [cell_area $cells(clock_root)] [expr {$repeater_high - $repeater_low}]]
+# Clock root and reset synchronisers at the middle, the ring agent at the
+# east end of the slice strip, both below the repeater rows. The widths
+# follow from the strip height as a strip's height follows from its width.
+set lower_h [expr {$repeater_low - $slice_low}]
+set root_w [strip_height [cell_area $cells(clock_root)] $lower_h]
 set root_w [expr {max($root_w, 8 * $row_h) / 2}]
-set boxes(clock_root) [list [list [expr {$middle - $root_w}] $repeater_low \
-                                  [expr {$middle + $root_w}] $repeater_high]]
+set boxes(clock_root) [list [list [expr {$middle - $root_w}] $slice_low \
+                                  [expr {$middle + $root_w}] $repeater_low]]
+set ring_w [strip_height [cell_area $cells(ring_agent)] $lower_h]
+set boxes(ring_agent) [list [list [expr {$die_w - $ring_w}] $slice_low $die_w $repeater_low]]
 
 # ----------------------------------------------------------------------------
 # North channel and vertical channels
@@ -237,6 +238,50 @@ proc claim_halves {unit halves area} {
     return $area
 }
 
+# The grant stage and route queue of a tile take the end of the vertical
+# channel east of it next to the central channel, where the tile's branch
+# bus comes out.
+for {set t 0} {$t < 8} {incr t} {
+    set k [expr {$t % 4 + 1}]
+    set half [expr {$t < 4 ? "south" : "north"}]
+    set boxes(grant_stage_$t) {}
+    set short [claim_halves grant_stage_$t [list [list $k $half]] [cell_area $cells(grant_stage_$t)]]
+    if {$short > 0} {
+        utl::error FLW 307 [format "grant_stage_$t needs %.0f um2 of cells more than\
+            its vertical channel holds at a fill of %.2f" $short $region_fill]
+    }
+}
+
+# The merge stage of column c over tile column k lies in the vertical
+# channel east of the tile column, beside the route queues of tiles k and
+# k + 4, in a band of its own: the even columns, whose slots are in the
+# bottom row, in four bands below the grant stages, the odd columns in four
+# above them, column 0 or 1 nearest the central channel. A column's parts
+# then pass from channel to channel at the band's height, so that the
+# eight columns spread over the tiles' M6 instead of crowding along the
+# central channel. The bands take the channel's east half, leaving the
+# west half to the buffers of the links that run up it.
+for {set k 1} {$k < 5} {incr k} {
+    set x0 [expr {(($channel_west($k) + $channel_east($k)) / 2) / $site_w * $site_w}]
+    set x1 $channel_east($k)
+    set south_top    [expr {$central_low - $used($k,south)}]
+    set north_bottom [expr {$central_high + $used($k,north)}]
+    set north_top    [expr {$north_low - $used($k,top)}]
+    set south_band [expr {$south_top / 4 / $row_h * $row_h}]
+    set north_band [expr {($north_top - $north_bottom) / 4 / $row_h * $row_h}]
+    for {set c 0} {$c < 8} {incr c} {
+        set band [expr {$c / 2}]
+        if {$c % 2} {
+            set y0 [expr {$north_bottom + $band * $north_band}]
+            set y1 [expr {$y0 + $north_band}]
+        } else {
+            set y1 [expr {$south_top - $band * $south_band}]
+            set y0 [expr {$y1 - $south_band}]
+        }
+        set boxes(merge_stage_${c}_[expr {$k - 1}]) [list [list $x0 $y0 $x1 $y1]]
+    }
+}
+
 for {set c 0} {$c < 8} {incr c} {
     set box [list [expr {$c * $die_w / 8}] $north_low [expr {($c + 1) * $die_w / 8}] \
                  [expr {$die_h - $port_rows * $row_h}]]
@@ -249,78 +294,7 @@ for {set c 0} {$c < 8} {incr c} {
     }
 }
 
-# The route queue of a tile, with its switch input register, takes the end
-# of the vertical channel east of it next to the central channel, where the
-# tile's branch bus comes out, and its grant stage the rows beyond.
-foreach unit {route_queue grant_stage} {
-    for {set t 0} {$t < 8} {incr t} {
-        set k [expr {$t % 4 + 1}]
-        set half [expr {$t < 4 ? "south" : "north"}]
-        set boxes(${unit}_$t) {}
-        set short [claim_halves ${unit}_$t [list [list $k $half]] [cell_area $cells(${unit}_$t)]]
-        if {$short > 0} {
-            utl::error FLW 308 [format "${unit}_$t needs %.0f um2 of cells more than\
-                its vertical channel holds at a fill of %.2f" $short $region_fill]
-        }
-    }
-}
-
-# The ring agent takes the north end of the vertical channel at the east
-# end, near the ring's pins.
-set boxes(ring_agent) {}
-set short [claim_halves ring_agent {{4 top}} [cell_area $cells(ring_agent)]]
-if {$short > 0} {
-    utl::error FLW 309 [format "ring_agent needs %.0f um2 of cells more than\
-        the east channel holds at a fill of %.2f" $short $region_fill]
-}
-
-# The merge stages over tile column k lie in the central channel's rows at
-# its crossing with the vertical channel east of the tile column, next to
-# the route queues of tiles k and k + 4: the even columns, whose slots are
-# in the bottom row, below the repeater rows, the odd columns above them,
-# each column in rows of its own, column 0 or 1 nearest its tile row. The
-# central channel has rows only at the crossings and at the stores' pins,
-# and a column's parts pass from crossing to crossing along the channel and
-# the tiles' M6 bands next to it.
-set merge_reach [ord::microns_to_dbu 6.0]
-set lower_rows [expr {($repeater_low - $slice_low) / $row_h}]
-set upper_rows [expr {($slice_high - $repeater_high) / $row_h}]
-for {set k 1} {$k < 5} {incr k} {
-    set x0 [expr {max(0, $channel_west($k) - $merge_reach) / $site_w * $site_w}]
-    set x1 [expr {min($die_w, $channel_east($k) + $merge_reach) / $site_w * $site_w}]
-    for {set c 0} {$c < 8} {incr c} {
-        set band [expr {$c / 2}]
-        if {$c % 2} {
-            set rows [expr {$upper_rows / 4}]
-            set y0 [expr {$slice_high - ($band + 1) * $rows * $row_h}]
-        } else {
-            set rows [expr {$lower_rows / 4}]
-            set y0 [expr {$slice_low + $band * $rows * $row_h}]
-        }
-        set y1 [expr {$y0 + $rows * $row_h}]
-        set boxes(merge_stage_${c}_[expr {$k - 1}]) [list [list $x0 $y0 $x1 $y1]]
-    }
-}
-
-# The join of column c lies in the island of rows at its store's pins,
-# which are within 18 um of the middle of the tile's north edge: the even
-# columns' joins next to the bottom tile, the odd columns' next to the top
-# tile.
-set store_reach [ord::microns_to_dbu 18.0]
-for {set c 2} {$c < 8} {incr c} {
-    set tile [expr {$c / 2 + ($c % 2) * 4}]
-    set box [[$block findInst u_tile$tile] getBBox]
-    set store_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set x0 [expr {($store_x - $store_reach) / $site_w * $site_w}]
-    set x1 [expr {($store_x + $store_reach) / $site_w * $site_w}]
-    if {$c % 2} {
-        set boxes(merge_join_$c) [list [list $x0 $repeater_high $x1 $central_high]]
-    } else {
-        set boxes(merge_join_$c) [list [list $x0 $central_low $x1 $repeater_low]]
-    }
-}
-
-foreach unit [array names boxes merge_*] {
+foreach unit [array names boxes merge_stage_*] {
     set rows 0.0
     foreach box $boxes($unit) {
         set rows [expr {$rows + [row_area {*}$box]}]
@@ -328,7 +302,7 @@ foreach unit [array names boxes merge_*] {
     set short [expr {[cell_area $cells($unit)] - $merge_fill * $rows}]
     if {$short > 0} {
         utl::error FLW 306 [format "$unit needs %.0f um2 of cells more than\
-            its rows of the central channel hold at a fill of %.2f" $short $merge_fill]
+            its band of the vertical channel holds at a fill of %.2f" $short $merge_fill]
     }
 }
 

@@ -1,8 +1,8 @@
 # ===========================================================================
-# check_views.tcl    Holds the abstract and routed tile to the M6 band
+# check_views.tcl    Holds the abstract and routed tile to the open M6
 # ===========================================================================
-# openroad -exit check_views.tcl, with MCR_LEF, MCR_DEF, MCR_CELL_LEFS,
-# MCR_M6_BAND_UM and MCR_REPORT in the environment.
+# openroad -exit check_views.tcl, with MCR_LEF, MCR_DEF, MCR_CELL_LEFS and
+# MCR_REPORT in the environment.
 
 set failures {}
 proc fail {message} { lappend ::failures $message }
@@ -26,23 +26,17 @@ set master [$db findMaster mcr_tile]
 if {$master eq "NULL"} { error "check views: $::env(MCR_LEF) has no macro mcr_tile" }
 set width  [$master getWidth]
 set height [$master getHeight]
-# The top routes on M6 in a band along the tile's north edge, and the
-# tile's signals keep off M6 everywhere. The north half's five full-width
-# strap pairs stand.
-set band_bottom [expr {$height - round($::env(MCR_M6_BAND_UM) * $dbu)}]
+# The top routes on M6 over the whole tile, so the tile's signals keep off
+# it everywhere, and the north half's five full-width strap pairs stand.
+set band_bottom 0
 set north_half [expr {$height / 2}]
 
-# M6 is open to the top in the band and obstructed below it.
-set obstructed 0
+# M6 is open to the top over the whole tile.
 foreach box [$master getObstructions] {
     if {[$box getTechLayer] eq $m6} {
-        if {[$box yMax] > $band_bottom} {
-            fail "abstract: M6 obstruction from y = [um [$box yMin]] to [um [$box yMax]] um reaches the band"
-        }
-        incr obstructed
+        fail "abstract: M6 obstruction from y = [um [$box yMin]] to [um [$box yMax]] um"
     }
 }
-if {$obstructed == 0} { fail "abstract: no M6 obstruction below the band" }
 
 # Five full-width straps of each supply in the north half are pins.
 foreach supply {VDD VSS} {
@@ -93,7 +87,9 @@ proc top_layer_of_via {name} {
     [$via getTopLayer] getName
 }
 
-set signal_m6 0
+set def_scale [expr {double($dbu) / [$block getDefUnits]}]
+set band_bottom_def [expr {$band_bottom / $def_scale}]
+set in_band 0
 set routed_m6 0
 set channel [open $::env(MCR_DEF)]
 set in_nets 0
@@ -113,14 +109,14 @@ while {[gets $channel line] >= 0} {
     }
     if {!$m6_metal} continue
     incr routed_m6
-    if {$highest ne ""} {
-        incr signal_m6
-        if {$signal_m6 <= 10} { fail "layout: M6 metal of a signal net: $line" }
+    if {$highest ne "" && $highest > $band_bottom_def} {
+        incr in_band
+        if {$in_band <= 10} { fail "layout: M6 metal of a signal net: $line" }
     }
 }
 close $channel
 if {!$in_nets} { fail "layout: $::env(MCR_DEF) has no NETS section" }
-if {$signal_m6 > 10} { fail "layout: [expr {$signal_m6 - 10}] more M6 signal routes" }
+if {$in_band > 10} { fail "layout: [expr {$in_band - 10}] more M6 signal routes" }
 
 # ---------------------------------------------------------------------------
 # Result

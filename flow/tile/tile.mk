@@ -282,26 +282,17 @@ $(TILE_VIEWS)/mcr_tile_%.lib: $(TILE_RESULTS)/6_final.def $(TILE_VIEW_SDCS) $(TI
 	    MCR_VIEW_FUNC_SDC=$(TILE_VIEWS)/mcr_tile_views_func.sdc $(TILE_FLOW) run \
 	    RUN_SCRIPT=$(TILE_MK_DIR)/write_views.tcl RUN_LOG_NAME_STEM=7_views_$*
 
-$(TILE_VIEWS)/mcr_tile_open.lef: $(TILE_VIEWS)/mcr_tile_slow.lib
+$(TILE_VIEWS)/mcr_tile.lef: $(TILE_VIEWS)/mcr_tile_slow.lib
 
-# The top takes a band of M6 along the tile's north edge, a third of the
-# 84.24 um tile plus 0.4 um. The abstract obstructs M6 below the band,
-# between the straps, and leaves the strap pins as they are.
-TILE_M6_BAND_UM := 28.48
-
-$(TILE_VIEWS)/mcr_tile.lef: $(TILE_VIEWS)/mcr_tile_open.lef $(TILE_ROOT)/scripts/m6_abstract.py
-	python3 $(TILE_ROOT)/scripts/m6_abstract.py $< $@.new --band $(TILE_M6_BAND_UM)
-	mv $@.new $@
-
-# The abstract must leave the band of M6 open but for the supply straps
-# and obstruct the rest, and the routed tile must have no signal on M6.
+# The abstract must leave M6 open over the whole tile but for the supply
+# straps, and the routed tile must have no signal on it.
 TILE_CELL_LEFS = $(PLATFORM_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
     $(PLATFORM_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 
 $(TILE_VIEWS)/check_views.rpt: $(TILE_VIEWS)/mcr_tile.lef $(TILE_FINAL)/mcr_tile.def $(TILE_MK_DIR)/check_views.tcl
 	MCR_LEF=$(TILE_VIEWS)/mcr_tile.lef MCR_DEF=$(TILE_FINAL)/mcr_tile.def MCR_REPORT=$@.new \
-	    MCR_CELL_LEFS='$(TILE_CELL_LEFS)' MCR_M6_BAND_UM=$(TILE_M6_BAND_UM) \
+	    MCR_CELL_LEFS='$(TILE_CELL_LEFS)' \
 	    openroad -no_splash -threads $(TOOL_THREADS) -exit $(TILE_MK_DIR)/check_views.tcl
 	mv $@.new $@
 	@cat $@

@@ -68,7 +68,7 @@ foreach group {max min} {
 if {$corner ne "slow"} { exit }
 
 # ---------------------------------------------------------------------------
-# Abstract with M6 open, from which the top's share is cut
+# Abstract with M6 open
 # ---------------------------------------------------------------------------
 
 write_abstract_lef -bloat_occupied_layers $view_dir/mcr_tile.lef.new
@@ -95,5 +95,5 @@ if {[regexp {LAYER M6 ;\s+RECT} [lindex [regexp -inline {OBS.*?END} $text] 0]]} 
 set channel [open $view_dir/mcr_tile.lef.new w]
 puts -nonewline $channel $text
 close $channel
-file rename -force $view_dir/mcr_tile.lef.new $view_dir/mcr_tile_open.lef
+file rename -force $view_dir/mcr_tile.lef.new $view_dir/mcr_tile.lef
 puts "views: M6 open over the whole tile"

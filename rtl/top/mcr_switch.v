@@ -133,14 +133,11 @@ module mcr_switch (
                 assign column_switch[t] = switch_target[8*t+c];
             end
 
-            // The column input is merged in one part over each tile column
-            // (tiles k and k + 4), beside the tiles' switch input registers,
-            // towards the tile column that holds the column's slots. Each
-            // part takes the parts from beyond it, so a flit bus runs only to
-            // the parts over its own tile column. The part over the store's
-            // own tile column takes only the parts from the east, and the
-            // parts from the west join it at the store's pins, so that no
-            // bit of the column crosses that tile column twice.
+            // The column input is merged along the central channel, one
+            // part over each tile column (tiles k and k + 4), towards the
+            // tile column that holds the column's slots. Each part takes
+            // the parts from beyond it, so a flit bus runs only to the parts
+            // over its own tile column.
             wire [3:0]   part_valid;
             wire [523:0] part_flit;
 
@@ -150,7 +147,7 @@ module mcr_switch (
                 wire           east_valid;
                 wire [130:0]   east_flit;
 
-                if (k > 0 && k < c / 2) begin : g_west
+                if (k > 0 && k <= c / 2) begin : g_west
                     assign west_valid = part_valid[k-1];
                     assign west_flit  = part_flit[131*(k-1)+:131];
                 end else begin : g_west_none
@@ -180,25 +177,6 @@ module mcr_switch (
                 );
             end
 
-            wire         column_valid;
-            wire [130:0] column_flit;
-
-            if (c / 2 > 0) begin : g_join
-                mcr_merge_join #(
-                    .FLIT_WIDTH (131)
-                ) u_join (
-                    .west_valid   (part_valid[c/2-1]),
-                    .west_flit    (part_flit[131*(c/2-1)+:131]),
-                    .east_valid   (part_valid[c/2]),
-                    .east_flit    (part_flit[131*(c/2)+:131]),
-                    .merged_valid (column_valid),
-                    .merged_flit  (column_flit)
-                );
-            end else begin : g_join_none
-                assign column_valid = part_valid[0];
-                assign column_flit  = part_flit[130:0];
-            end
-
             mcr_column_slice #(
                 .CREDIT_INIT  (8),
                 .COLUMN_DEPTH (8)
@@ -212,8 +190,8 @@ module mcr_switch (
                 .offer_length    (offer_length),
                 .offer_follows   (offer_follows),
                 .grant           (grant[8*c+7:8*c]),
-                .column_valid    (column_valid),
-                .column_flit     (column_flit),
+                .column_valid    (part_valid[c/2]),
+                .column_flit     (part_flit[131*(c/2)+:131]),
                 .credit_valid    (credit_valid[c]),
                 .credit_port     (credit_port[3*c+2:3*c]),
                 .credit_vc       (credit_vc[2*c+1:2*c]),
