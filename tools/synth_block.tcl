@@ -89,11 +89,9 @@ set_design_rules -same_polarity
 # path. The floorplan finds the top's units by these names.
 set_keep_hierarchy -all -across
 
-# The merge stages and joins keep their borders, so that the placement can
-# hold each beside its tile column's switch input registers or at its
-# column's store.
+# The merge stages keep their borders, so that the placement can hold each
+# over its tile column in the central channel.
 set_keep_hierarchy mcr_merge_stage
-set_keep_hierarchy mcr_merge_join
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
