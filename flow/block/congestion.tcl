@@ -30,17 +30,16 @@ foreach command {
     puts $channel $text
 }
 
-# Paths of the switch and the column store by group
-foreach {group from to} {
-    merge_to_fifo_in   {}                                  {u_tile*/fifo_in* u_tile*/fifo_write*}
-    fifo_read_empty    {}                                  {u_tile*/fifo_read* u_tile*/fifo_empty*}
-    fifo_out           {u_tile*/fifo_out*}                 {}
-    request            {u_tile*/credit_request_*}          {}
-    grant              {}                                  {u_tile*/credit_grant_*}
+# Paths of the switch and the column store by group. The store's read select and empty flag reach the column output register
+# through the store, so they are reported through their pins.
+foreach {group option pins} {
+    merge_to_fifo_in   -to       {u_tile*/fifo_in* u_tile*/fifo_write*}
+    fifo_read_empty    -through  {u_tile*/fifo_read* u_tile*/fifo_empty*}
+    fifo_out           -from     {u_tile*/fifo_out*}
+    request            -from     {u_tile*/credit_request_*}
+    grant              -to       {u_tile*/credit_grant_*}
 } {
-    set arguments {}
-    if {$from ne ""} { lappend arguments -from [get_pins $from] }
-    if {$to ne ""} { lappend arguments -to [get_pins $to] }
+    set arguments [list $option [get_pins $pins]]
     sta::with_output_to_variable text {
         report_checks -path_delay max -group_path_count 1 -format end {*}$arguments
     }
