@@ -62,6 +62,9 @@ block_place_5.rst (B6)            brezice_mcr  signed off    +4.2     0         
 block_m6_share.rst (P20)          brezice_mcr  placement     -288.6   -141.6 ns  -           31,656    -       -
 block_m6_share.rst (P21)          brezice_mcr  placement     -434.9   -318.6 ns  -           428,119   -       -
 block_m6_share.rst (P22)          brezice_mcr  placement     -364.6   -188.0 ns  -           343,863   -       -
+block_m6_share.rst (P23)          brezice_mcr  placement     -308.7   -96.2 ns   -           263,444   -       -
+block_m6_share.rst (P24)          brezice_mcr  placement     -344.8   -242.3 ns  -           228,658   -       -
+block_m6_share.rst (P25)          brezice_mcr  placement     -379.8   -306.1 ns  -           159,862   -       -
 release_1.rst (R1)                mcr_tile     SIGNOFF PASS  +37.7    0          +10.0       -         0       4,371
 release_1.rst (R1)                brezice_mcr  SIGNOFF PASS  +4.2     0          +9.0        -         0       8,225
 ================================  ===========  ============  =======  =========  ==========  ========  ======  =========
