@@ -24,7 +24,9 @@ a review of that change. Row S14 covers the move of the column buffers'
 slots into the tiles after the block's first layouts did not route, and
 rows S15 to S19 come from a review of that change. Rows S20 to S22 come
 from the block's layouts and sign-off runs (run records of the block
-layout to GDS and sign-off).
+layout to GDS and sign-off). Rows 14 to 18 come from a review of the plan
+for the top's switch in a third of M6, which was tried in runs P23 to P25
+and not adopted (Brezice-MCR specification, section 11.5).
 
 In the last column, "tile" and "block" name runs of the tile and block
 testbenches, and "model" names a protocol model run by ``make model``. The
@@ -285,6 +287,34 @@ S22   The top's own static drop at  Major     M8 and M9 pairs of 1.8 um     Bloc
                                               (run P14) gave 2.6%, and
                                               3.2% with the tiles' own
                                               power (run B5).
+14    A detour factor of 1.88,      Major     The factor is taken at the    Specification, section
+      taken at the busiest cut,               middle of a tile column,      11.5, table of the
+      put every organization at               1.20, and channel M2 is       organizations
+      or over the 2,289 tracks, so            counted after the router's
+      the count could not tell                layer adjustments.
+      them apart.
+15    At mid-tile the tile rows     Major     Cut counts at mid-tile and    Cut counts from the
+      carried 576 and 520 wires               beside the channels, from     guides of P23 to P25
+      against 402 band tracks                 the global route's guides,    (``horizontal_cut.py
+      each, so moving only the                for every attempt.            --guides``)
+      merge and grant stages
+      could not fit the bands.
+16    M7 adds no east-west track,   Major     M7 is counted as relief for   Merge and ``fifo_*``
+      and a flit path by the                  the vertical channels only,   paths reported at the
+      north channel to a store                and no register is added.     global route of P23 to
+      misses the 0.42 ns of                                                 P25
+      ``fifo_in``.
+17    Gathering the switch at the   Major     The block's pins and the      ``fifo_*`` paths at the
+      middle moves its pins into              column stores stay in place.  global route of P23 to
+      a channel too narrow and                                              P25, block pins
+      the stores too far from                                               unchanged
+      their slices.
+18    The acceptance test at        Major     Overflowing tracks and edges  Records of P23 to P25
+      global route could be read              short no more than P20's      with map, cut count and
+      either way, and the routed-             (30,733 and 60), WNS and TNS  timing
+      wire count cannot read a                no worse than -288.6 ps and
+      placed database.                        -141.6 ns, cut counts from
+                                              the guides.
 ====  ============================  ========  ============================  ==========================
 
 The state of each row on the built design is given in the table below. A
@@ -349,11 +379,26 @@ S19   Accepted  589 of the 600 flops allowed in the longest tile chain
                 (scan shift check of R1). More flops need a change of the
                 block's scan ports.
 S20   Open      The tile leaves 82.1% of its M6 tracks to the top against
-                the target of a third (``make tile-m6-share``). Three
-                attempts at a third did not route at the placement stage
-                (runs P7, P21 and P22), and the target is listed in
-                ``signoff/pending``.
+                the target of a third (``make tile-m6-share``). Attempts at
+                a third did not route at the placement stage: three ways of
+                dividing M6 (runs P7, P21 and P22) and three organizations
+                of the switch (runs P23 to P25, best overflow 160,895 tracks
+                against 30,733). The columns' flits alone need 89% of the
+                central strip's adjusted tracks, and the target is listed
+                in ``signoff/pending``.
 S21   Fixed     Block layouts P13 and P19, block bench, four-state check
 S22   Fixed     Block sign-off ``ir`` of R1 and the drop at each placement,
                 1.30% to 1.57% at 1.25 times the virus power against 3%
+14    Fixed     Counted with a factor of 1.20 and the adjusted tracks
+                (specification, section 11.5)
+15    Fixed     Cut counts from the guides of P23 to P25, 366 to 478 wires
+                in each band against 402 tracks at mid-tile
+16    Open      No register added and M7 not counted for east-west wires.
+                The merge paths to ``fifo_in`` and ``fifo_write`` missed by
+                196 to 260 ps on the congested routes of P23 to P25
+17    Fixed     Pins and stores unchanged in P23 to P25. ``fifo_read`` and
+                ``fifo_empty`` +43.5 to +136.1 ps, ``fifo_out`` +386.6 to
+                +517.3 ps at their global routes
+18    Fixed     Gate applied to P23 to P25, none passed. The share stays
+                listed (row S20)
 ====  ========  ===============================================================

@@ -24,14 +24,14 @@ estimate or a derivation, unless the run that measured it is named.
 The block is eight identical hardened tiles and a top level. The levels are
 listed in the table below. The module name is also the sign-off name.
 
-======  ===============  ======================  ==========  ===========  ===========
-Level   Module           Copies                  Planned     Synthesized  Placed
-======  ===============  ======================  ==========  ===========  ===========
-Tile    ``mcr_tile``     8, ``u_tile0`` to       24,000      18,535       23,735
+======  ===============  =======================  ==========  ===========  ===========
+Level   Module           Copies                   Planned     Synthesized  Placed
+======  ===============  =======================  ==========  ===========  ===========
+Tile    ``mcr_tile``     8, ``u_tile0`` to        24,000      18,535       23,735
                          ``u_tile7``
-Top     ``brezice_mcr``  1                       16,000      36,517       58,604
-Block   ``brezice_mcr``  1, with its eight tiles 208,000     184,797      248,484
-======  ===============  ======================  ==========  ===========  ===========
+Top     ``brezice_mcr``  1                        16,000      36,517       58,604
+Block   ``brezice_mcr``  1, with its eight tiles  208,000     184,797      248,484
+======  ===============  =======================  ==========  ===========  ===========
 
 The planned counts were estimates. The synthesized counts are the cells of
 the synthesis netlists, and the placed counts the instances of the final
@@ -404,7 +404,9 @@ It was taken because the top's horizontal wiring did not fit in a band.
 Three attempts at a smaller share failed at the placement stage's global
 route: a band of half the tile's height (run P7, below), a band of a third
 (run P21) and nine tracks of every 24 over the whole tile (run P22), the
-last two on the frozen top (section 11.4). ``make tile-m6-share`` measures
+last two on the frozen top (section 11.4). Three organizations of the
+switch for a third, runs P23 to P25, did not route either (section 11.5).
+``make tile-m6-share`` measures
 the share that the tile's abstract leaves to the top, 82.1% of the 1,316
 tracks on layout T5, against the plan's 30% to 34%. In the placement-stage global route
 of run P7, with a band of half the tile's height, about 1,600 horizontal top
@@ -1152,6 +1154,81 @@ P20 to P22), so the block keeps M6 open over the tiles (section 6.2). The
 block routed once each column's input was merged in four stages placed in
 bands of the vertical channels (run P13: global route 5 edges short after
 the tree, no detailed routing violation).
+
+11.5 Organizations for a third of M6
+------------------------------------
+
+Three organizations of the switch were counted and placed for a third of
+M6 (Top's share of M6 over the tiles, runs P23 to P25). They keep every
+function, the block's pins, the column stores in the tiles and the
+registers of the first-branch path. The tracks that a cut through a tile
+column offers are given in the table below, as laid out and after the
+flow's global-route layer adjustments, which keep half of M2, a quarter of
+M4 and 0.15 of M6 in every gcell for pin access and vias. The central
+strip is the central channel and the two M6 bands next to it.
+
+=====================  ==========  ==========================
+Strip                  Tracks      After the layer adjustments
+=====================  ==========  ==========================
+Central channel        742         498
+Two M6 bands           804         684
+Central strip          1,546       1,182
+North channel          741         497
+=====================  ==========  ==========================
+
+The wires that each organization puts across the middle of tile column 1
+are counted from the bus widths in the table below. Organization A is the
+frozen top with the band. B, C and D let the parts of a column from the
+west join at the store's pins, so that the store's own tile column is not
+crossed twice, and put the offers and grants along the north channel.
+They differ in placement: B holds the merge stages in the vertical
+channels within the bands' height (run P23), C in the central channel at
+each crossing (run P24), and D keeps the central channel free of rows
+between the crossings (run P25).
+
+========================================  =====  =====  ====================
+Group                                     Per    Units  Wires (A; B, C, D)
+                                          unit
+========================================  =====  =====  ====================
+Column merges (flit 131, valid)           132    8      1,056; 1,056
+Store input returned west, bits 0 to 65   66     2      132; 0
+Ring hops, resets, ``scan_en``, clock,                  52; 52
+scan chains
+Central strip                                           1,240; 1,108
+Offers                                    16     8      128; 128
+Grants                                    8      8      64; 64
+Error flags to the ring agent             1      16     16; 16
+North channel, besides the slices' own                  208; 208
+========================================  =====  =====  ====================
+
+The frozen top routed 1,744 wires at the middle of tile column 1 against
+a count there of 1,448 (A's groups with the offers and grants), a detour
+factor of 1.20. With it the central strip takes 1,488 wires for A and
+1,330 for B to D, 96% and 86% of its tracks and 126% and 113% of what the
+router offers after the adjustments.
+
+No organization can go below the columns' own flits across the west half
+of tile column 2. The switch input registers of tiles 0, 1, 4 and 5 lie
+west of that cut and those of tiles 2, 3, 6 and 7 east of it, and the
+stores of columns 0 to 3 lie west of it and those of columns 4 to 7 east
+of it. Four tiles can send a flit each to four columns across the cut in
+one cycle, in each direction, so the cut needs 8 buses of 131 bits, 1,048
+wires, 89% of the central strip after the adjustments before any detour or
+any other wire. None of the placed organizations came near P20's route
+(runs P23 to P25: overflow of 266,086, 229,943 and 160,895 tracks against
+30,733), so the block keeps M6 open over the tiles (section 6.2). A third
+of M6 needs wider channels than the 12 um of section 6.4, a placement of
+the stores that halves the flits across the middle, or column buses of
+fewer bits a cycle, each a change of these targets.
+
+A later change that lets a tile offer more than its head branch, with
+grants out of order, adds about 128 offer wires and 64 grant wires along
+the north channel for a second offer per tile. With the detour factor
+the north channel's groups then take 480 of the 497 tracks after the
+adjustments, on top of the slices' own wiring, which took 292 to 545
+wires at the middle of tile column 1 in runs P24 and P25. Such a change
+needs its offers placed where the north channel is not crossed, for
+example a second offer only to the slices over the tile's own column.
 
 12 Threshold voltage mix
 ========================
