@@ -83,20 +83,20 @@ P14 to P17 followed sign-off run B2 (section 3), each from the floorplan,
 and are given in the table below. "DR" is the violation count of detailed
 routing where it was stopped or ended.
 
-=====  ==================  =========  ===============================================
-Run    Stage reached       DR         Change before the run
-=====  ==================  =========  ===============================================
-P14    GDS                 0          M8 and M9 pairs (1.6 um) every 12 um, a
-                                      quarter of the bump pitch
-P15    detailed route,     28 to 59   M8 and M9 pairs of 2.0 um every 8 um; tree
-       stopped after 27 min           repair split into setup with scan_en at 0 and
-                                      hold with it free, setup margin 10 to 30 ps;
-                                      scan ports' hold timed in the flow
-P16    clock tree,         -          As P15 without the flow's scan port hold;
-       stopped                        identical to P15 up to the tree
-P17    detailed route,     6 to 23    P14 with the 2.0 um pairs every 8 um alone
+=====  ====================  =========  ===============================================
+Run    Stage reached         DR         Change before the run
+=====  ====================  =========  ===============================================
+P14    GDS                   0          M8 and M9 pairs (1.6 um) every 12 um, a
+                                        quarter of the bump pitch
+P15    detailed route,       28 to 59   M8 and M9 pairs of 2.0 um every 8 um; tree
+       stopped after 27 min             repair split into setup with scan_en at 0 and
+                                        hold with it free, setup margin 10 to 30 ps;
+                                        scan ports' hold timed in the flow
+P16    clock tree,           -          As P15 without the flow's scan port hold;
+       stopped                          identical to P15 up to the tree
+P17    detailed route,       6 to 23    P14 with the 2.0 um pairs every 8 um alone
        stopped after 30 min
-=====  ==================  =========  ===============================================
+=====  ====================  =========  ===============================================
 
 In P15 and P17 the violations, most of them M6 spacing and shorts, lay at
 the south edge of vertical channel 3 (x = 280 to 320 um, y = 0 to 40 um)
@@ -119,20 +119,20 @@ again. A first version that also buffered for slew and capacitance added
 shorts, so the ECO no longer buffers for setup. The ECO runs are given in
 the table below, with the flow's own figures after the ECO.
 
-=====  ======  ================  ==============  ============  =====  ===========================
-Run    Layout  Margins ps        Setup ps        Hold ps       DR     Change
-                                 (before, after)
-=====  ======  ================  ==============  ============  =====  ===========================
-E1     P13     setup 10, hold 0  -49.1, +7.6     +2.4          0      First ECO, sizing only
-E2     P13     setup 30, hold 10 -49.1, +26.0    +10.0         0      Hold at both corners with
-                                                                      scan_en free, 196 hold
-                                                                      buffers
-E3     P14     setup 30, hold 10 -85.7, +0.5     +10.1         0      As E2, on the layout with
-                                                                      the denser M8 and M9 grid
-E4     P14     setup 30, hold 10 -85.7, +0.5     -25.3, +10.1  0      Hold judged and repaired
-                                                                      with the scan ports'
-                                                                      exceptions taken off
-=====  ======  ================  ==============  ============  =====  ===========================
+=====  ======  =================  ===============  ============  =====  ===========================
+Run    Layout  Margins ps         Setup ps         Hold ps       DR     Change
+                                  (before, after)
+=====  ======  =================  ===============  ============  =====  ===========================
+E1     P13     setup 10, hold 0   -49.1, +7.6      +2.4          0      First ECO, sizing only
+E2     P13     setup 30, hold 10  -49.1, +26.0     +10.0         0      Hold at both corners with
+                                                                        scan_en free, 196 hold
+                                                                        buffers
+E3     P14     setup 30, hold 10  -85.7, +0.5      +10.1         0      As E2, on the layout with
+                                                                        the denser M8 and M9 grid
+E4     P14     setup 30, hold 10  -85.7, +0.5      -25.3, +10.1  0      Hold judged and repaired
+                                                                        with the scan ports'
+                                                                        exceptions taken off
+=====  ======  =================  ===============  ============  =====  ===========================
 
 E4's hold before the ECO is -25.3 ps once the scan inputs' paths are
 timed (scan_in[118] to the SI pin of a column buffer flop); E1 to E3 did
@@ -266,8 +266,9 @@ better test yet::
     survivor 9 (all): rtl/top/mcr_grant_stage.v:81: request_valid[3] stuck at 0 in 'request_valid[v] & queue_full'
     survivor 96 (control): rtl/tile/mcr_ring_node.v:180: 'if (!core_running_sync)' inverted
     survivor 98 (control): rtl/tile/mcr_route_table.v:34: write_enable inverted
-    survivor 109 (control): rtl/tile/mcr_split_engine.v:180: core_rst_n inverted in 'waiting_count[vc] <= 2'd0' DRC ran on 160 of the
-die's 800 windows, as the tool draws them.
+    survivor 109 (control): rtl/tile/mcr_split_engine.v:180: core_rst_n inverted in 'waiting_count[vc] <= 2'd0'
+
+DRC ran on 160 of the die's 800 windows, as the tool draws them.
 
 The levels miss is the tile's GDS, not its layout: the tile's GDS was
 written again from the same database after run S8, with a new date in its
@@ -289,15 +290,17 @@ The checks below ran on the layouts of B4 (block) and S8 (tile), after
 ==========================  ============================================  ==========================
 Check                       Result                                        Bad input
 ==========================  ============================================  ==========================
-block-flat-timing           func SS setup -2.8 ps (12.3 ps in all), FAIL;  skew limit 5 ps: FLAT FAIL
-                            func and shift FF hold +6.5 ps; shift SS      with 11 misses
-                            setup +177.9 ps; clk skew 56.1 ps across the
-                            block (SS), 27.9 ps in each tile (SS), 19.6
-                            ps (FF); ring_clk 16.5 ps across the block
+block-flat-timing           func SS setup -2.8 ps (12.3 ps in all),       skew limit 5 ps: FLAT FAIL
+                            FAIL; func and shift FF hold +6.5 ps; shift   with 11 misses
+                            SS setup +177.9 ps; clk skew 56.1 ps across
+                            the block (SS), 27.9 ps in each tile (SS),
+                            19.6 ps (FF); ring_clk 16.5 ps across the
+                            block
 block-ir-placements         top 2.58% VDD, 2.63% VSS against 2.4%,        limit 0.1%: 18 placements
                             FAIL; tile placements 0.85% to 1.34% (top's   or rails over
                             share 0.22% to 0.72% plus the tile's own
-                            0.64%); maps in ``runs/images/block_ir_*_b4``
+                            0.64%); maps in
+                            ``runs/images/block_ir_*_b4``
 block-vt-mix, tile-vt-mix   SLVT 16.8% of the top's cells, 23.6% of the   half the LVT cells made
                             tile's, 22.0% over the block, flops and       SLVT: 61.8%, FAIL
                             clock cells LVT: PASS
@@ -308,8 +311,8 @@ tile-scan-shift             12 chains, 6,635 flops: PASS                  chain 
 
 The flat setup miss is the same flit path as B4's. Flat hold (+6.5 ps) is
 below the tile's own +10.0 ps, by about the 4 to 6 ps that the sign-off
-tool's closing notes give for hold inside a block timed flat. The per-placement drops are low for
-the reason given in section 5.
+tool's closing notes give for hold inside a block timed flat. The
+per-placement drops are low for the reason given in section 5.
 
 7 Drop with the tiles' own power (run B5)
 =========================================

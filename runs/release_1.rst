@@ -78,25 +78,25 @@ B6 where they differ. The bench's random streams changed between B6 and R1
 (one stream per run and purpose), which moved the virus run's start by
 7 ns and the power and drop slightly.
 
-=========================================  ======================  ============
-Figure                                     R1                      S10 or B6
-=========================================  ======================  ============
+=========================================  ========================  ============
+Figure                                     R1                        S10 or B6
+=========================================  ========================  ============
 Tile setup, SS / hold                      +37.7 ps / +10.0 ps
-Tile power at the virus                    7.732 mW                7.729 mW
+Tile power at the virus                    7.732 mW                  7.729 mW
 Tile drop VDD / VSS, its own               0.64% / 0.62%
 Tile coverage, lines / branches            98.3% / 97.7%
 Tile mutants                               30 of 30, control 20
                                            of 20
 Block setup, SS / hold                     +4.2 ps / +9.0 ps
 Block shift setup, SS                      +433.8 ps
-Block power at the virus                   118.0 mW                117.95 mW
-Block drop VDD / VSS, the top's            1.13% / 1.38%           1.13% / 1.38%
+Block power at the virus                   118.0 mW                  117.95 mW
+Block drop VDD / VSS, the top's            1.13% / 1.38%             1.13% / 1.38%
 Drop at each placement, 1.25 times         1.30% to 1.57%
-Drop at the top, 1.25 times, VDD / VSS     1.41% / 1.72%           1.41% / 1.73%
-Block coverage, lines / branches           99.5% / 98.0%           99.5% / 97.8%
-Block mutants                              28 of 30, control 20    28 of 30,
-                                           of 20                   control 19
-                                                                   of 20
+Drop at the top, 1.25 times, VDD / VSS     1.41% / 1.72%             1.41% / 1.73%
+Block coverage, lines / branches           99.5% / 98.0%             99.5% / 97.8%
+Block mutants                              28 of 30, control 20      28 of 30,
+                                           of 20                     control 19
+                                                                     of 20
 Block flits per 1,000 cycles, virus        990
 Block first branch latency                 12 cycles
 Flat timing setup / hold / shift setup     +3.4 / +7.0 / +177.9 ps
@@ -107,7 +107,7 @@ Scan shift                                 12 and 128 chains, no
                                            mismatch
 Top's M6 share                             82.1% (target 30% to
                                            34%)
-=========================================  ======================  ============
+=========================================  ========================  ============
 
 The drop at 1.25 times the virus power follows from the static solve at the
 virus power by linearity. The maps in ``runs/images/block_ir_*_r1.png``

@@ -3,9 +3,9 @@
    tile_signoff_3.rst   Tile sign-off with the column store and open M6
    ===========================================================================
 
-==========================================
+===========================================
 Tile layout T5 and sign-off, runs S6 and S7
-==========================================
+===========================================
 
 The tile holds the column store (design review row S14) and, since run T5,
 routes its signals on M2 to M5 only, leaving M6 to the top over the whole
