@@ -188,11 +188,14 @@ session. They lack the derate and the via resistances, and sign-off's own
 figures are those of section 3.
 
 The views of release 1.0 were written with the derate in force, and their
-sessions timed the shift mode with ``scan_en`` free. At the slow corner the
-derate made their setup and hold checks about 11 ps larger at the tile and
-23 ps larger at the block, and the minimum period of each clock 46 to 50 ps
-longer. Their clock-to-output and combinational arcs are the same with and
-without the derate.
+sessions timed the shift mode with ``scan_en`` free. The tile's views of
+R1 and of run R2 come from the same tile layout and differ only by the
+derate: at the slow corner R1's setup checks are 10.0 ps larger at the
+median (4.3 to 13.2 ps), its hold checks 10.6 ps (4.0 to 13.8 ps) and its
+minimum periods 45.9 to 47.6 ps, while the clock-to-output arcs are the
+same. The block's slow view written again from R1's layouts without the
+derate gave setup and hold checks 21.5 and 22.2 ps smaller at the median
+and minimum periods 48.2 to 50.4 ps shorter (run record of R2).
 
 2.4 Netlist
 -----------

@@ -67,6 +67,8 @@ block_m6_share.rst (P24)          brezice_mcr  placement     -344.8   -242.3 ns 
 block_m6_share.rst (P25)          brezice_mcr  placement     -379.8   -306.1 ns  -           159,862   -       -
 release_1.rst (R1)                mcr_tile     SIGNOFF PASS  +37.7    0          +10.0       -         0       4,371
 release_1.rst (R1)                brezice_mcr  SIGNOFF PASS  +4.2     0          +9.0        -         0       8,225
+signoff_r2.rst (R2)               mcr_tile     SIGNOFF PASS  +37.7    0          +10.0       -         0       4,371
+signoff_r2.rst (R2)               brezice_mcr  SIGNOFF PASS  +8.6     0          +8.8        -         0       8,303
 ================================  ===========  ============  =======  =========  ==========  ========  ======  =========
 
 The sign-off tool keeps its own record of figures in ``signoff.csv`` here,

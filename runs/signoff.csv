@@ -3,19 +3,19 @@ brezice_mcr,bench_first_branch_cycles,12
 brezice_mcr,bench_flit_permille,990
 brezice_mcr,bench_virus_end_ns,27365
 brezice_mcr,bench_virus_start_ns,24365
-brezice_mcr,cell_area_um2,8225.45
+brezice_mcr,cell_area_um2,8302.83
 brezice_mcr,core_area_um2,76050.9
 brezice_mcr,die_area_um2,76050.9
 brezice_mcr,excepted_endpoints,328
 brezice_mcr,exceptions,7
-brezice_mcr,hold_slack_ns,0.008997
+brezice_mcr,hold_slack_ns,0.008797
 brezice_mcr,max_delays_ns,1
 brezice_mcr,period_ns,1
-brezice_mcr,power_mw,117.998
-brezice_mcr,setup_slack_ns,0.004203
-brezice_mcr,synth_cells,36517
+brezice_mcr,power_mw,118.404
+brezice_mcr,setup_slack_ns,0.008561
+brezice_mcr,synth_cells,36511
 brezice_mcr,timed_endpoints,35280
-brezice_mcr,wire_length_um,1.40426e+06
+brezice_mcr,wire_length_um,1.39496e+06
 mcr_tile,bench_first_branch_cycles,10
 mcr_tile,bench_flit_permille,1000
 mcr_tile,cell_area_um2,4370.85

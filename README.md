@@ -35,25 +35,29 @@ The release run R1 ran `make signoff` from a clean checkout of commit
 a5086aa with `build/` empty (`runs/release_1.rst`). It rebuilt both levels
 from the RTL to GDS, the block's ECO included, and gave SIGNOFF PASS at both
 levels with `--release`: 28 checks passed for `mcr_tile` and 30 for
-`brezice_mcr`. The rebuilt layouts are those of tile run S10 and block run
-B6, file for file, the block's GDS written without header dates. Ten of
-the eleven project checks pass. `tile-m6-share`
-fails: the tile leaves 82.1% of its M6 tracks to the top, where the floorplan
-targets give the top a third. Three attempts at a third did not route at
-the placement stage (runs P7, P21 and P22, `runs/block_m6_share.rst`), so
-the target is listed in `signoff/pending` and the tile keeps M6 open over
-its whole area (specification, section 6.2).
+`brezice_mcr`. The later run R2 rebuilt both levels in the same way from
+commit e5369ec, after the hand-off views lost their derate, and gave
+SIGNOFF PASS at both levels with `--record` (`runs/signoff_r2.rst`). In
+both runs ten of the eleven project checks pass. `tile-m6-share` fails: the
+tile leaves 82.1% of its M6 tracks to the top, where the floorplan targets
+give the top a third. Six attempts at a third did not route at the
+placement stage, three dividing M6 (runs P7, P21 and P22) and three
+organizing the top's switch for a band of a third (runs P23 to P25), so the
+target is listed in `signoff/pending` and the tile keeps M6 open over its
+whole area (specification, sections 6.2 and 11.5). The columns' flits
+alone need 89% of the tracks that a third of M6 and the central channel
+offer to the router across tile column 2, in any organization of the
+switch, so a third needs a change of the floorplan targets
+(`runs/block_m6_share.rst`).
 
-RTL freeze is declared at commit 0ad40b2, and no RTL has changed since.
+RTL freeze is declared at commit 0ad40b2. The RTL change tried in P23 to
+P25 was taken out again, so the RTL is that of the freeze.
 
 ## Release 1.0
 
-Release 1.0 is commit a5086aa, supported by the release run R1. The later
-commits change documents and run records, and renew `runs/signoff.csv`
-from R1's layouts by runs with `--record`, since a release run cannot
-record: four figures moved, all within the 2% that R1's `record` check had
-allowed (`runs/release_1.rst`, section 5). No RTL, constraint, script or
-setting has changed after it.
+Release 1.0 is commit a5086aa, supported by the release run R1. It stays
+the release: the work after it did not reach the top's third of M6 (see
+below).
 
 Closed in this release: both levels rebuilt from a clean checkout and signed
 off by the command with the release bars; the drop at every placement and at
@@ -74,7 +78,7 @@ Open, with their figures:
   arbitration stays the plain round robin in this release (review rows S9
   and S10).
 - Block setup holds by +4.2 ps at sign-off and +3.4 ps in flat timing, on
-  flit paths through the merge stages.
+  flit paths through the merge stages (+8.6 ps and +3.1 ps in run R2).
 - Block mutants 3 and 9 survive. Both are shown to change no output at the
   block's pins (verification plan, section 2.8). Mutant 109 is caught by
   the `start_state` run only from its chosen power-up state (seed 330), so
@@ -89,53 +93,86 @@ Not run or not checked:
   follow from its linearity, and the top's part of each placement is one
   value per tile, since the block's solve ties a tile's pins at one
   terminal.
-- The views' own sessions time a path from `scan_en` that sign-off does not
-  time, because each mode holds `scan_en` constant (integration notes).
+- The views of release 1.0 carry the SDC's 5% derate, and their own
+  sessions time a path from `scan_en` that sign-off does not time. Both
+  are fixed after the release (see below).
 
-The hand-off views come from the layouts that R1 judged: `make handoff`
-collects them into `build/handoff` with a manifest of their level, run,
-commit and checksum (integration notes, section 1). Its run on R1 is
-recorded in `runs/release_1.rst`.
+The hand-off views of release 1.0 come from the layouts that R1 judged:
+`make handoff` collects them into `build/handoff` with a manifest of their
+level, run, commit and checksum (integration notes, section 1). Its run on
+R1 is recorded in `runs/release_1.rst`, and its run on R2 in
+`runs/signoff_r2.rst`.
+
+## After release 1.0
+
+The top's third of M6 was tried again at its cause, the switch's
+organization. The column's parts from the west were joined at the store's
+pins in the RTL, and the top was placed three ways on a tile abstract with
+the band of a third: merge stages beside the route queues (P23), in the
+central channel (P24), and at the crossings of a central channel without
+rows between them (P25). Judged at the placement stage's global route
+against the built tile's run P20, none came near it (overflow of 266,086,
+229,943 and 160,895 tracks against 30,733, WNS down to -379.8 ps against
+-288.6 ps). The cause is a count, not a placement: four tiles on each side
+of tile column 2 can each send a flit to four columns across it, so 1,048
+flit wires must cross it, against 1,182 tracks that the central channel
+and the two bands offer the router. The trials' RTL, abstract and placement
+were taken out again, and the records are `runs/block_m6_share.rst` and
+the specification, section 11.5, with review rows 14 to 18.
+
+The hand-off views are now written without the SDC's 5% derate, which
+chip timing applies again, and each view session reports its slack per
+mode with `scan_en` held, as sign-off times it (integration notes, section
+2.3). The tile's views lost about 10 ps from their setup and hold checks.
+The block's synthesis reads them, so its netlist and layout changed, and
+run R2 signed off both levels again: block setup +8.6 ps and hold +8.8 ps,
+every project check but the M6 share passing, and the record renewed
+(`runs/signoff_r2.rst`). The drop report and maps now name the run that
+made them (`make signoff RUN=R2`), and the placement-stage route reports
+the switch's and the store's paths.
 
 ## Targets and results
 
-Each figure names the run that gave it. R1 is the release run; its tile and
-block sign-off runs are `signoff run signoff/mcr_tile.toml --release` and
-`signoff run signoff/brezice_mcr.toml --release`, and its project checks are
-the make targets named.
+Each figure names the run that gave it. R2 is the last run of `make
+signoff` from a clean checkout, on the layouts that the committed files
+build; its tile and block sign-off runs are `signoff run
+signoff/mcr_tile.toml --record` and `signoff run signoff/brezice_mcr.toml
+--record`, and its project checks are the make targets named. The release
+run R1 gave the same figures where the table names it, and those of R1 that
+differ are in `runs/signoff_r2.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R1, tile |
-| Sign-off, block | SIGNOFF PASS | SIGNOFF PASS, 30 checks | R1, block |
-| Core clock, uncertainty | 1.0 GHz, 30 ps setup, 10 ps hold | tile setup +37.7 ps, hold +10.0 ps; block setup +4.2 ps, hold +9.0 ps | R1 |
-| Ring clock | 100 MHz, asynchronous | crossings check passes at both levels | R1 |
-| Modes | functional and 100 MHz scan shift | both timed at SS, TT and FF; block shift setup +433.8 ps | R1 |
-| Full scan | every flop a scan flop | 100% at both levels; shift through 12 tile chains (6,635 flops) and 128 block chains (60,032) | R1, `tile-scan-shift`, `block-scan-shift` |
-| Clock gating | the gated groups of the microarchitecture documents | tile 89.4% of flops gated (167 gates), top 66.7% (223), block 86.8%; every ungated group named with its reason | R1, `tile-clock-gating`, `block-clock-gating` |
-| Block port budgets | links 500 ps in, credits 400 ps in, columns 550 ps out, ring 4 ns | met in every mode and corner; port register skew 17.5 ps against 50 | R1, block `slack` and `clocks` |
-| Skew within a tile | 80 ps | 27.9 ps at SS | R1, `block-flat-timing` |
-| Skew across the block | 100 ps | 48.6 ps at SS | R1, `block-flat-timing` |
-| Flat timing | slack >= 0 | setup +3.4 ps, hold +7.0 ps, shift setup +177.9 ps | R1, `block-flat-timing` |
-| SLVT share | at most 35% | tile 23.6%, top 21.6%, block 23.1% | R1, `tile-vt-mix`, `block-vt-mix` |
-| Tile outline | near-square, 52% starting utilization, at most 7,100 um² | 84.24 um square, 7,096 um², 50.7% | R1, tile `goals` |
-| Top's share of M6 over the tiles | a third (30% to 34% of the tracks) | 82.1%, missed, listed | R1, `tile-m6-share`; attempts P7, P21, P22 |
-| Block outline | two rows of four tiles, channels at most 12 um, at most 76,410 um² | 395.604 by 192.24 um, 76,051 um²; channels 11.664 to 11.988 um | R1, block `goals` |
-| Drop at each placement, at 1.25 times the virus power | 3% per rail | 1.30% to 1.57% (worst u_tile7 VSS), maps in `runs/images/block_ir_*_r1.png` | R1, `block-ir-placements` |
-| Drop at the top, at 1.25 times the virus power | 3% per rail | 1.41% VDD, 1.72% VSS | R1, `block-ir-placements` |
-| Tile's own drop, at the virus power | 0.8% | 0.64% VDD, 0.62% VSS at 7.73 mW | R1, tile `ir` |
-| Top's own drop, at the virus power | 1.6% | 1.13% VDD, 1.38% VSS at 118.0 mW | R1, block `ir` |
-| Throughput, tiles in step | at least 990 flits per 1,000 cycles | 990 | R1, block bench `virus` |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks (28 with the release's record check in R1) | R2, tile |
+| Sign-off, block | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 with the release's record check in R1) | R2, block |
+| Core clock, uncertainty | 1.0 GHz, 30 ps setup, 10 ps hold | tile setup +37.7 ps, hold +10.0 ps; block setup +8.6 ps, hold +8.8 ps | R2 |
+| Ring clock | 100 MHz, asynchronous | crossings check passes at both levels | R2 |
+| Modes | functional and 100 MHz scan shift | both timed at SS, TT and FF; block shift setup +485.6 ps | R2 |
+| Full scan | every flop a scan flop | 100% at both levels; shift through 12 tile chains (6,635 flops) and 128 block chains (60,032) | R2, `tile-scan-shift`, `block-scan-shift` |
+| Clock gating | the gated groups of the microarchitecture documents | tile 89.4% of flops gated (167 gates), top 66.7% (223), block 86.8%; every ungated group named with its reason | R2, `tile-clock-gating`, `block-clock-gating` |
+| Block port budgets | links 500 ps in, credits 400 ps in, columns 550 ps out, ring 4 ns | met in every mode and corner; port register skew 9.7 ps against 50 | R2, block `slack` and `clocks` |
+| Skew within a tile | 80 ps | 27.9 ps at SS | R2, `block-flat-timing` |
+| Skew across the block | 100 ps | 53.1 ps at SS | R2, `block-flat-timing` |
+| Flat timing | slack >= 0 | setup +3.1 ps, hold +6.6 ps, shift setup +177.9 ps | R2, `block-flat-timing` |
+| SLVT share | at most 35% | tile 23.6%, top 22.6%, block 23.3% | R2, `tile-vt-mix`, `block-vt-mix` |
+| Tile outline | near-square, 52% starting utilization, at most 7,100 um² | 84.24 um square, 7,096 um², 50.7% | R2, tile `goals` |
+| Top's share of M6 over the tiles | a third (30% to 34% of the tracks) | 82.1%, missed, listed | R2, `tile-m6-share`; attempts P7, P21 to P25 |
+| Block outline | two rows of four tiles, channels at most 12 um, at most 76,410 um² | 395.604 by 192.24 um, 76,051 um²; channels 11.664 to 11.988 um | R2, block `goals` |
+| Drop at each placement, at 1.25 times the virus power | 3% per rail | 1.30% to 1.58% (worst u_tile7 VSS), maps in `runs/images/block_ir_*_r2.png` | R2, `block-ir-placements` |
+| Drop at the top, at 1.25 times the virus power | 3% per rail | 1.37% VDD, 1.72% VSS | R2, `block-ir-placements` |
+| Tile's own drop, at the virus power | 0.8% | 0.64% VDD, 0.62% VSS at 7.73 mW | R2, tile `ir` |
+| Top's own drop, at the virus power | 1.6% | 1.10% VDD, 1.38% VSS at 118.4 mW | R2, block `ir` |
+| Throughput, tiles in step | at least 990 flits per 1,000 cycles | 990 | R2, block bench `virus` |
 | Throughput, random start offsets | none set | 377 to 475 at the slowest tile, mean 424 | block `virus +start_offsets`, seeds 1 to 8 |
-| First branch latency | at most 12 cycles | 12 (three-flit packet) | R1, block bench `latency` |
+| First branch latency | at most 12 cycles | 12 (three-flit packet) | R2, block bench `latency` |
 | Instances, tile | 24,000 (estimate) | 18,535 synthesized, 23,735 placed | layout T5 |
-| Instances, top | 16,000 (estimate) | 36,517 synthesized, 58,604 placed | layout P19 with E5 |
-| Instances, block | 208,000 (estimate) | 184,797 synthesized, 248,484 placed | same |
-| Coverage, tile | 90% of lines and branches | 98.3% and 97.7% | R1, tile `coverage` |
-| Coverage, block | 90% of lines and branches | 99.5% and 98.0% | R1, block `coverage` |
-| Mutants, tile | all | 30 of 30 | R1, tile `mutants` |
-| Mutants, block | 26 of 30, control 14 of 20 | 28 of 30, control 20 of 20 | R1, block `mutants` |
-| Four-state reset | no control output unknown after reset | XCHECK PASS at both levels | R1, `tile-xcheck`, `block-xcheck` |
+| Instances, top | 16,000 (estimate) | 36,511 synthesized, 58,456 placed | R2 |
+| Instances, block | 208,000 (estimate) | 184,791 synthesized, 248,336 placed | R2 |
+| Coverage, tile | 90% of lines and branches | 98.3% and 97.7% | R2, tile `coverage` |
+| Coverage, block | 90% of lines and branches | 99.5% and 98.0% | R2, block `coverage` |
+| Mutants, tile | all | 30 of 30 | R2, tile `mutants` |
+| Mutants, block | 26 of 30, control 14 of 20 | 28 of 30, control 20 of 20 | R2, block `mutants` |
+| Four-state reset | no control output unknown after reset | XCHECK PASS at both levels | R2, `tile-xcheck`, `block-xcheck` |
 | CI time | about 20 minutes | 17.4 minutes, 13 of 13 steps passed, in three lanes (was about 38 minutes in one) | `.ci/run` on a clean clone of commit 285df46 with an empty HOME |
 
 Placed counts leave out fill, tap and decap cells. The reasons for the
