@@ -319,8 +319,8 @@ S22   The top's own static drop at  Major     M8 and M9 pairs of 1.8 um     Bloc
 
 The state of each row on the built design is given in the table below. A
 fixed row names the test or run that covers it on the release run R1
-(commit a5086aa, make signoff from a clean checkout), and an open row gives
-its figure and reason.
+(commit a5086aa, make signoff from a clean checkout), rows 14 to 18 the
+trials P23 to P25, and an open row gives its figure and reason.
 
 ====  ========  ===============================================================
 Row   State     Covering test or run, or figure and reason
