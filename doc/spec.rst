@@ -1217,9 +1217,9 @@ wires, 89% of the central strip after the adjustments before any detour or
 any other wire. None of the placed organizations came near P20's route
 (runs P23 to P25: overflow of 266,086, 229,943 and 160,895 tracks against
 30,733), so the block keeps M6 open over the tiles (section 6.2). A third
-of M6 needs wider channels than the 12 um of section 6.4, a placement of
-the stores that halves the flits across the middle, or column buses of
-fewer bits a cycle, each a change of these targets.
+of M6 needs channels wider than the 12 um of section 6.4 or more of M6
+than a third, each a change of these targets. Merge buses of fewer bits
+would take two cycles a flit and halve each column's rate.
 
 A later change that lets a tile offer more than its head branch, with
 grants out of order, adds about 128 offer wires and 64 grant wires along

@@ -226,11 +226,11 @@ channels add the merge stages, the route queues, the links and the branch
 buses at the same crossings.
 
 A third of M6 therefore needs a change beyond the switch's organization:
-channels wider than the specification's 12 um, tile columns with a store
-placement that halves the flits across the middle, or column buses that
-carry fewer bits a cycle. Each of these changes the specification, and
-none was made. The target stays listed in ``signoff/pending`` with P20's
-layout as built, and the block keeps M6 open over the tiles.
+channels wider than the specification's 12 um, or more of M6 than a
+third. Merge buses of fewer bits would take two cycles a flit and halve
+each column's rate. Each of these changes the specification, and none was
+made. The target stays listed in ``signoff/pending`` with the built
+tile's 82.1%, and the block keeps M6 open over the tiles.
 
 7 Not run
 =========
