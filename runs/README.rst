@@ -69,6 +69,8 @@ release_1.rst (R1)                mcr_tile     SIGNOFF PASS  +37.7    0         
 release_1.rst (R1)                brezice_mcr  SIGNOFF PASS  +4.2     0          +9.0        -         0       8,225
 signoff_r2.rst (R2)               mcr_tile     SIGNOFF PASS  +37.7    0          +10.0       -         0       4,371
 signoff_r2.rst (R2)               brezice_mcr  SIGNOFF PASS  +8.6     0          +8.8        -         0       8,303
+signoff_r2.rst (R3)               mcr_tile     SIGNOFF PASS  +37.7    0          +10.0       -         0       4,371
+signoff_r2.rst (R3)               brezice_mcr  SIGNOFF PASS  +8.6     0          +8.8        -         0       8,303
 ================================  ===========  ============  =======  =========  ==========  ========  ======  =========
 
 The sign-off tool keeps its own record of figures in ``signoff.csv`` here,

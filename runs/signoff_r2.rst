@@ -1,11 +1,11 @@
 ..
    ===========================================================================
-   signoff_r2.rst     Clean sign-off run R2 with views without derate
+   signoff_r2.rst     Clean sign-off runs R2 and R3, views without derate
    ===========================================================================
 
-=============================================
-Clean sign-off run R2, views without derate
-=============================================
+===================================================
+Clean sign-off runs R2 and R3, views without derate
+===================================================
 
 Run R2 rebuilt both levels from a clean checkout of commit e5369ec with
 ``build/`` empty and signed them off, after the hand-off views had lost the
@@ -94,10 +94,26 @@ the tile's views without the derate, and its setup and hold checks came out
 21.5 and 22.2 ps smaller than R1's at the median, its minimum periods 48.2
 to 50.4 ps shorter, and its 1,403 clock-to-output arcs the same.
 
-4 Not run
+4 Run R3 with the release bars
+==============================
+
+Run R3 was ``make signoff RUN=R3``, with ``--release``, from a clean
+checkout of commit 0727db6, which differs from e5369ec in the renewed
+record and in documents, from 14:36 to 15:58. It rebuilt the same files as
+R2: the block's DEF, GDS and netlist equal R2's by MD5, and the tile's GDS
+equals R1's. Both levels gave SIGNOFF PASS with the release bars, and the
+record check passed against the record that R2 wrote::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mcr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS brezice_mcr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    10 passed, 1 failed
+    failed: tile-m6-share
+
+5 Not run
 =========
 
-No run with ``--release`` was made on the new block layout, so the record
-check has not compared R2's figures with the renewed record. The M6 share
-is still missed and listed, so the block is not signed off, and release
-1.0 (commit a5086aa, run R1) stays the release.
+``make handoff`` was not run on R3, whose files equal R2's. The M6 share is
+still missed and listed, so the block is not signed off, and release 1.0
+(commit a5086aa, run R1) stays the release.

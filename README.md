@@ -37,8 +37,10 @@ from the RTL to GDS, the block's ECO included, and gave SIGNOFF PASS at both
 levels with `--release`: 28 checks passed for `mcr_tile` and 30 for
 `brezice_mcr`. The later run R2 rebuilt both levels in the same way from
 commit e5369ec, after the hand-off views lost their derate, and gave
-SIGNOFF PASS at both levels with `--record` (`runs/signoff_r2.rst`). In
-both runs ten of the eleven project checks pass. `tile-m6-share` fails: the
+SIGNOFF PASS at both levels with `--record` (`runs/signoff_r2.rst`), and
+run R3 from commit 0727db6 rebuilt the same files and gave SIGNOFF PASS at
+both levels with `--release`, record check included. In all three runs ten
+of the eleven project checks pass. `tile-m6-share` fails: the
 tile leaves 82.1% of its M6 tracks to the top, where the floorplan targets
 give the top a third. Six attempts at a third did not route at the
 placement stage, three dividing M6 (runs P7, P21 and P22) and three
@@ -137,14 +139,15 @@ Each figure names the run that gave it. R2 is the last run of `make
 signoff` from a clean checkout, on the layouts that the committed files
 build; its tile and block sign-off runs are `signoff run
 signoff/mcr_tile.toml --record` and `signoff run signoff/brezice_mcr.toml
---record`, and its project checks are the make targets named. The release
+--record`, and its project checks are the make targets named. R3 rebuilt
+the same files and signed them off with `--release`. The release
 run R1 gave the same figures where the table names it, and those of R1 that
 differ are in `runs/signoff_r2.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks (28 with the release's record check in R1) | R2, tile |
-| Sign-off, block | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 with the release's record check in R1) | R2, block |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks with the release bars | R3, tile |
+| Sign-off, block | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the release bars | R3, block |
 | Core clock, uncertainty | 1.0 GHz, 30 ps setup, 10 ps hold | tile setup +37.7 ps, hold +10.0 ps; block setup +8.6 ps, hold +8.8 ps | R2 |
 | Ring clock | 100 MHz, asynchronous | crossings check passes at both levels | R2 |
 | Modes | functional and 100 MHz scan shift | both timed at SS, TT and FF; block shift setup +485.6 ps | R2 |
