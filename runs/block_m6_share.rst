@@ -171,10 +171,8 @@ to ``block_congestion_p25.png``.
 P23 put the column merges' wires into the bands, 426 and 478 wires against
 402 tracks at mid-tile, and more beside the vertical channels, where the
 merge stages, the route queues and the links and branch buses crowd the
-channel. The router reported::
-
-    [INFO GRT-9011] Tightest area (189.2, 150.5) (191.5, 152.8) um: 632% of
-    what detailed routing can fill; 44.6% of the die is above 100%.
+channel. The router's tightest area was at (189.2, 150.5) um, at 632% of
+what detailed routing can fill, with 44.6% of the die above 100%.
 
 P24 moved the merges into the central channel. The bands stayed full and
 the central channel took 644 to 716 wires, and its map is over capacity
