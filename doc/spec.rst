@@ -1161,20 +1161,31 @@ the tree, no detailed routing violation).
 Three organizations of the switch were counted and placed for a third of
 M6 (Top's share of M6 over the tiles, runs P23 to P25). They keep every
 function, the block's pins, the column stores in the tiles and the
-registers of the first-branch path. The tracks that a cut through a tile
-column offers are given in the table below, as laid out and after the
-flow's global-route layer adjustments, which keep half of M2, a quarter of
-M4 and 0.15 of M6 in every gcell for pin access and vias. The central
-strip is the central channel and the two M6 bands next to it.
+registers of the first-branch path. The top routes east-west on M2, M4 and
+M6 only, and the tile rows leave it only the M6 tracks of the band between
+the straps, since the abstract obstructs M1 to M5 and the rest of M6. The
+bottom tile row meets the die's south edge. The tracks of the whole cut
+through a tile column are given in the table below, as the abstract leaves
+them and after the flow's global-route layer adjustments, which keep half
+of M2, a quarter of M4 and 0.15 of M6 in every gcell for pin access and
+vias. They were counted at x = 215.62 um, between two M7 pairs, and are the
+same at the middle of tile column 1 (Top's share of M6 over the tiles,
+section 6). The central strip is the central channel and the two M6 bands
+next to it.
 
-=====================  ==========  ==========================
-Strip                  Tracks      After the layer adjustments
-=====================  ==========  ==========================
-Central channel        742         498
-Two M6 bands           804         684
-Central strip          1,546       1,182
-North channel          741         497
-=====================  ==========  ==========================
+=====================  =====  =====  =====  ======  ==========================
+Strip                  M2     M4     M6     Tracks  After the layer adjustments
+=====================  =====  =====  =====  ======  ==========================
+South tile row         0      0      402    402     342
+Central channel        307    244    186    737     495
+North tile row         0      0      405    405     344
+North channel          307    246    184    737     494
+Central strip                               1,544   1,181
+Whole cut              614    490    1,177  2,281   1,675
+=====================  =====  =====  =====  ======  ==========================
+
+The rails of the channels' rows lie on 43 M2 tracks in each channel, which
+leaves 1,632 of the whole cut after the adjustments.
 
 The wires that each organization puts across the middle of tile column 1
 are counted from the bus widths in the table below. Organization A is the
@@ -1207,24 +1218,43 @@ factor of 1.20. With it the central strip takes 1,488 wires for A and
 1,330 for B to D, 96% and 86% of its tracks and 126% and 113% of what the
 router offers after the adjustments.
 
-No organization can go below the columns' own flits across the west half
-of tile column 2. The switch input registers of tiles 0, 1, 4 and 5 lie
-west of that cut and those of tiles 2, 3, 6 and 7 east of it, and the
-stores of columns 0 to 3 lie west of it and those of columns 4 to 7 east
-of it. Four tiles can send a flit each to four columns across the cut in
-one cycle, in each direction, so the cut needs 8 buses of 131 bits, 1,048
-wires, 89% of the central strip after the adjustments before any detour or
-any other wire. None of the placed organizations came near P20's route
-(runs P23 to P25: overflow of 266,086, 229,943 and 160,895 tracks against
-30,733), so the block keeps M6 open over the tiles (section 6.2). A third
-of M6 needs channels wider than the 12 um of section 6.4 or more of M6
-than a third, each a change of these targets. Merge buses of fewer bits
-would take two cycles a flit and halve each column's rate.
+No organization can go below the columns' own flits across the west half of
+tile column 2, west of x = 227.66 um, where the pins of the stores of
+columns 4 and 5 begin. The switch input registers of tiles 0, 1, 4 and 5 lie
+west of that cut and those of tiles 2, 3, 6 and 7 east of it, and the stores
+of columns 0 to 3 lie west of it and those of columns 4 to 7 east of it.
+Four tiles can send a flit each to four columns across the cut in one cycle,
+in each direction, so the cut needs 8 buses of 131 bits, 1,048 wires. At
+least 286 control wires cross it as well (Top's share of M6 over the tiles,
+section 6). The ring hops, resets, error flags, clock and ``scan_en`` trunks
+and the request and scan pins of tiles 2 and 6 west of the cut, 109 wires,
+run in the central strip. The offers, grants, column resets, the 16 defer
+and wake bits of the grant stages and column 4's output pins west
+of the cut, 177 wires, run in the north channel. Together they take 80% of
+the whole cut after the adjustments, so the count alone does not rule out a
+third of M6. The central strip holds the flits and its own control wires in
+98% of its tracks after the adjustments, so it carries them only if none of
+its wires detours. At the frozen top's detour factor of 1.20, about 170 flit
+wires would have to cross in the north channel, which would then be 85% full
+before the slices' own wiring. Over the whole cut the detour factor must
+stay below 1.26, and runs P23 to P25 put 1,928 to 2,071 wires across it. A
+flit by the north channel misses the 0.42 ns to ``fifo_in`` of section 10.3
+(design review row 16), and a register in its path would put a three-flit
+packet's first branch at 13 cycles against the limit of 12 (section 5.2).
+Since no route is free of detours, a third of M6 would put flits in the
+north channel, where they miss that budget or the latency limit.
+
+None of the placed organizations came near P20's route (runs P23 to P25:
+overflow of 266,086, 229,943 and 160,895 tracks against 30,733), so the
+block keeps M6 open over the tiles (section 6.2). A third of M6 needs
+channels wider than the 12 um of section 6.4 or more of M6 than a third,
+each a change of these targets. Merge buses of fewer bits would take two
+cycles a flit and halve each column's rate.
 
 A later change that lets a tile offer more than its head branch, with
 grants out of order, adds about 128 offer wires and 64 grant wires along
 the north channel for a second offer per tile. With the detour factor
-the north channel's groups then take 480 of the 497 tracks after the
+the north channel's groups then take 480 of the 494 tracks after the
 adjustments, on top of the slices' own wiring, which took 292 to 545
 wires at the middle of tile column 1 in runs P24 and P25. Such a change
 needs its offers placed where the north channel is not crossed, for

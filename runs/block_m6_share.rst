@@ -209,26 +209,113 @@ P25    -211.0                +136.1              +517.3        +441.7     -11.4
 6 Cause
 =======
 
-The columns' flits need about 1,048 wires across the west half of tile
-column 2 whatever the organization. The switch input registers of tiles 0,
-1, 4 and 5 lie west of that cut and those of tiles 2, 3, 6 and 7 east of
-it, and the stores of columns 0 to 3 lie west of it and those of columns 4
-to 7 east of it. Four tiles can each send a flit to four columns on the
-other side in one cycle, so each direction needs four 131-bit buses. With
-a third of M6 the central channel and the two bands offer 1,546 tracks
-across that cut, and 1,182 after the router's layer adjustments. The
-columns' flits alone take 89% of these before any detour or any other
-wire of the top, against the 20% of detour that the frozen top needed at
-mid-tile (1,744 routed wires against a count of 1,448). The vertical
-channels add the merge stages, the route queues, the links and the branch
-buses at the same crossings.
+The columns' flits need at least 1,048 wires across the west half of tile
+column 2 in any organization of the switch, at any cut west of x = 227.66
+um, where the pins of the stores of columns 4 and 5 begin. The switch input
+registers of tiles 0, 1, 4 and 5 lie west of that cut and those of tiles 2,
+3, 6 and 7 east of it, and the stores of columns 0 to 3 lie west of it and
+those of columns 4 to 7 east of it. Four tiles can each send a flit to four
+columns on the other side in one cycle, so each direction needs four 131-bit
+buses.
 
-A third of M6 therefore needs a change beyond the switch's organization:
-channels wider than the specification's 12 um, or more of M6 than a
-third. Merge buses of fewer bits would take two cycles a flit and halve
-each column's rate. Each of these changes the specification, and none was
-made. The target stays listed in ``signoff/pending`` with the built
-tile's 82.1%, and the block keeps M6 open over the tiles.
+The whole cut was counted at x = 215.62 um, midway between two M7 pairs,
+with ``scripts/horizontal_cut.py --whole-cut`` on the band abstract and the
+placed database of each run. The top routes east-west on M2, M4 and M6, the
+horizontal layers of the kit up to its top layer M7, since M8 carries power
+only. The abstract obstructs M1 to M5 over the whole tile and M6 below the
+band, so the tile rows leave the top only the band's M6 tracks between the
+straps. The bottom tile row meets the die's south edge, so there is no south
+channel. The open tracks of each strip, those left after the router's layer
+adjustments (M2 0.50, M4 0.25, M6 0.15) and the wires of each run's guides
+at the cut are given in the table below.
+
+===============  =====  =====  =====  =====  ========  =====  =====  =====
+Strip            M2     M4     M6     Open   Adjusted  P23    P24    P25
+===============  =====  =====  =====  =====  ========  =====  =====  =====
+South tile row   0      0      402    402    342       499    405    356
+Central channel  307    244    186    737    495       368    718    656
+North tile row   0      0      405    405    344       609    493    380
+North channel    307    246    184    737    494       452    455    607
+Whole cut        614    490    1,177  2,281  1,675     1,928  2,071  1,999
+===============  =====  =====  =====  =====  ========  =====  =====  =====
+
+The same tracks cross the middle of tile column 1 at x = 149.69 um. The
+count keeps the kit's spacing to the tile's edges and straps, so the
+channels show five and four tracks fewer than the track plan of section 1.
+The rails of the channels' rows lie on 43 M2 tracks in each channel, which
+leaves 1,632 tracks after the adjustments where both channels hold rows (P23
+and P24). The tile-row figures of the guides include boxes on M2 and M4 in
+the gcells across the tile's edge, up to 113 in P23. With the built tile of
+R3 the same cut offers 3,606 open tracks, 2,801 after the adjustments, and
+R3's route carries 1,933 wires across it.
+
+The control wires that must cross the cut as well are given in the table
+below. They are lower bounds from the RTL's widths, with the block's and the
+tile's pins where R3 placed them, and with the units that the organizations
+keep (reset synchronisers, clock root and ring agent) in place. Slice 4,
+whose store and most pins lie east of the cut, is taken east of it. The
+offers and grants run along the north channel in every organization tried,
+and so do the 16 defer and wake bits of the grant stages, a defer bit
+returned with each refusal and a wake bit for each tile, each ORed over the
+eight slices.
+
+=================================================  =====  =============
+Group                                              Wires  Strip
+=================================================  =====  =============
+Ring hops from the agent to tile 0 and from tile   36     Central strip
+1 to 2, 3 to 4 and 5 to 6, 9 bits each
+Request and grant pins of tiles 2 and 6 west of    26     Central strip
+the cut, 13 each, to grant stages east of it
+Scan inputs of tiles 2 and 6 from their ports at   24     Central strip
+x = 288 um
+Core resets of tiles 3 and 7 and of the grant      6      Central strip
+stages of tiles 2, 3, 6 and 7
+Ring resets from the pin to the synchroniser, to   6      Central strip
+tiles 2, 3, 6 and 7 and to the agent
+Request errors of tiles 0, 1, 4 and 5 and credit   8      Central strip
+overflows of slices 0 to 3, to the agent
+``scan_en``, ``clk`` and ``ring_clk`` trunks       3      Central strip
+Offers, with the valids of the four columns        96     North channel
+across the cut and 8 shared bits, from each tile
+Grants, ORed for each tile on the far side         8      North channel
+Defer and wake bits, ORed likewise                 16     North channel
+Column 4's output pins west of the cut             53     North channel
+(``col_data`` 44, the rest 9)
+Column resets of slices 4 to 7                     4      North channel
+Total                                              286
+=================================================  =====  =============
+
+The flits and these wires need 1,334 of the whole cut's 1,675 adjusted
+tracks (80%), so the count does not show that a third of M6 fails in every
+organization. What it does show is narrower. The central strip holds the
+flits and its 109 control wires in 98% of its 1,181 adjusted tracks, so it
+can carry them only if no wire there detours. At the frozen top's detour of
+1.20 (1,744 routed wires at the middle of tile column 1 against a count of
+1,448), about 170 flit wires would have to cross in the north channel. The
+north channel would then be 85% full before the slices' own wiring, and the
+whole cut 96%. Over the whole cut the detour must stay below 1.26, and P23
+to P25 put 1,928 to 2,071 wires across it, 1.45 to 1.55 times the count. A
+flit that goes by the north channel misses the 0.42 ns from the switch input
+register to ``fifo_in`` (design review row 16), and a register in its path
+would put a three-flit packet's first branch at 13 cycles against the limit
+of 12.
+
+Since no route is free of detours, a third of M6 would put flits in the
+north channel, where they miss either that budget or the latency limit, so
+it needs more than a new organization of the switch. Channels wider than the
+specification's 12 um or more of M6 than a third would give the cut room,
+and merge buses of fewer bits would take two cycles a flit and halve each
+column's rate. Each of these changes the specification, and none was made.
+The target stays listed in ``signoff/pending`` with the built tile's 82.1%,
+and the block keeps M6 open over the tiles.
+
+The control wires were counted from the RTL and the pins' places, not taken
+from a route, and the slices' own wires at the cut were not told apart from
+the rest of the guides. The result folders of P23 and P24 had since been
+overwritten with P25's files, so their remakes from the same commits were
+counted, which give the figures of section 5 at x = 149.70 um. On a copy of
+P25's DEF without its M4 tracks the count stopped with ``CUT FAIL no M4
+tracks in the DEF`` rather than count M4 as empty.
 
 7 Not run
 =========
