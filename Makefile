@@ -11,6 +11,7 @@ SIGNOFF_JOBS  ?= 8
 include flow/tile/tile.mk
 include flow/block/block.mk
 include model/protocol/model.mk
+include model/cycle/cycle.mk
 include tools/checks.mk
 include tools/equivalence.mk
 

@@ -383,8 +383,10 @@ cycles, into an output buffer of ``COLUMN_DEPTH`` (8) flits, and reads them
 out in the order of arrival. Every packet leaves its column contiguous,
 header to tail, with the port within the column on ``col_port`` and the VC on
 ``col_vc`` of every flit. Packets on a column leave in the order in which they
-were granted. Which tile is granted first when several want one column is
-free. A column grants a packet only if the credit count of its port and VC
+were granted. A branch is granted within 200 cycles of the cycle in which
+it is the oldest ungranted branch of its tile and VC, its packet is
+complete, and its port's credit and its column's room cover its length,
+whatever the other tiles send. A column grants a packet only if the credit count of its port and VC
 covers its length, and only if its buffer has room for every flit of it, so
 a granted packet never stops for credit or for space. ``col_ready`` may be
 held low at any time, and no flit is lost or repeated.
@@ -401,7 +403,13 @@ are on the link pins in cycles 0 to L - 1 has its first branch's header on the
 column bus in cycle L + 9, which is 10, 11 or 12 for L = 1, 2 or 3, and the
 branch's flits on consecutive cycles. A tile sends one flit per cycle, so a
 three-flit packet to k output ports leaves the tile in 3k cycles when its
-grants come in time.
+grants come in time. When every tile broadcasts three-flit packets back to
+back on two VCs, the slowest tile sends 990 flits per 1,000 cycles when the
+tiles start together and at least 900 from random start times, with rare
+start times as an exception (Brezice-MCR top microarchitecture, section
+3.7). A VC whose
+downstream withholds its credit takes no flit cycles from the other VCs of
+its tile.
 
 7 Register ring
 ===============

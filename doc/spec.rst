@@ -255,16 +255,18 @@ Unit                    Copies  Function                              Flops
 ======================  ======  ====================================  ==========
 Reset synchronisers     2       One per clock, with equal-depth       60 in all
                                 pipelines to the tiles and the top
-Grant stage             8       Queue of 4 requests per VC, at most   150 each
+Grant stage             8       Queue of 4 requests per VC, at most   156 each
                                 one offer a cycle, follower offers,
-                                offers spaced by their length
+                                offers spaced by their length, VCs
+                                deferred after a credit refusal
 Route queue             8       8 entries of the granted branches'    34 each
                                 columns, steers its tile's flits
 Switch input register   8       Registers the tile's flit and its     139 each
                                 one-hot column target, in the route
                                 queue
-Column slice            8       32 credit counts, 8 offer registers,  460 each
-                                round-robin arbiter, column merge,
+Column slice            8       32 credit counts, 8 offer registers,  697 each
+                                arbiter with holder, turns, waiting
+                                ages and deferred VCs, column merge,
                                 pointers and tags of a FIFO of
                                 ``COLUMN_DEPTH`` flits whose slots
                                 lie in a tile, column output
@@ -1096,15 +1098,19 @@ Switch bus (flit 131, one-hot column 8)   139        8 tiles    1,112
 Offer (one-hot column 8, VC 2, port 3,    16         8 tiles    128
 length 2, ``follows``)
 Grant, one bit for each tile              8          8 slices   64
+Defer and wake, ORed over the slices      2          8 tiles    16
 Ring hop (valid, data 8)                  9          4 hops     36
 Request error and credit overflow flags   1          16         16
 to the agent
 Resets, ``scan_en``, clock trunk          about 12              12
 Top scan chains                           about 4               4
-Total                                                           1,372
+Total                                                           1,388
 ========================================  =========  =========  ===========
 
-The count takes each wire across the cut once. The routed top carries
+The count takes each wire across the cut once. The defer and wake bits of
+the arbitration (top microarchitecture, sections 2.3 and 3.6) add 16 wires
+along the north channel, 1.2% of the count, and nothing to the central
+strip or the tile rows. The routed top carries
 more, since a merge stage's inputs and outputs and the grant stages' wires
 also run over the tiles, and a wire may cross a cut more than once on its
 way. The routed wires of the frozen top (layout P19 with ECO E5) across

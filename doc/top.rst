@@ -98,6 +98,20 @@ slice refuse every follower of the same VC and tile that is still in flight,
 so the queue is offered again from its head. The VC makes no offer from the
 cycle in which the refusal arrives until f has fallen to 0.
 
+2.3 Deferral
+------------
+
+A refusal comes back with the slice's ``defer`` bit when the offer's credit
+count did not cover its length (section 3.1). The VC is then deferred and
+makes no offer until a wake arrives from a slice (section 3.6), so a VC whose
+downstream withholds its credit no longer takes its tile's output for L
+cycles at every retry. A wake clears the deferral of every VC of the tile.
+A wake that arrives in the same cycle as the refusal with ``defer`` wins, so
+a credit return that follows the refusal by one cycle is never lost. A reset
+clears every deferral. A refusal for any other reason (the column busy,
+another tile granted, no room, or a refused follower) does not defer the VC,
+which offers again as in section 2.2.
+
 3 Column slice
 ==============
 
@@ -128,13 +142,58 @@ registers. An offer is eligible when it has credit and room, when the column
 is free, and, for a follower, when the last offer of its tile and VC at this
 slice was granted. After a decision that grants a packet of length L in cycle
 d, the column is busy and the slice grants nothing in cycles d + 1 to
-d + L - 1. Among the eligible offers the slice grants round robin over the
-eight tiles, starting from the tile after the one granted last. Every term of
-eligibility is taken from the state at the start of the cycle, and the credit
-return of that cycle is its only bypass. A grant takes the length from the
-credit count and adds it to ``used``. Every offer that is not granted is
-refused, including every offer in a busy cycle. A refused offer sets the
-refusal flag of its tile and VC, and a granted one clears it.
+d + L - 1. Every term of eligibility is taken from the state at the start of
+the cycle, and the credit return of that cycle is its only bypass. A grant
+takes the length from the credit count and adds it to ``used``. Every offer
+that is not granted is refused, including every offer in a busy cycle. A
+refused offer sets the refusal flag of its tile and VC, and a granted one
+clears it.
+
+The choice among the eligible offers follows the state of the column, which
+is kept in the registers given in the table below.
+
+=============  =====  =====================================================
+Register       Bits   Contents
+=============  =====  =====================================================
+``holder``     3      The tile granted last
+``turn``       4      Grants of the holder's turn, saturated at 8
+``waiting``    8      Tiles refused here since their last grant here
+``age``        8 x 8  Cycles since each waiting tile's first refusal,
+                      saturated at 255
+``deferred``   32     Tile and VC refused here for credit, with the port
+                      (3 bits each), until a return to that port and VC
+=============  =====  =====================================================
+
+A tile is marked waiting when an offer of it that is not a refused follower
+is refused, for whatever reason, and its age then counts every cycle. The
+mark and the age are cleared when the slice grants the tile. A tile counts
+as a waiter when it is waiting and none of its VCs is deferred here. With k
+waiters and A the largest age among them, the column is tight when
+A + 36 k is at least 176. The slice grants as follows, in order:
+
+1. The holder, when its offer is eligible and the column is not tight, or
+   when its turn has fewer than 8 grants.
+2. When the column is tight, the oldest waiter, when its offer is eligible,
+   and otherwise no offer. Waiters of equal age are taken round robin.
+3. A waiter, round robin, when one has an eligible offer.
+4. Any eligible offer, round robin.
+
+Round robin starts from the tile after the one granted last. The slice
+forms ``tight`` and the set of oldest waiters in registers, from the state
+at the start of the cycle before, so that they stay off the path from the
+offers to the grant. A grant to the holder adds one to its turn. A grant to another tile makes it the holder,
+with a turn of 1 when it was waiting and of 8 when it was not. An offer alone
+at a column with no waiter is granted by rule 1 or 4 whatever the state of
+the other registers, so the first branch of a lone packet keeps the latency
+of section 1.
+
+The first rule keeps a tile on a column for its whole run of branches while
+no waiter's wait comes near the limit, so a tile that arrives at a column
+held by another waits for the end of that run and then follows it from
+column to column. Started at random, the tiles fall into step in this way
+within a few rotations (section 3.7). The second rule bounds every wait: it
+serves the waiters oldest first, one turn of at most 8 grants each, once
+their ages leave 36 cycles for each of them before the limit.
 
 3.4 Steering
 ------------
@@ -174,13 +233,96 @@ VC of a grant is not sent back. The grant stage knows it from the record of
 its own offer two cycles earlier and drives ``credit_grant_vc`` from that
 record, beside the tile.
 
-3.7 Fairness
-------------
+Each slice also drives a ``defer`` bit and a ``wake`` bit for each tile from
+registers, ORed over the slices in the same way. ``defer`` is high with a
+refusal when the offer's credit count did not cover its length, and is read
+by the grant stage only with that offer's result. ``wake`` is high in the
+cycle after a credit return reaches a count on which one of the tile's VCs
+is deferred at this slice, and that record is then cleared. Because credits
+are conserved, a count below a packet's length has flits of its port and VC
+downstream, and each of them returns a credit unless the downstream holds
+it back.
 
-The round robin chooses only among the offers present in a free cycle. A
-tile whose offers reach a column only in the cycles in which the column is
-busy with another tile's back-to-back run is therefore refused until that run
-ends. A run lasts only as long as its tile has requests to that column.
+3.7 Fairness and waits
+----------------------
+
+A request waits from the cycle in which it is at the head of its queue with
+credit and room for its port to the decision that grants it. The bound on
+that wait is derived below, with a tile offering each of its VCs at least
+once in 12 cycles when it has no grant (four VCs, offers paced by at most 3
+cycles).
+
+* The grant stage offers the request within 16 cycles: 12 for the other VCs,
+  3 for a refusal still in flight, and 1 for a wake after a credit return.
+* Its first refusal marks the tile waiting. Once the column is tight, the
+  waiters are served oldest first, each in at most one turn of 8 three-flit
+  grants, 24 cycles, after the oldest waiter's next offer, at most 12 cycles
+  later. A waiter of rank r is therefore granted within 36 (r + 1) cycles,
+  and the column turns tight at the latest when the oldest age reaches
+  176 - 36 k. No waiter's age passes 176 before its grant.
+* A tile whose VC is deferred is no waiter while the credit is away, but its
+  age counts on. When the wake comes it is the oldest waiter, and it is
+  granted within 36 cycles of its offer.
+
+Each request is therefore granted within 16 + 176 + 1 = 193 cycles of being
+at the head with credit and room, for every tile and VC and whatever the
+other tiles send. The bench measures this wait at the block's pins and
+prints the longest.
+
+The deferral costs a refused VC's tile no output while the credit is away.
+A tile whose VC 0 is starved of credit therefore sends its other VCs at their
+full rate, and the VC is offered again one round trip after its credit
+comes back.
+
+A long packet on a port whose credit comes back one flit at a time, or on a
+column whose ``col_ready`` is high one cycle in four, is refused while
+shorter packets of other tiles take each returned credit or freed place.
+Its tile stays waiting, and once the column is tight (after 140 cycles for
+a single waiter) only the oldest waiter can be granted. The returned
+credits and freed places then gather for it. For room this follows from the
+rules above. For credit it holds in the cycles after each wake, while the
+tile is not deferred, so no bound is stated for that case, and the bench and
+the cycle model measure it.
+
+The cycle model of the switch (``model/cycle/switch_cycle.py``) holds the
+grant stages and slices as specified here, and reduces each tile to its
+split engine, its branch queue accounting and the cycle in which a VC's
+next packet can be split after its last branch's tail. Its figures for the block bench's traffic are
+given in the table below, with the release 1.0 arbitration (plain round
+robin) beside them, in flits per 1,000 cycles of the slowest tile over
+3,000 cycles, and waits in cycles (``make cycle-model``, which fails when a
+figure misses its target).
+
+====================================  ===============  ===============
+Case                                  Release 1.0      This arbitration
+====================================  ===============  ===============
+Virus, tiles in step                  988              988
+Virus, one tile 1 cycle late          533              981
+Virus, random start offsets, seeds    405 to 503,      948 to 967,
+1 to 16 (slowest tile, mean)          mean 461         mean 957
+Longest wait, random start offsets    292              145
+VCs 1 to 3 beside a starved VC 0      250 each         322 to 324 each
+(alone 322 to 324)
+VCs 0, 1 and 3 beside a starved       250 each         322 to 324 each
+escape VC 2
+Three-flit packets of tile 0 in       2                92
+4,000 cycles, credit one in four
+cycles, one-flit packets of seven
+tiles on the same port
+====================================  ===============  ===============
+
+Over seeds 1 to 240 the slowest tile gives 189 to 976, mean 951. In two
+seeds (158 and 185) one tile ends with its two VCs on different columns,
+each held by a tile of a train that moves in step, and sends about a fifth
+of its rate. The arbitration does not bring such a tile's VCs together.
+Three other arbitrations were run in the model first. Holder priority with
+turns of 8 grants gave 394 to 622 from random offsets, because a tile's run
+on a column in the virus is 16 grants (8 ports and 2 VCs), so two tiles
+that meet on a column share it turn by turn and stay out of step. Turns of
+16 grants gave 948 to 967, but a waiter could then wait 7 x 48 cycles.
+Serving waiters oldest first, one grant each once a wait passes 48 cycles,
+gave 414 to 967, since several tiles that meet on a column then leave it
+together and meet again on the next.
 
 4 Resets and clock gating
 =========================
@@ -273,24 +415,34 @@ Slice pipeline        ``u_switch.g_column[*].u_slice.o_*``,                  The
                       ``u_switch.g_column[*].u_slice.return_*``,             the returns are qualified by their valid
                       ``u_switch.g_column[*].u_slice.taken_*``,              bits.
                       ``u_switch.g_column[*].u_slice.grant_q``,
+                      ``u_switch.g_column[*].u_slice.defer_q``,
+                      ``u_switch.g_column[*].u_slice.wake_q``,
                       ``u_switch.g_column[*].u_slice.refused``,
                       ``u_switch.g_column[*].u_slice.used``,
                       ``u_switch.g_column[*].u_slice.reserve``
 Slice arbitration     ``u_switch.g_column[*].u_slice.busy``,                 The busy count is 2 bits and the overflow
                       ``u_switch.g_column[*].u_slice.priority_mask``,        flag 1, each with its own enable. The
-                      ``u_switch.g_column[*].u_slice.overflow_flag``         round-robin mask is 8 bits, loaded at
-                                                                             each grant, an enable that the
-                                                                             arbitration gives at the end of the
+                      ``u_switch.g_column[*].u_slice.overflow_flag``,        round-robin mask, the holder and the turn
+                      ``u_switch.g_column[*].u_slice.holder``,               load at each grant, an enable that the
+                      ``u_switch.g_column[*].u_slice.turn``                  arbitration gives at the end of the
                                                                              cycle.
+Slice waiting tiles   ``u_switch.g_column[*].u_slice.waiting``,              The waiting marks, the ages, the deferred
+                      ``u_switch.g_column[*].u_slice.age``,                  records, ``tight`` and the oldest waiters
+                      ``u_switch.g_column[*].u_slice.deferred``,             load in every cycle. Each deferred port
+                      ``u_switch.g_column[*].u_slice.deferred_port``,        is 3 bits with its own enable.
+                      ``u_switch.g_column[*].u_slice.tight``,
+                      ``u_switch.g_column[*].u_slice.oldest``
 Column buffer         ``u_switch.g_column[*].u_slice.u_buffer.*``            The pointers load in every cycle. The
                                                                              valid bit is 1 bit, loaded whenever the
                                                                              output register may load.
 Request queue state   ``u_switch.g_tile[*].u_grant_stage.g_vc[*].*``         The count, flight count, tail, candidate
                                                                              place and retry flag load in every
-                                                                             cycle. The last tag is 1 bit for each
-                                                                             VC with its own enable.
+                                                                             cycle, as does the deferral. The last
+                                                                             tag is 1 bit for each VC with its own
+                                                                             enable.
 Offers in flight      ``u_switch.g_tile[*].u_grant_stage.flight_*``,         They load in every cycle, as the record
-                      ``u_switch.g_tile[*].u_grant_stage.result_*``          of the offers of the last three cycles.
+                      ``u_switch.g_tile[*].u_grant_stage.result_*``,         of the offers of the last three cycles
+                      ``u_switch.g_tile[*].u_grant_stage.wake``              and the slices' wakes.
 Grant stage control   ``u_switch.g_tile[*].u_grant_stage.last_vc``,          The round-robin pointer and the pace
                       ``u_switch.g_tile[*].u_grant_stage.pace``,             count are 2 bits and the error flag 1,
                       ``u_switch.g_tile[*].u_grant_stage.error_flag``        each with its own enable.
