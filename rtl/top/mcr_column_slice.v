@@ -17,6 +17,8 @@ module mcr_column_slice #(
     input  [15:0]    offer_length,
     input  [7:0]     offer_follows,
     output [7:0]     grant,
+    output [7:0]     defer,
+    output [7:0]     wake,
 
     // column input, merged from the eight switch input registers
     input            column_valid,
@@ -107,6 +109,16 @@ module mcr_column_slice #(
     // mask of the tiles above it.
     reg [7:0]  priority_mask;
 
+    // Holder and waiting tiles
+    reg [7:0]  holder;
+    reg [3:0]  turn;
+    reg [7:0]  waiting;
+    reg [7:0]  age [0:7];
+    reg [31:0] deferred;
+    reg [2:0]  deferred_port [0:31];
+    reg        tight;
+    reg [7:0]  oldest;
+
     // -----------------------------------------------------------------------
     // Eligibility
     // -----------------------------------------------------------------------
@@ -168,6 +180,8 @@ module mcr_column_slice #(
     assign room[3] = (used_now <= COLUMN_DEPTH - 3);
 
     wire [7:0]  eligible;
+    wire [7:0]  credit_short;
+    wire [7:0]  follower_refused;
 
     genvar t;
 
@@ -182,7 +196,9 @@ module mcr_column_slice #(
             wire room_ok   = room[length];
             wire follow_ok = ~o_follows[t] | ~denied[vc];
 
-            assign eligible[t] = o_valid[t] & credit_ok & room_ok & column_free & follow_ok;
+            assign eligible[t]         = o_valid[t] & credit_ok & room_ok & column_free & follow_ok;
+            assign credit_short[t]     = o_valid[t] & follow_ok & ~credit_ok;
+            assign follower_refused[t] = o_valid[t] & ~follow_ok;
         end
     endgenerate
 
@@ -190,10 +206,31 @@ module mcr_column_slice #(
     // Arbitration
     // -----------------------------------------------------------------------
 
-    wire [7:0] upper      = eligible & priority_mask;
-    wire [7:0] pick_from  = (upper != 8'd0) ? upper : eligible;
+    // A tile with a VC deferred here does not count as a waiter until the
+    // credit that it waits for comes back.
+    wire [7:0] deferred_tile;
+
+    genvar d;
+
+    generate
+        for (d = 0; d < 8; d = d + 1) begin : g_deferred_tile
+            assign deferred_tile[d] = |deferred[4*d+3:4*d];
+        end
+    endgenerate
+
+    wire [7:0] waiter = waiting & ~deferred_tile;
+
+    wire holder_first = ((holder & eligible) != 8'd0) & (~tight | (turn < 4'd8));
+    wire [7:0] waiter_eligible = eligible & waiter;
+
+    wire [7:0] candidates = holder_first ? (holder & eligible) :
+                            tight ? (eligible & oldest) :
+                            (waiter_eligible != 8'd0) ? waiter_eligible : eligible;
+
+    wire [7:0] upper      = candidates & priority_mask;
+    wire [7:0] pick_from  = (upper != 8'd0) ? upper : candidates;
     wire [7:0] winner_bit = pick_from & ~(pick_from - 8'd1);
-    wire       granting   = (eligible != 8'd0);
+    wire       granting   = (candidates != 8'd0);
 
     // Fields of the winner, taken through its one-hot select
     reg [1:0] win_vc;
@@ -216,16 +253,20 @@ module mcr_column_slice #(
     wire [4:0] win_index = {win_port, win_vc};
 
     reg [7:0] grant_q;
+    reg [7:0] defer_q;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             grant_q <= 8'd0;
+            defer_q <= 8'd0;
         end else begin
             grant_q <= winner_bit;
+            defer_q <= credit_short;
         end
     end
 
     assign grant = grant_q;
+    assign defer = defer_q;
 
     // refusal flags
     wire [31:0] refused_next;
@@ -367,6 +408,133 @@ module mcr_column_slice #(
             priority_mask <= 8'hFF;
         end else if (granting) begin
             priority_mask <= ~({winner_bit[6:0], 1'b0} - 8'd1);
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Holder, waiting tiles and deferred VCs
+    // -----------------------------------------------------------------------
+
+    wire [7:0] marked      = o_valid & ~winner_bit & ~follower_refused;
+    wire       holder_won  = ((winner_bit & holder) != 8'd0);
+    wire       waiter_won  = ((winner_bit & waiting) != 8'd0);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            holder <= 8'h80;
+            turn   <= 4'd8;
+        end else if (granting) begin
+            holder <= winner_bit;
+            if (holder_won) begin
+                turn <= (turn == 4'd8) ? turn : turn + 4'd1;
+            end else begin
+                turn <= waiter_won ? 4'd1 : 4'd8;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            waiting <= 8'd0;
+        end else begin
+            waiting <= (waiting | marked) & ~winner_bit;
+        end
+    end
+
+    genvar a;
+
+    generate
+        for (a = 0; a < 8; a = a + 1) begin : g_age
+            always @(posedge clk) begin
+                if (!rst_n || winner_bit[a] || !waiting[a]) begin
+                    age[a] <= 8'd0;
+                end else if (age[a] != 8'd255) begin
+                    age[a] <= age[a] + 8'd1;
+                end
+            end
+        end
+    endgenerate
+
+    // A record per tile and VC refused here for credit, cleared by the next
+    // return to its port and VC, which wakes the tile.
+    wire [31:0] deferred_clear;
+
+    genvar r;
+
+    generate
+        for (r = 0; r < 32; r = r + 1) begin : g_deferred
+            wire [1:0] vc  = r[1:0];
+            wire       set = credit_short[r/4] & (o_vc[2*(r/4)+1:2*(r/4)] == vc);
+
+            assign deferred_clear[r] = deferred[r] & return_valid & (return_index == {deferred_port[r], vc});
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    deferred[r]      <= 1'b0;
+                    deferred_port[r] <= 3'd0;
+                end else begin
+                    deferred[r] <= set | (deferred[r] & ~deferred_clear[r]);
+                    if (set) begin
+                        deferred_port[r] <= o_port[3*(r/4)+2:3*(r/4)];
+                    end
+                end
+            end
+        end
+    endgenerate
+
+    reg [7:0] wake_q;
+
+    integer e;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            wake_q <= 8'd0;
+        end else begin
+            for (e = 0; e < 8; e = e + 1) begin
+                wake_q[e] <= |deferred_clear[4*e+:4];
+            end
+        end
+    end
+
+    assign wake = wake_q;
+
+    // The column is tight when the oldest waiter's age leaves less than 36
+    // cycles for each waiter before 176. Both terms are registered, so they
+    // follow the waiting tiles one cycle late.
+    reg [3:0] waiters;
+    reg [7:0] age_max;
+
+    integer q;
+
+    always @(*) begin
+        waiters = 4'd0;
+        age_max = 8'd0;
+        for (q = 0; q < 8; q = q + 1) begin
+            waiters = waiters + {3'd0, waiter[q]};
+            if (waiter[q] && age[q] > age_max) begin
+                age_max = age[q];
+            end
+        end
+    end
+
+    integer o;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            tight  <= 1'b0;
+            oldest <= 8'd0;
+        end else begin
+            case (waiters)
+                4'd0:    tight <= 1'b0;
+                4'd1:    tight <= (age_max >= 8'd140);
+                4'd2:    tight <= (age_max >= 8'd104);
+                4'd3:    tight <= (age_max >= 8'd68);
+                4'd4:    tight <= (age_max >= 8'd32);
+                default: tight <= 1'b1;
+            endcase
+            for (o = 0; o < 8; o = o + 1) begin
+                oldest[o] <= waiter[o] & (age[o] == age_max);
+            end
         end
     end
 

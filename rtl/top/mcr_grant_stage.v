@@ -20,8 +20,10 @@ module mcr_grant_stage (
     output [1:0]  offer_length,
     output        offer_follows,
 
-    // grant from the column slices, ORed over the columns
+    // grant, deferral and wake from the column slices, ORed over the columns
     input         grant_in,
+    input         defer_in,
+    input         wake_in,
     output [1:0]  grant_vc,
 
     // route queue push
@@ -37,6 +39,8 @@ module mcr_grant_stage (
 
     reg       result_valid;
     reg       result_granted;
+    reg       result_defer;
+    reg       wake;
     reg [1:0] result_vc;
     reg [2:0] result_column;
 
@@ -69,6 +73,7 @@ module mcr_grant_stage (
             reg [1:0]  tail;
             reg [1:0]  candidate_place;
             reg        retrying;
+            reg        deferring;
             reg        last_tag;
             wire [7:0] entry [0:3];
 
@@ -127,7 +132,7 @@ module mcr_grant_stage (
 
             // A refusal that arrives in this cycle stops the VC at once, as
             // if it had been applied before the choice.
-            assign candidate[v] = paced & ~retrying & ~refused_now[v] & ({1'b0, flight_q} < count_q) & (f != 2'd3) & ((f == 2'd0) | same_back);
+            assign candidate[v] = paced & ~retrying & ~deferring & ~refused_now[v] & ({1'b0, flight_q} < count_q) & (f != 2'd3) & ((f == 2'd0) | same_back);
 
             wire [1:0] flight_next = flight_q + {1'b0, offer_select[v]} - {1'b0, result_select[v]};
 
@@ -138,6 +143,7 @@ module mcr_grant_stage (
                     tail            <= 2'd0;
                     candidate_place <= 2'd0;
                     retrying        <= 1'b0;
+                    deferring       <= 1'b0;
                     last_tag        <= 1'b0;
                 end else begin
                     count_q         <= count_q + {2'd0, push} - {2'd0, pop[v]};
@@ -145,6 +151,9 @@ module mcr_grant_stage (
                     tail            <= tail + {1'b0, push};
                     candidate_place <= candidate_place + {1'b0, offer_select[v]} - {1'b0, refused_now[v]};
                     retrying        <= (retrying | refused_now[v]) & (flight_next != 2'd0);
+                    // A refusal for credit holds the VC back until a slice
+                    // wakes the tile, and a wake in the same cycle wins.
+                    deferring       <= (deferring | (refused_now[v] & result_defer)) & ~wake;
                     if (request_valid[v]) begin
                         last_tag <= request_tag[v];
                     end
@@ -214,6 +223,8 @@ module mcr_grant_stage (
             flight_column_2 <= 3'd0;
             result_valid    <= 1'b0;
             result_granted  <= 1'b0;
+            result_defer    <= 1'b0;
+            wake            <= 1'b0;
             result_vc       <= 2'd0;
             result_column   <= 3'd0;
         end else begin
@@ -225,6 +236,8 @@ module mcr_grant_stage (
             flight_column_2 <= flight_column_1;
             result_valid    <= flight_valid_2;
             result_granted  <= flight_valid_2 & grant_in;
+            result_defer    <= flight_valid_2 & defer_in;
+            wake            <= wake_in;
             result_vc       <= flight_vc_2;
             result_column   <= flight_column_2;
         end

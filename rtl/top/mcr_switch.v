@@ -52,8 +52,10 @@ module mcr_switch (
     wire [15:0]   offer_length;
     wire [7:0]    offer_follows;
 
-    // grants of the slices, by column and then tile
+    // grants, deferrals and wakes of the slices, by column and then tile
     wire [63:0]   grant;
+    wire [63:0]   defer;
+    wire [63:0]   wake;
 
     // switch input registers, target column by tile
     wire [63:0]   switch_target;
@@ -70,9 +72,13 @@ module mcr_switch (
     generate
         for (t = 0; t < 8; t = t + 1) begin : g_tile
             wire [7:0] grant_bits;
+            wire [7:0] defer_bits;
+            wire [7:0] wake_bits;
 
             for (c = 0; c < 8; c = c + 1) begin : g_column
                 assign grant_bits[c] = grant[8*c+t];
+                assign defer_bits[c] = defer[8*c+t];
+                assign wake_bits[c]  = wake[8*c+t];
             end
 
             // The grant bits of the eight slices are ORed on their way to
@@ -96,6 +102,8 @@ module mcr_switch (
                 .offer_length   (offer_length[2*t+1:2*t]),
                 .offer_follows  (offer_follows[t]),
                 .grant_in       (grant_valid[t]),
+                .defer_in       (|defer_bits),
+                .wake_in        (|wake_bits),
                 .grant_vc       (grant_vc[2*t+1:2*t]),
                 .route_push     (route_push),
                 .route_column   (route_column),
@@ -190,6 +198,8 @@ module mcr_switch (
                 .offer_length    (offer_length),
                 .offer_follows   (offer_follows),
                 .grant           (grant[8*c+7:8*c]),
+                .defer           (defer[8*c+7:8*c]),
+                .wake            (wake[8*c+7:8*c]),
                 .column_valid    (part_valid[c/2]),
                 .column_flit     (part_flit[131*(c/2)+:131]),
                 .credit_valid    (credit_valid[c]),
