@@ -264,7 +264,7 @@ Route queue             8       8 entries of the granted branches'    34 each
 Switch input register   8       Registers the tile's flit and its     139 each
                                 one-hot column target, in the route
                                 queue
-Column slice            8       32 credit counts, 8 offer registers,  697 each
+Column slice            8       32 credit counts, 8 offer registers,  609 each
                                 arbiter with holder, turns, waiting
                                 ages and deferred VCs, column merge,
                                 pointers and tags of a FIFO of

@@ -155,45 +155,51 @@ is kept in the registers given in the table below.
 =============  =====  =====================================================
 Register       Bits   Contents
 =============  =====  =====================================================
-``holder``     3      The tile granted last
-``turn``       4      Grants of the holder's turn, saturated at 8
+``holder``     8      The tile granted last, one-hot
+``turn``       2      Grants of the holder's turn, 1 or 2
 ``waiting``    8      Tiles refused here since their last grant here
-``age``        8 x 8  Cycles since each waiting tile's first refusal,
-                      saturated at 255
-``deferred``   32     Tile and VC refused here for credit, with the port
-                      (3 bits each), until a return to that port and VC
+``age``        8 x 6  Time since each waiting tile's first refusal, in
+                      steps of 4 cycles, saturated at 63
+``tick``       2      Steps of the ages
+``short``      8 x 7  For each tile refused here for credit: the port and
+                      VC, a valid bit and an any bit
+``tight``      1      The column is tight
+``oldest``     8      The oldest waiter, one-hot
 =============  =====  =====================================================
 
 A tile is marked waiting when an offer of it that is not a refused follower
-is refused, for whatever reason, and its age then counts every cycle. The
-mark and the age are cleared when the slice grants the tile. A tile counts
-as a waiter when it is waiting and none of its VCs is deferred here. With k
-waiters and A the largest age among them, the column is tight when
-A + 36 k is at least 176. The slice grants as follows, in order:
+is refused, for whatever reason, and its age then counts in steps of 4
+cycles. The mark and the age are cleared when the slice grants the tile. A
+tile counts as a waiter when it is waiting and has no valid ``short``
+record. With k waiters and A the largest age among them, the column is tight
+when 4 A + 21 k is at least 152, that is when A reaches 33, 28, 23, 17, 12, 7,
+2 or 0 for k from 1 to 8. The oldest waiter is the one with the largest age,
+and the lowest tile among equal ages. The slice grants as follows, in order:
 
 1. The holder, when its offer is eligible and the column is not tight, or
-   when its turn has fewer than 8 grants.
+   when its turn has 1 grant.
 2. When the column is tight, the oldest waiter, when its offer is eligible,
-   and otherwise no offer. Waiters of equal age are taken round robin.
+   and otherwise no offer.
 3. A waiter, round robin, when one has an eligible offer.
 4. Any eligible offer, round robin.
 
 Round robin starts from the tile after the one granted last. The slice
-forms ``tight`` and the set of oldest waiters in registers, from the state
-at the start of the cycle before, so that they stay off the path from the
-offers to the grant. A grant to the holder adds one to its turn. A grant to another tile makes it the holder,
-with a turn of 1 when it was waiting and of 8 when it was not. An offer alone
-at a column with no waiter is granted by rule 1 or 4 whatever the state of
-the other registers, so the first branch of a lone packet keeps the latency
-of section 1.
+forms ``tight`` and ``oldest`` in registers, from the state at the start of
+the cycle before, so that they stay off the path from the offers to the
+grant. A grant to the holder sets its turn to 2. A grant to another tile
+makes it the holder, with a turn of 1 when it was waiting and of 2 when it
+was not. An offer alone at a column with no waiter is granted by rule 1 or 4
+whatever the state of the other registers, so the first branch of a lone
+packet keeps the latency of section 1.
 
 The first rule keeps a tile on a column for its whole run of branches while
 no waiter's wait comes near the limit, so a tile that arrives at a column
 held by another waits for the end of that run and then follows it from
 column to column. Started at random, the tiles fall into step in this way
 within a few rotations (section 3.7). The second rule bounds every wait: it
-serves the waiters oldest first, one turn of at most 8 grants each, once
-their ages leave 36 cycles for each of them before the limit.
+serves the waiters oldest first, one turn of at most 2 grants each, once
+their ages leave 21 cycles for each of them, and for the holder's last
+turn, before the limit.
 
 3.4 Steering
 ------------
@@ -236,35 +242,43 @@ record, beside the tile.
 Each slice also drives a ``defer`` bit and a ``wake`` bit for each tile from
 registers, ORed over the slices in the same way. ``defer`` is high with a
 refusal when the offer's credit count did not cover its length, and is read
-by the grant stage only with that offer's result. ``wake`` is high in the
-cycle after a credit return reaches a count on which one of the tile's VCs
-is deferred at this slice, and that record is then cleared. Because credits
-are conserved, a count below a packet's length has flits of its port and VC
-downstream, and each of them returns a credit unless the downstream holds
-it back.
+by the grant stage only with that offer's result. The refusal also writes
+the tile's ``short`` record with the offer's port and VC. If the record
+already held another port and VC that was not cleared in that cycle, its
+any bit is set. ``wake`` is high in the cycle after a credit return reaches
+the record's port and VC, or any count when the any bit is set, and the
+record is then cleared. A tile with two VCs refused for credit at one slice
+is therefore woken by the first return to either, and a VC woken early is
+refused and deferred again. Because credits are conserved, a count below a
+packet's length has flits of its port and VC downstream, and each of them
+returns a credit unless the downstream holds it back.
 
 3.7 Fairness and waits
 ----------------------
 
 A request waits from the cycle in which it is at the head of its queue with
 credit and room for its port to the decision that grants it. The bound on
-that wait is derived below, with a tile offering each of its VCs at least
-once in 12 cycles when it has no grant (four VCs, offers paced by at most 3
-cycles).
+that wait is derived below. A tile that is not granted offers each VC that
+has a candidate at least once in 15 cycles: a refused VC is held until the
+results of its followers are in, at most 6 cycles after its offer, and the
+other three VCs take at most 3 cycles an offer.
 
-* The grant stage offers the request within 16 cycles: 12 for the other VCs,
-  3 for a refusal still in flight, and 1 for a wake after a credit return.
-* Its first refusal marks the tile waiting. Once the column is tight, the
-  waiters are served oldest first, each in at most one turn of 8 three-flit
-  grants, 24 cycles, after the oldest waiter's next offer, at most 12 cycles
-  later. A waiter of rank r is therefore granted within 36 (r + 1) cycles,
-  and the column turns tight at the latest when the oldest age reaches
-  176 - 36 k. No waiter's age passes 176 before its grant.
+* The grant stage offers the request within 16 cycles of the start: 12 for
+  the other VCs and 3 for a refusal still in flight, or 3 for a wake after
+  the credit return that covered it.
+* Its first refusal marks the tile waiting. The column turns tight by the
+  time the oldest age reaches 152 - 21 k + 3 cycles (ages count in steps of
+  4), and one cycle later with the registers. From then on, the holder ends
+  its turn within 2 grants, and the waiters are served oldest first, each
+  within 15 cycles of the previous turn for its next offer and 6 cycles for
+  its turn of 2 grants. A waiter of rank r is therefore granted within
+  6 + 21 (r + 1) cycles, and no waiter's age passes 152 + 3 + 1 + 6 = 162
+  cycles before its grant, whatever k.
 * A tile whose VC is deferred is no waiter while the credit is away, but its
   age counts on. When the wake comes it is the oldest waiter, and it is
-  granted within 36 cycles of its offer.
+  granted within 27 cycles of its next offer.
 
-Each request is therefore granted within 16 + 176 + 1 = 193 cycles of being
+Each request is therefore granted within 16 + 162 + 1 = 179 cycles of being
 at the head with credit and room, for every tile and VC and whatever the
 other tiles send. The bench measures this wait at the block's pins and
 prints the longest.
@@ -298,30 +312,35 @@ Case                                  Release 1.0      This arbitration
 ====================================  ===============  ===============
 Virus, tiles in step                  988              988
 Virus, one tile 1 cycle late          533              981
-Virus, random start offsets, seeds    405 to 503,      948 to 967,
-1 to 16 (slowest tile, mean)          mean 461         mean 957
-Longest wait, random start offsets    292              145
+Virus, random start offsets, seeds    405 to 503,      948 to 971,
+1 to 16 (slowest tile, mean)          mean 461         mean 958
+Longest wait, random start offsets    292              142
 VCs 1 to 3 beside a starved VC 0      250 each         322 to 324 each
 (alone 322 to 324)
 VCs 0, 1 and 3 beside a starved       250 each         322 to 324 each
 escape VC 2
-Three-flit packets of tile 0 in       2                92
+Three-flit packets of tile 0 in       2                51
 4,000 cycles, credit one in four
 cycles, one-flit packets of seven
 tiles on the same port
+The same with ``col_ready`` high one  2                75
+cycle in four, one-flit packets to
+the column's other ports
 ====================================  ===============  ===============
 
-Over seeds 1 to 240 the slowest tile gives 189 to 976, mean 951. In two
-seeds (158 and 185) one tile ends with its two VCs on different columns,
-each held by a tile of a train that moves in step, and sends about a fifth
-of its rate. The arbitration does not bring such a tile's VCs together.
+Over seeds 1 to 240 the slowest tile gives 310 to 976, mean 953, and the
+longest wait is 142 cycles. In two seeds (158 and 185) one tile ends with
+its two VCs on different columns, each held by a tile of a train that moves
+in step, and sends about a third of its rate. The arbitration does not bring
+such a tile's VCs together.
+
 Three other arbitrations were run in the model first. Holder priority with
 turns of 8 grants gave 394 to 622 from random offsets, because a tile's run
 on a column in the virus is 16 grants (8 ports and 2 VCs), so two tiles
 that meet on a column share it turn by turn and stay out of step. Turns of
 16 grants gave 948 to 967, but a waiter could then wait 7 x 48 cycles.
 Serving waiters oldest first, one grant each once a wait passes 48 cycles,
-gave 414 to 967, since several tiles that meet on a column then leave it
+gave 425 to 967, since several tiles that meet on a column then leave it
 together and meet again on the next.
 
 4 Resets and clock gating
@@ -426,11 +445,11 @@ Slice arbitration     ``u_switch.g_column[*].u_slice.busy``,                 The
                       ``u_switch.g_column[*].u_slice.holder``,               load at each grant, an enable that the
                       ``u_switch.g_column[*].u_slice.turn``                  arbitration gives at the end of the
                                                                              cycle.
-Slice waiting tiles   ``u_switch.g_column[*].u_slice.waiting``,              The waiting marks, the ages, the deferred
-                      ``u_switch.g_column[*].u_slice.age``,                  records, ``tight`` and the oldest waiters
-                      ``u_switch.g_column[*].u_slice.deferred``,             load in every cycle. Each deferred port
-                      ``u_switch.g_column[*].u_slice.deferred_port``,        is 3 bits with its own enable.
-                      ``u_switch.g_column[*].u_slice.tight``,
+Slice waiting tiles   ``u_switch.g_column[*].u_slice.waiting``,              The waiting marks, the ages, the step
+                      ``u_switch.g_column[*].u_slice.age``,                  count, ``tight`` and the oldest waiter
+                      ``u_switch.g_column[*].u_slice.tick``,                 load in every cycle. Each tile's record
+                      ``u_switch.g_column[*].u_slice.short_*``,              of a credit refusal is 7 bits, loaded at
+                      ``u_switch.g_column[*].u_slice.tight``,                the refusal or the wake.
                       ``u_switch.g_column[*].u_slice.oldest``
 Column buffer         ``u_switch.g_column[*].u_slice.u_buffer.*``            The pointers load in every cycle. The
                                                                              valid bit is 1 bit, loaded whenever the

@@ -155,7 +155,8 @@ class Slice:
         self.turn = 0
         self.reserve = getattr(Slice, "reserve_default", 24)
         self.overdue_after = getattr(Slice, "overdue_default", 24)
-        self.credit_wait = [[False] * TILES for _ in range(32)]
+        self.short = [None] * TILES
+        self.tick = 0
         self.buffer = []
         self.out = None
         self.arrivals = {}
@@ -196,6 +197,7 @@ class Slice:
                 self.refused[t][o["vc"]] = False
             else:
                 self.refused[t][o["vc"]] = True
+        waiting_before = list(self.waiting)
         if self.arbitration != "round_robin":
             for t, kind in kinds.items():
                 if t != winner and kind in ("busy", "lost", "room", "credit"):
@@ -208,15 +210,19 @@ class Slice:
             else:
                 self.holder = winner
                 self.run = 1
-                self.turn = 1 if self.waiting[winner] else self.hold_limit
+                self.turn = 1 if waiting_before[winner] else self.hold_limit
             self.waiting[winner] = False
+        # Ages count in steps of 4 cycles, saturated at 63
         for t in range(TILES):
-            self.age[t] = min(self.age[t] + 1, 255) if self.waiting[t] else 0
+            if t == winner or not waiting_before[t]:
+                self.age[t] = 0
+            elif self.tick == 3:
+                self.age[t] = min(self.age[t] + 1, 63)
+        self.tick = (self.tick + 1) % 4
         return winner, kinds
 
     def waiters(self):
-        return [t for t in range(TILES) if self.waiting[t]
-                and not any(self.credit_wait[i][t] for i in range(32))]
+        return [t for t in range(TILES) if self.waiting[t] and self.short[t] is None]
 
     def register_tight(self):
         waiters = self.waiters()
@@ -224,8 +230,13 @@ class Slice:
         oldest = []
         if waiters:
             best = max(self.age[t] for t in waiters)
-            tight = best + self.reserve * len(waiters) >= self.overdue_after
-            oldest = [t for t in waiters if self.age[t] == best]
+            if self.arbitration == "tight":
+                # Ages in steps of 4 cycles against 155 - 21 k
+                tight = 4 * best >= self.overdue_after - self.reserve * len(waiters) - 3
+                oldest = [min(t for t in waiters if self.age[t] == best)]
+            else:
+                tight = best + self.reserve * len(waiters) >= self.overdue_after
+                oldest = [t for t in waiters if self.age[t] == best]
         return tight, oldest
 
     def choose(self, eligible):
@@ -317,9 +328,10 @@ class Block:
                 s.credit[index] += 1
                 if self.wake:
                     for t in range(TILES):
-                        if s.credit_wait[index][t]:
-                            s.credit_wait[index][t] = False
-                            self.wake_pipe.append((cycle + 2, t))
+                        record = s.short[t]
+                        if record is not None and (record[1] or record[0] == index):
+                            s.short[t] = None
+                            self.wake_pipe.append((cycle + 3, t))
             s.returns = [r for r in s.returns if r[0] != cycle]
 
         # Slices decide on the offers registered in the previous cycle
@@ -341,7 +353,10 @@ class Block:
             for t, kind in kinds.items():
                 if kind == "credit" and self.wake:
                     o = s.offers[t]
-                    s.credit_wait[o["port"] * VCS + o["vc"]][t] = True
+                    index = o["port"] * VCS + o["vc"]
+                    record = s.short[t]
+                    other = record is not None and (record[1] or record[0] != index)
+                    s.short[t] = (index, other)
                     self.defer_pipe.append((cycle + 2, t, o["vc"]))
         self.last_grants = grants
 
@@ -564,9 +579,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--arbitration", default="tight",
                         choices=["round_robin", "turns", "oldest", "tight"])
-    parser.add_argument("--limit", type=int, default=176)
-    parser.add_argument("--reserve", type=int, default=36)
-    parser.add_argument("--turn", type=int, default=8)
+    parser.add_argument("--limit", type=int, default=155)
+    parser.add_argument("--reserve", type=int, default=21)
+    parser.add_argument("--turn", type=int, default=2)
     parser.add_argument("--seeds", type=int, default=16)
     parser.add_argument("--check", action="store_true",
                         help="fail when a figure misses the top microarchitecture's targets")

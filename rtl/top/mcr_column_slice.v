@@ -111,11 +111,10 @@ module mcr_column_slice #(
 
     // Holder and waiting tiles
     reg [7:0]  holder;
-    reg [3:0]  turn;
+    reg [1:0]  turn;
     reg [7:0]  waiting;
-    reg [7:0]  age [0:7];
-    reg [31:0] deferred;
-    reg [2:0]  deferred_port [0:31];
+    reg [1:0]  tick;
+    reg [5:0]  age [0:7];
     reg        tight;
     reg [7:0]  oldest;
 
@@ -208,19 +207,11 @@ module mcr_column_slice #(
 
     // A tile with a VC deferred here does not count as a waiter until the
     // credit that it waits for comes back.
-    wire [7:0] deferred_tile;
-
-    genvar d;
-
-    generate
-        for (d = 0; d < 8; d = d + 1) begin : g_deferred_tile
-            assign deferred_tile[d] = |deferred[4*d+3:4*d];
-        end
-    endgenerate
+    wire [7:0] deferred_tile = short_valid;
 
     wire [7:0] waiter = waiting & ~deferred_tile;
 
-    wire holder_first = ((holder & eligible) != 8'd0) & (~tight | (turn < 4'd8));
+    wire holder_first = ((holder & eligible) != 8'd0) & (~tight | (turn < 2'd2));
     wire [7:0] waiter_eligible = eligible & waiter;
 
     wire [7:0] candidates = holder_first ? (holder & eligible) :
@@ -422,13 +413,13 @@ module mcr_column_slice #(
     always @(posedge clk) begin
         if (!rst_n) begin
             holder <= 8'h80;
-            turn   <= 4'd8;
+            turn   <= 2'd2;
         end else if (granting) begin
             holder <= winner_bit;
             if (holder_won) begin
-                turn <= (turn == 4'd8) ? turn : turn + 4'd1;
+                turn <= 2'd2;
             end else begin
-                turn <= waiter_won ? 4'd1 : 4'd8;
+                turn <= waiter_won ? 2'd1 : 2'd2;
             end
         end
     end
@@ -441,42 +432,60 @@ module mcr_column_slice #(
         end
     end
 
+    // Ages count in steps of 4 cycles
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            tick <= 2'd0;
+        end else begin
+            tick <= tick + 2'd1;
+        end
+    end
+
     genvar a;
 
     generate
         for (a = 0; a < 8; a = a + 1) begin : g_age
             always @(posedge clk) begin
                 if (!rst_n || winner_bit[a] || !waiting[a]) begin
-                    age[a] <= 8'd0;
-                end else if (age[a] != 8'd255) begin
-                    age[a] <= age[a] + 8'd1;
+                    age[a] <= 6'd0;
+                end else if (tick == 2'd3 && age[a] != 6'd63) begin
+                    age[a] <= age[a] + 6'd1;
                 end
             end
         end
     endgenerate
 
-    // A record per tile and VC refused here for credit, cleared by the next
-    // return to its port and VC, which wakes the tile.
-    wire [31:0] deferred_clear;
+    // A record per tile refused here for credit: the port and VC, cleared by
+    // a return to it, which wakes the tile. A second port and VC of the same
+    // tile turns the record into one that any return clears.
+    reg [7:0] short_valid;
+    reg [4:0] short_index [0:7];
+    reg [7:0] short_any;
+
+    wire [7:0] woken;
 
     genvar r;
 
     generate
-        for (r = 0; r < 32; r = r + 1) begin : g_deferred
-            wire [1:0] vc  = r[1:0];
-            wire       set = credit_short[r/4] & (o_vc[2*(r/4)+1:2*(r/4)] == vc);
+        for (r = 0; r < 8; r = r + 1) begin : g_short
+            wire [4:0] index = {o_port[3*r+:3], o_vc[2*r+:2]};
+            wire       same  = (short_index[r] == return_index);
+            wire       other = short_valid[r] & ~woken[r] & (short_any[r] | (short_index[r] != index));
 
-            assign deferred_clear[r] = deferred[r] & return_valid & (return_index == {deferred_port[r], vc});
+            assign woken[r] = short_valid[r] & return_valid & (short_any[r] | same);
 
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    deferred[r]      <= 1'b0;
-                    deferred_port[r] <= 3'd0;
-                end else begin
-                    deferred[r] <= set | (deferred[r] & ~deferred_clear[r]);
-                    if (set) begin
-                        deferred_port[r] <= o_port[3*(r/4)+2:3*(r/4)];
-                    end
+                    short_valid[r] <= 1'b0;
+                    short_index[r] <= 5'd0;
+                    short_any[r]   <= 1'b0;
+                end else if (credit_short[r]) begin
+                    short_valid[r] <= 1'b1;
+                    short_index[r] <= index;
+                    short_any[r]   <= other;
+                end else if (woken[r]) begin
+                    short_valid[r] <= 1'b0;
+                    short_any[r]   <= 1'b0;
                 end
             end
         end
@@ -484,40 +493,38 @@ module mcr_column_slice #(
 
     reg [7:0] wake_q;
 
-    integer e;
-
     always @(posedge clk) begin
         if (!rst_n) begin
             wake_q <= 8'd0;
         end else begin
-            for (e = 0; e < 8; e = e + 1) begin
-                wake_q[e] <= |deferred_clear[4*e+:4];
-            end
+            wake_q <= woken;
         end
     end
 
     assign wake = wake_q;
 
-    // The column is tight when the oldest waiter's age leaves less than 36
-    // cycles for each waiter before 176. Both terms are registered, so they
-    // follow the waiting tiles one cycle late.
+    // The column is tight when the oldest waiter's age leaves less than 21
+    // cycles for each waiter before 155. Both terms are registered, so they
+    // follow the waiting tiles one cycle late. Equal ages go to the lower
+    // tile.
     reg [3:0] waiters;
-    reg [7:0] age_max;
+    reg [5:0] age_max;
+    reg [7:0] age_first;
 
     integer q;
 
     always @(*) begin
-        waiters = 4'd0;
-        age_max = 8'd0;
-        for (q = 0; q < 8; q = q + 1) begin
+        waiters   = 4'd0;
+        age_max   = 6'd0;
+        age_first = 8'd0;
+        for (q = 7; q >= 0; q = q - 1) begin
             waiters = waiters + {3'd0, waiter[q]};
-            if (waiter[q] && age[q] > age_max) begin
-                age_max = age[q];
+            if (waiter[q] && (age[q] >= age_max)) begin
+                age_max   = age[q];
+                age_first = 8'd1 << q;
             end
         end
     end
-
-    integer o;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -526,15 +533,16 @@ module mcr_column_slice #(
         end else begin
             case (waiters)
                 4'd0:    tight <= 1'b0;
-                4'd1:    tight <= (age_max >= 8'd140);
-                4'd2:    tight <= (age_max >= 8'd104);
-                4'd3:    tight <= (age_max >= 8'd68);
-                4'd4:    tight <= (age_max >= 8'd32);
+                4'd1:    tight <= (age_max >= 6'd33);
+                4'd2:    tight <= (age_max >= 6'd28);
+                4'd3:    tight <= (age_max >= 6'd23);
+                4'd4:    tight <= (age_max >= 6'd17);
+                4'd5:    tight <= (age_max >= 6'd12);
+                4'd6:    tight <= (age_max >= 6'd7);
+                4'd7:    tight <= (age_max >= 6'd2);
                 default: tight <= 1'b1;
             endcase
-            for (o = 0; o < 8; o = o + 1) begin
-                oldest[o] <= waiter[o] & (age[o] == age_max);
-            end
+            oldest <= age_first;
         end
     end
 
