@@ -26,7 +26,9 @@ rows S15 to S19 come from a review of that change. Rows S20 to S22 come
 from the block's layouts and sign-off runs (run records of the block
 layout to GDS and sign-off). Rows 14 to 18 come from a review of the plan
 for the top's switch in a third of M6, which was tried in runs P23 to P25
-and not adopted (Brezice-MCR specification, section 11.5).
+and not adopted (Brezice-MCR specification, section 11.5). Rows 19 to 23
+come from a review of the plan for the switch's arbitration that answers
+rows S9 and S10.
 
 In the last column, "tile" and "block" name runs of the tile and block
 testbenches, and "model" names a protocol model run by ``make model``. The
@@ -187,26 +189,28 @@ S8    Trial synthesis of the top    Major     A packet is split only after  Bloc
       arrival at the column was               FIFO with one writer a
       not known.                              cycle. Latency L + 9 at the
                                               block.
-S9    With S8's plain round robin   Major     Open. Holder priority for at  Block ``virus`` (990,
-      a running holder had the                most 8 grants in a row with   tiles in lockstep); block
-      lowest priority, and a                  retries aligned to a          bench run ``virus`` with
-      refused tile retried in the             modulo-3 phase gave 1,000 in  ``+start_offsets``, seeds
-      same phase as the holder's              every case of that model,     1 to 8: 377 to 475, mean
-      grants. In a cycle model of             but the Murphi cycle model    424 (slowest tile, random
-      the block's virus one tile              then found a waiting tile     offsets within a rotation
-      starting 1 cycle late gave              starved, which a turn of the  of 384 cycles)
-      889 flits per 1,000 cycles,             slice in one phase after 8
-      random start offsets 533 to             grants cures. Not yet in the
-      800.                                    RTL, which keeps the plain
-                                              round robin.
-S10   A refused offer reserves the  Major     Open. Letting a refused VC    Block ``starved``; block
-      tile's output for L cycles,             yield to the others for up    bench run ``vc_starved``,
-      so one VC starved of credit             to 12 cycles starved it       seed 1: VC 1 at 456
-      held the other VCs to 3                 behind its own tile's pacing  beside a starved VC 0
-      flits in 6 cycles.                      in the Murphi cycle model     (751 alone), VCs 1 to 3
-                                              unless that pacing also       at 749 (984 alone)
-                                              holds back. Not yet in the
-                                              RTL.
+S9    With S8's plain round robin   Major     Holder priority while the     Block run of random start
+      a running holder had the                column is not tight, so a     offsets (16 seeds, at
+      lowest priority, and a                  tile waits for a run to end   least 900), virus with one
+      refused tile retried in the             and then follows it. Waiting  tile 1 cycle late, cycle
+      same phase as the holder's              tiles age, and near the wait  model (top
+      grants. In a cycle model of             limit the waiters are served  microarchitecture, section
+      the block's virus one tile              oldest first in turns of 2    3.7)
+      starting 1 cycle late gave              grants (top
+      889 flits per 1,000 cycles,             microarchitecture, section
+      random start offsets 533 to             3.3). Turns of 8 grants and
+      800.                                    oldest-first service were
+                                              tried in the cycle model and
+                                              failed (section 3.7).
+S10   A refused offer reserves the  Major     A VC refused for credit is    Block starved-VC runs with
+      tile's output for L cycles,             deferred until the slice      VC 0 and with VC 2
+      so one VC starved of credit             wakes its tile on a return    starved, cycle model
+      held the other VCs to 3                 to the port and VC (top
+      flits in 6 cycles.                      microarchitecture, sections
+                                              2.3 and 3.6). A yield of a
+                                              fixed time was rejected: at
+                                              95% it outlasts the wait
+                                              bound.
 S11   With the link interleaving    Major     None in the design, because   Tile ``latency`` with the
       two VCs flit by flit, a                 a branch is scheduled only    tail held back
       packet's tail came 4 cycles             once its packet is complete.
@@ -315,6 +319,41 @@ S22   The top's own static drop at  Major     M8 and M9 pairs of 1.8 um     Bloc
       wire count cannot read a                no worse than -288.6 ps and
       placed database.                        -141.6 ns, cut counts from
                                               the guides.
+19    A wait bound stated per       Major     The bound is per request,     Protocol model's wait
+      offer: a VC refused for                 from the head of its queue    property, the bench's
+      credit that then yields                 with credit and room to its   longest wait in every run
+      makes no offer, so an escape            grant, 195 cycles derived     (goal of 200), directed
+      VC whose credit has returned            (top microarchitecture,       case of an escape head
+      could wait behind minimal               section 3.7). A deferred VC   beside a minimal VC
+      traffic of its own tile                 is woken by the return.       refused every time
+      while the bound still held.
+20    With one credit returned      Major     A refused tile stays waiting  Bench cases of credit
+      every four cycles the                   and ages, and once the        returned one in four
+      same-cycle bypass handed                column is tight only the      cycles and ``col_ready``
+      each return to a one-flit               oldest waiter is granted, so  high one cycle in four,
+      offer and a three-flit                  freed places and, after a     cycle model
+      packet never gathered its               wake, returned credits
+      credit, and the same with               gather for it.
+      the buffer's room at
+      ``col_ready`` one cycle in
+      four.
+21    The starved-VC run returned   Major     Credit returned in the        Block starved-VC runs
+      the credit only after the               middle of the window under
+      other VCs had drained, the              load, the next grant within
+      figure summed three VCs,                200 cycles, 95% for each
+      and only a minimal VC was               VC, run with VC 0 and with
+      starved.                                escape VC 2 starved.
+22    New arbitration state (a      Major     An offer alone at a column    Block latency of a lone
+      holder count, a turn, a                 with no waiter is granted at  packet after a holder run,
+      retry hold) could outlast               once whatever the state       a turn, a credit refusal
+      the idle gap before a lone              (rules 1 and 4 of top         and a core reset
+      packet, and its header                  microarchitecture, section
+      reached the column in cycle             3.3).
+      15 against 12.
+23    The wait bound had no         Minor     A ceiling of 200 cycles. A    Goal on the bench's
+      number, and a design that               miss of it or of the per-VC   longest wait in the
+      starved a VC was not a                  figure fails an attempt.      project's sign-off
+      failed attempt.                                                       configuration
 ====  ============================  ========  ============================  ==========================
 
 The state of each row on the built design is given in the table below. A

@@ -81,7 +81,11 @@ flight until then. Results come back in the order of the offers. For VC v
 with f offers in flight, the candidate is queue entry f. It may be offered
 with ``follows`` at 0 only when f is 0. It may be offered with ``follows`` at
 1 when f is 1 or 2 and entry f has the same column as entry f - 1. Among the
-VCs with a candidate the grant stage chooses round robin.
+VCs with a candidate the grant stage chooses round robin, except that a
+candidate to the column of the tile's last grant goes first. The preference
+never passes over the VC whose turn it is twice in a row. It keeps a tile's
+VCs on one column, so that a tile does not hold two columns at half rate
+each while one of its VCs waits.
 
 After an offer of length L in cycle n, the grant stage makes no offer in
 cycles n + 1 to n + L - 1, for any VC, whether the offer is granted or not.
@@ -158,9 +162,9 @@ Register       Bits   Contents
 ``holder``     8      The tile granted last, one-hot
 ``turn``       2      Grants of the holder's turn, 1 or 2
 ``waiting``    8      Tiles refused here since their last grant here
-``age``        8 x 6  Time since each waiting tile's first refusal, in
-                      steps of 4 cycles, saturated at 63
-``tick``       2      Steps of the ages
+``age``        8 x 4  Time since each waiting tile's first refusal, in
+                      steps of 16 cycles, saturated at 15
+``tick``       4      Steps of the ages
 ``short``      8 x 7  For each tile refused here for credit: the port and
                       VC, a valid bit and an any bit
 ``tight``      1      The column is tight
@@ -168,12 +172,13 @@ Register       Bits   Contents
 =============  =====  =====================================================
 
 A tile is marked waiting when an offer of it that is not a refused follower
-is refused, for whatever reason, and its age then counts in steps of 4
+is refused, for whatever reason, and its age then counts in steps of 16
 cycles. The mark and the age are cleared when the slice grants the tile. A
 tile counts as a waiter when it is waiting and has no valid ``short``
 record. With k waiters and A the largest age among them, the column is tight
-when 4 A + 21 k is at least 152, that is when A reaches 33, 28, 23, 17, 12, 7,
-2 or 0 for k from 1 to 8. The oldest waiter is the one with the largest age,
+when A reaches 8, 7, 5, 4, 3, 1, 0 or 0 for k from 1 to 8. These steps leave
+21 cycles for each waiter, and for the holder's last turn, within the wait
+limit of section 3.7. The oldest waiter is the one with the largest age,
 and the lowest tile among equal ages. The slice grants as follows, in order:
 
 1. The holder, when its offer is eligible and the column is not tight, or
@@ -259,26 +264,32 @@ returns a credit unless the downstream holds it back.
 A request waits from the cycle in which it is at the head of its queue with
 credit and room for its port to the decision that grants it. The bound on
 that wait is derived below. A tile that is not granted offers each VC that
-has a candidate at least once in 15 cycles: a refused VC is held until the
-results of its followers are in, at most 6 cycles after its offer, and the
-other three VCs take at most 3 cycles an offer.
+has a candidate at least once in 15 cycles: the other three VCs take at most
+3 cycles an offer, the preference for the last grant's column passes over
+the VC once at most, and a refused VC is held until the results of its
+followers are in, at most 6 cycles after its offer, which those offers
+cover.
 
-* The grant stage offers the request within 16 cycles of the start: 12 for
-  the other VCs and 3 for a refusal still in flight, or 3 for a wake after
-  the credit return that covered it.
-* Its first refusal marks the tile waiting. The column turns tight by the
-  time the oldest age reaches 152 - 21 k + 3 cycles (ages count in steps of
-  4), and one cycle later with the registers. From then on, the holder ends
-  its turn within 2 grants, and the waiters are served oldest first, each
-  within 15 cycles of the previous turn for its next offer and 6 cycles for
-  its turn of 2 grants. A waiter of rank r is therefore granted within
-  6 + 21 (r + 1) cycles, and no waiter's age passes 152 + 3 + 1 + 6 = 162
-  cycles before its grant, whatever k.
+* The grant stage offers the request within 18 cycles of the start: 15 for
+  the other VCs, or 3 for a wake after the credit return that covered it
+  and then 15.
+* Its first refusal marks the tile waiting. Take a waiter with m - 1
+  waiters at least as old as itself. With k waiters, k at least m, the
+  column turns tight at the latest 16 T + 16 cycles after their first
+  refusal, T being the step for m or less, counting the step count and the
+  register, or 1 cycle after where that step is 0. From then on, the holder
+  ends its turn within 2 grants, 6 cycles, and the waiters are served
+  oldest first, each within 15 cycles of the previous turn for its next
+  offer and 6 cycles for its turn of 2 grants. The waiter is therefore
+  granted within 6 + 21 m cycles of the column turning tight, at an age of
+  at most 16 T + 22 + 21 m cycles, or 7 + 21 m where T is 0: 171, 176, 165,
+  170, 175, 164, 154 and 175 cycles for m from 1 to 8. Younger waiters that
+  arrive later are served after it and do not delay it.
 * A tile whose VC is deferred is no waiter while the credit is away, but its
   age counts on. When the wake comes it is the oldest waiter, and it is
   granted within 27 cycles of its next offer.
 
-Each request is therefore granted within 16 + 162 + 1 = 179 cycles of being
+Each request is therefore granted within 18 + 176 + 1 = 195 cycles of being
 at the head with credit and room, for every tile and VC and whatever the
 other tiles send. The bench measures this wait at the block's pins and
 prints the longest.

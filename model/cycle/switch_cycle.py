@@ -23,6 +23,9 @@ COLUMN_DEPTH = 8
 BRANCH_DEPTH = 8
 ROUND_TRIP = 3
 
+# Age, in steps of 16 cycles, at which k waiters make a column tight
+TIGHT_AGE = {1: 8, 2: 7, 3: 5, 4: 4, 5: 3, 6: 1, 7: 0, 8: 0}
+
 # Cycles from a packet's last branch tail on branch_* to the first split of
 # the VC's next packet (link credit, sender, link register, split choice)
 NEXT_PACKET = 0
@@ -102,6 +105,8 @@ class GrantStage:
         self.deferring = [0] * VCS
         self.last_vc = VCS - 1
         self.pace = 0
+        self.last_column = 0
+        self.skipped = False
         self.pipe = [None, None]
         self.result = None
 
@@ -212,13 +217,13 @@ class Slice:
                 self.run = 1
                 self.turn = 1 if waiting_before[winner] else self.hold_limit
             self.waiting[winner] = False
-        # Ages count in steps of 4 cycles, saturated at 63
+        # Ages count in steps of 16 cycles, saturated at 15
         for t in range(TILES):
             if t == winner or not waiting_before[t]:
                 self.age[t] = 0
-            elif self.tick == 3:
-                self.age[t] = min(self.age[t] + 1, 63)
-        self.tick = (self.tick + 1) % 4
+            elif self.tick == 15:
+                self.age[t] = min(self.age[t] + 1, 15)
+        self.tick = (self.tick + 1) % 16
         return winner, kinds
 
     def waiters(self):
@@ -231,8 +236,7 @@ class Slice:
         if waiters:
             best = max(self.age[t] for t in waiters)
             if self.arbitration == "tight":
-                # Ages in steps of 4 cycles against 155 - 21 k
-                tight = 4 * best >= self.overdue_after - self.reserve * len(waiters) - 3
+                tight = best >= TIGHT_AGE[len(waiters)]
                 oldest = [min(t for t in waiters if self.age[t] == best)]
             else:
                 tight = best + self.reserve * len(waiters) >= self.overdue_after
@@ -398,6 +402,18 @@ class Block:
                     if candidates[v][0]:
                         chosen = v
                         break
+
+                # A candidate to the column of the last grant goes first,
+                # but never twice in a row over the VC whose turn it is
+                if self.arbitration == "tight" and not g.skipped:
+                    for step in range(1, VCS + 1):
+                        v = (g.last_vc + step) % VCS
+                        if candidates[v][0] and g.queue[v][g.place[v]]["column"] == g.last_column:
+                            g.skipped = v != chosen
+                            chosen = v
+                            break
+                else:
+                    g.skipped = False
             offer = None
             if chosen is not None:
                 f = candidates[chosen][1]
@@ -425,6 +441,7 @@ class Block:
                 if g.deferring[v]:
                     g.deferring[v] -= 1
             if result and result["granted"]:
+                g.last_column = result["offer"]["column"]
                 v = result["vc"]
                 head = g.queue[v].pop(0)
                 g.place[v] -= 1

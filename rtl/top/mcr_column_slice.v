@@ -113,8 +113,8 @@ module mcr_column_slice #(
     reg [7:0]  holder;
     reg [1:0]  turn;
     reg [7:0]  waiting;
-    reg [1:0]  tick;
-    reg [5:0]  age [0:7];
+    reg [3:0]  tick;
+    reg [3:0]  age [0:7];
     reg        tight;
     reg [7:0]  oldest;
 
@@ -432,12 +432,12 @@ module mcr_column_slice #(
         end
     end
 
-    // Ages count in steps of 4 cycles
+    // Ages count in steps of 16 cycles
     always @(posedge clk) begin
         if (!rst_n) begin
-            tick <= 2'd0;
+            tick <= 4'd0;
         end else begin
-            tick <= tick + 2'd1;
+            tick <= tick + 4'd1;
         end
     end
 
@@ -447,17 +447,18 @@ module mcr_column_slice #(
         for (a = 0; a < 8; a = a + 1) begin : g_age
             always @(posedge clk) begin
                 if (!rst_n || winner_bit[a] || !waiting[a]) begin
-                    age[a] <= 6'd0;
-                end else if (tick == 2'd3 && age[a] != 6'd63) begin
-                    age[a] <= age[a] + 6'd1;
+                    age[a] <= 4'd0;
+                end else if (tick == 4'd15 && age[a] != 4'd15) begin
+                    age[a] <= age[a] + 4'd1;
                 end
             end
         end
     endgenerate
 
     // A record per tile refused here for credit: the port and VC, cleared by
-    // a return to it, which wakes the tile. A second port and VC of the same
-    // tile turns the record into one that any return clears.
+    // a return to it, which wakes the tile. A second refusal for credit while
+    // the record stands, which only another VC of the tile can make, turns
+    // it into one that any return clears.
     reg [7:0] short_valid;
     reg [4:0] short_index [0:7];
     reg [7:0] short_any;
@@ -470,7 +471,6 @@ module mcr_column_slice #(
         for (r = 0; r < 8; r = r + 1) begin : g_short
             wire [4:0] index = {o_port[3*r+:3], o_vc[2*r+:2]};
             wire       same  = (short_index[r] == return_index);
-            wire       other = short_valid[r] & ~woken[r] & (short_any[r] | (short_index[r] != index));
 
             assign woken[r] = short_valid[r] & return_valid & (short_any[r] | same);
 
@@ -482,7 +482,7 @@ module mcr_column_slice #(
                 end else if (credit_short[r]) begin
                     short_valid[r] <= 1'b1;
                     short_index[r] <= index;
-                    short_any[r]   <= other;
+                    short_any[r]   <= short_valid[r] & ~woken[r];
                 end else if (woken[r]) begin
                     short_valid[r] <= 1'b0;
                     short_any[r]   <= 1'b0;
@@ -503,19 +503,19 @@ module mcr_column_slice #(
 
     assign wake = wake_q;
 
-    // The column is tight when the oldest waiter's age leaves less than 21
-    // cycles for each waiter before 155. Both terms are registered, so they
-    // follow the waiting tiles one cycle late. Equal ages go to the lower
-    // tile.
+    // The column is tight when the oldest waiter's age reaches the step
+    // that leaves 21 cycles for each waiter, and for the holder's last turn,
+    // within the wait limit. Both terms are registered, so they follow the
+    // waiting tiles one cycle late. Equal ages go to the lower tile.
     reg [3:0] waiters;
-    reg [5:0] age_max;
+    reg [3:0] age_max;
     reg [7:0] age_first;
 
     integer q;
 
     always @(*) begin
         waiters   = 4'd0;
-        age_max   = 6'd0;
+        age_max   = 4'd0;
         age_first = 8'd0;
         for (q = 7; q >= 0; q = q - 1) begin
             waiters = waiters + {3'd0, waiter[q]};
@@ -533,13 +533,12 @@ module mcr_column_slice #(
         end else begin
             case (waiters)
                 4'd0:    tight <= 1'b0;
-                4'd1:    tight <= (age_max >= 6'd33);
-                4'd2:    tight <= (age_max >= 6'd28);
-                4'd3:    tight <= (age_max >= 6'd23);
-                4'd4:    tight <= (age_max >= 6'd17);
-                4'd5:    tight <= (age_max >= 6'd12);
-                4'd6:    tight <= (age_max >= 6'd7);
-                4'd7:    tight <= (age_max >= 6'd2);
+                4'd1:    tight <= (age_max >= 4'd8);
+                4'd2:    tight <= (age_max >= 4'd7);
+                4'd3:    tight <= (age_max >= 4'd5);
+                4'd4:    tight <= (age_max >= 4'd4);
+                4'd5:    tight <= (age_max >= 4'd3);
+                4'd6:    tight <= (age_max >= 4'd1);
                 default: tight <= 1'b1;
             endcase
             oldest <= age_first;

@@ -167,10 +167,29 @@ module mcr_grant_stage (
     // -----------------------------------------------------------------------
 
     reg [1:0] last_vc;
+    reg [2:0] last_column;
+    reg       skipped;
+
+    // A VC whose candidate goes to the column of the tile's last grant is
+    // taken first, which keeps the tile's VCs on one column, but never twice
+    // in a row over the VC whose turn it is.
+    wire [3:0] same_column;
+
+    genvar s;
+
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : g_same_column
+            assign same_column[s] = candidate[s] & (candidate_entry[s][7:5] == last_column);
+        end
+    endgenerate
+
+    wire [3:0] preferred = ((same_column != 4'd0) && !skipped) ? same_column : candidate;
 
     wire [1:0] start   = last_vc + 2'd1;
-    wire [3:0] rotated = (start == 2'd0) ? candidate : (start == 2'd1) ? {candidate[0], candidate[3:1]} : (start == 2'd2) ? {candidate[1:0], candidate[3:2]} : {candidate[2:0], candidate[3]};
+    wire [3:0] rotated = (start == 2'd0) ? preferred : (start == 2'd1) ? {preferred[0], preferred[3:1]} : (start == 2'd2) ? {preferred[1:0], preferred[3:2]} : {preferred[2:0], preferred[3]};
+    wire [3:0] turn    = (start == 2'd0) ? candidate : (start == 2'd1) ? {candidate[0], candidate[3:1]} : (start == 2'd2) ? {candidate[1:0], candidate[3:2]} : {candidate[2:0], candidate[3]};
     wire [1:0] pick    = rotated[0] ? 2'd0 : rotated[1] ? 2'd1 : rotated[2] ? 2'd2 : 2'd3;
+    wire [1:0] first   = turn[0] ? 2'd0 : turn[1] ? 2'd1 : turn[2] ? 2'd2 : 2'd3;
     wire       any     = |rotated;
     wire [1:0] chosen  = start + pick;
 
@@ -187,8 +206,18 @@ module mcr_grant_stage (
     always @(posedge clk) begin
         if (!rst_n) begin
             last_vc <= 2'd3;
+            skipped <= 1'b0;
         end else if (any) begin
             last_vc <= chosen;
+            skipped <= (pick != first);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            last_column <= 3'd0;
+        end else if (result_valid && result_granted) begin
+            last_column <= result_column;
         end
     end
 
