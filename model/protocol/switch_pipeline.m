@@ -23,11 +23,30 @@ const
   ROUTE_DEPTH:    6;
   ARRIVAL_DELAY:  3;     -- cycle after a decision to its header at the column
   SCRIPT_LENGTH:  3;     -- requests per tile and VC
-  SCENARIOS:      4;
+  SCENARIOS:      6;
+  RUNS:           17;
+  FIRST_RUN:      0;
+  LAST_RUN:       15;     -- run 16 alone in its own check
   STALL_LIMIT:    12;
   RETRY_FROM_HEAD: true;  -- false in a fault run
   PACE_OFFERS:    true;   -- false in a fault run
   CHECK_BUSY:     true;   -- false in the fault run
+
+  -- Slice arbitration, scaled from the block's turn of 8 grants, reserve
+  -- of 36 cycles and limit of 176. A tile offers each VC at least once in
+  -- OFFER_PERIOD cycles, and a turn lasts TURN_GRANTS longest packets.
+  TURN_GRANTS:    2;
+  OFFER_PERIOD:   VCS * MAX_LENGTH;
+  WAIT_RESERVE:   TURN_GRANTS * MAX_LENGTH + OFFER_PERIOD;
+  TIGHT_LIMIT:    TILES * WAIT_RESERVE;
+  AGE_MAX:        TIGHT_LIMIT - WAIT_RESERVE;
+  OFFER_WAIT:     OFFER_PERIOD + 3 + 1;
+  WAIT_BOUND:     OFFER_WAIT + TIGHT_LIMIT + 1;
+  PACE_PERIOD:    4;      -- a paced receiver takes and returns once in four
+  TIGHT_RULE:     true;   -- false in a fault run
+  HOLDER_TURNS:   true;   -- false in a fault run
+  SEND_WAKE:      true;   -- false in a fault run
+  DEFER_REFUSALS: true;   -- false in a fault run
 
 type
   tile_t:         0..TILES-1;
@@ -46,9 +65,14 @@ type
   script_index:   0..SCRIPT_LENGTH-1;
   script_count:   0..SCRIPT_LENGTH;
   scenario_t:     0..SCENARIOS-1;
+  run_t:          0..RUNS-1;
   pace_t:         0..MAX_LENGTH-1;
   due_t:          0..ARRIVAL_DELAY+MAX_LENGTH-1;
   stall_t:        0..STALL_LIMIT;
+  turn_t:         1..TURN_GRANTS;
+  age_t:          0..AGE_MAX;
+  wait_t:         1..WAIT_BOUND;
+  phase_t:        0..PACE_PERIOD-1;
   request_code:   0..COLUMNS*MAX_LENGTH;  -- 0 none, else code(column, length)
 
   request: record
@@ -69,6 +93,7 @@ type
     valid:   boolean;   -- an offer was decided
     vc:      vc_t;
     granted: boolean;
+    defer:   boolean;   -- refused with too little credit
   end;
 
   grant_pins: record
@@ -122,6 +147,8 @@ type
 var
   scenario:        scenario_t;
   starved:         boolean;
+  paced:           boolean;
+  phase:           phase_t;
 
   -- tiles
   issued:          array [tile_t] of array [vc_t] of script_count;
@@ -137,6 +164,8 @@ var
   expect_tag:      array [tile_t] of array [vc_t] of boolean;
   in_flight:       array [tile_t] of array [vc_t] of offer_count;
   retrying:        array [tile_t] of array [vc_t] of boolean;
+  deferral:        array [tile_t] of array [vc_t] of boolean;
+  wake_in:         array [tile_t] of boolean;
   pace:            array [tile_t] of pace_t;
   last_vc:         array [tile_t] of vc_t;
   offers:          array [tile_t] of offer;
@@ -152,7 +181,13 @@ var
   used:            array [column_t] of used_t;
   places:          array [column_t] of array [place_t] of place;
   busy:            array [column_t] of pace_t;
-  last_grant:      array [column_t] of tile_t;
+  holder:          array [column_t] of tile_t;
+  turn:            array [column_t] of turn_t;
+  waiting:         array [column_t] of array [tile_t] of boolean;
+  age:             array [column_t] of array [tile_t] of age_t;
+  elder:           array [column_t] of 0..TILES;   -- first of two waiting
+  deferred:        array [column_t] of array [tile_t] of array [vc_t] of boolean;
+  wake:            array [column_t] of array [tile_t] of boolean;
   refused:         array [column_t] of array [tile_t] of array [vc_t] of boolean;
   output:          array [column_t] of column_flit;
 
@@ -163,6 +198,7 @@ var
   delivered:       array [tile_t] of array [vc_t] of array [script_index] of boolean;
 
   stall:           stall_t;
+  wait:            array [tile_t] of array [vc_t] of wait_t;
 
 -- ===========================================================================
 -- Scenarios
@@ -203,6 +239,20 @@ begin
     return (i = 0 ? code(1, 1) : 0);
   end;
 
+  -- a run of one-flit packets that never ends, holding a column
+  if s = 4 then
+    if t = 0 & v = ESCAPE then return (i < 2 ? code(0, LONG) : 0); end;
+    if t = 1 & v = MINIMAL then return code(0, 1); end;
+    return 0;
+  end;
+
+  -- the same run on the escape VC, sharing its credit with the other tile
+  if s = 5 then
+    if t = 0 then return (i = 0 ? code(0, LONG) : 0); end;
+    if v = ESCAPE then return code(0, 1); end;
+    return 0;
+  end;
+
   -- both tiles alternating columns
   if t = 0 & v = MINIMAL then
     return (i = 0 ? code(0, 1) : (i = 1 ? code(1, LONG) : 0));
@@ -224,8 +274,18 @@ begin
   return (script(scenario, t, v, i) - 1) % MAX_LENGTH + 1;
 end;
 
+-- A repeating VC raises its first request for ever. Its requests all
+-- count as request 0, and only their flits are checked at the column.
+function repeating(t: tile_t; v: vc_t): boolean;
+begin
+  return t = 1 & ((scenario = 4 & v = MINIMAL) | (scenario = 5 & v = ESCAPE));
+end;
+
 function script_done(t: tile_t; v: vc_t): boolean;
 begin
+  if repeating(t, v) then
+    return false;
+  end;
   if issued[t][v] = SCRIPT_LENGTH then
     return true;
   end;
@@ -277,27 +337,132 @@ begin
   return BRANCH_DEPTH - entries > (v = MINIMAL & escape_entries(t) = 0 ? 1 : 0);
 end;
 
+-- The credit count with the return of this cycle covers the length.
+function has_credit(c: column_t; v: vc_t; l: length_t): boolean;
+var count: 0..CREDIT_INIT+1;
+begin
+  count := credit[c][v];
+  if credit_return[c].valid & credit_return[c].vc = v then
+    count := count + 1;
+  end;
+  return count >= l;
+end;
+
 function eligible(c: column_t; t: tile_t): boolean;
 var o: offer;
-    count: 0..CREDIT_INIT+1;
 begin
   o := offers[t];
   if !o.valid | o.column != c then
     return false;
   end;
-  count := credit[c][o.vc];
-  if credit_return[c].valid & credit_return[c].vc = o.vc then
-    count := count + 1;
-  end;
-  return count >= o.length
+  return has_credit(c, o.vc, o.length)
          & used[c] + o.length <= COLUMN_DEPTH
          & (busy[c] = 0 | !CHECK_BUSY)
          & (!o.follows | !refused[c][t][o.vc]);
 end;
 
-function other_tile(t: tile_t): tile_t;
+-- A waiting tile none of whose VCs is deferred at the slice
+function is_waiter(c: column_t; t: tile_t): boolean;
 begin
-  return (t = 0 ? 1 : 0);
+  return waiting[c][t] & forall w: vc_t do !deferred[c][t][w] end;
+end;
+
+function tight(c: column_t): boolean;
+var k: 0..TILES;
+    oldest: age_t;
+begin
+  k := 0;
+  oldest := 0;
+  for t: tile_t do
+    if is_waiter(c, t) then
+      k := k + 1;
+      if age[c][t] > oldest then
+        oldest := age[c][t];
+      end;
+    end;
+  end;
+  return TIGHT_RULE & k > 0 & oldest + WAIT_RESERVE * k >= TIGHT_LIMIT;
+end;
+
+-- Rules 1 to 4 of the slice, on the state at the start of the cycle.
+-- TILES stands for no grant. Round robin starts after the holder.
+function choose(c: column_t): 0..TILES;
+var h: tile_t;
+    first: tile_t;
+    oldest: 0..TILES;
+    is_tight: boolean;
+begin
+  h := holder[c];
+  first := (h = TILES - 1 ? 0 : h + 1);
+  is_tight := tight(c);
+
+  -- rule 1, the holder
+  if eligible(c, h) & (!is_tight | turn[c] < TURN_GRANTS | !HOLDER_TURNS) then
+    return h;
+  end;
+
+  -- rule 2, the oldest waiter or nothing
+  if is_tight then
+    oldest := TILES;
+    for j: tile_t do
+      if is_waiter(c, (first + j) % TILES) then
+        if oldest = TILES then
+          oldest := (first + j) % TILES;
+        elsif age[c][(first + j) % TILES] > age[c][oldest]
+              | elder[c] = (first + j) % TILES then
+          oldest := (first + j) % TILES;
+        end;
+      end;
+    end;
+    if eligible(c, oldest) then
+      return oldest;
+    end;
+    return TILES;
+  end;
+
+  -- rule 3, a waiter
+  for j: tile_t do
+    if is_waiter(c, (first + j) % TILES) & eligible(c, (first + j) % TILES) then
+      return (first + j) % TILES;
+    end;
+  end;
+
+  -- rule 4, any offer
+  for j: tile_t do
+    if eligible(c, (first + j) % TILES) then
+      return (first + j) % TILES;
+    end;
+  end;
+  return TILES;
+end;
+
+-- The oldest ungranted request of a VC is queue entry g, behind the g
+-- grants whose results are still on their way to the grant stage.
+function granted_in_flight(t: tile_t; v: vc_t): 0..2;
+var g: 0..2;
+begin
+  g := 0;
+  if decisions[t].valid & decisions[t].vc = v & decisions[t].granted then
+    g := g + 1;
+  end;
+  if results[t].valid & results[t].vc = v & results[t].granted then
+    g := g + 1;
+  end;
+  return g;
+end;
+
+-- The oldest ungranted request has credit, and room too when asked.
+function head_covered(t: tile_t; v: vc_t; with_room: boolean): boolean;
+var g: 0..2;
+    r: request;
+begin
+  g := granted_in_flight(t, v);
+  if g >= queue_used[t][v] then
+    return false;
+  end;
+  r := queue[t][v][g];
+  return has_credit(r.column, v, r.length)
+         & (!with_room | used[r.column] + r.length <= COLUMN_DEPTH);
 end;
 
 function other_vc(v: vc_t): vc_t;
@@ -337,12 +502,39 @@ end;
 -- Start
 -- ===========================================================================
 
--- A starved minimal downstream never returns a credit after reset.
-ruleset s: scenario_t; starve: boolean do
+-- Scenario, starved minimal downstream and paced receivers of each run.
+-- The configuration with three-flit packets takes runs 0 to 10. Run 16
+-- is kept apart, because it fails the wait bound.
+procedure set_run(r: run_t);
+begin
+  switch r
+    case 0:  scenario := 0; starved := false; paced := false;
+    case 1:  scenario := 0; starved := true;  paced := false;
+    case 2:  scenario := 2; starved := false; paced := false;
+    case 3:  scenario := 2; starved := true;  paced := false;
+    case 4:  scenario := 4; starved := false; paced := false;
+    case 5:  scenario := 4; starved := true;  paced := false;
+    case 6:  scenario := 5; starved := false; paced := false;
+    case 7:  scenario := 5; starved := true;  paced := false;
+    case 8:  scenario := 2; starved := true;  paced := true;
+    case 9:  scenario := 4; starved := false; paced := true;
+    case 10: scenario := 5; starved := true;  paced := true;
+    case 11: scenario := 0; starved := false; paced := true;
+    case 12: scenario := 1; starved := false; paced := false;
+    case 13: scenario := 1; starved := true;  paced := false;
+    case 14: scenario := 3; starved := false; paced := false;
+    case 15: scenario := 3; starved := true;  paced := false;
+    case 16: scenario := 5; starved := false; paced := true;
+  end;
+end;
+
+-- A starved minimal downstream never returns a credit after reset. Paced
+-- receivers take a flit and return a credit at least once in four cycles.
+ruleset r: FIRST_RUN..LAST_RUN do
 startstate "reset"
 begin
-  scenario := s;
-  starved := starve;
+  set_run(r);
+  phase := 0;
   for t: tile_t do
     for v: vc_t do
       issued[t][v] := 0;
@@ -354,6 +546,8 @@ begin
       expect_tag[t][v] := true;
       in_flight[t][v] := 0;
       retrying[t][v] := false;
+      deferral[t][v] := false;
+      undefine wait[t][v];
       for i: script_index do
         delivered[t][v][i] := false;
       end;
@@ -372,9 +566,12 @@ begin
     decisions[t].valid := false;
     undefine decisions[t].vc;
     undefine decisions[t].granted;
+    undefine decisions[t].defer;
     results[t].valid := false;
     undefine results[t].vc;
     undefine results[t].granted;
+    undefine results[t].defer;
+    wake_in[t] := false;
     undefine route_queue[t];
     route_used[t] := 0;
     switch_in[t].valid := false;
@@ -392,10 +589,16 @@ begin
       clear_place(c, i);
     end;
     busy[c] := 0;
-    last_grant[c] := TILES - 1;
+    holder[c] := TILES - 1;
+    turn[c] := TURN_GRANTS;
+    elder[c] := TILES;
     for t: tile_t do
+      waiting[c][t] := false;
+      undefine age[c][t];
+      wake[c][t] := false;
       for v: vc_t do
         refused[c][t][v] := false;
+        deferred[c][t][v] := false;
       end;
     end;
     output[c].valid := false;
@@ -412,6 +615,24 @@ end;
 -- One clock cycle
 -- ===========================================================================
 
+-- Paced receivers take a flit and return a held credit in phase 0.
+function keeps_pace(ready: 0..3; give0: 0..2; give1: 0..2): boolean;
+begin
+  if !paced | phase != 0 then
+    return true;
+  end;
+  if (output[0].valid & ready % 2 = 0) | (output[1].valid & ready / 2 = 0) then
+    return false;
+  end;
+  if give0 = 0 & exists w: vc_t do held[0][w] > 0 & !vc_starved(w) end then
+    return false;
+  end;
+  if give1 = 0 & exists w: vc_t do held[1][w] > 0 & !vc_starved(w) end then
+    return false;
+  end;
+  return true;
+end;
+
 -- push: the VC on which a tile raises a request for the next cycle, 0 for
 -- none, else VC + 1. A tile splits one branch a cycle, so it raises at most
 -- one request a cycle. ready: col_ready per column. give: credit return per
@@ -424,9 +645,12 @@ rule "cycle"
   -- returns only for flits the receiver holds
   & (give0 = 0 | (held[0][give0 - 1] > 0 & !vc_starved(give0 - 1)))
   & (give1 = 0 | (held[1][give1 - 1] > 0 & !vc_starved(give1 - 1)))
-  -- push only where the tile may raise a request
+  -- push only where the tile may raise a request, and a repeating VC
+  -- whenever it may
   & (push0 = 0 | may_request(0, push0 - 1))
   & (push1 = 0 | may_request(1, push1 - 1))
+  & !exists w: vc_t do repeating(1, w) & may_request(1, w) & push1 != w + 1 end
+  & keeps_pace(ready, give0, give1)
 ==>
 var
   old_offers:    array [tile_t] of offer;
@@ -456,6 +680,10 @@ var
   cand:          array [vc_t] of boolean;
   chosen:        0..VCS;
   n:             0..ROUTE_DEPTH;
+  old_wake:      array [column_t] of array [tile_t] of boolean;
+  old_wake_in:   array [tile_t] of boolean;
+  covered:       array [tile_t] of array [vc_t] of boolean;
+  credited:      array [tile_t] of array [vc_t] of boolean;
 begin
   -- start of cycle values
   for u: tile_t do
@@ -469,6 +697,16 @@ begin
   for k: column_t do
     old_return[k] := credit_return[k];
     old_output[k] := output[k];
+    for u: tile_t do
+      old_wake[k][u] := wake[k][u];
+    end;
+  end;
+  for u: tile_t do
+    old_wake_in[u] := wake_in[u];
+    for w: vc_t do
+      credited[u][w] := paced & !vc_starved(w) & head_covered(u, w, false);
+      covered[u][w] := credited[u][w] & head_covered(u, w, true);
+    end;
   end;
   col_ready[0] := ready % 2 = 1;
   col_ready[1] := ready / 2 = 1;
@@ -500,16 +738,18 @@ begin
         if f.index != 0 then
           error "payload without a header";
         end;
-        if delivered[f.tile][v][f.id] then
-          error "branch delivered twice";
-        end;
-        if !isundefined(last_id[k][f.tile][v]) then
-          if f.id <= last_id[k][f.tile][v] then
-            error "branches of a VC out of order on the column";
+        if !repeating(f.tile, v) then
+          if delivered[f.tile][v][f.id] then
+            error "branch delivered twice";
           end;
+          if !isundefined(last_id[k][f.tile][v]) then
+            if f.id <= last_id[k][f.tile][v] then
+              error "branches of a VC out of order on the column";
+            end;
+          end;
+          last_id[k][f.tile][v] := f.id;
+          delivered[f.tile][v][f.id] := true;
         end;
-        last_id[k][f.tile][v] := f.id;
-        delivered[f.tile][v][f.id] := true;
       end;
       if f.index + 1 = f.length then
         undefine receiving[k];
@@ -529,21 +769,57 @@ begin
     new_decisions[u].valid := false;
     undefine new_decisions[u].vc;
     undefine new_decisions[u].granted;
+    undefine new_decisions[u].defer;
   end;
   for k: column_t do
-    winner[k] := TILES;
-    t := other_tile(last_grant[k]);
-    if eligible(k, t) then
-      winner[k] := t;
-    elsif eligible(k, other_tile(t)) then
-      winner[k] := other_tile(t);
+    winner[k] := choose(k);
+  end;
+
+  -- A return to a deferred count clears its record and wakes the tile.
+  -- Records set in this cycle are not cleared, because their decision
+  -- already counted this return.
+  for k: column_t do
+    for u: tile_t do
+      wake[k][u] := false;
+      if old_return[k].valid then
+        if deferred[k][u][old_return[k].vc] then
+          deferred[k][u][old_return[k].vc] := false;
+          wake[k][u] := SEND_WAKE;
+        end;
+      end;
+    end;
+  end;
+
+  -- Ages count every cycle. A refusal that is not of a refused follower
+  -- marks its tile waiting, and one without credit defers its VC here.
+  for k: column_t do
+    for u: tile_t do
+      if waiting[k][u] & age[k][u] < AGE_MAX then
+        age[k][u] := age[k][u] + 1;
+      end;
     end;
     for u: tile_t do
-      if old_offers[u].valid & old_offers[u].column = k then
+      o := old_offers[u];
+      if o.valid & o.column = k then
         new_decisions[u].valid := true;
-        new_decisions[u].vc := old_offers[u].vc;
+        new_decisions[u].vc := o.vc;
         new_decisions[u].granted := winner[k] = u;
-        refused[k][u][old_offers[u].vc] := winner[k] != u;
+        new_decisions[u].defer := DEFER_REFUSALS & winner[k] != u
+                                  & !has_credit(k, o.vc, o.length);
+        if winner[k] != u then
+          if !waiting[k][u] & !(o.follows & refused[k][u][o.vc]) then
+            waiting[k][u] := true;
+            age[k][u] := 0;
+            -- the other tile, when it was waiting before this cycle
+            if exists j: tile_t do j != u & waiting[k][j] & age[k][j] > 0 end then
+              elder[k] := 1 - u;
+            end;
+          end;
+          if new_decisions[u].defer then
+            deferred[k][u][o.vc] := true;
+          end;
+        end;
+        refused[k][u][o.vc] := winner[k] != u;
       end;
     end;
   end;
@@ -663,7 +939,17 @@ begin
       t := winner[k];
       o := old_offers[t];
       progress := true;
-      last_grant[k] := t;
+      if t = holder[k] then
+        if turn[k] < TURN_GRANTS then
+          turn[k] := turn[k] + 1;
+        end;
+      else
+        turn[k] := (waiting[k][t] ? 1 : TURN_GRANTS);
+        holder[k] := t;
+      end;
+      waiting[k][t] := false;
+      undefine age[k][t];
+      elder[k] := TILES;
       busy[k] := o.length - 1;
       if credit[k][o.vc] < o.length then
         error "credit count below zero";
@@ -698,8 +984,18 @@ begin
   -- Grant stages: result, offer, request push
   -- ---------------------------------------------------------------------
   for u: tile_t do
+    -- A wake clears every deferral of the tile, and wins over a refusal
+    -- with defer in the same cycle.
+    if old_wake_in[u] then
+      for w: vc_t do
+        deferral[u][w] := false;
+      end;
+    end;
     if old_results[u].valid then
       v := old_results[u].vc;
+      if !old_results[u].granted & old_results[u].defer & !old_wake_in[u] then
+        deferral[u][v] := true;
+      end;
       if in_flight[u][v] = 0 then
         error "result with no offer in flight";
       end;
@@ -732,7 +1028,8 @@ begin
     -- offers while the pace of the last offer runs.
     for w: vc_t do
       fv := in_flight[u][w];
-      cand[w] := !retrying[u][w] & fv < queue_used[u][w] & fv < MAX_OFFERS
+      cand[w] := !retrying[u][w] & !deferral[u][w]
+                 & fv < queue_used[u][w] & fv < MAX_OFFERS
                  & (pace[u] = 0 | !PACE_OFFERS);
       if old_results[u].valid & old_results[u].vc = w & !old_results[u].granted then
         cand[w] := false;
@@ -778,9 +1075,10 @@ begin
         end;
         expect_tag[u][w] := !expect_tag[u][w];
         n := queue_used[u][w];
-        queue[u][w][n].column := script_column(u, w, issued[u][w] - 1);
-        queue[u][w][n].length := script_length(u, w, issued[u][w] - 1);
-        queue[u][w][n].id := issued[u][w] - 1;
+        i := (repeating(u, w) ? 0 : issued[u][w] - 1);
+        queue[u][w][n].column := script_column(u, w, i);
+        queue[u][w][n].length := script_length(u, w, i);
+        queue[u][w][n].id := i;
         queue_used[u][w] := n + 1;
       end;
     end;
@@ -792,6 +1090,7 @@ begin
   for u: tile_t do
     results[u] := old_decisions[u];
     decisions[u] := new_decisions[u];
+    wake_in[u] := exists k: column_t do old_wake[k][u] end;
     tile_grant[u].valid := old_decisions[u].valid & old_decisions[u].granted;
     if tile_grant[u].valid then
       tile_grant[u].vc := old_decisions[u].vc;
@@ -825,7 +1124,11 @@ begin
       branch_out[u].data.index := 0;
       branch_out[u].data.column := script_column(u, v, granted_ids[u][v]);
       branch_out[u].data.length := script_length(u, v, granted_ids[u][v]);
-      granted_ids[u][v] := granted_ids[u][v] + 1;
+      if repeating(u, v) then
+        issued[u][v] := issued[u][v] - 1;
+      else
+        granted_ids[u][v] := granted_ids[u][v] + 1;
+      end;
       progress := true;
     elsif old_branch[u].valid then
       if old_branch[u].data.index + 1 < old_branch[u].data.length then
@@ -877,6 +1180,32 @@ begin
     stall := stall + 1;
   else
     stall := 0;
+  end;
+
+  -- ---------------------------------------------------------------------
+  -- Wait of the oldest ungranted request of each VC, from a cycle in which
+  -- it has credit and room to the decision that grants it. Room taken by
+  -- another grant does not end the wait, and credit taken does.
+  -- ---------------------------------------------------------------------
+  if paced then
+    phase := (phase + 1) % PACE_PERIOD;
+    for u: tile_t do
+      for w: vc_t do
+        if new_decisions[u].valid & new_decisions[u].vc = w
+           & new_decisions[u].granted then
+          undefine wait[u][w];
+        elsif !isundefined(wait[u][w]) & !credited[u][w] then
+          undefine wait[u][w];
+        elsif !isundefined(wait[u][w]) then
+          if wait[u][w] = WAIT_BOUND then
+            error "request not granted within the wait bound";
+          end;
+          wait[u][w] := wait[u][w] + 1;
+        elsif covered[u][w] then
+          wait[u][w] := 1;
+        end;
+      end;
+    end;
   end;
 end;
 end;
