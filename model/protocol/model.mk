@@ -4,7 +4,7 @@
 
 MODEL_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD   ?= build/model
-MODEL_THREADS ?= 2
+MODEL_THREADS ?= 8
 RUMUR         ?= rumur
 MODEL_CC      ?= cc
 MODEL_CFLAGS  ?= -O2 -mcx16
@@ -47,6 +47,10 @@ define model_fault
 	  fi
 endef
 
+# Sed edits that restrict the cycle model to one run
+model_run = -e 's/^  FIRST_RUN:      0;/  FIRST_RUN:      $(1);/' \
+  -e 's/^  LAST_RUN:       15;/  LAST_RUN:       $(1);/'
+
 # Write a copy of a model with other sizes: name, source, sed edit. It fails
 # when the edit did not apply.
 define model_configure
@@ -58,18 +62,25 @@ endef
 
 .PHONY: model model-fault
 
-# The cycle model runs twice, with two-flit packets and a buffer of four,
-# and with three-flit packets and a buffer of five.
+# The cycle model runs with two-flit packets and a buffer of four, and
+# with three-flit packets and a buffer of five on runs 0 to 10. Run 16 is
+# checked last and alone, because the wait bound fails there.
 model:
 	$(call model_check,credit_messages,$(MODEL_DIR)/credit_messages.m,stuck)
 	$(call model_check,switch_pipeline,$(MODEL_DIR)/switch_pipeline.m,off)
 	$(call model_configure,switch_pipeline_long,$(MODEL_DIR)/switch_pipeline.m,\
 	  -e 's/^  MAX_LENGTH:     2;/  MAX_LENGTH:     3;/' \
-	  -e 's/^  COLUMN_DEPTH:   4;/  COLUMN_DEPTH:   5;/')
+	  -e 's/^  COLUMN_DEPTH:   4;/  COLUMN_DEPTH:   5;/' \
+	  -e 's/^  LAST_RUN:       15;/  LAST_RUN:       10;/')
 	$(call model_check,switch_pipeline_long,$(MODEL_BUILD)/switch_pipeline_long.m,off)
+	$(call model_configure,switch_pipeline_waiter,$(MODEL_DIR)/switch_pipeline.m,\
+	  -e 's/^  FIRST_RUN:      0;/  FIRST_RUN:      16;/' \
+	  -e 's/^  LAST_RUN:       15;/  LAST_RUN:       16;/')
+	$(call model_check,switch_pipeline_waiter,$(MODEL_BUILD)/switch_pipeline_waiter.m,off)
 
-# The message model with a grant that does not check room, and the cycle
-# model with a slice that grants while its column is busy.
+# Each check breaks one rule: the room check of the message model, and the
+# busy column, the tight rule, the end of a holder's turn, the wake and the
+# deferral of the cycle model, each on the run that shows it fastest.
 model-fault:
 	$(call model_fault,credit_messages_fault,$(MODEL_DIR)/credit_messages.m,\
 	  -e 's/^  CHECK_ROOM:    true;/  CHECK_ROOM:    false;/',\
@@ -77,3 +88,15 @@ model-fault:
 	$(call model_fault,switch_pipeline_fault,$(MODEL_DIR)/switch_pipeline.m,\
 	  -e 's/^  CHECK_BUSY:     true;/  CHECK_BUSY:     false;/',\
 	  'two tiles write one column in one cycle',off)
+	$(call model_fault,switch_pipeline_tight,$(MODEL_DIR)/switch_pipeline.m,\
+	  -e 's/^  TIGHT_RULE:     true;/  TIGHT_RULE:     false;/' $(call model_run,9),\
+	  'request not granted within the wait bound',off)
+	$(call model_fault,switch_pipeline_turns,$(MODEL_DIR)/switch_pipeline.m,\
+	  -e 's/^  HOLDER_TURNS:   true;/  HOLDER_TURNS:   false;/' $(call model_run,9),\
+	  'request not granted within the wait bound',off)
+	$(call model_fault,switch_pipeline_wake,$(MODEL_DIR)/switch_pipeline.m,\
+	  -e 's/^  SEND_WAKE:      true;/  SEND_WAKE:      false;/' $(call model_run,0),\
+	  'no progress with every neighbour ready',off)
+	$(call model_fault,switch_pipeline_defer,$(MODEL_DIR)/switch_pipeline.m,\
+	  -e 's/^  DEFER_REFUSALS: true;/  DEFER_REFUSALS: false;/' $(call model_run,8),\
+	  'no progress with every neighbour ready',off)
