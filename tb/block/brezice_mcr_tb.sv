@@ -89,6 +89,16 @@ module brezice_mcr_tb;
   // only once the tail is in its link register.
   localparam int LATENCY_AFTER_LENGTH = 9;
   localparam int TAIL_TO_COLUMN       = 10;
+
+  // Request waits. A request is in its grant stage's queue TAIL_TO_QUEUE
+  // cycles after its packet's tail was on the link pins, a decision in cycle
+  // d puts the header on the column bus in cycle d + GRANT_TO_COLUMN at the
+  // earliest, and a credit return on the pins can be used by the decision in
+  // the next cycle.
+  localparam int TAIL_TO_QUEUE    = 4;
+  localparam int GRANT_TO_COLUMN  = 5;
+  localparam int WAIT_LIMIT       = 200;
+  localparam longint LONG_AGO     = -64'd1000000;
   localparam int CORE_RESET_CYCLES = 64;
   localparam int CORE_RESET_RING   = 4;
   localparam int RING_RESET_CYCLES = 8;
@@ -142,9 +152,22 @@ module brezice_mcr_tb;
   typedef struct packed {
     logic [127:0] header;
     logic [31:0]  key;
+    logic [31:0]  request;
     logic [5:0]   port;
     logic [1:0]   length;
   } branch_expect_t;
+
+  // Request of one branch, kept in split order for its tile and VC
+  typedef struct {
+    int unsigned key;
+    int          split_index;
+    int          column;
+    int          port;
+    int          length;
+    longint      present;
+    longint      shown;
+    longint      earliest_grant;
+  } request_t;
 
   // Credit that a column receiver owes the block
   typedef struct packed {
@@ -352,10 +375,34 @@ module brezice_mcr_tb;
 
   bit             trace_columns;
   bit             trace_links;
+  int             trace_waits;
   int             poison_tile;
   int unsigned    poison_key;
   int             latency_worst;
   int             latency_samples;
+
+  // Request waits
+  request_t       request_queue [TILES*VCS][$];
+  int unsigned    request_base [TILES*VCS];
+  int unsigned    request_next [TILES*VCS];
+  longint         last_grant_earliest [TILES*VCS];
+  longint         return_log [COLUMNS*8*VCS][$];
+  longint         grant_log [COLUMNS*8*VCS][$];
+  longint         grant_flits [COLUMNS*8*VCS][$];
+  longint         column_history [COLUMNS][$];
+  longint         column_arrival [COLUMNS];
+  longint         column_last_take [COLUMNS];
+  longint         stall_first [COLUMNS][$];
+  longint         stall_last [COLUMNS][$];
+  bit             wait_exempt [TILES*VCS];
+  int             wait_longest;
+  int             wait_stalled_longest;
+  int             wait_exempt_longest;
+  int             case_wait_longest;
+  longint         waits_measured;
+  longint         waits_stalled;
+  longint         waits_exempt;
+  longint         waits_over;
 
   function automatic int sender_index(input int tile, input int vc);
     return tile * VCS + vc;
@@ -445,12 +492,238 @@ module brezice_mcr_tb;
     header_cycle[packet.key] = cycle;
     branches_left[packet.key] = branches.size();
     foreach (branches[i]) begin
-      branch.header = header_rewrite(packet.flit0, branches[i].subset);
-      branch.key    = packet.key;
-      branch.port   = branches[i].port;
-      branch.length = packet.frame_length;
+      branch.header  = header_rewrite(packet.flit0, branches[i].subset);
+      branch.key     = packet.key;
+      branch.request = request_next[sender_index(tile, vc)];
+      branch.port    = branches[i].port;
+      branch.length  = packet.frame_length;
       expect_queue[expect_index(tile, vc, port_column(int'(branches[i].port)))].push_back(branch);
       outstanding_branches++;
+      request_add(tile, vc, packet.key, i, int'(branches[i].port), int'(packet.frame_length));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Request waits
+  // ==========================================================================
+
+  // A request waits from the cycle in which it is at the head of its queue
+  // with credit and room to the decision that grants it. The bench sees only
+  // the pins, so it takes the latest cycle in which the decision can have
+  // been made and the earliest in which the wait can have begun, and the
+  // estimate is never below the true wait.
+  function automatic void request_add(input int tile, input int vc, input int unsigned key, input int split_index,
+                                      input int port, input int length);
+    request_t request;
+    request.key            = key;
+    request.split_index    = split_index;
+    request.column         = port_column(port);
+    request.port           = port_in_column(port);
+    request.length         = length;
+    request.present        = -1;
+    request.shown          = -1;
+    request.earliest_grant = LONG_AGO;
+    request_queue[sender_index(tile, vc)].push_back(request);
+    request_next[sender_index(tile, vc)]++;
+  endfunction
+
+  // Branches are split one a cycle at most, from the cycle after the tail
+  function automatic void request_tail(input int tile, input int vc, input int unsigned key, input longint tail);
+    int index;
+    index = sender_index(tile, vc);
+    for (int i = request_queue[index].size() - 1; i >= 0; i--) begin
+      if (request_queue[index][i].key != key)
+        break;
+      request_queue[index][i].present = tail + TAIL_TO_QUEUE + request_queue[index][i].split_index;
+    end
+  endfunction
+
+  // Entries of a sorted log up to a cycle
+  function automatic int log_count(ref longint log [$], input longint last);
+    int low;
+    int high;
+    int middle;
+    low = 0;
+    high = log.size();
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (log[middle] <= last)
+        low = middle + 1;
+      else
+        high = middle;
+    end
+    return low;
+  endfunction
+
+  // The count of a port and VC from first_cycle to last_cycle: the first
+  // cycle in which it can cover the length, and the cycles after that in
+  // which it surely cannot. A grant is counted only once its header is on
+  // the column bus, so the count is never below the block's.
+  function automatic void credit_scan(input int held, input int length, input longint first_cycle,
+                                      input longint last_cycle, output longint start, output longint without);
+    int     returns;
+    int     grants;
+    longint flits;
+    longint next;
+    longint at;
+    bit     covered;
+    start = last_cycle + 1;
+    without = 0;
+    at = first_cycle;
+    returns = log_count(return_log[held], at - 1);
+    grants = log_count(grant_log[held], at + GRANT_TO_COLUMN - 1);
+    while (at <= last_cycle) begin
+      flits = (grants == 0) ? 0 : grant_flits[held][grants - 1];
+      covered = CREDIT_INIT + returns - flits >= length;
+      if (covered && start > last_cycle)
+        start = at;
+      next = last_cycle + 1;
+      if (returns < return_log[held].size() && return_log[held][returns] + 1 < next)
+        next = return_log[held][returns] + 1;
+      if (grants < grant_log[held].size() && grant_log[held][grants] - GRANT_TO_COLUMN + 1 < next)
+        next = grant_log[held][grants] - GRANT_TO_COLUMN + 1;
+      if (!covered && start <= last_cycle)
+        without += next - at;
+      at = next;
+      while (returns < return_log[held].size() && return_log[held][returns] + 1 <= at)
+        returns++;
+      while (grants < grant_log[held].size() && grant_log[held][grants] - GRANT_TO_COLUMN + 1 <= at)
+        grants++;
+    end
+  endfunction
+
+  // Any cycle from first_cycle to last_cycle in which the column held a flit
+  // with col_ready low
+  function automatic bit column_held(input int column, input longint first_cycle, input longint last_cycle);
+    for (int i = stall_last[column].size() - 1; i >= 0; i--) begin
+      if (stall_last[column][i] < first_cycle)
+        return 1'b0;
+      if (stall_first[column][i] <= last_cycle)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // A branch header on the column bus, at the column input in cycle arrival
+  // at the earliest. At the decision the flits ahead of it that had not yet
+  // entered the column output register fitted in the buffer beside it, so
+  // the flit COLUMN_DEPTH + 1 - length places ahead was shown no later than
+  // the decision.
+  function automatic void request_shown(input int tile, input int vc, input branch_expect_t branch,
+                                        input int column, input longint shown, input longint arrival);
+    int     index;
+    int     position;
+    int     ahead;
+    int     held;
+    longint earliest;
+    index = sender_index(tile, vc);
+    position = int'(branch.request - request_base[index]);
+    if (position < 0 || position >= request_queue[index].size()) begin
+      fail($sformatf("tile %0d VC %0d: branch of packet %h has no request", tile, vc, branch.key));
+      return;
+    end
+    earliest = arrival - (GRANT_TO_COLUMN - 1);
+    ahead = COLUMN_DEPTH + 1 - int'(branch.length);
+    if (column_history[column].size() >= ahead && column_history[column][column_history[column].size() - ahead] > earliest)
+      earliest = column_history[column][column_history[column].size() - ahead];
+    request_queue[index][position].shown = shown;
+    request_queue[index][position].earliest_grant = earliest;
+    held = held_index(column, int'(branch.port[2:0]), vc);
+    grant_log[held].push_back(shown);
+    grant_flits[held].push_back(((grant_flits[held].size() == 0) ? 0 : grant_flits[held][$]) + branch.length);
+    requests_settle(tile, vc);
+  endfunction
+
+  // Requests of one tile and VC are granted in split order, so each wait is
+  // settled once the request ahead of it is shown
+  function automatic void requests_settle(input int tile, input int vc);
+    request_t request;
+    int       index;
+    longint   start;
+    longint   grant;
+    longint   head;
+    longint   earliest;
+    longint   without;
+    int       waited;
+    bit       held;
+    index = sender_index(tile, vc);
+    while (request_queue[index].size() != 0 && request_queue[index][0].shown >= 0) begin
+      request = request_queue[index].pop_front();
+      request_base[index]++;
+      if (request.present < 0) begin
+        fail($sformatf("tile %0d VC %0d: branch shown before its tail was sent", tile, vc));
+        return;
+      end
+
+      // Present and at the head, then with credit
+      head = request.present;
+      if (last_grant_earliest[index] + 1 > head)
+        head = last_grant_earliest[index] + 1;
+      start = head;
+      // Cycles in which the credit was downstream are not counted
+      grant = request.shown - GRANT_TO_COLUMN;
+      credit_scan(held_index(request.column, request.port, vc), request.length, start, grant, start, without);
+      if (start > grant) begin
+        fail($sformatf("tile %0d VC %0d: branch to port %0d granted without credit in the bench's count",
+                       tile, vc, 8 * request.column + request.port));
+        return;
+      end
+      waited = int'(grant - start - without);
+
+      // Earliest decision, which bounds the next request's start
+      earliest = request.earliest_grant;
+      if (request.present + 1 > earliest)
+        earliest = request.present + 1;
+      if (last_grant_earliest[index] + 1 > earliest)
+        earliest = last_grant_earliest[index] + 1;
+      last_grant_earliest[index] = earliest;
+
+      held = column_held(request.column, start, request.shown);
+      if (trace_waits > 0 && (waited >= trace_waits || wait_exempt[index]))
+        $display("%0d wait tile %0d VC %0d port %0d length %0d: present %0d, head %0d, credit %0d, decision %0d to %0d, %0d cycles without credit, %0d counted, col_ready low %0d",
+                 cycle, tile, vc, 8 * request.column + request.port, request.length, request.present, head,
+                 start, earliest, grant, without, waited, held);
+      if (wait_exempt[index]) begin
+        waits_exempt++;
+        if (grant - head > wait_exempt_longest)
+          wait_exempt_longest = int'(grant - head);
+      end else if (held) begin
+        waits_stalled++;
+        if (waited > wait_stalled_longest)
+          wait_stalled_longest = waited;
+      end else begin
+        waits_measured++;
+        if (waited > wait_longest)
+          wait_longest = waited;
+        if (waited > case_wait_longest)
+          case_wait_longest = waited;
+        if (waited > WAIT_LIMIT) begin
+          if (waits_over == 0)
+            $display("tile %0d VC %0d: branch to port %0d waited %0d cycles from cycle %0d, the limit is %0d (cycle %0d)",
+                     tile, vc, 8 * request.column + request.port, waited, start, WAIT_LIMIT, cycle);
+          waits_over++;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void requests_clear();
+    for (int i = 0; i < TILES * VCS; i++) begin
+      request_queue[i] = {};
+      request_base[i] = request_next[i];
+      last_grant_earliest[i] = LONG_AGO;
+    end
+    for (int i = 0; i < COLUMNS * 8 * VCS; i++) begin
+      return_log[i] = {};
+      grant_log[i] = {};
+      grant_flits[i] = {};
+    end
+    for (int c = 0; c < COLUMNS; c++) begin
+      column_history[c] = {};
+      column_arrival[c] = LONG_AGO;
+      column_last_take[c] = LONG_AGO;
+      stall_first[c] = {};
+      stall_last[c] = {};
     end
   endfunction
 
@@ -482,6 +755,7 @@ module brezice_mcr_tb;
       end
       tile_model[t].reset();
     end
+    requests_clear();
   endfunction
 
   // ==========================================================================
@@ -524,7 +798,18 @@ module brezice_mcr_tb;
     logic [127:0] expected;
     link_packet_t packet;
     credit_return_t credit;
+    longint       arrival;
     {head, tail, port, vc, data} = {value[135:134], value[132:0]};
+
+    // Arrival at the column input, exact when the column output register was
+    // free in the cycle before the flit was shown, and otherwise after the
+    // flit ahead of it
+    if (column_shown[c] - 1 > column_last_take[c])
+      arrival = column_shown[c] - 1;
+    else
+      arrival = column_arrival[c] + 1;
+    column_arrival[c] = arrival;
+    column_last_take[c] = cycle;
 
     poison = value[133];
     if (poison !== 1'b0 && (column_in_packet[c] || head !== 1'b1 || poison_tile < 0))
@@ -552,6 +837,7 @@ module brezice_mcr_tb;
       if (expect_queue[queue].size() == 0)
         fail($sformatf("column %0d: unexpected branch from tile %0d VC %0d (header %h)", c, tile, vc, data));
       column_branch[c] = expect_queue[queue].pop_front();
+      request_shown(tile, int'(vc), column_branch[c], c, column_shown[c], arrival);
       if (poison != (column_branch[c].key == poison_key))
         fail($sformatf("column %0d: col_poison %0d on a branch of packet %h", c, poison, column_branch[c].key));
       if (!poison && data !== column_branch[c].header)
@@ -599,6 +885,10 @@ module brezice_mcr_tb;
                        c, column_flit[c], column_branch[c].key, data, expected));
       column_flit[c]++;
     end
+
+    column_history[c].push_back(column_shown[c]);
+    if (column_history[c].size() > COLUMN_DEPTH)
+      void'(column_history[c].pop_front());
 
     tile = int'(column_branch[c].key >> 20);
     if (trace_columns)
@@ -655,6 +945,14 @@ module brezice_mcr_tb;
     col_ready[c] = ready;
     column_stalled[c] = col_valid[c] && !ready;
     column_stalled_value[c] = value;
+    if (column_stalled[c]) begin
+      if (stall_last[c].size() != 0 && stall_last[c][$] == cycle - 1)
+        stall_last[c][$] = cycle;
+      else begin
+        stall_first[c].push_back(cycle);
+        stall_last[c].push_back(cycle);
+      end
+    end
     if (col_valid[c] && ready)
       column_take(c, value, delay);
   endfunction
@@ -665,6 +963,7 @@ module brezice_mcr_tb;
 
   function automatic void return_step(input int c);
     credit_return_t credit;
+    int             held;
     credit_valid[c] = 1'b0;
     if (c == inject_return_column) begin
       credit_valid[c] = 1'b1;
@@ -675,12 +974,13 @@ module brezice_mcr_tb;
     end
     for (int i = 0; i < return_queue[c].size(); i++) begin
       credit = return_queue[c][i];
-      if (credit.release_cycle <= cycle && !(starve_active && starve_column[c] && credit.vc < 2) &&
-          !withhold[held_index(c, int'(credit.port), int'(credit.vc))]) begin
+      held = held_index(c, int'(credit.port), int'(credit.vc));
+      if (credit.release_cycle <= cycle && !(starve_active && starve_column[c] && credit.vc < 2) && !withhold[held]) begin
         credit_valid[c] = 1'b1;
         credit_port[3*c +: 3] = credit.port;
         credit_vc[2*c +: 2] = credit.vc;
-        downstream_held[held_index(c, int'(credit.port), int'(credit.vc))]--;
+        downstream_held[held]--;
+        return_log[held].push_back(cycle);
         return_queue[c].delete(i);
         break;
       end
@@ -748,8 +1048,10 @@ module brezice_mcr_tb;
     last_progress_cycle = cycle;
     if (position == 0)
       register_packet(t, vc, packet);
-    if (position == int'(packet.frame_length) - 1 && branches_left.exists(packet.key))
+    if (position == int'(packet.frame_length) - 1 && branches_left.exists(packet.key)) begin
       tail_cycle[packet.key] = cycle;
+      request_tail(t, vc, packet.key, cycle);
+    end
     if (position == int'(packet.frame_length) - 1) begin
       void'(send_queue[index].pop_front());
       forget_order(t, vc, 1'b0);
@@ -1165,6 +1467,23 @@ module brezice_mcr_tb;
   // Tests
   // ==========================================================================
 
+  // Tile t sends group g to port (g + 8t) mod 64, so that tiles in step
+  // never meet at a column
+  task automatic load_virus_tables(input bit escape, input real period_ns);
+    ring_period_ns = period_ns;
+    ring_wait_cycles(4);
+    for (int t = 1; t < TILES; t++)
+      for (int g = 0; g < GROUPS; g++) begin
+        route_write(t, 1'b0, g, (g + 8 * t) % PORTS);
+        if (escape)
+          route_write(t, 1'b1, g, (g + 8 * t) % PORTS);
+      end
+    for (int t = 0; t < TILES; t++)
+      ring_expect_done(t + 1, 1'b0, 8'(random_range(STREAM_SEQUENCE, 0, 63)), 8'h00);
+    ring_period_ns = 10.0;
+    ring_wait_cycles(3);
+  endtask
+
   // Power workload: every tile broadcasts three-flit packets back to back
   task automatic test_virus();
     longint window;
@@ -1178,18 +1497,7 @@ module brezice_mcr_tb;
 
     if (!$value$plusargs("virus_vcs=%d", virus_vcs))
       virus_vcs = 2;
-    ring_period_ns = ring_load_ns;
-    ring_wait_cycles(4);
-    for (int t = 1; t < TILES; t++)
-      for (int g = 0; g < GROUPS; g++) begin
-        route_write(t, 1'b0, g, (g + 8 * t) % PORTS);
-        if (virus_vcs > 2)
-          route_write(t, 1'b1, g, (g + 8 * t) % PORTS);
-      end
-    for (int t = 0; t < TILES; t++)
-      ring_expect_done(t + 1, 1'b0, 8'(random_range(STREAM_SEQUENCE, 0, 63)), 8'h00);
-    ring_period_ns = 10.0;
-    ring_wait_cycles(3);
+    load_virus_tables(virus_vcs > 2, ring_load_ns);
 
     return_delay_min = 1;
     return_delay_max = 1;
@@ -1224,12 +1532,7 @@ module brezice_mcr_tb;
     measure_active = 1'b0;
     measure_end = cycle;
     $display("FIGURE virus_end_ns %0d", longint'($realtime));
-    for (int t = 0; t < TILES; t++)
-      for (int v = 0; v < VCS; v++)
-        while (send_queue[sender_index(t, v)].size() > 1) begin
-          void'(send_queue[sender_index(t, v)].pop_back());
-          forget_order(t, v, 1'b1);
-        end
+    keep_front_packets();
 
     window = measure_end - measure_start;
     slowest = column_flits_by_tile[0];
@@ -1242,6 +1545,16 @@ module brezice_mcr_tb;
       $display("tile %0d: %0d flits in %0d cycles", t, column_flits_by_tile[t], window);
     drain(3000);
   endtask
+
+  // Senders keep only the packet that each VC has begun
+  function automatic void keep_front_packets();
+    for (int t = 0; t < TILES; t++)
+      for (int v = 0; v < VCS; v++)
+        while (send_queue[sender_index(t, v)].size() > 1) begin
+          void'(send_queue[sender_index(t, v)].pop_back());
+          forget_order(t, v, 1'b1);
+        end
+  endfunction
 
   // First-branch latency of single packets on an idle block
   task automatic test_latency();
@@ -2468,12 +2781,7 @@ module brezice_mcr_tb;
     end
     $display("%s: slowest tile %0d flits, mean %0d flits in %0d cycles", name, slowest, total / TILES, window);
     $display("FIGURE %s %0d", name, (slowest * 1000) / window);
-    for (int t = 0; t < TILES; t++)
-      for (int v = 0; v < VCS; v++)
-        while (send_queue[sender_index(t, v)].size() > 1) begin
-          void'(send_queue[sender_index(t, v)].pop_back());
-          forget_order(t, v, 1'b1);
-        end
+    keep_front_packets();
   endtask
 
   // Every tile sends three-flit packets to seven ports of its own column on
@@ -2705,9 +3013,24 @@ module brezice_mcr_tb;
     end
     foreach (withhold[i])
       withhold[i] = 1'b0;
+    for (int i = 0; i < TILES * VCS; i++) begin
+      request_next[i] = 0;
+      wait_exempt[i] = 1'b0;
+    end
+    requests_clear();
+    wait_longest = 0;
+    wait_stalled_longest = 0;
+    wait_exempt_longest = 0;
+    case_wait_longest = 0;
+    waits_measured = 0;
+    waits_stalled = 0;
+    waits_exempt = 0;
+    waits_over = 0;
 
     trace_columns = $test$plusargs("trace_columns");
     trace_links = $test$plusargs("trace_links");
+    if (!$value$plusargs("trace_waits=%d", trace_waits))
+      trace_waits = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "virus";
     if (!$value$plusargs("seed=%d", seed))
@@ -2768,6 +3091,14 @@ module brezice_mcr_tb;
     drain(20000);
     check_registers();
     ring_expect_quiet(4);
+
+    // A wait over the limit fails the run only here, so that every other
+    // check of the run is still made
+    $display("waits: %0d measured, longest %0d cycles; %0d with col_ready low on the column, longest %0d; %0d exempt, longest %0d from the head",
+             waits_measured, wait_longest, waits_stalled, wait_stalled_longest, waits_exempt, wait_exempt_longest);
+    $display("FIGURE wait_cycles %0d", wait_longest);
+    if (waits_over != 0)
+      fail($sformatf("%0d requests waited more than %0d cycles, the longest %0d", waits_over, WAIT_LIMIT, wait_longest));
     if (!failed) begin
       $display("link flits %0d, branches delivered %0d, packets dropped %0d, cycles %0d",
                link_flits.sum(), delivered_branches, dropped_packets, cycle);
