@@ -123,6 +123,14 @@ module brezice_mcr_tb;
   // Port counts of packet B in the held done mark case
   localparam int HELD_PORTS_MAX   = 6;
 
+  // Start offsets: draws, cycles before and of the measured window, packets
+  // queued per tile, which outlast the window, and the lowest rate allowed
+  localparam int OFFSET_TRIALS    = 16;
+  localparam int OFFSET_SETTLE    = 400;
+  localparam int OFFSET_WINDOW    = 2000;
+  localparam int OFFSET_LIMIT     = 900;
+
+
   // Starved VC case: cycles before and of the measured window, and packets
   // queued on each measured VC of a tile, which outlast the window
   localparam int STARVED_SETTLE   = 300;
@@ -193,6 +201,8 @@ module brezice_mcr_tb;
   real    ring_phase_ns;
   real    watchdog_ns;
 
+  int     offset_settle;
+  int     offset_window;
   int     link_gap_permille;
   int     flit_gap_max [TILES];
   bit     link_in_order;
@@ -1556,6 +1566,97 @@ module brezice_mcr_tb;
         end
   endfunction
 
+  // One start of the virus traffic from the idle block, each tile held back
+  // by its offset, measured once the tiles have fallen into step. Returns the
+  // flits of the slowest tile per 1,000 cycles.
+  task automatic offset_trial(input int offsets [TILES], output int permille);
+    longint slowest;
+    int     latest;
+    int     packets;
+    latest = 0;
+    foreach (offsets[t])
+      if (offsets[t] > latest)
+        latest = offsets[t];
+
+    // A three-flit broadcast leaves its tile in 192 cycles at full rate, and
+    // the queues outlast the window
+    packets = 2 + (latest + offset_settle + offset_window) / (PORTS * 3);
+    for (int t = 0; t < TILES; t++) begin
+      for (int n = 0; n < packets; n++)
+        queue_packet(t, n % 2, '1, 3, KIND_GOOD, 1'b1);
+      hold_until[t] = cycle + offsets[t];
+    end
+    clk_wait_cycles(latest + offset_settle);
+    for (int t = 0; t < TILES; t++)
+      column_flits_by_tile[t] = 0;
+    measure_active = 1'b1;
+    clk_wait_cycles(offset_window);
+    measure_active = 1'b0;
+    slowest = column_flits_by_tile[0];
+    for (int t = 1; t < TILES; t++)
+      if (column_flits_by_tile[t] < slowest)
+        slowest = column_flits_by_tile[t];
+    permille = int'((slowest * 1000) / offset_window);
+    for (int t = 0; t < TILES; t++)
+      for (int v = 0; v < VCS; v++)
+        while (send_queue[sender_index(t, v)].size() > ((sent_in_packet[sender_index(t, v)] != 0) ? 1 : 0)) begin
+          void'(send_queue[sender_index(t, v)].pop_back());
+          forget_order(t, v, 1'b1);
+        end
+    drain(3000);
+  endtask
+
+  // Virus traffic with tile 7 starting one cycle late, and from random start
+  // offsets, one draw after another
+  task automatic test_offsets();
+    int     offsets [TILES];
+    int     permille;
+    int     rotation;
+    int     lowest;
+    longint total;
+    string  line;
+    load_virus_tables(1'b0, ring_table_ns);
+    return_delay_min = 1;
+    return_delay_max = 1;
+    set_columns_ready(1000);
+    link_gap_permille = 0;
+    link_interleave = 1'b0;
+
+    // Tile 7 a cycle late
+    foreach (offsets[t])
+      offsets[t] = 0;
+    offsets[TILES - 1] = 1;
+    offset_trial(offsets, permille);
+    $display("tile 7 one cycle late: slowest tile %0d flits per 1,000 cycles", permille);
+    $display("FIGURE late_tile_permille %0d", permille);
+    if (permille < OFFSET_LIMIT)
+      fail($sformatf("tile 7 one cycle late: slowest tile %0d flits per 1,000 cycles, the limit is %0d",
+                     permille, OFFSET_LIMIT));
+
+    // Random offsets within one rotation of the columns: 8 columns by 8
+    // ports by two VCs by 3 flits
+    rotation = COLUMNS * 8 * 2 * 3;
+    lowest = 1000;
+    total = 0;
+    for (int trial = 0; trial < OFFSET_TRIALS; trial++) begin
+      line = "";
+      foreach (offsets[t]) begin
+        offsets[t] = random_range(STREAM_OFFSETS, 0, rotation - 1);
+        line = {line, $sformatf(" %0d", offsets[t])};
+      end
+      offset_trial(offsets, permille);
+      $display("draw %0d, offsets%s: slowest tile %0d flits per 1,000 cycles", trial, line, permille);
+      if (permille < lowest)
+        lowest = permille;
+      total += permille;
+    end
+    $display("FIGURE offsets_min_permille %0d", lowest);
+    $display("FIGURE offsets_mean_permille %0d", total / OFFSET_TRIALS);
+    if (lowest < OFFSET_LIMIT)
+      fail($sformatf("random start offsets: slowest tile %0d flits per 1,000 cycles, the limit is %0d",
+                     lowest, OFFSET_LIMIT));
+  endtask
+
   // First-branch latency of single packets on an idle block
   task automatic test_latency();
     return_delay_min = 1;
@@ -2819,9 +2920,9 @@ module brezice_mcr_tb;
   // Run control
   // ==========================================================================
 
-  localparam string TEST_NAMES [13] = '{"virus", "latency", "contention", "backpressure", "starved", "mixed",
+  localparam string TEST_NAMES [14] = '{"virus", "latency", "contention", "backpressure", "starved", "mixed",
                                         "ring", "reset_core", "reset_ring", "reset_both", "protocol",
-                                        "start_state", "vc_starved"};
+                                        "start_state", "vc_starved", "offsets"};
 
   int test_number = -1;
   bit test_go = 1'b0;
@@ -2934,6 +3035,14 @@ module brezice_mcr_tb;
     end
   end
 
+  initial begin
+    wait (test_go);
+    if (test_number == 13) begin
+      test_offsets();
+      test_finished = 1'b1;
+    end
+  end
+
 
   initial begin
     failed = 1'b0;
@@ -3031,6 +3140,10 @@ module brezice_mcr_tb;
     trace_links = $test$plusargs("trace_links");
     if (!$value$plusargs("trace_waits=%d", trace_waits))
       trace_waits = 0;
+    if (!$value$plusargs("offset_settle=%d", offset_settle))
+      offset_settle = OFFSET_SETTLE;
+    if (!$value$plusargs("offset_window=%d", offset_window))
+      offset_window = OFFSET_WINDOW;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "virus";
     if (!$value$plusargs("seed=%d", seed))
