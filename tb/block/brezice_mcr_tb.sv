@@ -130,12 +130,13 @@ module brezice_mcr_tb;
   localparam int OFFSET_WINDOW    = 2000;
   localparam int OFFSET_LIMIT     = 900;
 
-
-  // Starved VC case: cycles before and of the measured window, and packets
-  // queued on each measured VC of a tile, which outlast the window
+  // Starved VC case: cycles before and of the measured window, packets
+  // queued on each loaded VC of a tile, which outlast the window, and the
+  // lowest share of its rate alone that a loaded VC may keep
   localparam int STARVED_SETTLE   = 300;
   localparam int STARVED_WINDOW   = 2000;
   localparam int STARVED_PACKETS  = 120;
+  localparam int STARVED_RATIO    = 950;
 
   localparam int KIND_GOOD        = 0;
   localparam int KIND_BAD_CRC     = 1;
@@ -405,6 +406,8 @@ module brezice_mcr_tb;
   longint         stall_first [COLUMNS][$];
   longint         stall_last [COLUMNS][$];
   bit             wait_exempt [TILES*VCS];
+  bit             first_shown_armed [TILES*VCS];
+  longint         first_shown [TILES*VCS];
   int             wait_longest;
   int             wait_stalled_longest;
   int             wait_exempt_longest;
@@ -638,6 +641,10 @@ module brezice_mcr_tb;
       earliest = column_history[column][column_history[column].size() - ahead];
     request_queue[index][position].shown = shown;
     request_queue[index][position].earliest_grant = earliest;
+    if (first_shown_armed[index]) begin
+      first_shown[index] = shown;
+      first_shown_armed[index] = 1'b0;
+    end
     held = held_index(column, int'(branch.port[2:0]), vc);
     grant_log[held].push_back(shown);
     grant_flits[held].push_back(((grant_flits[held].size() == 0) ? 0 : grant_flits[held][$]) + branch.length);
@@ -1839,6 +1846,7 @@ module brezice_mcr_tb;
           fail($sformatf("escape packets of tile %0d VC %0d are stuck behind starved minimal traffic", t, v));
     starve_active = 1'b0;
     drain(20000);
+    starved_vcs();
   endtask
 
   // One armed injection, taken by the header of the next packet
@@ -2852,77 +2860,126 @@ module brezice_mcr_tb;
       fail($sformatf("%0d of %0d first packets gave a latency sample", latency_samples, TILES));
   endtask
 
-  // Flits per 1,000 cycles of the measured VCs of the slowest tile, over a
-  // window in which every tile keeps packets queued on those VCs
-  task automatic measure_other_vcs(input string name, input int measured, input bit starved);
-    longint window;
-    longint flits;
-    longint slowest;
-    longint total;
+  // Flits of every tile and VC on the column buses over the window, with
+  // the withheld returns given back release_after cycles into it when that
+  // is not negative
+  task automatic vc_window(input int release_after, output longint flits [TILES*VCS]);
     clk_wait_cycles(STARVED_SETTLE);
     foreach (column_flits_by_sender[i])
       column_flits_by_sender[i] = 0;
-    measure_start = cycle;
     measure_active = 1'b1;
-    clk_wait_cycles(STARVED_WINDOW);
-    measure_active = 1'b0;
-    window = cycle - measure_start;
-    slowest = window;
-    total = 0;
-    for (int t = 0; t < TILES; t++) begin
-      flits = 0;
-      for (int v = 0; v < VCS; v++)
-        if ((measured >> v) & 1)
-          flits += column_flits_by_sender[sender_index(t, v)];
-      if (starved && column_flits_by_sender[sender_index(t, 0)] != 0)
-        fail($sformatf("tile %0d VC 0 sent %0d flits without credit", t, column_flits_by_sender[sender_index(t, 0)]));
-      if (flits < slowest)
-        slowest = flits;
-      total += flits;
+    if (release_after >= 0) begin
+      clk_wait_cycles(release_after);
+      starved_release = cycle;
+      for (int t = 0; t < TILES; t++)
+        first_shown_armed[sender_index(t, starved_vc)] = 1'b1;
+      foreach (withhold[i])
+        withhold[i] = 1'b0;
+      clk_wait_cycles(STARVED_WINDOW - release_after);
+    end else begin
+      clk_wait_cycles(STARVED_WINDOW);
     end
-    $display("%s: slowest tile %0d flits, mean %0d flits in %0d cycles", name, slowest, total / TILES, window);
-    $display("FIGURE %s %0d", name, (slowest * 1000) / window);
+    measure_active = 1'b0;
+    foreach (flits[i])
+      flits[i] = column_flits_by_sender[i];
     keep_front_packets();
   endtask
 
-  // Every tile sends three-flit packets to seven ports of its own column on
-  // the VCs of the mask, with VC 0 to the eighth port starved of credit when
-  // asked for. VC 0 keeps offering and is refused.
-  task automatic starved_phase(input string name, input int measured, input bit starved);
-    for (int t = 0; t < TILES; t++) begin
-      if (starved) begin
-        withhold[held_index(t, 0, 0)] = 1'b1;
-        for (int n = 0; n < 4; n++)
-          queue_packet(t, 0, 64'h1 << (8 * t), 3, KIND_GOOD, 1'b0);
+  // Every tile sends three-flit packets to ports 1 to 7 of its own column on
+  // the three VCs other than starved_vc, first alone and then beside four
+  // packets of starved_vc to port 0, whose returns are withheld. After its 8
+  // credits every offer of starved_vc is refused, until the returns are given
+  // back in the middle of the window.
+  int  starved_vc;
+  longint starved_release;
+
+  task automatic starved_vc_case(input int vc, inout int worst_ratio, inout int worst_wait);
+    longint alone [TILES*VCS];
+    longint beside [TILES*VCS];
+    longint first_return;
+    int     ratio;
+    int     waited;
+    int     held;
+    starved_vc = vc;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int t = 0; t < TILES; t++) begin
+        if (pass == 1) begin
+          withhold[held_index(t, 0, vc)] = 1'b1;
+          for (int n = 0; n < 4; n++)
+            queue_packet(t, vc, 64'h1 << (8 * t), 3, KIND_GOOD, 1'b0);
+        end
+        for (int n = 0; n < STARVED_PACKETS; n++)
+          for (int v = 0; v < VCS; v++)
+            if (v != vc)
+              queue_packet(t, v, 64'hFE << (8 * t), 3, KIND_GOOD, 1'b0);
       end
-      for (int n = 0; n < STARVED_PACKETS; n++)
-        for (int v = 1; v < VCS; v++)
-          if ((measured >> v) & 1)
-            queue_packet(t, v, 64'hFE << (8 * t), 3, KIND_GOOD, 1'b0);
+      if (pass == 0) begin
+        vc_window(-1, alone);
+      end else begin
+        vc_window(STARVED_WINDOW / 2, beside);
+        for (int t = 0; t < TILES; t++)
+          wait_delivered("starved VC", t, vc, 2000);
+      end
+      drain(20000);
     end
-    measure_other_vcs(name, measured, starved);
-    foreach (withhold[i])
-      withhold[i] = 1'b0;
-    drain(20000);
+
+    // Each loaded VC against its own rate alone
+    for (int t = 0; t < TILES; t++)
+      for (int v = 0; v < VCS; v++) begin
+        if (v == vc)
+          continue;
+        if (alone[sender_index(t, v)] == 0)
+          fail($sformatf("starved VC %0d: tile %0d VC %0d sent nothing alone", vc, t, v));
+        ratio = int'((beside[sender_index(t, v)] * 1000) / alone[sender_index(t, v)]);
+        $display("starved VC %0d: tile %0d VC %0d sent %0d flits beside it and %0d alone", vc, t, v,
+                 beside[sender_index(t, v)], alone[sender_index(t, v)]);
+        if (ratio < worst_ratio)
+          worst_ratio = ratio;
+        if (ratio < STARVED_RATIO)
+          fail($sformatf("starved VC %0d: tile %0d VC %0d kept %0d per mille of its rate alone, the limit is %0d",
+                         vc, t, v, ratio, STARVED_RATIO));
+      end
+
+    // Next grant of the starved VC from the first credit given back
+    for (int t = 0; t < TILES; t++) begin
+      held = held_index(t, 0, vc);
+      first_return = -1;
+      for (int i = 0; i < return_log[held].size(); i++)
+        if (first_return < 0 && return_log[held][i] >= starved_release)
+          first_return = return_log[held][i];
+      if (first_return < 0 || first_shown_armed[sender_index(t, vc)])
+        fail($sformatf("starved VC %0d: tile %0d got no credit or no grant after the release", vc, t));
+      waited = int'(first_shown[sender_index(t, vc)] - GRANT_TO_COLUMN - first_return);
+      if (waited > worst_wait)
+        worst_wait = waited;
+      if (waited > WAIT_LIMIT)
+        fail($sformatf("starved VC %0d: tile %0d granted %0d cycles after its first credit came back, the limit is %0d",
+                       vc, t, waited, WAIT_LIMIT));
+    end
   endtask
 
-  // One VC starved of credit beside the tile's other VCs
-  task automatic test_vc_starved();
+  // A minimal and an escape VC starved in turn beside the other three
+  task automatic starved_vcs();
+    int worst_ratio;
+    int worst_wait;
+    $display("case starved_vcs");
     protocol_setting(1);
     link_interleave = 1'b1;
-    starved_phase("alone_one_vc_permille", 4'b0010, 1'b0);
-    starved_phase("starved_one_vc_permille", 4'b0010, 1'b1);
-    starved_phase("alone_three_vcs_permille", 4'b1110, 1'b0);
-    starved_phase("starved_three_vcs_permille", 4'b1110, 1'b1);
+    worst_ratio = 1000;
+    worst_wait = 0;
+    starved_vc_case(0, worst_ratio, worst_wait);
+    starved_vc_case(2, worst_ratio, worst_wait);
+    $display("FIGURE starved_vc_ratio_permille %0d", worst_ratio);
+    $display("FIGURE starved_vc_wait_cycles %0d", worst_wait);
   endtask
 
   // ==========================================================================
   // Run control
   // ==========================================================================
 
-  localparam string TEST_NAMES [14] = '{"virus", "latency", "contention", "backpressure", "starved", "mixed",
+  localparam string TEST_NAMES [13] = '{"virus", "latency", "contention", "backpressure", "starved", "mixed",
                                         "ring", "reset_core", "reset_ring", "reset_both", "protocol",
-                                        "start_state", "vc_starved", "offsets"};
+                                        "start_state", "offsets"};
 
   int test_number = -1;
   bit test_go = 1'b0;
@@ -3030,14 +3087,6 @@ module brezice_mcr_tb;
   initial begin
     wait (test_go);
     if (test_number == 12) begin
-      test_vc_starved();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_go);
-    if (test_number == 13) begin
       test_offsets();
       test_finished = 1'b1;
     end
@@ -3125,6 +3174,7 @@ module brezice_mcr_tb;
     for (int i = 0; i < TILES * VCS; i++) begin
       request_next[i] = 0;
       wait_exempt[i] = 1'b0;
+      first_shown_armed[i] = 1'b0;
     end
     requests_clear();
     wait_longest = 0;
