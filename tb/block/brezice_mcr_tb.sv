@@ -138,6 +138,16 @@ module brezice_mcr_tb;
   localparam int STARVED_PACKETS  = 120;
   localparam int STARVED_RATIO    = 950;
 
+  // Cycles from a lone packet's header on the link to the return given back
+  // around its refusal. Its decision falls 7 cycles after the header.
+  localparam int REFUSAL_OFFSET_FIRST = 2;
+  localparam int REFUSAL_OFFSET_LAST  = 12;
+
+  // Waiting count reset: ports of each packet, and cycles to use up the
+  // credit of every port and VC of a tile's column
+  localparam int WAITING_PORTS = 5;
+  localparam int WAITING_FILL  = 500;
+
   localparam int KIND_GOOD        = 0;
   localparam int KIND_BAD_CRC     = 1;
   localparam int KIND_ZERO_BITMAP = 2;
@@ -209,11 +219,14 @@ module brezice_mcr_tb;
   bit     link_in_order;
   bit     link_interleave;
   int     ready_permille [COLUMNS];
+  int     ready_period [COLUMNS];
   int     return_delay_min;
   int     return_delay_max;
   bit     starve_column [COLUMNS];
   bit     starve_active;
   bit     withhold [COLUMNS*8*VCS];
+  longint release_at [COLUMNS*8*VCS];
+  int     return_period [COLUMNS*8*VCS];
   real    ring_fast_ns;
   real    ring_load_ns;
   real    ring_table_ns;
@@ -775,6 +788,15 @@ module brezice_mcr_tb;
     requests_clear();
   endfunction
 
+  // Packets not yet begun are dropped from the senders
+  function automatic void senders_clear();
+    for (int t = 0; t < TILES; t++) begin
+      send_order[t] = {};
+      for (int v = 0; v < VCS; v++)
+        send_queue[sender_index(t, v)] = {};
+    end
+  endfunction
+
   // ==========================================================================
   // Core side: link senders, column receivers, credit returns
   // ==========================================================================
@@ -959,6 +981,8 @@ module brezice_mcr_tb;
                      column_branch[c].key >> 20, column_flit[c], column_branch[c].length));
     ready = random_permille(STREAM_COLUMNS, ready_permille[c]);
     delay = random_word(STREAM_COLUMNS);
+    if (ready_period[c] > 0)
+      ready = (cycle % ready_period[c]) == 0;
     col_ready[c] = ready;
     column_stalled[c] = col_valid[c] && !ready;
     column_stalled_value[c] = value;
@@ -981,6 +1005,7 @@ module brezice_mcr_tb;
   function automatic void return_step(input int c);
     credit_return_t credit;
     int             held;
+    bit             released;
     credit_valid[c] = 1'b0;
     if (c == inject_return_column) begin
       credit_valid[c] = 1'b1;
@@ -992,12 +1017,16 @@ module brezice_mcr_tb;
     for (int i = 0; i < return_queue[c].size(); i++) begin
       credit = return_queue[c][i];
       held = held_index(c, int'(credit.port), int'(credit.vc));
-      if (credit.release_cycle <= cycle && !(starve_active && starve_column[c] && credit.vc < 2) && !withhold[held]) begin
+      released = release_at[held] >= 0 && cycle >= release_at[held];
+      if (credit.release_cycle <= cycle && !(starve_active && starve_column[c] && credit.vc < 2) &&
+          (!withhold[held] || released) && (return_period[held] == 0 || cycle % return_period[held] == 0)) begin
         credit_valid[c] = 1'b1;
         credit_port[3*c +: 3] = credit.port;
         credit_vc[2*c +: 2] = credit.vc;
         downstream_held[held]--;
         return_log[held].push_back(cycle);
+        if (withhold[held])
+          release_at[held] = -1;
         return_queue[c].delete(i);
         break;
       end
@@ -1666,6 +1695,11 @@ module brezice_mcr_tb;
 
   // First-branch latency of single packets on an idle block
   task automatic test_latency();
+    latency_singles();
+    $display("FIGURE first_branch_cycles %0d", latency_worst);
+  endtask
+
+  task automatic latency_singles();
     return_delay_min = 1;
     return_delay_max = 4;
     set_columns_ready(1000);
@@ -1684,7 +1718,117 @@ module brezice_mcr_tb;
     check_latency = 1'b0;
     if (latency_samples == 0)
       fail("no latency sample taken");
-    $display("FIGURE first_branch_cycles %0d", latency_worst);
+  endtask
+
+  // One packet into the idle block, whose first branch must take the
+  // latency of the idle block
+  task automatic lone_packet(input int tile, input int vc, input int group);
+    int samples;
+    samples = latency_samples;
+    check_latency = 1'b1;
+    queue_packet(tile, vc, 64'h1 << group, random_range(STREAM_PACKETS, 1, 3), KIND_GOOD, 1'b0);
+    drain(1000);
+    check_latency = 1'b0;
+    if (latency_samples != samples + 1)
+      fail($sformatf("lone packet of tile %0d gave no latency sample", tile));
+  endtask
+
+  // Lone packets after a full holder run at a column, after turns passed
+  // between two tiles there, after a credit refusal whose credit has come
+  // back, and after a core reset
+  task automatic latency_after_arbitration();
+    int column;
+    int port;
+    int vc;
+    return_delay_min = 1;
+    return_delay_max = 4;
+    set_columns_ready(1000);
+    link_gap_permille = 0;
+    link_interleave = 1'b0;
+    column = random_range(STREAM_SEQUENCE, 0, COLUMNS - 1);
+
+    $display("case lone packets after a holder run at column %0d", column);
+    for (int n = 0; n < 3; n++)
+      queue_packet(0, n % 2, column_groups(column), 3, KIND_GOOD, 1'b0);
+    drain(3000);
+    lone_packet(1, random_range(STREAM_PACKETS, 0, VCS - 1), 8 * column + random_range(STREAM_PACKETS, 0, 7));
+    lone_packet(0, random_range(STREAM_PACKETS, 0, VCS - 1), 8 * column + random_range(STREAM_PACKETS, 0, 7));
+
+    $display("case lone packets after turns at column %0d", column);
+    for (int n = 0; n < 3; n++) begin
+      queue_packet(2, n % 2, column_groups(column), 3, KIND_GOOD, 1'b0);
+      queue_packet(3, n % 2, column_groups(column), 3, KIND_GOOD, 1'b0);
+    end
+    drain(3000);
+    lone_packet(4, random_range(STREAM_PACKETS, 0, VCS - 1), 8 * column + random_range(STREAM_PACKETS, 0, 7));
+    lone_packet(2, random_range(STREAM_PACKETS, 0, VCS - 1), 8 * column + random_range(STREAM_PACKETS, 0, 7));
+
+    $display("case lone packet after a credit refusal at column %0d", column);
+    port = random_range(STREAM_PACKETS, 0, 7);
+    vc = random_range(STREAM_PACKETS, 0, VCS - 1);
+    withhold[held_index(column, port, vc)] = 1'b1;
+    for (int n = 0; n < 3; n++)
+      queue_packet(5, vc, 64'h1 << (8 * column + port), 3, KIND_GOOD, 1'b0);
+    clk_wait_cycles(100);
+    if (branches_expected(5, vc) == 0)
+      fail("lone packet after a refusal: the third packet was granted without credit");
+    withhold[held_index(column, port, vc)] = 1'b0;
+    drain(2000);
+    lone_packet(5, vc, 8 * column + port);
+
+    $display("case lone packets after a core reset");
+    core_reset();
+    check_latency = 1'b1;
+    for (int t = 0; t < TILES; t++)
+      queue_packet(t, random_range(STREAM_PACKETS, 0, VCS - 1), 64'h1 << (8 * t + random_range(STREAM_PACKETS, 0, 7)),
+                   random_range(STREAM_PACKETS, 1, 3), KIND_GOOD, 1'b0);
+    drain(2000);
+    check_latency = 1'b0;
+  endtask
+
+  // Every VC of every tile holds ungranted requests, and headers waiting
+  // behind the packet that it splits, when rst_n falls. In round k the first
+  // packet after the reset on VC (t + k) mod 4 of tile t is queued in the
+  // reset, so that its header leaves with the first link credit.
+  task automatic waiting_count_reset();
+    int samples;
+    protocol_setting(1);
+    for (int round = 0; round < VCS; round++) begin
+      // Eight one-flit packets to ports 0 to 4 use up the credit of these
+      // ports on every VC, and the packets behind them stop in their
+      // splits
+      for (int t = 0; t < TILES; t++)
+        for (int v = 0; v < VCS; v++) begin
+          for (int p = 0; p < WAITING_PORTS; p++)
+            withhold[held_index(t, p, v)] = 1'b1;
+          for (int n = 0; n < CREDIT_INIT + 4; n++)
+            queue_packet(t, v, ((64'h1 << WAITING_PORTS) - 1) << (8 * t), 1, KIND_GOOD, 1'b0);
+        end
+      // Every VC's three slots are taken and more than one packet waits in
+      // them
+      clk_wait_cycles(WAITING_FILL);
+      for (int t = 0; t < TILES; t++)
+        for (int v = 0; v < VCS; v++)
+          if (link_credits[sender_index(t, v)] != 0 || send_queue[sender_index(t, v)].size() == 0 ||
+              branches_expected(t, v) <= WAITING_PORTS)
+            fail($sformatf("waiting count reset: tile %0d VC %0d holds %0d link credits and %0d branches at the reset",
+                           t, v, link_credits[sender_index(t, v)], branches_expected(t, v)));
+      core_reset_assert();
+      foreach (withhold[i])
+        withhold[i] = 1'b0;
+      senders_clear();
+      samples = latency_samples;
+      for (int t = 0; t < TILES; t++)
+        queue_packet(t, (t + round) % VCS, 64'h1 << (8 * t + random_range(STREAM_PACKETS, 0, 7)), 1, KIND_GOOD, 1'b0);
+      check_latency = 1'b1;
+      #(core_reset_ns());
+      core_reset_release();
+      drain(2000);
+      check_latency = 1'b0;
+      if (latency_samples != samples + TILES)
+        fail($sformatf("waiting count reset: %0d of %0d first packets gave a latency sample",
+                       latency_samples - samples, TILES));
+    end
   endtask
 
   // Several tiles on every column, random credit returns
@@ -2506,6 +2650,130 @@ module brezice_mcr_tb;
     flit_gap_max[0] = 0;
   endtask
 
+  // Tile 0 holds column 0 with a run of three-flit branches to its eight
+  // ports on VCs 0 and 1 while every other tile sends one-flit packets to a
+  // port of it. With hold set, col_ready of column 0 is low for 100 cycles in
+  // the middle of the run.
+  task automatic holder_run(input bit hold);
+    protocol_setting(1);
+    for (int n = 0; n < 16; n++)
+      queue_packet(0, n % 2, 64'hFF, 3, KIND_GOOD, 1'b0);
+    for (int t = 1; t < TILES; t++) begin
+      hold_until[t] = cycle + 40 + 10 * t;
+      for (int n = 0; n < 3; n++)
+        queue_packet(t, n % 2, 64'h1 << random_range(STREAM_PACKETS, 0, 7), 1, KIND_GOOD, 1'b0);
+    end
+    case_wait_longest = 0;
+    if (hold) begin
+      clk_wait_cycles(150);
+      ready_permille[0] = 0;
+      clk_wait_cycles(100);
+      ready_permille[0] = 1000;
+    end
+    drain(5000);
+    if (hold)
+      $display("holder run with col_ready held low: longest wait %0d cycles", case_wait_longest);
+    else
+      $display("holder run: longest wait %0d cycles", case_wait_longest);
+  endtask
+
+  // A lone three-flit packet of tile 0 to port 0 of column 0 finds 2
+  // credits and is refused. One withheld return is given back at an offset
+  // from the packet's header on the link, so that it reaches the slice in
+  // each cycle around the refusal, and the packet must still be granted.
+  task automatic return_at_refusal();
+    link_packet_t packet;
+    longint       header;
+    protocol_setting(1);
+    withhold[held_index(0, 0, 0)] = 1'b1;
+    for (int offset = REFUSAL_OFFSET_FIRST; offset <= REFUSAL_OFFSET_LAST; offset++) begin
+      queue_packet(1, 0, 64'h1, 3, KIND_GOOD, 1'b0);
+      queue_packet(1, 0, 64'h1, 3, KIND_GOOD, 1'b0);
+      wait_delivered("return_at_refusal", 1, 0, 500);
+      clk_wait_cycles(10);
+      packet = build_packet(0, 0, 64'h1, 3, KIND_GOOD, 1'b0);
+      header = cycle + 5;
+      hold_until[0] = header;
+      release_at[held_index(0, 0, 0)] = header + offset;
+      push_packet(0, 0, packet);
+      clk_wait_cycles(8);
+      if (!header_cycle.exists(packet.key) || header_cycle[packet.key] != header)
+        fail("return_at_refusal: the header was not on the link in the planned cycle");
+      wait_delivered("return_at_refusal", 0, 0, 150);
+      withhold[held_index(0, 0, 0)] = 1'b0;
+      clk_wait_cycles(20);
+      withhold[held_index(0, 0, 0)] = 1'b1;
+    end
+    withhold[held_index(0, 0, 0)] = 1'b0;
+    drain(2000);
+  endtask
+
+  // Tile 0's minimal VC 0 is refused at port 0 of column 0, whose credit
+  // comes back one in 16 cycles and goes to one-flit packets of tiles 1 to
+  // 3, while its escape VC 2 sends to port 1 of the same column
+  task automatic escape_beside_refused_minimal();
+    int waited;
+    protocol_setting(1);
+    link_interleave = 1'b1;
+    return_period[held_index(0, 0, 0)] = 16;
+    wait_exempt[sender_index(0, 0)] = 1'b1;
+    for (int n = 0; n < 8; n++)
+      queue_packet(0, 0, 64'h1, 3, KIND_GOOD, 1'b0);
+    for (int t = 1; t < 4; t++)
+      for (int n = 0; n < 30; n++)
+        queue_packet(t, 0, 64'h1, 1, KIND_GOOD, 1'b0);
+    clk_wait_cycles(60);
+    case_wait_longest = 0;
+    for (int n = 0; n < 20; n++)
+      queue_packet(0, 2, 64'h2, random_range(STREAM_PACKETS, 1, 3), KIND_GOOD, 1'b0);
+    waited = 0;
+    while (send_queue[sender_index(0, 2)].size() != 0 || branches_expected(0, 2) != 0) begin
+      if (waited++ >= 2000)
+        fail("escape_beside_refused_minimal: escape packets not delivered within 2000 cycles");
+      @(negedge clk);
+    end
+    if (send_queue[sender_index(0, 0)].size() == 0 && branches_expected(0, 0) == 0)
+      fail("escape_beside_refused_minimal: the minimal VC drained before the escape VC");
+    $display("escape beside a refused minimal VC: longest escape wait %0d cycles", case_wait_longest);
+    return_period[held_index(0, 0, 0)] = 0;
+    drain(5000);
+    wait_exempt[sender_index(0, 0)] = 1'b0;
+  endtask
+
+  // Tile 0 sends a three-flit packet on VC 0 to port 0 of column 0 among
+  // one-flit packets of tiles 1 to 7. In the first pass these go to the same
+  // port and VC, whose credit comes back one in four cycles, and in the
+  // second to ports 1 to 7, with col_ready of column 0 high one cycle in
+  // four. The three-flit packet's wait from the head of its queue is printed
+  // and not held to the limit.
+  task automatic credit_trickle();
+    protocol_setting(1);
+    wait_exempt[sender_index(0, 0)] = 1'b1;
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 0)
+        return_period[held_index(0, 0, 0)] = 4;
+      else
+        ready_period[0] = 4;
+      for (int t = 1; t < TILES; t++)
+        for (int n = 0; n < 20; n++)
+          queue_packet(t, 0, (pass == 0) ? 64'h1 : 64'h1 << t, 1, KIND_GOOD, 1'b0);
+      hold_until[0] = cycle + 40;
+      queue_packet(0, 0, 64'h1, 3, KIND_GOOD, 1'b0);
+      wait_exempt_longest = 0;
+      wait_delivered("credit_trickle", 0, 0, 3000);
+      for (int t = 1; t < TILES; t++)
+        wait_delivered("credit_trickle", t, 0, 3000);
+      return_period[held_index(0, 0, 0)] = 0;
+      ready_period[0] = 0;
+      drain(3000);
+      if (pass == 0)
+        $display("FIGURE trickle_wait_cycles %0d", wait_exempt_longest);
+      else
+        $display("FIGURE slow_column_wait_cycles %0d", wait_exempt_longest);
+    end
+    wait_exempt[sender_index(0, 0)] = 1'b0;
+  endtask
+
   task automatic test_protocol();
     $display("case follower_retry");
     follower_retry();
@@ -2519,6 +2787,16 @@ module brezice_mcr_tb;
     offer_pacing();
     $display("case payload_gaps");
     payload_gaps();
+    $display("case holder_run");
+    holder_run(1'b0);
+    $display("case holder_run_held");
+    holder_run(1'b1);
+    $display("case return_at_refusal");
+    return_at_refusal();
+    $display("case escape_beside_refused_minimal");
+    escape_beside_refused_minimal();
+    $display("case credit_trickle");
+    credit_trickle();
   endtask
 
   // Core traffic that keeps the block busy through a reset
@@ -2624,6 +2902,66 @@ module brezice_mcr_tb;
       check_agent_flags();
     end
     reset_read_sweep();
+    holder_reset();
+    route_change();
+  endtask
+
+  // rst_n falls while tile 0 holds column 0 with a run of branches and the
+  // other tiles wait for it
+  task automatic holder_reset();
+    $display("case holder_reset");
+    protocol_setting(1);
+    for (int n = 0; n < 16; n++)
+      queue_packet(0, n % 2, 64'hFF, 3, KIND_GOOD, 1'b0);
+    for (int t = 1; t < TILES; t++)
+      for (int n = 0; n < 3; n++)
+        queue_packet(t, n % 2, 64'h1 << random_range(STREAM_PACKETS, 0, 7), 1, KIND_GOOD, 1'b0);
+    clk_wait_cycles(random_range(STREAM_SEQUENCE, 120, 160));
+    core_reset();
+    for (int t = 0; t < TILES; t++)
+      for (int n = 0; n < 4; n++)
+        queue_packet(t, n % VCS, 64'hFF | column_groups(random_range(STREAM_PACKETS, 0, COLUMNS - 1)),
+                     random_range(STREAM_PACKETS, 1, 3), KIND_GOOD, 1'b0);
+    drain(20000);
+    check_agent_flags();
+  endtask
+
+  // Tile 0's minimal and escape entries of groups 0 to 3 move to column 7
+  // over the ring while the other tiles' traffic runs, and tile 0 then sends
+  // through them while that traffic goes on. The tile's own link is idle
+  // while its entries change, and ring_clk runs fast so that the writes end
+  // inside the traffic.
+  task automatic route_change();
+    $display("case route_change");
+    return_delay_min = 0;
+    return_delay_max = 8;
+    set_columns_ready(1000);
+    link_gap_permille = 100;
+    link_interleave = 1'b1;
+    for (int t = 1; t < TILES; t++)
+      for (int n = 0; n < 40; n++)
+        queue_packet(t, random_range(STREAM_PACKETS, 0, VCS - 1),
+                     random_bitmap(STREAM_PACKETS) & (column_groups(0) | column_groups(7)) | 64'h1,
+                     random_range(STREAM_PACKETS, 1, 3), KIND_GOOD, 1'b0);
+    clk_wait_cycles(50);
+    ring_period_ns = ring_load_ns;
+    ring_wait_cycles(4);
+    for (int g = 0; g < 4; g++) begin
+      route_write(0, 1'b0, g, 56 + g);
+      route_write(0, 1'b1, g, 60 + g);
+    end
+    ring_period_ns = 10.0;
+    ring_wait_cycles(4);
+    if (senders_idle())
+      fail("route_change: the other tiles' traffic ended before the entries changed");
+    for (int n = 0; n < 12; n++)
+      queue_packet(0, random_range(STREAM_PACKETS, 0, VCS - 1), 64'hF | (random_bitmap(STREAM_PACKETS) & 64'hFF00),
+                   random_range(STREAM_PACKETS, 1, 3), KIND_GOOD, 1'b0);
+    drain(20000);
+    for (int g = 0; g < 4; g++) begin
+      ring_expect_done(1, 1'b0, 8'(g), 8'h00);
+      ring_expect_done(1, 1'b0, REG_ESCAPE_BASE + 8'(g), 8'h00);
+    end
   endtask
 
   // A read of a route entry at its reset value, with rst_n falling delay
@@ -2858,6 +3196,11 @@ module brezice_mcr_tb;
     check_latency = 1'b0;
     if (latency_samples != TILES)
       fail($sformatf("%0d of %0d first packets gave a latency sample", latency_samples, TILES));
+    latency_singles();
+    latency_after_arbitration();
+    $display("case waiting count reset");
+    waiting_count_reset();
+    $display("FIGURE first_branch_cycles %0d", latency_worst);
   endtask
 
   // Flits of every tile and VC on the column buses over the window, with
@@ -3148,6 +3491,7 @@ module brezice_mcr_tb;
     last_progress_cycle = 0;
     for (int c = 0; c < COLUMNS; c++) begin
       ready_permille[c] = 1000;
+      ready_period[c] = 0;
       starve_column[c] = 1'b0;
       column_in_packet[c] = 1'b0;
       column_stalled[c] = 1'b0;
@@ -3169,8 +3513,11 @@ module brezice_mcr_tb;
       delivered_by_sender[i] = 0;
       column_flits_by_sender[i] = 0;
     end
-    foreach (withhold[i])
+    foreach (withhold[i]) begin
       withhold[i] = 1'b0;
+      release_at[i] = -1;
+      return_period[i] = 0;
+    end
     for (int i = 0; i < TILES * VCS; i++) begin
       request_next[i] = 0;
       wait_exempt[i] = 1'b0;
