@@ -68,7 +68,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=virus +seed=1",
-      "+test=latency +seed=2",
+      "+test=offsets +seed=12",
       "+test=contention +seed=3",
       "+test=backpressure +seed=4",
       "+test=starved +seed=5",
