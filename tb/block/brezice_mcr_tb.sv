@@ -564,16 +564,33 @@ module brezice_mcr_tb;
     end
   endfunction
 
-  // Entries of a sorted log up to a cycle
-  function automatic int log_count(ref longint log [$], input longint last);
+  // Returns and shown grants of a port and VC up to a cycle. Both logs are
+  // in time order.
+  function automatic int returns_until(input int held, input longint last);
     int low;
     int high;
     int middle;
     low = 0;
-    high = log.size();
+    high = return_log[held].size();
     while (low < high) begin
       middle = (low + high) / 2;
-      if (log[middle] <= last)
+      if (return_log[held][middle] <= last)
+        low = middle + 1;
+      else
+        high = middle;
+    end
+    return low;
+  endfunction
+
+  function automatic int grants_until(input int held, input longint last);
+    int low;
+    int high;
+    int middle;
+    low = 0;
+    high = grant_log[held].size();
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (grant_log[held][middle] <= last)
         low = middle + 1;
       else
         high = middle;
@@ -596,8 +613,8 @@ module brezice_mcr_tb;
     start = last_cycle + 1;
     without = 0;
     at = first_cycle;
-    returns = log_count(return_log[held], at - 1);
-    grants = log_count(grant_log[held], at + GRANT_TO_COLUMN - 1);
+    returns = returns_until(held, at - 1);
+    grants = grants_until(held, at + GRANT_TO_COLUMN - 1);
     while (at <= last_cycle) begin
       flits = (grants == 0) ? 0 : grant_flits[held][grants - 1];
       covered = CREDIT_INIT + returns - flits >= length;
