@@ -490,7 +490,9 @@ per run and per column. It keeps ``CREDIT_INIT`` (8) places for every port
 and VC, and frees each flit after a random delay by a return on
 ``credit_valid``, ``credit_port`` and ``credit_vc``, one per column and
 cycle. A run can withhold the returns of chosen ports and VCs and give them
-back later. The senders and receivers are held in reset whenever ``rst_n`` is low
+back later, or give back a single withheld return in a chosen cycle. It can
+also let a port and VC return at most one credit in N cycles, and hold
+``col_ready`` of a column high one cycle in N. The senders and receivers are held in reset whenever ``rst_n`` is low
 and leave it as ``rst_n`` rises. In the middle of each reset they drive
 random values on ``link_*``, ``credit_*`` and ``col_ready``, which the block
 must ignore.
@@ -512,26 +514,29 @@ Links            Idle cycles of each sender, its choice of VC and the gaps
 Columns          ``col_ready`` and the delay of each credit return
 Resets           The point in the clock cycle at which a reset pin changes,
                  and the inputs driven in reset
-Offsets          Start offsets of ``virus`` with ``+start_offsets``
+Offsets          Start offsets of ``offsets``, and of ``virus`` with
+                 ``+start_offsets``
 ===============  ==========================================================
 
 The ring outside sends command frames of three bytes followed by an idle
 cycle and assembles the response frames. Some register accesses run with
 ``ring_clk`` faster than specified, to keep the runs within their time
 budget, as listed in the table below. Every other ring access, the measured
-window of ``virus`` and every reset outside the reset answer sweep run at
-the specified 10 ns.
+windows of ``virus`` and ``offsets`` and every reset outside the reset
+answer sweep run at the specified 10 ns.
 
 ==============  ==========================================================
 Run             ``ring_clk`` period
 ==============  ==========================================================
 ``virus``       1.3 ns while the 448 route entries are loaded, 10 ns after
+``offsets``     0.5 ns while the 448 route entries are loaded, 10 ns after
 ``ring``        2.3 ns for the accesses to every tile, 1.3 ns for the late
                 response sweep, 1.0 ns (the ``clk`` period) for the reset
                 answer sweep, 10 ns for the agent registers, the busy
                 answer and the first time-out
 ``mixed``       1.3 ns for the header injection sweep
 ``reset_ring``  0.5 ns for the route table read-back
+``reset_core``  1.3 ns for the route change in traffic
 Every run       1.3 ns for the counter reads at its end
 ==============  ==========================================================
 
@@ -562,6 +567,11 @@ Poison             ``col_poison`` is set exactly on the branch headers of a
                    packet whose stored header holds an armed double error.
 Downstream room    No port and VC of a receiver ever holds more than 8
                    flits.
+Waits              No request waits more than 200 cycles with credit,
+                   bounded from the pins as in section 2.10, unless
+                   ``col_ready`` of its column was low in that time. A
+                   run with a longer wait fails at its end, after all its
+                   other checks.
 Link credits       A sender never holds more than three credits of a VC, and
                    holds exactly three of every VC when the block has
                    drained. The first credits after ``rst_n`` rises come
@@ -608,13 +618,15 @@ Run               Stimulus and run-specific checks
                   is one rotation of the columns: 8 columns by 8 ports by
                   the number of VCs by 3 flits, 384 cycles on two VCs. The
                   window then starts later by the largest offset. The run
-                  only measures with it (section 2.9).
+                  only measures with it, and ``offsets`` holds random
+                  offsets to a limit.
 ``latency``       One packet at a time into the idle block, one of each
                   length from one to three flits from every tile, on random
                   VCs, with the flits on consecutive cycles. The first
-                  branch of a packet of L flits must reach its column bus
-                  L + 9 cycles after its header was on the link pins.
-                  Prints ``FIGURE first_branch_cycles``, the worst count.
+                  branch of a packet of L flits must reach its column bus L
+                  + 9 cycles after its header was on the link pins. Prints
+                  ``FIGURE first_branch_cycles``, the worst count. In the
+                  sign-off list these packets are sent in ``start_state``.
 ``contention``    Every tile sends to the same pairs of columns at once, on
                   all VCs, with credit returns delayed by 0 to 40 cycles.
                   Then each tile alternates two columns on one VC: eight
@@ -643,7 +655,21 @@ Run               Stimulus and run-specific checks
                   withheld while minimal and escape packets go to those
                   columns. At least 40 escape branches must arrive there,
                   and every escape packet must have left its sender, before
-                  the returns are released.
+                  the returns are released. Then a starved VC, first VC 0
+                  and then escape VC 2: every tile sends three-flit packets
+                  to ports 1 to 7 of its own column on the three other VCs,
+                  alone and then beside four packets of the starved VC to
+                  port 0, whose returns are withheld, so that after its 8
+                  credits the VC is refused. Each measured window is 2,000
+                  cycles long and starts 300 cycles after the packets are
+                  queued, and the withheld returns are given back 1,000
+                  cycles into it. Each loaded VC of each tile must keep 95%
+                  of its own rate alone, the starved VC's next grant must
+                  come within 200 cycles of its first returned credit, and
+                  all its packets must leave. Prints ``FIGURE
+                  starved_vc_ratio_permille``, the lowest share in per
+                  mille, and ``FIGURE starved_vc_wait_cycles``, the longest
+                  of those grants.
 ``mixed``         One-, two- and three-flit packets, a quarter of them with
                   a bad CRC, an empty bitmap or a length of 0, with the VCs
                   interleaved on the links. The error counters of every tile
@@ -700,6 +726,13 @@ Run               Stimulus and run-specific checks
                   the core has ended its part of the handshake and the node
                   has not yet seen it. A done answer must carry the entry's
                   value.
+                  Then ``rst_n`` falls while tile 0 holds column 0 with a
+                  run of three-flit branches to its eight ports and the
+                  other tiles wait there, and traffic to every column
+                  follows. Last, tile 0's minimal and escape entries of
+                  groups 0 to 3 are moved to column 7 over the ring while
+                  the other tiles' traffic runs, tile 0 then sends through
+                  them, and the entries are read back.
 ``reset_ring``    ``ring_rst_n`` alone for 8 cycles, starting in each cycle
                   of a write to a tile in turn, from its first byte to its
                   response, with traffic running. An agent read is sent in
@@ -712,30 +745,43 @@ Run               Stimulus and run-specific checks
                   times, in traffic and during a ring read, each followed by
                   traffic and a read in the first cycle after the resets.
 ``protocol``      The cases named after the counterexamples of the protocol
-                  models, in the order of section 2.6.
+                  models, and then the arbitration cases, in the order of
+                  section 2.6.
 ``start_state``   One one-flit packet from every tile to groups of its own
                   column, queued before the start-up reset ends, so that its
-                  header leaves with the first credit, from a random
-                  power-up state (``+verilator+rand+reset+2``). Tile t sends
-                  on VC (t + k) mod 4, with k from the packets stream, so
-                  every VC is taken by two tiles. The first branch of every
-                  packet must reach its column bus 10 cycles after its
-                  header was on the link pins.
-``vc_starved``    The case of row S10 of the design review, not in the
-                  sign-off list, which holds at most twelve runs. Every tile sends three-flit packets to
-                  ports 1 to 7 of its own column, in four phases: on VC 1,
-                  on VC 1 beside a starved VC 0, on VCs 1 to 3, and on VCs 1
-                  to 3 beside a starved VC 0. The starved VC 0 sends four
-                  packets to port 0 of the column while its returns there
-                  are withheld, so after its 8 credits every offer it makes
-                  is refused. Each phase prints a ``FIGURE``, the flits of
-                  the measured VCs of the slowest tile per 1,000 cycles over
-                  2,000 cycles, and fails if VC 0 sends a flit in that
-                  window. The run only measures.
+                  header leaves with the first credit, from a random power-
+                  up state (``+verilator+rand+reset+2``). Tile t sends on VC
+                  (t + k) mod 4, with k from the packets stream, so every VC
+                  is taken by two tiles. The first branch of every packet
+                  must reach its column bus 10 cycles after its header was
+                  on the link pins. The run then sends the packets of
+                  ``latency``, and lone packets into the idle block after a
+                  run of 24 grants by one tile at a column, after turns
+                  passed between two tiles there, after a credit refusal
+                  whose credit has come back, and after a core reset, and
+                  each first branch must take L + 9 cycles. Last, in each of
+                  four core resets every VC of every tile has its three
+                  slots full, more than one packet's branches outstanding
+                  and its requests ungranted, and in reset k the first
+                  packet of VC (t + k) mod 4 of tile t is queued in the
+                  reset and must take 10 cycles.
+``offsets``       The route tables of ``virus`` are loaded, and tile 7
+                  starts one cycle after the others, the case of row S9 of
+                  the design review. Then 16 draws of start offsets of 0 to
+                  383 cycles, one rotation of the columns, start the tiles
+                  one draw after another, each from the idle block. Each
+                  start is measured over 2,000 cycles from 400 cycles after
+                  its last tile has started, and the queues are then cut to
+                  the packets begun and drained. The slowest tile must send
+                  900 flits per 1,000 cycles in every start. Prints ``FIGURE
+                  late_tile_permille`` for tile 7 late, and ``FIGURE
+                  offsets_min_permille`` and ``FIGURE
+                  offsets_mean_permille`` over the draws.
 ================  ==========================================================
 
 Every run ends by draining the block, checking that all credits are back,
-and printing one line of totals and then ``BENCH PASS``. A failed check
+and printing the count of waits, ``FIGURE wait_cycles`` (the longest wait
+held to the limit), one line of totals and then ``BENCH PASS``. A failed check
 prints ``BENCH FAIL`` with the reason and the cycle and stops the run.
 
 2.4 Readings of the specification
@@ -780,6 +826,21 @@ Packet on the column      ``col_valid`` stays 1 from a packet's header to
                           its tail, because the packet reaches the column's
                           buffer on consecutive cycles and the buffer is
                           read in arrival order.
+Wait without credit       Cycles in which the bench's count of a request's
+                          port and VC is below its length are not counted in
+                          its wait, because the credit is then downstream,
+                          and the bound of the top microarchitecture,
+                          section 3.7, assumes that it comes back.
+Wait, column held         A wait in which ``col_ready`` of the request's
+                          column was low is not held to the limit, because
+                          the room in the column's buffer is not seen at the
+                          pins.
+Credit trickle            A three-flit packet among one-flit packets on a
+                          port whose credit comes back one flit at a time
+                          has no stated bound. Its wait from the head of its
+                          queue is printed.
+Route change in traffic   A tile's entries change over the ring while the
+                          other tiles send and its own link is idle.
 ========================  ==================================================
 
 2.5 Not covered
@@ -813,7 +874,15 @@ only the VC whose header leaves with the first credit. A waiting count that
 the start-up reset fails to clear is therefore found only where the power-up
 state leaves it at 3 on that VC (section 2.8).
 
-2.6 Cases from the protocol models
+A wait is bounded at the pins, not seen (section 2.10). The bench cannot
+tell when a tile splits a branch, nor how much room a column's buffer has,
+so the estimate can exceed the true wait, and waits in which a column's
+``col_ready`` was low are not held to the limit. The room that a column
+keeps for a long-waiting offer while ``col_ready`` is low is therefore
+checked only by the drain of ``credit_trickle`` and ``holder_run_held`` and
+the wait that the former prints.
+
+2.6 Protocol and arbitration cases
 ----------------------------------
 
 Each counterexample in Brezice-MCR protocol models, section 6, has a case
@@ -880,43 +949,136 @@ Case                               Stimulus and checks
                                    the tail was on the link pins.
 =================================  =============================================
 
+The run then takes the arbitration cases of the top microarchitecture,
+sections 2.3 and 3.3 to 3.7, listed in the table below.
+
+=================================  =============================================
+Case                               Stimulus and checks
+=================================  =============================================
+``holder_run``                     Tile 0 sends 16 three-flit broadcasts to the
+                                   eight ports of column 0 on VCs 0 and 1, a run
+                                   of 128 grants, and tiles 1 to 7 send three
+                                   one-flit packets each to ports of column 0,
+                                   starting 50 to 110 cycles later. Every wait
+                                   is held to the limit of section 2.2.
+``holder_run_held``                The same, with ``col_ready`` of column 0 low
+                                   for 100 cycles in the middle of the run.
+                                   Everything must drain.
+``return_at_refusal``              Tile 1 uses 6 of the 8 credits of port 0, VC
+                                   0 with the returns withheld, and tile 0 then
+                                   sends a lone three-flit packet there, whose
+                                   decision falls 7 cycles after its header. One
+                                   withheld return is given back 2 to 12 cycles
+                                   after the header, one offset a pass, so that
+                                   it reaches the slice in each cycle around the
+                                   refusal. The packet must be delivered within
+                                   150 cycles.
+``escape_beside_refused_minimal``  Port 0 of column 0 returns one credit in 16
+                                   cycles, which one-flit packets of tiles 1 to
+                                   3 on VC 0 take, while tile 0 has eight three-
+                                   flit packets on VC 0 there. Tile 0 then sends
+                                   20 escape packets on VC 2 to port 1 of the
+                                   same column, which must all be delivered
+                                   within 2,000 cycles while its VC 0 still
+                                   holds packets, with their waits held to the
+                                   limit.
+``credit_trickle``                 Tile 0 sends a three-flit packet on VC 0 to
+                                   port 0 of column 0 among 20 one-flit packets
+                                   from each of tiles 1 to 7. In the first pass
+                                   they share its port and VC, whose credit
+                                   comes back one in four cycles, and in the
+                                   second they go to ports 1 to 7 with
+                                   ``col_ready`` of column 0 high one cycle in
+                                   four. Everything must drain, and the three-
+                                   flit packet's wait from the head of its queue
+                                   is printed as ``FIGURE trickle_wait_cycles``
+                                   and ``FIGURE slow_column_wait_cycles``.
+=================================  =============================================
+
 2.7 Results
 -----------
 
-All twelve runs pass on the current RTL under the sign-off bench check. The
-figures are ``flit_permille`` 990 and ``first_branch_cycles`` 12, for a
-three-flit packet, as before the random streams were split by run and
-purpose. The runs took 33 s and 46 s of simulation
-in all in two such checks, with other jobs on the machine, against 45 s for
-the eleven runs of the bench before, and the check notes that more than 40 s
-slows the gate-level and mutant checks. The longest run, ``reset_ring``,
-took 10 s and 12 s. The gate-level check passes every run on the
-synthesized and the final netlist of the last block build, from its three
-random starts and from all ones. The runs are listed in the table below,
-with the simulated time and the totals that each prints.
+The bench was run under the sign-off bench check on the RTL of release 1.1,
+with the arbitration of the top microarchitecture, sections 2.3, 3.3 and
+3.7, as its grant stages prefer the column of the last grant. Ten of the
+twelve runs pass. ``starved`` and ``reset_core`` fail on the wait check
+alone, at their ends, after every other check has passed, and stay in the
+list as misses. The sign-off goals of the block read
+``bench_max_wait_cycles`` over the passing runs, 127 cycles, and
+``bench_offsets_min_permille``, 939, and found no
+``bench_starved_vc_ratio_permille``, because the check takes no figure from
+a failing run. The runs are listed in the table below, with the seconds that
+each took and the figures that it printed.
 
-=================  ======  =========  ==========================================
-Run                Result  Simulated  Traffic
-=================  ======  =========  ==========================================
-``virus``          Pass    30 us      480 link flits, 10,240 branches
-``latency``        Pass    5 us       24 packets, 794 branches
-``contention``     Pass    6 us       825 link flits, 3,755 branches
-``backpressure``   Pass    7 us       3,064 link flits, 4,646 branches
-``starved``        Pass    6 us       310 link flits, 2,382 branches
-``mixed``          Pass    32 us      2,547 branches, 149 packets dropped
-``ring``           Pass    55 us      77 link flits, 344 branches
-``reset_core``     Pass    26 us      7,926 branches, 6 core resets in
-                                      traffic and the read sweep's resets
-``reset_ring``     Pass    69 us      252 branches, 1,024 route reads
-``reset_both``     Pass    8 us       1,478 branches, 43 packets dropped
-``protocol``       Pass    5 us       659 link flits, 1,250 branches
-``start_state``    Pass    2 us       8 link flits, 32 branches
-=================  ======  =========  ==========================================
+=================  ======  =======  ============================================
+Run                Result  Seconds  Figures
+=================  ======  =======  ============================================
+``virus``          Pass    7.0      ``flit_permille`` 990, ``wait_cycles`` 5
+``offsets``        Pass    14.9     ``late_tile_permille`` 972,
+                                    ``offsets_min_permille`` 939,
+                                    ``offsets_mean_permille`` 953,
+                                    ``wait_cycles`` 127
+``contention``     Pass    0.9      ``wait_cycles`` 83
+``backpressure``   Pass    1.1      ``wait_cycles`` 42
+``starved``        Fail    4.3      ``starved_vc_ratio_permille`` 979,
+                                    ``starved_vc_wait_cycles`` 13,
+                                    ``wait_cycles`` 238
+``mixed``          Pass    5.4      ``wait_cycles`` 38
+``ring``           Pass    8.6      ``wait_cycles`` 82
+``reset_core``     Fail    7.3      ``wait_cycles`` 3,998, 328 waits over 200
+``reset_ring``     Pass    14.0     ``wait_cycles`` 22
+``reset_both``     Pass    1.5      ``wait_cycles`` 39
+``protocol``       Pass    1.5      ``trickle_wait_cycles`` 79,
+                                    ``slow_column_wait_cycles`` 65,
+                                    ``wait_cycles`` 109
+``start_state``    Pass    1.4      ``first_branch_cycles`` 12, ``wait_cycles``
+                                    49
+=================  ======  =======  ============================================
 
-Seeds 21 to 23 of every run also pass, with ``+verilator+seed`` equal to
-``+seed`` for the runs from a random power-up state. The correct RTL also
-passes ``start_state`` from 100 power-up states (``+seed`` and
-``+verilator+seed`` 1 to 100).
+The runs took 66 s in all, against 35 s for the twelve runs of release 1.0,
+with other jobs on the machine, and ``virus`` alone took 7.0 s against 4.1 s
+then. The check notes that more than 40 s slows the gate-level and mutant
+checks. The new run ``offsets`` and the longer ``starved`` account for most
+of the rise. The gate-level and mutant checks were not run with this bench.
+
+In ``starved``, tile 0's first request on VC 3, a one-flit branch to port
+22, is counted as waiting 238 cycles from cycle 246, when all eight tiles
+start at once on columns 2 and 5. Its start is taken 4 cycles after its
+tail, so the time that the tile took to split it, which the pins do not
+show, is part of that figure (section 2.10). In ``reset_core``, 328 requests
+of the reset in a holder's run and of the route change waited more than 200
+cycles. The longest, tile 7's three-flit branch on VC 0 to port 56, was at
+the head of its queue with credit from cycle 25,481 and granted at 29,479,
+3,998 cycles, while tiles 1 to 7 sent to columns 0 and 7 with ``col_ready``
+high. Its decision is known exactly, because its header was shown after a
+free cycle of its column, and its credit never fell short, so that wait is
+the block's and not the bound's. With the first version of this arbitration,
+before the column preference of the grant stages and with the route change
+written at the specified ``ring_clk``, the same runs gave 9 waits over 200 in
+``reset_core``, the longest 339 cycles, the first of them in the reset in a
+holder's run, where eight tiles wait at one column.
+
+Every check added for release 1.1 was seen to fail once on a bad input. On
+the release 1.0 RTL, ``offsets`` failed with tile 7 one cycle late at 532
+flits per 1,000 cycles, ``starved`` with tile 0's VC 1 at 876 per mille of
+its rate alone, and ``reset_core`` with a wait of 263 cycles. The other
+checks were seen to fail in a scratch copy of the bench with one fault at a
+time: the bench's credit count 4 below the block's, the request records
+shifted, the tails not recorded, the rate limits raised to 1,000 per mille
+for tile 7 late and for the draws and to 1,010 for the starved VCs, the
+starved VC's grant measured 300 cycles early, its credit never given back,
+the planned header cycle and the given-back return of ``return_at_refusal``
+moved, the escape port withheld or the minimal port's trickle lifted in
+``escape_beside_refused_minimal``, the trickle of ``credit_trickle`` slowed
+to one return in 400 cycles, the lone packets' latency expected one cycle
+early or left unchecked, the refusal case's credit not withheld, the waiting
+count case's credit not withheld or its first packets left unchecked, and
+``route_change`` with one packet per tile.
+
+For release 1.0, every run also passed seeds 21 to 23, with
+``+verilator+seed`` equal to ``+seed`` for the runs from a random power-up
+state, and ``start_state`` passed from 100 power-up states (``+seed`` and
+``+verilator+seed`` 1 to 100). These were not repeated for release 1.1.
 
 The experiments in the rest of this section were made with the bench before
 its streams were split. On the RTL before the scheduled
@@ -982,6 +1144,16 @@ it passes a run's own ``+verilator+rand+reset+2`` and ``+verilator+seed``
 after its own, where they take effect, so the run starts from the chosen
 state there too.
 
+The mutant check was not run again for release 1.1. Its ``start_state`` run
+now also holds headers waiting and requests ungranted on every VC of every
+tile at four core resets. In a copy of the RTL in which the waiting count of
+VC 3 of every tile was kept through the core reset, the run failed from seed
+330's power-up state at its first packets, as before, and passed from the
+all-zero power-up state. In operation the count reaches 2 at most, and the
+empty loads after the reset take it off before the first header arrives, as
+the analysis at the end of this section gives, so the new case does not
+catch mutant 109 from other power-up states.
+
 The survivors are listed in the table below, and the reasons follow it.
 
 ======================  ==========================================  ===============================
@@ -1024,50 +1196,99 @@ cycle, and only when it is sent with the first credit, which is what
 2.9 Measured throughput
 -----------------------
 
-Two runs measure cases of the design review that the arbitration does not
-yet cover (Brezice-MCR design review, rows S9 and S10). They fail only on
-the checks of section 2.2, never on a figure, and they are run by hand
-outside the sign-off list.
+The arbitration of release 1.1 answers rows S9 and S10 of the design review,
+and the runs ``offsets`` and ``starved`` hold its rates to limits. Their
+figures on both releases are given in the table below, in flits per 1,000
+cycles of the slowest tile unless stated. The release 1.0 figures come from
+the same runs, where a run stops at its first failed check, and from the
+``virus`` seeds measured for that release.
 
-The block bench run ``virus`` with ``+start_offsets``, seeds 1 to 8, starts
-each tile up to one rotation of the columns (384 cycles) late. The figures
-of those runs are given in the table below, with the mean over the eight
-tiles beside the slowest tile. They range from 377 to 475 flits per 1,000
-cycles for the slowest tile, with a mean of 424 over the eight seeds,
-against 990 with the tiles in step.
+=====================================  ===========  ========================
+Case                                   Release 1.0  Release 1.1
+=====================================  ===========  ========================
+Tiles in step (``virus``)              990          990
+Tile 7 one cycle late (``offsets``)    532          972
+Random offsets (``offsets``, 16        Not run      939 to 960, mean 953
+draws), slowest tile
+Random offsets (``virus`` with         377 to 475,  Not run
+``+start_offsets``, seeds 1 to 8),     mean 424
+slowest tile
+VCs beside a starved VC 0 or 2, share  876 for the  979 at the lowest
+of their own rate alone (``starved``)  first VC
+                                       checked
+Starved VC granted after its first     Not reached  13 cycles at the longest
+credit came back (``starved``)
+=====================================  ===========  ========================
 
-====  ==========================================  ============  ==========
-Seed  Start offsets of tiles 0 to 7 (cycles)      Slowest tile  Tile mean
-====  ==========================================  ============  ==========
-1     197, 218, 289, 100, 125, 371, 157, 284      377           496
-2     362, 353, 306, 194, 294, 270, 288, 108      415           496
-3     248, 159, 316, 250, 103, 206, 210, 5        401           537
-4     250, 342, 351, 143, 213, 289, 380, 158      441           522
-5     153, 225, 70, 276, 323, 319, 223, 5         402           552
-6     72, 223, 96, 244, 101, 246, 25, 325         427           523
-7     182, 176, 230, 337, 341, 180, 363, 345      456           540
-8     324, 205, 51, 117, 172, 135, 219, 180       475           536
-====  ==========================================  ============  ==========
+The offsets are measured from 400 cycles after the last tile has started,
+one rotation of the columns. On the first version of this arbitration, the
+same 16 draws gave a lowest slowest tile of 893 and 899 with 0 and 200
+cycles, and with 400, 800 and 1,600 cycles every draw gave the same figure
+within 3 per mille, so a longer settling time would only lengthen the run.
+The starved VC case keeps the 300 cycles of the earlier ``vc_starved`` run
+before its window.
 
-The block bench run ``vc_starved``, seed 1, gives the rates in the table
-below, in flits per 1,000 cycles of the measured VCs of the slowest tile. A
-starved VC 0 is refused at every offer, and each refused offer reserves the
-tile's output for the three cycles of its packet. The round robin over the
-VCs gives VC 0 every second offer beside one other VC, and one offer in four
-beside three.
+The three-flit packet of ``credit_trickle`` waited 79 cycles from the head
+of its queue with the credit of its port coming back one in four cycles, and
+65 cycles with ``col_ready`` of its column high one cycle in four, while the
+one-flit packets of seven tiles went on. Under release 1.0 it waited 505 and
+518 cycles with the same stimulus, until that traffic ended.
 
-=======================  ==========  ================
-Measured VCs             VC 0 idle   VC 0 starved
-=======================  ==========  ================
-1                        751         456
-1 to 3                   984         749
-=======================  ==========  ================
+2.10 Request waits
+------------------
 
-VC 1 alone reaches only 751, because the seven idle cycles at each packet
-boundary of one VC (Brezice-MCR tile microarchitecture, section 4) come
-after every seven branches here. Beside the starved VC it falls to 456, below
-the 500 of three flits in six cycles for the same reason. With VCs 1 to 3 the
-others reach 749, three quarters of the rate.
+A request is one branch, with its tile, VC, column, port and length. The
+bench keeps the requests of each tile and VC in split order, which is their
+grant order, and settles the wait of each once its header and the header of
+the request ahead of it have been shown on their column buses. The wait is
+bounded from above with the pin events in the table below.
+
+======================  ======================================================
+Event                   Bound taken from the pins
+======================  ======================================================
+Decision, latest        s - 5, for a header first shown on its column bus in
+                        cycle s (top microarchitecture, section 1).
+Decision, earliest      The header's arrival at the column input, less 4. The
+                        arrival is s - 1 when the column output register took
+                        no flit in cycle s - 1, and one cycle after the
+                        arrival of the flit ahead otherwise. The decision also
+                        comes no earlier than the first showing of the flit
+                        that is 9 - L places ahead, because the flits ahead of
+                        a granted packet that had not entered the column
+                        output register fitted in the buffer beside it.
+In the queue            4 cycles after the packet's tail was on the link pins,
+                        plus the branch's place in its packet's split order,
+                        since a tile splits one branch a cycle at most.
+At the head             The cycle after the earliest decision of the request
+                        ahead of it.
+Credit                  8, plus the returns on the pins up to the cycle
+                        before, less the lengths of the headers of that port
+                        and VC shown up to 4 cycles after. A grant is counted
+                        only once its header is shown, so this count is never
+                        below the block's.
+======================  ======================================================
+
+The wait starts in the first cycle from the head in which the count covers
+the length and ends at the latest decision. The cycles after the start in
+which the count is below the length are taken off (section 2.4). Because the
+count is never below the block's, no more cycles are taken off than the
+request truly lacked credit. A header shown while the bench's count could
+not cover it fails the run. The bench does not see the room in a column's
+buffer and counts every cycle as having room, so a request whose column held
+a flit with ``col_ready`` low between its start and its header is counted
+apart and not held to the limit. A request of a tile and VC that a case
+exempts, such as the three-flit packet of ``credit_trickle``, is counted
+apart as well, with its wait from the head.
+
+The estimate is therefore never below the true wait. It is above it by the
+cycles that the header spent in the column buffer behind other flits where
+the arrival is not known exactly, at most 8 - L cycles with ``col_ready``
+high, by up to 2 cycles at the head, because the request ahead leaves the
+queue 3 cycles after its decision, and by the cycles without room. It is
+above it most where a tile splits other VCs' branches first or holds a
+branch back while its VC has four requests ungranted, which the pins do not
+show. That happens most when every tile starts at once on one or two
+columns, as at the start of ``starved``.
 
 3 Project checks
 ================
