@@ -79,8 +79,9 @@ model:
 	$(call model_check,switch_pipeline_waiter,$(MODEL_BUILD)/switch_pipeline_waiter.m,off)
 
 # Each check breaks one rule: the room check of the message model, and the
-# busy column, the tight rule, the end of a holder's turn, the wake and the
-# deferral of the cycle model, each on the run that shows it fastest.
+# busy column, the tight rule, the end of a holder's turn, the wake, the
+# deferral and the any bit of the cycle model, each on the run that shows
+# it fastest.
 model-fault:
 	$(call model_fault,credit_messages_fault,$(MODEL_DIR)/credit_messages.m,\
 	  -e 's/^  CHECK_ROOM:    true;/  CHECK_ROOM:    false;/',\
@@ -99,4 +100,8 @@ model-fault:
 	  'no progress with every neighbour ready',off)
 	$(call model_fault,switch_pipeline_defer,$(MODEL_DIR)/switch_pipeline.m,\
 	  -e 's/^  DEFER_REFUSALS: true;/  DEFER_REFUSALS: false;/' $(call model_run,8),\
+	  'no progress with every neighbour ready',off)
+	$(call model_fault,switch_pipeline_any,$(MODEL_DIR)/switch_pipeline.m,\
+	  -e 's/^                short\[k\]\[u\].any := true;/                short[k][u].any := false;/' \
+	  $(call model_run,3),\
 	  'no progress with every neighbour ready',off)

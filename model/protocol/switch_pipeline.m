@@ -32,15 +32,20 @@ const
   PACE_OFFERS:    true;   -- false in a fault run
   CHECK_BUSY:     true;   -- false in the fault run
 
-  -- Slice arbitration, scaled from the block's turn of 8 grants, reserve
-  -- of 36 cycles and limit of 176. A tile offers each VC at least once in
-  -- OFFER_PERIOD cycles, and a turn lasts TURN_GRANTS longest packets.
+  -- Slice arbitration, scaled from the block's steps of 16 cycles, 21
+  -- cycles kept for each waiter and limit of 176. A tile offers each VC at
+  -- least once in OFFER_PERIOD cycles. STEPS_ONE and STEPS_TWO are the
+  -- ages at which one and two waiters make the column tight.
   TURN_GRANTS:    2;
-  OFFER_PERIOD:   VCS * MAX_LENGTH;
-  WAIT_RESERVE:   TURN_GRANTS * MAX_LENGTH + OFFER_PERIOD;
-  TIGHT_LIMIT:    TILES * WAIT_RESERVE;
-  AGE_MAX:        TIGHT_LIMIT - WAIT_RESERVE;
-  OFFER_WAIT:     OFFER_PERIOD + 3 + 1;
+  AGE_STEP:       4;      -- cycles a step of the ages
+  OFFER_PERIOD:   (VCS + 1) * MAX_LENGTH;
+  TURN_CYCLES:    TURN_GRANTS * MAX_LENGTH;
+  WAIT_RESERVE:   OFFER_PERIOD + TURN_CYCLES;
+  TIGHT_LIMIT:    TILES * WAIT_RESERVE + TURN_CYCLES + AGE_STEP;
+  STEPS_ONE:      (TIGHT_LIMIT - AGE_STEP - TURN_CYCLES - WAIT_RESERVE) / AGE_STEP;
+  STEPS_TWO:      (TIGHT_LIMIT - AGE_STEP - TURN_CYCLES - 2 * WAIT_RESERVE) / AGE_STEP;
+  AGE_MAX:        STEPS_ONE;
+  OFFER_WAIT:     OFFER_PERIOD + 3;
   WAIT_BOUND:     OFFER_WAIT + TIGHT_LIMIT + 1;
   PACE_PERIOD:    4;      -- a paced receiver takes and returns once in four
   TIGHT_RULE:     true;   -- false in a fault run
@@ -71,6 +76,7 @@ type
   stall_t:        0..STALL_LIMIT;
   turn_t:         1..TURN_GRANTS;
   age_t:          0..AGE_MAX;
+  tick_t:         0..AGE_STEP-1;
   wait_t:         1..WAIT_BOUND;
   phase_t:        0..PACE_PERIOD-1;
   request_code:   0..COLUMNS*MAX_LENGTH;  -- 0 none, else code(column, length)
@@ -123,6 +129,14 @@ type
 
   place_state: enum { FREE, RESERVED, WRITTEN };
 
+  -- A tile's record of a refusal for credit at a slice. The port is the
+  -- column's only one.
+  short_record: record
+    valid: boolean;
+    vc:    vc_t;
+    any:   boolean;   -- another VC was refused too, any return wakes
+  end;
+
   -- The tag (VC) is written at grant. The tile and the cycles left until
   -- the flit is due are kept only for the checks.
   place: record
@@ -165,6 +179,8 @@ var
   in_flight:       array [tile_t] of array [vc_t] of offer_count;
   retrying:        array [tile_t] of array [vc_t] of boolean;
   deferral:        array [tile_t] of array [vc_t] of boolean;
+  last_column:     array [tile_t] of column_t;   -- of the last grant
+  passed:          array [tile_t] of boolean;    -- last choice passed the turn
   wake_in:         array [tile_t] of boolean;
   pace:            array [tile_t] of pace_t;
   last_vc:         array [tile_t] of vc_t;
@@ -185,8 +201,11 @@ var
   turn:            array [column_t] of turn_t;
   waiting:         array [column_t] of array [tile_t] of boolean;
   age:             array [column_t] of array [tile_t] of age_t;
-  elder:           array [column_t] of 0..TILES;   -- first of two waiting
-  deferred:        array [column_t] of array [tile_t] of array [vc_t] of boolean;
+  tick:            array [column_t] of tick_t;
+  short:           array [column_t] of array [tile_t] of short_record;
+  tight:           array [column_t] of boolean;
+  oldest:          array [column_t] of 0..TILES;
+  elder:           array [column_t] of 0..TILES;   -- older of two waiting
   wake:            array [column_t] of array [tile_t] of boolean;
   refused:         array [column_t] of array [tile_t] of array [vc_t] of boolean;
   output:          array [column_t] of column_flit;
@@ -236,7 +255,7 @@ begin
     if t = 0 & v = MINIMAL then return (i < 2 ? code(1, LONG) : 0); end;
     if t = 0 & v = ESCAPE then return (i = 0 ? code(1, LONG) : 0); end;
     if t = 1 & v = MINIMAL then return 0; end;
-    return (i = 0 ? code(1, 1) : 0);
+    return (i = 0 ? code(1, LONG) : 0);
   end;
 
   -- a run of one-flit packets that never ends, holding a column
@@ -361,61 +380,70 @@ begin
          & (!o.follows | !refused[c][t][o.vc]);
 end;
 
--- A waiting tile none of whose VCs is deferred at the slice
+-- A waiting tile with no valid record of a refusal for credit
 function is_waiter(c: column_t; t: tile_t): boolean;
 begin
-  return waiting[c][t] & forall w: vc_t do !deferred[c][t][w] end;
+  return waiting[c][t] & !short[c][t].valid;
 end;
 
-function tight(c: column_t): boolean;
+-- Next value of the tight register
+function becomes_tight(c: column_t): boolean;
 var k: 0..TILES;
-    oldest: age_t;
+    largest: age_t;
 begin
   k := 0;
-  oldest := 0;
+  largest := 0;
   for t: tile_t do
     if is_waiter(c, t) then
       k := k + 1;
-      if age[c][t] > oldest then
-        oldest := age[c][t];
+      if age[c][t] > largest then
+        largest := age[c][t];
       end;
     end;
   end;
-  return TIGHT_RULE & k > 0 & oldest + WAIT_RESERVE * k >= TIGHT_LIMIT;
+  return TIGHT_RULE & k > 0 & largest >= (k = 1 ? STEPS_ONE : STEPS_TWO);
 end;
 
--- Rules 1 to 4 of the slice, on the state at the start of the cycle.
--- TILES stands for no grant. Round robin starts after the holder.
+-- Next value of the oldest register, the lowest tile among equal ages.
+-- Ages saturate where one waiter makes the column tight, so the order of
+-- two waiting tiles is kept apart in elder.
+function oldest_waiter(c: column_t): 0..TILES;
+var found: 0..TILES;
+begin
+  found := TILES;
+  for t: tile_t do
+    if is_waiter(c, t) then
+      if found = TILES then
+        found := t;
+      elsif elder[c] = t then
+        found := t;
+      end;
+    end;
+  end;
+  return found;
+end;
+
+-- Rules 1 to 4 of the slice. The tight and oldest registers come from the
+-- cycle before, the rest from the start of this one. TILES stands for no
+-- grant. Round robin starts after the holder.
 function choose(c: column_t): 0..TILES;
 var h: tile_t;
     first: tile_t;
-    oldest: 0..TILES;
-    is_tight: boolean;
 begin
   h := holder[c];
   first := (h = TILES - 1 ? 0 : h + 1);
-  is_tight := tight(c);
 
   -- rule 1, the holder
-  if eligible(c, h) & (!is_tight | turn[c] < TURN_GRANTS | !HOLDER_TURNS) then
+  if eligible(c, h) & (!tight[c] | turn[c] = 1 | !HOLDER_TURNS) then
     return h;
   end;
 
   -- rule 2, the oldest waiter or nothing
-  if is_tight then
-    oldest := TILES;
-    for j: tile_t do
-      if is_waiter(c, (first + j) % TILES) then
-        if oldest = TILES then
-          oldest := (first + j) % TILES;
-        elsif age[c][(first + j) % TILES] > age[c][oldest]
-              | elder[c] = (first + j) % TILES then
-          oldest := (first + j) % TILES;
-        end;
+  if tight[c] then
+    if oldest[c] != TILES then
+      if eligible(c, oldest[c]) then
+        return oldest[c];
       end;
-    end;
-    if eligible(c, oldest) then
-      return oldest;
     end;
     return TILES;
   end;
@@ -572,6 +600,8 @@ begin
     undefine results[t].granted;
     undefine results[t].defer;
     wake_in[t] := false;
+    undefine last_column[t];
+    passed[t] := false;
     undefine route_queue[t];
     route_used[t] := 0;
     switch_in[t].valid := false;
@@ -591,14 +621,19 @@ begin
     busy[c] := 0;
     holder[c] := TILES - 1;
     turn[c] := TURN_GRANTS;
+    tick[c] := 0;
+    tight[c] := false;
+    oldest[c] := TILES;
     elder[c] := TILES;
     for t: tile_t do
       waiting[c][t] := false;
       undefine age[c][t];
       wake[c][t] := false;
+      short[c][t].valid := false;
+      undefine short[c][t].vc;
+      undefine short[c][t].any;
       for v: vc_t do
         refused[c][t][v] := false;
-        deferred[c][t][v] := false;
       end;
     end;
     output[c].valid := false;
@@ -683,6 +718,10 @@ var
   old_wake:      array [column_t] of array [tile_t] of boolean;
   old_wake_in:   array [tile_t] of boolean;
   covered:       array [tile_t] of array [vc_t] of boolean;
+  next_tight:    array [column_t] of boolean;
+  next_oldest:   array [column_t] of 0..TILES;
+  preferred:     array [vc_t] of boolean;
+  turn_vc:       vc_t;
   credited:      array [tile_t] of array [vc_t] of boolean;
 begin
   -- start of cycle values
@@ -773,29 +812,42 @@ begin
   end;
   for k: column_t do
     winner[k] := choose(k);
+    next_tight[k] := becomes_tight(k);
+    next_oldest[k] := oldest_waiter(k);
   end;
 
-  -- A return to a deferred count clears its record and wakes the tile.
-  -- Records set in this cycle are not cleared, because their decision
-  -- already counted this return.
+  -- A return to the VC of a record, or to any VC when its any bit is set,
+  -- clears it and wakes the tile. Records set in this cycle are not
+  -- cleared, because their decision already counted this return.
   for k: column_t do
     for u: tile_t do
       wake[k][u] := false;
-      if old_return[k].valid then
-        if deferred[k][u][old_return[k].vc] then
-          deferred[k][u][old_return[k].vc] := false;
+      if old_return[k].valid & short[k][u].valid then
+        if short[k][u].vc = old_return[k].vc | short[k][u].any then
+          short[k][u].valid := false;
+          undefine short[k][u].vc;
+          undefine short[k][u].any;
           wake[k][u] := SEND_WAKE;
         end;
       end;
     end;
   end;
 
-  -- Ages count every cycle. A refusal that is not of a refused follower
-  -- marks its tile waiting, and one without credit defers its VC here.
+  -- Ages count in steps while a tile waits here. The tick rests at 0
+  -- otherwise, so the first waiter's first step comes a full step late.
+  -- A refusal that is not of a refused follower marks its tile waiting,
+  -- and one without credit writes the tile's record.
   for k: column_t do
-    for u: tile_t do
-      if waiting[k][u] & age[k][u] < AGE_MAX then
-        age[k][u] := age[k][u] + 1;
+    if exists u: tile_t do waiting[k][u] end then
+      if tick[k] = AGE_STEP - 1 then
+        tick[k] := 0;
+        for u: tile_t do
+          if waiting[k][u] & age[k][u] < AGE_MAX then
+            age[k][u] := age[k][u] + 1;
+          end;
+        end;
+      else
+        tick[k] := tick[k] + 1;
       end;
     end;
     for u: tile_t do
@@ -810,13 +862,21 @@ begin
           if !waiting[k][u] & !(o.follows & refused[k][u][o.vc]) then
             waiting[k][u] := true;
             age[k][u] := 0;
-            -- the other tile, when it was waiting before this cycle
+            -- the other tile, when its age is a step ahead
             if exists j: tile_t do j != u & waiting[k][j] & age[k][j] > 0 end then
               elder[k] := 1 - u;
             end;
           end;
           if new_decisions[u].defer then
-            deferred[k][u][o.vc] := true;
+            if short[k][u].valid then
+              if short[k][u].vc != o.vc then
+                short[k][u].any := true;
+              end;
+            else
+              short[k][u].any := false;
+            end;
+            short[k][u].valid := true;
+            short[k][u].vc := o.vc;
           end;
         end;
         refused[k][u][o.vc] := winner[k] != u;
@@ -940,9 +1000,7 @@ begin
       o := old_offers[t];
       progress := true;
       if t = holder[k] then
-        if turn[k] < TURN_GRANTS then
-          turn[k] := turn[k] + 1;
-        end;
+        turn[k] := TURN_GRANTS;
       else
         turn[k] := (waiting[k][t] ? 1 : TURN_GRANTS);
         holder[k] := t;
@@ -978,6 +1036,11 @@ begin
     elsif busy[k] > 0 then
       busy[k] := busy[k] - 1;
     end;
+    tight[k] := next_tight[k];
+    oldest[k] := next_oldest[k];
+    if !exists u: tile_t do waiting[k][u] end then
+      tick[k] := 0;
+    end;
   end;
 
   -- ---------------------------------------------------------------------
@@ -1004,6 +1067,7 @@ begin
         if queue_used[u][v] = 0 then
           error "grant for an empty queue";
         end;
+        last_column[u] := queue[u][v][0].column;
         for j: queue_index do
           if j + 1 < queue_used[u][v] then
             queue[u][v][j] := queue[u][v][j + 1];
@@ -1041,11 +1105,27 @@ begin
     if pace[u] > 0 then
       pace[u] := pace[u] - 1;
     end;
+    -- Round robin, except that a candidate to the column of the last
+    -- grant goes first, though never twice in a row past the VC whose
+    -- turn it is.
+    for w: vc_t do
+      preferred[w] := false;
+      if cand[w] & !isundefined(last_column[u]) then
+        preferred[w] := queue[u][w][in_flight[u][w]].column = last_column[u];
+      end;
+    end;
+    turn_vc := other_vc(last_vc[u]);
     chosen := VCS;
-    if cand[other_vc(last_vc[u])] then
-      chosen := other_vc(last_vc[u]);
+    if cand[turn_vc] & cand[last_vc[u]] & preferred[last_vc[u]]
+       & !preferred[turn_vc] & !passed[u] then
+      chosen := last_vc[u];
+      passed[u] := true;
+    elsif cand[turn_vc] then
+      chosen := turn_vc;
+      passed[u] := false;
     elsif cand[last_vc[u]] then
       chosen := last_vc[u];
+      passed[u] := false;
     end;
     if chosen = VCS then
       offers[u].valid := false;
