@@ -15,8 +15,12 @@ column buffer room, the busy spacing of each column, the scheduled arrival of
 granted flits in a first-in first-out column buffer, and the credit returns.
 The message model checks the protocol under every order of its messages. The
 cycle model checks the grant stage and column slice rules of the top
-microarchitecture cycle by cycle. ``make model`` runs both outside CI and
-fails when either reports an error.
+microarchitecture cycle by cycle, including the slice arbitration and the
+deferral of a VC refused for credit of release 1.1, and bounds the wait of
+every request. ``make model`` runs both outside CI and fails when either
+reports an error. It fails today on one run of the cycle model, in which the
+waiter rule of the slice arbitration does not keep the wait bound
+(section 6, row 9).
 
 1 Models
 ========
@@ -74,9 +78,23 @@ of the top's request, grant and column path for two tiles and two columns of
 one port each: the request queues, the offers in flight with ``follows``, the
 offer pacing of each grant stage, the retry after a refusal, the refusal
 flags, the credit counts with the registered return and its same-cycle
-bypass, ``used``, the busy count of each column, the round robin over tiles
-and over VCs, the route queues and the steering, the buffer places with their
-tags, and the column output register with its bypass.
+bypass, ``used``, the busy count of each column, the round robin over VCs,
+the route queues and the steering, the buffer places with their tags, and the
+column output register with its bypass.
+
+Each slice also holds the arbitration registers of the top microarchitecture
+(section 3.3): the holder, its turn of one or two grants, the waiting mark
+and age of each tile with the tick of the age steps, the ``tight`` and
+``oldest`` registers, and each tile's record of a refusal for credit with its
+VC and any bit. A refusal without credit for the offer's length returns the
+``defer`` bit with the result and writes the record. A return to the
+record's VC, or to either VC when the any bit is set, clears it and drives
+``wake`` for the tile in the next cycle. Each grant stage holds the deferral
+of each VC, set by a refusal with ``defer`` and cleared by a wake, and a
+deferred VC makes no offer. It chooses among its VCs round robin, except
+that a candidate to the column of its last grant goes first, but never
+twice in a row past the VC whose turn it is. The slice grants by the four
+rules of section 3.3, with the thresholds of section 1.4 below.
 
 Each tile is modelled by its grant register and its branch output. A grant
 in the tile's grant register puts the branch header on ``branch_*`` in the
@@ -86,6 +104,11 @@ which VC a tile requests on (at most one a cycle, from a script of up to three
 requests per VC), ``col_ready`` of each column, and which VC a receiver
 returns a credit for. Registers are read at their value from the start of the
 cycle except where the microarchitecture states a bypass.
+
+A repeating VC raises the same request whenever its tile may, for ever, so
+that a run of one tile at a column lasts as long as the other tile waits. Its
+branches all carry one number, so they are checked at the column for their
+packets, routes, windows and credits, but not for order or loss.
 
 A grant decided in cycle d writes the tags of its places, and each place
 carries the cycle in which its flit is due in the switch input register,
@@ -102,11 +125,54 @@ Scenario  Tile 0                           Tile 1
           Escape 1 (1)
 1         Minimal L (0). Escape L (0),     Escape L (0), 1 (1)
           1 (0)
-2         Minimal L (1), L (1).            Escape 1 (1)
+2         Minimal L (1), L (1).            Escape L (1)
           Escape L (1)
 3         Minimal 1 (0), L (1).            Minimal L (1), L (0)
           Escape L (0)
+4         Escape L (0), L (0)              Minimal 1 (0), repeating
+5         Minimal L (0). Escape L (0)      Escape 1 (0), repeating
 ========  ===============================  ===============================
+
+A scenario runs with every receiver returning its credits, or with the
+minimal downstream starved, returning none after reset. Its receivers are
+either free or paced. A free receiver may hold back a flit or a credit for
+ever. A paced one takes a flit from a full output register and returns a
+held credit in every fourth cycle, and in the other cycles as it chooses, so
+it may be as slow as one flit and one credit in four cycles. The runs are
+given in the table below. The configuration with three-flit packets takes
+runs 0 to 10, and run 16 is checked on its own because it fails.
+
+===  ========  ==================  =========  ============================
+Run  Scenario  Minimal downstream  Receivers  Covers
+===  ========  ==================  =========  ============================
+0    0         Returning           Free       Refusals for credit and
+                                              wakes
+1    0         Starved             Free       Escape past a starved VC
+2    2         Returning           Free       Escape run beside a minimal
+                                              run
+3    2         Starved             Free       Two VCs of tile 0 refused
+                                              for credit at column 1
+4    4         Returning           Free       A run that holds a column
+5    4         Starved             Free       The same, minimal starved
+6    5         Returning           Free       A run that shares its credit
+7    5         Starved             Free       The same, minimal starved
+8    2         Starved             Paced      Escape behind a VC refused
+                                              for credit every time
+9    4         Returning           Paced      A waiter beside a holder
+                                              that keeps the column
+10   5         Starved             Paced      Escape behind a starved VC,
+                                              with a holder
+11   0         Returning           Paced      A refused VC that defers
+                                              and is woken
+12   1         Returning           Free       Back-to-back runs to one
+                                              column
+13   1         Starved             Free       The same, minimal starved
+14   3         Returning           Free       Both tiles alternating
+                                              columns
+15   3         Starved             Free       The same, minimal starved
+16   5         Returning           Paced      A waiter beside a VC that
+                                              is deferred again and again
+===  ========  ==================  =========  ============================
 
 1.3 Sizes
 ---------
@@ -129,12 +195,55 @@ Link slots per VC        3      2              none
 Requests per VC          4      2              3
 Offers in flight per VC  3      3              3
 Route queue entries      8      2              6
+Turn, grants             2      none           2
 =======================  =====  =============  ===========
 
-Each scenario runs twice: once with every receiver returning its credits, and
-once with the minimal downstream starved, returning none after reset. The
+The constants of the slice arbitration are derived in section 1.4. The
 message model's packets fill every link slot of their VC, as a three-flit
 packet does in the block.
+
+1.4 Scaled arbitration
+----------------------
+
+The wait bound of the top microarchitecture (section 3.7) is built from the
+period in which a tile offers each of its VCs, a turn of 2 grants, the step
+of the ages and the tight limit. Each waiter is given one offer period and
+one turn, and the holder one last turn. For k waiters the column turns tight
+at the largest age, in steps, for which that many steps, one more step, the
+holder's last turn and k reserves fit within the limit. The cycle model takes
+the same sums over its own VCs and packets, with steps of 4 cycles and a
+limit at which two waiters make the column tight at once, as given in the
+table below.
+
+==========================  ==============  ===============  ===============
+Figure                      Block           Two-flit         Three-flit
+==========================  ==============  ===============  ===============
+Offer period                5 x 3 = 15      3 x 2 = 6        3 x 3 = 9
+Turn                        2 x 3 = 6       2 x 2 = 4        2 x 3 = 6
+Reserve per waiter          15 + 6 = 21     6 + 4 = 10       9 + 6 = 15
+Age step, cycles            16              4                4
+Tight limit                 176             2 x 10 + 4 + 4   2 x 15 + 6 + 4
+                                            = 28             = 40
+Tight age, one waiter       8 steps         2 steps          3 steps
+Tight age, two waiters      7 steps         0                0
+Offer wait                  15 + 3 = 18     6 + 3 = 9        9 + 3 = 12
+Wait bound                  195             9 + 28 + 1 = 38  12 + 40 + 1 = 53
+==========================  ==============  ===============  ===============
+
+The block's offer period counts a tile's own offer, its three other VCs and
+one pass of the column preference, and the model's counts its own offer,
+its other VC and one pass. The derivation then carries over step by step
+with 4 in place of 16. A waiter's age at its grant stays within the model's
+limit for one and for two waiters, at 4 x 2 + 4 + 4 + 10 = 26 and
+1 + 4 + 20 = 25 cycles with two-flit packets and 4 x 3 + 4 + 6 + 15 = 37 and
+1 + 6 + 30 = 37 cycles with three-flit packets.
+
+Each age saturates at the one-waiter threshold, the largest age that the
+tight condition reads at two tiles. Rule 2 takes the older of two waiters,
+so the slice also keeps which of two waiting tiles is a step ahead, and the
+choice is the one that full ages give. The tick counts only while a tile
+waits at the slice and rests at 0 otherwise, so the first waiter's first
+step comes a full step after its refusal, the latest that the block allows.
 
 2 Properties
 ============
@@ -192,6 +301,12 @@ No deadlock                   Message model: every state with no rule     Both
                               neighbour ready, some request is granted,
                               flit sent or flit taken within 12 cycles
                               while work is waiting
+Wait bound                    In paced runs, the oldest ungranted         Cycle
+                              request of each VC is granted within the
+                              wait bound of section 1.4 of a cycle in
+                              which its credit and room cover it. A
+                              cycle in which its credit no longer covers
+                              it ends the wait
 ============================  ==========================================  ========
 
 The message model is built so that every cycle of its state graph is a
@@ -204,40 +319,78 @@ the cycle model a livelock can repeat for ever, so it is caught by the
 and every held credit that may return is being returned. With the minimal
 downstream starved, waiting minimal requests do not count as work.
 
+The wait bound is that of section 3.7 of the top microarchitecture, at the
+model's constants (section 1.4). The oldest ungranted request of a VC stays
+at the head of its queue until the result of its grant arrives, so the check
+counts the queue entry behind the grants still on their way. A wait starts
+in a cycle in which the count of the request's port and VC, with the return
+of that cycle, covers its length and ``used`` leaves room for it, and ends
+with the decision that grants it. Room that another grant takes in the
+meantime does not end the wait, because the tight rule holds room back for
+the oldest waiter. Credit that another request takes does end it, and a new
+wait starts once credit and room cover the request again, because section
+3.7 states no bound for a packet whose credit other tiles take as it comes
+back. A copy of the model in which such a wait runs on fails in run 10 on
+exactly that case (section 7). A starved VC waits for ever, and so does any
+request at a free receiver that holds its flits back, so the bound is
+checked only for the VCs that are not starved and only in paced runs.
+
 3 Runs
 ======
 
 Both models were run with rumur 2025.02.02, the Debian package, its C
-compiled with ``cc -O2 -mcx16``, on two threads. The results are given in the
-table below.
+compiled with ``cc -O2 -mcx16``, on eight threads. The results of
+``make model`` are given in the table below.
 
-====================  =========  ==========  ===========  ======  ==============
-Model                 States     State bits  Rules fired  Time    Result
-====================  =========  ==========  ===========  ======  ==============
-credit_messages       1,329,207  592         6,178,121    37 s    No error found
-switch_pipeline       609,042    681         2,894,684    51 s    No error found
-switch_pipeline_long  1,038,174  723         6,882,502    120 s   No error found
-====================  =========  ==========  ===========  ======  ==============
+======================  =========  ==========  ===========  ======  ==================
+Model                   States     State bits  Rules fired  Time    Result
+======================  =========  ==========  ===========  ======  ==================
+credit_messages         1,329,207  592         6,178,121    11 s    No error found
+switch_pipeline         6,144,469  808         20,278,498   187 s   No error found
+switch_pipeline_long    7,651,143  854         22,616,383   182 s   No error found
+switch_pipeline_waiter  394,099    808         820,416      7 s     Wait bound
+                                                                    exceeded
+======================  =========  ==========  ===========  ======  ==================
 
-``switch_pipeline_long`` is the cycle model with three-flit packets and a
-buffer of five places, written by ``make model`` from the same source.
-``make model`` took 3 min 47 s with the compilations.
+``switch_pipeline`` is the cycle model on runs 0 to 15. ``switch_pipeline_long``
+is the cycle model with three-flit packets and a buffer of five places on
+runs 0 to 10, and ``switch_pipeline_waiter`` the cycle model on run 16 alone,
+both written by ``make model`` from the same source. ``make model`` took
+7 min 40 s with the compilations and then failed on run 16, as row 9 of the
+counterexample table describes. How many states a failing run visits
+depends on the order of its threads. On one thread run 16 fails after
+996,435 states in 165 s, with the shortest trace, which row 9 gives.
 
-The states of each scenario, from runs of one scenario at a time, are given in
-the table below.
+The states of each run, from runs of one run at a time, are given in the
+table below. The runs of the three-flit configuration that ``make model``
+leaves out are in parentheses.
 
-========  ===============  ===============
-Scenario  credit_messages  switch_pipeline
-========  ===============  ===============
-0         193,225          71,719
-1         744,774          237,362
-2         391,208          32,949
-3         none             267,012
-========  ===============  ===============
+===  =========  ===========
+Run  Two-flit   Three-flit
+===  =========  ===========
+0    490,349    1,282,130
+1    34,893     60,384
+2    193,857    1,191,282
+3    51,897     179,784
+4    346,088    997,017
+5    4,746      11,020
+6    396,208    827,936
+7    230,728    352,428
+8    140,530    433,008
+9    595,574    1,610,381
+10   620,579    705,773
+11   1,009,734  (2,855,757)
+12   773,875    (3,027,726)
+13   425,490    (1,217,617)
+14   750,687    (6,521,573)
+15   79,234     (218,568)
+===  =========  ===========
 
-Before the buffer took its flits in arrival order, the message model had
-2,348,111 states and the cycle model 854,156. The segments and the payload
-wait that went away account for the difference.
+Before release 1.1 the cycle model had 609,042 states with two-flit packets
+and 1,038,174 with three-flit packets. The waiting marks and the ages
+account for most of the growth. With the ages kept up to the limit, 7 steps,
+instead of saturating at the one-waiter threshold, run 0 had 1,430,252
+states instead of 490,349.
 
 4 What the models leave out
 ===========================
@@ -246,6 +399,8 @@ The following are not in either model and are left to the testbenches:
 
 * more than two tiles, two columns, one port per column and one VC of each
   kind, and three-flit packets in the message model.
+* more than two waiters at one column, so the tight ages for three to eight
+  waiters are not checked.
 * the tile's split engine, header rewrite, SEC-DED, error drops and the ring.
   The cycle model takes the tile's requests from a script, so the tile's
   latency from link to request is not checked. The message model checks only
@@ -266,16 +421,26 @@ The following are not in either model and are left to the testbenches:
   cycle model's six entries, so the eight entries of the block are argued
   from ``BRANCH_DEPTH`` plus the two registers between the tile and the
   column, not checked.
-* fairness. A tile whose offers reach a column only while another tile's
-  back-to-back run keeps it busy is refused until that run ends. Every script
-  is finite, so the models see such a run end and do not report it.
+* the port of a record of a refusal for credit. With one port per column, a
+  record holds only its VC and any bit.
+* the saturation of the ages at 15 steps, and a tick that runs while no tile
+  waits (section 1.4).
+* waits at free receivers and waits of a starved VC (section 2).
 
 The message model takes the offer and the slice's decision in one step. It
 lets an eligible offer be refused when another tile has an eligible offer for
 the same column waiting, or when a packet granted to the column has not yet
-arrived, which covers every cycle in which the column is busy. It has no
-column output register, so a place is freed when its flit is taken. The cycle
-model holds the register, the busy count and the arbitration as specified.
+arrived, which covers every cycle in which the column is busy, and so every
+choice that rules 1 to 4 can make. It has no column output register, so a
+place is freed when its flit is taken. It has no deferral, wake or column
+preference, and a VC that the cycle model would defer is offered again in
+it. The cycle model holds the register, the busy count, the arbitration and
+the deferral as specified.
+
+The configuration with three-flit packets leaves out runs 11 to 15 to stay
+within five minutes. Taken one at a time they have 13,841,241 states. Their
+scenarios run with two-flit packets, and the wait bound with three-flit
+packets is checked in runs 8 to 10.
 
 5 Modelling decisions
 =====================
@@ -293,8 +458,24 @@ following:
   the busy count included. The credit return of that cycle is the only bypass.
   A place freed by a flit that moves into the output register counts from the
   next cycle.
-* The round robin of a slice starts, after reset, as though the last tile had
-  been granted last.
+* After reset the holder of a slice is the last tile, with a turn of 2, so
+  the round robin starts from tile 0 and rule 1 gives the holder no extra
+  grant once the column is tight.
+* The waiting marks, the ages and the records are read from the state at
+  the start of the cycle, like eligibility, and the ``tight`` and ``oldest``
+  registers from the state at the start of the cycle before.
+* ``defer`` goes with every refusal whose count, with the return of that
+  cycle, does not cover the offer's length, a refused follower's included.
+* The column of a tile's last grant, for the preference of its grant stage,
+  is that of the offer whose grant last arrived as a result.
+* A record written by a decision in cycle d is cleared only by a return
+  applied from cycle d + 1, because the return of cycle d is already in that
+  decision's count. ``wake`` then passes through the slice's register and
+  the grant stage's register, as ``defer`` does with the result. The wake
+  that answers a refusal then arrives at least one cycle after it, and a
+  wake meets a refusal with ``defer`` only when it answers an earlier
+  refusal of the tile. A copy of the model in which the refusal wins over such a wake
+  reports no error (section 7).
 * When no flit is stored, the flit that arrives passes straight into the
   output register in the cycle it arrives.
 * A tile that receives a grant while its previous branch still has flits to
@@ -305,25 +486,29 @@ following:
 * The request queue is never full for a tile that keeps to four ungranted
   requests per VC, because its head leaves in cycle n + 3 of the offer and the
   first request raised after the grant is pushed in cycle n + 4.
-* The result of an offer is applied before the offer of its cycle is chosen,
-  and a refusal stops its VC in that cycle.
+* The result of an offer and a wake are applied before the offer of their
+  cycle is chosen, and a refusal stops its VC in that cycle.
 
 The message model also orders a grant stage's pop before its tile takes the
 grant, which the block gets from the timing above.
 
-No rule of the scheduled column writes failed. Every rule of the grant stage,
-the column slice and the tile was run as the top microarchitecture and the
-interface specification state it, and both models passed without a change to
-a rule.
+No rule of the scheduled column writes failed. One rule of the slice
+arbitration fails the wait bound (row 9 of the counterexample table). It is
+modelled as the top microarchitecture states it, and run 16 fails until the
+rule changes. Every other rule of the grant stage, the column slice and the
+tile was run as the top microarchitecture and the interface specification
+state it, and passed without a change.
 
 6 Counterexamples
 =================
 
-One rule of the microarchitecture, as it stood when the models were first
-written, failed. The other counterexamples come from rules broken on purpose,
-or read in a way that the microarchitecture must rule out, to show that the
-models catch a fault. Each row of the table below gives the failing case and
-its fix, and names the block bench test that covers it.
+Two rules of the microarchitecture failed. One failed when the models were
+first written and was changed (row 1). The other is the waiter rule of
+release 1.1 (row 9), which the cycle model still fails. The other
+counterexamples come from rules broken on purpose, or read in a way that the
+microarchitecture must rule out, to show that the models catch a fault. Each
+row of the table below gives the failing case and its fix, and names the
+block bench test that covers it.
 
 ===  ================  ============================================  ============================  ===============================
 Row  Model, source     Failing case                                  Fix                           Bench test
@@ -350,15 +535,12 @@ Row  Model, source     Failing case                                  Fix        
                        branch queue and are never granted, so its
                        escape packet is never split. Deadlock.
 4    Cycle, broken on  1. Minimal downstream starved. Tile 1 is      A follower is eligible only   ``follower_retry``
-     purpose:          granted 2 escape flits on column 0. 2. Tile   when the last offer of its
-     follower          0 queues escape requests of 2 and 1 flits     tile and VC at the slice was
-     eligible after a  for column 0. The head is refused for         granted.
-     refused head      credit, and the follower is granted.
-                       3. The tile takes the grant for its
-                       2-flit head, while the grant stage paced one
-                       flit and offers its minimal packet, which is
-                       granted in the next cycle. The two windows
-                       of tile 0 overlap.
+     purpose:          granted 2 escape flits on column 0, and tile  when the last offer of its
+     follower          0's 2-flit escape head for column 0 is        tile and VC at the slice was
+     eligible after a  refused in the same decision. 2. Its 1-flit   granted.
+     refused head      follower is granted. 3. Tile 0 takes the
+                       grant for its head and sends a 2-flit
+                       branch on the follower's route of 1 flit.
 5    Cycle, broken on  1. Tile 1 is granted 2 escape flits on        After a grant of length L in  ``column_busy``
      purpose: slice    column 0 in cycle d. 2. Tile 0 is granted 2   cycle d, the slice grants
      grants while the  minimal flits on column 0 in cycle d + 1.     nothing in cycles d + 1 to
@@ -380,6 +562,69 @@ Row  Model, source     Failing case                                  Fix        
      grant one cycle   2. Its 2-flit minimal packet is granted in
      late              cycle d + 3 against a ``used`` of 2, and
                        its second place is past the buffer.
+9    Cycle, rule of    1. Run 16. Tile 1's one-flit escape requests  None yet. The rule is         None yet
+     the slice: a      for column 0 are granted in cycles 4 to 6,    modelled as the top
+     tile with a       so tile 1 holds column 0 and the escape       microarchitecture states it,
+     record of a       count is 0. 2. In cycle 13 tile 0's 2-flit    and run 16 fails.
+     refusal for       escape offer is refused for credit, which
+     credit is no      writes tile 0's record. Its 2-flit minimal
+     waiter            head has credit and room, and its wait
+                       starts. 3. From then on, every six cycles,
+                       an escape credit comes back and wakes tile
+                       0, tile 0's escape is offered again and
+                       refused, because tile 1 has taken that
+                       credit, and its record is written again.
+                       Tile 0's minimal offer is decided two
+                       cycles later, while the record is valid, so
+                       tile 0 is no waiter, the column is not
+                       tight, and tile 1 wins by rule 1. 4. In
+                       cycle 51 the minimal request has waited 38
+                       cycles with credit and room.
+10   Cycle, broken on  1. Run 9. Tile 1 raises one-flit minimal      When the column is tight,     None yet
+     purpose: no       requests for column 0 for ever and holds the  the holder keeps it only
+     tight rule        column. 2. Tile 0's 2-flit escape head has    within its turn, and rule 2
+                       credit and room, and each of its offers       serves the oldest waiter.
+                       meets an eligible offer of tile 1. 3. Tile 1
+                       is granted by rule 1 every time, and tile 0
+                       waits past 38 cycles.
+11   Cycle, broken on  As row 10, with the column tight from tile    The holder keeps a tight      None yet
+     purpose: the      0's age of 2 steps. Tile 1 still wins by      column only for the second
+     holder's turn     rule 1, and tile 0 waits past 38 cycles.      grant of its turn.
+     never ends
+12   Cycle, broken on  1. Run 0. Tile 0's 2-flit minimal head for    A return to the record's VC   None yet
+     purpose: no       column 0 is refused for credit, which writes  drives ``wake``, which
+     wake              its record. 2. The credits come back and      clears the deferral.
+                       clear the record, but no wake reaches the
+                       grant stage. 3. The VC stays deferred with 3
+                       credits at the slice, and as the oldest
+                       waiter of a tight column it holds back tile
+                       1's request too. Caught by the watchdog.
+13   Cycle, broken on  1. Run 8, minimal downstream starved. Tile    A refusal without credit      None yet
+     purpose: a        0's second minimal head for column 1 is       defers its VC, and a tile
+     refusal without   refused for credit and marks tile 0 waiting,  with a valid record is no
+     credit does not   with no record. 2. Its age reaches 2 steps,   waiter.
+     defer             so the column is tight with tile 0 as its
+                       oldest waiter, whose offer never has credit.
+                       3. Rule 2 grants nothing, and tile 1's
+                       escape request waits for ever. Caught by
+                       the watchdog.
+14   Cycle, broken on  1. Run 3, minimal downstream starved. Tile    A tile with a valid record    None yet
+     purpose: a tile   0's minimal VC is refused for credit at       is no waiter.
+     with a record     column 1, and its age reaches 2 steps.
+     counts as a       2. The column is tight, and tile 0 is its
+     waiter            oldest waiter but makes no offer. 3. Rule 2
+                       refuses tile 1's escape offers for ever.
+                       Caught by the watchdog.
+15   Cycle, broken on  1. Run 3, minimal downstream starved. Tile    A record that held another    None yet
+     purpose: no any   1's 2-flit escape packet and tile 0's first   VC sets its any bit, and any
+     bit               2-flit minimal packet are granted at column   return then wakes the tile.
+                       1. 2. Tile 0's 2-flit escape offer is
+                       refused for credit, and then its second
+                       minimal offer, which writes the record over
+                       with the minimal VC. 3. The escape credits
+                       come back but wake nobody, and tile 0's
+                       escape VC stays deferred with 3 credits.
+                       Caught by the watchdog.
 ===  ================  ============================================  ============================  ===============================
 
 6.1 Bench tests
@@ -463,46 +708,73 @@ Row  Model, source     Failing case                                  Fix        
 7 Fault runs
 ============
 
-``make model-fault`` builds both models with one rule broken and passes only
-when rumur reports the expected error. The broken rules and their results are
-given in the table below.
+``make model-fault`` builds a model with one rule broken and passes only
+when rumur reports the expected error. The checks of the slice arbitration
+and the deferral run on the one run that shows their fault. The broken rules
+and their results are given in the table below.
 
-===============  =================================  =======================  ======  ====
-Model            Broken rule                        Error reported           States  Time
-===============  =================================  =======================  ======  ====
-credit_messages  Grant without the room check       column buffer overflow   16,834  1 s
-                 (``CHECK_ROOM`` false)
-switch_pipeline  Grant while the column is busy     two tiles write one      33,352  1 s
-                 (``CHECK_BUSY`` false)             column in one cycle
-===============  =================================  =======================  ======  ====
+======================  ====================================  =======================  =======  ====
+Model                   Broken rule                           Error reported           States   Time
+======================  ====================================  =======================  =======  ====
+credit_messages         Grant without the room check          column buffer overflow   13,161   <1 s
+                        (``CHECK_ROOM`` false)
+switch_pipeline         Grant while the column is busy        two tiles write one      16,102   <1 s
+                        (``CHECK_BUSY`` false)                column in one cycle
+switch_pipeline, run 9  No tight rule (``TIGHT_RULE``         request not granted      196,138  4 s
+                        false), row 10                        within the wait bound
+switch_pipeline, run 9  A holder keeps a tight column past    request not granted      157,146  3 s
+                        its turn (``HOLDER_TURNS`` false),    within the wait bound
+                        row 11
+switch_pipeline, run 0  No wake (``SEND_WAKE`` false),        no progress with every   34,654   <1 s
+                        row 12                                neighbour ready
+switch_pipeline, run 8  A refusal without credit does not     no progress with every   49,394   1 s
+                        defer (``DEFER_REFUSALS`` false),     neighbour ready
+                        row 13
+switch_pipeline, run 3  A record written over with no any     no progress with every   10,111   <1 s
+                        bit, row 15                           neighbour ready
+======================  ====================================  =======================  =======  ====
 
-``make model-fault`` took 15 s with the compilations. The other rows of the
-counterexample table came from variants made with sed on a copy of each
-model, run with the flags that ``make model`` uses. They are given in the
-table below.
+``make model-fault`` took 2 min 19 s with the compilations. On eight threads
+the states visited before an error vary from one run to the next. The other
+rows of the counterexample table came from variants made with sed on a copy
+of each model, run with the flags that ``make model`` uses. They are given in
+the table below.
 
-===  ===============  =====================================  ================================  =======  ====
-Row  Model            Edit                                   Error reported                    States   Time
-===  ===============  =====================================  ================================  =======  ====
-1    switch_pipeline  ``RETRY_FROM_HEAD`` false              no progress with every neighbour  324,655  22 s
-                                                             ready
-3    credit_messages  ``(v = MINIMAL & escape_entries(t) =   deadlock                          343,575  8 s
-                      0 ? 1 : 0)`` replaced by 0
-4    switch_pipeline  ``& (!o.follows | !refused[c][t]       granted windows of one tile       116,502  5 s
-                      [o.vc])`` deleted from ``eligible``    overlap
-6    switch_pipeline  ``PACE_OFFERS`` false                  granted windows of one tile       12,204   <1 s
-                                                             overlap
-7    credit_messages  Split condition ``= packets[t][v]      branch flit sent before it        1,623    <1 s
-                      [split_packet[t][v]].length``          arrived
-                      replaced by ``>= 1``
-===  ===============  =====================================  ================================  =======  ====
+===  ======================  =====================================  ================================  =========  ====
+Row  Model                   Edit                                   Error reported                    States     Time
+===  ======================  =====================================  ================================  =========  ====
+1    switch_pipeline         ``RETRY_FROM_HEAD`` false              no progress with every neighbour  1,612,956  33 s
+                                                                    ready
+3    credit_messages         ``(v = MINIMAL & escape_entries(t) =   deadlock                          698,721    6 s
+                             0 ? 1 : 0)`` replaced by 0
+4    switch_pipeline         ``& (!o.follows | !refused[c][t]       route does not match the branch   195,405    2 s
+                             [o.vc])`` deleted from ``eligible``
+6    switch_pipeline         ``PACE_OFFERS`` false                  granted windows of one tile       17,834     <1 s
+                                                                    overlap
+7    credit_messages         Split condition ``= packets[t][v]      branch flit sent before it        1,397      <1 s
+                             [split_packet[t][v]].length``          arrived
+                             replaced by ``>= 1``
+14   switch_pipeline, run 3  ``is_waiter`` returns the waiting      no progress with every neighbour  4,467      <1 s
+                             mark alone                             ready
+===  ======================  =====================================  ================================  =========  ====
 
-Row 8 came from a copy of the cycle model whose room term also
-subtracts the length granted in the cycle before. It reported "column buffer
-overflow" after 11,232 states in under 1 s.
+Row 8 came from a copy of the cycle model whose room term also subtracts the
+length granted in the cycle before. It reported "column buffer overflow"
+after 7,760 states in 1 s.
 
 Three more edits of the cycle model were run to see that the room, the credit
 and the window checks are reached. Without the room term of ``eligible`` it
 reports "column buffer overflow", without the credit term "credit count below
-zero", and with ``ARRIVAL_DELAY`` at 4 "flit outside its granted window", each
-within 15,000 states.
+zero", and with ``ARRIVAL_DELAY`` at 4 "flit outside its granted window",
+each within 11,000 states.
+
+Three more copies of the cycle model were run on runs that pass. With a wait
+that credit taken by another request does not end, run 10 reports "request
+not granted within the wait bound" after 95,262 states in 2 s. There tile
+0's escape head has credit when its wait starts, and tile 1's one-flit
+packets take each escape credit as it comes back, which is the case that
+section 3.7 of the top microarchitecture leaves without a bound. With a
+refusal that wins over a wake of the same cycle (section 5), and with a
+column preference that may pass over the VC whose turn it is twice in a row,
+runs 0 to 15 report no error, in 6,140,831 and 6,144,469 states. The model
+therefore does not show what either of those two rules guards against.
