@@ -405,15 +405,14 @@ class Block:
 
                 # A candidate to the column of the last grant goes first,
                 # but never twice in a row over the VC whose turn it is
+                turn = chosen
                 if self.arbitration == "tight" and not g.skipped:
                     for step in range(1, VCS + 1):
                         v = (g.last_vc + step) % VCS
                         if candidates[v][0] and g.queue[v][g.place[v]]["column"] == g.last_column:
-                            g.skipped = v != chosen
                             chosen = v
                             break
-                else:
-                    g.skipped = False
+                g.skipped = chosen != turn
             offer = None
             if chosen is not None:
                 f = candidates[chosen][1]
@@ -423,7 +422,8 @@ class Block:
                 offer["follows"] = f != 0
                 offer["tile"] = t
                 new_offers[entry["column"]][t] = offer
-                g.last_vc = chosen
+                if not g.skipped:
+                    g.last_vc = chosen
                 g.pace = entry["length"] - 1
             elif g.pace:
                 g.pace -= 1

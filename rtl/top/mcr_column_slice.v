@@ -205,10 +205,14 @@ module mcr_column_slice #(
     // Arbitration
     // -----------------------------------------------------------------------
 
-    // A tile with a VC deferred here does not count as a waiter until the
-    // credit that it waits for comes back.
-    wire [7:0] deferred_tile = short_valid;
-
+    // A waiting tile counts as a waiter only while it offers here, within
+    // the current or the previous step of 16 cycles, so that a tile whose
+    // VC is deferred and that has nothing else for this column holds no
+    // turn, while another VC of it that keeps offering does.
+    reg  [7:0] seen;
+    reg  [7:0] seen_before;
+    reg  [7:0] short_valid;
+    wire [7:0] deferred_tile = ~(seen | seen_before);
     wire [7:0] waiter = waiting & ~deferred_tile;
 
     wire holder_first = ((holder & eligible) != 8'd0) & (~tight | (turn < 2'd2));
@@ -459,9 +463,20 @@ module mcr_column_slice #(
     // a return to it, which wakes the tile. A second refusal for credit while
     // the record stands, which only another VC of the tile can make, turns
     // it into one that any return clears.
-    reg [7:0] short_valid;
     reg [4:0] short_index [0:7];
     reg [7:0] short_any;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            seen        <= 8'd0;
+            seen_before <= 8'd0;
+        end else if (tick == 4'd15) begin
+            seen        <= o_valid;
+            seen_before <= seen;
+        end else begin
+            seen        <= seen | o_valid;
+        end
+    end
 
     wire [7:0] woken;
 
@@ -506,25 +521,24 @@ module mcr_column_slice #(
     // The column is tight when the oldest waiter's age reaches the step
     // that leaves 21 cycles for each waiter, and for the holder's last turn,
     // within the wait limit. Both terms are registered, so they follow the
-    // waiting tiles one cycle late. Equal ages go to the lower tile.
+    // waiting tiles one cycle late.
     reg [3:0] waiters;
     reg [3:0] age_max;
-    reg [7:0] age_first;
 
     integer q;
 
     always @(*) begin
-        waiters   = 4'd0;
-        age_max   = 4'd0;
-        age_first = 8'd0;
-        for (q = 7; q >= 0; q = q - 1) begin
+        waiters = 4'd0;
+        age_max = 4'd0;
+        for (q = 0; q < 8; q = q + 1) begin
             waiters = waiters + {3'd0, waiter[q]};
-            if (waiter[q] && (age[q] >= age_max)) begin
-                age_max   = age[q];
-                age_first = 8'd1 << q;
+            if (waiter[q] && (age[q] > age_max)) begin
+                age_max = age[q];
             end
         end
     end
+
+    integer o;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -541,7 +555,9 @@ module mcr_column_slice #(
                 4'd6:    tight <= (age_max >= 4'd1);
                 default: tight <= 1'b1;
             endcase
-            oldest <= age_first;
+            for (o = 0; o < 8; o = o + 1) begin
+                oldest[o] <= waiter[o] & (age[o] == age_max);
+            end
         end
     end
 

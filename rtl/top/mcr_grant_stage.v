@@ -208,7 +208,10 @@ module mcr_grant_stage (
             last_vc <= 2'd3;
             skipped <= 1'b0;
         end else if (any) begin
-            last_vc <= chosen;
+            // A VC passed over for the last grant's column keeps its turn
+            if (pick == first) begin
+                last_vc <= chosen;
+            end
             skipped <= (pick != first);
         end
     end
