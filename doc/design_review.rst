@@ -359,7 +359,9 @@ S22   The top's own static drop at  Major     M8 and M9 pairs of 1.8 um     Bloc
 The state of each row on the built design is given in the table below. A
 fixed row names the test or run that covers it on the release run R1
 (commit a5086aa, make signoff from a clean checkout), rows 14 to 18 the
-trials P23 to P25, and an open row gives its figure and reason.
+trials P23 to P25, rows S9, S10 and 19 to 23 the block bench on the RTL of
+the arbitration after release 1.0, and an open row gives its figure and
+reason.
 
 ====  ========  ===============================================================
 Row   State     Covering test or run, or figure and reason
@@ -395,13 +397,16 @@ S7    Fixed     The north channel of 11.88 um holds the slices, and the block
                 routes (P19 with E5)
 S8    Fixed     Block ``virus``, ``latency``, ``backpressure`` and
                 ``contention``
-S9    Open      From random start offsets the slowest tile gives 377 to 475
-                flits per 1,000 cycles, mean 424 (block ``virus`` with
-                ``+start_offsets``, seeds 1 to 8). The arbitration stays the
-                plain round robin in this release.
-S10   Open      With VC 0 starved of credit, VCs 1 to 3 of a tile give 749
-                flits per 1,000 cycles against 984 (block ``vc_starved``,
-                seed 1). Not changed in this release.
+S9    Fixed     Bench run ``offsets`` on commit a433c72, sixteen draws of
+                random start offsets: the slowest tile gives at least 939
+                flits per 1,000 cycles in every draw, mean 953 (release
+                1.0: 377 to 475), and 972 with tile 7 a cycle late. Cycle model 948 to 971 over seeds
+                1 to 16. The block with this arbitration is not yet laid
+                out or signed off.
+S10   Fixed     Bench run ``starved`` on commit a433c72: each other VC at
+                979 per mille of its rate alone at the worst, with VC 0 and
+                with escape VC 2 starved, the starved VC granted 13 cycles
+                after its credit returns (release 1.0: 749 against 984)
 S11   Fixed     Tile ``latency`` with the tail held back
 S12   Accepted  A VC alone idles about 7 cycles between three-flit packets
                 (751 flits per 1,000 cycles with one VC, block
@@ -440,4 +445,22 @@ S22   Fixed     Block sign-off ``ir`` of R1 and the drop at each placement,
                 +517.3 ps at their global routes
 18    Fixed     Gate applied to P23 to P25, none passed. The share stays
                 listed (row S20)
+19    Open      The bound is per request in the top microarchitecture, but
+                its derivation counts turns per tile. The bench finds waits
+                of up to 269 cycles in ``starved`` and 260 in
+                ``reset_core`` (commit a433c72), and the protocol model a
+                counterexample (its run 16), against the limit of 200. Both
+                runs are listed in ``signoff/pending``.
+20    Fixed     Bench cases of credit one in four cycles and ``col_ready``
+                one cycle in four (``protocol``): longest waits 64 and 89
+                cycles. Cycle model: tile 0's three-flit packets 85 and 74
+                in 4,000 cycles against 2 with release 1.0.
+21    Fixed     Bench run ``starved``: credit returned in the middle of the
+                window under load, next grant 13 cycles later, 95% judged
+                for each VC, VC 0 and escape VC 2 starved in turn
+22    Fixed     Bench ``start_state`` with the latency cases after a holder
+                run, a turn, a credit refusal and a core reset: first
+                branch at most 12 cycles
+23    Fixed     Goal on ``bench_max_wait_cycles`` of at most 200 in the
+                project's sign-off configuration. It is not met (row 19).
 ====  ========  ===============================================================

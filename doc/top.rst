@@ -167,24 +167,27 @@ Register       Bits   Contents
 ``tick``       4      Steps of the ages
 ``short``      8 x 7  For each tile refused here for credit: the port and
                       VC, a valid bit and an any bit
+``seen``       8 x 2  Tiles that offered here in the current and in the
+                      previous step of the ages
 ``tight``      1      The column is tight
-``oldest``     8      The oldest waiter, one-hot
+``oldest``     8      The oldest waiters
 =============  =====  =====================================================
 
 A tile is marked waiting when an offer of it that is not a refused follower
 is refused, for whatever reason, and its age then counts in steps of 16
 cycles. The mark and the age are cleared when the slice grants the tile. A
-tile counts as a waiter when it is waiting and has no valid ``short``
-record. With k waiters and A the largest age among them, the column is tight
+tile counts as a waiter when it is waiting and has offered here in the
+current or the previous step, so that a tile whose only VC for this column
+is deferred holds no turn, while another VC of it that keeps offering does. With k waiters and A the largest age among them, the column is tight
 when A reaches 8, 7, 5, 4, 3, 1, 0 or 0 for k from 1 to 8. These steps leave
 21 cycles for each waiter, and for the holder's last turn, within the wait
-limit of section 3.7. The oldest waiter is the one with the largest age,
-and the lowest tile among equal ages. The slice grants as follows, in order:
+limit of section 3.7. The oldest waiters are those with the largest age,
+taken round robin. The slice grants as follows, in order:
 
 1. The holder, when its offer is eligible and the column is not tight, or
    when its turn has 1 grant.
-2. When the column is tight, the oldest waiter, when its offer is eligible,
-   and otherwise no offer.
+2. When the column is tight, an oldest waiter, round robin, when its offer
+   is eligible, and otherwise no offer.
 3. A waiter, round robin, when one has an eligible offer.
 4. Any eligible offer, round robin.
 
@@ -289,10 +292,15 @@ cover.
   age counts on. When the wake comes it is the oldest waiter, and it is
   granted within 27 cycles of its next offer.
 
-Each request is therefore granted within 18 + 176 + 1 = 195 cycles of being
-at the head with credit and room, for every tile and VC and whatever the
-other tiles send. The bench measures this wait at the block's pins and
-prints the longest.
+The derivation gives 18 + 176 + 1 = 195 cycles from the head with credit
+and room to the grant. It counts turns per tile, however, and takes a tile
+that is granted as served, while another VC of the same tile may still wait
+at the column and starts again with an age of 0. The bound is therefore not
+shown for every VC. The block bench measures the wait at the block's pins
+in every run and finds up to 269 cycles in its starved run and 260 in its
+core reset run, with all tiles loading one or two columns, and the protocol
+model gives a counterexample at its own size (Brezice-MCR protocol models,
+section 6). The limit of 200 cycles is not met by this arbitration.
 
 The deferral costs a refused VC's tile no output while the credit is away.
 A tile whose VC 0 is starved of credit therefore sends its other VCs at their
@@ -325,25 +333,25 @@ Virus, tiles in step                  988              988
 Virus, one tile 1 cycle late          533              981
 Virus, random start offsets, seeds    405 to 503,      948 to 971,
 1 to 16 (slowest tile, mean)          mean 461         mean 958
-Longest wait, random start offsets    292              142
+Longest wait, random start offsets    292              130
 VCs 1 to 3 beside a starved VC 0      250 each         322 to 324 each
 (alone 322 to 324)
 VCs 0, 1 and 3 beside a starved       250 each         322 to 324 each
 escape VC 2
-Three-flit packets of tile 0 in       2                51
+Three-flit packets of tile 0 in       2                85
 4,000 cycles, credit one in four
 cycles, one-flit packets of seven
 tiles on the same port
-The same with ``col_ready`` high one  2                75
+The same with ``col_ready`` high one  2                74
 cycle in four, one-flit packets to
 the column's other ports
 ====================================  ===============  ===============
 
-Over seeds 1 to 240 the slowest tile gives 310 to 976, mean 953, and the
-longest wait is 142 cycles. In two seeds (158 and 185) one tile ends with
-its two VCs on different columns, each held by a tile of a train that moves
-in step, and sends about a third of its rate. The arbitration does not bring
-such a tile's VCs together.
+Over seeds 1 to 240 the slowest tile gives 941 to 976, mean 958, and the
+longest wait is 136 cycles. Without the grant stage's preference for the
+last grant's column, two of those seeds left one tile with its two VCs on
+different columns, each held by a tile of a train that moves in step, at
+about a third of its rate.
 
 Three other arbitrations were run in the model first. Holder priority with
 turns of 8 grants gave 394 to 622 from random offsets, because a tile's run
@@ -460,7 +468,8 @@ Slice waiting tiles   ``u_switch.g_column[*].u_slice.waiting``,              The
                       ``u_switch.g_column[*].u_slice.age``,                  count, ``tight`` and the oldest waiter
                       ``u_switch.g_column[*].u_slice.tick``,                 load in every cycle. Each tile's record
                       ``u_switch.g_column[*].u_slice.short_*``,              of a credit refusal is 7 bits, loaded at
-                      ``u_switch.g_column[*].u_slice.tight``,                the refusal or the wake.
+                      ``u_switch.g_column[*].u_slice.seen*``,                the refusal or the wake.
+                      ``u_switch.g_column[*].u_slice.tight``,
                       ``u_switch.g_column[*].u_slice.oldest``
 Column buffer         ``u_switch.g_column[*].u_slice.u_buffer.*``            The pointers load in every cycle. The
                                                                              valid bit is 1 bit, loaded whenever the

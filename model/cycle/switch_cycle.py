@@ -161,6 +161,8 @@ class Slice:
         self.reserve = getattr(Slice, "reserve_default", 24)
         self.overdue_after = getattr(Slice, "overdue_default", 24)
         self.short = [None] * TILES
+        self.seen = [False] * TILES
+        self.seen_before = [False] * TILES
         self.tick = 0
         self.buffer = []
         self.out = None
@@ -223,11 +225,18 @@ class Slice:
                 self.age[t] = 0
             elif self.tick == 15:
                 self.age[t] = min(self.age[t] + 1, 15)
+        # A waiter offers here within the current or the previous step
+        offering = [self.offers[t] is not None for t in range(TILES)]
+        if self.tick == 15:
+            self.seen_before = self.seen
+            self.seen = offering
+        else:
+            self.seen = [a or b for a, b in zip(self.seen, offering)]
         self.tick = (self.tick + 1) % 16
         return winner, kinds
 
     def waiters(self):
-        return [t for t in range(TILES) if self.waiting[t] and self.short[t] is None]
+        return [t for t in range(TILES) if self.waiting[t] and (self.seen[t] or self.seen_before[t])]
 
     def register_tight(self):
         waiters = self.waiters()
@@ -237,7 +246,7 @@ class Slice:
             best = max(self.age[t] for t in waiters)
             if self.arbitration == "tight":
                 tight = best >= TIGHT_AGE[len(waiters)]
-                oldest = [min(t for t in waiters if self.age[t] == best)]
+                oldest = [t for t in waiters if self.age[t] == best]
             else:
                 tight = best + self.reserve * len(waiters) >= self.overdue_after
                 oldest = [t for t in waiters if self.age[t] == best]
