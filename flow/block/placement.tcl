@@ -16,6 +16,11 @@ set block [ord::get_db_block]
 set region_fill 0.72
 set merge_fill  0.85
 
+# The column slices fill their eighth of the north channel more densely, so
+# that less of them spills into the tops of the vertical channels, where
+# the merge stages and the links already crowd the vertical layers.
+set slice_fill  0.85
+
 # Rows along the north edge that no region takes, for the buffers of the
 # column bus ports
 set port_rows 2
@@ -286,7 +291,7 @@ for {set c 0} {$c < 8} {incr c} {
     set box [list [expr {$c * $die_w / 8}] $north_low [expr {($c + 1) * $die_w / 8}] \
                  [expr {$die_h - $port_rows * $row_h}]]
     set boxes(column_slice_$c) [list $box]
-    set short [expr {[cell_area $cells(column_slice_$c)] - $region_fill * [row_area {*}$box]}]
+    set short [expr {[cell_area $cells(column_slice_$c)] - $slice_fill * [row_area {*}$box]}]
     set short [claim_halves column_slice_$c [lindex $slice_ends $c] $short]
     if {$short > 0} {
         utl::error FLW 304 [format "column_slice_$c needs %.0f um2 of cells more than\
