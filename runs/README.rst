@@ -65,6 +65,9 @@ block_m6_share.rst (P22)          brezice_mcr  placement     -364.6   -188.0 ns 
 block_m6_share.rst (P23)          brezice_mcr  placement     -308.7   -96.2 ns   -           263,444   -       -
 block_m6_share.rst (P24)          brezice_mcr  placement     -344.8   -242.3 ns  -           228,658   -       -
 block_m6_share.rst (P25)          brezice_mcr  placement     -379.8   -306.1 ns  -           159,862   -       -
+block_arbitration.rst (P26)       brezice_mcr  global route  -140.1   -10.9 ns   -           112,878   -       -
+block_arbitration.rst (P28)       brezice_mcr  global route  -136.1   -34.6 ns   -           110,688   -       -
+block_arbitration.rst (P29)       brezice_mcr  ECO           -394.2   -          +7.9        57,528    -       -
 release_1.rst (R1)                mcr_tile     SIGNOFF PASS  +37.7    0          +10.0       -         0       4,371
 release_1.rst (R1)                brezice_mcr  SIGNOFF PASS  +4.2     0          +9.0        -         0       8,225
 signoff_r2.rst (R2)               mcr_tile     SIGNOFF PASS  +37.7    0          +10.0       -         0       4,371

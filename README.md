@@ -46,11 +46,12 @@ give the top a third. Six attempts at a third did not route at the
 placement stage, three dividing M6 (runs P7, P21 and P22) and three
 organizing the top's switch for a band of a third (runs P23 to P25), so the
 target is listed in `signoff/pending` and the tile keeps M6 open over its
-whole area (specification, sections 6.2 and 11.5). The columns' flits
-alone need 89% of the tracks that a third of M6 and the central channel
-offer to the router across tile column 2, in any organization of the
-switch, so a third needs a change of the floorplan targets
-(`runs/block_m6_share.rst`).
+whole area (specification, sections 6.2 and 11.5). Across the west half
+of tile column 2 the columns' flits need 1,048 wires in any organization
+of the switch, and with 286 control wires they take 98% of the central
+strip's adjusted tracks, so a third of M6 would put flits in the north
+channel, where they miss the `fifo_in` budget or the 12-cycle latency. A
+third needs a change of the floorplan targets (`runs/block_m6_share.rst`).
 
 RTL freeze is declared at commit 0ad40b2. The RTL change tried in P23 to
 P25 was taken out again, so the RTL is that of the freeze.
@@ -78,7 +79,8 @@ Open, with their figures:
   `+start_offsets`), against 990 with the tiles in step. With one VC of a
   tile starved of credit its other VCs give 749 (block `vc_starved`). The
   arbitration stays the plain round robin in this release (review rows S9
-  and S10).
+  and S10). The RTL after the release answers both at the bench but is not
+  yet laid out, and misses its wait bound (see below).
 - Block setup holds by +4.2 ps at sign-off and +3.4 ps in flat timing, on
   flit paths through the merge stages (+8.6 ps and +3.1 ps in run R2).
 - Block mutants 3 and 9 survive. Both are shown to change no output at the
@@ -115,10 +117,12 @@ central channel (P24), and at the crossings of a central channel without
 rows between them (P25). Judged at the placement stage's global route
 against the built tile's run P20, none came near it (overflow of 266,086,
 229,943 and 160,895 tracks against 30,733, WNS down to -379.8 ps against
--288.6 ps). The cause is a count, not a placement: four tiles on each side
-of tile column 2 can each send a flit to four columns across it, so 1,048
-flit wires must cross it, against 1,182 tracks that the central channel
-and the two bands offer the router. The trials' RTL, abstract and placement
+-288.6 ps). Four tiles on each side of tile column 2 can each send a flit
+to four columns across it, so 1,048 flit wires must cross it. Counted over
+the whole cut, they and 286 control wires take 80% of its 1,675 tracks
+after the router's adjustments and 98% of the central strip's, so the count
+alone would allow a third only with flits in the north channel, where they
+miss the `fifo_in` budget or the latency limit. The trials' RTL, abstract and placement
 were taken out again, and the records are `runs/block_m6_share.rst` and
 the specification, section 11.5, with review rows 14 to 18.
 
@@ -132,6 +136,44 @@ every project check but the M6 share passing, and the record renewed
 (`runs/signoff_r2.rst`). The drop report and maps now name the run that
 made them (`make signoff RUN=R2`), and the placement-stage route reports
 the switch's and the store's paths.
+
+## Arbitration after release 1.0
+
+The switch's arbitration was changed for review rows S9 and S10 (top
+microarchitecture, sections 2.3, 3.3, 3.6 and 3.7). A slice keeps the tile
+granted last as holder while no waiter's age nears the wait limit, so a
+tile that meets a held column waits for the holder's run and then follows
+it. Near the limit the waiters are served oldest first in turns of 2
+grants. A VC refused for credit is deferred until the slice wakes its tile
+on a return to its port and VC, and the grant stage prefers the VC to the
+column of the tile's last grant. The cycle model of the switch
+(`make cycle-model`) and the block bench on commit a433c72 give:
+
+| Target | Limit | Bench, a433c72 | Same bench, release 1.0 RTL |
+|---|---|---|---|
+| Slowest tile, random start offsets | at least 900 in each of 16 draws | 939, mean 953 (`offsets`) | 377 to 475 (seeds 1 to 8 of the old `virus` run) |
+| Slowest tile, tile 7 a cycle late | at least 900 | 972 (`offsets`) | 532 |
+| Each other VC beside a starved VC 0 or VC 2 | 95% of its rate alone | 97.9% (`starved`) | 87.6% |
+| Longest wait from the head with credit and room | 200 cycles | 269 (`starved`) and 260 (`reset_core`): **missed** | 263 |
+| First branch of a lone packet after a holder run, turn, credit refusal or reset | 12 cycles | 12 (`start_state`) | 12 |
+| Tiles in step | 990 | 990 (`virus`) | 990 |
+
+The wait bound is not met. The top microarchitecture's derivation counts
+turns per tile, while another VC of a granted tile can still wait, and the
+protocol model gives a counterexample (Brezice-MCR protocol models, section
+6). The `starved` and `reset_core` runs are listed in `signoff/pending`,
+and so is the block's mutant check, which needs every run to pass with no
+mutant on. The block bench's twelve runs take about 50 s together.
+
+The top with the new arbitration was laid out five times on the released
+tile (runs P26 to P30, `runs/block_arbitration.rst`). The slices grew from
+379 um2 to 495 um2 of cells and spilled into the vertical channels, and the
+placement-stage route overflowed three times as much as release 1.0's.
+Filling each slice's part of the north channel at 0.85 halved the overflow
+(P29, 57,528 tracks) and routed without violations, but setup ended at
+-394.2 ps after the ECO. No layout of the current RTL has been made, and
+nothing after release 1.0's arbitration has been signed off: every figure
+of the table below is of the RTL of runs R2 and R3.
 
 ## Targets and results
 
