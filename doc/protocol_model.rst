@@ -16,7 +16,7 @@ granted flits in a first-in first-out column buffer, and the credit returns.
 The message model checks the protocol under every order of its messages. The
 cycle model checks the grant stage and column slice rules of the top
 microarchitecture cycle by cycle, including the slice arbitration and the
-deferral of a VC refused for credit of release 1.1, and bounds the wait of
+deferral of a VC refused for credit made after release 1.0, and bounds the wait of
 every request. ``make model`` runs both outside CI and fails when either
 reports an error. It fails today on one run of the cycle model, in which the
 waiter rule of the slice arbitration does not keep the wait bound
@@ -386,7 +386,7 @@ Run  Two-flit   Three-flit
 15   79,234     (218,568)
 ===  =========  ===========
 
-Before release 1.1 the cycle model had 609,042 states with two-flit packets
+Before the arbitration changed after release 1.0, the cycle model had 609,042 states with two-flit packets
 and 1,038,174 with three-flit packets. The waiting marks and the ages
 account for most of the growth. With the ages kept up to the limit, 7 steps,
 instead of saturating at the one-waiter threshold, run 0 had 1,430,252
@@ -504,7 +504,7 @@ state it, and passed without a change.
 
 Two rules of the microarchitecture failed. One failed when the models were
 first written and was changed (row 1). The other is the waiter rule of
-release 1.1 (row 9), which the cycle model still fails. The other
+the arbitration after release 1.0 (row 9), which the cycle model still fails. The other
 counterexamples come from rules broken on purpose, or read in a way that the
 microarchitecture must rule out, to show that the models catch a fault. Each
 row of the table below gives the failing case and its fix, and names the

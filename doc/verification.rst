@@ -998,67 +998,62 @@ Case                               Stimulus and checks
 2.7 Results
 -----------
 
-The bench was run under the sign-off bench check on the RTL of release 1.1,
-with the arbitration of the top microarchitecture, sections 2.3, 3.3 and
-3.7, as its grant stages prefer the column of the last grant. Ten of the
-twelve runs pass. ``starved`` and ``reset_core`` fail on the wait check
-alone, at their ends, after every other check has passed, and stay in the
-list as misses. The sign-off goals of the block read
-``bench_max_wait_cycles`` over the passing runs, 127 cycles, and
-``bench_offsets_min_permille``, 939, and found no
-``bench_starved_vc_ratio_permille``, because the check takes no figure from
-a failing run. The runs are listed in the table below, with the seconds that
-each took and the figures that it printed.
+The bench was run under the sign-off bench check (``make bench-block``) on
+commit a433c72, with the arbitration of the top microarchitecture, sections
+2.3, 3.3 and 3.7. Ten of the twelve runs pass. ``starved`` and
+``reset_core`` fail on the wait check alone, at their ends, after every
+other check has passed, and stay in the list as misses (``signoff/pending``).
+The sign-off goals of the block read ``bench_max_wait_cycles`` over the
+passing runs, 178 cycles, and ``bench_offsets_min_permille``, 939, and found
+no ``bench_starved_vc_ratio_permille``, because the check takes no figure
+from a failing run. The runs are listed in the table below, with the seconds
+that each took and the figures that it printed.
 
 =================  ======  =======  ============================================
 Run                Result  Seconds  Figures
 =================  ======  =======  ============================================
-``virus``          Pass    7.0      ``flit_permille`` 990, ``wait_cycles`` 5
-``offsets``        Pass    14.9     ``late_tile_permille`` 972,
+``virus``          Pass    4.7      ``flit_permille`` 990, ``wait_cycles`` 5
+``offsets``        Pass    10.7     ``late_tile_permille`` 972,
                                     ``offsets_min_permille`` 939,
                                     ``offsets_mean_permille`` 953,
                                     ``wait_cycles`` 127
-``contention``     Pass    0.9      ``wait_cycles`` 83
-``backpressure``   Pass    1.1      ``wait_cycles`` 42
-``starved``        Fail    4.3      ``starved_vc_ratio_permille`` 979,
+``contention``     Pass    1.0      ``wait_cycles`` 77
+``backpressure``   Pass    1.0      ``wait_cycles`` 16
+``starved``        Fail    2.5      ``starved_vc_ratio_permille`` 979,
                                     ``starved_vc_wait_cycles`` 13,
-                                    ``wait_cycles`` 238
-``mixed``          Pass    5.4      ``wait_cycles`` 38
-``ring``           Pass    8.6      ``wait_cycles`` 82
-``reset_core``     Fail    7.3      ``wait_cycles`` 3,998, 328 waits over 200
-``reset_ring``     Pass    14.0     ``wait_cycles`` 22
-``reset_both``     Pass    1.5      ``wait_cycles`` 39
-``protocol``       Pass    1.5      ``trickle_wait_cycles`` 79,
-                                    ``slow_column_wait_cycles`` 65,
-                                    ``wait_cycles`` 109
-``start_state``    Pass    1.4      ``first_branch_cycles`` 12, ``wait_cycles``
+                                    ``wait_cycles`` 269, 3 waits over 200
+``mixed``          Pass    4.9      ``wait_cycles`` 24
+``ring``           Pass    5.9      ``wait_cycles`` 80
+``reset_core``     Fail    4.4      ``wait_cycles`` 260, 9 waits over 200
+``reset_ring``     Pass    11.4     ``wait_cycles`` 22
+``reset_both``     Pass    1.0      ``wait_cycles`` 27
+``protocol``       Pass    1.0      ``trickle_wait_cycles`` 64,
+                                    ``slow_column_wait_cycles`` 89,
+                                    ``wait_cycles`` 178
+``start_state``    Pass    1.1      ``first_branch_cycles`` 12, ``wait_cycles``
                                     49
 =================  ======  =======  ============================================
 
-The runs took 66 s in all, against 35 s for the twelve runs of release 1.0,
-with other jobs on the machine, and ``virus`` alone took 7.0 s against 4.1 s
-then. The check notes that more than 40 s slows the gate-level and mutant
-checks. The new run ``offsets`` and the longer ``starved`` account for most
-of the rise. The gate-level and mutant checks were not run with this bench.
+The runs took 50 s in all, against 35 s for the twelve runs of release 1.0.
+The check notes that more than 40 s slows the gate-level and mutant checks.
+The new run ``offsets`` and the longer ``starved`` account for most of the
+rise. The gate-level and mutant checks were not run with this bench, and
+the mutant check cannot judge while two runs fail with no mutant on.
 
-In ``starved``, tile 0's first request on VC 3, a one-flit branch to port
-22, is counted as waiting 238 cycles from cycle 246, when all eight tiles
-start at once on columns 2 and 5. Its start is taken 4 cycles after its
-tail, so the time that the tile took to split it, which the pins do not
-show, is part of that figure (section 2.10). In ``reset_core``, 328 requests
-of the reset in a holder's run and of the route change waited more than 200
-cycles. The longest, tile 7's three-flit branch on VC 0 to port 56, was at
-the head of its queue with credit from cycle 25,481 and granted at 29,479,
-3,998 cycles, while tiles 1 to 7 sent to columns 0 and 7 with ``col_ready``
-high. Its decision is known exactly, because its header was shown after a
-free cycle of its column, and its credit never fell short, so that wait is
-the block's and not the bound's. With the first version of this arbitration,
-before the column preference of the grant stages and with the route change
-written at the specified ``ring_clk``, the same runs gave 9 waits over 200 in
-``reset_core``, the longest 339 cycles, the first of them in the reset in a
-holder's run, where eight tiles wait at one column.
+In ``starved``, the waits over 200 cycles come when all eight tiles load
+columns 2 and 5 at once, and each tile has a VC deferred there beside the
+one that waits. In ``reset_core`` they come in the reset in a holder's run
+and in the route change, while tiles 1 to 7 load columns 0 and 7. On the
+RTL of commit d3cb01e the same runs gave 238 and 3,998 cycles. Tracing that
+RTL showed two faults, which commit a433c72 mended: the grant stage's
+column preference let the RR pointer move past the VC that it had passed
+over, so that VC could be passed over for ever, and a tile with a VC
+deferred at a slice was no waiter there while another VC of it waited.
+The remaining waits come from the per-tile turns of the slice, in which a
+granted tile's other VC starts its wait again (top microarchitecture,
+section 3.7).
 
-Every check added for release 1.1 was seen to fail once on a bad input. On
+Every check added after release 1.0 was seen to fail once on a bad input. On
 the release 1.0 RTL, ``offsets`` failed with tile 7 one cycle late at 532
 flits per 1,000 cycles, ``starved`` with tile 0's VC 1 at 876 per mille of
 its rate alone, and ``reset_core`` with a wait of 263 cycles. The other
@@ -1078,7 +1073,7 @@ count case's credit not withheld or its first packets left unchecked, and
 For release 1.0, every run also passed seeds 21 to 23, with
 ``+verilator+seed`` equal to ``+seed`` for the runs from a random power-up
 state, and ``start_state`` passed from 100 power-up states (``+seed`` and
-``+verilator+seed`` 1 to 100). These were not repeated for release 1.1.
+``+verilator+seed`` 1 to 100). These were not repeated after release 1.0.
 
 The experiments in the rest of this section were made with the bench before
 its streams were split. On the RTL before the scheduled
@@ -1144,7 +1139,7 @@ it passes a run's own ``+verilator+rand+reset+2`` and ``+verilator+seed``
 after its own, where they take effect, so the run starts from the chosen
 state there too.
 
-The mutant check was not run again for release 1.1. Its ``start_state`` run
+The mutant check was not run again after release 1.0. Its ``start_state`` run
 now also holds headers waiting and requests ungranted on every VC of every
 tile at four core resets. In a copy of the RTL in which the waiting count of
 VC 3 of every tile was kept through the core reset, the run failed from seed
@@ -1196,7 +1191,7 @@ cycle, and only when it is sent with the first credit, which is what
 2.9 Measured throughput
 -----------------------
 
-The arbitration of release 1.1 answers rows S9 and S10 of the design review,
+The arbitration after release 1.0 answers rows S9 and S10 of the design review,
 and the runs ``offsets`` and ``starved`` hold its rates to limits. Their
 figures on both releases are given in the table below, in flits per 1,000
 cycles of the slowest tile unless stated. The release 1.0 figures come from
