@@ -1193,7 +1193,7 @@ cycle, and only when it is sent with the first credit, which is what
 
 The arbitration after release 1.0 answers rows S9 and S10 of the design review,
 and the runs ``offsets`` and ``starved`` hold its rates to limits. Their
-figures on both releases are given in the table below, in flits per 1,000
+figures with both arbitrations are given in the table below, in flits per 1,000
 cycles of the slowest tile unless stated. The release 1.0 figures come from
 the same runs, where a run stops at its first failed check, and from the
 ``virus`` seeds measured for that release.
