@@ -162,8 +162,9 @@ The wait bound is not met. The top microarchitecture's derivation counts
 turns per tile, while another VC of a granted tile can still wait, and the
 protocol model gives a counterexample (Brezice-MCR protocol models, section
 6). The `starved` and `reset_core` runs are listed in `signoff/pending`,
-and so is the block's mutant check, which needs every run to pass with no
-mutant on. The block bench's twelve runs take about 50 s together.
+and so are the block's mutant and coverage checks, which need every run to
+pass, so the mutants of the changed units are not yet judged. The block
+bench's twelve runs take about 50 s together.
 
 The top with the new arbitration was laid out five times on the released
 tile (runs P26 to P30, `runs/block_arbitration.rst`). The slices grew from
