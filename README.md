@@ -219,7 +219,7 @@ differ are in `runs/signoff_r2.rst`.
 | Mutants, tile | all | 30 of 30 | R2, tile `mutants` |
 | Mutants, block | 26 of 30, control 14 of 20 | 28 of 30, control 20 of 20 | R2, block `mutants` |
 | Four-state reset | no control output unknown after reset | XCHECK PASS at both levels | R2, `tile-xcheck`, `block-xcheck` |
-| CI time | about 20 minutes | 17.1 minutes, 13 of 13 steps passed, in three lanes | `.ci/run` on a clean clone of commit fa3661a with an empty HOME |
+| CI time | about 20 minutes | about 22 minutes, 13 of 13 steps passed, in three lanes, with the bench of the new arbitration (the block bench, mutant and coverage checks OPEN on the rows of `signoff/pending`) | `.ci/run` on a clean clone of commit cbc8c6f with an empty HOME |
 
 Placed counts leave out fill, tap and decap cells. The reasons for the
 differences from the estimates are in the specification, section 1.
