@@ -95,6 +95,20 @@ branches of one tile's grants therefore never overlap, and no granted branch
 waits behind the one before it. A tile that sends a run of three-flit
 branches is offered one every three cycles.
 
+A VC whose offer to a column is refused without ``defer`` waits at that
+column, in the grant stage's ``wait_valid`` and ``wait_column`` registers.
+When the tile is then granted at that column for another VC, the waiting VC
+is passed over (``passed``, and the column in ``passed_columns``). From then
+on a VC that is not passed over makes no offer to a column where a VC of the
+tile is passed over, until the passed VCs have been granted, so the tile's
+next grants at that column go to them. A refusal with ``defer`` ends the
+wait and the pass, and so does a deferral, so that a VC without credit never
+holds the tile's other VCs back. The rule stops a tile's grants at a column
+from going to its other VCs turn after turn while one VC waits, which the
+round robin over the VCs alone allowed: each offer goes to the column that
+is free at that moment, and the tile's turn takes whichever VC is offered
+then.
+
 When a result arrives for VC v, f falls by one, and a grant also removes the
 head entry of the queue. An offer whose result arrives in a cycle no longer
 counts in f for the choice made in that cycle. A refused offer makes the
@@ -171,6 +185,11 @@ Register       Bits   Contents
                       previous step of the ages
 ``tight``      1      The column is tight
 ``oldest``     8      The oldest waiters
+``pending``    8 x 4  For each tile and VC: its last offer here, other
+                      than a refused follower, was refused with credit
+``strict``     1      An oldest waiter is not held (below)
+``reserve_*``  6      The port and VC whose credit is reserved, and a
+                      valid bit
 =============  =====  =====================================================
 
 A tile is marked waiting when an offer of it that is not a refused follower
@@ -187,9 +206,20 @@ taken round robin. The slice grants as follows, in order:
 1. The holder, when its offer is eligible and the column is not tight, or
    when its turn has 1 grant.
 2. When the column is tight, an oldest waiter, round robin, when its offer
-   is eligible, and otherwise no offer.
+   is eligible, and otherwise no offer while ``strict`` is set. When every
+   oldest waiter is held, the column goes on to rules 3 and 4.
 3. A waiter, round robin, when one has an eligible offer.
 4. Any eligible offer, round robin.
+
+A tile is held when its ``short`` record stands and none of its VCs is
+pending: only a credit return can serve it, so a tight column does not wait
+idle for it. The first held oldest waiter, by tile number, then reserves the
+port and VC of its record: while the column is tight, an offer of another
+tile that is not an oldest waiter to that port and VC is refused as if its
+credit did not cover it, with ``defer``, so the returned credits gather for
+the held tile (section 3.7). ``strict`` and the reservation are formed in
+registers from the state at the start of the cycle before, as ``tight`` and
+``oldest`` are.
 
 Round robin starts from the tile after the one granted last. The slice
 forms ``tight`` and ``oldest`` in registers, from the state at the start of
@@ -294,13 +324,23 @@ cover.
 
 The derivation gives 18 + 176 + 1 = 195 cycles from the head with credit
 and room to the grant. It counts turns per tile, however, and takes a tile
-that is granted as served, while another VC of the same tile may still wait
-at the column and starts again with an age of 0. The bound is therefore not
-shown for every VC. The block bench measures the wait at the block's pins
-in every run and finds up to 269 cycles in its starved run and 260 in its
-core reset run, with all tiles loading one or two columns, and the protocol
-model gives a counterexample at its own size (Brezice-MCR protocol models,
-section 6). The limit of 200 cycles is not met by this arbitration.
+that is granted as served. Two rules narrow the gap without closing it. A
+tile's turn at a column now goes to a VC passed over there (section 2.2),
+so a VC waits at most for the passes already standing and then one turn;
+without the rule a tile whose four VCs load one column gave each turn to
+whichever VC it offered at the moment, and one VC waited through many
+turns. A held tile no longer keeps a tight column idle (section 3.3); before,
+a tile whose VCs at the column all lacked credit could be the oldest waiter
+for over 80 cycles while the column granted nothing. The bound is still not
+shown: a VC that joins the passed VCs late waits for two rounds of the
+tile's turns, and the credit reserved for a held tile delays the shorter
+packets of other tiles on its port and VC for as long as its credit is
+away. The block bench passes its twelve runs, but over seeds 1 to 24 of the
+starved, core reset and offsets runs it still finds waits of up to 602
+cycles and runs over the limit of 200 (``make bench-sweep``; the figures
+are in the record of the arbitration runs), and the protocol model gives a
+counterexample to the earlier rules at its own size (Brezice-MCR protocol
+models, section 6). The limit of 200 cycles is not met by this arbitration.
 
 The deferral costs a refused VC's tile no output while the credit is away.
 A tile whose VC 0 is starved of credit therefore sends its other VCs at their
@@ -310,15 +350,21 @@ comes back.
 A long packet on a port whose credit comes back one flit at a time, or on a
 column whose ``col_ready`` is high one cycle in four, is refused while
 shorter packets of other tiles take each returned credit or freed place.
-Its tile stays waiting, and once the column is tight (after 140 cycles for
-a single waiter) only the oldest waiter can be granted. The returned
-credits and freed places then gather for it. For room this follows from the
-rules above. For credit it holds in the cycles after each wake, while the
-tile is not deferred, so no bound is stated for that case, and the bench and
-the cycle model measure it.
+Its tile stays waiting and ages. For room, once the column is tight (after
+140 cycles for a single waiter) only the oldest waiter can be granted, and
+the freed places gather for it. For credit, the tile is held while its VC
+is deferred, and once it is the oldest waiter of a tight column its port
+and VC are reserved for it: the other tiles' offers there are refused and
+deferred, and the returned credits gather for it. No bound is stated for
+these cases, and the bench and the cycle model measure them. The
+reservation is the decision of this release on such packets: the shorter
+packets on the reserved port and VC wait instead, and their wait counts
+against the limit of 200 cycles when the credit is away for long.
 
 The cycle model of the switch (``model/cycle/switch_cycle.py``) holds the
-grant stages and slices as specified here, and reduces each tile to its
+grant stages and slices as they were specified at commit d3cb01e, without
+the waiter and tie rules that followed, the passed VCs of section 2.2 and
+the held tiles and reservation of section 3.3. It reduces each tile to its
 split engine, its branch queue accounting and the cycle in which a VC's
 next packet can be split after its last branch's tail. Its figures for the block bench's traffic are
 given in the table below, with the release 1.0 arbitration (plain round
@@ -468,9 +514,12 @@ Slice waiting tiles   ``u_switch.g_column[*].u_slice.waiting``,              The
                       ``u_switch.g_column[*].u_slice.age``,                  count, ``tight`` and the oldest waiter
                       ``u_switch.g_column[*].u_slice.tick``,                 load in every cycle. Each tile's record
                       ``u_switch.g_column[*].u_slice.short_*``,              of a credit refusal is 7 bits, loaded at
-                      ``u_switch.g_column[*].u_slice.seen*``,                the refusal or the wake.
-                      ``u_switch.g_column[*].u_slice.tight``,
-                      ``u_switch.g_column[*].u_slice.oldest``
+                      ``u_switch.g_column[*].u_slice.seen*``,                the refusal or the wake. The pending
+                      ``u_switch.g_column[*].u_slice.tight``,                marks, ``strict`` and the
+                      ``u_switch.g_column[*].u_slice.oldest``,               reservation load in every cycle.
+                      ``u_switch.g_column[*].u_slice.pending``,
+                      ``u_switch.g_column[*].u_slice.strict``,
+                      ``u_switch.g_column[*].u_slice.reserve_*``
 Column buffer         ``u_switch.g_column[*].u_slice.u_buffer.*``            The pointers load in every cycle. The
                                                                              valid bit is 1 bit, loaded whenever the
                                                                              output register may load.
@@ -484,7 +533,11 @@ Offers in flight      ``u_switch.g_tile[*].u_grant_stage.flight_*``,         The
                       ``u_switch.g_tile[*].u_grant_stage.wake``              and the slices' wakes.
 Grant stage control   ``u_switch.g_tile[*].u_grant_stage.last_vc``,          The round-robin pointer and the pace
                       ``u_switch.g_tile[*].u_grant_stage.pace``,             count are 2 bits and the error flag 1,
-                      ``u_switch.g_tile[*].u_grant_stage.error_flag``        each with its own enable.
+                      ``u_switch.g_tile[*].u_grant_stage.error_flag``,       each with its own enable. The waits and
+                      ``u_switch.g_tile[*].u_grant_stage.last_column``,      passes of the VCs load with each result
+                      ``u_switch.g_tile[*].u_grant_stage.skipped``,          and each deferral, an enable of most
+                      ``u_switch.g_tile[*].u_grant_stage.wait_*``,           cycles.
+                      ``u_switch.g_tile[*].u_grant_stage.passed*``
 Route queue           ``u_switch.g_tile[*].u_route_queue.*``                 The pointers, the count and the switch
                                                                              target register load in every cycle.
                                                                              Each column entry is 3 bits with its own
