@@ -118,6 +118,31 @@ module mcr_column_slice #(
     reg        tight;
     reg [7:0]  oldest;
 
+    // A VC is pending here while its last offer here, other than a refused
+    // follower, was refused with credit for its packet. A tile refused
+    // here for credit with no VC pending is held: only a credit return can
+    // serve it. When every oldest waiter of a tight column is held, the
+    // column is not kept idle for them; it grants other offers, except to
+    // the port and VC of one held oldest waiter, whose credit is reserved.
+    reg  [7:0]  short_valid;
+    reg  [31:0] pending;
+    reg         strict;
+    reg         reserve_valid;
+    reg  [4:0]  reserve_index;
+    wire [7:0]  pending_tile;
+    wire [7:0]  offered_ok;
+    wire [7:0]  reserved_hit;
+
+    genvar m;
+
+    generate
+        for (m = 0; m < 8; m = m + 1) begin : g_pending_tile
+            assign pending_tile[m] = (pending[4*m+3:4*m] != 4'd0);
+        end
+    endgenerate
+
+    wire [7:0] held = short_valid & ~pending_tile;
+
     // -----------------------------------------------------------------------
     // Eligibility
     // -----------------------------------------------------------------------
@@ -195,8 +220,12 @@ module mcr_column_slice #(
             wire room_ok   = room[length];
             wire follow_ok = ~o_follows[t] | ~denied[vc];
 
-            assign eligible[t]         = o_valid[t] & credit_ok & room_ok & column_free & follow_ok;
-            assign credit_short[t]     = o_valid[t] & follow_ok & ~credit_ok;
+            // Credit reserved for an older tile counts as no credit
+            assign offered_ok[t] = o_valid[t] & follow_ok & credit_ok & ~reserved_hit[t];
+
+            assign reserved_hit[t]     = reserve_valid & tight & ~oldest[t] & (index == reserve_index);
+            assign eligible[t]         = o_valid[t] & credit_ok & room_ok & column_free & follow_ok & ~reserved_hit[t];
+            assign credit_short[t]     = o_valid[t] & follow_ok & (~credit_ok | reserved_hit[t]);
             assign follower_refused[t] = o_valid[t] & ~follow_ok;
         end
     endgenerate
@@ -211,16 +240,19 @@ module mcr_column_slice #(
     // turn, while another VC of it that keeps offering does.
     reg  [7:0] seen;
     reg  [7:0] seen_before;
-    reg  [7:0] short_valid;
     wire [7:0] deferred_tile = ~(seen | seen_before);
     wire [7:0] waiter = waiting & ~deferred_tile;
 
     wire holder_first = ((holder & eligible) != 8'd0) & (~tight | (turn < 2'd2));
     wire [7:0] waiter_eligible = eligible & waiter;
 
+    wire [7:0] oldest_eligible = eligible & oldest;
+    wire [7:0] others          = (waiter_eligible != 8'd0) ? waiter_eligible : eligible;
+
     wire [7:0] candidates = holder_first ? (holder & eligible) :
-                            tight ? (eligible & oldest) :
-                            (waiter_eligible != 8'd0) ? waiter_eligible : eligible;
+                            !tight ? others :
+                            (oldest_eligible != 8'd0) ? oldest_eligible :
+                            strict ? 8'd0 : others;
 
     wire [7:0] upper      = candidates & priority_mask;
     wire [7:0] pick_from  = (upper != 8'd0) ? upper : candidates;
@@ -263,8 +295,9 @@ module mcr_column_slice #(
     assign grant = grant_q;
     assign defer = defer_q;
 
-    // refusal flags
+    // refusal flags and pending marks
     wire [31:0] refused_next;
+    wire [31:0] pending_next;
 
     genvar f;
 
@@ -273,14 +306,21 @@ module mcr_column_slice #(
             wire [3:0] decided = {4{o_valid[f]}} & (4'b0001 << o_vc[2*f+1:2*f]);
 
             assign refused_next[4*f+3:4*f] = (decided & {4{~winner_bit[f]}}) | (~decided & refused[4*f+3:4*f]);
+
+            // A follower refused with its leader leaves the mark as it is
+            wire [3:0] led = decided & {4{~follower_refused[f]}};
+
+            assign pending_next[4*f+3:4*f] = (led & {4{offered_ok[f] & ~winner_bit[f]}}) | (~led & pending[4*f+3:4*f]);
         end
     endgenerate
 
     always @(posedge clk) begin
         if (!rst_n) begin
             refused <= 32'd0;
+            pending <= 32'd0;
         end else begin
             refused <= refused_next;
+            pending <= pending_next;
         end
     end
 
@@ -524,6 +564,7 @@ module mcr_column_slice #(
     // waiting tiles one cycle late.
     reg [3:0] waiters;
     reg [3:0] age_max;
+    reg [7:0] oldest_age;
 
     integer q;
 
@@ -536,9 +577,26 @@ module mcr_column_slice #(
                 age_max = age[q];
             end
         end
+        for (q = 0; q < 8; q = q + 1) begin
+            oldest_age[q] = (age[q] == age_max);
+        end
     end
 
+    // The held oldest waiter of the lowest number gives the reserved port
+    // and VC, from its refusal record.
+    wire [7:0] oldest_now  = waiter & oldest_age;
+    wire [7:0] oldest_held = oldest_now & held;
+    wire [7:0] first_held  = oldest_held & ~(oldest_held - 8'd1);
+    reg  [4:0] first_index;
+
     integer o;
+
+    always @(*) begin
+        first_index = 5'd0;
+        for (o = 0; o < 8; o = o + 1) begin
+            first_index = first_index | ({5{first_held[o]}} & short_index[o]);
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -555,9 +613,19 @@ module mcr_column_slice #(
                 4'd6:    tight <= (age_max >= 4'd1);
                 default: tight <= 1'b1;
             endcase
-            for (o = 0; o < 8; o = o + 1) begin
-                oldest[o] <= waiter[o] & (age[o] == age_max);
-            end
+            oldest <= oldest_now;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            strict        <= 1'b1;
+            reserve_valid <= 1'b0;
+            reserve_index <= 5'd0;
+        end else begin
+            strict        <= ((oldest_now & ~held) != 8'd0);
+            reserve_valid <= (oldest_held != 8'd0);
+            reserve_index <= first_index;
         end
     end
 

@@ -58,6 +58,7 @@ module mcr_grant_stage (
     wire [3:0] candidate;
     wire [3:0] follows;
     wire [3:0] offer_select;
+    wire [3:0] deferred_vc;
 
     // Offers are spaced by their length over all VCs, so a tile's granted
     // branches follow each other without a gap and never overlap.
@@ -128,6 +129,7 @@ module mcr_grant_stage (
             wire same_back = (entry_f[7:5] == column_back);
 
             assign candidate_entry[v] = entry_f;
+            assign deferred_vc[v]     = deferring;
             assign follows[v]         = (f != 2'd0);
 
             // A refusal that arrives in this cycle stops the VC at once, as
@@ -163,6 +165,74 @@ module mcr_grant_stage (
     endgenerate
 
     // -----------------------------------------------------------------------
+    // VCs passed over at a column
+    // -----------------------------------------------------------------------
+
+    // A VC refused at a column with credit for its packet waits there. When
+    // the tile is then granted at that column for another VC, the waiting
+    // VC is passed over, and from then on no VC of the tile that is not
+    // passed over offers to that column until the passed VCs are granted.
+    // The tile's next grants there therefore go to passed VCs. A refusal
+    // for credit ends the wait.
+    reg  [3:0] wait_valid;
+    reg  [2:0] wait_column [0:3];
+    reg  [3:0] passed;
+    reg  [7:0] passed_columns;
+    wire [3:0] passed_next;
+    wire [3:0] wait_valid_next;
+    wire [2:0] wait_column_next [0:3];
+    wire [7:0] passed_columns_next;
+    wire [3:0] blocked;
+
+    genvar u;
+
+    generate
+        for (u = 0; u < 4; u = u + 1) begin : g_pass
+            wire mine     = result_valid & (result_vc == u);
+            wire other    = result_valid & result_granted & (result_vc != u) & (result_column == wait_column[u]);
+            wire refusal  = mine & ~result_granted;
+
+            // A deferred VC's follower is refused without a deferral, and
+            // does not start a wait.
+            wire stays = ~deferred_vc[u];
+
+            assign wait_valid_next[u]  = stays & (mine ? (refusal & ~result_defer) : wait_valid[u]);
+            assign wait_column_next[u] = refusal ? result_column : wait_column[u];
+            assign passed_next[u]      = stays & (mine ? (refusal & ~result_defer & passed[u] & (result_column == wait_column[u])) :
+                                                  (passed[u] | (wait_valid[u] & other)));
+
+            assign blocked[u] = ~passed[u] & passed_columns[candidate_entry[u][7:5]];
+        end
+    endgenerate
+
+    assign passed_columns_next = ({8{passed_next[0]}} & (8'b0000_0001 << wait_column_next[0])) |
+                                 ({8{passed_next[1]}} & (8'b0000_0001 << wait_column_next[1])) |
+                                 ({8{passed_next[2]}} & (8'b0000_0001 << wait_column_next[2])) |
+                                 ({8{passed_next[3]}} & (8'b0000_0001 << wait_column_next[3]));
+
+    integer x;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            wait_valid     <= 4'd0;
+            passed         <= 4'd0;
+            passed_columns <= 8'd0;
+            for (x = 0; x < 4; x = x + 1) begin
+                wait_column[x] <= 3'd0;
+            end
+        end else begin
+            wait_valid     <= wait_valid_next;
+            passed         <= passed_next;
+            passed_columns <= passed_columns_next;
+            for (x = 0; x < 4; x = x + 1) begin
+                wait_column[x] <= wait_column_next[x];
+            end
+        end
+    end
+
+    wire [3:0] open = candidate & ~blocked;
+
+    // -----------------------------------------------------------------------
     // Offer, round robin over the VCs
     // -----------------------------------------------------------------------
 
@@ -179,15 +249,15 @@ module mcr_grant_stage (
 
     generate
         for (s = 0; s < 4; s = s + 1) begin : g_same_column
-            assign same_column[s] = candidate[s] & (candidate_entry[s][7:5] == last_column);
+            assign same_column[s] = open[s] & (candidate_entry[s][7:5] == last_column);
         end
     endgenerate
 
-    wire [3:0] preferred = ((same_column != 4'd0) && !skipped) ? same_column : candidate;
+    wire [3:0] preferred = ((same_column != 4'd0) && !skipped) ? same_column : open;
 
     wire [1:0] start   = last_vc + 2'd1;
     wire [3:0] rotated = (start == 2'd0) ? preferred : (start == 2'd1) ? {preferred[0], preferred[3:1]} : (start == 2'd2) ? {preferred[1:0], preferred[3:2]} : {preferred[2:0], preferred[3]};
-    wire [3:0] turn    = (start == 2'd0) ? candidate : (start == 2'd1) ? {candidate[0], candidate[3:1]} : (start == 2'd2) ? {candidate[1:0], candidate[3:2]} : {candidate[2:0], candidate[3]};
+    wire [3:0] turn    = (start == 2'd0) ? open : (start == 2'd1) ? {open[0], open[3:1]} : (start == 2'd2) ? {open[1:0], open[3:2]} : {open[2:0], open[3]};
     wire [1:0] pick    = rotated[0] ? 2'd0 : rotated[1] ? 2'd1 : rotated[2] ? 2'd2 : 2'd3;
     wire [1:0] first   = turn[0] ? 2'd0 : turn[1] ? 2'd1 : turn[2] ? 2'd2 : 2'd3;
     wire       any     = |rotated;
