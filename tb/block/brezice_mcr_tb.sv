@@ -2764,6 +2764,7 @@ module brezice_mcr_tb;
   // four. The three-flit packet's wait from the head of its queue is printed
   // and not held to the limit.
   task automatic credit_trickle();
+    int others_left;
     protocol_setting(1);
     wait_exempt[sender_index(0, 0)] = 1'b1;
     for (int pass = 0; pass < 2; pass++) begin
@@ -2778,6 +2779,19 @@ module brezice_mcr_tb;
       queue_packet(0, 0, 64'h1, 3, KIND_GOOD, 1'b0);
       wait_exempt_longest = 0;
       wait_delivered("credit_trickle", 0, 0, 3000);
+      // Top microarchitecture, section 3.7: once tile 0 is the oldest
+      // waiter of the tight column, its port and VC are reserved and the
+      // returned credits gather for it, so its packet leaves before half of
+      // the one-flit packets of the other tiles on that port and VC (a return
+      // every four cycles serves all of them in 560 cycles)
+      if (pass == 0) begin
+        others_left = 0;
+        for (int t = 1; t < TILES; t++)
+          others_left += send_queue[sender_index(t, 0)].size() + branches_expected(t, 0);
+        if (2 * others_left < (TILES - 1) * 20)
+          fail($sformatf("credit_trickle: the three-flit packet left after %0d of the %0d one-flit packets on its port and VC",
+                         (TILES - 1) * 20 - others_left, (TILES - 1) * 20));
+      end
       for (int t = 1; t < TILES; t++)
         wait_delivered("credit_trickle", t, 0, 3000);
       return_period[held_index(0, 0, 0)] = 0;
