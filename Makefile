@@ -49,6 +49,16 @@ own-checks: $(OWN_CHECKS)
 bench-block:
 	$(SIGNOFF) run signoff/brezice_mcr.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/brezice_mcr.bench
 
+# The block bench's arbitration runs over seeds 1 to 24, with the bench that
+# bench-block built (scripts/bench_sweep.py). Not part of CI: it takes about
+# four minutes on 14 cores.
+.PHONY: bench-sweep
+bench-sweep:
+	test -x build/signoff/brezice_mcr.bench/bench/obj/bench || $(MAKE) --no-print-directory bench-block || \
+	    test -x build/signoff/brezice_mcr.bench/bench/obj/bench
+	python3 scripts/bench_sweep.py --bench build/signoff/brezice_mcr.bench/bench/obj/bench \
+	    --jobs $(SIGNOFF_JOBS) --out build/bench_sweep
+
 # Line and branch coverage of each level's bench, run in CI from RTL freeze
 .PHONY: coverage-tile coverage-block
 coverage-tile:
