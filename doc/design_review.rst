@@ -397,13 +397,18 @@ S7    Fixed     The north channel of 11.88 um holds the slices, and the block
                 routes (P19 with E5)
 S8    Fixed     Block ``virus``, ``latency``, ``backpressure`` and
                 ``contention``
-S9    Fixed     Bench run ``offsets`` on commit a433c72, sixteen draws of
-                random start offsets: the slowest tile gives at least 939
-                flits per 1,000 cycles in every draw, mean 953 (release
-                1.0: 377 to 475), and 972 with tile 7 a cycle late. Cycle model 948 to 971 over seeds
-                1 to 16. The block with this arbitration is not yet laid
-                out or signed off.
-S10   Fixed     Bench run ``starved`` on commit a433c72: each other VC at
+S9    Open      Bench run ``offsets`` (seed 12) on commit 0e4e6ed: the
+                slowest tile gives at least 948 flits per 1,000 cycles in
+                each of its sixteen draws, mean 954, and 981 with tile 7 a
+                cycle late (release 1.0: 377 to 475). Over run seeds 1 to
+                24 (``make bench-sweep``, run W1), 21 of 24 runs pass, and
+                one draw of each of seeds 2, 5 and 17 gives 277, 207 and
+                234: a tile whose two VCs wait at two columns, each held by
+                another tile's run, is left at a fraction of its rate. The
+                same sweep of commit a433c72 fails seeds 20 and 24 (190 and
+                806). The block with this arbitration is not laid out or
+                signed off.
+S10   Fixed     Bench run ``starved`` on commit 0e4e6ed: each other VC at
                 979 per mille of its rate alone at the worst, with VC 0 and
                 with escape VC 2 starved, the starved VC granted 13 cycles
                 after its credit returns (release 1.0: 749 against 984)
@@ -446,15 +451,23 @@ S22   Fixed     Block sign-off ``ir`` of R1 and the drop at each placement,
 18    Fixed     Gate applied to P23 to P25, none passed. The share stays
                 listed (row S20)
 19    Open      The bound is per request in the top microarchitecture, but
-                its derivation counts turns per tile. The bench finds waits
-                of up to 269 cycles in ``starved`` and 260 in
-                ``reset_core`` (commit a433c72), and the protocol model a
-                counterexample (its run 16), against the limit of 200. Both
-                runs are listed in ``signoff/pending``.
+                its derivation counts turns per tile. Commit 0e4e6ed passes
+                the twelve bench runs (longest wait 182 cycles, ``starved``;
+                176, ``reset_core``; run S24), but over seeds 1 to 24 (run
+                W1) 11 of 24 ``starved`` runs and 18 of 24 ``reset_core``
+                runs wait longer than 200 cycles, the longest 602 (a
+                one-flit packet held back by the credit reservation while
+                the credit is away) and 287. Commit a433c72 failed 22 and
+                24 of the same runs, the longest 474 and 398. The protocol
+                model holds the rules of commit d3cb01e and gives a
+                counterexample (its run 16).
 20    Fixed     Bench cases of credit one in four cycles and ``col_ready``
-                one cycle in four (``protocol``): longest waits 64 and 89
-                cycles. Cycle model: tile 0's three-flit packets 85 and 74
-                in 4,000 cycles against 2 with release 1.0.
+                one cycle in four (``protocol``, commit 0e4e6ed): longest
+                waits 49 and 73 cycles, and the three-flit packet must
+                leave before half of the one-flit packets on its port and
+                VC, which the credit reservation gives. Cycle model (rules
+                of d3cb01e): tile 0's three-flit packets 85 and 74 in 4,000
+                cycles against 2 with release 1.0.
 21    Fixed     Bench run ``starved``: credit returned in the middle of the
                 window under load, next grant 13 cycles later, 95% judged
                 for each VC, VC 0 and escape VC 2 starved in turn

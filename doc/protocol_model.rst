@@ -86,8 +86,10 @@ Each slice also holds the arbitration registers of the top microarchitecture
 (section 3.3) as they stood at commit d3cb01e, in which a tile with a valid
 refusal record was no waiter. The later rules of commit a433c72, in which a
 waiter is a waiting tile that has offered at the column in the current or
-the previous step, and equal ages are served round robin, are not yet in the
-model, and the counterexample of section 6 was found on the earlier rule.
+the previous step, and equal ages are served round robin, and those of
+commit 0e4e6ed (the pending marks, held tiles and credit reservation of the
+slice, and the passed VCs of the grant stage) are not yet in the model, and
+the counterexample of section 6 was found on the earlier rule.
 The registers are the holder, its turn of one or two grants, the waiting mark
 and age of each tile with the tick of the age steps, the ``tight`` and
 ``oldest`` registers, and each tile's record of a refusal for credit with its

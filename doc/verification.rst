@@ -999,59 +999,63 @@ Case                               Stimulus and checks
 -----------
 
 The bench was run under the sign-off bench check (``make bench-block``) on
-commit a433c72, with the arbitration of the top microarchitecture, sections
-2.3, 3.3 and 3.7. Ten of the twelve runs pass. ``starved`` and
-``reset_core`` fail on the wait check alone, at their ends, after every
-other check has passed, and stay in the list as misses (``signoff/pending``).
-The sign-off goals of the block read ``bench_max_wait_cycles`` over the
-passing runs, 178 cycles, and ``bench_offsets_min_permille``, 939, and found
-no ``bench_starved_vc_ratio_permille``, because the check takes no figure
-from a failing run. The runs are listed in the table below, with the seconds
-that each took and the figures that it printed.
+commit 0e4e6ed with the bench of commit 18564f4 (run S24), with the
+arbitration of the top microarchitecture, sections 2.2, 2.3, 3.3 and 3.7.
+All twelve runs pass. The runs are listed in the table below, with the
+seconds that each took and the figures that it printed.
 
 =================  ======  =======  ============================================
 Run                Result  Seconds  Figures
 =================  ======  =======  ============================================
-``virus``          Pass    4.7      ``flit_permille`` 990, ``wait_cycles`` 5
-``offsets``        Pass    10.7     ``late_tile_permille`` 972,
-                                    ``offsets_min_permille`` 939,
-                                    ``offsets_mean_permille`` 953,
+``virus``          Pass    8.0      ``flit_permille`` 990, ``wait_cycles`` 5
+``offsets``        Pass    15.4     ``late_tile_permille`` 981,
+                                    ``offsets_min_permille`` 948,
+                                    ``offsets_mean_permille`` 954,
                                     ``wait_cycles`` 127
-``contention``     Pass    1.0      ``wait_cycles`` 77
-``backpressure``   Pass    1.0      ``wait_cycles`` 16
-``starved``        Fail    2.5      ``starved_vc_ratio_permille`` 979,
+``contention``     Pass    1.2      ``wait_cycles`` 88
+``backpressure``   Pass    1.7      ``wait_cycles`` 27
+``starved``        Pass    4.3      ``starved_vc_ratio_permille`` 979,
                                     ``starved_vc_wait_cycles`` 13,
-                                    ``wait_cycles`` 269, 3 waits over 200
-``mixed``          Pass    4.9      ``wait_cycles`` 24
-``ring``           Pass    5.9      ``wait_cycles`` 80
-``reset_core``     Fail    4.4      ``wait_cycles`` 260, 9 waits over 200
-``reset_ring``     Pass    11.4     ``wait_cycles`` 22
-``reset_both``     Pass    1.0      ``wait_cycles`` 27
-``protocol``       Pass    1.0      ``trickle_wait_cycles`` 64,
-                                    ``slow_column_wait_cycles`` 89,
-                                    ``wait_cycles`` 178
-``start_state``    Pass    1.1      ``first_branch_cycles`` 12, ``wait_cycles``
+                                    ``wait_cycles`` 182
+``mixed``          Pass    6.3      ``wait_cycles`` 32
+``ring``           Pass    7.5      ``wait_cycles`` 78
+``reset_core``     Pass    5.3      ``wait_cycles`` 176
+``reset_ring``     Pass    15.0     ``wait_cycles`` 22
+``reset_both``     Pass    1.6      ``wait_cycles`` 30
+``protocol``       Pass    2.0      ``trickle_wait_cycles`` 49,
+                                    ``slow_column_wait_cycles`` 73,
+                                    ``wait_cycles`` 129
+``start_state``    Pass    1.5      ``first_branch_cycles`` 12, ``wait_cycles``
                                     49
 =================  ======  =======  ============================================
 
-The runs took 50 s in all, against 35 s for the twelve runs of release 1.0.
-The check notes that more than 40 s slows the gate-level and mutant checks.
-The new run ``offsets`` and the longer ``starved`` account for most of the
-rise. The gate-level and mutant checks were not run with this bench, and
-the mutant check cannot judge while two runs fail with no mutant on.
+The runs took 70 s in all on a loaded machine, against 50 s for commit
+a433c72 and 35 s for the twelve runs of release 1.0. The check notes that
+more than 40 s slows the gate-level and mutant checks. The mutant check
+(run S22, on commit 0e4e6ed with the bench before commit 18564f4) caught
+29 of 30 mutants and 17 of 20 control mutants; survivor 109 (the credit
+reservation off) is caught by the trickle case's new check, and survivors
+4 (a reset term of the tile's branch queue), 91 (the reset value of a
+refusal record's index, read only while the record is valid) and 95 (the
+seen step of the slice, whose role the held tiles of section 3.3 now
+mostly take) have no test yet. The coverage check passes (run S22).
 
-In ``starved``, the waits over 200 cycles come when all eight tiles load
-columns 2 and 5 at once, and each tile has a VC deferred there beside the
-one that waits. In ``reset_core`` they come in the reset in a holder's run
-and in the route change, while tiles 1 to 7 load columns 0 and 7. On the
-RTL of commit d3cb01e the same runs gave 238 and 3,998 cycles. Tracing that
-RTL showed two faults, which commit a433c72 mended: the grant stage's
-column preference let the RR pointer move past the VC that it had passed
-over, so that VC could be passed over for ever, and a tile with a VC
-deferred at a slice was no waiter there while another VC of it waited.
-The remaining waits come from the per-tile turns of the slice, in which a
-granted tile's other VC starts its wait again (top microarchitecture,
-section 3.7).
+These twelve seeds do not show the wait bound. Over seeds 1 to 24 of
+``starved``, ``reset_core``, ``offsets``, ``protocol``, ``contention`` and
+``mixed`` (``make bench-sweep``, run W1), 32 of the 144 runs fail: 11
+``starved`` runs and 18 ``reset_core`` runs wait longer than 200 cycles,
+the longest 602 and 287, and three ``offsets`` runs have a draw whose
+slowest tile gives 207 to 277. The same sweep of commit a433c72's RTL (run
+W0) failed 48. On commit a433c72 the sign-off seeds gave 269 cycles in
+``starved``, from a tile with no credit at column 2 that stayed the oldest
+waiter for about 80 cycles while the column granted nothing, and 260 in
+``reset_core``, from a tile whose four VCs load one column and whose turns
+went to whichever VC it offered at the moment. Commit 0e4e6ed changes both
+(the held tiles of section 3.3 and the passed VCs of section 2.2). On the
+RTL of commit d3cb01e the same runs gave 238 and 3,998 cycles, from two
+faults that commit a433c72 mended: the grant stage's column preference let
+the RR pointer move past the VC that it had passed over, and a tile with a
+VC deferred at a slice was no waiter there while another VC of it waited.
 
 Every check added after release 1.0 was seen to fail once on a bad input. On
 the release 1.0 RTL, ``offsets`` failed with tile 7 one cycle late at 532

@@ -66,10 +66,65 @@ into column 7's buffer, and the final report stopped when extraction found
 2,274 shapes of one net touching another. The layout is not usable, and its
 paths were not read further.
 
-3 Not run
+3 Bench over many seeds
+=======================
+
+Commit 0e4e6ed adds passed VCs to the grant stage and held tiles, pending
+marks and a credit reservation to the slices (top microarchitecture,
+sections 2.2, 3.3 and 3.7). The runs below were made on it, and on the
+RTL of commit a433c72 for comparison, from the working tree at 10 to 14
+processes.
+
+======  =========  =========================================================
+Run     Commit     What and result
+======  =========  =========================================================
+S21     0e4e6ed    ``signoff run --only design,bench``: the twelve runs pass;
+                   longest wait 182 cycles (``starved``), 176
+                   (``reset_core``); offsets slowest tile 948, mean 954,
+                   late tile 981; starved ratio 979; trickle 49 and 73
+S22     0e4e6ed    ``--only mutants``: all 29 of 30 caught (96.7%), control
+                   17 of 20 (85%), survivors 4 (tile, branch queue reset),
+                   91 (a record's reset index), 95 (the seen step) and 109
+                   (the reservation); ``--only coverage`` passes
+S23     0e4e6ed    Block synthesis and ``--early``: 47,984 cells, 8,768
+                   flops, estimate 41 ps short of the clock; lock,
+                   constrained, exceptions and sdc pass
+S24     0e4e6ed +  ``--only lock,design,bench`` with the bench's new
+        bench      reservation check (it fails the hand-made copy of
+                   mutant 109, reservation off: the three-flit packet left
+                   after 138 of 140 one-flit packets)
+W0      a433c72    The bench over seeds 1 to 24 of ``starved``,
+                   ``reset_core``, ``offsets``, ``protocol``,
+                   ``contention`` and ``mixed``, with the plusargs of
+                   ``scripts/bench_sweep.py``, from a shell loop: 22 and
+                   24 of 24 ``starved`` and ``reset_core`` runs over 200
+                   cycles (longest 474 and 398); offsets seeds 20 and 24
+                   fail (190, 806)
+W1      0e4e6ed    ``scripts/bench_sweep.py``, the same runs: 32 of 144 fail.
+                   ``starved`` 13 of 24 pass, longest 602; ``reset_core``
+                   6 of 24, longest 287; ``offsets`` 21 of 24, slowest draw
+                   207; ``protocol``, ``contention`` and ``mixed`` pass
+                   (longest 168, 96, 55)
+======  =========  =========================================================
+
+Two variants were swept as W0 was, and not committed: the slice change
+alone fails 18 ``starved`` and 24 ``reset_core`` runs (longest 371 and
+398), and with a grant stage that forms its passed VCs in generations 8
+and 21 (longest 821 and 335). Traced in the bench: the ``starved`` run's
+269 cycles on commit a433c72 came from a tile with no credit at column 2
+that stayed the oldest waiter for about 80 cycles while the column granted
+nothing, and ``reset_core``'s 260 from a tile whose four VCs load one
+column, whose turns went to whichever VC it offered at the moment. Both are
+changed in 0e4e6ed. The remaining misses are a VC that joins the passed
+VCs late and waits for two rounds of its tile's turns, the reservation
+holding back one-flit packets while the credit is away, and, in
+``offsets``, a tile whose two VCs wait at two columns each held by another
+tile's run.
+
+4 Not run
 =========
 
 No layout of the last RTL, no clock tree or route report beyond the
 flow's own, no sign-off, no views and no hand-off were made. The top's
-43,530 cells in synthesis (P28, buffers and ties included) leave less than
-a tenth of the sign-off's ceiling of 48,000 logic cells.
+47,984 cells in synthesis (S23, buffers and ties included) leave 16 cells
+below the sign-off's ceiling of 48,000 logic cells.

@@ -140,31 +140,41 @@ the switch's and the store's paths.
 ## Arbitration after release 1.0
 
 The switch's arbitration was changed for review rows S9 and S10 (top
-microarchitecture, sections 2.3, 3.3, 3.6 and 3.7). A slice keeps the tile
-granted last as holder while no waiter's age nears the wait limit, so a
-tile that meets a held column waits for the holder's run and then follows
+microarchitecture, sections 2.2, 2.3, 3.3, 3.6 and 3.7). A slice keeps the
+tile granted last as holder while no waiter's age nears the wait limit, so
+a tile that meets a held column waits for the holder's run and then follows
 it. Near the limit the waiters are served oldest first in turns of 2
-grants. A VC refused for credit is deferred until the slice wakes its tile
-on a return to its port and VC, and the grant stage prefers the VC to the
-column of the tile's last grant. The cycle model of the switch
-(`make cycle-model`) and the block bench on commit a433c72 give:
+grants; a waiter whose VCs at the column all lack credit no longer keeps
+the column idle, and the first such oldest waiter reserves its port and VC
+so that returned credits gather for its packet. A VC refused for credit is
+deferred until the slice wakes its tile on a return to its port and VC.
+The grant stage prefers the VC to the column of the tile's last grant, and
+a VC passed over at a column has its tile's next grant there. The block
+bench on commit 0e4e6ed (runs S21 and S24, `runs/block_arbitration.rst`)
+and on the RTL of release 1.0 give:
 
-| Target | Limit | Bench, a433c72 | Same bench, release 1.0 RTL |
+| Target | Limit | Bench, 0e4e6ed | Same bench, release 1.0 RTL |
 |---|---|---|---|
-| Slowest tile, random start offsets | at least 900 in each of 16 draws | 939, mean 953 (`offsets`) | 377 to 475 (seeds 1 to 8 of the old `virus` run) |
-| Slowest tile, tile 7 a cycle late | at least 900 | 972 (`offsets`) | 532 |
+| Slowest tile, random start offsets | at least 900 in each of 16 draws | 948, mean 954 (`offsets`, seed 12); over seeds 1 to 24, 3 runs have a draw at 207 to 277: **missed** | 377 to 475 (seeds 1 to 8 of the old `virus` run) |
+| Slowest tile, tile 7 a cycle late | at least 900 | 981 (`offsets`) | 532 |
 | Each other VC beside a starved VC 0 or VC 2 | 95% of its rate alone | 97.9% (`starved`) | 87.6% |
-| Longest wait from the head with credit and room | 200 cycles | 269 (`starved`) and 260 (`reset_core`): **missed** | 263 |
+| Longest wait from the head with credit and room | 200 cycles | 182 (`starved`) and 176 (`reset_core`) at the sign-off seeds; over seeds 1 to 24, up to 602 and 287: **missed** | 263 |
+| Longer packets under trickled credit or room | a decision | credit reserved for the oldest held waiter: 49 and 73 cycles (`protocol`) | never granted |
 | First branch of a lone packet after a holder run, turn, credit refusal or reset | 12 cycles | 12 (`start_state`) | 12 |
 | Tiles in step | 990 | 990 (`virus`) | 990 |
 
-The wait bound is not met. The top microarchitecture's derivation counts
-turns per tile, while another VC of a granted tile can still wait, and the
-protocol model gives a counterexample (Brezice-MCR protocol models, section
-6). The `starved` and `reset_core` runs are listed in `signoff/pending`,
-and so are the block's mutant and coverage checks, which need every run to
-pass, so the mutants of the changed units are not yet judged. The block
-bench's twelve runs take about 50 s together.
+The twelve bench runs of the sign-off configuration pass, and so do its
+mutant check (all 29 of 30 caught, control 17 of 20) and its coverage
+check (run S22). Twelve runs are all that the locked limits allow, so the
+wait bound and the offsets figure are also judged over seeds 1 to 24 by
+`make bench-sweep` (`scripts/bench_sweep.py`, not part of CI), which fails:
+32 of its 144 runs miss (run W1; the RTL of commit a433c72 missed 48, run
+W0). The top microarchitecture's derivation counts turns per tile, and
+section 3.7 gives the causes that remain. The protocol model holds the
+rules of commit d3cb01e, not those of 0e4e6ed. Block synthesis gives 47,984
+cells (run S23), 16 below the ceiling of 48,000, with a timing estimate
+41 ps short of the clock. The block bench's twelve runs take about 55 s
+together.
 
 The top with the new arbitration was laid out five times on the released
 tile (runs P26 to P30, `runs/block_arbitration.rst`). The slices grew from
