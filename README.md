@@ -79,8 +79,10 @@ Open, with their figures:
   `+start_offsets`), against 990 with the tiles in step. With one VC of a
   tile starved of credit its other VCs give 749 (block `vc_starved`). The
   arbitration stays the plain round robin in this release (review rows S9
-  and S10). The RTL after the release answers both at the bench but is not
-  yet laid out, and misses its wait bound (see below).
+  and S10). The RTL after the release (commit 0e4e6ed) answers S10 at the
+  bench and S9 at the sign-off seed, but three of 24 seeds of the
+  `offsets` run have a draw at 207 to 277; it is not yet laid out, and
+  misses its wait bound over seeds 1 to 24 (see below).
 - Block setup holds by +4.2 ps at sign-off and +3.4 ps in flat timing, on
   flit paths through the merge stages (+8.6 ps and +3.1 ps in run R2).
 - Block mutants 3 and 9 survive. Both are shown to change no output at the
