@@ -109,8 +109,10 @@ W1      0e4e6ed    ``scripts/bench_sweep.py``, the same runs: 32 of 144 fail.
 
 Two variants were swept as W0 was, and not committed: the slice change
 alone fails 18 ``starved`` and 24 ``reset_core`` runs (longest 371 and
-398), and with a grant stage that forms its passed VCs in generations 8
-and 21 (longest 821 and 335). Traced in the bench: the ``starved`` run's
+398), with a grant stage that forms its passed VCs in generations 8
+and 21 (longest 821 and 335), and with generations that a VC held back by
+the passes also joins 6 and 13 (longest 620 and 262) but 8 ``offsets``
+runs (slowest draw 183), so none of them was taken. Traced in the bench: the ``starved`` run's
 269 cycles on commit a433c72 came from a tile with no credit at column 2
 that stayed the oldest waiter for about 80 cycles while the column granted
 nothing, and ``reset_core``'s 260 from a tile whose four VCs load one
