@@ -107,7 +107,7 @@ W1      0e4e6ed    ``scripts/bench_sweep.py``, the same runs: 32 of 144 fail.
                    (longest 168, 96, 55)
 ======  =========  =========================================================
 
-Two variants were swept as W0 was, and not committed: the slice change
+Three variants were swept as W0 was, and not committed: the slice change
 alone fails 18 ``starved`` and 24 ``reset_core`` runs (longest 371 and
 398), with a grant stage that forms its passed VCs in generations 8
 and 21 (longest 821 and 335), and with generations that a VC held back by
