@@ -2757,26 +2757,30 @@ module brezice_mcr_tb;
     wait_exempt[sender_index(0, 0)] = 1'b0;
   endtask
 
-  // Tile 0 sends a three-flit packet on VC 0 to port 0 of column 0 among
-  // one-flit packets of tiles 1 to 7. In the first pass these go to the same
-  // port and VC, whose credit comes back one in four cycles, and in the
-  // second to ports 1 to 7, with col_ready of column 0 high one cycle in
-  // four. The three-flit packet's wait from the head of its queue is printed
-  // and not held to the limit.
+  // Tile 0 sends a three-flit packet on VC 0 to port 0 of a column among
+  // one-flit packets of tiles 1 to 7. In the first eight passes, one for
+  // each column, these go to the same port and VC, whose credit comes back
+  // one in four cycles, and in the last to ports 1 to 7 of column 0, with
+  // col_ready of column 0 high one cycle in four. The three-flit packet's
+  // wait from the head of its queue is printed and not held to the limit.
   task automatic credit_trickle();
     int others_left;
+    int column;
+    int trickle_longest;
     protocol_setting(1);
     wait_exempt[sender_index(0, 0)] = 1'b1;
-    for (int pass = 0; pass < 2; pass++) begin
-      if (pass == 0)
-        return_period[held_index(0, 0, 0)] = 4;
+    trickle_longest = 0;
+    for (int pass = 0; pass <= COLUMNS; pass++) begin
+      column = (pass < COLUMNS) ? pass : 0;
+      if (pass < COLUMNS)
+        return_period[held_index(column, 0, 0)] = 4;
       else
         ready_period[0] = 4;
       for (int t = 1; t < TILES; t++)
         for (int n = 0; n < 20; n++)
-          queue_packet(t, 0, (pass == 0) ? 64'h1 : 64'h1 << t, 1, KIND_GOOD, 1'b0);
+          queue_packet(t, 0, (pass < COLUMNS) ? 64'h1 << (8 * column) : 64'h1 << t, 1, KIND_GOOD, 1'b0);
       hold_until[0] = cycle + 40;
-      queue_packet(0, 0, 64'h1, 3, KIND_GOOD, 1'b0);
+      queue_packet(0, 0, 64'h1 << (8 * column), 3, KIND_GOOD, 1'b0);
       wait_exempt_longest = 0;
       wait_delivered("credit_trickle", 0, 0, 3000);
       // Top microarchitecture, section 3.7: once tile 0 is the oldest
@@ -2784,22 +2788,25 @@ module brezice_mcr_tb;
       // returned credits gather for it, so its packet leaves before half of
       // the one-flit packets of the other tiles on that port and VC (a return
       // every four cycles serves all of them in 560 cycles)
-      if (pass == 0) begin
+      if (pass < COLUMNS) begin
         others_left = 0;
         for (int t = 1; t < TILES; t++)
           others_left += send_queue[sender_index(t, 0)].size() + branches_expected(t, 0);
         if (2 * others_left < (TILES - 1) * 20)
-          fail($sformatf("credit_trickle: the three-flit packet left after %0d of the %0d one-flit packets on its port and VC",
-                         (TILES - 1) * 20 - others_left, (TILES - 1) * 20));
+          fail($sformatf("credit_trickle: at column %0d the three-flit packet left after %0d of the %0d one-flit packets on its port and VC",
+                         column, (TILES - 1) * 20 - others_left, (TILES - 1) * 20));
       end
       for (int t = 1; t < TILES; t++)
         wait_delivered("credit_trickle", t, 0, 3000);
-      return_period[held_index(0, 0, 0)] = 0;
+      return_period[held_index(column, 0, 0)] = 0;
       ready_period[0] = 0;
       drain(3000);
-      if (pass == 0)
-        $display("FIGURE trickle_wait_cycles %0d", wait_exempt_longest);
-      else
+      if (pass < COLUMNS) begin
+        if (wait_exempt_longest > trickle_longest)
+          trickle_longest = wait_exempt_longest;
+        if (pass == COLUMNS - 1)
+          $display("FIGURE trickle_wait_cycles %0d", trickle_longest);
+      end else
         $display("FIGURE slow_column_wait_cycles %0d", wait_exempt_longest);
     end
     wait_exempt[sender_index(0, 0)] = 1'b0;
