@@ -1024,7 +1024,9 @@ Run                Result  Seconds  Figures
 ``reset_both``     Pass    1.6      ``wait_cycles`` 30
 ``protocol``       Pass    2.0      ``trickle_wait_cycles`` 49,
                                     ``slow_column_wait_cycles`` 73,
-                                    ``wait_cycles`` 129
+                                    ``wait_cycles`` 129 (with the trickle
+                                    case on every column, commit f12c079,
+                                    run S25: 70 and 89)
 ``start_state``    Pass    1.5      ``first_branch_cycles`` 12, ``wait_cycles``
                                     49
 =================  ======  =======  ============================================
@@ -1033,12 +1035,20 @@ The runs took 70 s in all on a loaded machine, against 50 s for commit
 a433c72 and 35 s for the twelve runs of release 1.0. The check notes that
 more than 40 s slows the gate-level and mutant checks. The mutant check
 (run S22, on commit 0e4e6ed with the bench before commit 18564f4) caught
-29 of 30 mutants and 17 of 20 control mutants; survivor 109 (the credit
-reservation off) is caught by the trickle case's new check, and survivors
-4 (a reset term of the tile's branch queue), 91 (the reset value of a
-refusal record's index, read only while the record is valid) and 95 (the
-seen step of the slice, whose role the held tiles of section 3.3 now
-mostly take) have no test yet. The coverage check passes (run S22).
+29 of 30 mutants and 17 of 20 control mutants. Run S26 (commit f12c079,
+with the trickle case on every column) gave the same, and CI on that
+commit too. Survivor 109 (the reservation term stuck at 0 in column 4's
+slice) still survives: copies of the RTL with the reservation off in every
+slice, or in column 4's alone, fail the trickle check (the three-flit
+packet left after 138 of 140 one-flit packets), so the drawn mutant most
+likely removes the term for fewer than all eight offers, where one tile
+alone still takes the returns and the packet leaves before half of the
+others. A check that no other tile finishes its one-flit packets first
+would reach it; it was not written. Survivors 4 (a reset term of the
+tile's branch queue), 91 (the reset value of a refusal record's index,
+read only while the record is valid) and 95 (the seen step of the slice,
+whose role the held tiles of section 3.3 now mostly take) have no test
+either. The coverage check passes (run S22).
 
 These twelve seeds do not show the wait bound. Over seeds 1 to 24 of
 ``starved``, ``reset_core``, ``offsets``, ``protocol``, ``contention`` and

@@ -90,9 +90,14 @@ S23     0e4e6ed    Block synthesis and ``--early``: 47,984 cells, 8,768
                    flops, estimate 41 ps short of the clock; lock,
                    constrained, exceptions and sdc pass
 S24     0e4e6ed +  ``--only lock,design,bench`` with the bench's new
-        bench      reservation check (it fails the hand-made copy of
-                   mutant 109, reservation off: the three-flit packet left
-                   after 138 of 140 one-flit packets)
+        bench      reservation check (it fails a hand-made copy with the
+                   reservation off: the three-flit packet left after 138
+                   of 140 one-flit packets)
+S25     f12c079    The same with the trickle case on every column: 12 runs
+                   pass, trickle 70 and 89 cycles
+S26     f12c079    ``--only mutants``: as S22; survivor 109 still survives,
+                   though a copy with the reservation off in column 4's
+                   slice alone fails the check
 W0      a433c72    The bench over seeds 1 to 24 of ``starved``,
                    ``reset_core``, ``offsets``, ``protocol``,
                    ``contention`` and ``mixed``, with the plusargs of

@@ -166,8 +166,9 @@ and on the RTL of release 1.0 give:
 | Tiles in step | 990 | 990 (`virus`) | 990 |
 
 The twelve bench runs of the sign-off configuration pass, and so do its
-mutant check (all 29 of 30 caught, control 17 of 20) and its coverage
-check (run S22). Twelve runs are all that the locked limits allow, so the
+mutant check (all 29 of 30 caught, control 17 of 20; survivors 4, 91, 95
+and 109 have no test, verification plan section 2.7) and its coverage
+check (runs S22, S26). Twelve runs are all that the locked limits allow, so the
 wait bound and the offsets figure are also judged over seeds 1 to 24 by
 `make bench-sweep` (`scripts/bench_sweep.py`, not part of CI), which fails:
 32 of its 144 runs miss (run W1; the RTL of commit a433c72 missed 48, run
@@ -231,7 +232,7 @@ differ are in `runs/signoff_r2.rst`.
 | Mutants, tile | all | 30 of 30 | R2, tile `mutants` |
 | Mutants, block | 26 of 30, control 14 of 20 | 28 of 30, control 20 of 20 | R2, block `mutants` |
 | Four-state reset | no control output unknown after reset | XCHECK PASS at both levels | R2, `tile-xcheck`, `block-xcheck` |
-| CI time | about 20 minutes | about 22 minutes, 13 of 13 steps passed, in three lanes, with the bench of the new arbitration (the block bench, mutant and coverage checks OPEN on the rows of `signoff/pending`) | `.ci/run` on a clean clone of commit cbc8c6f with an empty HOME |
+| CI time | about 20 minutes | about 26 minutes, 13 of 13 steps passed, in three lanes, with the block bench, mutant and coverage checks passing on the arbitration of commit 0e4e6ed, while a separately started mutant check shared the machine | `.ci/run` on a clean clone of commit f12c079 with an empty HOME |
 
 Placed counts leave out fill, tap and decap cells. The reasons for the
 differences from the estimates are in the specification, section 1.
