@@ -95,10 +95,11 @@ when it has a set group. All 64 entries of the chosen half are compared with
 that port. The subset of matching set groups goes to the branch pipeline
 register, and the rest is written back as the VC's pending bitmap.
 
-The VC for the next cycle is chosen round robin from registered state only. A
+The VC for the next cycle is chosen round robin from registers and from the
+grant and branch start of the current cycle, never from the split result. A
 VC is eligible when it has a nonzero pending bitmap or a bitmap to load, when
-the packet that it would split is complete, when it will have fewer than four
-ungranted requests, and when the branch queue has room for it (section 5).
+the packet that it would split is complete, and when the rule of section 5
+allows its request and its branch queue entry.
 The VC split in the current cycle is counted as if its split takes a request
 and an entry, whether or not its bitmap then turns out to be empty. The next split bitmap is the split result when the same VC
 goes on without a reload, and otherwise a bitmap that does not depend on the
@@ -160,16 +161,43 @@ freed when its header is sent. The output stage keeps the VC, slot, length
 and last mark of the branch it is sending. The accounting is done on counts
 per VC, so that each escape VC always has an entry of its own.
 
-The rule for allocation is given in the table below, with ``held[v]`` the
-entries held by VC v and S the shared count, ``held[0] + held[1]`` plus, for
-each escape VC with at least one entry, ``held[v] - 1``.
+A VC that is granted three cycles after each request runs at its full rate
+with two entries and two ungranted requests. Its branch starts five cycles
+after the split, and a split in the next cycle can take the entry again, so
+an entry serves one branch every six cycles. A VC whose branches are not
+granted keeps every entry it has taken. A VC may therefore have a second
+ungranted request only once it has been granted since it loaded its packet,
+or while no other VC has work, and never a third.
 
-==========  =================================================================
-VC          An entry may be allocated when
-==========  =================================================================
-0, 1        S < ``BRANCH_DEPTH`` - 2
-2, 3        ``held[v]`` = 0, or S < ``BRANCH_DEPTH`` - 2
-==========  =================================================================
+The allocation rule is given in the table below. ``held[v]`` is the number of
+entries held by VC v, ``u[v]`` its number of ungranted requests and S the
+shared count, ``held[0] + held[1]`` plus, for each escape VC with at least
+one entry, ``held[v] - 1``. The grant mark ``g[v]`` is set by a grant of VC v
+and cleared when the VC loads a pending bitmap. VC v is alone when no other
+VC has a pending bitmap, a waiting header or an entry. The counts include the
+split of the current cycle and leave out the request granted and the entry
+freed in the current cycle.
+
+==========  ====================================  ====================================
+VC          A request may be raised when          An entry may be allocated when
+==========  ====================================  ====================================
+0, 1        ``u[v]`` = 0, or ``u[v]`` = 1 with    S < ``BRANCH_DEPTH`` - 2
+            ``g[v]`` set or VC v alone
+2, 3        As for VCs 0 and 1                    ``held[v]`` = 0, or
+                                                  S < ``BRANCH_DEPTH`` - 2
+==========  ====================================  ====================================
+
+A split needs both. The entry freed in the current cycle is left out of S
+only while no escape VC holds exactly one entry, because it may be that VC's
+own entry.
+
+A VC that is never granted thus holds one entry while the other VCs are busy,
+which leaves the other VCs at least two shared entries at every
+``BRANCH_DEPTH``. A VC that loses its credit with two ungranted requests
+keeps two entries. This happens when it was granted after it loaded the
+packet whose branch gets no credit, or when it was alone at its second
+request. At ``BRANCH_DEPTH`` = 5 the other minimal VC is then left with one
+shared entry and about half its rate alone. At 6 or more it keeps its rate.
 
 The entry taken is the lowest free one. Each VC keeps its ungranted entries in
 split order in a queue of four. A grant takes the head of the granted VC's
@@ -313,12 +341,12 @@ Buffer control         ``u_buffer_control.*``                  The done marks, o
                                                                register load in every cycle. Each slot
                                                                pointer is 2 bits with its own enable.
 Split engine           ``u_split_engine.*``                    The VC select, table half, split bitmap,
-                                                               split valid bit and waiting counts load in
-                                                               every cycle, so that the split loop starts
-                                                               from flops. The round-robin pointer and
-                                                               the packet state are 1 to 4 bits for each
-                                                               VC or waiting header, each with its own
-                                                               enable.
+                                                               split valid bit, waiting counts and grant
+                                                               marks load in every cycle, so that the
+                                                               split loop starts from flops. The
+                                                               round-robin pointer and the packet state
+                                                               are 1 to 4 bits for each VC or waiting
+                                                               header, each with its own enable.
 Stage valid bits       ``u_header_rewrite.valid_q``,           Valid bits of gated stages, which load in
                        ``u_request_register.valid_q``          every cycle.
 Branch queue           ``u_branch_queue.*``                    The grant register, the counts and the

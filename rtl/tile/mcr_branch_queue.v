@@ -14,6 +14,7 @@ module mcr_branch_queue #(
     output [2:0]   alloc_entry,
     output [11:0]  occupancy,
     output [11:0]  ungranted,
+    output [3:0]   granted,
 
     input          entry_write,
     input  [2:0]   entry_index,
@@ -133,6 +134,7 @@ module mcr_branch_queue #(
             assign head_read[v] = order_read[v] + {1'b0, grant_take && (grant_vc_q == v)};
             assign occupancy[3*v+2:3*v] = held[v];
             assign ungranted[3*v+2:3*v] = order_count[v];
+            assign granted[v]           = grant_take & (grant_vc_q == v);
         end
     endgenerate
 

@@ -24,6 +24,8 @@ module mcr_split_engine #(
 
     input  [11:0]    occupancy,
     input  [11:0]    ungranted,
+    input  [3:0]     granted,
+    input            branch_start,
     input  [2:0]     alloc_entry,
 
     output           split_fire,
@@ -254,63 +256,95 @@ module mcr_split_engine #(
     // ------------------------------------------------------------------------
 
     // The VC split in this cycle is counted as taking a request and a queue
-    // entry, whether or not its bitmap turns out to be empty.
+    // entry, whether or not its bitmap turns out to be empty. This cycle's
+    // grant and branch start are counted as done, so that a VC granted every
+    // three cycles keeps its rate with two entries.
     wire [3:0] occupancy_next [0:3];
     wire [3:0] ungranted_next [0:3];
     wire [5:0] shared_share   [0:3];
+    wire [3:0] holds_one;
+    wire [3:0] active;
 
     generate
         for (v = 0; v < 4; v = v + 1) begin : g_count
             assign occupancy_next[v] = {1'b0, occupancy[3*v+2:3*v]} + {3'd0, select_q[v]};
-            assign ungranted_next[v] = {1'b0, ungranted[3*v+2:3*v]} + {3'd0, select_q[v]};
+            assign ungranted_next[v] = {1'b0, ungranted[3*v+2:3*v]} + {3'd0, select_q[v]} - {3'd0, granted[v]};
+            assign active[v]         = pending_nonzero[v] | waiting[v] | (occupancy_next[v] != 4'd0);
 
             if (v < 2) begin : g_minimal
                 assign shared_share[v] = {2'b00, occupancy_next[v]};
+                assign holds_one[v]    = 1'b0;
             end else begin : g_escape
                 assign shared_share[v] = (occupancy_next[v] == 4'd0) ? 6'd0 : {2'b00, occupancy_next[v] - 4'd1};
+                assign holds_one[v]    = (occupancy_next[v] == 4'd1);
             end
         end
     endgenerate
 
-    wire [5:0] shared_used = shared_share[0] + shared_share[1] + shared_share[2] + shared_share[3];
-    wire       shared_room = (shared_used < SHARED_ENTRIES);
+    // A branch start frees a shared entry unless it may be the own entry of
+    // an escape VC, which is the case only while one holds a single entry.
+    wire [5:0] shared_used    = shared_share[0] + shared_share[1] + shared_share[2] + shared_share[3];
+    wire       shared_full    = (shared_used == SHARED_ENTRIES);
+    wire       shared_release = branch_start & ~(|holds_one);
+    wire       shared_room    = (shared_used < SHARED_ENTRIES) | (shared_full & shared_release);
 
-    wire [3:0] eligible;
+    // Grant marks, set by a grant and cleared when the VC loads a packet
+    reg [3:0] grant_mark;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            grant_mark <= 4'd0;
+        end else begin
+            grant_mark <= ~load & (grant_mark | granted);
+        end
+    end
+
+    // A second ungranted request needs a grant since the packet was loaded,
+    // or no other VC with a packet or an entry. A VC whose branches are never
+    // granted then holds one entry while the other VCs are busy.
+    wire [3:0] eligible_shared;
+    wire [3:0] eligible_own;
 
     generate
         for (v = 0; v < 4; v = v + 1) begin : g_eligible
-            wire request_room = (ungranted_next[v] < 4'd4);
-            wire queue_room;
+            wire alone        = ~|(active & ~(4'd1 << v));
+            wire request_room = (ungranted_next[v] == 4'd0)
+                              | ((ungranted_next[v] == 4'd1) & (grant_mark[v] | alone));
+
+            assign eligible_shared[v] = (pending_nonzero[v] | load[v]) & complete[v] & request_room;
 
             if (v < 2) begin : g_minimal
-                assign queue_room = shared_room;
+                assign eligible_own[v] = 1'b0;
             end else begin : g_escape
-                assign queue_room = shared_room | (occupancy_next[v] == 4'd0);
+                assign eligible_own[v] = eligible_shared[v] & (occupancy_next[v] == 4'd0);
             end
-
-            assign eligible[v] = (pending_nonzero[v] | load[v]) & complete[v] & request_room & queue_room;
         end
     endgenerate
 
     // Round robin from the VC after the last one chosen
-    reg [1:0] last_vc;
-    reg [3:0] select_next;
-    reg       found;
-    reg [1:0] candidate;
-    integer   step;
-
-    always @(*) begin
-        select_next = 4'd0;
-        found = 1'b0;
-        candidate = 2'd0;
-        for (step = 1; step <= 4; step = step + 1) begin
-            candidate = last_vc + step[1:0];
-            if (!found && eligible[candidate]) begin
-                select_next = 4'd1 << candidate;
-                found = 1'b1;
+    function [3:0] round_robin;
+        input [3:0] requests;
+        input [1:0] last;
+        integer     step;
+        reg [1:0]   candidate;
+        begin
+            round_robin = 4'd0;
+            for (step = 4; step >= 1; step = step - 1) begin
+                candidate = last + step[1:0];
+                if (requests[candidate]) begin
+                    round_robin = 4'd1 << candidate;
+                end
             end
         end
-    end
+    endfunction
+
+    // The branch start comes late from the grant logic, so both choices are
+    // formed and the shared room selects one of them at the end.
+    reg  [1:0] last_vc;
+    wire [3:0] select_shared = round_robin(eligible_shared, last_vc);
+    wire [3:0] select_own    = round_robin(eligible_own, last_vc);
+    wire [3:0] select_next   = shared_room ? select_shared : select_own;
+    wire       found         = |select_next;
 
     // The next bitmap is the split result when the same VC goes on without a
     // reload, else another bitmap that does not depend on this split

@@ -196,6 +196,8 @@ module mcr_tile #(
 
     wire [11:0]  occupancy;
     wire [11:0]  ungranted;
+    wire [3:0]   granted;
+    wire         start;
     wire [2:0]   alloc_entry;
     wire         split_fire;
     wire [1:0]   split_fire_vc;
@@ -227,6 +229,8 @@ module mcr_tile #(
         .escape_ports      (escape_ports),
         .occupancy         (occupancy),
         .ungranted         (ungranted),
+        .granted           (granted),
+        .branch_start      (start),
         .alloc_entry       (alloc_entry),
         .split_fire        (split_fire),
         .split_fire_vc     (split_fire_vc),
@@ -304,7 +308,6 @@ module mcr_tile #(
     // ------------------------------------------------------------------------
 
     wire         output_ready;
-    wire         start;
     wire [127:0] start_header;
     wire         start_poison;
     wire [1:0]   start_vc;
@@ -323,6 +326,7 @@ module mcr_tile #(
         .alloc_entry        (alloc_entry),
         .occupancy          (occupancy),
         .ungranted          (ungranted),
+        .granted            (granted),
         .entry_write        (entry_write),
         .entry_index        (entry_index),
         .entry_header       (entry_header),
