@@ -82,9 +82,12 @@ with f offers in flight, the candidate is queue entry f. It may be offered
 with ``follows`` at 0 only when f is 0. It may be offered with ``follows`` at
 1 when f is 1 or 2 and entry f has the same column as entry f - 1. Among the
 VCs with a candidate the grant stage chooses round robin, except that a
-candidate to the column of the tile's last grant goes first. The preference
-never passes over the VC whose turn it is twice in a row. It keeps a tile's
-VCs on one column, so that a tile does not hold two columns at half rate
+candidate to the column of the tile's last grant goes first, and otherwise a
+candidate to the next column. The preference passes over the VC whose turn
+it is once, and up to three times in a row while the results of the tile's
+offers are grants. It keeps a tile's VCs on one column, and a VC that lags
+another follows its packet from column to column until it reaches the
+column of the other, so that a tile does not hold two columns at half rate
 each while one of its VCs waits.
 
 After an offer of length L in cycle n, the grant stage makes no offer in
@@ -188,8 +191,9 @@ Register       Bits   Contents
 ``pending``    8 x 4  For each tile and VC: its last offer here, other
                       than a refused follower, was refused with credit
 ``strict``     1      An oldest waiter is not held (below)
-``reserve_*``  6      The port and VC whose credit is reserved, and a
-                      valid bit
+``lock``       8      The oldest waiter refused for room alone, one-hot
+``reserve_*``  14     The port and VC whose credit is reserved, a valid
+                      bit and the owner tile, one-hot
 =============  =====  =====================================================
 
 A tile is marked waiting when an offer of it that is not a refused follower
@@ -204,22 +208,34 @@ limit of section 3.7. The oldest waiters are those with the largest age,
 taken round robin. The slice grants as follows, in order:
 
 1. The holder, when its offer is eligible and the column is not tight, or
-   when its turn has 1 grant.
-2. When the column is tight, an oldest waiter, round robin, when its offer
-   is eligible, and otherwise no offer while ``strict`` is set. When every
-   oldest waiter is held, the column goes on to rules 3 and 4.
+   when its turn has 1 grant, or when the offer's VC is pending and no
+   waiter is locked.
+2. When the column is tight, the locked waiter when one is locked and its
+   offer is eligible, and otherwise no offer. With no waiter locked, an
+   oldest waiter, round robin, when its offer is eligible, and otherwise no
+   offer while ``strict`` is set. When every oldest waiter is held, the
+   column goes on to rules 3 and 4.
 3. A waiter, round robin, when one has an eligible offer.
 4. Any eligible offer, round robin.
 
+The holder's turn therefore grants each VC of the tile that was refused
+here with credit, so a tile whose VCs wait at one column is served in one
+turn. An oldest waiter of a tight column whose offer is refused for room
+alone is locked. Until it is granted, stops waiting or is held, only the
+locked tile can be granted after the holder's turn, so the places that free
+gather for its packet.
+
 A tile is held when its ``short`` record stands and none of its VCs is
 pending: only a credit return can serve it, so a tight column does not wait
-idle for it. The first held oldest waiter, by tile number, then reserves the
-port and VC of its record: while the column is tight, an offer of another
-tile that is not an oldest waiter to that port and VC is refused as if its
-credit did not cover it, with ``defer``, so the returned credits gather for
-the held tile (section 3.7). ``strict`` and the reservation are formed in
-registers from the state at the start of the cycle before, as ``tight`` and
-``oldest`` are.
+idle for it. A held tile that has waited 8 steps reserves the port and VC of
+its record, the lowest such tile by number when no reservation stands. An
+offer of another tile to that port and VC is then refused as if its credit
+did not cover it, with ``defer``, so the returned credits gather for the
+owner (section 3.7). The owner keeps the reservation until it is granted or
+one of its VCs is pending, whether it offers or not, so the wake that clears
+its record does not end it. ``strict``, the lock and the reservation are
+formed in registers from the state at the start of the cycle before, as
+``tight`` and ``oldest`` are.
 
 Round robin starts from the tile after the one granted last. The slice
 forms ``tight`` and ``oldest`` in registers, from the state at the start of
@@ -515,10 +531,11 @@ Slice waiting tiles   ``u_switch.g_column[*].u_slice.waiting``,              The
                       ``u_switch.g_column[*].u_slice.tick``,                 load in every cycle. Each tile's record
                       ``u_switch.g_column[*].u_slice.short_*``,              of a credit refusal is 7 bits, loaded at
                       ``u_switch.g_column[*].u_slice.seen*``,                the refusal or the wake. The pending
-                      ``u_switch.g_column[*].u_slice.tight``,                marks, ``strict`` and the
+                      ``u_switch.g_column[*].u_slice.tight``,                marks, ``strict``, the lock and the
                       ``u_switch.g_column[*].u_slice.oldest``,               reservation load in every cycle.
                       ``u_switch.g_column[*].u_slice.pending``,
                       ``u_switch.g_column[*].u_slice.strict``,
+                      ``u_switch.g_column[*].u_slice.lock``,
                       ``u_switch.g_column[*].u_slice.reserve_*``
 Column buffer         ``u_switch.g_column[*].u_slice.u_buffer.*``            The pointers load in every cycle. The
                                                                              valid bit is 1 bit, loaded whenever the
@@ -536,7 +553,8 @@ Grant stage control   ``u_switch.g_tile[*].u_grant_stage.last_vc``,          The
                       ``u_switch.g_tile[*].u_grant_stage.error_flag``,       each with its own enable. The waits and
                       ``u_switch.g_tile[*].u_grant_stage.last_column``,      passes of the VCs load with each result
                       ``u_switch.g_tile[*].u_grant_stage.skipped``,          and each deferral, an enable of most
-                      ``u_switch.g_tile[*].u_grant_stage.wait_*``,           cycles.
+                      ``u_switch.g_tile[*].u_grant_stage.run_granted``,      cycles, as does the mark of the last
+                      ``u_switch.g_tile[*].u_grant_stage.wait_*``,           result.
                       ``u_switch.g_tile[*].u_grant_stage.passed*``
 Route queue           ``u_switch.g_tile[*].u_route_queue.*``                 The pointers, the count and the switch
                                                                              target register load in every cycle.

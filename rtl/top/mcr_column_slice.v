@@ -122,13 +122,19 @@ module mcr_column_slice #(
     // follower, was refused with credit for its packet. A tile refused
     // here for credit with no VC pending is held: only a credit return can
     // serve it. When every oldest waiter of a tight column is held, the
-    // column is not kept idle for them; it grants other offers, except to
-    // the port and VC of one held oldest waiter, whose credit is reserved.
+    // column is not kept idle for them. A held tile that has waited 8
+    // steps reserves its port and VC until it is granted, so the returned
+    // credits gather for it. An oldest waiter of a tight column refused
+    // for room alone is locked, and only it is granted until it is served,
+    // so the freed places gather for it.
     reg  [7:0]  short_valid;
     reg  [31:0] pending;
     reg         strict;
     reg         reserve_valid;
     reg  [4:0]  reserve_index;
+    reg  [7:0]  reserve_owner;
+    reg  [7:0]  lock;
+    wire [7:0]  room_short;
     wire [7:0]  pending_tile;
     wire [7:0]  offered_ok;
     wire [7:0]  reserved_hit;
@@ -223,10 +229,11 @@ module mcr_column_slice #(
             // Credit reserved for an older tile counts as no credit
             assign offered_ok[t] = o_valid[t] & follow_ok & credit_ok & ~reserved_hit[t];
 
-            assign reserved_hit[t]     = reserve_valid & tight & ~oldest[t] & (index == reserve_index);
+            assign reserved_hit[t]     = reserve_valid & ~reserve_owner[t] & (index == reserve_index);
             assign eligible[t]         = o_valid[t] & credit_ok & room_ok & column_free & follow_ok & ~reserved_hit[t];
             assign credit_short[t]     = o_valid[t] & follow_ok & (~credit_ok | reserved_hit[t]);
             assign follower_refused[t] = o_valid[t] & ~follow_ok;
+            assign room_short[t]       = o_valid[t] & follow_ok & credit_ok & ~reserved_hit[t] & column_free & ~room_ok;
         end
     endgenerate
 
@@ -243,7 +250,22 @@ module mcr_column_slice #(
     wire [7:0] deferred_tile = ~(seen | seen_before);
     wire [7:0] waiter = waiting & ~deferred_tile;
 
-    wire holder_first = ((holder & eligible) != 8'd0) & (~tight | (turn < 2'd2));
+    // A tight column ends the holder's turn after 2 grants, but still grants
+    // the holder a VC that was refused here with credit, so every VC of
+    // the tile that waits here is served in the same turn. A locked waiter
+    // stops that too.
+    wire [7:0] pending_offer;
+
+    genvar h;
+
+    generate
+        for (h = 0; h < 8; h = h + 1) begin : g_pending_offer
+            assign pending_offer[h] = pending[4*h + o_vc[2*h+1:2*h]];
+        end
+    endgenerate
+
+    wire [7:0] holder_open  = {8{~tight | (turn < 2'd2)}} | (pending_offer & {8{lock == 8'd0}});
+    wire       holder_first = ((holder & eligible & holder_open) != 8'd0);
     wire [7:0] waiter_eligible = eligible & waiter;
 
     wire [7:0] oldest_eligible = eligible & oldest;
@@ -251,6 +273,7 @@ module mcr_column_slice #(
 
     wire [7:0] candidates = holder_first ? (holder & eligible) :
                             !tight ? others :
+                            (lock != 8'd0) ? (lock & eligible) :
                             (oldest_eligible != 8'd0) ? oldest_eligible :
                             strict ? 8'd0 : others;
 
@@ -582,11 +605,15 @@ module mcr_column_slice #(
         end
     end
 
-    // The held oldest waiter of the lowest number gives the reserved port
-    // and VC, from its refusal record.
+    // The held tile of the lowest number that has waited 8 steps takes the
+    // reservation when none stands, with the port and VC of its refusal
+    // record. The owner keeps it while it waits with no VC pending, also
+    // in the cycles after a wake has cleared its record.
     wire [7:0] oldest_now  = waiter & oldest_age;
-    wire [7:0] oldest_held = oldest_now & held;
-    wire [7:0] first_held  = oldest_held & ~(oldest_held - 8'd1);
+    wire [7:0] held_long   = {age[7][3], age[6][3], age[5][3], age[4][3], age[3][3], age[2][3], age[1][3], age[0][3]} &
+                             waiting & held;
+    wire [7:0] first_held  = held_long & ~(held_long - 8'd1);
+    wire       owner_held  = ((reserve_owner & waiting & ~pending_tile & ~winner_bit) != 8'd0);
     reg  [4:0] first_index;
 
     integer o;
@@ -622,10 +649,26 @@ module mcr_column_slice #(
             strict        <= 1'b1;
             reserve_valid <= 1'b0;
             reserve_index <= 5'd0;
+            reserve_owner <= 8'd0;
         end else begin
             strict        <= ((oldest_now & ~held) != 8'd0);
-            reserve_valid <= (oldest_held != 8'd0);
-            reserve_index <= first_index;
+            if (!(reserve_valid && owner_held)) begin
+                reserve_valid <= (first_held != 8'd0);
+                reserve_index <= first_index;
+                reserve_owner <= first_held;
+            end
+        end
+    end
+
+    wire [7:0] lock_new = tight ? (room_short & oldest) : 8'd0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            lock <= 8'd0;
+        end else if (lock != 8'd0) begin
+            lock <= lock & waiting & ~held & ~winner_bit;
+        end else begin
+            lock <= lock_new & ~(lock_new - 8'd1);
         end
     end
 

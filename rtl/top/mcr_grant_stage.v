@@ -238,22 +238,39 @@ module mcr_grant_stage (
 
     reg [1:0] last_vc;
     reg [2:0] last_column;
-    reg       skipped;
+    reg [1:0] skipped;
+    reg       run_granted;
 
     // A VC whose candidate goes to the column of the tile's last grant is
-    // taken first, which keeps the tile's VCs on one column, but never twice
-    // in a row over the VC whose turn it is.
+    // taken first, and otherwise one whose candidate goes to the next
+    // column, so the tile moves from column to column with its packets and
+    // a VC that lags another catches up with it. The preference passes
+    // over the VC whose turn it is once, and up to three times in a row
+    // while the tile's offers are granted.
+    wire [2:0] next_column = last_column + 3'd1;
     wire [3:0] same_column;
+    wire [3:0] next_same;
 
     genvar s;
 
     generate
         for (s = 0; s < 4; s = s + 1) begin : g_same_column
             assign same_column[s] = open[s] & (candidate_entry[s][7:5] == last_column);
+            assign next_same[s]   = open[s] & (candidate_entry[s][7:5] == next_column);
         end
     endgenerate
 
-    wire [3:0] preferred = ((same_column != 4'd0) && !skipped) ? same_column : open;
+    wire [3:0] near      = (same_column != 4'd0) ? same_column : next_same;
+    wire       may_skip  = (skipped == 2'd0) | (run_granted & (skipped != 2'd3));
+    wire [3:0] preferred = ((near != 4'd0) && may_skip) ? near : open;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            run_granted <= 1'b0;
+        end else if (result_valid) begin
+            run_granted <= result_granted;
+        end
+    end
 
     wire [1:0] start   = last_vc + 2'd1;
     wire [3:0] rotated = (start == 2'd0) ? preferred : (start == 2'd1) ? {preferred[0], preferred[3:1]} : (start == 2'd2) ? {preferred[1:0], preferred[3:2]} : {preferred[2:0], preferred[3]};
@@ -276,13 +293,13 @@ module mcr_grant_stage (
     always @(posedge clk) begin
         if (!rst_n) begin
             last_vc <= 2'd3;
-            skipped <= 1'b0;
+            skipped <= 2'd0;
         end else if (any) begin
             // A VC passed over for the last grant's column keeps its turn
             if (pick == first) begin
                 last_vc <= chosen;
             end
-            skipped <= (pick != first);
+            skipped <= (pick != first) ? skipped + 2'd1 : 2'd0;
         end
     end
 
