@@ -59,6 +59,53 @@ bench-sweep:
 	python3 scripts/bench_sweep.py --bench build/signoff/brezice_mcr.bench/bench/obj/bench \
 	    --jobs $(SIGNOFF_JOBS) --out build/bench_sweep
 
+# Directed cases of four arbitration and branch queue faults
+# (scripts/bench_faults.py): the lock-out under the virus traffic with the
+# reset route tables, a three-flit packet under trickled credit and under a
+# slow column, and a VC beside one whose credit is withheld. They run on the
+# benches that bench-block and bench-tile build, which are rebuilt when a
+# source is newer, and on a tile bench of its own at BRANCH_DEPTH
+# $(FAULT_DEPTH), built from a copy of the tile's top with that default
+# because the sign-off bench may not override the parameter. Not part of CI.
+FAULT_DEPTH         ?= 5
+FAULT_BUILD          = build/bench_depth$(FAULT_DEPTH)
+FAULT_JOBS          ?= 4
+BLOCK_BENCH_EXE     := build/signoff/brezice_mcr.bench/bench/obj/bench
+TILE_BENCH_EXE      := build/signoff/mcr_tile.bench/bench/obj/bench
+BLOCK_BENCH_SOURCES := design.json $(wildcard rtl/*/*.v) model/mcr_model_pkg.sv tb/block/brezice_mcr_tb.sv
+TILE_BENCH_SOURCES  := designs/mcr_tile.json $(wildcard rtl/common/*.v rtl/tile/*.v) model/mcr_model_pkg.sv \
+                       $(wildcard tb/tile/*.sv) tb/common/icg_cell_model.v
+
+.PHONY: bench-faults
+bench-faults: $(BLOCK_BENCH_EXE) $(TILE_BENCH_EXE) $(FAULT_BUILD)/obj/bench
+	python3 scripts/bench_faults.py --block-bench $(BLOCK_BENCH_EXE) --tile-bench $(TILE_BENCH_EXE) \
+	    --depth-bench $(FAULT_BUILD)/obj/bench --depth $(FAULT_DEPTH) --jobs $(FAULT_JOBS) --out build/bench_faults
+
+# A sign-off run that fails, at the lock or in one of its twelve runs, still
+# leaves the bench, which is all that is used here
+$(BLOCK_BENCH_EXE): $(BLOCK_BENCH_SOURCES)
+	rm -f $@
+	$(MAKE) --no-print-directory bench-block SIGNOFF_JOBS=$(FAULT_JOBS) || test -x $@
+
+$(TILE_BENCH_EXE): $(TILE_BENCH_SOURCES)
+	rm -f $@
+	$(MAKE) --no-print-directory bench-tile SIGNOFF_JOBS=$(FAULT_JOBS) || test -x $@
+
+$(FAULT_BUILD)/obj/bench: $(TILE_BENCH_SOURCES)
+	mkdir -p $(FAULT_BUILD)
+	sed -E 's/(parameter BRANCH_DEPTH *= *)[0-9]+/\1$(FAULT_DEPTH)/' rtl/tile/mcr_tile.v > $(FAULT_BUILD)/mcr_tile.v
+	grep -q -E 'parameter BRANCH_DEPTH = $(FAULT_DEPTH)\b' $(FAULT_BUILD)/mcr_tile.v
+	files=$$(python3 -c "import json; d = json.load(open('designs/mcr_tile.json')); \
+	    print(' '.join(d['files'] + d['bench']['files']).replace('rtl/tile/mcr_tile.v', '$(FAULT_BUILD)/mcr_tile.v'))"); \
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(FAULT_BUILD)/obj --cc --main --exe \
+	    --prefix Vbench --top-module mcr_tile_tb -o bench --x-initial unique --x-assign unique \
+	    --output-groups 4 --output-split-cfuncs 1000 -Imodel -Itb/tile -Irtl/common -Irtl/tile \
+	    tb/common/icg_cell_model.v $$files \
+	    > $(FAULT_BUILD)/verilate.log 2>&1 || { tail -20 $(FAULT_BUILD)/verilate.log; exit 1; }
+	$(MAKE) -s -C $(FAULT_BUILD)/obj -f Vbench.mk -j $(FAULT_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+	    > $(FAULT_BUILD)/compile.log 2>&1 || { tail -20 $(FAULT_BUILD)/compile.log; exit 1; }
+
 # Line and branch coverage of each level's bench, run in CI from RTL freeze
 .PHONY: coverage-tile coverage-block
 coverage-tile:

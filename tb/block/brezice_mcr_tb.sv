@@ -218,6 +218,8 @@ module brezice_mcr_tb;
   int     flit_gap_max [TILES];
   bit     link_in_order;
   bit     link_interleave;
+  bit     link_alternate;
+  int     last_link_vc [TILES];
   int     ready_permille [COLUMNS];
   int     ready_period [COLUMNS];
   int     return_delay_min;
@@ -235,6 +237,14 @@ module brezice_mcr_tb;
   bit     measure_active;
   longint measure_start;
   longint measure_end;
+  bit     wait_limit_off;
+
+  // Common start of held senders
+  bit     start_armed;
+  int     start_delay;
+  int     start_vcs [2];
+  int     start_offset [TILES];
+  longint start_cycle;
 
   // ==========================================================================
   // Random numbers
@@ -1095,6 +1105,11 @@ module brezice_mcr_tb;
       return;
 
     vc = candidates[pick % candidates.size()];
+    if (link_alternate)
+      foreach (candidates[i])
+        if ((candidates[i] - last_link_vc[t] + VCS - 1) % VCS < (vc - last_link_vc[t] + VCS - 1) % VCS)
+          vc = candidates[i];
+    last_link_vc[t] = vc;
     index = sender_index(t, vc);
     packet = send_queue[index][0];
     position = sent_in_packet[index];
@@ -1126,6 +1141,21 @@ module brezice_mcr_tb;
       if (flit_gap_max[t] > 0)
         hold_until[t] = cycle + 2 + int'(spacing % flit_gap_max[t]);
     end
+  endfunction
+
+  // Held senders start start_delay cycles after the first cycle that every
+  // one begins with all its credits on the start VCs, each later by its own
+  // offset. A credit seen in cycle n is held from cycle n + 1, although the
+  // sender may already spend it in cycle n.
+  function automatic void start_step();
+    for (int t = 0; t < TILES; t++)
+      foreach (start_vcs[i])
+        if (link_credits[sender_index(t, start_vcs[i])] != LINK_CREDITS)
+          return;
+    start_cycle = cycle + 1 + start_delay;
+    for (int t = 0; t < TILES; t++)
+      hold_until[t] = start_cycle + start_offset[t];
+    start_armed = 1'b0;
   endfunction
 
   function automatic void core_step();
@@ -1160,6 +1190,8 @@ module brezice_mcr_tb;
 
     for (int t = 0; t < TILES; t++)
       sender_step(t);
+    if (start_armed)
+      start_step();
     for (int c = 0; c < COLUMNS; c++)
       column_step(c);
     for (int c = 0; c < COLUMNS; c++)
@@ -3355,12 +3387,416 @@ module brezice_mcr_tb;
   endtask
 
   // ==========================================================================
+  // Arbitration and branch queue cases
+  // ==========================================================================
+
+  // Virus traffic with the reset route tables: cycles from the last tile's
+  // start to the first window, the windows, those left out of the settled
+  // figure, packets per VC and tile, which outlast the run, one rotation of
+  // the columns, and the slowest tile's lowest rates
+  localparam int     LOCK_SETTLE     = 1000;
+  localparam int     LOCK_WINDOW     = 1000;
+  localparam int     LOCK_WINDOWS    = 11;
+  localparam int     LOCK_SETTLED    = 8;
+  localparam int     LOCK_PACKETS    = 36;
+  localparam int     LOCK_ROTATION   = COLUMNS * 8 * 2 * 3;
+  localparam int     LOCK_STEP_LIMIT = 990;
+  localparam int     LOCK_LATE_LIMIT = 900;
+  localparam longint HOLD_FOREVER    = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  // Trickled credit and slow column: run length, and what the long packets
+  // of tile 2 must reach in it
+  localparam int FAULT_RUN_CYCLES   = 20000;
+  localparam int TRICKLE_PERIOD     = 50;
+  localparam int TRICKLE_LONG_MIN   = 40;
+  localparam int TRICKLE_BEHIND_MAX = 70;
+  localparam int SLOW_WINDOW        = 2000;
+
+  // VC withheld: cycles before and of the window, packets per loaded VC and
+  // tile, and the lowest share of the rate alone
+  localparam int WITHHELD_SETTLE  = 1000;
+  localparam int WITHHELD_WINDOW  = 4000;
+  localparam int WITHHELD_PACKETS = 32;
+  localparam int WITHHELD_RATIO   = 950;
+
+  // Every tile sends three-flit broadcasts back to back on two VCs, with the
+  // reset route tables, from a common start after a core reset. Each tile's
+  // flits on the column buses are counted over windows of 1,000 cycles,
+  // from LOCK_SETTLE cycles after the last tile has started.
+  task automatic lockstep_run(input int vc_first, input int vc_second, input int delay, input int offsets [TILES],
+                              input int limit);
+    longint flits [TILES];
+    longint counted [TILES];
+    longint lowest [TILES];
+    longint highest [TILES];
+    longint settled [TILES];
+    longint window;
+    int     latest;
+    int     slowest;
+    int     slowest_settled;
+    int     settled_permille;
+    int     permille;
+
+    core_reset();
+    protocol_setting(1);
+    link_alternate = 1'b1;
+    wait_limit_off = 1'b1;
+    latest = 0;
+    for (int t = 0; t < TILES; t++) begin
+      hold_until[t] = HOLD_FOREVER;
+      last_link_vc[t] = vc_second;
+      start_offset[t] = offsets[t];
+      if (offsets[t] > latest)
+        latest = offsets[t];
+      for (int n = 0; n < LOCK_PACKETS; n++) begin
+        queue_packet(t, vc_first, '1, 3, KIND_GOOD, 1'b1);
+        queue_packet(t, vc_second, '1, 3, KIND_GOOD, 1'b1);
+      end
+    end
+    start_vcs[0] = vc_first;
+    start_vcs[1] = vc_second;
+    start_delay = delay;
+    start_armed = 1'b1;
+    while (start_armed)
+      clk_wait_cycles(1);
+    $display("VCs %0d and %0d, start in cycle %0d, %0d cycles after every sender held its credits, last tile %0d cycles later",
+             vc_first, vc_second, start_cycle, delay, latest);
+    $display("FIGURE lockstep_start_cycles %0d", delay);
+
+    clk_wait_cycles(int'(start_cycle + latest + LOCK_SETTLE - cycle));
+    for (int t = 0; t < TILES; t++) begin
+      column_flits_by_tile[t] = 0;
+      counted[t] = 0;
+      lowest[t] = LOCK_WINDOW;
+      highest[t] = 0;
+      settled[t] = 0;
+    end
+    measure_start = cycle;
+    measure_active = 1'b1;
+    for (int w = 0; w < LOCK_WINDOWS; w++) begin
+      clk_wait_cycles(LOCK_WINDOW);
+      for (int t = 0; t < TILES; t++) begin
+        window = column_flits_by_tile[t] - counted[t];
+        counted[t] = column_flits_by_tile[t];
+        if (window < lowest[t])
+          lowest[t] = window;
+        if (window > highest[t])
+          highest[t] = window;
+        if (w >= LOCK_SETTLED)
+          settled[t] += window;
+      end
+    end
+    measure_active = 1'b0;
+    measure_end = cycle;
+
+    slowest = 0;
+    for (int t = 0; t < TILES; t++) begin
+      flits[t] = column_flits_by_tile[t];
+      if (flits[t] < flits[slowest])
+        slowest = t;
+      $display("tile %0d: %0d flits in %0d cycles, %0d to %0d in a window of %0d", t, flits[t],
+               measure_end - measure_start, lowest[t], highest[t], LOCK_WINDOW);
+    end
+    permille = int'((flits[slowest] * 1000) / (LOCK_WINDOW * LOCK_WINDOWS));
+    $display("FIGURE lockstep_permille %0d", permille);
+    $display("FIGURE lockstep_window_permille %0d", lowest[slowest] * 1000 / LOCK_WINDOW);
+    $display("FIGURE lockstep_slowest_tile %0d", slowest);
+
+    // The judged figure is the slowest tile's mean over the last 3,000
+    // cycles, once the train has had time to form, with one three-flit
+    // branch allowed for the branches cut at the ends of the window
+    slowest_settled = 0;
+    foreach (settled[t])
+      if (settled[t] < settled[slowest_settled])
+        slowest_settled = t;
+    settled_permille = int'((settled[slowest_settled] + 3) * 1000 / (LOCK_WINDOW * (LOCK_WINDOWS - LOCK_SETTLED)));
+    $display("FIGURE lockstep_settled_permille %0d", settled_permille);
+    $display("FIGURE lockstep_settled_tile %0d", slowest_settled);
+    keep_front_packets();
+    drain(20000);
+    if (settled_permille < limit)
+      fail($sformatf("tile %0d sent %0d flits per 1,000 cycles once settled, the limit is %0d", slowest_settled,
+                     settled_permille, limit));
+  endtask
+
+  function automatic int lockstep_delay();
+    int delay;
+    if (!$value$plusargs("start_delay=%d", delay))
+      delay = 1;
+    if (delay < 0)
+      fail("start_delay must not be negative");
+    return delay;
+  endfunction
+
+  // Tiles in step on VCs 2 and 3
+  task automatic test_lockstep();
+    int offsets [TILES];
+    foreach (offsets[t])
+      offsets[t] = 0;
+    lockstep_run(2, 3, lockstep_delay(), offsets, LOCK_STEP_LIMIT);
+  endtask
+
+  // Tile 7 a cycle late on VCs 3 and 0
+  task automatic test_lockstep_late();
+    int offsets [TILES];
+    foreach (offsets[t])
+      offsets[t] = 0;
+    offsets[TILES - 1] = 1;
+    lockstep_run(3, 0, lockstep_delay(), offsets, LOCK_LATE_LIMIT);
+  endtask
+
+  // One draw of start offsets within a rotation of the columns, on a pair of
+  // VCs drawn with them
+  task automatic test_lockstep_offsets();
+    int    offsets [TILES];
+    int    vc_first;
+    int    vc_second;
+    string line;
+    vc_first = random_range(STREAM_OFFSETS, 0, VCS - 1);
+    vc_second = (vc_first + random_range(STREAM_OFFSETS, 1, VCS - 1)) % VCS;
+    line = "";
+    foreach (offsets[t]) begin
+      offsets[t] = random_range(STREAM_OFFSETS, 0, LOCK_ROTATION - 1);
+      line = {line, $sformatf(" %0d", offsets[t])};
+    end
+    $display("draw: VCs %0d and %0d, offsets%s", vc_first, vc_second, line);
+    lockstep_run(vc_first, vc_second, lockstep_delay(), offsets, LOCK_LATE_LIMIT);
+  endtask
+
+  // Tile 2 sends three-flit packets and tile 5 one-flit packets to port 10 on
+  // VC 1, whose credits come back one in trickle_period cycles. Each
+  // three-flit packet is counted with the one-flit packets delivered since
+  // the one before it, and the packet still waiting at the end with those
+  // delivered since the last.
+  task automatic test_trickle_long();
+    int     period;
+    int     held;
+    int     long_sender;
+    int     short_sender;
+    longint long_first;
+    longint short_first;
+    longint long_seen;
+    longint short_mark;
+    longint behind;
+    longint behind_worst;
+    longint end_cycle;
+    if (!$value$plusargs("trickle_period=%d", period))
+      period = TRICKLE_PERIOD;
+    protocol_setting(1);
+    wait_limit_off = 1'b1;
+    held = held_index(1, 2, 1);
+    return_period[held] = period;
+    long_sender = sender_index(2, 1);
+    short_sender = sender_index(5, 1);
+    for (int n = 0; n < FAULT_RUN_CYCLES / period / 3 + 16; n++)
+      queue_packet(2, 1, 64'h1 << 10, 3, KIND_GOOD, 1'b0);
+    for (int n = 0; n < FAULT_RUN_CYCLES / period + 16; n++)
+      queue_packet(5, 1, 64'h1 << 10, 1, KIND_GOOD, 1'b0);
+
+    long_first = delivered_by_sender[long_sender];
+    short_first = delivered_by_sender[short_sender];
+    long_seen = long_first;
+    short_mark = short_first;
+    behind_worst = 0;
+    end_cycle = cycle + FAULT_RUN_CYCLES;
+    while (cycle < end_cycle) begin
+      clk_wait_cycles(1);
+      if (delivered_by_sender[long_sender] != long_seen) begin
+        long_seen = delivered_by_sender[long_sender];
+        behind = delivered_by_sender[short_sender] - short_mark;
+        short_mark = delivered_by_sender[short_sender];
+        if (behind > behind_worst)
+          behind_worst = behind;
+      end
+    end
+    behind = delivered_by_sender[short_sender] - short_mark;
+    if (behind > behind_worst)
+      behind_worst = behind;
+
+    $display("credit of port 10 VC 1 one in %0d cycles: tile 2 delivered %0d three-flit packets and tile 5 %0d one-flit packets in %0d cycles",
+             period, long_seen - long_first, delivered_by_sender[short_sender] - short_first, FAULT_RUN_CYCLES);
+    $display("FIGURE trickle_long_packets %0d", long_seen - long_first);
+    $display("FIGURE trickle_short_packets %0d", delivered_by_sender[short_sender] - short_first);
+    $display("FIGURE trickle_long_behind %0d", behind_worst);
+    keep_front_packets();
+    return_period[held] = 0;
+    drain(20000);
+    if (long_seen - long_first < TRICKLE_LONG_MIN)
+      fail($sformatf("tile 2 delivered %0d three-flit packets in %0d cycles, at least %0d expected",
+                     long_seen - long_first, FAULT_RUN_CYCLES, TRICKLE_LONG_MIN));
+    if (behind_worst > TRICKLE_BEHIND_MAX)
+      fail($sformatf("a three-flit packet of tile 2 waited behind %0d one-flit packets, at most %0d allowed",
+                     behind_worst, TRICKLE_BEHIND_MAX));
+  endtask
+
+  // Tile 2 sends three-flit packets to port 0 of a column and other tiles
+  // one-flit packets to its other ports, all on VC 0, with col_ready of the
+  // column high one cycle in period. short_port gives each tile's port, or
+  // -1 for an idle tile. Deliveries of every loaded tile are counted over
+  // windows of SLOW_WINDOW cycles.
+  task automatic slow_column_run(input int column, input int period, input int short_port [TILES],
+                                 input int long_min, input bit every_window);
+    longint first [TILES];
+    longint counted [TILES];
+    longint fewest;
+    longint window;
+    longint short_total;
+    longint long_total;
+    if ($value$plusargs("ready_period=%d", period))
+      $display("col_ready period set to %0d", period);
+    protocol_setting(1);
+    wait_limit_off = 1'b1;
+    ready_period[column] = period;
+    for (int n = 0; n < FAULT_RUN_CYCLES / period / 3 + 16; n++)
+      queue_packet(2, 0, 64'h1 << (8 * column), 3, KIND_GOOD, 1'b0);
+    for (int t = 0; t < TILES; t++)
+      if (short_port[t] >= 0)
+        for (int n = 0; n < FAULT_RUN_CYCLES / period + 16; n++)
+          queue_packet(t, 0, 64'h1 << short_port[t], 1, KIND_GOOD, 1'b0);
+
+    for (int t = 0; t < TILES; t++) begin
+      first[t] = delivered_by_sender[sender_index(t, 0)];
+      counted[t] = first[t];
+    end
+    fewest = FAULT_RUN_CYCLES;
+    for (int w = 0; w < FAULT_RUN_CYCLES / SLOW_WINDOW; w++) begin
+      clk_wait_cycles(SLOW_WINDOW);
+      for (int t = 0; t < TILES; t++)
+        if (t == 2 || short_port[t] >= 0) begin
+          window = delivered_by_sender[sender_index(t, 0)] - counted[t];
+          counted[t] = delivered_by_sender[sender_index(t, 0)];
+          if (window < fewest)
+            fewest = window;
+        end
+    end
+
+    short_total = 0;
+    for (int t = 0; t < TILES; t++)
+      if (short_port[t] >= 0) begin
+        short_total += counted[t] - first[t];
+        $display("tile %0d: %0d one-flit packets to port %0d", t, counted[t] - first[t], short_port[t]);
+      end
+    long_total = counted[2] - first[2];
+    $display("col_ready of column %0d high one cycle in %0d: tile 2 delivered %0d three-flit packets to port %0d in %0d cycles",
+             column, period, long_total, 8 * column, FAULT_RUN_CYCLES);
+    $display("FIGURE slow_column_long_packets %0d", long_total);
+    $display("FIGURE slow_column_short_packets %0d", short_total);
+    $display("FIGURE slow_column_fewest_window %0d", fewest);
+    keep_front_packets();
+    ready_period[column] = 0;
+    drain(20000);
+    if (long_total < long_min)
+      fail($sformatf("tile 2 delivered %0d three-flit packets in %0d cycles, at least %0d expected",
+                     long_total, FAULT_RUN_CYCLES, long_min));
+    if (every_window && fewest == 0)
+      fail($sformatf("a tile delivered no packet in a window of %0d cycles", SLOW_WINDOW));
+  endtask
+
+  // Column 3 high one cycle in 20, seven one-flit tiles. Tile t takes port
+  // 24 + (t + 1) mod 8, and tile 7 shares port 25 with tile 0.
+  task automatic test_slow_column();
+    int short_port [TILES];
+    for (int t = 0; t < TILES; t++)
+      short_port[t] = 24 + (t + 1) % 8;
+    short_port[2] = -1;
+    short_port[7] = 25;
+    slow_column_run(3, 20, short_port, 20, 1'b1);
+  endtask
+
+  // Column 5 high one cycle in 50, one-flit packets of tiles 0, 1 and 3 to
+  // ports 41 to 43
+  task automatic test_slow_column_sparse();
+    int short_port [TILES];
+    foreach (short_port[t])
+      short_port[t] = -1;
+    short_port[0] = 41;
+    short_port[1] = 42;
+    short_port[3] = 43;
+    slow_column_run(5, 50, short_port, 8, 1'b0);
+  endtask
+
+  // Flits of VC measured of every tile over the window, with every tile
+  // sending three-flit broadcasts back to back on it and, when starved is
+  // not negative, on VC starved, whose credits are never returned
+  task automatic withheld_window(input int starved, input int measured, output longint flits [TILES]);
+    if (starved >= 0)
+      for (int c = 0; c < COLUMNS; c++)
+        for (int p = 0; p < 8; p++)
+          withhold[held_index(c, p, starved)] = 1'b1;
+    for (int t = 0; t < TILES; t++) begin
+      if (starved >= 0)
+        for (int n = 0; n < 4; n++)
+          queue_packet(t, starved, '1, 3, KIND_GOOD, 1'b1);
+      for (int n = 0; n < WITHHELD_PACKETS; n++)
+        queue_packet(t, measured, '1, 3, KIND_GOOD, 1'b1);
+    end
+    clk_wait_cycles(WITHHELD_SETTLE);
+    foreach (column_flits_by_sender[i])
+      column_flits_by_sender[i] = 0;
+    measure_active = 1'b1;
+    clk_wait_cycles(WITHHELD_WINDOW);
+    measure_active = 1'b0;
+    for (int t = 0; t < TILES; t++)
+      flits[t] = column_flits_by_sender[sender_index(t, measured)];
+    foreach (withhold[i])
+      withhold[i] = 1'b0;
+    keep_front_packets();
+    drain(20000);
+  endtask
+
+  // VC 1 alone, beside a starved VC 0 and beside a starved escape VC 2
+  task automatic test_vc_withheld();
+    longint alone [TILES];
+    longint minimal [TILES];
+    longint escape [TILES];
+    int     alone_lowest;
+    int     minimal_lowest;
+    int     escape_lowest;
+    int     ratio;
+    protocol_setting(1);
+    link_alternate = 1'b1;
+    wait_limit_off = 1'b1;
+    withheld_window(-1, 1, alone);
+    withheld_window(0, 1, minimal);
+    withheld_window(2, 1, escape);
+
+    alone_lowest = 1000;
+    minimal_lowest = 1000;
+    escape_lowest = 1000;
+    for (int t = 0; t < TILES; t++) begin
+      if (alone[t] == 0)
+        fail($sformatf("tile %0d VC 1 sent nothing alone", t));
+      $display("tile %0d VC 1: %0d flits alone, %0d beside starved VC 0, %0d beside starved VC 2, in %0d cycles",
+               t, alone[t], minimal[t], escape[t], WITHHELD_WINDOW);
+      if (alone[t] * 1000 / WITHHELD_WINDOW < alone_lowest)
+        alone_lowest = int'(alone[t] * 1000 / WITHHELD_WINDOW);
+      ratio = int'(minimal[t] * 1000 / alone[t]);
+      if (ratio < minimal_lowest)
+        minimal_lowest = ratio;
+      ratio = int'(escape[t] * 1000 / alone[t]);
+      if (ratio < escape_lowest)
+        escape_lowest = ratio;
+    end
+    $display("FIGURE vc_withheld_alone_permille %0d", alone_lowest);
+    $display("FIGURE vc_withheld_minimal_ratio_permille %0d", minimal_lowest);
+    $display("FIGURE vc_withheld_escape_ratio_permille %0d", escape_lowest);
+    if (minimal_lowest < WITHHELD_RATIO)
+      fail($sformatf("VC 1 beside a starved VC 0 kept %0d per mille of its rate alone, the limit is %0d",
+                     minimal_lowest, WITHHELD_RATIO));
+    if (escape_lowest < WITHHELD_RATIO)
+      fail($sformatf("VC 1 beside a starved VC 2 kept %0d per mille of its rate alone, the limit is %0d",
+                     escape_lowest, WITHHELD_RATIO));
+  endtask
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
 
-  localparam string TEST_NAMES [13] = '{"virus", "latency", "contention", "backpressure", "starved", "mixed",
+  localparam string TEST_NAMES [20] = '{"virus", "latency", "contention", "backpressure", "starved", "mixed",
                                         "ring", "reset_core", "reset_ring", "reset_both", "protocol",
-                                        "start_state", "offsets"};
+                                        "start_state", "offsets", "lockstep", "lockstep_late",
+                                        "lockstep_offsets", "trickle_long", "slow_column", "slow_column_sparse",
+                                        "vc_withheld"};
 
   int test_number = -1;
   bit test_go = 1'b0;
@@ -3473,6 +3909,62 @@ module brezice_mcr_tb;
     end
   end
 
+  initial begin
+    wait (test_go);
+    if (test_number == 13) begin
+      test_lockstep();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_number == 14) begin
+      test_lockstep_late();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_number == 15) begin
+      test_lockstep_offsets();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_number == 16) begin
+      test_trickle_long();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_number == 17) begin
+      test_slow_column();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_number == 18) begin
+      test_slow_column_sparse();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_number == 19) begin
+      test_vc_withheld();
+      test_finished = 1'b1;
+    end
+  end
+
 
   initial begin
     failed = 1'b0;
@@ -3512,6 +4004,11 @@ module brezice_mcr_tb;
     link_gap_permille = 0;
     link_interleave = 1'b0;
     link_in_order = 1'b0;
+    link_alternate = 1'b0;
+    wait_limit_off = 1'b0;
+    start_armed = 1'b0;
+    start_delay = 1;
+    start_cycle = 0;
     return_delay_min = 0;
     return_delay_max = 0;
     starve_active = 1'b0;
@@ -3543,6 +4040,8 @@ module brezice_mcr_tb;
       sender_vc[t] = -1;
       flit_gap_max[t] = 0;
       hold_until[t] = 0;
+      last_link_vc[t] = VCS - 1;
+      start_offset[t] = 0;
       link_credit_returns[t] = 0;
     end
     for (int i = 0; i < TILES * VCS; i++) begin
@@ -3645,7 +4144,9 @@ module brezice_mcr_tb;
     $display("waits: %0d measured, longest %0d cycles; %0d with col_ready low on the column, longest %0d; %0d exempt, longest %0d from the head",
              waits_measured, wait_longest, waits_stalled, wait_stalled_longest, waits_exempt, wait_exempt_longest);
     $display("FIGURE wait_cycles %0d", wait_longest);
-    if (waits_over != 0)
+    if (waits_over != 0 && wait_limit_off)
+      $display("%0d requests waited more than %0d cycles, not held to the limit in this run", waits_over, WAIT_LIMIT);
+    else if (waits_over != 0)
       fail($sformatf("%0d requests waited more than %0d cycles, the longest %0d", waits_over, WAIT_LIMIT, wait_longest));
     if (!failed) begin
       $display("link flits %0d, branches delivered %0d, packets dropped %0d, cycles %0d",

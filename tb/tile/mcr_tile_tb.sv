@@ -35,6 +35,13 @@ module mcr_tile_tb;
   // Group counts of packet B in the held done mark case
   localparam int  HELD_GROUPS_MAX      = 6;
 
+  // VC withheld: cycles before and of the window, packets per VC, and the
+  // lowest share of a VC's rate alone that it keeps beside a held VC
+  localparam int  WITHHELD_SETTLE      = 300;
+  localparam int  WITHHELD_WINDOW      = 2000;
+  localparam int  WITHHELD_PACKETS     = 16;
+  localparam int  WITHHELD_RATIO       = 950;
+
   string  test_name;
   int     seed;
   real    period_ns;
@@ -217,6 +224,7 @@ module mcr_tile_tb;
   int          grant_delay_max = 0;
   int          grant_percent = 100;
   bit          hold_minimal_grants = 0;
+  logic [3:0]  grant_hold_mask = 4'h0;
   bit          send_interleave = 1;
   int          send_idle_percent = 0;
   bit          link_hold = 0;
@@ -259,6 +267,8 @@ module mcr_tile_tb;
   int          ring_busy_answers = 0;
   int          core_resets = 0;
   int          last_activity = 0;
+  int          vc_flits [VCS];
+  bit          vc_counting = 0;
 
   function automatic void fail(input string reason);
     $display("BENCH FAIL %s: %s (cycle %0d)", test_name, reason, cycle);
@@ -530,6 +540,8 @@ module mcr_tile_tb;
         check_payload(current, current_flit);
         current_flit++;
       end
+      if (vc_counting)
+        vc_flits[current.packet.vc]++;
       if (current_flit == current.packet.length) begin
         last_tail_cycle = cycle;
         last_branch_tail = cycle;
@@ -568,6 +580,8 @@ module mcr_tile_tb;
       if (ungranted[v].size() == 0)
         continue;
       if (hold_minimal_grants && !vc_is_escape(v))
+        continue;
+      if (grant_hold_mask[v])
         continue;
       if (grant_mode == GRANT_BLOCK) begin
         if (cycle >= ungranted[v][0].request_cycle + BLOCK_GRANT_DELAY)
@@ -1914,6 +1928,76 @@ module mcr_tile_tb;
     wait_idle(6000);
   endtask
 
+  // Packets not yet begun are dropped from the sender
+  function automatic void cut_queues();
+    for (int v = 0; v < VCS; v++)
+      while (send_queue[v].size() != 0 && send_queue[v][$].sent == 0)
+        void'(send_queue[v].pop_back());
+    for (int i = send_order.size() - 1; i >= 0; i--)
+      if (send_order[i].sent == 0)
+        send_order.delete(i);
+  endfunction
+
+  // Branch flits of VC measured over the window, with three-flit broadcasts
+  // back to back on it and, when held is not negative, on VC held, whose
+  // requests are never granted. Block timing for the other VCs.
+  task automatic withheld_window(input int held, input int measured, output int flits);
+    bench_packet packet;
+    flit_t       header;
+    grant_mode = GRANT_BLOCK;
+    send_interleave = 1;
+    grant_hold_mask = (held >= 0) ? 4'(1 << held) : 4'h0;
+    for (int i = 0; i < WITHHELD_PACKETS; i++)
+      for (int v = 0; v < VCS; v++)
+        if (v == measured || (v == held && i < 4)) begin
+          packet = make_packet(v, {64{1'b1}}, 3, PACKET_GOOD);
+          header = packet.flit[0];
+          packet.flit[1] = ~header;
+          packet.flit[2] = header;
+          queue_packet(packet);
+        end
+    cycles(WITHHELD_SETTLE);
+    foreach (vc_flits[v])
+      vc_flits[v] = 0;
+    vc_counting = 1;
+    cycles(WITHHELD_WINDOW);
+    vc_counting = 0;
+    flits = vc_flits[measured];
+    cut_queues();
+    grant_hold_mask = 4'h0;
+    wait_idle(8000);
+  endtask
+
+  // Each VC beside a VC whose grants are held, against its rate alone
+  task automatic run_vc_withheld();
+    int alone [VCS];
+    int beside;
+    int ratio;
+    int lowest;
+    int held [4] = '{0, 0, 2, 2};
+    int measured [4] = '{1, 2, 3, 1};
+    for (int v = 1; v < VCS; v++) begin
+      withheld_window(-1, v, alone[v]);
+      $display("VC %0d alone: %0d flits in %0d cycles", v, alone[v], WITHHELD_WINDOW);
+      if (alone[v] == 0)
+        fail($sformatf("VC %0d sent nothing alone", v));
+    end
+    lowest = 1000;
+    foreach (held[i]) begin
+      withheld_window(held[i], measured[i], beside);
+      ratio = beside * 1000 / alone[measured[i]];
+      $display("VC %0d beside held VC %0d: %0d flits in %0d cycles, %0d per mille of its rate alone",
+               measured[i], held[i], beside, WITHHELD_WINDOW, ratio);
+      $display("FIGURE vc%0d_beside_held_vc%0d_permille %0d", measured[i], held[i], ratio);
+      if (ratio < lowest)
+        lowest = ratio;
+    end
+    $display("FIGURE vc_withheld_ratio_permille %0d", lowest);
+    if (lowest < WITHHELD_RATIO)
+      fail($sformatf("a VC kept %0d per mille of its rate alone beside a held VC, the limit is %0d",
+                     lowest, WITHHELD_RATIO));
+  endtask
+
   // Core reset alone in mid-traffic
   task automatic run_reset_core();
     int         status;
@@ -2048,6 +2132,7 @@ module mcr_tile_tb;
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();
       "reset_both": run_reset_both();
+      "vc_withheld": run_vc_withheld();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle(2000);

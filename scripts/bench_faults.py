@@ -1,0 +1,151 @@
+#!/usr/bin/env python3
+# ============================================================================
+# bench_faults.py   Directed arbitration and branch queue cases
+# ============================================================================
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+
+FIGURE = re.compile(r"^FIGURE (\S+) (-?\d+)\s*$")
+VERDICT = re.compile(r"^BENCH (PASS|FAIL)(.*)$")
+
+# ----------------------------------------------------------------------------
+# Cases: name, bench, plusargs, and each figure with its bound. A figure
+# without a bound is only reported, but must still be printed.
+# ----------------------------------------------------------------------------
+LOCK_STEP = {"lockstep_settled_permille": ("min", 990), "lockstep_permille": None, "lockstep_window_permille": None,
+             "lockstep_slowest_tile": None, "lockstep_settled_tile": None}
+LOCK_LATE = {"lockstep_settled_permille": ("min", 900), "lockstep_permille": None, "lockstep_window_permille": None,
+             "lockstep_slowest_tile": None, "lockstep_settled_tile": None}
+TRICKLE = {"trickle_long_packets": ("min", 40), "trickle_long_behind": ("max", 70), "trickle_short_packets": None}
+TILE_PAIRS = {
+    "vc_withheld_ratio_permille": ("min", 950),
+    "vc1_beside_held_vc0_permille": ("min", 950),
+    "vc2_beside_held_vc0_permille": ("min", 950),
+    "vc3_beside_held_vc2_permille": ("min", 950),
+    "vc1_beside_held_vc2_permille": ("min", 950),
+}
+
+CASES = [
+    ("lockstep", "block", "+test=lockstep +seed=1", LOCK_STEP),
+    ("lockstep_start15", "block", "+test=lockstep +seed=1 +start_delay=15", LOCK_STEP),
+    ("lockstep_start0", "block", "+test=lockstep +seed=1 +start_delay=0", LOCK_STEP),
+    ("lockstep_start2", "block", "+test=lockstep +seed=1 +start_delay=2", LOCK_STEP),
+    ("lockstep_late", "block", "+test=lockstep_late +seed=1", LOCK_LATE),
+    ("trickle_long", "block", "+test=trickle_long +seed=1", TRICKLE),
+    ("trickle_long_30", "block", "+test=trickle_long +seed=1 +trickle_period=30", TRICKLE),
+    ("slow_column", "block", "+test=slow_column +seed=1",
+     {"slow_column_long_packets": ("min", 20), "slow_column_fewest_window": ("min", 1),
+      "slow_column_short_packets": None}),
+    ("slow_column_sparse", "block", "+test=slow_column_sparse +seed=1",
+     {"slow_column_long_packets": ("min", 8), "slow_column_short_packets": None}),
+    ("vc_withheld", "block", "+test=vc_withheld +seed=1",
+     {"vc_withheld_minimal_ratio_permille": ("min", 950), "vc_withheld_escape_ratio_permille": ("min", 950),
+      "vc_withheld_alone_permille": None}),
+    ("tile_vc_withheld", "tile", "+test=vc_withheld +seed=1", TILE_PAIRS),
+    ("tile_vc_withheld_depth", "depth", "+test=vc_withheld +seed=1", TILE_PAIRS),
+]
+
+
+def offsets_cases(first, last):
+    return [(f"lockstep_offsets_{seed}", "block", f"+test=lockstep_offsets +seed={seed}", LOCK_LATE)
+            for seed in range(first, last + 1)]
+
+
+def run_case(case, benches, log_dir, timeout):
+    name, bench, plusargs, limits = case
+    # The bench runs from the project's root with +period_ns last, as the
+    # sign-off bench check runs it
+    args = [benches[bench]] + plusargs.split() + ["+period_ns=1"]
+    started = time.monotonic()
+    try:
+        done = subprocess.run(args, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, timeout=timeout)
+        text = done.stdout.decode(errors="replace")
+    except subprocess.TimeoutExpired as error:
+        text = (error.stdout or b"").decode(errors="replace")
+        text += f"\nbench_faults: time-out after {timeout} s\n"
+    seconds = time.monotonic() - started
+    with open(os.path.join(log_dir, f"{name}.log"), "w") as handle:
+        handle.write(" ".join(args) + "\n" + text)
+
+    figures, verdict, faults = {}, None, []
+    for line in text.splitlines():
+        if line.startswith("FIGURE"):
+            match = FIGURE.match(line)
+            if match is None:
+                faults.append(f"unreadable figure line: {line.strip()}")
+                continue
+            figures[match.group(1)] = int(match.group(2))
+        match = VERDICT.match(line)
+        if match:
+            verdict = match.group(1)
+            if verdict == "FAIL":
+                faults.append(match.group(2).strip())
+    if verdict is None:
+        faults.append("no BENCH line")
+    for figure, bound in limits.items():
+        if figure not in figures:
+            faults.append(f"no {figure} figure")
+        elif bound is not None:
+            kind, value = bound
+            if (kind == "min" and figures[figure] < value) or (kind == "max" and figures[figure] > value):
+                faults.append(f"{figure} {figures[figure]} against {kind} {value}")
+    return name, bench, plusargs, limits, figures, faults, seconds
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Directed arbitration and branch queue cases")
+    parser.add_argument("--block-bench", required=True, help="block bench built by sign-off")
+    parser.add_argument("--tile-bench", required=True, help="tile bench built by sign-off")
+    parser.add_argument("--depth-bench", required=True, help="tile bench built at another BRANCH_DEPTH")
+    parser.add_argument("--depth", type=int, required=True, help="BRANCH_DEPTH of the depth bench")
+    parser.add_argument("--first", type=int, default=1, help="first seed of the offsets draws")
+    parser.add_argument("--last", type=int, default=16, help="last seed of the offsets draws")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--out", required=True, help="folder for the logs and the report")
+    options = parser.parse_args()
+
+    benches = {"block": options.block_bench, "tile": options.tile_bench, "depth": options.depth_bench}
+    for bench, path in benches.items():
+        if not os.access(path, os.X_OK):
+            print(f"bench_faults: no {bench} bench at {path}", file=sys.stderr)
+            return 1
+    os.makedirs(options.out, exist_ok=True)
+    cases = CASES + offsets_cases(options.first, options.last)
+    with ThreadPoolExecutor(max_workers=options.jobs) as pool:
+        results = list(pool.map(lambda case: run_case(case, benches, options.out, options.timeout), cases))
+
+    # ------------------------------------------------------------------------
+    # Report
+    # ------------------------------------------------------------------------
+    depth_note = {"block": "block", "tile": "tile, default depth", "depth": f"tile, depth {options.depth}"}
+    lines = [f"{'case':<24} {'bench':<20} {'seconds':>7}  figures and result"]
+    failed = 0
+    offsets_failed = 0
+    for name, bench, plusargs, limits, figures, faults, seconds in results:
+        shown = ", ".join(f"{figure} {figures.get(figure, '-')}" for figure in limits)
+        lines.append(f"{name:<24} {depth_note[bench]:<20} {seconds:>7.1f}  {shown}")
+        lines.append(f"{'':<24} {plusargs}")
+        lines.append(f"{'':<24} " + ("pass" if not faults else "FAIL: " + "; ".join(faults)))
+        failed += bool(faults)
+        if name.startswith("lockstep_offsets_"):
+            offsets_failed += bool(faults)
+    lines.append("")
+    lines.append(f"random start offsets: {offsets_failed} of {options.last - options.first + 1} draws fail "
+                 f"(seeds {options.first} to {options.last})")
+    lines.append(f"FAULTS {'PASS' if failed == 0 else 'FAIL'}: {failed} of {len(results)} runs fail")
+    report = "\n".join(lines) + "\n"
+    with open(os.path.join(options.out, "faults.rpt"), "w") as handle:
+        handle.write(report)
+    print(report, end="")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
