@@ -46,7 +46,8 @@ all zero it is 0xA96A.
 
 The sender must set ``length`` to the number of flits that it frames with
 ``head`` and ``tail``. A packet whose framing disagrees with its ``length``
-field has no defined outcome.
+field has no defined outcome, except a length of 0, which is a format error
+(section 4.1).
 
 1.2 Output ports and columns
 ----------------------------
@@ -68,6 +69,11 @@ Clock          Functional  Scan shift    Domain
 ``clk``        1.0 ns      10 ns         Datapath, switch, registers
 ``ring_clk``   10 ns       10 ns         Register ring
 =============  ==========  ============  ==========================
+
+In the functional mode ``clk`` may also run slower, down to 100 MHz.
+``ring_clk`` may stop while both resets are high and no ring frame is in
+flight. ``clk`` may stop while ``rst_n`` is high and the links and column
+buses are idle.
 
 2.2 Resets
 ----------
@@ -105,8 +111,10 @@ The one exception is the ring node's input register, which is reset by
 ``ring_rst_n`` at the pin itself, so a byte on ``ring_in_*`` in the first
 cycle after ``ring_rst_n`` rises at the tile is taken.
 The block's synchronisers and distribution pipelines make a change of
-``rst_n`` at the block pins take effect at the fifth or sixth rising edge of
-``clk`` after it, and a change of ``ring_rst_n`` at the fourth or fifth edge of
+``rst_n`` at the block pins reach the core registers at the fifth or sixth
+rising edge of ``clk`` after it, and the registers take their reset value, or
+their first functional value, at the sixth or seventh. A change of
+``ring_rst_n`` reaches the ring registers at the fourth or fifth edge of
 ``ring_clk``. While a core reset is in effect, ``link_valid``,
 ``credit_grant_valid``, ``credit_valid`` and ``col_ready`` are ignored, the
 ring node's core requests are answered "not ready", and ``link_credit``,
@@ -200,7 +208,9 @@ credits on every VC.
 A header is checked at the link register. It is dropped with the rest of its
 packet if its CRC is wrong, if its ``bitmap`` is zero or if its ``length`` is
 zero. A dropped flit is never stored and its credit is returned. A dropped
-packet ends at the flit with ``tail``. A stored flit's credit is returned when
+packet ends at the flit with ``tail``. A header with a wrong CRC is dropped
+with the rest of its packet up to the flit with ``tail``, whatever its
+``length`` field holds. A stored flit's credit is returned when
 its slot is freed, which is after the last branch of its packet has read it.
 
 4.2 Splitting
@@ -255,9 +265,11 @@ A grant on ``credit_grant_*`` in cycle g puts the branch's header on
 ``branch_*`` in cycle g + 2 when the previous branch's tail was on
 ``branch_*`` in cycle g + 1 or earlier and the branch's request was on
 ``credit_request_*`` in cycle g - 1 or earlier. The branch's other flits
-follow on consecutive cycles. A grant that arrives while the previous branch
-is still being sent waits, and its header follows that branch's tail in the
-next cycle.
+follow on consecutive cycles. A grant may also come in the cycle in which its
+request is on ``credit_request_*``, and the branch's header then follows at
+most two cycles later than this rule gives. A grant that arrives while the
+previous branch is still being sent waits, and its header follows that
+branch's tail in the next cycle.
 
 The tile's timing is given in the table below for a packet of L flits that
 are on the link pins in cycles 0 to L - 1, in an idle tile and with the
@@ -292,8 +304,9 @@ its packet. The destinations never depend on the stored copy, because the
 bitmap is taken from the link register.
 
 Error injection flips one or two chosen bits, numbered 0 to 136, of the next
-codeword written into the buffer. A bit number above 136 flips nothing. The
-counters count reads, so a header with a corrected error that is read by k
+codeword written into the buffer. A bit number above 136 flips nothing. A
+double-bit injection with bit A equal to bit B flips nothing. The counters
+count reads, so a header with a corrected error that is read by k
 branches counts k times.
 
 4.6 Column store
@@ -372,8 +385,9 @@ the column receiver can still take on that port and VC. A return on
 and VC ``credit_vc[2c+1:2c]``. A return that would take a count above 8 leaves
 it at 8 and sets the column's sticky overflow flag. A grant takes the packet's
 whole length from the count of its port and VC. A return and a grant on one
-count in one cycle are both applied. A return can be used by a grant from the
-second cycle after it is on the pins.
+count in one cycle are both applied. A return that meets a grant on a count
+of 8 in one cycle is added after the grant and sets no overflow flag. A
+return can be used by a grant from the second cycle after it is on the pins.
 
 6.2 Switch
 ----------
@@ -381,7 +395,8 @@ second cycle after it is on the pins.
 Each column receives its granted packets one at a time, each on consecutive
 cycles, into an output buffer of ``COLUMN_DEPTH`` (8) flits, and reads them
 out in the order of arrival. Every packet leaves its column contiguous,
-header to tail, with the port within the column on ``col_port`` and the VC on
+header to tail, with ``col_valid`` high in every cycle from its header to its
+tail, and with the port within the column on ``col_port`` and the VC on
 ``col_vc`` of every flit. Packets on a column leave in the order in which they
 were granted. A branch is granted within 200 cycles of the cycle in which
 it is the oldest ungranted branch of its tile and VC, its packet is
@@ -404,12 +419,14 @@ column bus in cycle L + 9, which is 10, 11 or 12 for L = 1, 2 or 3, and the
 branch's flits on consecutive cycles. A tile sends one flit per cycle, so a
 three-flit packet to k output ports leaves the tile in 3k cycles when its
 grants come in time. When every tile broadcasts three-flit packets back to
-back on two VCs, the slowest tile sends 990 flits per 1,000 cycles when the
-tiles start together and at least 900 from random start times, with rare
-start times as an exception (Brezice-MCR top microarchitecture, section
-3.7). A VC whose
-downstream withholds its credit takes no flit cycles from the other VCs of
-its tile.
+back on any two VCs, with senders that send in every cycle in which they hold
+a credit, the slowest tile sends 990 flits per 1,000 cycles when the tiles
+start together and at least 900 from random start times (start offsets of 0
+to 383 cycles), with rare start times as an exception (Brezice-MCR top
+microarchitecture, section 3.7). The figure of 990 is the mean over at least
+3,000 cycles after the start, to within one three-flit branch at the ends of
+the window. A VC whose downstream withholds its credit takes no flit cycles
+from the other VCs of its tile.
 
 7 Register ring
 ===============
@@ -451,6 +468,8 @@ Status  Name          Meaning
 3       Error         No response came within 256 cycles, or no such node
 ======  ============  ==========================================================
 
+A tile's "not ready" and "busy" answers carry data 0.
+
 7.2 Agent
 ---------
 
@@ -460,19 +479,29 @@ tile is forwarded into the tile chain, and the agent waits for a response with
 the same sequence bit. A response with another sequence bit, or one that
 comes when nothing is outstanding, is discarded. With no response after 256
 cycles the agent answers "error". A hop count above 8 is answered "error".
+A tile whose ``clk`` has stopped answers only once ``clk`` runs again, and its
+late answer can be taken for the next command with the same sequence bit.
+After a time-out the next command for a tile must therefore wait 256 cycles
+of ``ring_clk``, with ``clk`` running.
 
 7.3 Ring node
 -------------
 
 Each tile's ring node passes on every frame that is not addressed to it, two
-cycles of ``ring_clk`` after each byte arrives, with the hop count of a
-command lowered by one. It takes a command with hop count 0 off the ring. It
-hands the access to the
+cycles of ``ring_clk`` after each byte arrives, or six for a byte that arrives
+while the node sends a response of its own, with the hop count of a command
+lowered by one. The node starts a response only in a gap of the passed
+frames. It counts as sending the response from the cycle before the
+response's first byte is on ``ring_out_*`` until the cycle before the last of
+its bytes, and of the bytes that arrive meanwhile, is on ``ring_out_*``. It
+takes a command with hop count 0 off the ring. It hands the access to the
 register file in the core domain by a four-phase handshake with held data,
 and sends its response when the handshake ends. While its core domain is in
 reset it answers "not ready" at once, and while a handshake is still open it
 answers "busy" at once. With the core domain running, a response leaves the
-node within 24 cycles of ``ring_clk`` after the command's last byte arrived.
+node within 24 cycles of ``ring_clk``, from the cycle after the command's last
+byte is on ``ring_in_*`` to the cycle in which the response's first byte is on
+``ring_out_*``.
 Frames passed on go ahead of the node's own responses, and each frame that
 enters the node after the command's last byte may delay the response by 8
 more cycles. The node holds two responses, and an answer to a command that
@@ -502,11 +531,15 @@ Address      Register                             Access  Reset
 0x86         Injection bit B                      RW      0
 ===========  ===================================  ======  ==========
 
-Counters saturate at 255, and a write of any value clears them (RC). In the
+Counters saturate at 255, and a write of any value clears them (RC). Every
+dropped header counts once, in 0x80 when its CRC is wrong and otherwise in
+0x81. A clearing write in the cycle in which the counter takes an error event
+leaves the counter at 0, and its response gives 0. In the
 injection control register, bit 0 arms a single-bit injection at bit A and
 bit 1 a double-bit injection at bits A and B. The bit reads 1 until the
 injection has been applied to a written codeword, and then clears. Writing 1
-to both bits arms a double-bit injection.
+to both bits arms a double-bit injection, and after a write of 3 both bits
+read 1 until the injection is applied.
 
 7.5 Agent registers
 -------------------
@@ -521,6 +554,9 @@ Address  Register                                    Access  Reset
 0x02     Request error flag of tile t, bit t         RO      0
 0x03     Time-outs                                   RC      0
 =======  ==========================================  ======  =====
+
+As at the tiles, an unused address reads 0 and ignores writes, a write to a
+read-only register is ignored, and every such access is answered "done".
 
 The flags in 0x01 and 0x02 are held in the core domain and are cleared by
 ``rst_n``. A request error is a request whose tag did not toggle or that
