@@ -397,27 +397,36 @@ S7    Fixed     The north channel of 11.88 um holds the slices, and the block
                 routes (P19 with E5)
 S8    Fixed     Block ``virus``, ``latency``, ``backpressure`` and
                 ``contention``
-S9    Open      Bench run ``offsets`` (seed 12) on commit 0e4e6ed: the
-                slowest tile gives at least 948 flits per 1,000 cycles in
-                each of its sixteen draws, mean 954, and 981 with tile 7 a
-                cycle late (release 1.0: 377 to 475). Over run seeds 1 to
-                24 (``make bench-sweep``, run W1), 21 of 24 runs pass, and
-                one draw of each of seeds 2, 5 and 17 gives 277, 207 and
-                234: a tile whose two VCs wait at two columns, each held by
-                another tile's run, is left at a fraction of its rate. The
-                same sweep of commit a433c72 fails seeds 20 and 24 (190 and
-                806). The block with this arbitration is not laid out or
-                signed off.
-S10   Fixed     Bench run ``starved`` on commit 0e4e6ed: each other VC at
+S9    Open      Bench run ``offsets`` (seed 12) on commit 2e1083b: the
+                slowest tile gives at least 958 flits per 1,000 cycles in
+                each of its sixteen draws, mean 964, and 981 with tile 7 a
+                cycle late (release 1.0: 377 to 475). The fault cases of
+                ``make bench-faults`` (run K2), with the reset route tables,
+                give 990 from common starts 1 and 15, 982 from starts 0
+                and 2, 974 with tile 7 late on VCs 3 and 0, and 974 or more
+                in sixteen draws of start offsets. Over run seeds 1 to 24
+                (``make bench-sweep``, run W2), 22 of 24 ``offsets`` runs
+                pass, and one draw of each of seeds 15 and 20 gives 821 and
+                418. The block with this arbitration does not route (R5).
+S10   Open      Bench run ``starved`` on commit 2e1083b: each other VC at
                 979 per mille of its rate alone at the worst, with VC 0 and
                 with escape VC 2 starved, the starved VC granted 13 cycles
-                after its credit returns (release 1.0: 749 against 984)
+                after its credit returns (release 1.0: 749 against 984).
+                With VC 0 starved at every tile (``vc_withheld``), VC 1 kept
+                470 per mille on commit ee9d045, since the starved VC's
+                requests held the branch queue, and 999 on commit d4565f5
+                (run K2). At ``BRANCH_DEPTH`` 5 a VC granted earlier in its
+                packet that then starves still leaves 495 per mille, which
+                no bench run sends (listed in ``signoff/pending``)
 S11   Fixed     Tile ``latency`` with the tail held back
 S12   Accepted  A VC alone idles about 7 cycles between three-flit packets
                 (751 flits per 1,000 cycles with one VC, block
                 ``vc_starved``). The specification states it, and traffic on
                 several VCs fills the gaps.
-S13   Fixed     Top synthesis 36,517 cells (``size`` of R1)
+S13   Open      Release 1.0: top synthesis 36,517 cells (``size`` of R1).
+                The arbitration after it gives 48,962 cells with buffers
+                and ties aside, against 48,000 (run R5, listed in
+                ``signoff/pending``)
 S14   Fixed     Replaced by rows S20 and S21 on the built layout
 S15   Fixed     Tile setup +37.7 ps at the slow corner (tile sign-off of R1)
 S16   Fixed     Block setup +4.2 ps (block sign-off of R1) and +3.4 ps in
@@ -451,21 +460,24 @@ S22   Fixed     Block sign-off ``ir`` of R1 and the drop at each placement,
 18    Fixed     Gate applied to P23 to P25, none passed. The share stays
                 listed (row S20)
 19    Open      The bound is per request in the top microarchitecture, but
-                its derivation counts turns per tile. Commit 0e4e6ed passes
-                the twelve bench runs (longest wait 182 cycles, ``starved``;
-                176, ``reset_core``; run S24), but over seeds 1 to 24 (run
-                W1) 11 of 24 ``starved`` runs and 18 of 24 ``reset_core``
-                runs wait longer than 200 cycles, the longest 602 (a
-                one-flit packet held back by the credit reservation while
-                the credit is away) and 287. Commit a433c72 failed 22 and
-                24 of the same runs, the longest 474 and 398. The protocol
-                model holds the rules of commit d3cb01e and gives a
-                counterexample (its run 16).
+                its derivation counts turns per tile. Commit 2e1083b passes
+                the twelve bench runs (longest wait 185 cycles,
+                ``reset_core``), but over seeds 1 to 24 (run W2) 2 of 24
+                ``starved`` runs and 10 of 24 ``reset_core`` runs wait
+                longer than 200 cycles, the longest 231 and 276 (commit
+                0e4e6ed, run W1: 11 and 18 runs, 602 and 287). The
+                protocol model holds the rules of commit d3cb01e and gives
+                a counterexample (its run 16).
 20    Fixed     Bench cases of credit one in four cycles and ``col_ready``
-                one cycle in four (``protocol``, commit 0e4e6ed): longest
-                waits 49 and 73 cycles, and the three-flit packet must
-                leave before half of the one-flit packets on its port and
-                VC, which the credit reservation gives. Cycle model (rules
+                one cycle in four (``protocol``), and the fault cases of
+                credit one in 50 and 30 cycles and ``col_ready`` one cycle
+                in 20 and 50 (``make bench-faults``): on commit ee9d045 the
+                three-flit packets got 1, 1, 1 and 0 through in 20,000
+                cycles, because the reservation lapsed while the held tile
+                waited for credit and tied waiters took every freed place;
+                on commit 2e1083b, with the reservation kept until the
+                owner is granted and the room lock, 80, 96, 63 and 49
+                (run K2). Cycle model (rules
                 of d3cb01e): tile 0's three-flit packets 85 and 74 in 4,000
                 cycles against 2 with release 1.0.
 21    Fixed     Bench run ``starved``: credit returned in the middle of the

@@ -255,7 +255,7 @@ Unit                    Copies  Function                              Flops
 ======================  ======  ====================================  ==========
 Reset synchronisers     2       One per clock, with equal-depth       60 in all
                                 pipelines to the tiles and the top
-Grant stage             8       Queue of 4 requests per VC, at most   184 each
+Grant stage             8       Queue of 4 requests per VC, at most   186 each
                                 one offer a cycle, follower offers,
                                 offers spaced by their length, VCs
                                 deferred after a credit refusal,
@@ -265,10 +265,11 @@ Route queue             8       8 entries of the granted branches'    34 each
 Switch input register   8       Registers the tile's flit and its     139 each
                                 one-hot column target, in the route
                                 queue
-Column slice            8       32 credit counts, 8 offer registers,  648 each
+Column slice            8       32 credit counts, 8 offer registers,  664 each
                                 arbiter with holder, turns, waiting
-                                ages, deferred VCs, pending marks
-                                and a credit reservation, column
+                                ages, deferred VCs, pending marks,
+                                a room lock and a credit
+                                reservation, column
                                 merge, pointers and tags of a FIFO
                                 of ``COLUMN_DEPTH`` flits whose
                                 slots lie in a tile, column output
@@ -284,11 +285,11 @@ keeps the 5-bit tag of every place with the pointers and the column output
 register. The top's synthesis gave 42,758 cells and 6,952 flops (Column
 store in the tiles and layout), against 47,413 cells and 15,336 flops with
 the slots in the top (Block layout with scheduled column writes, run P2). With
-the arbitration after release 1.0 (passed VCs, pending marks and the
-credit reservation), the top's synthesis gives 47,984 cells and 8,768
-flops, with a timing estimate that misses the clock by 41 ps (commit
-0e4e6ed, synthesis of the early run S23 in the record of the arbitration
-runs); the grant stage and slice counts above add the new registers to the
+the arbitration after release 1.0 (passed VCs, pending marks, the room
+lock and the credit reservation), the top's synthesis gives 50,051 cells
+and 8,912 flops, with a timing estimate that misses the clock by 56 ps
+(commit 2e1083b, run R5), and 48,962 cells with buffers and ties aside,
+above the sign-off's limit of 48,000; the grant stage and slice counts above add the new registers to the
 earlier estimates by hand.
 
 5.2 Path

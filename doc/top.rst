@@ -314,8 +314,8 @@ A request waits from the cycle in which it is at the head of its queue with
 credit and room for its port to the decision that grants it. The bound on
 that wait is derived below. A tile that is not granted offers each VC that
 has a candidate at least once in 15 cycles: the other three VCs take at most
-3 cycles an offer, the preference for the last grant's column passes over
-the VC once at most, and a refused VC is held until the results of its
+3 cycles an offer, the column preference passes over the VC once, or three
+times while the tile's offers are granted, and a refused VC is held until the results of its
 followers are in, at most 6 cycles after its offer, which those offers
 cover.
 
@@ -340,23 +340,23 @@ cover.
 
 The derivation gives 18 + 176 + 1 = 195 cycles from the head with credit
 and room to the grant. It counts turns per tile, however, and takes a tile
-that is granted as served. Two rules narrow the gap without closing it. A
-tile's turn at a column now goes to a VC passed over there (section 2.2),
-so a VC waits at most for the passes already standing and then one turn;
-without the rule a tile whose four VCs load one column gave each turn to
-whichever VC it offered at the moment, and one VC waited through many
-turns. A held tile no longer keeps a tight column idle (section 3.3); before,
-a tile whose VCs at the column all lacked credit could be the oldest waiter
-for over 80 cycles while the column granted nothing. The bound is still not
-shown: a VC that joins the passed VCs late waits for two rounds of the
-tile's turns, and the credit reserved for a held tile delays the shorter
-packets of other tiles on its port and VC for as long as its credit is
-away. The block bench passes its twelve runs, but over seeds 1 to 24 of the
-starved, core reset and offsets runs it still finds waits of up to 602
-cycles and runs over the limit of 200 (``make bench-sweep``; the figures
-are in the record of the arbitration runs), and the protocol model gives a
-counterexample to the earlier rules at its own size (Brezice-MCR protocol
-models, section 6). The limit of 200 cycles is not met by this arbitration.
+that is granted as served. It also allows the column preference one pass
+over a VC, where three are now allowed while the tile is granted, and the
+holder's turn 2 grants, where a turn now grants every pending VC of the
+tile. Three rules
+narrow the gap without closing it. A tile's turn at a column goes to a VC
+passed over there (section 2.2), and grants every VC of the tile that was
+refused there with credit (section 3.3), so a tile whose four VCs load one
+column is served in one turn rather than two. A held tile no longer keeps a
+tight column idle (section 3.3). The bound is still not shown, and the
+credit reserved for a held tile delays the shorter packets of other tiles on
+its port and VC for as long as its credit is away. The block bench passes
+its twelve runs, but over seeds 1 to 24 of the starved, core reset and
+offsets runs it still finds waits of up to 276 cycles (``make
+bench-sweep``; the figures are in the record of the arbitration runs), and
+the protocol model gives a counterexample to the earlier rules at its own
+size (Brezice-MCR protocol models, section 6). The limit of 200 cycles is
+not met by this arbitration.
 
 The deferral costs a refused VC's tile no output while the credit is away.
 A tile whose VC 0 is starved of credit therefore sends its other VCs at their
@@ -364,23 +364,25 @@ full rate, and the VC is offered again one round trip after its credit
 comes back.
 
 A long packet on a port whose credit comes back one flit at a time, or on a
-column whose ``col_ready`` is high one cycle in four, is refused while
-shorter packets of other tiles take each returned credit or freed place.
-Its tile stays waiting and ages. For room, once the column is tight (after
-140 cycles for a single waiter) only the oldest waiter can be granted, and
-the freed places gather for it. For credit, the tile is held while its VC
-is deferred, and once it is the oldest waiter of a tight column its port
-and VC are reserved for it: the other tiles' offers there are refused and
-deferred, and the returned credits gather for it. No bound is stated for
-these cases, and the bench and the cycle model measure them. The
-reservation is the decision of this release on such packets: the shorter
-packets on the reserved port and VC wait instead, and their wait counts
-against the limit of 200 cycles when the credit is away for long.
+column whose ``col_ready`` is high one cycle in 20, is refused while shorter
+packets of other tiles take each returned credit or freed place. Its tile
+stays waiting and ages. For room, once the column is tight the first oldest
+waiter refused for room alone is locked, and only it can be granted after
+the holder's turn, so the freed places gather for it. For credit, the tile
+is held while its VC is deferred, and once it has waited 8 steps its port
+and VC are reserved for it until it is granted: the other tiles' offers
+there are refused and deferred, and the returned credits gather for it. No
+bound is stated for these cases, and the fault cases of the block bench
+measure them (Brezice-MCR verification plan, section 2.11). The reservation
+is the decision of this release on such packets: the shorter packets on the
+reserved port and VC wait instead, and their wait counts against the limit
+of 200 cycles when the credit is away for long.
 
 The cycle model of the switch (``model/cycle/switch_cycle.py``) holds the
 grant stages and slices as they were specified at commit d3cb01e, without
-the waiter and tie rules that followed, the passed VCs of section 2.2 and
-the held tiles and reservation of section 3.3. It reduces each tile to its
+the waiter and tie rules that followed, the passed VCs and the next-column
+preference of section 2.2, and the held tiles, reservation, lock and
+extended turns of section 3.3. It reduces each tile to its
 split engine, its branch queue accounting and the cycle in which a VC's
 next packet can be split after its last branch's tail. Its figures for the block bench's traffic are
 given in the table below, with the release 1.0 arbitration (plain round

@@ -998,40 +998,60 @@ Case                               Stimulus and checks
 2.7 Results
 -----------
 
-The bench was run under the sign-off bench check (``make bench-block``) on
-commit 0e4e6ed with the bench of commit 18564f4 (run S24), with the
-arbitration of the top microarchitecture, sections 2.2, 2.3, 3.3 and 3.7.
-All twelve runs pass. The runs are listed in the table below, with the
-seconds that each took and the figures that it printed.
+The bench was run under the sign-off bench check (``make bench-block``) in
+CI on a clean clone of commit 2e1083b, with the arbitration of the top
+microarchitecture, sections 2.2, 2.3, 3.3 and 3.7, and the branch queue of
+the tile microarchitecture, section 5. All twelve runs pass. The runs are
+listed in the table below, with the wall seconds that each took on the
+loaded machine and the figures that it printed.
 
 =================  ======  =======  ============================================
 Run                Result  Seconds  Figures
 =================  ======  =======  ============================================
-``virus``          Pass    8.0      ``flit_permille`` 990, ``wait_cycles`` 5
-``offsets``        Pass    15.4     ``late_tile_permille`` 981,
-                                    ``offsets_min_permille`` 948,
-                                    ``offsets_mean_permille`` 954,
+``virus``          Pass    14.7     ``flit_permille`` 990, ``wait_cycles`` 5
+``offsets``        Pass    24.4     ``late_tile_permille`` 981,
+                                    ``offsets_min_permille`` 958,
+                                    ``offsets_mean_permille`` 964,
                                     ``wait_cycles`` 127
-``contention``     Pass    1.2      ``wait_cycles`` 88
-``backpressure``   Pass    1.7      ``wait_cycles`` 27
-``starved``        Pass    4.3      ``starved_vc_ratio_permille`` 979,
+``contention``     Pass    2.9      ``wait_cycles`` 65
+``backpressure``   Pass    2.4      ``wait_cycles`` 24
+``starved``        Pass    9.0      ``starved_vc_ratio_permille`` 979,
                                     ``starved_vc_wait_cycles`` 13,
-                                    ``wait_cycles`` 182
-``mixed``          Pass    6.3      ``wait_cycles`` 32
-``ring``           Pass    7.5      ``wait_cycles`` 78
-``reset_core``     Pass    5.3      ``wait_cycles`` 176
-``reset_ring``     Pass    15.0     ``wait_cycles`` 22
-``reset_both``     Pass    1.6      ``wait_cycles`` 30
-``protocol``       Pass    2.0      ``trickle_wait_cycles`` 49,
-                                    ``slow_column_wait_cycles`` 73,
-                                    ``wait_cycles`` 129 (with the trickle
-                                    case on every column, commit f12c079,
-                                    run S25: 70 and 89)
-``start_state``    Pass    1.5      ``first_branch_cycles`` 12, ``wait_cycles``
+                                    ``wait_cycles`` 177
+``mixed``          Pass    8.9      ``wait_cycles`` 31
+``ring``           Pass    18.1     ``wait_cycles`` 69
+``reset_core``     Pass    9.4      ``wait_cycles`` 185
+``reset_ring``     Pass    25.7     ``wait_cycles`` 19
+``reset_both``     Pass    3.3      ``wait_cycles`` 38
+``protocol``       Pass    4.3      ``trickle_wait_cycles`` 142,
+                                    ``slow_column_wait_cycles`` 131,
+                                    ``wait_cycles`` 166
+``start_state``    Pass    3.6      ``first_branch_cycles`` 12, ``wait_cycles``
                                     49
 =================  ======  =======  ============================================
 
-The runs took 70 s in all on a loaded machine, against 50 s for commit
+The fault cases of section 2.11 on the same commit (``make bench-faults``,
+run K2) pass but for the common starts 0 and 2 of ``lockstep``, which
+settle at 982 against 990: the tiles form a train whose packet starts lie
+48 cycles apart, and a tile that joins it out of phase loses one offer a
+rotation.
+
+The mutant check in the same CI run caught 27 of 30 mutants and 16 of 20
+control mutants, above its bars of 85% and 70%. The survivors have no test
+yet. Mutant 1 holds bit 2 of column 5's waiter count at 0, and mutant 29
+bit 2 of an age step at 1 in column 3; both change only when a column is
+tight, which the twelve runs do not time closely. Mutant 3 is the reset of
+a tile's branch-queue send count, which the runs never observe. Control
+mutant 93 holds column 7's reservation owner test at 0, so the reservation
+lapses at each wake there; the fault case of trickled credit, which would
+catch it, runs on column 1 and outside the sign-off runs. Control mutant
+105 inverts bit 0 of tile 7's pass count in the grant stage, which moves a
+forced offer by one, and mutants 91 and 96 are the reset value of a
+refusal record's index, read only while the record is valid, and the seen
+step of the slice. The earlier figures below are of commit 0e4e6ed (run
+S24).
+
+On commit 0e4e6ed the runs took 70 s in all on a loaded machine, against 50 s for commit
 a433c72 and 35 s for the twelve runs of release 1.0. The check notes that
 more than 40 s slows the gate-level and mutant checks. The mutant check
 (run S22, on commit 0e4e6ed with the bench before commit 18564f4) caught
@@ -1050,9 +1070,13 @@ read only while the record is valid) and 95 (the seen step of the slice,
 whose role the held tiles of section 3.3 now mostly take) have no test
 either. The coverage check passes (run S22).
 
-These twelve seeds do not show the wait bound. Over seeds 1 to 24 of
+These twelve seeds do not show the wait bound. On commit 2e1083b, over
+seeds 1 to 24 of the same six runs (run W2), 14 of the 144 runs fail: 2
+``starved`` runs and 10 ``reset_core`` runs wait longer than 200 cycles,
+the longest 231 and 276, and two ``offsets`` runs have a draw whose
+slowest tile gives 418 and 821. Over seeds 1 to 24 of
 ``starved``, ``reset_core``, ``offsets``, ``protocol``, ``contention`` and
-``mixed`` (``make bench-sweep``, run W1), 32 of the 144 runs fail: 11
+``mixed`` (``make bench-sweep``, run W1, commit 0e4e6ed), 32 of the 144 runs fail: 11
 ``starved`` runs and 18 ``reset_core`` runs wait longer than 200 cycles,
 the longest 602 and 287, and three ``offsets`` runs have a draw whose
 slowest tile gives 207 to 277. The same sweep of commit a433c72's RTL (run
@@ -1298,6 +1322,59 @@ above it most where a tile splits other VCs' branches first or holds a
 branch back while its VC has four requests ungranted, which the pins do not
 show. That happens most when every tile starts at once on one or two
 columns, as at the start of ``starved``.
+
+2.11 Fault cases
+----------------
+
+``make bench-faults`` runs directed cases of four faults of the arbitration
+and the branch queue on the benches that sign-off builds, and on a tile
+bench built at ``BRANCH_DEPTH`` 5 from a copy of the tile's top with that
+default. It is not part of CI, because the sign-off configuration holds
+twelve runs a level. The cases and their pass figures are given in the
+table below. The wait limit is printed in these runs but not judged, since
+the runs are built to starve a packet.
+
+==========================  ===================================================
+Run                         Traffic and pass figure
+==========================  ===================================================
+``lockstep``                Three-flit broadcasts back to back on VCs 2 and 3
+                            with the reset route tables, every sender starting
+                            in one cycle, 1, 15, 0 or 2 cycles after it holds
+                            its credits. The slowest tile's mean over the last
+                            3,000 cycles of 12,000, with one branch allowed at
+                            the window's ends, is at least 990.
+``lockstep_late``           The same on VCs 3 and 0 with tile 7 a cycle late,
+                            at least 900.
+``lockstep_offsets``        The same with start offsets of 0 to 383 cycles and
+                            a pair of VCs drawn from the seed (seeds 1 to 16),
+                            at least 900 in every draw.
+``trickle_long``            Tile 2 sends three-flit and tile 5 one-flit
+                            packets to port 10 on VC 1, whose credits return
+                            one in 50 (or 30) cycles. In 20,000 cycles tile 2
+                            delivers at least 40 packets, and none waits behind
+                            more than 70 one-flit packets.
+``slow_column``             Tile 2's three-flit packets and seven tiles'
+                            one-flit packets on column 3, whose ``col_ready``
+                            is high one cycle in 20. Tile 2 delivers at least
+                            20 packets in 20,000 cycles, and every tile one in
+                            each 2,000 cycles. ``slow_column_sparse``: column
+                            5, one cycle in 50, three one-flit tiles, at least
+                            8 packets.
+``vc_withheld``, block      Broadcasts on VCs 0 and 1 with VC 0's credits never
+                            returned, and the escape case beside it. VC 1
+                            keeps at least 950 per mille of its rate alone.
+``vc_withheld``, tile       The tile alone, VC 1's grants 3 cycles after each
+                            request and none for the held VC, at depths 8 and
+                            5. Each VC beside a held one (1 by 0, 2 by 0, 3 by
+                            2, 1 by 2) keeps at least 950 per mille.
+==========================  ===================================================
+
+Every case failed on commit ee9d045 (run K1): the slowest tile gave 206 per
+mille once settled from a start 1 cycle after the credits, tile 7 late gave
+866, offsets seed 7 gave 193, tile 2 delivered 1 packet under trickled credit
+and 1 and 0 on the slow columns, the block's VC 1 kept 470 per mille beside a
+starved VC 0, and the tile at depth 5 gave 0 and 440. The results on the
+RTL of commits d4565f5 and 999bfd9 are in section 2.7 and in the record of the arbitration runs.
 
 3 Project checks
 ================

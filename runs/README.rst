@@ -74,6 +74,9 @@ signoff_r2.rst (R2)               mcr_tile     SIGNOFF PASS  +37.7    0         
 signoff_r2.rst (R2)               brezice_mcr  SIGNOFF PASS  +8.6     0          +8.8        -         0       8,303
 signoff_r2.rst (R3)               mcr_tile     SIGNOFF PASS  +37.7    0          +10.0       -         0       4,371
 signoff_r2.rst (R3)               brezice_mcr  SIGNOFF PASS  +8.6     0          +8.8        -         0       8,303
+block_arbitration.rst (P31)       brezice_mcr  global route  -178.3   -7.0 ns    +3.1        87,985    -       -
+signoff_r5.rst (R5)               mcr_tile     SIGNOFF PASS  +57.9    0          +8.3        -         0       4,267
+signoff_r5.rst (R5)               brezice_mcr  global route  -127.9   -47.9 ns   +0.8        110,603   -       -
 ================================  ===========  ============  =======  =========  ==========  ========  ======  =========
 
 The sign-off tool keeps its own record of figures in ``signoff.csv`` here,

@@ -13,8 +13,9 @@ and their wakes, and to each grant stage a deferral per VC and a preference
 for the last grant's column. The top was laid out five times with it, on
 the released tile, to see what the added logic costs in area, routing and
 timing. None of the layouts closed, and no sign-off was run on them. The
-RTL changed between the trials, as the bench and the models found faults,
-and the last RTL (commit da08230) has not been laid out.
+RTL changed between the trials, as the bench and the models found faults.
+The RTL of commit 2e1083b, after the mend of four faults, was laid out in
+run R5 and did not route either (section 5).
 
 1 Runs
 ======
@@ -128,10 +129,117 @@ holding back one-flit packets while the credit is away, and, in
 ``offsets``, a tile whose two VCs wait at two columns each held by another
 tile's run.
 
-4 Not run
+4 Mend of four faults
+=====================
+
+Four faults were found with directed traffic that the twelve bench runs do
+not send: a tile locked out of step when every tile starts the virus
+traffic together with the reset route tables, a three-flit packet starved
+for good by credit trickled one flit at a time or by a column whose
+``col_ready`` is high one cycle in 20, and a VC whose credit is withheld
+slowing the other VCs of its tile through the branch queue. Each input is a
+case of ``make bench-faults`` (verification plan, section 2.11), and each
+failed on commit ee9d045 (run K1).
+
+The causes, as traced in the bench. A tile whose two VCs head for two
+columns offered to each at half rate, so each column's train of tiles in
+step took the other decision cycles, and the occasional grant cleared the
+tile's age before rule 2 served it. A held tile waiting for credit is no
+waiter, so the column was not tight when the credit came and the
+reservation, which acted only while the column was tight, had lapsed; the
+wake then also cleared the refusal record. One-flit waiters tied with the
+three-flit one at the saturated age, and round robin among the oldest
+eligible waiters granted them every freed place. In the tile, the four
+ungranted requests of a starved VC held the branch queue's shared entries.
+
+The variants below were built on a copy of the bench with the reset route
+tables and a trace of offers and grants, outside the repository, and
+judged by the lock-step cases, the twelve sign-off runs and, for some,
+``make bench-sweep``'s starved, reset_core and offsets runs. The figures are
+the slowest tile over cycles 1,000 to 12,000 of the traced copy.
+
+======  ===================================================  ===============================
+Run     Change from commit ee9d045                           Result
+======  ===================================================  ===============================
+V1      Slice: reservation without tightness, lock for       Lock-out kept (191 to 510 in 5
+        room. Grant stage unchanged                          of 19 starts); ``reset_core``
+                                                             seed 8 176; sweep 34 of 144 fail
+V2      V1 and the next column preferred, up to 7 passes     No lock-out below 710; sweep 37
+        over the VC whose turn it is                         of 144, ``reset_core`` 0 of 24
+V3      V2 with passes beyond the first only while granted   As V2; ``reset_core`` seed 8
+                                                             216, over the limit
+V4      V3 with 3 passes                                     Seed 8 204, over the limit
+V5      V4 and the holder's turn extended to its pending     Seed 8 193; slow column back to
+        VCs                                                  1 packet (the holder took every
+                                                             freed place)
+V6      V5, the extension stopped while a waiter is locked   Twelve sign-off runs pass; the
+        (commit 999bfd9)                                     named fault cases pass
+======  ===================================================  ===============================
+
+Variants with one target instead of the oldest waiters, a turn that kept
+the holder across a tight grant, or tight steps one lower failed the wait
+limit in the lock-step and reset runs or formed the train more slowly, and
+were not taken.
+
+The cases on the committed RTL (commits d4565f5 and 999bfd9) were run as
+``make bench-faults`` (run K2, 90 s of simulation): 26 of the 28 runs
+pass. The tables below give the cases' figures before and after, and the
+sweep of the sign-off configuration's arbitration runs over seeds 1 to 24
+(run W2, ``scripts/bench_sweep.py`` on a bench built outside sign-off from
+the same files, at 4 processes).
+
+=========================================  ===================  ===================
+Case (pass figure)                         K1, commit ee9d045   K2, commit 2e1083b
+=========================================  ===================  ===================
+Lock-step, start 1 (990 once settled)      206                  990
+Lock-step, start 15                        989                  990
+Lock-step, starts 0 and 2                  not run              982 and 982, missed
+Tile 7 a cycle late, VCs 3 and 0 (900)     866                  974
+Start offsets, 16 draws (900 each)         one at 193           974 or more
+Trickled credit, 1 in 50 and 1 in 30       1 and 1 packets      80 and 96 packets
+(40 packets)
+Slow column, 1 in 20 (20 packets)          1                    63
+Slow column, 1 in 50 (8 packets)           0                    49
+Block, VC 1 beside starved VC 0 (950)      470                  999
+Tile at depth 5, four pairs (950 each)     0 to 440             1000
+=========================================  ===================  ===================
+
+==============  =========================  =========================
+Runs of seeds   W1, commit 0e4e6ed         W2, commit 2e1083b
+1 to 24
+==============  =========================  =========================
+``starved``     13 pass, longest 602       22 pass, longest 231
+``reset_core``  6 pass, longest 287        14 pass, longest 276
+``offsets``     21 pass, slowest draw 207  22 pass, slowest draws
+                                           418 and 821
+Other three     72 pass                    72 pass
+All             32 of 144 fail             14 of 144 fail
+==============  =========================  =========================
+
+5 Layout of the mended RTL
+==========================
+
+Run R5 ran ``make signoff RUN=R5`` from a clean clone of commit 2e1083b
+with an empty ``build/``, at the recorded thread counts. The tile was laid
+out and signed off (``runs/signoff_r5.rst``). The top synthesized to
+50,051 cells, 8,912 of them registers, with the timing estimate 56 ps short
+of the clock, and sign-off's size check, run on that netlist alone, counts
+48,962 with buffers and ties aside against its limit of 48,000; after the clock tree its setup was -127.9 ps (TNS -47.9 ns,
+the flow's report with ``scan_en`` free) and hold +0.8 ps, and global
+route left 110,603 tracks of overflow on 82,168 gcell edges (R3: 36,499).
+Detailed route was stopped by hand at iteration 4 with 79,818 violations,
+since at that overflow it could not converge, so the block has no routed
+layout and its sign-off could not judge one. The cause is the one of P26
+to P30: the slices' logic does not fit their eighths of the north channel,
+and the top's cell count is now also above the sign-off's limit. A trial of the RTL before the pending-VC turns (P31), made with
+``make tile-final tile-views block-final`` in a separate checkout at 6
+threads, gave 49,685 cells, setup -178.3 ps after the tree and 87,985
+tracks of overflow, and its detailed route stopped on unrouted nets. Its
+tile was built from the RTL of commit ee9d045.
+
+6 Not run
 =========
 
-No layout of the last RTL, no clock tree or route report beyond the
-flow's own, no sign-off, no views and no hand-off were made. The top's
-47,984 cells in synthesis (S23, buffers and ties included) leave 16 cells
-below the sign-off's ceiling of 48,000 logic cells.
+No block layout of the mended RTL was routed, so there is no block
+sign-off, views or hand-off of it, and the protocol and cycle models do not
+hold its rules.
