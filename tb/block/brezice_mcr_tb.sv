@@ -2844,6 +2844,46 @@ module brezice_mcr_tb;
     wait_exempt[sender_index(0, 0)] = 1'b0;
   endtask
 
+  // Top microarchitecture, section 3.3: a held tile that has waited 8 steps
+  // keeps the reservation of its port and VC through the wakes, so with one
+  // return every SPARSE_PERIOD cycles the three-flit packet leaves after a
+  // few of the other tile's one-flit packets, on every column. Both tiles
+  // are exempt from the wait limit, since the case withholds their credit.
+  localparam int SPARSE_PERIOD = 50;
+  localparam int SPARSE_SHORT  = 30;
+  localparam int SPARSE_BEHIND = 14;
+
+  task automatic credit_sparse();
+    int others_left;
+    int behind;
+    int behind_most;
+    protocol_setting(1);
+    wait_exempt[sender_index(0, 0)] = 1'b1;
+    wait_exempt[sender_index(1, 0)] = 1'b1;
+    behind_most = 0;
+    for (int column = 0; column < COLUMNS; column++) begin
+      return_period[held_index(column, 0, 0)] = SPARSE_PERIOD;
+      for (int n = 0; n < SPARSE_SHORT; n++)
+        queue_packet(1, 0, 64'h1 << (8 * column), 1, KIND_GOOD, 1'b0);
+      hold_until[0] = cycle + 40;
+      queue_packet(0, 0, 64'h1 << (8 * column), 3, KIND_GOOD, 1'b0);
+      wait_delivered("credit_sparse", 0, 0, 4000);
+      others_left = send_queue[sender_index(1, 0)].size() + branches_expected(1, 0);
+      behind = SPARSE_SHORT - others_left;
+      if (behind > behind_most)
+        behind_most = behind;
+      if (behind > SPARSE_BEHIND)
+        fail($sformatf("credit_sparse: at column %0d the three-flit packet left after %0d of the %0d one-flit packets, at most %0d expected",
+                       column, behind, SPARSE_SHORT, SPARSE_BEHIND));
+      wait_delivered("credit_sparse", 1, 0, 4000);
+      return_period[held_index(column, 0, 0)] = 0;
+      drain(3000);
+    end
+    $display("FIGURE sparse_behind_packets %0d", behind_most);
+    wait_exempt[sender_index(0, 0)] = 1'b0;
+    wait_exempt[sender_index(1, 0)] = 1'b0;
+  endtask
+
   task automatic test_protocol();
     $display("case follower_retry");
     follower_retry();
@@ -2867,6 +2907,8 @@ module brezice_mcr_tb;
     escape_beside_refused_minimal();
     $display("case credit_trickle");
     credit_trickle();
+    $display("case credit_sparse");
+    credit_sparse();
   endtask
 
   // Core traffic that keeps the block busy through a reset
