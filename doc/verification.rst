@@ -993,6 +993,15 @@ Case                               Stimulus and checks
                                    flit packet's wait from the head of its queue
                                    is printed as ``FIGURE trickle_wait_cycles``
                                    and ``FIGURE slow_column_wait_cycles``.
+``credit_sparse``                  On each column in turn, tile 1 sends 30
+                                   one-flit packets and tile 0 one three-flit
+                                   packet, 40 cycles later, to port 0 on VC 0,
+                                   whose credit comes back one in 50 cycles.
+                                   The three-flit packet must leave before 15
+                                   of the one-flit packets, 8 of which take
+                                   the initial credits. The most that left
+                                   before it is ``FIGURE
+                                   sparse_behind_packets``.
 =================================  =============================================
 
 2.7 Results
@@ -1025,7 +1034,9 @@ Run                Result  Seconds  Figures
 ``reset_both``     Pass    3.3      ``wait_cycles`` 38
 ``protocol``       Pass    4.3      ``trickle_wait_cycles`` 142,
                                     ``slow_column_wait_cycles`` 131,
-                                    ``wait_cycles`` 166
+                                    ``wait_cycles`` 166; with the
+                                    ``credit_sparse`` case added (run
+                                    S27), ``sparse_behind_packets`` 12
 ``start_state``    Pass    3.6      ``first_branch_cycles`` 12, ``wait_cycles``
                                     49
 =================  ======  =======  ============================================
@@ -1037,15 +1048,17 @@ settle at 982 against 990: the tiles form a train whose packet starts lie
 rotation.
 
 The mutant check in the same CI run caught 27 of 30 mutants and 16 of 20
-control mutants, above its bars of 85% and 70%. The survivors have no test
-yet. Mutant 1 holds bit 2 of column 5's waiter count at 0, and mutant 29
+control mutants, above its bars of 85% and 70%. Control mutant 93 holds
+column 7's reservation owner test at 0, so the reservation lapses at each
+wake there; the ``credit_sparse`` case of ``protocol`` was written for it,
+fails a copy of the RTL with that test at 0 in every slice (30 of 30
+one-flit packets left first at column 0), and with it the mutant check
+catches 27 of 30 and 17 of 20 (``signoff run --only mutants``, run S28).
+The other survivors have no test yet. Mutant 1 holds bit 2 of column 5's waiter count at 0, and mutant 29
 bit 2 of an age step at 1 in column 3; both change only when a column is
 tight, which the twelve runs do not time closely. Mutant 3 is the reset of
 a tile's branch-queue send count, which the runs never observe. Control
-mutant 93 holds column 7's reservation owner test at 0, so the reservation
-lapses at each wake there; the fault case of trickled credit, which would
-catch it, runs on column 1 and outside the sign-off runs. Control mutant
-105 inverts bit 0 of tile 7's pass count in the grant stage, which moves a
+mutant 105 inverts bit 0 of tile 7's pass count in the grant stage, which moves a
 forced offer by one, and mutants 91 and 96 are the reset value of a
 refusal record's index, read only while the record is valid, and the seen
 step of the slice. The earlier figures below are of commit 0e4e6ed (run

@@ -216,6 +216,24 @@ Other three     72 pass                    72 pass
 All             32 of 144 fail             14 of 144 fail
 ==============  =========================  =========================
 
+The mutant check of CI on commit 2e1083b left control mutant 93, which
+holds column 7's reservation owner test at 0. The ``credit_sparse`` case
+of ``protocol`` was added for it and seen to fail a copy of the RTL with
+that test at 0 in every slice. The runs on the working tree with the case
+are given in the table below.
+
+======  ==========================================  ===========================
+Run     What                                        Result
+======  ==========================================  ===========================
+S27     ``signoff run --only lock,design,bench``    12 runs pass; protocol
+                                                    ``sparse_behind_packets``
+                                                    12 (limit 14)
+S28     ``--only mutants``                          27 of 30, control 17 of 20;
+                                                    survivors 1, 3, 29, 91, 96
+                                                    and 105
+S29     ``--only coverage``                         lines 99.6%, branches 98.4%
+======  ==========================================  ===========================
+
 5 Layout of the mended RTL
 ==========================
 

@@ -74,7 +74,7 @@ cases in `make bench-faults` (verification plan, section 2.11, run K2 in
 still settle at 982 against 990. Over seeds 1 to 24 of the sign-off
 configuration's arbitration runs (the script of `make bench-sweep` on a
 bench built from the same files, run W2) 14 of 144 runs miss the wait
-limit or the offsets figure. Seven mutants of the block's mutant check
+limit or the offsets figure. Six mutants of the block's mutant check
 survive without a test (verification plan, section 2.7). The trial layouts of the
 top with this arbitration (P26 to P30 on earlier RTL, R5 on this one) did
 not route, and closing it needs a smaller arbitration or a larger channel.
@@ -122,7 +122,7 @@ RTL of release 1.0, and of run K1 for the fault cases.
 | Mutants, tile | all | 30 of 30, control 19 of 20 (R5) | 30 of 30 (R2) |
 | Four-state reset, tile | no control output unknown after reset | XCHECK PASS (R5, `tile-xcheck`) | both levels (R2) |
 | Coverage, block | 90% of lines and branches | 99.6% and 98.4% (CI) | 99.5% and 98.0% (R2) |
-| Mutants, block | 85% of 30, control 70% of 20 | 27 of 30, control 16 of 20 (CI); survivors 1, 3, 29, 91, 93, 96 and 105 have no test yet | 28 of 30, control 20 of 20 (R2) |
+| Mutants, block | 85% of 30, control 70% of 20 | 27 of 30, control 17 of 20 with the `credit_sparse` case (S28; CI before it: 16 of 20); survivors 1, 3, 29, 91, 96 and 105 have no test yet | 28 of 30, control 20 of 20 (R2) |
 | Four-state reset, block | no control output unknown after reset | XCHECK PASS (CI, `block-xcheck`) | XCHECK PASS (R2) |
 | CI time | about 20 minutes | about 29 minutes, 13 of 13 steps passed, beside the tile's `--record` sign-off | about 26 minutes (commit f12c079) |
 
