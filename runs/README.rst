@@ -77,6 +77,8 @@ signoff_r2.rst (R3)               brezice_mcr  SIGNOFF PASS  +8.6     0         
 block_arbitration.rst (P31)       brezice_mcr  global route  -178.3   -7.0 ns    +3.1        87,985    -       -
 signoff_r5.rst (R5)               mcr_tile     SIGNOFF PASS  +57.9    0          +8.3        -         0       4,267
 signoff_r5.rst (R5)               brezice_mcr  global route  -127.9   -47.9 ns   +0.8        110,603   -       -
+block_arbitration.rst (P32)       brezice_mcr  placement     -511.4   -243.4 ns  -           129,159   -       -
+block_arbitration.rst (P33)       brezice_mcr  placement     -388.2   -114.5 ns  -           93,841    -       -
 ================================  ===========  ============  =======  =========  ==========  ========  ======  =========
 
 The sign-off tool keeps its own record of figures in ``signoff.csv`` here,

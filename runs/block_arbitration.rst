@@ -255,7 +255,98 @@ threads, gave 49,685 cells, setup -178.3 ps after the tree and 87,985
 tracks of overflow, and its detailed route stopped on unrouted nets. Its
 tile was built from the RTL of commit ee9d045.
 
-6 Not run
+6 Where the area and the congestion go
+======================================
+
+The runs below look for the part of the arbitration that keeps the top
+from routing. They were made on commit 97012eb, whose RTL is that of run
+R5, with the tile of the same commit.
+
+======  ============================================================  =====================================
+Run     What                                                          Result
+======  ============================================================  =====================================
+A1      Synthesis of the top with the tile as a black box (the        Top 51,649 cells, 8,912 registers,
+        block's synthesis script at 2 threads), on this commit and    6,783 um2 (release 1.0: 35,745, 6,952,
+        on release 1.0; and of one column slice with its column       4,976 um2). Slice and buffer alone
+        buffer alone at a 1 ns clock, on the RTL and on variants      515.4 um2, 666 registers (release
+        of it                                                         1.0: 350.7 um2, 461)
+P32     ``make block-congestion`` at 10 threads (global route of      129,159 tracks over on 87,173 gcell
+        the placed top before the clock tree)                         edges, 52.0% of the die above 100%,
+                                                                      WNS -511.4 ps, TNS -243.4 ns
+P33     P32 with the slices filling their eighths of the north        93,841 tracks on 66,336 edges, 43.2%,
+        channel to 0.99 instead of 0.85 (``slice_fill`` in            WNS -388.2 ps, TNS -114.5 ns
+        ``flow/block/placement.tcl``), so that 8 um2 of each slice
+        instead of 87 um2 go to the vertical channels, at 8 threads
+======  ============================================================  =====================================
+
+The area that grew since release 1.0 is in the column slices. The table
+below gives each unit's cells as the block's synthesis groups them (A1).
+
+=================  ========  ===============  ===============  =================
+Unit               Count     Area, um2        Area, um2        Registers of one
+                             (release 1.0)    (this commit)    (release 1.0, now)
+=================  ========  ===============  ===============  =================
+Column slice       8         280.8 each       467.5 each       272, 481
+Column buffer      8         66.4 each        66.7 each        -
+Grant stages       8         619.3 in all     834.9 in all     -
+Switch registers   1         260.3            355.9            -
+Merge stages       32        607.2 in all     607.2 in all     0
+Route queues       8         494.7 in all     495.1 in all     -
+=================  ========  ===============  ===============  =================
+
+A slice's 209 new registers (holder, ages, waiting and seen marks, the
+pending VCs, the refusal records and their wakes, the reservation, the lock,
+the deferral and wake outputs) and their load logic make up most of its
+growth. Variants of the slice alone (A1) showed no saving that keeps its
+registers and function: forming the credit counts' change once for all 32
+counts gave 514.8 um2, a read and write of only the two counts that
+change gave 526.7 um2 and 11 ps less slack, and synthesis for area gave
+515.3 um2. Holding the ages, the refusal records or the pending and
+refused marks constant saved only 4.1, 4.5 and 12.6 um2 of logic, while the
+credit counts' change logic alone is 71.3 um2 (it was there in release 1.0
+too). Taking the column output register out of the slice saved 35.4 um2.
+
+Placement (P32) gives each slice 563.3 um2 of cells with scan flops, and
+its eighth of the north channel holds 476.7 um2 at the fill of 0.85, so
+87 um2 of each slice go to the north ends of the vertical channels. There
+they shorten the bands of the odd columns' merge stages. In the global
+route of P32 and P33 the overflow lies in the two middle vertical channels
+over their whole height, in both rows. In P33, of the nets over capacity in
+the channel between tile columns 1 and 2, 47% are nets of the merge stages
+and their buffers, 10% tile pin nets and 9% slice nets (48%, 7% and 6%
+between tile columns 2 and 3). The worst paths at global route are the
+offers from the grant stages to the slices' offer registers (-388.2 ps in
+P33, -463.2 ps in P32), which cross the die from the central channel to
+the north channel after the grant stage's column preference and passes,
+and column 7's output register from its store (-511.4 ps in P32).
+
+The table below sets these against the placement-stage routes of earlier
+trials.
+
+======  ================  ==========  ==============  ===================
+Run     RTL               Slice um2,  Overflow at     Result
+                          placed      placement
+======  ================  ==========  ==============  ===================
+R3      release 1.0       379.4       36,499          routed
+P29     commit d3cb01e    495.2       57,528          routed, timing
+                                                      missed
+P33     commit 97012eb    563.3       93,841          not routed
+P32     commit 97012eb    563.3       129,159         not routed
+======  ================  ==========  ==============  ===================
+
+The congestion maps are ``runs/images/block_congestion_p32.png`` and
+``block_congestion_p33.png``, drawn by ``flow/block/congestion_map.py``.
+
+Keeping the slices in the north channel (P33) takes a quarter of the
+overflow away, and the rest comes with the larger slices themselves, the
+grant stages' added wires (deferrals and wakes from every slice to every
+grant stage) and the longer offer paths. Closing the top therefore needs
+a slice about 15% smaller than P33's, near P29's 495 um2, and offers that
+leave the grant stage with less logic before the long wire. Neither can be
+had from the same registers and rules, so it is a change of the top
+microarchitecture, sections 2 and 3, with a review of its own.
+
+7 Not run
 =========
 
 No block layout of the mended RTL was routed, so there is no block
