@@ -1380,6 +1380,11 @@ Run                         Traffic and pass figure
                             request and none for the held VC, at depths 8 and
                             5. Each VC beside a held one (1 by 0, 2 by 0, 3 by
                             2, 1 by 2) keeps at least 950 per mille.
+After grant, tile           ``vc_withheld_after_grant``: the same with the
+                            held VC granted its first branch, or its first
+                            three, and no grant after that, in the middle of
+                            its broadcast (1 by 0, 3 by 2, 2 by 0), at depths
+                            8 and 5, at least 950 per mille.
 ==========================  ===================================================
 
 Every case failed on commit ee9d045 (run K1): the slowest tile gave 206 per
@@ -1388,6 +1393,9 @@ mille once settled from a start 1 cycle after the credits, tile 7 late gave
 and 1 and 0 on the slow columns, the block's VC 1 kept 470 per mille beside a
 starved VC 0, and the tile at depth 5 gave 0 and 440. The results on the
 RTL of commits d4565f5 and 999bfd9 are in section 2.7 and in the record of the arbitration runs.
+On that RTL ``vc_withheld_after_grant`` gives 1000 on every pair at depth 8,
+and at depth 5 VC 1 beside VC 0 keeps 512 per mille, a listed miss (the held
+VC keeps two of the three shared entries, tile microarchitecture, section 5).
 
 3 Project checks
 ================

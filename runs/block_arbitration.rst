@@ -346,7 +346,39 @@ leave the grant stage with less logic before the long wire. Neither can be
 had from the same registers and rules, so it is a change of the top
 microarchitecture, sections 2 and 3, with a review of its own.
 
-7 Not run
+7 Branch queue at BRANCH_DEPTH 5
+================================
+
+The tile case ``vc_withheld_after_grant`` of ``make bench-faults`` holds a
+VC's grants after its first branch, or its first three, in the middle of its
+broadcast. Run K3 ran ``scripts/bench_faults.py`` at 4 processes on benches
+built from commit 97012eb with the case added: 27 of the 30 runs pass. The
+case gives 1000 per mille on every pair at depth 8, and at depth 5 VC 1
+beside VC 0 sends 990 flits in 2,000 cycles against 1,930 alone, 512 per
+mille. The held VC keeps two ungranted requests, so VC 1 is left one shared
+entry and requests one branch every 6 cycles. Lock-step starts 0 and 2 give
+982 as in K2.
+
+Two mends of the split engine were tried at depth 5 and not taken. The
+figures are the tile's ``vc_withheld`` run on a depth-5 bench built from a
+copy of the RTL. At depth 8 neither changes the synthesized tile, whose
+netlist stayed equal to commit 97012eb's byte for byte.
+
+======  ======================================================  ===============================
+Run     Change at ``BRANCH_DEPTH`` 5                             Result
+======  ======================================================  ===============================
+Q1      A minimal VC never has a second ungranted request        VC 1 alone sends 990 flits in
+                                                                 2,000 cycles (1,930 before)
+Q2      A grant no longer allows a minimal VC's second           VC 1 beside a held VC 0 or VC 2
+        ungranted request, only being alone does                 keeps 512 per mille
+======  ======================================================  ===============================
+
+With three shared entries a VC needs two of them to keep its rate, and a
+VC that loses its credit keeps every entry it has taken. Isolation at depth
+5 therefore needs a VC's ungranted entries to be given back, which would
+withdraw requests from the top's grant stage, and this was not tried.
+
+8 Not run
 =========
 
 No block layout of the mended RTL was routed, so there is no block

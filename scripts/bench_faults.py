@@ -30,6 +30,12 @@ TILE_PAIRS = {
     "vc3_beside_held_vc2_permille": ("min", 950),
     "vc1_beside_held_vc2_permille": ("min", 950),
 }
+TILE_AFTER_GRANT = {
+    "vc_withheld_after_grant_ratio_permille": ("min", 950),
+    "vc1_beside_vc0_held_after_grant_permille": ("min", 950),
+    "vc3_beside_vc2_held_after_grant_permille": ("min", 950),
+    "vc2_beside_vc0_held_after_grant_permille": ("min", 950),
+}
 
 CASES = [
     ("lockstep", "block", "+test=lockstep +seed=1", LOCK_STEP),
@@ -49,6 +55,8 @@ CASES = [
       "vc_withheld_alone_permille": None}),
     ("tile_vc_withheld", "tile", "+test=vc_withheld +seed=1", TILE_PAIRS),
     ("tile_vc_withheld_depth", "depth", "+test=vc_withheld +seed=1", TILE_PAIRS),
+    ("tile_vc_withheld_after_grant", "tile", "+test=vc_withheld_after_grant +seed=1", TILE_AFTER_GRANT),
+    ("tile_vc_withheld_after_grant_depth", "depth", "+test=vc_withheld_after_grant +seed=1", TILE_AFTER_GRANT),
 ]
 
 
@@ -125,14 +133,15 @@ def main():
     # Report
     # ------------------------------------------------------------------------
     depth_note = {"block": "block", "tile": "tile, default depth", "depth": f"tile, depth {options.depth}"}
-    lines = [f"{'case':<24} {'bench':<20} {'seconds':>7}  figures and result"]
+    width = max(len(result[0]) for result in results)
+    lines = [f"{'case':<{width}} {'bench':<20} {'seconds':>7}  figures and result"]
     failed = 0
     offsets_failed = 0
     for name, bench, plusargs, limits, figures, faults, seconds in results:
         shown = ", ".join(f"{figure} {figures.get(figure, '-')}" for figure in limits)
-        lines.append(f"{name:<24} {depth_note[bench]:<20} {seconds:>7.1f}  {shown}")
-        lines.append(f"{'':<24} {plusargs}")
-        lines.append(f"{'':<24} " + ("pass" if not faults else "FAIL: " + "; ".join(faults)))
+        lines.append(f"{name:<{width}} {depth_note[bench]:<20} {seconds:>7.1f}  {shown}")
+        lines.append(f"{'':<{width}} {plusargs}")
+        lines.append(f"{'':<{width}} " + ("pass" if not faults else "FAIL: " + "; ".join(faults)))
         failed += bool(faults)
         if name.startswith("lockstep_offsets_"):
             offsets_failed += bool(faults)

@@ -231,6 +231,9 @@ module mcr_tile_tb;
   bit          check_latency_table = 0;
   bit          check_back_to_back = 0;
 
+  // Grants a VC still gets before its grants are held, -1 for no limit
+  int          grants_left [VCS] = '{default: -1};
+
   // Sender
   bench_packet send_queue [VCS][$];
   bench_packet send_order [$];
@@ -583,6 +586,8 @@ module mcr_tile_tb;
         continue;
       if (grant_hold_mask[v])
         continue;
+      if (grants_left[v] == 0)
+        continue;
       if (grant_mode == GRANT_BLOCK) begin
         if (cycle >= ungranted[v][0].request_cycle + BLOCK_GRANT_DELAY)
           candidates.push_back(v);
@@ -608,6 +613,8 @@ module mcr_tile_tb;
     credit_grant_vc <= choice[1:0];
     ungranted[choice][0].grant_cycle = cycle;
     granted.push_back(ungranted[choice].pop_front());
+    if (grants_left[choice] > 0)
+      grants_left[choice]--;
   endfunction
 
   // A header reaches the link register
@@ -1940,13 +1947,17 @@ module mcr_tile_tb;
 
   // Branch flits of VC measured over the window, with three-flit broadcasts
   // back to back on it and, when held is not negative, on VC held, whose
-  // requests are never granted. Block timing for the other VCs.
-  task automatic withheld_window(input int held, input int measured, output int flits);
+  // requests after its first held_grants are never granted. Block timing
+  // for the other VCs and for those first grants.
+  task automatic withheld_window(input int held, input int measured, output int flits,
+                                 input int held_grants = 0);
     bench_packet packet;
     flit_t       header;
     grant_mode = GRANT_BLOCK;
     send_interleave = 1;
-    grant_hold_mask = (held >= 0) ? 4'(1 << held) : 4'h0;
+    grant_hold_mask = (held >= 0 && held_grants == 0) ? 4'(1 << held) : 4'h0;
+    if (held >= 0 && held_grants > 0)
+      grants_left[held] = held_grants;
     for (int i = 0; i < WITHHELD_PACKETS; i++)
       for (int v = 0; v < VCS; v++)
         if (v == measured || (v == held && i < 4)) begin
@@ -1963,8 +1974,14 @@ module mcr_tile_tb;
     cycles(WITHHELD_WINDOW);
     vc_counting = 0;
     flits = vc_flits[measured];
+
+    // The held VC must have had its grants and still wait in its packet
+    if (held >= 0 && held_grants > 0 && (grants_left[held] != 0 || ungranted[held].size() == 0))
+      fail($sformatf("VC %0d was not held after its first %0d grants", held, held_grants));
     cut_queues();
     grant_hold_mask = 4'h0;
+    foreach (grants_left[v])
+      grants_left[v] = -1;
     wait_idle(8000);
   endtask
 
@@ -1995,6 +2012,44 @@ module mcr_tile_tb;
     $display("FIGURE vc_withheld_ratio_permille %0d", lowest);
     if (lowest < WITHHELD_RATIO)
       fail($sformatf("a VC kept %0d per mille of its rate alone beside a held VC, the limit is %0d",
+                     lowest, WITHHELD_RATIO));
+  endtask
+
+  // Each VC beside a VC whose grants stop in the middle of its broadcast,
+  // after its first branch or its first three, against its rate alone
+  task automatic run_vc_withheld_after_grant();
+    int alone [VCS];
+    int beside;
+    int ratio;
+    int pair_lowest;
+    int lowest;
+    int held [3] = '{0, 2, 0};
+    int measured [3] = '{1, 3, 2};
+    int held_grants [2] = '{1, 3};
+    for (int v = 1; v < VCS; v++) begin
+      withheld_window(-1, v, alone[v]);
+      $display("VC %0d alone: %0d flits in %0d cycles", v, alone[v], WITHHELD_WINDOW);
+      if (alone[v] == 0)
+        fail($sformatf("VC %0d sent nothing alone", v));
+    end
+    lowest = 1000;
+    foreach (held[i]) begin
+      pair_lowest = 1000;
+      foreach (held_grants[j]) begin
+        withheld_window(held[i], measured[i], beside, held_grants[j]);
+        ratio = beside * 1000 / alone[measured[i]];
+        $display("VC %0d beside VC %0d held after %0d grants: %0d flits in %0d cycles, %0d per mille",
+                 measured[i], held[i], held_grants[j], beside, WITHHELD_WINDOW, ratio);
+        if (ratio < pair_lowest)
+          pair_lowest = ratio;
+      end
+      $display("FIGURE vc%0d_beside_vc%0d_held_after_grant_permille %0d", measured[i], held[i], pair_lowest);
+      if (pair_lowest < lowest)
+        lowest = pair_lowest;
+    end
+    $display("FIGURE vc_withheld_after_grant_ratio_permille %0d", lowest);
+    if (lowest < WITHHELD_RATIO)
+      fail($sformatf("a VC kept %0d per mille of its rate alone beside a VC held after grants, the limit is %0d",
                      lowest, WITHHELD_RATIO));
   endtask
 
@@ -2133,6 +2188,7 @@ module mcr_tile_tb;
       "reset_ring": run_reset_ring();
       "reset_both": run_reset_both();
       "vc_withheld": run_vc_withheld();
+      "vc_withheld_after_grant": run_vc_withheld_after_grant();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle(2000);
