@@ -27,6 +27,7 @@
     "rtl/top/mcr_grant_stage.v",
     "rtl/top/mcr_route_queue.v",
     "rtl/top/mcr_merge_stage.v",
+    "rtl/top/mcr_column_output.v",
     "rtl/top/mcr_column_buffer.v",
     "rtl/top/mcr_column_slice.v",
     "rtl/top/mcr_switch.v",

@@ -28,7 +28,7 @@ layout to GDS and sign-off). Rows 14 to 18 come from a review of the plan
 for the top's switch in a third of M6, which was tried in runs P23 to P25
 and not adopted (Brezice-MCR specification, section 11.5). Rows 19 to 23
 come from a review of the plan for the switch's arbitration that answers
-rows S9 and S10.
+rows S9 and S10, and row 24 from the trial layouts of that arbitration.
 
 In the last column, "tile" and "block" name runs of the tile and block
 testbenches, and "model" names a protocol model run by ``make model``. The
@@ -354,6 +354,17 @@ S22   The top's own static drop at  Major     M8 and M9 pairs of 1.8 um     Bloc
       number, and a design that               miss of it or of the per-VC   longest wait in the
       starved a VC was not a                  figure fails an attempt.      project's sign-off
       failed attempt.                                                       configuration
+24    With the arbitration after    Major     The column output register    Block placement-stage
+      release 1.0 a slice placed              and the tags form a unit      route, block bench
+      563 um2 of cells against                placed beside the tile's      (twelve runs, figures
+      477 um2 in its eighth of the            store in the central          unchanged)
+      north channel, and the rest             channel. The slice keeps the
+      crowded the merge bands:                pointers and the valid bit.
+      129,159 tracks of overflow
+      at placement (run P32), and
+      the store's output reached
+      the register in the north
+      channel 511 ps late.
 ====  ============================  ========  ============================  ==========================
 
 The state of each row on the built design is given in the table below. A
@@ -488,4 +499,9 @@ S22   Fixed     Block sign-off ``ir`` of R1 and the drop at each placement,
                 branch at most 12 cycles
 23    Fixed     Goal on ``bench_max_wait_cycles`` of at most 200 in the
                 project's sign-off configuration. It is not met (row 19).
+24    Open      The slice places 484.7 um2 and the overflow at placement falls
+                to 82,212 tracks, WNS -301.4 ps (run P35), still above the
+                57,528 of P29, whose layout routed; the merge stages' nets
+                are 36% of the congested edges' nets and the slices' 19%.
+                The block bench gives the figures of run S27.
 ====  ========  ===============================================================

@@ -335,14 +335,17 @@ Signals                     From                            To
 ``fifo_empty``              in the north channel, through   of the store
                             a compare for ``fifo_empty``
 ``fifo_out``                Read multiplexer of the store   Column output
-                                                            register in the
-                                                            north channel
+                                                            register beside
+                                                            the store in the
+                                                            central channel
 ==========================  ==============================  ===================
 
 The wires between a slice in the north channel and its store at the central
 channel cross the upper tile row on M7, the only vertical layer over the
 tiles. They are about 85 um long for a store in the upper row and about
-100 um for one in the lower row.
+100 um for one in the lower row. ``fifo_out`` ends at the column output
+register beside the store, whose output then runs the same way to the
+column's pins.
 
 6 Floorplan
 ===========
@@ -549,6 +552,10 @@ tile column k                  tile column k, in a band of its own: the even
                                columns in four bands below the grant stages,
                                the odd columns in four above them, column 0
                                or 1 nearest the central channel
+Output register and tags of    Central channel beside the store of column c,
+column c                       centred on its tile's ``clk`` pin, below the
+                               repeater rows for a bottom-row tile and above
+                               them for a top-row tile
 Rest of column slice c         North channel, in its c-th eighth under column
                                c's pins, where the credit returns and
                                ``col_ready`` enter, and the north ends of the
@@ -569,7 +576,8 @@ Link and branch buffers        Vertical channels
 =============================  ==============================================
 
 Links run from their pins to the tiles' link registers through buffers only,
-and column outputs leave from the slices' registers. Each vertical channel
+and column outputs leave from the column output registers beside the
+stores. Each vertical channel
 carries the links of the tiles east of it and the branch buses of the tiles
 west of it, about 590 vertical wires at most against 749 M3, M5 and M7 tracks
 in 11.664 um, with M7 over the tiles besides.
@@ -1002,7 +1010,8 @@ The ring and scan budgets leave 6.0 ns and 7.0 ns inside each side, far more
 than a registered port uses, so the top's ring and scan wiring is bounded by
 flat timing alone. The longest grant wire runs from slice 7 to tile 0 or 4,
 about 300 um, in its 0.57 ns. The store's select and output have the least,
-0.17 ns each for wires of 85 to 100 um across the upper tile row, and
+0.17 ns each, the select for a wire of 85 to 100 um across the upper tile
+row and the output for the few microns to the column output register, and
 ``fifo_empty`` must also fit the pointers' compare in it. The block has not
 been taken through its clock tree and routing with the column store, and no
 flat timing has been run on it, so these shares are unchecked (design review

@@ -481,10 +481,10 @@ Request queue entry     128    Push into the entry        ``u_switch.g_tile[*].u
 Switch input register   8      ``branch_valid``           ``u_switch.g_tile[*].u_route_queue.flit``
 Credit counts           8      Return or grant in the     ``u_switch.g_column[*].u_slice.credit``
                                cycle before
-Column buffer tag       64     Grant reserving the place  ``u_switch.g_column[*].u_slice.u_buffer.g_tag[*].value``
-Column output register  8      Flit taken into the        ``u_switch.g_column[*].u_slice.u_buffer.data_out``,
-                               register                   ``u_switch.g_column[*].u_slice.u_buffer.side_out``,
-                                                          ``u_switch.g_column[*].u_slice.u_buffer.tag_out``
+Column buffer tag       64     Grant reserving the place  ``u_switch.g_column[*].u_slice.u_buffer.u_output.g_tag[*].value``
+Column output register  8      Flit taken into the        ``u_switch.g_column[*].u_slice.u_buffer.u_output.data_out``,
+                               register                   ``u_switch.g_column[*].u_slice.u_buffer.u_output.side_out``,
+                                                          ``u_switch.g_column[*].u_slice.u_buffer.u_output.tag_out``
 Ring frame head         2      First two bytes of a       ``u_ring_agent.u_*_receiver.head``
                                frame
 Ring frame rest         2      Frame loaded for sending   ``u_ring_agent.u_*_sender.rest``
@@ -655,6 +655,16 @@ place is not reserved again before its flit has left, so the tag stays valid
 until then. The register takes the tag of the place with the flit. Its data
 select comes from the pointers alone, and only its enable depends on the
 arriving flit and on ``col_ready``.
+
+The output register and the tags form a unit of their own
+(``mcr_column_output``), which the layout places in the central channel
+beside the tile's store, not in the slice's eighth of the north channel. The
+store's read path then ends there, and the register drives the column bus up
+to the north edge. The unit forms its enable from the slice's load condition
+and empty flag and from the column input, which is merged nearby, so the
+late arriving flit does not go to the north channel and back. Without the
+unit, a slice's cells overfill its eighth (Top with the arbitration after
+release 1.0, section 6).
 
 The sizes of the buffer are given in the table below, for one slice.
 

@@ -118,6 +118,7 @@ set unit_paths {
     grant_stage   {^u_switch\.g_tile\[%d\]\.u_grant_stage\.}
     route_queue   {^u_switch\.g_tile\[%d\]\.u_route_queue\.}
     column_slice  {^u_switch\.g_column\[%d\]\.u_slice\.}
+    column_output {^u_switch\.g_column\[%d\]\.u_slice\.u_buffer\.u_output\.}
     merge_stage   {^u_switch\.g_column\[%d\]\.g_stage\[%d\]\.u_stage\.}
     ring_agent    {^(u_ring_agent|u_ring_reset\.u_sync)\.}
     core_reset    {^u_core_reset\.u_sync\.}
@@ -131,7 +132,9 @@ for {set t 0} {$t < 8} {incr t} {
         [unit_cells [format [dict get $unit_paths route_queue] $t]]]
 }
 for {set c 0} {$c < 8} {incr c} {
-    set cells(column_slice_$c) [unit_cells [format [dict get $unit_paths column_slice] $c]]
+    set output_path [format [dict get $unit_paths column_output] $c]
+    set cells(column_slice_$c) [unit_cells [format [dict get $unit_paths column_slice] $c] $output_path]
+    set cells(column_output_$c) [unit_cells $output_path]
     for {set k 0} {$k < 4} {incr k} {
         set cells(merge_stage_${c}_$k) [unit_cells [format [dict get $unit_paths merge_stage] $c $k]]
     }
@@ -172,6 +175,27 @@ set boxes(clock_root) [list [list [expr {$middle - $root_w}] $slice_low \
                                   [expr {$middle + $root_w}] $repeater_low]]
 set ring_w [strip_height [cell_area $cells(ring_agent)] $lower_h]
 set boxes(ring_agent) [list [list [expr {$die_w - $ring_w}] $slice_low $die_w $repeater_low]]
+
+# The output register and tags of column c lie beside the column store that
+# holds its slots, centred on that tile's clk pin, where the store's pins
+# are: below the repeater rows for a bottom-row tile (even c) and above them
+# for a top-row tile (odd c). The store's read path then stays short, and
+# the register drives the column bus up to the north edge.
+for {set c 0} {$c < 8} {incr c} {
+    set tile [$block findInst u_tile[expr {$c / 2 + ($c % 2) * 4}]]
+    set pin [[$tile findITerm clk] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2 / $site_w * $site_w}]
+    if {$c % 2} {
+        set y0 $repeater_high
+        set y1 $slice_high
+    } else {
+        set y0 $slice_low
+        set y1 $repeater_low
+    }
+    set half [expr {[strip_height [cell_area $cells(column_output_$c)] [expr {$y1 - $y0}]] / 2}]
+    set half [expr {$half / $site_w * $site_w}]
+    set boxes(column_output_$c) [list [list [expr {$x - $half}] $y0 [expr {$x + $half}] $y1]]
+}
 
 # ----------------------------------------------------------------------------
 # North channel and vertical channels

@@ -43,7 +43,6 @@ module mcr_column_buffer #(
     reg  [INDEX_WIDTH:0]    write_pointer;
     reg  [INDEX_WIDTH:0]    read_pointer;
     reg                     valid;
-    wire [TAG_WIDTH-1:0]    tag  [0:COLUMN_DEPTH-1];
 
     wire [INDEX_WIDTH-1:0]  write_index = write_pointer[INDEX_WIDTH-1:0];
     wire [INDEX_WIDTH-1:0]  read_index  = read_pointer[INDEX_WIDTH-1:0];
@@ -85,31 +84,6 @@ module mcr_column_buffer #(
         end
     end
 
-    // A place's tag is written at grant and read when its flit leaves, and
-    // the place is not granted again before that.
-    wire [TAG_WIDTH-1:0] tag_reset = tag_value & {TAG_WIDTH{rst_n}};
-
-    generate
-        for (i = 0; i < COLUMN_DEPTH; i = i + 1) begin : g_tag
-            wire                 tag_clk;
-            reg  [TAG_WIDTH-1:0] value;
-
-            mcr_clock_gate u_gate (
-                .clk       (clk),
-                .enable    (tag_write[i]),
-                .rst_n     (rst_n),
-                .scan_en   (scan_en),
-                .gated_clk (tag_clk)
-            );
-
-            always @(posedge tag_clk) begin
-                value <= tag_reset;
-            end
-
-            assign tag[i] = value;
-        end
-    endgenerate
-
     // -----------------------------------------------------------------------
     // Output register
     // -----------------------------------------------------------------------
@@ -122,48 +96,31 @@ module mcr_column_buffer #(
         end
     end
 
-    wire                             out_clk;
-    wire [FLIT_WIDTH-1:0]            flit_next;
-    reg  [DATA_WIDTH-1:0]            data_out;
-    reg  [FLIT_WIDTH-DATA_WIDTH-1:0] side_out;
-    reg  [TAG_WIDTH-1:0]             tag_out;
-
-    mcr_clock_gate u_out_gate (
-        .clk       (clk),
-        .enable    (take),
-        .rst_n     (rst_n),
-        .scan_en   (scan_en),
-        .gated_clk (out_clk)
-    );
-
     // The tile selects the oldest stored flit, or the arriving one when the
     // buffer is empty. The select comes from the pointers alone, so only
-    // the enable waits for the arriving flit and col_ready.
-    assign flit_next = fifo_out;
-
-    // The flit bits are held inverted, because every flop that synthesis
-    // may use has an inverting output. The pins then come straight from
-    // the flops, and the read select needs no inverter in front of them.
-    //
-    // The sidebands and the tag are reset so that no framing bit of the
-    // column bus is unknown after reset. The data bits are not.
-    always @(posedge out_clk) begin
-        if (!rst_n) begin
-            side_out <= {(FLIT_WIDTH-DATA_WIDTH){1'b1}};
-            tag_out  <= {TAG_WIDTH{1'b0}};
-        end else begin
-            side_out <= ~flit_next[FLIT_WIDTH-1:DATA_WIDTH];
-            tag_out  <= tag[read_index];
-        end
-    end
-
-    always @(posedge out_clk) begin
-        data_out <= ~flit_next[DATA_WIDTH-1:0];
-    end
+    // the enable waits for the arriving flit and col_ready. The register and
+    // the tags are a unit of their own, placed beside the tile's store.
+    mcr_column_output #(
+        .COLUMN_DEPTH (COLUMN_DEPTH),
+        .FLIT_WIDTH   (FLIT_WIDTH),
+        .DATA_WIDTH   (DATA_WIDTH),
+        .TAG_WIDTH    (TAG_WIDTH)
+    ) u_output (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .tag_write   (tag_write),
+        .tag_value   (tag_value),
+        .load        (load),
+        .empty       (empty),
+        .write_valid (write_valid),
+        .read_index  (read_index),
+        .fifo_out    (fifo_out),
+        .out_tag     (out_tag),
+        .out_flit    (out_flit)
+    );
 
     assign leave     = take;
     assign out_valid = valid;
-    assign out_tag   = tag_out;
-    assign out_flit  = ~{side_out, data_out};
 
 endmodule
