@@ -503,5 +503,7 @@ S22   Fixed     Block sign-off ``ir`` of R1 and the drop at each placement,
                 to 82,212 tracks, WNS -301.4 ps (run P35), still above the
                 57,528 of P29, whose layout routed; the merge stages' nets
                 are 36% of the congested edges' nets and the slices' 19%.
-                The block bench gives the figures of run S27.
+                Detailed route left 5,128 violations, most between the
+                slices' nets in the north channel (run P37). The block
+                bench gives the figures of run S27.
 ====  ========  ===============================================================

@@ -79,6 +79,14 @@ signoff_r5.rst (R5)               mcr_tile     SIGNOFF PASS  +57.9    0         
 signoff_r5.rst (R5)               brezice_mcr  global route  -127.9   -47.9 ns   +0.8        110,603   -       -
 block_arbitration.rst (P32)       brezice_mcr  placement     -511.4   -243.4 ns  -           129,159   -       -
 block_arbitration.rst (P33)       brezice_mcr  placement     -388.2   -114.5 ns  -           93,841    -       -
+block_arbitration.rst (P34)       brezice_mcr  placement     -558.0   -763.4 ns  -           51,473    -       -
+block_arbitration.rst (P35)       brezice_mcr  placement     -301.4   -89.8 ns   -           82,212    -       -
+block_arbitration.rst (P36)       brezice_mcr  placement     -        -          -           83,490    -       -
+block_arbitration.rst (P37)       brezice_mcr  detail route  -93.2    -15.3 ns   +1.2        78,004    5,128   -
+block_arbitration.rst (P38)       brezice_mcr  global route  -108.9   -2.9 ns    +4.1        84,988    -       -
+block_arbitration.rst (P39)       brezice_mcr  global route  -117.1   -2.7 ns    +3.0        79,382    -       -
+block_arbitration.rst (P40)       brezice_mcr  detail route  -88.1    -25.4 ns   +2.6        81,934    5,322   -
+block_arbitration.rst (P41)       brezice_mcr  detail route  -        -          -           153,499   8,669   -
 ================================  ===========  ============  =======  =========  ==========  ========  ======  =========
 
 The sign-off tool keeps its own record of figures in ``signoff.csv`` here,

@@ -346,7 +346,63 @@ leave the grant stage with less logic before the long wire. Neither can be
 had from the same registers and rules, so it is a change of the top
 microarchitecture, sections 2 and 3, with a review of its own.
 
-7 Branch queue at BRANCH_DEPTH 5
+7 Output register beside the store
+==================================
+
+The column output register and the place tags took about 70 um2 of each
+slice, and the store's read path to the register in the north channel was
+the worst path of P32. The runs below move them out of the slice, on the
+RTL of commit 97012eb otherwise, with the tile of that commit.
+
+======  ===========================================================  ==================================
+Run     What                                                         Result
+======  ===========================================================  ==================================
+P34     Trial, not a design: the register and tags removed, so       Top 48,934 cells; slice 497.1 um2;
+        ``col_*`` come from the store without a register, slice      overflow 51,473 tracks at
+        fill 0.90 (``make block-congestion`` at 6 threads)           placement
+P35     Commit caf2d66: register and tags in ``mcr_column_output``,  Top 50,059 cells; slice 484.7 um2,
+        placed beside the store in the central channel, slice fill   unit 78.6 um2; overflow 82,212
+        0.85 (10 threads)                                            tracks, WNS -301.4 ps
+P36     P35 at slice fill 0.95                                       Overflow 83,490 tracks
+P37     P35 through the clock tree, global and detailed route        Setup -93.2 ps after the tree
+        (``make block-route``, 10 threads)                           (TNS -15.3 ns, from ``scan_en``),
+                                                                     hold +15.3 and +1.2 ps, overflow
+                                                                     78,004 tracks (R5: 110,603);
+                                                                     every net routed, 5,128
+                                                                     violations left when the router
+                                                                     stopped at iteration 7 on slow
+                                                                     progress
+P38     P37 at slice fill 0.78, to global route (7 threads)          Overflow 84,988 tracks, setup
+                                                                     -108.9 ps, TNS -2.9 ns
+P39     P38 with the north edge's pins on M5 and M7 only (7          Overflow 79,382 tracks
+        threads)
+P40     P37 with the pins of P39 (10 threads)                        Overflow 81,934 tracks; 5,322
+                                                                     violations and unrouted nets
+P41     P40 with the global route's capacity on M2 and M4 cut to     8,669 violations
+        a quarter and a half over the north channel (a
+        ``PRE_GLOBAL_ROUTE_TCL`` hook)
+======  ===========================================================  ==================================
+
+The congestion map of P35 is ``runs/images/block_congestion_p35.png``.
+With the unit beside the store the slice fits its eighth but for 8 um2, and
+filling the eighth to 0.95 (P36) gains nothing more. Of P37's 5,128
+violations, 3,639 lie in the north channel, 2,137 of them on M2 and 1,050
+on M4, between the slices' own nets (end-of-line and keep-out spacing and
+shorts), and most of the rest in the two middle vertical channels of the
+upper row. A lower slice fill (P38) raised the overflow, and neither pins
+off M3 (P39, P40) nor less global-route capacity on M2 and M4 over the
+north channel (P41) cut the violations, so none of them was kept. The
+slices' logic is too dense for the north channel: P29's slices, which
+routed there at the same fill, held about 60 um2 less logic. The worst path at
+placement is again an offer into a slice's offer register (-301.4 ps),
+then the register's data from the store (-236.4 ps). The block bench, built
+from commit caf2d66, gives the figures of run S27 in all twelve runs. P34
+shows what taking the register into the tile would give at placement, but
+that adds 176 flops to each tile, whose core chains would then hold 6,659
+flops against 11 chains of 600, so it would need a thirteenth chain at
+every tile and new block scan ports, and it was not taken.
+
+8 Branch queue at BRANCH_DEPTH 5
 ================================
 
 The tile case ``vc_withheld_after_grant`` of ``make bench-faults`` holds a
@@ -378,7 +434,7 @@ VC that loses its credit keeps every entry it has taken. Isolation at depth
 5 therefore needs a VC's ungranted entries to be given back, which would
 withdraw requests from the top's grant stage, and this was not tried.
 
-8 Not run
+9 Not run
 =========
 
 No block layout of the mended RTL was routed, so there is no block
