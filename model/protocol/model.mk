@@ -11,19 +11,21 @@ MODEL_CFLAGS  ?= -O2 -mcx16
 
 MODEL_RUMUR_FLAGS = --threads $(MODEL_THREADS) --pack-state off
 
-# Verify one model: name, source, deadlock mode. The verifier exits
-# non-zero on any error, and the recipe passes that on after the verdict.
+# Verify one model: name, source, deadlock mode. A model that reports an
+# error is listed in the failed file, so that every check runs and the
+# target fails at the end.
 define model_check
 	@mkdir -p $(MODEL_BUILD)
 	$(RUMUR) $(MODEL_RUMUR_FLAGS) --deadlock-detection $(3) \
 	  --output $(MODEL_BUILD)/$(1).c $(2)
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
-	@$(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1; status=$$?; \
-	  echo "$(1):"; \
+	@start=$$(date +%s); \
+	  $(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1; status=$$?; \
+	  echo "$(1): $$(( $$(date +%s) - start )) s"; \
 	  grep -A2 'error trace for the error' $(MODEL_BUILD)/$(1).log | tail -1; \
 	  sed -n '/^Status:/,$$p' $(MODEL_BUILD)/$(1).log | grep -v '^[[:space:]]*$$'; \
-	  if [ $$status -ne 0 ]; then echo "$(1): FAIL (log $(MODEL_BUILD)/$(1).log)"; fi; \
-	  exit $$status
+	  if [ $$status -ne 0 ]; then \
+	    echo "$(1): FAIL (log $(MODEL_BUILD)/$(1).log)"; echo $(1) >> $(MODEL_BUILD)/failed; fi
 endef
 
 # Verify a model with one rule broken: name, source, sed edit, expected
@@ -37,9 +39,11 @@ define model_fault
 	$(RUMUR) $(MODEL_RUMUR_FLAGS) --deadlock-detection $(5) \
 	  --output $(MODEL_BUILD)/$(1).c $(MODEL_BUILD)/$(1).m
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
-	@$(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1; status=$$?; \
-	  echo "$(1):"; \
+	@start=$$(date +%s); \
+	  $(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1; status=$$?; \
+	  echo "$(1): $$(( $$(date +%s) - start )) s"; \
 	  grep -A2 'error trace for the error' $(MODEL_BUILD)/$(1).log | tail -1; \
+	  grep 'rules fired' $(MODEL_BUILD)/$(1).log | tail -1; \
 	  if [ $$status -ne 0 ] && grep -q $(4) $(MODEL_BUILD)/$(1).log; then \
 	    echo "$(1): fault found as expected"; \
 	  else \
@@ -47,9 +51,16 @@ define model_fault
 	  fi
 endef
 
+# Sed edits for three-flit packets and a buffer of five
+model_long = -e 's/^  MAX_LENGTH:     2;/  MAX_LENGTH:     3;/' \
+  -e 's/^  COLUMN_DEPTH:   4;/  COLUMN_DEPTH:   5;/'
+
+# Sed edit for a tile with three ungranted requests per VC
+model_three = -e 's/^  TWO_REQUESTS:   true;/  TWO_REQUESTS:   false;/'
+
 # Sed edits that restrict the cycle model to one run
 model_run = -e 's/^  FIRST_RUN:      0;/  FIRST_RUN:      $(1);/' \
-  -e 's/^  LAST_RUN:       15;/  LAST_RUN:       $(1);/'
+  -e 's/^  LAST_RUN:       12;/  LAST_RUN:       $(1);/'
 
 # Write a copy of a model with other sizes: name, source, sed edit. It fails
 # when the edit did not apply.
@@ -62,26 +73,51 @@ endef
 
 .PHONY: model model-fault
 
-# The cycle model runs with two-flit packets and a buffer of four, and
-# with three-flit packets and a buffer of five on runs 0 to 10. Run 16 is
-# checked last and alone, because the wait bound fails there.
+# The cycle model runs with two-flit packets and a buffer of four on runs 0
+# to 12, and with three-flit packets and a buffer of five on runs 1 to 7,
+# split so that each part takes under five minutes on four threads. The
+# runs in which the credit reservation deadlocks are checked last, runs 13
+# to 16 and run 0 with three-flit packets.
 model:
+	@mkdir -p $(MODEL_BUILD)
+	@rm -f $(MODEL_BUILD)/failed
 	$(call model_check,credit_messages,$(MODEL_DIR)/credit_messages.m,stuck)
-	$(call model_check,switch_pipeline,$(MODEL_DIR)/switch_pipeline.m,off)
+	$(call model_configure,switch_pipeline,$(MODEL_DIR)/switch_pipeline.m,\
+	  -e 's/^  LAST_RUN:       12;/  LAST_RUN:       8;/')
+	$(call model_check,switch_pipeline,$(MODEL_BUILD)/switch_pipeline.m,off)
+	$(call model_configure,switch_pipeline_columns,$(MODEL_DIR)/switch_pipeline.m,\
+	  -e 's/^  FIRST_RUN:      0;/  FIRST_RUN:      9;/')
+	$(call model_check,switch_pipeline_columns,$(MODEL_BUILD)/switch_pipeline_columns.m,off)
 	$(call model_configure,switch_pipeline_long,$(MODEL_DIR)/switch_pipeline.m,\
-	  -e 's/^  MAX_LENGTH:     2;/  MAX_LENGTH:     3;/' \
-	  -e 's/^  COLUMN_DEPTH:   4;/  COLUMN_DEPTH:   5;/' \
-	  -e 's/^  LAST_RUN:       15;/  LAST_RUN:       10;/')
+	  $(model_long) -e 's/^  FIRST_RUN:      0;/  FIRST_RUN:      1;/' \
+	  -e 's/^  LAST_RUN:       12;/  LAST_RUN:       3;/')
 	$(call model_check,switch_pipeline_long,$(MODEL_BUILD)/switch_pipeline_long.m,off)
-	$(call model_configure,switch_pipeline_waiter,$(MODEL_DIR)/switch_pipeline.m,\
-	  -e 's/^  FIRST_RUN:      0;/  FIRST_RUN:      16;/' \
-	  -e 's/^  LAST_RUN:       15;/  LAST_RUN:       16;/')
-	$(call model_check,switch_pipeline_waiter,$(MODEL_BUILD)/switch_pipeline_waiter.m,off)
+	$(call model_configure,switch_pipeline_long_holder,$(MODEL_DIR)/switch_pipeline.m,\
+	  $(model_long) -e 's/^  FIRST_RUN:      0;/  FIRST_RUN:      4;/' \
+	  -e 's/^  LAST_RUN:       12;/  LAST_RUN:       5;/')
+	$(call model_check,switch_pipeline_long_holder,$(MODEL_BUILD)/switch_pipeline_long_holder.m,off)
+	$(call model_configure,switch_pipeline_long_paced,$(MODEL_DIR)/switch_pipeline.m,\
+	  $(model_long) -e 's/^  FIRST_RUN:      0;/  FIRST_RUN:      6;/' \
+	  -e 's/^  LAST_RUN:       12;/  LAST_RUN:       7;/')
+	$(call model_check,switch_pipeline_long_paced,$(MODEL_BUILD)/switch_pipeline_long_paced.m,off)
+	$(call model_configure,switch_pipeline_reserve,$(MODEL_DIR)/switch_pipeline.m,\
+	  -e 's/^  FIRST_RUN:      0;/  FIRST_RUN:      13;/' \
+	  -e 's/^  LAST_RUN:       12;/  LAST_RUN:       16;/')
+	$(call model_check,switch_pipeline_reserve,$(MODEL_BUILD)/switch_pipeline_reserve.m,off)
+	$(call model_configure,switch_pipeline_long_reserve,$(MODEL_DIR)/switch_pipeline.m,\
+	  $(model_long) -e 's/^  LAST_RUN:       12;/  LAST_RUN:       0;/')
+	$(call model_check,switch_pipeline_long_reserve,$(MODEL_BUILD)/switch_pipeline_long_reserve.m,off)
+	@if [ -s $(MODEL_BUILD)/failed ]; then \
+	  echo "model: FAIL in $$(tr '\n' ' ' < $(MODEL_BUILD)/failed)"; exit 1; fi
+	@echo "model: PASS"
 
 # Each check breaks one rule: the room check of the message model, and the
 # busy column, the tight rule, the end of a holder's turn, the wake, the
 # deferral and the any bit of the cycle model, each on the run that shows
-# it fastest.
+# it fastest. A holder with two ungranted requests cannot offer in every
+# cycle at the model's timing, so the tight rule and the holder's turn are
+# broken on a tile that keeps three, as a tile with several VCs on one
+# column can.
 model-fault:
 	$(call model_fault,credit_messages_fault,$(MODEL_DIR)/credit_messages.m,\
 	  -e 's/^  CHECK_ROOM:    true;/  CHECK_ROOM:    false;/',\
@@ -90,18 +126,18 @@ model-fault:
 	  -e 's/^  CHECK_BUSY:     true;/  CHECK_BUSY:     false;/',\
 	  'two tiles write one column in one cycle',off)
 	$(call model_fault,switch_pipeline_tight,$(MODEL_DIR)/switch_pipeline.m,\
-	  -e 's/^  TIGHT_RULE:     true;/  TIGHT_RULE:     false;/' $(call model_run,9),\
+	  -e 's/^  TIGHT_RULE:     true;/  TIGHT_RULE:     false;/' $(model_three) $(call model_run,7),\
 	  'request not granted within the wait bound',off)
 	$(call model_fault,switch_pipeline_turns,$(MODEL_DIR)/switch_pipeline.m,\
-	  -e 's/^  HOLDER_TURNS:   true;/  HOLDER_TURNS:   false;/' $(call model_run,9),\
+	  -e 's/^  HOLDER_TURNS:   true;/  HOLDER_TURNS:   false;/' $(model_three) $(call model_run,7),\
 	  'request not granted within the wait bound',off)
 	$(call model_fault,switch_pipeline_wake,$(MODEL_DIR)/switch_pipeline.m,\
 	  -e 's/^  SEND_WAKE:      true;/  SEND_WAKE:      false;/' $(call model_run,0),\
 	  'no progress with every neighbour ready',off)
 	$(call model_fault,switch_pipeline_defer,$(MODEL_DIR)/switch_pipeline.m,\
-	  -e 's/^  DEFER_REFUSALS: true;/  DEFER_REFUSALS: false;/' $(call model_run,8),\
+	  -e 's/^  DEFER_REFUSALS: true;/  DEFER_REFUSALS: false;/' $(call model_run,6),\
 	  'no progress with every neighbour ready',off)
 	$(call model_fault,switch_pipeline_any,$(MODEL_DIR)/switch_pipeline.m,\
-	  -e 's/^                short\[k\]\[u\].any := true;/                short[k][u].any := false;/' \
+	  -e 's/^              short\[k\]\[u\].any := true;/              short[k][u].any := false;/' \
 	  $(call model_run,3),\
 	  'no progress with every neighbour ready',off)

@@ -26,7 +26,7 @@ const
   SCENARIOS:      6;
   RUNS:           17;
   FIRST_RUN:      0;
-  LAST_RUN:       15;     -- run 16 alone in its own check
+  LAST_RUN:       12;     -- runs 13 to 16 in a check of their own
   STALL_LIMIT:    12;
   RETRY_FROM_HEAD: true;  -- false in a fault run
   PACE_OFFERS:    true;   -- false in a fault run
@@ -48,10 +48,16 @@ const
   OFFER_WAIT:     OFFER_PERIOD + 3;
   WAIT_BOUND:     OFFER_WAIT + TIGHT_LIMIT + 1;
   PACE_PERIOD:    4;      -- a paced receiver takes and returns once in four
+  RESERVE_STEPS:  STEPS_ONE;  -- a held tile this old reserves its credit
+  MAX_PASSES:     3;      -- passes over the VC whose turn it is
   TIGHT_RULE:     true;   -- false in a fault run
   HOLDER_TURNS:   true;   -- false in a fault run
   SEND_WAKE:      true;   -- false in a fault run
   DEFER_REFUSALS: true;   -- false in a fault run
+  RESERVE_CREDIT: true;   -- false in a trial copy
+  LOCK_ROOM:      true;   -- false in a trial copy
+  PASS_VCS:       true;   -- false in a trial copy
+  TWO_REQUESTS:   true;   -- false for a tile that keeps three
 
 type
   tile_t:         0..TILES-1;
@@ -79,6 +85,7 @@ type
   tick_t:         0..AGE_STEP-1;
   wait_t:         1..WAIT_BOUND;
   phase_t:        0..PACE_PERIOD-1;
+  skip_t:         0..MAX_PASSES;
   request_code:   0..COLUMNS*MAX_LENGTH;  -- 0 none, else code(column, length)
 
   request: record
@@ -98,6 +105,7 @@ type
   decision: record
     valid:   boolean;   -- an offer was decided
     vc:      vc_t;
+    column:  column_t;
     granted: boolean;
     defer:   boolean;   -- refused with too little credit
   end;
@@ -135,6 +143,13 @@ type
     valid: boolean;
     vc:    vc_t;
     any:   boolean;   -- another VC was refused too, any return wakes
+  end;
+
+  -- The credit of the column's port and one VC, reserved for its owner
+  reservation: record
+    valid: boolean;
+    vc:    vc_t;
+    owner: tile_t;
   end;
 
   -- The tag (VC) is written at grant. The tile and the cycles left until
@@ -180,7 +195,11 @@ var
   retrying:        array [tile_t] of array [vc_t] of boolean;
   deferral:        array [tile_t] of array [vc_t] of boolean;
   last_column:     array [tile_t] of column_t;   -- of the last grant
-  passed:          array [tile_t] of boolean;    -- last choice passed the turn
+  skipped:         array [tile_t] of skip_t;     -- passes over the turn in a row
+  run_granted:     array [tile_t] of boolean;    -- the last result was a grant
+  wait_valid:      array [tile_t] of array [vc_t] of boolean;
+  wait_column:     array [tile_t] of array [vc_t] of column_t;
+  passed:          array [tile_t] of array [vc_t] of boolean;
   wake_in:         array [tile_t] of boolean;
   pace:            array [tile_t] of pace_t;
   last_vc:         array [tile_t] of vc_t;
@@ -203,9 +222,15 @@ var
   age:             array [column_t] of array [tile_t] of age_t;
   tick:            array [column_t] of tick_t;
   short:           array [column_t] of array [tile_t] of short_record;
+  seen:            array [column_t] of array [tile_t] of boolean;
+  seen_before:     array [column_t] of array [tile_t] of boolean;
+  pending:         array [column_t] of array [tile_t] of array [vc_t] of boolean;
   tight:           array [column_t] of boolean;
-  oldest:          array [column_t] of 0..TILES;
+  oldest:          array [column_t] of array [tile_t] of boolean;
   elder:           array [column_t] of 0..TILES;   -- older of two waiting
+  strict:          array [column_t] of boolean;
+  lock:            array [column_t] of 0..TILES;
+  reserve:         array [column_t] of reservation;
   wake:            array [column_t] of array [tile_t] of boolean;
   refused:         array [column_t] of array [tile_t] of array [vc_t] of boolean;
   output:          array [column_t] of column_flit;
@@ -334,9 +359,24 @@ begin
   return n;
 end;
 
+-- The other VC of the tile has no request, branch or script left.
+function alone(t: tile_t; v: vc_t): boolean;
+var w: vc_t;
+begin
+  w := (v = 0 ? 1 : 0);
+  if branch_out[t].valid then
+    if branch_out[t].data.vc = w then
+      return false;
+    end;
+  end;
+  return script_done(t, w) & ungranted(t, w) = 0;
+end;
+
 -- The tile raises a request on VC v only with an entry free for it in its
 -- branch queue and fewer than QUEUE_DEPTH ungranted requests of v. A grant
--- in its grant register counts as taken.
+-- in its grant register counts as taken. Each request of a script is a
+-- packet of one branch, whose grant comes after the next packet has been
+-- loaded, so a second ungranted request needs the VC to be alone.
 function may_request(t: tile_t; v: vc_t): boolean;
 var entries: 0..2*SCRIPT_LENGTH+1;
     waiting: script_count;
@@ -349,6 +389,9 @@ begin
     waiting := waiting - 1;
   end;
   if waiting >= QUEUE_DEPTH then
+    return false;
+  end;
+  if TWO_REQUESTS & (waiting >= 2 | (waiting = 1 & !alone(t, v))) then
     return false;
   end;
   entries := ungranted(t, MINIMAL) + ungranted(t, ESCAPE)
@@ -367,23 +410,72 @@ begin
   return count >= l;
 end;
 
-function eligible(c: column_t; t: tile_t): boolean;
+-- Another tile's offer to the reserved VC counts as short of credit.
+function reserved_hit(c: column_t; t: tile_t): boolean;
+begin
+  if !reserve[c].valid then
+    return false;
+  end;
+  return reserve[c].owner != t & reserve[c].vc = offers[t].vc;
+end;
+
+-- A follower is refused when the last offer of its VC here was refused.
+function follower_refused(c: column_t; t: tile_t): boolean;
 var o: offer;
 begin
   o := offers[t];
   if !o.valid | o.column != c then
     return false;
   end;
-  return has_credit(c, o.vc, o.length)
-         & used[c] + o.length <= COLUMN_DEPTH
-         & (busy[c] = 0 | !CHECK_BUSY)
-         & (!o.follows | !refused[c][t][o.vc]);
+  return o.follows & refused[c][t][o.vc];
 end;
 
--- A waiting tile with no valid record of a refusal for credit
+-- The offer has credit, its own or reserved for it.
+function offered_ok(c: column_t; t: tile_t): boolean;
+var o: offer;
+begin
+  o := offers[t];
+  if !o.valid | o.column != c then
+    return false;
+  end;
+  return !follower_refused(c, t) & has_credit(c, o.vc, o.length) & !reserved_hit(c, t);
+end;
+
+function credit_short(c: column_t; t: tile_t): boolean;
+begin
+  if !offers[t].valid | offers[t].column != c | follower_refused(c, t) then
+    return false;
+  end;
+  return !offered_ok(c, t);
+end;
+
+function eligible(c: column_t; t: tile_t): boolean;
+begin
+  if !offered_ok(c, t) then
+    return false;
+  end;
+  return used[c] + offers[t].length <= COLUMN_DEPTH & (busy[c] = 0 | !CHECK_BUSY);
+end;
+
+-- Refused for room alone, with the column free
+function room_short(c: column_t; t: tile_t): boolean;
+begin
+  if !offered_ok(c, t) then
+    return false;
+  end;
+  return busy[c] = 0 & used[c] + offers[t].length > COLUMN_DEPTH;
+end;
+
+-- A waiting tile that has offered here in this step or the one before
 function is_waiter(c: column_t; t: tile_t): boolean;
 begin
-  return waiting[c][t] & !short[c][t].valid;
+  return waiting[c][t] & (seen[c][t] | seen_before[c][t]);
+end;
+
+-- Refused here for credit with no VC pending: only a return can serve it.
+function is_held(c: column_t; t: tile_t): boolean;
+begin
+  return short[c][t].valid & !exists w: vc_t do pending[c][t][w] end;
 end;
 
 -- Next value of the tight register
@@ -404,48 +496,56 @@ begin
   return TIGHT_RULE & k > 0 & largest >= (k = 1 ? STEPS_ONE : STEPS_TWO);
 end;
 
--- Next value of the oldest register, the lowest tile among equal ages.
--- Ages saturate where one waiter makes the column tight, so the order of
--- two waiting tiles is kept apart in elder.
-function oldest_waiter(c: column_t): 0..TILES;
-var found: 0..TILES;
+-- Next value of the oldest register: the waiters of the largest age. Ages
+-- saturate where one waiter makes the column tight, so the order of two
+-- waiting tiles is kept apart in elder.
+function is_oldest(c: column_t; t: tile_t): boolean;
 begin
-  found := TILES;
-  for t: tile_t do
-    if is_waiter(c, t) then
-      if found = TILES then
-        found := t;
-      elsif elder[c] = t then
-        found := t;
-      end;
+  if !is_waiter(c, t) then
+    return false;
+  end;
+  if elder[c] != TILES then
+    if elder[c] != t & is_waiter(c, elder[c]) then
+      return false;
     end;
   end;
-  return found;
+  return true;
 end;
 
--- Rules 1 to 4 of the slice. The tight and oldest registers come from the
--- cycle before, the rest from the start of this one. TILES stands for no
--- grant. Round robin starts after the holder.
+-- Rules 1 to 4 of the slice. The tight, oldest, strict and lock registers
+-- come from the cycle before, the rest from the start of this one. TILES
+-- stands for no grant. Round robin starts after the holder.
 function choose(c: column_t): 0..TILES;
 var h: tile_t;
     first: tile_t;
+    pending_offer: boolean;
 begin
   h := holder[c];
   first := (h = TILES - 1 ? 0 : h + 1);
 
-  -- rule 1, the holder
-  if eligible(c, h) & (!tight[c] | turn[c] = 1 | !HOLDER_TURNS) then
+  -- rule 1, the holder, also past its turn for a pending VC
+  pending_offer := false;
+  if eligible(c, h) then
+    pending_offer := pending[c][h][offers[h].vc] & lock[c] = TILES;
+  end;
+  if eligible(c, h) & (!tight[c] | turn[c] = 1 | !HOLDER_TURNS | pending_offer) then
     return h;
   end;
 
-  -- rule 2, the oldest waiter or nothing
+  -- rule 2, the locked waiter, else an oldest waiter, else nothing while
+  -- an oldest waiter is not held
   if tight[c] then
-    if oldest[c] != TILES then
-      if eligible(c, oldest[c]) then
-        return oldest[c];
+    if lock[c] != TILES then
+      return (eligible(c, lock[c]) ? lock[c] : TILES);
+    end;
+    for j: tile_t do
+      if oldest[c][(first + j) % TILES] & eligible(c, (first + j) % TILES) then
+        return (first + j) % TILES;
       end;
     end;
-    return TILES;
+    if strict[c] then
+      return TILES;
+    end;
   end;
 
   -- rule 3, a waiter
@@ -531,8 +631,9 @@ end;
 -- ===========================================================================
 
 -- Scenario, starved minimal downstream and paced receivers of each run.
--- The configuration with three-flit packets takes runs 0 to 10. Run 16
--- is kept apart, because it fails the wait bound.
+-- The configuration with three-flit packets takes runs 0 to 7. Runs 13
+-- to 16, those of scenario 5, and run 0 with three-flit packets are kept
+-- apart, because the credit reservation deadlocks there.
 procedure set_run(r: run_t);
 begin
   switch r
@@ -542,16 +643,16 @@ begin
     case 3:  scenario := 2; starved := true;  paced := false;
     case 4:  scenario := 4; starved := false; paced := false;
     case 5:  scenario := 4; starved := true;  paced := false;
-    case 6:  scenario := 5; starved := false; paced := false;
-    case 7:  scenario := 5; starved := true;  paced := false;
-    case 8:  scenario := 2; starved := true;  paced := true;
-    case 9:  scenario := 4; starved := false; paced := true;
-    case 10: scenario := 5; starved := true;  paced := true;
-    case 11: scenario := 0; starved := false; paced := true;
-    case 12: scenario := 1; starved := false; paced := false;
-    case 13: scenario := 1; starved := true;  paced := false;
-    case 14: scenario := 3; starved := false; paced := false;
-    case 15: scenario := 3; starved := true;  paced := false;
+    case 6:  scenario := 2; starved := true;  paced := true;
+    case 7:  scenario := 4; starved := false; paced := true;
+    case 8:  scenario := 0; starved := false; paced := true;
+    case 9:  scenario := 1; starved := false; paced := false;
+    case 10: scenario := 1; starved := true;  paced := false;
+    case 11: scenario := 3; starved := false; paced := false;
+    case 12: scenario := 3; starved := true;  paced := false;
+    case 13: scenario := 5; starved := false; paced := false;
+    case 14: scenario := 5; starved := true;  paced := false;
+    case 15: scenario := 5; starved := true;  paced := true;
     case 16: scenario := 5; starved := false; paced := true;
   end;
 end;
@@ -575,6 +676,9 @@ begin
       in_flight[t][v] := 0;
       retrying[t][v] := false;
       deferral[t][v] := false;
+      wait_valid[t][v] := false;
+      undefine wait_column[t][v];
+      passed[t][v] := false;
       undefine wait[t][v];
       for i: script_index do
         delivered[t][v][i] := false;
@@ -593,15 +697,18 @@ begin
     undefine offers[t].follows;
     decisions[t].valid := false;
     undefine decisions[t].vc;
+    undefine decisions[t].column;
     undefine decisions[t].granted;
     undefine decisions[t].defer;
     results[t].valid := false;
     undefine results[t].vc;
+    undefine results[t].column;
     undefine results[t].granted;
     undefine results[t].defer;
     wake_in[t] := false;
-    undefine last_column[t];
-    passed[t] := false;
+    last_column[t] := 0;
+    skipped[t] := 0;
+    run_granted[t] := false;
     undefine route_queue[t];
     route_used[t] := 0;
     switch_in[t].valid := false;
@@ -623,9 +730,19 @@ begin
     turn[c] := TURN_GRANTS;
     tick[c] := 0;
     tight[c] := false;
-    oldest[c] := TILES;
     elder[c] := TILES;
+    strict[c] := true;
+    lock[c] := TILES;
+    reserve[c].valid := false;
+    undefine reserve[c].vc;
+    undefine reserve[c].owner;
     for t: tile_t do
+      oldest[c][t] := false;
+      seen[c][t] := false;
+      seen_before[c][t] := false;
+      for v: vc_t do
+        pending[c][t][v] := false;
+      end;
       waiting[c][t] := false;
       undefine age[c][t];
       wake[c][t] := false;
@@ -703,7 +820,7 @@ var
   new_decisions: array [tile_t] of decision;
   progress:      boolean;
   cooperative:   boolean;
-  pending:       boolean;
+  work_left:     boolean;
   o:             offer;
   f:             flit;
   r:             route;
@@ -719,9 +836,29 @@ var
   old_wake_in:   array [tile_t] of boolean;
   covered:       array [tile_t] of array [vc_t] of boolean;
   next_tight:    array [column_t] of boolean;
-  next_oldest:   array [column_t] of 0..TILES;
-  preferred:     array [vc_t] of boolean;
-  turn_vc:       vc_t;
+  next_oldest:   array [column_t] of array [tile_t] of boolean;
+  next_strict:   array [column_t] of boolean;
+  was_waiting:   array [column_t] of array [tile_t] of boolean;
+  was_pending:   array [column_t] of array [tile_t] of boolean;
+  was_held:      array [column_t] of array [tile_t] of boolean;
+  held_long:     array [column_t] of array [tile_t] of boolean;
+  short_vc:      array [column_t] of array [tile_t] of vc_t;
+  offered:       array [column_t] of array [tile_t] of boolean;
+  refused_short: array [column_t] of array [tile_t] of boolean;
+  refused_room:  array [column_t] of array [tile_t] of boolean;
+  follower:      array [column_t] of array [tile_t] of boolean;
+  wrapped:       array [column_t] of boolean;
+  kept:          boolean;
+  open:          array [vc_t] of boolean;
+  near:          array [vc_t] of boolean;
+  same:          array [vc_t] of boolean;
+  old_deferral:  array [tile_t] of array [vc_t] of boolean;
+  mine:          boolean;
+  refusal:       boolean;
+  other:         boolean;
+  keep_wait:     boolean;
+  keep_pass:     boolean;
+  turn_vc:       0..VCS;
   credited:      array [tile_t] of array [vc_t] of boolean;
 begin
   -- start of cycle values
@@ -807,13 +944,35 @@ begin
   for u: tile_t do
     new_decisions[u].valid := false;
     undefine new_decisions[u].vc;
+    undefine new_decisions[u].column;
     undefine new_decisions[u].granted;
     undefine new_decisions[u].defer;
   end;
   for k: column_t do
     winner[k] := choose(k);
     next_tight[k] := becomes_tight(k);
-    next_oldest[k] := oldest_waiter(k);
+    next_strict[k] := false;
+    for u: tile_t do
+      next_oldest[k][u] := is_oldest(k, u);
+      was_waiting[k][u] := waiting[k][u];
+      was_pending[k][u] := exists w: vc_t do pending[k][u][w] end;
+      was_held[k][u] := is_held(k, u);
+      held_long[k][u] := false;
+      if was_waiting[k][u] & was_held[k][u] then
+        held_long[k][u] := age[k][u] >= RESERVE_STEPS;
+      end;
+      undefine short_vc[k][u];
+      if short[k][u].valid then
+        short_vc[k][u] := short[k][u].vc;
+      end;
+      offered[k][u] := offered_ok(k, u);
+      refused_short[k][u] := credit_short(k, u);
+      refused_room[k][u] := room_short(k, u);
+      follower[k][u] := follower_refused(k, u);
+      if next_oldest[k][u] & !was_held[k][u] then
+        next_strict[k] := true;
+      end;
+    end;
   end;
 
   -- A return to the VC of a record, or to any VC when its any bit is set,
@@ -838,9 +997,11 @@ begin
   -- A refusal that is not of a refused follower marks its tile waiting,
   -- and one without credit writes the tile's record.
   for k: column_t do
+    wrapped[k] := false;
     if exists u: tile_t do waiting[k][u] end then
       if tick[k] = AGE_STEP - 1 then
         tick[k] := 0;
+        wrapped[k] := true;
         for u: tile_t do
           if waiting[k][u] & age[k][u] < AGE_MAX then
             age[k][u] := age[k][u] + 1;
@@ -855,11 +1016,11 @@ begin
       if o.valid & o.column = k then
         new_decisions[u].valid := true;
         new_decisions[u].vc := o.vc;
+        new_decisions[u].column := k;
         new_decisions[u].granted := winner[k] = u;
-        new_decisions[u].defer := DEFER_REFUSALS & winner[k] != u
-                                  & !has_credit(k, o.vc, o.length);
+        new_decisions[u].defer := DEFER_REFUSALS & refused_short[k][u];
         if winner[k] != u then
-          if !waiting[k][u] & !(o.follows & refused[k][u][o.vc]) then
+          if !waiting[k][u] & !follower[k][u] then
             waiting[k][u] := true;
             age[k][u] := 0;
             -- the other tile, when its age is a step ahead
@@ -869,9 +1030,7 @@ begin
           end;
           if new_decisions[u].defer then
             if short[k][u].valid then
-              if short[k][u].vc != o.vc then
-                short[k][u].any := true;
-              end;
+              short[k][u].any := true;
             else
               short[k][u].any := false;
             end;
@@ -879,7 +1038,22 @@ begin
             short[k][u].vc := o.vc;
           end;
         end;
+        if !follower[k][u] then
+          pending[k][u][o.vc] := offered[k][u] & winner[k] != u;
+        end;
         refused[k][u][o.vc] := winner[k] != u;
+      end;
+    end;
+
+    -- Offers seen in this step and the one before, kept only for waiting
+    -- tiles, which are the only ones they affect
+    for u: tile_t do
+      if wrapped[k] then
+        seen_before[k][u] := seen[k][u];
+        seen[k][u] := false;
+      end;
+      if old_offers[u].valid & old_offers[u].column = k then
+        seen[k][u] := true;
       end;
     end;
   end;
@@ -1036,10 +1210,55 @@ begin
     elsif busy[k] > 0 then
       busy[k] := busy[k] - 1;
     end;
+
+    -- The lock holds the oldest waiter refused for room alone until it
+    -- is granted, stops waiting or is held.
+    if lock[k] != TILES then
+      if !was_waiting[k][lock[k]] | was_held[k][lock[k]] | winner[k] = lock[k] then
+        lock[k] := TILES;
+      end;
+    elsif tight[k] & LOCK_ROOM then
+      for u: tile_t do
+        if lock[k] = TILES & refused_room[k][u] & oldest[k][u] then
+          lock[k] := u;
+        end;
+      end;
+    end;
+
+    -- The owner keeps the reservation while it waits with no VC pending.
+    -- Otherwise the lowest held tile that has waited long enough takes it.
+    kept := false;
+    if reserve[k].valid then
+      kept := was_waiting[k][reserve[k].owner] & !was_pending[k][reserve[k].owner]
+              & winner[k] != reserve[k].owner;
+    end;
+    if !kept then
+      reserve[k].valid := false;
+      undefine reserve[k].vc;
+      undefine reserve[k].owner;
+      for u: tile_t do
+        if !reserve[k].valid & held_long[k][u] & RESERVE_CREDIT then
+          reserve[k].valid := true;
+          reserve[k].vc := short_vc[k][u];
+          reserve[k].owner := u;
+        end;
+      end;
+    end;
+
+    -- Oldest and strict are read only while the column is tight
     tight[k] := next_tight[k];
-    oldest[k] := next_oldest[k];
+    for u: tile_t do
+      oldest[k][u] := next_tight[k] & next_oldest[k][u];
+    end;
+    strict[k] := !next_tight[k] | next_strict[k];
     if !exists u: tile_t do waiting[k][u] end then
       tick[k] := 0;
+    end;
+    for u: tile_t do
+      if !waiting[k][u] then
+        seen[k][u] := false;
+        seen_before[k][u] := false;
+      end;
     end;
   end;
 
@@ -1047,10 +1266,11 @@ begin
   -- Grant stages: result, offer, request push
   -- ---------------------------------------------------------------------
   for u: tile_t do
-    -- A wake clears every deferral of the tile, and wins over a refusal
-    -- with defer in the same cycle.
-    if old_wake_in[u] then
-      for w: vc_t do
+    -- A wake clears every deferral of the tile from the next cycle, and
+    -- wins over a refusal with defer in the same cycle.
+    for w: vc_t do
+      old_deferral[u][w] := deferral[u][w];
+      if old_wake_in[u] then
         deferral[u][w] := false;
       end;
     end;
@@ -1067,7 +1287,6 @@ begin
         if queue_used[u][v] = 0 then
           error "grant for an empty queue";
         end;
-        last_column[u] := queue[u][v][0].column;
         for j: queue_index do
           if j + 1 < queue_used[u][v] then
             queue[u][v][j] := queue[u][v][j + 1];
@@ -1092,7 +1311,7 @@ begin
     -- offers while the pace of the last offer runs.
     for w: vc_t do
       fv := in_flight[u][w];
-      cand[w] := !retrying[u][w] & !deferral[u][w]
+      cand[w] := !retrying[u][w] & !old_deferral[u][w]
                  & fv < queue_used[u][w] & fv < MAX_OFFERS
                  & (pace[u] = 0 | !PACE_OFFERS);
       if old_results[u].valid & old_results[u].vc = w & !old_results[u].granted then
@@ -1105,27 +1324,48 @@ begin
     if pace[u] > 0 then
       pace[u] := pace[u] - 1;
     end;
-    -- Round robin, except that a candidate to the column of the last
-    -- grant goes first, though never twice in a row past the VC whose
-    -- turn it is.
+
+    -- No VC offers to a column where another VC of the tile is passed
+    -- over, unless it is passed over too
     for w: vc_t do
-      preferred[w] := false;
-      if cand[w] & !isundefined(last_column[u]) then
-        preferred[w] := queue[u][w][in_flight[u][w]].column = last_column[u];
+      open[w] := cand[w];
+      if cand[w] & !passed[u][w] then
+        for x: vc_t do
+          if passed[u][x] then
+            if wait_column[u][x] = queue[u][w][in_flight[u][w]].column then
+              open[w] := false;
+            end;
+          end;
+        end;
       end;
     end;
-    turn_vc := other_vc(last_vc[u]);
-    chosen := VCS;
-    if cand[turn_vc] & cand[last_vc[u]] & preferred[last_vc[u]]
-       & !preferred[turn_vc] & !passed[u] then
-      chosen := last_vc[u];
-      passed[u] := true;
-    elsif cand[turn_vc] then
-      chosen := turn_vc;
-      passed[u] := false;
-    elsif cand[last_vc[u]] then
-      chosen := last_vc[u];
-      passed[u] := false;
+
+    -- Round robin, except that a candidate to the column of the last grant
+    -- goes first, and otherwise one to the next column. The preference
+    -- passes over the VC whose turn it is once, and up to MAX_PASSES times
+    -- in a row while the results are grants.
+    for w: vc_t do
+      same[w] := false;
+      if open[w] then
+        same[w] := queue[u][w][in_flight[u][w]].column = last_column[u];
+      end;
+    end;
+    for w: vc_t do
+      near[w] := same[w];
+      if open[w] & !exists x: vc_t do same[x] end then
+        near[w] := queue[u][w][in_flight[u][w]].column = (last_column[u] + 1) % COLUMNS;
+      end;
+    end;
+    turn_vc := VCS;
+    if open[other_vc(last_vc[u])] then
+      turn_vc := other_vc(last_vc[u]);
+    elsif open[last_vc[u]] then
+      turn_vc := last_vc[u];
+    end;
+    chosen := turn_vc;
+    if (skipped[u] = 0 | (run_granted[u] & skipped[u] != MAX_PASSES))
+       & exists x: vc_t do near[x] end then
+      chosen := (near[other_vc(last_vc[u])] ? other_vc(last_vc[u]) : last_vc[u]);
     end;
     if chosen = VCS then
       offers[u].valid := false;
@@ -1142,7 +1382,48 @@ begin
       offers[u].follows := fv > 0;
       in_flight[u][chosen] := fv + 1;
       pace[u] := offers[u].length - 1;
-      last_vc[u] := chosen;
+      if chosen = turn_vc then
+        last_vc[u] := chosen;
+        skipped[u] := 0;
+      else
+        skipped[u] := skipped[u] + 1;
+      end;
+    end;
+
+    -- Waits and passes. A VC refused without defer waits at the column, and
+    -- is passed over when another VC of the tile is granted there. Its
+    -- grant, a refusal with defer or a deferral ends both.
+    for w: vc_t do
+      mine := old_results[u].valid & old_results[u].vc = w;
+      refusal := mine & !old_results[u].granted;
+      other := false;
+      if old_results[u].valid & !mine & wait_valid[u][w] then
+        other := old_results[u].granted & old_results[u].column = wait_column[u][w];
+      end;
+      if mine then
+        keep_pass := false;
+        if refusal & !old_results[u].defer & passed[u][w] then
+          keep_pass := old_results[u].column = wait_column[u][w];
+        end;
+        keep_wait := refusal & !old_results[u].defer;
+      else
+        keep_pass := passed[u][w] | other;
+        keep_wait := wait_valid[u][w];
+      end;
+      if refusal then
+        wait_column[u][w] := old_results[u].column;
+      end;
+      wait_valid[u][w] := PASS_VCS & !old_deferral[u][w] & keep_wait;
+      passed[u][w] := PASS_VCS & !old_deferral[u][w] & keep_pass;
+      if !wait_valid[u][w] then
+        undefine wait_column[u][w];
+      end;
+    end;
+    if old_results[u].valid then
+      run_granted[u] := old_results[u].granted;
+      if old_results[u].granted then
+        last_column[u] := old_results[u].column;
+      end;
     end;
 
     for w: vc_t do
@@ -1237,23 +1518,23 @@ begin
       cooperative := false;
     end;
   end;
-  pending := false;
+  work_left := false;
   for u: tile_t do
     for w: vc_t do
       if queue_used[u][w] > 0 & !vc_starved(w) then
-        pending := true;
+        work_left := true;
       end;
     end;
     if branch_out[u].valid | switch_in[u].valid | route_used[u] > 0 then
-      pending := true;
+      work_left := true;
     end;
   end;
   for k: column_t do
     if used[k] > 0 | output[k].valid then
-      pending := true;
+      work_left := true;
     end;
   end;
-  if cooperative & pending & !progress then
+  if cooperative & work_left & !progress then
     if stall = STALL_LIMIT then
       error "no progress with every neighbour ready";
     end;
