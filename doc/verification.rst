@@ -1054,15 +1054,98 @@ wake there; the ``credit_sparse`` case of ``protocol`` was written for it,
 fails a copy of the RTL with that test at 0 in every slice (30 of 30
 one-flit packets left first at column 0), and with it the mutant check
 catches 27 of 30 and 17 of 20 (``signoff run --only mutants``, run S28).
-The other survivors have no test yet. Mutant 1 holds bit 2 of column 5's waiter count at 0, and mutant 29
-bit 2 of an age step at 1 in column 3; both change only when a column is
-tight, which the twelve runs do not time closely. Mutant 3 is the reset of
-a tile's branch-queue send count, which the runs never observe. Control
-mutant 105 inverts bit 0 of tile 7's pass count in the grant stage, which moves a
-forced offer by one, and mutants 91 and 96 are the reset value of a
-refusal record's index, read only while the record is valid, and the seen
-step of the slice. The earlier figures below are of commit 0e4e6ed (run
-S24).
+Four cases at the end of ``protocol``, after ``credit_sparse``, were written
+for the six other survivors. They catch five of them, and the sixth, mutant
+3, changes no output. Each case was seen to fail on a copy of the RTL of
+commit caf2d66 with its mutant applied by hand to the named instance alone,
+and all twelve runs pass on that commit's RTL. The cases are given in the
+table below, with the figure that each printed or failed on for the mutated
+copy and for the RTL.
+
+=========  ========================================  ================  ========================  ======================
+Survivor   Mutant                                    Case              Mutated copy              RTL
+=========  ========================================  ================  ========================  ======================
+1          Bit 2 of column 5's waiter count held at  ``four_waiters``  Tile 1 shown 306 cycles   At most 130 cycles
+           0 before the last addition                                  after its tail            after the tail
+29         Bit 2 of the age step of tile 2 held at   ``lone_waiter``   Tile 2 shown 78 cycles    At least 130 cycles
+           1 in column 3                                               after its tail            after the tail
+91         Condition of the reset write of tile 3's  ``wake_by_port``  No branch of tile 3 in    10 cycles after
+           refusal record index inverted in column                     360 cycles                each return
+           2
+96         Seen marks of column 7 never restarted    ``lone_waiter``   Tile 2 shown 34 cycles    At least 130 cycles
+                                                                       after its tail            after the tail
+105        Bit 0 of tile 7's pass count read         ``vc_pass``       1 VC 0 branch ahead of    3 for every tile
+           inverted in its grant stage                                 the escape branch
+=========  ========================================  ================  ========================  ======================
+
+The cases check what the top microarchitecture gives for each column,
+sections 2.2, 3.3 and 3.6. In ``four_waiters`` tile 0 holds the column with
+a run of three-flit branches, and tiles 1 to 4 each send a one-flit packet
+40 cycles after the run is queued. Four waiters turn the column tight at an
+age of 4 steps, so each packet must be shown within 210 cycles of its tail,
+the wait limit and the 10 cycles from tail to column. Mutant 1 counts four
+waiters among tiles 0 to 6 as none, so the column never turns tight and the
+waiters follow the end of the run. In ``lone_waiter`` the only waiter is
+tile 2. Its first refusal comes 5 cycles after its tail at the earliest, its
+age reaches 8 steps no earlier than 7 steps after that, and its header
+follows the decision by 5 cycles, so it cannot be shown before 122 cycles
+after its tail. Mutant 29 takes tile 2's age at column 3 from 0 to 5 and
+from 7 to 12, which makes the column tight after 4 steps. Before each run
+tile 1 is refused for credit on port 0, VC 3 with the returns withheld. It
+has no other VC for the column, so once its offers stop it is no waiter
+there, and mutant 96, which keeps every tile that has offered at column 7 as
+seen, lets it count as a waiter and turn the column tight early. The holder
+runs on VCs 0 to 2, with first packets to 8, 5 and 2 ports, so that the VCs
+refill their slots in turn. On two VCs, as in ``holder_run``, both refill
+together after every 16 branches, and the waiter was granted in that gap by
+rule 3.
+
+In ``wake_by_port`` tile t uses 6 of the 8 credits of port t, VC 1 of the
+column with the returns withheld, so its third three-flit packet is refused
+for credit and deferred. One return is then given back to each port in turn,
+20 cycles apart, and each tile's packet must be shown within 30 cycles of
+the return to its own port. The drawn mutant 91 inverts the condition of the
+reset write, not the value, so outside reset tile 3's index is cleared in
+every cycle without a refusal. The record then waits for port 0, VC 0, and
+the tile's own return never wakes it. The index is read only while the
+record is valid, so a changed reset value alone would change no output, but
+this mutant changes the index while the record stands. ``return_at_refusal``
+uses port 0, VC 0, whose index is 0, which is why the mutant passed it. In
+``vc_pass`` each tile sends a three-flit broadcast to its own column on VC 0
+and, 8 cycles later, a three-flit escape packet to the column four away,
+four tiles at a time so that no column is shared. The tile's offers come one
+every three cycles and are all granted, and the escape VC has the turn once
+its request is queued, so the preference for the last grant's column passes
+over it three times. At least three VC 0 branches shown 10 cycles or more
+after the escape packet's tail must come before the escape branch. With
+mutant 105 tile 7 passes over it once.
+
+Mutant 3 keeps entry 0 of tile 5's grant order (``send`` in the branch
+queue) through the core reset, the survivor of section 2.8 at line 207,
+which is line 209 now. The argument given there was also proved. A miter of
+the branch queue and a copy without that entry's reset, both from free
+power-up states, with the core reset in the first cycle and free after it,
+and with the eight entry registers cut to free values shared by both copies,
+has every output equal in every later cycle (SBY, abc pdr, proved in 842 s).
+The same miter with the reset of the ring's count removed fails in its first
+step.
+
+The four cases add 9,120 cycles to ``protocol``, 32,189 against 23,069,
+which at the speed of the sign-off bench check's own build is about 1.9 s on
+the 68 s that the twelve runs took there. With them the mutant check on the
+RTL of commit caf2d66 caught 29 of 30 mutants and 19 of 20 control mutants
+(``signoff run --only mutants``, run S30, 929 s). That commit added
+``mcr_column_output``, so the draw changed. Survivors 1 and 91 were drawn
+again and were caught by ``protocol``, mutant 3 survives, and the other
+numbers now name other mutants, which ``contention`` caught. The new control
+survivor 93 of that draw removes the reset term from the clock gate of
+column 0's output register, so its sidebands and tag keep their values
+through a core reset until the first flit loads them. At the pins this shows
+only on ``col_head``, ``col_tail``, ``col_poison``, ``col_port`` and
+``col_vc`` while ``col_valid`` is low, which the interface specification
+leaves free, and the four-state reset check (section 3.2) also passes a copy
+of the RTL with that mutant. It has no test.
+The earlier figures below are of commit 0e4e6ed (run S24).
 
 On commit 0e4e6ed the runs took 70 s in all on a loaded machine, against 50 s for commit
 a433c72 and 35 s for the twelve runs of release 1.0. The check notes that

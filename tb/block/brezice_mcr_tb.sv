@@ -440,6 +440,11 @@ module brezice_mcr_tb;
   longint         waits_exempt;
   longint         waits_over;
 
+  // Branch headers of each tile in the order shown
+  bit             shown_log_on;
+  longint         shown_log_cycle [TILES][$];
+  int             shown_log_vc [TILES][$];
+
   function automatic int sender_index(input int tile, input int vc);
     return tile * VCS + vc;
   endfunction
@@ -684,6 +689,10 @@ module brezice_mcr_tb;
     if (first_shown_armed[index]) begin
       first_shown[index] = shown;
       first_shown_armed[index] = 1'b0;
+    end
+    if (shown_log_on) begin
+      shown_log_cycle[tile].push_back(shown);
+      shown_log_vc[tile].push_back(vc);
     end
     held = held_index(column, int'(branch.port[2:0]), vc);
     grant_log[held].push_back(shown);
@@ -2884,6 +2893,224 @@ module brezice_mcr_tb;
     wait_exempt[sender_index(1, 0)] = 1'b0;
   endtask
 
+  // Cycle in which a packet's tail was on its link
+  task automatic wait_tail(input string name, input int unsigned key, output longint tail);
+    int waited;
+    waited = 0;
+    while (!tail_cycle.exists(key)) begin
+      if (waited++ >= 200)
+        fail($sformatf("%s: packet %h not sent within 200 cycles", name, key));
+      @(negedge clk);
+    end
+    tail = tail_cycle[key];
+  endtask
+
+  // Cycle in which the armed branch header of a tile and VC was first shown
+  task automatic wait_shown(input string name, input int tile, input int vc, input int limit, output longint shown);
+    int waited;
+    waited = 0;
+    while (first_shown_armed[sender_index(tile, vc)]) begin
+      if (waited++ >= limit)
+        fail($sformatf("%s: no branch of tile %0d VC %0d within %0d cycles", name, tile, vc, limit));
+      @(negedge clk);
+    end
+    shown = first_shown[sender_index(tile, vc)];
+  endtask
+
+  // Tile 0 holds a column with a run of three-flit branches to its eight
+  // ports on VCs 0 to 2. A VC takes its next packet only once the last
+  // branch of the one before has left, so the first packets go to 8, 5 and
+  // 2 ports, and the VCs refill in turn while the others keep offering.
+  // The run then has no gap in which a waiter is granted by rule 3 before
+  // the column turns tight.
+  localparam int RUN_PACKETS = 5;
+  localparam int STEP_CYCLES = 16;
+
+  function automatic void queue_holder_run(input int column);
+    logic [63:0] ports;
+    for (int n = 0; n < RUN_PACKETS; n++)
+      for (int v = 0; v < 3; v++) begin
+        ports = (n == 0) ? 64'hFF >> (3 * v) : 64'hFF;
+        queue_packet(0, v, ports << (8 * column), 3, KIND_GOOD, 1'b0);
+      end
+  endfunction
+
+  // Top microarchitecture, section 3.3: four waiters turn the column tight
+  // at an age of 4 steps, so each of tiles 1 to 4 is granted within the
+  // limit while tile 0's run still holds the column.
+  task automatic four_waiters();
+    link_packet_t packet [4];
+    longint       tail [4];
+    longint       shown;
+    int           longest;
+    protocol_setting(1);
+    longest = 0;
+    for (int column = 0; column < COLUMNS; column++) begin
+      queue_holder_run(column);
+      clk_wait_cycles(40);
+      for (int t = 1; t <= 4; t++) begin
+        packet[t - 1] = build_packet(t, 3, 64'h1 << (8 * column + t), 1, KIND_GOOD, 1'b0);
+        first_shown_armed[sender_index(t, 3)] = 1'b1;
+        push_packet(t, 3, packet[t - 1]);
+      end
+      for (int t = 1; t <= 4; t++)
+        wait_tail("four_waiters", packet[t - 1].key, tail[t - 1]);
+      for (int t = 1; t <= 4; t++) begin
+        wait_shown("four_waiters", t, 3, 1000, shown);
+        if (shown - tail[t - 1] > longest)
+          longest = int'(shown - tail[t - 1]);
+        if (shown > tail[t - 1] + TAIL_TO_COLUMN + WAIT_LIMIT)
+          fail($sformatf("four_waiters: at column %0d tile %0d was shown %0d cycles after its tail, behind the holder's run",
+                         column, t, shown - tail[t - 1]));
+      end
+      drain(3000);
+    end
+    $display("four waiters: shown at most %0d cycles after the tail", longest);
+  endtask
+
+  // Top microarchitecture, section 3.3: a lone waiter turns the column tight
+  // at an age of 8 steps, and until then the holder keeps the column. Tile
+  // 2's one-flit packet is refused at the earliest 5 cycles after its tail,
+  // its age reaches 8 at least 7 steps later, and its header follows the
+  // decision by 5 cycles. Tile 1 is refused for credit on port 0, VC 3 just
+  // before the run and has no other VC for the column, so it is no waiter
+  // there once its offers stop and must not make the column tight sooner.
+  task automatic lone_waiter();
+    link_packet_t packet;
+    longint       tail;
+    longint       shown;
+    int           earliest;
+    int           waited;
+    protocol_setting(1);
+    wait_exempt[sender_index(1, 3)] = 1'b1;
+    earliest = 1000;
+    for (int column = 0; column < COLUMNS; column++) begin
+      withhold[held_index(column, 0, 3)] = 1'b1;
+      for (int n = 0; n <= CREDIT_INIT; n++)
+        queue_packet(1, 3, 64'h1 << (8 * column), 1, KIND_GOOD, 1'b0);
+      waited = 0;
+      while (send_queue[sender_index(1, 3)].size() != 0 || branches_expected(1, 3) > 1) begin
+        if (waited++ >= 500)
+          fail("lone_waiter: tile 1 did not use up its credit");
+        @(negedge clk);
+      end
+
+      queue_holder_run(column);
+      clk_wait_cycles(80);
+      packet = build_packet(2, 3, 64'h4 << (8 * column), 1, KIND_GOOD, 1'b0);
+      first_shown_armed[sender_index(2, 3)] = 1'b1;
+      push_packet(2, 3, packet);
+      wait_tail("lone_waiter", packet.key, tail);
+      wait_shown("lone_waiter", 2, 3, 1000, shown);
+      if (shown - tail < earliest)
+        earliest = int'(shown - tail);
+      if (shown < tail + TAIL_TO_COLUMN + 7 * STEP_CYCLES)
+        fail($sformatf("lone_waiter: at column %0d tile 2 was shown %0d cycles after its tail, before its age reached 8 steps",
+                       column, shown - tail));
+      withhold[held_index(column, 0, 3)] = 1'b0;
+      drain(3000);
+    end
+    $display("lone waiter: shown at least %0d cycles after the tail", earliest);
+    wait_exempt[sender_index(1, 3)] = 1'b0;
+  endtask
+
+  // Top microarchitecture, section 3.6: a refusal for credit defers the VC
+  // until a return reaches the port and VC of the refusal. On each column,
+  // tile t uses 6 of the 8 credits of port t, VC 1 with the returns
+  // withheld, and its third three-flit packet is refused. One return is
+  // then given back to each port in turn, and only that return can wake
+  // the tile.
+  localparam int WAKE_SPACING = 20;
+  localparam int WAKE_LIMIT   = 30;
+
+  task automatic wake_by_port();
+    longint given [TILES];
+    longint shown;
+    int     waited;
+    protocol_setting(1);
+    for (int column = 0; column < COLUMNS; column++) begin
+      for (int t = 0; t < TILES; t++) begin
+        withhold[held_index(column, t, 1)] = 1'b1;
+        for (int n = 0; n < 3; n++)
+          queue_packet(t, 1, 64'h1 << (8 * column + t), 3, KIND_GOOD, 1'b0);
+      end
+      waited = 0;
+      for (int t = 0; t < TILES; t++)
+        while (send_queue[sender_index(t, 1)].size() != 0 || branches_expected(t, 1) > 1) begin
+          if (waited++ >= 500)
+            fail("wake_by_port: the first two packets were not delivered");
+          @(negedge clk);
+        end
+
+      clk_wait_cycles(WAKE_SPACING);
+      for (int t = 0; t < TILES; t++) begin
+        given[t] = cycle + 1 + WAKE_SPACING * t;
+        release_at[held_index(column, t, 1)] = given[t];
+        first_shown_armed[sender_index(t, 1)] = 1'b1;
+      end
+      for (int t = 0; t < TILES; t++) begin
+        wait_shown("wake_by_port", t, 1, WAKE_SPACING * TILES + 200, shown);
+        if (shown < given[t] || shown > given[t] + WAKE_LIMIT)
+          fail($sformatf("wake_by_port: at column %0d tile %0d was shown %0d cycles after the return to its port",
+                         column, t, shown - given[t]));
+      end
+      for (int t = 0; t < TILES; t++)
+        withhold[held_index(column, t, 1)] = 1'b0;
+      drain(3000);
+    end
+  endtask
+
+  // Top microarchitecture, section 2.2: a candidate to the column of the
+  // tile's last grant goes first, passing over the VC whose turn it is up to
+  // three times in a row while the tile's offers are granted. Each tile
+  // sends a three-flit broadcast to its own column on VC 0, and an escape
+  // packet to the column four away arrives in the middle of it. The tile
+  // offers one branch every three cycles, all granted, so at least three of
+  // its VC 0 branches that were offered after the escape request reached
+  // the queue come before the escape branch.
+  localparam int PASSES = 3;
+
+  task automatic vc_pass();
+    link_packet_t packet [TILES];
+    longint       tail [TILES];
+    longint       escape_shown;
+    int           passed;
+    protocol_setting(1);
+    for (int half = 0; half < 2; half++) begin
+      for (int t = 0; t < TILES; t++) begin
+        shown_log_cycle[t] = {};
+        shown_log_vc[t] = {};
+      end
+      shown_log_on = 1'b1;
+      for (int t = 4 * half; t < 4 * half + 4; t++)
+        queue_packet(t, 0, 64'hFF << (8 * t), 3, KIND_GOOD, 1'b0);
+      clk_wait_cycles(8);
+      for (int t = 4 * half; t < 4 * half + 4; t++) begin
+        packet[t] = build_packet(t, 2, 64'h1 << (8 * ((t + 4) % COLUMNS)), 3, KIND_GOOD, 1'b0);
+        push_packet(t, 2, packet[t]);
+      end
+      for (int t = 4 * half; t < 4 * half + 4; t++)
+        wait_tail("vc_pass", packet[t].key, tail[t]);
+      drain(1000);
+      shown_log_on = 1'b0;
+
+      for (int t = 4 * half; t < 4 * half + 4; t++) begin
+        escape_shown = -1;
+        passed = 0;
+        foreach (shown_log_vc[t][i])
+          if (shown_log_vc[t][i] == 2)
+            escape_shown = shown_log_cycle[t][i];
+        foreach (shown_log_vc[t][i])
+          if (shown_log_vc[t][i] == 0 && shown_log_cycle[t][i] >= tail[t] + TAIL_TO_COLUMN &&
+              shown_log_cycle[t][i] < escape_shown)
+            passed++;
+        if (passed < PASSES)
+          fail($sformatf("vc_pass: tile %0d sent %0d VC 0 branches ahead of its escape branch, %0d expected",
+                         t, passed, PASSES));
+      end
+    end
+  endtask
+
   task automatic test_protocol();
     $display("case follower_retry");
     follower_retry();
@@ -2909,6 +3136,14 @@ module brezice_mcr_tb;
     credit_trickle();
     $display("case credit_sparse");
     credit_sparse();
+    $display("case four_waiters");
+    four_waiters();
+    $display("case lone_waiter");
+    lone_waiter();
+    $display("case wake_by_port");
+    wake_by_port();
+    $display("case vc_pass");
+    vc_pass();
   endtask
 
   // Core traffic that keeps the block busy through a reset
@@ -4111,6 +4346,7 @@ module brezice_mcr_tb;
     waits_stalled = 0;
     waits_exempt = 0;
     waits_over = 0;
+    shown_log_on = 1'b0;
 
     trace_columns = $test$plusargs("trace_columns");
     trace_links = $test$plusargs("trace_links");
