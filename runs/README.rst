@@ -87,6 +87,7 @@ block_arbitration.rst (P38)       brezice_mcr  global route  -108.9   -2.9 ns   
 block_arbitration.rst (P39)       brezice_mcr  global route  -117.1   -2.7 ns    +3.0        79,382    -       -
 block_arbitration.rst (P40)       brezice_mcr  detail route  -88.1    -25.4 ns   +2.6        81,934    5,322   -
 block_arbitration.rst (P41)       brezice_mcr  detail route  -        -          -           153,499   8,669   -
+block_arbitration.rst (P42)       brezice_mcr  ECO           -64.6    -          +1.0        -         4,294   -
 ================================  ===========  ============  =======  =========  ==========  ========  ======  =========
 
 The sign-off tool keeps its own record of figures in ``signoff.csv`` here,

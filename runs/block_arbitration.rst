@@ -381,6 +381,11 @@ P40     P37 with the pins of P39 (10 threads)                        Overflow 81
 P41     P40 with the global route's capacity on M2 and M4 cut to     8,669 violations
         a quarter and a half over the north channel (a
         ``PRE_GLOBAL_ROUTE_TCL`` hook)
+P42     P37 made again from commit caf2d66 (the same figures to      Setup -123.3 ps before the ECO and
+        detailed route) and taken through the ECO stage (``make      -64.6 ps after it, hold +1.0 ps;
+        block-final``, 10 threads)                                   4,294 violations; the final report
+                                                                     stopped when extraction found
+                                                                     1,544 shapes touching another net
 ======  ===========================================================  ==================================
 
 The congestion map of P35 is ``runs/images/block_congestion_p35.png``.
@@ -393,7 +398,11 @@ upper row. A lower slice fill (P38) raised the overflow, and neither pins
 off M3 (P39, P40) nor less global-route capacity on M2 and M4 over the
 north channel (P41) cut the violations, so none of them was kept. The
 slices' logic is too dense for the north channel: P29's slices, which
-routed there at the same fill, held about 60 um2 less logic. The worst path at
+routed there at the same fill, held about 60 um2 less logic. On P42's
+routed database the ECO began 123.3 ps short of the clock with 1,800
+failing endpoints, the worst an offer into slice 0's offer registers, and
+left 64.6 ps; with the shorts left by detailed route no parasitics can be
+extracted, so the layout has no final report, views or sign-off. The worst path at
 placement is again an offer into a slice's offer register (-301.4 ps),
 then the register's data from the store (-236.4 ps). The block bench, built
 from commit caf2d66, gives the figures of run S27 in all twelve runs. P34

@@ -26,11 +26,15 @@ is drawn in `doc/images/brezice_mcr.png` (specification, section 7.3).
 ## Status
 
 The RTL on `main` is not signed off. Its tile `mcr_tile` gives
-SIGNOFF PASS (run R5, commit 2e1083b), but its top `brezice_mcr` has no
-routed layout: the arbitration written after release 1.0 makes the top
-48,962 cells in synthesis with buffers and ties aside, above the sign-off's
-limit of 48,000, and its slices do not fit the north channel (run R5: 110,603 tracks of global-route
-overflow, detailed route stopped at 79,818 violations). The block's
+SIGNOFF PASS (run R5, commit 2e1083b, whose tile RTL `main` keeps), but its
+top `brezice_mcr` has no clean routed layout. The column output registers
+now sit beside the tiles' stores, out of the slices, which cut the top's
+placement-stage overflow from 129,159 to 82,212 tracks (runs P32, P35), and
+detailed route reaches every net but leaves 5,128 violations between the
+slices' own nets in the north channel (run P37). The arbitration written
+after release 1.0 also makes the top 48,970 cells in synthesis with buffers
+and ties aside, above the sign-off's limit of 48,000, and the protocol
+model finds that its credit reservation can deadlock two tiles. The block's
 sign-off figures, views and hand-off belong to release 1.0 (commit a5086aa,
 run R1, and runs R2 and R3 of the same RTL). Every miss of the RTL on
 `main` has a row in `signoff/pending`, with its figure and cause.
@@ -71,58 +75,65 @@ Four faults of this arbitration and of the branch queue were found with
 directed traffic and mended in commits d4565f5 and 999bfd9, with their
 cases in `make bench-faults` (verification plan, section 2.11, run K2 in
 `runs/block_arbitration.rst`). Two common starts of the lock-step case
-still settle at 982 against 990. Over seeds 1 to 24 of the sign-off
-configuration's arbitration runs (the script of `make bench-sweep` on a
-bench built from the same files, run W2) 14 of 144 runs miss the wait
-limit or the offsets figure. Six mutants of the block's mutant check
-survive without a test (verification plan, section 2.7). The trial layouts of the
-top with this arbitration (P26 to P30 on earlier RTL, R5 on this one) did
-not route, and closing it needs a smaller arbitration or a larger channel.
+still settle at 982 against 990, and at `BRANCH_DEPTH` 5 a VC held after
+its first grants leaves the VC beside it 512 per mille (run K3). Over seeds
+1 to 24 of the sign-off configuration's arbitration runs (the script of
+`make bench-sweep` on a bench built from the same files, run W2) 14 of 144
+runs miss the wait limit or the offsets figure. The protocol model, which
+now holds these rules, finds a deadlock of the reservation (protocol
+models, section 6, row 16). The mutant check catches 29 of 30 and 19 of 20
+control mutants (run S30). The trial layouts of the top with this
+arbitration (P26 to P30 on earlier RTL, R5 and P32 to P42 on this one) did
+not route clean. With the output registers beside the stores the slices
+still hold about 60 um2 each more logic than the north channel routes
+(`runs/block_arbitration.rst`, sections 6 and 7), so closing the block
+needs a smaller arbitration.
 
 ## Targets and results
 
 Each figure names the run that gave it. The column "RTL on `main`" gives
 the figures of the committed RTL: run R5 (`make signoff` from a clean clone
-of commit 2e1083b, `runs/signoff_r5.rst`), the fault cases of `make
-bench-faults` (run K2) and the sweep of `make bench-sweep` (run W2), both
-in `runs/block_arbitration.rst`, and CI. The column "Release 1.0 RTL" gives
+of commit 2e1083b, `runs/signoff_r5.rst`, whose tile RTL `main` keeps), the
+trial layouts P35 to P42 of the top, the fault cases of `make bench-faults`
+(runs K2 and K3), the sweep of `make bench-sweep` (run W2) and the mutant
+check S30, all in `runs/block_arbitration.rst`, and CI. The column "Release 1.0 RTL" gives
 the figures of runs R2 and R3 (`runs/signoff_r2.rst`), which rebuilt the
 RTL of release 1.0, and of run K1 for the fault cases.
 
 | Target | Limit | RTL on `main` | Release 1.0 RTL |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS with `--record` after a `--release` run whose only miss was the record of the old RTL (R5) | SIGNOFF PASS, 28 checks with the release bars (R3) |
-| Sign-off, block | SIGNOFF PASS | **missed**: no routed layout, size check failed (R5) | SIGNOFF PASS, 30 checks with the release bars (R3) |
-| Core clock, uncertainty | 1.0 GHz, 30 ps setup, 10 ps hold | tile setup +57.9 ps, hold +8.3 ps (R5); block setup -127.9 ps after the tree, not routed (R5): **missed** | tile +37.7 / +10.0 ps; block +8.6 / +8.8 ps (R2) |
+| Sign-off, block | SIGNOFF PASS | **missed**: routed with 5,128 violations and no final report (P37, P42), size over the limit (P35) | SIGNOFF PASS, 30 checks with the release bars (R3) |
+| Core clock, uncertainty | 1.0 GHz, 30 ps setup, 10 ps hold | tile setup +57.9 ps, hold +8.3 ps (R5); block setup -64.6 ps after the ECO on a layout with routing violations (P42): **missed** | tile +37.7 / +10.0 ps; block +8.6 / +8.8 ps (R2) |
 | Ring clock | 100 MHz, asynchronous | tile crossings check passes (R5); block not judged | passes at both levels (R2) |
 | Modes | functional and 100 MHz scan shift | tile timed at SS, TT and FF in both (R5); block not judged | both levels (R2) |
 | Full scan | every flop a scan flop | tile 100%, 12 chains and 6,639 flops shifted (R5, `tile-scan-shift`); block not judged | both levels, 60,032 block flops (R2) |
 | Clock gating | the gated groups of the microarchitecture documents | tile 89.4% of flops gated (R5, `tile-clock-gating`); block not judged | tile 89.4%, top 66.7%, block 86.8% (R2) |
-| Block port budgets | links 500 ps in, credits 400 ps in, columns 550 ps out, ring 4 ns | not judged, no routed block | met (R2) |
-| Skew within a tile, across the block | 80 ps, 100 ps | not judged, no routed block | 27.9 and 53.1 ps (R2) |
-| Flat timing | slack >= 0 | not judged, no routed block | setup +3.1 ps, hold +6.6 ps (R2) |
+| Block port budgets | links 500 ps in, credits 400 ps in, columns 550 ps out, ring 4 ns | not judged, no clean routed block | met (R2) |
+| Skew within a tile, across the block | 80 ps, 100 ps | not judged, no clean routed block | 27.9 and 53.1 ps (R2) |
+| Flat timing | slack >= 0 | not judged, no clean routed block | setup +3.1 ps, hold +6.6 ps (R2) |
 | SLVT share | at most 35% | tile 13.7% (R5, `tile-vt-mix`); block not judged | tile 23.6%, top 22.6% (R2) |
 | Tile outline | near-square, at most 7,100 um² | 84.24 um square, 7,096 um² (R5, tile `goals`) | the same (R2) |
 | Top's share of M6 over the tiles | a third (30% to 34% of the tracks) | 82.1%, **missed**, listed (R5, `tile-m6-share`) | 82.1% (R2) |
-| Block outline | two rows of four tiles, at most 76,410 um² | the floorplan of release 1.0, not routed | 76,051 um² (R2) |
-| Drop at each placement and at the top, at 1.25 times the virus power | 3% per rail | not judged, no routed block | 1.30% to 1.58%; 1.37% and 1.72% (R2) |
+| Block outline | two rows of four tiles, at most 76,410 um² | the floorplan of release 1.0, not routed clean | 76,051 um² (R2) |
+| Drop at each placement and at the top, at 1.25 times the virus power | 3% per rail | not judged, no clean routed block | 1.30% to 1.58%; 1.37% and 1.72% (R2) |
 | Tile's own drop, at the virus power | 0.8% | 0.67% VDD, 0.65% VSS at 7.01 mW (R5, tile `ir`) | 0.64%, 0.62% (R2) |
-| Top's own drop, at the virus power | 1.6% | not judged, no routed block | 1.10%, 1.38% (R2) |
+| Top's own drop, at the virus power | 1.6% | not judged, no clean routed block | 1.10%, 1.38% (R2) |
 | Throughput, tiles in step | at least 990 flits per 1,000 cycles | 990 (CI, block bench `virus`) | 990 (R2) |
 | Throughput from a common start, reset route tables | 990, last 3,000 of 12,000 cycles | 990 from starts 1 and 15; 982 from starts 0 and 2, **missed**, listed (K2) | 206 from start 1 (K1) |
 | Throughput, tile 7 a cycle late | at least 900 | 981 (`offsets`); 974 on VCs 3 and 0 (`lockstep_late`, K2) | 532; 866 (K1) |
 | Throughput, random start offsets | at least 900, rare starts aside | 958, mean 964 (`offsets`, seed 12); 974 or more in 16 draws (K2); 2 of 24 sweep runs have a draw at 418 and 821, **missed**, listed (W2) | 377 to 475; one of 16 draws at 193 (K1) |
-| Each other VC beside a starved VC | 95% of its rate alone | 97.9% (`starved`); 99.9% for every tile (`vc_withheld`, K2); 49.5% at depth 5 for a VC granted before it starved, listed | 87.6%; 47.0% (K1) |
+| Each other VC beside a starved VC | 95% of its rate alone | 97.9% (`starved`); 99.9% for every tile (`vc_withheld`, K2); 51.2% at depth 5 beside a VC held after its first grants, **missed**, listed (K3) | 87.6%; 47.0% (K1) |
 | Longest wait from the head with credit and room | 200 cycles | 185 in `reset_core` at the sign-off seeds; up to 276 over seeds 1 to 24, **missed**, listed (W2) | 263 |
 | Long packets under trickled credit or a slow column | tile 2 at least 40 and 20 packets in 20,000 cycles | 80 and 63 (K2) | 1 and 1 (K1) |
 | First branch latency | at most 12 cycles | 12 (`start_state`) | 12 (R2) |
 | Instances, tile | 24,000 (estimate) | 18,895 synthesized (R5) | 18,535 synthesized, 23,735 placed (T5) |
-| Instances, top | 16,000 (estimate), at most 48,000 by sign-off | 48,962 synthesized with buffers and ties aside, **missed**, listed (R5) | 36,511 synthesized (R2) |
+| Instances, top | 16,000 (estimate), at most 48,000 by sign-off | 48,970 synthesized with buffers and ties aside, **missed**, listed (P35) | 36,511 synthesized (R2) |
 | Coverage, tile | 90% of lines and branches | 98.3% and 97.8% (R5) | 98.3% and 97.7% (R2) |
 | Mutants, tile | all | 30 of 30, control 19 of 20 (R5) | 30 of 30 (R2) |
 | Four-state reset, tile | no control output unknown after reset | XCHECK PASS (R5, `tile-xcheck`) | both levels (R2) |
 | Coverage, block | 90% of lines and branches | 99.6% and 98.4% (CI) | 99.5% and 98.0% (R2) |
-| Mutants, block | 85% of 30, control 70% of 20 | 27 of 30, control 17 of 20 with the `credit_sparse` case (S28; CI before it: 16 of 20); survivors 1, 3, 29, 91, 96 and 105 have no test yet | 28 of 30, control 20 of 20 (R2) |
+| Mutants, block | 85% of 30, control 70% of 20 | 29 of 30, control 19 of 20 (S30); survivor 3 proved to change no output, control survivor 93 has no test | 28 of 30, control 20 of 20 (R2) |
 | Four-state reset, block | no control output unknown after reset | XCHECK PASS (CI, `block-xcheck`) | XCHECK PASS (R2) |
 | CI time | about 20 minutes | about 29 minutes, 13 of 13 steps passed, beside the tile's `--record` sign-off | about 26 minutes (commit f12c079) |
 
