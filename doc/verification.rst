@@ -1010,7 +1010,11 @@ Case                               Stimulus and checks
 The bench was run under the sign-off bench check (``make bench-block``) in
 CI on a clean clone of commit 2e1083b, with the arbitration of the top
 microarchitecture, sections 2.2, 2.3, 3.3 and 3.7, and the branch queue of
-the tile microarchitecture, section 5. All twelve runs pass. The runs are
+the tile microarchitecture, section 5. All twelve runs pass. CI on a clean
+clone of commit 16aadc1, with the column output unit and the four
+``protocol`` cases of the mutant paragraph below, gave the same figures in
+every run, 85 s in all, and the mutant check there caught 29 of 30 and 19
+of 20 control mutants. The runs are
 listed in the table below, with the wall seconds that each took on the
 loaded machine and the figures that it printed.
 
