@@ -398,7 +398,10 @@ upper row. A lower slice fill (P38) raised the overflow, and neither pins
 off M3 (P39, P40) nor less global-route capacity on M2 and M4 over the
 north channel (P41) cut the violations, so none of them was kept. The
 slices' logic is too dense for the north channel: P29's slices, which
-routed there at the same fill, held about 60 um2 less logic. On P42's
+routed there at the same fill, held about 60 um2 less logic. The changes
+of P39 to P41 are kept on the branch ``trial-north-channel`` (commit
+90d46a3), and the store that holds the register and tags in the tile, with
+its tile bench checks, on the branch ``storemove`` (commit bea1f05). On P42's
 routed database the ECO began 123.3 ps short of the clock with 1,800
 failing endpoints, the worst an offer into slice 0's offer registers, and
 left 64.6 ps; with the shorts left by detailed route no parasitics can be
