@@ -415,7 +415,8 @@ S9    Open      Bench run ``offsets`` (seed 12) on commit 2e1083b: the
                 ``make bench-faults`` (run K2), with the reset route tables,
                 give 990 from common starts 1 and 15, 982 from starts 0
                 and 2, 974 with tile 7 late on VCs 3 and 0, and 974 or more
-                in sixteen draws of start offsets. Over run seeds 1 to 24
+                in sixteen draws of start offsets (955 or more in run K4,
+                on commit 3c1bae3). Over run seeds 1 to 24
                 (``make bench-sweep``, run W2), 22 of 24 ``offsets`` runs
                 pass, and one draw of each of seeds 15 and 20 gives 821 and
                 418. The block with this arbitration does not route (R5).

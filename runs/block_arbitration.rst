@@ -425,7 +425,10 @@ case gives 1000 per mille on every pair at depth 8, and at depth 5 VC 1
 beside VC 0 sends 990 flits in 2,000 cycles against 1,930 alone, 512 per
 mille. The held VC keeps two ungranted requests, so VC 1 is left one shared
 entry and requests one branch every 6 cycles. Lock-step starts 0 and 2 give
-982 as in K2.
+982 as in K2. Run K4, ``make bench-faults`` on commit 3c1bae3 with the
+column output unit and the new ``protocol`` cases, gave the same 30
+figures: 27 runs pass, and the sixteen start-offset draws give 955 or more
+(seed 6), where the record of K2 gives 974 or more.
 
 Two mends of the split engine were tried at depth 5 and not taken. The
 figures are the tile's ``vc_withheld`` run on a depth-5 bench built from a

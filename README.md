@@ -122,7 +122,7 @@ RTL of release 1.0, and of run K1 for the fault cases.
 | Throughput, tiles in step | at least 990 flits per 1,000 cycles | 990 (CI, block bench `virus`) | 990 (R2) |
 | Throughput from a common start, reset route tables | 990, last 3,000 of 12,000 cycles | 990 from starts 1 and 15; 982 from starts 0 and 2, **missed**, listed (K2) | 206 from start 1 (K1) |
 | Throughput, tile 7 a cycle late | at least 900 | 981 (`offsets`); 974 on VCs 3 and 0 (`lockstep_late`, K2) | 532; 866 (K1) |
-| Throughput, random start offsets | at least 900, rare starts aside | 958, mean 964 (`offsets`, seed 12); 974 or more in 16 draws (K2); 2 of 24 sweep runs have a draw at 418 and 821, **missed**, listed (W2) | 377 to 475; one of 16 draws at 193 (K1) |
+| Throughput, random start offsets | at least 900, rare starts aside | 958, mean 964 (`offsets`, seed 12); 955 or more in 16 draws (K4; K2 gave 974 or more); 2 of 24 sweep runs have a draw at 418 and 821, **missed**, listed (W2) | 377 to 475; one of 16 draws at 193 (K1) |
 | Each other VC beside a starved VC | 95% of its rate alone | 97.9% (`starved`); 99.9% for every tile (`vc_withheld`, K2); 51.2% at depth 5 beside a VC held after its first grants, **missed**, listed (K3) | 87.6%; 47.0% (K1) |
 | Longest wait from the head with credit and room | 200 cycles | 185 in `reset_core` at the sign-off seeds; up to 276 over seeds 1 to 24, **missed**, listed (W2) | 263 |
 | Long packets under trickled credit or a slow column | tile 2 at least 40 and 20 packets in 20,000 cycles | 80 and 63 (K2) | 1 and 1 (K1) |
