@@ -404,6 +404,9 @@ module brezice_mcr_tb;
   credit_return_t return_queue [COLUMNS][$];
   longint         column_flits_by_tile [TILES];
   longint         column_flits_by_sender [TILES*VCS];
+  longint         settled_first;
+  longint         settled_end;
+  longint         settled_flits_by_tile [TILES];
   longint         escape_branches_on_starved;
   longint         last_progress_cycle;
 
@@ -973,6 +976,8 @@ module brezice_mcr_tb;
       column_flits_by_tile[tile]++;
       column_flits_by_sender[sender_index(tile, int'(vc))]++;
     end
+    if (cycle >= settled_first && cycle < settled_end)
+      settled_flits_by_tile[tile]++;
 
     if (column_flit[c] == int'(column_branch[c].length)) begin
       if (tail !== 1'b1)
@@ -1152,16 +1157,17 @@ module brezice_mcr_tb;
     end
   endfunction
 
-  // Held senders start start_delay cycles after the first cycle that every
-  // one begins with all its credits on the start VCs, each later by its own
-  // offset. A credit seen in cycle n is held from cycle n + 1, although the
-  // sender may already spend it in cycle n.
+  // Held senders start start_delay cycles after the cycle in which the last
+  // of their credits on the start VCs is on link_credit, each later by its
+  // own offset. A sender may spend a credit in the cycle of its pulse, so
+  // this runs ahead of the senders and counts the pulses of the cycle.
   function automatic void start_step();
     for (int t = 0; t < TILES; t++)
       foreach (start_vcs[i])
-        if (link_credits[sender_index(t, start_vcs[i])] != LINK_CREDITS)
+        if (link_credits[sender_index(t, start_vcs[i])] + int'(link_credit[4*t + start_vcs[i]] === 1'b1) !=
+            LINK_CREDITS)
           return;
-    start_cycle = cycle + 1 + start_delay;
+    start_cycle = cycle + start_delay;
     for (int t = 0; t < TILES; t++)
       hold_until[t] = start_cycle + start_offset[t];
     start_armed = 1'b0;
@@ -1197,10 +1203,10 @@ module brezice_mcr_tb;
     if (await_first_credit && cycle - core_reset_rise > 16)
       fail("no link credits within 16 cycles of rst_n rising");
 
-    for (int t = 0; t < TILES; t++)
-      sender_step(t);
     if (start_armed)
       start_step();
+    for (int t = 0; t < TILES; t++)
+      sender_step(t);
     for (int c = 0; c < COLUMNS; c++)
       column_step(c);
     for (int c = 0; c < COLUMNS; c++)
@@ -3673,8 +3679,8 @@ module brezice_mcr_tb;
   // the columns, and the slowest tile's lowest rates
   localparam int     LOCK_SETTLE     = 1000;
   localparam int     LOCK_WINDOW     = 1000;
-  localparam int     LOCK_WINDOWS    = 11;
-  localparam int     LOCK_SETTLED    = 8;
+  localparam int     LOCK_WINDOWS    = 8;
+  localparam int     LOCK_SETTLED    = 5;
   localparam int     LOCK_PACKETS    = 36;
   localparam int     LOCK_ROTATION   = COLUMNS * 8 * 2 * 3;
   localparam int     LOCK_STEP_LIMIT = 990;
@@ -3717,6 +3723,7 @@ module brezice_mcr_tb;
     core_reset();
     protocol_setting(1);
     link_alternate = 1'b1;
+    link_interleave = $test$plusargs("interleave");
     wait_limit_off = 1'b1;
     latest = 0;
     for (int t = 0; t < TILES; t++) begin
@@ -3736,9 +3743,17 @@ module brezice_mcr_tb;
     start_armed = 1'b1;
     while (start_armed)
       clk_wait_cycles(1);
-    $display("VCs %0d and %0d, start in cycle %0d, %0d cycles after every sender held its credits, last tile %0d cycles later",
+    $display("VCs %0d and %0d, start in cycle %0d, %0d cycles after the last credit's pulse, last tile %0d cycles later",
              vc_first, vc_second, start_cycle, delay, latest);
+    $display("senders %s", link_interleave ? "alternate their VCs flit by flit" : "finish a packet before the other VC");
     $display("FIGURE lockstep_start_cycles %0d", delay);
+
+    // The settled window is counted by the cycle of each take, from
+    // LOCK_SETTLED windows after the first
+    settled_first = start_cycle + latest + LOCK_SETTLE + LOCK_SETTLED * LOCK_WINDOW;
+    settled_end = settled_first + (LOCK_WINDOWS - LOCK_SETTLED) * LOCK_WINDOW;
+    for (int t = 0; t < TILES; t++)
+      settled_flits_by_tile[t] = 0;
 
     clk_wait_cycles(int'(start_cycle + latest + LOCK_SETTLE - cycle));
     for (int t = 0; t < TILES; t++) begin
@@ -3746,7 +3761,6 @@ module brezice_mcr_tb;
       counted[t] = 0;
       lowest[t] = LOCK_WINDOW;
       highest[t] = 0;
-      settled[t] = 0;
     end
     measure_start = cycle;
     measure_active = 1'b1;
@@ -3759,8 +3773,6 @@ module brezice_mcr_tb;
           lowest[t] = window;
         if (window > highest[t])
           highest[t] = window;
-        if (w >= LOCK_SETTLED)
-          settled[t] += window;
       end
     end
     measure_active = 1'b0;
@@ -3783,10 +3795,15 @@ module brezice_mcr_tb;
     // cycles, once the train has had time to form, with one three-flit
     // branch allowed for the branches cut at the ends of the window
     slowest_settled = 0;
-    foreach (settled[t])
+    for (int t = 0; t < TILES; t++) begin
+      settled[t] = settled_flits_by_tile[t];
       if (settled[t] < settled[slowest_settled])
         slowest_settled = t;
-    settled_permille = int'((settled[slowest_settled] + 3) * 1000 / (LOCK_WINDOW * (LOCK_WINDOWS - LOCK_SETTLED)));
+    end
+    settled_permille = int'((settled[slowest_settled] + 3) * 1000 / (settled_end - settled_first));
+    $display("settled window: cycles %0d to %0d, %0d to %0d after the start", settled_first, settled_end - 1,
+             settled_first - start_cycle, settled_end - start_cycle);
+    $display("FIGURE lockstep_settled_flits %0d", settled[slowest_settled]);
     $display("FIGURE lockstep_settled_permille %0d", settled_permille);
     $display("FIGURE lockstep_settled_tile %0d", slowest_settled);
     keep_front_packets();
@@ -3796,13 +3813,20 @@ module brezice_mcr_tb;
                      settled_permille, limit));
   endtask
 
+  // +start_cycles counts from the cycle of the last credit's pulse, and
+  // +start_delay from the cycle after it, in which the sender holds it
   function automatic int lockstep_delay();
     int delay;
+    if ($value$plusargs("start_cycles=%d", delay)) begin
+      if (delay < 0)
+        fail("start_cycles must not be negative");
+      return delay;
+    end
     if (!$value$plusargs("start_delay=%d", delay))
       delay = 1;
     if (delay < 0)
       fail("start_delay must not be negative");
-    return delay;
+    return delay + 1;
   endfunction
 
   // Tiles in step on VCs 2 and 3
@@ -4284,7 +4308,7 @@ module brezice_mcr_tb;
     link_alternate = 1'b0;
     wait_limit_off = 1'b0;
     start_armed = 1'b0;
-    start_delay = 1;
+    start_delay = 2;
     start_cycle = 0;
     return_delay_min = 0;
     return_delay_max = 0;
@@ -4294,6 +4318,8 @@ module brezice_mcr_tb;
     measure_active = 1'b0;
     measure_start = 0;
     measure_end = 0;
+    settled_first = 0;
+    settled_end = 0;
     latency_worst = 0;
     latency_samples = 0;
     dropped_packets = 0;
@@ -4314,6 +4340,7 @@ module brezice_mcr_tb;
       packet_number[t] = 0;
       link_flits[t] = 0;
       column_flits_by_tile[t] = 0;
+      settled_flits_by_tile[t] = 0;
       sender_vc[t] = -1;
       flit_gap_max[t] = 0;
       hold_until[t] = 0;
