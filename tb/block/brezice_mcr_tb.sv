@@ -238,6 +238,7 @@ module brezice_mcr_tb;
   longint measure_start;
   longint measure_end;
   bit     wait_limit_off;
+  bit     progress_check_off;
 
   // Common start of held senders
   bit     start_armed;
@@ -1212,7 +1213,7 @@ module brezice_mcr_tb;
     for (int c = 0; c < COLUMNS; c++)
       return_step(c);
 
-    if (outstanding_branches != 0 && !starve_active && cycle - last_progress_cycle > 4000)
+    if (outstanding_branches != 0 && !starve_active && !progress_check_off && cycle - last_progress_cycle > 4000)
       fail($sformatf("no progress for 4000 cycles with %0d branches outstanding", outstanding_branches));
   endfunction
 
@@ -3695,6 +3696,29 @@ module brezice_mcr_tb;
   localparam int TRICKLE_BEHIND_MAX = 70;
   localparam int SLOW_WINDOW        = 2000;
 
+  // Hot spot: cycles of each phase of the credit return delay, the delay
+  // ranges of the phases after the first, cycles of traffic, packets queued
+  // per tile, which outlast them, and the cycles without movement, with
+  // every credit home, that count as stopped
+  localparam int HOT_PHASE_CYCLES = 800;
+  localparam int HOT_PHASES       = 11;
+  localparam int HOT_DELAY_LOW  [HOT_PHASES] = '{2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12};
+  localparam int HOT_DELAY_HIGH [HOT_PHASES] = '{3, 5, 4, 6, 8, 7, 9, 11, 10, 12, 14};
+  localparam int HOT_RUN_CYCLES   = 16000;
+  localparam int HOT_PACKETS      = 1000;
+  localparam int STOP_CYCLES      = 6000;
+
+  // Stopped column: cycles to the fall of col_ready, of the count after it
+  // rises and of the drain at most, and the ranges of the drawn spacing of
+  // the kept returns and of the stop
+  localparam int STOPPED_FALL          = 600;
+  localparam int STOPPED_WINDOW        = 3000;
+  localparam int STOPPED_DRAIN         = 20000;
+  localparam int STOPPED_SPACING_FIRST = 1;
+  localparam int STOPPED_SPACING_LAST  = 30;
+  localparam int STOPPED_STOP_FIRST    = 20;
+  localparam int STOPPED_STOP_LAST     = 320;
+
   // VC withheld: cycles before and of the window, packets per loaded VC and
   // tile, and the lowest share of the rate alone
   localparam int WITHHELD_SETTLE  = 1000;
@@ -4089,15 +4113,239 @@ module brezice_mcr_tb;
                      escape_lowest, WITHHELD_RATIO));
   endtask
 
+  // Packets not yet delivered: those still queued at the senders and those
+  // sent whose branches have not all arrived
+  function automatic int packets_left();
+    int count;
+    count = branches_left.num();
+    for (int i = 0; i < TILES * VCS; i++)
+      count += send_queue[i].size() - ((sent_in_packet[i] != 0) ? 1 : 0);
+    return count;
+  endfunction
+
+  // Packets left with every column credit home and nothing moving for
+  // STOP_CYCLES cycles
+  function automatic bit traffic_stopped();
+    return packets_left() != 0 && returns_idle() && cycle - last_progress_cycle >= STOP_CYCLES;
+  endfunction
+
+  // Hot spot: every tile sends packets of 1 to 3 flits back to back to one
+  // port and VC, whose credits come back later in each phase
+  task automatic test_hot_spot();
+    int     port;
+    int     vc;
+    longint start;
+    longint phase_end;
+    longint delivered_first;
+    longint delivered;
+    longint stop_at;
+    int     phase;
+    int     left;
+    bit     cut;
+    string  line;
+
+    // Seed 1 is port 28 of column 3 on VC 0, every other seed draws both
+    port = 28;
+    vc = 0;
+    if (seed != 1) begin
+      port = random_range(STREAM_SEQUENCE, 0, PORTS - 1);
+      vc = random_range(STREAM_SEQUENCE, 0, VCS - 1);
+    end
+    protocol_setting(1);
+    wait_limit_off = 1'b1;
+    progress_check_off = 1'b1;
+    for (int t = 0; t < TILES; t++) begin
+      line = "";
+      for (int n = 0; n < HOT_PACKETS; n++) begin
+        int length;
+        length = random_range(STREAM_PACKETS, 1, 3);
+        if (n < 12)
+          line = {line, $sformatf(" %0d", length)};
+        queue_packet(t, vc, 64'h1 << port, length, KIND_GOOD, 1'b0);
+      end
+      $display("tile %0d lengths%s ...", t, line);
+    end
+    $display("hot spot: port %0d (column %0d, port %0d), VC %0d", port, port_column(port), port_in_column(port), vc);
+    $display("FIGURE hot_spot_port %0d", port);
+    $display("FIGURE hot_spot_vc %0d", vc);
+
+    delivered_first = 0;
+    for (int t = 0; t < TILES; t++)
+      delivered_first += delivered_by_sender[sender_index(t, vc)];
+    start = cycle;
+    stop_at = -1;
+    cut = 1'b0;
+    phase = 0;
+    phase_end = start + HOT_PHASE_CYCLES;
+    while (stop_at < 0 && (cycle < start + HOT_RUN_CYCLES || packets_left() != 0 || !returns_idle())) begin
+      clk_wait_cycles(1);
+
+      // Return delay of the next phase
+      if (phase < HOT_PHASES && cycle >= phase_end) begin
+        return_delay_min = HOT_DELAY_LOW[phase];
+        return_delay_max = HOT_DELAY_HIGH[phase];
+        phase++;
+        phase_end += HOT_PHASE_CYCLES;
+      end
+      if (!cut && cycle >= start + HOT_RUN_CYCLES) begin
+        keep_front_packets();
+        cut = 1'b1;
+      end
+      if (traffic_stopped())
+        stop_at = last_progress_cycle;
+    end
+
+    delivered = -delivered_first;
+    for (int t = 0; t < TILES; t++)
+      delivered += delivered_by_sender[sender_index(t, vc)];
+    left = packets_left();
+    if (stop_at >= 0)
+      $display("nothing moved from cycle %0d, %0d cycles after the start, with every credit home: %0d packets delivered, %0d left",
+               stop_at, stop_at - start, delivered, left);
+    else
+      $display("%0d packets delivered, %0d left, drained %0d cycles after the start", delivered, left, cycle - start);
+    $display("FIGURE hot_spot_delivered %0d", delivered);
+    $display("FIGURE hot_spot_left %0d", left);
+    $display("FIGURE hot_spot_stop_cycles %0d", (stop_at >= 0) ? stop_at - start : 0);
+    if (stop_at >= 0)
+      fail($sformatf("%0d packets left unsent for %0d cycles with every credit of port %0d VC %0d home", left,
+                     STOP_CYCLES, port, vc));
+    progress_check_off = 1'b0;
+  endtask
+
+  // Stopped column: two tiles send three-flit packets to port 8 and two
+  // one-flit packets to port 9, all on VC 0. Column 1 keeps the credits of
+  // port 8 until its col_ready falls, gives them back spacing cycles apart
+  // from a third of the stop on, and returns every other credit in the cycle
+  // after its flit.
+  task automatic stopped_column_run(input int long_tiles [2], input int short_tiles [2], input int spacing,
+                                    input int stop);
+    int     held;
+    int     kept;
+    longint fall;
+    longint rise;
+    longint first [TILES];
+    longint long_packets [2];
+    longint short_packets;
+    longint fewest;
+    longint waited;
+    int     left;
+    int     run_cycles;
+    credit_return_t credit;
+
+    $display("three-flit packets of tiles %0d and %0d to port 8, one-flit packets of tiles %0d and %0d to port 9",
+             long_tiles[0], long_tiles[1], short_tiles[0], short_tiles[1]);
+    $display("col_ready of column 1 low for %0d cycles, kept credits returned %0d cycles apart", stop, spacing);
+    $display("FIGURE stopped_column_stop_cycles %0d", stop);
+    $display("FIGURE stopped_column_spacing_cycles %0d", spacing);
+    protocol_setting(1);
+    wait_limit_off = 1'b1;
+    progress_check_off = 1'b1;
+    held = held_index(1, 0, 0);
+    withhold[held] = 1'b1;
+    run_cycles = STOPPED_FALL + stop + STOPPED_WINDOW;
+    foreach (long_tiles[i])
+      for (int n = 0; n < run_cycles / 3 + 16; n++)
+        queue_packet(long_tiles[i], 0, 64'h1 << 8, 3, KIND_GOOD, 1'b0);
+    foreach (short_tiles[i])
+      for (int n = 0; n < run_cycles + 16; n++)
+        queue_packet(short_tiles[i], 0, 64'h1 << 9, 1, KIND_GOOD, 1'b0);
+
+    // col_ready falls, and the kept returns are timed from then on
+    clk_wait_cycles(STOPPED_FALL);
+    fall = cycle;
+    ready_permille[1] = 0;
+    kept = 0;
+    for (int i = 0; i < return_queue[1].size(); i++) begin
+      credit = return_queue[1][i];
+      if (credit.port == 3'd0 && credit.vc == 2'd0) begin
+        credit.release_cycle = fall + stop / 3 + kept * spacing;
+        return_queue[1][i] = credit;
+        kept++;
+      end
+    end
+    withhold[held] = 1'b0;
+    $display("%0d credits of port 8 VC 0 kept at cycle %0d, the first returned %0d cycles later", kept, fall, stop / 3);
+    $display("FIGURE stopped_column_kept %0d", kept);
+
+    clk_wait_cycles(stop);
+    rise = cycle;
+    ready_permille[1] = 1000;
+    for (int t = 0; t < TILES; t++)
+      first[t] = delivered_by_sender[sender_index(t, 0)];
+    clk_wait_cycles(STOPPED_WINDOW);
+    foreach (long_tiles[i])
+      long_packets[i] = delivered_by_sender[sender_index(long_tiles[i], 0)] - first[long_tiles[i]];
+    short_packets = 0;
+    foreach (short_tiles[i])
+      short_packets += delivered_by_sender[sender_index(short_tiles[i], 0)] - first[short_tiles[i]];
+    fewest = (long_packets[0] < long_packets[1]) ? long_packets[0] : long_packets[1];
+    $display("in %0d cycles after col_ready rose: tile %0d %0d and tile %0d %0d three-flit packets, tiles %0d and %0d %0d one-flit packets",
+             STOPPED_WINDOW, long_tiles[0], long_packets[0], long_tiles[1], long_packets[1], short_tiles[0],
+             short_tiles[1], short_packets);
+    $display("FIGURE stopped_column_long_packets %0d", long_packets[0] + long_packets[1]);
+    $display("FIGURE stopped_column_long_fewest %0d", fewest);
+    $display("FIGURE stopped_column_short_packets %0d", short_packets);
+
+    // Drain until everything has left or nothing has moved for STOP_CYCLES
+    keep_front_packets();
+    waited = 0;
+    while ((packets_left() != 0 || !returns_idle()) && !traffic_stopped() && waited < STOPPED_DRAIN) begin
+      clk_wait_cycles(1);
+      waited++;
+    end
+    left = packets_left();
+    $display("%0d packets left at the end of the drain", left);
+    $display("FIGURE stopped_column_left %0d", left);
+    if (fewest == 0)
+      fail($sformatf("tiles %0d and %0d sent %0d and %0d packets to port 8 in %0d cycles after col_ready rose",
+                     long_tiles[0], long_tiles[1], long_packets[0], long_packets[1], STOPPED_WINDOW));
+    if (left != 0)
+      fail($sformatf("%0d packets left at the end of the drain", left));
+    progress_check_off = 1'b0;
+  endtask
+
+  // Tiles 2 and 5 with three-flit packets, 6 and 7 with one-flit packets,
+  // kept returns one a cycle from 100 cycles into a stop of 300
+  task automatic test_stopped_column();
+    int long_tiles [2] = '{2, 5};
+    int short_tiles [2] = '{6, 7};
+    stopped_column_run(long_tiles, short_tiles, 1, 300);
+  endtask
+
+  // Four different tiles, the spacing of the kept returns and the length of
+  // the stop drawn from the seed
+  task automatic test_stopped_column_draw();
+    int tiles [$];
+    int long_tiles [2];
+    int short_tiles [2];
+    int pick;
+    int spacing;
+    int stop;
+    for (int t = 0; t < TILES; t++)
+      tiles.push_back(t);
+    for (int i = 0; i < 4; i++) begin
+      pick = random_range(STREAM_SEQUENCE, 0, tiles.size() - 1);
+      if (i < 2)
+        long_tiles[i] = tiles[pick];
+      else
+        short_tiles[i - 2] = tiles[pick];
+      tiles.delete(pick);
+    end
+    spacing = random_range(STREAM_SEQUENCE, STOPPED_SPACING_FIRST, STOPPED_SPACING_LAST);
+    stop = random_range(STREAM_SEQUENCE, STOPPED_STOP_FIRST, STOPPED_STOP_LAST);
+    stopped_column_run(long_tiles, short_tiles, spacing, stop);
+  endtask
+
   // ==========================================================================
   // Run control
   // ==========================================================================
 
-  localparam string TEST_NAMES [20] = '{"virus", "latency", "contention", "backpressure", "starved", "mixed",
+  localparam string TEST_NAMES [23] = '{"virus", "latency", "contention", "backpressure", "starved", "mixed",
                                         "ring", "reset_core", "reset_ring", "reset_both", "protocol",
                                         "start_state", "offsets", "lockstep", "lockstep_late",
                                         "lockstep_offsets", "trickle_long", "slow_column", "slow_column_sparse",
-                                        "vc_withheld"};
+                                        "vc_withheld", "hot_spot", "stopped_column", "stopped_column_draw"};
 
   int test_number = -1;
   bit test_go = 1'b0;
@@ -4266,6 +4514,30 @@ module brezice_mcr_tb;
     end
   end
 
+  initial begin
+    wait (test_go);
+    if (test_number == 20) begin
+      test_hot_spot();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_number == 21) begin
+      test_stopped_column();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_number == 22) begin
+      test_stopped_column_draw();
+      test_finished = 1'b1;
+    end
+  end
+
 
   initial begin
     failed = 1'b0;
@@ -4307,6 +4579,7 @@ module brezice_mcr_tb;
     link_in_order = 1'b0;
     link_alternate = 1'b0;
     wait_limit_off = 1'b0;
+    progress_check_off = 1'b0;
     start_armed = 1'b0;
     start_delay = 2;
     start_cycle = 0;
