@@ -42,6 +42,15 @@ module mcr_tile_tb;
   localparam int  WITHHELD_PACKETS     = 16;
   localparam int  WITHHELD_RATIO       = 950;
 
+  // Whole-packet sender beside a held VC 0: cycles before and of the
+  // window, packets per VC, which outlast it, and the range of the cycle
+  // after which VC 0 is no longer granted
+  localparam int  WHOLE_SETTLE         = 1500;
+  localparam int  WHOLE_WINDOW         = 3000;
+  localparam int  WHOLE_PACKETS        = 28;
+  localparam int  GRANT_STOP_FIRST     = 1000;
+  localparam int  GRANT_STOP_LAST      = 1400;
+
   string  test_name;
   int     seed;
   real    period_ns;
@@ -226,6 +235,7 @@ module mcr_tile_tb;
   bit          hold_minimal_grants = 0;
   logic [3:0]  grant_hold_mask = 4'h0;
   bit          send_interleave = 1;
+  bit          send_whole = 0;
   int          send_idle_percent = 0;
   bit          link_hold = 0;
   bit          check_latency_table = 0;
@@ -234,9 +244,13 @@ module mcr_tile_tb;
   // Grants a VC still gets before its grants are held, -1 for no limit
   int          grants_left [VCS] = '{default: -1};
 
+  // Cycle from which a VC is no longer granted, -1 for never
+  int          grant_stop [VCS] = '{default: -1};
+
   // Sender
   bench_packet send_queue [VCS][$];
   bench_packet send_order [$];
+  bench_packet send_open;
   int          credits [VCS];
   int          send_pointer = 0;
   int          packet_count = 0;
@@ -288,6 +302,7 @@ module mcr_tile_tb;
       expected_tag[v] = 1'b1;
     end
     send_order.delete();
+    send_open = null;
     granted.delete();
     open_packets.delete();
     current = null;
@@ -588,6 +603,8 @@ module mcr_tile_tb;
         continue;
       if (grants_left[v] == 0)
         continue;
+      if (grant_stop[v] >= 0 && cycle >= grant_stop[v])
+        continue;
       if (grant_mode == GRANT_BLOCK) begin
         if (cycle >= ungranted[v][0].request_cycle + BLOCK_GRANT_DELAY)
           candidates.push_back(v);
@@ -670,7 +687,22 @@ module mcr_tile_tb;
     if (chance < send_idle_percent)
       return;
     packet = null;
-    if (send_interleave) begin
+    if (send_whole) begin
+      // A packet is finished before the sender turns to another VC
+      if (send_open == null)
+        for (int i = 0; i < VCS; i++) begin
+          int v;
+          v = (send_pointer + i) % VCS;
+          if (send_queue[v].size() != 0 && can_send(send_queue[v][0])) begin
+            send_open = send_queue[v][0];
+            send_pointer = (v + 1) % VCS;
+            break;
+          end
+        end
+      if (send_open == null || !can_send(send_open))
+        return;
+      packet = send_open;
+    end else if (send_interleave) begin
       for (int i = 0; i < VCS; i++) begin
         int v;
         v = (send_pointer + i) % VCS;
@@ -705,6 +737,8 @@ module mcr_tile_tb;
       packet.stored[index] = (registers.inject_control != 0) ? registers.take_injection() : STORED_CLEAN;
     packet.sent++;
     if (packet.sent == packet.length) begin
+      if (send_open == packet)
+        send_open = null;
       void'(send_queue[packet.vc].pop_front());
       foreach (send_order[i])
         if (send_order[i] == packet) begin
@@ -2053,6 +2087,95 @@ module mcr_tile_tb;
                      lowest, WITHHELD_RATIO));
   endtask
 
+  // VC 1's flits over the window with three-flit broadcasts back to back
+  // on VC 1 and, unless stop is negative, on VC 0, from a sender that
+  // finishes each packet. VC 0 is granted until stop cycles after the
+  // packets are queued, never for a stop of 0. Block timing otherwise.
+  task automatic whole_packet_window(input int stop, output int flits);
+    bench_packet packet;
+    flit_t       header;
+    grant_mode = GRANT_BLOCK;
+    send_interleave = 0;
+    send_whole = 1;
+    if (stop == 0)
+      grant_hold_mask = 4'h1;
+    else if (stop > 0)
+      grant_stop[0] = cycle + stop;
+    for (int i = 0; i < WHOLE_PACKETS; i++)
+      for (int v = 0; v < 2; v++)
+        if (v == 1 || stop >= 0) begin
+          packet = make_packet(v, {64{1'b1}}, 3, PACKET_GOOD);
+          header = packet.flit[0];
+          packet.flit[1] = ~header;
+          packet.flit[2] = header;
+          queue_packet(packet);
+        end
+    foreach (vc_flits[v])
+      vc_flits[v] = 0;
+    vc_counting = 1;
+    cycles(WHOLE_SETTLE);
+    if (stop >= 0)
+      $display("VC 0 sent %0d flits in the %0d cycles before the window", vc_flits[0], WHOLE_SETTLE);
+    foreach (vc_flits[v])
+      vc_flits[v] = 0;
+    cycles(WHOLE_WINDOW);
+    vc_counting = 0;
+    flits = vc_flits[1];
+
+    // VC 0 must still be waiting for a grant
+    if (stop >= 0 && ungranted[0].size() == 0)
+      fail("VC 0 was not held in the window");
+    cut_queues();
+    grant_hold_mask = 4'h0;
+    grant_stop[0] = -1;
+    wait_idle(8000);
+    send_whole = 0;
+  endtask
+
+  // VC 1 beside a VC 0 that is never granted, against VC 1 alone
+  task automatic run_vc_never_granted();
+    int alone;
+    int beside;
+    int ratio;
+    whole_packet_window(-1, alone);
+    if (alone == 0)
+      fail("VC 1 sent nothing alone");
+    whole_packet_window(0, beside);
+    ratio = beside * 1000 / alone;
+    $display("VC 1: %0d flits alone, %0d beside a VC 0 never granted, in %0d cycles, %0d per mille", alone, beside,
+             WHOLE_WINDOW, ratio);
+    $display("FIGURE vc1_alone_flits %0d", alone);
+    $display("FIGURE vc1_beside_never_granted_flits %0d", beside);
+    $display("FIGURE vc1_beside_never_granted_permille %0d", ratio);
+    if (ratio < WITHHELD_RATIO)
+      fail($sformatf("VC 1 kept %0d per mille of its rate alone beside a VC 0 never granted, the limit is %0d",
+                     ratio, WITHHELD_RATIO));
+  endtask
+
+  // VC 1 beside a VC 0 whose grants stop after a drawn number of cycles
+  task automatic run_vc_grants_stop();
+    int alone;
+    int beside;
+    int ratio;
+    int stop;
+    stop = random_range(STREAM_SEQUENCE, GRANT_STOP_FIRST, GRANT_STOP_LAST);
+    $display("VC 0 granted for %0d cycles after the packets are queued", stop);
+    $display("FIGURE vc0_grant_stop_cycles %0d", stop);
+    whole_packet_window(-1, alone);
+    if (alone == 0)
+      fail("VC 1 sent nothing alone");
+    whole_packet_window(stop, beside);
+    ratio = beside * 1000 / alone;
+    $display("VC 1: %0d flits alone, %0d beside a VC 0 whose grants stopped, in %0d cycles, %0d per mille", alone,
+             beside, WHOLE_WINDOW, ratio);
+    $display("FIGURE vc1_alone_flits %0d", alone);
+    $display("FIGURE vc1_beside_stopped_vc0_flits %0d", beside);
+    $display("FIGURE vc1_beside_stopped_vc0_permille %0d", ratio);
+    if (ratio < WITHHELD_RATIO)
+      fail($sformatf("VC 1 kept %0d per mille of its rate alone beside a VC 0 whose grants stopped, the limit is %0d",
+                     ratio, WITHHELD_RATIO));
+  endtask
+
   // Core reset alone in mid-traffic
   task automatic run_reset_core();
     int         status;
@@ -2189,6 +2312,8 @@ module mcr_tile_tb;
       "reset_both": run_reset_both();
       "vc_withheld": run_vc_withheld();
       "vc_withheld_after_grant": run_vc_withheld_after_grant();
+      "vc_never_granted": run_vc_never_granted();
+      "vc_grants_stop": run_vc_grants_stop();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle(2000);
