@@ -59,14 +59,17 @@ bench-sweep:
 	python3 scripts/bench_sweep.py --bench build/signoff/brezice_mcr.bench/bench/obj/bench \
 	    --jobs $(SIGNOFF_JOBS) --out build/bench_sweep
 
-# Directed cases of four arbitration and branch queue faults
+# Directed cases of the arbitration and branch queue faults
 # (scripts/bench_faults.py): the lock-out under the virus traffic with the
-# reset route tables, a three-flit packet under trickled credit and under a
-# slow column, and a VC beside one whose credit is withheld. They run on the
-# benches that bench-block and bench-tile build, which are rebuilt when a
-# source is newer, and on a tile bench of its own at BRANCH_DEPTH
-# $(FAULT_DEPTH), built from a copy of the tile's top with that default
-# because the sign-off bench may not override the parameter. Not part of CI.
+# reset route tables, from every common start up to 23 cycles after the
+# credits with both kinds of sender, a three-flit packet under trickled
+# credit and under a slow column, a hot spot whose credit returns slow down,
+# a column stopped while a deferred port's credit comes back, and a VC beside
+# one whose credit or grants are withheld. They run on the benches that
+# bench-block and bench-tile build, which are rebuilt when a source is newer,
+# and on a tile bench of its own at BRANCH_DEPTH $(FAULT_DEPTH), built from a
+# copy of the tile's top with that default because the sign-off bench may not
+# override the parameter. Not part of CI.
 FAULT_DEPTH         ?= 5
 FAULT_BUILD          = build/bench_depth$(FAULT_DEPTH)
 FAULT_JOBS          ?= 4

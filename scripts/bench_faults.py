@@ -18,10 +18,11 @@ VERDICT = re.compile(r"^BENCH (PASS|FAIL)(.*)$")
 # Cases: name, bench, plusargs, and each figure with its bound. A figure
 # without a bound is only reported, but must still be printed.
 # ----------------------------------------------------------------------------
-LOCK_STEP = {"lockstep_settled_permille": ("min", 990), "lockstep_permille": None, "lockstep_window_permille": None,
-             "lockstep_slowest_tile": None, "lockstep_settled_tile": None}
-LOCK_LATE = {"lockstep_settled_permille": ("min", 900), "lockstep_permille": None, "lockstep_window_permille": None,
-             "lockstep_slowest_tile": None, "lockstep_settled_tile": None}
+LOCK_STEP = {"lockstep_settled_permille": ("min", 990), "lockstep_settled_flits": ("min", 2967),
+             "lockstep_permille": None, "lockstep_window_permille": None, "lockstep_slowest_tile": None,
+             "lockstep_settled_tile": None}
+LOCK_LATE = {"lockstep_settled_permille": ("min", 900), "lockstep_settled_flits": None, "lockstep_permille": None,
+             "lockstep_window_permille": None, "lockstep_slowest_tile": None, "lockstep_settled_tile": None}
 TRICKLE = {"trickle_long_packets": ("min", 40), "trickle_long_behind": ("max", 70), "trickle_short_packets": None}
 TILE_PAIRS = {
     "vc_withheld_ratio_permille": ("min", 950),
@@ -36,6 +37,29 @@ TILE_AFTER_GRANT = {
     "vc3_beside_vc2_held_after_grant_permille": ("min", 950),
     "vc2_beside_vc0_held_after_grant_permille": ("min", 950),
 }
+
+HOT_SPOT = {"hot_spot_left": ("max", 0), "hot_spot_delivered": None, "hot_spot_stop_cycles": None,
+            "hot_spot_port": None, "hot_spot_vc": None}
+STOPPED_COLUMN = {"stopped_column_long_fewest": ("min", 1), "stopped_column_left": ("max", 0),
+                  "stopped_column_long_packets": None, "stopped_column_short_packets": None,
+                  "stopped_column_kept": None, "stopped_column_stop_cycles": None,
+                  "stopped_column_spacing_cycles": None}
+NEVER_GRANTED = {"vc1_beside_never_granted_permille": ("min", 950), "vc1_beside_never_granted_flits": None,
+                 "vc1_alone_flits": None}
+GRANTS_STOP = {"vc1_beside_stopped_vc0_permille": ("min", 950), "vc1_beside_stopped_vc0_flits": None,
+               "vc1_alone_flits": None, "vc0_grant_stop_cycles": None}
+
+# Seeds of the hot spot draws and of the stopped column draws. Seeds 99,
+# 263 and 295 are the three of seeds 1 to 400 that stopped on the RTL of
+# commit 2b15dbf.
+HOT_SPOT_SEEDS = list(range(1, 10)) + [99, 263, 295]
+STOPPED_DRAW_SEEDS = list(range(1, 9))
+
+# Common starts 0 to 23 cycles after the last credit's pulse, with senders
+# that finish a packet and with senders that alternate their VCs flit by
+# flit
+COMMON_STARTS = 24
+SENDER_KINDS = [("packets", ""), ("flits", " +interleave")]
 
 CASES = [
     ("lockstep", "block", "+test=lockstep +seed=1", LOCK_STEP),
@@ -57,12 +81,34 @@ CASES = [
     ("tile_vc_withheld_depth", "depth", "+test=vc_withheld +seed=1", TILE_PAIRS),
     ("tile_vc_withheld_after_grant", "tile", "+test=vc_withheld_after_grant +seed=1", TILE_AFTER_GRANT),
     ("tile_vc_withheld_after_grant_depth", "depth", "+test=vc_withheld_after_grant +seed=1", TILE_AFTER_GRANT),
+    ("stopped_column", "block", "+test=stopped_column +seed=1", STOPPED_COLUMN),
+    ("tile_vc_never_granted", "tile", "+test=vc_never_granted +seed=1", NEVER_GRANTED),
+    ("tile_vc_never_granted_depth", "depth", "+test=vc_never_granted +seed=1", NEVER_GRANTED),
+    ("tile_vc_grants_stop", "tile", "+test=vc_grants_stop +seed=1", GRANTS_STOP),
+    ("tile_vc_grants_stop_depth", "depth", "+test=vc_grants_stop +seed=1", GRANTS_STOP),
 ]
 
 
 def offsets_cases(first, last):
     return [(f"lockstep_offsets_{seed}", "block", f"+test=lockstep_offsets +seed={seed}", LOCK_LATE)
             for seed in range(first, last + 1)]
+
+
+def common_start_cases():
+    return [(f"lockstep_common_{kind}_{start}", "block", f"+test=lockstep +seed=1 +start_cycles={start}{flag}",
+             LOCK_STEP)
+            for kind, flag in SENDER_KINDS for start in range(COMMON_STARTS)]
+
+
+def draw_cases():
+    hot = [(f"hot_spot_{seed}", "block", f"+test=hot_spot +seed={seed}", HOT_SPOT) for seed in HOT_SPOT_SEEDS]
+    stopped = [(f"stopped_column_draw_{seed}", "block", f"+test=stopped_column_draw +seed={seed}", STOPPED_COLUMN)
+               for seed in STOPPED_DRAW_SEEDS]
+    return hot + stopped
+
+
+def failing(results, prefix):
+    return [name[len(prefix):] for name, _, _, _, _, faults, _ in results if name.startswith(prefix) and faults]
 
 
 def run_case(case, benches, log_dir, timeout):
@@ -125,7 +171,7 @@ def main():
             print(f"bench_faults: no {bench} bench at {path}", file=sys.stderr)
             return 1
     os.makedirs(options.out, exist_ok=True)
-    cases = CASES + offsets_cases(options.first, options.last)
+    cases = CASES + draw_cases() + common_start_cases() + offsets_cases(options.first, options.last)
     with ThreadPoolExecutor(max_workers=options.jobs) as pool:
         results = list(pool.map(lambda case: run_case(case, benches, options.out, options.timeout), cases))
 
@@ -148,6 +194,18 @@ def main():
     lines.append("")
     lines.append(f"random start offsets: {offsets_failed} of {options.last - options.first + 1} draws fail "
                  f"(seeds {options.first} to {options.last})")
+    for label, prefix, total in [("hot spot draws, seeds", "hot_spot_", len(HOT_SPOT_SEEDS)),
+                                 ("stopped column draws, seeds", "stopped_column_draw_", len(STOPPED_DRAW_SEEDS)),
+                                 ("common starts, packet senders, starts", "lockstep_common_packets_", COMMON_STARTS),
+                                 ("common starts, alternating senders, starts", "lockstep_common_flits_",
+                                  COMMON_STARTS)]:
+        missed = failing(results, prefix)
+        lines.append(f"{label}: {len(missed)} of {total} fail" + (f" ({', '.join(missed)})" if missed else ""))
+    for kind, _ in SENDER_KINDS:
+        prefix = f"lockstep_common_{kind}_"
+        flits = [f"{name[len(prefix):]}:{figures.get('lockstep_settled_flits', '-')}"
+                 for name, _, _, _, figures, _, _ in results if name.startswith(prefix)]
+        lines.append(f"common starts, {kind}, slowest tile's flits by start: {' '.join(flits)}")
     lines.append(f"FAULTS {'PASS' if failed == 0 else 'FAIL'}: {failed} of {len(results)} runs fail")
     report = "\n".join(lines) + "\n"
     with open(os.path.join(options.out, "faults.rpt"), "w") as handle:
