@@ -1426,13 +1426,18 @@ columns, as at the start of ``starved``.
 2.11 Fault cases
 ----------------
 
-``make bench-faults`` runs directed cases of four faults of the arbitration
-and the branch queue on the benches that sign-off builds, and on a tile
-bench built at ``BRANCH_DEPTH`` 5 from a copy of the tile's top with that
-default. It is not part of CI, because the sign-off configuration holds
-twelve runs a level. The cases and their pass figures are given in the
-table below. The wait limit is printed in these runs but not judged, since
-the runs are built to starve a packet.
+``make bench-faults`` runs directed cases of the arbitration and the branch
+queue on the benches that sign-off builds, and on a tile bench built at
+``BRANCH_DEPTH`` 5 from a copy of the tile's top with that default. It is not
+part of CI, because the sign-off configuration holds twelve runs a level.
+Unless a case says otherwise, the block leaves a core reset with its
+neighbours reset alongside, the route tables keep their reset values,
+``col_ready`` is high on every column, every column receiver returns the
+credit of each flit in the cycle after it takes the flit, and each link
+sender sends a flit in the cycle in which it sees the credit's pulse on
+``link_credit``. The cases and their pass figures are given in the table
+below. The wait limit is printed in these runs but not judged, since the
+runs are built to starve a packet.
 
 ==========================  ===================================================
 Run                         Traffic and pass figure
@@ -1440,11 +1445,22 @@ Run                         Traffic and pass figure
 ``lockstep``                Three-flit broadcasts back to back on VCs 2 and 3
                             with the reset route tables, every sender starting
                             in one cycle, 1, 15, 0 or 2 cycles after it holds
-                            its credits. The slowest tile's mean over the last
-                            3,000 cycles of 12,000, with one branch allowed at
-                            the window's ends, is at least 990.
+                            its credits (``+start_delay``, counted from the
+                            cycle after the last credit's pulse). The sender
+                            finishes a packet before it turns to the other
+                            VC. The slowest tile sends at least 2,967 flits
+                            from 6,000 to 9,000 cycles after the start, which
+                            is 990 per 1,000 cycles with one branch allowed at
+                            the window's ends.
+Common starts               ``lockstep_common``: the same from every start 0
+                            to 23 cycles after the cycle of the last credit's
+                            pulse (``+start_cycles``), once with senders that
+                            finish a packet and once with senders that
+                            alternate their VCs flit by flit
+                            (``+interleave``), 48 runs.
 ``lockstep_late``           The same on VCs 3 and 0 with tile 7 a cycle late,
-                            at least 900.
+                            at least 900, with the window counted from the
+                            last tile's start.
 ``lockstep_offsets``        The same with start offsets of 0 to 383 cycles and
                             a pair of VCs drawn from the seed (seeds 1 to 16),
                             at least 900 in every draw.
@@ -1460,6 +1476,31 @@ Run                         Traffic and pass figure
                             each 2,000 cycles. ``slow_column_sparse``: column
                             5, one cycle in 50, three one-flit tiles, at least
                             8 packets.
+``stopped_column``          Tiles 2 and 5 send three-flit packets to port 8
+                            and tiles 6 and 7 one-flit packets to port 9, all
+                            on VC 0 and back to back. Column 1 keeps the
+                            credits of port 8, and its ``col_ready`` falls 600
+                            cycles after the start. The six kept credits are
+                            returned one a cycle from 100 cycles later, and
+                            ``col_ready`` rises 300 cycles after it fell.
+                            Tiles 2 and 5 each deliver a packet in the 3,000
+                            cycles after the rise, and no packet is left after
+                            the drain. ``stopped_column_draw`` draws both
+                            pairs of tiles, returns 1 to 30 cycles apart from
+                            a third of the stop, and a stop of 20 to 320
+                            cycles (seeds 1 to 8).
+``hot_spot``                Every tile sends packets of 1 to 3 flits, with
+                            drawn lengths, back to back to one port on one
+                            VC, port 28 on VC 0 for seed 1 and drawn for the
+                            others (seeds 1 to 9, 99, 263 and 295). The
+                            receiver returns each credit 1 cycle after its
+                            flit for 800 cycles, then for 800 cycles each
+                            after a delay of 2 to 3, 3 to 5, 4, 5 to 6, 6 to
+                            8, 7, 8 to 9, 9 to 11, 10 and 11 to 12 cycles,
+                            and after 12 to 14 cycles from then on. The queues
+                            are cut to the packets begun at 16,000 cycles. No
+                            packet may stay unsent while nothing moves for
+                            6,000 cycles with every credit home.
 ``vc_withheld``, block      Broadcasts on VCs 0 and 1 with VC 0's credits never
                             returned, and the escape case beside it. VC 1
                             keeps at least 950 per mille of its rate alone.
@@ -1472,7 +1513,23 @@ After grant, tile           ``vc_withheld_after_grant``: the same with the
                             three, and no grant after that, in the middle of
                             its broadcast (1 by 0, 3 by 2, 2 by 0), at depths
                             8 and 5, at least 950 per mille.
+Whole packets, tile         ``vc_never_granted`` and ``vc_grants_stop``:
+                            three-flit broadcasts back to back on VCs 0 and 1
+                            from a sender that finishes a packet before it
+                            turns to the other VC, with VC 1 granted 3 cycles
+                            after each request. VC 0 is never granted, or is
+                            granted so for 1,000 to 1,400 cycles after the
+                            packets are queued (drawn from the seed) and never
+                            after. At depths 8 and 5, VC 1's flits from 1,500
+                            to 4,500 cycles after the packets are queued keep
+                            950 per mille of its flits alone in the same
+                            window.
 ==========================  ===================================================
+
+The tile's ``vc_withheld`` cases do not cover the whole-packet cases. Their
+sender interleaves the flits of its VCs, the held VC has four packets, and
+``vc_withheld_after_grant`` stops the grants after a count of branches, not
+at a cycle.
 
 Every case failed on commit ee9d045 (run K1): the slowest tile gave 206 per
 mille once settled from a start 1 cycle after the credits, tile 7 late gave
@@ -1483,6 +1540,58 @@ RTL of commits d4565f5 and 999bfd9 are in section 2.7 and in the record of the a
 On that RTL ``vc_withheld_after_grant`` gives 1000 on every pair at depth 8,
 and at depth 5 VC 1 beside VC 0 keeps 512 per mille, a listed miss (the held
 VC keeps two of the three shared entries, tile microarchitecture, section 5).
+
+Run K5 is ``make bench-faults`` on commit 4c2def1, whose RTL is that of
+commit 2b15dbf, from an empty build folder with 4 jobs. It took 17 min 48 s,
+of which the 103 runs took 73 s and the rest built the three benches, with
+the sign-off bench runs of both levels. 62 runs pass and 41 fail. The earlier
+cases give the figures of run K4 in the new window: ``lockstep`` settles at
+2,968 flits from starts 1 and 15 and at 2,944 from starts 0 and 2, tile 7
+late gives 2,920 flits (974 per mille), the sixteen draws give 955 per mille
+or more, and at depth 5 VC 1 keeps 512 per mille beside VC 0 held after its
+grants. The figures of the new cases are given in the table below.
+
+===========================  ==============================================  ==============
+Run                          Figures of run K5                               Result
+===========================  ==============================================  ==============
+``stopped_column``           6 credits kept. Tiles 2 and 5 deliver no        Fail
+                             packet in the 3,000 cycles after the rise,
+                             tiles 6 and 7 deliver 1,204, and 4 packets
+                             are left after the drain.
+``stopped_column_draw``      Seed 5 (tiles 3 and 2, a stop of 194 cycles,    1 of 8 fail
+                             returns 17 cycles apart) delivers none and
+                             leaves 4. Seeds 1 to 4 and 6 to 8 deliver 253
+                             to 297 packets of each tile and leave none.
+``hot_spot``, seeds 1 to 9   3,361 to 3,470 packets delivered, none left.    Pass
+``hot_spot``, seed 99        Port 62 on VC 0. Nothing moves from 10,943      Fail
+                             cycles after the start, with 2,546 packets
+                             delivered and 22 left.
+``hot_spot``, seed 263       Port 13 on VC 2. Stops at 15,530 cycles, with   Fail
+                             3,309 delivered and 23 left.
+``hot_spot``, seed 295       Port 48 on VC 0. Stops at 8,648 cycles, with    Fail
+                             2,139 delivered and 5,861 left.
+Common starts, senders that  2,968 flits from starts 0, 2, 4, 8, 11 to 16,   12 of 24 fail
+finish a packet              18 and 20, 2,944 from 1, 3, 5, 7, 9, 17, 19,
+                             21 and 23, and 2,920 from 6, 10 and 22.
+Common starts, senders that  2,968 flits from starts 0, 5, 10, 16 and 21,    19 of 24 fail
+alternate flit by flit       2,920 from 8 and 13, and 2,944 from the
+                             others.
+``vc_never_granted``         VC 1 sends 2,895 flits beside VC 0 and 2,895    Pass at 8,
+                             alone at depth 8 (1000 per mille), and 1,485    fail at 5
+                             against 2,895 at depth 5 (512).
+``vc_grants_stop``           VC 0 granted for 1,291 cycles. VC 1 sends       Pass at 8,
+                             2,895 against 2,895 at depth 8, and 1,484       fail at 5
+                             against 2,895 at depth 5 (512).
+===========================  ==============================================  ==============
+
+The hot spot's seeds come from a sweep of seeds 1 to 400 on the block bench
+of run K5, in which only seeds 99, 263 and 295 stop, so they were added to
+seeds 1 to 9. In each, every credit of the port and VC is home and no flit
+moves while packets wait. The count of packets left is taken when the stop
+is found, after the queues were cut at 16,000 cycles if that came first.
+Over seeds 1 to 40 of ``stopped_column_draw`` on the same bench, 15 draws
+stop. At depth 8 the whole-packet cases pass, and at depth 5 they give the
+512 per mille of ``vc_withheld_after_grant``.
 
 3 Project checks
 ================
