@@ -164,22 +164,25 @@ per VC, so that each escape VC always has an entry of its own.
 A VC that is granted three cycles after each request runs at its full rate
 with two entries and two ungranted requests. Its branch starts five cycles
 after the split, and a split in the next cycle can take the entry again, so
-an entry serves one branch every six cycles. Two VCs that are both granted
-fill the output with one ungranted request each. A VC whose branches are not
-granted keeps every entry it has taken, because a grant may still come and
-the branch must then start from its entry.
+an entry serves one branch every six cycles. A VC whose branches are not
+granted keeps every entry it has taken. A VC may therefore have a second
+ungranted request only once it has been granted since it loaded its packet,
+or while no other VC has work, and never a third.
 
 The allocation rule is given in the table below. ``held[v]`` is the number of
 entries held by VC v, ``u[v]`` its number of ungranted requests and S the
 shared count, ``held[0] + held[1]`` plus, for each escape VC with at least
-one entry, ``held[v] - 1``. The counts include the split of the current cycle
-and leave out the request granted and the entry freed in the current cycle.
+one entry, ``held[v] - 1``. The grant mark ``g[v]`` is set by a grant of VC v
+and cleared when the VC loads a pending bitmap. VC v is alone when no other
+VC has a pending bitmap, a waiting header or an entry. The counts include the
+split of the current cycle and leave out the request granted and the entry
+freed in the current cycle.
 
 ==========  ====================================  ====================================
 VC          A request may be raised when          An entry may be allocated when
 ==========  ====================================  ====================================
 0, 1        ``u[v]`` = 0, or ``u[v]`` = 1 with    S < ``BRANCH_DEPTH`` - 2
-            ``second[v]``
+            ``g[v]`` set or VC v alone
 2, 3        As for VCs 0 and 1                    ``held[v]`` = 0, or
                                                   S < ``BRANCH_DEPTH`` - 2
 ==========  ====================================  ====================================
@@ -188,41 +191,13 @@ A split needs both. The entry freed in the current cycle is left out of S
 only while no escape VC holds exactly one entry, because it may be that VC's
 own entry.
 
-The condition ``second[v]`` for a second ungranted request is given in the
-table below. The grant mark ``g[v]`` is set by a grant of VC v and cleared
-when the VC loads a pending bitmap. VC v is served while fewer than 31 cycles
-have passed since its last grant. VC v is alone when no other VC has a
-pending bitmap, a waiting header or an entry, and at ``BRANCH_DEPTH`` = 5
-also no header in the link register, counted there before its check.
-
-================  ======  =================================================
-``BRANCH_DEPTH``  VC      ``second[v]``
-================  ======  =================================================
-6 to 8            0 to 3  ``g[v]`` set, or VC v alone
-5                 0, 1    VC v alone, or VC v served and VC 1 - v not
-5                 2, 3    VC v alone, or VC v served
-================  ======  =================================================
-
-A VC that is never granted thus holds one entry, unless it was alone at its
-second request. From ``BRANCH_DEPTH`` = 6 on, a VC that loses its credit with
-two ungranted requests keeps two entries and leaves the other VCs at least two
-shared entries. At 5 the three shared entries hold two for one minimal VC
-only, so two served minimal VCs keep one request each, and one that starves
-keeps one entry. The other becomes the only served minimal VC 31 cycles after
-the starved VC's last grant and raises its second request again. A starved
-escape VC keeps its own entry and at most one shared entry.
-
-One case remains at ``BRANCH_DEPTH`` = 5. A minimal VC that starves after it
-was alone at its second request, or the only served minimal VC, keeps two
-entries, and a minimal VC that starts after that has one shared entry and half
-its rate alone (1,485 against 2,895 flits in 3,000 cycles of three-flit
-broadcasts). The second request before the first grant is what sends a lone
-packet to k ports in 3k cycles (Brezice-MCR interface specification, section
-6.3). An entry cannot be given back either, because the grant of its branch
-may follow the older branch's grant in the next cycle, and the branch must
-then start in the cycle after that branch's tail is loaded, 1 to 3 cycles
-after the older grant is in the grant register. A branch split again from that
-cycle is written 4 cycles later.
+A VC that is never granted thus holds one entry while the other VCs are busy,
+which leaves the other VCs at least two shared entries at every
+``BRANCH_DEPTH``. A VC that loses its credit with two ungranted requests
+keeps two entries. This happens when it was granted after it loaded the
+packet whose branch gets no credit, or when it was alone at its second
+request. At ``BRANCH_DEPTH`` = 5 the other minimal VC is then left with one
+shared entry and about half its rate alone. At 6 or more it keeps its rate.
 
 The entry taken is the lowest free one. Each VC keeps its ungranted entries in
 split order in a queue of four. A grant takes the head of the granted VC's

@@ -20,7 +20,6 @@ module mcr_link_input (
 
     output         store_valid,
     output         store_head,
-    output         arrival_head,
     output         store_tail,
     output [1:0]   store_vc,
     output [136:0] store_codeword,
@@ -99,7 +98,6 @@ module mcr_link_input (
     // Store
     assign store_valid  = valid_q & ~flit_dropped;
     assign store_head   = head_q;
-    assign arrival_head = is_header;
     assign store_tail   = tail_q;
     assign store_vc     = vc_q;
     assign store_bitmap = flit_q[63:0];

@@ -10,7 +10,6 @@ module mcr_split_engine #(
     input            scan_en,
 
     input            header_valid,
-    input            header_arriving,
     input            tail_valid,
     input  [1:0]     flit_vc,
     input  [63:0]    header_bitmap,
@@ -112,7 +111,6 @@ module mcr_split_engine #(
     reg  [1:0]  waiting_count  [0:3];
 
     wire [3:0]  header_here;
-    wire [3:0]  arriving;
     wire [3:0]  tail_here;
     wire [3:0]  pending_nonzero;
     wire [3:0]  waiting;
@@ -127,7 +125,6 @@ module mcr_split_engine #(
     generate
         for (v = 0; v < 4; v = v + 1) begin : g_vc
             assign header_here[v]     = header_valid & (flit_vc == v);
-            assign arriving[v]        = header_arriving & (flit_vc == v);
             assign tail_here[v]       = tail_valid & (flit_vc == v);
             assign pending_nonzero[v] = |pending[v];
             assign waiting[v]         = (waiting_count[v] != 2'd0);
@@ -291,77 +288,28 @@ module mcr_split_engine #(
     wire       shared_release = branch_start & ~(|holds_one);
     wire       shared_room    = (shared_used < SHARED_ENTRIES) | (shared_full & shared_release);
 
-    // ------------------------------------------------------------------------
-    // Second ungranted request
-    // ------------------------------------------------------------------------
+    // Grant marks, set by a grant and cleared when the VC loads a packet
+    reg [3:0] grant_mark;
 
-    // Grant marks for four or more shared entries, grant ages for three
-    localparam [4:0] AGE_LIMIT = 5'd31;
-
-    reg  [3:0] grant_mark;
-    reg  [4:0] grant_age [0:3];
-    wire [3:0] second;
-
-    generate
-        if (SHARED_COUNT >= 4) begin : g_marked
-            // Set by a grant, cleared when the VC loads a packet
-            always @(posedge clk) begin
-                if (!rst_n) begin
-                    grant_mark <= 4'd0;
-                end else begin
-                    grant_mark <= ~load & (grant_mark | granted);
-                end
-            end
-
-            for (v = 0; v < 4; v = v + 1) begin : g_vc
-                wire alone = ~|(active & ~(4'd1 << v));
-
-                assign second[v] = grant_mark[v] | alone;
-            end
-        end else begin : g_aged
-            // Cycles since the VC's last grant, held at the limit
-            always @(posedge clk) begin
-                if (!rst_n) begin
-                    for (vc = 0; vc < 4; vc = vc + 1) begin
-                        grant_age[vc] <= AGE_LIMIT;
-                    end
-                end else begin
-                    for (vc = 0; vc < 4; vc = vc + 1) begin
-                        if (granted[vc]) begin
-                            grant_age[vc] <= 5'd0;
-                        end else if (grant_age[vc] != AGE_LIMIT) begin
-                            grant_age[vc] <= grant_age[vc] + 5'd1;
-                        end
-                    end
-                end
-            end
-
-            // Three shared entries hold two for one minimal VC only, so a
-            // minimal VC keeps one request while the other is served. A header
-            // counts before its check, to keep the CRC out of this choice.
-            wire [3:0] served  = {grant_age[3] != AGE_LIMIT, grant_age[2] != AGE_LIMIT,
-                                  grant_age[1] != AGE_LIMIT, grant_age[0] != AGE_LIMIT};
-            wire [3:0] present = active | arriving;
-
-            for (v = 0; v < 4; v = v + 1) begin : g_vc
-                wire alone = ~|(present & ~(4'd1 << v));
-
-                if (v < 2) begin : g_minimal
-                    assign second[v] = alone | (served[v] & ~served[1-v]);
-                end else begin : g_escape
-                    assign second[v] = alone | served[v];
-                end
-            end
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            grant_mark <= 4'd0;
+        end else begin
+            grant_mark <= ~load & (grant_mark | granted);
         end
-    endgenerate
+    end
 
-    // Request room and eligibility
+    // A second ungranted request needs a grant since the packet was loaded,
+    // or no other VC with a packet or an entry. A VC whose branches are never
+    // granted then holds one entry while the other VCs are busy.
     wire [3:0] eligible_shared;
     wire [3:0] eligible_own;
 
     generate
         for (v = 0; v < 4; v = v + 1) begin : g_eligible
-            wire request_room = (ungranted_next[v] == 4'd0) | ((ungranted_next[v] == 4'd1) & second[v]);
+            wire alone        = ~|(active & ~(4'd1 << v));
+            wire request_room = (ungranted_next[v] == 4'd0)
+                              | ((ungranted_next[v] == 4'd1) & (grant_mark[v] | alone));
 
             assign eligible_shared[v] = (pending_nonzero[v] | load[v]) & complete[v] & request_room;
 

@@ -75,7 +75,6 @@ module mcr_tile #(
     wire         inject_applied;
     wire         store_valid;
     wire         store_head;
-    wire         arrival_head;
     wire         store_tail;
     wire [1:0]   store_vc;
     wire [136:0] store_codeword;
@@ -100,7 +99,6 @@ module mcr_tile #(
         .inject_applied (inject_applied),
         .store_valid    (store_valid),
         .store_head     (store_head),
-        .arrival_head   (arrival_head),
         .store_tail     (store_tail),
         .store_vc       (store_vc),
         .store_codeword (store_codeword),
@@ -220,7 +218,6 @@ module mcr_tile #(
         .rst_n             (core_rst_n),
         .scan_en           (scan_en),
         .header_valid      (store_valid & store_head),
-        .header_arriving   (arrival_head),
         .tail_valid        (store_valid & store_tail),
         .flit_vc           (store_vc),
         .header_bitmap     (store_bitmap),
