@@ -189,9 +189,11 @@ Register       Bits   Contents
 ``tight``      1      The column is tight
 ``oldest``     8      The oldest waiters
 ``pending``    8 x 4  For each tile and VC: its last offer here, other
-                      than a refused follower, was refused with credit
+                      than a refused follower or an offer of the holder
+                      past its turn, was refused with credit
 ``strict``     1      An oldest waiter is not held (below)
-``lock``       8      The oldest waiter refused for room alone, one-hot
+``lock``       8      The tile locked for room or for its reservation,
+                      one-hot
 ``reserve_*``  14     The port and VC whose credit is reserved, a valid
                       bit and the owner tile, one-hot
 =============  =====  =====================================================
@@ -207,11 +209,11 @@ when A reaches 8, 7, 5, 4, 3, 1, 0 or 0 for k from 1 to 8. These steps leave
 limit of section 3.7. The oldest waiters are those with the largest age,
 taken round robin. The slice grants as follows, in order:
 
-1. The holder, when its offer is eligible and the column is not tight, or
-   when its turn has 1 grant, or when the offer's VC is pending and no
-   waiter is locked.
-2. When the column is tight, the locked waiter when one is locked and its
-   offer is eligible, and otherwise no offer. With no waiter locked, an
+1. The holder, when its offer is eligible and the column is neither tight
+   nor locked, or when its turn has 1 grant, or when the offer's VC is
+   pending and no tile is locked.
+2. When a tile is locked, that tile when its offer is eligible, and
+   otherwise no offer. When the column is tight and no tile is locked, an
    oldest waiter, round robin, when its offer is eligible, and otherwise no
    offer while ``strict`` is set. When every oldest waiter is held, the
    column goes on to rules 3 and 4.
@@ -220,7 +222,10 @@ taken round robin. The slice grants as follows, in order:
 
 The holder's turn therefore grants each VC of the tile that was refused
 here with credit, so a tile whose VCs wait at one column is served in one
-turn. An oldest waiter of a tight column whose offer is refused for room
+turn. A refusal of the holder once its turn has ended (the column tight or
+locked and 2 grants given) marks no VC pending, and a pending VC stays
+pending until it is granted, so the turn ends when the VCs that were pending
+at its start have been served. An oldest waiter of a tight column whose offer is refused for room
 alone is locked. Until it is granted, stops waiting or is held, only the
 locked tile can be granted after the holder's turn, so the places that free
 gather for its packet.
@@ -231,11 +236,22 @@ idle for it. A held tile that has waited 8 steps reserves the port and VC of
 its record, the lowest such tile by number when no reservation stands. An
 offer of another tile to that port and VC is then refused as if its credit
 did not cover it, with ``defer``, so the returned credits gather for the
-owner (section 3.7). The owner keeps the reservation until it is granted or
-one of its VCs is pending, whether it offers or not, so the wake that clears
-its record does not end it. ``strict``, the lock and the reservation are
-formed in registers from the state at the start of the cycle before, as
-``tight`` and ``oldest`` are.
+owner (section 3.7). The owner keeps the reservation until it is granted on
+that port and VC, whether it offers or not and whatever refuses it, so the
+wake that clears its record does not end it. An offer of the owner to that
+port and VC that has its credit and is refused, for room, for the busy
+column, by ``strict`` or by another tile's grant, locks the owner when no
+tile is locked, so that the column grants nothing else after the holder's
+turn until the owner is served.
+
+Every tile that is refused with ``defer`` is woken again. A refusal for a
+count below the offer's length leaves flits of that port and VC downstream,
+whose credits return. A refusal by the reservation is followed by the
+owner's grant on that port and VC, since the owner holds the credit, is
+locked when refused with it and, when deferred, is woken by the returns that
+give it the credit, and that grant takes credits that return in turn.
+``strict``, the lock and the reservation are formed in registers from the
+state at the start of the cycle before, as ``tight`` and ``oldest`` are.
 
 Round robin starts from the tile after the one granted last. The slice
 forms ``tight`` and ``oldest`` in registers, from the state at the start of
@@ -379,43 +395,42 @@ reserved port and VC wait instead, and their wait counts against the limit
 of 200 cycles when the credit is away for long.
 
 The cycle model of the switch (``model/cycle/switch_cycle.py``) holds the
-grant stages and slices as they were specified at commit d3cb01e, without
-the waiter and tie rules that followed, the passed VCs and the next-column
-preference of section 2.2, and the held tiles, reservation, lock and
-extended turns of section 3.3. It reduces each tile to its
-split engine, its branch queue accounting and the cycle in which a VC's
-next packet can be split after its last branch's tail. Its figures for the block bench's traffic are
-given in the table below, with the release 1.0 arbitration (plain round
-robin) beside them, in flits per 1,000 cycles of the slowest tile over
-3,000 cycles, and waits in cycles (``make cycle-model``, which fails when a
-figure misses its target).
+grant stages and slices with the rules of sections 2.2, 2.3 and 3.3, and
+reduces each tile to its split engine, its branch queue accounting and the
+cycle in which a VC's next packet can be split after its last branch's
+tail. Its figures for the block bench's traffic are given in the table
+below, with the release 1.0 arbitration (plain round robin) beside them, in
+flits per 1,000 cycles of the slowest tile over 3,000 cycles, and waits in
+cycles (``make cycle-model``, which fails when a figure misses its target,
+run C4).
 
 ====================================  ===============  ===============
 Case                                  Release 1.0      This arbitration
 ====================================  ===============  ===============
-Virus, tiles in step                  988              988
-Virus, one tile 1 cycle late          533              981
-Virus, random start offsets, seeds    405 to 503,      948 to 971,
-1 to 16 (slowest tile, mean)          mean 461         mean 958
-Longest wait, random start offsets    292              130
-VCs 1 to 3 beside a starved VC 0      250 each         322 to 324 each
-(alone 322 to 324)
-VCs 0, 1 and 3 beside a starved       250 each         322 to 324 each
+Virus, tiles in step                  990              990
+Virus, one tile 1 cycle late          545              983
+Virus, random start offsets, seeds    367 to 540,      882 to 969,
+1 to 16 (slowest tile, mean)          mean 460         mean 958
+Longest wait, random start offsets    353              144
+Lock-step starts in each phase of     423              974 to 990
+the age step, reset route tables
+VCs 1 to 3 beside a starved VC 0      249 to 250       327 to 328
+(alone 327 to 328)
+VCs 0, 1 and 3 beside a starved       250              327 to 328
 escape VC 2
-Three-flit packets of tile 0 in       2                85
+Three-flit packets of tile 0 in       2                28
 4,000 cycles, credit one in four
 cycles, one-flit packets of seven
 tiles on the same port
-The same with ``col_ready`` high one  2                74
+The same with ``col_ready`` high one  2                56
 cycle in four, one-flit packets to
 the column's other ports
 ====================================  ===============  ===============
 
-Over seeds 1 to 240 the slowest tile gives 941 to 976, mean 958, and the
-longest wait is 136 cycles. Without the grant stage's preference for the
-last grant's column, two of those seeds left one tile with its two VCs on
-different columns, each held by a tile of a train that moves in step, at
-about a third of its rate.
+The model misses 990 from 12 of the 16 lock-step phases, as the block bench
+does from some common starts (Brezice-MCR verification plan, section 2.11),
+and its slowest offset draw gives 882 against 900. ``make cycle-model``
+fails on both.
 
 Three other arbitrations were run in the model first. Holder priority with
 turns of 8 grants gave 394 to 622 from random offsets, because a tile's run

@@ -125,8 +125,9 @@ module mcr_column_slice #(
     // column is not kept idle for them. A held tile that has waited 8
     // steps reserves its port and VC until it is granted, so the returned
     // credits gather for it. An oldest waiter of a tight column refused
-    // for room alone is locked, and only it is granted until it is served,
-    // so the freed places gather for it.
+    // for room alone, and the owner refused while it has its credit, is
+    // locked, and only it is granted until it is served, so the freed
+    // places gather for it.
     reg  [7:0]  short_valid;
     reg  [31:0] pending;
     reg         strict;
@@ -138,6 +139,7 @@ module mcr_column_slice #(
     wire [7:0]  pending_tile;
     wire [7:0]  offered_ok;
     wire [7:0]  reserved_hit;
+    wire [7:0]  owner_offer;
 
     genvar m;
 
@@ -229,7 +231,10 @@ module mcr_column_slice #(
             // Credit reserved for an older tile counts as no credit
             assign offered_ok[t] = o_valid[t] & follow_ok & credit_ok & ~reserved_hit[t];
 
-            assign reserved_hit[t]     = reserve_valid & ~reserve_owner[t] & (index == reserve_index);
+            wire   reserved_index      = reserve_valid & (index == reserve_index);
+
+            assign reserved_hit[t]     = reserved_index & ~reserve_owner[t];
+            assign owner_offer[t]      = reserved_index & reserve_owner[t];
             assign eligible[t]         = o_valid[t] & credit_ok & room_ok & column_free & follow_ok & ~reserved_hit[t];
             assign credit_short[t]     = o_valid[t] & follow_ok & (~credit_ok | reserved_hit[t]);
             assign follower_refused[t] = o_valid[t] & ~follow_ok;
@@ -252,8 +257,9 @@ module mcr_column_slice #(
 
     // A tight column ends the holder's turn after 2 grants, but still grants
     // the holder a VC that was refused here with credit, so every VC of
-    // the tile that waits here is served in the same turn. A locked waiter
-    // stops that too.
+    // the tile that waits here is served in the same turn. A lock stops
+    // that too. A refusal of the holder past its turn marks no VC pending,
+    // so the turn ends once the VCs that waited before it are served.
     wire [7:0] pending_offer;
 
     genvar h;
@@ -264,7 +270,9 @@ module mcr_column_slice #(
         end
     endgenerate
 
-    wire [7:0] holder_open  = {8{~tight | (turn < 2'd2)}} | (pending_offer & {8{lock == 8'd0}});
+    wire       turn_open    = (~tight & (lock == 8'd0)) | (turn < 2'd2);
+    wire [7:0] holder_past  = holder & {8{~turn_open}};
+    wire [7:0] holder_open  = {8{turn_open}} | (pending_offer & {8{lock == 8'd0}});
     wire       holder_first = ((holder & eligible & holder_open) != 8'd0);
     wire [7:0] waiter_eligible = eligible & waiter;
 
@@ -272,8 +280,8 @@ module mcr_column_slice #(
     wire [7:0] others          = (waiter_eligible != 8'd0) ? waiter_eligible : eligible;
 
     wire [7:0] candidates = holder_first ? (holder & eligible) :
-                            !tight ? others :
                             (lock != 8'd0) ? (lock & eligible) :
+                            !tight ? others :
                             (oldest_eligible != 8'd0) ? oldest_eligible :
                             strict ? 8'd0 : others;
 
@@ -333,7 +341,9 @@ module mcr_column_slice #(
             // A follower refused with its leader leaves the mark as it is
             wire [3:0] led = decided & {4{~follower_refused[f]}};
 
-            assign pending_next[4*f+3:4*f] = (led & {4{offered_ok[f] & ~winner_bit[f]}}) | (~led & pending[4*f+3:4*f]);
+            wire [3:0] pending_mark = holder_past[f] ? pending[4*f+3:4*f] : {4{offered_ok[f]}};
+
+            assign pending_next[4*f+3:4*f] = (led & pending_mark & {4{~winner_bit[f]}}) | (~led & pending[4*f+3:4*f]);
         end
     endgenerate
 
@@ -607,13 +617,13 @@ module mcr_column_slice #(
 
     // The held tile of the lowest number that has waited 8 steps takes the
     // reservation when none stands, with the port and VC of its refusal
-    // record. The owner keeps it while it waits with no VC pending, also
-    // in the cycles after a wake has cleared its record.
+    // record. The owner keeps it until it is granted on that port and VC,
+    // whatever else refuses it or grants it in the meantime.
     wire [7:0] oldest_now  = waiter & oldest_age;
     wire [7:0] held_long   = {age[7][3], age[6][3], age[5][3], age[4][3], age[3][3], age[2][3], age[1][3], age[0][3]} &
                              waiting & held;
     wire [7:0] first_held  = held_long & ~(held_long - 8'd1);
-    wire       owner_held  = ((reserve_owner & waiting & ~pending_tile & ~winner_bit) != 8'd0);
+    wire       owner_served = ((winner_bit & owner_offer) != 8'd0);
     reg  [4:0] first_index;
 
     integer o;
@@ -652,7 +662,9 @@ module mcr_column_slice #(
             reserve_owner <= 8'd0;
         end else begin
             strict        <= ((oldest_now & ~held) != 8'd0);
-            if (!(reserve_valid && owner_held)) begin
+            if (owner_served) begin
+                reserve_valid <= 1'b0;
+            end else if (!reserve_valid) begin
                 reserve_valid <= (first_held != 8'd0);
                 reserve_index <= first_index;
                 reserve_owner <= first_held;
@@ -660,7 +672,11 @@ module mcr_column_slice #(
         end
     end
 
-    wire [7:0] lock_new = tight ? (room_short & oldest) : 8'd0;
+    // The owner refused on its reserved port and VC while it has the credit
+    // is locked as well, whatever refused it, so that nothing else takes the
+    // column until it is served.
+    wire [7:0] owner_refused = owner_offer & offered_ok & ~winner_bit;
+    wire [7:0] lock_new      = (tight ? (room_short & oldest) : 8'd0) | owner_refused;
 
     always @(posedge clk) begin
         if (!rst_n) begin
