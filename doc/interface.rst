@@ -423,9 +423,9 @@ back on any two VCs, with senders that send in every cycle in which they hold
 a credit, the slowest tile sends 990 flits per 1,000 cycles when the tiles
 start together and at least 900 from random start times (start offsets of 0
 to 383 cycles), with rare start times as an exception (Brezice-MCR top
-microarchitecture, section 3.7). The figure of 990 is the mean over at least
-3,000 cycles after the start, to within one three-flit branch at the ends of
-the window. A VC whose downstream withholds its credit takes no flit cycles
+microarchitecture, section 3.7). The figure of 990 is rounded: from 4,000
+cycles after the start, the slowest tile sends at least 2,968 flits in every
+3,000 cycles. A VC whose downstream withholds its credit takes no flit cycles
 from the other VCs of its tile.
 
 7 Register ring
