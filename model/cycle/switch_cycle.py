@@ -368,6 +368,7 @@ class Slice:
         credit_short = set()
         room_short = set()
         follower_refused = set()
+        owner_offer = None
         for t in range(TILES):
             o = offers[t]
             if o is None:
@@ -382,6 +383,8 @@ class Slice:
                 continue
             if credit_ok and not reserved:
                 offered_ok.add(t)
+                if self.reserve is not None and self.reserve == (index, t):
+                    owner_offer = t
                 if self.busy == 0:
                     (eligible if room_ok else room_short).add(t)
             else:
@@ -394,16 +397,16 @@ class Slice:
             else:
                 holder = self.holder
                 pending_offer = holder in eligible and self.pending[holder][offers[holder]["vc"]]
-                holder_open = (not self.tight or self.turn < TURN_GRANTS
+                holder_open = ((not self.tight and self.lock is None) or self.turn < TURN_GRANTS
                                or (pending_offer and self.lock is None))
                 waiting_eligible = {t for t in eligible if waiter[t]}
                 others = waiting_eligible or eligible
                 if holder in eligible and holder_open:
                     candidates = {holder}
-                elif not self.tight:
-                    candidates = others
                 elif self.lock is not None:
                     candidates = eligible & {self.lock}
+                elif not self.tight:
+                    candidates = others
                 elif eligible & self.oldest:
                     candidates = eligible & self.oldest
                 elif self.strict:
@@ -412,14 +415,19 @@ class Slice:
                     candidates = others
                 winner = self.round_robin(candidates)
 
-        # Refusal flags and pending marks
+        # Refusal flags and pending marks. The holder past its turn marks no
+        # VC pending.
+        holder_past = (self.current and ((self.tight or self.lock is not None) and self.turn >= TURN_GRANTS))
         for t in range(TILES):
             o = offers[t]
             if o is None:
                 continue
             self.refused[t][o["vc"]] = t != winner
             if t not in follower_refused:
-                self.pending[t][o["vc"]] = t in offered_ok and t != winner
+                if holder_past and t == self.holder:
+                    self.pending[t][o["vc"]] = self.pending[t][o["vc"]] and t != winner
+                else:
+                    self.pending[t][o["vc"]] = t in offered_ok and t != winner
         if not self.current:
             credit_short = set()
 
@@ -431,16 +439,18 @@ class Slice:
             oldest_now = {t for t in range(TILES) if waiter[t] and self.age[t] == largest}
             first_held = [t for t in range(TILES)
                           if self.age[t] >= RESERVE_AGE and self.waiting[t] and held[t]]
-            owner = None if self.reserve is None else self.reserve[1]
-            kept = owner is not None and self.waiting[owner] and not pending_tile[owner] and owner != winner
-            if not kept:
+            owner_refused = {owner_offer} if owner_offer is not None and owner_offer != winner else set()
+            if self.reserve is not None:
+                if owner_offer is not None and owner_offer == winner:
+                    self.reserve = None
+            else:
                 self.reserve = (self.short[first_held[0]].index, first_held[0]) if first_held else None
             if self.lock is not None:
                 t = self.lock
                 if not self.waiting[t] or held[t] or t == winner:
                     self.lock = None
-            elif self.tight:
-                locked = sorted(room_short & self.oldest)
+            else:
+                locked = sorted(((room_short & self.oldest) if self.tight else set()) | owner_refused)
                 self.lock = locked[0] if locked else None
             self.strict = any(not held[t] for t in oldest_now)
             self.tight = count > 0 and largest >= TIGHT_AGE[count]
