@@ -412,14 +412,15 @@ S9    Open      Bench run ``offsets`` (seed 12) on commit 2e1083b: the
                 slowest tile gives at least 958 flits per 1,000 cycles in
                 each of its sixteen draws, mean 964, and 981 with tile 7 a
                 cycle late (release 1.0: 377 to 475). The fault cases of
-                ``make bench-faults`` (run K2), with the reset route tables,
-                give 990 from common starts 1 and 15, 982 from starts 0
-                and 2, 974 with tile 7 late on VCs 3 and 0, and 974 or more
-                in sixteen draws of start offsets (955 or more in run K4,
-                on commit 3c1bae3). Over run seeds 1 to 24
-                (``make bench-sweep``, run W2), 22 of 24 ``offsets`` runs
-                pass, and one draw of each of seeds 15 and 20 gives 821 and
-                418. The block with this arbitration does not route (R5).
+                ``make bench-faults`` (run K6), with the reset route tables,
+                give at least 2,967 flits in 3,000 cycles from 8 of 24
+                common starts with senders that finish a packet and 4 of 24
+                with senders that alternate flit by flit, 2,896 to 2,944
+                from the others, 990 with tile 7 late on VCs 3 and 0, and
+                955 or more in sixteen draws of start offsets. Over run
+                seeds 1 to 24 (``make bench-sweep``, run W3), 23 of 24
+                ``offsets`` runs pass, and one draw gives 418. The block
+                with this arbitration does not route (R5, P37).
 S10   Open      Bench run ``starved`` on commit 2e1083b: each other VC at
                 979 per mille of its rate alone at the worst, with VC 0 and
                 with escape VC 2 starved, the starved VC granted 13 cycles
@@ -427,9 +428,10 @@ S10   Open      Bench run ``starved`` on commit 2e1083b: each other VC at
                 With VC 0 starved at every tile (``vc_withheld``), VC 1 kept
                 470 per mille on commit ee9d045, since the starved VC's
                 requests held the branch queue, and 999 on commit d4565f5
-                (run K2). At ``BRANCH_DEPTH`` 5 a VC granted earlier in its
-                packet that then starves still leaves 495 per mille, which
-                no bench run sends (listed in ``signoff/pending``)
+                (run K2). At ``BRANCH_DEPTH`` 5 a VC that starves with two
+                ungranted requests, after grants or never granted, leaves
+                the VC beside it 512 per mille (tile cases of run K6,
+                listed in ``signoff/pending``)
 S11   Fixed     Tile ``latency`` with the tail held back
 S12   Accepted  A VC alone idles about 7 cycles between three-flit packets
                 (751 flits per 1,000 cycles with one VC, block
@@ -477,9 +479,10 @@ S22   Fixed     Block sign-off ``ir`` of R1 and the drop at each placement,
                 ``reset_core``), but over seeds 1 to 24 (run W2) 2 of 24
                 ``starved`` runs and 10 of 24 ``reset_core`` runs wait
                 longer than 200 cycles, the longest 231 and 276 (commit
-                0e4e6ed, run W1: 11 and 18 runs, 602 and 287). The
-                protocol model holds the rules of commit d3cb01e and gives
-                a counterexample (its run 16).
+                0e4e6ed, run W1: 11 and 18 runs, 602 and 287). With the
+                reservation kept by its owner and the holder's turn ended
+                after its pending VCs (run W3), 3 ``starved`` and 5
+                ``reset_core`` runs wait longer, the longest 248 and 271.
 20    Fixed     Bench cases of credit one in four cycles and ``col_ready``
                 one cycle in four (``protocol``), and the fault cases of
                 credit one in 50 and 30 cycles and ``col_ready`` one cycle
@@ -489,9 +492,11 @@ S22   Fixed     Block sign-off ``ir`` of R1 and the drop at each placement,
                 waited for credit and tied waiters took every freed place;
                 on commit 2e1083b, with the reservation kept until the
                 owner is granted and the room lock, 80, 96, 63 and 49
-                (run K2). Cycle model (rules
-                of d3cb01e): tile 0's three-flit packets 85 and 74 in 4,000
-                cycles against 2 with release 1.0.
+                (run K2), and the same with the reservation kept through
+                every refusal of its owner (run K6), where the hot-spot and
+                stopped-column cases deliver every packet. Cycle model:
+                tile 0's three-flit packets 28 and 56 in 4,000 cycles
+                against 2 with release 1.0 (run C4).
 21    Fixed     Bench run ``starved``: credit returned in the middle of the
                 window under load, next grant 13 cycles later, 95% judged
                 for each VC, VC 0 and escape VC 2 starved in turn

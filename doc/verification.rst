@@ -1593,6 +1593,18 @@ Over seeds 1 to 40 of ``stopped_column_draw`` on the same bench, 15 draws
 stop. At depth 8 the whole-packet cases pass, and at depth 5 they give the
 512 per mille of ``vc_withheld_after_grant``.
 
+Run K6 is ``scripts/bench_faults.py`` at 10 processes on a block bench built
+outside sign-off from the RTL with the reservation kept by its owner until
+its grant, and on the tile benches of K5, whose tile RTL is unchanged. 62
+runs pass and 41 fail. Every hot-spot and stopped-column run delivers all
+its packets, with 3,367 to 3,470 packets in the hot-spot draws and 249 to
+298 packets of each three-flit tile in the 3,000 cycles after ``col_ready``
+rises. From the common starts, 16 of 24 with senders that finish a packet
+and 20 of 24 with alternating senders settle at 2,896 to 2,944 flits, the
+others at 2,968. Tile 7 late gives 2,968 flits (990 per mille), the sixteen
+draws 955 or more, and the tile cases at depth 5 still give 512 per mille.
+These misses are listed in ``signoff/pending``.
+
 3 Project checks
 ================
 

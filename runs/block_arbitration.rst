@@ -399,9 +399,10 @@ off M3 (P39, P40) nor less global-route capacity on M2 and M4 over the
 north channel (P41) cut the violations, so none of them was kept. The
 slices' logic is too dense for the north channel: P29's slices, which
 routed there at the same fill, held about 60 um2 less logic. The changes
-of P39 to P41 are kept on the branch ``trial-north-channel`` (commit
-90d46a3), and the store that holds the register and tags in the tile, with
-its tile bench checks, on the branch ``storemove`` (commit bea1f05). On P42's
+of P39 to P41 were made on a branch (commit 90d46a3), and the store that
+holds the register and tags in the tile, with its tile bench checks, on
+another (commit bea1f05). Neither branch is held in this repository, so
+those changes cannot be rebuilt from it. On P42's
 routed database the ECO began 123.3 ps short of the clock with 1,800
 failing endpoints, the worst an offer into slice 0's offer registers, and
 left 64.6 ps; with the shorts left by detailed route no parasitics can be
@@ -449,9 +450,125 @@ VC that loses its credit keeps every entry it has taken. Isolation at depth
 5 therefore needs a VC's ungranted entries to be given back, which would
 withdraw requests from the top's grant stage, and this was not tried.
 
-9 Not run
-=========
+9 Credit reservation and common starts
+======================================
 
-No block layout of the mended RTL was routed, so there is no block
-sign-off, views or hand-off of it, and the protocol and cycle models do not
-hold its rules.
+Run K5 is ``make bench-faults`` on commit 4c2def1, whose RTL is that of
+commit 2b15dbf, with the hot-spot, stopped-column, whole-packet and
+every-common-start cases added (Brezice-MCR verification plan, section
+2.11). In three of twelve hot-spot draws and in the stopped column and one
+of its eight draws every tile that needs the port stops for good with every
+credit home. The reservation passed from an owner refused while it had the
+credit, for room, by ``strict`` or by another tile's turn, to a tile that was
+already deferred, and the old owner's next offer was then refused by the new
+reservation with ``defer``. No return could wake either. The protocol model
+had the same state as row 16 of its counterexamples.
+
+The owner now keeps the reservation until it is granted on the reserved
+port and VC, and an offer of the owner that has the credit and is refused
+locks it (top microarchitecture, section 3.3). The lock is obeyed whether or
+not the column is tight and stops the holder after its turn. A refusal by
+the reservation is thus always followed by the owner's grant, whose credits
+return and wake the refused tile. The same change ends the holder's turn
+once the VCs that were pending at its start are served: a refusal of the
+holder past its turn marks no VC pending. Run K6 is
+``scripts/bench_faults.py`` at 10 processes on a block bench built outside
+sign-off from the RTL of this change and on the tile benches of K5, whose
+tile RTL is unchanged. The figures are given in the table below.
+
+===============================  ===================================  ===================================
+Case (pass figure)               K5, commit 4c2def1                   K6, this change
+===============================  ===================================  ===================================
+Hot spot, 12 draws (no stop)     seeds 99, 263 and 295 stop           none stops, 3,367 to 3,470 packets
+Stopped column (each tile 1)     tiles 2 and 5 deliver 0, 4 left      296 packets of each, none left
+Stopped column, 8 draws          seed 5 stops                         249 to 298 of each tile, none left
+Common starts, senders that      12 of 24 below 2,967                 16 of 24 below 2,967 (2,896 to
+finish a packet (2,967 flits)                                         2,944)
+Common starts, alternating       19 of 24 below 2,967                 20 of 24 below 2,967 (2,920 and
+senders                                                               2,944)
+Tile 7 late, VCs 3 and 0 (900)   974                                  990
+Start offsets, 16 draws (900)    955 or more                          955 or more
+Trickled credit, 1 in 50 and     80 and 96 packets                    80 and 96 packets
+1 in 30 (40)
+Slow column, 1 in 20 and 1 in    63 and 49 packets                    63 and 49 packets
+50 (20 and 8)
+Depth 5, VC beside a VC held     512 per mille                        512 per mille
+after grants or never granted
+(950)
+===============================  ===================================  ===================================
+
+The sign-off bench runs of the block (``make bench-block``, run S31) pass
+on this RTL with the figures of run S27: 990 in step, 981 with tile 7
+late, 958 and mean 964 from start offsets, 979 beside a starved VC. The
+mutant check (``make mutants-block``, run S32, 870 s at 6 processes)
+catches 29 of 30 mutants and 19 of 20 control mutants, with survivors 3 and
+93 as in S30.
+
+In a common start the tiles form a train in which each tile follows
+another from column to column and takes over each column when the other's
+run of sixteen three-flit branches there ends. Traces of the column buses
+show that each tile's grants stay in the phase, modulo 3 cycles, of its own
+offers, and a take-over costs the difference of the two phases: with start
+5 on commit 2b15dbf the eight take-overs of a rotation lose 2, 0, 2, 1, 1,
+2, 2 and 0 cycles, so a rotation takes 394 cycles for 384 flits of each
+tile (974 per mille), against 388 from the starts that reach 990. Trial Q4
+gave the grant stages a common offer phase of three cycles after a refusal
+without ``defer`` and let a VC whose only offer in flight was refused offer
+its head again at once. Every one of the 48 common starts then gave 2,968
+flits, and tile 7 late and the offset draws passed. But the sweep of
+``make bench-sweep`` on that RTL failed 33 of 144 runs, with waits of up
+to 1,773 cycles in ``starved`` and 308 in ``reset_core``, and two of the
+sign-off bench runs missed the wait limit (``reset_core`` seed 8 at 204
+cycles, ``protocol`` seed 11 at 235). The immediate retry alone gave waits
+of 1,860 cycles. The trial is kept as ``runs/patches/offer_phase_trial.patch``
+against ``rtl/top/mcr_grant_stage.v`` and was not taken.
+
+From the starts that reach 990 the slowest tile sends 2,968 flits in every
+window of 3,000 cycles from 4,000 to 9,300 bench cycles
+(``scripts/lockstep_windows.py`` on the column traces of starts 0 and 3
+with senders that finish a packet and start 10 with alternating senders,
+run K6's bench). This is the figure that interface specification 6.3 now
+gives.
+
+Run W3 is ``scripts/bench_sweep.py`` at 5 processes on the bench of K6. Its
+figures are given in the table below with W2 and with run W3a, the same
+sweep on a bench built from this change without the end of the holder's
+turn, which was not committed.
+
+==============  =========================  =========================  =========================
+Runs of seeds   W2, commit 2e1083b         W3a, reservation only      W3, this change
+1 to 24
+==============  =========================  =========================  =========================
+``starved``     22 pass, longest 231       22 pass, longest 236       21 pass, longest 248
+``reset_core``  14 pass, longest 276       14 pass, longest 276       19 pass, longest 271
+``offsets``     22 pass, slowest draws     22 pass, slowest draw 418  23 pass, slowest draw 418
+                418 and 821
+Other three     72 pass                    72 pass                    72 pass
+All             14 of 144 fail             14 of 144 fail             9 of 144 fail
+==============  =========================  =========================  =========================
+
+10 Branch queue at BRANCH_DEPTH 5, again
+========================================
+
+Trial Q3 (commits 34b07e4 and ce4060b, reverted in 9d6dad1) let a minimal
+VC at depth 5 keep a second ungranted request only while it is alone, or
+while it was granted in the last 31 cycles and the other minimal VC was
+not. The tile cases at depth 5 went from 512 to 1000 per mille, and the
+tile's netlist at depth 8 stayed the same byte for byte. On a block bench
+with the tile at depth 5 it cost lock-step start 1 (990 to 982), tile 7
+late (981 to 932) and the block's ``vc_withheld`` (291 to 95 per mille), so
+it was reverted. With three shared entries a VC needs two entries and two
+ungranted requests for its rate, and a lone VC must raise its second
+request before its first grant to send a broadcast to k ports in 3k
+cycles. A VC that then starves keeps both entries, and an entry cannot be
+given back: the next grant can come one cycle after the older one, while a
+branch split again is ready only 4 cycles later. The miss stays listed.
+
+11 Not run
+==========
+
+Run A2 synthesized the top of this change with the tile as a black box
+(``make block-synth``): 50,453 cells, 49,356 with buffers and ties aside, 394
+more than commit caf2d66 (P35), and a worst slack of -206.2 ps at
+synthesis. The RTL of this change was not laid out, so there is no block
+sign-off, views or hand-off of it.

@@ -74,29 +74,34 @@ holds one branch-queue entry (tile microarchitecture, section 5).
 Four faults of this arbitration and of the branch queue were found with
 directed traffic and mended in commits d4565f5 and 999bfd9, with their
 cases in `make bench-faults` (verification plan, section 2.11, run K2 in
-`runs/block_arbitration.rst`). Two common starts of the lock-step case
-still settle at 982 against 990, and at `BRANCH_DEPTH` 5 a VC held after
-its first grants leaves the VC beside it 512 per mille (run K3). Over seeds
-1 to 24 of the sign-off configuration's arbitration runs (the script of
-`make bench-sweep` on a bench built from the same files, run W2) 14 of 144
-runs miss the wait limit or the offsets figure. The protocol model, which
-now holds these rules, finds a deadlock of the reservation (protocol
-models, section 6, row 16). The mutant check catches 29 of 30 and 19 of 20
-control mutants (run S30). The trial layouts of the top with this
-arbitration (P26 to P30 on earlier RTL, R5 and P32 to P42 on this one) did
-not route clean. With the output registers beside the stores the slices
-still hold about 60 um2 each more logic than the north channel routes
-(`runs/block_arbitration.rst`, sections 6 and 7), so closing the block
-needs a smaller arbitration.
+`runs/block_arbitration.rst`). The credit reservation of that mend could
+leave every tile that waits for a port and VC deferred with every credit
+home. The owner now keeps the reservation until it is granted on that port
+and VC, and an owner refused while it has the credit is locked, so the
+hot-spot and stopped-column cases deliver every packet (run K6) and the
+protocol model finds no deadlock. A holder past its turn marks no VC
+pending, which bounds its turn. With the reset route tables 16 and 20 of
+the 24 common starts of the two sender kinds still settle below 2,967
+flits in 3,000 cycles, and at `BRANCH_DEPTH` 5 a starved VC leaves the VC
+beside it 512 per mille (run K6). Over seeds 1 to 24 of the sign-off
+configuration's arbitration runs (`make bench-sweep`, run W3) 9 of 144 runs
+miss the wait limit or the offsets figure. The trial layouts of the top
+with this arbitration (P26 to P30 on earlier RTL, R5 and P32 to P42 on
+commit caf2d66) did not route clean. With the output registers beside the
+stores the slices still hold about 60 um2 each more logic than the north
+channel routes (`runs/block_arbitration.rst`, sections 6 and 7), so closing
+the block needs a smaller arbitration. The RTL of this commit has not been
+laid out.
 
 ## Targets and results
 
 Each figure names the run that gave it. The column "RTL on `main`" gives
 the figures of the committed RTL: run R5 (`make signoff` from a clean clone
 of commit 2e1083b, `runs/signoff_r5.rst`, whose tile RTL `main` keeps), the
-trial layouts P35 to P42 of the top, the fault cases of `make bench-faults`
-(runs K2 and K3), the sweep of `make bench-sweep` (run W2) and the mutant
-check S30, all in `runs/block_arbitration.rst`, and CI. The column "Release 1.0 RTL" gives
+trial layouts P35 to P42 of the top on commit caf2d66, and on this RTL the
+fault cases of `make bench-faults` (run K6), the sweep of `make bench-sweep`
+(run W3), the sign-off bench runs (S31) and the mutant check (S32), all in
+`runs/block_arbitration.rst`, and CI. The column "Release 1.0 RTL" gives
 the figures of runs R2 and R3 (`runs/signoff_r2.rst`), which rebuilt the
 RTL of release 1.0, and of run K1 for the fault cases.
 
@@ -120,20 +125,21 @@ RTL of release 1.0, and of run K1 for the fault cases.
 | Tile's own drop, at the virus power | 0.8% | 0.67% VDD, 0.65% VSS at 7.01 mW (R5, tile `ir`) | 0.64%, 0.62% (R2) |
 | Top's own drop, at the virus power | 1.6% | not judged, no clean routed block | 1.10%, 1.38% (R2) |
 | Throughput, tiles in step | at least 990 flits per 1,000 cycles | 990 (CI, block bench `virus`) | 990 (R2) |
-| Throughput from a common start, reset route tables | 990, last 3,000 of 12,000 cycles | 990 from starts 1 and 15; 982 from starts 0 and 2, **missed**, listed (K2) | 206 from start 1 (K1) |
-| Throughput, tile 7 a cycle late | at least 900 | 981 (`offsets`); 974 on VCs 3 and 0 (`lockstep_late`, K2) | 532; 866 (K1) |
-| Throughput, random start offsets | at least 900, rare starts aside | 958, mean 964 (`offsets`, seed 12); 955 or more in 16 draws (K4; K2 gave 974 or more); 2 of 24 sweep runs have a draw at 418 and 821, **missed**, listed (W2) | 377 to 475; one of 16 draws at 193 (K1) |
-| Each other VC beside a starved VC | 95% of its rate alone | 97.9% (`starved`); 99.9% for every tile (`vc_withheld`, K2); 51.2% at depth 5 beside a VC held after its first grants, **missed**, listed (K3) | 87.6%; 47.0% (K1) |
-| Longest wait from the head with credit and room | 200 cycles | 185 in `reset_core` at the sign-off seeds; up to 276 over seeds 1 to 24, **missed**, listed (W2) | 263 |
-| Long packets under trickled credit or a slow column | tile 2 at least 40 and 20 packets in 20,000 cycles | 80 and 63 (K2) | 1 and 1 (K1) |
+| Throughput from a common start, reset route tables | at least 2,967 flits in 3,000 cycles from 6,000 cycles after the start, from every start | 2,968 from 8 of 24 starts with senders that finish a packet and from 4 of 24 with senders that alternate flit by flit; 2,896 to 2,944 from the others, **missed**, listed (K6) | 206 per mille from start 1 (K1) |
+| Throughput, tile 7 a cycle late | at least 900 | 981 (`offsets`); 990 on VCs 3 and 0 (`lockstep_late`, K6) | 532; 866 (K1) |
+| Throughput, random start offsets | at least 900, rare starts aside | 958, mean 964 (`offsets`, seed 12); 955 or more in 16 draws (K6); 1 of 24 sweep runs has a draw at 418, **missed**, listed (W3) | 377 to 475; one of 16 draws at 193 (K1) |
+| Each other VC beside a starved VC | 95% of its rate alone | 97.9% (`starved`); 99.9% for every tile (`vc_withheld`, K6); 51.2% at depth 5 beside a VC held after its first grants or never granted, **missed**, listed (K6) | 87.6%; 47.0% (K1) |
+| Longest wait from the head with credit and room | 200 cycles | 197 in `reset_core` at the sign-off seeds; up to 271 over seeds 1 to 24, **missed**, listed (W3) | 263 |
+| Every packet with credit and room granted in the end | no tile stopped for good | 12 of 12 hot-spot draws and 9 of 9 stopped-column runs deliver every packet (K6) | not run |
+| Long packets under trickled credit or a slow column | tile 2 at least 40 and 20 packets in 20,000 cycles | 80 and 63 (K6) | 1 and 1 (K1) |
 | First branch latency | at most 12 cycles | 12 (`start_state`) | 12 (R2) |
 | Instances, tile | 24,000 (estimate) | 18,895 synthesized (R5) | 18,535 synthesized, 23,735 placed (T5) |
-| Instances, top | 16,000 (estimate), at most 48,000 by sign-off | 48,970 synthesized with buffers and ties aside, **missed**, listed (P35) | 36,511 synthesized (R2) |
+| Instances, top | 16,000 (estimate), at most 48,000 by sign-off | 49,356 synthesized with buffers and ties aside, **missed**, listed (A2) | 36,511 synthesized (R2) |
 | Coverage, tile | 90% of lines and branches | 98.3% and 97.8% (R5) | 98.3% and 97.7% (R2) |
 | Mutants, tile | all | 30 of 30, control 19 of 20 (R5) | 30 of 30 (R2) |
 | Four-state reset, tile | no control output unknown after reset | XCHECK PASS (R5, `tile-xcheck`) | both levels (R2) |
 | Coverage, block | 90% of lines and branches | 99.6% and 98.4% (CI) | 99.5% and 98.0% (R2) |
-| Mutants, block | 85% of 30, control 70% of 20 | 29 of 30, control 19 of 20 (S30); survivor 3 proved to change no output, control survivor 93 has no test | 28 of 30, control 20 of 20 (R2) |
+| Mutants, block | 85% of 30, control 70% of 20 | 29 of 30, control 19 of 20 (S32); survivor 3 proved to change no output (S30), control survivor 93 has no test | 28 of 30, control 20 of 20 (R2) |
 | Four-state reset, block | no control output unknown after reset | XCHECK PASS (CI, `block-xcheck`) | XCHECK PASS (R2) |
 | CI time | about 20 minutes | about 31 minutes, 13 of 13 steps passed (commit 16aadc1) | about 26 minutes (commit f12c079) |
 
