@@ -21,15 +21,19 @@ size at which requests collide, and bounds the wait of every request. The
 switch model runs the same rules at the block's size on the block bench's
 traffic and gives throughput and waits. Both cycle models hold the rules of
 the top microarchitecture, sections 2.2, 2.3 and 3.3, as the RTL of commit
-999bfd9 implements them, and the branch queue rule of the tile
-microarchitecture, section 5, as commit d4565f5 implements it.
+527ccfd implements them, with the reservation kept by its owner until its
+grant, and the branch queue rule of the tile microarchitecture, section 5,
+as commit d4565f5 implements it.
 
 ``make model`` runs the Murphi models outside CI and fails when one reports
-an error. It fails today, because the credit reservation of the column slice
-deadlocks two tiles (section 6, row 16). ``make cycle-model`` runs the switch
-model and fails when a figure misses its target. It fails today on the
-lock-step case, whose slowest tile misses 990 in some phases of its start,
-as the block bench does for two of its four starts (section 3.2).
+an error. It fails today, because in run 15 a request waits past the scaled
+bound behind the credit reservation (section 6, row 18), which the block
+bench's wait limit also misses. The same runs checked with the bound taken
+out make progress, so the reservation no longer deadlocks (row 16). ``make
+cycle-model`` runs the switch model and fails when a figure misses its
+target. It fails today on the lock-step case, whose slowest tile misses 990
+in some phases of its start, as the block bench does from some common
+starts, and on one draw of start offsets (section 3.2).
 
 1 Models
 ========
@@ -457,28 +461,32 @@ with its runs and sizes.
 ============================  ===========  =========  ====  ===========  =====  ==================
 Check                         Runs         States     Bits  Rules fired  Time   Result
 ============================  ===========  =========  ====  ===========  =====  ==================
-credit_messages               All          1,329,207  592   6,178,121    23 s   No error found
-switch_pipeline               0 to 8       3,597,312  902   9,863,814    224 s  No error found
-switch_pipeline_columns       9 to 12      2,705,558  902   11,650,342   236 s  No error found
-switch_pipeline_long          1 to 3       3,001,057  948   9,190,495    188 s  No error found
-switch_pipeline_long_holder   4 and 5      2,193,994  948   6,709,958    163 s  No error found
-switch_pipeline_long_paced    6 and 7      2,706,657  948   6,141,267    166 s  No error found
-switch_pipeline_reserve       13 to 16     1,824,603  902   3,821,123    96 s   No progress with
-                                                                                every neighbour
-                                                                                ready, run 14
-switch_pipeline_long_reserve  0            607,126    948   1,885,496    42 s   No progress with
-                                                                                every neighbour
-                                                                                ready
+credit_messages               All          1,329,207  592   6,178,121    18 s   No error found
+switch_pipeline               0 to 8       3,654,931  902   10,017,898   200 s  No error found
+switch_pipeline_columns       9 to 12      2,740,766  902   11,764,979   204 s  No error found
+switch_pipeline_long          1 to 3       3,373,334  948   10,209,548   176 s  No error found
+switch_pipeline_long_holder   4 and 5      2,223,071  948   6,780,419    130 s  No error found
+switch_pipeline_long_paced    6 and 7      2,738,270  948   6,192,736    134 s  No error found
+switch_pipeline_reserve       13 to 16     2,930,312  902   6,575,630    129 s  Wait bound, run 15,
+                                                                                row 18
+switch_pipeline_long_reserve  0            1,901,511  948   6,778,794    107 s  No error found
 ============================  ===========  =========  ====  ===========  =====  ==================
 
-``make model`` took 22 min 26 s with the compilations and failed on the two
-checks of the runs in which the reservation deadlocks, as row 16 of the
-counterexample table describes. How many states a failing check visits
+The table gives run M1, ``make model MODEL_THREADS=5`` on the rules of
+commit 527ccfd, which failed on the wait bound of run 15 alone. The check
+``switch_pipeline_reserve_progress``, which the target now adds, runs 13 to
+16 with the wait bound taken out and the progress watchdog kept. It found
+no error in 5,158,818 states (443 s on three threads, run M1).
+The fault check ``switch_pipeline_lapse`` of ``make model-fault`` brings
+back the earlier rule, under which the reservation lapsed when its owner
+had a VC pending, and the same runs then stop with no progress (run M1,
+1,459,158 states in 113 s). How many states a failing check visits
 depends on the order of its threads.
 
-The states of each run, from runs of one run at a time on one thread, are
-given in the table below. A run that fails stops at its first error, so its
-states are those visited before it.
+The states of each run under the rules of commit 999bfd9, from runs of one
+run at a time on one thread, are given in the table below. A run that fails
+stops at its first error, so its states are those visited before it. They
+were not run one at a time again for the current rules.
 
 ===  =====================  =====================
 Run  Two-flit               Three-flit
@@ -640,9 +648,7 @@ the start cycle alone.
 
 The configuration with three-flit packets leaves out runs 8 to 12 to stay
 within the time of ``make model``. Their scenarios run with two-flit packets,
-and the wait bound with three-flit packets is checked in runs 6 and 7. Its
-run 0 stops on the deadlock of row 16, so the rest of that run is not
-checked with three-flit packets.
+and the wait bound with three-flit packets is checked in runs 6 and 7.
 
 5 Modelling decisions
 =====================
@@ -703,14 +709,14 @@ following. Where it and the RTL differ, the cycle models follow the RTL.
 The message model also orders a grant stage's pop before its tile takes the
 grant, which the block gets from the timing above.
 
-No rule of the scheduled column writes failed. The credit reservation of the
-slice deadlocks (row 16 of the counterexample table), and the holder's turn
-for pending VCs lets a waiter wait past the bound once the reservation is
-taken out (row 17). Both are modelled as the top microarchitecture states
-them, and runs 13 to 16, and run 0 with three-flit packets, fail until the
-rules change. Every other rule of the grant stage, the column slice and the
-tile was run as the top microarchitecture, the tile microarchitecture and
-the interface specification state it, and passed without a change.
+No rule of the scheduled column writes failed. The credit reservation of
+commit 999bfd9 deadlocked (row 16 of the counterexample table) and was
+changed in commit 527ccfd. The reservation still lets a request wait past
+the bound in run 15 (row 18), as the top microarchitecture states for the
+packets behind a reserved port and VC. Every other rule of the grant stage,
+the column slice and the tile was run as the top microarchitecture, the
+tile microarchitecture and the interface specification state it, and
+passed without a change.
 
 6 Counterexamples
 =================
@@ -718,9 +724,11 @@ the interface specification state it, and passed without a change.
 Four rules of the microarchitecture failed. One failed when the models were
 first written and was changed (row 1). The waiter rule of the arbitration
 after release 1.0 failed (row 9) and was changed in commit a433c72. The
-credit reservation of commit 0e4e6ed deadlocks (row 16), and the holder's
-turn for pending VCs of commit 999bfd9 lets a waiter wait past the bound
-once the reservation is taken out (row 17). Both are still in the RTL. The
+credit reservation of commit 0e4e6ed deadlocked (row 16) and was changed in
+commit 527ccfd. The holder's turn for pending VCs of commit 999bfd9 let a
+waiter wait past the bound once the reservation was taken out (row 17), and
+the reservation lets a request wait past it (row 18), which is still in
+the RTL. The
 other counterexamples come from rules broken on purpose, or read in a way
 that the microarchitecture must rule out, to show that the models catch a
 fault. Rows 9 and 14 came from the model before commit a433c72. Each row of
@@ -843,15 +851,15 @@ Row  Model, source     Failing case                                  Fix        
                        come back but wake nobody, and tile 0's
                        escape VC stays deferred with 3 credits.
                        Caught by the watchdog.
-16   Cycle, rule of    1. Run 14, minimal downstream starved. Tile   None yet. The rule is         None yet
-     the slice: the    1's one-flit escape requests for column 0     modelled as the top
-     reservation       take the escape credits, and tile 0's 2-flit  microarchitecture states it,
-     passes to a       escape offer and then tile 1's are refused    and runs 13 to 16, and run 0
-     deferred tile     for credit, both deferred with records.       with three-flit packets,
-     with every        2. In cycle 16 tile 0, held for 2 steps,      fail. A trial in which the
-     credit home       takes the reservation. Tile 1's next offer    new owner is woken still
-                       is refused by it, with ``defer``, in cycle    fails runs 14 and 15.
-                       20, and the returns of cycles 20 and 21
+16   Cycle, rule of    1. Run 14, minimal downstream starved. Tile   The owner keeps the           ``hot_spot``,
+     the slice: the    1's one-flit escape requests for column 0     reservation until it is       ``stopped_column``
+     reservation       take the escape credits, and tile 0's 2-flit  granted on the reserved VC,
+     passes to a       escape offer and then tile 1's are refused    and an owner refused with
+     deferred tile     for credit, both deferred with records.       the credit is locked (commit
+     with every        2. In cycle 16 tile 0, held for 2 steps,      527ccfd). Runs 13 to 16
+     credit home       takes the reservation. Tile 1's next offer    make progress with the wait
+                       is refused by it, with ``defer``, in cycle    bound off, and run 0 with
+                       20, and the returns of cycles 20 and 21       three-flit packets passes.
                        bring the count to 3, every credit home.
                        3. Tile 0's offer, decided in cycle 24 with
                        3 credits, is refused, because tile 1 is now
@@ -881,6 +889,20 @@ Row  Model, source     Failing case                                  Fix        
                        Tile 0 is never refused for room alone, so
                        it is never locked, and in cycle 61 its
                        request has waited past 38 cycles.
+18   Cycle, rule of    1. Run 15, minimal downstream starved,        None. The top                 ``starved`` and
+     the slice: a      paced receivers. Tile 0's 2-flit escape       microarchitecture,            ``reset_core`` over many
+     request waits     offer is refused for credit while tile 1's    section 3.7, counts this      seeds (``make bench-sweep``)
+     behind the        one-flit escape requests take the credits,    wait against the limit.
+     reservation       and tile 0, held for 2 steps, reserves the
+                       escape VC. 2. Tile 1's next offers are
+                       refused by the reservation, with ``defer``,
+                       while the escape count rises to 3 for tile
+                       0, and its request counts as waiting with
+                       credit from then on. 3. Tile 0 is granted,
+                       the reservation passes to tile 1, whose VC
+                       is deferred, and no return comes to wake it
+                       for 20 cycles. In cycle 81 its request has
+                       waited past 38 cycles.
 ===  ================  ============================================  ============================  ===============================
 
 6.1 Bench tests

@@ -55,8 +55,15 @@ endef
 model_long = -e 's/^  MAX_LENGTH:     2;/  MAX_LENGTH:     3;/' \
   -e 's/^  COLUMN_DEPTH:   4;/  COLUMN_DEPTH:   5;/'
 
+# Sed edit that takes the wait bound out and leaves the progress watchdog
+model_progress = -e 's/^  CHECK_WAIT:     true;/  CHECK_WAIT:     false;/'
+
 # Sed edit for a tile with three ungranted requests per VC
 model_three = -e 's/^  TWO_REQUESTS:   true;/  TWO_REQUESTS:   false;/'
+
+# Sed edits that restrict the cycle model to runs first to last
+model_run_range = -e 's/^  FIRST_RUN:      0;/  FIRST_RUN:      $(1);/' \
+  -e 's/^  LAST_RUN:       12;/  LAST_RUN:       $(2);/'
 
 # Sed edits that restrict the cycle model to one run
 model_run = -e 's/^  FIRST_RUN:      0;/  FIRST_RUN:      $(1);/' \
@@ -75,9 +82,10 @@ endef
 
 # The cycle model runs with two-flit packets and a buffer of four on runs 0
 # to 12, and with three-flit packets and a buffer of five on runs 1 to 7,
-# split so that each part takes under five minutes on four threads. The
-# runs in which the credit reservation deadlocks are checked last, runs 13
-# to 16 and run 0 with three-flit packets.
+# split so that each part takes under five minutes on four threads. Runs 13
+# to 16, in which the credit reservation acts, and run 0 with three-flit
+# packets are checked last. Run 15 misses the wait bound, a listed miss, so
+# runs 13 to 16 are also checked for progress alone, with the bound off.
 model:
 	@mkdir -p $(MODEL_BUILD)
 	@rm -f $(MODEL_BUILD)/failed
@@ -107,6 +115,10 @@ model:
 	$(call model_configure,switch_pipeline_long_reserve,$(MODEL_DIR)/switch_pipeline.m,\
 	  $(model_long) -e 's/^  LAST_RUN:       12;/  LAST_RUN:       0;/')
 	$(call model_check,switch_pipeline_long_reserve,$(MODEL_BUILD)/switch_pipeline_long_reserve.m,off)
+	$(call model_configure,switch_pipeline_reserve_progress,$(MODEL_DIR)/switch_pipeline.m,\
+	  $(model_progress) -e 's/^  FIRST_RUN:      0;/  FIRST_RUN:      13;/' \
+	  -e 's/^  LAST_RUN:       12;/  LAST_RUN:       16;/')
+	$(call model_check,switch_pipeline_reserve_progress,$(MODEL_BUILD)/switch_pipeline_reserve_progress.m,off)
 	@if [ -s $(MODEL_BUILD)/failed ]; then \
 	  echo "model: FAIL in $$(tr '\n' ' ' < $(MODEL_BUILD)/failed)"; exit 1; fi
 	@echo "model: PASS"
@@ -140,4 +152,8 @@ model-fault:
 	$(call model_fault,switch_pipeline_any,$(MODEL_DIR)/switch_pipeline.m,\
 	  -e 's/^              short\[k\]\[u\].any := true;/              short[k][u].any := false;/' \
 	  $(call model_run,3),\
+	  'no progress with every neighbour ready',off)
+	$(call model_fault,switch_pipeline_lapse,$(MODEL_DIR)/switch_pipeline.m,\
+	  -e 's/^      if winner\[k\] = reserve\[k\].owner & old_offers\[reserve\[k\].owner\].vc = reserve\[k\].vc then/      if winner[k] = reserve[k].owner | was_pending[k][reserve[k].owner] then/' \
+	  $(model_progress) $(call model_run_range,13,16),\
 	  'no progress with every neighbour ready',off)

@@ -58,6 +58,7 @@ const
   LOCK_ROOM:      true;   -- false in a trial copy
   PASS_VCS:       true;   -- false in a trial copy
   TWO_REQUESTS:   true;   -- false for a tile that keeps three
+  CHECK_WAIT:     true;   -- false in the progress checks of runs 13 to 16
 
 type
   tile_t:         0..TILES-1;
@@ -528,16 +529,16 @@ begin
   if eligible(c, h) then
     pending_offer := pending[c][h][offers[h].vc] & lock[c] = TILES;
   end;
-  if eligible(c, h) & (!tight[c] | turn[c] = 1 | !HOLDER_TURNS | pending_offer) then
+  if eligible(c, h) & ((!tight[c] & lock[c] = TILES) | turn[c] = 1 | !HOLDER_TURNS | pending_offer) then
     return h;
   end;
 
-  -- rule 2, the locked waiter, else an oldest waiter, else nothing while
-  -- an oldest waiter is not held
+  -- rule 2, the locked tile, else on a tight column an oldest waiter, else
+  -- nothing while an oldest waiter is not held
+  if lock[c] != TILES then
+    return (eligible(c, lock[c]) ? lock[c] : TILES);
+  end;
   if tight[c] then
-    if lock[c] != TILES then
-      return (eligible(c, lock[c]) ? lock[c] : TILES);
-    end;
     for j: tile_t do
       if oldest[c][(first + j) % TILES] & eligible(c, (first + j) % TILES) then
         return (first + j) % TILES;
@@ -846,9 +847,9 @@ var
   offered:       array [column_t] of array [tile_t] of boolean;
   refused_short: array [column_t] of array [tile_t] of boolean;
   refused_room:  array [column_t] of array [tile_t] of boolean;
+  owner_refused: array [column_t] of array [tile_t] of boolean;
   follower:      array [column_t] of array [tile_t] of boolean;
   wrapped:       array [column_t] of boolean;
-  kept:          boolean;
   open:          array [vc_t] of boolean;
   near:          array [vc_t] of boolean;
   same:          array [vc_t] of boolean;
@@ -968,6 +969,11 @@ begin
       offered[k][u] := offered_ok(k, u);
       refused_short[k][u] := credit_short(k, u);
       refused_room[k][u] := room_short(k, u);
+      owner_refused[k][u] := false;
+      if reserve[k].valid & RESERVE_CREDIT then
+        owner_refused[k][u] := reserve[k].owner = u & offered[k][u] & winner[k] != u
+                               & offers[u].vc = reserve[k].vc;
+      end;
       follower[k][u] := follower_refused(k, u);
       if next_oldest[k][u] & !was_held[k][u] then
         next_strict[k] := true;
@@ -1038,8 +1044,13 @@ begin
             short[k][u].vc := o.vc;
           end;
         end;
+        -- The holder past its turn marks no VC pending
         if !follower[k][u] then
-          pending[k][u][o.vc] := offered[k][u] & winner[k] != u;
+          if u = holder[k] & (tight[k] | lock[k] != TILES) & turn[k] = TURN_GRANTS & HOLDER_TURNS then
+            pending[k][u][o.vc] := pending[k][u][o.vc] & winner[k] != u;
+          else
+            pending[k][u][o.vc] := offered[k][u] & winner[k] != u;
+          end;
         end;
         refused[k][u][o.vc] := winner[k] != u;
       end;
@@ -1217,25 +1228,24 @@ begin
       if !was_waiting[k][lock[k]] | was_held[k][lock[k]] | winner[k] = lock[k] then
         lock[k] := TILES;
       end;
-    elsif tight[k] & LOCK_ROOM then
+    else
       for u: tile_t do
-        if lock[k] = TILES & refused_room[k][u] & oldest[k][u] then
+        if lock[k] = TILES & ((tight[k] & LOCK_ROOM & refused_room[k][u] & oldest[k][u]) | owner_refused[k][u]) then
           lock[k] := u;
         end;
       end;
     end;
 
-    -- The owner keeps the reservation while it waits with no VC pending.
-    -- Otherwise the lowest held tile that has waited long enough takes it.
-    kept := false;
+    -- The owner keeps the reservation until it is granted on the reserved
+    -- VC. With none standing, the lowest held tile that has waited long
+    -- enough takes it.
     if reserve[k].valid then
-      kept := was_waiting[k][reserve[k].owner] & !was_pending[k][reserve[k].owner]
-              & winner[k] != reserve[k].owner;
-    end;
-    if !kept then
-      reserve[k].valid := false;
-      undefine reserve[k].vc;
-      undefine reserve[k].owner;
+      if winner[k] = reserve[k].owner & old_offers[reserve[k].owner].vc = reserve[k].vc then
+        reserve[k].valid := false;
+        undefine reserve[k].vc;
+        undefine reserve[k].owner;
+      end;
+    else
       for u: tile_t do
         if !reserve[k].valid & held_long[k][u] & RESERVE_CREDIT then
           reserve[k].valid := true;
@@ -1558,10 +1568,11 @@ begin
         elsif !isundefined(wait[u][w]) & !credited[u][w] then
           undefine wait[u][w];
         elsif !isundefined(wait[u][w]) then
-          if wait[u][w] = WAIT_BOUND then
+          if wait[u][w] < WAIT_BOUND then
+            wait[u][w] := wait[u][w] + 1;
+          elsif CHECK_WAIT then
             error "request not granted within the wait bound";
           end;
-          wait[u][w] := wait[u][w] + 1;
         elsif covered[u][w] then
           wait[u][w] := 1;
         end;
