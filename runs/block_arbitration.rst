@@ -521,7 +521,16 @@ to 1,773 cycles in ``starved`` and 308 in ``reset_core``, and two of the
 sign-off bench runs missed the wait limit (``reset_core`` seed 8 at 204
 cycles, ``protocol`` seed 11 at 235). The immediate retry alone gave waits
 of 1,860 cycles. The trial is kept as ``runs/patches/offer_phase_trial.patch``
-against ``rtl/top/mcr_grant_stage.v`` and was not taken.
+against ``rtl/top/mcr_grant_stage.v`` and was not taken. Trial Q5 kept
+both rules for refused three-flit offers alone, with a length bit carried
+through the offer records. The packet senders' 24 starts then gave 2,968,
+but starts 5 to 7 of the alternating senders gave 2,928, and in
+``slow_column`` a one-flit tile delivered nothing in one window of 2,000
+cycles, so it was not taken either.
+
+Run H1 ran the hot-spot case on the bench of K6 for seeds 1 to 400 at 3
+processes: every run delivers all its packets, where the bench of K5 stopped
+in seeds 99, 263 and 295.
 
 From the starts that reach 990 the slowest tile sends 2,968 flits in every
 window of 3,000 cycles from 4,000 to 9,300 bench cycles

@@ -130,7 +130,7 @@ RTL of release 1.0, and of run K1 for the fault cases.
 | Throughput, random start offsets | at least 900, rare starts aside | 958, mean 964 (`offsets`, seed 12); 955 or more in 16 draws (K6); 1 of 24 sweep runs has a draw at 418, **missed**, listed (W3) | 377 to 475; one of 16 draws at 193 (K1) |
 | Each other VC beside a starved VC | 95% of its rate alone | 97.9% (`starved`); 99.9% for every tile (`vc_withheld`, K6); 51.2% at depth 5 beside a VC held after its first grants or never granted, **missed**, listed (K6) | 87.6%; 47.0% (K1) |
 | Longest wait from the head with credit and room | 200 cycles | 197 in `reset_core` at the sign-off seeds; up to 271 over seeds 1 to 24, **missed**, listed (W3) | 263 |
-| Every packet with credit and room granted in the end | no tile stopped for good | 12 of 12 hot-spot draws and 9 of 9 stopped-column runs deliver every packet (K6) | not run |
+| Every packet with credit and room granted in the end | no tile stopped for good | 12 of 12 hot-spot draws and 9 of 9 stopped-column runs deliver every packet (K6); so do hot-spot seeds 1 to 400 (H1) | not run |
 | Long packets under trickled credit or a slow column | tile 2 at least 40 and 20 packets in 20,000 cycles | 80 and 63 (K6) | 1 and 1 (K1) |
 | First branch latency | at most 12 cycles | 12 (`start_state`) | 12 (R2) |
 | Instances, tile | 24,000 (estimate) | 18,895 synthesized (R5) | 18,535 synthesized, 23,735 placed (T5) |
