@@ -31,10 +31,11 @@ top `brezice_mcr` has no clean routed layout. The column output registers
 now sit beside the tiles' stores, out of the slices, which cut the top's
 placement-stage overflow from 129,159 to 82,212 tracks (runs P32, P35), and
 detailed route reaches every net but leaves 5,128 violations between the
-slices' own nets in the north channel (run P37). The arbitration written
-after release 1.0 also makes the top 48,970 cells in synthesis with buffers
-and ties aside, above the sign-off's limit of 48,000, and the protocol
-model finds that its credit reservation can deadlock two tiles. The block's
+slices' own nets in the north channel (run P37, on commit caf2d66; the
+current RTL has not been laid out). The arbitration written after release
+1.0 also makes the top 49,356 cells in synthesis with buffers and ties
+aside, above the sign-off's limit of 48,000 (run A2), and from some common
+starts the tiles in step miss 990 flits per 1,000 cycles (run K6). The block's
 sign-off figures, views and hand-off belong to release 1.0 (commit a5086aa,
 run R1, and runs R2 and R3 of the same RTL). Every miss of the RTL on
 `main` has a row in `signoff/pending`, with its figure and cause.
