@@ -579,5 +579,12 @@ branch split again is ready only 4 cycles later. The miss stays listed.
 Run A2 synthesized the top of this change with the tile as a black box
 (``make block-synth``): 50,453 cells, 49,356 with buffers and ties aside, 394
 more than commit caf2d66 (P35), and a worst slack of -206.2 ps at
-synthesis. The RTL of this change was not laid out, so there is no block
-sign-off, views or hand-off of it.
+synthesis. Run P43 placed it (``make block-congestion`` at 6 threads in a
+clean worktree of commit 16cc408, with the tile views of R5): the global
+route at placement overflows 81,242 tracks on 59,798 gcell edges against
+P35's 82,212, and the worst setup path, again an offer into slice 0's offer
+register, misses by 265.4 ps (P35: 301.4 ps). The overflow lies where P35's
+did, in the vertical channels beside the tiles and along the north edge
+(``runs/images/block_congestion_p43.png``). P43 was not taken further, since
+P37 left 5,128 violations from the same placement figures, so there is no
+block sign-off, views or hand-off of this RTL.
