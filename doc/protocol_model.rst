@@ -479,8 +479,7 @@ commit 527ccfd, which failed on the wait bound of run 15 alone. The check
 no error in 5,158,818 states (443 s on three threads, run M1).
 The fault check ``switch_pipeline_lapse`` of ``make model-fault`` brings
 back the earlier rule, under which the reservation lapsed when its owner
-had a VC pending, and the same runs then stop with no progress (run M1,
-1,459,158 states in 113 s). How many states a failing check visits
+had a VC pending, and the same runs then stop with no progress (section 7). How many states a failing check visits
 depends on the order of its threads.
 
 The states of each run under the rules of commit 999bfd9, from runs of one
@@ -994,32 +993,35 @@ without the tight rule, or with a holder's turn that never ends, run 7 still
 keeps the wait bound with the tile's rule. Those two checks therefore run
 the tile with three ungranted requests per VC, as a tile with several VCs on
 one column can offer. With three and every rule in place, run 7 passes in
-794,248 states. The broken rules and their results, on four threads, are
-given in the table below.
+794,248 states. The broken rules and their results on the rules of commit
+527ccfd, on three threads (run M2), are given in the table below.
 
-======================  ====================================  =======================  =======  ====
-Model                   Broken rule                           Error reported           States   Time
-======================  ====================================  =======================  =======  ====
-credit_messages         Grant without the room check          column buffer overflow   21,638   <1 s
+======================  ====================================  =======================  =========  =====
+Model                   Broken rule                           Error reported           States     Time
+======================  ====================================  =======================  =========  =====
+credit_messages         Grant without the room check          column buffer overflow   15,001     1 s
                         (``CHECK_ROOM`` false)
-switch_pipeline         Grant while the column is busy        two tiles write one      17,261   1 s
+switch_pipeline         Grant while the column is busy        two tiles write one      15,796     1 s
                         (``CHECK_BUSY`` false)                column in one cycle
-switch_pipeline, run 7  No tight rule (``TIGHT_RULE``         request not granted      600,113  36 s
+switch_pipeline, run 7  No tight rule (``TIGHT_RULE``         request not granted      540,954    46 s
                         false), three requests, row 10        within the wait bound
-switch_pipeline, run 7  A holder keeps a tight column past    request not granted      585,636  36 s
+switch_pipeline, run 7  A holder keeps a tight column past    request not granted      563,991    45 s
                         its turn (``HOLDER_TURNS`` false),    within the wait bound
                         three requests, row 11
-switch_pipeline, run 0  No wake (``SEND_WAKE`` false),        no progress with every   11,585   1 s
+switch_pipeline, run 0  No wake (``SEND_WAKE`` false),        no progress with every   97,944     9 s
                         row 12                                neighbour ready
-switch_pipeline, run 6  A refusal without credit does not     no progress with every   42,979   2 s
+switch_pipeline, run 6  A refusal without credit does not     no progress with every   36,741     2 s
                         defer (``DEFER_REFUSALS`` false),     neighbour ready
                         row 13
-switch_pipeline, run 3  A record written over with no any     no progress with every   11,162   <1 s
+switch_pipeline, run 3  A record written over with no any     no progress with every   29,416     2 s
                         bit, row 15                           neighbour ready
-======================  ====================================  =======================  =======  ====
+switch_pipeline, runs   The reservation lapses when its       no progress with every   1,465,975  111 s
+13 to 16, no bound      owner has a VC pending, row 16        neighbour ready
+======================  ====================================  =======================  =========  =====
 
-``make model-fault`` took 4 min 56 s with the compilations. On four threads
-the states visited before an error vary from one run to the next.
+``make model-fault`` took about 4 minutes with the compilations, beside
+other runs. On several threads the states visited before an error vary from
+one run to the next.
 
 The other rows of the counterexample table came from variants made with sed
 on a copy of each model, run one run at a time on one thread. Those of the
