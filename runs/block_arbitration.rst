@@ -532,6 +532,14 @@ Run H1 ran the hot-spot case on the bench of K6 for seeds 1 to 400 at 3
 processes: every run delivers all its packets, where the bench of K5 stopped
 in seeds 99, 263 and 295.
 
+Trial Q6 woke every tile whose record holds the reserved port and VC when
+the owner is granted there, so that a tile deferred by the reservation does
+not wait for the next return. The sweep of W3 on its bench failed 8 of 144
+runs, with the longest ``starved`` wait at 205 cycles against 248, and
+``reset_core`` unchanged (19 pass, longest 271). It adds a compare of 5 bits
+for each tile in every slice and does not meet the limit, so it was not
+taken.
+
 From the starts that reach 990 the slowest tile sends 2,968 flits in every
 window of 3,000 cycles from 4,000 to 9,300 bench cycles
 (``scripts/lockstep_windows.py`` on the column traces of starts 0 and 3
