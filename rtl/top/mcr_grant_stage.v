@@ -280,15 +280,50 @@ module mcr_grant_stage (
     wire       any     = |rotated;
     wire [1:0] chosen  = start + pick;
 
-    assign offer_select = {4{any}} & (4'b0001 << chosen);
+    // The offer crosses the block, so it is formed from a one-hot choice
+    // and each VC's column decoded beforehand, not from the encoded VC.
+    // A VC is chosen when it is preferred and no VC before it in the round
+    // robin from start is.
+    wire [3:0] choice;
+
+    genvar r;
+
+    generate
+        for (r = 0; r < 4; r = r + 1) begin : g_choice
+            localparam [1:0] INDEX = r;
+
+            wire [1:0] place = INDEX - start;
+            wire [2:0] ahead;
+
+            assign ahead[0]  = (place > 2'd0) & preferred[(r + 3) % 4];
+            assign ahead[1]  = (place > 2'd1) & preferred[(r + 2) % 4];
+            assign ahead[2]  = (place > 2'd2) & preferred[(r + 1) % 4];
+            assign choice[r] = preferred[r] & ~|ahead;
+        end
+    endgenerate
+
+    assign offer_select = choice;
+
+    // Without an offer the payload is that of the last VC, as the encoded
+    // choice gave it.
+    wire [3:0] payload = choice | ({4{~any}} & (4'b0001 << last_vc));
 
     wire [7:0] chosen_entry = candidate_entry[chosen];
+    wire [7:0] column_hot [0:3];
 
-    assign offer_valid   = {8{any}} & (8'b0000_0001 << chosen_entry[7:5]);
-    assign offer_vc      = chosen;
-    assign offer_port    = chosen_entry[4:2];
-    assign offer_length  = chosen_entry[1:0];
-    assign offer_follows = follows[chosen];
+    generate
+        for (r = 0; r < 4; r = r + 1) begin : g_column_hot
+            assign column_hot[r] = {8{choice[r]}} & (8'b0000_0001 << candidate_entry[r][7:5]);
+        end
+    endgenerate
+
+    assign offer_valid   = column_hot[0] | column_hot[1] | column_hot[2] | column_hot[3];
+    assign offer_vc      = {payload[2] | payload[3], payload[1] | payload[3]};
+    assign offer_port    = ({3{payload[0]}} & candidate_entry[0][4:2]) | ({3{payload[1]}} & candidate_entry[1][4:2]) |
+                           ({3{payload[2]}} & candidate_entry[2][4:2]) | ({3{payload[3]}} & candidate_entry[3][4:2]);
+    assign offer_length  = ({2{payload[0]}} & candidate_entry[0][1:0]) | ({2{payload[1]}} & candidate_entry[1][1:0]) |
+                           ({2{payload[2]}} & candidate_entry[2][1:0]) | ({2{payload[3]}} & candidate_entry[3][1:0]);
+    assign offer_follows = |(payload & follows);
 
     always @(posedge clk) begin
         if (!rst_n) begin
