@@ -193,17 +193,17 @@ block-scan-shift: $(SCAN_CELLS)
 	$(call sim_verdict,$(BLOCK_SCAN_BUILD)/scan.log,SCAN)
 	@test "$$(cat $(BLOCK_SCAN_BUILD)/trace.log.status)" = 0 || { echo "SCAN FAIL: the trace of the netlists failed"; exit 1; }
 
-# Bad input: top chain 100 cut in a copy of the block netlist and tile chain
-# 4 in a copy of the tile netlist. Exactly bit 100 and bit 12t + 4 of each
+# Bad input: top chain 110 cut in a copy of the block netlist and tile chain
+# 4 in a copy of the tile netlist. Exactly bit 110 and bit 13t + 4 of each
 # tile must fail, in the trace and in the simulation.
 BLOCK_SCAN_FAULT_DIR    = $(BLOCK_SCAN_BUILD)/fault
-BLOCK_SCAN_FAULT_CHAINS = 4 16 28 40 52 64 76 88 100
+BLOCK_SCAN_FAULT_CHAINS = 4 17 30 43 56 69 82 95 110
 
 block-scan-shift-fault: $(SCAN_CELLS)
 	$(block_scan_inputs)
 	@mkdir -p $(BLOCK_SCAN_FAULT_DIR)
 	$(PYTHON) $(CHECK_ROOT)/scripts/scan_shift.py cut --report $(BLOCK_SCAN_REPORT) --netlist $(BLOCK_SCAN_NETLIST) \
-	    --chain 100 --output $(BLOCK_SCAN_FAULT_DIR)/brezice_mcr_cut.v
+	    --chain 110 --output $(BLOCK_SCAN_FAULT_DIR)/brezice_mcr_cut.v
 	$(PYTHON) $(CHECK_ROOT)/scripts/scan_shift.py cut --report $(SCAN_REPORT) --netlist $(SCAN_NETLIST) \
 	    --chain 4 --output $(BLOCK_SCAN_FAULT_DIR)/mcr_tile_cut.v
 	$(call block_scan_run,$(BLOCK_SCAN_FAULT_DIR)/brezice_mcr_cut.v,$(BLOCK_SCAN_FAULT_DIR)/mcr_tile_cut.v,$(BLOCK_SCAN_FAULT_DIR))
