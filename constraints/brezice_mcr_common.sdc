@@ -101,9 +101,9 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # Scan ports
 # ---------------------------------------------------------------------------
 
-# Chain 11 of each tile (bits 11, 23 .. 95) and the top's chain on bit 127
+# Chain 12 of each tile (bits 12, 25 .. 103) and the top's chain on bit 127
 # shift on ring_clk, all others on clk.
-set ring_scan_bits {11 23 35 47 59 71 83 95 127}
+set ring_scan_bits {12 25 38 51 64 77 90 103 127}
 set core_scan_in {}
 set core_scan_out {}
 set ring_scan_in {}

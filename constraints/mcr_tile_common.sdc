@@ -71,23 +71,32 @@ set_output_delay {*}$core_clock -min 0   $core_outputs
 
 # The column store's pins face the central channel. Its write data and
 # enables come from the switch input registers through the column's merge
-# in the channel, its read select from the slice's pointer registers, and
-# its output goes over the tile row to the column output register in the
-# north channel. An empty store passes fifo_in to fifo_out, which leaves
-# that path 1000 - 30 - 550 - 250 = 170 ps inside the tile, and the read
-# select, which fans out to all 131 bits, 1000 - 30 - 300 - 250 = 420 ps.
+# in the channel, and its read select, tags and load condition from the
+# slice's registers in the north channel, over the tile row. The load
+# condition also carries col_ready from its block pin (550 ps there), so it
+# reaches the tile late and only drives the output register's clock gate:
+# 1000 - 30 - 750 = 220 ps inside the tile. An empty store passes fifo_in
+# to the output register, 1000 - 30 - 550 = 420 ps inside.
 set fifo_data_inputs [get_ports {fifo_in[*] fifo_write[*]}]
 set_input_delay {*}$core_clock -max 550 $fifo_data_inputs
 set_input_delay {*}$core_clock -min 50  $fifo_data_inputs
 
 set fifo_select_inputs [get_ports {fifo_read[*] fifo_empty}]
-set_input_delay {*}$core_clock -max 300 $fifo_select_inputs
+set_input_delay {*}$core_clock -max 450 $fifo_select_inputs
 set_input_delay {*}$core_clock -min 50  $fifo_select_inputs
 
-# fifo_out drives about 100 um of M7 to the north channel from a lower
-# tile, which every placement must allow for.
-set fifo_outputs [get_ports {fifo_out[*]}]
-set_output_delay {*}$core_clock -max 250 $fifo_outputs
+set fifo_tag_inputs [get_ports {fifo_tag_write[*] fifo_tag_in[*]}]
+set_input_delay {*}$core_clock -max 500 $fifo_tag_inputs
+set_input_delay {*}$core_clock -min 50  $fifo_tag_inputs
+
+set_input_delay {*}$core_clock -max 750 [get_ports fifo_load]
+set_input_delay {*}$core_clock -min 50  [get_ports fifo_load]
+
+# The output register drives the column bus pins on the block's north edge,
+# up to 190 um of M7 away for a lower tile, within the block's 550 ps
+# budget, so the tile keeps 1000 - 30 - 750 = 220 ps from its registers.
+set fifo_outputs [get_ports {fifo_out[*] fifo_tag_out[*]}]
+set_output_delay {*}$core_clock -max 750 $fifo_outputs
 set_output_delay {*}$core_clock -min 0   $fifo_outputs
 set_load 20 $fifo_outputs
 
@@ -110,13 +119,13 @@ set_output_delay -clock ring_clk -min 0    $ring_outputs
 # Scan ports
 # ---------------------------------------------------------------------------
 
-# Chains 0 to 10 shift on clk and chain 11 on ring_clk.
+# Chains 0 to 11 shift on clk and chain 12 on ring_clk.
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
-                               scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+                               scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
-                              scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
-set ring_scan_in  [get_ports {scan_in[11]}]
-set ring_scan_out [get_ports {scan_out[11]}]
+                              scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+set ring_scan_in  [get_ports {scan_in[12]}]
+set ring_scan_out [get_ports {scan_out[12]}]
 
 # Shift budgets in the shift mode; in the functional mode the core budget
 # keeps every port under a delay, and the false paths below apply.

@@ -14,6 +14,7 @@ rtl/tile/mcr_branch_queue.v
 rtl/tile/mcr_output_stage.v
 rtl/tile/mcr_register_file.v
 rtl/tile/mcr_ring_node.v
+rtl/tile/mcr_column_output.v
 rtl/tile/mcr_column_store.v
 rtl/tile/mcr_tile.v
 rtl/top/mcr_reset_distribution.v
@@ -24,7 +25,6 @@ rtl/top/mcr_ring_agent.v
 rtl/top/mcr_grant_stage.v
 rtl/top/mcr_route_queue.v
 rtl/top/mcr_merge_stage.v
-rtl/top/mcr_column_output.v
 rtl/top/mcr_column_buffer.v
 rtl/top/mcr_column_slice.v
 rtl/top/mcr_switch.v

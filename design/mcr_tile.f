@@ -14,5 +14,6 @@ rtl/tile/mcr_branch_queue.v
 rtl/tile/mcr_output_stage.v
 rtl/tile/mcr_register_file.v
 rtl/tile/mcr_ring_node.v
+rtl/tile/mcr_column_output.v
 rtl/tile/mcr_column_store.v
 rtl/tile/mcr_tile.v

@@ -147,9 +147,11 @@ by the flow.
 ============
 
 Every input of the tile is registered next to its pin, and every output comes
-straight from a register next to its pin, except for the ports of the column
-store (section 4.6), which the top drives and reads within the cycle. The
-ports are listed by edge in the table below.
+straight from a register next to its pin, except for the inputs of the column
+store (section 4.6), which the top drives from its own registers and which
+reach the store's registers without one of their own. The store's outputs
+come from its output register. The ports are listed by edge in the table
+below.
 
 =====  ===============================  ====  =====  ==============================
 Edge   Port                             Dir   Width  Function
@@ -178,18 +180,24 @@ North  ``ring_out_data``                out   8      Ring byte out
 North  ``clk``, ``ring_clk``            in    1      Clocks
 North  ``rst_n``, ``ring_rst_n``        in    1      Synchronous resets, active low
 North  ``scan_en``                      in    1      Shift mode
-North  ``scan_in``                      in    12     Scan chain inputs
-North  ``scan_out``                     out   12     Scan chain outputs
+North  ``scan_in``                      in    13     Scan chain inputs
+North  ``scan_out``                     out   13     Scan chain outputs
 North  ``fifo_write``                   in    8      Load a store slot, one-hot
 North  ``fifo_in``                      in    131    Flit to store or pass
 North  ``fifo_read``                    in    3      Store slot to read
-North  ``fifo_empty``                   in    1      Pass ``fifo_in`` to ``fifo_out``
-North  ``fifo_out``                     out   131    Flit read or passed
+North  ``fifo_empty``                   in    1      Pass ``fifo_in`` to the
+                                                     output register
+North  ``fifo_load``                    in    1      Output register empty or
+                                                     taken
+North  ``fifo_tag_write``               in    8      Load a place tag, any number
+North  ``fifo_tag_in``                  in    5      Port and VC of a place
+North  ``fifo_out``                     out   131    Output register, flit
+North  ``fifo_tag_out``                 out   5      Output register, port and VC
 =====  ===============================  ====  =====  ==============================
 
 Bus fields for VC v sit at ``credit_request_port[6v+5:6v]`` and
-``credit_request_length[2v+1:2v]``. Scan chains 0 to 10 are on ``clk`` and
-chain 11 is on ``ring_clk``.
+``credit_request_length[2v+1:2v]``. Scan chains 0 to 11 are on ``clk`` and
+chain 12 is on ``ring_clk``.
 
 4 Tile behaviour
 ================
@@ -312,21 +320,36 @@ branches counts k times.
 4.6 Column store
 ----------------
 
-Each tile holds the eight slots of one column output buffer of the top. The
-store shares only the core clock, the core reset and ``scan_en`` with the
-rest of the tile, and the tile's own traffic never depends on it. A flit on
-``fifo_in`` is 131 bits wide: the data in bits 127:0, ``head`` in bit 128,
-``tail`` in bit 129 and ``poison`` in bit 130.
+Each tile holds the eight slots, the eight place tags and the output register
+of one column output buffer of the top. The store shares only the core clock,
+the core reset and ``scan_en`` with the rest of the tile, and the tile's own
+traffic never depends on it. A flit on ``fifo_in`` is 131 bits wide: the data
+in bits 127:0, ``head`` in bit 128, ``tail`` in bit 129 and ``poison`` in bit
+130. A tag on ``fifo_tag_in`` holds the port within the column in bits 4:2
+and the VC in bits 1:0.
 
 At a rising edge of ``clk`` at which ``fifo_write[i]`` is 1, slot i takes the
 value of ``fifo_in``. At most one bit of ``fifo_write`` is 1 in a cycle, and a
-slot that is not written keeps its value. The output is combinational:
-``fifo_out`` equals ``fifo_in`` in a cycle in which ``fifo_empty`` is 1, and
-equals slot ``fifo_read`` otherwise. A slot written at an edge is read with
-its new value from the next cycle. The slots have no reset value. While the
-core domain is in reset (section 2.2), every slot takes ``fifo_in`` at each
-edge, whatever ``fifo_write`` is, so after reset a slot holds the value that
-``fifo_in`` had at the last edge of the reset.
+slot that is not written keeps its value. At an edge at which
+``fifo_tag_write[i]`` is 1, tag i takes the value of ``fifo_tag_in``. Any
+number of tags can be written at one edge, and a tag that is not written
+keeps its value.
+
+The read value of a cycle is ``fifo_in`` when ``fifo_empty`` is 1, and slot
+``fifo_read`` otherwise, with the slot's value from before any write at the
+edge that ends the cycle. The output register loads at an edge at which
+``fifo_load`` is 1 and either ``fifo_empty`` is 0 or a bit of ``fifo_write``
+is 1. It then takes the read value on ``fifo_out`` and tag ``fifo_read``, as
+it was before the edge, on ``fifo_tag_out``. At every other edge it keeps its
+value.
+
+The slots and the data bits of the output register have no reset value. While
+the core domain is in reset (section 2.2), every slot takes ``fifo_in`` and
+every tag takes 0 at each edge, whatever ``fifo_write`` and
+``fifo_tag_write`` are, and the output register takes the read value's data
+bits with ``head``, ``tail``, ``poison`` and the tag at 0. After reset a slot
+therefore holds the value that ``fifo_in`` had at the last edge of the reset,
+and ``fifo_out[130:128]`` and ``fifo_tag_out`` are 0 until the first load.
 
 5 Block ports
 =============
@@ -363,12 +386,12 @@ East     ``ring_in_data``        in    8
 East     ``ring_out_valid``      out   1
 East     ``ring_out_data``       out   8
 East     ``scan_en``             in    1
-N and S  ``scan_in``             in    128    Tile i: bits 12i+11:12i, top: 127:96
+N and S  ``scan_in``             in    128    Tile i: bits 13i+12:13i, top: 127:104
 N and S  ``scan_out``            out   128
 =======  ======================  ====  =====  ==========================================
 
 The block's links go straight to the tiles' link ports, through wiring and
-buffers only, and ``link_credit`` comes straight from the tiles. Scan bits 96
+buffers only, and ``link_credit`` comes straight from the tiles. Scan bits 104
 to 126 are the top's own chains on ``clk`` and bit 127 its chain on
 ``ring_clk``. Within tile i's bits the chains are numbered as at the tile.
 

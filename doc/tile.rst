@@ -20,7 +20,7 @@ does not repeat.
 
 The units are listed in the table below in the order of the data flow, with
 the state that each one holds. The flop counts are those of the tile layout
-of run T5, at ``BRANCH_DEPTH`` = 8.
+of run T6, at ``BRANCH_DEPTH`` = 8.
 
 =========================  =================================================  ==========
 Module                     Function                                           Flops
@@ -31,7 +31,7 @@ Module                     Function                                           Fl
                            bits, one write port, header and payload reads
 ``mcr_buffer_control``     Slot pointers, done marks, owed credits            40
 ``mcr_route_table``        128 entries of 6 bits, reset to the group number   768
-``mcr_split_engine``       Pending bitmaps, VC choice, open marks, split      461
+``mcr_split_engine``       Pending bitmaps, VC choice, open marks, split      465
                            loop, waiting headers, branch pipeline register
 ``mcr_request_register``   Request valid, port, length and tag per VC         40
 ``mcr_header_rewrite``     Header correction, new bitmap and new CRC          124
@@ -41,14 +41,15 @@ Module                     Function                                           Fl
 ``mcr_register_file``      Core side of the ring handshake, error counters,   67
                            injection registers
 ``mcr_ring_node``          Ring side of the handshake, frame forwarding       155
-``mcr_column_store``       Eight slots of 131 bits of one column output       1,048
-                           buffer of the top, and their read multiplexer
+``mcr_column_store``       Eight slots of 131 bits, eight tags of 5 bits,     1,224
+                           the read multiplexer and the output register of
+                           one column output buffer of the top
 =========================  =================================================  ==========
 
 ``BRANCH_DEPTH`` is the tile's only parameter, from 5 to 8 with 8 as the
 default. Each entry adds 141 flops to the branch queue, which are its 136
 data bits, its allocation and ready marks and a place of 3 bits in the grant
-order. With its two registered resets the tile holds 6,635 flops.
+order. With its two registered resets the tile holds 6,815 flops.
 
 2 Pipeline
 ==========
@@ -319,6 +320,11 @@ Request port and length   4      Request of the VC               ``u_request_reg
 Branch queue entry        8      Entry written                   ``u_branch_queue.g_entry[*].data_q``
 Branch output data        1      Flit sent                       ``u_output_stage.data_q``
 Column store slot         8      ``fifo_write`` bit of the slot  ``u_column_store.g_slot[*].flit``
+Column store tag          8      ``fifo_tag_write`` bit of the   ``u_column_store.u_output.g_tag[*].value``
+                                 place
+Column output register    1      Flit taken into the register    ``u_column_store.u_output.data_out``,
+                                                                 ``u_column_store.u_output.side_out``,
+                                                                 ``u_column_store.u_output.tag_out``
 ========================  =====  ==============================  ====================================
 
 The other registers are clocked by ``clk`` or ``ring_clk`` without a gate.
@@ -376,9 +382,10 @@ Every flop of the tile is a scan flop (Brezice-MCR specification, section
 9.1). The project's clock gating check holds the tile's final netlist to both
 tables and to full scan (Brezice-MCR verification, section 3.5).
 
-The column store's slots have no reset value. Their gates are forced on
-during a core reset like the others, so every slot loads ``fifo_in`` at each
-edge of the reset.
+The column store's slots and the data bits of its output register have no
+reset value. Their gates are forced on during a core reset like the others,
+so every slot loads ``fifo_in`` and the register the read value at each edge
+of the reset, while the tags, the register's sidebands and its tag take 0.
 
 Two crossings lead from ``ring_clk`` to ``clk`` and back, each through
 ``mcr_sync2``: the request and the acknowledge of the handshake, whose data is
@@ -388,21 +395,25 @@ domain.
 9 Column store
 ==============
 
-``mcr_column_store`` holds the eight 131-bit slots of one of the top's column
-output buffers. Tile k of the bottom row holds those of column 2k and tile
-k + 4 those of column 2k + 1. The store shares only ``clk``, the core reset
-and ``scan_en`` with the rest of the tile, and the tile's own traffic never
-depends on it. The top keeps the buffer's pointers, tags and column output
-register (Brezice-MCR top microarchitecture, section 6).
+``mcr_column_store`` holds the eight 131-bit slots, the eight place tags and
+the output register of one of the top's column output buffers. Tile k of the
+bottom row holds those of column 2k and tile k + 4 those of column 2k + 1.
+The store shares only ``clk``, the core reset and ``scan_en`` with the rest
+of the tile, and the tile's own traffic never depends on it. The top keeps
+the buffer's pointers and output valid bit and forms the load condition
+(Brezice-MCR top microarchitecture, section 3.5). The store's behaviour at
+its ports is given in the Brezice-MCR interface specification, section 4.6.
 
-Each slot is a register clocked through its own ``mcr_clock_gate``, enabled
-by its bit of ``fifo_write`` and loaded straight from ``fifo_in``, so no
-multiplexer sits in front of it. The output is a single multiplexer:
-``fifo_out`` is ``fifo_in`` while ``fifo_empty`` is 1, and slot ``fifo_read``
-otherwise. The store's ports are therefore the only tile ports that are not
-registered next to their pins. Their budgets, and the time that these leave
-to the bypass and the read select inside the tile, are given in the
-Brezice-MCR specification, section 10.1.
+Each slot and each tag is a register clocked through its own
+``mcr_clock_gate``, enabled by its bit of ``fifo_write`` or
+``fifo_tag_write``, so no multiplexer sits in front of it. The read value is
+a single multiplexer, ``fifo_in`` while ``fifo_empty`` is 1 and slot
+``fifo_read`` otherwise, into the output register. The register's gate opens
+when ``fifo_load`` is 1 and a flit is stored or arriving, and the register
+drives ``fifo_out`` and ``fifo_tag_out`` straight from its flops. The store's
+inputs are the only tile inputs that are not registered next to their pins.
+Their budgets, and the time that these leave inside the tile, are given in
+the Brezice-MCR specification, section 10.1.
 
 10 Floorplan and layers
 =======================

@@ -8,14 +8,15 @@ Brezice-MCR top microarchitecture
 =================================
 
 The top connects the eight tiles to the eight column buses. Each tile has a
-grant stage beside it, and each column has a slice in the north channel,
-under the column's pins, that holds the credit counts of its eight ports,
-the output buffer's pointers and tags and the column output register, and a
-column input merged in four stages, one for each tile column, in the
-vertical channels. This document gives the cycle-by-cycle rules of the
-request, grant and column path, which the protocol models check and the RTL
-implements, and then the resets, the ring agent and the column output
-buffer.
+grant stage beside it. Each column has a column input, merged in four
+stages in the vertical channels, one for each tile column, and a slice that
+holds the credit counts of its eight ports and the output buffer's pointers
+and valid bit. The slices of columns 2 to 7 lie in the north channel and
+those of columns 0 and 1 in the west vertical channel. The buffer's slots,
+tags and output register lie in one of the tiles, which drives the column
+bus. This document gives the cycle-by-cycle rules of the request, grant and
+column path, which the protocol models check and the RTL implements, and
+then the resets, the ring agent and the column output buffer.
 
 1 Pipeline
 ==========
@@ -40,7 +41,7 @@ L + 5  Column grant register, on ``credit_grant_*``
 L + 6  Tile grant register
 L + 7  Tile branch output register, on ``branch_*``
 L + 8  Switch input register, beside the tile
-L + 9  Column output register, on ``col_*``
+L + 9  Column output register, in the store's tile, on ``col_*``
 =====  ======================================================================
 
 The first branch's header is therefore on ``col_*`` in cycle 10, 11 or 12 for
@@ -285,20 +286,31 @@ Each tile has a route queue in the top of eight entries, one per grant that
 has not yet passed its tail, with the column. The flits in a tile's switch
 input register are sent to the column at the head of its queue, and the
 entry leaves the queue with the branch's tail. The port within the column
-and the VC do not travel with the flits. Each slice keeps them for every
-packet that it has granted, in grant order, which is also the order of
-arrival, and stores them with each flit. This keeps the switch bus of each
-tile to the flit, its three sidebands and the one-hot select of its column,
-which is all zero when no flit is sent, because the horizontal wiring across
-the central channel is the block's scarcest resource.
+and the VC do not travel with the flits. Each slice writes them at grant
+into the tags of the places that the packet will take, in grant order, which
+is also the order of arrival, and the output register takes the tag with
+each flit (section 6). This keeps the switch bus of each tile to the flit,
+its three sidebands and the one-hot select of its column, which is all zero
+when no flit is sent, because the horizontal wiring across the central
+channel is the block's scarcest resource.
 
 3.5 Column output
 -----------------
 
-The column output register loads when it is empty or when ``col_ready`` is 1.
-It takes the oldest stored flit, or, when no flit is stored, the flit that
-arrives in that cycle, which then passes straight into the register.
-``col_ready`` drives this enable without a register.
+The column output register lies in the column store of the tile that holds
+the column's slots, and ``col_data``, ``col_head``, ``col_tail``,
+``col_poison``, ``col_port`` and ``col_vc`` come from the tile's
+``fifo_out`` and ``fifo_tag_out`` pins. The slice keeps the register's valid
+bit, which drives ``col_valid``.
+
+The register loads when it is empty or when ``col_ready`` is 1. The slice
+forms this condition from ``col_valid`` and ``col_ready`` and sends it to the
+store on ``fifo_load``. The register takes the oldest stored flit, or, when
+no flit is stored, the flit that arrives in that cycle, which then passes
+straight into the register, together with the tag of the flit's place. The
+store enables the register's clock when ``fifo_load`` is 1 and a flit is
+stored or arrives, so the arriving flit is not sent to the slice and back.
+``col_ready`` reaches ``fifo_load`` without a register.
 
 3.6 Grant wiring
 ----------------
@@ -477,11 +489,12 @@ lost. In the same way the core registers take their reset value at edge 6 or
 asserted in the cycles before, and ``credit_valid`` and ``col_ready`` are
 still used.
 
-Registers that hold only flit data (the output buffer slots, the data bits
-of the column output register and the switch input registers) have no reset,
-because every one of them is qualified by a valid bit that has. Every other
-register has a synchronous reset, including the sidebands of the column
-output register, so that no framing bit on ``col_*`` is unknown after reset.
+Registers that hold only flit data (the switch input registers) have no
+reset, because every one of them is qualified by a valid bit that has. Every
+other register has a synchronous reset. The column output register and its
+tags are in the tiles' column stores (tile microarchitecture, section 1), whose
+sidebands are reset, so that no framing bit on ``col_*`` is unknown after
+reset.
 
 The data registers that are loaded with an enable are clocked through
 ``mcr_clock_gate``, as in the tile. The gated groups, their enables and their
@@ -496,10 +509,6 @@ Request queue entry     128    Push into the entry        ``u_switch.g_tile[*].u
 Switch input register   8      ``branch_valid``           ``u_switch.g_tile[*].u_route_queue.flit``
 Credit counts           8      Return or grant in the     ``u_switch.g_column[*].u_slice.credit``
                                cycle before
-Column buffer tag       64     Grant reserving the place  ``u_switch.g_column[*].u_slice.u_buffer.u_output.g_tag[*].value``
-Column output register  8      Flit taken into the        ``u_switch.g_column[*].u_slice.u_buffer.u_output.data_out``,
-                               register                   ``u_switch.g_column[*].u_slice.u_buffer.u_output.side_out``,
-                                                          ``u_switch.g_column[*].u_slice.u_buffer.u_output.tag_out``
 Ring frame head         2      First two bytes of a       ``u_ring_agent.u_*_receiver.head``
                                frame
 Ring frame rest         2      Frame loaded for sending   ``u_ring_agent.u_*_sender.rest``
@@ -635,19 +644,20 @@ after it is set in the core domain and reads clear at the same distance after
 
 The buffered flits of column c are stored in ``COLUMN_DEPTH`` slots of 131
 bits in flops, each holding a flit with its ``head``, ``tail`` and ``poison``
-bits. The slots lie in a tile, in its column store (Brezice-MCR interface
-specification, section 4.6): tile k of the bottom row holds those of column
-2k and tile k + 4 those of column 2k + 1, because the top's channels have no
-room for them. The slice keeps the pointers and drives the store's ports
-from its own registers and its column input. The slots form a FIFO. Each
-slot is a clock-gated register loaded straight from the column input, so no
-multiplexer sits in front of its data inputs. Every arriving flit is written
-at the write pointer, which then advances, and the read pointer advances
-with every flit that the column output register takes. Both pointers carry a
-wrap bit, so that a full buffer and an empty one differ. A flit that passes
-straight into the register because the buffer is empty is written as well
-and advances both pointers, so its copy is never read, and the write
-enables do not depend on ``col_ready``.
+bits. The slots, with the place tags and the column output register, lie in
+a tile, in its column store (Brezice-MCR interface specification, section
+4.6): tile k of the bottom row holds those of column 2k and tile k + 4 those
+of column 2k + 1, because the top's channels have no room for them. The
+slice keeps the pointers and the output valid bit, and drives the store's
+ports from its own registers, its column input and ``col_ready``. The slots
+form a FIFO. Each slot is a clock-gated register loaded straight from the
+column input, so no multiplexer sits in front of its data inputs. Every
+arriving flit is written at the write pointer, which then advances, and the
+read pointer advances with every flit that the column output register
+takes. Both pointers carry a wrap bit, so that a full buffer and an empty
+one differ. A flit that passes straight into the register because the
+buffer is empty is written as well and advances both pointers, so its copy
+is never read, and the write enables do not depend on ``col_ready``.
 
 The column input is the OR of the eight switch input registers, each gated
 by its tile's select of the column, built as a chain of four merge stages
@@ -660,36 +670,40 @@ unchanged. Each stage is a module kept through synthesis, and the layout
 places it in a band of the vertical channel east of its tile column, so that
 the eight columns' parts cross the block at eight heights over the tiles'
 M6 instead of along the central channel. The rest of the slice lies in the
-north channel under the column's pins.
+north channel for columns 2 to 7 and in the west vertical channel for
+columns 0 and 1 (Brezice-MCR specification, section 6.5).
 
-Beside the slots, a tag of 5 bits for each place holds the port within the
-column and the VC. A grant writes the tags of the L places that it reserves,
-from the slice's reserve pointer, in the cycle after the decision. Grants are
-in arrival order, so the tags line up with the flits that arrive later, and a
-place is not reserved again before its flit has left, so the tag stays valid
-until then. The register takes the tag of the place with the flit. Its data
-select comes from the pointers alone, and only its enable depends on the
-arriving flit and on ``col_ready``.
+Beside the slots, the store holds a tag of 5 bits for each place, with the
+port within the column and the VC. A grant writes the tags of the L places
+that it reserves, on ``fifo_tag_write`` and ``fifo_tag_in`` from the slice's
+registered grant and reserve pointer, in the cycle after the decision.
+Grants are in arrival order, so the tags line up with the flits that arrive
+later, and a place is not reserved again before its flit has left, so the
+tag stays valid until then. The register takes the tag of the place with
+the flit. Its data select comes from the pointers alone, and only its
+enable depends on the arriving flit and on ``col_ready``.
 
 The output register and the tags form a unit of their own
-(``mcr_column_output``), which the layout places in the central channel
-beside the tile's store, not in the slice's eighth of the north channel. The
-store's read path then ends there, and the register drives the column bus up
-to the north edge. The unit forms its enable from the slice's load condition
-and empty flag and from the column input, which is merged nearby, so the
-late arriving flit does not go to the north channel and back. Without the
-unit, a slice's cells overfill its eighth (Top with the arbitration after
-release 1.0, section 6).
+(``mcr_column_output``) inside the tile's column store. The store's read
+path ends there, and the register drives the column bus from the tile's
+pins to the block's north edge. The unit forms its clock enable from
+``fifo_load``, ``fifo_empty`` and the store's write enables, so the late
+arriving flit does not go to the slice and back. The unit was first placed
+in the top, beside the store in the central channel, which kept each slice
+within its eighth of the north channel, but the slices there were still too
+dense for the router (Top with the arbitration after release 1.0, section
+7). In the tile it also frees the central channel's rows beside the stores.
 
-The sizes of the buffer are given in the table below, for one slice.
+The sizes of the buffer are given in the table below, for one column.
 
-==========================  =====  ========================================
-Item                        Bits   Written
-==========================  =====  ========================================
-Slots (in a tile)           1,048  From the column input, when a flit
-                                   arrives
-Tags                        40     At grant
-Write and read pointers     8      When a flit arrives and when it leaves
-Reserve pointer             3      At grant
-Column output register      137    When it loads (flit, tag and valid bit)
-==========================  =====  ========================================
+==========================  =====  ======  ========================================
+Item                        Bits   Place   Written
+==========================  =====  ======  ========================================
+Slots                       1,048  Tile    From the column input, when a flit
+                                           arrives
+Tags                        40     Tile    At grant
+Column output register      136    Tile    When it loads (flit and tag)
+Output valid bit            1      Slice   Whenever the output register may load
+Write and read pointers     8      Slice   When a flit arrives and when it leaves
+Reserve pointer             3      Slice   At grant
+==========================  =====  ======  ========================================

@@ -246,9 +246,9 @@ foreach inst [$block getInsts] {
     if {[regexp {^(DFF|DHL|DLL)} $master]} { fail "scan: [$inst getName] ($master) is no scan flop" }
 }
 
-set chain_clocks {clk clk clk clk clk clk clk clk clk clk clk ring_clk}
+set chain_clocks {clk clk clk clk clk clk clk clk clk clk clk clk ring_clk}
 set on_chains 0
-for {set chain 0} {$chain < 12} {incr chain} {
+for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
     set in_port [$block findBTerm "scan_in\[$chain\]"]
     set out_port [$block findBTerm "scan_out\[$chain\]"]
     if {$in_port eq "NULL" || $out_port eq "NULL"} { fail "scan: chain $chain has no ports"; continue }

@@ -17,7 +17,7 @@ GROUPS = (
     ("arbitration", "endpoint", r"u_slice\.(grant_q|defer_q|busy|priority_mask|holder|turn|waiting|age|"
                                 r"deferred|tight|oldest|taken_|refused|used|reserve)"),
     ("grant", "startpoint", r"u_slice\.(grant_q|defer_q|wake_q)"),
-    ("merge", "endpoint", r"u_slice\.u_buffer\.data_out"),
+    ("merge", "endpoint", r"u_tile\d+/fifo_(in|write)"),
 )
 
 

@@ -7,13 +7,13 @@ import argparse
 import re
 import sys
 
-CHAIN_CLOCKS = ["clk"] * 11 + ["ring_clk"]
+CHAIN_CLOCKS = ["clk"] * 12 + ["ring_clk"]
 MAX_LENGTH = 600
 
 TILE_MODULE = "mcr_tile"
 TILES = 8
 TILE_CHAINS = len(CHAIN_CLOCKS)
-TOP_CHAINS = {bit: "clk" for bit in range(96, 127)} | {127: "ring_clk"}
+TOP_CHAINS = {bit: "clk" for bit in range(104, 127)} | {127: "ring_clk"}
 BLOCK_CHAINS = TILES * TILE_CHAINS + len(TOP_CHAINS)
 SCAN_FLOP = re.compile(r"^\s*(SDF\w+)\s+(\\\S+|\S+)\s*\(")
 

@@ -62,17 +62,38 @@ input_ns = [0.05, 0.55]
 [[timing.port]]
 name     = "fifo_read*"
 modes    = ["func", "shift"]
-input_ns = [0.05, 0.30]
+input_ns = [0.05, 0.45]
 
 [[timing.port]]
 name     = "fifo_empty"
 modes    = ["func", "shift"]
-input_ns = [0.05, 0.30]
+input_ns = [0.05, 0.45]
+
+[[timing.port]]
+name     = "fifo_tag_write*"
+modes    = ["func", "shift"]
+input_ns = [0.05, 0.50]
+
+[[timing.port]]
+name     = "fifo_tag_in*"
+modes    = ["func", "shift"]
+input_ns = [0.05, 0.50]
+
+[[timing.port]]
+name     = "fifo_load"
+modes    = ["func", "shift"]
+input_ns = [0.05, 0.75]
 
 [[timing.port]]
 name      = "fifo_out*"
 modes     = ["func", "shift"]
-output_ns = [0.0, 0.25]
+output_ns = [0.0, 0.75]
+load_ff   = 20
+
+[[timing.port]]
+name      = "fifo_tag_out*"
+modes     = ["func", "shift"]
+output_ns = [0.0, 0.75]
 load_ff   = 20
 
 [[timing.port]]

@@ -30,12 +30,12 @@ foreach command {
     puts $channel $text
 }
 
-# Paths of the switch and the column store by group. The store's read select and empty flag reach the column output register
-# through the store, so they are reported through their pins.
+# Paths of the switch and the column store by group
 foreach {group option pins} {
     merge_to_fifo_in   -to       {u_tile*/fifo_in* u_tile*/fifo_write*}
-    fifo_read_empty    -through  {u_tile*/fifo_read* u_tile*/fifo_empty*}
-    fifo_out           -from     {u_tile*/fifo_out*}
+    fifo_read_empty    -to       {u_tile*/fifo_read* u_tile*/fifo_empty*}
+    fifo_load_tags     -to       {u_tile*/fifo_load u_tile*/fifo_tag_*}
+    fifo_out           -from     {u_tile*/fifo_out* u_tile*/fifo_tag_out*}
     request            -from     {u_tile*/credit_request_*}
     grant              -to       {u_tile*/credit_grant_*}
 } {

@@ -185,24 +185,24 @@ place_group {clk rst_n} top [expr {$middle - 2000}] [expr {$middle + 2000}]
 for {set t 0} {$t < 8} {incr t} {
     set c [expr {$t % 4}]
     set names [concat \
-        [port_bits scan_in  [expr {12 * $t}] [expr {12 * $t + 11}]] \
-        [port_bits scan_out [expr {12 * $t}] [expr {12 * $t + 11}]]]
+        [port_bits scan_in  [expr {13 * $t}] [expr {13 * $t + 12}]] \
+        [port_bits scan_out [expr {13 * $t}] [expr {13 * $t + 12}]]]
     place_group $names [expr {$t < 4 ? "bottom" : "top"}] \
         [expr {$tile_x($c) + $tile_w}] $die_w
 }
 
-# The top's own chains: 96 to 111 along the south edge and 112 to 126 along
+# The top's own chains: 104 to 115 along the south edge and 116 to 126 along
 # the north edge, spread over the width, since the top's flops lie in every
 # channel. The stitch gives the port pairs of an edge, west to east, its
 # chains in the same order. Chain 127 shifts on ring_clk and has its pins at
 # the north-east corner, nearest the ring agent.
 set names {}
-for {set bit 96} {$bit <= 111} {incr bit} {
+for {set bit 104} {$bit <= 115} {incr bit} {
     lappend names {*}[port_bits scan_in $bit $bit] {*}[port_bits scan_out $bit $bit]
 }
 place_group $names bottom 0 $die_w spread
 set names {}
-for {set bit 112} {$bit <= 126} {incr bit} {
+for {set bit 116} {$bit <= 126} {incr bit} {
     lappend names {*}[port_bits scan_in $bit $bit] {*}[port_bits scan_out $bit $bit]
 }
 place_group $names top 0 $die_w spread

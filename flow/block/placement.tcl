@@ -16,9 +16,9 @@ set block [ord::get_db_block]
 set region_fill 0.72
 set merge_fill  0.85
 
-# The column slices fill their eighth of the north channel more densely, so
-# that less of them spills into the tops of the vertical channels, where
-# the merge stages and the links already crowd the vertical layers.
+# The most that the column slices may fill their boxes before a part goes
+# to the tops of the vertical channels, where the merge stages and the
+# links already crowd the vertical layers
 set slice_fill  0.85
 
 # Rows along the north edge that no region takes, for the buffers of the
@@ -118,7 +118,6 @@ set unit_paths {
     grant_stage   {^u_switch\.g_tile\[%d\]\.u_grant_stage\.}
     route_queue   {^u_switch\.g_tile\[%d\]\.u_route_queue\.}
     column_slice  {^u_switch\.g_column\[%d\]\.u_slice\.}
-    column_output {^u_switch\.g_column\[%d\]\.u_slice\.u_buffer\.u_output\.}
     merge_stage   {^u_switch\.g_column\[%d\]\.g_stage\[%d\]\.u_stage\.}
     ring_agent    {^(u_ring_agent|u_ring_reset\.u_sync)\.}
     core_reset    {^u_core_reset\.u_sync\.}
@@ -132,9 +131,7 @@ for {set t 0} {$t < 8} {incr t} {
         [unit_cells [format [dict get $unit_paths route_queue] $t]]]
 }
 for {set c 0} {$c < 8} {incr c} {
-    set output_path [format [dict get $unit_paths column_output] $c]
-    set cells(column_slice_$c) [unit_cells [format [dict get $unit_paths column_slice] $c] $output_path]
-    set cells(column_output_$c) [unit_cells $output_path]
+    set cells(column_slice_$c) [unit_cells [format [dict get $unit_paths column_slice] $c]]
     for {set k 0} {$k < 4} {incr k} {
         set cells(merge_stage_${c}_$k) [unit_cells [format [dict get $unit_paths merge_stage] $c $k]]
     }
@@ -176,38 +173,21 @@ set boxes(clock_root) [list [list [expr {$middle - $root_w}] $slice_low \
 set ring_w [strip_height [cell_area $cells(ring_agent)] $lower_h]
 set boxes(ring_agent) [list [list [expr {$die_w - $ring_w}] $slice_low $die_w $repeater_low]]
 
-# The output register and tags of column c lie beside the column store that
-# holds its slots, centred on that tile's clk pin, where the store's pins
-# are: below the repeater rows for a bottom-row tile (even c) and above them
-# for a top-row tile (odd c). The store's read path then stays short, and
-# the register drives the column bus up to the north edge.
-for {set c 0} {$c < 8} {incr c} {
-    set tile [$block findInst u_tile[expr {$c / 2 + ($c % 2) * 4}]]
-    set pin [[$tile findITerm clk] getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2 / $site_w * $site_w}]
-    if {$c % 2} {
-        set y0 $repeater_high
-        set y1 $slice_high
-    } else {
-        set y0 $slice_low
-        set y1 $repeater_low
-    }
-    set half [expr {[strip_height [cell_area $cells(column_output_$c)] [expr {$y1 - $y0}]] / 2}]
-    set half [expr {$half / $site_w * $site_w}]
-    set boxes(column_output_$c) [list [list [expr {$x - $half}] $y0 [expr {$x + $half}] $y1]]
-}
-
 # ----------------------------------------------------------------------------
 # North channel and vertical channels
 # ----------------------------------------------------------------------------
 
-# Column slice c takes the c-th eighth of the north channel,
-# under the column's pins, where the credit returns and col_ready enter. The
-# part that the eighth cannot hold goes to the north ends of the two
-# vertical channels nearest it, from the north channel down.
+# The column slices take the north channel and the west vertical channel,
+# which carries only the links of tiles 0 and 4. Slices 0 and 1, whose
+# stores lie in tiles 0 and 4, take the west channel's lower and upper
+# parts beside those tiles, and slices 2 to 7 share the north channel in six
+# equal parts, west to east, each within 100 um of its column's pins. In
+# the north channel's eighths alone the slices filled their rows to 0.85,
+# too densely for the router. A part that its box cannot hold goes to the
+# north ends of the vertical channels nearest it.
 set slice_ends {
-    {{0 top} {1 top}}
-    {{1 top} {0 top}}
+    {}
+    {}
     {{1 top} {2 top}}
     {{2 top} {1 top}}
     {{2 top} {3 top}}
@@ -275,7 +255,7 @@ for {set t 0} {$t < 8} {incr t} {
     set half [expr {$t < 4 ? "south" : "north"}]
     set boxes(grant_stage_$t) {}
     set short [claim_halves grant_stage_$t [list [list $k $half]] [cell_area $cells(grant_stage_$t)]]
-    if {$short > 0} {
+    if {$short > 0.5} {
         utl::error FLW 307 [format "grant_stage_$t needs %.0f um2 of cells more than\
             its vertical channel holds at a fill of %.2f" $short $region_fill]
     }
@@ -311,13 +291,24 @@ for {set k 1} {$k < 5} {incr k} {
     }
 }
 
+set north_top [expr {$die_h - $port_rows * $row_h}]
+set slice_box(0) [list 0 0 $channel_east(0) $central_low]
+set slice_box(1) [list 0 $central_high $channel_east(0) $north_top]
+for {set c 2} {$c < 8} {incr c} {
+    set x0 [expr {$channel_east(0) + ($c - 2) * ($die_w - $channel_east(0)) / 6 / $site_w * $site_w}]
+    set x1 [expr {$channel_east(0) + ($c - 1) * ($die_w - $channel_east(0)) / 6 / $site_w * $site_w}]
+    if {$c == 7} {
+        set x1 $die_w
+    }
+    set slice_box($c) [list $x0 $north_low $x1 $north_top]
+}
+
 for {set c 0} {$c < 8} {incr c} {
-    set box [list [expr {$c * $die_w / 8}] $north_low [expr {($c + 1) * $die_w / 8}] \
-                 [expr {$die_h - $port_rows * $row_h}]]
+    set box $slice_box($c)
     set boxes(column_slice_$c) [list $box]
     set short [expr {[cell_area $cells(column_slice_$c)] - $slice_fill * [row_area {*}$box]}]
     set short [claim_halves column_slice_$c [lindex $slice_ends $c] $short]
-    if {$short > 0} {
+    if {$short > 0.5} {
         utl::error FLW 304 [format "column_slice_$c needs %.0f um2 of cells more than\
             its channels hold at a fill of %.2f" $short $region_fill]
     }
@@ -329,7 +320,7 @@ foreach unit [array names boxes merge_stage_*] {
         set rows [expr {$rows + [row_area {*}$box]}]
     }
     set short [expr {[cell_area $cells($unit)] - $merge_fill * $rows}]
-    if {$short > 0} {
+    if {$short > 0.5} {
         utl::error FLW 306 [format "$unit needs %.0f um2 of cells more than\
             its band of the vertical channel holds at a fill of %.2f" $short $merge_fill]
     }

@@ -4,12 +4,12 @@
 
 set block [ord::get_db_block]
 
-# The top's chains 96 to 126 shift on clk and 127 on ring_clk. The tiles'
-# chains pass through the block's bits 12t to 12t + 11 to the tile pins, as
+# The top's chains 104 to 126 shift on clk and 127 on ring_clk. The tiles'
+# chains pass through the block's bits 13t to 13t + 12 to the tile pins, as
 # the netlist already wires them.
 set max_chain_length $::env(SCAN_CHAIN_LENGTH)
 set chain_bits(clk)      {}
-for {set bit 96} {$bit <= 126} {incr bit} {
+for {set bit 104} {$bit <= 126} {incr bit} {
     lappend chain_bits(clk) $bit
 }
 set chain_bits(ring_clk) {127}

@@ -87,7 +87,7 @@ proc ports_named {patterns} {
     foreach pattern $patterns { lappend names {*}[ports_matching "^${pattern}\$"] }
     return $names
 }
-place_row [concat [ports_matching {^fifo_(write|read|empty)}] [ports_named $fifo_west]] \
+place_row [concat [ports_matching {^fifo_(write|read|empty|load|tag_)}] [ports_named $fifo_west]] \
     north M5 [expr {$middle - $fifo_half}] [expr {$middle - 0.5}]
 place_row [ports_named $fifo_east] north M5 [expr {$middle + 0.5}] [expr {$middle + $fifo_half}]
 

@@ -64,7 +64,7 @@ proc leaf_links {flops} {
 # Chains
 # ---------------------------------------------------------------------------
 
-set chain_clocks {clk clk clk clk clk clk clk clk clk clk clk ring_clk}
+set chain_clocks {clk clk clk clk clk clk clk clk clk clk clk clk ring_clk}
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 set links_before 0
 set links_after  0

@@ -6,8 +6,8 @@ set block [ord::get_db_block]
 
 set max_chain_length 600
 
-# Chains 0 to 10 shift on clk and chain 11 on ring_clk.
-set chain_clocks {clk clk clk clk clk clk clk clk clk clk clk ring_clk}
+# Chains 0 to 11 shift on clk and chain 12 on ring_clk.
+set chain_clocks {clk clk clk clk clk clk clk clk clk clk clk clk ring_clk}
 
 # ---------------------------------------------------------------------------
 # Tracing

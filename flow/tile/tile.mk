@@ -17,7 +17,7 @@ TILE_RESULTS := $(TILE_BUILD)/results/asap7/mcr_tile/base
 TILE_STAMPS  := $(TILE_BUILD)/stamps
 
 # The platform sets its own list, so this one goes on the command line.
-TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* HB*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF* ICG* *_ASAP7_75t_R *_ASAP7_75t_SRAM
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* HB*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF* ICG* DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL *_ASAP7_75t_R *_ASAP7_75t_SRAM
 
 TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(TILE_MK_DIR)/config.mk WORK_HOME=$(TILE_BUILD) FLOW_VARIANT=base \

@@ -1,15 +1,17 @@
 // ============================================================================
-// mcr_column_store.v    Slots of one column output buffer, held for the top
+// mcr_column_store.v    Slots and output register of one column buffer
 // ============================================================================
 //
-// The tile holds the flit slots of one column's output buffer of the top.
-// The top's column slice keeps the pointers, the tags and the column output
-// register, and drives these ports from its own registers and its column
-// input. The tile has no state of its own here beyond the slots.
+// The tile holds the flit slots, the place tags and the output register of
+// one column's output buffer of the top. The top's column slice keeps the
+// pointers and the output valid bit, and drives these ports from its own
+// registers and its column input.
 
 module mcr_column_store #(
     parameter COLUMN_DEPTH = 8,
-    parameter FLIT_WIDTH   = 131
+    parameter FLIT_WIDTH   = 131,
+    parameter DATA_WIDTH   = 128,
+    parameter TAG_WIDTH    = 5
 ) (
     input                             clk,
     input                             rst_n,
@@ -22,7 +24,17 @@ module mcr_column_store #(
     // slot to read, or fifo_in itself when the buffer is empty
     input  [$clog2(COLUMN_DEPTH)-1:0] fifo_read,
     input                             fifo_empty,
-    output [FLIT_WIDTH-1:0]           fifo_out
+
+    // output register empty or taken by col_ready
+    input                             fifo_load,
+
+    // port and VC of the places reserved by a grant
+    input  [COLUMN_DEPTH-1:0]         fifo_tag_write,
+    input  [TAG_WIDTH-1:0]            fifo_tag_in,
+
+    // column output register
+    output [FLIT_WIDTH-1:0]           fifo_out,
+    output [TAG_WIDTH-1:0]            fifo_tag_out
 );
 
     wire [FLIT_WIDTH-1:0] slot [0:COLUMN_DEPTH-1];
@@ -52,8 +64,29 @@ module mcr_column_store #(
         end
     endgenerate
 
-    // An empty buffer passes the arriving flit straight to the top's column
-    // output register.
-    assign fifo_out = fifo_empty ? fifo_in : slot[fifo_read];
+    // An empty buffer passes the arriving flit straight to the output
+    // register.
+    wire [FLIT_WIDTH-1:0] read_flit = fifo_empty ? fifo_in : slot[fifo_read];
+
+    // Output register and tags
+    mcr_column_output #(
+        .COLUMN_DEPTH (COLUMN_DEPTH),
+        .FLIT_WIDTH   (FLIT_WIDTH),
+        .DATA_WIDTH   (DATA_WIDTH),
+        .TAG_WIDTH    (TAG_WIDTH)
+    ) u_output (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .tag_write   (fifo_tag_write),
+        .tag_value   (fifo_tag_in),
+        .load        (fifo_load),
+        .empty       (fifo_empty),
+        .write_valid (|fifo_write),
+        .read_index  (fifo_read),
+        .read_flit   (read_flit),
+        .out_tag     (fifo_tag_out),
+        .out_flit    (fifo_out)
+    );
 
 endmodule

@@ -10,8 +10,8 @@ module mcr_tile #(
     input          rst_n,
     input          ring_rst_n,
     input          scan_en,
-    input  [11:0]  scan_in,
-    output [11:0]  scan_out,
+    input  [12:0]  scan_in,
+    output [12:0]  scan_out,
 
     input          link_valid,
     input          link_head,
@@ -38,16 +38,20 @@ module mcr_tile #(
     output         ring_out_valid,
     output [7:0]   ring_out_data,
 
-    // slots of one column output buffer of the top
+    // slots and output register of one column output buffer of the top
     input  [7:0]   fifo_write,
     input  [130:0] fifo_in,
     input  [2:0]   fifo_read,
     input          fifo_empty,
-    output [130:0] fifo_out
+    input          fifo_load,
+    input  [7:0]   fifo_tag_write,
+    input  [4:0]   fifo_tag_in,
+    output [130:0] fifo_out,
+    output [4:0]   fifo_tag_out
 );
 
     // Chains are stitched by the layout flow
-    assign scan_out = 12'd0;
+    assign scan_out = 13'd0;
 
     // ------------------------------------------------------------------------
     // Reset registers
@@ -436,21 +440,26 @@ module mcr_tile #(
     // Column store
     // ------------------------------------------------------------------------
 
-    // The slots of one column output buffer of the top lie here, because
-    // the top's channels have no room for them. They share nothing with the
-    // tile's own logic but the clock, the core reset and scan_en.
+    // The slots, tags and output register of one column output buffer of
+    // the top lie here, because the top's channels have no room for them.
+    // They share nothing with the tile's own logic but the clock, the core
+    // reset and scan_en.
     mcr_column_store #(
         .COLUMN_DEPTH (8),
         .FLIT_WIDTH   (131)
     ) u_column_store (
-        .clk        (clk),
-        .rst_n      (core_rst_n),
-        .scan_en    (scan_en),
-        .fifo_write (fifo_write),
-        .fifo_in    (fifo_in),
-        .fifo_read  (fifo_read),
-        .fifo_empty (fifo_empty),
-        .fifo_out   (fifo_out)
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
+        .fifo_write     (fifo_write),
+        .fifo_in        (fifo_in),
+        .fifo_read      (fifo_read),
+        .fifo_empty     (fifo_empty),
+        .fifo_load      (fifo_load),
+        .fifo_tag_write (fifo_tag_write),
+        .fifo_tag_in    (fifo_tag_in),
+        .fifo_out       (fifo_out),
+        .fifo_tag_out   (fifo_tag_out)
     );
 
 endmodule

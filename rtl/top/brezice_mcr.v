@@ -96,7 +96,11 @@ module brezice_mcr (
     wire [1047:0] fifo_in;
     wire [23:0]   fifo_read;
     wire [7:0]    fifo_empty;
+    wire [7:0]    fifo_load;
+    wire [63:0]   fifo_tag_write;
+    wire [39:0]   fifo_tag_in;
     wire [1047:0] fifo_out;
+    wire [39:0]   fifo_tag_out;
 
     // ring chain: agent, tile 0 to tile 7, agent
     wire [8:0]    chain_valid;
@@ -106,9 +110,9 @@ module brezice_mcr (
     // Tiles, bottom row 0-3 and top row 4-7, west to east
     // -----------------------------------------------------------------------
 
-    // Each tile holds the slots of one column's output buffer: tile k of the
-    // bottom row those of column 2k, and tile k + 4 above it those of column
-    // 2k + 1, because slices 2k and 2k + 1 lie over that pair of tiles.
+    // Each tile holds the slots, tags and output register of one column's
+    // output buffer: tile k of the bottom row those of column 2k, and tile
+    // k + 4 above it those of column 2k + 1.
 
     mcr_tile u_tile0 (
         .clk                   (clk),
@@ -116,8 +120,8 @@ module brezice_mcr (
         .rst_n                 (tile_rst_n[0]),
         .ring_rst_n            (tile_ring_rst_n[0]),
         .scan_en               (scan_en),
-        .scan_in               (scan_in[11:0]),
-        .scan_out              (scan_out[11:0]),
+        .scan_in               (scan_in[12:0]),
+        .scan_out              (scan_out[12:0]),
         .link_valid            (link_valid[0]),
         .link_head             (link_head[0]),
         .link_tail             (link_tail[0]),
@@ -143,7 +147,11 @@ module brezice_mcr (
         .fifo_in               (fifo_in[130:0]),
         .fifo_read             (fifo_read[2:0]),
         .fifo_empty            (fifo_empty[0]),
-        .fifo_out              (fifo_out[130:0])
+        .fifo_load             (fifo_load[0]),
+        .fifo_tag_write        (fifo_tag_write[7:0]),
+        .fifo_tag_in           (fifo_tag_in[4:0]),
+        .fifo_out              (fifo_out[130:0]),
+        .fifo_tag_out          (fifo_tag_out[4:0])
     );
 
     mcr_tile u_tile1 (
@@ -152,8 +160,8 @@ module brezice_mcr (
         .rst_n                 (tile_rst_n[1]),
         .ring_rst_n            (tile_ring_rst_n[1]),
         .scan_en               (scan_en),
-        .scan_in               (scan_in[23:12]),
-        .scan_out              (scan_out[23:12]),
+        .scan_in               (scan_in[25:13]),
+        .scan_out              (scan_out[25:13]),
         .link_valid            (link_valid[1]),
         .link_head             (link_head[1]),
         .link_tail             (link_tail[1]),
@@ -179,7 +187,11 @@ module brezice_mcr (
         .fifo_in               (fifo_in[392:262]),
         .fifo_read             (fifo_read[8:6]),
         .fifo_empty            (fifo_empty[2]),
-        .fifo_out              (fifo_out[392:262])
+        .fifo_load             (fifo_load[2]),
+        .fifo_tag_write        (fifo_tag_write[23:16]),
+        .fifo_tag_in           (fifo_tag_in[14:10]),
+        .fifo_out              (fifo_out[392:262]),
+        .fifo_tag_out          (fifo_tag_out[14:10])
     );
 
     mcr_tile u_tile2 (
@@ -188,8 +200,8 @@ module brezice_mcr (
         .rst_n                 (tile_rst_n[2]),
         .ring_rst_n            (tile_ring_rst_n[2]),
         .scan_en               (scan_en),
-        .scan_in               (scan_in[35:24]),
-        .scan_out              (scan_out[35:24]),
+        .scan_in               (scan_in[38:26]),
+        .scan_out              (scan_out[38:26]),
         .link_valid            (link_valid[2]),
         .link_head             (link_head[2]),
         .link_tail             (link_tail[2]),
@@ -215,7 +227,11 @@ module brezice_mcr (
         .fifo_in               (fifo_in[654:524]),
         .fifo_read             (fifo_read[14:12]),
         .fifo_empty            (fifo_empty[4]),
-        .fifo_out              (fifo_out[654:524])
+        .fifo_load             (fifo_load[4]),
+        .fifo_tag_write        (fifo_tag_write[39:32]),
+        .fifo_tag_in           (fifo_tag_in[24:20]),
+        .fifo_out              (fifo_out[654:524]),
+        .fifo_tag_out          (fifo_tag_out[24:20])
     );
 
     mcr_tile u_tile3 (
@@ -224,8 +240,8 @@ module brezice_mcr (
         .rst_n                 (tile_rst_n[3]),
         .ring_rst_n            (tile_ring_rst_n[3]),
         .scan_en               (scan_en),
-        .scan_in               (scan_in[47:36]),
-        .scan_out              (scan_out[47:36]),
+        .scan_in               (scan_in[51:39]),
+        .scan_out              (scan_out[51:39]),
         .link_valid            (link_valid[3]),
         .link_head             (link_head[3]),
         .link_tail             (link_tail[3]),
@@ -251,7 +267,11 @@ module brezice_mcr (
         .fifo_in               (fifo_in[916:786]),
         .fifo_read             (fifo_read[20:18]),
         .fifo_empty            (fifo_empty[6]),
-        .fifo_out              (fifo_out[916:786])
+        .fifo_load             (fifo_load[6]),
+        .fifo_tag_write        (fifo_tag_write[55:48]),
+        .fifo_tag_in           (fifo_tag_in[34:30]),
+        .fifo_out              (fifo_out[916:786]),
+        .fifo_tag_out          (fifo_tag_out[34:30])
     );
 
     mcr_tile u_tile4 (
@@ -260,8 +280,8 @@ module brezice_mcr (
         .rst_n                 (tile_rst_n[4]),
         .ring_rst_n            (tile_ring_rst_n[4]),
         .scan_en               (scan_en),
-        .scan_in               (scan_in[59:48]),
-        .scan_out              (scan_out[59:48]),
+        .scan_in               (scan_in[64:52]),
+        .scan_out              (scan_out[64:52]),
         .link_valid            (link_valid[4]),
         .link_head             (link_head[4]),
         .link_tail             (link_tail[4]),
@@ -287,7 +307,11 @@ module brezice_mcr (
         .fifo_in               (fifo_in[261:131]),
         .fifo_read             (fifo_read[5:3]),
         .fifo_empty            (fifo_empty[1]),
-        .fifo_out              (fifo_out[261:131])
+        .fifo_load             (fifo_load[1]),
+        .fifo_tag_write        (fifo_tag_write[15:8]),
+        .fifo_tag_in           (fifo_tag_in[9:5]),
+        .fifo_out              (fifo_out[261:131]),
+        .fifo_tag_out          (fifo_tag_out[9:5])
     );
 
     mcr_tile u_tile5 (
@@ -296,8 +320,8 @@ module brezice_mcr (
         .rst_n                 (tile_rst_n[5]),
         .ring_rst_n            (tile_ring_rst_n[5]),
         .scan_en               (scan_en),
-        .scan_in               (scan_in[71:60]),
-        .scan_out              (scan_out[71:60]),
+        .scan_in               (scan_in[77:65]),
+        .scan_out              (scan_out[77:65]),
         .link_valid            (link_valid[5]),
         .link_head             (link_head[5]),
         .link_tail             (link_tail[5]),
@@ -323,7 +347,11 @@ module brezice_mcr (
         .fifo_in               (fifo_in[523:393]),
         .fifo_read             (fifo_read[11:9]),
         .fifo_empty            (fifo_empty[3]),
-        .fifo_out              (fifo_out[523:393])
+        .fifo_load             (fifo_load[3]),
+        .fifo_tag_write        (fifo_tag_write[31:24]),
+        .fifo_tag_in           (fifo_tag_in[19:15]),
+        .fifo_out              (fifo_out[523:393]),
+        .fifo_tag_out          (fifo_tag_out[19:15])
     );
 
     mcr_tile u_tile6 (
@@ -332,8 +360,8 @@ module brezice_mcr (
         .rst_n                 (tile_rst_n[6]),
         .ring_rst_n            (tile_ring_rst_n[6]),
         .scan_en               (scan_en),
-        .scan_in               (scan_in[83:72]),
-        .scan_out              (scan_out[83:72]),
+        .scan_in               (scan_in[90:78]),
+        .scan_out              (scan_out[90:78]),
         .link_valid            (link_valid[6]),
         .link_head             (link_head[6]),
         .link_tail             (link_tail[6]),
@@ -359,7 +387,11 @@ module brezice_mcr (
         .fifo_in               (fifo_in[785:655]),
         .fifo_read             (fifo_read[17:15]),
         .fifo_empty            (fifo_empty[5]),
-        .fifo_out              (fifo_out[785:655])
+        .fifo_load             (fifo_load[5]),
+        .fifo_tag_write        (fifo_tag_write[47:40]),
+        .fifo_tag_in           (fifo_tag_in[29:25]),
+        .fifo_out              (fifo_out[785:655]),
+        .fifo_tag_out          (fifo_tag_out[29:25])
     );
 
     mcr_tile u_tile7 (
@@ -368,8 +400,8 @@ module brezice_mcr (
         .rst_n                 (tile_rst_n[7]),
         .ring_rst_n            (tile_ring_rst_n[7]),
         .scan_en               (scan_en),
-        .scan_in               (scan_in[95:84]),
-        .scan_out              (scan_out[95:84]),
+        .scan_in               (scan_in[103:91]),
+        .scan_out              (scan_out[103:91]),
         .link_valid            (link_valid[7]),
         .link_head             (link_head[7]),
         .link_tail             (link_tail[7]),
@@ -395,11 +427,15 @@ module brezice_mcr (
         .fifo_in               (fifo_in[1047:917]),
         .fifo_read             (fifo_read[23:21]),
         .fifo_empty            (fifo_empty[7]),
-        .fifo_out              (fifo_out[1047:917])
+        .fifo_load             (fifo_load[7]),
+        .fifo_tag_write        (fifo_tag_write[63:56]),
+        .fifo_tag_in           (fifo_tag_in[39:35]),
+        .fifo_out              (fifo_out[1047:917]),
+        .fifo_tag_out          (fifo_tag_out[39:35])
     );
 
     // The flow stitches the top's own chains.
-    assign scan_out[127:96] = 32'd0;
+    assign scan_out[127:104] = 24'd0;
 
     // -----------------------------------------------------------------------
     // Row switch
@@ -439,7 +475,11 @@ module brezice_mcr (
         .fifo_in         (fifo_in),
         .fifo_read       (fifo_read),
         .fifo_empty      (fifo_empty),
+        .fifo_load       (fifo_load),
+        .fifo_tag_write  (fifo_tag_write),
+        .fifo_tag_in     (fifo_tag_in),
         .fifo_out        (fifo_out),
+        .fifo_tag_out    (fifo_tag_out),
         .credit_overflow (credit_overflow),
         .request_error   (request_error)
     );

@@ -1,11 +1,10 @@
 // ============================================================================
-// mcr_column_buffer.v    Column output FIFO control and output register
+// mcr_column_buffer.v    Column output FIFO pointers and valid bit
 // ============================================================================
 
 module mcr_column_buffer #(
     parameter COLUMN_DEPTH = 8,
     parameter FLIT_WIDTH   = 131,
-    parameter DATA_WIDTH   = 128,
     parameter TAG_WIDTH    = 5
 ) (
     input                     clk,
@@ -20,12 +19,16 @@ module mcr_column_buffer #(
     input                     write_valid,
     input  [FLIT_WIDTH-1:0]   write_flit,
 
-    // slots of the buffer, held in a tile
+    // slots, tags and output register of the buffer, held in a tile
     output [COLUMN_DEPTH-1:0] fifo_write,
     output [FLIT_WIDTH-1:0]   fifo_in,
     output [$clog2(COLUMN_DEPTH)-1:0] fifo_read,
     output                    fifo_empty,
+    output                    fifo_load,
+    output [COLUMN_DEPTH-1:0] fifo_tag_write,
+    output [TAG_WIDTH-1:0]    fifo_tag_in,
     input  [FLIT_WIDTH-1:0]   fifo_out,
+    input  [TAG_WIDTH-1:0]    fifo_tag_out,
 
     // column output register
     input                     col_ready,
@@ -97,28 +100,13 @@ module mcr_column_buffer #(
     end
 
     // The tile selects the oldest stored flit, or the arriving one when the
-    // buffer is empty. The select comes from the pointers alone, so only
-    // the enable waits for the arriving flit and col_ready. The register and
-    // the tags are a unit of their own, placed beside the tile's store.
-    mcr_column_output #(
-        .COLUMN_DEPTH (COLUMN_DEPTH),
-        .FLIT_WIDTH   (FLIT_WIDTH),
-        .DATA_WIDTH   (DATA_WIDTH),
-        .TAG_WIDTH    (TAG_WIDTH)
-    ) u_output (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .scan_en     (scan_en),
-        .tag_write   (tag_write),
-        .tag_value   (tag_value),
-        .load        (load),
-        .empty       (empty),
-        .write_valid (write_valid),
-        .read_index  (read_index),
-        .fifo_out    (fifo_out),
-        .out_tag     (out_tag),
-        .out_flit    (out_flit)
-    );
+    // buffer is empty, into its output register, and forms the register's
+    // enable from the arriving flit and the load condition formed here.
+    assign fifo_load      = load;
+    assign fifo_tag_write = tag_write;
+    assign fifo_tag_in    = tag_value;
+    assign out_tag        = fifo_tag_out;
+    assign out_flit       = fifo_out;
 
     assign leave     = take;
     assign out_valid = valid;

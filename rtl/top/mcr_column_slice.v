@@ -39,12 +39,16 @@ module mcr_column_slice #(
     output [127:0]   col_data,
     input            col_ready,
 
-    // slots of the output buffer, held in a tile
+    // slots, tags and output register of the buffer, held in a tile
     output [7:0]     fifo_write,
     output [130:0]   fifo_in,
     output [2:0]     fifo_read,
     output           fifo_empty,
+    output           fifo_load,
+    output [7:0]     fifo_tag_write,
+    output [4:0]     fifo_tag_in,
     input  [130:0]   fifo_out,
+    input  [4:0]     fifo_tag_out,
 
     output           credit_overflow
 );
@@ -715,23 +719,27 @@ module mcr_column_slice #(
         .FLIT_WIDTH   (FLIT_WIDTH),
         .TAG_WIDTH    (5)
     ) u_buffer (
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .scan_en       (scan_en),
-        .tag_write     (tag_write),
-        .tag_value     (taken_index),
-        .write_valid   (column_valid),
-        .write_flit    (column_flit),
-        .fifo_write    (fifo_write),
-        .fifo_in       (fifo_in),
-        .fifo_read     (fifo_read),
-        .fifo_empty    (fifo_empty),
-        .fifo_out      (fifo_out),
-        .col_ready     (col_ready),
-        .leave         (leave),
-        .out_valid     (col_valid),
-        .out_tag       (out_tag),
-        .out_flit      (out_flit)
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .scan_en        (scan_en),
+        .tag_write      (tag_write),
+        .tag_value      (taken_index),
+        .write_valid    (column_valid),
+        .write_flit     (column_flit),
+        .fifo_write     (fifo_write),
+        .fifo_in        (fifo_in),
+        .fifo_read      (fifo_read),
+        .fifo_empty     (fifo_empty),
+        .fifo_load      (fifo_load),
+        .fifo_tag_write (fifo_tag_write),
+        .fifo_tag_in    (fifo_tag_in),
+        .fifo_out       (fifo_out),
+        .fifo_tag_out   (fifo_tag_out),
+        .col_ready      (col_ready),
+        .leave          (leave),
+        .out_valid      (col_valid),
+        .out_tag        (out_tag),
+        .out_flit       (out_flit)
     );
 
     assign col_data   = out_flit[127:0];

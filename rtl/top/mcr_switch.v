@@ -34,12 +34,17 @@ module mcr_switch (
     input  [23:0]    credit_port,
     input  [15:0]    credit_vc,
 
-    // slots of the column output buffers, packed by column
+    // slots, tags and output registers of the column output buffers,
+    // packed by column
     output [63:0]    fifo_write,
     output [1047:0]  fifo_in,
     output [23:0]    fifo_read,
     output [7:0]     fifo_empty,
+    output [7:0]     fifo_load,
+    output [63:0]    fifo_tag_write,
+    output [39:0]    fifo_tag_in,
     input  [1047:0]  fifo_out,
+    input  [39:0]    fifo_tag_out,
 
     output [7:0]     credit_overflow,
     output [7:0]     request_error
@@ -217,7 +222,11 @@ module mcr_switch (
                 .fifo_in         (fifo_in[131*c+130:131*c]),
                 .fifo_read       (fifo_read[3*c+2:3*c]),
                 .fifo_empty      (fifo_empty[c]),
+                .fifo_load       (fifo_load[c]),
+                .fifo_tag_write  (fifo_tag_write[8*c+7:8*c]),
+                .fifo_tag_in     (fifo_tag_in[5*c+4:5*c]),
                 .fifo_out        (fifo_out[131*c+130:131*c]),
+                .fifo_tag_out    (fifo_tag_out[5*c+4:5*c]),
                 .credit_overflow (credit_overflow[c])
             );
         end

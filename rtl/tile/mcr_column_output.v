@@ -22,14 +22,14 @@ module mcr_column_output #(
     input                             write_valid,
     input  [$clog2(COLUMN_DEPTH)-1:0] read_index,
 
-    // offered flit from the tile's store
-    input  [FLIT_WIDTH-1:0]           fifo_out,
+    // oldest stored flit, or the arriving one
+    input  [FLIT_WIDTH-1:0]           read_flit,
 
     output [TAG_WIDTH-1:0]            out_tag,
     output [FLIT_WIDTH-1:0]           out_flit
 );
 
-    // The register sits beside the store, so the enable is formed here from
+    // The register sits beside the slots, so the enable is formed here from
     // the arriving flit, which then need not reach the slice and come back.
     wire take = load & (~empty | write_valid);
 
@@ -93,13 +93,13 @@ module mcr_column_output #(
             side_out <= {(FLIT_WIDTH-DATA_WIDTH){1'b1}};
             tag_out  <= {TAG_WIDTH{1'b0}};
         end else begin
-            side_out <= ~fifo_out[FLIT_WIDTH-1:DATA_WIDTH];
+            side_out <= ~read_flit[FLIT_WIDTH-1:DATA_WIDTH];
             tag_out  <= tag[read_index];
         end
     end
 
     always @(posedge out_clk) begin
-        data_out <= ~fifo_out[DATA_WIDTH-1:0];
+        data_out <= ~read_flit[DATA_WIDTH-1:0];
     end
 
     assign out_tag  = tag_out;
