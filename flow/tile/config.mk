@@ -64,7 +64,7 @@ export MAX_ROUTING_LAYER     = M6
 # Placement
 # ---------------------------------------------------------------------------
 
-export PLACE_DENSITY         = 0.66
+export PLACE_DENSITY         = 0.62
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
