@@ -290,16 +290,41 @@ package mcr_model_pkg;
   // Column store
   // ==========================================================================
 
-  localparam int STORE_SLOTS = 8;
-  localparam int STORE_BITS  = 131;
+  localparam int STORE_SLOTS     = 8;
+  localparam int STORE_BITS      = 131;
+  localparam int STORE_DATA_BITS = 128;
+  localparam int STORE_TAG_BITS  = 5;
 
-  typedef logic [130:0] store_flit_t;
+  typedef logic [STORE_BITS-1:0]     store_flit_t;
+  typedef logic [STORE_TAG_BITS-1:0] store_tag_t;
 
-  // Eight slots without a reset value and the read multiplexer. A slot is
-  // unknown until it is written or a core reset edge loads it.
+  // What the output register did at an edge
+  typedef enum int {
+    STORE_OUTPUT_RESET,
+    STORE_OUTPUT_LOAD,
+    STORE_OUTPUT_IDLE,
+    STORE_OUTPUT_NOTHING
+  } store_output_t;
+
+  // Eight slots and eight tags, the read multiplexer and the output
+  // register. A slot is unknown until it is written or a core reset edge
+  // loads it. The register's data bits and its side bits (130:128) are
+  // tracked apart, because a reset edge clears only the side bits.
   class mcr_column_store_model;
-    store_flit_t slot  [STORE_SLOTS];
-    bit          known [STORE_SLOTS];
+    store_flit_t   slot      [STORE_SLOTS];
+    bit            known     [STORE_SLOTS];
+    store_tag_t    tag       [STORE_SLOTS];
+    bit            tag_known [STORE_SLOTS];
+    store_flit_t   out_flit;
+    bit            out_data_known;
+    bit            out_side_known;
+    store_tag_t    out_tag;
+    bit            out_tag_known;
+
+    // Last edge
+    store_output_t last_output;
+    bit            last_from_slot;
+    int            last_read;
 
     function new();
       forget();
@@ -307,29 +332,91 @@ package mcr_model_pkg;
 
     function void forget();
       for (int i = 0; i < STORE_SLOTS; i++) begin
-        slot[i]  = '0;
-        known[i] = 0;
+        slot[i]      = '0;
+        known[i]     = 0;
+        tag[i]       = '0;
+        tag_known[i] = 0;
       end
+      out_flit       = '0;
+      out_data_known = 0;
+      out_side_known = 0;
+      out_tag        = '0;
+      out_tag_known  = 0;
+      last_output    = STORE_OUTPUT_IDLE;
+      last_from_slot = 0;
+      last_read      = 0;
+    endfunction
+
+    // Read value of a cycle, from the slots before the edge
+    function bit read_known(input logic [2:0] fifo_read, input logic fifo_empty);
+      return fifo_empty || known[fifo_read];
+    endfunction
+
+    function store_flit_t read_value(input logic [2:0] fifo_read, input logic fifo_empty,
+                                     input store_flit_t fifo_in);
+      return fifo_empty ? fifo_in : slot[fifo_read];
     endfunction
 
     // One rising edge of clk. While the core domain is in reset every slot
-    // takes fifo_in, whatever fifo_write is.
-    function void clock_edge(input bit in_reset, input logic [7:0] fifo_write, input store_flit_t fifo_in);
-      for (int i = 0; i < STORE_SLOTS; i++)
+    // takes fifo_in and every tag 0, whatever the write inputs are, and the
+    // register takes the read value's data bits with the rest at 0.
+    function void clock_edge(input bit in_reset, input logic [7:0] fifo_write, input store_flit_t fifo_in,
+                             input logic [2:0] fifo_read, input logic fifo_empty, input logic fifo_load,
+                             input logic [7:0] fifo_tag_write, input store_tag_t fifo_tag_in);
+      store_flit_t value;
+      bit          value_known;
+
+      value = read_value(fifo_read, fifo_empty, fifo_in);
+      value_known = read_known(fifo_read, fifo_empty);
+      last_from_slot = !fifo_empty;
+      last_read = int'(fifo_read);
+
+      // Output register
+      if (in_reset) begin
+        out_flit = {3'b000, value[STORE_DATA_BITS-1:0]};
+        out_data_known = value_known;
+        out_side_known = 1;
+        out_tag = '0;
+        out_tag_known = 1;
+        last_output = STORE_OUTPUT_RESET;
+      end else if (!fifo_load)
+        last_output = STORE_OUTPUT_IDLE;
+      else if (fifo_empty && fifo_write == '0)
+        last_output = STORE_OUTPUT_NOTHING;
+      else begin
+        out_flit = value;
+        out_data_known = value_known;
+        out_side_known = value_known;
+        out_tag = tag[fifo_read];
+        out_tag_known = tag_known[fifo_read];
+        last_output = STORE_OUTPUT_LOAD;
+      end
+
+      // Slots and tags
+      for (int i = 0; i < STORE_SLOTS; i++) begin
         if (in_reset || fifo_write[i]) begin
           slot[i]  = fifo_in;
           known[i] = 1;
         end
+        if (in_reset) begin
+          tag[i]       = '0;
+          tag_known[i] = 1;
+        end else if (fifo_tag_write[i]) begin
+          tag[i]       = fifo_tag_in;
+          tag_known[i] = 1;
+        end
+      end
     endfunction
 
-    // fifo_out within a cycle
-    function bit output_known(input logic [2:0] fifo_read, input logic fifo_empty);
-      return fifo_empty || known[fifo_read];
-    endfunction
-
-    function store_flit_t output_value(input logic [2:0] fifo_read, input logic fifo_empty,
-                                       input store_flit_t fifo_in);
-      return fifo_empty ? fifo_in : slot[fifo_read];
+    // Bits of fifo_out that the model knows
+    function store_flit_t output_known();
+      store_flit_t mask;
+      mask = '0;
+      if (out_data_known)
+        mask[STORE_DATA_BITS-1:0] = '1;
+      if (out_side_known)
+        mask[STORE_BITS-1:STORE_DATA_BITS] = '1;
+      return mask;
     endfunction
   endclass
 

@@ -526,7 +526,7 @@ def command_block(args):
         if len(bits) != 1:
             errors.append(f"chain {chain} of {instance} is on block bits {bits}")
 
-    # The interface specification numbers tile t's chain c as block bit 12t + c.
+    # The interface specification numbers tile t's chain c as block bit 13t + c.
     for bit, instance, chain, _, _, _ in rows:
         expected = ("top", bit) if bit in top_chains else (f"u_tile{bit // TILE_CHAINS}", bit % TILE_CHAINS)
         if (instance, chain) != expected:

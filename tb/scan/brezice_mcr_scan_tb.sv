@@ -5,19 +5,30 @@
 
 module brezice_mcr_scan_tb;
 
-    localparam int CHAINS     = 128;
-    localparam int MAX_LENGTH = 600;
-    localparam int MAX_CYCLES = 2 * MAX_LENGTH + 1;
+    localparam int CHAINS      = 128;
+    localparam int TILES       = 8;
+    localparam int TILE_CHAINS = 13;
+    localparam int TOP_FIRST   = TILES * TILE_CHAINS;
+    localparam int MAX_LENGTH  = 600;
+    localparam int MAX_CYCLES  = 2 * MAX_LENGTH + 1;
 
-    // Both clocks at 100 MHz, ring_clk offset so that the edges never meet
+    // Both clocks at 100 MHz. The clk chains shift first while ring_clk is
+    // held low, then the ring_clk chains while clk is held low, so that a
+    // chain on the wrong clock does not move.
     reg clk = 1'b0;
     reg ring_clk = 1'b0;
+    bit core_done = 1'b0;
+    bit ring_done = 1'b0;
 
-    always #5.0 clk = ~clk;
+    always #5.0
+        if (!core_done)
+            clk = ~clk;
 
     initial begin
         #3.1;
-        forever #5.0 ring_clk = ~ring_clk;
+        forever #5.0
+            if (core_done)
+                ring_clk = ~ring_clk;
     end
 
     // Shift mode, resets inactive, functional inputs idle
@@ -96,6 +107,14 @@ module brezice_mcr_scan_tb;
         return $value$plusargs($sformatf("chain%0d_%s=%%d", chain, field), value);
     endfunction
 
+    // Tile t's chain c is bit 13t + c, and its last chain is on ring_clk.
+    // The top's chains follow, the last of them on ring_clk.
+    function automatic bit ring_bit(input int chain);
+        if (chain >= TOP_FIRST)
+            return chain == CHAINS - 1;
+        return chain % TILE_CHAINS == TILE_CHAINS - 1;
+    endfunction
+
     initial begin
         int length;
         int invert;
@@ -117,6 +136,10 @@ module brezice_mcr_scan_tb;
             end else if (length < 1 || length > MAX_LENGTH) begin
                 $display("SCAN FAIL chain %0d: length %0d is outside 1 to %0d", chain, length, MAX_LENGTH);
                 length = 0;
+                setup_errors++;
+            end else if (ring[0] != ring_bit(chain)) begin
+                $display("SCAN FAIL chain %0d: on %s in the chain table, on %s by its number",
+                         chain, ring[0] ? "ring_clk" : "clk", ring_bit(chain) ? "ring_clk" : "clk");
                 setup_errors++;
             end
             chain_length[chain] = length;
@@ -162,8 +185,6 @@ module brezice_mcr_scan_tb;
     endfunction
 
     // Chains on clk
-    bit core_done = 1'b0;
-
     initial begin
         int steps;
         #1;
@@ -185,8 +206,6 @@ module brezice_mcr_scan_tb;
     end
 
     // Chains on ring_clk
-    bit ring_done = 1'b0;
-
     initial begin
         int steps;
         #1;

@@ -5,27 +5,35 @@
 
 module mcr_tile_scan_tb;
 
-    localparam int CHAINS     = 12;
-    localparam int RING_CHAIN = 11;
+    localparam int CHAINS     = 13;
+    localparam int RING_CHAIN = 12;
     localparam int MAX_LENGTH = 600;
     localparam int MAX_CYCLES = 2 * MAX_LENGTH + 1;
 
-    // Both clocks at 100 MHz, ring_clk offset so that the edges never meet
+    // Both clocks at 100 MHz. The clk chains shift first while ring_clk is
+    // held low, then the ring_clk chain while clk is held low, so that a
+    // chain on the wrong clock does not move.
     reg clk = 1'b0;
     reg ring_clk = 1'b0;
+    bit core_done = 1'b0;
+    bit ring_done = 1'b0;
 
-    always #5.0 clk = ~clk;
+    always #5.0
+        if (!core_done)
+            clk = ~clk;
 
     initial begin
         #3.1;
-        forever #5.0 ring_clk = ~ring_clk;
+        forever #5.0
+            if (core_done)
+                ring_clk = ~ring_clk;
     end
 
     // Shift mode, resets asserted, functional inputs idle
     reg         rst_n = 1'b0;
     reg         ring_rst_n = 1'b0;
     reg         scan_en = 1'b1;
-    reg [11:0]  scan_in = 12'd0;
+    reg [12:0]  scan_in = 13'd0;
     reg         link_valid = 1'b0;
     reg         link_head = 1'b0;
     reg         link_tail = 1'b0;
@@ -39,8 +47,11 @@ module mcr_tile_scan_tb;
     reg [130:0] fifo_in = 131'd0;
     reg [2:0]   fifo_read = 3'd0;
     reg         fifo_empty = 1'b1;
+    reg         fifo_load = 1'b0;
+    reg [7:0]   fifo_tag_write = 8'd0;
+    reg [4:0]   fifo_tag_in = 5'd0;
 
-    wire [11:0]  scan_out;
+    wire [12:0]  scan_out;
     wire [3:0]   link_credit;
     wire         branch_valid;
     wire         branch_head;
@@ -87,7 +98,11 @@ module mcr_tile_scan_tb;
         .fifo_in               (fifo_in),
         .fifo_read             (fifo_read),
         .fifo_empty            (fifo_empty),
-        .fifo_out              ()
+        .fifo_load             (fifo_load),
+        .fifo_tag_write        (fifo_tag_write),
+        .fifo_tag_in           (fifo_tag_in),
+        .fifo_out              (),
+        .fifo_tag_out          ()
     );
 
     // Chain lengths from the plusargs, patterns from the seed
@@ -151,8 +166,6 @@ module mcr_tile_scan_tb;
     endfunction
 
     // Chains on clk
-    bit core_done = 1'b0;
-
     initial begin
         int steps;
         #1;
@@ -171,8 +184,6 @@ module mcr_tile_scan_tb;
     end
 
     // Chain on ring_clk
-    bit ring_done = 1'b0;
-
     initial begin
         int steps;
         #1;

@@ -87,13 +87,17 @@ module mcr_tile_tb;
   logic         ring_out_valid;
   logic [7:0]   ring_out_data;
   logic         scan_en;
-  logic [11:0]  scan_in;
-  logic [11:0]  scan_out;
+  logic [12:0]  scan_in;
+  logic [12:0]  scan_out;
   logic [7:0]   fifo_write;
   logic [130:0] fifo_in;
   logic [2:0]   fifo_read;
   logic         fifo_empty;
+  logic         fifo_load;
+  logic [7:0]   fifo_tag_write;
+  logic [4:0]   fifo_tag_in;
   logic [130:0] fifo_out;
+  logic [4:0]   fifo_tag_out;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -130,7 +134,7 @@ module mcr_tile_tb;
   /* verilator lint_on ZERODLY */
 
   assign scan_en = 1'b0;
-  assign scan_in = 12'h000;
+  assign scan_in = 13'h0000;
 
   mcr_tile dut (
     .clk                   (clk),
@@ -165,7 +169,11 @@ module mcr_tile_tb;
     .fifo_in               (fifo_in),
     .fifo_read             (fifo_read),
     .fifo_empty            (fifo_empty),
-    .fifo_out              (fifo_out)
+    .fifo_load             (fifo_load),
+    .fifo_tag_write        (fifo_tag_write),
+    .fifo_tag_in           (fifo_tag_in),
+    .fifo_out              (fifo_out),
+    .fifo_tag_out          (fifo_tag_out)
   );
 
   mcr_tile_ring_agent ring (
@@ -772,6 +780,9 @@ module mcr_tile_tb;
     fifo_in = '0;
     fifo_read = 3'd0;
     fifo_empty = 1'b1;
+    fifo_load = 1'b0;
+    fifo_tag_write = 8'h00;
+    fifo_tag_in = 5'd0;
     core_flush();
   end
 
@@ -833,14 +844,17 @@ module mcr_tile_tb;
   bit              store_final_done = 0;
   logic [31:0]     store_random_state;
 
-  // Pointers of a column that drains as the top's does
+  // Pointers of a column that drains as the top's does, and the valid bit
+  // of its output register
   int              store_write_pointer = 0;
   int              store_read_pointer = 0;
   int              store_count = 0;
+  bit              store_out_valid = 0;
 
   int              store_virus_flit = 0;
   logic [127:0]    store_virus_data;
   store_flit_t     store_final_data [STORE_SLOTS];
+  store_tag_t      store_final_tag [STORE_SLOTS];
 
   // Figures and what the reads have shown
   int              store_writes = 0;
@@ -851,10 +865,18 @@ module mcr_tile_tb;
   int              store_reads_of [STORE_SLOTS];
   int              store_fewest;
   int              store_most;
+  int              store_loads = 0;
+  int              store_idle_holds = 0;
+  int              store_empty_holds = 0;
+  int              store_tag_writes = 0;
+  int              store_tag_reads = 0;
+  int              store_same_tag = 0;
   store_flit_t     store_seen_one [STORE_SLOTS];
   store_flit_t     store_seen_zero [STORE_SLOTS];
   store_flit_t     store_bypass_one;
   store_flit_t     store_bypass_zero;
+  store_tag_t      store_tag_one [STORE_SLOTS];
+  store_tag_t      store_tag_zero [STORE_SLOTS];
 
   // The store draws from a generator of its own (xorshift32), so the link
   // and ring stimulus of every run stays as it was without the store.
@@ -899,14 +921,29 @@ module mcr_tile_tb;
     return store_random_flit();
   endfunction
 
+  // Tag writes: none, all eight, one or any pattern
+  function automatic logic [7:0] store_tag_pattern();
+    int pick;
+    pick = store_range(99, 0);
+    if (pick < 40)
+      return 8'h00;
+    if (pick < 50)
+      return 8'hFF;
+    if (pick < 70)
+      return 8'h01 << store_range(STORE_SLOTS - 1, 0);
+    return 8'(store_random());
+  endfunction
+
   function automatic void store_next_phase();
     int pick;
     store_step = 0;
     if (store_final_request) begin
       store_phase = STORE_FINAL;
       store_left = STORE_FINAL_STEPS;
-      for (int i = 0; i < STORE_SLOTS; i++)
+      for (int i = 0; i < STORE_SLOTS; i++) begin
         store_final_data[i] = store_random_flit();
+        store_final_tag[i] = store_tag_t'(store_random());
+      end
       return;
     end
     if (test_name == "virus") begin
@@ -924,6 +961,7 @@ module mcr_tile_tb;
       store_write_pointer = store_range(STORE_SLOTS - 1, 0);
       store_read_pointer = store_write_pointer;
       store_count = 0;
+      store_out_valid = 0;
     end else if (pick < 55) begin
       store_phase = STORE_SAME_SLOT;
       store_left = store_range(32, 8);
@@ -940,12 +978,16 @@ module mcr_tile_tb;
   endfunction
 
   // Inputs for the next cycle. Writes set at most one bit of fifo_write,
-  // except in reset, where any pattern is driven and must not matter.
+  // except in reset, where any pattern is driven and must not matter. Tag
+  // writes set any number of bits in every phase.
   function automatic void store_drive(input bit reset_over);
     logic [7:0]  write;
     store_flit_t data;
     logic [2:0]  read;
     logic        empty;
+    logic        load;
+    logic [7:0]  tag_write;
+    store_tag_t  tag_value;
     int          slot;
     int          pick;
 
@@ -953,6 +995,9 @@ module mcr_tile_tb;
     data = store_random_flit();
     read = 3'(store_random());
     empty = 1'b0;
+    load = 1'(store_random());
+    tag_write = store_tag_pattern();
+    tag_value = store_tag_t'(store_random());
 
     if (!reset_over) begin
       store_phase = STORE_IN_RESET;
@@ -972,20 +1017,27 @@ module mcr_tile_tb;
         store_next_phase();
 
       case (store_phase)
-        // A write in the first cycle after reset, then every slot read
+        // A write, a load and tag writes in the first cycle after reset,
+        // then every slot and its tag taken by the register
         STORE_AFTER_RESET: begin
+          load = 1'b1;
           if (store_step == 0) begin
             slot = store_range(STORE_SLOTS - 1, 0);
             write[slot] = 1'b1;
             data = store_data(slot);
             read = 3'(slot + store_range(STORE_SLOTS - 1, 1));
-          end else
+          end else begin
             read = 3'(store_step - 1);
+            tag_write = 8'h00;
+          end
         end
 
         // One flit a cycle at a pointer that the read follows, every
-        // payload bit inverted from flit to flit, framed as three-flit packets
+        // payload bit inverted from flit to flit, framed as three-flit
+        // packets and passed to the register in every cycle. Each header
+        // tags the next packet's three places, as a grant would.
         STORE_VIRUS: begin
+          int packet;
           if (store_virus_flit == 0)
             store_virus_data = {store_random(), store_random(), store_random(), store_random()};
           slot = store_virus_flit % STORE_SLOTS;
@@ -994,6 +1046,14 @@ module mcr_tile_tb;
                   (store_virus_flit % 2 != 0) ? ~store_virus_data : store_virus_data};
           read = 3'(slot);
           empty = 1'b1;
+          load = 1'b1;
+          tag_write = 8'h00;
+          if (store_virus_flit % 3 == 0) begin
+            packet = store_virus_flit / 3 + 1;
+            for (int i = 3; i < 6; i++)
+              tag_write[(store_virus_flit + i) % STORE_SLOTS] = 1'b1;
+            tag_value = {3'(packet), 2'(packet)};
+          end
           store_virus_flit++;
           store_left = 1;
         end
@@ -1008,63 +1068,93 @@ module mcr_tile_tb;
         end
 
         // The column's own use: the write pointer takes each arriving flit,
-        // the read pointer drains, and an empty column passes fifo_in
+        // the register takes the oldest one when it is empty or taken, and
+        // an arriving flit passes straight to it from an empty column.
+        // Grants tag one to three places from the write pointer.
         STORE_COLUMN: begin
-          bit take;
+          bit arrive;
+          bit ready;
+          bit bypass;
           bit drain;
-          take = store_count < STORE_SLOTS && store_range(99, 0) < 65;
-          drain = (store_count > 0 || take) && store_range(99, 0) < 60;
-          if (take) begin
+          arrive = store_count < STORE_SLOTS && store_range(99, 0) < 65;
+          ready = store_range(99, 0) < 60;
+          load = !store_out_valid || ready;
+          if (arrive) begin
             write[store_write_pointer] = 1'b1;
             data = store_data(store_write_pointer);
           end
           read = 3'(store_read_pointer);
           empty = (store_count == 0);
-          if (take)
+          tag_write = 8'h00;
+          if (store_range(99, 0) < 30)
+            for (int i = store_range(3, 1); i > 0; i--)
+              tag_write[(store_write_pointer + i - 1) % STORE_SLOTS] = 1'b1;
+          bypass = arrive && load && store_count == 0;
+          drain = load && store_count > 0;
+          if (load)
+            store_out_valid = bypass || drain;
+          if (arrive && !bypass)
             store_write_pointer = (store_write_pointer + 1) % STORE_SLOTS;
           if (drain)
             store_read_pointer = (store_read_pointer + 1) % STORE_SLOTS;
-          store_count = store_count + int'(take) - int'(drain);
+          store_count = store_count + int'(arrive && !bypass) - int'(drain);
         end
 
-        // Write and read of one slot in a cycle: the read sees the old value
+        // Write and read of one slot and of its tag at one edge: the
+        // register takes the old values
         STORE_SAME_SLOT: begin
           slot = store_range(STORE_SLOTS - 1, 0);
           if (store_range(99, 0) < 80) begin
             write[slot] = 1'b1;
             data = store_data(slot);
+            load = 1'b1;
             if (store.known[slot])
               store_same_slot++;
           end
           read = 3'(slot);
+          if (store_range(99, 0) < 60) begin
+            tag_write[slot] = 1'b1;
+            tag_value = store.tag_known[slot] ? ~store.tag[slot] : store_tag_t'(store_random());
+            if (load && store.tag_known[slot])
+              store_same_tag++;
+          end
         end
 
         STORE_HOLD:
           empty = (store_range(99, 0) < 10);
 
+        // A flit from fifo_in is taken only with a write
         STORE_BYPASS: begin
           empty = 1'b1;
+          load = (store_range(99, 0) < 75);
           if (store_range(1, 0) != 0) begin
             slot = store_range(STORE_SLOTS - 1, 0);
             write[slot] = 1'b1;
           end
         end
 
-        STORE_READBACK:
+        STORE_READBACK: begin
           read = 3'(store_step % STORE_SLOTS);
+          load = 1'b1;
+        end
 
-        // Every slot written, read, written with the inverse and read again,
-        // then the bypass with both polarities
+        // Every slot and tag written, taken, written with the inverse and
+        // taken again, then the bypass with both polarities
         STORE_FINAL: begin
           pick = store_step % 16;
           slot = pick % STORE_SLOTS;
+          load = 1'b1;
+          tag_write = 8'h00;
           if (store_step >= 32) begin
             empty = 1'b1;
+            write[slot] = 1'b1;
             data = (store_step == 32) ? store_final_data[0] : ~store_final_data[0];
           end else if (pick < STORE_SLOTS) begin
             write[slot] = 1'b1;
             data = (store_step < 16) ? store_final_data[slot] : ~store_final_data[slot];
             read = 3'(slot + ((store_step < 16) ? 3 : 5));
+            tag_write[slot] = 1'b1;
+            tag_value = (store_step < 16) ? store_final_tag[slot] : ~store_final_tag[slot];
           end else
             read = 3'(slot);
         end
@@ -1081,47 +1171,77 @@ module mcr_tile_tb;
     fifo_in <= data;
     fifo_read <= read;
     fifo_empty <= empty;
+    fifo_load <= load;
+    fifo_tag_write <= tag_write;
+    fifo_tag_in <= tag_value;
   endfunction
 
-  // fifo_out against the model wherever the model knows it
+  function automatic string store_last_edge();
+    case (store.last_output)
+      STORE_OUTPUT_RESET:
+        return store.last_from_slot ? $sformatf("after a reset edge reading slot %0d", store.last_read)
+                                    : "after a reset edge in the bypass";
+      STORE_OUTPUT_LOAD:
+        return store.last_from_slot ? $sformatf("after a load from slot %0d", store.last_read)
+                                    : $sformatf("after a bypass load with the tag of place %0d", store.last_read);
+      STORE_OUTPUT_IDLE:
+        return "held with fifo_load 0";
+      default:
+        return "held with nothing to take";
+    endcase
+  endfunction
+
+  // fifo_out and fifo_tag_out against the model wherever it knows them
   function automatic void store_check(input bit after_edge);
-    store_flit_t expected;
-    int          slot;
-    string       source;
+    store_flit_t known_bits;
+    store_flit_t taken_bits;
     string       when;
-    if (!store_checking || !store.output_known(fifo_read, fifo_empty))
+    int          slot;
+    if (!store_checking)
       return;
-    expected = store.output_value(fifo_read, fifo_empty, fifo_in);
-    slot = int'(fifo_read);
-    if (fifo_out !== expected) begin
-      if (fifo_empty)
-        source = "in the bypass";
-      else
-        source = $sformatf("from slot %0d", slot);
-      if (after_edge)
-        when = "after the edge";
-      else
-        when = "before the edge";
-      fail($sformatf("fifo_out %s %s: %h, expected %h, bits %h differ", source, when, fifo_out, expected,
-                     fifo_out ^ expected));
-    end
+    known_bits = store.output_known();
     if (after_edge)
+      when = "after the edge";
+    else
+      when = "with the next inputs";
+    if (((fifo_out ^ store.out_flit) & known_bits) !== '0)
+      fail($sformatf("fifo_out %s, %s: %h, expected %h, bits %h differ", store_last_edge(), when, fifo_out,
+                     store.out_flit, (fifo_out ^ store.out_flit) & known_bits));
+    if (store.out_tag_known && fifo_tag_out !== store.out_tag)
+      fail($sformatf("fifo_tag_out %s, %s: %h, expected %h", store_last_edge(), when, fifo_tag_out,
+                     store.out_tag));
+    if (!after_edge)
       return;
-    if (fifo_empty) begin
-      store_bypass_reads++;
-      store_bypass_one = store_bypass_one | fifo_out;
-      store_bypass_zero = store_bypass_zero | ~fifo_out;
-    end else begin
-      store_slot_reads++;
-      store_reads_of[slot]++;
-      store_seen_one[slot] = store_seen_one[slot] | fifo_out;
-      store_seen_zero[slot] = store_seen_zero[slot] | ~fifo_out;
+
+    // What the edge took and the check has shown
+    if (store.last_output != STORE_OUTPUT_LOAD && store.last_output != STORE_OUTPUT_RESET)
+      return;
+    taken_bits = known_bits;
+    if (store.last_output == STORE_OUTPUT_RESET)
+      taken_bits[STORE_BITS-1:STORE_DATA_BITS] = '0;
+    slot = store.last_read;
+    if (taken_bits != '0) begin
+      if (!store.last_from_slot) begin
+        store_bypass_reads++;
+        store_bypass_one = store_bypass_one | (fifo_out & taken_bits);
+        store_bypass_zero = store_bypass_zero | (~fifo_out & taken_bits);
+      end else begin
+        store_slot_reads++;
+        store_reads_of[slot]++;
+        store_seen_one[slot] = store_seen_one[slot] | (fifo_out & taken_bits);
+        store_seen_zero[slot] = store_seen_zero[slot] | (~fifo_out & taken_bits);
+      end
+    end
+    if (store.last_output == STORE_OUTPUT_LOAD && store.out_tag_known) begin
+      store_tag_reads++;
+      store_tag_one[slot] = store_tag_one[slot] | fifo_tag_out;
+      store_tag_zero[slot] = store_tag_zero[slot] | ~fifo_tag_out;
     end
   endfunction
 
-  // Inputs change at the falling edge. fifo_out is checked just after the
-  // edge that loaded the slots, with the inputs of the cycle before, and a
-  // quarter period later with the new inputs, before the next rising edge.
+  // Inputs change at the falling edge. The outputs are checked just after
+  // it, against the rising edge before, and a quarter period later, when
+  // the new inputs must not have reached them yet.
   always @(negedge clk) begin
     if (!store_started) begin
       store_started = 1;
@@ -1132,6 +1252,8 @@ module mcr_tile_tb;
         store_reads_of[i] = 0;
         store_seen_one[i] = '0;
         store_seen_zero[i] = '0;
+        store_tag_one[i] = '0;
+        store_tag_zero[i] = '0;
       end
       store_bypass_one = '0;
       store_bypass_zero = '0;
@@ -1140,12 +1262,21 @@ module mcr_tile_tb;
     // Rising edge just passed, with the reset the tile registered at the
     // edge before. The first edge's reset register is not known.
     if (store_reset_known) begin
-      store.clock_edge(store_in_reset, fifo_write, fifo_in);
+      store.clock_edge(store_in_reset, fifo_write, fifo_in, fifo_read, fifo_empty, fifo_load, fifo_tag_write,
+                       fifo_tag_in);
       if (store_in_reset) begin
         store_reset_edges++;
         store_checking = 1;
-      end else
+      end else begin
         store_writes += $countones(fifo_write);
+        store_tag_writes += $countones(fifo_tag_write);
+        case (store.last_output)
+          STORE_OUTPUT_LOAD:    store_loads++;
+          STORE_OUTPUT_IDLE:    store_idle_holds++;
+          STORE_OUTPUT_NOTHING: store_empty_holds++;
+          default: ;
+        endcase
+      end
     end
     store_check(1);
     store_in_reset = (rst_n !== 1'b1);
@@ -1158,17 +1289,21 @@ module mcr_tile_tb;
     store_check(0);
   end
 
-  // Final sweep of every slot, then every bit of every slot and of the
-  // bypass must have been read as 0 and as 1
+  // Final sweep of every slot and tag, then every bit of every slot, of
+  // every tag and of the bypass must have been read as 0 and as 1
   task automatic store_finish();
     store_final_request = 1;
     while (!store_final_done)
       cycles(1);
     cycles(2);
-    for (int i = 0; i < STORE_SLOTS; i++)
+    for (int i = 0; i < STORE_SLOTS; i++) begin
       if (store_seen_one[i] !== '1 || store_seen_zero[i] !== '1)
         fail($sformatf("store slot %0d: bits %h never read as 1, bits %h never read as 0", i, ~store_seen_one[i],
                        ~store_seen_zero[i]));
+      if (store_tag_one[i] !== '1 || store_tag_zero[i] !== '1)
+        fail($sformatf("store tag %0d: bits %b never read as 1, bits %b never read as 0", i, ~store_tag_one[i],
+                       ~store_tag_zero[i]));
+    end
     if (store_bypass_one !== '1 || store_bypass_zero !== '1)
       fail("store bypass: a bit of fifo_in never passed as 0 and as 1");
   endtask
@@ -2333,6 +2468,8 @@ module mcr_tile_tb;
     $display("store: %0d writes, %0d slot reads (%0d to %0d a slot), %0d bypass reads, %0d same-slot writes, %0d reset edges",
              store_writes, store_slot_reads, store_fewest, store_most, store_bypass_reads,
              store_same_slot, store_reset_edges);
+    $display("store register: %0d loads, %0d holds with fifo_load 0, %0d holds with nothing to take, %0d tag writes, %0d tag reads, %0d same-tag writes",
+             store_loads, store_idle_holds, store_empty_holds, store_tag_writes, store_tag_reads, store_same_tag);
     $display("BENCH PASS");
     $finish;
   end

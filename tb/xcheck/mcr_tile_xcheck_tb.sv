@@ -25,11 +25,14 @@ module mcr_tile_xcheck_tb;
     reg         ring_in_valid = 1'b0;
     reg [7:0]   ring_in_data = 8'd0;
     reg         scan_en = 1'b0;
-    reg [11:0]  scan_in = 12'd0;
+    reg [12:0]  scan_in = 13'd0;
     reg [7:0]   fifo_write = 8'd0;
     reg [130:0] fifo_in = 131'd0;
     reg [2:0]   fifo_read = 3'd0;
     reg         fifo_empty = 1'b1;
+    reg         fifo_load = 1'b0;
+    reg [7:0]   fifo_tag_write = 8'd0;
+    reg [4:0]   fifo_tag_in = 5'd0;
 
     wire [3:0]   link_credit;
     wire         branch_valid;
@@ -43,8 +46,9 @@ module mcr_tile_xcheck_tb;
     wire [7:0]   credit_request_length;
     wire         ring_out_valid;
     wire [7:0]   ring_out_data;
-    wire [11:0]  scan_out;
+    wire [12:0]  scan_out;
     wire [130:0] fifo_out;
+    wire [4:0]   fifo_tag_out;
 
     mcr_tile dut (
         .clk                   (clk),
@@ -79,12 +83,19 @@ module mcr_tile_xcheck_tb;
         .fifo_in               (fifo_in),
         .fifo_read             (fifo_read),
         .fifo_empty            (fifo_empty),
-        .fifo_out              (fifo_out)
+        .fifo_load             (fifo_load),
+        .fifo_tag_write        (fifo_tag_write),
+        .fifo_tag_in           (fifo_tag_in),
+        .fifo_out              (fifo_out),
+        .fifo_tag_out          (fifo_tag_out)
     );
 
-    // Control outputs. fifo_out is data and is not judged.
-    wire [14:0] control = {link_credit, branch_valid, branch_head, branch_tail,
-                           branch_poison, credit_request_valid, ring_out_valid};
+    // Control outputs. The data bits of fifo_out have no reset value and
+    // are not judged. fifo_load stays 0, so the column store's framing bits
+    // and tag keep the value that the reset gave them.
+    wire [22:0] control = {link_credit, branch_valid, branch_head, branch_tail,
+                           branch_poison, credit_request_valid, ring_out_valid,
+                           fifo_out[130:128], fifo_tag_out};
 
     integer cycle;
     integer unknown_cycles;
