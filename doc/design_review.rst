@@ -365,6 +365,19 @@ S22   The top's own static drop at  Major     M8 and M9 pairs of 1.8 um     Bloc
       the store's output reached
       the register in the north
       channel 511 ps late.
+25    With the arbitration after    Major     The output register and tags  Top with the arbitration
+      release 1.0 the column                  move into the tile's column   after release 1.0, section
+      slices filled their eighths             store, which adds a           12
+      of the north channel to                 thirteenth scan chain to
+      0.85, and the column output             each tile and renumbers the
+      units took the central                  block's scan bits. Slices 0
+      channel beside the stores.              and 1 take the west vertical
+      Detailed route left 5,128               channel beside tiles 0 and
+      violations, 3,639 of them               4, and slices 2 to 7 the
+      between the slices' own nets            north channel in sixths
+      on M2 and M4 in the north               (specification, sections 5.3
+      channel (run P37), so the               and 6.5).
+      top did not route.
 ====  ============================  ========  ============================  ==========================
 
 The state of each row on the built design is given in the table below. A

@@ -27,6 +27,14 @@ against 117.95 mW, and the top's VSS drop at 1.25 times the virus power,
 because the top's share of M6 over the tiles misses its floorplan target
 and is listed open (section 10).
 
+Since release 1.0 each column's output register and place tags have moved
+from the top into the tile that holds the column's slots. The tile has four
+more ports and a thirteenth scan chain, 21 more pins in all, and the block's
+scan bits are numbered again (section 8). The block's pins and their
+functions are otherwise unchanged. No layout of this RTL has been signed
+off, so the views described below are those of R1, and each section names
+what the change alters.
+
 1 Hand-off
 ==========
 
@@ -131,9 +139,11 @@ for the tile. It obstructs M1 to M5 over the whole tile and has no M6
 obstruction. Its VDD and VSS pins are the tile's 19 pairs of M6 straps
 (Brezice-MCR specification, section 6.2), so the top's M6 wires may run
 anywhere over the tile between the strap pins. Its 633 signal pins lie on
-M4 on the west and east edges and on M5 on the north edge. ``make
-tile-views`` fails when the abstract obstructs M6 or the routed tile has a
-signal wire on M6. The chip places only the block. It needs the tile's
+M4 on the west and east edges and on M5 on the north edge. The current RTL
+has 654, with ``fifo_load``, ``fifo_tag_write``, ``fifo_tag_in``,
+``fifo_tag_out`` and a thirteenth scan input and output on the north edge.
+``make tile-views`` fails when the abstract obstructs M6 or the routed tile
+has a signal wire on M6. The chip places only the block. It needs the tile's
 views to read the block's netlist with its hierarchy, or to time the block
 flat.
 
@@ -160,7 +170,9 @@ and hold arcs of the inputs, the clock-to-output arcs, the combinational
 arcs of the tile's column store (``fifo_in``, ``fifo_read`` and
 ``fifo_empty`` to ``fifo_out``), the clock tree insertion from each clock
 pin, and the minimum period and pulse width of each clock. It holds no
-internal path and no power data (section 2.7 gives the power).
+internal path and no power data (section 2.7 gives the power). The tile of
+the current RTL has no combinational arc, because ``fifo_out`` and
+``fifo_tag_out`` come from the column store's output register.
 
 The views contain no derate. Sign-off times each level with the 5% early
 and late derate of section 3, but the chip applies its own on-chip
@@ -528,32 +540,41 @@ lost.
 
 Every flop of the block is a scan flop on one of 128 chains, each from
 ``scan_in[i]`` to ``scan_out[i]``, on one clock and with at most 600 flops.
-The chains are given in the table below, with their lengths in tile layout
-T5 and block layout P19 with ECO E5, as ``make block-scan-shift`` read and
-shifted them (128 chains and 60,032 flops, passed).
+The chains of the current RTL are given in the table below. The tiles'
+lengths follow from their 6,815 flops, which the stitch divides into chains
+of equal count for each clock.
 
-=================  ==========  ============  ==========  ==========  ==========================
-Bits               Level       Clock         Flops a     Output      Pins
+=================  ==========  ============  ============  ============  ==========================
+Bits               Level       Clock         Flops a       Output        Pins
                                              chain
-=================  ==========  ============  ==========  ==========  ==========================
-12t to 12t + 10    Tile t,     ``clk``       589         Inverted    South edge for t = 0 to
-                   chains 0                                          3 and north edge for t =
-                   to 10                                             4 to 7, east of the tile
-12t + 11           Tile t,     ``ring_clk``  156         Not         As the tile's other
-                   chain 11                              inverted    chains
-96 to 111          Top         ``clk``       216 or 217  Inverted    South edge, spread over
-                                                         at 217      the width
-112 to 126         Top         ``clk``       216 or 217  Inverted    North edge, spread over
-                                                         at 217      the width
-127                Top         ``ring_clk``  246         Not         North edge at the
-                                                         inverted    north-east corner
-=================  ==========  ============  ==========  ==========  ==========================
+=================  ==========  ============  ============  ============  ==========================
+13t to 13t + 11    Tile t,     ``clk``       554 or 555    Inverted at   South edge for t = 0 to
+                   chains 0                                555           3 and north edge for t =
+                   to 11                                                 4 to 7, east of the tile
+13t + 12           Tile t,     ``ring_clk``  156           Not           As the tile's other
+                   chain 12                                inverted      chains
+104 to 115         Top         ``clk``       See below     Inverted at   South edge, spread over
+                                                           odd lengths   the width
+116 to 126         Top         ``clk``       See below     Inverted at   North edge, spread over
+                                                           odd lengths   the width
+127                Top         ``ring_clk``  See below     Inverted at   North edge at the
+                                                           odd lengths   north-east corner
+=================  ==========  ============  ============  ============  ==========================
 
-The top's chains of 217 flops are every third chain from 99 to 126. Every
-scan flop is an ``SDFHx1``, which has only an inverting output, so a chain's
+In run P44 the placement stitched the top's 7,504 flops into chains 104 to
+126 of 315 or 316 flops on ``clk`` and chain 127 of 246 on ``ring_clk``. The
+block's flops shifted by ``make block-scan-shift`` are not measured yet,
+because that layout stopped before its final netlist. Every scan
+flop is an ``SDFHx1``, which has only an inverting output, so a chain's
 output is its input inverted when the chain holds an odd number of flops.
-That gives 98 inverting chains. Every flop takes its data at the rising
-edge of its clock.
+Every flop takes its data at the rising edge of its clock.
+
+The numbering differs from that of release 1.0, in which each tile had 12
+chains on bits 12t to 12t + 11 (11 on ``clk`` of 589 flops and one on
+``ring_clk`` of 156) and the top's chains were bits 96 to 127. ``make
+block-scan-shift`` then read and shifted 128 chains and 60,032 flops of
+tile layout T5 and block layout P19 with ECO E5. The tile gained its
+thirteenth chain when the column output register and tags moved into it.
 
 ``scan_en`` high selects the shift mode, in which both clocks must run at
 100 MHz and stay asynchronous to each other. The scan ports are timed in the

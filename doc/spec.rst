@@ -34,16 +34,19 @@ Block   ``brezice_mcr``  1, with its eight tiles  208,000     184,797      248,4
 ======  ===============  =======================  ==========  ===========  ===========
 
 The planned counts were estimates. The synthesized counts are the cells of
-the synthesis netlists, and the placed counts the instances of the final
-layouts T5 and P19 with ECO E5, without fill, tap and decap cells (with
-them the tile has 48,548 and the top 132,532). The tile's synthesis gave
-fewer cells than planned because most of its flops are wide scan flops
-(6,635 of 18,535 cells), and the layout added 5,200 clock, repair and hold
-buffers. The top's own logic grew with the column store's slots in the
-switch, the four-entry request queues and the merge stages over each tile
-column (microarchitecture of the top), and in layout 22,944 of its
-instances are buffers, most of them on the switch buses that cross the
-block (section 11.4).
+the synthesis netlists of release 1.0, and the placed counts the instances
+of its final layouts T5 and P19 with ECO E5, without fill, tap and decap
+cells (with them the tile has 48,548 and the top 132,532). The tile's
+synthesis gave fewer cells than planned because most of its flops are wide
+scan flops (6,635 of 18,535 cells), and the layout added 5,200 clock, repair
+and hold buffers. The tile now also holds the output register and tags of
+its column output buffer (section 5.3), 176 flops more, and its RTL has
+6,815 flops. Its synthesis with them gives 18,792 cells (sign-off run S33 on
+layout T6). The top's own logic grew with the column store's
+slots in the switch, the four-entry request queues and the merge stages over
+each tile column (microarchitecture of the top), and in layout 22,944 of its
+instances are buffers, most of them on the switch buses that cross the block
+(section 11.4).
 
 The parameters are listed in the table below. The top never overrides the
 tile's parameters.
@@ -195,15 +198,16 @@ Credit return    Owed-credit count per VC, one return a cycle     12
 Ring node        On ``ring_clk``, hop-count addressing,           60
                  handshake to the register file
 Register file    Route table access, error counters, injection    60
-Column store     Eight 131-bit slots of one column output buffer  1,048
-                 of the top and their read multiplexer (section
-                 5.3)
+Column store     Eight 131-bit slots, eight 5-bit tags, the read  1,224
+                 multiplexer and the output register of one
+                 column output buffer of the top (section 5.3)
 ===============  ===============================================  ==========
 
-The total is about 6,000 flops. The built tile has ``BRANCH_DEPTH`` = 8,
-and the scan chains of its layout T5 hold 6,635. Its counts by unit are
-given in the tile microarchitecture, section 1, and differ most for the
-split engine (461), the branch queue (1,241) and the ring node (155).
+The total is about 6,200 flops. The built tile has ``BRANCH_DEPTH`` = 8.
+The scan chains of its layout T5 held 6,635 flops, and its RTL now holds
+6,815 with the column store's output register and tags. Its counts by unit
+are given in the tile microarchitecture, section 1, and differ most for the
+split engine, the branch queue (1,241) and the ring node (155).
 
 4.2 Split engine
 ----------------
@@ -265,32 +269,36 @@ Route queue             8       8 entries of the granted branches'    34 each
 Switch input register   8       Registers the tile's flit and its     139 each
                                 one-hot column target, in the route
                                 queue
-Column slice            8       32 credit counts, 8 offer registers,  664 each
+Column slice            8       32 credit counts, 8 offer registers,  491 each
                                 arbiter with holder, turns, waiting
                                 ages, deferred VCs, pending marks,
                                 a room lock and a credit
                                 reservation, column
-                                merge, pointers and tags of a FIFO
-                                of ``COLUMN_DEPTH`` flits whose
-                                slots lie in a tile, column output
-                                register
+                                merge, pointers and output valid
+                                bit of a FIFO of ``COLUMN_DEPTH``
+                                flits whose slots, tags and output
+                                register lie in a tile
 Ring agent              1       On ``ring_clk``, one outstanding      90
                                 command, time-out of 256 cycles,
                                 own registers
 ======================  ======  ====================================  ==========
 
-The slots of the eight column output buffers, 8,384 flops (8 columns by 8
-slots of 131 bits), lie in the tiles' column stores (section 5.3). The top
-keeps the 5-bit tag of every place with the pointers and the column output
-register. The top's synthesis gave 42,758 cells and 6,952 flops (Column
-store in the tiles and layout), against 47,413 cells and 15,336 flops with
-the slots in the top (Block layout with scheduled column writes, run P2). With
-the arbitration after release 1.0 (passed VCs, pending marks, the room
-lock and the credit reservation), the top's synthesis gives 50,051 cells
-and 8,912 flops, with a timing estimate that misses the clock by 56 ps
-(commit 2e1083b, run R5), and 48,962 cells with buffers and ties aside,
-above the sign-off's limit of 48,000; the grant stage and slice counts above add the new registers to the
-earlier estimates by hand.
+The slots, tags and output registers of the eight column output buffers,
+9,792 flops (8 columns by 1,224), lie in the tiles' column stores (section
+5.3). The top keeps the pointers and the output valid bit of each buffer,
+and its RTL holds about 7,500 flops. Its synthesis with the registers and
+tags in the tiles gives 50,626 cells, 48,448 with the 2,161 buffers, 9 ties
+and 8 tiles aside, and 7,504 flops (run P44). With only the slots in the tiles, the top's synthesis gave 42,758
+cells and 6,952 flops (Column store in the tiles and layout), against
+47,413 cells and 15,336 flops with the slots in the top (Block layout with
+scheduled column writes, run P2). With the arbitration after release 1.0
+(passed VCs, pending marks, the room lock and the credit reservation), and
+the output registers and tags still in the top, its synthesis gave 50,051
+cells and 8,912 flops, with a timing estimate that misses the clock by
+56 ps (commit 2e1083b, run R5), and 48,962 cells with buffers and ties
+aside, above the sign-off's limit of 48,000. The grant stage count above
+adds the new registers to the earlier estimate by hand, and the slice
+count is that of the RTL.
 
 5.2 Path
 --------
@@ -312,40 +320,57 @@ write port.
 5.3 Column store
 ----------------
 
-The slots of the column output buffers lie in the tiles, because the top's
+The slots, the place tags and the output register of each column output
+buffer lie in the tiles. The slots were moved there because the top's
 channels could not hold them and route the switch buses as well (design
-review row S14). Tile k of the bottom row holds the eight 131-bit slots of
-column 2k, and tile k + 4 those of column 2k + 1, so both columns over a tile
-column are stored in that column's two tiles. The top keeps each column's
-pointers, tags, column output register and ``col_ready``. What the store
-does at its ports is given in the Brezice-MCR interface specification,
-section 4.6, and its port budgets in section 10.1.
+review row S14), and the tags and the output register because the slices
+with them overfilled the north channel (design review row 25). Tile k of the
+bottom row holds the store of column 2k, and tile k + 4 that of column
+2k + 1, so both columns over a tile column are stored in that column's two
+tiles. The top keeps each column's pointers, the output valid bit
+(``col_valid``) and ``col_ready``. What the store does at its ports is given
+in the Brezice-MCR interface specification, sections 3 and 4.6, and its port
+budgets in section 10.1.
 
 The signals between a slice and its store are given in the table below. The
-slice drives the store and reads it within the cycle, so these are the only
-tile ports that are not registered next to their pins.
+slice drives the store's inputs from its registers, its column input and
+``col_ready``, and they reach the store's registers without a register of
+their own at the tile's pins. The store's outputs come from its output
+register and form the column bus.
 
-==========================  ==============================  ===================
-Signals                     From                            To
-==========================  ==============================  ===================
-``fifo_in``,                Column merge in the central     Slot registers and
-``fifo_write``              channel, from the eight switch  the bypass to
-                            input registers                 ``fifo_out``
-``fifo_read``,              Pointer registers of the slice  Read multiplexer
-``fifo_empty``              in the north channel, through   of the store
-                            a compare for ``fifo_empty``
-``fifo_out``                Read multiplexer of the store   Column output
-                                                            register beside
-                                                            the store in the
-                                                            central channel
-==========================  ==============================  ===================
+==============================  ==============================  =====================
+Signals                         From                            To
+==============================  ==============================  =====================
+``fifo_in``, ``fifo_write``     Merge stage of the column over  Slot registers, and
+                                the store's tile column, from   the output register
+                                the eight switch input          through the bypass
+                                registers
+``fifo_read``, ``fifo_empty``   Pointer registers of the        Read multiplexers of
+                                slice, through a compare for    the slots and tags
+                                ``fifo_empty``
+``fifo_tag_write``,             Registered grant of the slice,  Tag registers
+``fifo_tag_in``                 through a compare with the
+                                place for ``fifo_tag_write``
+``fifo_load``                   Output valid register of the    Clock gate of the
+                                slice, inverted and ORed with   output register
+                                ``col_ready``
+``fifo_out``, ``fifo_tag_out``  Output register of the store    ``col_data``,
+                                                                ``col_head``,
+                                                                ``col_tail``,
+                                                                ``col_poison``,
+                                                                ``col_port`` and
+                                                                ``col_vc`` pins
+==============================  ==============================  =====================
 
-The wires between a slice in the north channel and its store at the central
-channel cross the upper tile row on M7, the only vertical layer over the
-tiles. They are about 85 um long for a store in the upper row and about
-100 um for one in the lower row. ``fifo_out`` ends at the column output
-register beside the store, whose output then runs the same way to the
-column's pins.
+The wires of slices 2 to 7, which lie in the north channel, cross the upper
+tile row on M7, the only vertical layer over the tiles, about 85 um to a
+store in the upper row and about 100 um to one in the lower row. Slices 0
+and 1 lie in the west vertical channel beside tiles 0 and 4, which hold
+their stores (section 6.5), so their wires run along the central channel to
+the store's pins. ``col_ready`` comes down from the column's pin on the
+north edge to the slice and goes on to the store as ``fifo_load``. The
+column bus runs from the store's pins to the column's pins over the upper
+tile row, up to about 190 um for a store in the lower row.
 
 6 Floorplan
 ===========
@@ -377,11 +402,15 @@ margin of 1.08 um, rounded to the nearest multiple of 2.16 um. The first
 synthesis gave 2,998.6 um² of cells (16,352 cells) and a side of 77.76 um
 (Tile outline on eight rows, run O1). With the column store the cells of run
 T5 took 3,417.6 um², which gives 83.23 um, set to 84.24 um (39 groups of
-eight rows) with a core of 82.08 um and a starting utilization of 50.7%.
-Figures below that follow from the assumed outline are estimates, and those
-of the built tile are given where a run measured them. The tile routes
-signals on M2 to M5. In the tile's own frame the origin is the south-west
-corner, and the north edge of the built tile is at y = 84.24 um.
+eight rows) with a core of 82.08 um and a starting utilization of 50.7%. The
+column store's output register and tags add 176 flops, and the side stays
+84.24 um as long as the cells take less than 3,596 um², above which it
+rounds to 86.40 um. The tile with them took 4,313.7 um² of cells in layout
+T6 (sign-off run S33), so the side stays 84.24 um. Figures below that follow from the assumed outline are
+estimates, and those of the built tile are given where a run measured them.
+The tile routes signals on M2 to M5. In the tile's own frame the origin is
+the south-west corner, and the north edge of the built tile is at y = 84.24
+um.
 
 6.2 M6
 ------
@@ -466,15 +495,17 @@ East   ``branch_valid``, ``branch_head``, ``branch_tail``, ``branch_poison``,
 North  ``credit_request_*``, ``credit_grant_*``, ``ring_in_*``,
        ``ring_out_*``, ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``,
        ``scan_en``, ``scan_in``, ``scan_out``, ``fifo_write``, ``fifo_in``,
-       ``fifo_read``, ``fifo_empty``, ``fifo_out``
+       ``fifo_read``, ``fifo_empty``, ``fifo_load``, ``fifo_tag_write``,
+       ``fifo_tag_in``, ``fifo_out``, ``fifo_tag_out``
 =====  ========================================================================
 
 The ``clk`` pin is at the middle of the north edge, on the M5 track nearest
-it (x = 42.11 um in the built tile). The column store's pins lie within 18 um either side of it, where the
-pin ranges of the two columns over a tile column meet, so that the merges of
-both can sit over them. ``fifo_write``, ``fifo_read``, ``fifo_empty`` and bits
-0 to 65 of ``fifo_in`` and ``fifo_out``, alternating, are west of ``clk``, and
-bits 66 to 130 east of it, with 0.5 um either side of ``clk`` left free. The
+it (x = 42.11 um in the built tile). The column store's pins lie within 18
+um either side of it, where the pin ranges of the two columns over a tile
+column meet, so that the merges of both can sit over them. ``fifo_write``,
+``fifo_read``, ``fifo_empty``, ``fifo_load``, the tag pins and bits 0 to 65
+of ``fifo_in`` and ``fifo_out``, alternating, are west of ``clk``, and bits
+66 to 130 east of it, with 0.5 um either side of ``clk`` left free. The
 credit, core reset and scan input pins lie west of the store's pins, and the
 ring, ``scan_en`` and scan output pins east of them.
 
@@ -484,16 +515,16 @@ ring, ``scan_en`` and scan output pins east of them.
 The block is two rows of four tiles with a central channel between the rows,
 a vertical channel at both ends and between every two tiles, and a north
 channel along the north edge. Every channel is at most 12 um wide. The tiles
-of the bottom row touch the south edge. The north channel holds the column
-slices, less their merges, each in its column's eighth of the width under
-its pins. The slices were moved there, and the slots of the column buffers
-into the tiles, because the switch buses need the central channel's wiring
-(Column store in the tiles and layout, runs P4 to P7). The tile height is a
-whole multiple of 2.16 um (eight rows), so that the mirrored top row is on
-the row grid and on the M4 tracks at once. The floorplan may narrow a
-channel by whole sites or rows to put the tile pins on their tracks, and the
-figures that follow from the origins (sections 7.4 and 8) then move with
-them.
+of the bottom row touch the south edge. The column slices, less their
+merges, lie in the north channel and in the west vertical channel (section
+6.5). The slices were moved out of the central channel, and the slots of the
+column buffers into the tiles, because the switch buses need the central
+channel's wiring (Column store in the tiles and layout, runs P4 to P7). The
+tile height is a whole multiple of 2.16 um (eight rows), so that the
+mirrored top row is on the row grid and on the M4 tracks at once. The
+floorplan may narrow a channel by whole sites or rows to put the tile pins
+on their tracks, and the figures that follow from the origins (sections 7.4
+and 8) then move with them.
 
 The bottom row is placed R0 and the top row MX, so that every tile's north
 edge, with its north pins, faces the central channel. The origin of each
@@ -511,14 +542,14 @@ The arrangement is sketched below.
 
     north: column buses, credit returns, clk, rst_n, top-row scan
    +------------------------------------------------------------+
-   |  north channel: column slices without their merges         |
-   +----+--------+----+--------+----+--------+----+--------+----+
-   | ch | tile 4 | ch | tile 5 | ch | tile 6 | ch | tile 7 | ch |
+   |    |  north channel: column slices 2 to 7, in sixths       |
+   |    +--------+----+--------+----+--------+----+--------+----+
+   | s1 | tile 4 | ch | tile 5 | ch | tile 6 | ch | tile 7 | ch |
    |    |  (MX)  |    |  (MX)  |    |  (MX)  |    |  (MX)  |    |  east: ring,
    |----+--------+----+--------+----+--------+----+--------+----|  ring_clk,
    |  central channel: repeaters, clock root, agent             |  scan_en
    |----+--------+----+--------+----+--------+----+--------+----|
-   | ch | tile 0 | ch | tile 1 | ch | tile 2 | ch | tile 3 | ch |
+   | s0 | tile 0 | ch | tile 1 | ch | tile 2 | ch | tile 3 | ch |
    +----+--------+----+--------+----+--------+----+--------+----+
     south: links, link credits, bottom-row scan
 
@@ -529,11 +560,11 @@ Edge     Pins
 =======  ======================================================================
 South    ``link_*`` and ``link_credit``, with tiles k and k + 4 in the x span
          of tile column k, and ``scan_*`` of tiles 0 to 3 and of the top's
-         chains 96 to 111
+         chains 104 to 115
 North    ``col_*``, ``col_ready`` and ``credit_*``, with column c in the c-th
          eighth of the edge (x = 49.45c to 49.45(c + 1) um in run P9),
          ``clk`` and ``rst_n`` at the middle, and ``scan_*`` of tiles 4 to 7
-         and of the top's chains 112 to 127
+         and of the top's chains 116 to 127
 East     ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``,
          ``scan_en``
 =======  ======================================================================
@@ -552,15 +583,18 @@ tile column k                  tile column k, in a band of its own: the even
                                columns in four bands below the grant stages,
                                the odd columns in four above them, column 0
                                or 1 nearest the central channel
-Output register and tags of    Central channel beside the store of column c,
-column c                       centred on its tile's ``clk`` pin, below the
-                               repeater rows for a bottom-row tile and above
-                               them for a top-row tile
-Rest of column slice c         North channel, in its c-th eighth under column
-                               c's pins, where the credit returns and
-                               ``col_ready`` enter, and the north ends of the
+Column slices 0 and 1,         West vertical channel, which carries only the
+without their merge stages     links of tiles 0 and 4, beside the tiles that
+                               hold their stores: slice 0 beside tile 0, from
+                               the south edge to the central channel, and
+                               slice 1 beside tile 4, from the central
+                               channel to two rows short of the north edge
+Column slice c of 2 to 7,      North channel, in the (c - 1)-th of six equal
+without its merge stages       parts from the west channel to the east edge
+                               (63.99 um each in run P9's die), within 100 um
+                               of column c's pins, and the north ends of the
                                two nearest vertical channels for what the
-                               eighth cannot hold
+                               part cannot hold
 Grant stage, route queue and   End of the vertical channel east of tile t
 switch input register of t     next to the central channel, where the tile's
                                branch bus comes out, the bottom row's in the
@@ -576,11 +610,11 @@ Link and branch buffers        Vertical channels
 =============================  ==============================================
 
 Links run from their pins to the tiles' link registers through buffers only,
-and column outputs leave from the column output registers beside the
-stores. Each vertical channel
-carries the links of the tiles east of it and the branch buses of the tiles
-west of it, about 590 vertical wires at most against 749 M3, M5 and M7 tracks
-in 11.664 um, with M7 over the tiles besides.
+and the column buses leave from the output registers in the tiles' column
+stores. Each vertical channel carries the links of the tiles east of it and
+the branch buses of the tiles west of it, about 590 vertical wires at most
+against 749 M3, M5 and M7 tracks in 11.664 um, with M7 over the tiles
+besides.
 
 The top's area in the placements with the column store is given in the table
 below (Column store in the tiles and layout).
@@ -594,7 +628,19 @@ Cells of the top, run P7                    5,786 um² (31%)
 Cells of the top with the slots             12,556 um²
 ==========================================  ==================================
 
-Area no longer limits the top. Its horizontal wiring does (section 11.4).
+The top's area in all no longer limits it, but the density of the slices
+and the horizontal wiring (section 11.4) do. With the arbitration after
+release 1.0 each slice placed 484.7 um² of cells in its eighth of the north
+channel at a fill of 0.85, with its output register and tags beside the
+store in the central channel (run P35), and detailed routing stopped with
+3,639 violations in the north channel, most of them between the slices' own
+nets on M2 and M4 (run P37). The output registers and tags were then moved
+into the tiles, and the slices spread over the west channel and sixths of
+the north channel (design review row 25). The top's cells and the fill of
+The top's cells in this placement take 6,861.0 um² of the channels'
+18,421.9 um² of rows (37%), and each slice places 506.3 um² in its box,
+which it fills to 54% (slice 0), 47% (slice 1) and 71% (slices 2 to 7) (run
+P44).
 
 6.6 Routing layers
 ------------------
@@ -699,9 +745,10 @@ P19 with ECO E5)
 With wide pairs in the vertical channels (run P18), detailed routing
 stopped converging in vertical channels 2 and 3, mostly on M6, where the
 stacks of four wide straps left the channel's horizontal wires too little
-room. The column slices' eighths of the north channel are centred at
-x = 24.73 + 49.45c um in run P9, 0.7 to 10.9 um east of the bump columns
-(x = 24 + 48c um).
+room. In run P9 the column slices' eighths of the north channel were
+centred at x = 24.73 + 49.45c um, 0.7 to 10.9 um east of the bump columns
+(x = 24 + 48c um). Slices 2 to 7 now take sixths of it centred at
+x = 43.66 + 63.99(c - 2) um.
 
 7.4 Bumps seen by each placement
 --------------------------------
@@ -868,17 +915,22 @@ section 5.
 ======  =========  ==============  ========================  ==============
 Level   Chain      Clock           Block port bits           Capacity
 ======  =========  ==============  ========================  ==============
-Tile t  0 to 10    ``clk``         12t to 12t + 10           6,600 flops
-Tile t  11         ``ring_clk``    12t + 11                  600 flops
-Top     0 to 30    ``clk``         96 to 126                 18,600 flops
-Top     31         ``ring_clk``    127                       600 flops
+Tile t  0 to 11    ``clk``         13t to 13t + 11           7,200 flops
+Tile t  12         ``ring_clk``    13t + 12                  600 flops
+Top     0 to 22    ``clk``         104 to 126                13,800 flops
+Top     23         ``ring_clk``    127                       600 flops
 ======  =========  ==============  ========================  ==============
 
-With the column store's 1,048 flops the tile's 11 core chains hold 589 flops
-each in the layouts of runs T4 and T5, 11 short of the limit, and its ring
-chain 156 (design review row S19). In the RTL ``scan_out`` is tied 0 and
-``scan_in`` is unread, and the flow stitches the chains. Each tile's chains reach the block's ports on the
-die edge nearest that tile.
+The tile's RTL holds 6,815 flops, 6,659 of them on ``clk`` and 156 on
+``ring_clk``. Its 12 core chains therefore hold 554 or 555 flops each, as
+the stitch divides the flops of a clock into chains of equal count. With
+only the slots in the column store, 11 core chains held 589 flops each in
+the layouts of runs T4 and T5, 11 short of the limit, so the output
+register and tags needed the twelfth (design review rows S19 and 25). The
+top's RTL holds about 7,500 flops, about 330 for each of its core chains.
+In the RTL ``scan_out`` is tied 0 and ``scan_in`` is unread, and the flow
+stitches the chains. Each tile's chains reach the block's ports on the die
+edge nearest that tile.
 
 9.2 Constraints by mode
 -----------------------
@@ -900,12 +952,14 @@ settle for a whole ``ring_clk`` period before the next clock edge
 10.1 Tile ports
 ---------------
 
-Every tile port is registered next to its pin, except those of the column
-store, which the top drives and reads within the cycle (section 5.3). The
-tile's port budgets are the time outside the tile, given in the table below.
-Core ports count from the mean arrival of ``clk`` at the tile's registers,
-``ring_rst_n`` from the mean arrival of ``ring_clk``, and the ring's data
-ports from the ``ring_clk`` pin.
+Every tile port is registered next to its pin, except the inputs of the
+column store, which the top drives from its own registers and which reach
+the store's registers without one of their own (section 5.3). The store's
+outputs come from its output register. The tile's port budgets are the time
+outside the tile, given in the table below. Core ports count from the mean
+arrival of ``clk`` at the tile's registers, ``ring_rst_n`` from the mean
+arrival of ``ring_clk``, and the ring's data ports from the ``ring_clk``
+pin.
 
 =====================================  =========  ==========  ================
 Ports                                  Input      Output      Mode
@@ -930,19 +984,43 @@ Ports                                  Input      Output      Mode
 ``fifo_in``, ``fifo_write``            0.05 to                Both
                                        0.55 ns
 ``fifo_read``, ``fifo_empty``          0.05 to                Both
-                                       0.30 ns
-``fifo_out``                                      0 to        Both
-                                                  0.25 ns
+                                       0.45 ns
+``fifo_tag_write``, ``fifo_tag_in``    0.05 to                Both
+                                       0.50 ns
+``fifo_load``                          0.05 to                Both
+                                       0.75 ns
+``fifo_out``, ``fifo_tag_out``                    0 to        Both
+                                                  0.75 ns
 ``scan_in``, ``scan_out``              0.05 to    0 to        Shift only
                                        3.0 ns     3.0 ns
 =====================================  =========  ==========  ================
 
 Every input is driven by ``BUFx4_ASAP7_75t_L``. Every output is loaded with
-5 fF, except ``fifo_out``, which is loaded with 20 fF for the M7 wire from a
-lower-row tile to the north channel. An empty store passes ``fifo_in`` to
-``fifo_out``, which leaves that path 1.00 - 0.03 - 0.55 - 0.25 = 0.17 ns
-inside the tile. The read select, which fans out to all 131 bits, has
-1.00 - 0.03 - 0.30 - 0.25 = 0.42 ns.
+5 fF, except ``fifo_out`` and ``fifo_tag_out``, which are loaded with 20 fF
+for the M7 wire from a lower-row tile to the north edge. The times that the
+budgets leave inside the tile are given in the table below.
+
+=====================================  ======================  =======
+Path in the tile                       Derivation              Time
+=====================================  ======================  =======
+``fifo_in`` through the bypass to the  1.00 - 0.03 - 0.55      0.42 ns
+output register
+``fifo_read`` and ``fifo_empty``       1.00 - 0.03 - 0.45      0.52 ns
+through the read multiplexers, which
+fan out to all 131 bits and the tags
+``fifo_tag_write`` and                 1.00 - 0.03 - 0.50      0.47 ns
+``fifo_tag_in`` to the tag registers
+``fifo_load`` to the output            1.00 - 0.03 - 0.75      0.22 ns
+register's clock gate
+Output register to ``fifo_out`` and    1.00 - 0.03 - 0.75      0.22 ns
+``fifo_tag_out``
+=====================================  ======================  =======
+
+``fifo_load`` carries ``col_ready`` from its block pin, which has 0.55 ns
+outside the block, so it arrives late and drives only the clock gate. The
+column bus keeps 0.75 ns outside the tile because it must still cross up to
+190 um of M7 to the block's north edge within the block's 0.55 ns
+(section 10.3).
 
 10.2 Block ports
 ----------------
@@ -992,30 +1070,42 @@ Tile ``credit_request_*`` and          0.55 - 0.03 - 0.05             0.47 ns
 ``branch_*`` to the top's register
 ``credit_*`` pins to the slice         1.00 - 0.03 - 0.40 - 0.03 -    0.49 ns
 register                               0.05
-``col_ready`` pin to the column        1.00 - 0.03 - 0.55 - 0.03 -    0.34 ns
-output register's enable               0.05
-Column output register to ``col_*``    1.00 - 0.03 - 0.55 - 0.08 -    0.29 ns
-pins                                   0.05
+``col_ready`` pin to the slice's       1.00 - 0.03 - 0.55 - 0.03 -    0.34 ns
+valid, read pointer and ``used``       0.05
+registers
+``col_ready`` pin through the slice    0.75 - 0.55 - 0.02 (trunk)     0.18 ns
+to ``fifo_load``
+Tile ``fifo_out`` and                  (1.00 - 0.03 - 0.55) -         0.18 ns
+``fifo_tag_out`` to ``col_*`` pins     (1.00 - 0.03 - 0.75) - 0.02
 Switch input register through the      0.55 - 0.08 - 0.05             0.42 ns
 column merge to ``fifo_in`` and
 ``fifo_write``
-Slice pointer registers to             0.30 - 0.08 - 0.05             0.17 ns
+Slice pointer registers to             0.45 - 0.08 - 0.05             0.32 ns
 ``fifo_read``, and through their
 compare to ``fifo_empty``
-``fifo_out`` to the column output      0.25 - 0.03 - 0.05             0.17 ns
-register
+Slice grant registers to               0.50 - 0.08 - 0.05             0.37 ns
+``fifo_tag_in``, and through the
+place compare to ``fifo_tag_write``
 =====================================  =============================  =======
 
 The ring and scan budgets leave 6.0 ns and 7.0 ns inside each side, far more
 than a registered port uses, so the top's ring and scan wiring is bounded by
-flat timing alone. The longest grant wire runs from slice 7 to tile 0 or 4,
-about 300 um, in its 0.57 ns. The store's select and output have the least,
-0.17 ns each, the select for a wire of 85 to 100 um across the upper tile
-row and the output for the few microns to the column output register, and
-``fifo_empty`` must also fit the pointers' compare in it. The block has not
-been taken through its clock tree and routing with the column store, and no
-flat timing has been run on it, so these shares are unchecked (design review
-row S16).
+flat timing alone. The longest grant wires, between the slices at one end
+of the block and the tiles at the other, run about 300 um in their 0.57 ns.
+``col_ready`` to ``fifo_load`` and the column bus have the least, 0.18 ns
+each. The first runs from the column's pin on the north edge through the
+slice's load gate to the store's pin, longest for slice 0 at the south end
+of the west channel. The second runs over the upper tile row on M7, up to
+about 190 um from a store in the lower row. The read select has 0.32 ns for
+a wire of up to 100 um, and ``fifo_empty`` must also fit the pointers'
+compare in it. These shares are unchecked until the block with the output
+registers in the tiles is routed and timed flat (design review rows S16
+and 25). On the routed top of run P44 after its ECO, timed by the flow's
+extraction and the tile views (not flat), the worst setup slacks are
+-5.9 ps into ``fifo_load``, +204.3 ps into ``fifo_read`` and
+``fifo_empty``, +357.5 ps into the tags, -85.5 ps into ``fifo_in`` and
+``fifo_write``, and +62.5 ps from the store's outputs to the column bus
+pins.
 
 11 Sizing
 =========
@@ -1090,11 +1180,12 @@ of the packet before, and needs L more places. Full-rate chaining needs
 4 + 3 = 7 places for any mix of lengths, and ``COLUMN_DEPTH`` is 8, the next
 power of two, so that the FIFO's pointers wrap as plain binary counters.
 
-The eight slots of each buffer lie in a tile's column store (section 5.3),
-1,048 flops in each tile and 8,384 in all, and the slice keeps only the
-pointers, the 40 bits of tags and the column output register. A slot in the
-tile is written at the same edge and read in the same cycle as a slot in the
-slice would be, so the reservation rule and the table above are unchanged.
+The eight slots, the 40 bits of tags and the output register of each
+buffer lie in a tile's column store (section 5.3), 1,224 flops in each tile
+and 9,792 in all, and the slice keeps only the pointers and the output
+valid bit. The slots, tags and output register in the tile are written at
+the same edges as they would be in the slice, so the reservation rule and
+the table above are unchanged.
 The tile's store is built with eight slots whatever the slice's
 ``COLUMN_DEPTH`` is, so a change of depth also changes the tile and its
 ports.
@@ -1327,8 +1418,11 @@ under the split engine      between the tile's skew target and its limit.
 deepen the drop
 The grant path can span     Offers and grants are registered at both ends,
 the block's width           and the tile gives the grant 0.70 ns outside.
-``col_ready`` is used       It has 0.34 ns from the pin to the enable, and
-unregistered                the column output register sits at the slice.
+``col_ready`` is used       It has 0.34 ns from the pin to the slice's
+unregistered                registers, and 0.18 ns
+                            through the slice's load gate to the store's
+                            ``fifo_load`` pin, where it drives only the
+                            output register's clock gate (section 10.3).
 Horizontal wires of the     About 1,600 wires crossed the busiest cut in
 top exceed their tracks     run P7 against 1,626 tracks. M6 is left to the
                             top over the whole tile, which gives 3,647 at
@@ -1345,19 +1439,35 @@ the top's room              grant, so each buffer is a FIFO with one writer
                             gave 42,758 cells against the specification's
                             bound of 48,000 logic cells, and 6,952 flops.
                             The top's cells took 33% of the channels' rows
-                            (run P4).
-The column store's ports    The bypass has 0.17 ns inside the tile and the
-are not registered          read select 0.42 ns, which the tile met (run
-                            T5). The top's shares of 0.17 ns for the select
-                            and the output (section 10.3) are unchecked
-                            until the block is routed and timed flat.
-The top's scan chains       The 31 core chains of the top hold 18,600
+                            (run P4). The larger slices of the arbitration
+                            after release 1.0 did not route in eighths of
+                            the north channel (run P37), so the tags and
+                            output registers lie in the tiles too, and the
+                            slices take the west channel and sixths of the
+                            north channel (section 6.5).
+The column store's inputs   The bypass has 0.42 ns inside the tile, the
+are not registered          read select 0.52 ns and ``fifo_load`` 0.22 ns,
+                            and the store's outputs come from its output
+                            register (section 10.1). The tile's worst
+                            setup slack on these paths is +22.4 ps, into
+                            the output register's gate from
+                            ``fifo_load``, and +65.5 ps at ``fifo_out``
+                            (sign-off run S33, slow corner). The top's
+                            shares of 0.18 ns for ``fifo_load`` and the
+                            column bus (section 10.3) gave -5.9 and
+                            +62.5 ps on the routed top of run P44, not
+                            yet timed flat.
+The top's scan chains       The 23 core chains of the top hold 13,800
 cannot hold its flops       flops. The top of the first block placement
                             needed 667 a chain in 23 chains, about 15,300
                             flops (Block placement, runs R1 to R4). With
-                            the slots in the tiles the top has 6,952 flops
-                            to swap, about 225 a chain.
-The tile's scan chains are  The 11 core chains hold 589 flops each of the
-nearly full                 600 allowed (runs T4 and T5). More flops in the
-                            tile need a change of the block's scan ports.
+                            the slots, tags and output registers in the
+                            tiles the top's RTL has about 7,500 flops to
+                            swap, about 330 a chain.
+The tile's scan chains are  The 11 core chains held 589 flops each of the
+nearly full                 600 allowed (runs T4 and T5). The output
+                            register and tags add 176, so the tile has 12
+                            core chains of 554 or 555 flops, and the
+                            block's scan ports were renumbered (section
+                            9.1).
 ==========================  ===============================================
