@@ -18,8 +18,8 @@ sources. Its expectations come from the reference model ``mcr_model_pkg`` in
 model/, a SystemVerilog package that the block testbench imports as well.
 The model holds the CRC-16, the header check and rewrite, the split rule,
 the route table with the other tile registers and their counters, the effect
-of an error injection, the ring frame fields, and the eight slots of the
-column store with its read multiplexer.
+of an error injection, the ring frame fields, and the column store with its
+eight slots, eight place tags, read multiplexer and output register.
 
 1.1 Stimulus
 ------------
@@ -107,8 +107,10 @@ Credits           The sender never holds more than three credits of a VC,
                   drained.
 Core reset        From the third cycle of ``rst_n`` low until it rises,
                   every core output is low.
-Column store      ``fifo_out`` equals the store model's value in every
-                  cycle in which the model knows it (section 1.4).
+Column store      ``fifo_out``, on the bits that the store model knows,
+                  and ``fifo_tag_out`` equal the model's output register
+                  after every edge and again with the next inputs
+                  applied (section 1.4).
 Ring              A byte not addressed to the tile leaves two cycles after
                   it arrived, with a command's hop count lowered by one, or
                   four cycles later while the node sends a response of its
@@ -139,8 +141,9 @@ Run               Stimulus and run-specific checks
                   payload flit the inverse of the flit before it. Block
                   timing. Prints ``FIGURE flit_permille``, the branch flits
                   per 1,000 cycles from the first branch header to the last
-                  tail. The column store takes one flit every cycle, as
-                  in the block's power workload (section 1.4).
+                  tail. The column store takes one flit every cycle and
+                  its output register loads it, as in the block's power
+                  workload (section 1.4).
 ``latency``       One packet at a time into an idle tile, two of each length
                   from one to three flits on every VC, with the flits on
                   consecutive cycles. Block timing. The first request must
@@ -216,8 +219,8 @@ Run               Stimulus and run-specific checks
 ================  ============================================================
 
 Every run ends by draining the tile, checking that all credits are back,
-and sweeping the column store. It prints one line of totals, one line of
-store totals and then ``BENCH PASS``. A failed check
+and sweeping the column store. It prints one line of totals, the two store
+lines of section 1.4 and then ``BENCH PASS``. A failed check
 prints ``BENCH FAIL`` with the reason and the cycle and stops the run. A
 drain that takes too long fails, and a watchdog stops any run at 250 us.
 The plusarg ``+trace_ring`` prints the ring pins in every cycle of
@@ -232,56 +235,133 @@ own, seeded from the store stream of section 1.1, so the link and ring
 stimulus of every run is the same as without the store. Its inputs change at
 the falling edge of ``clk``.
 
-The scoreboard models the eight slots and the read multiplexer of the
-interface specification, section 4.6. At each rising edge a slot takes
-``fifo_in`` when its bit of ``fifo_write`` is 1, and every slot takes it while
-the core domain is in reset. A slot is unknown until it is first loaded.
-``fifo_out`` is compared with the model twice in each cycle in which the
-model knows its value: a quarter period after the inputs change, before the
-next rising edge, and again at the next falling edge, after that edge has
-loaded the slots and before the inputs change. The first comparison sees the
-slots as the top reads them in the cycle, so a read of a slot that is
-written at the same edge must give the old value. The second sees the new
-value.
+The scoreboard is the class ``mcr_column_store_model`` of the model package.
+It applies the rules of the interface specification, section 4.6, edge by
+edge to the eight slots, the eight tags and the output register. A slot or
+tag is unknown until a write or a reset edge loads it. The register's data
+bits, its bits 130:128 and its tag are tracked apart, because a reset edge
+makes bits 130:128 and the tag known while the data bits take the read
+value, which may be unknown. After a load the register is known where the
+value and tag that it took were known. The model also records what each
+edge did to the register, as listed in the table below. Failure messages
+name the last edge in these terms, and the store lines count them.
+
+=======================  ====================================================
+Edge                     Condition
+=======================  ====================================================
+Reset                    The core domain is in reset
+Load                     ``fifo_load`` is 1, and ``fifo_empty`` is 0 or a bit
+                         of ``fifo_write`` is 1
+Hold, ``fifo_load`` 0    ``fifo_load`` is 0
+Hold, nothing to take    ``fifo_load`` is 1, ``fifo_empty`` is 1 and no bit of
+                         ``fifo_write`` is 1
+=======================  ====================================================
+
+``fifo_out``, on the bits that the model knows, and ``fifo_tag_out``, when
+the model knows it, are compared with the model's register twice in each
+cycle. The first comparison is made at the falling edge, after the rising
+edge before it and before the inputs change. The second is made a quarter
+period after the next inputs have been applied, when the outputs must still
+hold their values, so it catches a path from the store's inputs straight
+to its outputs. Where the slot or tag that the register reads is written at
+the same edge, the register must take the old value.
 
 While ``rst_n`` is low the source drives random values on every store input,
 with any number of ``fifo_write`` bits set in half of the cycles, because
-the specification lets the slots ignore ``fifo_write`` in reset. After reset
-it writes one slot in the first cycle and then reads every slot, which must
-hold the ``fifo_in`` of the last reset edge, except the one just written. The
-virus run then writes as a column of the block does under the power
-workload, and the other runs go through random phases of the kinds listed in
-the table below, with exactly zero or one bit of ``fifo_write`` set.
+the specification lets the slots ignore ``fifo_write`` in reset. Outside
+reset at most one bit of ``fifo_write`` is set. In every phase the source
+also drives ``fifo_load``, ``fifo_tag_write`` and ``fifo_tag_in``. Where a
+phase does not set them, ``fifo_load`` is random, ``fifo_tag_in`` is random,
+and ``fifo_tag_write`` has no bit set in 40% of the cycles, all bits in 10%,
+one bit in 20% and a random pattern in the rest.
+
+In the first cycle after reset the source writes one slot, loads another
+and drives a random pattern of tag writes. It then loads each slot and its
+tag in turn, which must show the ``fifo_in`` of the last reset edge and a
+tag of 0, except where the first cycle wrote them. The virus run then writes
+as a column of the block does under the power workload, and the other runs
+go through random phases of the kinds listed in the table below.
 
 ================  ============  ==============================================
 Phase             Cycles        Stimulus
 ================  ============  ==============================================
 Virus             whole run     A flit every cycle at a write pointer that
-                                counts 0 to 7, with ``fifo_read`` equal to it
-                                and ``fifo_empty`` 1. The payload is inverted
-                                on every flit, ``head`` and ``tail`` frame
-                                three-flit packets, ``poison`` is 0
+                                counts 0 to 7, with ``fifo_read`` equal to it,
+                                ``fifo_empty`` 1 and ``fifo_load`` 1, so the
+                                register loads every flit through the bypass.
+                                The payload is inverted on every flit,
+                                ``head`` and ``tail`` frame three-flit
+                                packets, and ``poison`` is 0. Each header
+                                writes a tag into the three places of the
+                                next packet, as a grant would
 Writes            8 to 64       A write to a random slot in 75% of the cycles,
                                 random reads, ``fifo_empty`` 1 in 20%
-Column            32 to 200     A write pointer and a read pointer that
-                                behave as the top's column, with
-                                ``fifo_empty`` 1 whenever the column is empty
-Same slot         8 to 32       A read of one random slot, written in the
-                                same cycle in 80% of the cycles
-Hold              64 to 400     No writes, random reads, a new random
-                                ``fifo_in`` every cycle
-Bypass            8 to 48       ``fifo_empty`` 1 with random ``fifo_in``, and
-                                a write in half of the cycles
-Readback          8 to 24       No writes, every slot read in turn
+Column            32 to 200     Write and read pointers and a valid bit of the
+                                register that behave as the top's column. A
+                                flit arrives in 65% of the cycles while the
+                                column has room, and the register is taken
+                                in 60%. ``fifo_load`` is 1 when the register
+                                is empty or taken, and a flit that arrives
+                                at an empty column passes through the bypass.
+                                In 30% of the cycles one to three tags are
+                                written from the write pointer on
+Same slot         8 to 32       A read of one random slot. In 80% of the
+                                cycles the slot is written at the edge that
+                                loads it, and in 60% its tag is written with
+                                the inverse of its value
+Hold              64 to 400     No writes, random reads, ``fifo_empty`` 1 in
+                                10%, a new random ``fifo_in`` every cycle
+Bypass            8 to 48       ``fifo_empty`` 1 with random ``fifo_in``,
+                                ``fifo_load`` 1 in 75% and a write in half of
+                                the cycles, so the register loads only with a
+                                write
+Readback          8 to 24       No writes, every slot loaded in turn
 ================  ============  ==============================================
 
 A write carries random data in about half of the writes. The others carry
 the inverse of what the slot holds, all ones, all zeros, a single one or a
 single zero, so that every bit of every slot changes in both directions. A
-final sweep ends every run. It writes every slot with random data, reads
-every slot, writes the inverse and reads them again, and passes two inverse
-flits through the bypass. The run then fails unless every bit of every slot,
-and every bit of the bypass, has been read as 0 and as 1.
+final sweep ends every run. It writes every slot and every tag with random
+values, loads each slot with its tag, writes the inverses and loads them
+again, and passes two inverse flits through the bypass. The run then fails
+unless every bit of every slot, of every tag and of the bypass has been read
+as 0 and as 1. A slot or the bypass counts as read at an edge at which the register took its
+value and the comparison after that edge checked it. Reset edges count for
+the data bits alone. A tag counts as read at a load that took its known
+value.
+
+Each run prints two store lines, whose fields are given in the table below.
+Only cycles outside reset are counted, except where a field says otherwise.
+
+=================================  ==========================================
+Field                              Count
+=================================  ==========================================
+``writes``                         Bits of ``fifo_write`` set
+``slot reads``                     Edges at which the register took a slot's
+                                   known value and it was checked, reset
+                                   edges included, with the fewest and most
+                                   of one slot
+``bypass reads``                   The same for ``fifo_in`` in the bypass
+``same-slot writes``               Writes of a known slot at an edge that
+                                   loads it (Same slot phase)
+``reset edges``                    Edges modelled as reset edges
+``loads``                          Load edges
+``holds with fifo_load 0``         Hold edges with ``fifo_load`` 0
+``holds with nothing to take``     Hold edges with nothing to take
+``tag writes``                     Bits of ``fifo_tag_write`` set
+``tag reads``                      Loads that took a known tag
+``same-tag writes``                Writes of a known tag at an edge that
+                                   loads it (Same slot phase)
+=================================  ==========================================
+
+As an example, ``traffic`` with seed 1, on a bench built outside the
+sign-off command, gave the lines below. Its slot and bypass reads together
+exceed its loads by its 65 reset edges.
+
+.. code-block:: text
+
+   store: 13105 writes, 17887 slot reads (2174 to 2298 a slot), 2276 bypass reads, 858 same-slot writes, 65 reset edges
+   store register: 20098 loads, 16286 holds with fifo_load 0, 2299 holds with nothing to take, 63840 tag writes, 20098 tag reads, 572 same-tag writes
 
 1.5 Readings of the specification
 ---------------------------------
@@ -316,15 +396,22 @@ Held passed frames        A passed frame may leave four cycles late while
                           after it. The specification gives two cycles and
                           does not say what happens when a passed frame
                           meets a response.
-Store reset edges         The slots take ``fifo_in`` at every rising edge
-                          after one at which the tile's reset register
-                          took ``rst_n`` low, which is 65 edges for a reset
-                          of 64 cycles. The first edge of a run, before that
-                          register has taken any value, is not modelled.
-Store in reset            ``fifo_write`` may hold any pattern while ``rst_n``
-                          is low. Outside reset at most one bit is set.
-``fifo_out`` in reset     Checked like any other cycle, because the
-                          specification does not hold it low.
+Store reset edges         The slots, tags and output register take their
+                          reset values at every rising edge after one at
+                          which the tile's reset register took ``rst_n``
+                          low, which is 65 edges for a reset of 64 cycles.
+                          The first edge of a run, before that register has
+                          taken any value, is not modelled.
+Store in reset            ``fifo_write`` and ``fifo_tag_write`` may hold any
+                          pattern while ``rst_n`` is low. Outside reset at
+                          most one bit of ``fifo_write`` is set.
+``fifo_out`` in reset     Checked like any other cycle, against the reset
+                          values of the specification. The data bits are
+                          checked where the read value is known.
+Unknown store values      A slot or tag that nothing has loaded since the
+                          start of the run holds no defined value. Register
+                          bits taken from it are not checked until a known
+                          value is loaded over them.
 ========================  ==================================================
 
 1.6 Not covered
@@ -338,61 +425,84 @@ budgets and the block's credit limits are outside this testbench. Ring
 bursts hold at most six frames, so a longer unbroken stream of passed
 frames is not sent, and no burst meets a core reset.
 
-The column store's paths from ``fifo_in``, ``fifo_read`` and ``fifo_empty``
-to ``fifo_out`` are simulated without delays, so their function is checked
-and their port budgets are not. Two
-bits of ``fifo_write`` set outside reset are never driven, because the
-specification forbids them. In the ``virus`` run ``fifo_empty`` is 1 until the
-final sweep, so there the slots are read only by that sweep.
+The column store is simulated without delays, so a path from an input
+straight to ``fifo_out`` or ``fifo_tag_out`` is found only where it changes
+a value at the comparison made with the next inputs applied. The store's
+port budgets are not checked. Two bits of ``fifo_write`` set outside reset
+are never driven, because the specification forbids them. In the ``virus``
+run ``fifo_empty`` is 0 only in the cycles after reset and in the final
+sweep, so the slots are read only there. Its register never holds with
+nothing to take, which the other runs cover.
 
 1.7 Results
 -----------
 
-All twelve runs pass on the current RTL, with the column store, under the
-sign-off bench check (``--only lock,design,bench``), with 5.2 s of
-simulation in all. The figures are ``flit_permille`` 1000 and
-``first_branch_cycles`` 10, for a three-flit packet, as before the random
-streams were split by run and purpose. The runs are listed in the table
-below, with the simulated time of each and the store's writes and checked
-reads.
+All twelve runs pass on the current RTL, with the column store's output
+register and tags, under the sign-off bench check (``make bench-tile``),
+which passed all 16 of its items. The figures are ``bench_flit_permille``
+1000 and ``bench_first_branch_cycles`` 10, for a three-flit packet, as
+before. The runs are listed in the table below. The traffic figures are
+those of the link and ring stimulus, which the store does not change. The
+simulated times, as Verilator rounds them, and the figures of the store
+lines (section 1.4) are those of sign-off run S34.
 
-===============  ======  =========  ================================  =======  ======  ======
-Run              Result  Simulated  Traffic                           Store    Slot    Bypass
-                                                                      writes   reads   reads
-===============  ======  =========  ================================  =======  ======  ======
-``virus``        Pass    3 us       16 packets, 1,024 branches        3,155    76      3,172
-``latency``      Pass    1 us       36 packets, 84 branches           189      858     180
-``broadcast``    Pass    2 us       8 packets, 512 branches           851      1,445   313
-``traffic``      Pass    38 us      240 packets, 3,894 branches       13,228   31,525  6,593
-``short``        Pass    19 us      1,122 packets, 5,015 branches     6,301    15,622  3,116
-``errors``       Pass    57 us      399 packets, 386 ring commands    19,563   47,233  9,695
-``ring``         Pass    105 us     748 ring commands, 60 busy        34,314   87,336  17,312
-``ring_stream``  Pass    104 us     894 ring commands, 190 busy       34,713   87,384  16,774
-``escape``       Pass    5 us       30 packets, 1,080 branches        1,395    4,035   643
-``reset_core``   Pass    3 us       100 packets, 3 core resets        910      2,568   640
-``reset_ring``   Pass    5 us       42 packets, 12 ring frames cut    1,921    3,886   1,082
-``reset_both``   Pass    10 us      150 packets, 4 core resets        3,215    8,124   1,754
-===============  ======  =========  ================================  =======  ======  ======
+===============  ======  ==============================  =========  ======  ======  ======  ======  ======
+Run              Result  Traffic                         Simulated  Store   Slot    Bypass  Loads   Tag
+                                                                    writes  reads   reads           reads
+===============  ======  ==============================  =========  ======  ======  ======  ======  ======
+``virus``        Pass    16 packets, 1,024 branches      3 us       3,157   81      3,166   3,182   3,182
+``latency``      Pass    36 packets, 84 branches         1 us       377     556     94      586     586
+``broadcast``    Pass    8 packets, 512 branches         2 us       343     774     99      808     808
+``traffic``      Pass    240 packets, 3,894 branches     39 us      13,105  17,887  2,276   20,098  20,098
+``short``        Pass    1,122 packets, 5,015 branches   25 us      7,238   11,141  1,445   12,521  12,521
+``errors``       Pass    399 packets, 386 ring commands  57 us      19,688  26,473  3,561   29,970  29,970
+``ring``         Pass    748 ring commands, 60 busy      105 us     31,860  48,621  5,337   53,894  53,894
+``ring_stream``  Pass    894 ring commands, 190 busy     104 us     34,103  48,280  6,184   54,399  54,399
+``escape``       Pass    30 packets, 1,080 branches      4 us       1,224   1,644   284     1,864   1,864
+``reset_core``   Pass    100 packets, 3 core resets      3 us       1,085   1,602   277     1,686   1,686
+``reset_ring``   Pass    42 packets, 12 ring frames cut  5 us       1,719   2,367   330     2,633   2,633
+``reset_both``   Pass    150 packets, 4 core resets      10 us      3,678   4,674   896     5,313   5,313
+===============  ======  ==============================  =========  ======  ======  ======  ======  ======
 
-Every slot was read at least 96 times in each run other than ``virus``,
-where the final sweep read each slot 6 to 12 times. Seeds 2 to 4 of every
-run also pass in Verilator outside the sign-off command. The fault runs
-below and the runs on earlier RTL were made with the bench before its
-streams were split. To see the store checks fail, a copy of the testbench was
-built with one fault at a time in its scoreboard, and ``latency`` and
-``reset_core`` were run on the RTL. Each of the six faults failed both runs,
+Seeds 2 to 4 of every run passed in Verilator outside the sign-off command
+with the bench before the output register and tags. No result of them with
+the current bench is recorded.
+
+To see the store checks fail, copies of the RTL were made with one fault at
+a time in ``mcr_column_output``, and ``traffic``, ``reset_core`` and
+``virus`` were run on each with the current bench, built outside the
+sign-off command. A copy of the bench with a fault of its own was run on
+the RTL in the same way. Every fault failed at least two of the three runs,
 as shown in the table below.
 
-======================================  =============================================
-Fault in the scoreboard                 First failure
-======================================  =============================================
-Reset rule left out                     Slot 4 after the edge, cycle 4
-``fifo_write`` bits rotated by one      Slot 6 before the edge, cycle 73
-Bit 77 of every write flipped           Slot 4 after the edge, cycle 1
-Read select bit 1 inverted              Slot 4 before the edge, cycle 71
-Bypass never taken                      Bypass before the edge, cycle 2
-Same-slot read takes the new value      Slot 1 before the edge, cycle 17
-======================================  =============================================
+=================================================  ==============================
+Fault                                              Runs that failed
+=================================================  ==============================
+Register loads whenever the column holds a flit    All three
+or a slot is written, ignoring ``fifo_load``
+Register takes the tag written at the same edge    All three
+Bypass never taken, so the register loads only     All three
+from a slot
+Register loads whenever ``fifo_load`` is 1         ``traffic`` and ``reset_core``
+Bits 130:128 not cleared in reset                  All three
+Tags take ``fifo_tag_in`` in reset                 All three
+Data bits cleared in reset                         All three
+``fifo_out`` taken from the read value without     All three
+the register
+Register shows the next edge's value early         All three
+Tag writes with more than one bit set ignored      All three
+Register takes tag ``fifo_read`` + 1               All three
+Bench copy holding bit 4 of ``fifo_tag_in`` at 0   All three
+=================================================  ==============================
+
+The register that loads whenever ``fifo_load`` is 1 passed ``virus``,
+because that run never holds with nothing to take. The register that shows
+the next value early failed ``traffic`` and ``virus`` at the comparison with
+the next inputs, and ``reset_core`` at the comparison after the edge. The
+bench fault failed at the end of each run, with ``store tag 0: bits 10000
+never read as 1``. The faults of the four-state reset check are given in
+section 3.2. The runs on earlier RTL described below were made with the
+bench before its streams were split.
 
 ``ring_stream`` failed on an earlier ring node, which lost the busy answer
 to a command that arrived while one of its responses was held behind a
@@ -1641,8 +1751,31 @@ difference or an undecided run within the 900 s budget fails.
 the RTL in four states. Both resets are held for 100 cycles of ``clk``,
 every input is idle, and for 200 cycles after reset no control output
 (``link_credit``, the valid, head, tail and poison flags of branches and
-columns, ``credit_request_valid``, ``ring_out_valid``) may be unknown. A run
-fails on ``XCHECK FAIL``, on a missing ``XCHECK PASS`` or on a non-zero exit.
+columns, ``credit_request_valid``, ``ring_out_valid``) may be unknown. At
+the tile the control outputs also include ``fifo_out[130:128]`` and
+``fifo_tag_out``. The tile's four-state bench holds ``fifo_load`` at 0, so
+these keep the values that the reset gave them, and the data bits of
+``fifo_out``, which have no reset value, are not judged. A run fails on
+``XCHECK FAIL``, on a missing ``XCHECK PASS`` or on a non-zero exit.
+
+The tile check was seen to fail on copies of ``mcr_column_output`` with the
+faults given in the table below.
+
+=================================================  ==========================
+Fault                                              Result
+=================================================  ==========================
+Bits 130:128 unknown in reset                      ``XCHECK FAIL``, unknown
+                                                   in all 200 cycles
+Reset of the tags removed                          ``XCHECK FAIL``
+Clock gate of the output register not opened in    ``XCHECK FAIL``
+reset
+=================================================  ==========================
+
+A copy with only the reset of bits 130:128 removed passes, and this is not
+a fault of the check. The core reset is still unknown at the first edge, so
+the register takes the known ``fifo_in`` of 0 there and the bits are known
+from then on. The tile testbench fails a copy in which bits 130:128 are not
+cleared in reset (section 1.7).
 
 3.3 Scan shift
 --------------
@@ -1650,15 +1783,42 @@ fails on ``XCHECK FAIL``, on a missing ``XCHECK PASS`` or on a non-zero exit.
 ``tile-scan-shift`` simulates the stitched tile netlist, by default the
 final one, with cell models written from the slow Liberty files at run
 time and the clock gate model in tb/common/. The bench in tb/scan/ holds
-``scan_en`` at 1, runs both clocks at 100 MHz with the edges apart, and
-shifts a random pattern into every ``scan_in`` for twice the chain's length.
-From the edge that equals the length on, every bit at ``scan_out`` must be
-the bit shifted in that many edges before, inverted when the length is odd
-(every SDFH flop drives its successor from QN). A wrong, unknown or early
-bit fails the chain. The lengths come from the stitcher's chain report,
-after a script has checked that every scan flop of the netlist is on
-exactly one chain, that chains 0 to 10 are on ``clk`` and chain 11 on
+``scan_en`` at 1 and runs each clock at 100 MHz in turn. It shifts the
+chains on ``clk`` while ``ring_clk`` is held low, and then the chain on
+``ring_clk`` while ``clk`` is held low, so a chain stitched to the wrong
+clock does not move and fails. With both clocks running, as the bench ran
+them before, such a chain still shifted right, because both clocks run at
+100 MHz. Each chain takes a random pattern on its ``scan_in`` for twice its
+length. From the edge that equals the length on, every bit at ``scan_out``
+must be the bit shifted in that many edges before, inverted when the length
+is odd (every SDFH flop drives its successor from QN). A wrong, unknown or
+early bit fails the chain. The lengths come from the stitcher's chain
+report, after a script has checked that every scan flop of the netlist is
+on exactly one chain, that chains 0 to 11 are on ``clk`` and chain 12 on
 ``ring_clk``, and that none holds more than 600 flops.
+
+``block-scan-shift`` shifts the block through its own ports, with the top
+netlist and the tile netlist together. A script traces every block scan bit
+through both netlists and writes the chain table. Bits 13t to 13t + 12 must
+be chains 0 to 12 of tile t, bits 104 to 127 the top's own chains, and each
+tile chain must be on one bit alone. The bench then checks the clock of each
+bit in the table against its number, ``ring_clk`` for bits 13t + 12 and 127
+and ``clk`` for the others, and shifts the chains on ``clk`` and then those
+on ``ring_clk`` as the tile bench does. Its bad input cuts top chain 110 and
+tile chain 4, and exactly bits 110 and 13t + 4 must fail.
+
+Both benches have been run on small stand-in netlists only, not yet on the
+netlists of the layouts. The results are given in the table below.
+
+=================================================  ==========================
+Stand-in netlist                                   Result
+=================================================  ==========================
+Tile with 13 chains                                ``SCAN PASS``, 13 chains
+Tile with the old table of 12 chains               ``SCAN FAIL``
+Tile with the ring chain at 11                     ``SCAN FAIL`` on chains 11
+                                                   and 12
+Block with the old numbering of the tile chains    ``SCAN FAIL`` on 16 chains
+=================================================  ==========================
 
 3.4 Vt mix
 ----------
@@ -1737,40 +1897,46 @@ The results of the release run R1 (``make signoff`` from a clean checkout
 of commit a5086aa, tile layout T5 and block layout P19 with ECO E5) and of
 each bad input are given in the table below. Times are wall clock.
 
-=================  ==============================  ==========================================  ======
-Check              Release run R1                  Bad input and result                        Time
-=================  ==============================  ==========================================  ======
-Equivalence        Equivalent (CI)                 First XOR2x2 made an XNOR2x2: not           26 s
-                                                   equivalent, first at ``link_credit[0]``
-Tile reset         No unknown control output       Reset of the owed credit counters removed:  1 s
-                                                   ``link_credit`` unknown in all 200 cycles
-Block reset        No unknown control output       The same fault in the block's copy          1 s
-Scan shift         Tile 12 chains, 6,635 flops;    Chain 4 of the tile cut: wrong bits on      2 s,
-                   block 128 chains, 60,032        chain 4, the others right                   11 s
-                   flops, all bits right
-Vt mix             SLVT tile 23.6%, top 21.6%,     Every second cell SLVT: over 35%, with      5 s,
-                   block 23.1%, flops and clock    flops and clock cells not LVT               14 s
+=================  ==========================================  ==========================================  ======
+Check              Release run R1                              Bad input and result                        Time
+=================  ==========================================  ==========================================  ======
+Equivalence        Equivalent (CI)                             First XOR2x2 made an XNOR2x2: not           26 s
+                                                               equivalent, first at ``link_credit[0]``
+Tile reset         No unknown control output                   Reset of the owed credit counters removed:  1 s
+                                                               ``link_credit`` unknown in all 200 cycles
+Block reset        No unknown control output                   The same fault in the block's copy          1 s
+Scan shift         Tile 13 chains, 6,815 flops in the          Chain 4 of the tile cut: wrong bits on      2 s,
+                   RTL. Block 128 chains, not shifted          chain 4, the others right                   11 s
+                   on a netlist of this RTL yet
+Vt mix             SLVT tile 23.6%, top 21.6%,                 Every second cell SLVT: over 35%, with      5 s,
+                   block 23.1%, flops and clock                flops and clock cells not LVT               14 s
                    cells LVT
-Clock gating       Tile 89.4% of 6,635 flops       Gate of branch queue entry 7 bypassed by a  1 s,
-                   gated, top 66.7% of 6,952,      buffer: 136 of the group's 1,088 flops      2 s
-                   block 86.8% of 60,032, all      ungated, 7 gates of 8. Slice offer
-                   scan flops                      registers added as a gated group to the
-                                                   top's table: 576 of 576 ungated
-Flat timing        Setup +3.4 ps, hold +7.0 ps,    Skew limits of 5 ps: fails                  37 s
+Clock gating       Tile 89.4% of 6,635 flops                   Gate of branch queue entry 7 bypassed by a  1 s,
+                   gated, top 66.7% of 6,952,                  buffer: 136 of the group's 1,088 flops      2 s
+                   block 86.8% of 60,032, all                  ungated, 7 gates of 8. Slice offer
+                   scan flops                                  registers added as a gated group to the
+                                                               top's table: 576 of 576 ungated
+Flat timing        Setup +3.4 ps, hold +7.0 ps,                Skew limits of 5 ps: fails                  37 s
                    shift setup +177.9 ps; skew
                    48.6 ps across the block and
                    27.9 ps in each tile (SS)
-Drop at each       1.30% to 1.57% at the           Limit of 0.1%: all 18 placements and rails  6 s
-placement          placements and 1.41% and        over
+Drop at each       1.30% to 1.57% at the                       Limit of 0.1%: all 18 placements and rails  6 s
+placement          placements and 1.41% and                    over
                    1.72% at the top, at 1.25
                    times the virus power
-M6 share           Fails: 82.1% of the tile's      An abstract obstructing all of M6: 0%       2 s
-                   M6 tracks left to the top       left, fails
+M6 share           Fails: 82.1% of the tile's                  An abstract obstructing all of M6: 0%       2 s
+                   M6 tracks left to the top                   left, fails
                    against 30% to 34% (listed
                    open)
-=================  ==============================  ==========================================  ======
+=================  ==========================================  ==========================================  ======
 
-The tile's chains hold 589 flops on ``clk`` and 156 on ``ring_clk``.
+The scan shift row gives the chains of the current RTL, not those of run
+R1. In R1 the tile had 12 chains, 11 of 589 flops on ``clk`` and one of 156
+on ``ring_clk``, and its 6,635 flops and the block's 60,032 all shifted
+right. Its bad input and times are those of R1. The scan benches with 13
+tile chains have been run on stand-in netlists only (section 3.3), until
+the layouts' netlists are shifted. The chains of the current tile are given
+in the specification, section 9.1.
 
 3.7 Not covered
 ---------------
@@ -1780,6 +1946,7 @@ crossings. The reset check sees only idle inputs, so an unreset register
 that only traffic would expose passes. The scan shift run has no delays
 and checks shift alone, not capture. Its chain lengths rest on the
 stitcher's report, against which the netlist's own connections are tested.
+The benches with 13 tile chains have not yet shifted the layouts' netlists.
 The clock gating check reads the netlist's structure and names only. It
 does not judge whether a gate's enable is right or whether a table's reason
 holds, and a flop that the layout tools renamed or cloned would show as an
