@@ -88,6 +88,15 @@ block_arbitration.rst (P39)       brezice_mcr  global route  -117.1   -2.7 ns   
 block_arbitration.rst (P40)       brezice_mcr  detail route  -88.1    -25.4 ns   +2.6        81,934    5,322   -
 block_arbitration.rst (P41)       brezice_mcr  detail route  -        -          -           153,499   8,669   -
 block_arbitration.rst (P42)       brezice_mcr  ECO           -64.6    -          +1.0        -         4,294   -
+block_arbitration.rst (P43)       brezice_mcr  placement     -265.4   -          -           81,242    -       -
+block_arbitration.rst (P49)       brezice_mcr  placement     -493.0   -          -           44,654    -       -
+block_arbitration.rst (T6a)       mcr_tile     detail route  -        -          -           4,329     623     -
+block_arbitration.rst (T6)        mcr_tile     final report  +16.1    0          -           92        0       4,345
+block_arbitration.rst (S34)       mcr_tile     signed off    +22.4    0          +8.7        -         0       4,314
+block_arbitration.rst (P50)       brezice_mcr  placement     -341.3   -          -           65,575    -       -
+block_arbitration.rst (P44)       brezice_mcr  ECO           -108.1   -33.0 ns   +1.9        63,879    3       -
+block_arbitration.rst (P45)       brezice_mcr  clock tree    -151.9   -4.9 ns    +5.0        -         -       -
+block_arbitration.rst (P54)       brezice_mcr  clock tree    -137.0   -21.0 ns   -           -         -       -
 ================================  ===========  ============  =======  =========  ==========  ========  ======  =========
 
 The sign-off tool keeps its own record of figures in ``signoff.csv`` here,

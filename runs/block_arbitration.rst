@@ -596,3 +596,147 @@ did, in the vertical channels beside the tiles and along the north edge
 (``runs/images/block_congestion_p43.png``). P43 was not taken further, since
 P37 left 5,128 violations from the same placement figures, so there is no
 block sign-off, views or hand-off of this RTL.
+
+12 Output register in the tile and the slices spread
+====================================================
+
+The top of section 11 overflowed at placement because the column slices
+filled their eighths of the north channel to 0.85 and the output register
+units crowded the central channel. The trials below were placed with
+``make block-congestion`` in worktrees of commit 5d6db99, with the tile
+views of run R5, at the thread counts given.
+
+======  =============================================================  ====================================
+Run     What                                                           Result at placement
+======  =============================================================  ====================================
+P43     Commit 5d6db99 as it stands (6 threads, section 11)            81,242 tracks, setup -265.4 ps
+P47     Trial, not a design: the output register and tags taken out    69,251 tracks; ``col_data`` straight
+        of the top, so ``col_*`` come from the store's multiplexer      from the store, -575 ps
+        (6 threads)
+P48     Slices 0 and 1 in the west vertical channel, slices 2 to 7     74,222 tracks
+        over the north channel in sixths, the register kept (6
+        threads)
+P49     P47 and P48 together (6 threads; again at 4 threads)           44,654 and 42,239 tracks; worst
+                                                                       register path an offer into slice
+                                                                       1, -493.0 ps
+======  =============================================================  ====================================
+
+In P49 the slices fill their boxes to 0.47 to 0.71, against 0.84 in their
+eighths. Of the overflow that the global route lists, the two middle
+vertical channels hold about half, mostly the wires from the switch input
+registers to the merge stages (44% of those channels' overflow in P47),
+the links and the branch buses. The worst path of P49 spent about 810 ps
+in the grant stage before its offer left it: after the round-robin choice
+came the adder of the encoded VC, the entry multiplexer and the column
+decode. Commit 9eca72f forms the offer instead from a one-hot choice and a
+column decoded for each VC; yosys ``equiv_make``, ``equiv_simple`` and
+``equiv_induct`` proved the module equal to the previous one (713
+equivalence cells), and a copy with one term of the round robin dropped
+left 36 unproven.
+
+Commit 814d3e7 took the register and its tags into the tile's column store
+(tile microarchitecture, section 9) and the slices into the boxes of P48.
+The tile gained 176 flops, which took it over 11 core chains of 600, so it
+has 13 chains now, and the block's scan bits moved (interface
+specification, section 5).
+
+======  =============================================================  ====================================
+Run     What                                                           Result
+======  =============================================================  ====================================
+T6a     ``make tile-final`` at the placement density of 0.66 (8        Global route 329,494 um, 4,329
+        threads)                                                       tracks over; detailed routing left
+                                                                       623 violations at the north-east
+                                                                       corner of the split engine's region
+T6      The same at 0.62 (commit 35eb431; 6 and 10 threads gave the    262,027 um, 92 tracks over;
+        same layout)                                                   0 violations; setup +16.1 ps
+T6b     The same at 0.58 (6 threads)                                   331,505 um; 0 violations
+P50     Commit 35eb431 placed with views written from T6a's global     65,575 tracks; setup -341.3 ps
+        route (4 threads)
+P51     P50 with the merge bands in the half of each row nearest the   73,623 tracks
+        central channel (4 threads)
+P52     The same in a third                                            Stopped: a band was 1 um2 short
+======  =============================================================  ====================================
+
+The overflow of P50 lies where P49's did, and drawing the merge bands
+together (P51) did not lower it, so the bands stay as they were.
+
+Run S33 was ``signoff run signoff/mcr_tile.toml -j 5`` on layout T6 (38
+minutes). It passed 27 checks and failed only the record, whose figures the
+register and tags moved: power 7.95 against 7.01 mW, setup slack +22.4
+against +57.9 ps, 28,254 against 27,522 timed endpoints and 3,886 against
+3,884 excepted ones. Run S34 repeated it with ``--record``, which renewed the
+tile's rows in ``runs/signoff.csv``::
+
+    SIGNOFF PASS mcr_tile: 27 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, faults, record
+
+Its main figures are given in the table below.
+
+=========================  ==============================================
+Figure                     S34, layout T6
+=========================  ==============================================
+Setup, slow corner         +22.4 ps, ``fifo_load`` into the output
+                           register's clock gate
+Hold                       +8.7 ps
+Cells                      18,792 synthesized, 22,276 placed, 4,313.7 um²
+                           (64.5% of the core)
+Flops                      6,815
+Drop at the virus power    0.68% VDD, 0.74% VSS (limit 0.8%)
+Power, virus               7.95 mW
+Coverage                   98.4% of lines, 97.8% of branches
+Mutants                    30 of 30, control 19 of 20
+Port skew, ``clk``         9.9 ps at the slow corner (limit 50 ps)
+=========================  ==============================================
+
+``make tile-m6-share`` on T6 gives 82.1%, as on T5.
+
+Run P44 was ``make block-final BLOCK_THREADS=10`` on commit 35eb431 with
+the tile views of T6. Its figures are given in the table below with those
+of P37, the last top of this arbitration that reached detailed routing.
+
+=============================  ==================  ==================
+Figure                         P37, commit         P44, commit
+                               caf2d66             35eb431
+=============================  ==================  ==================
+Top cells in synthesis         50,059              50,626
+Without buffers, ties, tiles   48,970              48,448
+Global route overflow          78,004 tracks       63,879 tracks
+Setup after the tree, slow     -93.2 ps            -107.2 ps
+                               (TNS -15.3 ns)      (TNS -9.0 ns)
+Hold after the tree, fast      +1.2 ps             +2.6 ps
+Detailed route                 5,128 violations,   9 violations after
+                               stopped at          17 rounds
+                               iteration 7
+ECO, setup before and after    -123.3 to -64.6 ps  -145.9 to -108.1 ps
+                               (P42)               (TNS -33.0 ns)
+Violations after the ECO       4,294 (P42)         3 shorts on M6
+=============================  ==================  ==================
+
+The last violations of P44 lie at the west edge of tile 3, 3 to 28 um from
+the south edge, on M6 just over the tile: the wires from the switch input
+registers of tiles 2 and 6 to the merge bands of columns 0, 2, 4 and 6 in
+the channel west of the tile, and column 6's chain from that channel to
+the next, cross there with the links that enter tile 3's west pins. The
+flow's final report stopped when extraction found the 6 nets of the 3
+shorts touching each other, so P44 has no final DEF, views or sign-off.
+``flow/block/drc_repair.tcl`` took up the wires of the nets of every
+violation and of every net within 1 um of one, and routed them again on
+P44's ECO result: the count fell to 2 and rose again, between 2 and 88 over
+three rounds, so that spot does not route as placed.
+
+After the ECO 1,144 endpoints miss setup. As timed by the flow's
+extraction, the worst of each group is -118.7 ps for the offers into the
+slices' offer registers, -85.5 ps for the merge into tile 3's
+``fifo_write``, -72.4 ps inside a slice (from ``taken_return`` through the
+arbitration to ``busy``), -53.9 ps for the ages and -5.9 ps into
+``fifo_load``. The launching flops of the worst offer and slice paths are
+clocked 46 to 49 ps after the capturing ones. The offer path spends about
+670 ps in the grant stage and 350 ps on the wire across the die.
+
+Two variants of P44 were taken to the tree and stopped there: P45
+synthesized the top for area (``-goal area``), which gave 49,575 cells,
+47,392 with buffers, ties and tiles aside, within the size limit, but
+-151.9 ps after the tree (TNS -4.9 ns); P46 let the repairs spend more area
+for the period, which gave -109.4 ps (TNS -19.7 ns), and P54 built the
+tree to a skew target of 20 ps instead of 50, which gave -137.0 ps (TNS
+-21.0 ns). None was taken.

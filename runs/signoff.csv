@@ -18,16 +18,16 @@ brezice_mcr,timed_endpoints,35280
 brezice_mcr,wire_length_um,1.39496e+06
 mcr_tile,bench_first_branch_cycles,10
 mcr_tile,bench_flit_permille,1000
-mcr_tile,cell_area_um2,4267.22
+mcr_tile,cell_area_um2,4313.71
 mcr_tile,core_area_um2,6737.13
 mcr_tile,die_area_um2,7096.38
-mcr_tile,excepted_endpoints,3884
+mcr_tile,excepted_endpoints,3886
 mcr_tile,exceptions,7
-mcr_tile,hold_slack_ns,0.008253
+mcr_tile,hold_slack_ns,0.008737
 mcr_tile,max_delays_ns,1
 mcr_tile,period_ns,1
-mcr_tile,power_mw,7.01369
-mcr_tile,setup_slack_ns,0.057855
-mcr_tile,synth_cells,18895
-mcr_tile,timed_endpoints,27522
-mcr_tile,wire_length_um,204364
+mcr_tile,power_mw,7.95027
+mcr_tile,setup_slack_ns,0.022445
+mcr_tile,synth_cells,18792
+mcr_tile,timed_endpoints,28254
+mcr_tile,wire_length_um,207213
