@@ -719,10 +719,10 @@ the channel west of the tile, and column 6's chain from that channel to
 the next, cross there with the links that enter tile 3's west pins. The
 flow's final report stopped when extraction found the 6 nets of the 3
 shorts touching each other, so P44 has no final DEF, views or sign-off.
-``flow/block/drc_repair.tcl`` took up the wires of the nets of every
-violation and of every net within 1 um of one, and routed them again on
-P44's ECO result: the count fell to 2 and rose again, between 2 and 88 over
-three rounds, so that spot does not route as placed.
+A script run on P44's ECO result outside the flow, and not committed, took
+up the wires of the nets of every violation and of every net within 1 um of
+one and routed them again: the count fell to 2 and rose again, between 2
+and 88 over three rounds, so that spot does not route as placed.
 
 After the ECO 1,144 endpoints miss setup. As timed by the flow's
 extraction, the worst of each group is -118.7 ps for the offers into the
