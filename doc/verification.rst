@@ -1259,6 +1259,15 @@ only on ``col_head``, ``col_tail``, ``col_poison``, ``col_port`` and
 ``col_vc`` while ``col_valid`` is low, which the interface specification
 leaves free, and the four-state reset check (section 3.2) also passes a copy
 of the RTL with that mutant. It has no test.
+
+Commit 814d3e7 moved the output register and tags into the tiles, so the
+draw changed again. The mutant check of CI on commit 4ade046 caught 29 of
+30 mutants and 20 of 20 control mutants (1,016 s at 6 processes). The
+tile's four-state check now holds the register's sidebands and tag known
+after reset, and fails a copy of the RTL whose output register's gate stays
+shut in reset (section 3.2). Survivor 4 holds tile 5's core reset at 1 in
+the reset of the branch queue's send order (``mcr_branch_queue``, line 209),
+so that order keeps its value through a core reset. It has no test.
 The earlier figures below are of commit 0e4e6ed (run S24).
 
 On commit 0e4e6ed the runs took 70 s in all on a loaded machine, against 50 s for commit

@@ -25,20 +25,22 @@ is drawn in `doc/images/brezice_mcr.png` (specification, section 7.3).
 
 ## Status
 
-The RTL on `main` is not signed off. Its tile `mcr_tile` gives
-SIGNOFF PASS (run R5, commit 2e1083b, whose tile RTL `main` keeps), but its
-top `brezice_mcr` has no clean routed layout. The column output registers
-now sit beside the tiles' stores, out of the slices, which cut the top's
-placement-stage overflow from 129,159 to 82,212 tracks (runs P32, P35), and
-detailed route reaches every net but leaves 5,128 violations between the
-slices' own nets in the north channel (run P37, on commit caf2d66; the
-current RTL has not been laid out). The arbitration written after release
-1.0 also makes the top 49,356 cells in synthesis with buffers and ties
-aside, above the sign-off's limit of 48,000 (run A2), and from some common
-starts the tiles in step miss 990 flits per 1,000 cycles (run K6). The block's
-sign-off figures, views and hand-off belong to release 1.0 (commit a5086aa,
-run R1, and runs R2 and R3 of the same RTL). Every miss of the RTL on
-`main` has a row in `signoff/pending`, with its figure and cause.
+The RTL on `main` is not signed off. Its tile `mcr_tile` gives SIGNOFF
+PASS (run S34 on layout T6, with the column output register and tags now in
+the tile's store), but its top `brezice_mcr` has no clean routed layout.
+With the output registers in the tiles and the slices spread over the west
+channel and sixths of the north channel, the top's placement-stage
+overflow fell from 81,242 to 63,879 tracks (runs P43, P44), and detailed
+routing of run P44 ended with 3 shorts on M6 at the west edge of tile 3,
+where extraction and the final report stop. After its ECO the top misses
+setup by 108.1 ps at 1,144 endpoints, on the offers across the die into the
+slices, the merge into the stores and the slices' own arbitration. The top
+is also 48,448 cells in synthesis with buffers, ties and tiles aside, above
+the sign-off's limit of 48,000 (run P44), and from some common starts the
+tiles in step miss 990 flits per 1,000 cycles (run K6). The block's sign-off
+figures, views and hand-off belong to release 1.0 (commit a5086aa, run R1,
+and runs R2 and R3 of the same RTL). Every miss of the RTL on `main` has a
+row in `signoff/pending`, with its figure and cause.
 
 ## Release 1.0
 
@@ -88,18 +90,18 @@ beside it 512 per mille (run K6). Over seeds 1 to 24 of the sign-off
 configuration's arbitration runs (`make bench-sweep`, run W3) 9 of 144 runs
 miss the wait limit or the offsets figure. The trial layouts of the top
 with this arbitration (P26 to P30 on earlier RTL, R5 and P32 to P42 on
-commit caf2d66) did not route clean. With the output registers beside the
-stores the slices still hold about 60 um2 each more logic than the north
-channel routes (`runs/block_arbitration.rst`, sections 6 and 7), so closing
-the block needs a smaller arbitration. The RTL of this commit has not been
-laid out.
+commit caf2d66) did not route clean. The output registers and tags then
+moved into the tiles' stores and the slices into larger boxes, and the grant
+stage forms its offer from a one-hot choice, proved equal to the old form;
+run P44 of that RTL routes but for 3 shorts and misses setup by 108.1 ps
+(`runs/block_arbitration.rst`, section 12).
 
 ## Targets and results
 
 Each figure names the run that gave it. The column "RTL on `main`" gives
-the figures of the committed RTL: run R5 (`make signoff` from a clean clone
-of commit 2e1083b, `runs/signoff_r5.rst`, whose tile RTL `main` keeps), the
-trial layouts P35 to P42 of the top on commit caf2d66, and on this RTL the
+the figures of the committed RTL: the tile layout T6 and its sign-off runs
+S33 and S34, the top's run P44 (`runs/block_arbitration.rst`, section 12),
+and on the arbitration of this RTL the
 fault cases of `make bench-faults` (run K6), the sweep of `make bench-sweep`
 (run W3), the sign-off bench runs (S31) and the mutant check (S32), all in
 `runs/block_arbitration.rst`, and CI. The column "Release 1.0 RTL" gives
@@ -108,22 +110,22 @@ RTL of release 1.0, and of run K1 for the fault cases.
 
 | Target | Limit | RTL on `main` | Release 1.0 RTL |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS with `--record` after a `--release` run whose only miss was the record of the old RTL (R5) | SIGNOFF PASS, 28 checks with the release bars (R3) |
-| Sign-off, block | SIGNOFF PASS | **missed**: routed with 5,128 violations and no final report (P37, P42), size over the limit (P35) | SIGNOFF PASS, 30 checks with the release bars (R3) |
-| Core clock, uncertainty | 1.0 GHz, 30 ps setup, 10 ps hold | tile setup +57.9 ps, hold +8.3 ps (R5); block setup -64.6 ps after the ECO on a layout with routing violations (P42): **missed** | tile +37.7 / +10.0 ps; block +8.6 / +8.8 ps (R2) |
-| Ring clock | 100 MHz, asynchronous | tile crossings check passes (R5); block not judged | passes at both levels (R2) |
-| Modes | functional and 100 MHz scan shift | tile timed at SS, TT and FF in both (R5); block not judged | both levels (R2) |
-| Full scan | every flop a scan flop | tile 100%, 12 chains and 6,639 flops shifted (R5, `tile-scan-shift`); block not judged | both levels, 60,032 block flops (R2) |
-| Clock gating | the gated groups of the microarchitecture documents | tile 89.4% of flops gated (R5, `tile-clock-gating`); block not judged | tile 89.4%, top 66.7%, block 86.8% (R2) |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks, with `--record` (S34) after a run whose only miss was the record of the RTL before the output register moved in (S33) | SIGNOFF PASS, 28 checks with the release bars (R3) |
+| Sign-off, block | SIGNOFF PASS | **missed**: routed to 3 shorts after the ECO, no final report (P44), size over the limit (P44) | SIGNOFF PASS, 30 checks with the release bars (R3) |
+| Core clock, uncertainty | 1.0 GHz, 30 ps setup, 10 ps hold | tile setup +22.4 ps, hold +8.7 ps (S34); block setup -108.1 ps after the ECO on a layout with 3 shorts, by the flow's extraction (P44): **missed** | tile +37.7 / +10.0 ps; block +8.6 / +8.8 ps (R2) |
+| Ring clock | 100 MHz, asynchronous | tile crossings check passes (S34); block not judged | passes at both levels (R2) |
+| Modes | functional and 100 MHz scan shift | tile timed at SS, TT and FF in both (S34); block not judged | both levels (R2) |
+| Full scan | every flop a scan flop | tile 100%, 13 chains and 6,815 flops shifted (T6, `tile-scan-shift`); block not judged | both levels, 60,032 block flops (R2) |
+| Clock gating | the gated groups of the microarchitecture documents | tile 89.6% of 6,815 flops gated (T6, `tile-clock-gating`); block not judged | tile 89.4%, top 66.7%, block 86.8% (R2) |
 | Block port budgets | links 500 ps in, credits 400 ps in, columns 550 ps out, ring 4 ns | not judged, no clean routed block | met (R2) |
 | Skew within a tile, across the block | 80 ps, 100 ps | not judged, no clean routed block | 27.9 and 53.1 ps (R2) |
 | Flat timing | slack >= 0 | not judged, no clean routed block | setup +3.1 ps, hold +6.6 ps (R2) |
-| SLVT share | at most 35% | tile 13.7% (R5, `tile-vt-mix`); block not judged | tile 23.6%, top 22.6% (R2) |
-| Tile outline | near-square, at most 7,100 um² | 84.24 um square, 7,096 um² (R5, tile `goals`) | the same (R2) |
-| Top's share of M6 over the tiles | a third (30% to 34% of the tracks) | 82.1%, **missed**, listed (R5, `tile-m6-share`) | 82.1% (R2) |
+| SLVT share | at most 35% | tile 16.9% (T6, `tile-vt-mix`); block not judged | tile 23.6%, top 22.6% (R2) |
+| Tile outline | near-square, at most 7,100 um² | 84.24 um square, 7,096 um² (S34, tile `goals`) | the same (R2) |
+| Top's share of M6 over the tiles | a third (30% to 34% of the tracks) | 82.1%, **missed**, listed (T6, `tile-m6-share`) | 82.1% (R2) |
 | Block outline | two rows of four tiles, at most 76,410 um² | the floorplan of release 1.0, not routed clean | 76,051 um² (R2) |
 | Drop at each placement and at the top, at 1.25 times the virus power | 3% per rail | not judged, no clean routed block | 1.30% to 1.58%; 1.37% and 1.72% (R2) |
-| Tile's own drop, at the virus power | 0.8% | 0.67% VDD, 0.65% VSS at 7.01 mW (R5, tile `ir`) | 0.64%, 0.62% (R2) |
+| Tile's own drop, at the virus power | 0.8% | 0.68% VDD, 0.74% VSS at 7.95 mW (S34, tile `ir`) | 0.64%, 0.62% (R2) |
 | Top's own drop, at the virus power | 1.6% | not judged, no clean routed block | 1.10%, 1.38% (R2) |
 | Throughput, tiles in step | at least 990 flits per 1,000 cycles | 990 (CI, block bench `virus`) | 990 (R2) |
 | Throughput from a common start, reset route tables | at least 2,967 flits in 3,000 cycles from 6,000 cycles after the start, from every start | 2,968 from 8 of 24 starts with senders that finish a packet and from 4 of 24 with senders that alternate flit by flit; 2,896 to 2,944 from the others, **missed**, listed (K6) | 206 per mille from start 1 (K1) |
@@ -134,13 +136,13 @@ RTL of release 1.0, and of run K1 for the fault cases.
 | Every packet with credit and room granted in the end | no tile stopped for good | 12 of 12 hot-spot draws and 9 of 9 stopped-column runs deliver every packet (K6); so do hot-spot seeds 1 to 400 (H1) | not run |
 | Long packets under trickled credit or a slow column | tile 2 at least 40 and 20 packets in 20,000 cycles | 80 and 63 (K6) | 1 and 1 (K1) |
 | First branch latency | at most 12 cycles | 12 (`start_state`) | 12 (R2) |
-| Instances, tile | 24,000 (estimate) | 18,895 synthesized (R5) | 18,535 synthesized, 23,735 placed (T5) |
-| Instances, top | 16,000 (estimate), at most 48,000 by sign-off | 49,356 synthesized with buffers and ties aside, **missed**, listed (A2) | 36,511 synthesized (R2) |
-| Coverage, tile | 90% of lines and branches | 98.3% and 97.8% (R5) | 98.3% and 97.7% (R2) |
-| Mutants, tile | all | 30 of 30, control 19 of 20 (R5) | 30 of 30 (R2) |
-| Four-state reset, tile | no control output unknown after reset | XCHECK PASS (R5, `tile-xcheck`) | both levels (R2) |
+| Instances, tile | 24,000 (estimate) | 18,792 synthesized, 22,276 placed (S34) | 18,535 synthesized, 23,735 placed (T5) |
+| Instances, top | 16,000 (estimate), at most 48,000 by sign-off | 48,448 synthesized with buffers, ties and tiles aside, **missed**, listed (P44) | 36,511 synthesized (R2) |
+| Coverage, tile | 90% of lines and branches | 98.4% and 97.8% (S34) | 98.3% and 97.7% (R2) |
+| Mutants, tile | all | 30 of 30, control 19 of 20 (S34) | 30 of 30 (R2) |
+| Four-state reset, tile | no control output unknown after reset | XCHECK PASS (CI, `tile-xcheck`) | both levels (R2) |
 | Coverage, block | 90% of lines and branches | 99.6% and 98.4% (CI) | 99.5% and 98.0% (R2) |
-| Mutants, block | 85% of 30, control 70% of 20 | 29 of 30, control 19 of 20 (S32); survivor 3 proved to change no output (S30), control survivor 93 has no test | 28 of 30, control 20 of 20 (R2) |
+| Mutants, block | 85% of 30, control 70% of 20 | 29 of 30, control 20 of 20 (CI on commit 4ade046); survivor 4, tile 5's branch queue reset held off for its send order, has no test | 28 of 30, control 20 of 20 (R2) |
 | Four-state reset, block | no control output unknown after reset | XCHECK PASS (CI, `block-xcheck`) | XCHECK PASS (R2) |
 | CI time | about 20 minutes | about 34 minutes, 13 of 13 steps passed (commit 8872ec4) | about 26 minutes (commit f12c079) |
 
