@@ -97,6 +97,10 @@ block_arbitration.rst (P50)       brezice_mcr  placement     -341.3   -         
 block_arbitration.rst (P44)       brezice_mcr  ECO           -108.1   -33.0 ns   +1.9        63,879    3       -
 block_arbitration.rst (P45)       brezice_mcr  clock tree    -151.9   -4.9 ns    +5.0        -         -       -
 block_arbitration.rst (P54)       brezice_mcr  clock tree    -137.0   -21.0 ns   -           -         -       -
+block_arbitration.rst (P53)       brezice_mcr  detail route  -108.8   -5.2 ns    -           -         352     -
+block_arbitration.rst (P55)       brezice_mcr  clock tree    -111.1   -5.8 ns    +1.9        -         -       -
+block_arbitration.rst (P56)       brezice_mcr  detail route  -113.1   -8.8 ns    -           -         2,572   -
+block_arbitration.rst (P57)       brezice_mcr  detail route  -92.1    -11.1 ns   +3.5        -         237     -
 ================================  ===========  ============  =======  =========  ==========  ========  ======  =========
 
 The sign-off tool keeps its own record of figures in ``signoff.csv`` here,

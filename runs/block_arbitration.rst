@@ -740,3 +740,31 @@ synthesized the top for area (``-goal area``), which gave 49,575 cells,
 for the period, which gave -109.4 ps (TNS -19.7 ns), and P54 built the
 tree to a skew target of 20 ps instead of 50, which gave -137.0 ps (TNS
 -21.0 ns). None was taken.
+
+Four more trials of P44's RTL were made from synthesis. P56 kept the lower
+row's merge bands out of the lowest 12.96 um of each channel, so that the
+links enter the channel clear of them (8 threads): after the tree -113.1 ps
+with ``scan_en`` free, and detailed routing stopped at 2,572 violations after
+4 rounds. P57 put the merge bands of channels 1 to 3 in the channels' west
+halves, away from the link pins of the tile east of each (6 threads): -92.1
+ps after the tree, and detailed routing went from 5,296 to 237 violations in
+10 rounds, again most of them in the lowest 30 um of the channel west of
+tile 3. P53, a gap of 1.08 um between the bands and that tile (6 threads),
+had 352 violations at round 8 and was stopped. In P55 the grant stage kept
+the candidate's column, one-hot, and the same-column flag of each VC in
+registers formed from the entries as they will be after the edge, so that
+the offer starts from flops (a trial, not proved equal to the committed
+grant stage and not committed). Timed after the tree with ``scan_en`` at 0
+and placement parasitics, its worst offer path was -61.9 ps at 9 endpoints
+against -50.6 ps at 42 in P44, and the slices' own paths -27.8 against
+-51.2 ps, differences of the size of the variation between placements, so
+it gives no clear gain and was not taken.
+
+The offer paths lose about 100 ps between the tree and the routed layout
+(P44: -50.6 ps after the tree as timed this way, -145.9 ps routed, before
+the ECO), on wires that detour around the crowded channels. Closing the top
+needs each of the three groups shortened: the offers, whose choice and
+crossing fill a cycle, the merge into the stores, whose write enables are
+decoded in the slice and cross the block twice in a cycle, and the slices'
+own arbitration, about 980 ps of logic on its worst path, besides a route at
+the foot of the channel west of tile 3.
