@@ -657,8 +657,11 @@ P51     P50 with the merge bands in the half of each row nearest the   73,623 tr
 P52     The same in a third                                            Stopped: a band was 1 um2 short
 ======  =============================================================  ====================================
 
-The overflow of P50 lies where P49's did, and drawing the merge bands
-together (P51) did not lower it, so the bands stay as they were.
+The overflow of P50 lies where P49's did, in the two middle vertical
+channels over both rows and along the north edge
+(``runs/images/block_congestion_p50.png``, drawn by
+``flow/block/congestion_map.py``), and drawing the merge bands together
+(P51) did not lower it, so the bands stay as they were.
 
 Run S33 was ``signoff run signoff/mcr_tile.toml -j 5`` on layout T6 (38
 minutes). It passed 27 checks and failed only the record, whose figures the
