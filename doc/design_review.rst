@@ -28,7 +28,8 @@ layout to GDS and sign-off). Rows 14 to 18 come from a review of the plan
 for the top's switch in a third of M6, which was tried in runs P23 to P25
 and not adopted (Brezice-MCR specification, section 11.5). Rows 19 to 23
 come from a review of the plan for the switch's arbitration that answers
-rows S9 and S10, and row 24 from the trial layouts of that arbitration.
+rows S9 and S10, and rows 24 and 25 from the trial layouts of that
+arbitration.
 
 In the last column, "tile" and "block" name runs of the tile and block
 testbenches, and "model" names a protocol model run by ``make model``. The
@@ -451,8 +452,8 @@ S12   Accepted  A VC alone idles about 7 cycles between three-flit packets
                 ``vc_starved``). The specification states it, and traffic on
                 several VCs fills the gaps.
 S13   Open      Release 1.0: top synthesis 36,517 cells (``size`` of R1).
-                The arbitration after it gives 48,962 cells with buffers
-                and ties aside, against 48,000 (run R5, listed in
+                The arbitration after it gives 48,448 cells with buffers,
+                ties and tiles aside, against 48,000 (run P44, listed in
                 ``signoff/pending``)
 S14   Fixed     Replaced by rows S20 and S21 on the built layout
 S15   Fixed     Tile setup +37.7 ps at the slow corner (tile sign-off of R1)
@@ -518,11 +519,13 @@ S22   Fixed     Block sign-off ``ir`` of R1 and the drop at each placement,
                 branch at most 12 cycles
 23    Fixed     Goal on ``bench_max_wait_cycles`` of at most 200 in the
                 project's sign-off configuration. It is not met (row 19).
-24    Open      The slice places 484.7 um2 and the overflow at placement falls
-                to 82,212 tracks, WNS -301.4 ps (run P35), still above the
-                57,528 of P29, whose layout routed; the merge stages' nets
-                are 36% of the congested edges' nets and the slices' 19%.
-                Detailed route left 5,128 violations, most between the
-                slices' nets in the north channel (run P37). The block
-                bench gives the figures of run S27.
+24    Fixed     Replaced by row 25. The slice placed 484.7 um2 and the
+                overflow at placement fell to 82,212 tracks (run P35), but
+                detailed route left 5,128 violations (run P37).
+25    Open      The tile with the register and tags signs off (run S34).
+                The top's overflow at placement falls to 63,879 tracks
+                (run P44) and detailed route leaves 3 shorts on M6 at the
+                west edge of tile 3 after the ECO, where the merge bands'
+                wires cross the links, so the final report stops; setup
+                misses by 108.1 ps after the ECO (runs P44 and P53 to P57)
 ====  ========  ===============================================================
