@@ -527,5 +527,5 @@ S22   Fixed     Block sign-off ``ir`` of R1 and the drop at each placement,
                 (run P44) and detailed route leaves 3 shorts on M6 at the
                 west edge of tile 3 after the ECO, where the merge bands'
                 wires cross the links, so the final report stops; setup
-                misses by 108.1 ps after the ECO (runs P44 and P53 to P57)
+                misses by 108.1 ps after the ECO (runs P44 and P53 to P58)
 ====  ========  ===============================================================

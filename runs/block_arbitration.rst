@@ -744,15 +744,19 @@ for the period, which gave -109.4 ps (TNS -19.7 ns), and P54 built the
 tree to a skew target of 20 ps instead of 50, which gave -137.0 ps (TNS
 -21.0 ns). None was taken.
 
-Four more trials of P44's RTL were made from synthesis. P56 kept the lower
+Five more trials of P44's RTL were made from synthesis. P56 kept the lower
 row's merge bands out of the lowest 12.96 um of each channel, so that the
 links enter the channel clear of them (8 threads): after the tree -113.1 ps
 with ``scan_en`` free, and detailed routing stopped at 2,572 violations after
 4 rounds. P57 put the merge bands of channels 1 to 3 in the channels' west
 halves, away from the link pins of the tile east of each (6 threads): -92.1
-ps after the tree, and detailed routing went from 5,296 to 237 violations in
-10 rounds, again most of them in the lowest 30 um of the channel west of
-tile 3. P53, a gap of 1.08 um between the bands and that tile (6 threads),
+ps after the tree, and detailed routing ended at 75 violations after 24
+rounds, most of them in the lowest 30 um of the channel west of tile 3, now
+at tile 2's east edge. P58 turned the lower row's bands upside down, so
+that in that channel column 6, whose part runs east over tile 3, lies
+nearest the central channel and column 0, whose part runs west, at the
+foot (8 threads): -116.6 ps after the tree, and 736 violations at round 5
+against P44's 367, so it was stopped. P53, a gap of 1.08 um between the bands and that tile (6 threads),
 had 352 violations at round 8 and was stopped. In P55 the grant stage kept
 the candidate's column, one-hot, and the same-column flag of each VC in
 registers formed from the entries as they will be after the edge, so that
