@@ -100,7 +100,7 @@ block_arbitration.rst (P54)       brezice_mcr  clock tree    -137.0   -21.0 ns  
 block_arbitration.rst (P53)       brezice_mcr  detail route  -108.8   -5.2 ns    -           -         352     -
 block_arbitration.rst (P55)       brezice_mcr  clock tree    -111.1   -5.8 ns    +1.9        -         -       -
 block_arbitration.rst (P56)       brezice_mcr  detail route  -113.1   -8.8 ns    -           -         2,572   -
-block_arbitration.rst (P57)       brezice_mcr  detail route  -92.1    -11.1 ns   +3.5        -         75      -
+block_arbitration.rst (P57)       brezice_mcr  ECO           -88.4    -          +5.3        -         35      -
 block_arbitration.rst (P58)       brezice_mcr  detail route  -116.6   -10.9 ns   -           -         736     -
 ================================  ===========  ============  =======  =========  ==========  ========  ======  =========
 

@@ -752,7 +752,9 @@ with ``scan_en`` free, and detailed routing stopped at 2,572 violations after
 halves, away from the link pins of the tile east of each (6 threads): -92.1
 ps after the tree, and detailed routing ended at 75 violations after 24
 rounds, most of them in the lowest 30 um of the channel west of tile 3, now
-at tile 2's east edge. P58 turned the lower row's bands upside down, so
+at tile 2's east edge. Its ECO took setup from -161.3 to -88.4 ps, 20 ps
+better than P44's, but left 35 violations, so its final report stopped as
+well. P58 turned the lower row's bands upside down, so
 that in that channel column 6, whose part runs east over tile 3, lies
 nearest the central channel and column 0, whose part runs west, at the
 foot (8 threads): -116.6 ps after the tree, and 736 violations at round 5

@@ -123,7 +123,7 @@ RTL of release 1.0, and of run K1 for the fault cases.
 | SLVT share | at most 35% | tile 16.9% (T6, `tile-vt-mix`); block not judged | tile 23.6%, top 22.6% (R2) |
 | Tile outline | near-square, at most 7,100 um² | 84.24 um square, 7,096 um² (S34, tile `goals`) | the same (R2) |
 | Top's share of M6 over the tiles | a third (30% to 34% of the tracks) | 82.1%, **missed**, listed (T6, `tile-m6-share`) | 82.1% (R2) |
-| Block outline | two rows of four tiles, at most 76,410 um² | the floorplan of release 1.0, not routed clean | 76,051 um² (R2) |
+| Block outline | two rows of four tiles, at most 76,410 um² | 395.6 by 192.2 um, 76,051 um², the floorplan of release 1.0; routed to 3 shorts (P44) | 76,051 um² (R2) |
 | Drop at each placement and at the top, at 1.25 times the virus power | 3% per rail | not judged, no clean routed block | 1.30% to 1.58%; 1.37% and 1.72% (R2) |
 | Tile's own drop, at the virus power | 0.8% | 0.68% VDD, 0.74% VSS at 7.95 mW (S34, tile `ir`) | 0.64%, 0.62% (R2) |
 | Top's own drop, at the virus power | 1.6% | not judged, no clean routed block | 1.10%, 1.38% (R2) |
