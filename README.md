@@ -142,12 +142,12 @@ RTL of release 1.0, and of run K1 for the fault cases.
 | Mutants, tile | all | 30 of 30, control 19 of 20 (S34) | 30 of 30 (R2) |
 | Four-state reset, tile | no control output unknown after reset | XCHECK PASS (CI, `tile-xcheck`) | both levels (R2) |
 | Coverage, block | 90% of lines and branches | 99.6% and 98.4% (CI) | 99.5% and 98.0% (R2) |
-| Mutants, block | 85% of 30, control 70% of 20 | 29 of 30, control 20 of 20 (CI on commit 4ade046); survivor 4, tile 5's branch queue reset held off for its send order, has no test | 28 of 30, control 20 of 20 (R2) |
+| Mutants, block | 85% of 30, control 70% of 20 | 29 of 30, control 20 of 20 (CI on commits 4ade046 and b0f5b41); survivor 4, tile 5's branch queue reset held off for its send order, has no test | 28 of 30, control 20 of 20 (R2) |
 | Four-state reset, block | no control output unknown after reset | XCHECK PASS (CI, `block-xcheck`) | XCHECK PASS (R2) |
-| CI time | about 20 minutes | about 34 minutes, 13 of 13 steps passed (commit 8872ec4) | about 26 minutes (commit f12c079) |
+| CI time | about 20 minutes | about 31 minutes, 13 of 13 steps passed (commit b0f5b41) | about 26 minutes (commit f12c079) |
 
 Placed counts leave out fill, tap and decap cells. "CI" is `.ci/run` on a
-clean clone of commit 8872ec4 with an empty HOME.
+clean clone of commit b0f5b41 with an empty HOME.
 
 ## Building and testing
 
