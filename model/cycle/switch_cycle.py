@@ -415,19 +415,14 @@ class Slice:
                     candidates = others
                 winner = self.round_robin(candidates)
 
-        # Refusal flags and pending marks. The holder past its turn marks no
-        # VC pending.
-        holder_past = (self.current and ((self.tight or self.lock is not None) and self.turn >= TURN_GRANTS))
+        # Refusal flags and pending marks
         for t in range(TILES):
             o = offers[t]
             if o is None:
                 continue
             self.refused[t][o["vc"]] = t != winner
             if t not in follower_refused:
-                if holder_past and t == self.holder:
-                    self.pending[t][o["vc"]] = self.pending[t][o["vc"]] and t != winner
-                else:
-                    self.pending[t][o["vc"]] = t in offered_ok and t != winner
+                self.pending[t][o["vc"]] = t in offered_ok and t != winner
         if not self.current:
             credit_short = set()
 

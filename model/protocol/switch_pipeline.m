@@ -1044,13 +1044,8 @@ begin
             short[k][u].vc := o.vc;
           end;
         end;
-        -- The holder past its turn marks no VC pending
         if !follower[k][u] then
-          if u = holder[k] & (tight[k] | lock[k] != TILES) & turn[k] = TURN_GRANTS & HOLDER_TURNS then
-            pending[k][u][o.vc] := pending[k][u][o.vc] & winner[k] != u;
-          else
-            pending[k][u][o.vc] := offered[k][u] & winner[k] != u;
-          end;
+          pending[k][u][o.vc] := offered[k][u] & winner[k] != u;
         end;
         refused[k][u][o.vc] := winner[k] != u;
       end;

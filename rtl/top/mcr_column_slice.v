@@ -262,8 +262,7 @@ module mcr_column_slice #(
     // A tight column ends the holder's turn after 2 grants, but still grants
     // the holder a VC that was refused here with credit, so every VC of
     // the tile that waits here is served in the same turn. A lock stops
-    // that too. A refusal of the holder past its turn marks no VC pending,
-    // so the turn ends once the VCs that waited before it are served.
+    // that too.
     wire [7:0] pending_offer;
 
     genvar h;
@@ -275,7 +274,6 @@ module mcr_column_slice #(
     endgenerate
 
     wire       turn_open    = (~tight & (lock == 8'd0)) | (turn < 2'd2);
-    wire [7:0] holder_past  = holder & {8{~turn_open}};
     wire [7:0] holder_open  = {8{turn_open}} | (pending_offer & {8{lock == 8'd0}});
     wire       holder_first = ((holder & eligible & holder_open) != 8'd0);
     wire [7:0] waiter_eligible = eligible & waiter;
@@ -345,9 +343,7 @@ module mcr_column_slice #(
             // A follower refused with its leader leaves the mark as it is
             wire [3:0] led = decided & {4{~follower_refused[f]}};
 
-            wire [3:0] pending_mark = holder_past[f] ? pending[4*f+3:4*f] : {4{offered_ok[f]}};
-
-            assign pending_next[4*f+3:4*f] = (led & pending_mark & {4{~winner_bit[f]}}) | (~led & pending[4*f+3:4*f]);
+            assign pending_next[4*f+3:4*f] = (led & {4{offered_ok[f]}} & {4{~winner_bit[f]}}) | (~led & pending[4*f+3:4*f]);
         end
     endgenerate
 
