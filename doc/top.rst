@@ -190,8 +190,7 @@ Register       Bits   Contents
 ``tight``      1      The column is tight
 ``oldest``     8      The oldest waiters
 ``pending``    8 x 4  For each tile and VC: its last offer here, other
-                      than a refused follower or an offer of the holder
-                      past its turn, was refused with credit
+                      than a refused follower, was refused with credit
 ``strict``     1      An oldest waiter is not held (below)
 ``lock``       8      The tile locked for room or for its reservation,
                       one-hot
@@ -223,10 +222,7 @@ taken round robin. The slice grants as follows, in order:
 
 The holder's turn therefore grants each VC of the tile that was refused
 here with credit, so a tile whose VCs wait at one column is served in one
-turn. A refusal of the holder once its turn has ended (the column tight or
-locked and 2 grants given) marks no VC pending, and a pending VC stays
-pending until it is granted, so the turn ends when the VCs that were pending
-at its start have been served. An oldest waiter of a tight column whose offer is refused for room
+turn. An oldest waiter of a tight column whose offer is refused for room
 alone is locked. Until it is granted, stops waiting or is held, only the
 locked tile can be granted after the holder's turn, so the places that free
 gather for its packet.
