@@ -25,6 +25,12 @@ set_clock_uncertainty -hold  10 [all_clocks]
 # leave it free, so that the shift paths between flops get hold repair too.
 if {![info exists ::env(MCR_SCAN_EN_FREE)]} {
     set_case_analysis [expr {$mcr_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+} else {
+    # Sign-off holds scan_en constant in each mode, so no setup path starts
+    # at it. Left free and timed at the core's period, its wires to the tiles
+    # were the layout's worst paths after the tree (-101.3 ps in run P59),
+    # and the repair judged its reach by them.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # ---------------------------------------------------------------------------
