@@ -7,6 +7,7 @@ BLOCK_MK_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BLOCK_ROOT    := $(abspath $(BLOCK_MK_DIR)/../..)
 
 include $(BLOCK_ROOT)/tools/tools.mk
+include $(BLOCK_ROOT)/tools/block_repair.mk
 
 # The layout repeats exactly only at a fixed thread count; the recorded
 # block runs used 10.
@@ -54,7 +55,8 @@ BLOCK_FLOORPLAN_INPUTS = $(BLOCK_MK_DIR)/config.mk $(BLOCK_MK_DIR)/floorplan.tcl
     $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
 
 BLOCK_PLACE_INPUTS = $(BLOCK_MK_DIR)/config.mk $(BLOCK_MK_DIR)/placement.tcl \
-    $(BLOCK_MK_DIR)/pins.tcl $(BLOCK_MK_DIR)/scan_stitch.tcl $(BLOCK_MK_DIR)/parasitics.tcl
+    $(BLOCK_MK_DIR)/pins.tcl $(BLOCK_MK_DIR)/scan_stitch.tcl $(BLOCK_MK_DIR)/parasitics.tcl \
+    $(TOOLS_DIR)/block_repair.mk
 
 # A stamp holds the hash of its stage's inputs and changes only with them,
 # so a stage runs again only when the content of an input has changed.
@@ -168,7 +170,7 @@ block-congestion: $(BLOCK_PICTURES)/placement.png $(BLOCK_PICTURES)/congestion.p
 
 BLOCK_CTS_INPUTS = $(BLOCK_MK_DIR)/config.mk $(BLOCK_MK_DIR)/pre_cts.tcl \
     $(BLOCK_MK_DIR)/post_cts.tcl $(BLOCK_MK_DIR)/parasitics.tcl \
-    $(BLOCK_MK_DIR)/release_regions.tcl $(TOOLS_DIR)/tools.mk \
+    $(BLOCK_MK_DIR)/release_regions.tcl $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/block_repair.mk \
     $(wildcard $(BLOCK_ROOT)/constraints/brezice_mcr_*.sdc)
 
 $(BLOCK_STAMPS)/cts.sha: block-stamps-force
@@ -236,7 +238,7 @@ BLOCK_ECO_SETTINGS = ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=10 ECO_NEAR_MARGIN=8 \
     ECO_NEAR_OPTIONS='$(ECO_NEAR_OPTIONS)'
 
 $(BLOCK_STAMPS)/eco.sha: block-stamps-force
-	$(call block_stamp,$(BLOCK_MK_DIR)/config.mk $(BLOCK_MK_DIR)/eco.tcl $(BLOCK_MK_DIR)/extract.tcl $(BLOCK_SDC),$(LAYOUT_EXE) $(BLOCK_ECO_SETTINGS))
+	$(call block_stamp,$(BLOCK_MK_DIR)/config.mk $(BLOCK_MK_DIR)/eco.tcl $(BLOCK_MK_DIR)/extract.tcl $(BLOCK_SDC) $(TOOLS_DIR)/block_repair.mk,$(LAYOUT_EXE) $(BLOCK_ECO_SETTINGS))
 
 $(BLOCK_RESULTS)/6_1_fill.odb: $(BLOCK_RESULTS)/5_route.odb $(BLOCK_STAMPS)/eco.sha
 	$(BLOCK_FLOW) $(BLOCK_ECO_SETTINGS) run RUN_SCRIPT=$(BLOCK_MK_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_1_eco

@@ -7,6 +7,11 @@ load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Repair settings that the layout tool keeps in the design
+if {[info exists ::env(BLOCK_REPAIR_SETTINGS)]} {
+    eval $::env(BLOCK_REPAIR_SETTINGS)
+}
+
 # The flow leaves scan_en free so that the shift paths get hold repair.
 # Sign-off holds it at 0 in the functional mode, which the ECO repairs, so
 # the enable's own wiring to every scan flop is not timed here either.

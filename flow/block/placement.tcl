@@ -10,6 +10,11 @@
 
 set block [ord::get_db_block]
 
+# Repair settings that the layout tool keeps in the design
+if {[info exists ::env(BLOCK_REPAIR_SETTINGS)]} {
+    eval $::env(BLOCK_REPAIR_SETTINGS)
+}
+
 # Share of a region's rows that its cells, scan flops already swapped in,
 # take at the start, leaving room for the clock tree and repair. The merge
 # stages hold no flops, so they need no room for the tree.

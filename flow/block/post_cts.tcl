@@ -24,6 +24,11 @@ for {set t 0} {$t < 8} {incr t} {
 puts [format "post_cts: tile clock pins spread %.1f ps" \
     [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
 
+# Repair settings that the layout tool keeps in the design
+if {[info exists ::env(BLOCK_REPAIR_SETTINGS)]} {
+    eval $::env(BLOCK_REPAIR_SETTINGS)
+}
+
 # Setup and hold at both corners
 repair_timing_helper
 detailed_placement
