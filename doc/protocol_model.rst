@@ -21,7 +21,7 @@ size at which requests collide, and bounds the wait of every request. The
 switch model runs the same rules at the block's size on the block bench's
 traffic and gives throughput and waits. Both cycle models hold the rules of
 the top microarchitecture, sections 2.2, 2.3 and 3.3, as the RTL of commit
-527ccfd implements them, with the reservation kept by its owner until its
+b285d64 implements them, with the reservation kept by its owner until its
 grant, and the branch queue rule of the tile microarchitecture, section 5,
 as commit d4565f5 implements it.
 
@@ -453,30 +453,30 @@ for the VCs that are not starved and only in paced runs.
 -----------------
 
 The Murphi models were run with rumur 2025.02.02, the Debian package, its C
-compiled with ``cc -O2 -mcx16``, on four threads (``make model
-MODEL_THREADS=4``). The results are given in the table below. Each part of
+compiled with ``cc -O2 -mcx16``, on three threads (``make model
+MODEL_THREADS=3``). The results are given in the table below. Each part of
 the cycle model is a copy of ``switch_pipeline.m`` that ``make model`` writes
 with its runs and sizes.
 
-============================  ===========  =========  ====  ===========  =====  ==================
-Check                         Runs         States     Bits  Rules fired  Time   Result
-============================  ===========  =========  ====  ===========  =====  ==================
-credit_messages               All          1,329,207  592   6,178,121    18 s   No error found
-switch_pipeline               0 to 8       3,654,931  902   10,017,898   200 s  No error found
-switch_pipeline_columns       9 to 12      2,740,766  902   11,764,979   204 s  No error found
-switch_pipeline_long          1 to 3       3,373,334  948   10,209,548   176 s  No error found
-switch_pipeline_long_holder   4 and 5      2,223,071  948   6,780,419    130 s  No error found
-switch_pipeline_long_paced    6 and 7      2,738,270  948   6,192,736    134 s  No error found
-switch_pipeline_reserve       13 to 16     2,930,312  902   6,575,630    129 s  Wait bound, run 15,
-                                                                                row 18
-switch_pipeline_long_reserve  0            1,901,511  948   6,778,794    107 s  No error found
-============================  ===========  =========  ====  ===========  =====  ==================
+================================  ===========  =========  ====  ===========  =====  ==================
+Check                             Runs         States     Bits  Rules fired  Time   Result
+================================  ===========  =========  ====  ===========  =====  ==================
+credit_messages                   All          1,329,207  592   6,178,121    31 s   No error found
+switch_pipeline                   0 to 8       3,655,461  902   10,020,026   322 s  No error found
+switch_pipeline_columns           9 to 12      2,739,792  902   11,763,195   306 s  No error found
+switch_pipeline_long              1 to 3       3,371,835  948   10,205,797   273 s  No error found
+switch_pipeline_long_holder       4 and 5      2,224,151  948   6,783,739    205 s  No error found
+switch_pipeline_long_paced        6 and 7      2,732,994  948   6,185,337    225 s  No error found
+switch_pipeline_reserve           13 to 16     1,956,947  902   4,127,110    135 s  Wait bound, run 15,
+                                                                                    row 18
+switch_pipeline_long_reserve      0            1,901,482  948   6,778,744    206 s  No error found
+switch_pipeline_reserve_progress  13 to 16     5,149,164  902   11,021,928   400 s  No error found
+================================  ===========  =========  ====  ===========  =====  ==================
 
-The table gives run M1, ``make model MODEL_THREADS=5`` on the rules of
-commit 527ccfd, which failed on the wait bound of run 15 alone. The check
-``switch_pipeline_reserve_progress``, which the target now adds, runs 13 to
-16 with the wait bound taken out and the progress watchdog kept. It found
-no error in 5,158,818 states (443 s on three threads, run M1).
+The table gives run M3, ``make model MODEL_THREADS=3`` on the rules of
+commit b285d64, which failed on the wait bound of run 15 alone. The check
+``switch_pipeline_reserve_progress`` runs 13 to 16 with the wait bound taken
+out and the progress watchdog kept.
 The fault check ``switch_pipeline_lapse`` of ``make model-fault`` brings
 back the earlier rule, under which the reservation lapsed when its owner
 had a VC pending, and the same runs then stop with no progress (section 7). How many states a failing check visits

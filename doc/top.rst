@@ -410,35 +410,34 @@ tail. Its figures for the block bench's traffic are given in the table
 below, with the release 1.0 arbitration (plain round robin) beside them, in
 flits per 1,000 cycles of the slowest tile over 3,000 cycles, and waits in
 cycles (``make cycle-model``, which fails when a figure misses its target,
-run C4).
+run C5, on commit b285d64).
 
 ====================================  ===============  ===============
 Case                                  Release 1.0      This arbitration
 ====================================  ===============  ===============
 Virus, tiles in step                  990              990
 Virus, one tile 1 cycle late          545              983
-Virus, random start offsets, seeds    367 to 540,      882 to 969,
-1 to 16 (slowest tile, mean)          mean 460         mean 958
-Longest wait, random start offsets    353              144
+Virus, random start offsets, seeds    367 to 540,      944 to 969,
+1 to 16 (slowest tile, mean)          mean 460         mean 962
+Longest wait, random start offsets    353              150
 Lock-step starts in each phase of     423              974 to 990
 the age step, reset route tables
 VCs 1 to 3 beside a starved VC 0      249 to 250       327 to 328
 (alone 327 to 328)
 VCs 0, 1 and 3 beside a starved       250              327 to 328
 escape VC 2
-Three-flit packets of tile 0 in       2                28
+Three-flit packets of tile 0 in       2                29
 4,000 cycles, credit one in four
 cycles, one-flit packets of seven
 tiles on the same port
-The same with ``col_ready`` high one  2                56
+The same with ``col_ready`` high one  2                30
 cycle in four, one-flit packets to
 the column's other ports
 ====================================  ===============  ===============
 
-The model misses 990 from 12 of the 16 lock-step phases, as the block bench
+The model misses 990 from 13 of the 16 lock-step phases, as the block bench
 does from some common starts (Brezice-MCR verification plan, section 2.11),
-and its slowest offset draw gives 882 against 900. ``make cycle-model``
-fails on both.
+and ``make cycle-model`` fails on it.
 
 Three other arbitrations were run in the model first. Holder priority with
 turns of 8 grants gave 394 to 622 from random offsets, because a tile's run
