@@ -62,8 +62,9 @@ bench-sweep:
 # Directed cases of the arbitration and branch queue faults
 # (scripts/bench_faults.py): the lock-out under the virus traffic with the
 # reset route tables, from every common start up to 23 cycles after the
-# credits with both kinds of sender, a three-flit packet under trickled
-# credit and under a slow column, a hot spot whose credit returns slow down,
+# senders hold their credits with both kinds of sender and from starts 8 and
+# 9 on VCs 3 and 0, a three-flit packet under trickled credit and under a
+# slow column, a hot spot whose credit returns slow down,
 # a column stopped while a deferred port's credit comes back, and a VC beside
 # one whose credit or grants are withheld. They run on the benches that
 # bench-block and bench-tile build, which are rebuilt when a source is newer,

@@ -1563,23 +1563,27 @@ Run                         Traffic and pass figure
 ==========================  ===================================================
 ``lockstep``                Three-flit broadcasts back to back on VCs 2 and 3
                             with the reset route tables, every sender starting
-                            in one cycle, 1, 15, 0 or 2 cycles after it holds
-                            its credits (``+start_delay``, counted from the
-                            cycle after the last credit's pulse). The sender
-                            finishes a packet before it turns to the other
-                            VC. The slowest tile sends at least 2,967 flits
-                            from 6,000 to 9,000 cycles after the start, which
-                            is 990 per 1,000 cycles with one branch allowed at
-                            the window's ends.
-Common starts               ``lockstep_common``: the same from every start 0
-                            to 23 cycles after the cycle of the last credit's
-                            pulse (``+start_cycles``), once with senders that
-                            finish a packet and once with senders that
-                            alternate their VCs flit by flit
-                            (``+interleave``), 48 runs.
-``lockstep_late``           The same on VCs 3 and 0 with tile 7 a cycle late,
-                            at least 900, with the window counted from the
-                            last tile's start.
+                            in the same cycle, s cycles after it holds its
+                            credits on both VCs (``+start_delay``, counted
+                            from the cycle after the last credit's pulse). The
+                            sender finishes a packet before it turns to the
+                            other VC. Each tile's flits are counted by the
+                            cycle in which the column takes them, for 10,000
+                            cycles from the start. In every window of 3,000
+                            cycles whose first cycle is 4,000 to 7,000 cycles
+                            after the start, every tile sends at least 2,968
+                            flits.
+Common starts               ``lockstep_common``: the same from every start s
+                            of 0 to 23, once with senders that finish a
+                            packet and once with senders that alternate their
+                            VCs flit by flit (``+interleave``), 48 runs.
+                            ``lockstep_vcs30``: starts 8 and 9 on VCs 3 and 0
+                            (``+vc_first``, ``+vc_second``).
+``lockstep_late``           The same traffic on VCs 3 and 0 with tile 7 a
+                            cycle late. The slowest tile sends at least 900
+                            flits per 1,000 cycles from 6,000 to 9,000 cycles
+                            after the last tile's start, with one branch
+                            allowed at the window's ends.
 ``lockstep_offsets``        The same with start offsets of 0 to 383 cycles and
                             a pair of VCs drawn from the seed (seeds 1 to 16),
                             at least 900 in every draw.
@@ -1664,11 +1668,10 @@ Run K5 is ``make bench-faults`` on commit 4c2def1, whose RTL is that of
 commit 2b15dbf, from an empty build folder with 4 jobs. It took 17 min 48 s,
 of which the 103 runs took 73 s and the rest built the three benches, with
 the sign-off bench runs of both levels. 62 runs pass and 41 fail. The earlier
-cases give the figures of run K4 in the new window: ``lockstep`` settles at
-2,968 flits from starts 1 and 15 and at 2,944 from starts 0 and 2, tile 7
-late gives 2,920 flits (974 per mille), the sixteen draws give 955 per mille
-or more, and at depth 5 VC 1 keeps 512 per mille beside VC 0 held after its
-grants. The figures of the new cases are given in the table below.
+cases give the figures of run K4 in the new window: tile 7 late gives 2,920
+flits (974 per mille), the sixteen draws give 955 per mille or more, and at
+depth 5 VC 1 keeps 512 per mille beside VC 0 held after its grants. The
+figures of the new cases are given in the table below.
 
 ===========================  ==============================================  ==============
 Run                          Figures of run K5                               Result
@@ -1689,12 +1692,6 @@ Run                          Figures of run K5                               Res
                              3,309 delivered and 23 left.
 ``hot_spot``, seed 295       Port 48 on VC 0. Stops at 8,648 cycles, with    Fail
                              2,139 delivered and 5,861 left.
-Common starts, senders that  2,968 flits from starts 0, 2, 4, 8, 11 to 16,   12 of 24 fail
-finish a packet              18 and 20, 2,944 from 1, 3, 5, 7, 9, 17, 19,
-                             21 and 23, and 2,920 from 6, 10 and 22.
-Common starts, senders that  2,968 flits from starts 0, 5, 10, 16 and 21,    19 of 24 fail
-alternate flit by flit       2,920 from 8 and 13, and 2,944 from the
-                             others.
 ``vc_never_granted``         VC 1 sends 2,895 flits beside VC 0 and 2,895    Pass at 8,
                              alone at depth 8 (1000 per mille), and 1,485    fail at 5
                              against 2,895 at depth 5 (512).
@@ -1718,11 +1715,36 @@ its grant, and on the tile benches of K5, whose tile RTL is unchanged. 62
 runs pass and 41 fail. Every hot-spot and stopped-column run delivers all
 its packets, with 3,367 to 3,470 packets in the hot-spot draws and 249 to
 298 packets of each three-flit tile in the 3,000 cycles after ``col_ready``
-rises. From the common starts, 16 of 24 with senders that finish a packet
-and 20 of 24 with alternating senders settle at 2,896 to 2,944 flits, the
-others at 2,968. Tile 7 late gives 2,968 flits (990 per mille), the sixteen
-draws 955 or more, and the tile cases at depth 5 still give 512 per mille.
+rises. Tile 7 late gives 2,968 flits (990 per mille), the sixteen draws 955
+or more, and the tile cases at depth 5 still give 512 per mille.
 These misses are listed in ``signoff/pending``.
+
+Runs K7 and K8 are the lock-step cases alone (``scripts/bench_faults.py
+--lockstep-only`` at 4 processes) on a block bench built by ``make
+bench-block``, from the RTL of commit 1d865f7 (K7) and from that of commit
+b285d64 (K8), in which a refusal of the holder past its turn marks its VC
+pending again. Each of the 67
+runs takes 1.5 to 2.5 s, and the whole set about 30 s. The figures are given
+in the table below, for the common starts as the fewest flits of any tile in
+a window of 3,000 cycles.
+
+===========================  ========================================  ========================================
+Run                          Run K7                                    Run K8
+===========================  ========================================  ========================================
+Common starts, senders that  2,968 flits from starts 2, 4, 10, 13,     2,968 flits from starts 1, 3, 7, 10 to
+finish a packet              15, 18 and 20, 2,944 from 0, 1, 3, 6,     15, 17, 19 and 23, 2,944 from 0, 2, 4,
+                             11, 12, 16, 17, 19 and 22, 2,896 from     6, 8, 16, 18, 20 and 22, and 2,920 from
+                             14, 2,762 from 5 and 21, 2,750 from 8,    5, 9 and 21. 12 of 24 fail.
+                             2,695 from 7 and 23, and 2,633 from 9.
+                             17 of 24 fail.
+Common starts, senders that  2,968 flits from starts 9, 11, 12 and     2,968 flits from starts 4, 9, 15 and 20,
+alternate flit by flit       14, 2,920 from 2, 8, 13 and 18, and       2,920 from 7, 12 and 23, and 2,944 from
+                             2,944 from the others. 20 of 24 fail.     the others. 20 of 24 fail.
+VCs 3 and 0, starts 8 and 9  2,750 and 2,633 flits. Both fail.         2,944 and 2,920 flits. Both fail.
+``lockstep_late``            2,968 flits (990 per mille). Pass.        2,920 flits (974 per mille). Pass.
+``lockstep_offsets``         955 to 990 per mille in the 16 draws.     955 to 990 per mille in the 16 draws.
+                             Pass.                                     Pass.
+===========================  ========================================  ========================================
 
 3 Project checks
 ================

@@ -18,9 +18,9 @@ VERDICT = re.compile(r"^BENCH (PASS|FAIL)(.*)$")
 # Cases: name, bench, plusargs, and each figure with its bound. A figure
 # without a bound is only reported, but must still be printed.
 # ----------------------------------------------------------------------------
-LOCK_STEP = {"lockstep_settled_permille": ("min", 990), "lockstep_settled_flits": ("min", 2967),
-             "lockstep_permille": None, "lockstep_window_permille": None, "lockstep_slowest_tile": None,
-             "lockstep_settled_tile": None}
+LOCK_STEP = {"lockstep_window_flits": ("min", 2968), "lockstep_settled_flits": None,
+             "lockstep_settled_permille": None, "lockstep_permille": None, "lockstep_window_permille": None,
+             "lockstep_slowest_tile": None, "lockstep_settled_tile": None}
 LOCK_LATE = {"lockstep_settled_permille": ("min", 900), "lockstep_settled_flits": None, "lockstep_permille": None,
              "lockstep_window_permille": None, "lockstep_slowest_tile": None, "lockstep_settled_tile": None}
 TRICKLE = {"trickle_long_packets": ("min", 40), "trickle_long_behind": ("max", 70), "trickle_short_packets": None}
@@ -55,18 +55,20 @@ GRANTS_STOP = {"vc1_beside_stopped_vc0_permille": ("min", 950), "vc1_beside_stop
 HOT_SPOT_SEEDS = list(range(1, 10)) + [99, 263, 295]
 STOPPED_DRAW_SEEDS = list(range(1, 9))
 
-# Common starts 0 to 23 cycles after the last credit's pulse, with senders
-# that finish a packet and with senders that alternate their VCs flit by
-# flit
+# Common starts 0 to 23 cycles after each sender holds its credits, with
+# senders that finish a packet and with senders that alternate their VCs
+# flit by flit, the packet senders' starts that the report lists apart, and
+# the starts run again on VCs 3 and 0
 COMMON_STARTS = 24
 SENDER_KINDS = [("packets", ""), ("flits", " +interleave")]
+NAMED_STARTS = [1, 8, 9, 10, 15]
+MINIMAL_ESCAPE_STARTS = [8, 9]
+
+LOCK_CASES = [
+    ("lockstep_late", "block", "+test=lockstep_late +seed=1", LOCK_LATE),
+]
 
 CASES = [
-    ("lockstep", "block", "+test=lockstep +seed=1", LOCK_STEP),
-    ("lockstep_start15", "block", "+test=lockstep +seed=1 +start_delay=15", LOCK_STEP),
-    ("lockstep_start0", "block", "+test=lockstep +seed=1 +start_delay=0", LOCK_STEP),
-    ("lockstep_start2", "block", "+test=lockstep +seed=1 +start_delay=2", LOCK_STEP),
-    ("lockstep_late", "block", "+test=lockstep_late +seed=1", LOCK_LATE),
     ("trickle_long", "block", "+test=trickle_long +seed=1", TRICKLE),
     ("trickle_long_30", "block", "+test=trickle_long +seed=1 +trickle_period=30", TRICKLE),
     ("slow_column", "block", "+test=slow_column +seed=1",
@@ -95,9 +97,13 @@ def offsets_cases(first, last):
 
 
 def common_start_cases():
-    return [(f"lockstep_common_{kind}_{start}", "block", f"+test=lockstep +seed=1 +start_cycles={start}{flag}",
-             LOCK_STEP)
-            for kind, flag in SENDER_KINDS for start in range(COMMON_STARTS)]
+    common = [(f"lockstep_common_{kind}_{start}", "block", f"+test=lockstep +seed=1 +start_delay={start}{flag}",
+               LOCK_STEP)
+              for kind, flag in SENDER_KINDS for start in range(COMMON_STARTS)]
+    vcs = [(f"lockstep_vcs30_{start}", "block",
+            f"+test=lockstep +seed=1 +start_delay={start} +vc_first=3 +vc_second=0", LOCK_STEP)
+           for start in MINIMAL_ESCAPE_STARTS]
+    return common + vcs
 
 
 def draw_cases():
@@ -155,9 +161,11 @@ def run_case(case, benches, log_dir, timeout):
 def main():
     parser = argparse.ArgumentParser(description="Directed arbitration and branch queue cases")
     parser.add_argument("--block-bench", required=True, help="block bench built by sign-off")
-    parser.add_argument("--tile-bench", required=True, help="tile bench built by sign-off")
-    parser.add_argument("--depth-bench", required=True, help="tile bench built at another BRANCH_DEPTH")
-    parser.add_argument("--depth", type=int, required=True, help="BRANCH_DEPTH of the depth bench")
+    parser.add_argument("--tile-bench", help="tile bench built by sign-off")
+    parser.add_argument("--depth-bench", help="tile bench built at another BRANCH_DEPTH")
+    parser.add_argument("--depth", type=int, help="BRANCH_DEPTH of the depth bench")
+    parser.add_argument("--lockstep-only", action="store_true",
+                        help="run only the lock-step cases, on the block bench")
     parser.add_argument("--first", type=int, default=1, help="first seed of the offsets draws")
     parser.add_argument("--last", type=int, default=16, help="last seed of the offsets draws")
     parser.add_argument("--jobs", type=int, default=4)
@@ -165,13 +173,18 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the logs and the report")
     options = parser.parse_args()
 
-    benches = {"block": options.block_bench, "tile": options.tile_bench, "depth": options.depth_bench}
+    benches = {"block": options.block_bench}
+    if not options.lockstep_only:
+        if options.tile_bench is None or options.depth_bench is None or options.depth is None:
+            parser.error("--tile-bench, --depth-bench and --depth are needed unless --lockstep-only is given")
+        benches.update({"tile": options.tile_bench, "depth": options.depth_bench})
     for bench, path in benches.items():
         if not os.access(path, os.X_OK):
             print(f"bench_faults: no {bench} bench at {path}", file=sys.stderr)
             return 1
     os.makedirs(options.out, exist_ok=True)
-    cases = CASES + draw_cases() + common_start_cases() + offsets_cases(options.first, options.last)
+    others = [] if options.lockstep_only else CASES + draw_cases()
+    cases = LOCK_CASES + others + common_start_cases() + offsets_cases(options.first, options.last)
     with ThreadPoolExecutor(max_workers=options.jobs) as pool:
         results = list(pool.map(lambda case: run_case(case, benches, options.out, options.timeout), cases))
 
@@ -194,18 +207,31 @@ def main():
     lines.append("")
     lines.append(f"random start offsets: {offsets_failed} of {options.last - options.first + 1} draws fail "
                  f"(seeds {options.first} to {options.last})")
-    for label, prefix, total in [("hot spot draws, seeds", "hot_spot_", len(HOT_SPOT_SEEDS)),
-                                 ("stopped column draws, seeds", "stopped_column_draw_", len(STOPPED_DRAW_SEEDS)),
-                                 ("common starts, packet senders, starts", "lockstep_common_packets_", COMMON_STARTS),
-                                 ("common starts, alternating senders, starts", "lockstep_common_flits_",
-                                  COMMON_STARTS)]:
+    summaries = [("common starts, packet senders, starts", "lockstep_common_packets_", COMMON_STARTS),
+                 ("common starts, alternating senders, starts", "lockstep_common_flits_", COMMON_STARTS),
+                 ("common starts on VCs 3 and 0, starts", "lockstep_vcs30_", len(MINIMAL_ESCAPE_STARTS))]
+    if not options.lockstep_only:
+        summaries = [("hot spot draws, seeds", "hot_spot_", len(HOT_SPOT_SEEDS)),
+                     ("stopped column draws, seeds", "stopped_column_draw_", len(STOPPED_DRAW_SEEDS))] + summaries
+    for label, prefix, total in summaries:
         missed = failing(results, prefix)
         lines.append(f"{label}: {len(missed)} of {total} fail" + (f" ({', '.join(missed)})" if missed else ""))
+
+    # Fewest flits of the slowest tile in any window of 3,000 cycles from
+    # 4,000 to 10,000 cycles after the start
+    by_name = {name: figures for name, _, _, _, figures, _, _ in results}
     for kind, _ in SENDER_KINDS:
         prefix = f"lockstep_common_{kind}_"
-        flits = [f"{name[len(prefix):]}:{figures.get('lockstep_settled_flits', '-')}"
-                 for name, _, _, _, figures, _, _ in results if name.startswith(prefix)]
+        flits = [f"{start}:{by_name[prefix + str(start)].get('lockstep_window_flits', '-')}"
+                 for start in range(COMMON_STARTS)]
         lines.append(f"common starts, {kind}, slowest tile's flits by start: {' '.join(flits)}")
+    named = [f"{start}:{by_name[f'lockstep_common_packets_{start}'].get('lockstep_window_flits', '-')}"
+             for start in NAMED_STARTS]
+    lines.append(f"common starts, packets, starts {', '.join(str(start) for start in NAMED_STARTS[:-1])} and "
+                 f"{NAMED_STARTS[-1]}: {' '.join(named)}")
+    pair = [f"{start}:{by_name[f'lockstep_vcs30_{start}'].get('lockstep_window_flits', '-')}"
+            for start in MINIMAL_ESCAPE_STARTS]
+    lines.append(f"common starts on VCs 3 and 0, packets, slowest tile's flits by start: {' '.join(pair)}")
     lines.append(f"FAULTS {'PASS' if failed == 0 else 'FAIL'}: {failed} of {len(results)} runs fail")
     report = "\n".join(lines) + "\n"
     with open(os.path.join(options.out, "faults.rpt"), "w") as handle:

@@ -408,6 +408,9 @@ module brezice_mcr_tb;
   longint         settled_first;
   longint         settled_end;
   longint         settled_flits_by_tile [TILES];
+  longint         span_first;
+  longint         span_end;
+  int             span_flits [];
   longint         escape_branches_on_starved;
   longint         last_progress_cycle;
 
@@ -874,6 +877,7 @@ module brezice_mcr_tb;
     int           tile;
     int           queue;
     int           held;
+    int           span_index;
     logic [127:0] expected;
     link_packet_t packet;
     credit_return_t credit;
@@ -979,6 +983,10 @@ module brezice_mcr_tb;
     end
     if (cycle >= settled_first && cycle < settled_end)
       settled_flits_by_tile[tile]++;
+    if (cycle >= span_first && cycle < span_end) begin
+      span_index = tile * int'(span_end - span_first) + int'(cycle - span_first);
+      span_flits[span_index] = span_flits[span_index] + 1;
+    end
 
     if (column_flit[c] == int'(column_branch[c].length)) begin
       if (tail !== 1'b1)
@@ -3677,16 +3685,24 @@ module brezice_mcr_tb;
   // Virus traffic with the reset route tables: cycles from the last tile's
   // start to the first window, the windows, those left out of the settled
   // figure, packets per VC and tile, which outlast the run, one rotation of
-  // the columns, and the slowest tile's lowest rates
+  // the columns, and the slowest tile's lowest rate from offset starts
   localparam int     LOCK_SETTLE     = 1000;
   localparam int     LOCK_WINDOW     = 1000;
   localparam int     LOCK_WINDOWS    = 8;
   localparam int     LOCK_SETTLED    = 5;
   localparam int     LOCK_PACKETS    = 36;
   localparam int     LOCK_ROTATION   = COLUMNS * 8 * 2 * 3;
-  localparam int     LOCK_STEP_LIMIT = 990;
   localparam int     LOCK_LATE_LIMIT = 900;
   localparam longint HOLD_FOREVER    = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  // Common start: cycles counted from the start, the sliding window, the
+  // first and last window starts, and the slowest tile's fewest flits in
+  // any of those windows
+  localparam int LOCK_SPAN         = 10000;
+  localparam int LOCK_SPAN_WINDOW  = 3000;
+  localparam int LOCK_SPAN_FIRST   = 4000;
+  localparam int LOCK_SPAN_LAST    = 7000;
+  localparam int LOCK_STEP_FLITS   = 2968;
 
   // Trickled credit and slow column: run length, and what the long packets
   // of tile 2 must reach in it
@@ -3727,11 +3743,15 @@ module brezice_mcr_tb;
   localparam int WITHHELD_RATIO   = 950;
 
   // Every tile sends three-flit broadcasts back to back on two VCs, with the
-  // reset route tables, from a common start after a core reset. Each tile's
-  // flits on the column buses are counted over windows of 1,000 cycles,
-  // from LOCK_SETTLE cycles after the last tile has started.
-  task automatic lockstep_run(input int vc_first, input int vc_second, input int delay, input int offsets [TILES],
-                              input int limit);
+  // reset route tables, from a start after a core reset. Each tile's flits
+  // on the column buses are counted over windows of 1,000 cycles, from
+  // LOCK_SETTLE cycles after the last tile has started. When the tiles start
+  // together they are also counted cycle by cycle for LOCK_SPAN cycles from
+  // the start, and the run is judged on the fewest flits of any tile in a
+  // window of LOCK_SPAN_WINDOW cycles starting LOCK_SPAN_FIRST to
+  // LOCK_SPAN_LAST cycles after the start. Otherwise it is judged on the
+  // slowest tile's settled rate.
+  task automatic lockstep_run(input int vc_first, input int vc_second, input int delay, input int offsets [TILES]);
     longint flits [TILES];
     longint counted [TILES];
     longint lowest [TILES];
@@ -3743,6 +3763,11 @@ module brezice_mcr_tb;
     int     slowest_settled;
     int     settled_permille;
     int     permille;
+    bit     common;
+    int     span_count;
+    int     fewest;
+    int     fewest_tile;
+    int     fewest_start;
 
     core_reset();
     protocol_setting(1);
@@ -3761,6 +3786,7 @@ module brezice_mcr_tb;
         queue_packet(t, vc_second, '1, 3, KIND_GOOD, 1'b1);
       end
     end
+    common = (latest == 0);
     start_vcs[0] = vc_first;
     start_vcs[1] = vc_second;
     start_delay = delay;
@@ -3772,12 +3798,17 @@ module brezice_mcr_tb;
     $display("senders %s", link_interleave ? "alternate their VCs flit by flit" : "finish a packet before the other VC");
     $display("FIGURE lockstep_start_cycles %0d", delay);
 
-    // The settled window is counted by the cycle of each take, from
-    // LOCK_SETTLED windows after the first
+    // The settled window and the span are counted by the cycle of each
+    // take, the settled window from LOCK_SETTLED windows after the first
     settled_first = start_cycle + latest + LOCK_SETTLE + LOCK_SETTLED * LOCK_WINDOW;
     settled_end = settled_first + (LOCK_WINDOWS - LOCK_SETTLED) * LOCK_WINDOW;
     for (int t = 0; t < TILES; t++)
       settled_flits_by_tile[t] = 0;
+    if (common) begin
+      span_flits = new[TILES * LOCK_SPAN];
+      span_first = start_cycle;
+      span_end = start_cycle + LOCK_SPAN;
+    end
 
     clk_wait_cycles(int'(start_cycle + latest + LOCK_SETTLE - cycle));
     for (int t = 0; t < TILES; t++) begin
@@ -3815,7 +3846,7 @@ module brezice_mcr_tb;
     $display("FIGURE lockstep_window_permille %0d", lowest[slowest] * 1000 / LOCK_WINDOW);
     $display("FIGURE lockstep_slowest_tile %0d", slowest);
 
-    // The judged figure is the slowest tile's mean over the last 3,000
+    // The settled figure is the slowest tile's mean over the last 3,000
     // cycles, once the train has had time to form, with one three-flit
     // branch allowed for the branches cut at the ends of the window
     slowest_settled = 0;
@@ -3830,11 +3861,50 @@ module brezice_mcr_tb;
     $display("FIGURE lockstep_settled_flits %0d", settled[slowest_settled]);
     $display("FIGURE lockstep_settled_permille %0d", settled_permille);
     $display("FIGURE lockstep_settled_tile %0d", slowest_settled);
+
+    // Sliding windows over the span. A sender that runs dry inside the span
+    // would lower the count, so every queue must still hold a packet.
+    if (common) begin
+      while (cycle < span_end)
+        clk_wait_cycles(1);
+      for (int i = 0; i < TILES * VCS; i++)
+        if ((i % VCS == vc_first || i % VCS == vc_second) && send_queue[i].size() == 0)
+          fail($sformatf("tile %0d VC %0d ran out of packets within %0d cycles of the start", i / VCS, i % VCS,
+                         LOCK_SPAN));
+      fewest = LOCK_SPAN_WINDOW + 1;
+      fewest_tile = 0;
+      fewest_start = LOCK_SPAN_FIRST;
+      for (int t = 0; t < TILES; t++) begin
+        span_count = 0;
+        for (int c = LOCK_SPAN_FIRST; c < LOCK_SPAN_FIRST + LOCK_SPAN_WINDOW; c++)
+          span_count += span_flits[t * LOCK_SPAN + c];
+        for (int first = LOCK_SPAN_FIRST; first <= LOCK_SPAN_LAST; first++) begin
+          if (first > LOCK_SPAN_FIRST)
+            span_count += span_flits[t * LOCK_SPAN + first + LOCK_SPAN_WINDOW - 1] -
+                          span_flits[t * LOCK_SPAN + first - 1];
+          if (span_count < fewest) begin
+            fewest = span_count;
+            fewest_tile = t;
+            fewest_start = first;
+          end
+        end
+      end
+      span_first = 0;
+      span_end = 0;
+      $display("windows of %0d cycles starting %0d to %0d cycles after the start: fewest flits from tile %0d",
+               LOCK_SPAN_WINDOW, LOCK_SPAN_FIRST, LOCK_SPAN_LAST, fewest_tile);
+      $display("in the window starting %0d cycles after the start (cycle %0d)", fewest_start,
+               start_cycle + fewest_start);
+      $display("FIGURE lockstep_window_flits %0d", fewest);
+    end
     keep_front_packets();
     drain(20000);
-    if (settled_permille < limit)
+    if (common && fewest < LOCK_STEP_FLITS)
+      fail($sformatf("tile %0d sent %0d flits in the %0d cycles from %0d cycles after the start, the limit is %0d",
+                     fewest_tile, fewest, LOCK_SPAN_WINDOW, fewest_start, LOCK_STEP_FLITS));
+    if (!common && settled_permille < LOCK_LATE_LIMIT)
       fail($sformatf("tile %0d sent %0d flits per 1,000 cycles once settled, the limit is %0d", slowest_settled,
-                     settled_permille, limit));
+                     settled_permille, LOCK_LATE_LIMIT));
   endtask
 
   // +start_cycles counts from the cycle of the last credit's pulse, and
@@ -3853,12 +3923,21 @@ module brezice_mcr_tb;
     return delay + 1;
   endfunction
 
-  // Tiles in step on VCs 2 and 3
+  // Tiles in step, on VCs 2 and 3 unless +vc_first and +vc_second name
+  // another pair
   task automatic test_lockstep();
     int offsets [TILES];
+    int vc_first;
+    int vc_second;
+    if (!$value$plusargs("vc_first=%d", vc_first))
+      vc_first = 2;
+    if (!$value$plusargs("vc_second=%d", vc_second))
+      vc_second = 3;
+    if (vc_first < 0 || vc_first >= VCS || vc_second < 0 || vc_second >= VCS || vc_first == vc_second)
+      fail($sformatf("VCs %0d and %0d are not two VCs of the link", vc_first, vc_second));
     foreach (offsets[t])
       offsets[t] = 0;
-    lockstep_run(2, 3, lockstep_delay(), offsets, LOCK_STEP_LIMIT);
+    lockstep_run(vc_first, vc_second, lockstep_delay(), offsets);
   endtask
 
   // Tile 7 a cycle late on VCs 3 and 0
@@ -3867,7 +3946,7 @@ module brezice_mcr_tb;
     foreach (offsets[t])
       offsets[t] = 0;
     offsets[TILES - 1] = 1;
-    lockstep_run(3, 0, lockstep_delay(), offsets, LOCK_LATE_LIMIT);
+    lockstep_run(3, 0, lockstep_delay(), offsets);
   endtask
 
   // One draw of start offsets within a rotation of the columns, on a pair of
@@ -3885,7 +3964,7 @@ module brezice_mcr_tb;
       line = {line, $sformatf(" %0d", offsets[t])};
     end
     $display("draw: VCs %0d and %0d, offsets%s", vc_first, vc_second, line);
-    lockstep_run(vc_first, vc_second, lockstep_delay(), offsets, LOCK_LATE_LIMIT);
+    lockstep_run(vc_first, vc_second, lockstep_delay(), offsets);
   endtask
 
   // Tile 2 sends three-flit packets and tile 5 one-flit packets to port 10 on
@@ -4593,6 +4672,8 @@ module brezice_mcr_tb;
     measure_end = 0;
     settled_first = 0;
     settled_end = 0;
+    span_first = 0;
+    span_end = 0;
     latency_worst = 0;
     latency_samples = 0;
     dropped_packets = 0;
