@@ -7,9 +7,10 @@ load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Repair settings that the layout tool keeps in the design
-if {[info exists ::env(BLOCK_REPAIR_SETTINGS)]} {
-    eval $::env(BLOCK_REPAIR_SETTINGS)
+# Repair settings of the routed layout that the layout tool keeps in the
+# design, in place of those of placement and the tree
+if {[info exists ::env(BLOCK_ECO_REPAIR_SETTINGS)]} {
+    eval $::env(BLOCK_ECO_REPAIR_SETTINGS)
 }
 
 # The flow leaves scan_en free so that the shift paths get hold repair.
