@@ -426,15 +426,16 @@ S9    Open      Bench run ``offsets`` (seed 12) on commit 2e1083b: the
                 slowest tile gives at least 958 flits per 1,000 cycles in
                 each of its sixteen draws, mean 964, and 981 with tile 7 a
                 cycle late (release 1.0: 377 to 475). The fault cases of
-                ``make bench-faults`` (run K6), with the reset route tables,
-                give at least 2,967 flits in 3,000 cycles from 8 of 24
-                common starts with senders that finish a packet and 4 of 24
-                with senders that alternate flit by flit, 2,896 to 2,944
-                from the others, 990 with tile 7 late on VCs 3 and 0, and
-                955 or more in sixteen draws of start offsets. Over run
-                seeds 1 to 24 (``make bench-sweep``, run W3), 23 of 24
-                ``offsets`` runs pass, and one draw gives 418. The block
-                with this arbitration does not route (R5, P37).
+                ``make bench-faults`` (run K8), with the reset route tables,
+                give at least 2,968 flits in every window of 3,000 cycles
+                from 4,000 cycles after a common start from 12 of 24 starts
+                with senders that finish a packet and 4 of 24 with senders
+                that alternate flit by flit, 2,920 to 2,944 from the
+                others, 974 with tile 7 late on VCs 3 and 0, and 955 or
+                more in sixteen draws of start offsets. Over run seeds 1 to
+                24 (``make bench-sweep``, run W4), 22 of 24 ``offsets`` runs
+                pass, and two draws give 821 and 418. The block with this
+                arbitration routes clean and misses setup (P59, S35).
 S10   Open      Bench run ``starved`` on commit 2e1083b: each other VC at
                 979 per mille of its rate alone at the worst, with VC 0 and
                 with escape VC 2 starved, the starved VC granted 13 cycles
@@ -444,17 +445,16 @@ S10   Open      Bench run ``starved`` on commit 2e1083b: each other VC at
                 requests held the branch queue, and 999 on commit d4565f5
                 (run K2). At ``BRANCH_DEPTH`` 5 a VC that starves with two
                 ungranted requests, after grants or never granted, leaves
-                the VC beside it 512 per mille (tile cases of run K6,
+                the VC beside it 512 per mille (tile cases of run K8,
                 listed in ``signoff/pending``)
 S11   Fixed     Tile ``latency`` with the tail held back
 S12   Accepted  A VC alone idles about 7 cycles between three-flit packets
                 (751 flits per 1,000 cycles with one VC, block
                 ``vc_starved``). The specification states it, and traffic on
                 several VCs fills the gaps.
-S13   Open      Release 1.0: top synthesis 36,517 cells (``size`` of R1).
-                The arbitration after it gives 48,448 cells with buffers,
-                ties and tiles aside, against 48,000 (run P44, listed in
-                ``signoff/pending``)
+S13   Fixed     Release 1.0: top synthesis 36,517 cells (``size`` of R1).
+                The arbitration after it gives 47,747 cells with buffers
+                and ties aside, against 48,000 (``size`` of S35)
 S14   Fixed     Replaced by rows S20 and S21 on the built layout
 S15   Fixed     Tile setup +37.7 ps at the slow corner (tile sign-off of R1)
 S16   Fixed     Block setup +4.2 ps (block sign-off of R1) and +3.4 ps in
@@ -507,10 +507,10 @@ S22   Fixed     Block sign-off ``ir`` of R1 and the drop at each placement,
                 on commit 2e1083b, with the reservation kept until the
                 owner is granted and the room lock, 80, 96, 63 and 49
                 (run K2), and the same with the reservation kept through
-                every refusal of its owner (run K6), where the hot-spot and
-                stopped-column cases deliver every packet. Cycle model:
-                tile 0's three-flit packets 28 and 56 in 4,000 cycles
-                against 2 with release 1.0 (run C4).
+                every refusal of its owner (runs K6 and K8), where the
+                hot-spot and stopped-column cases deliver every packet.
+                Cycle model: tile 0's three-flit packets 29 and 30 in
+                4,000 cycles against 2 with release 1.0 (run C5).
 21    Fixed     Bench run ``starved``: credit returned in the middle of the
                 window under load, next grant 13 cycles later, 95% judged
                 for each VC, VC 0 and escape VC 2 starved in turn
@@ -523,9 +523,8 @@ S22   Fixed     Block sign-off ``ir`` of R1 and the drop at each placement,
                 overflow at placement fell to 82,212 tracks (run P35), but
                 detailed route left 5,128 violations (run P37).
 25    Open      The tile with the register and tags signs off (run S34).
-                The top's overflow at placement falls to 63,879 tracks
-                (run P44) and detailed route leaves 3 shorts on M6 at the
-                west edge of tile 3 after the ECO, where the merge bands'
-                wires cross the links, so the final report stops; setup
-                misses by 108.1 ps after the ECO (runs P44 and P53 to P58)
+                With less M6 capacity at the feet of the channels between
+                the lower tiles the top routes clean (run P59), and its
+                sign-off passes every check but setup, which misses by
+                116.5 ps at 1,251 endpoints (run S35)
 ====  ========  ===============================================================

@@ -102,6 +102,10 @@ block_arbitration.rst (P55)       brezice_mcr  clock tree    -111.1   -5.8 ns   
 block_arbitration.rst (P56)       brezice_mcr  detail route  -113.1   -8.8 ns    -           -         2,572   -
 block_arbitration.rst (P57)       brezice_mcr  ECO           -88.4    -          +5.3        -         35      -
 block_arbitration.rst (P58)       brezice_mcr  detail route  -116.6   -10.9 ns   -           -         736     -
+block_arbitration.rst (P59)       brezice_mcr  final report  -116.8   -          +4.7        64,128    0       -
+block_arbitration.rst (S35)       brezice_mcr  sign-off      -116.5   -39.5 ns   +4.7        -         0       9,827
+block_arbitration.rst (P60)       brezice_mcr  detail route  -95.3    -          -13.9       59,925    0       -
+block_arbitration.rst (P60b)      brezice_mcr  ECO           -111.5   -          +3.5        -         7,079   -
 ================================  ===========  ============  =======  =========  ==========  ========  ======  =========
 
 The sign-off tool keeps its own record of figures in ``signoff.csv`` here,

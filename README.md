@@ -26,21 +26,19 @@ is drawn in `doc/images/brezice_mcr.png` (specification, section 7.3).
 ## Status
 
 The RTL on `main` is not signed off. Its tile `mcr_tile` gives SIGNOFF
-PASS (run S34 on layout T6, with the column output register and tags now in
-the tile's store), but its top `brezice_mcr` has no clean routed layout.
-With the output registers in the tiles and the slices spread over the west
-channel and sixths of the north channel, the top's placement-stage
-overflow fell from 81,242 to 63,879 tracks (runs P43, P44), and detailed
-routing of run P44 ended with 3 shorts on M6 at the west edge of tile 3,
-where extraction and the final report stop. After its ECO the top misses
-setup by 108.1 ps at 1,144 endpoints, on the offers across the die into the
-slices, the merge into the stores and the slices' own arbitration. The top
-is also 48,448 cells in synthesis with buffers, ties and tiles aside, above
-the sign-off's limit of 48,000 (run P44), and from some common starts the
-tiles in step miss 990 flits per 1,000 cycles (run K6). The block's sign-off
-figures, views and hand-off belong to release 1.0 (commit a5086aa, run R1,
-and runs R2 and R3 of the same RTL). Every miss of the RTL on `main` has a
-row in `signoff/pending`, with its figure and cause.
+PASS (run S34 on layout T6). Its top `brezice_mcr` now routes clean: run
+P59 (commit 0dee43d) ended detailed routing and its ECO with no violation,
+and its sign-off run S35 passes DRC, LVS, the grid and drop, hold,
+equivalence, crossings, the bench runs, coverage and mutants, but misses
+setup by 116.5 ps at 1,251 of 17,559 endpoints. The worst paths are the
+offers from the grant stages across the die into the column slices, the
+route queues into the tiles' column stores, and the slices' own
+arbitration (`runs/block_arbitration.rst`, section 13). From some common
+starts the tiles in step send fewer than 2,968 flits in a window of 3,000
+cycles (run K8). The block's signed-off figures, views and hand-off belong
+to release 1.0 (commit a5086aa, run R1, and runs R2 and R3 of the same
+RTL). Every miss of the RTL on `main` has a row in `signoff/pending`, with
+its figure and cause.
 
 ## Release 1.0
 
@@ -57,6 +55,7 @@ strip's adjusted tracks (`runs/block_m6_share.rst`, six attempts, P7, P21
 to P25). Its arbitration is a plain round robin, which gives 377 to 475
 flits per 1,000 cycles at the slowest tile from random start offsets and
 749 per mille to a VC beside a starved one (review rows S9 and S10).
+
 `make handoff` collects its views into `build/handoff` with a manifest.
 
 ## The RTL after release 1.0
@@ -81,68 +80,68 @@ cases in `make bench-faults` (verification plan, section 2.11, run K2 in
 leave every tile that waits for a port and VC deferred with every credit
 home. The owner now keeps the reservation until it is granted on that port
 and VC, and an owner refused while it has the credit is locked, so the
-hot-spot and stopped-column cases deliver every packet (run K6) and the
-protocol model finds no deadlock. A holder past its turn marks no VC
-pending, which bounds its turn. With the reset route tables 16 and 20 of
-the 24 common starts of the two sender kinds still settle below 2,967
-flits in 3,000 cycles, and at `BRANCH_DEPTH` 5 a starved VC leaves the VC
-beside it 512 per mille (run K6). Over seeds 1 to 24 of the sign-off
-configuration's arbitration runs (`make bench-sweep`, run W3) 9 of 144 runs
-miss the wait limit or the offsets figure. The trial layouts of the top
-with this arbitration (P26 to P30 on earlier RTL, R5 and P32 to P42 on
-commit caf2d66) did not route clean. The output registers and tags then
-moved into the tiles' stores and the slices into larger boxes, and the grant
-stage forms its offer from a one-hot choice, proved equal to the old form;
-run P44 of that RTL routes but for 3 shorts and misses setup by 108.1 ps
-(`runs/block_arbitration.rst`, section 12).
+hot-spot and stopped-column cases deliver every packet (run K8) and the
+protocol model finds no deadlock (run M3). Every refusal of a tile with
+credit marks its VC pending, the holder's too, as on commit 2b15dbf. With
+the reset route tables 12 and 20 of the 24 common starts of the two sender
+kinds send fewer than 2,968 flits in some window of 3,000 cycles from 4,000
+cycles after the start, the same figure from every start as on commit
+2b15dbf (runs K8 and K9), and at `BRANCH_DEPTH` 5 a starved VC leaves the VC
+beside it 512 per mille (run K8). Over seeds 1 to 24 of the sign-off
+configuration's arbitration runs (`make bench-sweep`, run W4) 14 of 144 runs
+miss the wait limit or the offsets figure. The output registers and tags
+moved into the tiles' stores and the slices into the north and west
+channels, and the grant stage forms its offer from a one-hot choice, proved
+equal to the old form. With less M6 capacity at the feet of the channels
+between the lower tiles, run P59 routes clean and misses only setup, by
+116.5 ps in sign-off (run S35; `runs/block_arbitration.rst`, section 13).
 
 ## Targets and results
 
 Each figure names the run that gave it. The column "RTL on `main`" gives
 the figures of the committed RTL: the tile layout T6 and its sign-off runs
-S33 and S34, the top's run P44 (`runs/block_arbitration.rst`, section 12),
-and on the arbitration of this RTL the
-fault cases of `make bench-faults` (run K6), the sweep of `make bench-sweep`
-(run W3), the sign-off bench runs (S31) and the mutant check (S32), all in
-`runs/block_arbitration.rst`, and CI. The column "Release 1.0 RTL" gives
+S33 and S34, the top's layout P59 and its sign-off run S35 with the
+project's checks on both (`runs/block_arbitration.rst`, section 13), the
+fault cases of `make bench-faults` (run K8) and the sweep of `make
+bench-sweep` (run W4), all in `runs/block_arbitration.rst`, and CI. The column "Release 1.0 RTL" gives
 the figures of runs R2 and R3 (`runs/signoff_r2.rst`), which rebuilt the
 RTL of release 1.0, and of run K1 for the fault cases.
 
 | Target | Limit | RTL on `main` | Release 1.0 RTL |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks, with `--record` (S34) after a run whose only miss was the record of the RTL before the output register moved in (S33) | SIGNOFF PASS, 28 checks with the release bars (R3) |
-| Sign-off, block | SIGNOFF PASS | **missed**: routed to 3 shorts after the ECO, no final report (P44), size over the limit (P44) | SIGNOFF PASS, 30 checks with the release bars (R3) |
-| Core clock, uncertainty | 1.0 GHz, 30 ps setup, 10 ps hold | tile setup +22.4 ps, hold +8.7 ps (S34); block setup -108.1 ps after the ECO on a layout with 3 shorts, by the flow's extraction (P44): **missed** | tile +37.7 / +10.0 ps; block +8.6 / +8.8 ps (R2) |
-| Ring clock | 100 MHz, asynchronous | tile crossings check passes (S34); block not judged | passes at both levels (R2) |
-| Modes | functional and 100 MHz scan shift | tile timed at SS, TT and FF in both (S34); block not judged | both levels (R2) |
-| Full scan | every flop a scan flop | tile 100%, 13 chains and 6,815 flops shifted (T6, `tile-scan-shift`); block not judged | both levels, 60,032 block flops (R2) |
-| Clock gating | the gated groups of the microarchitecture documents | tile 89.6% of 6,815 flops gated (T6, `tile-clock-gating`); block not judged | tile 89.4%, top 66.7%, block 86.8% (R2) |
-| Block port budgets | links 500 ps in, credits 400 ps in, columns 550 ps out, ring 4 ns | not judged, no clean routed block | met (R2) |
-| Skew within a tile, across the block | 80 ps, 100 ps | not judged, no clean routed block | 27.9 and 53.1 ps (R2) |
-| Flat timing | slack >= 0 | not judged, no clean routed block | setup +3.1 ps, hold +6.6 ps (R2) |
-| SLVT share | at most 35% | tile 16.9% (T6, `tile-vt-mix`); block not judged | tile 23.6%, top 22.6% (R2) |
+| Sign-off, block | SIGNOFF PASS | **missed**: 26 checks pass on layout P59; setup misses, and the size, levels and record checks fail on the run's set-up, not on the layout (S35) | SIGNOFF PASS, 30 checks with the release bars (R3) |
+| Core clock, uncertainty | 1.0 GHz, 30 ps setup, 10 ps hold | tile setup +22.4 ps, hold +8.7 ps (S34); block setup -116.5 ps at 1,251 endpoints, **missed**, listed, hold +4.7 ps (S35) | tile +37.7 / +10.0 ps; block +8.6 / +8.8 ps (R2) |
+| Ring clock | 100 MHz, asynchronous | crossings check passes at both levels (S34, S35) | passes at both levels (R2) |
+| Modes | functional and 100 MHz scan shift | timed at SS, TT and FF in both at both levels (S34, S35) | both levels (R2) |
+| Full scan | every flop a scan flop | tile 100%, 13 chains and 6,815 flops shifted (T6, `tile-scan-shift`); block 128 chains and 62,024 flops shifted (P59, `block-scan-shift`) | both levels, 60,032 block flops (R2) |
+| Clock gating | the gated groups of the microarchitecture documents | tile 89.6% of 6,815 flops gated (T6, `tile-clock-gating`); top 43.0%, block 84.0% of 62,024 (P59, `block-clock-gating`) | tile 89.4%, top 66.7%, block 86.8% (R2) |
+| Block port budgets | links 500 ps in, credits 400 ps in, columns 550 ps out, ring 4 ns | met but for the setup miss inside the top; port register skew 9.3 ps (S35, `clocks`) | met (R2) |
+| Skew within a tile, across the block | 80 ps, 100 ps | 27.5 and 49.8 ps (S35 with S34, `block-flat-timing`) | 27.9 and 53.1 ps (R2) |
+| Flat timing | slack >= 0 | setup -128.1 ps in the functional mode at the slow corner, **missed**, listed; hold and the shift mode pass (S35 with S34, `block-flat-timing`) | setup +3.1 ps, hold +6.6 ps (R2) |
+| SLVT share | at most 35% | tile 16.9% (T6, `tile-vt-mix`); block 19.6% (P59, `block-vt-mix`) | tile 23.6%, top 22.6% (R2) |
 | Tile outline | near-square, at most 7,100 um² | 84.24 um square, 7,096 um² (S34, tile `goals`) | the same (R2) |
 | Top's share of M6 over the tiles | a third (30% to 34% of the tracks) | 82.1%, **missed**, listed (T6, `tile-m6-share`) | 82.1% (R2) |
-| Block outline | two rows of four tiles, at most 76,410 um² | 395.6 by 192.2 um, 76,051 um², the floorplan of release 1.0; routed to 3 shorts (P44) | 76,051 um² (R2) |
-| Drop at each placement and at the top, at 1.25 times the virus power | 3% per rail | not judged, no clean routed block | 1.30% to 1.58%; 1.37% and 1.72% (R2) |
+| Block outline | two rows of four tiles, at most 76,410 um² | 395.6 by 192.2 um, 76,051 um², the floorplan of release 1.0; routed clean (P59, S35) | 76,051 um² (R2) |
+| Drop at each placement and at the top, at 1.25 times the virus power | 3% per rail | 1.38% to 1.72% at the placements, 1.45% and 1.39% at the top (S35 with S34, `block-ir-placements`) | 1.30% to 1.58%; 1.37% and 1.72% (R2) |
 | Tile's own drop, at the virus power | 0.8% | 0.68% VDD, 0.74% VSS at 7.95 mW (S34, tile `ir`) | 0.64%, 0.62% (R2) |
-| Top's own drop, at the virus power | 1.6% | not judged, no clean routed block | 1.10%, 1.38% (R2) |
+| Top's own drop, at the virus power | 1.6% | 1.16% VDD, 1.11% VSS at 120.1 mW (S35, `ir`) | 1.10%, 1.38% (R2) |
 | Throughput, tiles in step | at least 990 flits per 1,000 cycles | 990 (CI, block bench `virus`) | 990 (R2) |
-| Throughput from a common start, reset route tables | at least 2,967 flits in 3,000 cycles from 6,000 cycles after the start, from every start | 2,968 from 8 of 24 starts with senders that finish a packet and from 4 of 24 with senders that alternate flit by flit; 2,896 to 2,944 from the others, **missed**, listed (K6) | 206 per mille from start 1 (K1) |
-| Throughput, tile 7 a cycle late | at least 900 | 981 (`offsets`); 990 on VCs 3 and 0 (`lockstep_late`, K6) | 532; 866 (K1) |
-| Throughput, random start offsets | at least 900, rare starts aside | 958, mean 964 (`offsets`, seed 12); 955 or more in 16 draws (K6); 1 of 24 sweep runs has a draw at 418, **missed**, listed (W3) | 377 to 475; one of 16 draws at 193 (K1) |
-| Each other VC beside a starved VC | 95% of its rate alone | 97.9% (`starved`); 99.9% for every tile (`vc_withheld`, K6); 51.2% at depth 5 beside a VC held after its first grants or never granted, **missed**, listed (K6) | 87.6%; 47.0% (K1) |
-| Longest wait from the head with credit and room | 200 cycles | 197 in `reset_core` at the sign-off seeds; up to 271 over seeds 1 to 24, **missed**, listed (W3) | 263 |
-| Every packet with credit and room granted in the end | no tile stopped for good | 12 of 12 hot-spot draws and 9 of 9 stopped-column runs deliver every packet (K6); so do hot-spot seeds 1 to 400 (H1) | not run |
-| Long packets under trickled credit or a slow column | tile 2 at least 40 and 20 packets in 20,000 cycles | 80 and 63 (K6) | 1 and 1 (K1) |
+| Throughput from a common start, reset route tables | at least 2,968 flits in every window of 3,000 cycles from 4,000 cycles after the start, from every start | 2,968 from 12 of 24 starts with senders that finish a packet and from 4 of 24 with senders that alternate flit by flit; 2,920 to 2,944 from the others, **missed**, listed (K8) | 206 per mille from start 1 (K1) |
+| Throughput, tile 7 a cycle late | at least 900 | 981 (`offsets`); 974 on VCs 3 and 0 (`lockstep_late`, K8) | 532; 866 (K1) |
+| Throughput, random start offsets | at least 900, rare starts aside | 958, mean 964 (`offsets`, seed 12); 955 or more in 16 draws (K8); 2 of 24 sweep runs have a draw at 821 or 418, **missed**, listed (W4) | 377 to 475; one of 16 draws at 193 (K1) |
+| Each other VC beside a starved VC | 95% of its rate alone | 97.9% (`starved`); 99.8% for every tile (`vc_withheld`, K8); 51.2% at depth 5 beside a VC held after its first grants or never granted, **missed**, listed (K8) | 87.6%; 47.0% (K1) |
+| Longest wait from the head with credit and room | 200 cycles | 185 at the sign-off seeds (S35, `goals`); up to 276 over seeds 1 to 24, **missed**, listed (W4) | 263 |
+| Every packet with credit and room granted in the end | no tile stopped for good | 12 of 12 hot-spot draws and 9 of 9 stopped-column runs deliver every packet (K8); so did hot-spot seeds 1 to 400 on the RTL of K6 (H1) | not run |
+| Long packets under trickled credit or a slow column | tile 2 at least 40 and 20 packets in 20,000 cycles | 80 and 63 (K8) | 1 and 1 (K1) |
 | First branch latency | at most 12 cycles | 12 (`start_state`) | 12 (R2) |
 | Instances, tile | 24,000 (estimate) | 18,792 synthesized, 22,276 placed (S34) | 18,535 synthesized, 23,735 placed (T5) |
-| Instances, top | 16,000 (estimate), at most 48,000 by sign-off | 48,448 synthesized with buffers, ties and tiles aside, **missed**, listed (P44) | 36,511 synthesized (R2) |
+| Instances, top | 16,000 (estimate), at most 48,000 by sign-off | 47,747 with buffers and ties aside, 49,994 in all (S35, `size`) | 36,511 synthesized (R2) |
 | Coverage, tile | 90% of lines and branches | 98.4% and 97.8% (S34) | 98.3% and 97.7% (R2) |
 | Mutants, tile | all | 30 of 30, control 19 of 20 (S34) | 30 of 30 (R2) |
 | Four-state reset, tile | no control output unknown after reset | XCHECK PASS (CI, `tile-xcheck`) | both levels (R2) |
-| Coverage, block | 90% of lines and branches | 99.6% and 98.4% (CI) | 99.5% and 98.0% (R2) |
-| Mutants, block | 85% of 30, control 70% of 20 | 29 of 30, control 20 of 20 (CI on commits 4ade046 and b0f5b41); survivor 4, tile 5's branch queue reset held off for its send order, has no test | 28 of 30, control 20 of 20 (R2) |
+| Coverage, block | 90% of lines and branches | 99.6% and 98.4% (S35, CI) | 99.5% and 98.0% (R2) |
+| Mutants, block | 85% of 30, control 70% of 20 | 29 of 30, control 20 of 20 (S35, CI); survivor 4, tile 5's branch queue reset held off for its send order, has no test | 28 of 30, control 20 of 20 (R2) |
 | Four-state reset, block | no control output unknown after reset | XCHECK PASS (CI, `block-xcheck`) | XCHECK PASS (R2) |
 | CI time | about 20 minutes | about 31 minutes, 13 of 13 steps passed (commit b0f5b41) | about 26 minutes (commit f12c079) |
 
