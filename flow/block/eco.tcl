@@ -121,6 +121,58 @@ proc nudge_capture_clocks {setup_margin hold_margin rounds} {
     }
 }
 
+# Slew and load misses on the routed layout. The drivers of the nets over a
+# limit are sized up, each to the smallest cell of its kind that clears the
+# limit without losing setup. A general repair of the same 13 pins in run
+# P60b buffered 3,192 nets that it took for long wires, and the routing of
+# those changes did not converge.
+proc limit_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[string match "*(VIOLATED)*" $line]} {
+            set name [lindex $line 0]
+            if {[llength [get_pins -quiet $name]] == 1 && $name ni $pins} { lappend pins $name }
+        }
+    }
+    return $pins
+}
+
+proc size_limit_drivers {} {
+    foreach name [limit_pins] {
+        set net [get_nets -of_objects [get_pins $name]]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} { continue }
+        set inst [get_cells -of_objects $driver]
+        set master [get_property $inst ref_name]
+        if {![regexp {^(.*x)[0-9p]+(f?_ASAP7_75t_[A-Z]+)$} $master -> stem suffix]} { continue }
+        set area [get_property [lindex [get_lib_cells */$master] 0] area]
+        set sizes {}
+        foreach cell [get_lib_cells */${stem}*_ASAP7_75t_[lindex [split $suffix _] end]] {
+            set other [get_property $cell name]
+            if {[string match "*xp*" $other] || [string match "*x1p*" $other]} { continue }
+            if {[get_property $cell area] > $area && [lsearch -index 1 $sizes $other] < 0} {
+                lappend sizes [list [get_property $cell area] $other]
+            }
+        }
+        set before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+        set setup [worst_slack -max -corner slow]
+        set best $master
+        foreach size [lsort -real -index 0 $sizes] {
+            replace_cell $inst [lindex $size 1]
+            set after [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+            if {$after < $before && [worst_slack -max -corner slow] >= $setup - 0.5} {
+                set best [lindex $size 1]
+                break
+            }
+        }
+        replace_cell $inst $best
+        puts [format "eco: limit pin %s, driver %s %s to %s" $name [get_full_name $inst] $master $best]
+    }
+}
+
 proc eco_misses {setup_margin hold_margin} {
     set setup [worst_slack -max -corner slow]
     set hold  [hold_slack]
@@ -178,7 +230,7 @@ if {[eco_misses $setup_margin $hold_margin]} {
     # added 4,239 cells into the routed channels, and detailed routing then
     # left 70 shorts.
     if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
-        repair_design
+        size_limit_drivers
     }
     repair_timing -setup -setup_margin $setup_margin {*}$::env(ECO_SETUP_OPTIONS)
     if {[hold_slack] < $hold_margin} {
