@@ -435,7 +435,7 @@ S9    Open      Bench run ``offsets`` (seed 12) on commit 2e1083b: the
                 more in sixteen draws of start offsets. Over run seeds 1 to
                 24 (``make bench-sweep``, run W4), 22 of 24 ``offsets`` runs
                 pass, and two draws give 821 and 418. The block with this
-                arbitration routes clean and misses setup (P59, S35).
+                arbitration routes clean and misses setup (P60c, S36).
 S10   Open      Bench run ``starved`` on commit 2e1083b: each other VC at
                 979 per mille of its rate alone at the worst, with VC 0 and
                 with escape VC 2 starved, the starved VC granted 13 cycles
@@ -524,7 +524,7 @@ S22   Fixed     Block sign-off ``ir`` of R1 and the drop at each placement,
                 detailed route left 5,128 violations (run P37).
 25    Open      The tile with the register and tags signs off (run S34).
                 With less M6 capacity at the feet of the channels between
-                the lower tiles the top routes clean (run P59), and its
-                sign-off passes every check but setup, which misses by
-                116.5 ps at 1,251 endpoints (run S35)
+                the lower tiles the top routes clean (run P59). On layout
+                P60c its sign-off passes every check but setup, which
+                misses by 36.6 ps at 199 endpoints (run S36)
 ====  ========  ===============================================================

@@ -106,6 +106,8 @@ block_arbitration.rst (P59)       brezice_mcr  final report  -116.8   -         
 block_arbitration.rst (S35)       brezice_mcr  sign-off      -116.5   -39.5 ns   +4.7        -         0       9,827
 block_arbitration.rst (P60)       brezice_mcr  detail route  -95.3    -          -13.9       59,925    0       -
 block_arbitration.rst (P60b)      brezice_mcr  ECO           -111.5   -          +3.5        -         7,079   -
+block_arbitration.rst (P60c)      brezice_mcr  final report  -37.0    -          +3.7        59,925    0       -
+block_arbitration.rst (S36)       brezice_mcr  sign-off      -36.6    -2.8 ns    +3.7        -         0       10,232
 ================================  ===========  ============  =======  =========  ==========  ========  ======  =========
 
 The sign-off tool keeps its own record of figures in ``signoff.csv`` here,

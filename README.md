@@ -26,19 +26,19 @@ is drawn in `doc/images/brezice_mcr.png` (specification, section 7.3).
 ## Status
 
 The RTL on `main` is not signed off. Its tile `mcr_tile` gives SIGNOFF
-PASS (run S34 on layout T6). Its top `brezice_mcr` now routes clean: run
-P59 (commit 0dee43d) ended detailed routing and its ECO with no violation,
-and its sign-off run S35 passes DRC, LVS, the grid and drop, hold,
-equivalence, crossings, the bench runs, coverage and mutants, but misses
-setup by 116.5 ps at 1,251 of 17,559 endpoints. The worst paths are the
-offers from the grant stages across the die into the column slices, the
-route queues into the tiles' column stores, and the slices' own
-arbitration (`runs/block_arbitration.rst`, section 13). From some common
-starts the tiles in step send fewer than 2,968 flits in a window of 3,000
-cycles (run K8). The block's signed-off figures, views and hand-off belong
-to release 1.0 (commit a5086aa, run R1, and runs R2 and R3 of the same
-RTL). Every miss of the RTL on `main` has a row in `signoff/pending`, with
-its figure and cause.
+PASS (run S34 on layout T6). Its top `brezice_mcr` now routes clean, and
+misses only setup: layout P60c (commit 25b57d9's ECO on the routed layout
+of P60) ended detailed routing and its ECO with no violation, and its
+sign-off run S36 passes DRC, LVS, the grid and drop, hold, equivalence,
+crossings, the bench runs, coverage and mutants, but misses setup by 36.6
+ps at 199 of 17,559 endpoints. The worst paths are the offers from the
+grant stages across the die into the column slices and the route queues
+into the tiles' column stores (`runs/block_arbitration.rst`, section 13).
+From some common starts the tiles in step send fewer than 2,968 flits in a
+window of 3,000 cycles (run K8). The block's signed-off figures, views and
+hand-off belong to release 1.0 (commit a5086aa, run R1, and runs R2 and R3
+of the same RTL). Every miss of the RTL on `main` has a row in
+`signoff/pending`, with its figure and cause.
 
 ## Release 1.0
 
@@ -93,14 +93,17 @@ miss the wait limit or the offsets figure. The output registers and tags
 moved into the tiles' stores and the slices into the north and west
 channels, and the grant stage forms its offer from a one-hot choice, proved
 equal to the old form. With less M6 capacity at the feet of the channels
-between the lower tiles, run P59 routes clean and misses only setup, by
-116.5 ps in sign-off (run S35; `runs/block_arbitration.rst`, section 13).
+between the lower tiles the top routes clean (run P59). With the repair
+after the tree weighed by the functional paths alone and allowed to move
+the clock tree, and an ECO that sizes rather than buffers, layout P60c
+misses only setup, by 36.6 ps in sign-off (run S36;
+`runs/block_arbitration.rst`, section 13).
 
 ## Targets and results
 
 Each figure names the run that gave it. The column "RTL on `main`" gives
 the figures of the committed RTL: the tile layout T6 and its sign-off runs
-S33 and S34, the top's layout P59 and its sign-off run S35 with the
+S33 and S34, the top's layout P60c and its sign-off run S36 with the
 project's checks on both (`runs/block_arbitration.rst`, section 13), the
 fault cases of `make bench-faults` (run K8) and the sweep of `make
 bench-sweep` (run W4), all in `runs/block_arbitration.rst`, and CI. The column "Release 1.0 RTL" gives
@@ -110,43 +113,43 @@ RTL of release 1.0, and of run K1 for the fault cases.
 | Target | Limit | RTL on `main` | Release 1.0 RTL |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks, with `--record` (S34) after a run whose only miss was the record of the RTL before the output register moved in (S33) | SIGNOFF PASS, 28 checks with the release bars (R3) |
-| Sign-off, block | SIGNOFF PASS | **missed**: 26 checks pass on layout P59; setup misses, and the size, levels and record checks fail on the run's set-up, not on the layout (S35) | SIGNOFF PASS, 30 checks with the release bars (R3) |
-| Core clock, uncertainty | 1.0 GHz, 30 ps setup, 10 ps hold | tile setup +22.4 ps, hold +8.7 ps (S34); block setup -116.5 ps at 1,251 endpoints, **missed**, listed, hold +4.7 ps (S35) | tile +37.7 / +10.0 ps; block +8.6 / +8.8 ps (R2) |
-| Ring clock | 100 MHz, asynchronous | crossings check passes at both levels (S34, S35) | passes at both levels (R2) |
-| Modes | functional and 100 MHz scan shift | timed at SS, TT and FF in both at both levels (S34, S35) | both levels (R2) |
-| Full scan | every flop a scan flop | tile 100%, 13 chains and 6,815 flops shifted (T6, `tile-scan-shift`); block 128 chains and 62,024 flops shifted (P59, `block-scan-shift`) | both levels, 60,032 block flops (R2) |
-| Clock gating | the gated groups of the microarchitecture documents | tile 89.6% of 6,815 flops gated (T6, `tile-clock-gating`); top 43.0%, block 84.0% of 62,024 (P59, `block-clock-gating`) | tile 89.4%, top 66.7%, block 86.8% (R2) |
-| Block port budgets | links 500 ps in, credits 400 ps in, columns 550 ps out, ring 4 ns | met but for the setup miss inside the top; port register skew 9.3 ps (S35, `clocks`) | met (R2) |
-| Skew within a tile, across the block | 80 ps, 100 ps | 27.5 and 49.8 ps (S35 with S34, `block-flat-timing`) | 27.9 and 53.1 ps (R2) |
-| Flat timing | slack >= 0 | setup -128.1 ps in the functional mode at the slow corner, **missed**, listed; hold and the shift mode pass (S35 with S34, `block-flat-timing`) | setup +3.1 ps, hold +6.6 ps (R2) |
-| SLVT share | at most 35% | tile 16.9% (T6, `tile-vt-mix`); block 19.6% (P59, `block-vt-mix`) | tile 23.6%, top 22.6% (R2) |
+| Sign-off, block | SIGNOFF PASS | **missed**: 28 checks pass on layout P60c; setup is open, listed, and the record fails because its figures are those of release 1.0 (S36) | SIGNOFF PASS, 30 checks with the release bars (R3) |
+| Core clock, uncertainty | 1.0 GHz, 30 ps setup, 10 ps hold | tile setup +22.4 ps, hold +8.7 ps (S34); block setup -36.6 ps at 199 endpoints, **missed**, listed, hold +3.7 ps (S36) | tile +37.7 / +10.0 ps; block +8.6 / +8.8 ps (R2) |
+| Ring clock | 100 MHz, asynchronous | crossings check passes at both levels (S34, S36) | passes at both levels (R2) |
+| Modes | functional and 100 MHz scan shift | timed at SS, TT and FF in both at both levels (S34, S36) | both levels (R2) |
+| Full scan | every flop a scan flop | tile 100%, 13 chains and 6,815 flops shifted (T6, `tile-scan-shift`); block 128 chains and 62,024 flops shifted (P60c, `block-scan-shift`) | both levels, 60,032 block flops (R2) |
+| Clock gating | the gated groups of the microarchitecture documents | tile 89.6% of 6,815 flops gated (T6, `tile-clock-gating`); top 43.0%, block 84.0% of 62,024 (P60c, `block-clock-gating`) | tile 89.4%, top 66.7%, block 86.8% (R2) |
+| Block port budgets | links 500 ps in, credits 400 ps in, columns 550 ps out, ring 4 ns | met but for the setup miss inside the top; port register skew 10.3 ps (S36, `clocks`) | met (R2) |
+| Skew within a tile, across the block | 80 ps, 100 ps | 27.5 and 68.1 ps (S36 with S34, `block-flat-timing`) | 27.9 and 53.1 ps (R2) |
+| Flat timing | slack >= 0 | setup -44.8 ps in the functional mode at the slow corner, **missed**, listed; hold and the shift mode pass (S36 with S34, `block-flat-timing`) | setup +3.1 ps, hold +6.6 ps (R2) |
+| SLVT share | at most 35% | tile 16.9% (T6, `tile-vt-mix`); block 21.3% (P60c, `block-vt-mix`) | tile 23.6%, top 22.6% (R2) |
 | Tile outline | near-square, at most 7,100 um² | 84.24 um square, 7,096 um² (S34, tile `goals`) | the same (R2) |
 | Top's share of M6 over the tiles | a third (30% to 34% of the tracks) | 82.1%, **missed**, listed (T6, `tile-m6-share`) | 82.1% (R2) |
-| Block outline | two rows of four tiles, at most 76,410 um² | 395.6 by 192.2 um, 76,051 um², the floorplan of release 1.0; routed clean (P59, S35) | 76,051 um² (R2) |
-| Drop at each placement and at the top, at 1.25 times the virus power | 3% per rail | 1.38% to 1.72% at the placements, 1.45% and 1.39% at the top (S35 with S34, `block-ir-placements`) | 1.30% to 1.58%; 1.37% and 1.72% (R2) |
+| Block outline | two rows of four tiles, at most 76,410 um² | 395.6 by 192.2 um, 76,051 um², the floorplan of release 1.0; routed clean (P60c, S36) | 76,051 um² (R2) |
+| Drop at each placement and at the top, at 1.25 times the virus power | 3% per rail | 1.44% to 1.72% at the placements, 1.57% and 1.49% at the top (S36 with S34, `block-ir-placements`) | 1.30% to 1.58%; 1.37% and 1.72% (R2) |
 | Tile's own drop, at the virus power | 0.8% | 0.68% VDD, 0.74% VSS at 7.95 mW (S34, tile `ir`) | 0.64%, 0.62% (R2) |
-| Top's own drop, at the virus power | 1.6% | 1.16% VDD, 1.11% VSS at 120.1 mW (S35, `ir`) | 1.10%, 1.38% (R2) |
+| Top's own drop, at the virus power | 1.6% | 1.25% VDD, 1.19% VSS at 119.9 mW (S36, `ir`) | 1.10%, 1.38% (R2) |
 | Throughput, tiles in step | at least 990 flits per 1,000 cycles | 990 (CI, block bench `virus`) | 990 (R2) |
 | Throughput from a common start, reset route tables | at least 2,968 flits in every window of 3,000 cycles from 4,000 cycles after the start, from every start | 2,968 from 12 of 24 starts with senders that finish a packet and from 4 of 24 with senders that alternate flit by flit; 2,920 to 2,944 from the others, **missed**, listed (K8) | 206 per mille from start 1 (K1) |
 | Throughput, tile 7 a cycle late | at least 900 | 981 (`offsets`); 974 on VCs 3 and 0 (`lockstep_late`, K8) | 532; 866 (K1) |
 | Throughput, random start offsets | at least 900, rare starts aside | 958, mean 964 (`offsets`, seed 12); 955 or more in 16 draws (K8); 2 of 24 sweep runs have a draw at 821 or 418, **missed**, listed (W4) | 377 to 475; one of 16 draws at 193 (K1) |
 | Each other VC beside a starved VC | 95% of its rate alone | 97.9% (`starved`); 99.8% for every tile (`vc_withheld`, K8); 51.2% at depth 5 beside a VC held after its first grants or never granted, **missed**, listed (K8) | 87.6%; 47.0% (K1) |
-| Longest wait from the head with credit and room | 200 cycles | 185 at the sign-off seeds (S35, `goals`); up to 276 over seeds 1 to 24, **missed**, listed (W4) | 263 |
+| Longest wait from the head with credit and room | 200 cycles | 185 at the sign-off seeds (S36, `goals`); up to 276 over seeds 1 to 24, **missed**, listed (W4) | 263 |
 | Every packet with credit and room granted in the end | no tile stopped for good | 12 of 12 hot-spot draws and 9 of 9 stopped-column runs deliver every packet (K8); so did hot-spot seeds 1 to 400 on the RTL of K6 (H1) | not run |
 | Long packets under trickled credit or a slow column | tile 2 at least 40 and 20 packets in 20,000 cycles | 80 and 63 (K8) | 1 and 1 (K1) |
 | First branch latency | at most 12 cycles | 12 (`start_state`) | 12 (R2) |
 | Instances, tile | 24,000 (estimate) | 18,792 synthesized, 22,276 placed (S34) | 18,535 synthesized, 23,735 placed (T5) |
-| Instances, top | 16,000 (estimate), at most 48,000 by sign-off | 47,747 with buffers and ties aside, 49,994 in all (S35, `size`) | 36,511 synthesized (R2) |
+| Instances, top | 16,000 (estimate), at most 48,000 by sign-off | 47,747 with buffers and ties aside, 49,970 in all (S36, `size`) | 36,511 synthesized (R2) |
 | Coverage, tile | 90% of lines and branches | 98.4% and 97.8% (S34) | 98.3% and 97.7% (R2) |
 | Mutants, tile | all | 30 of 30, control 19 of 20 (S34) | 30 of 30 (R2) |
 | Four-state reset, tile | no control output unknown after reset | XCHECK PASS (CI, `tile-xcheck`) | both levels (R2) |
-| Coverage, block | 90% of lines and branches | 99.6% and 98.4% (S35, CI) | 99.5% and 98.0% (R2) |
-| Mutants, block | 85% of 30, control 70% of 20 | 29 of 30, control 20 of 20 (S35, CI); survivor 4, tile 5's branch queue reset held off for its send order, has no test | 28 of 30, control 20 of 20 (R2) |
+| Coverage, block | 90% of lines and branches | 99.6% and 98.4% (S36, CI) | 99.5% and 98.0% (R2) |
+| Mutants, block | 85% of 30, control 70% of 20 | 29 of 30, control 20 of 20 (S36, CI); survivor 4, tile 5's branch queue reset held off for its send order, has no test | 28 of 30, control 20 of 20 (R2) |
 | Four-state reset, block | no control output unknown after reset | XCHECK PASS (CI, `block-xcheck`) | XCHECK PASS (R2) |
-| CI time | about 20 minutes | about 31 minutes, 13 of 13 steps passed (commit b0f5b41) | about 26 minutes (commit f12c079) |
+| CI time | about 20 minutes | about 32 minutes, 13 of 13 steps passed (commit 85aad76) | about 26 minutes (commit f12c079) |
 
 Placed counts leave out fill, tap and decap cells. "CI" is `.ci/run` on a
-clean clone of commit b0f5b41 with an empty HOME.
+clean clone of commit 85aad76 with an empty HOME.
 
 ## Building and testing
 
