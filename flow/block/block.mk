@@ -9,9 +9,9 @@ BLOCK_ROOT    := $(abspath $(BLOCK_MK_DIR)/../..)
 include $(BLOCK_ROOT)/tools/tools.mk
 include $(BLOCK_ROOT)/tools/block_repair.mk
 
-# The layout repeats exactly only at a fixed thread count; the recorded
-# block runs used 10.
-BLOCK_THREADS   ?= 10
+# The layout repeats exactly only at a fixed thread count. The layout of
+# record, runs P60 and P61, used 6; the earlier block runs used 6 to 10.
+BLOCK_THREADS   ?= 6
 BLOCK_BUILD     ?= $(BLOCK_ROOT)/build/brezice_mcr
 BLOCK_FILE_LIST ?= $(BLOCK_ROOT)/design/brezice_mcr.f
 BLOCK_SDC       ?= $(BLOCK_ROOT)/constraints/brezice_mcr_func.sdc
@@ -240,8 +240,22 @@ BLOCK_ECO_SETTINGS = ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=10 ECO_NEAR_MARGIN=8 \
 $(BLOCK_STAMPS)/eco.sha: block-stamps-force
 	$(call block_stamp,$(BLOCK_MK_DIR)/config.mk $(BLOCK_MK_DIR)/eco.tcl $(BLOCK_MK_DIR)/extract.tcl $(BLOCK_SDC) $(TOOLS_DIR)/block_repair.mk,$(LAYOUT_EXE) $(BLOCK_ECO_SETTINGS))
 
-$(BLOCK_RESULTS)/6_1_fill.odb: $(BLOCK_RESULTS)/5_route.odb $(BLOCK_STAMPS)/eco.sha
+$(BLOCK_RESULTS)/6_1_eco.odb: $(BLOCK_RESULTS)/5_route.odb $(BLOCK_STAMPS)/eco.sha
 	$(BLOCK_FLOW) $(BLOCK_ECO_SETTINGS) run RUN_SCRIPT=$(BLOCK_MK_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_1_eco
+
+# The routed repair then takes the ECO's result through rounds of repair,
+# routing and extraction, gives late loads at the end of long detours chains
+# of their own, and repairs again (routed_repair.tcl), with the commands of
+# tools/eco.mk.
+BLOCK_ROUTED_REPAIR_SETTINGS = BLOCK_ROUTED_REPAIR='$(BLOCK_ROUTED_REPAIR)' \
+    BLOCK_ROUTED_REPAIR_MORE='$(BLOCK_ROUTED_REPAIR_MORE)'
+
+$(BLOCK_STAMPS)/routed_repair.sha: block-stamps-force
+	$(call block_stamp,$(BLOCK_MK_DIR)/config.mk $(BLOCK_MK_DIR)/routed_repair.tcl $(BLOCK_MK_DIR)/extract.tcl $(BLOCK_SDC),$(LAYOUT_EXE) $(BLOCK_ROUTED_REPAIR) $(BLOCK_ROUTED_REPAIR_MORE))
+
+$(BLOCK_RESULTS)/6_1_fill.odb: $(BLOCK_RESULTS)/6_1_eco.odb $(BLOCK_STAMPS)/routed_repair.sha
+	$(BLOCK_FLOW) $(BLOCK_ROUTED_REPAIR_SETTINGS) run \
+	    RUN_SCRIPT=$(BLOCK_MK_DIR)/routed_repair.tcl RUN_LOG_NAME_STEM=6_1_repair
 
 .PHONY: block-eco
 block-eco: $(BLOCK_RESULTS)/6_1_fill.odb

@@ -274,5 +274,6 @@ if {[eco_misses $setup_margin $hold_margin]} {
 # ---------------------------------------------------------------------------
 
 puts "eco: [expr {$repaired ? {repaired and routed again} : {nothing to repair}}]"
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# The routed repair takes the result from here (routed_repair.tcl).
+orfs_write_db $::env(RESULTS_DIR)/6_1_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_eco.sdc
