@@ -435,7 +435,7 @@ S9    Open      Bench run ``offsets`` (seed 12) on commit 2e1083b: the
                 more in sixteen draws of start offsets. Over run seeds 1 to
                 24 (``make bench-sweep``, run W4), 22 of 24 ``offsets`` runs
                 pass, and two draws give 821 and 418. The block with this
-                arbitration routes clean and misses setup (P60c, S36).
+                arbitration signs off (layout P65, run S40).
 S10   Open      Bench run ``starved`` on commit 2e1083b: each other VC at
                 979 per mille of its rate alone at the worst, with VC 0 and
                 with escape VC 2 starved, the starved VC granted 13 cycles
@@ -522,9 +522,11 @@ S22   Fixed     Block sign-off ``ir`` of R1 and the drop at each placement,
 24    Fixed     Replaced by row 25. The slice placed 484.7 um2 and the
                 overflow at placement fell to 82,212 tracks (run P35), but
                 detailed route left 5,128 violations (run P37).
-25    Open      The tile with the register and tags signs off (run S34).
+25    Fixed     The tile with the register and tags signs off (run S34).
                 With less M6 capacity at the feet of the channels between
-                the lower tiles the top routes clean (run P59). On layout
-                P60c its sign-off passes every check but setup, which
-                misses by 36.6 ps at 199 endpoints (run S36)
+                the lower tiles the top routes clean (run P59). Layout P65,
+                the routed repair of commit 9072f23 after P60c's ECO, gives
+                SIGNOFF PASS with 29 checks (run S40); the project's flat
+                timing of it misses setup by 7.8 ps, which
+                ``signoff/pending`` lists
 ====  ========  ===============================================================

@@ -31,9 +31,14 @@ Since release 1.0 each column's output register and place tags have moved
 from the top into the tile that holds the column's slots. The tile has four
 more ports and a thirteenth scan chain, 21 more pins in all, and the block's
 scan bits are numbered again (section 8). The block's pins and their
-functions are otherwise unchanged. No layout of this RTL has been signed
-off, so the views described below are those of R1, and each section names
-what the change alters.
+functions are otherwise unchanged. The layouts of this RTL give SIGNOFF
+PASS, without the release bars: the tile's layout T6 in run S34 and the
+block's layout P65 in run S40 (setup +1.0 ps, hold +5.0 ps, virus power
+121.3 mW, top's drop 1.27% on VDD and 1.21% on VSS). ``make handoff`` now
+collects the views of these two runs, and passed its check on them. The
+figures in the sections below are still those of R1, B6 and S10; they were
+not measured again on S34 and S40, and each section names what the change
+alters.
 
 1 Hand-off
 ==========
@@ -97,7 +102,8 @@ Column      Content
 ==========  ===================================================================
 ``file``    Path in the hand-off folder
 ``level``   ``mcr_tile`` or ``brezice_mcr``
-``run``     S10 or B6, and B6+S10 for the drop maps, which rest on both runs
+``run``     S34 or S40, and S40+S34 for the drop maps, which rest on both runs
+            (release 1.0: S10, B6 and B6+S10)
 ``commit``  Commit of the repository at collection
 ``tree``    ``clean``, or the number of paths with uncommitted changes
 ``sha256``  Hash of the file

@@ -108,6 +108,13 @@ block_arbitration.rst (P60)       brezice_mcr  detail route  -95.3    -         
 block_arbitration.rst (P60b)      brezice_mcr  ECO           -111.5   -          +3.5        -         7,079   -
 block_arbitration.rst (P60c)      brezice_mcr  final report  -37.0    -          +3.7        59,925    0       -
 block_arbitration.rst (S36)       brezice_mcr  sign-off      -36.6    -2.8 ns    +3.7        -         0       10,232
+block_arbitration.rst (P61)       brezice_mcr  ECO           -30.0    -0.4 ns    +6.4        -         -       -
+block_arbitration.rst (P62)       brezice_mcr  ECO           -11.1    -0.02 ns   +6.4        -         -       -
+block_arbitration.rst (P63)       brezice_mcr  ECO           -21.8    -0.1 ns    +6.2        -         -       -
+block_arbitration.rst (P64)       brezice_mcr  ECO           -11.5    -0.1 ns    +5.6        -         -       -
+block_arbitration.rst (P65)       brezice_mcr  ECO           +0.4     0          +5.0        -         -       -
+block_arbitration.rst (S39)       brezice_mcr  sign-off      +1.0     0          +5.0        -         -       -
+block_arbitration.rst (S40)       brezice_mcr  signed off    +1.0     0          +5.0        -         0       10,393
 ================================  ===========  ============  =======  =========  ==========  ========  ======  =========
 
 The sign-off tool keeps its own record of figures in ``signoff.csv`` here,

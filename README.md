@@ -25,19 +25,26 @@ is drawn in `doc/images/brezice_mcr.png` (specification, section 7.3).
 
 ## Status
 
-The RTL on `main` is not signed off. Its tile `mcr_tile` gives SIGNOFF
-PASS (run S34 on layout T6). Its top `brezice_mcr` now routes clean, and
-misses only setup: layout P60c (commit 25b57d9's ECO on the routed layout
-of P60) ended detailed routing and its ECO with no violation, and its
-sign-off run S36 passes DRC, LVS, the grid and drop, hold, equivalence,
-crossings, the bench runs, coverage and mutants, but misses setup by 36.6
-ps at 199 of 17,559 endpoints. The worst paths are the offers from the
-grant stages across the die into the column slices and the route queues
-into the tiles' column stores (`runs/block_arbitration.rst`, section 13).
-From some common starts the tiles in step send fewer than 2,968 flits in a
-window of 3,000 cycles (run K8). The block's signed-off figures, views and
-hand-off belong to release 1.0 (commit a5086aa, run R1, and runs R2 and R3
-of the same RTL). Every miss of the RTL on `main` has a row in
+Both levels of the RTL on `main` give SIGNOFF PASS: the tile `mcr_tile`
+on layout T6 (run S34, 27 checks) and the top `brezice_mcr` on layout P65
+(run S40, 29 checks, setup +1.0 ps, hold +5.0 ps). P65 is the routed
+layout of P60 with the ECO of record (P60c) and the routed repair stage of
+commit 9072f23, which gives late loads at the end of long detours repeater
+chains of their own, sizes late repeaters and the clock drivers of a tile
+and of a few leaves, and repairs on the extracted wires round by round
+(`runs/block_arbitration.rst`, section 14). Its views and the hand-off of
+both levels were made (`make block-views`, `make handoff`, HANDOFF PASS).
+The project's flat timing of P65 misses functional setup by 7.8 ps on the
+route queues' writes into the stores of tiles 3 and 7, where sign-off,
+which times the tiles by their Liberty views, passes. `make signoff` was
+not run from a clean checkout on this RTL: S40 and the project's checks ran
+in a worktree of commit c13da66 that reused the stages of P60 and T6. The
+RTL still misses figures of the specification: from some common starts the
+tiles in step send fewer than 2,968 flits in a window of 3,000 cycles (run
+K8), the wait limit and the random-offsets figure miss in some sweep runs
+(W4), and at `BRANCH_DEPTH` 5 a starved VC slows the VC beside it (K8).
+Release 1.0 (commit a5086aa, run R1, and runs R2 and R3 of the same RTL)
+remains the release. Every miss of the RTL on `main` has a row in
 `signoff/pending`, with its figure and cause.
 
 ## Release 1.0
@@ -56,7 +63,8 @@ to P25). Its arbitration is a plain round robin, which gives 377 to 475
 flits per 1,000 cycles at the slowest tile from random start offsets and
 749 per mille to a VC beside a starved one (review rows S9 and S10).
 
-`make handoff` collects its views into `build/handoff` with a manifest.
+`make handoff` collects the views of both levels into `build/handoff` with
+a manifest; for the RTL on `main` it takes runs S34 and S40.
 
 ## The RTL after release 1.0
 
@@ -96,15 +104,16 @@ equal to the old form. With less M6 capacity at the feet of the channels
 between the lower tiles the top routes clean (run P59). With the repair
 after the tree weighed by the functional paths alone and allowed to move
 the clock tree, and an ECO that sizes rather than buffers, layout P60c
-misses only setup, by 36.6 ps in sign-off (run S36;
-`runs/block_arbitration.rst`, section 13).
+missed only setup, by 36.6 ps in sign-off (run S36;
+`runs/block_arbitration.rst`, section 13). The routed repair stage after
+the ECO closed it: layout P65 signs off (run S40, section 14).
 
 ## Targets and results
 
 Each figure names the run that gave it. The column "RTL on `main`" gives
 the figures of the committed RTL: the tile layout T6 and its sign-off runs
-S33 and S34, the top's layout P60c and its sign-off run S36 with the
-project's checks on both (`runs/block_arbitration.rst`, section 13), the
+S33 and S34, the top's layout P65 and its sign-off run S40 with the
+project's checks on both (`runs/block_arbitration.rst`, section 14), the
 fault cases of `make bench-faults` (run K8) and the sweep of `make
 bench-sweep` (run W4), all in `runs/block_arbitration.rst`, and CI. The column "Release 1.0 RTL" gives
 the figures of runs R2 and R3 (`runs/signoff_r2.rst`), which rebuilt the
@@ -113,38 +122,38 @@ RTL of release 1.0, and of run K1 for the fault cases.
 | Target | Limit | RTL on `main` | Release 1.0 RTL |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks, with `--record` (S34) after a run whose only miss was the record of the RTL before the output register moved in (S33) | SIGNOFF PASS, 28 checks with the release bars (R3) |
-| Sign-off, block | SIGNOFF PASS | **missed**: 28 checks pass on layout P60c; setup is open, listed, and the record fails because its figures are those of release 1.0 (S36) | SIGNOFF PASS, 30 checks with the release bars (R3) |
-| Core clock, uncertainty | 1.0 GHz, 30 ps setup, 10 ps hold | tile setup +22.4 ps, hold +8.7 ps (S34); block setup -36.6 ps at 199 endpoints, **missed**, listed, hold +3.7 ps (S36) | tile +37.7 / +10.0 ps; block +8.6 / +8.8 ps (R2) |
-| Ring clock | 100 MHz, asynchronous | crossings check passes at both levels (S34, S36) | passes at both levels (R2) |
-| Modes | functional and 100 MHz scan shift | timed at SS, TT and FF in both at both levels (S34, S36) | both levels (R2) |
-| Full scan | every flop a scan flop | tile 100%, 13 chains and 6,815 flops shifted (T6, `tile-scan-shift`); block 128 chains and 62,024 flops shifted (P60c, `block-scan-shift`) | both levels, 60,032 block flops (R2) |
-| Clock gating | the gated groups of the microarchitecture documents | tile 89.6% of 6,815 flops gated (T6, `tile-clock-gating`); top 43.0%, block 84.0% of 62,024 (P60c, `block-clock-gating`) | tile 89.4%, top 66.7%, block 86.8% (R2) |
-| Block port budgets | links 500 ps in, credits 400 ps in, columns 550 ps out, ring 4 ns | met but for the setup miss inside the top; port register skew 10.3 ps (S36, `clocks`) | met (R2) |
-| Skew within a tile, across the block | 80 ps, 100 ps | 27.5 and 68.1 ps (S36 with S34, `block-flat-timing`) | 27.9 and 53.1 ps (R2) |
-| Flat timing | slack >= 0 | setup -44.8 ps in the functional mode at the slow corner, **missed**, listed; hold and the shift mode pass (S36 with S34, `block-flat-timing`) | setup +3.1 ps, hold +6.6 ps (R2) |
-| SLVT share | at most 35% | tile 16.9% (T6, `tile-vt-mix`); block 21.3% (P60c, `block-vt-mix`) | tile 23.6%, top 22.6% (R2) |
+| Sign-off, block | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with `--record` (S40 on layout P65) | SIGNOFF PASS, 30 checks with the release bars (R3) |
+| Core clock, uncertainty | 1.0 GHz, 30 ps setup, 10 ps hold | tile setup +22.4 ps, hold +8.7 ps (S34); block setup +1.0 ps, hold +5.0 ps (S40) | tile +37.7 / +10.0 ps; block +8.6 / +8.8 ps (R2) |
+| Ring clock | 100 MHz, asynchronous | crossings check passes at both levels (S34, S40) | passes at both levels (R2) |
+| Modes | functional and 100 MHz scan shift | timed at SS, TT and FF in both at both levels (S34, S40) | both levels (R2) |
+| Full scan | every flop a scan flop | tile 100%, 13 chains and 6,815 flops shifted (T6, `tile-scan-shift`); block 128 chains and 62,024 flops shifted (P65, `block-scan-shift`) | both levels, 60,032 block flops (R2) |
+| Clock gating | the gated groups of the microarchitecture documents | tile 89.6% of 6,815 flops gated (T6, `tile-clock-gating`); top 43.0%, block 84.0% of 62,024 (P65, `block-clock-gating`) | tile 89.4%, top 66.7%, block 86.8% (R2) |
+| Block port budgets | links 500 ps in, credits 400 ps in, columns 550 ps out, ring 4 ns | met; port register skew 12.3 ps at the slow corner (S40, `slack` and `clocks`) | met (R2) |
+| Skew within a tile, across the block | 80 ps, 100 ps | 20.8 and 65.6 ps (S40 with S34, `block-flat-timing`) | 27.9 and 53.1 ps (R2) |
+| Flat timing | slack >= 0 | setup -7.8 ps in the functional mode at the slow corner, **missed**, listed; hold and the shift mode pass (S40 with S34, `block-flat-timing`) | setup +3.1 ps, hold +6.6 ps (R2) |
+| SLVT share | at most 35% | tile 16.9% (T6, `tile-vt-mix`); top 32.0%, block 21.4% (P65, `block-vt-mix`) | tile 23.6%, top 22.6% (R2) |
 | Tile outline | near-square, at most 7,100 um² | 84.24 um square, 7,096 um² (S34, tile `goals`) | the same (R2) |
 | Top's share of M6 over the tiles | a third (30% to 34% of the tracks) | 82.1%, **missed**, listed (T6, `tile-m6-share`) | 82.1% (R2) |
-| Block outline | two rows of four tiles, at most 76,410 um² | 395.6 by 192.2 um, 76,051 um², the floorplan of release 1.0; routed clean (P60c, S36) | 76,051 um² (R2) |
-| Drop at each placement and at the top, at 1.25 times the virus power | 3% per rail | 1.44% to 1.72% at the placements, 1.57% and 1.49% at the top (S36 with S34, `block-ir-placements`) | 1.30% to 1.58%; 1.37% and 1.72% (R2) |
+| Block outline | two rows of four tiles, at most 76,410 um² | 395.6 by 192.2 um, 76,051 um², the floorplan of release 1.0; routed clean (P65, S40) | 76,051 um² (R2) |
+| Drop at each placement and at the top, at 1.25 times the virus power | 3% per rail | 1.44% to 1.73% at the placements, 1.59% and 1.51% at the top (S40 with S34, `block-ir-placements`) | 1.30% to 1.58%; 1.37% and 1.72% (R2) |
 | Tile's own drop, at the virus power | 0.8% | 0.68% VDD, 0.74% VSS at 7.95 mW (S34, tile `ir`) | 0.64%, 0.62% (R2) |
-| Top's own drop, at the virus power | 1.6% | 1.25% VDD, 1.19% VSS at 119.9 mW (S36, `ir`) | 1.10%, 1.38% (R2) |
+| Top's own drop, at the virus power | 1.6% | 1.27% VDD, 1.21% VSS at 121.3 mW (S40, `ir`) | 1.10%, 1.38% (R2) |
 | Throughput, tiles in step | at least 990 flits per 1,000 cycles | 990 (CI, block bench `virus`) | 990 (R2) |
 | Throughput from a common start, reset route tables | at least 2,968 flits in every window of 3,000 cycles from 4,000 cycles after the start, from every start | 2,968 from 12 of 24 starts with senders that finish a packet and from 4 of 24 with senders that alternate flit by flit; 2,920 to 2,944 from the others, **missed**, listed (K8) | 206 per mille from start 1 (K1) |
 | Throughput, tile 7 a cycle late | at least 900 | 981 (`offsets`); 974 on VCs 3 and 0 (`lockstep_late`, K8) | 532; 866 (K1) |
 | Throughput, random start offsets | at least 900, rare starts aside | 958, mean 964 (`offsets`, seed 12); 955 or more in 16 draws (K8); 2 of 24 sweep runs have a draw at 821 or 418, **missed**, listed (W4) | 377 to 475; one of 16 draws at 193 (K1) |
 | Each other VC beside a starved VC | 95% of its rate alone | 97.9% (`starved`); 99.8% for every tile (`vc_withheld`, K8); 51.2% at depth 5 beside a VC held after its first grants or never granted, **missed**, listed (K8) | 87.6%; 47.0% (K1) |
-| Longest wait from the head with credit and room | 200 cycles | 185 at the sign-off seeds (S36, `goals`); up to 276 over seeds 1 to 24, **missed**, listed (W4) | 263 |
+| Longest wait from the head with credit and room | 200 cycles | 185 at the sign-off seeds (S40, `goals`); up to 276 over seeds 1 to 24, **missed**, listed (W4) | 263 |
 | Every packet with credit and room granted in the end | no tile stopped for good | 12 of 12 hot-spot draws and 9 of 9 stopped-column runs deliver every packet (K8); so did hot-spot seeds 1 to 400 on the RTL of K6 (H1) | not run |
 | Long packets under trickled credit or a slow column | tile 2 at least 40 and 20 packets in 20,000 cycles | 80 and 63 (K8) | 1 and 1 (K1) |
 | First branch latency | at most 12 cycles | 12 (`start_state`) | 12 (R2) |
 | Instances, tile | 24,000 (estimate) | 18,792 synthesized, 22,276 placed (S34) | 18,535 synthesized, 23,735 placed (T5) |
-| Instances, top | 16,000 (estimate), at most 48,000 by sign-off | 47,747 with buffers and ties aside, 49,970 in all (S36, `size`) | 36,511 synthesized (R2) |
+| Instances, top | 16,000 (estimate), at most 48,000 by sign-off | 47,747 with buffers and ties aside, 49,970 in all (S40, `size`) | 36,511 synthesized (R2) |
 | Coverage, tile | 90% of lines and branches | 98.4% and 97.8% (S34) | 98.3% and 97.7% (R2) |
 | Mutants, tile | all | 30 of 30, control 19 of 20 (S34) | 30 of 30 (R2) |
 | Four-state reset, tile | no control output unknown after reset | XCHECK PASS (CI, `tile-xcheck`) | both levels (R2) |
-| Coverage, block | 90% of lines and branches | 99.6% and 98.4% (S36, CI) | 99.5% and 98.0% (R2) |
-| Mutants, block | 85% of 30, control 70% of 20 | 29 of 30, control 20 of 20 (S36, CI); survivor 4, tile 5's branch queue reset held off for its send order, has no test | 28 of 30, control 20 of 20 (R2) |
+| Coverage, block | 90% of lines and branches | 99.6% and 98.4% (S40, CI) | 99.5% and 98.0% (R2) |
+| Mutants, block | 85% of 30, control 70% of 20 | 29 of 30, control 20 of 20 (S40, CI); survivor 4, tile 5's branch queue reset held off for its send order, has no test | 28 of 30, control 20 of 20 (R2) |
 | Four-state reset, block | no control output unknown after reset | XCHECK PASS (CI, `block-xcheck`) | XCHECK PASS (R2) |
 | CI time | about 20 minutes | about 32 minutes, 13 of 13 steps passed (commit 85aad76) | about 26 minutes (commit f12c079) |
 
