@@ -155,10 +155,10 @@ RTL of release 1.0, and of run K1 for the fault cases.
 | Coverage, block | 90% of lines and branches | 99.6% and 98.4% (S40, CI) | 99.5% and 98.0% (R2) |
 | Mutants, block | 85% of 30, control 70% of 20 | 29 of 30, control 20 of 20 (S40, CI); survivor 4, tile 5's branch queue reset held off for its send order, has no test | 28 of 30, control 20 of 20 (R2) |
 | Four-state reset, block | no control output unknown after reset | XCHECK PASS (CI, `block-xcheck`) | XCHECK PASS (R2) |
-| CI time | about 20 minutes | about 32 minutes, 13 of 13 steps passed (commit 85aad76) | about 26 minutes (commit f12c079) |
+| CI time | about 20 minutes | about 31 minutes, 13 of 13 steps passed (commit ea97aa3) | about 26 minutes (commit f12c079) |
 
 Placed counts leave out fill, tap and decap cells. "CI" is `.ci/run` on a
-clean clone of commit 85aad76 with an empty HOME.
+clean clone of commit ea97aa3 with an empty HOME.
 
 ## Building and testing
 
