@@ -43,13 +43,15 @@ module mcr_tile_tb;
   localparam int  WITHHELD_RATIO       = 950;
 
   // Whole-packet sender beside a held VC 0: cycles before and of the
-  // window, packets per VC, which outlast it, and the range of the cycle
-  // after which VC 0 is no longer granted
+  // window, packets per VC, which outlast it, the range of the cycle after
+  // which VC 0 is no longer granted, and the cycles from VC 0's last grant
+  // to the window
   localparam int  WHOLE_SETTLE         = 1500;
   localparam int  WHOLE_WINDOW         = 3000;
   localparam int  WHOLE_PACKETS        = 28;
   localparam int  GRANT_STOP_FIRST     = 1000;
   localparam int  GRANT_STOP_LAST      = 1400;
+  localparam int  WHOLE_AFTER_GRANT    = 500;
 
   string  test_name;
   int     seed;
@@ -254,6 +256,9 @@ module mcr_tile_tb;
 
   // Cycle from which a VC is no longer granted, -1 for never
   int          grant_stop [VCS] = '{default: -1};
+
+  // Cycle of each VC's latest grant, -1 for none
+  int          last_grant [VCS] = '{default: -1};
 
   // Sender
   bench_packet send_queue [VCS][$];
@@ -637,6 +642,7 @@ module mcr_tile_tb;
     credit_grant_valid <= 1'b1;
     credit_grant_vc <= choice[1:0];
     ungranted[choice][0].grant_cycle = cycle;
+    last_grant[choice] = cycle;
     granted.push_back(ungranted[choice].pop_front());
     if (grants_left[choice] > 0)
       grants_left[choice]--;
@@ -2225,10 +2231,13 @@ module mcr_tile_tb;
   // VC 1's flits over the window with three-flit broadcasts back to back
   // on VC 1 and, unless stop is negative, on VC 0, from a sender that
   // finishes each packet. VC 0 is granted until stop cycles after the
-  // packets are queued, never for a stop of 0. Block timing otherwise.
+  // packets are queued, never for a stop of 0. Block timing otherwise. The
+  // window opens WHOLE_SETTLE cycles after the packets are queued, or
+  // WHOLE_AFTER_GRANT cycles after VC 0's last grant where its grants stop.
   task automatic whole_packet_window(input int stop, output int flits);
     bench_packet packet;
     flit_t       header;
+    int          queued;
     grant_mode = GRANT_BLOCK;
     send_interleave = 0;
     send_whole = 1;
@@ -2248,9 +2257,24 @@ module mcr_tile_tb;
     foreach (vc_flits[v])
       vc_flits[v] = 0;
     vc_counting = 1;
-    cycles(WHOLE_SETTLE);
+    queued = cycle;
+    if (stop > 0) begin
+      last_grant[0] = -1;
+      while (cycle < grant_stop[0])
+        cycles(1);
+      if (last_grant[0] < 0)
+        fail("VC 0 was never granted before its grants stopped");
+      if (cycle > last_grant[0] + WHOLE_AFTER_GRANT)
+        fail($sformatf("VC 0's last grant in cycle %0d came more than %0d cycles before its grants stopped",
+                       last_grant[0], WHOLE_AFTER_GRANT));
+      cycles(last_grant[0] + WHOLE_AFTER_GRANT - cycle);
+      $display("VC 0 last granted %0d cycles after the packets were queued, the window opens %0d cycles later",
+               last_grant[0] - queued, cycle - last_grant[0]);
+      $display("FIGURE vc0_last_grant_cycles %0d", last_grant[0] - queued);
+    end else
+      cycles(WHOLE_SETTLE);
     if (stop >= 0)
-      $display("VC 0 sent %0d flits in the %0d cycles before the window", vc_flits[0], WHOLE_SETTLE);
+      $display("VC 0 sent %0d flits in the %0d cycles before the window", vc_flits[0], cycle - queued);
     foreach (vc_flits[v])
       vc_flits[v] = 0;
     cycles(WHOLE_WINDOW);
