@@ -60,30 +60,34 @@ bench-sweep:
 	    --jobs $(SIGNOFF_JOBS) --out build/bench_sweep
 
 # Directed cases of the arbitration and branch queue faults
-# (scripts/bench_faults.py): the lock-out under the virus traffic with the
-# reset route tables, from every common start up to 23 cycles after the
-# senders hold their credits with both kinds of sender and from starts 8 and
-# 9 on VCs 3 and 0, a three-flit packet under trickled credit and under a
-# slow column, a hot spot whose credit returns slow down,
-# a column stopped while a deferred port's credit comes back, and a VC beside
-# one whose credit or grants are withheld. They run on the benches that
-# bench-block and bench-tile build, which are rebuilt when a source is newer,
-# and on a tile bench of its own at BRANCH_DEPTH $(FAULT_DEPTH), built from a
-# copy of the tile's top with that default because the sign-off bench may not
-# override the parameter. Not part of CI.
-FAULT_DEPTH         ?= 5
-FAULT_BUILD          = build/bench_depth$(FAULT_DEPTH)
+# (scripts/bench_faults.py): the virus traffic with the reset route tables
+# from every common start up to 23 cycles after the senders hold their
+# credits, with both kinds of sender, on VCs 2 and 3, 3 and 0, and 0 and 1,
+# a three-flit packet under trickled credit and under a slow column, a hot
+# spot whose credit returns slow down, a column stopped while a deferred
+# port's credit comes back, and a VC beside one whose credit or grants are
+# withheld. They run on the benches that bench-block and bench-tile build,
+# which are rebuilt when a source is newer, on a tile bench at each
+# BRANCH_DEPTH of $(FAULT_DEPTHS), and on a block bench whose tiles are at
+# BRANCH_DEPTH $(FAULT_BLOCK_DEPTH). The sign-off bench may not override the
+# parameter, so each depth bench is built from a copy of the tile's top with
+# that default. Not part of CI.
+FAULT_DEPTHS        ?= 5 6 7
+FAULT_BLOCK_DEPTH   ?= 5
 FAULT_JOBS          ?= 4
 BLOCK_BENCH_EXE     := build/signoff/brezice_mcr.bench/bench/obj/bench
 TILE_BENCH_EXE      := build/signoff/mcr_tile.bench/bench/obj/bench
+DEPTH_BENCH_EXES    := $(foreach depth,$(FAULT_DEPTHS),build/bench_depth$(depth)/obj/bench)
+BLOCK_DEPTH_EXE     := build/bench_block_depth$(FAULT_BLOCK_DEPTH)/obj/bench
 BLOCK_BENCH_SOURCES := design.json $(wildcard rtl/*/*.v) model/mcr_model_pkg.sv tb/block/brezice_mcr_tb.sv
 TILE_BENCH_SOURCES  := designs/mcr_tile.json $(wildcard rtl/common/*.v rtl/tile/*.v) model/mcr_model_pkg.sv \
                        $(wildcard tb/tile/*.sv) tb/common/icg_cell_model.v
 
 .PHONY: bench-faults
-bench-faults: $(BLOCK_BENCH_EXE) $(TILE_BENCH_EXE) $(FAULT_BUILD)/obj/bench
+bench-faults: $(BLOCK_BENCH_EXE) $(TILE_BENCH_EXE) $(DEPTH_BENCH_EXES) $(BLOCK_DEPTH_EXE)
 	python3 scripts/bench_faults.py --block-bench $(BLOCK_BENCH_EXE) --tile-bench $(TILE_BENCH_EXE) \
-	    --depth-bench $(FAULT_BUILD)/obj/bench --depth $(FAULT_DEPTH) --jobs $(FAULT_JOBS) --out build/bench_faults
+	    $(foreach depth,$(FAULT_DEPTHS),--depth-bench $(depth)=build/bench_depth$(depth)/obj/bench) \
+	    --block-depth-bench $(FAULT_BLOCK_DEPTH)=$(BLOCK_DEPTH_EXE) --jobs $(FAULT_JOBS) --out build/bench_faults
 
 # A sign-off run that fails, at the lock or in one of its twelve runs, still
 # leaves the bench, which is all that is used here
@@ -95,20 +99,34 @@ $(TILE_BENCH_EXE): $(TILE_BENCH_SOURCES)
 	rm -f $@
 	$(MAKE) --no-print-directory bench-tile SIGNOFF_JOBS=$(FAULT_JOBS) || test -x $@
 
-$(FAULT_BUILD)/obj/bench: $(TILE_BENCH_SOURCES)
-	mkdir -p $(FAULT_BUILD)
-	sed -E 's/(parameter BRANCH_DEPTH *= *)[0-9]+/\1$(FAULT_DEPTH)/' rtl/tile/mcr_tile.v > $(FAULT_BUILD)/mcr_tile.v
-	grep -q -E 'parameter BRANCH_DEPTH = $(FAULT_DEPTH)\b' $(FAULT_BUILD)/mcr_tile.v
-	files=$$(python3 -c "import json; d = json.load(open('designs/mcr_tile.json')); \
-	    print(' '.join(d['files'] + d['bench']['files']).replace('rtl/tile/mcr_tile.v', '$(FAULT_BUILD)/mcr_tile.v'))"); \
+# Depth bench: folder, design file, bench top, include folders, depth and
+# optimization. The copy of the tile's top takes the place of the original
+# in the file list, and the grep stops a build whose sed matched nothing.
+define depth_bench
+	mkdir -p $(1)
+	sed -E 's/(parameter BRANCH_DEPTH *= *)[0-9]+/\1$(5)/' rtl/tile/mcr_tile.v > $(1)/mcr_tile.v
+	grep -q -E 'parameter BRANCH_DEPTH = $(5)\b' $(1)/mcr_tile.v
+	files=$$(python3 -c "import json; d = json.load(open('$(2)')); \
+	    print(' '.join(d['files'] + d['bench']['files']).replace('rtl/tile/mcr_tile.v', '$(1)/mcr_tile.v'))"); \
 	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-	    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(FAULT_BUILD)/obj --cc --main --exe \
-	    --prefix Vbench --top-module mcr_tile_tb -o bench --x-initial unique --x-assign unique \
-	    --output-groups 4 --output-split-cfuncs 1000 -Imodel -Itb/tile -Irtl/common -Irtl/tile \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(1)/obj --cc --main --exe \
+	    --prefix Vbench --top-module $(3) -o bench --x-initial unique --x-assign unique \
+	    --output-groups 4 --output-split-cfuncs 1000 -Imodel $(4) \
 	    tb/common/icg_cell_model.v $$files \
-	    > $(FAULT_BUILD)/verilate.log 2>&1 || { tail -20 $(FAULT_BUILD)/verilate.log; exit 1; }
-	$(MAKE) -s -C $(FAULT_BUILD)/obj -f Vbench.mk -j $(FAULT_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
-	    > $(FAULT_BUILD)/compile.log 2>&1 || { tail -20 $(FAULT_BUILD)/compile.log; exit 1; }
+	    > $(1)/verilate.log 2>&1 || { tail -20 $(1)/verilate.log; exit 1; }
+	$(MAKE) -s -C $(1)/obj -f Vbench.mk -j $(FAULT_JOBS) OPT_FAST=$(6) OPT_GLOBAL=$(6) OBJCACHE= \
+	    > $(1)/compile.log 2>&1 || { tail -20 $(1)/compile.log; exit 1; }
+endef
+
+build/bench_depth%/obj/bench: $(TILE_BENCH_SOURCES)
+	$(call depth_bench,build/bench_depth$*,designs/mcr_tile.json,mcr_tile_tb,-Itb/tile -Irtl/common -Irtl/tile,$*,-O1)
+
+# The block bench is compiled without optimization. Its largest file, the
+# bench's own coroutines, was still compiling after 16 minutes at -O1, and
+# the whole bench builds in about 4 at -O0, where its four runs take about
+# a minute.
+build/bench_block_depth%/obj/bench: $(BLOCK_BENCH_SOURCES)
+	$(call depth_bench,build/bench_block_depth$*,design.json,brezice_mcr_tb,-Itb/block -Irtl/common -Irtl/tile -Irtl/top,$*,-O0)
 
 # Line and branch coverage of each level's bench, run in CI from RTL freeze
 .PHONY: coverage-tile coverage-block

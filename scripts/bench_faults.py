@@ -47,7 +47,10 @@ STOPPED_COLUMN = {"stopped_column_long_fewest": ("min", 1), "stopped_column_left
 NEVER_GRANTED = {"vc1_beside_never_granted_permille": ("min", 950), "vc1_beside_never_granted_flits": None,
                  "vc1_alone_flits": None}
 GRANTS_STOP = {"vc1_beside_stopped_vc0_permille": ("min", 950), "vc1_beside_stopped_vc0_flits": None,
-               "vc1_alone_flits": None, "vc0_grant_stop_cycles": None}
+               "vc1_alone_flits": None, "vc0_grant_stop_cycles": None, "vc0_last_grant_cycles": None}
+VC_WITHHELD = {"vc_withheld_minimal_ratio_permille": ("min", 950), "vc_withheld_escape_ratio_permille": ("min", 950),
+               "vc_withheld_alone_permille": None}
+VIRUS = {"flit_permille": ("min", 990)}
 
 # Seeds of the hot spot draws and of the stopped column draws. Seeds 99,
 # 263 and 295 are the three of seeds 1 to 400 that stopped on the RTL of
@@ -57,12 +60,12 @@ STOPPED_DRAW_SEEDS = list(range(1, 9))
 
 # Common starts 0 to 23 cycles after each sender holds its credits, with
 # senders that finish a packet and with senders that alternate their VCs
-# flit by flit, the packet senders' starts that the report lists apart, and
-# the starts run again on VCs 3 and 0
+# flit by flit, on each pair of VCs, and the packet senders' starts on VCs 2
+# and 3 that the report lists apart
 COMMON_STARTS = 24
 SENDER_KINDS = [("packets", ""), ("flits", " +interleave")]
+VC_PAIRS = [("lockstep_common_", 2, 3), ("lockstep_vcs30_", 3, 0), ("lockstep_vcs01_", 0, 1)]
 NAMED_STARTS = [1, 8, 9, 10, 15]
-MINIMAL_ESCAPE_STARTS = [8, 9]
 
 LOCK_CASES = [
     ("lockstep_late", "block", "+test=lockstep_late +seed=1", LOCK_LATE),
@@ -76,19 +79,38 @@ CASES = [
       "slow_column_short_packets": None}),
     ("slow_column_sparse", "block", "+test=slow_column_sparse +seed=1",
      {"slow_column_long_packets": ("min", 8), "slow_column_short_packets": None}),
-    ("vc_withheld", "block", "+test=vc_withheld +seed=1",
-     {"vc_withheld_minimal_ratio_permille": ("min", 950), "vc_withheld_escape_ratio_permille": ("min", 950),
-      "vc_withheld_alone_permille": None}),
-    ("tile_vc_withheld", "tile", "+test=vc_withheld +seed=1", TILE_PAIRS),
-    ("tile_vc_withheld_depth", "depth", "+test=vc_withheld +seed=1", TILE_PAIRS),
-    ("tile_vc_withheld_after_grant", "tile", "+test=vc_withheld_after_grant +seed=1", TILE_AFTER_GRANT),
-    ("tile_vc_withheld_after_grant_depth", "depth", "+test=vc_withheld_after_grant +seed=1", TILE_AFTER_GRANT),
+    ("vc_withheld", "block", "+test=vc_withheld +seed=1", VC_WITHHELD),
     ("stopped_column", "block", "+test=stopped_column +seed=1", STOPPED_COLUMN),
-    ("tile_vc_never_granted", "tile", "+test=vc_never_granted +seed=1", NEVER_GRANTED),
-    ("tile_vc_never_granted_depth", "depth", "+test=vc_never_granted +seed=1", NEVER_GRANTED),
-    ("tile_vc_grants_stop", "tile", "+test=vc_grants_stop +seed=1", GRANTS_STOP),
-    ("tile_vc_grants_stop_depth", "depth", "+test=vc_grants_stop +seed=1", GRANTS_STOP),
 ]
+
+# Branch queue cases, on the tile at its own depth and at each other depth
+TILE_CASES = [
+    ("vc_withheld", "+test=vc_withheld +seed=1", TILE_PAIRS),
+    ("vc_withheld_after_grant", "+test=vc_withheld_after_grant +seed=1", TILE_AFTER_GRANT),
+    ("vc_never_granted", "+test=vc_never_granted +seed=1", NEVER_GRANTED),
+    ("vc_grants_stop", "+test=vc_grants_stop +seed=1", GRANTS_STOP),
+]
+
+# Block cases on the block built with its tiles at another depth
+BLOCK_DEPTH_CASES = [
+    ("vc_withheld", "+test=vc_withheld +seed=1", VC_WITHHELD),
+    ("virus", "+test=virus +seed=1", VIRUS),
+    ("lockstep_1", "+test=lockstep +seed=1 +start_delay=1", LOCK_STEP),
+    ("lockstep_late", "+test=lockstep_late +seed=1", LOCK_LATE),
+]
+
+
+def tile_cases(depths):
+    cases = [(f"tile_{name}", "tile", plusargs, limits) for name, plusargs, limits in TILE_CASES]
+    for depth in depths:
+        cases += [(f"tile_{name}_depth{depth}", f"depth{depth}", plusargs, limits)
+                  for name, plusargs, limits in TILE_CASES]
+    return cases
+
+
+def block_depth_cases(depths):
+    return [(f"block_depth{depth}_{name}", f"block_depth{depth}", plusargs, limits)
+            for depth in depths for name, plusargs, limits in BLOCK_DEPTH_CASES]
 
 
 def offsets_cases(first, last):
@@ -97,13 +119,9 @@ def offsets_cases(first, last):
 
 
 def common_start_cases():
-    common = [(f"lockstep_common_{kind}_{start}", "block", f"+test=lockstep +seed=1 +start_delay={start}{flag}",
-               LOCK_STEP)
-              for kind, flag in SENDER_KINDS for start in range(COMMON_STARTS)]
-    vcs = [(f"lockstep_vcs30_{start}", "block",
-            f"+test=lockstep +seed=1 +start_delay={start} +vc_first=3 +vc_second=0", LOCK_STEP)
-           for start in MINIMAL_ESCAPE_STARTS]
-    return common + vcs
+    return [(f"{prefix}{kind}_{start}", "block",
+             f"+test=lockstep +seed=1 +start_delay={start} +vc_first={first} +vc_second={second}{flag}", LOCK_STEP)
+            for prefix, first, second in VC_PAIRS for kind, flag in SENDER_KINDS for start in range(COMMON_STARTS)]
 
 
 def draw_cases():
@@ -162,8 +180,10 @@ def main():
     parser = argparse.ArgumentParser(description="Directed arbitration and branch queue cases")
     parser.add_argument("--block-bench", required=True, help="block bench built by sign-off")
     parser.add_argument("--tile-bench", help="tile bench built by sign-off")
-    parser.add_argument("--depth-bench", help="tile bench built at another BRANCH_DEPTH")
-    parser.add_argument("--depth", type=int, help="BRANCH_DEPTH of the depth bench")
+    parser.add_argument("--depth-bench", action="append", default=[], metavar="DEPTH=PATH",
+                        help="tile bench built at another BRANCH_DEPTH, once for each depth")
+    parser.add_argument("--block-depth-bench", action="append", default=[], metavar="DEPTH=PATH",
+                        help="block bench built with its tiles at another BRANCH_DEPTH")
     parser.add_argument("--lockstep-only", action="store_true",
                         help="run only the lock-step cases, on the block bench")
     parser.add_argument("--first", type=int, default=1, help="first seed of the offsets draws")
@@ -174,16 +194,29 @@ def main():
     options = parser.parse_args()
 
     benches = {"block": options.block_bench}
+    depth_note = {"block": "block", "tile": "tile, default depth"}
+    tile_depths, block_depths = [], []
     if not options.lockstep_only:
-        if options.tile_bench is None or options.depth_bench is None or options.depth is None:
-            parser.error("--tile-bench, --depth-bench and --depth are needed unless --lockstep-only is given")
-        benches.update({"tile": options.tile_bench, "depth": options.depth_bench})
+        if options.tile_bench is None or not options.depth_bench or not options.block_depth_bench:
+            parser.error("--tile-bench, --depth-bench and --block-depth-bench are needed unless --lockstep-only "
+                         "is given")
+        benches["tile"] = options.tile_bench
+        for kind, given, depths in (("depth", options.depth_bench, tile_depths),
+                                    ("block_depth", options.block_depth_bench, block_depths)):
+            for item in given:
+                depth, separator, path = item.partition("=")
+                if not separator or not depth.isdigit():
+                    parser.error(f"a depth bench is given as DEPTH=PATH, not {item}")
+                depths.append(int(depth))
+                benches[f"{kind}{depth}"] = path
+                depth_note[f"{kind}{depth}"] = f"{'tile' if kind == 'depth' else 'block'}, depth {depth}"
     for bench, path in benches.items():
         if not os.access(path, os.X_OK):
             print(f"bench_faults: no {bench} bench at {path}", file=sys.stderr)
             return 1
     os.makedirs(options.out, exist_ok=True)
-    others = [] if options.lockstep_only else CASES + draw_cases()
+    others = [] if options.lockstep_only else (CASES + tile_cases(tile_depths) + block_depth_cases(block_depths) +
+                                               draw_cases())
     cases = LOCK_CASES + others + common_start_cases() + offsets_cases(options.first, options.last)
     with ThreadPoolExecutor(max_workers=options.jobs) as pool:
         results = list(pool.map(lambda case: run_case(case, benches, options.out, options.timeout), cases))
@@ -191,7 +224,6 @@ def main():
     # ------------------------------------------------------------------------
     # Report
     # ------------------------------------------------------------------------
-    depth_note = {"block": "block", "tile": "tile, default depth", "depth": f"tile, depth {options.depth}"}
     width = max(len(result[0]) for result in results)
     lines = [f"{'case':<{width}} {'bench':<20} {'seconds':>7}  figures and result"]
     failed = 0
@@ -207,9 +239,10 @@ def main():
     lines.append("")
     lines.append(f"random start offsets: {offsets_failed} of {options.last - options.first + 1} draws fail "
                  f"(seeds {options.first} to {options.last})")
-    summaries = [("common starts, packet senders, starts", "lockstep_common_packets_", COMMON_STARTS),
-                 ("common starts, alternating senders, starts", "lockstep_common_flits_", COMMON_STARTS),
-                 ("common starts on VCs 3 and 0, starts", "lockstep_vcs30_", len(MINIMAL_ESCAPE_STARTS))]
+    summaries = [(f"common starts on VCs {first} and {second}, {label} senders, starts", f"{prefix}{kind}_",
+                  COMMON_STARTS)
+                 for prefix, first, second in VC_PAIRS
+                 for (kind, _), label in zip(SENDER_KINDS, ("packet", "alternating"))]
     if not options.lockstep_only:
         summaries = [("hot spot draws, seeds", "hot_spot_", len(HOT_SPOT_SEEDS)),
                      ("stopped column draws, seeds", "stopped_column_draw_", len(STOPPED_DRAW_SEEDS))] + summaries
@@ -220,18 +253,16 @@ def main():
     # Fewest flits of the slowest tile in any window of 3,000 cycles from
     # 4,000 to 10,000 cycles after the start
     by_name = {name: figures for name, _, _, _, figures, _, _ in results}
-    for kind, _ in SENDER_KINDS:
-        prefix = f"lockstep_common_{kind}_"
-        flits = [f"{start}:{by_name[prefix + str(start)].get('lockstep_window_flits', '-')}"
-                 for start in range(COMMON_STARTS)]
-        lines.append(f"common starts, {kind}, slowest tile's flits by start: {' '.join(flits)}")
+    for prefix, first, second in VC_PAIRS:
+        for kind, _ in SENDER_KINDS:
+            flits = [f"{start}:{by_name[f'{prefix}{kind}_{start}'].get('lockstep_window_flits', '-')}"
+                     for start in range(COMMON_STARTS)]
+            lines.append(f"common starts on VCs {first} and {second}, {kind}, slowest tile's flits by start: "
+                         f"{' '.join(flits)}")
     named = [f"{start}:{by_name[f'lockstep_common_packets_{start}'].get('lockstep_window_flits', '-')}"
              for start in NAMED_STARTS]
-    lines.append(f"common starts, packets, starts {', '.join(str(start) for start in NAMED_STARTS[:-1])} and "
-                 f"{NAMED_STARTS[-1]}: {' '.join(named)}")
-    pair = [f"{start}:{by_name[f'lockstep_vcs30_{start}'].get('lockstep_window_flits', '-')}"
-            for start in MINIMAL_ESCAPE_STARTS]
-    lines.append(f"common starts on VCs 3 and 0, packets, slowest tile's flits by start: {' '.join(pair)}")
+    lines.append(f"common starts on VCs 2 and 3, packets, starts "
+                 f"{', '.join(str(start) for start in NAMED_STARTS[:-1])} and {NAMED_STARTS[-1]}: {' '.join(named)}")
     lines.append(f"FAULTS {'PASS' if failed == 0 else 'FAIL'}: {failed} of {len(results)} runs fail")
     report = "\n".join(lines) + "\n"
     with open(os.path.join(options.out, "faults.rpt"), "w") as handle:
