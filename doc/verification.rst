@@ -1546,39 +1546,47 @@ columns, as at the start of ``starved``.
 ----------------
 
 ``make bench-faults`` runs directed cases of the arbitration and the branch
-queue on the benches that sign-off builds, and on a tile bench built at
-``BRANCH_DEPTH`` 5 from a copy of the tile's top with that default. It is not
-part of CI, because the sign-off configuration holds twelve runs a level.
-Unless a case says otherwise, the block leaves a core reset with its
-neighbours reset alongside, the route tables keep their reset values,
-``col_ready`` is high on every column, every column receiver returns the
-credit of each flit in the cycle after it takes the flit, and each link
-sender sends a flit in the cycle in which it sees the credit's pulse on
-``link_credit``. The cases and their pass figures are given in the table
-below. The wait limit is printed in these runs but not judged, since the
-runs are built to starve a packet.
+queue. They run on the benches that sign-off builds, on a tile bench at each
+``BRANCH_DEPTH`` of 5, 6 and 7, and on a block bench whose eight tiles are
+at ``BRANCH_DEPTH`` 5. The sign-off bench may not override a parameter, so
+each depth bench is built from a copy of the tile's top with the default
+changed, in place of the original in the file list of the tile or of the
+block. The target is not part of CI, because the sign-off configuration
+holds twelve runs a level. Unless a case says otherwise, the block leaves a
+core reset with its neighbours reset alongside, the route tables keep their
+reset values, ``col_ready`` is high on every column, every column receiver
+returns the credit of each flit in the cycle after it takes the flit, and
+each link sender sends a flit in the cycle in which it sees the credit's
+pulse on ``link_credit``. The wait limit is printed in these runs but not
+judged, since the runs are built to starve a packet. A run passes when the
+bench prints ``BENCH PASS`` and no ``BENCH FAIL``, prints every figure of its
+case and meets every bound. A run that cannot start, times out after 600 s
+or leaves out a figure fails.
+
+The block cases and their pass figures are given in the table below.
 
 ==========================  ===================================================
 Run                         Traffic and pass figure
 ==========================  ===================================================
-``lockstep``                Three-flit broadcasts back to back on VCs 2 and 3
-                            with the reset route tables, every sender starting
-                            in the same cycle, s cycles after it holds its
+``lockstep``                Three-flit broadcasts back to back on two VCs with
+                            the reset route tables, every sender starting in
+                            the same cycle, s cycles after it holds its
                             credits on both VCs (``+start_delay``, counted
-                            from the cycle after the last credit's pulse). The
-                            sender finishes a packet before it turns to the
-                            other VC. Each tile's flits are counted by the
-                            cycle in which the column takes them, for 10,000
-                            cycles from the start. In every window of 3,000
-                            cycles whose first cycle is 4,000 to 7,000 cycles
-                            after the start, every tile sends at least 2,968
-                            flits.
-Common starts               ``lockstep_common``: the same from every start s
-                            of 0 to 23, once with senders that finish a
-                            packet and once with senders that alternate their
-                            VCs flit by flit (``+interleave``), 48 runs.
-                            ``lockstep_vcs30``: starts 8 and 9 on VCs 3 and 0
-                            (``+vc_first``, ``+vc_second``).
+                            from the cycle after the last credit's pulse).
+                            Each tile's flits are counted by the cycle in
+                            which the column takes them, for 10,000 cycles
+                            from the start. In every window of 3,000 cycles
+                            whose first cycle is 4,000 to 7,000 cycles after
+                            the start, every tile sends at least 2,968 flits
+                            (``lockstep_window_flits``).
+Common starts               The same from every start s of 0 to 23, with
+                            senders that finish a packet before they turn to
+                            the other VC and with senders that alternate their
+                            VCs flit by flit (``+interleave``), on VCs 2 and 3
+                            (``lockstep_common``), 3 and 0
+                            (``lockstep_vcs30``) and 0 and 1
+                            (``lockstep_vcs01``), chosen with ``+vc_first``
+                            and ``+vc_second``. That gives 144 runs.
 ``lockstep_late``           The same traffic on VCs 3 and 0 with tile 7 a
                             cycle late. The slowest tile sends at least 900
                             flits per 1,000 cycles from 6,000 to 9,000 cycles
@@ -1624,127 +1632,105 @@ Common starts               ``lockstep_common``: the same from every start s
                             are cut to the packets begun at 16,000 cycles. No
                             packet may stay unsent while nothing moves for
                             6,000 cycles with every credit home.
-``vc_withheld``, block      Broadcasts on VCs 0 and 1 with VC 0's credits never
-                            returned, and the escape case beside it. VC 1
-                            keeps at least 950 per mille of its rate alone.
-``vc_withheld``, tile       The tile alone, VC 1's grants 3 cycles after each
-                            request and none for the held VC, at depths 8 and
-                            5. Each VC beside a held one (1 by 0, 2 by 0, 3 by
-                            2, 1 by 2) keeps at least 950 per mille.
-After grant, tile           ``vc_withheld_after_grant``: the same with the
-                            held VC granted its first branch, or its first
-                            three, and no grant after that, in the middle of
-                            its broadcast (1 by 0, 3 by 2, 2 by 0), at depths
-                            8 and 5, at least 950 per mille.
-Whole packets, tile         ``vc_never_granted`` and ``vc_grants_stop``:
-                            three-flit broadcasts back to back on VCs 0 and 1
-                            from a sender that finishes a packet before it
-                            turns to the other VC, with VC 1 granted 3 cycles
-                            after each request. VC 0 is never granted, or is
-                            granted so for 1,000 to 1,400 cycles after the
-                            packets are queued (drawn from the seed) and never
-                            after. At depths 8 and 5, VC 1's flits from 1,500
-                            to 4,500 cycles after the packets are queued keep
-                            950 per mille of its flits alone in the same
-                            window.
+``vc_withheld``             Broadcasts on VCs 0 and 1 with VC 0's credits never
+                            returned, and the escape case beside it with VC
+                            2's. VC 1 of every tile keeps at least 950 per
+                            mille of its rate alone beside either
+                            (``vc_withheld_minimal_ratio_permille`` and
+                            ``vc_withheld_escape_ratio_permille``).
+Block at depth 5            The block bench with its tiles at
+                            ``BRANCH_DEPTH`` 5 runs ``vc_withheld`` (950 per
+                            mille beside both), ``virus`` (the slowest tile
+                            at least 990 flits per 1,000 cycles,
+                            ``flit_permille``), ``lockstep`` from start 1
+                            (2,968 flits) and ``lockstep_late`` (900).
 ==========================  ===================================================
+
+Seeds 99, 263 and 295 of ``hot_spot`` are kept because they are the only
+seeds of 1 to 400 that stopped on the RTL of commit 2b15dbf.
+
+The tile cases are given in the table below. Each runs on the tile bench at
+``BRANCH_DEPTH`` 8 and on the depth benches at 5, 6 and 7, so each case is
+four runs. The grant side gives each request the block's timing, a grant 3
+cycles after the request is on ``credit_request_*``, oldest request first,
+and holds the grants of the VC that the case starves.
+
+============================  =================================================
+Run                           Traffic and pass figure
+============================  =================================================
+``vc_withheld``               Three-flit broadcasts on every VC from a sender
+                              that interleaves its VCs, with no grant for the
+                              held VC. Each VC beside a held one (1 by 0, 2 by
+                              0, 3 by 2, 1 by 2) keeps at least 950 per mille of
+                              its flits alone over 2,000 cycles.
+``vc_withheld_after_grant``   The same with the held VC granted its first
+                              branch, or its first three, and no grant after
+                              that, in the middle of its broadcast (1 by 0, 3
+                              by 2, 2 by 0), at least 950 per mille.
+``vc_never_granted``          Three-flit broadcasts back to back on VCs 0 and 1
+                              from a sender that finishes a packet before it
+                              turns to the other VC. VC 0 is never granted. VC
+                              1's flits over 3,000 cycles from 1,500 cycles
+                              after the packets are queued keep at least 950
+                              per mille of its flits alone in the same window.
+``vc_grants_stop``            The same with VC 0 granted like VC 1 for 1,000 to
+                              1,400 cycles after the packets are queued (drawn
+                              from the seed) and never after. VC 1 is counted
+                              over 3,000 cycles from 500 cycles after VC 0's
+                              last grant, against VC 1 alone in the window of
+                              ``vc_never_granted``, at least 950 per mille.
+============================  =================================================
 
 The tile's ``vc_withheld`` cases do not cover the whole-packet cases. Their
 sender interleaves the flits of its VCs, the held VC has four packets, and
 ``vc_withheld_after_grant`` stops the grants after a count of branches, not
 at a cycle.
 
-Every case failed on commit ee9d045 (run K1): the slowest tile gave 206 per
-mille once settled from a start 1 cycle after the credits, tile 7 late gave
-866, offsets seed 7 gave 193, tile 2 delivered 1 packet under trickled credit
-and 1 and 0 on the slow columns, the block's VC 1 kept 470 per mille beside a
-starved VC 0, and the tile at depth 5 gave 0 and 440. The results on the
-RTL of commits d4565f5 and 999bfd9 are in section 2.7 and in the record of the arbitration runs.
-On that RTL ``vc_withheld_after_grant`` gives 1000 on every pair at depth 8,
-and at depth 5 VC 1 beside VC 0 keeps 512 per mille, a listed miss (the held
-VC keeps two of the three shared entries, tile microarchitecture, section 5).
+Run K10 is ``make bench-faults`` with 4 processes on commit 220fb46, from
+an empty build folder, on a machine shared with other builds. It took
+26 min 15 s, of which 9 minutes built the two sign-off benches with their
+bench runs, 11.5 the three tile depth benches, 3.5 the block depth bench,
+and 2 the 207 runs. 107 runs pass and 100 fail. The figures are
+given in the table below, the common starts as the fewest flits of the
+slowest tile in a window of 3,000 cycles.
 
-Run K5 is ``make bench-faults`` on commit 4c2def1, whose RTL is that of
-commit 2b15dbf, from an empty build folder with 4 jobs. It took 17 min 48 s,
-of which the 103 runs took 73 s and the rest built the three benches, with
-the sign-off bench runs of both levels. 62 runs pass and 41 fail. The earlier
-cases give the figures of run K4 in the new window: tile 7 late gives 2,920
-flits (974 per mille), the sixteen draws give 955 per mille or more, and at
-depth 5 VC 1 keeps 512 per mille beside VC 0 held after its grants. The
-figures of the new cases are given in the table below.
-
-===========================  ==============================================  ==============
-Run                          Figures of run K5                               Result
-===========================  ==============================================  ==============
-``stopped_column``           6 credits kept. Tiles 2 and 5 deliver no        Fail
-                             packet in the 3,000 cycles after the rise,
-                             tiles 6 and 7 deliver 1,204, and 4 packets
-                             are left after the drain.
-``stopped_column_draw``      Seed 5 (tiles 3 and 2, a stop of 194 cycles,    1 of 8 fail
-                             returns 17 cycles apart) delivers none and
-                             leaves 4. Seeds 1 to 4 and 6 to 8 deliver 253
-                             to 297 packets of each tile and leave none.
-``hot_spot``, seeds 1 to 9   3,361 to 3,470 packets delivered, none left.    Pass
-``hot_spot``, seed 99        Port 62 on VC 0. Nothing moves from 10,943      Fail
-                             cycles after the start, with 2,546 packets
-                             delivered and 22 left.
-``hot_spot``, seed 263       Port 13 on VC 2. Stops at 15,530 cycles, with   Fail
-                             3,309 delivered and 23 left.
-``hot_spot``, seed 295       Port 48 on VC 0. Stops at 8,648 cycles, with    Fail
-                             2,139 delivered and 5,861 left.
-``vc_never_granted``         VC 1 sends 2,895 flits beside VC 0 and 2,895    Pass at 8,
-                             alone at depth 8 (1000 per mille), and 1,485    fail at 5
-                             against 2,895 at depth 5 (512).
-``vc_grants_stop``           VC 0 granted for 1,291 cycles. VC 1 sends       Pass at 8,
-                             2,895 against 2,895 at depth 8, and 1,484       fail at 5
-                             against 2,895 at depth 5 (512).
-===========================  ==============================================  ==============
-
-The hot spot's seeds come from a sweep of seeds 1 to 400 on the block bench
-of run K5, in which only seeds 99, 263 and 295 stop, so they were added to
-seeds 1 to 9. In each, every credit of the port and VC is home and no flit
-moves while packets wait. The count of packets left is taken when the stop
-is found, after the queues were cut at 16,000 cycles if that came first.
-Over seeds 1 to 40 of ``stopped_column_draw`` on the same bench, 15 draws
-stop. At depth 8 the whole-packet cases pass, and at depth 5 they give the
-512 per mille of ``vc_withheld_after_grant``.
-
-Run K6 is ``scripts/bench_faults.py`` at 10 processes on a block bench built
-outside sign-off from the RTL with the reservation kept by its owner until
-its grant, and on the tile benches of K5, whose tile RTL is unchanged. 62
-runs pass and 41 fail. Every hot-spot and stopped-column run delivers all
-its packets, with 3,367 to 3,470 packets in the hot-spot draws and 249 to
-298 packets of each three-flit tile in the 3,000 cycles after ``col_ready``
-rises. Tile 7 late gives 2,968 flits (990 per mille), the sixteen draws 955
-or more, and the tile cases at depth 5 still give 512 per mille.
-These misses are listed in ``signoff/pending``.
-
-Runs K7 and K8 are the lock-step cases alone (``scripts/bench_faults.py
---lockstep-only`` at 4 processes) on a block bench built by ``make
-bench-block``, from the RTL of commit 1d865f7 (K7) and from that of commit
-b285d64 (K8), in which a refusal of the holder past its turn marks its VC
-pending again. Each of the 67
-runs takes 1.5 to 2.5 s, and the whole set about 30 s. The figures are given
-in the table below, for the common starts as the fewest flits of any tile in
-a window of 3,000 cycles.
-
-===========================  ========================================  ========================================
-Run                          Run K7                                    Run K8
-===========================  ========================================  ========================================
-Common starts, senders that  2,968 flits from starts 2, 4, 10, 13,     2,968 flits from starts 1, 3, 7, 10 to
-finish a packet              15, 18 and 20, 2,944 from 0, 1, 3, 6,     15, 17, 19 and 23, 2,944 from 0, 2, 4,
-                             11, 12, 16, 17, 19 and 22, 2,896 from     6, 8, 16, 18, 20 and 22, and 2,920 from
-                             14, 2,762 from 5 and 21, 2,750 from 8,    5, 9 and 21. 12 of 24 fail.
-                             2,695 from 7 and 23, and 2,633 from 9.
-                             17 of 24 fail.
-Common starts, senders that  2,968 flits from starts 9, 11, 12 and     2,968 flits from starts 4, 9, 15 and 20,
-alternate flit by flit       14, 2,920 from 2, 8, 13 and 18, and       2,920 from 7, 12 and 23, and 2,944 from
-                             2,944 from the others. 20 of 24 fail.     the others. 20 of 24 fail.
-VCs 3 and 0, starts 8 and 9  2,750 and 2,633 flits. Both fail.         2,944 and 2,920 flits. Both fail.
-``lockstep_late``            2,968 flits (990 per mille). Pass.        2,920 flits (974 per mille). Pass.
-``lockstep_offsets``         955 to 990 per mille in the 16 draws.     955 to 990 per mille in the 16 draws.
-                             Pass.                                     Pass.
-===========================  ========================================  ========================================
+==================================  ===============================================  ==============
+Run                                 Figures of run K10                               Result
+==================================  ===============================================  ==============
+Common starts on VCs 2 and 3,       2,968 flits from starts 1, 3, 7, 10 to 15, 17,   12 of 24 fail
+senders that finish a packet        19 and 23, 2,944 from 0, 2, 4, 6, 8, 16, 18,
+                                    20 and 22, 2,920 from 5, 9 and 21
+Common starts on VCs 2 and 3,       2,968 flits from starts 4, 9, 15 and 20, 2,920   20 of 24 fail
+alternating senders                 from 7, 12 and 23, 2,944 from the others
+Common starts on VCs 3 and 0, and   The same figures start by start as on VCs 2      24 of 48 and
+on VCs 0 and 1, both kinds          and 3                                            40 of 48 fail
+``lockstep_late``                   2,920 flits (974 per mille)                      Pass
+``lockstep_offsets``, 16 draws      955 to 990 per mille                             Pass
+``trickle_long``, 1 in 50 and       80 and 96 packets, at most 6 and 8 behind        Pass
+1 in 30
+``slow_column`` and                 63 and 49 packets of tile 2, every tile at       Pass
+``slow_column_sparse``              least 6 in each 2,000 cycles
+``stopped_column`` and 8 draws      249 to 298 packets of each three-flit tile       Pass
+                                    after the rise, none left
+``hot_spot``, 12 draws              3,361 to 3,470 packets delivered, none left      Pass
+``vc_withheld``, block              999 beside VC 0, 998 beside VC 2                 Pass
+Block at depth 5, ``vc_withheld``   291 beside VC 0, 998 beside VC 2                 Fail
+Block at depth 5, ``virus``         990                                              Pass
+Block at depth 5, ``lockstep``      2,968 flits (990 per mille)                      Pass
+from start 1
+Block at depth 5,                   2,920 flits (974 per mille)                      Pass
+``lockstep_late``
+Tile cases at depths 8, 7 and 6     1000 per mille in every case, VC 1 2,895         Pass
+                                    flits beside VC 0 and alone
+Tile ``vc_withheld`` at depth 5     1000 per mille on every pair                     Pass
+Tile ``vc_withheld_after_grant``    512 per mille, VC 1 beside VC 0, 1000 on the     Fail
+at depth 5                          other pairs
+Tile ``vc_never_granted`` at        1,485 flits against 2,895 alone (512)            Fail
+depth 5
+Tile ``vc_grants_stop`` at depth 5  VC 0 last granted 1,288 cycles after the         Fail
+                                    packets are queued (stop drawn at 1,291),
+                                    1,485 flits against 2,895 (512)
+==================================  ===============================================  ==============
 
 3 Project checks
 ================
