@@ -28,6 +28,16 @@ module mcr_branch_queue #(
     input          credit_grant_valid,
     input  [1:0]   credit_grant_vc,
 
+    input  [1:0]   give_back_allowed,
+    output         give_back,
+    output         give_back_vc,
+    output [63:0]  give_back_subset,
+    output [1:0]   give_back_slot,
+    output [1:0]   give_back_length,
+    output         reclaim,
+    output [2:0]   reclaim_entry,
+    output [1:0]   parked,
+
     input          output_ready,
     output         start,
     output [127:0] start_header,
@@ -186,6 +196,78 @@ module mcr_branch_queue #(
     assign start_last   = start_entry[135];
 
     // ------------------------------------------------------------------------
+    // Second entry of a starved minimal VC given back
+    // ------------------------------------------------------------------------
+
+    wire [2:0] give_back_entry;
+
+    generate
+        if (BRANCH_DEPTH == 5) begin : g_park
+            reg park_q;
+            reg park_vc_q;
+
+            wire [1:0] can_give_back;
+            wire [2:0] second_entry [0:1];
+            wire [ENTRY_BITS-1:0] second_data [0:1];
+
+            for (v = 0; v < 2; v = v + 1) begin : g_minimal
+                localparam [1:0] VC_INDEX = v;
+
+                wire [1:0] second_read = order_read[v] + 2'd1;
+                wire [ENTRY_BITS-1:0] head_data = entry_q[order_head[v]];
+
+                assign second_entry[v] = order[{VC_INDEX, second_read}];
+                assign second_data[v]  = entry_q[second_entry[v]];
+
+                // The older branch must be of three flits, so that the branch
+                // split again is written before that branch's tail is loaded
+                assign can_give_back[v] = give_back_allowed[v] & ~park_q
+                                        & (order_count[v] == 3'd2)
+                                        & ready[second_entry[v]]
+                                        & ~second_data[v][135]
+                                        & (head_data[134:133] == 2'd3)
+                                        & ~(grant_take & (grant_vc_q == v))
+                                        & ~(alloc & (alloc_vc == v));
+            end
+
+            assign give_back        = |can_give_back;
+            assign give_back_vc     = ~can_give_back[0];
+            assign give_back_entry  = second_entry[give_back_vc];
+            assign give_back_subset = second_data[give_back_vc][63:0];
+            assign give_back_slot   = second_data[give_back_vc][132:131];
+            assign give_back_length = second_data[give_back_vc][134:133];
+
+            // The next branch of the parked VC to start is its older one,
+            // whose entry is taken again for the branch given back
+            assign reclaim       = park_q & start & (start_vc == {1'b0, park_vc_q});
+            assign reclaim_entry = candidate;
+            assign parked        = {park_q & park_vc_q, park_q & ~park_vc_q};
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    park_q    <= 1'b0;
+                    park_vc_q <= 1'b0;
+                end else if (give_back) begin
+                    park_q    <= 1'b1;
+                    park_vc_q <= give_back_vc;
+                end else if (reclaim) begin
+                    park_q    <= 1'b0;
+                end
+            end
+        end else begin : g_no_park
+            assign give_back        = 1'b0;
+            assign give_back_vc     = 1'b0;
+            assign give_back_entry  = 3'd0;
+            assign give_back_subset = 64'd0;
+            assign give_back_slot   = 2'd0;
+            assign give_back_length = 2'd0;
+            assign reclaim          = 1'b0;
+            assign reclaim_entry    = 3'd0;
+            assign parked           = 2'b00;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
     // State
     // ------------------------------------------------------------------------
 
@@ -214,20 +296,21 @@ module mcr_branch_queue #(
         end else begin
             // Allocation at split, release when the header is sent
             for (index = 0; index < BRANCH_DEPTH; index = index + 1) begin
-                if (alloc && (alloc_entry == index[2:0])) begin
+                if ((alloc && (alloc_entry == index[2:0])) || (reclaim && (candidate == index[2:0]))) begin
                     allocated[index] <= 1'b1;
-                end else if (start && (candidate == index[2:0])) begin
+                end else if ((start && (candidate == index[2:0])) || (give_back && (give_back_entry == index[2:0]))) begin
                     allocated[index] <= 1'b0;
                 end
                 if (entry_write && (entry_index == index[2:0])) begin
                     ready[index] <= 1'b1;
-                end else if (start && (candidate == index[2:0])) begin
+                end else if ((start && (candidate == index[2:0])) || (give_back && (give_back_entry == index[2:0]))) begin
                     ready[index] <= 1'b0;
                 end
             end
 
             for (vc = 0; vc < 4; vc = vc + 1) begin
-                held[vc] <= held[vc] + {2'd0, alloc && (alloc_vc == vc[1:0])} - {2'd0, start && (start_vc == vc[1:0])};
+                held[vc] <= held[vc] + {2'd0, alloc && (alloc_vc == vc[1:0])} - {2'd0, start && (start_vc == vc[1:0])}
+                          - {2'd0, give_back && ({1'b0, give_back_vc} == vc[1:0])} + {2'd0, reclaim && (start_vc == vc[1:0])};
 
                 if (alloc && (alloc_vc == vc[1:0])) begin
                     order[{vc[1:0], order_write[vc]}] <= alloc_entry;
@@ -235,6 +318,9 @@ module mcr_branch_queue #(
                 end
                 if (grant_take && (grant_vc_q == vc[1:0])) begin
                     order_read[vc] <= order_read[vc] + 2'd1;
+                end
+                if (give_back && ({1'b0, give_back_vc} == vc[1:0])) begin
+                    order[{vc[1:0], order_read[vc] + 2'd1}] <= order_head[vc];
                 end
                 if (alloc && (alloc_vc == vc[1:0]) && (order_write[vc] == head_read[vc])) begin
                     order_head[vc] <= alloc_entry;

@@ -28,6 +28,16 @@ module mcr_split_engine #(
     input            branch_start,
     input  [2:0]     alloc_entry,
 
+    output [1:0]     give_back_allowed,
+    input            give_back,
+    input            give_back_vc,
+    input  [63:0]    give_back_subset,
+    input  [1:0]     give_back_slot,
+    input  [1:0]     give_back_length,
+    input            reclaim,
+    input  [2:0]     reclaim_entry,
+    input  [1:0]     parked,
+
     output           split_fire,
     output [1:0]     split_fire_vc,
     output [5:0]     split_port,
@@ -91,9 +101,12 @@ module mcr_split_engine #(
     endgenerate
 
     wire [63:0] subset    = split_bitmap_q & match;
-    wire [63:0] remaining = split_bitmap_q & ~match;
 
-    assign split_fire = tree_any[126];
+    // A branch given back and split again takes the pipeline from the split
+    // of this cycle, which is then undone
+    wire [63:0] remaining = reclaim ? split_bitmap_q : (split_bitmap_q & ~match);
+
+    assign split_fire = tree_any[126] & ~reclaim;
 
     wire [1:0] select_index = {select_q[3] | select_q[2], select_q[3] | select_q[1]};
 
@@ -311,13 +324,51 @@ module mcr_split_engine #(
             wire request_room = (ungranted_next[v] == 4'd0)
                               | ((ungranted_next[v] == 4'd1) & (grant_mark[v] | alone));
 
-            assign eligible_shared[v] = (pending_nonzero[v] | load[v]) & complete[v] & request_room;
+            wire held_back = (v < 2) ? parked[v % 2] : 1'b0;
+
+            assign eligible_shared[v] = (pending_nonzero[v] | load[v]) & complete[v] & request_room & ~held_back;
 
             if (v < 2) begin : g_minimal
                 assign eligible_own[v] = 1'b0;
             end else begin : g_escape
                 assign eligible_own[v] = eligible_shared[v] & (occupancy_next[v] == 4'd0);
             end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Starved minimal VCs
+    // ------------------------------------------------------------------------
+
+    // Three shared entries leave the other minimal VC one entry while a
+    // starved minimal VC holds two, so the younger one is given back
+    generate
+        if (BRANCH_DEPTH == 5) begin : g_starve
+            localparam [5:0] STARVED_AGE = 6'd63;
+
+            // Cycles since the VC's last grant while it has an ungranted
+            // request, held at the limit
+            reg  [5:0] request_age [0:1];
+            wire [1:0] starved;
+
+            for (v = 0; v < 2; v = v + 1) begin : g_minimal
+                wire alone = ~|(active & ~(4'd1 << v));
+
+                always @(posedge clk) begin
+                    if (!rst_n) begin
+                        request_age[v] <= 6'd0;
+                    end else if (granted[v] | (ungranted[3*v+2:3*v] == 3'd0)) begin
+                        request_age[v] <= 6'd0;
+                    end else if (request_age[v] != STARVED_AGE) begin
+                        request_age[v] <= request_age[v] + 6'd1;
+                    end
+                end
+
+                assign starved[v]           = (request_age[v] == STARVED_AGE);
+                assign give_back_allowed[v] = starved[v] & ~alone;
+            end
+        end else begin : g_fed
+            assign give_back_allowed = 2'b00;
         end
     endgenerate
 
@@ -377,11 +428,50 @@ module mcr_split_engine #(
     // Branch pipeline register
     // ------------------------------------------------------------------------
 
+    // Branch given back, held until its VC's older branch starts
+    wire        park_vc;
+    wire [63:0] park_subset;
+    wire [1:0]  park_slot;
+    wire [1:0]  park_length;
+
+    generate
+        if (BRANCH_DEPTH == 5) begin : g_park
+            reg        park_vc_q;
+            reg [63:0] park_subset_q;
+            reg [1:0]  park_slot_q;
+            reg [1:0]  park_length_q;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    park_vc_q     <= 1'b0;
+                    park_subset_q <= 64'd0;
+                    park_slot_q   <= 2'd0;
+                    park_length_q <= 2'd0;
+                end else if (give_back) begin
+                    park_vc_q     <= give_back_vc;
+                    park_subset_q <= give_back_subset;
+                    park_slot_q   <= give_back_slot;
+                    park_length_q <= give_back_length;
+                end
+            end
+
+            assign park_vc     = park_vc_q;
+            assign park_subset = park_subset_q;
+            assign park_slot   = park_slot_q;
+            assign park_length = park_length_q;
+        end else begin : g_no_park
+            assign park_vc     = 1'b0;
+            assign park_subset = 64'd0;
+            assign park_slot   = 2'd0;
+            assign park_length = 2'd0;
+        end
+    endgenerate
+
     wire split_gated_clk;
 
     mcr_clock_gate u_split_gate (
         .clk       (clk),
-        .enable    (split_fire),
+        .enable    (split_fire | reclaim),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
         .gated_clk (split_gated_clk)
@@ -394,6 +484,12 @@ module mcr_split_engine #(
             split_subset <= 64'd0;
             split_slot   <= 2'd0;
             split_length <= 2'd0;
+        end else if (reclaim) begin
+            split_vc     <= {1'b0, park_vc};
+            split_entry  <= reclaim_entry;
+            split_subset <= park_subset;
+            split_slot   <= park_slot;
+            split_length <= park_length;
         end else begin
             split_vc     <= select_index;
             split_entry  <= alloc_entry;
@@ -407,7 +503,7 @@ module mcr_split_engine #(
         if (!rst_n) begin
             split_valid <= 1'b0;
         end else begin
-            split_valid <= split_fire;
+            split_valid <= split_fire | reclaim;
         end
     end
 

@@ -214,6 +214,15 @@ module mcr_tile #(
     wire [1:0]   split_slot;
     wire [1:0]   split_length;
     wire         split_last;
+    wire [1:0]   give_back_allowed;
+    wire         give_back;
+    wire         give_back_vc;
+    wire [63:0]  give_back_subset;
+    wire [1:0]   give_back_slot;
+    wire [1:0]   give_back_length;
+    wire         reclaim;
+    wire [2:0]   reclaim_entry;
+    wire [1:0]   parked;
 
     mcr_split_engine #(
         .BRANCH_DEPTH (BRANCH_DEPTH)
@@ -236,6 +245,15 @@ module mcr_tile #(
         .granted           (granted),
         .branch_start      (start),
         .alloc_entry       (alloc_entry),
+        .give_back_allowed   (give_back_allowed),
+        .give_back           (give_back),
+        .give_back_vc        (give_back_vc),
+        .give_back_subset    (give_back_subset),
+        .give_back_slot      (give_back_slot),
+        .give_back_length    (give_back_length),
+        .reclaim           (reclaim),
+        .reclaim_entry     (reclaim_entry),
+        .parked            (parked),
         .split_fire        (split_fire),
         .split_fire_vc     (split_fire_vc),
         .split_port        (split_port),
@@ -341,6 +359,15 @@ module mcr_tile #(
         .entry_last         (entry_last),
         .credit_grant_valid (credit_grant_valid),
         .credit_grant_vc    (credit_grant_vc),
+        .give_back_allowed    (give_back_allowed),
+        .give_back            (give_back),
+        .give_back_vc         (give_back_vc),
+        .give_back_subset     (give_back_subset),
+        .give_back_slot       (give_back_slot),
+        .give_back_length     (give_back_length),
+        .reclaim            (reclaim),
+        .reclaim_entry      (reclaim_entry),
+        .parked             (parked),
         .output_ready       (output_ready),
         .start              (start),
         .start_header       (start_header),
