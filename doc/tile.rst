@@ -166,9 +166,10 @@ A VC that is granted three cycles after each request runs at its full rate
 with two entries and two ungranted requests. Its branch starts five cycles
 after the split, and a split in the next cycle can take the entry again, so
 an entry serves one branch every six cycles. A VC whose branches are not
-granted keeps every entry it has taken. A VC may therefore have a second
-ungranted request only once it has been granted since it loaded its packet,
-or while no other VC has work, and never a third.
+granted keeps every entry it has taken, except at ``BRANCH_DEPTH`` = 5
+(section 5.1). A VC may therefore have a second ungranted request only once
+it has been granted since it loaded its packet, or while no other VC has
+work, and never a third.
 
 The allocation rule is given in the table below. ``held[v]`` is the number of
 entries held by VC v, ``u[v]`` its number of ungranted requests and S the
@@ -197,8 +198,9 @@ which leaves the other VCs at least two shared entries at every
 ``BRANCH_DEPTH``. A VC that loses its credit with two ungranted requests
 keeps two entries. This happens when it was granted after it loaded the
 packet whose branch gets no credit, or when it was alone at its second
-request. At ``BRANCH_DEPTH`` = 5 the other minimal VC is then left with one
-shared entry and about half its rate alone. At 6 or more it keeps its rate.
+request. From ``BRANCH_DEPTH`` = 6 on, the other VCs then still have two
+shared entries and keep their rate. At 5 the other minimal VC would be left
+with one, and the starved VC gives an entry back.
 
 The entry taken is the lowest free one. Each VC keeps its ungranted entries in
 split order in a queue of four. A grant takes the head of the granted VC's
@@ -209,6 +211,34 @@ cycle after the previous branch's tail is loaded. With the block's spacing of
 grants the output is free in the cycle in which a grant is in the grant
 register, so the grant order holds entries only under a top that grants
 earlier.
+
+5.1 Entries given back at BRANCH_DEPTH 5
+----------------------------------------
+
+At ``BRANCH_DEPTH`` = 5 the three shared entries hold two for one minimal VC
+only. A minimal VC is starved when it has had an ungranted request for 63
+cycles without a grant. A starved minimal VC with two ungranted requests
+gives back the entry of its younger branch while another VC has work,
+provided that its older branch is of three flits and the younger one is not
+its packet's last. The younger branch's subset, slot and length are kept in
+a park register, and its request stays with the top. Its place in the VC's
+queue of ungranted entries is pointed at the older branch's entry, and the
+VC splits nothing until the older branch starts.
+
+In the cycle in which the older branch starts, the parked branch is loaded
+into the branch pipeline register with the entry that the older branch
+frees, and the split of that cycle is undone: its VC keeps its pending
+bitmap and takes no request and no entry. The stored header is read and
+rewritten again, and the entry is written in the cycle in which the older
+branch's tail is loaded. A grant of the parked branch therefore finds it
+ready when the output is free, and its header follows as the Brezice-MCR
+interface specification, section 4.4, requires. A corrected error in the
+stored header is counted again at the second read. The park register, the
+two request ages and the park mark add 83 flops at this depth.
+
+A starved minimal VC whose older branch is of one or two flits, or whose
+younger branch is its packet's last, keeps both entries. The other minimal
+VC is then left with one shared entry and about half its rate alone.
 
 6 Output stage
 ==============
