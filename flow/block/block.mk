@@ -246,15 +246,18 @@ $(BLOCK_RESULTS)/6_1_eco.odb: $(BLOCK_RESULTS)/5_route.odb $(BLOCK_STAMPS)/eco.s
 # The routed repair then takes the ECO's result through rounds of repair,
 # routing and extraction, gives late loads at the end of long detours chains
 # of their own, and repairs again (routed_repair.tcl), with the commands of
-# tools/eco.mk.
+# tools/eco.mk. It times the tiles at the slow corner by the view written
+# with the tile's derates, whose setup arcs carry them as flat timing does.
+TILE_DERATED_LIB ?= $(TILE_VIEWS)/mcr_tile_slow_derated.lib
+
 BLOCK_ROUTED_REPAIR_SETTINGS = BLOCK_ROUTED_REPAIR='$(BLOCK_ROUTED_REPAIR)' \
     BLOCK_ROUTED_REPAIR_MORE='$(BLOCK_ROUTED_REPAIR_MORE)'
 
 $(BLOCK_STAMPS)/routed_repair.sha: block-stamps-force
-	$(call block_stamp,$(BLOCK_MK_DIR)/config.mk $(BLOCK_MK_DIR)/routed_repair.tcl $(BLOCK_MK_DIR)/extract.tcl $(BLOCK_SDC),$(LAYOUT_EXE) $(BLOCK_ROUTED_REPAIR) $(BLOCK_ROUTED_REPAIR_MORE))
+	$(call block_stamp,$(BLOCK_MK_DIR)/config.mk $(BLOCK_MK_DIR)/routed_repair.tcl $(BLOCK_MK_DIR)/extract.tcl $(BLOCK_SDC) $(TILE_DERATED_LIB),$(LAYOUT_EXE) $(BLOCK_ROUTED_REPAIR) $(BLOCK_ROUTED_REPAIR_MORE))
 
 $(BLOCK_RESULTS)/6_1_fill.odb: $(BLOCK_RESULTS)/6_1_eco.odb $(BLOCK_STAMPS)/routed_repair.sha
-	$(BLOCK_FLOW) $(BLOCK_ROUTED_REPAIR_SETTINGS) run \
+	$(BLOCK_FLOW) TILE_SLOW_LIB=$(TILE_DERATED_LIB) $(BLOCK_ROUTED_REPAIR_SETTINGS) run \
 	    RUN_SCRIPT=$(BLOCK_MK_DIR)/routed_repair.tcl RUN_LOG_NAME_STEM=6_1_repair
 
 .PHONY: block-eco

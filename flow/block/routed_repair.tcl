@@ -2,7 +2,7 @@
 # routed_repair.tcl  Timing repair of the routed block top, round by round
 # ===========================================================================
 # Runs after the ECO, which leaves the top 37 ps short of setup (layout
-# P60c, sign-off run S36). Four steps:
+# P60c, sign-off run S36). Five steps:
 #
 # 1. The layout tool's routed repair sizes and buffers on the extracted
 #    wires, routes each round's changes, extracts again, and keeps a round
@@ -19,6 +19,13 @@
 # 4. Where setup still misses, the clock pins and repeaters of step 2 and
 #    the capture clocks of the worst registers, routed and repaired again,
 #    for up to three rounds.
+# 5. Where setup still misses, a clock buffer of its own for a late
+#    register and other sizes for the logic cells of late paths, routed,
+#    for up to three rounds.
+#
+# The tiles are timed at the slow corner by their view with the tile's own
+# derates, so that the top meets setup as flat timing of both levels
+# counts it.
 #
 # The commands of steps 1 and 3 come from tools/eco.mk.
 
@@ -26,6 +33,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_eco.odb 6_1_eco.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+
+# At the slow corner the tiles are timed by the view written with their own
+# derates. Its setup arcs then carry the derates on the tile's paths behind
+# its inputs and on its capture clock, as flat timing counts them, and its
+# clock-to-output arcs are those of the other views.
+if {[get_lib_cells -quiet mcr_tile_slow_derated/mcr_tile] eq ""} {
+    error "routed_repair: the tiles' derated slow view is not loaded"
+}
 
 # The functional mode is repaired, as in the ECO.
 set_case_analysis 0 [get_ports scan_en]
@@ -93,6 +108,22 @@ proc hold_both_modes {} {
     set_false_path -to [get_ports {scan_out[*]}]
     set_case_analysis 0 [get_ports scan_en]
     return [expr {min($func, $shift)}]
+}
+
+# Endpoint of the worst hold path, with scan_en free
+proc worst_hold_pin {} {
+    unset_case_analysis [get_ports scan_en]
+    unset_path_exceptions -from [get_ports {scan_in[*]}]
+    unset_path_exceptions -to [get_ports {scan_out[*]}]
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+    set_false_path -setup -to [get_ports {scan_out[*]}]
+    set pin [get_property [lindex [find_timing_paths -path_delay min -group_path_count 1] 0] endpoint]
+    unset_path_exceptions -setup -from [get_ports {scan_in[*]}]
+    unset_path_exceptions -setup -to [get_ports {scan_out[*]}]
+    set_false_path -from [get_ports {scan_in[*]}]
+    set_false_path -to [get_ports {scan_out[*]}]
+    set_case_analysis 0 [get_ports scan_en]
+    return $pin
 }
 
 proc report_step {step} {
@@ -478,6 +509,174 @@ proc size_late_repeaters {slack_limit} {
     return $sized
 }
 
+# ---------------------------------------------------------------------------
+# Clocks of single late registers
+# ---------------------------------------------------------------------------
+
+# A late register whose leaf the clock steps could not move alone gets a
+# buffer of its own ahead of its clock pin, placed at the register, in the
+# LVT size that gains its path most, where the worst setup and the total
+# negative slack lose nothing and hold of both modes keeps its margin.
+# Where the later clock costs hold on the register's scan input, that input
+# gets a buffer too. A register that gains at no size keeps its leaf.
+proc delay_late_clocks {hold_margin count} {
+    set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+    set delayed 0
+    foreach path [find_timing_paths -path_delay max -corner slow -sort_by_slack \
+                      -group_path_count $count -endpoint_path_count 1 -slack_max 0.0] {
+        set endpoint [get_property $path endpoint]
+        set inst [get_cells -quiet -of_objects $endpoint]
+        if {![is_cell $inst] || [string match u_tile* [get_full_name $inst]]} {
+            continue
+        }
+        set clock_pin ""
+        foreach pin [get_pins -of_objects $inst] {
+            if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+                set clock_pin $pin
+            }
+        }
+        if {$clock_pin eq ""} {
+            continue
+        }
+        set before [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $endpoint] 0] slack]
+        if {$before >= 0} {
+            continue
+        }
+        set setup [worst_slack -max -corner slow]
+        set total [total_negative_slack -max -corner slow]
+        set hold_floor [expr {min($hold_margin, [hold_both_modes])}]
+        set leaf_net [get_nets -of_objects $clock_pin]
+        set buffer [insert_buffer -buffer_cell [lindex $sizes 0] -load_pins [list $clock_pin] \
+                        -location [pin_xy $clock_pin] -buffer_name clock_delay -net_name clock_delay]
+        set buffer [get_cells [expr {[catch {$buffer getName} name] ? [get_full_name $buffer] : $name}]]
+        set scan_buffer ""
+        if {[hold_both_modes] < $hold_floor} {
+            set hold_pin [worst_hold_pin]
+            if {[get_cells -quiet -of_objects $hold_pin] eq $inst && [get_property $hold_pin lib_pin_name] eq "SI"} {
+                set scan_net [get_nets -of_objects $hold_pin]
+                set scan_buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $hold_pin] \
+                                     -location [pin_xy $hold_pin] -buffer_name scan_delay -net_name scan_delay]
+                set scan_buffer [get_cells [expr {[catch {$scan_buffer getName} name] ? [get_full_name $scan_buffer] : $name}]]
+            }
+        }
+        set best ""
+        set best_total $total
+        foreach size $sizes {
+            replace_cell $buffer $size
+            set after [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $endpoint] 0] slack]
+            set trial_total [total_negative_slack -max -corner slow]
+            if {$after > $before + 0.5 && $trial_total > $best_total + 0.5
+                && [worst_slack -max -corner slow] >= $setup && [hold_both_modes] >= $hold_floor} {
+                set best $size
+                set best_total $trial_total
+            }
+        }
+        if {$best eq ""} {
+            set delay_net [get_nets -of_objects $clock_pin]
+            disconnect_pin $delay_net $clock_pin
+            connect_pin $leaf_net $clock_pin
+            delete_instance $buffer
+            delete_net $delay_net
+            if {$scan_buffer ne ""} {
+                set delay_net [get_nets -of_objects $hold_pin]
+                disconnect_pin $delay_net $hold_pin
+                connect_pin $scan_net $hold_pin
+                delete_instance $scan_buffer
+                delete_net $delay_net
+            }
+            puts [format "routed_repair: clock of %s left on its leaf, %.1f ps" [get_full_name $inst] $before]
+            continue
+        }
+        replace_cell $buffer $best
+        incr delayed
+        if {$scan_buffer ne ""} {
+            puts "routed_repair: scan input of [get_full_name $inst] through [get_full_name $scan_buffer]"
+        }
+        puts [format "routed_repair: clock of %s through %s %s, %.1f to %.1f ps, setup WNS %.1f to %.1f ps, TNS %.1f to %.1f ps" \
+            [get_full_name $inst] [get_full_name $buffer] $best $before \
+            [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $endpoint] 0] slack] \
+            $setup [worst_slack -max -corner slow] $total [total_negative_slack -max -corner slow]]
+    }
+    return $delayed
+}
+
+# ---------------------------------------------------------------------------
+# Logic cells on late paths
+# ---------------------------------------------------------------------------
+
+# Each logic cell on a path under the slack limit is tried at every drive
+# of its function in LVT and SLVT that is not barred, and kept at the one
+# where its path gains most, if the worst setup and the total negative slack
+# lose nothing. Registers, clock gates and clock buffers keep their cells.
+proc size_cell_choices {master} {
+    if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_(L|SL)$} $master -> function vt]} {
+        return {}
+    }
+    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|TIE|TAP|FILL|DECAP)} $function]} {
+        return {}
+    }
+    set choices {}
+    foreach cell [get_lib_cells -quiet */${function}x*_ASAP7_75t_*] {
+        set name [get_name $cell]
+        if {![regexp "^${function}x\[0-9p\]+f?_ASAP7_75t_(L|SL)\$" $name] || $name in $choices} {
+            continue
+        }
+        set barred 0
+        foreach pattern $::env(DONT_USE_CELLS) {
+            if {[string match $pattern $name]} {
+                set barred 1
+                break
+            }
+        }
+        if {!$barred} {
+            lappend choices $name
+        }
+    }
+    return $choices
+}
+
+proc size_late_cells {slack_limit} {
+    set sized {}
+    foreach path [find_timing_paths -path_delay max -corner slow -sort_by_slack \
+                      -group_path_count 200 -endpoint_path_count 1 -slack_max $slack_limit] {
+        set endpoint [get_property $path endpoint]
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set inst [get_cells -quiet -of_objects $pin]
+            if {$inst eq "" || [get_property $pin direction] ne "output" || ![is_cell $inst]
+                || [get_property $pin is_clock]} {
+                continue
+            }
+            set master [get_property $inst ref_name]
+            set choices [size_cell_choices $master]
+            if {[llength $choices] < 2} {
+                continue
+            }
+            set before [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $endpoint] 0] slack]
+            set worst [worst_slack -max -corner slow]
+            set total [total_negative_slack -max -corner slow]
+            set best $master
+            set best_slack [expr {$before + 0.2}]
+            foreach choice $choices {
+                replace_cell $inst $choice
+                set after [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $endpoint] 0] slack]
+                if {$after > $best_slack && [worst_slack -max -corner slow] >= $worst
+                    && [total_negative_slack -max -corner slow] >= $total} {
+                    set best $choice
+                    set best_slack $after
+                }
+            }
+            replace_cell $inst $best
+            if {$best ne $master} {
+                lappend sized [list $inst $master]
+                puts [format "routed_repair: cell %s %s to %s, %s %.1f to %.1f ps" \
+                    [get_full_name $inst] $master $best [get_full_name $endpoint] $before $best_slack]
+            }
+        }
+    }
+    return $sized
+}
+
 # Changes are routed with the cells that were there before, at their size,
 # held in place.
 proc start_changes {} {
@@ -562,6 +761,23 @@ for {set round 1} {$round <= 3 && [worst_slack -max -corner slow] < 0} {incr rou
     extract_routed
     report_step "round $round of step 4"
     if {[worst_slack -max -corner slow] < $before + 1.0} {
+        break
+    }
+}
+# ---------------------------------------------------------------------------
+# 5. Clocks of single registers and logic cells, where setup still misses
+# ---------------------------------------------------------------------------
+
+# Up to three rounds, each routed, while setup misses and the last round
+# gained.
+for {set round 1} {$round <= 3 && [worst_slack -max -corner slow] < 0} {incr round} {
+    set before [worst_slack -max -corner slow]
+    start_changes
+    delay_late_clocks $hold_margin 20
+    size_late_cells 0.0
+    route_changes 5_$round
+    report_step "round $round of step 5"
+    if {[worst_slack -max -corner slow] < $before + 0.5} {
         break
     }
 }

@@ -284,6 +284,29 @@ $(TILE_VIEWS)/mcr_tile_%.lib: $(TILE_RESULTS)/6_final.def $(TILE_VIEW_SDCS) $(TI
 
 $(TILE_VIEWS)/mcr_tile.lef: $(TILE_VIEWS)/mcr_tile_slow.lib
 
+# The top's derate does not reach the setup and hold arcs of a view, so the
+# views above leave out the derates on the tile's own paths behind its
+# inputs, which flat timing counts. This slow view is written with the
+# tile's derates, which change its check arcs alone, and the block's routed
+# repair times the tiles by it.
+TILE_DERATED_SDC := $(TILE_VIEWS)/mcr_tile_views_derated.sdc
+TILE_DERATED_LIB := $(TILE_VIEWS)/mcr_tile_slow_derated.lib
+
+$(TILE_DERATED_SDC): $(TILE_SDC_FILES)
+	@mkdir -p $(@D)
+	sed -e '/^source \[file join/d' $(TILE_ROOT)/constraints/mcr_tile_shift.sdc > $@.new
+	grep -v '^set_driving_cell' $(TILE_ROOT)/constraints/mcr_tile_common.sdc >> $@.new
+	@grep -q '^set_timing_derate -late  -cell_delay' $@.new
+	@! grep -n 'set_driving_cell\|^source \[file join' $@.new
+	mv $@.new $@
+
+$(TILE_STAMPS)/derated_view.sha: tile-stamps-force
+	$(call tile_stamp,$(TILE_MK_DIR)/write_derated_view.tcl $(TILE_SDC_FILES),$(LAYOUT_EXE))
+
+$(TILE_DERATED_LIB): $(TILE_RESULTS)/6_final.def $(TILE_DERATED_SDC) $(TILE_STAMPS)/derated_view.sha
+	MCR_VIEW_DIR=$(@D) MCR_VIEW_SDC=$(TILE_DERATED_SDC) $(TILE_FLOW) run \
+	    RUN_SCRIPT=$(TILE_MK_DIR)/write_derated_view.tcl RUN_LOG_NAME_STEM=7_views_slow_derated
+
 # The abstract must leave M6 open over the whole tile but for the supply
 # straps, and the routed tile must have no signal on it.
 TILE_CELL_LEFS = $(PLATFORM_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -298,7 +321,8 @@ $(TILE_VIEWS)/check_views.rpt: $(TILE_VIEWS)/mcr_tile.lef $(TILE_FINAL)/mcr_tile
 	@cat $@
 
 .PHONY: tile-views
-tile-views: $(TILE_VIEWS)/check_views.rpt $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEWS)/mcr_tile_$(corner).lib)
+tile-views: $(TILE_VIEWS)/check_views.rpt $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEWS)/mcr_tile_$(corner).lib) \
+    $(TILE_DERATED_LIB)
 
 # ---------------------------------------------------------------------------
 # Layout picture
