@@ -180,12 +180,22 @@ internal path and no power data (section 2.7 gives the power). The tile of
 the current RTL has no combinational arc, because ``fifo_out`` and
 ``fifo_tag_out`` come from the column store's output register.
 
-The views contain no derate. Sign-off times each level with the 5% early
-and late derate of section 3, but the chip applies its own on-chip
-variation to the block's instance, which would count a derate in the views
-a second time. In the same way, block sign-off applies the block's own
-derate to the tile instances, which it times by their views. The views also
-leave out two other things that sign-off's timing of the level has:
+The views are written without the derate. Sign-off times each level with
+the 5% early and late derate of section 3, and the level above applies its
+own derate to a view's clock-to-output arcs, which come out the same with
+or without it. The setup and hold arcs fold in the level's own paths behind
+each input and its own capture clock, which no derate of the level above
+reaches, so a view without the derate reads each input's checks smaller
+than flat timing of both levels does. At the slow corner the tile's view
+written with the derate (``mcr_tile_slow_derated.lib``, layout T6) has
+setup arcs 11.2 ps larger at the median (5.3 to 24.9 ps) and hold arcs
+11.3 ps larger (5.3 to 13.7 ps), with every clock-to-output arc the same.
+Block sign-off times the tiles by the views without the derate. The block's
+routed repair times them at the slow corner by the derated view, and the
+project's flat timing check times both levels flat. A chip that times the
+block by its views should allow the same on the block's inputs that reach
+a tile, such as the links. The views also leave out two other things that
+sign-off's timing of the level has:
 
 - Exceptions written with ``-through`` or ``-to``, which the writer warns
   that it drops. These include the 1.0 ns bounds between ``clk`` and
@@ -341,7 +351,7 @@ cells and nets), sign-off requires it there, and sign-off applies it at
 every corner and mode. The tile instances have views at all three corners,
 so at the block they take the same 5%. The setup and hold uncertainties of
 30 ps and 10 ps come on top. The Liberty views are written without the
-derate, because the level above applies its own (section 2.3).
+derate, and section 2.3 gives what that leaves out of their check arcs.
 
 The worst slacks of B6 and S10 at each corner are given in the table below,
 in ps.
