@@ -443,10 +443,12 @@ S10   Open      Bench run ``starved`` on commit 2e1083b: each other VC at
                 With VC 0 starved at every tile (``vc_withheld``), VC 1 kept
                 470 per mille on commit ee9d045, since the starved VC's
                 requests held the branch queue, and 999 on commit d4565f5
-                (run K2). At ``BRANCH_DEPTH`` 5 a VC that starves with two
-                ungranted requests, after grants or never granted, leaves
-                the VC beside it 512 per mille (tile cases of run K8,
-                listed in ``signoff/pending``)
+                (run K2). At ``BRANCH_DEPTH`` 5 a starved minimal VC gives
+                the entry of its younger branch back, and the VC beside it
+                keeps 1000 per mille in the tile and 998 in a block built
+                at depth 5 (run K11). A starved VC whose ungranted branches
+                are of one or two flits, or hold its packet's last, keeps
+                two entries, which ``signoff/pending`` lists
 S11   Fixed     Tile ``latency`` with the tail held back
 S12   Accepted  A VC alone idles about 7 cycles between three-flit packets
                 (751 flits per 1,000 cycles with one VC, block
@@ -524,9 +526,10 @@ S22   Fixed     Block sign-off ``ir`` of R1 and the drop at each placement,
                 detailed route left 5,128 violations (run P37).
 25    Fixed     The tile with the register and tags signs off (run S34).
                 With less M6 capacity at the feet of the channels between
-                the lower tiles the top routes clean (run P59). Layout P65,
-                the routed repair of commit 9072f23 after P60c's ECO, gives
-                SIGNOFF PASS with 29 checks (run S40); the project's flat
-                timing of it misses setup by 7.8 ps, which
-                ``signoff/pending`` lists
+                the lower tiles the top routes clean (run P59). Layout P68,
+                the routed repair of commit 2a10d1e after P60c's ECO, which
+                times the tiles by their view with the tile's own derates,
+                gives SIGNOFF PASS with 29 checks (run S45), and the
+                project's flat timing of it meets setup with +0.1 ps and
+                hold with +5.9 ps
 ====  ========  ===============================================================

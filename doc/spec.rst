@@ -1098,14 +1098,10 @@ slice's load gate to the store's pin, longest for slice 0 at the south end
 of the west channel. The second runs over the upper tile row on M7, up to
 about 190 um from a store in the lower row. The read select has 0.32 ns for
 a wire of up to 100 um, and ``fifo_empty`` must also fit the pointers'
-compare in it. These shares are unchecked until the block with the output
-registers in the tiles is routed and timed flat (design review rows S16
-and 25). On the routed top of run P44 after its ECO, timed by the flow's
-extraction and the tile views (not flat), the worst setup slacks are
--5.9 ps into ``fifo_load``, +204.3 ps into ``fifo_read`` and
-``fifo_empty``, +357.5 ps into the tags, -85.5 ps into ``fifo_in`` and
-``fifo_write``, and +62.5 ps from the store's outputs to the column bus
-pins.
+compare in it. Flat timing of the routed top P68 with the tile T6 meets
+setup on every path of the block at the slow corner, with +0.1 ps at the
+worst (run S45 with S44, ``make block-flat-timing``; design review rows S16
+and 25).
 
 11 Sizing
 =========

@@ -5,8 +5,8 @@
 
 HANDOFF           := build/handoff
 HANDOFF_WORK      := build/handoff_work
-HANDOFF_TILE_RUN  ?= S34
-HANDOFF_BLOCK_RUN ?= S40
+HANDOFF_TILE_RUN  ?= S44
+HANDOFF_BLOCK_RUN ?= S45
 HANDOFF_SIGNOFF   ?= build/signoff
 HANDOFF_IR        ?= $(IR_BUILD)
 HANDOFF_SCRIPT     = $(PYTHON) scripts/handoff_manifest.py

@@ -115,6 +115,13 @@ block_arbitration.rst (P64)       brezice_mcr  ECO           -11.5    -0.1 ns   
 block_arbitration.rst (P65)       brezice_mcr  ECO           +0.4     0          +5.0        -         -       -
 block_arbitration.rst (S39)       brezice_mcr  sign-off      +1.0     0          +5.0        -         -       -
 block_arbitration.rst (S40)       brezice_mcr  signed off    +1.0     0          +5.0        -         0       10,393
+block_arbitration.rst (S41)       mcr_tile     signed off    +22.4    0          +8.7        -         0       4,314
+block_arbitration.rst (P67)       brezice_mcr  ECO           -6.2     -0.01 ns   +5.9        -         -       -
+block_arbitration.rst (S42)       brezice_mcr  sign-off      -5.6     -0.01 ns   +5.9        -         -       -
+block_arbitration.rst (P68)       brezice_mcr  ECO           +0.1     0          +5.9        -         -       -
+block_arbitration.rst (S43)       brezice_mcr  sign-off      +0.8     0          +5.9        -         -       -
+block_arbitration.rst (S44)       mcr_tile     signed off    +22.4    0          +8.7        -         0       4,314
+block_arbitration.rst (S45)       brezice_mcr  signed off    +0.8     0          +5.9        -         0       10,415
 ================================  ===========  ============  =======  =========  ==========  ========  ======  =========
 
 The sign-off tool keeps its own record of figures in ``signoff.csv`` here,

@@ -12,19 +12,19 @@ brezice_mcr,bench_trickle_wait_cycles,142
 brezice_mcr,bench_virus_end_ns,27365
 brezice_mcr,bench_virus_start_ns,24365
 brezice_mcr,bench_wait_cycles,5
-brezice_mcr,cell_area_um2,10393.2
+brezice_mcr,cell_area_um2,10415.4
 brezice_mcr,core_area_um2,76050.9
 brezice_mcr,die_area_um2,76050.9
 brezice_mcr,excepted_endpoints,328
 brezice_mcr,exceptions,7
-brezice_mcr,hold_slack_ns,0.004976
+brezice_mcr,hold_slack_ns,0.005878
 brezice_mcr,max_delays_ns,1
 brezice_mcr,period_ns,1
-brezice_mcr,power_mw,121.323
-brezice_mcr,setup_slack_ns,0.001025
+brezice_mcr,power_mw,121.649
+brezice_mcr,setup_slack_ns,0.000827
 brezice_mcr,synth_cells,49970
 brezice_mcr,timed_endpoints,37648
-brezice_mcr,wire_length_um,1.57674e+06
+brezice_mcr,wire_length_um,1.57877e+06
 mcr_tile,bench_first_branch_cycles,10
 mcr_tile,bench_flit_permille,1000
 mcr_tile,cell_area_um2,4313.71

@@ -25,27 +25,36 @@ is drawn in `doc/images/brezice_mcr.png` (specification, section 7.3).
 
 ## Status
 
-Both levels of the RTL on `main` give SIGNOFF PASS: the tile `mcr_tile`
-on layout T6 (run S34, 27 checks) and the top `brezice_mcr` on layout P65
-(run S40, 29 checks, setup +1.0 ps, hold +5.0 ps). P65 is the routed
-layout of P60 with the ECO of record (P60c) and the routed repair stage of
-commit 9072f23, which gives late loads at the end of long detours repeater
-chains of their own, sizes late repeaters and the clock drivers of a tile
-and of a few leaves, and repairs on the extracted wires round by round
-(`runs/block_arbitration.rst`, section 14). Its views and the hand-off of
-both levels were made (`make block-views`, `make handoff`, HANDOFF PASS).
-The project's flat timing of P65 misses functional setup by 7.8 ps on the
-route queues' writes into the stores of tiles 3 and 7, where sign-off,
-which times the tiles by their Liberty views, passes. `make signoff` was
-not run from a clean checkout on this RTL: S40 and the project's checks ran
-in a worktree of commit c13da66 that reused the stages of P60 and T6. The
-RTL still misses figures of the specification: from some common starts the
-tiles in step send fewer than 2,968 flits in a window of 3,000 cycles (run
-K8), the wait limit and the random-offsets figure miss in some sweep runs
-(W4), and at `BRANCH_DEPTH` 5 a starved VC slows the VC beside it (K8).
+Both levels of the RTL on `main` give SIGNOFF PASS in `make signoff
+SIGNOFF_FLAGS=--record`, run on commit 9ace06b in a build folder that
+started empty: the tile `mcr_tile` on layout T6 (run S44, 27 checks) and
+the top `brezice_mcr` on layout P68 (run S45, 29 checks, setup +0.8 ps,
+hold +5.9 ps). Every project check of that run passes but the top's share
+of M6, among them flat timing of the whole block (setup +0.1 ps, hold +5.9
+ps). Later commits change only documents, records and the hand-off's
+default runs. P68 is P60's routed layout and P60c's ECO followed by the
+routed repair stage of commit 2a10d1e, which times the tiles at the slow
+corner by their view written with the tile's own derates, so that the top
+meets setup as flat timing counts it, and gives the last late registers
+clock buffers of their own (`runs/block_arbitration.rst`, section 15).
+
+The RTL and P68 still miss these figures of the specification, each listed
+in `signoff/pending` with its cause:
+
+- From 12 and 20 of the 24 common starts of the two kinds of sender, on
+  each of the three pairs of VCs run, the slowest tile sends 2,920 or 2,944
+  flits in some window of 3,000 cycles against 2,968 (run K11).
+- Some runs of `make bench-sweep` miss the wait limit or the random-offsets
+  figure (run W4).
+- At `BRANCH_DEPTH` 5 a starved minimal VC whose ungranted branches are of
+  one or two flits, or hold its packet's last, keeps two branch-queue
+  entries, which halves the VC beside it (read from the rule, not run).
+- P68's eight tile clock pins arrive 25.5 ps apart, against the trunk's
+  20 ps.
+- The tile leaves 82.1% of its M6 tracks to the top, against a third.
+
 Release 1.0 (commit a5086aa, run R1, and runs R2 and R3 of the same RTL)
-remains the release. Every miss of the RTL on `main` has a row in
-`signoff/pending`, with its figure and cause.
+remains the release.
 
 ## Release 1.0
 
@@ -64,7 +73,8 @@ flits per 1,000 cycles at the slowest tile from random start offsets and
 749 per mille to a VC beside a starved one (review rows S9 and S10).
 
 `make handoff` collects the views of both levels into `build/handoff` with
-a manifest; for the RTL on `main` it takes runs S34 and S40.
+a manifest; for the RTL on `main` it takes runs S44 and S45 (HANDOFF PASS,
+73 files).
 
 ## The RTL after release 1.0
 
@@ -75,90 +85,75 @@ tiles that meet at a column fall into a train that moves in step. Near the
 limit the waiters are served oldest first in turns that grant each pending
 VC of the tile. A VC refused for credit is deferred until its tile is woken
 by a return. A held tile that has waited 8 steps reserves its port and VC
-so that trickled credit gathers for its packet, and an oldest waiter
-refused for room is locked so that freed places gather for it. The grant
-stage prefers the column of the tile's last grant and then the next one,
-so a tile's VCs join on one column. In the tile, a VC that is never granted
-holds one branch-queue entry (tile microarchitecture, section 5).
+until it is granted there, so that trickled credit gathers for its packet.
+An oldest waiter refused for room, and an owner of a reservation refused
+while it has the credit, is locked so that freed places gather for it. The
+grant stage prefers the column of the tile's last grant and then the next
+one, so a tile's VCs join on one column. The columns' output registers and
+tags are in the tiles' stores, and the slices lie in the north and west
+channels. In the tile, a VC that is never granted holds one branch-queue
+entry, and at `BRANCH_DEPTH` 5 a starved minimal VC gives the entry of its
+younger branch back (tile microarchitecture, section 5). The directed cases
+of `make bench-faults` (verification plan, section 2.11) and the sweep of
+`make bench-sweep` measure the figures of the arbitration and the branch
+queue that the table below gives.
 
-Four faults of this arbitration and of the branch queue were found with
-directed traffic and mended in commits d4565f5 and 999bfd9, with their
-cases in `make bench-faults` (verification plan, section 2.11, run K2 in
-`runs/block_arbitration.rst`). The credit reservation of that mend could
-leave every tile that waits for a port and VC deferred with every credit
-home. The owner now keeps the reservation until it is granted on that port
-and VC, and an owner refused while it has the credit is locked, so the
-hot-spot and stopped-column cases deliver every packet (run K8) and the
-protocol model finds no deadlock (run M3). Every refusal of a tile with
-credit marks its VC pending, the holder's too, as on commit 2b15dbf. With
-the reset route tables 12 and 20 of the 24 common starts of the two sender
-kinds send fewer than 2,968 flits in some window of 3,000 cycles from 4,000
-cycles after the start, the same figure from every start as on commit
-2b15dbf (runs K8 and K9), and at `BRANCH_DEPTH` 5 a starved VC leaves the VC
-beside it 512 per mille (run K8). Over seeds 1 to 24 of the sign-off
-configuration's arbitration runs (`make bench-sweep`, run W4) 14 of 144 runs
-miss the wait limit or the offsets figure. The output registers and tags
-moved into the tiles' stores and the slices into the north and west
-channels, and the grant stage forms its offer from a one-hot choice, proved
-equal to the old form. With less M6 capacity at the feet of the channels
-between the lower tiles the top routes clean (run P59). With the repair
-after the tree weighed by the functional paths alone and allowed to move
-the clock tree, and an ECO that sizes rather than buffers, layout P60c
-missed only setup, by 36.6 ps in sign-off (run S36;
-`runs/block_arbitration.rst`, section 13). The routed repair stage after
-the ECO closed it: layout P65 signs off (run S40, section 14).
+`runs/patches/` holds two changes of the grant stage that were tried for
+the common starts and not taken, trials Q4 and Q7
+(`runs/block_arbitration.rst`, sections 9 and 15). Each applies with `git
+apply` to commit 9ace06b and is outside the build and CI.
 
 ## Targets and results
 
 Each figure names the run that gave it. The column "RTL on `main`" gives
-the figures of the committed RTL: the tile layout T6 and its sign-off runs
-S33 and S34, the top's layout P65 and its sign-off run S40 with the
-project's checks on both (`runs/block_arbitration.rst`, section 14), the
-fault cases of `make bench-faults` (run K8) and the sweep of `make
-bench-sweep` (run W4), all in `runs/block_arbitration.rst`, and CI. The column "Release 1.0 RTL" gives
-the figures of runs R2 and R3 (`runs/signoff_r2.rst`), which rebuilt the
-RTL of release 1.0, and of run K1 for the fault cases.
+the figures of the committed RTL: the tile layout T6 and the top's layout
+P68 with their sign-off runs S44 and S45 and the project's checks of the
+same `make signoff` (`runs/block_arbitration.rst`, section 15), the fault
+cases of `make bench-faults` (run K11), the sweep of `make bench-sweep`
+(run W4), and CI. The column "Release 1.0 RTL" gives the figures of runs R2
+and R3 (`runs/signoff_r2.rst`), which rebuilt the RTL of release 1.0, and of
+run K1 for the fault cases.
 
 | Target | Limit | RTL on `main` | Release 1.0 RTL |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks, with `--record` (S34) after a run whose only miss was the record of the RTL before the output register moved in (S33) | SIGNOFF PASS, 28 checks with the release bars (R3) |
-| Sign-off, block | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with `--record` (S40 on layout P65) | SIGNOFF PASS, 30 checks with the release bars (R3) |
-| Core clock, uncertainty | 1.0 GHz, 30 ps setup, 10 ps hold | tile setup +22.4 ps, hold +8.7 ps (S34); block setup +1.0 ps, hold +5.0 ps (S40) | tile +37.7 / +10.0 ps; block +8.6 / +8.8 ps (R2) |
-| Ring clock | 100 MHz, asynchronous | crossings check passes at both levels (S34, S40) | passes at both levels (R2) |
-| Modes | functional and 100 MHz scan shift | timed at SS, TT and FF in both at both levels (S34, S40) | both levels (R2) |
-| Full scan | every flop a scan flop | tile 100%, 13 chains and 6,815 flops shifted (T6, `tile-scan-shift`); block 128 chains and 62,024 flops shifted (P65, `block-scan-shift`) | both levels, 60,032 block flops (R2) |
-| Clock gating | the gated groups of the microarchitecture documents | tile 89.6% of 6,815 flops gated (T6, `tile-clock-gating`); top 43.0%, block 84.0% of 62,024 (P65, `block-clock-gating`) | tile 89.4%, top 66.7%, block 86.8% (R2) |
-| Block port budgets | links 500 ps in, credits 400 ps in, columns 550 ps out, ring 4 ns | met; port register skew 12.3 ps at the slow corner (S40, `slack` and `clocks`) | met (R2) |
-| Skew within a tile, across the block | 80 ps, 100 ps | 20.8 and 65.6 ps (S40 with S34, `block-flat-timing`) | 27.9 and 53.1 ps (R2) |
-| Flat timing | slack >= 0 | setup -7.8 ps in the functional mode at the slow corner, **missed**, listed; hold and the shift mode pass (S40 with S34, `block-flat-timing`) | setup +3.1 ps, hold +6.6 ps (R2) |
-| SLVT share | at most 35% | tile 16.9% (T6, `tile-vt-mix`); top 32.0%, block 21.4% (P65, `block-vt-mix`) | tile 23.6%, top 22.6% (R2) |
-| Tile outline | near-square, at most 7,100 um² | 84.24 um square, 7,096 um² (S34, tile `goals`) | the same (R2) |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks, with `--record` (S44, `make signoff`) | SIGNOFF PASS, 28 checks with the release bars (R3) |
+| Sign-off, block | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with `--record` (S45 on layout P68, `make signoff`) | SIGNOFF PASS, 30 checks with the release bars (R3) |
+| Core clock, uncertainty | 1.0 GHz, 30 ps setup, 10 ps hold | tile setup +22.4 ps, hold +8.7 ps (S44); block setup +0.8 ps, hold +5.9 ps (S45) | tile +37.7 / +10.0 ps; block +8.6 / +8.8 ps (R2) |
+| Ring clock | 100 MHz, asynchronous | crossings check passes at both levels (S44, S45) | passes at both levels (R2) |
+| Modes | functional and 100 MHz scan shift | timed at SS, TT and FF in both at both levels (S44, S45) | both levels (R2) |
+| Full scan | every flop a scan flop | tile 100%, 13 chains and 6,815 flops shifted (T6, `tile-scan-shift`); block 128 chains and 62,024 flops shifted (P68, `block-scan-shift`) | both levels, 60,032 block flops (R2) |
+| Clock gating | the gated groups of the microarchitecture documents | tile 89.6% of 6,815 flops gated (T6, `tile-clock-gating`); top 43.0%, block 84.0% of 62,024 (P68, `block-clock-gating`) | tile 89.4%, top 66.7%, block 86.8% (R2) |
+| Block port budgets | links 500 ps in, credits 400 ps in, columns 550 ps out, ring 4 ns | met; port register skew 24.0 ps at the slow corner (S45, `slack` and `clocks`) | met (R2) |
+| Skew within a tile, across the block | 80 ps, 100 ps | 27.7 and 64.2 ps (S45 with S44, `block-flat-timing`); the tile clock pins 25.5 ps apart against the trunk's 20 ps, **missed**, listed (P68) | 27.9 and 53.1 ps (R2) |
+| Flat timing | slack >= 0 | setup +0.1 ps in the functional mode at the slow corner, hold +5.9 ps; the shift mode passes (S45 with S44, `block-flat-timing`) | setup +3.1 ps, hold +6.6 ps (R2) |
+| SLVT share | at most 35% | tile 16.9% (T6, `tile-vt-mix`); top 32.0%, block 21.4% (P68, `block-vt-mix`) | tile 23.6%, top 22.6% (R2) |
+| Tile outline | near-square, at most 7,100 um² | 84.24 um square, 7,096 um² (S44, tile `goals`) | the same (R2) |
 | Top's share of M6 over the tiles | a third (30% to 34% of the tracks) | 82.1%, **missed**, listed (T6, `tile-m6-share`) | 82.1% (R2) |
-| Block outline | two rows of four tiles, at most 76,410 um² | 395.6 by 192.2 um, 76,051 um², the floorplan of release 1.0; routed clean (P65, S40) | 76,051 um² (R2) |
-| Drop at each placement and at the top, at 1.25 times the virus power | 3% per rail | 1.44% to 1.73% at the placements, 1.59% and 1.51% at the top (S40 with S34, `block-ir-placements`) | 1.30% to 1.58%; 1.37% and 1.72% (R2) |
-| Tile's own drop, at the virus power | 0.8% | 0.68% VDD, 0.74% VSS at 7.95 mW (S34, tile `ir`) | 0.64%, 0.62% (R2) |
-| Top's own drop, at the virus power | 1.6% | 1.27% VDD, 1.21% VSS at 121.3 mW (S40, `ir`) | 1.10%, 1.38% (R2) |
-| Throughput, tiles in step | at least 990 flits per 1,000 cycles | 990 (CI, block bench `virus`) | 990 (R2) |
-| Throughput from a common start, reset route tables | at least 2,968 flits in every window of 3,000 cycles from 4,000 cycles after the start, from every start | 2,968 from 12 of 24 starts with senders that finish a packet and from 4 of 24 with senders that alternate flit by flit; 2,920 to 2,944 from the others, **missed**, listed (K8) | 206 per mille from start 1 (K1) |
-| Throughput, tile 7 a cycle late | at least 900 | 981 (`offsets`); 974 on VCs 3 and 0 (`lockstep_late`, K8) | 532; 866 (K1) |
-| Throughput, random start offsets | at least 900, rare starts aside | 958, mean 964 (`offsets`, seed 12); 955 or more in 16 draws (K8); 2 of 24 sweep runs have a draw at 821 or 418, **missed**, listed (W4) | 377 to 475; one of 16 draws at 193 (K1) |
-| Each other VC beside a starved VC | 95% of its rate alone | 97.9% (`starved`); 99.8% for every tile (`vc_withheld`, K8); 51.2% at depth 5 beside a VC held after its first grants or never granted, **missed**, listed (K8) | 87.6%; 47.0% (K1) |
-| Longest wait from the head with credit and room | 200 cycles | 185 at the sign-off seeds (S40, `goals`); up to 276 over seeds 1 to 24, **missed**, listed (W4) | 263 |
-| Every packet with credit and room granted in the end | no tile stopped for good | 12 of 12 hot-spot draws and 9 of 9 stopped-column runs deliver every packet (K8); so did hot-spot seeds 1 to 400 on the RTL of K6 (H1) | not run |
-| Long packets under trickled credit or a slow column | tile 2 at least 40 and 20 packets in 20,000 cycles | 80 and 63 (K8) | 1 and 1 (K1) |
-| First branch latency | at most 12 cycles | 12 (`start_state`) | 12 (R2) |
-| Instances, tile | 24,000 (estimate) | 18,792 synthesized, 22,276 placed (S34) | 18,535 synthesized, 23,735 placed (T5) |
-| Instances, top | 16,000 (estimate), at most 48,000 by sign-off | 47,747 with buffers and ties aside, 49,970 in all (S40, `size`) | 36,511 synthesized (R2) |
-| Coverage, tile | 90% of lines and branches | 98.4% and 97.8% (S34) | 98.3% and 97.7% (R2) |
-| Mutants, tile | all | 30 of 30, control 19 of 20 (S34) | 30 of 30 (R2) |
+| Block outline | two rows of four tiles, at most 76,410 um² | 395.6 by 192.2 um, 76,051 um², the floorplan of release 1.0; routed clean (P68, S45) | 76,051 um² (R2) |
+| Drop at each placement and at the top, at 1.25 times the virus power | 3% per rail | 1.44% to 1.73% at the placements, 1.58% and 1.53% at the top (S45 with S44, `block-ir-placements`) | 1.30% to 1.58%; 1.37% and 1.72% (R2) |
+| Tile's own drop, at the virus power | 0.8% | 0.68% VDD, 0.74% VSS at 7.95 mW (S44, tile `ir`) | 0.64%, 0.62% (R2) |
+| Top's own drop, at the virus power | 1.6% | 1.26% VDD, 1.23% VSS at 121.6 mW (S45, `ir`) | 1.10%, 1.38% (R2) |
+| Throughput, tiles in step | at least 990 flits per 1,000 cycles | 990 (S45 and CI, block bench `virus`); 990 with the tiles at depth 5 (K11) | 990 (R2) |
+| Throughput from a common start, reset route tables | at least 2,968 flits in every window of 3,000 cycles from 4,000 cycles after the start, from every start | 2,968 from 12 of 24 starts with senders that finish a packet and from 4 of 24 with senders that alternate flit by flit, on each of VCs 2 and 3, 3 and 0, and 0 and 1; 2,920 or 2,944 from the others, **missed**, listed (K11) | 206 per mille from start 1 (K1) |
+| Throughput, tile 7 a cycle late | at least 900 | 981 (`offsets`, S45); 974 on VCs 3 and 0 (`lockstep_late`, K11) | 532; 866 (K1) |
+| Throughput, random start offsets | at least 900, rare starts aside | 958, mean 964 (`offsets`, seed 12, S45); 955 or more in 16 draws (K11); 2 of 24 sweep runs have a draw at 821 or 418, **missed**, listed (W4) | 377 to 475; one of 16 draws at 193 (K1) |
+| Each other VC beside a starved VC | 95% of its rate alone | 97.9% (`starved`, S45); 99.8% or more for every tile (`vc_withheld`, K11); at depth 5 100% in the tile and 97.4% or more in the block (K11); a starved VC's branches of one or two flits at depth 5 keep two entries and halve the VC beside it, read from the rule, **missed**, listed | 87.6%; 47.0% (K1) |
+| Longest wait from the head with credit and room | 200 cycles | 185 at the sign-off seeds (S45, `goals`); up to 276 over seeds 1 to 24, **missed**, listed (W4) | 263 |
+| Every packet with credit and room granted in the end | no tile stopped for good | 12 of 12 hot-spot draws and 9 of 9 stopped-column runs deliver every packet (K11); so did hot-spot seeds 1 to 400 on the RTL of K6 (H1) | not run |
+| Long packets under trickled credit or a slow column | tile 2 at least 40 and 20 packets in 20,000 cycles | 80 and 63 (K11) | 1 and 1 (K1) |
+| First branch latency | at most 12 cycles | 12 (`start_state`, S45) | 12 (R2) |
+| Instances, tile | 24,000 (estimate) | 18,792 synthesized, 22,276 placed (S44) | 18,535 synthesized, 23,735 placed (T5) |
+| Instances, top | 16,000 (estimate), at most 48,000 by sign-off | 47,747 with buffers and ties aside, 49,970 in all (S45, `size`) | 36,511 synthesized (R2) |
+| Coverage, tile | 90% of lines and branches | 98.4% and 97.8% (S44, CI) | 98.3% and 97.7% (R2) |
+| Mutants, tile | all | 30 of 30, control 19 of 20 (S44, CI) | 30 of 30 (R2) |
 | Four-state reset, tile | no control output unknown after reset | XCHECK PASS (CI, `tile-xcheck`) | both levels (R2) |
-| Coverage, block | 90% of lines and branches | 99.6% and 98.4% (S40, CI) | 99.5% and 98.0% (R2) |
-| Mutants, block | 85% of 30, control 70% of 20 | 29 of 30, control 20 of 20 (S40, CI); survivor 4, tile 5's branch queue reset held off for its send order, has no test | 28 of 30, control 20 of 20 (R2) |
+| Coverage, block | 90% of lines and branches | 99.6% and 98.4% (S45, CI) | 99.5% and 98.0% (R2) |
+| Mutants, block | 85% of 30, control 70% of 20 | 29 of 30, control 20 of 20 (S45, CI); survivor 4, tile 5's branch queue reset held off for its send order, has no test | 28 of 30, control 20 of 20 (R2) |
 | Four-state reset, block | no control output unknown after reset | XCHECK PASS (CI, `block-xcheck`) | XCHECK PASS (R2) |
-| CI time | about 20 minutes | about 31 minutes, 13 of 13 steps passed (commit ea97aa3) | about 26 minutes (commit f12c079) |
+| CI time | about 20 minutes | about 24 minutes beside layout runs, 13 of 13 steps passed (commit 2a10d1e) | about 26 minutes (commit f12c079) |
 
 Placed counts leave out fill, tap and decap cells. "CI" is `.ci/run` on a
-clean clone of commit ea97aa3 with an empty HOME.
+clean clone of commit 2a10d1e with an empty HOME.
 
 ## Building and testing
 
@@ -186,11 +181,12 @@ Outside CI:
 - `make block-final` builds the block from synthesis to its merged GDS,
   with the timing ECO on the routed database as a stage of its own
   (`make block-eco`); `make block-views` and `make block-picture` follow.
-  The layouts repeat exactly at a fixed thread count; the recorded runs
-  used 10 (`TOOL_THREADS`, `BLOCK_THREADS`), and both GDS files are written
-  without header dates.
+  The layouts repeat exactly at a fixed thread count: the tile's layout of
+  record used 10 (`TOOL_THREADS`) and the top's 6 (`BLOCK_THREADS`), the
+  defaults. Both GDS files are written without header dates.
 - `make signoff` rebuilds both levels to GDS and their views, signs off
-  each with `--release`, and runs the project's checks: scan shift through
+  each with `SIGNOFF_FLAGS` (`--release` by default, `--record` to renew
+  the record, as in runs S44 and S45), and runs the project's checks: scan shift through
   every chain and the four-state reset check at both levels, the SLVT
   share, clock gating at both levels, flat timing of the whole block with
   the skew within each tile and across the block, the drop at each tile
